@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, once for ordinary operation, once for limits, errors and mode
+changes, and once for budgets. A second reading of the plan and the
+requirements added cases C1 to C4. Each row gives the failing case, its
+severity, the fix in the design and the test or run that covers it. A row
+whose test does not exist yet says so. The status column names the commit
+state at which the cover was last run, as listed in the README.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The forwarded clocks and the reference are locked, so the epoch edge
+       meets the forwarded clock at the same phase after every reset. Where
+       that phase falls in a flop's setup and hold window, index zero moves
+       by one sample (27.8 ns on L1, 35.7 ns on L2) after some resets.
+     - medium
+     - Each receiver measures the reference phase against its forwarded
+       clock during training, captures the epoch at least a quarter cycle
+       from the edge with a fixed correction, reports the margin and flags
+       a low margin or a changed capture.
+     - Top-level testbench, epoch edge on a forwarded-clock edge and
+       drifting across it: not built yet.
+   * - R2
+     - A 4-tap 18-bit interpolator table for all 4,096 fractions needs
+       294,912 bits (16 EBR) against 2 EBR per slot processor.
+     - medium
+     - Cubic Farrow (Catmull-Rom) interpolator driven by the 12-bit
+       fraction, six multiplies per output and no table.
+     - ``tests/model/test_farrow.py`` (all 4,096 fractions against the
+       kernel in floating point); slot processor testbench (every fraction
+       against the model); EBR count in the synthesis report.
+   * - R3
+     - After a reconfiguration, a soft reset or a reset of the forwarded
+       clock domain alone, the receiver has lost taps and framing while the
+       front end keeps its clock running, so it never sends training.
+     - high
+     - Training request line to each front end, asserted after
+       configuration, after the domain's reset, after a loss or slip and on
+       a host command. The band is held until trained.
+     - Top-level testbench, domain reset and soft reset in mid-traffic
+       followed by bit-exact snapshots: not built yet.
+   * - R4
+     - A 500 ns clock stop (27 engine cycles, under the 32-cycle watchdog)
+       loses 18 L1 samples and every later snapshot starts late. A bridge
+       overflow or a drifting clock does the same.
+     - high
+     - The epoch mark rides with the samples and the engine checks the
+       index at every epoch. A mismatch or an overflow is handled as a
+       clock loss.
+     - Engine testbench, dropped samples; top-level testbench, short stop,
+       forced overflow and +50 ppm drift: not built yet.
+   * - R5
+     - Resetting one side of a gray-pointer FIFO alone makes the other side
+       see a false fill level and replay stale entries.
+     - high
+     - Every async FIFO resets as a unit. Either side's reset is asserted on
+       both sides and released by each side's own synchronizer, and no
+       transfer happens until both report ready.
+     - Speed bridge testbench, each side reset alone in mid-traffic with
+       an access in the first cycle after it ends: not built yet.
+   * - R6
+     - An NCO frequency written while the band runs takes effect at a
+       channel sample that depends on USB timing, so the phase can no longer
+       match the model or the calibration.
+     - medium
+     - FREQ, BIAS_PHASE, BIAS_DELAY, BIN_MAP and SCHED_CHAN are shadowed
+       and take effect at a band restart, which a host command can request.
+     - Slot processor testbench (settings changed mid-run take effect at
+       the restart); top-level testbench with a mid-run write: not built yet.
+   * - R7
+     - A capture command landing between L2's and L1's output index 2,048 m
+       captures the bands 1 ms apart, and after a restart the bands count
+       from different epochs.
+     - medium
+     - The epoch number travels with the epoch, CAPTURE names an epoch E at
+       least two ahead, both bands start at E, and E is stored with every
+       result.
+     - Engine testbench, CAPTURE written in the cycle an epoch passes and
+       after a restart: not built yet.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - The correlator needs about 50 MULT18, not 46.
+     - Budget corrected. The total still fits 156.
+     - Synthesis utilization report.
+   * - FT232H outputs can change about 1 ns after CLKOUT.
+     - Input delay that removes the input register's hold requirement.
+     - USB timing budget in the pin plan.
+   * - One trace FIFO interleaving both bands changes SDRAM row on nearly
+       every write.
+     - One FIFO per band and long bursts per band.
+     - Trace test at full rate with refresh: not built yet (the trace is a
+       stub in this release).
+   * - The host and the correlator share the snapshot read tree.
+     - Host snapshot reads only while the scheduler is idle, otherwise BUSY.
+     - Engine testbench, snapshot read during a search: not built yet.
+   * - A band's bridge behind its closed clock gate would overflow on resume.
+     - Receiver and bridge sit outside the band's gate.
+     - Clock-loss recovery test in the top-level testbench: not built yet.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A band restarting at an odd epoch shifts channel ``c`` by
+       ``c x 562.5`` cycles per millisecond, so odd channels invert relative
+       to even ones after half of all restarts and the calibrated
+       interchannel phase is lost without a flag.
+     - high
+     - A band restarts only at an even epoch. Two milliseconds are 1,125
+       (L1) or 875 (L2) channel samples, a whole number of cycles for every
+       channel.
+     - ``tests/model/test_restart_phase.py``; engine testbench, restart
+       only at even epochs.
+   * - C2
+     - The epoch counter starts on an arbitrary reference edge after
+       configuration. One reference cycle is 3.6 L1 or 2.8 L2 samples, so
+       the L1 to L2 delay can change by up to 23.7 ns from one configuration
+       to the next.
+     - high
+     - The L1 receiver reports the epoch edge's position in its 36-cycle
+       group. At calibration the host stores it, and after each
+       configuration it lengthens one epoch by 0 to 4 reference cycles
+       (EPOCH_ALIGN) until the position matches.
+     - Top-level testbench, two configurations with different epoch
+       phases: not built yet.
+   * - C3
+     - One lost forwarded-clock pulse moves the sample framing by one cycle
+       but can leave the epoch at the same sample index, so the index check
+       passes while every sample is built from halves of two.
+     - high
+     - Each receiver checks the epoch in forwarded cycles (72,000 or 56,000)
+       and its position within the sample. A mismatch is an index slip.
+     - Receiver testbench, one lost pulse: not built yet.
+   * - C4
+     - A clock loss during a search restarts the band and recaptures it
+       while its snapshots are being searched, mixing two captures in one
+       slot's result.
+     - high
+     - Snapshots are written only inside a capture. A band event during a
+       search leaves them valid. A loss during a capture invalidates it and
+       both bands are captured again at one new epoch before the search.
+     - Engine testbench, clock loss during capture and during search: not
+       built yet.

@@ -1,0 +1,787 @@
+Capraia-acq engine and prototype specification
+==============================================
+
+Capraia-acq searches all 28 GLONASS FDMA slots of the L1 and L2 bands for
+their code phase and Doppler. Each band is split into 64 channels by a
+polyphase channelizer, 14 of which carry the band's slots. A slot processor
+removes each slot's residual offset, applies its calibrated phase and delay
+and resamples it to 2,048 samples per code period. A snapshot unit per slot
+stores three code periods as 4-bit I and Q, and one FFT correlator searches
+every stored snapshot over the Doppler bins. This document defines the
+engine's arithmetic bit for bit, its timing and its control, and the
+prototype that carries it on the LFE5U-85F.
+
+The fixed-point model in ``model/`` implements exactly the arithmetic given
+here, and the RTL matches it bit for bit. Where this document and the model
+disagree, the model is wrong.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Notation
+--------
+
+All data are two's complement integers. ``sN`` is a signed N-bit value and
+``uN`` an unsigned one. A complex value has its real part (I) and imaginary
+part (Q) in the same format.
+
+``rnd(x, s)`` is the arithmetic right shift of the integer ``x`` by ``s``
+bits, rounded to nearest with ties to even (convergent rounding). For
+``s = 0`` it returns ``x``. In integer terms, with ``q = floor(x / 2^s)`` and
+``r = x - q * 2^s``, the result is ``q + 1`` when ``r > 2^(s-1)``, or when
+``r = 2^(s-1)`` and ``q`` is odd, and ``q`` otherwise.
+
+``sat(x, N)`` clips ``x`` to ``[-2^(N-1), 2^(N-1) - 1]`` and raises the
+saturation event of its point when it clips. ``usat(x, N)`` clips to
+``[0, 2^N - 1]``.
+
+Every requantization in the engine is ``sat(rnd(x, s), N)`` with its own
+sticky flag. Complex values are rounded and saturated part by part, and
+either part clipping raises the flag.
+
+Frequency plan
+--------------
+
+Each front end delivers complex baseband samples at ``fs`` (36 MS/s on L1,
+28 MS/s on L2). Channel ``c`` of the 64-channel grid is centred at
+``c * fs / 64`` (562.5 kHz or 437.5 kHz spacing), with ``c`` taken from -32
+to 31. Slot ``k`` (-7 to +6) lies in channel ``c0 + k``. The specification
+assumes that each front end's LO places slot 0 exactly on channel ``c0 = 8``,
+so that the slots occupy channels 1 to 14 and stay clear of DC:
+
+============ ============== ================== ==================
+Band         Slot 0 carrier  LO (assumed)       Channel spacing
+============ ============== ================== ==================
+L1           1,602.0 MHz     1,597.5 MHz        562.5 kHz
+L2           1,246.0 MHz     1,242.5 MHz        437.5 kHz
+============ ============== ================== ==================
+
+The slot NCO removes whatever offset remains: front-end LO error and any
+calibrated offset. The Doppler search is done in the correlator. The channel
+filter passes a carrier within 189.5 kHz of the channel centre on L1 and
+147.4 kHz on L2 with at most 0.5 dB loss (see `Prototype filter`_), so the
+LO error plus the largest Doppler must stay inside that offset.
+
+Slot numbering in the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine numbers its 28 slots ``s = 0 to 27``. Slots 0 to 13 are L1 and
+14 to 27 are L2. Within a band, engine slot ``i = s mod 14`` is GLONASS
+frequency number ``k = i - 7``.
+
+Front-end samples
+-----------------
+
+A front-end sample is 8-bit I and 8-bit Q (``s8``). It arrives as two cycles
+of the forwarded clock on four LVDS pairs, two bits per pair per cycle
+(DDR). Pair 0 carries I[7:4], pair 1 I[3:0], pair 2 Q[7:4] and pair 3
+Q[3:0], most significant bit first: the rising edge of the first cycle
+carries bit 3 of the nibble, its falling edge bit 2, the rising edge of the
+second cycle bit 1 and its falling edge bit 0.
+
+While its training request is asserted, a front end sends the training
+sample I = 0x5C, Q = 0xA3 continuously, in the same framing. The receiver
+sets each pair's delay tap and finds the first cycle of a sample from it.
+
+Band sample index and epochs
+----------------------------
+
+A counter on the 10 MHz reference marks an epoch every 10,000 reference
+cycles (1 ms) and numbers it with a 16-bit epoch number ``e``. The band's
+sample index ``n_in`` is zero at the first sample after the epoch at which
+the band restarted (epoch ``R``), and the sample that starts epoch ``e``
+has index ``(e - R) * 36,000`` on L1 and ``(e - R) * 28,000`` on L2. A band
+restarts only at an even epoch number, because 2 ms is a whole number of
+channel samples (1,125 on L1, 875 on L2) and so every channel's phase
+relative to the input is the same after every restart.
+
+The model takes a band's samples as the array ``x[n_in]``, ``n_in >= 0``,
+with ``x[n] = 0`` for ``n < 0``. All band state is a function of ``n_in``
+only.
+
+Channelizer
+-----------
+
+The channelizer is a critically sampled polyphase filter bank with
+``M = 64`` branches and ``T = 8`` taps per branch. The prototype lowpass
+``h[0..511]`` is stored as ``s18`` coefficients.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+Block ``m`` (``m >= 0``) is complete when sample ``64 m + 63`` has arrived.
+Branch ``p`` (0 to 63) of block ``m`` is
+
+.. code-block:: text
+
+   v[p] = sum over t = 0..7 of h[64 t + p] * x[64 m + 63 - 64 t - p]
+   u[p] = sat(rnd(v[p], CHAN_FIR_SHIFT), 18)
+
+computed exactly before the rounding (``v`` fits ``s29``), for I and Q
+separately. The saturation sets the band's FIR flag. Note that with ``s8``
+input ``|v|`` is at most 25,896,576, which is 0.77 of the saturation point
+2^25, so front-end data never sets the FIR flag and a testbench cannot
+exercise it.
+
+64-point FFT
+~~~~~~~~~~~~
+
+``U = FFT64(u)`` is the radix-2^2 decimation-in-frequency FFT defined under
+`FFT arithmetic`_, with 18-bit data, the band's 6-bit shift schedule and
+three stages. Its output is in bit-reversed order. Bin ``b`` (natural order)
+of block ``m`` is channel sample ``m`` of channel ``c = (-b) mod 64``, so
+slot ``k`` is bin ``b = (-(c0 + k)) mod 64`` (bins 63 down to 50 for slots
+-7 to +6). The band's bin map holds, for each engine slot ``i``, the bin
+that feeds it, and resets to these values.
+
+Slot processor
+--------------
+
+For engine slot ``i`` of a band, ``z[n]`` is channel sample ``n`` of that
+slot (``s18`` complex), ``n >= 0``, and ``z[n] = 0`` for ``n < 0``.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The slot's 32-bit NCO phase at channel sample ``n`` is
+
+.. code-block:: text
+
+   phi[n] = (BIAS_PHASE[i] + FREQ[i] * n) mod 2^32
+
+which the hardware makes with one adder, loading ``BIAS_PHASE[i]`` at the
+restart. The table index is ``a = phi[n] >> 22`` (10 bits). The slot NCO
+table holds ``cos_t[a] = round(131071 cos(2 pi (a + 0.5) / 1024))`` and
+``sin_t[a] = round(131071 sin(2 pi (a + 0.5) / 1024))``, both ``s18``. The
+half-entry offset centres the truncated phase, so truncation adds no
+phase bias. The mixer computes ``z * exp(-j 2 pi phi / 2^32)``:
+
+.. code-block:: text
+
+   w_re = sat(rnd(z_re * cos_t + z_im * sin_t, SLOT_MIX_SHIFT), 14)
+   w_im = sat(rnd(z_im * cos_t - z_re * sin_t, SLOT_MIX_SHIFT), 14)
+
+The saturation sets the band's mixer flag. Mixer outputs for ``n < 0`` are
+zero.
+
+Resampler
+~~~~~~~~~
+
+Output ``j`` (``j >= 0``) of the slot lies at input position
+``P = (j * K + DELAY[i]) / 4096`` channel samples, with ``K = 1,125`` on L1
+and ``K = 875`` on L2, so 2,048 outputs span exactly one millisecond. The
+integer part is ``n0 = (j * K + DELAY[i]) >> 12`` and the fraction is the
+12-bit ``mu = (j * K + DELAY[i]) & 4095``. ``DELAY[i]`` is a ``u14`` bias
+delay in steps of 1/4096 channel sample (0.434 ns on L1, 0.558 ns on L2).
+
+The interpolator is the cubic Catmull-Rom (Keys, a = -1/2) kernel in Farrow
+form. All its FIR coefficients are halves, so it needs adders and the three
+multiplications by ``mu`` per part only. With ``x_m1, x_0, x_1, x_2`` the
+mixed samples ``w[n0 - 1]`` to ``w[n0 + 2]``, each part is
+
+.. code-block:: text
+
+   c1 = x_1 - x_m1                                  (2 v1)
+   c2 = 2 x_m1 - 5 x_0 + 4 x_1 - x_2                (2 v2)
+   c3 = -x_m1 + 3 x_0 - 3 x_1 + x_2                 (2 v3)
+   t3 = rnd(c3 * mu, 12)
+   t2 = rnd((c2 + t3) * mu, 12)
+   t1 = rnd((c1 + t2) * mu, 12)
+   y  = sat(rnd(2 x_0 + t1, 1), 14)
+
+``c1``, ``c2``, ``c3`` and the sums are exact (they fit ``s18`` for
+``s14`` inputs), and ``mu`` is a ``u12`` operand. The final saturation sets
+the band's Farrow flag. The Farrow coefficient table in ``rtl/gen`` lists
+the integer matrix above for the model and the documentation.
+
+Requantizer
+~~~~~~~~~~~
+
+Each snapshot unit requantizes its slot's output to 4 bits with the slot's
+gain shift ``GAIN[s]`` (0 to 15):
+
+.. code-block:: text
+
+   q = sat(rnd(y, GAIN[s]), 4)        (per part, range -8 to 7)
+
+and stores the byte ``{q_re[3:0], q_im[3:0]}``. The saturation sets the
+slot's requantizer flag.
+
+Snapshot
+--------
+
+A capture at epoch ``E`` stores outputs ``j = 2048 (E - R)`` to
+``2048 (E - R) + 6143`` of every slot of a band that restarted at ``R``,
+so snapshot sample ``n`` (0 to 6143) is output ``2048 (E - R) + n``, and
+code period ``n >> 11`` lies in memory word ``n``. ``E - R >= 2`` is
+required, so the filter history is full. The pin-to-snapshot latency in
+samples is therefore a constant of the design.
+
+Processing delay
+~~~~~~~~~~~~~~~~
+
+The prototype is symmetric about tap 255.5, so channel sample ``m`` is
+centred on band sample ``64 m - 192.5``, and output ``j`` on band sample
+``64 (j K + DELAY[i]) / 4096 - 192.5``. The interpolator adds no delay. A
+code period that starts at time ``t`` (in 2.048 MHz samples, counted from
+the start of epoch ``E``) is therefore found by the correlator at code phase
+
+.. code-block:: text
+
+   tau = (t + (12320 - DELAY[i]) / K) mod 2048
+
+which is ``t`` plus 10.951 samples on L1 and 14.080 samples on L2 with
+``DELAY = 0``. The scenario generator plants its code phases with this
+offset (``model.scenario.code_phase_offset``).
+
+Correlator
+----------
+
+The correlator searches snapshot ``S[n]`` (``n = 0 .. 6143``, 4-bit parts)
+over ``NUM_BINS`` Doppler bins. For each bin ``b`` (0 to ``NUM_BINS - 1``)
+and period ``p`` (0 to 2) it processes the 2,048 samples
+``n = 2048 p + t``.
+
+Doppler mixer
+~~~~~~~~~~~~~
+
+The Doppler phase increment of bin ``b`` is
+``inc[b] = (DOPPLER_FIRST + b * DOPPLER_STEP) mod 2^32`` (both registers
+are 32-bit two's complement, in units of ``2.048 MHz / 2^32``). The phase is
+continuous over the three periods: ``theta[n] = inc[b] * n mod 2^32`` for
+``n = 0 .. 6143``. With ``a = theta >> 22`` and the Doppler table
+``dcos[a] = round(8191 cos(2 pi (a + 0.5) / 1024))``,
+``dsin[a] = round(8191 sin(2 pi (a + 0.5) / 1024))`` (``s14``), the mixer
+output is exact and fits ``s18``:
+
+.. code-block:: text
+
+   d_re = S_re * dcos + S_im * dsin
+   d_im = S_im * dcos - S_re * dsin
+
+Forward FFT
+~~~~~~~~~~~
+
+``X = FFT2048(d)``, the radix-2^2 decimation-in-frequency FFT of
+`FFT arithmetic`_, 18-bit data, 6 stages, shift schedule ``SCHED_FWD``.
+Its output is in bit-reversed order.
+
+Code product
+~~~~~~~~~~~~
+
+The code ROM holds ``C[r]``, ``s18`` complex, at the bit-reversed address
+``r`` of bin ``bitrev11(r)`` (see `Code spectrum`_). For every output
+``X[r]``:
+
+.. code-block:: text
+
+   Y_re = sat(rnd(X_re * C_re + X_im * C_im, 17), 18)
+   Y_im = sat(rnd(X_im * C_re - X_re * C_im, 17), 18)
+
+which is ``X * conj(C)``. The saturation sets the code-product flag.
+
+Inverse FFT
+~~~~~~~~~~~
+
+``y = IFFT2048(Y)``, the radix-2^2 decimation-in-time inverse FFT of
+`FFT arithmetic`_, bit-reversed in and natural order out, 18-bit data,
+6 stages, schedule ``SCHED_INV``. Output ``y[tau]`` is the correlation at
+code phase ``tau`` (0 to 2047 samples of 1/2.048 MHz).
+
+Power and accumulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   P[tau] = usat(rnd(y_re^2 + y_im^2, POW_SHIFT), 24)
+   A[tau] = P[tau] for period 0, A[tau] + P[tau] for periods 1 and 2
+
+``A`` is ``u26`` and never overflows. The power saturation sets the power
+flag.
+
+Peak and noise sum
+~~~~~~~~~~~~~~~~~~
+
+In period 2 of each bin, every final ``A[tau]`` is visited in the order
+``tau = 0 .. 2047``, bins in increasing order. The peak is the first
+largest value: a later cell replaces it only when strictly larger. The
+noise sum is the ``u48`` sum of every final ``A[tau]`` of every bin of the
+slot, including the peak. The slot's result holds the peak value, its code
+phase ``tau``, its bin ``b``, the noise sum, the capture epoch ``E`` and the
+slot's status flags. The peak-to-noise ratio used for every comparison in
+this document is
+
+.. code-block:: text
+
+   PNR = 10 log10( peak * NUM_BINS * 2048 / noise_sum )   dB
+
+FFT arithmetic
+--------------
+
+Both FFT sizes use the same stage arithmetic. Data are ``s18`` complex and
+twiddles ``s18`` complex with ``W_L^k = round(65536 exp(-j 2 pi k / L))``
+(so 1 is 65,536). A twiddle product is
+
+.. code-block:: text
+
+   tw(x, w) = ( sat(rnd(x_re w_re - x_im w_im, 16), 18),
+                sat(rnd(x_re w_im + x_im w_re, 16), 18) )
+
+and a multiplication by ``W_L^0`` is skipped (exact). A stage of span ``L``
+in an FFT of size ``N`` reads ``W_L^m`` as entry ``m N / L`` of that FFT's
+twiddle table. Each stage has a
+2-bit shift ``sh`` (0, 1 or 2; the value 3 acts as 2) from its FFT's shift
+schedule, stage 0 in bits 1:0. After a stage's butterflies the 20-bit
+result is requantized as ``sat(rnd(x, sh), 18)``. A stage's overflow flag is
+set by its butterfly requantization and by its twiddle products.
+
+Forward, decimation in frequency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input is in natural order. The 64-point FFT has three radix-2^2 stages
+of span 64, 16 and 4. The 2,048-point FFT has five radix-2^2 stages of span
+2,048, 512, 128, 32 and 8, followed by a radix-2 stage of span 2. Stage 0 is
+the first stage in processing order. A radix-2^2 stage works on each
+block of ``L`` consecutive elements ``x[0..L-1]``, with ``Q = L/4`` and
+``n = 0 .. Q-1``:
+
+.. code-block:: text
+
+   a0 = x[n] + x[n+2Q]        a1 = x[n+Q] + x[n+3Q]
+   b0 = x[n] - x[n+2Q]        b1 = x[n+Q] - x[n+3Q]
+   o[n]    = a0 + a1                     (quarter 0)
+   o[n+Q]  = a0 - a1                     (quarter 1)
+   o[n+2Q] = b0 - j b1                   (quarter 2)
+   o[n+3Q] = b0 + j b1                   (quarter 3)
+   o = sat(rnd(o, sh), 18)
+   quarter q offset n is then multiplied by W_L^(n r(q)), r = (0, 2, 1, 3)
+
+A stage of span 4 has only ``n = 0`` and so no twiddle. The stage of span
+8 has ``n = 0, 1`` and uses ``W_8``.
+The radix-2 stage (span 2) computes ``o[0] = x[0] + x[1]``,
+``o[1] = x[0] - x[1]`` and requantizes with its shift. After all stages,
+element ``r`` holds bin ``bitrev(r)``.
+
+A 64-point FFT has 3 stages and two twiddle multipliers, and the 2,048-point
+FFT 6 stages and five twiddle multipliers.
+
+Inverse, decimation in time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse FFT is the transpose of the forward flow graph with conjugated
+twiddles, and computes ``y[t] = sum over k of Y[k] exp(+j 2 pi k t / N)``
+without the 1/N factor. Its input element ``r`` holds bin ``bitrev(r)``, so
+the forward output feeds it unchanged. Its stages run in the reverse order:
+the radix-2 stage of span 2 first (stage 0), then radix-2^2 stages of span
+8, 32, 128, 512 and 2048 (stages 1 to 5). A radix-2^2 stage, on each block of
+``L`` consecutive elements with ``Q = L/4`` and ``n = 0 .. Q-1``:
+
+.. code-block:: text
+
+   quarter q offset n is first multiplied by conj(W_L^(n r(q))), r = (0, 2, 1, 3)
+   (g0, g1, g2, g3) = elements n, n+Q, n+2Q, n+3Q after the twiddles
+   e0 = g0 + g1          e1 = g0 - g1
+   f0 = g2 + g3          f1 = j (g2 - g3)
+   o[n]    = e0 + f0     o[n+2Q] = e0 - f0
+   o[n+Q]  = e1 + f1     o[n+3Q] = e1 - f1
+   o = sat(rnd(o, sh), 18)
+
+The stage of span 8 uses twiddles ``W_8``. After all stages, element ``t``
+holds ``y[t]`` in natural order. The inverse shift schedule numbers its
+stages in this processing order (stage 0 is the radix-2 stage).
+
+Default shift schedules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed defaults, loaded at reset, are derived in
+`Shift schedules and the strong-tone case`_.
+
+================= ========= ===================================
+Register          Default   Shift by stage (stage 0 first)
+================= ========= ===================================
+SCHED_CHAN_L1     0x01A     2, 2, 1
+SCHED_CHAN_L2     0x01A     2, 2, 1
+SCHED_FWD         0x6AA     2, 2, 2, 2, 2, 1
+SCHED_INV         0x155     1, 1, 1, 1, 1, 0
+POW_SHIFT         8
+GAIN (every slot) 5
+================= ========= ===================================
+
+Shift schedules and the strong-tone case
+----------------------------------------
+
+The defaults are set for front-end noise of 12 LSB rms per part and a tone
+30 dB above the noise power of one channel (67.1 LSB amplitude) at the
+centre of an L1 slot, the case ``tests/cases/tone30.json``. You can repeat
+the derivation, and the checks at the end of this section, with
+``python3 -m model.derive_schedules``. It fails if the committed values
+differ from the ones it derives.
+
+Overflow corrupts the most significant bits and costs far more than the
+rounding noise of one more shift (*Finite Precision Arithmetic in Polyphase
+Filterbank Implementations*, section 5.2, Shift register regime versus
+Quantisation Efficiency). Every FFT is therefore shifted so that its worst
+case cannot overflow, with the shifts placed early. A part can grow by more
+than one bit per radix-2 stage even where the magnitude cannot (section
+3.5.2, Quantisation in the FFT), so the bounds below are taken on the
+magnitude, which no part exceeds.
+
+At 12 LSB the noise is 5,783 rms in ``u``, 1,448 at the channel output, 84
+at the slot output and 2.64 in the snapshot with GAIN = 5, where 0.7% of the
+parts sit at -8 or 7 (19% with GAIN = 4). Every later rounding step is far
+below this noise, so the shifts chosen here cost no measurable sensitivity.
+
+================ =============================================================
+Unit             Derivation
+================ =============================================================
+Channel FFT      The tone reaches the channel output as a part of 65,717 with
+                 5 shifts (2, 2, 1), 6 dB below full scale in ``s18`` and in
+                 the ``s14`` slot word. With 4 shifts it saturates both the
+                 FFT and the slot mixer.
+Forward FFT      A snapshot has ``|S| <= 8 sqrt(2)``, so ``|d| <= 92,671`` and
+                 ``|X| <= 92,671 * 2048 / 2^shifts``. 11 shifts keep every
+                 possible snapshot inside ``s18``, and 10 do not.
+Code product     ``|C| <= 135,465``, so ``|Y| <= 95,777`` after 11 forward
+                 shifts, and the code product can never saturate.
+Inverse FFT      The largest correlation a snapshot can hold is a noise-free
+                 code at 7 on both parts, at its own Doppler. One shift on
+                 each of stages 0 to 4 leaves its peak part at 38,254, 10.7 dB
+                 below full scale. Four shifts leave only 4.7 dB.
+Power            That peak has ``|y|^2 = 2^31.44``, so POW_SHIFT = 8 is the
+                 smallest shift that keeps it inside ``u24``. Noise cells
+                 average about 1,400 in ``P``.
+================ =============================================================
+
+Every requantization rounds ties to even (section 2.11.3, Rounding), because
+ties away from zero leave a bias that long non-coherent sums expose (section
+5.3, Rounding scheme test). The model keeps ties away from zero as
+``model.fixedpoint.rnd_away`` so that a test can show that bias.
+
+With the committed values the checks give:
+
+============================================================ ======== =========
+Check                                                         Limit    Result
+============================================================ ======== =========
+Overflow flags in tone30 with the tone (every FFT stage,      none     none
+code product, power, FIR, mixer, Farrow)
+Largest PNR change of another slot, tone30 with against       0.5 dB   0.08 dB
+without the tone
+Largest fixed against floating-point PNR difference,          0.5 dB   0.14 dB
+ci_short, full28 and tone30 (C/N0 40 to 50 dB-Hz)
+============================================================ ======== =========
+
+The tone slot itself saturates its requantizer and loses its signal (its PNR
+falls from 13.6 to 6.6 dB). A tone elsewhere in the passband reaches the
+channel output no larger than at the centre, and the forward FFT bound holds
+for any snapshot, so the centre case sets the schedules.
+
+Fixed constants
+---------------
+
+================= ======= ===============================================
+Constant          Value   Use
+================= ======= ===============================================
+CHAN_FIR_SHIFT    8       polyphase branch sum to ``s18``
+SLOT_MIX_SHIFT    21      slot mixer to ``s14``
+Farrow fraction   12      bits of ``mu``
+Code product      17      shift of ``X * conj(C)``
+Twiddle product   16      shift of every twiddle multiplication
+================= ======= ===============================================
+
+Generated tables
+----------------
+
+``model/gen_tables.py`` writes every table the engine reads into
+``rtl/gen`` as hexadecimal memory files, and the constants into
+``rtl/gen/capraia_tables_pkg.sv``. The model reads the same files. Run
+``python3 -m model.gen_tables`` to write them and
+``python3 -m model.gen_tables --check`` to confirm that the committed files
+match a fresh run.
+
+=================== ============ ===================================================
+File                 Words         Contents
+=================== ============ ===================================================
+chan_proto.mem       512 x 18      prototype lowpass ``h[0..511]``
+chan_twiddle.mem     64 x 36       ``W_64^k``, ``k = 0..63``, ``{re, im}``
+chan_twiddle_s0.mem  64 x 36       64-point stage 0, ``W_64^m``, ``m = 0..63``
+chan_twiddle_s1.mem  16 x 36       64-point stage 1, ``W_16^m``, ``m = 0..15``
+slot_nco.mem         1024 x 36     slot NCO ``{cos_t, sin_t}``
+doppler_nco.mem      1024 x 28     Doppler ``{dcos, dsin}``
+corr_twiddle.mem     2048 x 36     ``W_2048^k``, ``k = 0..2047``, ``{re, im}``
+corr_twiddle_s0.mem  2048 x 36     2,048-point stage 0, ``W_2048^m``
+corr_twiddle_s1.mem  512 x 36      2,048-point stage 1, ``W_512^m``
+corr_twiddle_s2.mem  128 x 36      2,048-point stage 2, ``W_128^m``
+corr_twiddle_s3.mem  32 x 36       2,048-point stage 3, ``W_32^m``
+corr_twiddle_s4.mem  8 x 36        2,048-point stage 4, ``W_8^m``
+code_spectrum.mem    2048 x 36     ``C[r]`` in bit-reversed order, ``{re, im}``
+farrow.mem           4 x 4 x 8     Catmull-Rom Farrow matrix, doubled
+=================== ============ ===================================================
+
+Each file starts with two ``//`` comment lines, which ``$readmemh`` skips,
+and then holds one hexadecimal two's complement word per line. A complex
+word is ``{re, im}`` with the real part in the upper half (9 digits for
+36 bits, 7 for 28). A per-stage twiddle file holds ``W_L^m`` for
+``m = 0 .. L-1`` of the stage of span ``L``, which equals every
+``(2048 / L)``-th word of ``corr_twiddle.mem`` (``64 / L``-th of
+``chan_twiddle.mem``). ``farrow.mem`` holds the matrix row by row, rows
+``2 v0`` to ``2 v3`` and columns ``x_m1``, ``x_0``, ``x_1``, ``x_2``.
+
+The package holds the fixed shifts, the reset values of the shift
+schedules, POW_SHIFT, GAIN, NUM_BINS, DOPPLER_FIRST, DOPPLER_STEP and
+SLOT_MASK, the bin map (``BIN_MAP_DEFAULT[i]``, the same in both bands) and
+the table file names.
+
+Code spectrum
+~~~~~~~~~~~~~
+
+The GLONASS C/A code is the 511-chip maximal sequence of
+``G(x) = 1 + x^5 + x^9``, from the 9-stage register loaded with all ones and
+read at the output of its 7th stage, chip rate 511 kHz. Chip value 0 maps
+to +1 and 1 to -1. Sample ``t`` (0 to 2047) of one period holds chip
+``floor(t * 511 / 2048)``. ``C`` is the 2,048-point DFT of that period,
+scaled so that its largest part is 131,071, and rounded.
+
+Prototype filter
+~~~~~~~~~~~~~~~~
+
+The prototype is a 512-tap Kaiser-windowed sinc with its cutoff at half the
+channel spacing, scaled so that its largest coefficient is 131,071:
+
+.. code-block:: text
+
+   h[n] = round(131071 * g[n] / max(g)),   g[n] = sinc((n - 255.5) / 64) * kaiser(n, beta = 7)
+
+with ``sinc(x) = sin(pi x) / (pi x)`` and the 512-point Kaiser window. Its
+DC gain is 8,391,012 (2^23.0). The response is 0.5 dB down at 0.337 of the
+channel spacing (189.5 kHz on L1, 147.4 kHz on L2), 3 dB down at 0.442
+(248.4 kHz and 193.2 kHz), and at least 70 dB down from 0.8 channel
+onwards.
+Search sequence
+---------------
+
+A search captures both bands at one common epoch and then searches every
+enabled slot. You run it as follows:
+
+1. Write the slot settings (FREQ, BIAS_PHASE, BIAS_DELAY, BIN_MAP, GAIN)
+   and the channelizer schedules, then restart both bands (CONTROL bits 1
+   and 2) so the shadowed settings take effect.
+2. Wait until STATUS shows both bands running. RESTART_EPOCH gives each
+   band's restart epoch ``R``.
+3. Write the search registers (SLOT_MASK, NUM_BINS, DOPPLER_FIRST,
+   DOPPLER_STEP, POW_SHIFT, SCHED_FWD, SCHED_INV).
+4. Read EPOCH and write CAPTURE with an epoch ``E`` at least two ahead of
+   it and at least two after each band's ``R``.
+5. At epoch ``E`` both bands store outputs ``2048 (E - R)`` to
+   ``2048 (E - R) + 6143`` of every enabled slot. The capture ends about
+   3 ms after ``E``.
+6. The correlator then searches the enabled slots in order 0 to 27, each
+   over ``NUM_BINS`` bins, and queues one result per slot.
+7. Read RESULT_COUNT, read each head entry and pop it with RESULT_POP.
+   Snapshots can be read through SNAP_ADDRESS and SNAP_DATA once the
+   scheduler is idle.
+
+The capture epoch is stored with every result, so results from different
+searches cannot be mixed up.
+
+Search time
+~~~~~~~~~~~
+
+The correlator processes one (slot, bin, period) every 2,048 cycles without
+gaps, so a full search takes
+
+.. code-block:: text
+
+   28 slots x 41 bins x 3 periods x 2,048 cycles = 7,053,312 cycles
+                                                = 130.62 ms at 54 MHz
+
+to which the capture adds at most 2 ms of waiting for ``E`` and 3 ms of
+snapshot, and the correlator pipeline about 0.1 ms. The total of about
+135.7 ms meets the 0.2 s limit with 64 ms to spare.
+
+Fixed latency and clock loss
+----------------------------
+
+Every piece of band state is a function of the band's sample index, which
+is zero at the first sample after the restart epoch ``R``. The capture
+window is defined in output samples from ``R``, so the latency from a
+front-end pin to a snapshot sample is a constant of the design in samples.
+The code phase that the correlator reports for a signal includes this
+constant. ``model.scenario.code_phase_offset(band)`` gives it.
+
+Restarts
+~~~~~~~~
+
+A band restarts at the first even-numbered epoch after it becomes ready.
+Two milliseconds are 1,125 L1 or 875 L2 channel samples, so every channel
+sees the same input phase after any restart. At an odd epoch, channel
+``c`` would shift by ``c x 562.5`` (L1) or ``c x 437.5`` (L2) cycles, and
+every odd channel would invert against its even neighbours.
+
+At the restart the channelizer history and the resampler position are
+cleared, every slot NCO is loaded with its BIAS_PHASE, and the shadowed
+FREQ, BIAS_DELAY, BIN_MAP and SCHED_CHAN values take effect.
+
+Epoch capture
+~~~~~~~~~~~~~
+
+The epoch counter on ``clk_ref`` is reset only by configuration. It marks an
+epoch every 10,000 reference cycles and holds the 16-bit epoch number
+stable for the whole millisecond. Each receiver samples the epoch in its
+forwarded-clock domain. The forwarded clocks and the reference are locked,
+so the epoch edge meets the forwarded clock at the same phase every time,
+and a synchronizer must never decide index zero. During training each
+receiver therefore measures that phase (36 L1 or 28 L2 forwarded cycles
+span exactly 5 reference cycles, so the reference edges fall at 5 distinct
+phases), captures the epoch with the flop that is at least a quarter cycle
+away from it, applies the fixed correction of that choice and reports the
+margin in LINK_Lx. A margin below a quarter cycle, or a change of the
+chosen capture between trainings, sets an event flag.
+
+Where the epoch counter starts after configuration is arbitrary, and one
+reference cycle is 3.6 L1 or 2.8 L2 samples. LINK_L1 reports the forwarded
+cycle of the epoch edge within its 36-cycle group. To keep the L1 to L2
+alignment of a calibration, store that position with the calibration, and
+after each configuration write EPOCH_ALIGN with the number of reference
+cycles (0 to 4) that moves the epoch edge back to the stored position.
+
+Index checks
+~~~~~~~~~~~~
+
+Each receiver counts forwarded cycles between captured epochs. The count
+must be exactly 72,000 (L1) or 56,000 (L2), and the epoch must fall in the
+same cycle of a sample every time. The engine counts samples between epoch
+marks and checks that the count is a multiple of 36,000 or 28,000 that
+agrees with the epoch numbers. Any mismatch is an index slip.
+
+Hold and resume
+~~~~~~~~~~~~~~~
+
+The bridge's watchdog declares a front-end clock lost after 32 engine
+cycles without a toggle from the forwarded-clock domain. A clock loss, an
+index slip and a bridge overflow are handled alike, without the host:
+
+1. The event is flagged in EVENTS and counted in LINK_COUNTS_Lx.
+2. The band is held: its clock gate closes and a capture of that band in
+   progress is invalidated.
+3. The receiver requests training once its clock is back, sets its delay
+   taps and framing, and measures the epoch phase again.
+4. The band restarts at the next even epoch with index zero, so it resumes
+   at exactly the latency it had.
+
+The other band keeps running throughout. Snapshots captured before the
+event stay valid, and a search in progress continues. If the event falls in
+a capture, the scheduler waits until both bands run again and captures both
+at a new common epoch ``E'``, the first one at least two ahead of the
+current epoch and of each band's ``R``, before it searches.
+
+Clocks and resets
+-----------------
+
+============ ========== ======================================== ===================================
+Clock        Frequency  Source                                   Contents
+============ ========== ======================================== ===================================
+clk_ref      10 MHz     board reference, PLL input pin, bank 2   epoch counter
+clk_engine   54 MHz     PLL A, VCO 540 MHz, CLKOS = VCO / 10     engine, bridge read sides
+clk_cfg      27 MHz     divider wrapper on clk_engine            engine register file
+clk_fe_l1    72 MHz     L1 forwarded clock, PCLK pair, bank 7    L1 receiver, bridge write side
+clk_fe_l2    56 MHz     L2 forwarded clock, PCLK pair, bank 6    L2 receiver, bridge write side
+clk_sdram    100 MHz    PLL B, VCO 600 MHz                       SDRAM controller (stub)
+clk_usb      60 MHz     FT232H CLKOUT, PCLK pin, bank 3          host bridge
+============ ========== ======================================== ===================================
+
+PLL A uses CLKI_DIV 1, CLKFB_DIV 27 with feedback on CLKOP at 270 MHz
+(CLKOP_DIV 2), and CLKOS_DIV 10. The automatic search of the ECP5 PLL
+tool settles on 53.33 MHz for this ratio, so the values are set by hand.
+On the FPGA, clk_cfg and the band clock gates keep ``clk_engine`` and hand
+an enable to the flops behind them, so every engine path is timed in one
+clock.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+============================ ============== ==================================================
+From                          To             Method
+============================ ============== ==================================================
+clk_fe_l1, clk_fe_l2          clk_engine     sample FIFO with gray pointers, 16 entries;
+                                             clock-alive toggle through two flops
+clk_ref                       clk_fe_l1/l2   epoch level captured with measured margin, epoch
+                                             number held stable for 1 ms
+clk_ref                       clk_engine     epoch toggle through two flops, number held
+                                             stable for 1 ms
+clk_engine                    clk_ref        EPOCH_ALIGN request as a toggle through two flops
+clk_engine                    clk_fe_l1/l2   band running level and retrain toggle through
+                                             two flops
+clk_usb                       clk_cfg        four-phase request and acknowledge, data held
+clk_engine                    clk_cfg        synchronous, by the divider enable
+============================ ============== ==================================================
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer. The reset button and the PLL lock reset
+every domain. No port accepts a transfer while the logic behind it is in
+reset, and every async FIFO resets as a unit.
+
+=================== =====================================================================
+Domain               What its reset alone does
+=================== =====================================================================
+clk_ref              Configuration only. The epoch numbering starts again from zero.
+clk_fe_l1, l2        The receiver loses its taps and framing and requests training when
+                     the reset ends. The bridge FIFO is reset on both sides. The engine
+                     sees the link untrained, holds the band and restarts it after training.
+clk_engine, clk_cfg  Every engine register returns to its reset value, the bands are held,
+                     captures and searches stop, the result queue is emptied, the bridge
+                     FIFOs are reset on both sides and both receivers retrain. A host
+                     soft reset (CONTROL bit 0) does the same after its write is
+                     acknowledged.
+clk_usb              The host bridge drops any partial request and waits for a sync byte.
+                     A register access in flight on the engine side completes there and
+                     its response is not sent.
+clk_sdram            The SDRAM stub returns to idle.
+=================== =====================================================================
+
+Budgets
+-------
+
+============================ ======== ====== ========
+Unit                          LUTs     EBR    MULT18
+============================ ======== ====== ========
+Receivers and bridges         1,200    2      0
+Channelizers (2)              12,000   12     48
+Slot processors (2)           7,000    4      16
+Snapshot units (28)           4,200    84     0
+Correlator                    11,500   20     50
+Scheduler and queue           3,000    2      0
+Trace and SDRAM               4,000    6      0
+Host bridge, registers        2,500    2      0
+Total                         45,400   132    116
+LFE5U-85F                     83,640   208    156
+============================ ======== ====== ========
+
+The correlator's multipliers are five complex twiddle multipliers in each
+FFT (20 each), four for the code product, four for the Doppler mixer and
+two for the power. Each channelizer has 16 FIR multipliers and two complex
+twiddle multipliers.
+
+The slot processor of L1 needs 28.672 M Farrow outputs and 7.875 M mixer
+operations per second, 36.55 M of its 54 M cycles (68%), and that of L2
+34.80 M (64%). The channelizer FIR computes one branch per cycle, 64 of the
+96 cycles per L1 block and 64 of 123.4 per L2 block.
+
+The trace records 36 MS/s and 28 MS/s of 16-bit samples, 1,024 Mb/s,
+against 3,200 Mb/s peak and about 2,240 Mb/s at 70% efficiency for the
+32-bit SDR SDRAM at 100 MHz. Each band's ring is 36/64 or 28/64 of the
+64 MB, so both hold 0.5 s.
+
+Pins and banks
+--------------
+
+Every port of the top level has its pin, bank and I/O standard in the pin
+plan (``doc/pinplan.rst``), which ``scripts/pinplan.py`` writes from the
+Trellis database together with ``constraints/capraia.lpf``. The front-end
+pairs sit on the left side in banks 7 (L1) and 6 (L2) at 2.5 V, the
+reference on a PLL input pin in bank 2, the USB FIFO, the reset button, the
+LEDs and the trigger output in bank 3, and the SDRAM in banks 0 and 1, all
+at 3.3 V.

@@ -1,0 +1,1 @@
+"""Bit-exact fixed-point and floating-point models of the Capraia-acq engine."""

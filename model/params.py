@@ -1,0 +1,130 @@
+"""Band constants, register map and engine settings."""
+
+from dataclasses import dataclass, field
+
+from model import gen_tables as _gen
+
+SLOTS = 28
+SLOTS_PER_BAND = _gen.SLOTS_PER_BAND
+BRANCHES = 64
+TAPS = 8
+PERIOD = 2048
+SNAPSHOT_LENGTH = 3 * PERIOD
+CODE_RATE = 511e3
+SAMPLE_RATE_OUT = 2.048e6
+
+CHAN_FIR_SHIFT = _gen.CHAN_FIR_SHIFT
+SLOT_MIX_SHIFT = _gen.SLOT_MIX_SHIFT
+FARROW_FRACTION_BITS = _gen.FARROW_FRACTION_BITS
+CODE_PRODUCT_SHIFT = _gen.CODE_PRODUCT_SHIFT
+
+
+@dataclass(frozen=True)
+class Band:
+    name: str
+    index: int
+    fs: float
+    K: int
+    samples_per_epoch: int
+    channel_spacing: float
+    c0: int
+    slot0_carrier: float
+    lo: float
+
+    @property
+    def channel_rate(self):
+        return self.fs / BRANCHES
+
+    def carrier(self, slot_k):
+        return self.slot0_carrier + slot_k * self.channel_spacing
+
+
+L1 = Band("L1", 0, 36e6, 1125, 36000, 562.5e3, _gen.C0, 1602.0e6, 1597.5e6)
+L2 = Band("L2", 1, 28e6, 875, 28000, 437.5e3, _gen.C0, 1246.0e6, 1242.5e6)
+BANDS = (L1, L2)
+
+
+def band(value):
+    """Band from a Band, its name ('L1', 'L2') or its index (0, 1)."""
+    if isinstance(value, Band):
+        return value
+    if isinstance(value, str):
+        for candidate in BANDS:
+            if candidate.name == value.upper():
+                return candidate
+    else:
+        return BANDS[int(value)]
+    raise ValueError("unknown band {!r}".format(value))
+
+
+def engine_slot(band_value, i):
+    return band(band_value).index * SLOTS_PER_BAND + i
+
+
+def doppler_increment(hertz):
+    """Doppler register value for a frequency in Hz."""
+    return int(round(hertz * 2 ** 32 / SAMPLE_RATE_OUT))
+
+
+def nco_frequency(hertz, band_value):
+    """Slot FREQ register value for a residual offset in Hz."""
+    return int(round(hertz * 2 ** 32 / band(band_value).channel_rate)) & 0xFFFFFFFF
+
+
+@dataclass
+class Config:
+    num_bins: int = _gen.NUM_BINS_DEFAULT
+    dop_first: int = _gen.DOPPLER_FIRST_DEFAULT
+    dop_step: int = _gen.DOPPLER_STEP_DEFAULT
+    pow_shift: int = _gen.POW_SHIFT_DEFAULT
+    sched_chan_l1: int = _gen.SCHED_CHAN_L1_DEFAULT
+    sched_chan_l2: int = _gen.SCHED_CHAN_L2_DEFAULT
+    sched_fwd: int = _gen.SCHED_FWD_DEFAULT
+    sched_inv: int = _gen.SCHED_INV_DEFAULT
+    gains: list = field(default_factory=lambda: [_gen.GAIN_DEFAULT] * SLOTS)
+    freq: list = field(default_factory=lambda: [0] * SLOTS)
+    phase: list = field(default_factory=lambda: [0] * SLOTS)
+    delay: list = field(default_factory=lambda: [0] * SLOTS)
+    bin_map: list = field(default_factory=lambda: _gen.bin_map_default() * 2)
+    slot_mask: int = _gen.SLOT_MASK_DEFAULT
+
+    def sched_chan(self, band_value):
+        return self.sched_chan_l1 if band(band_value).index == 0 else self.sched_chan_l2
+
+    def enabled(self, slot):
+        return bool((self.slot_mask >> slot) & 1)
+
+    def bin_frequency(self, bin_index):
+        increment = (self.dop_first + bin_index * self.dop_step) & 0xFFFFFFFF
+        if increment >= 1 << 31:
+            increment -= 1 << 32
+        return increment * SAMPLE_RATE_OUT / 2 ** 32
+
+
+# Register word addresses
+REGISTERS = {
+    "CONTROL": 0x002,
+    "CAPTURE": 0x010,
+    "SLOT_MASK": 0x011,
+    "NUM_BINS": 0x012,
+    "DOPPLER_FIRST": 0x013,
+    "DOPPLER_STEP": 0x014,
+    "POW_SHIFT": 0x015,
+    "SCHED_CHAN_L1": 0x016,
+    "SCHED_CHAN_L2": 0x017,
+    "SCHED_FWD": 0x018,
+    "SCHED_INV": 0x019,
+    "SLOT_BASE": 0x100,
+    "BIN_MAP_BASE": 0x180,
+}
+SLOT_FREQ = 0
+SLOT_BIAS_PHASE = 1
+SLOT_BIAS_DELAY = 2
+SLOT_GAIN = 3
+
+# Result flag bits
+RESULT_FLAG_FORWARD = 0
+RESULT_FLAG_CODE = 1
+RESULT_FLAG_INVERSE = 2
+RESULT_FLAG_POWER = 3
+RESULT_FLAG_REQUANT = 4

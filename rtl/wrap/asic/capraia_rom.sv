@@ -1,0 +1,27 @@
+// ROM wrapper, ASIC body
+
+module capraia_rom #(
+  parameter int    WIDTH = 18,
+  parameter int    DEPTH = 1024,
+  parameter string INIT_FILE = "",
+  parameter int    ADDR_WIDTH = $clog2(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  read_enable,
+  input  logic [ADDR_WIDTH-1:0] read_address,
+  output logic [WIDTH-1:0]      read_data
+);
+
+  // Behavioural stand-in for a ROM macro compiled from the same table file
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  initial $readmemh(INIT_FILE, memory);
+
+  always_ff @(posedge clk) begin
+    if (read_enable)
+      read_data <= memory[read_address];
+    else
+      read_data <= 'x;
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// Two-port RAM wrapper, FPGA body
+
+module capraia_ram_1r1w #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2048,
+  parameter int ADDR_WIDTH = $clog2(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  write_enable,
+  input  logic [ADDR_WIDTH-1:0] write_address,
+  input  logic [WIDTH-1:0]      write_data,
+  input  logic                  read_enable,
+  input  logic [ADDR_WIDTH-1:0] read_address,
+  output logic [WIDTH-1:0]      read_data
+);
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      memory[write_address] <= write_data;
+  end
+
+  // Callers never read the address written in the same cycle
+  always_ff @(posedge clk) begin
+    if (read_enable)
+      read_data <= memory[read_address];
+  end
+
+endmodule
