@@ -15,16 +15,16 @@ The FT232H runs in synchronous 245 FIFO mode at 60 MHz. The host sends
 requests and the bridge answers each one in order. Every multi-byte field
 is little-endian. Bytes before a request's sync byte are discarded.
 
-============= =============================================== ==================================================
+============== ================================================ =============================
 Command        Request bytes                                    Response bytes
-============= =============================================== ==================================================
+============== ================================================ =============================
 WRITE (0x01)   A5 01 addr[2] data[4]                            5A 01 status
 READ (0x02)    A5 02 addr[2]                                    5A 02 status data[4]
 READ_REPEAT    A5 03 addr[2] count[2]                           5A 03 data[4] x count, status
 (0x03)
 TRACE_DUMP     A5 04 start[4] length[4]                         5A 04 status
 (0x04)
-============= =============================================== ==================================================
+============== ================================================ =============================
 
 ``addr`` is the register's word address (12 bits used). READ_REPEAT reads
 the same address ``count`` times (1 to 65,535), which is how snapshots are
@@ -32,16 +32,16 @@ read from SNAP_DATA. Its status byte comes last and is the first error met.
 A word that failed reads as zero. An unknown command byte answers
 ``5A cmd 03`` and the bridge waits for the next sync byte.
 
-====== ============ =====================================================
+======= ============= ========================================================
 Status  Name          Meaning
-====== ============ =====================================================
+======= ============= ========================================================
 0x00    OK
 0x01    ADDRESS       no register at that address, or write to a read-only one
 0x02    BUSY          snapshot access while a capture or search runs
 0x03    COMMAND       unknown command byte
 0x04    UNSUPPORTED   trace dump (the trace is not built in this release)
 0x05    REJECTED      a CAPTURE that cannot be honoured (see CAPTURE)
-====== ============ =====================================================
+======= ============= ========================================================
 
 Register bus
 ------------
@@ -66,9 +66,9 @@ addresses answer ADDRESS.
 General
 ~~~~~~~
 
-======= ================ ==== ==========================================================
+======== ================= ===== ======================================================
 Address  Name              Type  Contents
-======= ================ ==== ==========================================================
+======== ================= ===== ======================================================
 0x000    ID                RO    0x43415051
 0x001    VERSION           RO    0x00010000
 0x002    CONTROL           WO    [0] soft reset, [1] restart L1, [2] restart L2,
@@ -93,14 +93,14 @@ Address  Name              Type  Contents
                                  product, [24:19] inverse FFT stages 0 to 5, [25] power
 0x008    REQUANT_FLAGS     W1C   [27:0] requantizer saturation, one bit per slot
 0x009    SCRATCH           RW    free for the host
-======= ================ ==== ==========================================================
+======== ================= ===== ======================================================
 
 Search
 ~~~~~~
 
-======= ================ ==== ==================== ============================================
+======== ================= ===== ==================== ============================================
 Address  Name              Type  Reset                Contents
-======= ================ ==== ==================== ============================================
+======== ================= ===== ==================== ============================================
 0x010    CAPTURE           WO                         [15:0] capture epoch E, starts a capture and
                                                       search
 0x011    SLOT_MASK         RW    0x0FFFFFFF           [27:0] slots to capture and search
@@ -114,7 +114,7 @@ Address  Name              Type  Reset                Contents
 0x019    SCHED_INV         RW    generated default    [11:0] inverse FFT shift schedule
 0x01A    CAPTURE_EPOCH     RO                         [15:0] epoch of the capture in progress or
                                                       last completed
-======= ================ ==== ==================== ============================================
+======== ================= ===== ==================== ============================================
 
 Result queue
 ~~~~~~~~~~~~
@@ -123,9 +123,9 @@ The queue holds one entry per searched slot, in search order. Reads show
 the head entry and RESULT_POP removes it. With the queue empty the result
 registers read as zero.
 
-======= ================ ==== ==========================================================
+======== ================= ===== ====================================================
 Address  Name              Type  Contents
-======= ================ ==== ==========================================================
+======== ================= ===== ====================================================
 0x020    RESULT_COUNT      RO    [5:0] entries in the queue
 0x021    RESULT_HEAD       RO    [4:0] slot, [12:8] flags (forward FFT, code product,
                                  inverse FFT, power, requantizer), [31:16] epoch E
@@ -134,21 +134,21 @@ Address  Name              Type  Contents
 0x024    RESULT_NOISE_LO   RO    noise sum [31:0]
 0x025    RESULT_NOISE_HI   RO    [15:0] noise sum [47:32]
 0x026    RESULT_POP        WO    any write removes the head entry
-======= ================ ==== ==========================================================
+======== ================= ===== ====================================================
 
 Links
 ~~~~~
 
-======= ================ ==== ==========================================================
+======== ================= ===== =======================================================
 Address  Name              Type  Contents
-======= ================ ==== ==========================================================
+======== ================= ===== =======================================================
 0x030    LINK_L1           RO    L1 receiver status (see below)
 0x031    LINK_COUNTS_L1    RO    [15:0] clock losses, [31:16] index slips
 0x032    LINK_L2           RO    L2 receiver status
 0x033    LINK_COUNTS_L2    RO    as LINK_COUNTS_L1 for L2
 0x034    EPOCH_ALIGN       RW    [2:0] reference cycles (0 to 4) by which the next epoch
                                  is lengthened, applied once per write
-======= ================ ==== ==========================================================
+======== ================= ===== =======================================================
 
 LINK_Lx: [0] trained, [1] clock alive, [2] training request asserted,
 [3] epoch capture on the falling edge, [11:4] epoch margin in 1/36 (L1) or
@@ -158,24 +158,24 @@ within its 36 (L1) or 28 (L2) cycle group, [31:24] delay tap of pair 0.
 Snapshots
 ~~~~~~~~~
 
-======= ================ ==== ==========================================================
+======== ================= ===== ======================================================
 Address  Name              Type  Contents
-======= ================ ==== ==========================================================
+======== ================= ===== ======================================================
 0x040    SNAP_ADDRESS      RW    [12:0] sample address n, [20:16] slot
 0x041    SNAP_DATA         RO    samples n to n+3, one byte each from [7:0] up, each
                                  byte {I[3:0], Q[3:0]}. The address then advances by 4
                                  and wraps at 6,144. Addresses past 6,143 read as zero.
-======= ================ ==== ==========================================================
+======== ================= ===== ======================================================
 
 Trace
 ~~~~~
 
-======= ================ ==== ==========================================================
+======== ================= ===== =============================================
 Address  Name              Type  Contents
-======= ================ ==== ==========================================================
+======== ================= ===== =============================================
 0x050    TRACE_CONTROL     RW    reserved, reads as written
 0x051    TRACE_STATUS      RO    zero (the trace is not built in this release)
-======= ================ ==== ==========================================================
+======== ================= ===== =============================================
 
 Slot settings
 ~~~~~~~~~~~~~
@@ -183,24 +183,25 @@ Slot settings
 Slot ``s`` (0 to 27) has four words at ``0x100 + 4 s`` and its bin map word
 at ``0x180 + s``. FREQ, BIAS_PHASE, BIAS_DELAY and BIN_MAP are shadowed and
 take effect at the band's next restart. GAIN takes effect at the next
-capture.
+capture. BIN_MAP of engine slot ``s`` resets to ``(-(8 + k)) mod 64`` with
+``k = (s mod 14) - 7``, so slots 0 to 13 of each band read bins 63 down to 50.
 
-============ ============ ==== ========= ===============================================
-Address       Name          Type  Reset     Contents
-============ ============ ==== ========= ===============================================
-0x100 + 4 s   FREQ          RW    0         NCO frequency, 2^32 per channel sample rate
-0x101 + 4 s   BIAS_PHASE    RW    0         NCO phase at the restart, 2^32 per turn
-0x102 + 4 s   BIAS_DELAY    RW    0         [13:0] delay in 1/4096 channel sample
-0x103 + 4 s   GAIN          RW    generated [3:0] requantizer shift
-0x180 + s     BIN_MAP       RW    (-(8 + k)) mod 64   [5:0] channelizer bin of slot s
-============ ============ ==== ========= ===============================================
+============= ============= ===== ============== ===========================================
+Address       Name          Type  Reset          Contents
+============= ============= ===== ============== ===========================================
+0x100 + 4 s   FREQ          RW    0              NCO frequency, 2^32 per channel sample rate
+0x101 + 4 s   BIAS_PHASE    RW    0              NCO phase at the restart, 2^32 per turn
+0x102 + 4 s   BIAS_DELAY    RW    0              [13:0] delay in 1/4096 channel sample
+0x103 + 4 s   GAIN          RW    5              [3:0] requantizer shift
+0x180 + s     BIN_MAP       RW    see below      [5:0] channelizer bin of slot s
+============= ============= ===== ============== ===========================================
 
 Requests that meet
 ------------------
 
-================================== ===================================================
+==================================== =================================================
 Case                                 Outcome
-================================== ===================================================
+==================================== =================================================
 Search register write during a       Accepted. NUM_BINS, DOPPLER_*, POW_SHIFT,
 capture or search                    SCHED_FWD, SCHED_INV and SLOT_MASK are latched
                                      at CAPTURE, so the running search is unchanged.
@@ -209,8 +210,8 @@ while a band runs                    unchanged until its next restart.
 Snapshot read during a capture or    SNAP_DATA answers BUSY and the address does not
 search                               advance. SNAP_ADDRESS writes are accepted.
 CAPTURE with E less than 2 epochs    REJECTED. Also REJECTED when either band is not
-ahead, or during a capture or search running or has R > E - 2, and BUSY while a
-                                     capture or search runs.
+ahead                                running or has R > E - 2. During a capture or
+                                     search every CAPTURE answers BUSY.
 CAPTURE written as an epoch passes   The check uses the epoch number of the same
                                      engine cycle. The bands' streams lag the
                                      reference counter, so an accepted E has not
@@ -228,4 +229,4 @@ same cycle, W1C write of a flag      write never clears a flag set in the same c
 set in that cycle
 RESULT_POP with the queue empty      Ignored.
 Result written as the host pops      Both happen. The pop removes the old head.
-================================== ===================================================
+==================================== =================================================

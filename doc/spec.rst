@@ -499,24 +499,25 @@ Generated tables
 ``python3 -m model.gen_tables --check`` to confirm that the committed files
 match a fresh run.
 
-=================== ============ ===================================================
-File                 Words         Contents
-=================== ============ ===================================================
-chan_proto.mem       512 x 18      prototype lowpass ``h[0..511]``
-chan_twiddle.mem     64 x 36       ``W_64^k``, ``k = 0..63``, ``{re, im}``
-chan_twiddle_s0.mem  64 x 36       64-point stage 0, ``W_64^m``, ``m = 0..63``
-chan_twiddle_s1.mem  16 x 36       64-point stage 1, ``W_16^m``, ``m = 0..15``
-slot_nco.mem         1024 x 36     slot NCO ``{cos_t, sin_t}``
-doppler_nco.mem      1024 x 28     Doppler ``{dcos, dsin}``
-corr_twiddle.mem     2048 x 36     ``W_2048^k``, ``k = 0..2047``, ``{re, im}``
-corr_twiddle_s0.mem  2048 x 36     2,048-point stage 0, ``W_2048^m``
-corr_twiddle_s1.mem  512 x 36      2,048-point stage 1, ``W_512^m``
-corr_twiddle_s2.mem  128 x 36      2,048-point stage 2, ``W_128^m``
-corr_twiddle_s3.mem  32 x 36       2,048-point stage 3, ``W_32^m``
-corr_twiddle_s4.mem  8 x 36        2,048-point stage 4, ``W_8^m``
-code_spectrum.mem    2048 x 36     ``C[r]`` in bit-reversed order, ``{re, im}``
-farrow.mem           4 x 4 x 8     Catmull-Rom Farrow matrix, doubled
-=================== ============ ===================================================
+====================== ========== =======================================================
+File                   Words      Contents
+====================== ========== =======================================================
+chan_proto.mem         512 x 18   prototype lowpass ``h[0..511]``
+chan_proto_branch.mem  64 x 144   ``h`` by branch, word ``p`` = ``{h[448+p], ..., h[p]}``
+chan_twiddle.mem       64 x 36    ``W_64^k``, ``k = 0..63``, ``{re, im}``
+chan_twiddle_s0.mem    64 x 36    64-point stage 0, ``W_64^m``, ``m = 0..63``
+chan_twiddle_s1.mem    16 x 36    64-point stage 1, ``W_16^m``, ``m = 0..15``
+slot_nco.mem           1024 x 36  slot NCO ``{cos_t, sin_t}``
+doppler_nco.mem        1024 x 28  Doppler ``{dcos, dsin}``
+corr_twiddle.mem       2048 x 36  ``W_2048^k``, ``k = 0..2047``, ``{re, im}``
+corr_twiddle_s0.mem    2048 x 36  2,048-point stage 0, ``W_2048^m``
+corr_twiddle_s1.mem    512 x 36   2,048-point stage 1, ``W_512^m``
+corr_twiddle_s2.mem    128 x 36   2,048-point stage 2, ``W_128^m``
+corr_twiddle_s3.mem    32 x 36    2,048-point stage 3, ``W_32^m``
+corr_twiddle_s4.mem    8 x 36     2,048-point stage 4, ``W_8^m``
+code_spectrum.mem      2048 x 36  ``C[r]`` in bit-reversed order, ``{re, im}``
+farrow.mem             4 x 4 x 8  Catmull-Rom Farrow matrix, doubled
+====================== ========== =======================================================
 
 Each file starts with two ``//`` comment lines, which ``$readmemh`` skips,
 and then holds one hexadecimal two's complement word per line. A complex

@@ -130,6 +130,7 @@ CHAN_STAGE_SPANS = [64, 16]
 
 TABLE_FILES = {
     "CHAN_PROTO_FILE": "chan_proto.mem",
+    "CHAN_PROTO_BRANCH_FILE": "chan_proto_branch.mem",
     "CHAN_TWIDDLE_FILE": "chan_twiddle.mem",
     "SLOT_NCO_FILE": "slot_nco.mem",
     "DOPPLER_NCO_FILE": "doppler_nco.mem",
@@ -206,6 +207,17 @@ def generate_files():
     files["chan_proto.mem"] = _mem_text(
         "prototype lowpass h[0..511], s18, Kaiser beta {}".format(KAISER_BETA),
         [_hex(v, 18) for v in h])
+
+    # Pack the eight taps of each polyphase branch into one word for the parallel FIR
+    branch_words = []
+    for branch in range(64):
+        word = 0
+        for tap in range(8):
+            word |= (int(h[64 * tap + branch]) & ((1 << 18) - 1)) << (18 * tap)
+        branch_words.append(format(word, "036x"))
+    files["chan_proto_branch.mem"] = _mem_text(
+        "prototype lowpass by branch, word p = {h[448 + p], ..., h[64 + p], h[p]}, s18 each",
+        branch_words)
 
     re, im = twiddles(64)
     files["chan_twiddle.mem"] = _mem_text("W_64^k, k = 0..63, {re s18, im s18}", _complex_words(re, im, 18))

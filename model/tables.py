@@ -95,4 +95,9 @@ def load(gen_dir=None):
         for span, stage in zip(spans, stages):
             if not np.array_equal(stage, full[:: len(full) // span]):
                 raise ValueError("per-stage twiddle file for span {} disagrees with the full table".format(span))
+
+    # Check that the branch-packed prototype the RTL reads holds the same taps
+    branches = read_mem(directory / "chan_proto_branch.mem", 18, 8)
+    if branches.shape != (64, 8) or not np.array_equal(branches[:, ::-1].T.reshape(-1), tables.h):
+        raise ValueError("chan_proto_branch.mem disagrees with chan_proto.mem")
     return tables

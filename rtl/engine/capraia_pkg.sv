@@ -2,6 +2,9 @@
 
 package capraia_pkg;
 
+  // Units import only some of these names, so unused ones are not a lint fault
+  /* verilator lint_off UNUSEDPARAM */
+
   // Bands and slots
   localparam int BANDS           = 2;
   localparam int SLOTS_PER_BAND  = 14;
@@ -126,5 +129,7 @@ package capraia_pkg;
   localparam logic [7:0] STATUS_COMMAND     = 8'h03;
   localparam logic [7:0] STATUS_UNSUPPORTED = 8'h04;
   localparam logic [7:0] STATUS_REJECTED    = 8'h05;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,235 @@
+// Band controller
+
+module capraia_band_control
+  import capraia_pkg::*;
+#(
+  parameter int BAND = 0
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  // Sample stream from the speed bridge
+  input  logic                   sample_valid,
+  input  logic [7:0]             sample_i,
+  input  logic [7:0]             sample_q,
+  input  logic                   sample_epoch,
+  input  logic [15:0]            sample_epoch_number,
+
+  // Link state
+  input  logic                   link_trained,
+  input  logic                   link_clock_lost,
+  input  logic                   link_overflow,
+  input  logic                   link_slip,
+  input  logic                   link_margin_low,
+  input  logic                   link_capture_changed,
+  output logic                   retrain_request,
+
+  // Host requests, one-cycle pulses
+  input  logic                   host_restart,
+  input  logic                   host_retrain,
+
+  // Shadowed settings from the register file
+  input  logic [13:0][31:0]      shadow_freq,
+  input  logic [13:0][31:0]      shadow_bias_phase,
+  input  logic [13:0][13:0]      shadow_bias_delay,
+  input  logic [13:0][5:0]       shadow_bin_map,
+  input  logic [5:0]             shadow_sched_chan,
+
+  // Scheduler abort of this band's capture
+  input  logic                   scheduler_abort,
+
+  // Band datapath
+  output logic                   gate_enable,
+  output logic                   band_restart,
+  output logic                   band_in_valid,
+  output logic [7:0]             band_in_i,
+  output logic [7:0]             band_in_q,
+  output logic [13:0][31:0]      band_freq,
+  output logic [13:0][31:0]      band_bias_phase,
+  output logic [13:0][13:0]      band_bias_delay,
+  output logic [13:0][5:0]       band_bin_map,
+  output logic [5:0]             band_sched_chan,
+  output logic                   band_capture_abort,
+
+  // State for the scheduler and the register file
+  output band_state_t            state,
+  output logic [15:0]            restart_epoch,
+  output logic                   event_clock_lost,
+  output logic                   event_index_slip,
+  output logic                   event_overflow,
+  output logic                   event_margin_low,
+  output logic                   event_capture_changed,
+  output logic [15:0]            clock_loss_count,
+  output logic [15:0]            slip_count
+);
+
+  localparam int SAMPLES_PER_EPOCH = (BAND == BAND_L1) ? SAMPLES_PER_EPOCH_L1 : SAMPLES_PER_EPOCH_L2;
+
+  logic        clock_lost_previous;
+  logic        trained_seen_low;
+  logic [15:0] index_epochs;
+  logic [15:0] index_samples;
+  logic        stage1_valid;
+  logic [7:0]  stage1_i;
+  logic [7:0]  stage1_q;
+
+  band_state_t state_next;
+  logic        clock_lost_rise;
+  logic        index_mismatch;
+  logic        hold_event;
+  logic        restart_now;
+  logic        leave_running;
+  logic        retrain_now;
+
+  // Detect events
+  assign clock_lost_rise = link_clock_lost && !clock_lost_previous;
+
+  assign index_mismatch = state == BAND_RUNNING && sample_valid && sample_epoch &&
+                          (index_samples != '0 || index_epochs != sample_epoch_number - restart_epoch);
+
+  assign hold_event = clock_lost_rise || link_overflow || link_slip || index_mismatch;
+
+  assign retrain_now = hold_event || host_retrain;
+
+  assign restart_now = state == BAND_ARMED && !retrain_now && link_trained && !link_clock_lost &&
+                       sample_valid && sample_epoch && !sample_epoch_number[0];
+
+  // Next state
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      BAND_HELD:
+        if (!retrain_now && trained_seen_low && link_trained && !link_clock_lost)
+          state_next = BAND_ARMED;
+      BAND_ARMED:
+        if (retrain_now || !link_trained || link_clock_lost)
+          state_next = BAND_HELD;
+        else if (restart_now)
+          state_next = BAND_RUNNING;
+      BAND_RUNNING:
+        if (retrain_now || !link_trained || link_clock_lost)
+          state_next = BAND_HELD;
+        else if (host_restart)
+          state_next = BAND_ARMED;
+      default:
+        state_next = BAND_HELD;
+    endcase
+  end
+
+  assign leave_running = state == BAND_RUNNING && state_next != BAND_RUNNING;
+
+  // Band state
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state               <= BAND_HELD;
+      clock_lost_previous <= 1'b0;
+      trained_seen_low    <= 1'b1;
+      retrain_request     <= 1'b0;
+      restart_epoch       <= '0;
+    end else begin
+      state               <= state_next;
+      clock_lost_previous <= link_clock_lost;
+      retrain_request     <= retrain_now;
+      if (restart_now)
+        restart_epoch <= sample_epoch_number;
+
+      // Require the receiver to drop trained after every retrain request so a
+      // stale trained level never arms the band before training has started
+      if (retrain_now)
+        trained_seen_low <= 1'b0;
+      else if (!link_trained)
+        trained_seen_low <= 1'b1;
+    end
+  end
+
+  // Keep the gate open for one cycle after leaving running so the band sees the abort
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      gate_enable        <= 1'b0;
+      band_restart       <= 1'b0;
+      band_capture_abort <= 1'b0;
+    end else begin
+      gate_enable        <= state_next == BAND_RUNNING || leave_running;
+      band_restart       <= restart_now;
+      band_capture_abort <= leave_running || (scheduler_abort && state == BAND_RUNNING);
+    end
+  end
+
+  // Count the sample index since the restart as whole epochs and samples
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      index_epochs  <= '0;
+      index_samples <= '0;
+    end else if (restart_now) begin
+      index_epochs  <= '0;
+      index_samples <= 16'd1;
+    end else if (state == BAND_RUNNING && sample_valid) begin
+      if (index_samples == 16'(SAMPLES_PER_EPOCH - 1)) begin
+        index_samples <= '0;
+        index_epochs  <= index_epochs + 16'd1;
+      end else begin
+        index_samples <= index_samples + 16'd1;
+      end
+    end
+  end
+
+  // Delay samples two cycles so the restart reaches the band one cycle ahead of index zero
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1_valid  <= 1'b0;
+      band_in_valid <= 1'b0;
+    end else begin
+      stage1_valid  <= sample_valid && (restart_now || (state == BAND_RUNNING && state_next == BAND_RUNNING));
+      band_in_valid <= stage1_valid && state == BAND_RUNNING && state_next == BAND_RUNNING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_i  <= sample_i;
+    stage1_q  <= sample_q;
+    band_in_i <= stage1_i;
+    band_in_q <= stage1_q;
+  end
+
+  // Load the shadowed settings at the restart
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      band_freq       <= '0;
+      band_bias_phase <= '0;
+      band_bias_delay <= '0;
+      band_bin_map    <= capraia_tables_pkg::BIN_MAP_DEFAULT;
+      band_sched_chan <= (BAND == BAND_L1) ? capraia_tables_pkg::SCHED_CHAN_L1_DEFAULT
+                                           : capraia_tables_pkg::SCHED_CHAN_L2_DEFAULT;
+    end else if (restart_now) begin
+      band_freq       <= shadow_freq;
+      band_bias_phase <= shadow_bias_phase;
+      band_bias_delay <= shadow_bias_delay;
+      band_bin_map    <= shadow_bin_map;
+      band_sched_chan <= shadow_sched_chan;
+    end
+  end
+
+  // Report events and count losses and slips
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      event_clock_lost      <= 1'b0;
+      event_index_slip      <= 1'b0;
+      event_overflow        <= 1'b0;
+      event_margin_low      <= 1'b0;
+      event_capture_changed <= 1'b0;
+      clock_loss_count      <= '0;
+      slip_count            <= '0;
+    end else begin
+      event_clock_lost      <= clock_lost_rise;
+      event_index_slip      <= index_mismatch || link_slip;
+      event_overflow        <= link_overflow;
+      event_margin_low      <= link_margin_low;
+      event_capture_changed <= link_capture_changed;
+      if (clock_lost_rise)
+        clock_loss_count <= clock_loss_count + 16'd1;
+      if (index_mismatch || link_slip)
+        slip_count <= slip_count + 16'd1;
+    end
+  end
+
+endmodule

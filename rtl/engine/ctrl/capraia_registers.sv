@@ -1,0 +1,622 @@
+// Engine register file
+
+module capraia_registers
+  import capraia_pkg::*;
+#(
+  parameter int SNAP_READ_LATENCY = 6
+) (
+  input  logic                  clk,
+  input  logic                  cfg_clk,
+  input  logic                  cfg_enable,
+  input  logic                  reset_n,
+
+  // Register port, cfg domain
+  input  logic                  reg_request,
+  input  logic                  reg_write,
+  input  logic [11:0]           reg_address,
+  input  logic [31:0]           reg_write_data,
+  output logic                  reg_acknowledge,
+  output logic [31:0]           reg_read_data,
+  output logic [7:0]            reg_status,
+
+  // Engine status, clk domain levels
+  input  logic [15:0]           epoch_number,
+  input  band_state_t [1:0]     band_state,
+  input  logic [1:0][15:0]      restart_epoch,
+  input  logic [1:0]            link_trained,
+  input  logic [1:0]            link_clock_lost,
+  input  logic [1:0][31:0]      link_status,
+  input  logic [1:0][15:0]      clock_loss_count,
+  input  logic [1:0][15:0]      slip_count,
+  input  logic [2:0]            scheduler_state,
+  input  logic                  scheduler_idle,
+  input  logic [15:0]           capture_epoch,
+  input  logic [5:0]            result_count,
+  input  logic [4:0]            head_slot,
+  input  logic [4:0]            head_flags,
+  input  logic [15:0]           head_epoch,
+  input  logic [25:0]           head_peak,
+  input  logic [10:0]           head_phase,
+  input  logic [5:0]            head_bin,
+  input  logic [47:0]           head_noise,
+
+  // Flag events, clk domain pulses
+  input  logic [1:0][5:0]       band_events,
+  input  logic [25:0]           overflow_events,
+  input  logic [27:0]           requant_events,
+  output logic                  flags_pending,
+
+  // Settings, cfg domain
+  output logic [27:0]           slot_mask,
+  output logic [5:0]            num_bins,
+  output logic [31:0]           doppler_first,
+  output logic [31:0]           doppler_step,
+  output logic [4:0]            pow_shift,
+  output logic [1:0][5:0]       sched_chan,
+  output logic [11:0]           sched_fwd,
+  output logic [11:0]           sched_inv,
+  output logic [27:0][31:0]     freq,
+  output logic [27:0][31:0]     bias_phase,
+  output logic [27:0][13:0]     bias_delay,
+  output logic [27:0][3:0]      gain,
+  output logic [27:0][5:0]      bin_map,
+
+  // Commands to the engine, clk domain pulses
+  output logic                  capture_request,
+  output logic [15:0]           capture_request_epoch,
+  input  logic [7:0]            capture_status,
+  output logic                  abort_request,
+  output logic                  pop_request,
+  output logic [1:0]            restart_request,
+  output logic [1:0]            retrain_request,
+  output logic                  epoch_align_request,
+  output logic [2:0]            epoch_align_cycles,
+  output logic                  soft_reset,
+
+  // Host side of the snapshot read port, clk domain
+  output logic                  snap_read_active,
+  output logic                  snap_read_enable,
+  output logic [4:0]            snap_read_slot,
+  output logic [12:0]           snap_read_address,
+  input  logic [7:0]            snap_read_data
+);
+
+  typedef enum logic [2:0] {
+    COMMAND_CAPTURE,
+    COMMAND_CONTROL,
+    COMMAND_POP,
+    COMMAND_ALIGN,
+    COMMAND_SNAPSHOT
+  } command_t;
+
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_MIRROR,
+    ACCESS_WAIT,
+    ACCESS_DONE
+  } access_state_t;
+
+  typedef enum logic [1:0] {
+    EXECUTE_IDLE,
+    EXECUTE_ANSWER,
+    EXECUTE_SNAPSHOT
+  } execute_state_t;
+
+  // cfg domain state
+  access_state_t  access_state;
+  logic [31:0]    scratch;
+  logic [31:0]    trace_control;
+  logic [2:0]     epoch_align;
+  logic [12:0]    snap_address;
+  logic [4:0]     snap_slot;
+  logic [1:0][5:0] events;
+  logic [25:0]    overflow;
+  logic [27:0]    requant_flags;
+  logic           command_toggle;
+  command_t       command_code;
+  logic [31:0]    command_data;
+  logic           soft_reset_pending;
+  logic           soft_reset_toggle;
+
+  // clk domain state
+  execute_state_t execute_state;
+  logic           response_toggle;
+  logic [7:0]     response_status;
+  logic [31:0]    response_data;
+  logic           soft_reset_seen;
+  logic [1:0][5:0] band_events_held;
+  logic [25:0]    overflow_events_held;
+  logic [27:0]    requant_events_held;
+
+  // Stretch flag events over two engine cycles so that exactly one cfg edge sees
+  // each, whichever phase the divider has against the event
+  logic [1:0][5:0] band_events_set;
+  logic [25:0]     overflow_events_set;
+  logic [27:0]     requant_events_set;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      band_events_held     <= '0;
+      overflow_events_held <= '0;
+      requant_events_held  <= '0;
+    end else begin
+      band_events_held     <= band_events;
+      overflow_events_held <= overflow_events;
+      requant_events_held  <= requant_events;
+    end
+  end
+
+  assign band_events_set     = band_events | band_events_held;
+  assign overflow_events_set = overflow_events | overflow_events_held;
+  assign requant_events_set  = requant_events | requant_events_held;
+
+  // Decode the address
+  logic        address_known;
+  logic        address_writable;
+  logic        address_command;
+  command_t    address_command_code;
+  logic [31:0] read_value;
+  logic [4:0]  slot_index;
+  logic [11:0] slot_offset;
+  logic [11:0] bin_offset;
+  logic        in_slot_space;
+  logic        in_bin_space;
+
+  assign slot_offset   = reg_address - REG_SLOT_BASE;
+  assign bin_offset    = reg_address - REG_BIN_MAP_BASE;
+  assign in_slot_space = reg_address >= REG_SLOT_BASE && slot_offset < 12'(4 * SLOTS);
+  assign in_bin_space  = reg_address >= REG_BIN_MAP_BASE && bin_offset < 12'(SLOTS);
+  assign slot_index    = in_slot_space ? slot_offset[6:2] : bin_offset[4:0];
+
+  always_comb begin
+    address_known        = 1'b1;
+    address_writable     = 1'b0;
+    address_command      = 1'b0;
+    address_command_code = COMMAND_CONTROL;
+    read_value           = '0;
+
+    unique case (reg_address)
+      REG_ID:              read_value = ID_VALUE;
+      REG_VERSION:         read_value = VERSION_VALUE;
+      REG_CONTROL: begin
+        address_command = 1'b1;
+        address_command_code = COMMAND_CONTROL;
+      end
+      REG_STATUS:          read_value = {capture_epoch, 4'd0, ~link_clock_lost, link_trained,
+                                         result_count != '0, scheduler_state,
+                                         band_state[1], band_state[0]};
+      REG_EPOCH:           read_value = {16'd0, epoch_number};
+      REG_RESTART_EPOCH:   read_value = {restart_epoch[1], restart_epoch[0]};
+      REG_EVENTS: begin
+        address_writable = 1'b1;
+        read_value = {16'd0, 2'd0, events[1], 2'd0, events[0]};
+      end
+      REG_OVERFLOW: begin
+        address_writable = 1'b1;
+        read_value = {6'd0, overflow};
+      end
+      REG_REQUANT_FLAGS: begin
+        address_writable = 1'b1;
+        read_value = {4'd0, requant_flags};
+      end
+      REG_SCRATCH: begin
+        address_writable = 1'b1;
+        read_value = scratch;
+      end
+      REG_CAPTURE: begin
+        address_command = 1'b1;
+        address_command_code = COMMAND_CAPTURE;
+      end
+      REG_SLOT_MASK: begin
+        address_writable = 1'b1;
+        read_value = {4'd0, slot_mask};
+      end
+      REG_NUM_BINS: begin
+        address_writable = 1'b1;
+        read_value = {26'd0, num_bins};
+      end
+      REG_DOPPLER_FIRST: begin
+        address_writable = 1'b1;
+        read_value = doppler_first;
+      end
+      REG_DOPPLER_STEP: begin
+        address_writable = 1'b1;
+        read_value = doppler_step;
+      end
+      REG_POW_SHIFT: begin
+        address_writable = 1'b1;
+        read_value = {27'd0, pow_shift};
+      end
+      REG_SCHED_CHAN_L1: begin
+        address_writable = 1'b1;
+        read_value = {26'd0, sched_chan[0]};
+      end
+      REG_SCHED_CHAN_L2: begin
+        address_writable = 1'b1;
+        read_value = {26'd0, sched_chan[1]};
+      end
+      REG_SCHED_FWD: begin
+        address_writable = 1'b1;
+        read_value = {20'd0, sched_fwd};
+      end
+      REG_SCHED_INV: begin
+        address_writable = 1'b1;
+        read_value = {20'd0, sched_inv};
+      end
+      REG_CAPTURE_EPOCH:   read_value = {16'd0, capture_epoch};
+      REG_RESULT_COUNT:    read_value = {26'd0, result_count};
+      REG_RESULT_HEAD:     read_value = {head_epoch, 3'd0, head_flags, 3'd0, head_slot};
+      REG_RESULT_PEAK:     read_value = {6'd0, head_peak};
+      REG_RESULT_POSITION: read_value = {10'd0, head_bin, 5'd0, head_phase};
+      REG_RESULT_NOISE_LO: read_value = head_noise[31:0];
+      REG_RESULT_NOISE_HI: read_value = {16'd0, head_noise[47:32]};
+      REG_RESULT_POP: begin
+        address_command = 1'b1;
+        address_command_code = COMMAND_POP;
+      end
+      REG_LINK_L1:         read_value = link_status[0];
+      REG_LINK_COUNTS_L1:  read_value = {slip_count[0], clock_loss_count[0]};
+      REG_LINK_L2:         read_value = link_status[1];
+      REG_LINK_COUNTS_L2:  read_value = {slip_count[1], clock_loss_count[1]};
+      REG_EPOCH_ALIGN: begin
+        address_command = 1'b1;
+        address_command_code = COMMAND_ALIGN;
+        read_value = {29'd0, epoch_align};
+      end
+      REG_SNAP_ADDRESS: begin
+        address_writable = 1'b1;
+        read_value = {11'd0, snap_slot, 3'd0, snap_address};
+      end
+      REG_SNAP_DATA: begin
+        address_command_code = COMMAND_SNAPSHOT;
+      end
+      REG_TRACE_CONTROL: begin
+        address_writable = 1'b1;
+        read_value = trace_control;
+      end
+      REG_TRACE_STATUS:    read_value = '0;
+      default:
+        if (in_slot_space || in_bin_space)
+          address_writable = 1'b1;
+        else
+          address_known = 1'b0;
+    endcase
+  end
+
+  // Start an access on a new request
+  logic access_start;
+  logic write_now;
+  logic clear_events;
+  logic clear_overflow;
+  logic clear_requant;
+  logic response_arrived;
+
+  assign access_start     = access_state == ACCESS_IDLE && reg_request;
+  assign write_now        = access_start && reg_write && address_writable;
+  assign clear_events     = write_now && reg_address == REG_EVENTS;
+  assign clear_overflow   = write_now && reg_address == REG_OVERFLOW;
+  assign clear_requant    = write_now && reg_address == REG_REQUANT_FLAGS;
+  assign response_arrived = response_toggle == command_toggle;
+
+  // Serve host reads of slot words from a RAM copy, because a read multiplexer
+  // over the 140 shadow words costs about 1,600 LUTs. A word not written since
+  // reset reads as its reset value, since the RAM itself is not reset.
+  logic        slot_word;
+  logic [7:0]  mirror_address;
+  logic [31:0] mirror_write_data;
+  logic [31:0] mirror_read_data;
+  logic [31:0] mirror_default;
+  logic [255:0] mirror_written;
+
+  assign slot_word      = in_slot_space || in_bin_space;
+  assign mirror_address = reg_address[7:0];
+
+  always_comb begin
+    mirror_write_data = reg_write_data;
+    mirror_default    = '0;
+    if (in_bin_space) begin
+      mirror_write_data = {26'd0, reg_write_data[5:0]};
+      mirror_default    = {26'd0, capraia_tables_pkg::BIN_MAP_DEFAULT[bin_offset[4:0] % 5'(SLOTS_PER_BAND)]};
+    end else if (slot_offset[1:0] == 2'(SLOT_BIAS_DELAY)) begin
+      mirror_write_data = {18'd0, reg_write_data[13:0]};
+    end else if (slot_offset[1:0] == 2'(SLOT_GAIN)) begin
+      mirror_write_data = {28'd0, reg_write_data[3:0]};
+      mirror_default    = {28'd0, capraia_tables_pkg::GAIN_DEFAULT};
+    end
+  end
+
+  capraia_ram_1r1w #(
+    .WIDTH (32),
+    .DEPTH (256)
+  ) u_slot_mirror (
+    .clk           (cfg_clk),
+    .write_enable  (cfg_enable && write_now && slot_word),
+    .write_address (mirror_address),
+    .write_data    (mirror_write_data),
+    .read_enable   (cfg_enable && access_start && !reg_write && slot_word),
+    .read_address  (mirror_address),
+    .read_data     (mirror_read_data)
+  );
+
+  always_ff @(posedge cfg_clk or negedge reset_n) begin
+    if (!reset_n)
+      mirror_written <= '0;
+    else if (cfg_enable && write_now && slot_word)
+      mirror_written[mirror_address] <= 1'b1;
+  end
+
+  // Handshake and commands
+  always_ff @(posedge cfg_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      access_state       <= ACCESS_IDLE;
+      reg_acknowledge    <= 1'b0;
+      reg_read_data      <= '0;
+      reg_status         <= STATUS_OK;
+      command_toggle     <= 1'b0;
+      command_code       <= COMMAND_CONTROL;
+      command_data       <= '0;
+      soft_reset_pending <= 1'b0;
+      soft_reset_toggle  <= 1'b0;
+    end else if (cfg_enable) begin
+      unique case (access_state)
+        ACCESS_IDLE:
+          if (reg_request) begin
+            if (address_known && ((reg_write && address_command) || (!reg_write && reg_address == REG_SNAP_DATA))) begin
+              command_toggle <= ~command_toggle;
+              command_code   <= address_command_code;
+              command_data   <= reg_write_data;
+              if (reg_write && reg_address == REG_CONTROL && reg_write_data[CONTROL_SOFT_RESET])
+                soft_reset_pending <= 1'b1;
+              access_state   <= ACCESS_WAIT;
+            end else if (address_known && !reg_write && slot_word) begin
+              access_state <= ACCESS_MIRROR;
+            end else begin
+              reg_read_data   <= reg_write ? 32'd0 : read_value;
+              reg_status      <= (!address_known || (reg_write && !address_writable)) ? STATUS_ADDRESS : STATUS_OK;
+              reg_acknowledge <= 1'b1;
+              access_state    <= ACCESS_DONE;
+            end
+          end
+
+        ACCESS_MIRROR: begin
+          reg_read_data   <= mirror_written[mirror_address] ? mirror_read_data : mirror_default;
+          reg_status      <= STATUS_OK;
+          reg_acknowledge <= 1'b1;
+          access_state    <= ACCESS_DONE;
+        end
+
+        ACCESS_WAIT:
+          if (response_arrived) begin
+            reg_read_data   <= response_data;
+            reg_status      <= response_status;
+            reg_acknowledge <= 1'b1;
+            access_state    <= ACCESS_DONE;
+          end
+
+        ACCESS_DONE:
+          if (!reg_request) begin
+            reg_acknowledge <= 1'b0;
+            access_state    <= ACCESS_IDLE;
+
+            // Send the soft reset only once the handshake is over, so the
+            // request is not performed again after the reset
+            if (soft_reset_pending) begin
+              soft_reset_pending <= 1'b0;
+              soft_reset_toggle  <= ~soft_reset_toggle;
+            end
+          end
+
+        default:
+          access_state <= ACCESS_IDLE;
+      endcase
+    end
+  end
+
+  // Writable registers
+  always_ff @(posedge cfg_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      scratch       <= '0;
+      trace_control <= '0;
+      epoch_align   <= '0;
+      snap_address  <= '0;
+      snap_slot     <= '0;
+      slot_mask     <= capraia_tables_pkg::SLOT_MASK_DEFAULT;
+      num_bins      <= capraia_tables_pkg::NUM_BINS_DEFAULT;
+      doppler_first <= capraia_tables_pkg::DOPPLER_FIRST_DEFAULT;
+      doppler_step  <= capraia_tables_pkg::DOPPLER_STEP_DEFAULT;
+      pow_shift     <= capraia_tables_pkg::POW_SHIFT_DEFAULT;
+      sched_chan[0] <= capraia_tables_pkg::SCHED_CHAN_L1_DEFAULT;
+      sched_chan[1] <= capraia_tables_pkg::SCHED_CHAN_L2_DEFAULT;
+      sched_fwd     <= capraia_tables_pkg::SCHED_FWD_DEFAULT;
+      sched_inv     <= capraia_tables_pkg::SCHED_INV_DEFAULT;
+      freq          <= '0;
+      bias_phase    <= '0;
+      bias_delay    <= '0;
+      gain          <= {SLOTS{capraia_tables_pkg::GAIN_DEFAULT}};
+      bin_map       <= {capraia_tables_pkg::BIN_MAP_L2_DEFAULT, capraia_tables_pkg::BIN_MAP_L1_DEFAULT};
+    end else if (cfg_enable) begin
+      if (write_now) begin
+        unique case (reg_address)
+          REG_SCRATCH:       scratch       <= reg_write_data;
+          REG_TRACE_CONTROL: trace_control <= reg_write_data;
+          REG_SLOT_MASK:     slot_mask     <= reg_write_data[27:0];
+          REG_NUM_BINS:      num_bins      <= reg_write_data[5:0];
+          REG_DOPPLER_FIRST: doppler_first <= reg_write_data;
+          REG_DOPPLER_STEP:  doppler_step  <= reg_write_data;
+          REG_POW_SHIFT:     pow_shift     <= reg_write_data[4:0];
+          REG_SCHED_CHAN_L1: sched_chan[0] <= reg_write_data[5:0];
+          REG_SCHED_CHAN_L2: sched_chan[1] <= reg_write_data[5:0];
+          REG_SCHED_FWD:     sched_fwd     <= reg_write_data[11:0];
+          REG_SCHED_INV:     sched_inv     <= reg_write_data[11:0];
+          REG_SNAP_ADDRESS: begin
+            snap_address <= reg_write_data[12:0];
+            snap_slot    <= reg_write_data[20:16];
+          end
+          default:
+            if (in_slot_space) begin
+              unique case (slot_offset[1:0])
+                2'(SLOT_FREQ):       freq[slot_index]       <= reg_write_data;
+                2'(SLOT_BIAS_PHASE): bias_phase[slot_index] <= reg_write_data;
+                2'(SLOT_BIAS_DELAY): bias_delay[slot_index] <= reg_write_data[13:0];
+                default:             gain[slot_index]       <= reg_write_data[3:0];
+              endcase
+            end else if (in_bin_space) begin
+              bin_map[slot_index] <= reg_write_data[5:0];
+            end
+        endcase
+      end
+
+      if (access_start && reg_write && reg_address == REG_EPOCH_ALIGN)
+        epoch_align <= reg_write_data[2:0];
+
+      // Advance the snapshot address after a read that was served
+      if (access_state == ACCESS_WAIT && response_arrived && command_code == COMMAND_SNAPSHOT &&
+          response_status == STATUS_OK)
+        snap_address <= (14'(snap_address) + 14'd4 >= 14'(SNAPSHOT_DEPTH))
+                        ? 13'(14'(snap_address) + 14'd4 - 14'(SNAPSHOT_DEPTH))
+                        : snap_address + 13'd4;
+    end
+  end
+
+  // Sticky flags, where a set wins over a clear in the same cycle
+  always_ff @(posedge cfg_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      events        <= '0;
+      overflow      <= '0;
+      requant_flags <= '0;
+    end else if (cfg_enable) begin
+      events[0]     <= (events[0] & ~(clear_events ? reg_write_data[5:0] : 6'd0)) | band_events_set[0];
+      events[1]     <= (events[1] & ~(clear_events ? reg_write_data[13:8] : 6'd0)) | band_events_set[1];
+      overflow      <= (overflow & ~(clear_overflow ? reg_write_data[25:0] : 26'd0)) | overflow_events_set;
+      requant_flags <= (requant_flags & ~(clear_requant ? reg_write_data[27:0] : 28'd0)) | requant_events_set;
+    end
+  end
+
+  assign flags_pending = events != '0 || overflow != '0 || requant_flags != '0;
+
+  // Execute commands in the engine clock. Each command crosses as a toggle and is
+  // answered with one, so it runs exactly once whatever phase the divider has.
+  logic [1:0]  issue_index;
+  logic        issue_busy;
+  logic [13:0] issue_address;
+  logic        issue_in_range;
+  logic [SNAP_READ_LATENCY-1:0]      tag_valid;
+  logic [SNAP_READ_LATENCY-1:0]      tag_in_range;
+  logic [SNAP_READ_LATENCY-1:0][1:0] tag_index;
+  logic [2:0][7:0] snap_bytes;
+
+  assign issue_address    = 14'(snap_address) + 14'(issue_index);
+  assign issue_in_range   = snap_slot < 5'(SLOTS) && issue_address < 14'(SNAPSHOT_DEPTH);
+  assign snap_read_active = execute_state == EXECUTE_SNAPSHOT;
+  assign snap_read_enable = snap_read_active && issue_busy && issue_in_range;
+  assign snap_read_slot   = snap_slot;
+  assign snap_read_address = issue_address[12:0];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      execute_state         <= EXECUTE_IDLE;
+      response_toggle       <= 1'b0;
+      response_status       <= STATUS_OK;
+      response_data         <= '0;
+      capture_request       <= 1'b0;
+      capture_request_epoch <= '0;
+      abort_request         <= 1'b0;
+      pop_request           <= 1'b0;
+      restart_request       <= '0;
+      retrain_request       <= '0;
+      epoch_align_request   <= 1'b0;
+      epoch_align_cycles    <= '0;
+      soft_reset            <= 1'b0;
+      soft_reset_seen       <= 1'b0;
+      issue_index           <= '0;
+      issue_busy            <= 1'b0;
+      tag_valid             <= '0;
+      tag_in_range          <= '0;
+      tag_index             <= '0;
+      snap_bytes            <= '0;
+    end else begin
+      capture_request     <= 1'b0;
+      abort_request       <= 1'b0;
+      pop_request         <= 1'b0;
+      restart_request     <= '0;
+      retrain_request     <= '0;
+      epoch_align_request <= 1'b0;
+      soft_reset          <= soft_reset_toggle != soft_reset_seen;
+      soft_reset_seen     <= soft_reset_toggle;
+
+      unique case (execute_state)
+        EXECUTE_IDLE:
+          if (command_toggle != response_toggle) begin
+            unique case (command_code)
+              COMMAND_CAPTURE: begin
+                capture_request       <= 1'b1;
+                capture_request_epoch <= command_data[15:0];
+                execute_state         <= EXECUTE_ANSWER;
+              end
+              COMMAND_CONTROL: begin
+                restart_request <= {command_data[CONTROL_RESTART_L2], command_data[CONTROL_RESTART_L1]};
+                retrain_request <= {command_data[CONTROL_RETRAIN_L2], command_data[CONTROL_RETRAIN_L1]};
+                abort_request   <= command_data[CONTROL_ABORT];
+                execute_state   <= EXECUTE_ANSWER;
+              end
+              COMMAND_POP: begin
+                pop_request   <= 1'b1;
+                execute_state <= EXECUTE_ANSWER;
+              end
+              COMMAND_ALIGN: begin
+                epoch_align_request <= 1'b1;
+                epoch_align_cycles  <= command_data[2:0];
+                execute_state       <= EXECUTE_ANSWER;
+              end
+              default:
+                if (!scheduler_idle) begin
+                  response_status <= STATUS_BUSY;
+                  response_data   <= '0;
+                  response_toggle <= command_toggle;
+                end else begin
+                  issue_index   <= '0;
+                  issue_busy    <= 1'b1;
+                  snap_bytes    <= '0;
+                  execute_state <= EXECUTE_SNAPSHOT;
+                end
+            endcase
+          end
+
+        EXECUTE_ANSWER: begin
+          response_status <= command_code == COMMAND_CAPTURE ? capture_status : STATUS_OK;
+          response_data   <= '0;
+          response_toggle <= command_toggle;
+          execute_state   <= EXECUTE_IDLE;
+        end
+
+        EXECUTE_SNAPSHOT: begin
+          if (issue_busy) begin
+            issue_index <= issue_index + 2'd1;
+            if (issue_index == 2'd3)
+              issue_busy <= 1'b0;
+          end
+
+          if (tag_valid[SNAP_READ_LATENCY-1]) begin
+            if (tag_index[SNAP_READ_LATENCY-1] != 2'd3) begin
+              snap_bytes[tag_index[SNAP_READ_LATENCY-1]] <= tag_in_range[SNAP_READ_LATENCY-1] ? snap_read_data : 8'd0;
+            end else begin
+              response_status <= STATUS_OK;
+              response_data   <= {tag_in_range[SNAP_READ_LATENCY-1] ? snap_read_data : 8'd0, snap_bytes[2:0]};
+              response_toggle <= command_toggle;
+              execute_state   <= EXECUTE_IDLE;
+            end
+          end
+        end
+
+        default:
+          execute_state <= EXECUTE_IDLE;
+      endcase
+
+      // Track each snapshot read until its data returns
+      tag_valid    <= {tag_valid[SNAP_READ_LATENCY-2:0], snap_read_active && issue_busy};
+      tag_in_range <= {tag_in_range[SNAP_READ_LATENCY-2:0], issue_in_range};
+      tag_index    <= {tag_index[SNAP_READ_LATENCY-2:0], issue_index};
+    end
+  end
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/engine/ctrl/capraia_band_control.sv
+rtl/engine/ctrl/capraia_scheduler.sv
+rtl/engine/ctrl/capraia_registers.sv
