@@ -1,0 +1,472 @@
+// USB host bridge
+
+module capraia_host_bridge
+  import capraia_pkg::*;
+(
+  input  logic        clk_usb,
+  input  logic        usb_reset_n,
+
+  input  logic [7:0]  data_in,
+  input  logic        rxf_n_in,
+  input  logic        txe_n_in,
+  output logic [7:0]  data_out,
+  output logic        drive,
+  output logic        rd_strobe_n,
+  output logic        wr_strobe_n,
+  output logic        oe_strobe_n,
+  output logic        siwu_strobe_n,
+
+  input  logic        cfg_clk,
+  input  logic        cfg_enable,
+  input  logic        cfg_reset_n,
+  output logic        reg_request,
+  output logic        reg_write,
+  output logic [11:0] reg_address,
+  output logic [31:0] reg_write_data,
+  input  logic        reg_acknowledge,
+  input  logic [31:0] reg_read_data,
+  input  logic [7:0]  reg_status
+);
+
+  // Register bus crossing, usb side
+  logic        request_usb;
+  logic        acknowledge_seen;
+  logic        engine_ready;
+  logic        access_start;
+  logic        access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  logic        access_done;
+  logic [31:0] access_read_data;
+  logic [7:0]  access_status;
+
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_WAIT_ACKNOWLEDGE,
+    ACCESS_WAIT_RELEASE
+  } access_state_t;
+
+  access_state_t access_state;
+
+  capraia_sync2 u_acknowledge_sync (
+    .clk      (clk_usb),
+    .reset_n  (usb_reset_n),
+    .data_in  (reg_acknowledge),
+    .data_out (acknowledge_seen)
+  );
+
+  capraia_sync2 u_engine_ready_sync (
+    .clk      (clk_usb),
+    .reset_n  (usb_reset_n),
+    .data_in  (cfg_reset_n),
+    .data_out (engine_ready)
+  );
+
+  // Address, data and the read result are held through the whole handshake
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      access_state <= ACCESS_IDLE;
+      request_usb <= 1'b0;
+      reg_write <= 1'b0;
+      reg_address <= '0;
+      reg_write_data <= '0;
+      access_done <= 1'b0;
+      access_read_data <= '0;
+      access_status <= STATUS_OK;
+    end else begin
+      access_done <= 1'b0;
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (access_start && !acknowledge_seen && engine_ready) begin
+            reg_write <= access_write;
+            reg_address <= access_address;
+            reg_write_data <= access_data;
+            request_usb <= 1'b1;
+            access_state <= ACCESS_WAIT_ACKNOWLEDGE;
+          end
+        end
+
+        ACCESS_WAIT_ACKNOWLEDGE: begin
+          if (acknowledge_seen) begin
+            access_read_data <= reg_read_data;
+            access_status <= reg_status;
+            request_usb <= 1'b0;
+            access_state <= ACCESS_WAIT_RELEASE;
+          end
+        end
+
+        default: begin
+          if (!acknowledge_seen) begin
+            access_done <= 1'b1;
+            access_state <= ACCESS_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Register bus crossing, cfg side: two flops that advance with cfg_enable
+  (* keep *) logic request_meta;
+  (* keep *) logic request_cfg;
+
+  always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      request_meta <= 1'b0;
+      request_cfg <= 1'b0;
+    end else if (cfg_enable) begin
+      request_meta <= request_usb;
+      request_cfg <= request_meta;
+    end
+  end
+
+  assign reg_request = request_cfg;
+
+  // Bus direction. The FT232H drives DATA while OE# is low, so a cycle is
+  // left between OE# and our own drive in each direction.
+  typedef enum logic [2:0] {
+    BUS_READ,
+    BUS_TO_WRITE,
+    BUS_TURN_WRITE,
+    BUS_WRITE,
+    BUS_TO_READ
+  } bus_state_t;
+
+  // Strobes start inactive before the first clk_usb edge of the reset
+  logic rd_n = 1'b1;
+  logic wr_n = 1'b1;
+  logic oe_n = 1'b1;
+  logic siwu_n = 1'b1;
+
+  assign rd_strobe_n = rd_n;
+  assign wr_strobe_n = wr_n;
+  assign oe_strobe_n = oe_n;
+  assign siwu_strobe_n = siwu_n;
+
+  bus_state_t bus_state;
+  logic       want_transmit;
+  logic       oe_settled;
+
+  // A strobe register reaches its pin one cycle later through the IO
+  // register, and the FT232H reply to it comes back through the input IO
+  // register two cycles after that
+  localparam int ROUND_TRIP = 3;
+
+  logic [ROUND_TRIP-1:0] rd_history;
+  logic [ROUND_TRIP-1:0] wr_history;
+  logic [ROUND_TRIP-1:0] oe_history;
+  logic                  byte_valid;
+  logic                  write_taken;
+
+  assign byte_valid = !rd_history[ROUND_TRIP-1] && !oe_history[ROUND_TRIP-1] && !rxf_n_in;
+  assign write_taken = !wr_history[ROUND_TRIP-1] && !txe_n_in;
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      rd_history <= '1;
+      wr_history <= '1;
+      oe_history <= '1;
+    end else begin
+      rd_history <= {rd_history[ROUND_TRIP-2:0], rd_n};
+      wr_history <= {wr_history[ROUND_TRIP-2:0], wr_n};
+      oe_history <= {oe_history[ROUND_TRIP-2:0], oe_n};
+    end
+  end
+
+  // Reader: never more reads in flight than bytes the parser still wants
+  logic [3:0] want = 4'd1;
+  logic [3:0] pending;
+  logic       issue_read;
+
+  assign issue_read = bus_state == BUS_READ && oe_settled && !want_transmit
+                      && pending < want && !rxf_n_in;
+
+  // Transmitter: one byte per round trip, resent until the FT232H takes it
+  logic [55:0] transmit_bytes;
+  logic [2:0]  transmit_count;
+  logic        write_in_flight;
+  logic [2:0]  write_wait;
+  logic        response_end;
+
+  assign want_transmit = transmit_count != '0 || write_in_flight;
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      bus_state <= BUS_READ;
+      oe_n <= 1'b1;
+      oe_settled <= 1'b0;
+      rd_n <= 1'b1;
+      wr_n <= 1'b1;
+      drive <= 1'b0;
+      siwu_n <= 1'b1;
+      data_out <= '0;
+      pending <= '0;
+      write_in_flight <= 1'b0;
+      write_wait <= '0;
+    end else begin
+      rd_n <= 1'b1;
+      wr_n <= 1'b1;
+      siwu_n <= 1'b1;
+
+      if (!rd_history[ROUND_TRIP-1] && !oe_history[ROUND_TRIP-1])
+        pending <= pending - 4'd1 + 4'(issue_read);
+      else
+        pending <= pending + 4'(issue_read);
+
+      case (bus_state)
+        BUS_READ: begin
+          oe_n <= 1'b0;
+          oe_settled <= !oe_n;
+          if (issue_read)
+            rd_n <= 1'b0;
+          if (want_transmit && pending == '0 && rd_n && rd_history == '1) begin
+            oe_n <= 1'b1;
+            oe_settled <= 1'b0;
+            bus_state <= BUS_TO_WRITE;
+          end
+        end
+
+        BUS_TO_WRITE: bus_state <= BUS_TURN_WRITE;
+
+        BUS_TURN_WRITE: begin
+          drive <= 1'b1;
+          bus_state <= BUS_WRITE;
+        end
+
+        BUS_WRITE: begin
+          if (write_in_flight) begin
+            write_wait <= write_wait + 3'd1;
+            if (write_wait == 3'(ROUND_TRIP)) begin
+              write_wait <= '0;
+              if (write_taken) begin
+                write_in_flight <= 1'b0;
+                if (transmit_count == '0 && response_end)
+                  siwu_n <= 1'b0;
+              end else begin
+                wr_n <= 1'b0;
+              end
+            end
+          end else if (transmit_count != '0) begin
+            data_out <= transmit_bytes[7:0];
+            wr_n <= 1'b0;
+            write_in_flight <= 1'b1;
+            write_wait <= '0;
+          end else begin
+            drive <= 1'b0;
+            bus_state <= BUS_TO_READ;
+          end
+        end
+
+        default: bus_state <= BUS_READ;
+      endcase
+    end
+  end
+
+  // Request parser and responses
+  typedef enum logic [3:0] {
+    PARSE_SYNC,
+    PARSE_COMMAND,
+    PARSE_ARGUMENTS,
+    PARSE_EXECUTE,
+    PARSE_ACCESS,
+    PARSE_REPEAT_READ,
+    PARSE_REPEAT_SEND,
+    PARSE_RESPOND
+  } parse_state_t;
+
+  parse_state_t parse_state;
+  logic [7:0]   command;
+  logic [63:0]  arguments;
+  logic [3:0]   argument_index;
+  logic [15:0]  repeat_left;
+  logic [7:0]   first_error;
+  logic         result_ready;
+  logic [31:0]  result_word;
+  logic [55:0]  load_bytes;
+  logic [2:0]   load_count;
+  logic         load_end;
+  logic         load;
+
+  function automatic logic [3:0] argument_length(logic [7:0] code);
+    case (code)
+      HOST_WRITE:       return 4'd6;
+      HOST_READ:        return 4'd2;
+      HOST_READ_REPEAT: return 4'd4;
+      HOST_TRACE_DUMP:  return 4'd8;
+      default:          return 4'd0;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      transmit_bytes <= '0;
+      transmit_count <= '0;
+      response_end <= 1'b0;
+    end else begin
+      if (load) begin
+        transmit_bytes <= load_bytes;
+        transmit_count <= load_count;
+        response_end <= load_end;
+      end else if (bus_state == BUS_WRITE && !write_in_flight && transmit_count != '0) begin
+        transmit_bytes <= transmit_bytes >> 8;
+        transmit_count <= transmit_count - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      parse_state <= PARSE_SYNC;
+      want <= 4'd1;
+      command <= '0;
+      arguments <= '0;
+      argument_index <= '0;
+      repeat_left <= '0;
+      first_error <= STATUS_OK;
+      result_ready <= 1'b0;
+      result_word <= '0;
+      access_start <= 1'b0;
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_data <= '0;
+      load <= 1'b0;
+      load_bytes <= '0;
+      load_count <= '0;
+      load_end <= 1'b0;
+    end else begin
+      load <= 1'b0;
+      if (byte_valid)
+        want <= want - 4'd1;
+
+      case (parse_state)
+        PARSE_SYNC: begin
+          if (byte_valid) begin
+            want <= 4'd1;
+            if (data_in == HOST_REQUEST_SYNC)
+              parse_state <= PARSE_COMMAND;
+          end
+        end
+
+        PARSE_COMMAND: begin
+          if (byte_valid) begin
+            command <= data_in;
+            argument_index <= '0;
+            arguments <= '0;
+            want <= argument_length(data_in);
+            if (argument_length(data_in) == '0) begin
+              load_bytes <= {32'h0, STATUS_COMMAND, data_in, HOST_RESPONSE_SYNC};
+              load_count <= 3'd3;
+              load_end <= 1'b1;
+              load <= 1'b1;
+              parse_state <= PARSE_RESPOND;
+            end else begin
+              parse_state <= PARSE_ARGUMENTS;
+            end
+          end
+        end
+
+        PARSE_ARGUMENTS: begin
+          if (byte_valid) begin
+            arguments[8 * argument_index +: 8] <= data_in;
+            argument_index <= argument_index + 4'd1;
+            if (want == 4'd1)
+              parse_state <= PARSE_EXECUTE;
+          end
+        end
+
+        PARSE_EXECUTE: begin
+          access_address <= arguments[11:0];
+          access_data <= arguments[47:16];
+          first_error <= STATUS_OK;
+          repeat_left <= arguments[31:16];
+          case (command)
+            HOST_WRITE: begin
+              access_write <= 1'b1;
+              access_start <= 1'b1;
+              parse_state <= PARSE_ACCESS;
+            end
+            HOST_READ: begin
+              access_write <= 1'b0;
+              access_start <= 1'b1;
+              parse_state <= PARSE_ACCESS;
+            end
+            HOST_READ_REPEAT: begin
+              access_write <= 1'b0;
+              load_bytes <= {40'h0, HOST_READ_REPEAT, HOST_RESPONSE_SYNC};
+              load_count <= 3'd2;
+              load_end <= 1'b0;
+              load <= 1'b1;
+              parse_state <= PARSE_REPEAT_READ;
+            end
+            default: begin
+              load_bytes <= {32'h0, STATUS_UNSUPPORTED, HOST_TRACE_DUMP, HOST_RESPONSE_SYNC};
+              load_count <= 3'd3;
+              load_end <= 1'b1;
+              load <= 1'b1;
+              parse_state <= PARSE_RESPOND;
+            end
+          endcase
+        end
+
+        PARSE_ACCESS: begin
+          if (access_state != ACCESS_IDLE)
+            access_start <= 1'b0;
+          if (access_done) begin
+            if (command == HOST_WRITE)
+              load_bytes <= {32'h0, access_status, HOST_WRITE, HOST_RESPONSE_SYNC};
+            else
+              load_bytes <= {access_status == STATUS_OK ? access_read_data : 32'h0,
+                             access_status, HOST_READ, HOST_RESPONSE_SYNC};
+            load_count <= command == HOST_WRITE ? 3'd3 : 3'd7;
+            load_end <= 1'b1;
+            load <= 1'b1;
+            parse_state <= PARSE_RESPOND;
+          end
+        end
+
+        // Read the next word while the previous one is still being sent
+        PARSE_REPEAT_READ: begin
+          if (repeat_left == '0) begin
+            if (!want_transmit && !load) begin
+              load_bytes <= {48'h0, first_error};
+              load_count <= 3'd1;
+              load_end <= 1'b1;
+              load <= 1'b1;
+              parse_state <= PARSE_RESPOND;
+            end
+          end else begin
+            access_start <= 1'b1;
+            result_ready <= 1'b0;
+            parse_state <= PARSE_REPEAT_SEND;
+          end
+        end
+
+        PARSE_REPEAT_SEND: begin
+          if (access_state != ACCESS_IDLE)
+            access_start <= 1'b0;
+          if (access_done) begin
+            result_word <= access_status == STATUS_OK ? access_read_data : 32'h0;
+            result_ready <= 1'b1;
+            if (first_error == STATUS_OK)
+              first_error <= access_status;
+          end
+          if (result_ready && !want_transmit && !load) begin
+            load_bytes <= {24'h0, result_word};
+            load_count <= 3'd4;
+            load_end <= 1'b0;
+            load <= 1'b1;
+            repeat_left <= repeat_left - 16'd1;
+            parse_state <= PARSE_REPEAT_READ;
+          end
+        end
+
+        default: begin
+          if (!want_transmit && !load) begin
+            want <= 4'd1;
+            parse_state <= PARSE_SYNC;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,651 @@
+// Front-end receiver
+
+module capraia_receiver #(
+  parameter int BAND = 0
+) (
+  input  logic        clk_fe,
+  input  logic        reset_n,
+  input  logic [3:0]  data_pins,
+  output logic        training_request,
+
+  input  logic        epoch_level,
+  input  logic        epoch_early_level,
+  input  logic        group_marker,
+  input  logic        reference_toggle,
+  input  logic [15:0] reference_epoch_number,
+
+  input  logic        retrain,
+
+  output logic        sample_valid,
+  output logic [7:0]  sample_i,
+  output logic [7:0]  sample_q,
+  output logic        sample_epoch,
+  output logic [15:0] epoch_number,
+
+  output logic        trained,
+  output logic        slip,
+  output logic        margin_low,
+  output logic        capture_changed,
+  output logic        capture_falling,
+  output logic        capture_early,
+  output logic [7:0]  margin,
+  output logic [5:0]  epoch_cycle,
+  output logic [6:0]  tap_pair0
+);
+
+  // Band constants
+  localparam int GROUP        = BAND == 0 ? 36 : 28;
+  localparam int EPOCH_CYCLES = BAND == 0 ? 72000 : 56000;
+
+  // A reference cycle is 7.2 (L1) or 5.6 (L2) forwarded cycles, so each
+  // reference edge falls 0.2 or 0.6 of a cycle later than the one before it
+  localparam int STEP_TENTHS = BAND == 0 ? 2 : 6;
+
+  // Cycles from a capture of the early level to the epoch it stands for
+  localparam int EARLY_RISE_OFFSET = BAND == 0 ? 7 : 6;
+  localparam int EARLY_FALL_OFFSET = BAND == 0 ? 7 : 5;
+
+  localparam int QUARTER_TENTHS  = 3;
+  localparam int SETTLE_CYCLES   = 8;
+  localparam int CHECK_SAMPLES   = 16;
+  localparam int REQUEST_CYCLES  = 256;
+  localparam int RELEASE_CYCLES  = 256;
+  localparam int MIN_WINDOW      = 8;
+  localparam int MEASURE_GROUPS  = 4;
+  localparam int TAP_COUNT       = 128;
+
+  localparam logic [7:0] TRAINING_I = 8'h5C;
+  localparam logic [7:0] TRAINING_Q = 8'hA3;
+  localparam logic [15:0] TRAINING_WORD = {TRAINING_I, TRAINING_Q};
+
+  typedef enum logic [1:0] {
+    CAPTURE_RISE       = 2'd0,
+    CAPTURE_FALL       = 2'd1,
+    CAPTURE_EARLY_RISE = 2'd2,
+    CAPTURE_EARLY_FALL = 2'd3
+  } capture_t;
+
+  typedef enum logic [3:0] {
+    STATE_REQUEST,
+    STATE_SWEEP_LOAD,
+    STATE_SWEEP_SETTLE,
+    STATE_SWEEP_CHECK,
+    STATE_SWEEP_MOVE,
+    STATE_SET_LOAD,
+    STATE_SET_MOVE,
+    STATE_FRAME_SETTLE,
+    STATE_FRAME_CHECK,
+    STATE_MEASURE,
+    STATE_RELEASE,
+    STATE_RUN
+  } state_t;
+
+  function automatic logic [3:0] nibble_of(logic [15:0] word, int pair);
+    return word[15 - 4 * pair -: 4];
+  endfunction
+
+  function automatic logic [3:0] swap_halves(logic [3:0] nibble);
+    return {nibble[1:0], nibble[3:2]};
+  endfunction
+
+  // Lower bound of a capture flop's distance from a transition in phase
+  // interval j, in tenths of a forwarded cycle
+  function automatic int rise_margin(int interval);
+    return interval < 9 - interval ? interval : 9 - interval;
+  endfunction
+
+  function automatic int fall_margin(int interval);
+    return interval < 5 ? 4 - interval : interval - 5;
+  endfunction
+
+  function automatic int capture_margin(capture_t capture, int interval);
+    int early_interval;
+    early_interval = (interval + 10 - STEP_TENTHS) % 10;
+    case (capture)
+      CAPTURE_RISE:       return rise_margin(interval);
+      CAPTURE_FALL:       return fall_margin(interval);
+      CAPTURE_EARLY_RISE: return rise_margin(early_interval);
+      default:            return fall_margin(early_interval);
+    endcase
+  endfunction
+
+  // Phase interval (tenths) of the epoch edge from the halves in which the
+  // five reference edges of a group fell, 15 when no interval matches
+  function automatic logic [3:0] phase_interval(logic [4:0] halves);
+    logic [4:0] predicted;
+    for (int interval = 0; interval < 10; interval++) begin
+      for (int edge_index = 0; edge_index < 5; edge_index++)
+        predicted[edge_index] = ((interval + STEP_TENTHS * edge_index) % 10) < 5;
+      if (predicted == halves)
+        return 4'(interval);
+    end
+    return 4'd15;
+  endfunction
+
+  function automatic capture_t best_capture(int interval);
+    if (rise_margin(interval) >= fall_margin(interval) && rise_margin(interval) >= QUARTER_TENTHS)
+      return CAPTURE_RISE;
+    if (fall_margin(interval) >= QUARTER_TENTHS)
+      return CAPTURE_FALL;
+    if (capture_margin(CAPTURE_EARLY_RISE, interval) >= capture_margin(CAPTURE_EARLY_FALL, interval))
+      return CAPTURE_EARLY_RISE;
+    return CAPTURE_EARLY_FALL;
+  endfunction
+
+  // Tenths of a cycle in LINK units of 1/36 (L1) or 1/28 (L2) cycle
+  function automatic logic [7:0] margin_units(int tenths);
+    case (tenths)
+      0:       return 8'd0;
+      1:       return 8'(GROUP / 10);
+      2:       return 8'(2 * GROUP / 10);
+      3:       return 8'(3 * GROUP / 10);
+      default: return 8'(4 * GROUP / 10);
+    endcase
+  endfunction
+
+  // Deserialize each pair
+  logic [3:0] delayed;
+  logic [3:0] rise_bits;
+  logic [3:0] fall_bits;
+  logic       delay_load_n;
+  logic [3:0] delay_move;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (0)
+    ) u_delay (
+      .A         (data_pins[pair]),
+      .LOADN     (delay_load_n),
+      .MOVE      (delay_move[pair]),
+      .DIRECTION (1'b0),
+      .Z         (delayed[pair]),
+      .CFLAG     ()
+    );
+
+    IDDRX1F u_iddr (
+      .D    (delayed[pair]),
+      .SCLK (clk_fe),
+      .RST  (1'b0),
+      .Q0   (rise_bits[pair]),
+      .Q1   (fall_bits[pair])
+    );
+  end
+
+  // Sample the reference signals on both forwarded-clock edges. These flops
+  // take asynchronous inputs, so each is followed by a second stage.
+  logic [3:0] reference_rise;
+  logic [3:0] reference_fall;
+  logic [3:0] reference_fall_retimed;
+  logic [3:0] rise_stage;
+  logic [3:0] fall_stage;
+  logic [3:0] rise_previous;
+  logic [3:0] fall_previous;
+  logic [3:0] rise_change;
+  logic [3:0] fall_change;
+
+  localparam int REFERENCE_EPOCH  = 0;
+  localparam int REFERENCE_EARLY  = 1;
+  localparam int REFERENCE_MARKER = 2;
+  localparam int REFERENCE_TOGGLE = 3;
+
+  always_ff @(posedge clk_fe)
+    reference_rise <= {reference_toggle, group_marker, epoch_early_level, epoch_level};
+
+  always_ff @(negedge clk_fe)
+    reference_fall <= {reference_toggle, group_marker, epoch_early_level, epoch_level};
+
+  always_ff @(posedge clk_fe) begin
+    reference_fall_retimed <= reference_fall;
+    rise_stage <= reference_rise;
+    fall_stage <= reference_fall_retimed;
+    rise_previous <= rise_stage;
+    fall_previous <= fall_stage;
+    rise_change <= rise_stage ^ rise_previous;
+    fall_change <= fall_stage ^ fall_previous;
+  end
+
+  // Data pipeline, aligned with the capture timeline: the *_now bits belong
+  // to the forwarded cycle whose rising edge took the reference sample that
+  // raises a change flag in the same cycle
+  logic [3:0] rise_early;
+  logic [3:0] fall_early;
+  logic [3:0] rise_now;
+  logic [3:0] fall_now;
+  logic [3:0] rise_last;
+  logic [3:0] fall_last;
+  logic       phase;
+  logic       frame;
+  logic [15:0] word_now;
+  logic       second_cycle;
+
+  always_ff @(posedge clk_fe) begin
+    rise_early <= rise_bits;
+    fall_early <= fall_bits;
+    rise_now <= rise_early;
+    fall_now <= fall_early;
+    rise_last <= rise_now;
+    fall_last <= fall_now;
+  end
+
+  always_ff @(posedge clk_fe or negedge reset_n) begin
+    if (!reset_n)
+      phase <= 1'b0;
+    else
+      phase <= ~phase;
+  end
+
+  // Assemble the sample that ends in this cycle, first cycle MSB first
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++)
+      word_now[15 - 4 * pair -: 4] = {rise_last[pair], fall_last[pair], rise_now[pair], fall_now[pair]};
+  end
+
+  assign second_cycle = phase != frame;
+
+  // Measure the reference phase once per group
+  logic [5:0]  since_marker;
+  logic [2:0]  edges_seen;
+  logic [4:0]  halves;
+  logic [3:0]  measured_interval;
+  logic        measured_valid;
+  logic        measured_strobe;
+
+  always_ff @(posedge clk_fe or negedge reset_n) begin
+    if (!reset_n) begin
+      since_marker <= '0;
+      edges_seen <= '0;
+      halves <= '0;
+      measured_interval <= 4'd15;
+      measured_valid <= 1'b0;
+      measured_strobe <= 1'b0;
+    end else begin
+      measured_strobe <= 1'b0;
+      if (rise_change[REFERENCE_MARKER]) begin
+        measured_interval <= phase_interval(halves);
+        measured_valid <= edges_seen == 3'd4 && phase_interval(halves) != 4'd15;
+        measured_strobe <= 1'b1;
+        since_marker <= 6'd1;
+        edges_seen <= '0;
+        halves <= {4'b0000, fall_change[REFERENCE_MARKER]};
+      end else begin
+        if (since_marker != 6'd63)
+          since_marker <= since_marker + 6'd1;
+        if (rise_change[REFERENCE_TOGGLE] && since_marker >= 6'd3
+            && since_marker <= 6'(GROUP - 3) && edges_seen < 3'd4) begin
+          halves[edges_seen + 3'd1] <= fall_change[REFERENCE_TOGGLE];
+          edges_seen <= edges_seen + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Capture memory survives the domain reset, so a changed choice is seen
+  capture_t previous_capture = CAPTURE_RISE;
+  logic     previous_valid = 1'b0;
+  capture_t capture;
+
+  // Training
+  state_t      state;
+  logic [8:0]  timer;
+  logic [6:0]  tap;
+  logic [4:0]  samples_checked;
+  logic [3:0]  match_frame0;
+  logic [3:0]  match_frame1;
+  logic [3:0][6:0] run_start;
+  logic [3:0][7:0] run_length;
+  logic [3:0][6:0] best_start;
+  logic [3:0][7:0] best_length;
+  logic [3:0][6:0] target_tap;
+  logic [2:0]  stable_groups;
+  logic [3:0]  training_interval;
+  logic [3:0]  window_ok;
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++)
+      window_ok[pair] = best_length[pair] >= 8'(MIN_WINDOW);
+  end
+
+  logic retrain_now;
+  logic slip_now;
+
+  assign retrain_now = retrain || slip_now;
+
+  always_ff @(posedge clk_fe or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= STATE_REQUEST;
+      timer <= '0;
+      tap <= '0;
+      samples_checked <= '0;
+      match_frame0 <= '0;
+      match_frame1 <= '0;
+      run_start <= '0;
+      run_length <= '0;
+      best_start <= '0;
+      best_length <= '0;
+      target_tap <= '0;
+      stable_groups <= '0;
+      training_interval <= 4'd15;
+      frame <= 1'b0;
+      delay_load_n <= 1'b1;
+      delay_move <= '0;
+      capture <= CAPTURE_RISE;
+      capture_changed <= 1'b0;
+      tap_pair0 <= '0;
+    end else begin
+      delay_load_n <= 1'b1;
+      delay_move <= '0;
+      capture_changed <= 1'b0;
+
+      case (state)
+        // Ask for the training sample and give the front end time to send it
+        STATE_REQUEST: begin
+          timer <= timer + 9'd1;
+          if (timer == 9'(REQUEST_CYCLES - 1)) begin
+            timer <= '0;
+            state <= STATE_SWEEP_LOAD;
+          end
+        end
+
+        // Step every pair through all taps together
+        STATE_SWEEP_LOAD: begin
+          delay_load_n <= 1'b0;
+          tap <= '0;
+          run_length <= '0;
+          best_length <= '0;
+          timer <= '0;
+          state <= STATE_SWEEP_SETTLE;
+        end
+
+        STATE_SWEEP_SETTLE: begin
+          timer <= timer + 9'd1;
+          if (timer >= 9'(SETTLE_CYCLES) && second_cycle) begin
+            samples_checked <= '0;
+            match_frame0 <= '1;
+            match_frame1 <= '1;
+            state <= STATE_SWEEP_CHECK;
+          end
+        end
+
+        STATE_SWEEP_CHECK: begin
+          if (second_cycle) begin
+            for (int pair = 0; pair < 4; pair++) begin
+              if (nibble_of(word_now, pair) != nibble_of(TRAINING_WORD, pair))
+                match_frame0[pair] <= 1'b0;
+              if (swap_halves(nibble_of(word_now, pair)) != nibble_of(TRAINING_WORD, pair))
+                match_frame1[pair] <= 1'b0;
+            end
+            samples_checked <= samples_checked + 5'd1;
+            if (samples_checked == 5'(CHECK_SAMPLES - 1))
+              state <= STATE_SWEEP_MOVE;
+          end
+        end
+
+        STATE_SWEEP_MOVE: begin
+          for (int pair = 0; pair < 4; pair++) begin
+            if (match_frame0[pair] || match_frame1[pair]) begin
+              if (run_length[pair] == '0)
+                run_start[pair] <= tap;
+              run_length[pair] <= run_length[pair] + 8'd1;
+              if (run_length[pair] + 8'd1 > best_length[pair]) begin
+                best_length[pair] <= run_length[pair] + 8'd1;
+                best_start[pair] <= run_length[pair] == '0 ? tap : run_start[pair];
+              end
+            end else begin
+              run_length[pair] <= '0;
+            end
+          end
+          timer <= '0;
+          if (tap == 7'(TAP_COUNT - 1)) begin
+            state <= STATE_SET_LOAD;
+          end else begin
+            tap <= tap + 7'd1;
+            delay_move <= '1;
+            state <= STATE_SWEEP_SETTLE;
+          end
+        end
+
+        // Reload and step each pair to the centre of its widest window
+        STATE_SET_LOAD: begin
+          if (window_ok != '1) begin
+            timer <= '0;
+            state <= STATE_REQUEST;
+          end else begin
+            for (int pair = 0; pair < 4; pair++)
+              target_tap[pair] <= best_start[pair] + 7'(best_length[pair] >> 1);
+            delay_load_n <= 1'b0;
+            tap <= '0;
+            timer <= '0;
+            state <= STATE_SET_MOVE;
+          end
+        end
+
+        STATE_SET_MOVE: begin
+          timer <= timer + 9'd1;
+          if (timer[0]) begin
+            for (int pair = 0; pair < 4; pair++)
+              delay_move[pair] <= tap < target_tap[pair];
+            tap <= tap + 7'd1;
+            if (tap == 7'(TAP_COUNT - 1)) begin
+              timer <= '0;
+              state <= STATE_FRAME_SETTLE;
+            end
+          end
+        end
+
+        // Find the framing from pairs 1 and 3 and check every pair with it
+        STATE_FRAME_SETTLE: begin
+          timer <= timer + 9'd1;
+          if (timer >= 9'(SETTLE_CYCLES) && second_cycle) begin
+            samples_checked <= '0;
+            match_frame0 <= '1;
+            match_frame1 <= '1;
+            state <= STATE_FRAME_CHECK;
+          end
+        end
+
+        STATE_FRAME_CHECK: begin
+          if (second_cycle) begin
+            for (int pair = 0; pair < 4; pair++) begin
+              if (nibble_of(word_now, pair) != nibble_of(TRAINING_WORD, pair))
+                match_frame0[pair] <= 1'b0;
+              if (swap_halves(nibble_of(word_now, pair)) != nibble_of(TRAINING_WORD, pair))
+                match_frame1[pair] <= 1'b0;
+            end
+            samples_checked <= samples_checked + 5'd1;
+            if (samples_checked == 5'(CHECK_SAMPLES)) begin
+              timer <= '0;
+              if (match_frame0 == '1) begin
+                state <= STATE_MEASURE;
+              end else if (match_frame1 == '1) begin
+                frame <= ~frame;
+                state <= STATE_MEASURE;
+              end else begin
+                state <= STATE_REQUEST;
+              end
+              stable_groups <= '0;
+              training_interval <= 4'd15;
+              tap_pair0 <= target_tap[0];
+            end
+          end
+        end
+
+        // Wait for the same reference phase in consecutive groups. Keep the
+        // previous capture while it still has a quarter cycle, so that a
+        // retrain at an unchanged phase never moves index zero.
+        STATE_MEASURE: begin
+          if (measured_strobe) begin
+            if (measured_valid && measured_interval == training_interval) begin
+              stable_groups <= stable_groups + 3'd1;
+            end else begin
+              stable_groups <= '0;
+            end
+            training_interval <= measured_interval;
+            if (measured_valid && measured_interval == training_interval
+                && stable_groups == 3'(MEASURE_GROUPS - 2)) begin
+              if (previous_valid
+                  && capture_margin(previous_capture, int'(measured_interval)) >= QUARTER_TENTHS) begin
+                capture <= previous_capture;
+              end else begin
+                capture <= best_capture(int'(measured_interval));
+                capture_changed <= previous_valid
+                                   && best_capture(int'(measured_interval)) != previous_capture;
+              end
+              timer <= '0;
+              state <= STATE_RELEASE;
+            end
+          end
+        end
+
+        STATE_RELEASE: begin
+          timer <= timer + 9'd1;
+          if (timer == 9'(RELEASE_CYCLES - 1))
+            state <= STATE_RUN;
+        end
+
+        default: begin
+        end
+      endcase
+
+      if (retrain_now) begin
+        timer <= '0;
+        state <= STATE_REQUEST;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (state == STATE_RELEASE && timer == '0) begin
+      previous_capture <= capture;
+      previous_valid <= 1'b1;
+    end
+  end
+
+  assign training_request = state != STATE_RELEASE && state != STATE_RUN;
+  assign trained = state == STATE_RUN;
+  assign capture_falling = capture == CAPTURE_FALL || capture == CAPTURE_EARLY_FALL;
+  assign capture_early = capture == CAPTURE_EARLY_RISE || capture == CAPTURE_EARLY_FALL;
+
+  // Epoch event on the capture timeline
+  logic       early_pending;
+  logic [3:0] early_count;
+  logic       epoch_event;
+  logic       event_last;
+  logic       event_before;
+
+  always_ff @(posedge clk_fe or negedge reset_n) begin
+    if (!reset_n) begin
+      early_pending <= 1'b0;
+      early_count <= '0;
+      epoch_event <= 1'b0;
+    end else begin
+      epoch_event <= 1'b0;
+      case (capture)
+        CAPTURE_RISE: epoch_event <= rise_change[REFERENCE_EPOCH];
+        CAPTURE_FALL: epoch_event <= fall_change[REFERENCE_EPOCH];
+        default: begin
+          if (early_pending) begin
+            early_count <= early_count - 4'd1;
+            if (early_count == 4'd1) begin
+              early_pending <= 1'b0;
+              epoch_event <= 1'b1;
+            end
+          end
+          if (capture == CAPTURE_EARLY_RISE && rise_change[REFERENCE_EARLY]) begin
+            early_pending <= 1'b1;
+            early_count <= 4'(EARLY_RISE_OFFSET);
+          end
+          if (capture == CAPTURE_EARLY_FALL && fall_change[REFERENCE_EARLY]) begin
+            early_pending <= 1'b1;
+            early_count <= 4'(EARLY_FALL_OFFSET);
+          end
+        end
+      endcase
+    end
+  end
+
+  // Tag samples and check the forwarded cycles between epochs
+  logic [16:0] cycles_since_epoch;
+  logic        epoch_seen;
+  logic        position_recorded;
+  logic [5:0]  group_counter;
+  logic        group_restart;
+  logic        margin_was_low;
+
+  always_ff @(posedge clk_fe) begin
+    event_last <= epoch_event;
+    event_before <= event_last;
+  end
+
+  always_ff @(posedge clk_fe or negedge reset_n) begin
+    if (!reset_n) begin
+      sample_valid <= 1'b0;
+      sample_i <= '0;
+      sample_q <= '0;
+      sample_epoch <= 1'b0;
+      epoch_number <= '0;
+      cycles_since_epoch <= '0;
+      epoch_seen <= 1'b0;
+      position_recorded <= 1'b0;
+      slip_now <= 1'b0;
+      group_counter <= '0;
+      group_restart <= 1'b1;
+      epoch_cycle <= '0;
+      margin <= '0;
+      margin_low <= 1'b0;
+      margin_was_low <= 1'b0;
+    end else begin
+      slip_now <= 1'b0;
+      margin_low <= 1'b0;
+
+      sample_valid <= trained && second_cycle;
+      if (second_cycle) begin
+        sample_i <= word_now[15:8];
+        sample_q <= word_now[7:0];
+        sample_epoch <= trained && (event_last || event_before);
+      end
+
+      // The reference number has been stable for two cycles at the event
+      if (epoch_event)
+        epoch_number <= reference_epoch_number;
+
+      if (!trained) begin
+        group_restart <= 1'b1;
+      end else if (group_restart && !second_cycle) begin
+        group_restart <= 1'b0;
+        group_counter <= 6'd1;
+      end else begin
+        group_counter <= group_counter == 6'(GROUP - 1) ? '0 : group_counter + 6'd1;
+      end
+
+      if (cycles_since_epoch != '1)
+        cycles_since_epoch <= cycles_since_epoch + 17'd1;
+
+      if (!trained) begin
+        epoch_seen <= 1'b0;
+        position_recorded <= 1'b0;
+      end else if (epoch_event) begin
+        cycles_since_epoch <= 17'd1;
+        epoch_cycle <= group_restart ? '0 : group_counter;
+        epoch_seen <= 1'b1;
+        if (epoch_seen && (cycles_since_epoch != 17'(EPOCH_CYCLES)
+                           || position_recorded != second_cycle))
+          slip_now <= 1'b1;
+        position_recorded <= second_cycle;
+      end else if (epoch_seen && !slip_now && cycles_since_epoch > 17'(EPOCH_CYCLES + 8)) begin
+        slip_now <= 1'b1;
+      end
+
+      // Watch the margin of the chosen capture
+      if (measured_strobe && measured_valid && (state == STATE_RELEASE || trained)) begin
+        margin <= margin_units(capture_margin(capture, int'(measured_interval)));
+        margin_was_low <= capture_margin(capture, int'(measured_interval)) < QUARTER_TENTHS;
+        margin_low <= capture_margin(capture, int'(measured_interval)) < QUARTER_TENTHS
+                      && !margin_was_low;
+      end
+    end
+  end
+
+  assign slip = slip_now;
+
+endmodule

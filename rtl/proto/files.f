@@ -1,0 +1,12 @@
+rtl/engine/capraia_pkg.sv
+rtl/wrap/fpga/capraia_reset_sync.sv
+rtl/wrap/fpga/capraia_sync2.sv
+rtl/proto/capraia_epoch_counter.sv
+rtl/proto/capraia_receiver.sv
+rtl/proto/capraia_speed_bridge.sv
+rtl/proto/capraia_usb_io.sv
+rtl/proto/capraia_host_bridge.sv
+rtl/proto/capraia_pll_engine.sv
+rtl/proto/capraia_pll_sdram.sv
+rtl/proto/capraia_sdram_stub.sv
+rtl/proto/capraia_top.sv

@@ -1,0 +1,242 @@
+// Front-end model
+//
+// Sends one band's samples on a forwarded clock and four DDR data pairs,
+// locked to the 10 MHz reference. Reference rising edges are counted from
+// the first one the model sees (edge 0). Forwarded cycle c of group g
+// (c = 0 to FORWARDED_CYCLES - 1) rises at the time of reference edge 5 g
+// plus phase_ns plus c forwarded periods, so the model re-locks to the
+// reference once per group and never drifts. Group 0 is not sent. The
+// model schedules each group at the reference edge noise_start it, so a change
+// of phase_ns takes effect about one reference cycle later.
+//
+// Sample n occupies forwarded cycles 2 n + FRAMING and 2 n + 1 + FRAMING,
+// counted over all groups. Each data bit is centred on its clock edge and
+// changes a quarter cycle noise_start it, plus the pair's own skew.
+//
+// Parameters
+//   FORWARDED_CYCLES  36 (L1, 72 MHz) or 28 (L2, 56 MHz) forwarded cycles
+//                     per five reference cycles
+//   FRAMING           0 or 1, forwarded cycle of a group on which samples
+//                     start
+//   SAMPLE_FILE       hex file of 16-bit words {I, Q}, read with $readmemh.
+//                     Sample n is word n mod SAMPLE_COUNT. With "", sample n
+//                     is {I, Q} = n[15:0].
+//   SAMPLE_COUNT      words in SAMPLE_FILE
+//   PAIR_SKEW_PS      extra delay of each data pair against the clock (ps),
+//                     -5000 to +5000
+//   UNSTABLE_PS       width of the window around each data transition in
+//                     which the pair carries random bits (ps)
+//   SEED              seed of those random bits
+//
+// Ports
+//   clk_ref           10 MHz reference
+//   training_request  from the receiver. While it is high at the start of a
+//                     sample, that sample is the training sample
+//                     I = 0x5C, Q = 0xA3.
+//   enable            low holds the forwarded clock low, data keep running
+//   drop_pulse        a rising edge removes the next forwarded clock pulse
+//   phase_ns          delay from a group's reference edge to its first
+//                     forwarded rising edge, 0 to 99 ns
+//   clock_p, data_p   true sides of the LVDS pairs
+//   sample_number     number of the sample now on the pins (-1 noise_start the
+//                     first one)
+//   sample_i/q        content of that sample
+//   training          that sample is a training sample
+//   reference_edges   reference rising edges seen so far
+//
+// Compile with a 1 fs time precision (Verilator --timescale 1ns/1fs).
+
+/* verilator lint_off ZERODLY */
+module fe_model #(
+  parameter int    FORWARDED_CYCLES = 36,
+  parameter int    FRAMING = 0,
+  parameter string SAMPLE_FILE = "",
+  parameter int    SAMPLE_COUNT = 1,
+  parameter int    PAIR_SKEW_PS [4] = '{0, 0, 0, 0},
+  parameter int    UNSTABLE_PS = 300,
+  parameter int    SEED = 1
+) (
+  input  logic       clk_ref,
+  input  logic       training_request,
+  input  logic       enable,
+  input  logic       drop_pulse,
+  input  real        phase_ns,
+  output logic       clock_p,
+  output logic [3:0] data_p,
+  output longint     sample_number,
+  output logic [7:0] sample_i,
+  output logic [7:0] sample_q,
+  output logic       training,
+  output longint     reference_edges
+);
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam real REFERENCE_PERIOD = 100.0;
+  localparam real PERIOD = 5.0 * REFERENCE_PERIOD / FORWARDED_CYCLES;
+  localparam logic [15:0] TRAINING_WORD = 16'h5CA3;
+
+  logic [15:0] samples [SAMPLE_COUNT];
+  logic        clock_raw;
+  int          drop_requests;
+  int          drops_done;
+  logic [15:0] current_word;
+  longint      cycle_number;
+
+  initial begin
+    if (SAMPLE_FILE != "")
+      $readmemh(SAMPLE_FILE, samples);
+    void'($urandom(SEED));
+    clock_raw = 1'b0;
+    clock_p = 1'b0;
+    data_p = 4'b0000;
+    drop_requests = 0;
+    drops_done = 0;
+    sample_number = -1;
+    sample_i = 8'h00;
+    sample_q = 8'h00;
+    training = 1'b0;
+    reference_edges = 0;
+    current_word = 16'h0000;
+    cycle_number = longint'(FORWARDED_CYCLES);
+  end
+
+  function automatic logic [15:0] word_of(longint number, logic train);
+    if (number < 0)
+      return 16'h0000;
+    if (train)
+      return TRAINING_WORD;
+    if (SAMPLE_FILE != "")
+      return samples[int'(number % longint'(SAMPLE_COUNT))];
+    return number[15:0];
+  endfunction
+
+  // Pair p carries I[7:4], I[3:0], Q[7:4], Q[3:0] for p = 0 to 3
+  function automatic logic [3:0] nibble_of(logic [15:0] word, logic [1:0] pair);
+    case (pair)
+      2'd0:    return word[15:12];
+      2'd1:    return word[11:8];
+      2'd2:    return word[7:4];
+      default: return word[3:0];
+    endcase
+  endfunction
+
+  // Run one pair's bits for a group, two per cycle, in time order
+  task automatic run_pair(realtime origin, logic [1:0] pair, real start, logic [2*FORWARDED_CYCLES-1:0] bits);
+    real skew;
+    real transition;
+    skew = PAIR_SKEW_PS[pair] / 1000.0;
+    for (int index = 0; index < 2 * FORWARDED_CYCLES; index++) begin
+      transition = start + index * PERIOD / 2.0 - PERIOD / 4.0 + skew;
+      #(transition - UNSTABLE_PS / 2000.0 - ($realtime - origin));
+      data_p[pair] = 1'($urandom);
+      #(UNSTABLE_PS / 1000.0);
+      data_p[pair] = bits[index];
+    end
+  endtask
+
+  task automatic run_clock(realtime origin, real start);
+    #(start);
+    for (int cycle = 0; cycle < FORWARDED_CYCLES; cycle++) begin
+      clock_raw = 1'b1;
+      #(PERIOD / 2.0);
+      clock_raw = 1'b0;
+      if (cycle < FORWARDED_CYCLES - 1)
+        #(start + (cycle + 1) * PERIOD - ($realtime - origin));
+    end
+  endtask
+
+  task automatic run_samples(realtime origin, real start, logic [FORWARDED_CYCLES-1:0] starts,
+                             logic [FORWARDED_CYCLES-1:0][15:0] words,
+                             logic [FORWARDED_CYCLES-1:0] trains,
+                             longint first_number);
+    longint number;
+    number = first_number;
+    for (int cycle = 0; cycle < FORWARDED_CYCLES; cycle++) begin
+      if (starts[cycle]) begin
+        #(start + cycle * PERIOD - ($realtime - origin));
+        sample_number = number;
+        sample_i = words[cycle][15:8];
+        sample_q = words[cycle][7:0];
+        training = trains[cycle];
+        number++;
+      end
+    end
+  endtask
+
+  task automatic launch_pair(realtime origin, logic [1:0] pair, real start, logic [2*FORWARDED_CYCLES-1:0] bits);
+    fork
+      run_pair(origin, pair, start, bits);
+    join_none
+  endtask
+
+  // Build a group's bits and start its processes
+  task automatic send_group(real start);
+    logic [3:0][2*FORWARDED_CYCLES-1:0] bits;
+    logic [FORWARDED_CYCLES-1:0] starts;
+    logic [FORWARDED_CYCLES-1:0][15:0] words;
+    logic [FORWARDED_CYCLES-1:0] trains;
+    longint first_number;
+    longint number;
+    logic   have_first;
+    realtime origin;
+    logic [3:0] nibble;
+    int half;
+    first_number = 0;
+    have_first = 1'b0;
+    starts = '0;
+    trains = '0;
+    words = '0;
+    for (int cycle = 0; cycle < FORWARDED_CYCLES; cycle++) begin
+      number = (cycle_number - longint'(FRAMING)) >>> 1;
+      half = int'((cycle_number - longint'(FRAMING)) & 1);
+      if (half == 0) begin
+        current_word = word_of(number, training_request);
+        starts[cycle] = 1'b1;
+        words[cycle] = current_word;
+        trains[cycle] = (number >= 0) && training_request;
+        if (!have_first)
+          first_number = number;
+        have_first = 1'b1;
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        nibble = nibble_of(current_word, 2'(pair));
+        bits[pair][2*cycle]   = half == 0 ? nibble[3] : nibble[1];
+        bits[pair][2*cycle+1] = half == 0 ? nibble[2] : nibble[0];
+      end
+      cycle_number++;
+    end
+    origin = $realtime;
+    fork
+      run_clock(origin, start);
+      run_samples(origin, start, starts, words, trains, first_number);
+    join_none
+    for (int pair = 0; pair < 4; pair++)
+      launch_pair(origin, 2'(pair), start, bits[pair]);
+  endtask
+
+  // Count reference edges and schedule the next group one edge early
+  always @(posedge clk_ref) begin
+    reference_edges <= reference_edges + 1;
+    if (reference_edges % 5 == 4)
+      send_group(REFERENCE_PERIOD + phase_ns);
+  end
+
+  // Gate the forwarded clock
+  always @(posedge drop_pulse)
+    drop_requests <= drop_requests + 1;
+
+  always @(clock_raw) begin
+    if (clock_raw) begin
+      if (drop_requests != drops_done && enable)
+        drops_done <= drops_done + 1;
+      else if (enable)
+        clock_p <= 1'b1;
+    end else begin
+      clock_p <= 1'b0;
+    end
+  end
+
+endmodule
+/* verilator lint_on ZERODLY */

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Build and run the prototype unit testbenches with Verilator.
+# Usage: tb/proto/run_tests.sh [test ...]   (default: all)
+# PROTO_RTL and PROTO_BUILD point the run at another copy of rtl/proto.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${PROTO_BUILD:-$root/build/proto/sim}
+proto=${PROTO_RTL:-rtl/proto}
+mkdir -p "$build"
+cd "$root"
+
+if ! command -v verilator >/dev/null; then
+  echo "run_tests: verilator not found" >&2
+  exit 1
+fi
+
+common=($proto/lint.vlt tb/proto/lint.vlt rtl/engine/capraia_pkg.sv
+        rtl/wrap/fpga/capraia_reset_sync.sv rtl/wrap/fpga/capraia_sync2.sv
+        rtl/wrap/fpga/capraia_clock_divider.sv tb/models/ecp5_models.sv)
+
+declare -A sources
+sources[tb_speed_bridge]="$proto/capraia_speed_bridge.sv"
+sources[tb_epoch_counter]="$proto/capraia_epoch_counter.sv $proto/capraia_pll_engine.sv"
+sources[tb_host_bridge]="$proto/capraia_usb_io.sv $proto/capraia_host_bridge.sv tb/proto/stubs/capraia_engine.sv tb/models/ft232h_model.sv"
+sources[tb_receiver_l1]="$proto/capraia_epoch_counter.sv $proto/capraia_pll_engine.sv $proto/capraia_receiver.sv $proto/capraia_speed_bridge.sv tb/models/fe_model.sv"
+sources[tb_receiver_l2]="${sources[tb_receiver_l1]}"
+sources[tb_top_smoke]="$(grep -v capraia_pkg.sv rtl/proto/files.f | grep -v wrap/ | sed "s|^rtl/proto|$proto|" | tr '\n' ' ') tb/proto/stubs/capraia_engine.sv tb/models/fe_model.sv tb/models/ft232h_model.sv"
+
+declare -A top parameters
+top[tb_speed_bridge]=tb_speed_bridge
+top[tb_epoch_counter]=tb_epoch_counter
+top[tb_host_bridge]=tb_host_bridge
+top[tb_receiver_l1]=tb_receiver
+top[tb_receiver_l2]=tb_receiver
+top[tb_top_smoke]=tb_top_smoke
+parameters[tb_receiver_l1]="-GBAND=0"
+parameters[tb_receiver_l2]="-GBAND=1"
+
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(tb_speed_bridge tb_epoch_counter tb_host_bridge tb_receiver_l1 tb_receiver_l2 tb_top_smoke)
+fi
+
+failed=()
+for test in "${tests[@]}"; do
+  if [ -z "${top[$test]:-}" ]; then
+    echo "run_tests: unknown test $test" >&2
+    failed+=("$test")
+    continue
+  fi
+  echo "=== $test: building"
+  directory=$build/$test
+  rm -rf "$directory"
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing --timescale 1ns/1fs -Wall -O2 \
+       --Mdir "$directory" --top-module "${top[$test]}" ${parameters[$test]:-} \
+       "${common[@]}" ${sources[$test]} "tb/proto/${top[$test]}.sv" \
+       > "$directory.build.log" 2>&1; then
+    echo "=== $test: BUILD FAILED (see $directory.build.log)"
+    tail -20 "$directory.build.log"
+    failed+=("$test")
+    continue
+  fi
+  echo "=== $test: running"
+  if ! timeout 1200 "$directory/V${top[$test]}" 2>&1 | tee "$directory.run.log"; then
+    failed+=("$test")
+  elif ! grep -q "PASSED" "$directory.run.log"; then
+    failed+=("$test")
+  fi
+done
+
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "run_tests: FAILED: ${failed[*]}"
+  exit 1
+fi
+echo "run_tests: all ${#tests[@]} passed"

@@ -1,0 +1,541 @@
+// Receiver and speed bridge testbench
+
+module tb_receiver #(
+  parameter int BAND = 0
+);
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam int  GROUP = BAND == 0 ? 36 : 28;
+  localparam int  SAMPLES_PER_EPOCH = BAND == 0 ? 36000 : 28000;
+  localparam real PERIOD = 500.0 / GROUP;
+  localparam int  QUARTER_UNITS = GROUP / 4;
+  localparam int  FRAMING = BAND == 0 ? 1 : 0;
+  localparam int  SKEW_PS [4] = BAND == 0 ? '{2000, -1000, 500, -4500} : '{2500, 0, -1500, -5000};
+  localparam int  UNSTABLE_PS = 300;
+
+  // Reference and engine clocks
+  logic clk_ref = 1'b0;
+  always #50 clk_ref = ~clk_ref;
+
+  logic clk_engine;
+  logic locked;
+
+  capraia_pll_engine u_pll (
+    .clk_ref    (clk_ref),
+    .clk_engine (clk_engine),
+    .locked     (locked)
+  );
+
+  // Front end
+  logic        training_request;
+  logic        fe_enable = 1'b1;
+  logic        drop_pulse = 1'b0;
+  real         phase_ns;
+  logic        clk_fe;
+  logic [3:0]  data_pins;
+  longint      fe_sample_number;
+  logic [7:0]  fe_sample_i;
+  logic [7:0]  fe_sample_q;
+  logic        fe_training;
+  longint      reference_edges;
+
+  fe_model #(
+    .FORWARDED_CYCLES (GROUP),
+    .FRAMING          (FRAMING),
+    .PAIR_SKEW_PS     (SKEW_PS),
+    .UNSTABLE_PS      (UNSTABLE_PS),
+    .SEED             (BAND + 7)
+  ) u_fe (
+    .clk_ref          (clk_ref),
+    .training_request (training_request),
+    .enable           (fe_enable),
+    .drop_pulse       (drop_pulse),
+    .phase_ns         (phase_ns),
+    .clock_p          (clk_fe),
+    .data_p           (data_pins),
+    .sample_number    (fe_sample_number),
+    .sample_i         (fe_sample_i),
+    .sample_q         (fe_sample_q),
+    .training         (fe_training),
+    .reference_edges  (reference_edges)
+  );
+
+  // Resets
+  logic fe_async_reset_n = 1'b1;
+  logic engine_async_reset_n = 1'b1;
+  logic fe_reset_n;
+  logic engine_reset_n;
+
+  capraia_reset_sync u_fe_reset (
+    .clk           (clk_fe),
+    .async_reset_n (fe_async_reset_n),
+    .reset_n       (fe_reset_n)
+  );
+
+  capraia_reset_sync u_engine_reset (
+    .clk           (clk_engine),
+    .async_reset_n (engine_async_reset_n & locked),
+    .reset_n       (engine_reset_n)
+  );
+
+  // Epoch counter
+  logic        epoch_level;
+  logic        epoch_early_level;
+  logic        group_marker;
+  logic        reference_toggle;
+  logic [15:0] reference_epoch_number;
+  logic        epoch_tick;
+  logic [15:0] engine_epoch_number;
+
+  capraia_epoch_counter u_epoch (
+    .clk_ref             (clk_ref),
+    .epoch_level         (epoch_level),
+    .epoch_early_level   (epoch_early_level),
+    .group_marker        (group_marker),
+    .reference_toggle    (reference_toggle),
+    .epoch_number        (reference_epoch_number),
+    .clk_engine          (clk_engine),
+    .engine_reset_n      (engine_reset_n),
+    .align_request       (1'b0),
+    .align_cycles        (3'd0),
+    .epoch_tick          (epoch_tick),
+    .engine_epoch_number (engine_epoch_number)
+  );
+
+  // Receiver and bridge
+  logic        retrain;
+  logic        valid;
+  logic [7:0]  i_value;
+  logic [7:0]  q_value;
+  logic        epoch;
+  logic [15:0] number;
+  logic        trained;
+  logic        slip;
+  logic        margin_low;
+  logic        capture_changed;
+  logic        capture_falling;
+  logic        capture_early;
+  logic [7:0]  margin;
+  logic [5:0]  epoch_cycle;
+  logic [6:0]  tap_pair0;
+
+  capraia_receiver #(.BAND(BAND)) u_receiver (
+    .clk_fe                 (clk_fe),
+    .reset_n                (fe_reset_n),
+    .data_pins              (data_pins),
+    .training_request       (training_request),
+    .epoch_level            (epoch_level),
+    .epoch_early_level      (epoch_early_level),
+    .group_marker           (group_marker),
+    .reference_toggle       (reference_toggle),
+    .reference_epoch_number (reference_epoch_number),
+    .retrain                (retrain),
+    .sample_valid           (valid),
+    .sample_i               (i_value),
+    .sample_q               (q_value),
+    .sample_epoch           (epoch),
+    .epoch_number           (number),
+    .trained                (trained),
+    .slip                   (slip),
+    .margin_low             (margin_low),
+    .capture_changed        (capture_changed),
+    .capture_falling        (capture_falling),
+    .capture_early          (capture_early),
+    .margin                 (margin),
+    .epoch_cycle            (epoch_cycle),
+    .tap_pair0              (tap_pair0)
+  );
+
+  logic        band_running = 1'b0;
+  logic        retrain_request = 1'b0;
+  logic        out_valid;
+  logic [7:0]  out_i;
+  logic [7:0]  out_q;
+  logic        out_epoch;
+  logic [15:0] out_epoch_number;
+  logic        link_trained;
+  logic        link_clock_lost;
+  logic        link_overflow;
+  logic        link_slip;
+  logic        link_margin_low;
+  logic        link_capture_changed;
+  logic [31:0] link_status;
+
+  capraia_speed_bridge u_bridge (
+    .clk_fe               (clk_fe),
+    .fe_reset_n           (fe_reset_n),
+    .sample_valid         (valid),
+    .sample_i             (i_value),
+    .sample_q             (q_value),
+    .sample_epoch         (epoch),
+    .sample_epoch_number  (number),
+    .trained              (trained),
+    .training_request     (training_request),
+    .slip                 (slip),
+    .margin_low           (margin_low),
+    .capture_changed      (capture_changed),
+    .capture_falling      (capture_falling),
+    .capture_early        (capture_early),
+    .margin               (margin),
+    .epoch_cycle          (epoch_cycle),
+    .tap_pair0            (tap_pair0),
+    .retrain              (retrain),
+    .clk_engine           (clk_engine),
+    .engine_reset_n       (engine_reset_n),
+    .band_running         (band_running),
+    .retrain_request      (retrain_request),
+    .out_valid            (out_valid),
+    .out_i                (out_i),
+    .out_q                (out_q),
+    .out_epoch            (out_epoch),
+    .out_epoch_number     (out_epoch_number),
+    .link_trained         (link_trained),
+    .link_clock_lost      (link_clock_lost),
+    .link_overflow        (link_overflow),
+    .link_slip            (link_slip),
+    .link_margin_low      (link_margin_low),
+    .link_capture_changed (link_capture_changed),
+    .link_status          (link_status)
+  );
+
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    $display("%t  FAIL  %s", $realtime, message);
+  endtask
+
+  // Event counters seen by the engine side
+  int slips = 0;
+  int margin_lows = 0;
+  int capture_changes = 0;
+  int overflows = 0;
+
+  int ticks = 0;
+
+  always @(posedge clk_engine) begin
+    if (epoch_tick) begin
+      ticks++;
+      if (engine_epoch_number != reference_epoch_number)
+        fail($sformatf("engine epoch %0d, reference %0d", engine_epoch_number, reference_epoch_number));
+    end
+    if (link_slip)
+      slips++;
+    if (link_margin_low)
+      margin_lows++;
+    if (link_capture_changed)
+      capture_changes++;
+    if (link_overflow)
+      overflows++;
+  end
+
+  // Sample number on the pins at each reference epoch edge
+  longint edge_numbers [$];
+  logic   level_seen = 1'b0;
+
+  always @(posedge clk_ref) begin
+    #1;
+    if (epoch_level != level_seen) begin
+      level_seen = epoch_level;
+      edge_numbers.push_back(fe_sample_number);
+      if (!fe_training && fe_sample_number >= 0 && {fe_sample_i, fe_sample_q} != 16'(fe_sample_number))
+        fail("front-end model sample content");
+      if ((reference_edges - 1) % 10000 != 9999)
+        fail($sformatf("epoch edge at reference edge %0d", reference_edges - 1));
+      if (edge_numbers.size() > 4)
+        void'(edge_numbers.pop_front());
+    end
+  end
+
+  // Output checks: consecutive samples, marks every epoch, index offset
+  logic        checks_enabled = 1'b1;
+  logic        continuity_valid = 1'b0;
+  logic [15:0] last_value;
+  int          samples_since_mark = -1;
+  int          marks = 0;
+  int          offset = 0;
+  logic        offset_valid = 1'b0;
+  int          offset_reference = 0;
+  logic        offset_reference_valid = 1'b0;
+  logic [15:0] last_mark_number;
+
+  // Samples start afresh after every training
+  always @(posedge clk_engine) begin
+    if (!link_trained) begin
+      continuity_valid = 1'b0;
+      samples_since_mark = -1;
+    end
+    if (out_valid && checks_enabled) begin
+      if (continuity_valid && {out_i, out_q} != last_value + 16'd1)
+        fail($sformatf("sample %04h after %04h", {out_i, out_q}, last_value));
+      continuity_valid = 1'b1;
+      last_value = {out_i, out_q};
+      if (samples_since_mark >= 0)
+        samples_since_mark++;
+      if (out_epoch) begin
+        longint ideal_number;
+        longint tagged_number;
+        if (samples_since_mark > 0 && samples_since_mark != SAMPLES_PER_EPOCH + 1)
+          fail($sformatf("%0d samples between marks", samples_since_mark - 1));
+        if (marks > 0 && samples_since_mark > 0 && out_epoch_number != last_mark_number + 16'd1)
+          fail($sformatf("mark number %0d after %0d", out_epoch_number, last_mark_number));
+        if (out_epoch_number != reference_epoch_number)
+          fail($sformatf("mark number %0d, reference epoch %0d", out_epoch_number,
+                         reference_epoch_number));
+        last_mark_number = out_epoch_number;
+        samples_since_mark = 1;
+        marks++;
+        // Recover the full sample number next to the first sample after the edge
+        ideal_number = edge_numbers.size() != 0 ? edge_numbers[$] + 1 : 0;
+        tagged_number = ideal_number + longint'($signed(16'({out_i, out_q}) - 16'(ideal_number)));
+        offset = int'(tagged_number - ideal_number);
+        offset_valid = 1'b1;
+      end
+    end
+  end
+
+  task automatic restart_checks();
+    continuity_valid = 1'b0;
+    samples_since_mark = -1;
+    offset_valid = 1'b0;
+  endtask
+
+  // Wait for marks and compare the index offset with the first one seen
+  task automatic check_marks(int count, string what);
+    int start;
+    start = marks;
+    offset_valid = 1'b0;
+    while (marks < start + count)
+      @(posedge clk_engine);
+    if (!offset_valid) begin
+      fail($sformatf("%s: no mark", what));
+    end else if (!offset_reference_valid) begin
+      offset_reference = offset;
+      offset_reference_valid = 1'b1;
+      $display("%t  ok    %s: index offset %0d", $realtime, what, offset);
+    end else if (offset != offset_reference) begin
+      fail($sformatf("%s: index offset %0d, was %0d", what, offset, offset_reference));
+    end else begin
+      $display("%t  ok    %s: index offset %0d unchanged", $realtime, what, offset);
+    end
+  endtask
+
+  task automatic wait_trained(string what);
+    int waited;
+    waited = 0;
+    while (!link_trained && waited < 400000) begin
+      @(posedge clk_engine);
+      waited++;
+    end
+    if (!link_trained) begin
+      fail($sformatf("%s: not trained", what));
+      return;
+    end
+    repeat (20) @(posedge clk_engine);
+    report_link(what);
+  endtask
+
+  // Check the taps against the eye that the model sends
+  task automatic report_link(string what);
+    int low;
+    int high;
+    int centre;
+    int tap;
+    real half;
+    half = PERIOD / 4.0;
+    for (int pair = 0; pair < 4; pair++) begin
+      low = int'($ceil((-half - SKEW_PS[pair] / 1000.0 + UNSTABLE_PS / 2000.0) / 0.025));
+      high = int'($floor((half - SKEW_PS[pair] / 1000.0 - UNSTABLE_PS / 2000.0) / 0.025));
+      if (low < 0)
+        low = 0;
+      if (high > 127)
+        high = 127;
+      centre = (low + high) / 2;
+      tap = int'(u_receiver.target_tap[pair]);
+      if (tap < centre - 2 || tap > centre + 2)
+        fail($sformatf("%s: pair %0d tap %0d, window %0d to %0d", what, pair, tap, low, high));
+    end
+    if (int'(link_status[11:4]) < QUARTER_UNITS)
+      fail($sformatf("%s: margin %0d below a quarter cycle", what, link_status[11:4]));
+    if (fe_training)
+      fail($sformatf("%s: front end still sends training", what));
+    if (link_status[2] || !link_status[0] || !link_status[1])
+      fail($sformatf("%s: LINK %08h", what, link_status));
+    $display("%t  ok    %s: LINK %08h taps %0d %0d %0d %0d, capture %s%s, margin %0d/%0d, epoch cycle %0d",
+             $realtime, what, link_status, u_receiver.target_tap[0], u_receiver.target_tap[1],
+             u_receiver.target_tap[2], u_receiver.target_tap[3],
+             link_status[18] ? "early " : "", link_status[3] ? "falling" : "rising",
+             link_status[11:4], GROUP, link_status[17:12]);
+  endtask
+
+  task automatic pulse_retrain();
+    @(posedge clk_engine);
+    #1 retrain_request = 1'b1;
+    @(posedge clk_engine);
+    #1 retrain_request = 1'b0;
+  endtask
+
+  task automatic reset_fe();
+    @(posedge clk_fe);
+    #1 fe_async_reset_n = 1'b0;
+    #(5 * PERIOD) fe_async_reset_n = 1'b1;
+  endtask
+
+  task automatic reset_engine();
+    @(posedge clk_engine);
+    #1 engine_async_reset_n = 1'b0;
+    #(100ns) engine_async_reset_n = 1'b1;
+  endtask
+
+  // Phase of the forwarded clock that puts the epoch edge on a rising edge
+  // (fraction 0.0) or a falling edge (0.5). The epoch edge is reference
+  // edge 9999 of 10000, four cycles after the start of its group.
+  function automatic real phase_for(real fraction);
+    real cycles;
+    cycles = $floor(400.0 / PERIOD - fraction) + fraction;
+    return 400.0 - cycles * PERIOD;
+  endfunction
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    phase_ns = 3.3;
+    #1 fe_async_reset_n = 1'b0;
+    engine_async_reset_n = 1'b0;
+    $display("tb_receiver: start, band L%0d, %0d forwarded cycles per group", BAND + 1, GROUP);
+    #(1us);
+    fe_async_reset_n = 1'b1;
+    engine_async_reset_n = 1'b1;
+
+    // Training after configuration
+    if (!training_request)
+      fail("no training request after reset");
+    wait_trained("first training");
+    band_running = 1'b1;
+    check_marks(2, "first epochs");
+
+    // Index zero after repeated resets of the receiver domain
+    for (int round = 0; round < 2; round++) begin
+      reset_fe();
+      #(PERIOD * 4);
+      if (!training_request)
+        fail("no training request after the domain reset");
+      restart_checks();
+      wait_trained($sformatf("training after domain reset %0d", round + 1));
+      check_marks(1, $sformatf("domain reset %0d", round + 1));
+    end
+
+    // One lost forwarded-clock pulse must be caught at the next epoch
+    begin
+      int before_slips;
+      before_slips = slips;
+      #(200us);
+      // The samples are misframed until the next epoch shows the slip
+      checks_enabled = 1'b0;
+      drop_pulse = 1'b1;
+      #(PERIOD * 4) drop_pulse = 1'b0;
+      #(1.2ms);
+      checks_enabled = 1'b1;
+      if (slips != before_slips + 1)
+        fail($sformatf("%0d slips after one lost pulse", slips - before_slips));
+      else
+        $display("%t  ok    lost forwarded-clock pulse reported as a slip", $realtime);
+      restart_checks();
+      wait_trained("training after the slip");
+      check_marks(1, "after the slip");
+    end
+
+    // Clock stop: clock lost while stopped, retrain when it is back
+    #(100us);
+    checks_enabled = 1'b0;
+    fe_enable = 1'b0;
+    #(2us);
+    if (!link_clock_lost)
+      fail("clock stop not reported");
+    else
+      $display("%t  ok    clock stop reported", $realtime);
+    fe_enable = 1'b1;
+    #(1us);
+    if (link_clock_lost)
+      fail("clock lost still set after the clock is back");
+    pulse_retrain();
+    #(1us);
+    checks_enabled = 1'b1;
+    wait_trained("training after the clock stop");
+    check_marks(1, "after the clock stop");
+
+    // FIFO resets of either side alone in mid-traffic
+    #(300us);
+    reset_engine();
+    restart_checks();
+    check_marks(1, "after an engine-side reset");
+    #(300us);
+    reset_fe();
+    restart_checks();
+    #(1us);
+    wait_trained("training after a forwarded-side reset");
+    check_marks(1, "after a forwarded-side reset");
+
+    // Epoch edge on a forwarded rising edge, then on a falling edge: every
+    // choice must keep a quarter cycle, and index zero must repeat
+    for (int index = 0; index < 2; index++) begin
+      real fraction;
+      fraction = index == 0 ? 0.0 : 0.5;
+      checks_enabled = 1'b0;
+      phase_ns = phase_for(fraction);
+      offset_reference_valid = 1'b0;
+      #(2us);
+      pulse_retrain();
+      #(1us);
+      checks_enabled = 1'b1;
+      wait_trained($sformatf("epoch edge at %.1f of a cycle", fraction));
+      check_marks(1, $sformatf("phase %.3f ns", phase_ns));
+      reset_fe();
+      restart_checks();
+      #(1us);
+      wait_trained("retrained at the same phase");
+      check_marks(1, $sformatf("phase %.3f ns after a reset", phase_ns));
+    end
+
+    // Drift the phase until the chosen capture loses its quarter cycle
+    begin
+      int start_lows;
+      int start_slips;
+      start_lows = margin_lows;
+      start_slips = slips;
+      for (int step = 0; step < 400 && margin_lows == start_lows; step++)
+        #(500ns) phase_ns = phase_ns + 0.02;
+      if (margin_lows == start_lows)
+        fail("no margin-low flag while drifting");
+      else if (slips != start_slips)
+        fail("slip before the margin-low flag while drifting");
+      else
+        $display("%t  ok    margin-low flagged at phase %.3f ns before any slip", $realtime,
+                 phase_ns);
+      pulse_retrain();
+      restart_checks();
+      offset_reference_valid = 1'b0;
+      #(1us);
+      wait_trained("retrained after the drift");
+      check_marks(1, "after the drift");
+    end
+
+    if (overflows != 0)
+      fail($sformatf("%0d overflows", overflows));
+    if (ticks < marks)
+      fail($sformatf("%0d epoch ticks for %0d marks", ticks, marks));
+    $display("tb_receiver: L%0d, %0d marks, %0d slips, %0d margin-low, %0d capture changes, %0d errors",
+             BAND + 1, marks, slips, margin_lows, capture_changes, errors);
+    if (errors != 0)
+      $fatal(1, "tb_receiver: FAILED");
+    $display("tb_receiver: PASSED");
+    $finish;
+  end
+
+  initial begin
+    #(60ms);
+    $fatal(1, "tb_receiver: timeout");
+  end
+
+endmodule
