@@ -150,10 +150,26 @@ Address  Name              Type  Contents
                                  is lengthened, applied once per write
 ======== ================= ===== =======================================================
 
-LINK_Lx: [0] trained, [1] clock alive, [2] training request asserted,
-[3] epoch capture on the falling edge, [11:4] epoch margin in 1/36 (L1) or
-1/28 (L2) of a forwarded cycle, [17:12] forwarded cycle of the epoch edge
-within its 36 (L1) or 28 (L2) cycle group, [31:24] delay tap of pair 0.
+LINK_Lx holds the receiver's state as last reported to the engine:
+
+======= ===============================================================
+Bits     Contents
+======= ===============================================================
+[0]      trained
+[1]      clock alive
+[2]      training request asserted
+[3]      epoch captured by the falling-edge flop
+[11:4]   epoch capture margin in 1/36 (L1) or 1/28 (L2) of a forwarded
+         cycle, measured to 1/10 of a cycle
+[17:12]  forwarded cycle of the epoch edge within its 36 (L1) or 28 (L2)
+         cycle group, counted from the end of training
+[18]     epoch taken from the preceding reference edge with its fixed
+         correction
+[30:24]  DELAYF tap of pair 0
+======= ===============================================================
+
+An EPOCH_ALIGN write moves every later epoch, so both receivers see it as
+an index slip, retrain and restart their bands at the next even epoch.
 
 Snapshots
 ~~~~~~~~~

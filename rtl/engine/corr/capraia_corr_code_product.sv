@@ -1,0 +1,133 @@
+// Product with the conjugate code spectrum
+
+`include "capraia_defines.svh"
+
+module capraia_corr_code_product #(
+  parameter int META_WIDTH = 14
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  in_valid,
+  input  logic [10:0]           in_index,
+  input  logic [META_WIDTH-1:0] in_meta,
+  input  logic signed [17:0]    in_re,
+  input  logic signed [17:0]    in_im,
+  output logic                  out_valid,
+  output logic [META_WIDTH-1:0] out_meta,
+  output logic [META_WIDTH-1:0] early_meta,
+  output logic signed [17:0]    out_re,
+  output logic signed [17:0]    out_im,
+  output logic                  out_clipped
+);
+
+  localparam int STEPS = 5;
+
+  // Carry valid and frame data beside the arithmetic
+  logic                  valid_taps [STEPS];
+  logic [META_WIDTH-1:0] meta_taps [STEPS];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < STEPS; i++)
+        valid_taps[i] <= 1'b0;
+    end else begin
+      valid_taps[0] <= in_valid;
+      for (int i = 1; i < STEPS; i++)
+        valid_taps[i] <= valid_taps[i-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_taps[0] <= in_meta;
+    for (int i = 1; i < STEPS; i++)
+      meta_taps[i] <= meta_taps[i-1];
+  end
+
+  assign out_valid = valid_taps[STEPS-1];
+  assign out_meta = meta_taps[STEPS-1];
+
+  // Give the frame data one cycle ahead, for registered look-ups
+  assign early_meta = meta_taps[STEPS-2];
+
+  // Read the spectrum in the forward FFT's output order
+  logic [35:0] spectrum;
+
+  capraia_rom #(
+    .WIDTH    (36),
+    .DEPTH    (2048),
+    .INIT_FILE({`CAPRAIA_GEN_DIR, "/code_spectrum.mem"})
+  ) u_spectrum (
+    .clk         (clk),
+    .read_enable (1'b1),
+    .read_address(in_index),
+    .read_data   (spectrum)
+  );
+
+  logic signed [17:0] held_re;
+  logic signed [17:0] held_im;
+
+  always_ff @(posedge clk) begin
+    held_re <= in_re;
+    held_im <= in_im;
+  end
+
+  // Register multiplier operands
+  logic signed [17:0] data_re;
+  logic signed [17:0] data_im;
+  logic signed [17:0] code_re;
+  logic signed [17:0] code_im;
+
+  always_ff @(posedge clk) begin
+    data_re <= held_re;
+    data_im <= held_im;
+    code_re <= spectrum[35:18];
+    code_im <= spectrum[17:0];
+  end
+
+  // Multiply
+  logic signed [35:0] product_rr;
+  logic signed [35:0] product_ii;
+  logic signed [35:0] product_ir;
+  logic signed [35:0] product_ri;
+
+  always_ff @(posedge clk) begin
+    product_rr <= data_re * code_re;
+    product_ii <= data_im * code_im;
+    product_ir <= data_im * code_re;
+    product_ri <= data_re * code_im;
+  end
+
+  // Combine as X * conj(C)
+  logic signed [36:0] sum_re;
+  logic signed [36:0] sum_im;
+
+  always_ff @(posedge clk) begin
+    sum_re <= 37'(product_rr) + 37'(product_ii);
+    sum_im <= 37'(product_ir) - 37'(product_ri);
+  end
+
+  // Round and saturate
+  logic signed [17:0] rounded_re;
+  logic signed [17:0] rounded_im;
+  logic               clipped_re;
+  logic               clipped_im;
+
+  capraia_fft_round #(.WIDTH(37), .SHIFT(17)) u_round_re (
+    .value  (sum_re),
+    .result (rounded_re),
+    .clipped(clipped_re)
+  );
+
+  capraia_fft_round #(.WIDTH(37), .SHIFT(17)) u_round_im (
+    .value  (sum_im),
+    .result (rounded_im),
+    .clipped(clipped_im)
+  );
+
+  always_ff @(posedge clk) begin
+    out_re <= rounded_re;
+    out_im <= rounded_im;
+    out_clipped <= clipped_re || clipped_im;
+  end
+
+endmodule

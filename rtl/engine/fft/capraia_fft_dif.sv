@@ -1,0 +1,43 @@
+// Streaming forward FFT, radix-2^2 decimation in frequency
+
+`include "capraia_defines.svh"
+
+module capraia_fft_dif #(
+  parameter int    N = 2048,
+  parameter string TWIDDLE_PREFIX = "corr_twiddle_s",
+  localparam int   STAGES = capraia_fft_pkg::stage_count(N)
+) (
+  input  logic                   clk,
+  input  logic                   clk_enable,
+  input  logic                   reset_n,
+  input  logic                   in_valid,
+  input  logic signed [17:0]     in_re,
+  input  logic signed [17:0]     in_im,
+  input  logic [2*STAGES-1:0]    schedule,
+  output logic                   out_valid,
+  output logic signed [17:0]     out_re,
+  output logic signed [17:0]     out_im,
+  output logic [$clog2(N)-1:0]   out_index,
+  output logic [STAGES-1:0]      overflow
+);
+
+  capraia_fft_core #(
+    .N             (N),
+    .INVERSE       (1'b0),
+    .TWIDDLE_PREFIX(TWIDDLE_PREFIX)
+  ) u_core (
+    .clk       (clk),
+    .clk_enable(clk_enable),
+    .reset_n   (reset_n),
+    .in_valid  (in_valid),
+    .in_re     (in_re),
+    .in_im     (in_im),
+    .schedule  (schedule),
+    .out_valid (out_valid),
+    .out_re    (out_re),
+    .out_im    (out_im),
+    .out_index (out_index),
+    .overflow  (overflow)
+  );
+
+endmodule

@@ -1,0 +1,144 @@
+// FFT twiddle multiplier
+
+module capraia_fft_twiddle #(
+  parameter int    SPAN = 2048,
+  parameter int    LATENCY = 0,
+  parameter bit    CONJUGATE = 1'b0,
+  parameter string INIT_FILE = "",
+  localparam int   SPAN_BITS = $clog2(SPAN)
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 advance,
+  input  logic [SPAN_BITS-1:0] position,
+  input  logic signed [17:0]   in_re,
+  input  logic signed [17:0]   in_im,
+  input  logic                 in_clipped,
+  output logic signed [17:0]   out_re,
+  output logic signed [17:0]   out_im,
+  output logic                 clipped
+);
+
+  localparam int QUARTER = SPAN / 4;
+  localparam int QUARTER_BITS = $clog2(QUARTER);
+  localparam int START_POSITION = capraia_fft_pkg::reset_position(SPAN, LATENCY);
+  localparam int START_QUARTER = START_POSITION / QUARTER;
+  localparam int START_EXPONENT = (START_POSITION % QUARTER) * ((START_QUARTER % 2) * 2 + START_QUARTER / 2);
+
+  // Step the exponent n r(q) of the element at the input, r = (0, 2, 1, 3)
+  logic [SPAN_BITS-1:0] exponent;
+  logic [SPAN_BITS-1:0] exponent_next;
+  logic [1:0]           quarter;
+
+  assign quarter = position[SPAN_BITS-1 -: 2];
+
+  always_comb begin
+    exponent_next = exponent;
+    if (advance) begin
+      if (position[QUARTER_BITS-1:0] == QUARTER_BITS'(QUARTER - 1))
+        exponent_next = '0;
+      else
+        exponent_next = exponent + SPAN_BITS'({quarter[0], quarter[1]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      exponent <= SPAN_BITS'(START_EXPONENT);
+    else
+      exponent <= exponent_next;
+  end
+
+  // Address the ROM with the next exponent so that its registered output
+  // always belongs to the element now at the input
+  logic [35:0] twiddle;
+
+  capraia_rom #(
+    .WIDTH    (36),
+    .DEPTH    (SPAN),
+    .INIT_FILE(INIT_FILE)
+  ) u_rom (
+    .clk         (clk),
+    .read_enable (1'b1),
+    .read_address(exponent_next),
+    .read_data   (twiddle)
+  );
+
+  // Register multiplier operands
+  logic signed [17:0] data_re;
+  logic signed [17:0] data_im;
+  logic signed [17:0] twiddle_re;
+  logic signed [17:0] twiddle_im;
+  logic [2:0]         clipped_taps;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      data_re <= in_re;
+      data_im <= in_im;
+      twiddle_re <= twiddle[35:18];
+      twiddle_im <= twiddle[17:0];
+      clipped_taps <= {clipped_taps[1:0], in_clipped};
+    end
+  end
+
+  // Multiply
+  logic signed [35:0] product_rr;
+  logic signed [35:0] product_ii;
+  logic signed [35:0] product_ri;
+  logic signed [35:0] product_ir;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      product_rr <= data_re * twiddle_re;
+      product_ii <= data_im * twiddle_im;
+      product_ri <= data_re * twiddle_im;
+      product_ir <= data_im * twiddle_re;
+    end
+  end
+
+  // Combine products, conjugating the twiddle for the inverse. A twiddle is at
+  // most 2^16 in magnitude, so every sum fits 36 bits.
+  logic signed [35:0] sum_re;
+  logic signed [35:0] sum_im;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (CONJUGATE) begin
+        sum_re <= product_rr + product_ii;
+        sum_im <= product_ir - product_ri;
+      end else begin
+        sum_re <= product_rr - product_ii;
+        sum_im <= product_ri + product_ir;
+      end
+    end
+  end
+
+  // Round and saturate
+  logic signed [17:0] rounded_re;
+  logic signed [17:0] rounded_im;
+  logic               clipped_re;
+  logic               clipped_im;
+
+  capraia_fft_round #(.WIDTH(36), .SHIFT(16)) u_round_re (
+    .value  (sum_re),
+    .result (rounded_re),
+    .clipped(clipped_re)
+  );
+
+  capraia_fft_round #(.WIDTH(36), .SHIFT(16)) u_round_im (
+    .value  (sum_im),
+    .result (rounded_im),
+    .clipped(clipped_im)
+  );
+
+  // Flag the element entering the output register
+  assign clipped = clipped_taps[2] || clipped_re || clipped_im;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_re <= rounded_re;
+      out_im <= rounded_im;
+    end
+  end
+
+endmodule
