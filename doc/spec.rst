@@ -206,7 +206,9 @@ gain shift ``GAIN[s]`` (0 to 15):
    q = sat(rnd(y, GAIN[s]), 4)        (per part, range -8 to 7)
 
 and stores the byte ``{q_re[3:0], q_im[3:0]}``. The saturation sets the
-slot's requantizer flag.
+slot's requantizer flag. Only one slot of a band writes in any cycle, so the
+hardware requantizes each band's write bus once with the gain of the slot
+being written. Two requantizers then give the same bytes as 28.
 
 Snapshot
 --------

@@ -1,0 +1,3 @@
+rtl/engine/snap/capraia_requantizer.sv
+rtl/engine/snap/capraia_snapshot_unit.sv
+rtl/engine/snap/capraia_snapshot_array.sv
