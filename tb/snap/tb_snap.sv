@@ -7,6 +7,7 @@ module tb_snap #(
   localparam int SLOTS = 28;
   localparam int SLOTS_PER_BAND = 14;
   localparam int DEPTH = 6144;
+  localparam int FLAG_LATENCY = 2;
 
   logic              clk;
   logic              reset_n;
@@ -180,7 +181,7 @@ module tb_snap #(
           remaining--;
         end
       end
-      pulse_at[cycle + 1] = pulse;
+      pulse_at[cycle + FLAG_LATENCY] = pulse;
       @(posedge clk);
       #1;
     end

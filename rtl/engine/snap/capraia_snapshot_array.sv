@@ -36,15 +36,19 @@ module capraia_snapshot_array #(
   logic [SLOTS-1:0]  clipped_slots;
 
   for (genvar b = 0; b < 2; b++) begin : g_band
+    logic              held_write;
+    logic [3:0]        held_slot;
+    logic [12:0]       held_address;
+    logic signed [13:0] held_re;
+    logic signed [13:0] held_im;
+    logic [3:0]        held_gain;
     logic [3:0]        slot_gain;
     logic signed [3:0] q_re;
     logic signed [3:0] q_im;
     logic              clipped_re;
     logic              clipped_im;
-    logic              slot_exists;
 
-    assign slot_exists = write_slot[b] < 4'(SLOTS_PER_BAND);
-
+    // Select the written slot's gain
     always_comb begin
       slot_gain = gain[SLOTS_PER_BAND * b];
       for (int k = 1; k < SLOTS_PER_BAND; k++)
@@ -52,16 +56,33 @@ module capraia_snapshot_array #(
           slot_gain = gain[SLOTS_PER_BAND * b + k];
     end
 
+    // Hold the write with its gain so the gain select and the requantizer
+    // fall in separate cycles
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        held_write <= 1'b0;
+      else
+        held_write <= write_enable[b] && write_slot[b] < 4'(SLOTS_PER_BAND);
+    end
+
+    always_ff @(posedge clk) begin
+      held_slot    <= write_slot[b];
+      held_address <= write_address[b];
+      held_re      <= write_re[b];
+      held_im      <= write_im[b];
+      held_gain    <= slot_gain;
+    end
+
     capraia_requantizer u_requant_re (
-      .value  (write_re[b]),
-      .gain   (slot_gain),
+      .value  (held_re),
+      .gain   (held_gain),
       .result (q_re),
       .clipped(clipped_re)
     );
 
     capraia_requantizer u_requant_im (
-      .value  (write_im[b]),
-      .gain   (slot_gain),
+      .value  (held_im),
+      .gain   (held_gain),
       .result (q_im),
       .clipped(clipped_im)
     );
@@ -71,16 +92,16 @@ module capraia_snapshot_array #(
         band_write[b] <= 1'b0;
         clipped_slots[SLOTS_PER_BAND * b +: SLOTS_PER_BAND] <= '0;
       end else begin
-        band_write[b] <= write_enable[b] && slot_exists;
+        band_write[b] <= held_write;
         for (int k = 0; k < SLOTS_PER_BAND; k++)
-          clipped_slots[SLOTS_PER_BAND * b + k] <= write_enable[b] && write_slot[b] == 4'(k) &&
+          clipped_slots[SLOTS_PER_BAND * b + k] <= held_write && held_slot == 4'(k) &&
                                                    (clipped_re || clipped_im);
       end
     end
 
     always_ff @(posedge clk) begin
-      band_slot[b]    <= write_slot[b];
-      band_address[b] <= write_address[b];
+      band_slot[b]    <= held_slot;
+      band_address[b] <= held_address;
       band_data[b]    <= {q_re, q_im};
     end
   end
