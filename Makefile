@@ -10,6 +10,7 @@ include tb/corr/corr.mk
 include tb/band.mk
 include tb/engine/engine.mk
 include tb/top/top.mk
+include tb/trace/trace.mk
 include flow/flow.mk
 
 .PHONY: ci full gen-check model-test model-test-full proto-test pin-check doc-check
@@ -38,7 +39,7 @@ pin-check:
 	$(PYTHON) scripts/pinplan.py --check
 
 # Everything CI runs
-ci: gen-check doc-check model-test pin-check fft-test corr-test band-test engine-test proto-test top-short top-tests flow-ci faults
+ci: gen-check doc-check model-test pin-check fft-test corr-test band-test engine-test proto-test trace-test top-short top-tests flow-ci faults
 	@echo "make ci: every step passed"
 
 # Full-size runs, outside CI

@@ -1,0 +1,506 @@
+Capraia-acq raw-sample trace
+============================
+
+The trace records the raw 8-bit samples of both bands in the 64 MB SDR
+SDRAM, so that you can replay exactly what the channelizers saw around an
+event. It taps each band after its speed bridge in the ``clk_engine``
+domain, packs two samples into each 32-bit word and marks every epoch in
+the stream. A FIFO per band carries the words into the 100 MHz ``clk_sdram``
+domain, where the controller writes each band into its own ring in bursts
+of up to 256 words. A trigger (the host, a snapshot start, a front-end
+clock loss or an overflow flag) freezes both rings a programmable number of
+words later, and you then dump them over USB through a third FIFO into
+``clk_usb``.
+
+The unit is ``capraia_trace`` in ``rtl/proto/trace``. It is not yet part of
+``capraia_top``, which still holds the SDRAM pins idle and answers
+TRACE_DUMP with UNSUPPORTED. `Integration`_ lists what the top level and
+the host bridge must add.
+
+Recording
+---------
+
+A recording runs from a start command until both bands have written their
+stop header. Every sample that a band's speed bridge delivers while the
+recording runs is stored, in order and without gaps, together with an epoch
+header in front of every sample that carries the epoch mark. Each ring
+keeps the newest data, so after a stop it holds the last 0.52 s before the
+stop, or everything since the start if the ring has not wrapped.
+
+=========== ============== =========== =============== ==================
+Band        Rate           Words/s     Ring (words)    Ring time
+=========== ============== =========== =============== ==================
+L1          36 MS/s        18 M        0 to 0x8FFFFF   0.524 s
+L2          28 MS/s        14 M        0x900000 to     0.524 s
+                                       0xFFFFFF
+=========== ============== =========== =============== ==================
+
+The ring sizes follow the rates: 36/64 of the 16,777,216 words (9,437,184)
+for L1 and 28/64 (7,340,032) for L2. Both ring boundaries are row aligned.
+Headers take two or three words per millisecond per band, so they do not
+change the ring times at the precision given.
+
+A recording is started, triggered and stopped as follows:
+
+1. Write TRACE_TRIGGER_MASK with the hardware sources you want and
+   TRACE_POST_LENGTH with the number of words to record after the trigger.
+2. Write TRACE_CONTROL bit 0. TRACE_STATUS shows starting and then
+   recording, usually within a microsecond. The start waits while a dump
+   is running and while the SDRAM is being set up.
+3. The first enabled source, or TRACE_CONTROL bit 1, triggers the trace.
+   TRACE_STATUS shows triggered and records which source it was.
+4. Each band records TRACE_POST_LENGTH more sample words and writes its
+   stop header. When both have done so and the FIFOs are drained,
+   TRACE_STATUS shows stopped and the stop and trigger pointers are valid.
+
+TRACE_CONTROL bit 2 ends a recording at once, with or without a trigger.
+A band that delivers no sample for 65,536 engine cycles (1.2 ms) after the
+trigger stops there, so a band whose clock has been lost does not hold up
+the end of the recording. Note that the post-trigger length counts words
+of each band, so L1 reaches it in 28/36 of the time that L2 takes.
+
+Trigger sources
+~~~~~~~~~~~~~~~
+
+The hardware sources act on their rising edge in ``clk_engine``, and only
+while the trace is recording. A second trigger is ignored. The trigger is
+placed in each band's stream in the first cycle after the source in which
+no sample word is being written, so it lies within three engine cycles of
+the source.
+
+===== ================== ===================================================
+Mask  Source             Port
+===== ================== ===================================================
+[0]   snapshot start     ``capture_start``
+[1]   L1 clock loss      ``clock_lost[0]``, the bridge's ``link_clock_lost``
+[2]   L2 clock loss      ``clock_lost[1]``
+[3]   overflow flag      ``overflow_event``, see below
+===== ================== ===================================================
+
+The host trigger (TRACE_CONTROL bit 1) is always enabled. The engine's
+``trigger`` output pulses on any overflow flag and also on a clock loss, so
+if it drives ``overflow_event``, mask bit 3 catches both.
+
+Stream format
+-------------
+
+Each ring holds a sequence of 32-bit words of two kinds. A sample word
+holds two consecutive samples, the earlier one in bits 15:0 and the later
+one in bits 31:16, each as ``{I[7:0], Q[7:0]}``. A header is two words,
+A and B:
+
+====== ======= ===========================================================
+Word   Bits    Contents
+====== ======= ===========================================================
+A      31:28   0xE
+A      27:26   type: 1 epoch, 2 trigger, 3 stop
+A      25      pad: the word just before this header holds one sample, in
+               bits 15:0, and bits 31:16 are zero
+A      24      band: 0 for L1, 1 for L2
+A      23:0    words since the previous header, the pad word included
+               (saturates at 16,777,215)
+B      31:16   zero
+B      15:0    epoch number. For an epoch header it is the epoch that starts
+               with the next sample, otherwise the epoch of the latest mark.
+====== ======= ===========================================================
+
+An epoch header always comes just before the marked sample, which is the
+first sample of the next word. A sample still waiting for its pair when a
+header is due goes into a pad word ahead of the header.
+
+Headers cannot be told from samples by their contents. You find them by
+walking back from the stop pointer (TRACE_STOP_L1 or TRACE_STOP_L2), which
+points one past the stop header, with all arithmetic modulo the ring:
+
+1. The stop header occupies the two words before the stop pointer.
+2. Header A gives the number of words ``n`` between it and the previous
+   header, so that header's word B is ``n + 1`` words before A.
+3. Repeat until you reach the start of the ring (ring not wrapped) or have
+   used up the whole ring (ring wrapped). In a wrapped ring the oldest
+   header is overwritten, and its count runs past the oldest word. A lone
+   word left at the oldest end is part of an overwritten header.
+
+The sample that follows the epoch header of epoch ``e`` has band index
+``(e - R) x 36,000`` on L1 and ``(e - R) x 28,000`` on L2, where ``R`` is the
+band's restart epoch from RESTART_EPOCH. Each later sample adds one, up to
+the next epoch header, where the count starts again from that header's
+epoch. Samples before the first epoch header of a ring belong to the epoch
+before it, at indices counted back from it. After an index slip the number
+of samples between two epoch headers differs from 36,000 or 28,000, and the
+trace records exactly what the bridge delivered.
+
+Registers
+---------
+
+The register port sits in ``clk_engine`` and serves word addresses 0x050
+to 0x057. Addresses 0x058 to 0x05F are unlisted and answer with
+``register_error``, as does a write to a read-only register.
+
+======== =================== ===== ============== ======================================================
+Address  Name                Type  Reset          Contents
+======== =================== ===== ============== ======================================================
+0x050    TRACE_CONTROL       WO                   [0] start, [1] trigger, [2] stop. Reads as zero.
+0x051    TRACE_STATUS        RO                   [2:0] state (0 idle, 1 starting, 2 recording,
+                                                  3 triggered, 4 stopping, 5 stopped), [3] aborted,
+                                                  [4] L1 wrapped, [5] L2 wrapped, [6] L1 FIFO overflow,
+                                                  [7] L2 FIFO overflow, [12:8] trigger source (host,
+                                                  snapshot start, L1 clock loss, L2 clock loss,
+                                                  overflow), [16] SDRAM ready
+0x052    TRACE_TRIGGER_MASK  RW    0              [3:0] hardware sources, see `Trigger sources`_
+0x053    TRACE_POST_LENGTH   RW    3,670,016      [23:0] sample words per band after the trigger
+0x054    TRACE_STOP_L1       RO    0              [23:0] word address one past the L1 stop header
+0x055    TRACE_STOP_L2       RO    0              [23:0] word address one past the L2 stop header
+0x056    TRACE_TRIGGER_L1    RO    0              [23:0] word address of the L1 trigger header (word A)
+0x057    TRACE_TRIGGER_L2    RO    0              [23:0] word address of the L2 trigger header (word A)
+======== =================== ===== ============== ======================================================
+
+The reset value of TRACE_POST_LENGTH is half the L2 ring, so that by default
+the L2 trigger sits in the middle of its ring. The wrap, overflow, aborted
+and source fields and the four pointers are cleared by a start, and the
+pointers are loaded when the state becomes stopped. The trigger pointers
+are meaningful only when the source field is not zero. A FIFO overflow
+cannot happen at the design rates, and if it is ever set the stream of that
+band is not parseable.
+
+Dumping
+-------
+
+You can dump any range of the SDRAM once the trace is idle or stopped. A
+dump request names a start word address (taken modulo the memory size) and
+a length of 0 to 16,777,216 words. The controller reads the range in bursts
+and passes the words through the dump FIFO to the dump port, which delivers
+them word by word or byte by byte (least significant byte first). A request
+while a recording is starting, running or stopping is refused.
+
+To dump a stopped trace, read TRACE_STATUS and the stop pointer of the band,
+then dump the whole ring if it has wrapped, or the words from the ring start
+to the stop pointer if it has not.
+
+The proposed TRACE_DUMP exchange extends the one in the interface document,
+Host protocol, with ``start`` and ``length`` in words:
+
+============== ================================== ============================================
+Command        Request bytes                      Response bytes
+============== ================================== ============================================
+TRACE_DUMP     A5 04 start[4] length[4]           5A 04 status, then with status OK,
+(0x04)                                            data[4] x length
+============== ================================== ============================================
+
+The status is OK when the dump port accepts the request, BUSY (0x02) when it
+refuses it, and ADDRESS (0x01) for a length above 16,777,216.
+
+Ports
+-----
+
+============================ ====== ============ ===================================================
+Port                         Dir    Clock        Use
+============================ ====== ============ ===================================================
+``sample_valid[1:0]``        in     clk_engine   per band, from the speed bridge outputs
+``sample_i``, ``sample_q``   in     clk_engine   ``[1:0][7:0]``, per band
+``sample_epoch[1:0]``        in     clk_engine   epoch mark of the sample
+``sample_epoch_number``      in     clk_engine   ``[1:0][15:0]``, epoch of the latest mark
+``capture_start``            in     clk_engine   snapshot start
+``clock_lost[1:0]``          in     clk_engine   per band clock loss
+``overflow_event``           in     clk_engine   any overflow flag
+``engine_reset_n``           in     clk_engine   domain reset, released synchronously
+``register_select``          in     clk_engine   one cycle per access
+``register_write``           in     clk_engine   write when high
+``register_address[3:0]``    in     clk_engine   word address minus 0x050
+``register_write_data``      in     clk_engine   32 bits
+``register_read_data``       out    clk_engine   32 bits, valid in the cycle of the access
+``register_error``           out    clk_engine   unlisted address or write to a read-only one
+``sdram_reset_n``            in     clk_sdram    domain reset, released synchronously
+``sdram_cke``                out    clk_sdram    clock enable, high from halfway through power-up
+``sdram_cs_n``               out    clk_sdram    chip select
+``sdram_ras_n``              out    clk_sdram    row strobe
+``sdram_cas_n``              out    clk_sdram    column strobe
+``sdram_we_n``               out    clk_sdram    write enable
+``sdram_ba[1:0]``            out    clk_sdram    bank address
+``sdram_a[12:0]``            out    clk_sdram    address
+``sdram_dq[31:0]``           inout  clk_sdram    data, tri-state
+``sdram_dqm[3:0]``           out    clk_sdram    byte masks, high until the SDRAM is set up
+``usb_reset_n``              in     clk_usb      domain reset, released synchronously
+``dump_request_valid``       in     clk_usb      request held until ``dump_request_ready``
+``dump_request_ready``       out    clk_usb      request taken in a cycle with both high
+``dump_address[23:0]``       in     clk_usb      first word
+``dump_length[24:0]``        in     clk_usb      number of words
+``dump_response_valid``      out    clk_usb      one cycle, the answer to a request
+``dump_response_accepted``   out    clk_usb      valid with ``dump_response_valid``
+``dump_busy``                out    clk_usb      an accepted dump has words still to deliver
+``dump_valid``               out    clk_usb      a word is at the head of the dump FIFO
+``dump_data[31:0]``          out    clk_usb      that word
+``dump_take``                in     clk_usb      take the word
+``dump_byte[7:0]``           out    clk_usb      next byte of the head word
+``dump_byte_take``           in     clk_usb      take the byte, the word after its fourth byte
+============================ ====== ============ ===================================================
+
+Use either ``dump_take`` or ``dump_byte_take`` for a dump, not both. The
+clocks ``clk_engine``, ``clk_sdram`` and ``clk_usb`` are inputs of the same
+names. Each domain reset is expected to come from its own
+``capraia_reset_sync``, as in the top level.
+
+SDRAM controller
+----------------
+
+The controller drives a 32-bit SDR SDRAM of 16M x 32 words (4 banks, 8,192
+rows, 512 columns) with burst length 1 and a WRITE or READ command in every
+cycle of a burst. Word address bits [8:0] are the column, [10:9] the bank
+and [23:11] the row. Each burst opens one row, writes or reads up to 256
+words without leaving it, and closes it again, so every bank is idle
+between bursts. A band is served once its FIFO holds 128 entries, or any
+entry while the recording is ending, and the fuller band goes first. A
+refresh goes ahead of both when one is due. Reads for a dump are issued
+only when the dump FIFO has room for every word in flight.
+
+After configuration the controller waits 200 us (CKE rises halfway), then
+precharges all banks, issues eight refreshes and sets the mode register
+(burst length 1, sequential, CAS latency 2 or 3 from the ``CAS_LATENCY``
+parameter). It then issues one refresh every 780 cycles (7.80 us), against
+the 7.81 us that 8,192 refreshes in 64 ms allow.
+
+The part timings below are assumed for a 143 MHz grade part at 100 MHz.
+Replace them with the chosen part's figures. The cycle counts are
+parameters of ``capraia_trace``.
+
+========= ================== ======= ==============================================
+Timing    Assumed value      Cycles  Met by
+========= ================== ======= ==============================================
+tRCD      20 ns              2       ACTIVATE to the first WRITE or READ
+tRP       20 ns              2       PRECHARGE to the next command
+tRAS      42 ns to 100 us    5       PRECHARGE no earlier, bursts last under 3 us
+tRC       63 ns              7       tRAS plus tRP
+tWR       15 ns              2       last WRITE to PRECHARGE
+tRFC      70 ns              7       REFRESH to the next command
+tMRD      2 cycles           2       MODE to the next command
+tRRD      14 ns                      one row open at a time
+tREF      64 ms, 8,192 rows          one REFRESH every 780 cycles
+tAC       6.0 ns (CL 2),             read data valid after the clock
+          5.4 ns (CL 3)
+tOH       2.7 ns                     read data hold after the clock
+tIS, tIH  1.5 ns, 0.8 ns             command and data setup and hold
+Power-up  100 us                     200 us wait
+========= ================== ======= ==============================================
+
+Pin timing
+~~~~~~~~~~
+
+Every SDRAM output leaves a register on ``clk_sdram``, and ``sdram_dq`` is
+sampled by a register on the same clock. The SDRAM clock pin carries the
+copy of ``clk_sdram`` that PLL B shifts by 180 degrees (5 ns), forwarded
+through an output DDR register. The budget below assumes 3.0 to 5.0 ns from
+a clock edge to any SDRAM pin through the I/O registers, the same for the
+clock pin and the other outputs to within 1.0 ns, 0.5 ns of board delay each
+way, and 0.5 ns setup and 1.0 ns hold at the DQ input register. These
+figures are assumed and must be replaced by the routed delays of the top
+level.
+
+Commands and write data reach the SDRAM 5 ns before the SDRAM clock edge
+that takes them, within the 1.0 ns skew, which leaves 2.5 ns over tIS and
+3.2 ns over tIH. The data of a READ are sampled at the rising edge
+``CAS_LATENCY + 1`` cycles after the READ leaves its register. Counting from
+that launch edge, the SDRAM clock edge of the READ reaches the SDRAM 8.5 to
+10.5 ns later, and the data are valid at the FPGA pins from at most
+``10 CL + 6.4`` ns (CL 3) or ``10 CL + 7.0`` ns (CL 2) until at least
+``10 CL + 11.7`` ns. The capture edge at ``10 CL + 10`` ns therefore has
+3.1 ns (CL 3) or 2.5 ns (CL 2) of setup margin and 0.7 ns of hold margin.
+
+Bandwidth and sizes
+-------------------
+
+The trace needs 36 + 28 = 64 MS/s of 16-bit samples, 1,024 Mb/s or 32 M
+words/s, against 3,200 Mb/s at one word per cycle. A burst of ``L`` words
+takes ``L + 5`` cycles (ACTIVATE, one cycle of tRCD, ``L`` WRITEs, two
+cycles of tWR, PRECHARGE and one cycle of tRP), so a 128-word burst keeps
+96% of its cycles busy with data. Refresh takes 7 of every 780 cycles. At
+the design rates the controller is therefore busy about a third of the
+time, and a row is opened about 250,000 times a second. An interleaved
+single FIFO would change rows about 15 M times a second.
+
+Each band FIFO holds 512 entries of 35 bits (a word, its kind and the pad
+flag) in one EBR. A band waits at most for one burst of the other band
+(261 cycles), one refresh (7 cycles) and its own planning (4 cycles), which
+is 2.7 us, or about 50 entries of L1, on top of the 128 that start a burst.
+The dump FIFO holds 512 words in one EBR. The unit uses 3 of its 6 EBR.
+
+Resets
+------
+
+The band FIFOs reset as a unit with either ``clk_engine`` or ``clk_sdram``,
+and the dump FIFO with either ``clk_sdram`` or ``clk_usb``. Each side is
+released by its own synchronizer, and neither side takes a transfer until
+both report ready. No register, tap or dump request is taken while the
+logic behind it is in reset.
+
+=========== =========================================================================
+Domain      What its reset alone does
+=========== =========================================================================
+clk_engine  A recording in progress ends without a stop header, and the words in the
+            band FIFOs are lost. The trace registers return to their reset values.
+            The SDRAM keeps its contents, which you can still dump.
+clk_sdram   The controller stops at once and sets the SDRAM up again without the
+            power-up wait. A recording in progress is abandoned, and TRACE_STATUS
+            shows idle with the aborted bit set. A stopped trace stays stopped, and
+            its data and pointers stay valid. A dump in progress ends with
+            ``dump_busy`` falling before the last word.
+clk_usb     A dump in progress is abandoned and the dump FIFO is emptied. The
+            recording and the SDRAM contents are not affected.
+=========== =========================================================================
+
+Note that no refresh is issued while ``clk_sdram`` is in reset. The
+contents survive a reset of a few microseconds, but a reset longer than
+about 60 us can lose data, because the rows then miss their refresh
+interval.
+
+Requests that meet
+------------------
+
+==================================== =====================================================
+Case                                 Outcome
+==================================== =====================================================
+Dump request while the trace is      Refused. The order is decided in ``clk_sdram``, and
+starting, recording or stopping      a dump that reaches it before the start is accepted.
+                                     The start then waits for that dump.
+Start while a dump runs              The trace stays in starting until the dump has
+                                     delivered its last word from the SDRAM, then records.
+Start while starting, recording,     Ignored.
+triggered or stopping
+Trigger while idle, starting or      Ignored.
+after the first trigger
+Stop while idle or starting          Ignored.
+Trigger and stop in the same cycle   The trigger header comes first, then the stop header.
+Write of TRACE_TRIGGER_MASK or       Accepted. The mask applies at once. The post-trigger
+TRACE_POST_LENGTH while recording    length applies at the next start.
+Trigger source in the cycle of a     The header follows that sample, because each source
+sample word                          waits for a cycle without a word.
+==================================== =====================================================
+
+Verification
+------------
+
+The testbench ``tb/trace/tb_trace.sv`` drives both bands at their exact
+average rates with random gaps and catch-up bursts, marks an epoch every
+36,000 (L1) or 28,000 (L2) samples and makes every third L2 epoch one
+sample short. It runs the trace against the SDRAM model
+``tb/models/sdram_model.sv``, which stores the data and fails on any
+violation of the timings above, on a refresh more than eight intervals late,
+on a command before the power-up wait or before the mode register is set,
+and on bus contention. It presents read data only from ``tAC`` after one
+clock edge until ``tOH`` after the next, and inverted data in between. The
+testbench places the SDRAM clock 5 ns after ``clk_sdram`` and adds 4 ns to
+the read data (the clock output and the board both ways), which puts the
+read window at ``10 CL + 4.4`` to ``10 CL + 11.7`` ns (CL 3).
+
+Every dump is rebuilt as described in `Stream format`_. Each rebuilt sample
+is compared with the sample tapped at its position, every epoch header with
+the marked sample, the trigger header with the source pulse and the words
+after it with TRACE_POST_LENGTH. The dump is also compared word for word
+with the model's memory. Run the testbench from the repository root:
+
+.. code-block:: text
+
+   make -f tb/trace/trace.mk trace-test
+   make -f tb/trace/trace.mk trace-ooc TRACE_SEEDS="1 2 3 4"
+
+``trace-test`` lints the unit, runs every scenario with a 32-row memory,
+so that both rings wrap within about 2 ms, and runs the clock-loss and
+SDRAM-reset scenarios with the full 8,192 rows at CAS latency 2. It then
+runs the 32-row testbench again with one stored word flipped in the model,
+and fails unless that run fails on a sample that differs from the tap.
+
+============================================= ====================================
+Scenario (32 rows, CAS latency 3)             Checked
+============================================= ====================================
+Both bands at full rate for 2.2 ms, then 300  Efficiency, FIFO levels, both rings
+us at one sample per engine cycle, masked     wrapped, masked sources ignored,
+sources, snapshot start trigger               dump refused while recording
+Dump across the end of the memory             Words equal the SDRAM contents
+L2 clock loss trigger, L2 quiet               L1 stops after TRACE_POST_LENGTH,
+                                              L2 at the quiet limit
+``clk_engine`` reset in mid-recording, start  Write during the reset ignored,
+in the first cycle after it, host trigger     reset values, recording after it
+``clk_sdram`` reset in mid-recording, dump    Aborted bit, SDRAM set up again,
+request in the first cycle after it,          contents kept, overflow trigger
+overflow trigger
+``clk_usb`` reset in mid-dump, dump request   No stale word, dump after the reset
+in the first cycle after it                   is complete
+Zero-length dump, start during a dump, host   Start waits for the dump, stop
+stop                                          header without a trigger
+============================================= ====================================
+
+The results of the last runs:
+
+====================================================== ==================================
+Figure                                                 Result
+====================================================== ==================================
+Checks, 32 rows, CAS latency 3                         245 passed, 0 failed
+Checks, 8,192 rows, CAS latency 2 (L1 clock loss)      115 passed, 0 failed
+Data rate at full rate, 2.2 ms with 282 refreshes      32.01 M words/s (1,024 Mb/s)
+Busy cycles that carry data, full rate                 93.7%
+Busy cycles that carry data, one sample per cycle      94.7% (1,726 Mb/s)
+SDRAM cycles busy, full rate                           34.2%
+Row activations, full rate                             250,000 per second
+Highest band FIFO level (L1, L2)                       154 and 147 of 512 entries
+====================================================== ==================================
+
+Four faults planted in copies of the sources each made the testbench
+fail: tRAS and tRC one and two cycles short (model timing
+errors), a refresh every 2,000 cycles (refresh late), the FIFO level
+computed from the unwidened pointer difference (write bursts that found
+their FIFO empty) and the read data 4 ns earlier (dump differs from the
+SDRAM and no header chain).
+
+Synthesis and timing
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/trace/trace_ooc.sh`` synthesizes ``capraia_trace`` alone with
+``read_slang`` and ``synth_ecp5 -nowidelut``, maps the DQ tri-state to BB
+cells and runs ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static`` with each clock a third above its
+frequency (``tb/trace/trace_clocks.sdc``). LUTs are counted as LUT4 plus
+two per CCU2C.
+
+============ ========= ========== ======= ========= ===== =====================
+Resource     LUT4      CCU2C      LUTs    FF        EBR   DPR16X4
+============ ========= ========== ======= ========= ===== =====================
+Used         1,616     266        2,148   1,241     3     26
+Budget                            4,000             6
+============ ========= ========== ======= ========= ===== =====================
+
+============ ========== ========== ========== ========== ==========
+Clock        Target     Seed 1     Seed 2     Seed 3     Seed 4
+============ ========== ========== ========== ========== ==========
+clk_engine   72 MHz     134.6 MHz  125.0 MHz  133.1 MHz  130.1 MHz
+clk_sdram    133.3 MHz  166.8 MHz  160.9 MHz  154.5 MHz  163.5 MHz
+clk_usb      80 MHz     189.4 MHz  191.9 MHz  189.4 MHz  186.8 MHz
+============ ========== ========== ========== ========== ==========
+
+The first placement reached 112.9 MHz on ``clk_sdram``. Its worst path ran
+from the dump FIFO's read pointer through a combinational gray-to-binary
+conversion and two subtractions into the burst plan. The write-side level
+is now registered and the plan is built in two stages.
+
+Not checked
+~~~~~~~~~~~
+
+The runs are out of context, so the pin timing above is not checked against
+routed delays, and hold timing was not examined. The synthesized netlist
+was not simulated. The testbench drives the unit's ports directly, so the
+top level, the host bridge and the real speed bridges were not part of any
+run, and the full-size configuration was run only without a ring wrap. No
+real SDRAM part was tested.
+
+Integration
+-----------
+
+To build the trace into the prototype, the top level must:
+
+- replace ``capraia_sdram_stub`` by ``capraia_trace`` and keep forwarding
+  the shifted PLL B clock to ``sdram_clk`` through its output DDR register
+- connect the speed bridge outputs of both bands, ``link_clock_lost``, the
+  engine's ``trigger`` output and a snapshot start pulse in ``clk_engine``
+- decode word addresses 0x050 to 0x05F to the register port in the engine
+  register file, which then answers ADDRESS on ``register_error``
+- let the host bridge answer TRACE_DUMP as proposed in `Dumping`_, padding
+  the response with zero words if ``dump_busy`` falls early
+- place the SDRAM output and input registers in the I/O cells, and add
+  ``rtl/proto/trace/files.f`` to the prototype's file list

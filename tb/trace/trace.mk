@@ -1,0 +1,64 @@
+# Trace unit testbench and out-of-context run, from the repository root:
+#   make -f tb/trace/trace.mk trace-test    lint, both configurations and the negative run
+#   make -f tb/trace/trace.mk trace-ooc     synthesis, place and route of capraia_trace
+#   make -f tb/trace/trace.mk trace-ooc TRACE_SEEDS="1 2 3 4"
+
+TRACE_BUILD ?= build/trace
+TRACE_JOBS ?= 8
+TRACE_SEEDS ?= 1
+
+TRACE_RTL = $(shell cat rtl/proto/trace/files.f)
+TRACE_LINT = rtl/proto/lint.vlt rtl/proto/trace/lint.vlt
+TRACE_SOURCES = rtl/proto/trace/files.f $(TRACE_RTL) $(TRACE_LINT) tb/trace/lint.vlt \
+  tb/models/sdram_model.sv tb/trace/tb_trace.sv
+TRACE_VERILATOR = verilator --binary --timing --timescale 1ns/1fs -Wall -O2 -j $(TRACE_JOBS) --top-module tb_trace \
+  $(TRACE_LINT) tb/trace/lint.vlt -f rtl/proto/trace/files.f tb/models/sdram_model.sv tb/trace/tb_trace.sv
+
+# Reduced memory of 32 rows, so that both rings wrap within milliseconds,
+# and the full 8,192 rows at CAS latency 2
+TRACE_SMALL = $(TRACE_BUILD)/sim/rows32_cl3/Vtb_trace
+TRACE_LARGE = $(TRACE_BUILD)/sim/rows8192_cl2/Vtb_trace
+
+.PHONY: trace-test trace-lint trace-test-small trace-test-large trace-test-negative trace-ooc
+
+trace-test: trace-lint trace-test-small trace-test-large trace-test-negative
+	@echo "trace: every check passed"
+
+trace-lint:
+	@echo "trace: lint capraia_trace at 8,192 and 32 rows"
+	@for rows in 8192 32; do \
+	  verilator --lint-only -Wall --top-module capraia_trace -GROWS=$$rows $(TRACE_LINT) \
+	    -f rtl/proto/trace/files.f || exit 1; \
+	done
+
+$(TRACE_SMALL): $(TRACE_SOURCES)
+	@echo "trace: building the testbench, 32 rows, CAS latency 3"
+	@mkdir -p $(@D)
+	@$(TRACE_VERILATOR) -GROWS=32 -GCAS_LATENCY=3 --Mdir $(@D) > $(@D)/build.log 2>&1 \
+	  || (tail -n 40 $(@D)/build.log; exit 1)
+
+$(TRACE_LARGE): $(TRACE_SOURCES)
+	@echo "trace: building the testbench, 8,192 rows, CAS latency 2"
+	@mkdir -p $(@D)
+	@$(TRACE_VERILATOR) -GROWS=8192 -GCAS_LATENCY=2 --Mdir $(@D) > $(@D)/build.log 2>&1 \
+	  || (tail -n 40 $(@D)/build.log; exit 1)
+
+trace-test-small: $(TRACE_SMALL)
+	@echo "trace: every scenario at 32 rows"
+	@bash -o pipefail -c 'timeout 1200 $(TRACE_SMALL) +scenario=full | tee $(TRACE_BUILD)/sim/rows32_cl3.log'
+
+trace-test-large: $(TRACE_LARGE)
+	@echo "trace: clock loss and SDRAM reset at 8,192 rows"
+	@bash -o pipefail -c 'timeout 1200 $(TRACE_LARGE) +scenario=short | tee $(TRACE_BUILD)/sim/rows8192_cl2.log'
+
+# One word flipped in the SDRAM model must fail the run
+trace-test-negative: $(TRACE_SMALL)
+	@echo "trace: negative run, one stored word corrupted"
+	@if timeout 1200 $(TRACE_SMALL) +scenario=short +sdram_flip_write=20000 > $(TRACE_BUILD)/sim/negative.log 2>&1; then \
+	  echo "trace: FAIL, the corrupted word went unnoticed"; exit 1; fi
+	@grep -E "FAIL .*differ from the tap" $(TRACE_BUILD)/sim/negative.log \
+	  || (echo "trace: FAIL, the negative run stopped for another reason"; tail -n 20 $(TRACE_BUILD)/sim/negative.log; exit 1)
+	@echo "trace: negative run failed as it must"
+
+trace-ooc:
+	@tb/trace/trace_ooc.sh $(TRACE_SEEDS)
