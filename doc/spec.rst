@@ -501,25 +501,31 @@ Generated tables
 ``python3 -m model.gen_tables --check`` to confirm that the committed files
 match a fresh run.
 
-====================== ========== =======================================================
-File                   Words      Contents
-====================== ========== =======================================================
-chan_proto.mem         512 x 18   prototype lowpass ``h[0..511]``
-chan_proto_branch.mem  64 x 144   ``h`` by branch, word ``p`` = ``{h[448+p], ..., h[p]}``
-chan_twiddle.mem       64 x 36    ``W_64^k``, ``k = 0..63``, ``{re, im}``
-chan_twiddle_s0.mem    64 x 36    64-point stage 0, ``W_64^m``, ``m = 0..63``
-chan_twiddle_s1.mem    16 x 36    64-point stage 1, ``W_16^m``, ``m = 0..15``
-slot_nco.mem           1024 x 36  slot NCO ``{cos_t, sin_t}``
-doppler_nco.mem        1024 x 28  Doppler ``{dcos, dsin}``
-corr_twiddle.mem       2048 x 36  ``W_2048^k``, ``k = 0..2047``, ``{re, im}``
-corr_twiddle_s0.mem    2048 x 36  2,048-point stage 0, ``W_2048^m``
-corr_twiddle_s1.mem    512 x 36   2,048-point stage 1, ``W_512^m``
-corr_twiddle_s2.mem    128 x 36   2,048-point stage 2, ``W_128^m``
-corr_twiddle_s3.mem    32 x 36    2,048-point stage 3, ``W_32^m``
-corr_twiddle_s4.mem    8 x 36     2,048-point stage 4, ``W_8^m``
-code_spectrum.mem      2048 x 36  ``C[r]`` in bit-reversed order, ``{re, im}``
-farrow.mem             4 x 4 x 8  Catmull-Rom Farrow matrix, doubled
-====================== ========== =======================================================
+============================ ========== =======================================================
+File                         Words      Contents
+============================ ========== =======================================================
+chan_proto.mem               512 x 18   prototype lowpass ``h[0..511]``
+chan_proto_branch.mem        64 x 144   ``h`` by branch, word ``p`` = ``{h[448+p], ..., h[p]}``
+chan_twiddle.mem             64 x 36    ``W_64^k``, ``k = 0..63``, ``{re, im}``
+chan_twiddle_s0.mem          64 x 36    64-point stage 0, ``W_64^m``, ``m = 0..63``
+chan_twiddle_s1.mem          16 x 36    64-point stage 1, ``W_16^m``, ``m = 0..15``
+slot_nco.mem                 1024 x 36  slot NCO ``{cos_t, sin_t}``
+doppler_nco.mem              1024 x 28  Doppler ``{dcos, dsin}``
+doppler_nco_quarter.mem      256 x 28   Doppler ``{dcos, dsin}``, ``a = 0..255``
+corr_twiddle.mem             2048 x 36  ``W_2048^k``, ``k = 0..2047``, ``{re, im}``
+corr_twiddle_s0.mem          2048 x 36  2,048-point stage 0, ``W_2048^m``
+corr_twiddle_s1.mem          512 x 36   2,048-point stage 1, ``W_512^m``
+corr_twiddle_s2.mem          128 x 36   2,048-point stage 2, ``W_128^m``
+corr_twiddle_s3.mem          32 x 36    2,048-point stage 3, ``W_32^m``
+corr_twiddle_s4.mem          8 x 36     2,048-point stage 4, ``W_8^m``
+corr_twiddle_s0_quarter.mem  512 x 36   2,048-point stage 0, ``W_2048^m``, ``m = 0..511``
+corr_twiddle_s1_quarter.mem  128 x 36   2,048-point stage 1, ``W_512^m``, ``m = 0..127``
+corr_twiddle_s2_quarter.mem  32 x 36    2,048-point stage 2, ``W_128^m``, ``m = 0..31``
+code_spectrum.mem            2048 x 36  ``C[r]`` in bit-reversed order, ``{re, im}``
+code_spectrum_half.mem       1024 x 36  ``C[k]``, ``k = 0..1023``, ``{re, im}``, word 0
+                                        ``{C_re[0], C_re[1024]}``
+farrow.mem                   4 x 4 x 8  Catmull-Rom Farrow matrix, doubled
+============================ ========== =======================================================
 
 Each file starts with two ``//`` comment lines, which ``$readmemh`` skips,
 and then holds one hexadecimal two's complement word per line. A complex
@@ -529,6 +535,30 @@ word is ``{re, im}`` with the real part in the upper half (9 digits for
 ``(2048 / L)``-th word of ``corr_twiddle.mem`` (``64 / L``-th of
 ``chan_twiddle.mem``). ``farrow.mem`` holds the matrix row by row, rows
 ``2 v0`` to ``2 v3`` and columns ``x_m1``, ``x_0``, ``x_1``, ``x_2``.
+
+Folded tables
+~~~~~~~~~~~~~
+
+The correlator reads the quarter and half files, which keeps each of its
+tables within one or two block RAMs. Every value that it rebuilds from them
+equals the whole table's, so the arithmetic above is unchanged.
+``model/gen_tables.py`` refuses to write a folded file that does not
+rebuild its whole table exactly, and ``model.tables.load`` checks every
+folded file against the whole table again.
+
+======================== ===================================================================
+Folded file               Rebuilds
+======================== ===================================================================
+quarter twiddle files     ``W_L^m = (-j)^q W_L^(m mod L/4)`` with ``q = floor(4 m / L)``, for
+                          the stages of span ``L`` of 128 and more. A radix-2^2 stage
+                          never uses ``m >= 3L/4``, so ``q`` is 0, 1 or 2.
+doppler_nco_quarter.mem   entry ``a + 256 q`` of the Doppler table, which is entry ``a``
+                          rotated by ``q`` quarter turns. The mixer rotates the snapshot
+                          sample by ``(-j)^q`` instead, which gives the same product.
+code_spectrum_half.mem    ``C[k]`` for ``k <= 1024`` and ``C[k] = conj(C[2048 - k])`` above,
+                          which holds because the sampled code is real. ``C[0]`` and
+                          ``C[1024]`` are real, so word 0 holds both real parts.
+======================== ===================================================================
 
 The package holds the fixed shifts, the reset values of the shift
 schedules, POW_SHIFT, GAIN, NUM_BINS, DOPPLER_FIRST, DOPPLER_STEP and

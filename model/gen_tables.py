@@ -101,6 +101,73 @@ def code_spectrum():
     return natural_re[order], natural_im[order]
 
 
+# Folded tables. Each one is refused unless it rebuilds its whole table exactly.
+QUARTER_TABLE_MIN_SPAN = 128
+
+
+def unfold_quarter(re, im, sign):
+    """Whole table from its first quarter: quadrant q is the first quarter times (sign j)^q."""
+    re = np.asarray(re, dtype=np.int64)
+    im = np.asarray(im, dtype=np.int64)
+    rotations = [(re, im), (-sign * im, sign * re), (-re, -im), (sign * im, -sign * re)]
+    return (np.concatenate([r for r, _ in rotations]), np.concatenate([i for _, i in rotations]))
+
+
+def unfold_code_half(re, im):
+    """Natural-order C[0..2047] from the half table, whose word 0 holds the real C[0] and C[1024]."""
+    re = np.asarray(re, dtype=np.int64)
+    im = np.asarray(im, dtype=np.int64)
+    full_re = np.empty(2048, dtype=np.int64)
+    full_im = np.empty(2048, dtype=np.int64)
+    full_re[1:1024] = re[1:]
+    full_im[1:1024] = im[1:]
+    full_re[1025:] = re[1:][::-1]
+    full_im[1025:] = -im[1:][::-1]
+    full_re[0], full_im[0] = re[0], 0
+    full_re[1024], full_im[1024] = im[0], 0
+    return full_re, full_im
+
+
+def _require(condition, message):
+    if not condition:
+        raise ValueError(message)
+
+
+def twiddle_quarter(span):
+    re, im = twiddles(span)
+    quarter_re, quarter_im = re[: span // 4], im[: span // 4]
+    full_re, full_im = unfold_quarter(quarter_re, quarter_im, -1)
+    _require(np.array_equal(full_re, re) and np.array_equal(full_im, im),
+             "W_{} is not quadrant-symmetric".format(span))
+    return quarter_re, quarter_im
+
+
+def nco_quarter(amplitude):
+    cos_t, sin_t = nco_table(amplitude)
+    full_cos, full_sin = unfold_quarter(cos_t[:256], sin_t[:256], 1)
+    _require(np.array_equal(full_cos, cos_t) and np.array_equal(full_sin, sin_t),
+             "NCO table of amplitude {} is not quadrant-symmetric".format(amplitude))
+    return cos_t[:256], sin_t[:256]
+
+
+def code_spectrum_half():
+    re, im = code_spectrum()
+    natural_re = np.empty(2048, dtype=np.int64)
+    natural_im = np.empty(2048, dtype=np.int64)
+    order = bitrev(np.arange(2048), 11)
+    natural_re[order] = re
+    natural_im[order] = im
+    _require(natural_im[0] == 0 and natural_im[1024] == 0, "C[0] and C[1024] must be real")
+    _require(np.abs(natural_im).max() < 131072, "conj(C) must not overflow s18")
+    half_re = natural_re[:1024].copy()
+    half_im = natural_im[:1024].copy()
+    half_im[0] = natural_re[1024]
+    full_re, full_im = unfold_code_half(half_re, half_im)
+    _require(np.array_equal(full_re, natural_re) and np.array_equal(full_im, natural_im),
+             "code spectrum is not conjugate-symmetric")
+    return half_re, half_im
+
+
 FARROW_MATRIX = [
     [0, 2, 0, 0],
     [-1, 0, 1, 0],
@@ -142,6 +209,12 @@ for stage_index, _span in enumerate(CORR_STAGE_SPANS):
     TABLE_FILES["CORR_TWIDDLE_S{}_FILE".format(stage_index)] = "corr_twiddle_s{}.mem".format(stage_index)
 for stage_index, _span in enumerate(CHAN_STAGE_SPANS):
     TABLE_FILES["CHAN_TWIDDLE_S{}_FILE".format(stage_index)] = "chan_twiddle_s{}.mem".format(stage_index)
+for stage_index, span in enumerate(CORR_STAGE_SPANS):
+    if span >= QUARTER_TABLE_MIN_SPAN:
+        TABLE_FILES["CORR_TWIDDLE_S{}_QUARTER_FILE".format(stage_index)] = \
+            "corr_twiddle_s{}_quarter.mem".format(stage_index)
+TABLE_FILES["CODE_SPECTRUM_HALF_FILE"] = "code_spectrum_half.mem"
+TABLE_FILES["DOPPLER_NCO_QUARTER_FILE"] = "doppler_nco_quarter.mem"
 
 
 def _sv_int(name, value, width=None, signed=False):
@@ -235,15 +308,31 @@ def generate_files():
             "2048-point FFT stage {}, W_{}^m, m = 0..{}, {{re s18, im s18}}".format(stage_index, span, span - 1),
             _complex_words(re, im, 18))
 
+        if span >= QUARTER_TABLE_MIN_SPAN:
+            re, im = twiddle_quarter(span)
+            files["corr_twiddle_s{}_quarter.mem".format(stage_index)] = _mem_text(
+                "2048-point FFT stage {}, W_{}^m, m = 0..{}, {{re s18, im s18}}".format(
+                    stage_index, span, span // 4 - 1),
+                _complex_words(re, im, 18))
+
     cos_t, sin_t = nco_table(131071.0)
     files["slot_nco.mem"] = _mem_text("slot NCO {cos_t s18, sin_t s18}, a = 0..1023", _complex_words(cos_t, sin_t, 18))
 
     dcos, dsin = nco_table(8191.0)
     files["doppler_nco.mem"] = _mem_text("Doppler NCO {dcos s14, dsin s14}, a = 0..1023", _complex_words(dcos, dsin, 14))
 
+    dcos, dsin = nco_quarter(8191.0)
+    files["doppler_nco_quarter.mem"] = _mem_text(
+        "Doppler NCO {dcos s14, dsin s14}, a = 0..255", _complex_words(dcos, dsin, 14))
+
     re, im = code_spectrum()
     files["code_spectrum.mem"] = _mem_text(
         "code spectrum C[r] at bit-reversed address r, {re s18, im s18}", _complex_words(re, im, 18))
+
+    re, im = code_spectrum_half()
+    files["code_spectrum_half.mem"] = _mem_text(
+        "code spectrum C[k], k = 0..1023, {re s18, im s18}, word 0 {C_re[0], C_re[1024]}",
+        _complex_words(re, im, 18))
 
     files["farrow.mem"] = _mem_text(
         "Farrow matrix doubled, s8, rows 2v0..2v3, columns x_m1 x_0 x_1 x_2",

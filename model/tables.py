@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import gen_tables
+from model import fixedpoint, gen_tables
 
 GEN_DIR = gen_tables.GEN_DIR
 
@@ -95,6 +95,25 @@ def load(gen_dir=None):
         for span, stage in zip(spans, stages):
             if not np.array_equal(stage, full[:: len(full) // span]):
                 raise ValueError("per-stage twiddle file for span {} disagrees with the full table".format(span))
+
+    # Check that every folded table the RTL reads rebuilds its whole table
+    folded = []
+    for stage, span in enumerate(gen_tables.CORR_STAGE_SPANS):
+        if span >= gen_tables.QUARTER_TABLE_MIN_SPAN:
+            name = "corr_twiddle_s{}_quarter.mem".format(stage)
+            quarter = read_mem(directory / name, 18, 2)
+            folded.append((name, gen_tables.unfold_quarter(quarter[:, 0], quarter[:, 1], -1),
+                           tables.corr_tw_stage[stage]))
+    half = read_mem(directory / "code_spectrum_half.mem", 18, 2)
+    natural = np.empty_like(tables.code_spec)
+    natural[fixedpoint.bitrev(np.arange(2048), 11)] = tables.code_spec
+    folded.append(("code_spectrum_half.mem", gen_tables.unfold_code_half(half[:, 0], half[:, 1]), natural))
+    quarter = read_mem(directory / "doppler_nco_quarter.mem", 14, 2)
+    folded.append(("doppler_nco_quarter.mem", gen_tables.unfold_quarter(quarter[:, 0], quarter[:, 1], 1),
+                   doppler_nco))
+    for name, (re, im), full in folded:
+        if len(re) != len(full) or not (np.array_equal(re, full[:, 0]) and np.array_equal(im, full[:, 1])):
+            raise ValueError("{} does not rebuild its whole table".format(name))
 
     # Check that the branch-packed prototype the RTL reads holds the same taps
     branches = read_mem(directory / "chan_proto_branch.mem", 18, 8)

@@ -31,21 +31,26 @@ package capraia_tables_pkg;
   localparam logic [13:0][5:0] BIN_MAP_L2_DEFAULT = BIN_MAP_DEFAULT;
 
   // Table files in rtl/gen
-  localparam string CHAN_PROTO_FILE        = "chan_proto.mem";
-  localparam string CHAN_PROTO_BRANCH_FILE = "chan_proto_branch.mem";
-  localparam string CHAN_TWIDDLE_FILE      = "chan_twiddle.mem";
-  localparam string SLOT_NCO_FILE          = "slot_nco.mem";
-  localparam string DOPPLER_NCO_FILE       = "doppler_nco.mem";
-  localparam string CORR_TWIDDLE_FILE      = "corr_twiddle.mem";
-  localparam string CODE_SPECTRUM_FILE     = "code_spectrum.mem";
-  localparam string FARROW_FILE            = "farrow.mem";
-  localparam string CORR_TWIDDLE_S0_FILE   = "corr_twiddle_s0.mem";
-  localparam string CORR_TWIDDLE_S1_FILE   = "corr_twiddle_s1.mem";
-  localparam string CORR_TWIDDLE_S2_FILE   = "corr_twiddle_s2.mem";
-  localparam string CORR_TWIDDLE_S3_FILE   = "corr_twiddle_s3.mem";
-  localparam string CORR_TWIDDLE_S4_FILE   = "corr_twiddle_s4.mem";
-  localparam string CHAN_TWIDDLE_S0_FILE   = "chan_twiddle_s0.mem";
-  localparam string CHAN_TWIDDLE_S1_FILE   = "chan_twiddle_s1.mem";
+  localparam string CHAN_PROTO_FILE              = "chan_proto.mem";
+  localparam string CHAN_PROTO_BRANCH_FILE       = "chan_proto_branch.mem";
+  localparam string CHAN_TWIDDLE_FILE            = "chan_twiddle.mem";
+  localparam string SLOT_NCO_FILE                = "slot_nco.mem";
+  localparam string DOPPLER_NCO_FILE             = "doppler_nco.mem";
+  localparam string CORR_TWIDDLE_FILE            = "corr_twiddle.mem";
+  localparam string CODE_SPECTRUM_FILE           = "code_spectrum.mem";
+  localparam string FARROW_FILE                  = "farrow.mem";
+  localparam string CORR_TWIDDLE_S0_FILE         = "corr_twiddle_s0.mem";
+  localparam string CORR_TWIDDLE_S1_FILE         = "corr_twiddle_s1.mem";
+  localparam string CORR_TWIDDLE_S2_FILE         = "corr_twiddle_s2.mem";
+  localparam string CORR_TWIDDLE_S3_FILE         = "corr_twiddle_s3.mem";
+  localparam string CORR_TWIDDLE_S4_FILE         = "corr_twiddle_s4.mem";
+  localparam string CHAN_TWIDDLE_S0_FILE         = "chan_twiddle_s0.mem";
+  localparam string CHAN_TWIDDLE_S1_FILE         = "chan_twiddle_s1.mem";
+  localparam string CORR_TWIDDLE_S0_QUARTER_FILE = "corr_twiddle_s0_quarter.mem";
+  localparam string CORR_TWIDDLE_S1_QUARTER_FILE = "corr_twiddle_s1_quarter.mem";
+  localparam string CORR_TWIDDLE_S2_QUARTER_FILE = "corr_twiddle_s2_quarter.mem";
+  localparam string CODE_SPECTRUM_HALF_FILE      = "code_spectrum_half.mem";
+  localparam string DOPPLER_NCO_QUARTER_FILE     = "doppler_nco_quarter.mem";
 
   /* verilator lint_on UNUSEDPARAM */
 

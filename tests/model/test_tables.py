@@ -38,6 +38,52 @@ def test_check_catches_a_stale_file(tmp_path, report):
     assert result.returncode != 0
 
 
+@pytest.mark.parametrize("name, word", [("corr_twiddle_s1_quarter.mem", 37), ("code_spectrum_half.mem", 0),
+                                        ("doppler_nco_quarter.mem", 200)])
+def test_load_catches_a_bad_folded_table(tmp_path, name, word, report):
+    from model import tables as table_module
+
+    copy = tmp_path / "gen"
+    shutil.copytree(GEN, copy)
+    lines = (copy / name).read_text().splitlines()
+    data = [i for i, line in enumerate(lines) if line and not line.startswith("//")]
+    value = int(lines[data[word]], 16)
+    lines[data[word]] = format(value ^ 1, "0{}x".format(len(lines[data[word]])))
+    (copy / name).write_text("\n".join(lines) + "\n")
+    with pytest.raises(ValueError, match="rebuild"):
+        table_module.load(str(copy))
+    report(f"tables.load refuses {name} with word {word} altered in its last bit")
+
+
+def test_generator_refuses_an_asymmetric_table(monkeypatch, report):
+    from model import gen_tables
+
+    twiddles = gen_tables.twiddles
+
+    def skewed(span):
+        re, im = twiddles(span)
+        re = re.copy()
+        re[span // 4 + 3] += 1
+        return re, im
+
+    monkeypatch.setattr(gen_tables, "twiddles", skewed)
+    with pytest.raises(ValueError, match="quadrant"):
+        gen_tables.twiddle_quarter(512)
+
+    spectrum = gen_tables.code_spectrum
+
+    def skewed_spectrum():
+        re, im = spectrum()
+        im = im.copy()
+        im[5] += 1
+        return re, im
+
+    monkeypatch.setattr(gen_tables, "code_spectrum", skewed_spectrum)
+    with pytest.raises(ValueError, match="conjugate"):
+        gen_tables.code_spectrum_half()
+    report("gen_tables refuses a twiddle table and a code spectrum that lost their symmetry")
+
+
 def test_prototype_filter(tables, report):
     h = np.asarray(tables.h)
     assert h.shape == (512,)

@@ -49,19 +49,43 @@ module capraia_corr_code_product #(
   // Give the frame data one cycle ahead, for registered look-ups
   assign early_meta = meta_taps[STEPS-2];
 
-  // Read the spectrum in the forward FFT's output order
+  // Read the half spectrum at bin k = bitrev(in_index). A bin above 1,024 reads
+  // conj(C[2048 - k]), and word 0 holds the real C[0] and C[1024].
+  logic [10:0] bin;
+  logic [9:0]  half_address;
   logic [35:0] spectrum;
+  logic        spectrum_conjugate;
+  logic        spectrum_real;
+  logic        spectrum_nyquist;
+
+  always_comb begin
+    for (int i = 0; i < 11; i++)
+      bin[i] = in_index[10-i];
+  end
+
+  assign half_address = (bin[9:0] ^ {10{bin[10]}}) + 10'(bin[10]);
 
   capraia_rom #(
     .WIDTH    (36),
-    .DEPTH    (2048),
-    .INIT_FILE({`CAPRAIA_GEN_DIR, "/code_spectrum.mem"})
+    .DEPTH    (1024),
+    .INIT_FILE({`CAPRAIA_GEN_DIR, "/code_spectrum_half.mem"})
   ) u_spectrum (
     .clk         (clk),
     .read_enable (1'b1),
-    .read_address(in_index),
+    .read_address(half_address),
     .read_data   (spectrum)
   );
+
+  always_ff @(posedge clk) begin
+    spectrum_conjugate <= bin[10] && bin[9:0] != '0;
+    spectrum_real <= bin[9:0] == '0;
+    spectrum_nyquist <= bin == 11'd1024;
+  end
+
+  // Conjugate as invert and increment, and clear the imaginary part of the real bins
+  logic [17:0] inverted_im;
+
+  assign inverted_im = (spectrum[17:0] ^ {18{spectrum_conjugate}}) & {18{!spectrum_real}};
 
   logic signed [17:0] held_re;
   logic signed [17:0] held_im;
@@ -80,8 +104,8 @@ module capraia_corr_code_product #(
   always_ff @(posedge clk) begin
     data_re <= held_re;
     data_im <= held_im;
-    code_re <= spectrum[35:18];
-    code_im <= spectrum[17:0];
+    code_re <= spectrum_nyquist ? spectrum[17:0] : spectrum[35:18];
+    code_im <= inverted_im + 18'(spectrum_conjugate);
   end
 
   // Multiply

@@ -45,28 +45,51 @@ module capraia_corr_mixer #(
 
   assign sample_active = active_taps[SNAP_READ_LATENCY-1];
 
+  // Read the first quadrant of the table and keep the quadrant for the sample
   logic [27:0] cos_sin;
+  logic [1:0]  quadrant;
 
   capraia_rom #(
     .WIDTH    (28),
-    .DEPTH    (1024),
-    .INIT_FILE({`CAPRAIA_GEN_DIR, "/doppler_nco.mem"})
+    .DEPTH    (256),
+    .INIT_FILE({`CAPRAIA_GEN_DIR, "/doppler_nco_quarter.mem"})
   ) u_table (
     .clk         (clk),
     .read_enable (1'b1),
-    .read_address(table_address),
+    .read_address(table_address[7:0]),
     .read_data   (cos_sin)
   );
 
-  // Register operands, zero outside a searched frame
-  logic signed [3:0]  sample_re;
-  logic signed [3:0]  sample_im;
+  always_ff @(posedge clk)
+    quadrant <= table_address[9:8];
+
+  // Rotate the sample by -j per quadrant instead of the table, which is exact.
+  // The sample widens to 5 bits because -(-8) is 8.
+  logic signed [4:0] snap_re;
+  logic signed [4:0] snap_im;
+  logic              negate_re;
+  logic              negate_im;
+  logic [4:0]        inverted_re;
+  logic [4:0]        inverted_im;
+
+  // Zero the sample outside a searched frame
+  assign snap_re = sample_active ? 5'(signed'(snap_read_data[7:4])) : 5'sd0;
+  assign snap_im = sample_active ? 5'(signed'(snap_read_data[3:0])) : 5'sd0;
+
+  assign negate_re = quadrant[1];
+  assign negate_im = quadrant[1] ^ quadrant[0];
+  assign inverted_re = (quadrant[0] ? snap_im : snap_re) ^ {5{negate_re}};
+  assign inverted_im = (quadrant[0] ? snap_re : snap_im) ^ {5{negate_im}};
+
+  // Register operands
+  logic signed [4:0]  sample_re;
+  logic signed [4:0]  sample_im;
   logic signed [13:0] dcos;
   logic signed [13:0] dsin;
 
   always_ff @(posedge clk) begin
-    sample_re <= sample_active ? snap_read_data[7:4] : 4'sd0;
-    sample_im <= sample_active ? snap_read_data[3:0] : 4'sd0;
+    sample_re <= inverted_re + 5'(negate_re);
+    sample_im <= inverted_im + 5'(negate_im);
     dcos <= cos_sin[27:14];
     dsin <= cos_sin[13:0];
   end

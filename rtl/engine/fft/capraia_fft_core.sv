@@ -70,7 +70,8 @@ module capraia_fft_core #(
     localparam int SPAN = capraia_fft_pkg::stage_span(N, s, INVERSE);
     localparam int STAGE_LATENCY = capraia_fft_pkg::stage_input_latency(N, s, INVERSE);
     localparam int TABLE = capraia_fft_pkg::twiddle_index(N, SPAN);
-    localparam string TABLE_FILE = {`CAPRAIA_GEN_DIR, "/", TWIDDLE_PREFIX, string'(8'(48 + TABLE)), ".mem"};
+    localparam string TABLE_SUFFIX = capraia_fft_pkg::quarter_table(SPAN) ? "_quarter.mem" : ".mem";
+    localparam string TABLE_FILE = {`CAPRAIA_GEN_DIR, "/", TWIDDLE_PREFIX, string'(8'(48 + TABLE)), TABLE_SUFFIX};
 
     if (SPAN == 2) begin : g_radix2
       capraia_fft_radix2_stage #(

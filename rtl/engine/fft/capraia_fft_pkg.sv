@@ -20,6 +20,11 @@ package capraia_fft_pkg;
     return ($clog2(points) - $clog2(span)) / 2;
   endfunction
 
+  // Stages of span 128 and more read the first quarter of their twiddle table
+  function automatic bit quarter_table(input int span);
+    return span >= 128;
+  endfunction
+
   // Butterfly delays plus the registers around them
   function automatic int stage_latency(input int span);
     if (span == 2)

@@ -51,18 +51,52 @@ module capraia_fft_twiddle #(
 
   // Address the ROM with the next exponent so that its registered output
   // always belongs to the element now at the input
-  logic [35:0] twiddle;
+  localparam bit QUARTER_TABLE = capraia_fft_pkg::quarter_table(SPAN);
+  localparam int TABLE_DEPTH = QUARTER_TABLE ? QUARTER : SPAN;
+  localparam int TABLE_BITS = $clog2(TABLE_DEPTH);
+
+  logic [35:0]        twiddle;
+  logic signed [17:0] table_re;
+  logic signed [17:0] table_im;
 
   capraia_rom #(
     .WIDTH    (36),
-    .DEPTH    (SPAN),
+    .DEPTH    (TABLE_DEPTH),
     .INIT_FILE(INIT_FILE)
   ) u_rom (
     .clk         (clk),
     .read_enable (1'b1),
-    .read_address(exponent_next),
+    .read_address(exponent_next[TABLE_BITS-1:0]),
     .read_data   (twiddle)
   );
+
+  // Rotate the quarter table by -j for each quadrant of the exponent. The
+  // exponent stays below 3 SPAN / 4, so quadrant 3 never occurs. A twiddle
+  // part is at most 2^16 in magnitude, so its negation cannot overflow.
+  if (QUARTER_TABLE) begin : g_rotate
+
+    logic [1:0]  exponent_quadrant;
+    logic        negate_re;
+    logic        negate_im;
+    logic [17:0] inverted_re;
+    logic [17:0] inverted_im;
+
+    assign exponent_quadrant = exponent[SPAN_BITS-1 -: 2];
+    assign negate_re = exponent_quadrant[1];
+    assign negate_im = exponent_quadrant != 2'd0;
+
+    // Negate as invert and increment, so that the swap and the inversion share a LUT
+    assign inverted_re = (exponent_quadrant[0] ? twiddle[17:0] : twiddle[35:18]) ^ {18{negate_re}};
+    assign inverted_im = (exponent_quadrant[0] ? twiddle[35:18] : twiddle[17:0]) ^ {18{negate_im}};
+    assign table_re = inverted_re + 18'(negate_re);
+    assign table_im = inverted_im + 18'(negate_im);
+
+  end else begin : g_direct
+
+    assign table_re = twiddle[35:18];
+    assign table_im = twiddle[17:0];
+
+  end
 
   // Register multiplier operands
   logic signed [17:0] data_re;
@@ -75,8 +109,8 @@ module capraia_fft_twiddle #(
     if (advance) begin
       data_re <= in_re;
       data_im <= in_im;
-      twiddle_re <= twiddle[35:18];
-      twiddle_im <= twiddle[17:0];
+      twiddle_re <= table_re;
+      twiddle_im <= table_im;
       clipped_taps <= {clipped_taps[1:0], in_clipped};
     end
   end
