@@ -6,8 +6,8 @@ requirements, once for ordinary operation, once for limits, errors and mode
 changes, and once for budgets. A second reading of the plan and the
 requirements added cases C1 to C4. Each row gives the failing case, its
 severity, the fix in the design and the test or run that covers it. A row
-whose test does not exist yet says so. The status column names the commit
-state at which the cover was last run, as listed in the README.
+whose test does not exist yet says so. Which of these tests pass at the
+current commit is listed in the README.
 
 Findings
 --------
@@ -31,17 +31,22 @@ Findings
        clock during training, captures the epoch at least a quarter cycle
        from the edge with a fixed correction, reports the margin and flags
        a low margin or a changed capture.
-     - Top-level testbench, epoch edge on a forwarded-clock edge and
-       drifting across it: not built yet.
+     - Receiver testbench (``tb/proto``, ``tb_receiver_l1`` and
+       ``tb_receiver_l2``): index zero after repeated resets with the epoch
+       edge on a rising and on a falling forwarded edge, and margin-low
+       flagged before any slip while the phase drifts. In Verilator a
+       capture flop has no aperture, so the test shows the choice and the
+       correction, not metastability.
    * - R2
      - A 4-tap 18-bit interpolator table for all 4,096 fractions needs
        294,912 bits (16 EBR) against 2 EBR per slot processor.
      - medium
      - Cubic Farrow (Catmull-Rom) interpolator driven by the 12-bit
        fraction, six multiplies per output and no table.
-     - ``tests/model/test_farrow.py`` (all 4,096 fractions against the
-       kernel in floating point); slot processor testbench (every fraction
-       against the model); EBR count in the synthesis report.
+     - ``tests/model/test_slot.py::test_farrow_all_fractions`` against the
+       kernel in floating point; ``tb/slot`` (every fraction in both bands
+       against the model); the slot processor's 2 EBR in
+       ``runs/ooc_band.md``.
    * - R3
      - After a reconfiguration, a soft reset or a reset of the forwarded
        clock domain alone, the receiver has lost taps and framing while the
@@ -50,8 +55,9 @@ Findings
      - Training request line to each front end, asserted after
        configuration, after the domain's reset, after a loss or slip and on
        a host command. The band is held until trained.
-     - Top-level testbench, domain reset and soft reset in mid-traffic
-       followed by bit-exact snapshots: not built yet.
+     - Top-level directed tests ``l1_reset`` and ``soft_reset``
+       (``make top-tests``): reset in mid-traffic with the front end
+       running, then bit-exact snapshots.
    * - R4
      - A 500 ns clock stop (27 engine cycles, under the 32-cycle watchdog)
        loses 18 L1 samples and every later snapshot starts late. A bridge
@@ -60,8 +66,9 @@ Findings
      - The epoch mark rides with the samples and the engine checks the
        index at every epoch. A mismatch or an overflow is handled as a
        clock loss.
-     - Engine testbench, dropped samples; top-level testbench, short stop,
-       forced overflow and +50 ppm drift: not built yet.
+     - ``tb/engine`` test 7 (dropped samples, bridge overflow, receiver
+       slip); top-level directed tests ``clock_stop`` (a stop under the
+       watchdog) and ``drift`` (+50 ppm).
    * - R5
      - Resetting one side of a gray-pointer FIFO alone makes the other side
        see a false fill level and replay stale entries.
@@ -69,8 +76,9 @@ Findings
      - Every async FIFO resets as a unit. Either side's reset is asserted on
        both sides and released by each side's own synchronizer, and no
        transfer happens until both report ready.
-     - Speed bridge testbench, each side reset alone in mid-traffic with
-       an access in the first cycle after it ends: not built yet.
+     - ``tb/proto`` ``tb_speed_bridge``: each side reset alone in
+       mid-traffic with a write offered in the first cycle after it ends;
+       ``tb/trace`` does the same for the trace FIFOs.
    * - R6
      - An NCO frequency written while the band runs takes effect at a
        channel sample that depends on USB timing, so the phase can no longer
@@ -78,8 +86,8 @@ Findings
      - medium
      - FREQ, BIAS_PHASE, BIAS_DELAY, BIN_MAP and SCHED_CHAN are shadowed
        and take effect at a band restart, which a host command can request.
-     - Slot processor testbench (settings changed mid-run take effect at
-       the restart); top-level testbench with a mid-run write: not built yet.
+     - ``tb/slot`` (settings changed mid-run take effect at the restart);
+       ``tb/engine`` test 4; top-level directed test ``settings``.
    * - R7
      - A capture command landing between L2's and L1's output index 2,048 m
        captures the bands 1 ms apart, and after a restart the bands count
@@ -88,8 +96,8 @@ Findings
      - The epoch number travels with the epoch, CAPTURE names an epoch E at
        least two ahead, both bands start at E, and E is stored with every
        result.
-     - Engine testbench, CAPTURE written in the cycle an epoch passes and
-       after a restart: not built yet.
+     - ``tb/engine`` test 6 (CAPTURE evaluated in and around the epoch
+       tick) and test 8 (common epoch after a restart).
 
 Minor findings
 --------------
@@ -110,14 +118,14 @@ Minor findings
    * - One trace FIFO interleaving both bands changes SDRAM row on nearly
        every write.
      - One FIFO per band and long bursts per band.
-     - Trace test at full rate with refresh: not built yet (the trace is a
-       stub in this release).
+     - ``tb/trace`` at full rate with refresh (250 k row openings per
+       second). The trace unit is not yet wired into the top level.
    * - The host and the correlator share the snapshot read tree.
      - Host snapshot reads only while the scheduler is idle, otherwise BUSY.
-     - Engine testbench, snapshot read during a search: not built yet.
+     - ``tb/engine`` test 5; top-level directed test ``busy``.
    * - A band's bridge behind its closed clock gate would overflow on resume.
      - Receiver and bridge sit outside the band's gate.
-     - Clock-loss recovery test in the top-level testbench: not built yet.
+     - Top-level directed test ``clock_loss``.
 
 Second reading
 --------------
@@ -140,8 +148,8 @@ Second reading
      - A band restarts only at an even epoch. Two milliseconds are 1,125
        (L1) or 875 (L2) channel samples, a whole number of cycles for every
        channel.
-     - ``tests/model/test_restart_phase.py``; engine testbench, restart
-       only at even epochs.
+     - ``tests/model/test_channelizer.py::test_restart_only_at_even_epochs``;
+       ``tb/engine`` test 3.
    * - C2
      - The epoch counter starts on an arbitrary reference edge after
        configuration. One reference cycle is 3.6 L1 or 2.8 L2 samples, so
@@ -152,8 +160,9 @@ Second reading
        group. At calibration the host stores it, and after each
        configuration it lengthens one epoch by 0 to 4 reference cycles
        (EPOCH_ALIGN) until the position matches.
-     - Top-level testbench, two configurations with different epoch
-       phases: not built yet.
+     - ``tb/proto`` ``tb_epoch_counter`` (EPOCH_ALIGN lengthens one epoch
+       by 0 to 4 cycles). A top-level test with two configurations at
+       different epoch phases is not built yet.
    * - C3
      - One lost forwarded-clock pulse moves the sample framing by one cycle
        but can leave the epoch at the same sample index, so the index check
@@ -161,7 +170,8 @@ Second reading
      - high
      - Each receiver checks the epoch in forwarded cycles (72,000 or 56,000)
        and its position within the sample. A mismatch is an index slip.
-     - Receiver testbench, one lost pulse: not built yet.
+     - ``tb/proto`` ``tb_receiver_l1``, ``tb_receiver_l2``; top-level
+       directed test ``lost_pulse``.
    * - C4
      - A clock loss during a search restarts the band and recaptures it
        while its snapshots are being searched, mixing two captures in one
@@ -170,5 +180,5 @@ Second reading
      - Snapshots are written only inside a capture. A band event during a
        search leaves them valid. A loss during a capture invalidates it and
        both bands are captured again at one new epoch before the search.
-     - Engine testbench, clock loss during capture and during search: not
-       built yet.
+     - ``tb/engine`` tests 8 and 9; top-level directed test
+       ``clock_loss``.

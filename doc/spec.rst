@@ -765,10 +765,11 @@ clk_fe_l1, l2        The receiver loses its taps and framing and requests traini
                      the reset ends. The bridge FIFO is reset on both sides. The engine
                      sees the link untrained, holds the band and restarts it after training.
 clk_engine, clk_cfg  Every engine register returns to its reset value, the bands are held,
-                     captures and searches stop, the result queue is emptied, the bridge
-                     FIFOs are reset on both sides and both receivers retrain. A host
-                     soft reset (CONTROL bit 0) does the same after its write is
-                     acknowledged.
+                     captures and searches stop, the result queue is emptied and the bridge
+                     FIFOs are reset on both sides. The receivers keep their taps and
+                     framing, and the bands restart at the next even epoch. A host soft
+                     reset (CONTROL bit 0) does the same after its write is acknowledged,
+                     and also makes both receivers retrain.
 clk_usb              The host bridge drops any partial request and waits for a sync byte.
                      A register access in flight on the engine side completes there and
                      its response is not sent.

@@ -479,10 +479,14 @@ module capraia_engine
     .snap_read_data        (snap_read_data)
   );
 
-  // Bridges keep writing while a band is armed, because the restart needs the epoch mark
-  always_comb begin
-    for (int band = 0; band < BANDS; band++)
-      band_running[band] = band_state[band] != BAND_HELD;
+  // Bridges keep writing while a band is armed, because the restart needs the
+  // epoch mark. The level is registered because it crosses into clk_fe.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      band_running <= '0;
+    else
+      for (int band = 0; band < BANDS; band++)
+        band_running[band] <= band_state[band] != BAND_HELD;
   end
 
   // Trace trigger on the first cycle of any overflow or clock loss

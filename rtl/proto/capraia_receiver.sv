@@ -521,8 +521,22 @@ module capraia_receiver #(
     end
   end
 
-  assign training_request = state != STATE_RELEASE && state != STATE_RUN;
-  assign trained = state == STATE_RUN;
+  // Register the levels that cross into clk_engine, so no decode glitch
+  // reaches a synchronizer
+  logic running;
+
+  assign running = state == STATE_RUN;
+
+  always_ff @(posedge clk_fe or negedge reset_n) begin
+    if (!reset_n) begin
+      training_request <= 1'b1;
+      trained          <= 1'b0;
+    end else begin
+      training_request <= state != STATE_RELEASE && state != STATE_RUN;
+      trained          <= state == STATE_RUN;
+    end
+  end
+
   assign capture_falling = capture == CAPTURE_FALL || capture == CAPTURE_EARLY_FALL;
   assign capture_early = capture == CAPTURE_EARLY_RISE || capture == CAPTURE_EARLY_FALL;
 
@@ -598,18 +612,18 @@ module capraia_receiver #(
       slip_now <= 1'b0;
       margin_low <= 1'b0;
 
-      sample_valid <= trained && second_cycle;
+      sample_valid <= running && second_cycle;
       if (second_cycle) begin
         sample_i <= word_now[15:8];
         sample_q <= word_now[7:0];
-        sample_epoch <= trained && (event_last || event_before);
+        sample_epoch <= running && (event_last || event_before);
       end
 
       // The reference number has been stable for two cycles at the event
       if (epoch_event)
         epoch_number <= reference_epoch_number;
 
-      if (!trained) begin
+      if (!running) begin
         group_restart <= 1'b1;
       end else if (group_restart && !second_cycle) begin
         group_restart <= 1'b0;
@@ -621,7 +635,7 @@ module capraia_receiver #(
       if (cycles_since_epoch != '1)
         cycles_since_epoch <= cycles_since_epoch + 17'd1;
 
-      if (!trained) begin
+      if (!running) begin
         epoch_seen <= 1'b0;
         position_recorded <= 1'b0;
       end else if (epoch_event) begin
@@ -637,7 +651,7 @@ module capraia_receiver #(
       end
 
       // Watch the margin of the chosen capture
-      if (measured_strobe && measured_valid && (state == STATE_RELEASE || trained)) begin
+      if (measured_strobe && measured_valid && (state == STATE_RELEASE || running)) begin
         margin <= margin_units(capture_margin(capture, int'(measured_interval)));
         margin_was_low <= capture_margin(capture, int'(measured_interval)) < QUARTER_TENTHS;
         margin_low <= capture_margin(capture, int'(measured_interval)) < QUARTER_TENTHS

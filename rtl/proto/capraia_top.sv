@@ -212,7 +212,7 @@ module capraia_top (
       .clk_engine           (clk_engine),
       .engine_reset_n       (engine_reset_n),
       .band_running         (band_running[band]),
-      .retrain_request      (retrain_request[band]),
+      .retrain_request      (retrain_request[band] | soft_reset),
       .out_valid            (sample_valid[band]),
       .out_i                (sample_i[band]),
       .out_q                (sample_q[band]),

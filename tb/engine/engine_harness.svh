@@ -250,6 +250,9 @@
   logic [15:0] capture_eval_epoch;
   bit     capture_eval_tick;
 
+  // band_running is registered, so it follows the band state one cycle later
+  logic [1:0] running_expected = '0;
+
   always @(posedge clk) begin
     if (trigger)
       trigger_pulses++;
@@ -262,11 +265,13 @@
       capture_eval_epoch = epoch_number;
       capture_eval_tick  = epoch_tick;
     end
-    for (int band = 0; band < 2; band++)
-      if (reset_n && band_running[band] != (dut.band_state[band] != BAND_HELD)) begin
+    for (int band = 0; band < 2; band++) begin
+      if (reset_n && band_running[band] != running_expected[band]) begin
         errors++;
         $display("%s: FAIL band_running does not follow the band state", TB_NAME);
       end
+      running_expected[band] = reset_n && dut.band_state[band] != BAND_HELD;
+    end
   end
 
   // Register accesses by the four-phase handshake. Drives from initial code go
