@@ -246,3 +246,83 @@ set in that cycle
 RESULT_POP with the queue empty      Ignored.
 Result written as the host pops      Both happen. The pop removes the old head.
 ==================================== =================================================
+
+Top-level ports
+---------------
+
+The pin, bank and I/O standard of every port are in the pin plan
+(``doc/pinplan.rst``). An LVDS port is the true side of its pair.
+
+======================== ====== ===== ===================================================
+Port                      Dir    Bits  Function
+======================== ====== ===== ===================================================
+clk_ref_pin               in     1     10 MHz board reference, PLL input
+reset_button_n            in     1     reset button, active low, resets every domain
+fe_l1_clock               in     1     L1 forwarded clock, 72 MHz, LVDS
+fe_l1_data                in     4     L1 data pairs, DDR at 144 Mb/s, LVDS
+fe_l1_training_request    out    1     asks the L1 front end for the training word
+fe_l2_clock               in     1     L2 forwarded clock, 56 MHz, LVDS
+fe_l2_data                in     4     L2 data pairs, DDR at 112 Mb/s, LVDS
+fe_l2_training_request    out    1     asks the L2 front end for the training word
+usb_clkout                in     1     FT232H CLKOUT, 60 MHz
+usb_data                  inout  8     FT232H data
+usb_rxf_n                 in     1     FT232H has a byte for the FPGA
+usb_txe_n                 in     1     FT232H can take a byte
+usb_rd_n                  out    1     read strobe
+usb_wr_n                  out    1     write strobe
+usb_oe_n                  out    1     FT232H output enable
+usb_siwu_n                out    1     send immediate, held high
+led                       out    4     engine status
+trigger_out               out    1     pulse on any overflow flag or clock loss
+sdram_clk                 out    1     SDRAM clock, shifted copy from PLL B
+sdram_cke                 out    1     held low
+sdram_cs_n                out    1     held high
+sdram_ras_n, cas_n, we_n  out    3     held high
+sdram_ba                  out    2     held low
+sdram_a                   out    13    held low
+sdram_dq                  inout  32    released
+sdram_dqm                 out    4     held high
+======================== ====== ===== ===================================================
+
+Engine ports
+------------
+
+The engine (``capraia_engine``) is the part shared with the ASIC. Indexed
+ports carry L1 at index 0 and L2 at index 1. Every port except the register
+port is synchronous to ``clk``.
+
+======================= ====== ======== =========================================================
+Port                     Dir    Bits     Function
+======================= ====== ======== =========================================================
+clk                      in     1        clk_engine, 54 MHz
+reset_n                  in     1        engine reset, asserted asynchronously, released in clk
+test_enable              in     1        opens every clock gate, 0 on the FPGA
+sample_valid             in     2        one sample from each speed bridge
+sample_i, sample_q       in     2 x 8    sample parts, ``s8``
+sample_epoch             in     2        the sample is the first after an epoch edge
+sample_epoch_number      in     2 x 16   number of that epoch
+link_trained             in     2        receiver trained
+link_clock_lost          in     2        watchdog level, no forwarded clock for 32 cycles
+link_overflow            in     2        pulse, bridge overflow
+link_slip                in     2        pulse, receiver forwarded-cycle check failed
+link_margin_low          in     2        pulse, epoch margin under a quarter cycle
+link_capture_changed     in     2        pulse, epoch capture changed at a training
+link_status              in     2 x 32   LINK_Lx contents
+band_running             out    2        bridge may write, registered
+retrain_request          out    2        pulse, the receiver must retrain
+epoch_tick               in     1        pulse per epoch
+epoch_number             in     16       current epoch, stable between ticks
+epoch_align_request      out    1        pulse, lengthen the next epoch
+epoch_align_cycles       out    3        by this many reference cycles
+cfg_clk, cfg_enable      out    1, 1     register port clock and its enable
+reg_request              in     1        four-phase request
+reg_write                in     1        write when set
+reg_address              in     12       word address
+reg_write_data           in     32       write data
+reg_acknowledge          out    1        four-phase acknowledge
+reg_read_data            out    32       read data, held with the acknowledge
+reg_status               out    8        status code of the access
+soft_reset               out    1        pulse after a CONTROL soft reset is acknowledged
+status_leds              out    4        band and search state
+trigger                  out    1        pulse on any overflow flag or clock loss
+======================= ====== ======== =========================================================
