@@ -28,7 +28,6 @@ COPY_IGNORE = shutil.ignore_patterns(".git", "build", "__pycache__", ".pytest_ca
 
 # Operators
 
-IDENTIFIER = r"[A-Za-z_][A-Za-z0-9_.]*"
 
 
 def spans(pattern, line, replace):
