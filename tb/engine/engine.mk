@@ -38,6 +38,7 @@ engine-control: $(addprefix engine-control-,$(ENGINE_BODIES))
 $(ENGINE_OUT)/control_%/Vtb_engine: $(ENGINE_RTL) $(ENGINE_HARNESS) tb/engine/tb_engine.sv tb/engine/engine_tb_pkg.sv \
 		$(wildcard tb/engine/stubs/*.sv)
 	@echo "engine: build the control testbench, $* wrapper bodies"
+	@mkdir -p $(@D)
 	$(VERILATOR) $(ENGINE_TB_FLAGS) --top-module tb_engine --Mdir $(@D) -o Vtb_engine tb/engine/lint.vlt \
 		$(ENGINE_CONTROL_SOURCES) rtl/wrap/$*/*.sv tb/engine/tb_engine.sv
 
@@ -51,10 +52,12 @@ engine-model: $(addprefix engine-model-,$(ENGINE_BODIES))
 $(ENGINE_OUT)/case/results.txt: $(ENGINE_CASE) $(wildcard model/*.py) $(wildcard rtl/gen/*)
 	@echo "engine: model files for $(ENGINE_CASE)"
 	rm -rf $(ENGINE_OUT)/case
+	@mkdir -p $(ENGINE_OUT)
 	$(PYTHON) -m model.scenario $(ENGINE_CASE) --out $(ENGINE_OUT)/case
 
 $(ENGINE_OUT)/model_%/Vtb_engine_model: $(ENGINE_RTL) $(ENGINE_HARNESS) tb/engine/tb_engine_model.sv
 	@echo "engine: build the model testbench, $* wrapper bodies"
+	@mkdir -p $(@D)
 	$(VERILATOR) $(ENGINE_TB_FLAGS) --top-module tb_engine_model --Mdir $(@D) -o Vtb_engine_model \
 		$(call engine_sources,$*) tb/engine/tb_engine_model.sv
 
