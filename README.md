@@ -65,8 +65,8 @@ place and route on four seeds side by side, and the four-state run.
 
 ## Status
 
-The figures below come from commit e9f6979 unless a run record names
-another. `make ci` passed on a clean clone of that commit in 873 s with an
+The figures below come from commit b2892fa unless a run record names
+another. `make ci` passed on a clean clone of that commit in 688 s with an
 empty environment (`.ci/run`).
 
 ### Met
@@ -93,7 +93,10 @@ empty environment (`.ci/run`).
   2, did not finish seed 3 (static placer stuck at 18.1% RAM overlap) and
   was still routing seed 4 after 5,700 s. It ran on a netlist before the
   requantizer pipelining, the table folding and the registered crossing
-  levels, and no full run of the current netlist has finished.
+  levels. A run of the netlist of commit d86f557 with the HeAP placer
+  (`PNR_PLACER=heap make pnr-seeds SEEDS="1 2"`) was still routing when
+  these figures were written. Its placer estimates for clk_engine were
+  43.71 MHz on seed 1 (a miss) and 56.64 MHz on seed 2 against 54 MHz.
 - The trace is not wired into the top level (known issue 1).
 - Coverage (90% of RTL lines), the netlist smoke test and the Icarus
   four-state run are not done (known issues 9 and 14).
