@@ -60,9 +60,12 @@ def bound_of(row, clocks):
 
 
 def allowances(report):
-    """Largest clock-to-out and LUT delay in nextpnr's own reported paths."""
-    clock_to_q = [s["delay"] for p in report.get("critical_paths", []) for s in p.get("path", []) if s.get("type") == "clk-to-q"]
-    logic = [s["delay"] for p in report.get("critical_paths", []) for s in p.get("path", []) if s.get("type") == "logic"]
+    """Largest flip-flop clock-to-out and LUT or carry delay in nextpnr's own reported paths."""
+    segments = [s for p in report.get("critical_paths", []) for s in p.get("path", [])]
+
+    # Crossing paths start at a register and pass only slice logic, so RAM and multiplier delays are left out
+    clock_to_q = [s["delay"] for s in segments if s.get("type") == "clk-to-q" and s["from"].get("port") == "Q"]
+    logic = [s["delay"] for s in segments if s.get("type") == "logic" and s["to"].get("port") in ("F", "FCO", "OFX0", "OFX1")]
     if not clock_to_q or not logic:
         return None
     return max(clock_to_q), max(logic)

@@ -25,14 +25,14 @@ rm -f "$out/report_seed$seed.json" "$out/routed_seed$seed.json" "$out/capraia_se
 # Stop a run after PNR_TIMEOUT seconds, since the static placer can stall on RAM overlap for some seeds.
 nextpnr_status=0
 CAPRAIA_CROSSINGS=$out/crossings_seed$seed.json \
-timeout "${PNR_TIMEOUT:-7200}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" $lpf_options \
+timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" $lpf_options \
   --placer "$placer" --seed "$seed" \
   --report "$out/report_seed$seed.json" --detailed-timing-report \
   --post-route flow/crossings_dump.py \
   --write "$out/routed_seed$seed.json" --textcfg "$out/capraia_seed$seed.config" --sdf "$out/capraia_seed$seed.sdf" \
   --log "$out/pnr_seed$seed.log" --quiet || nextpnr_status=$?
 echo "pnr: seed $seed finished in $((SECONDS - start)) s with exit code $nextpnr_status"
-[ "$nextpnr_status" -ne 124 ] || echo "pnr: FAIL seed $seed timed out after ${PNR_TIMEOUT:-7200} s" >&2
+[ "$nextpnr_status" -ne 124 ] || echo "pnr: FAIL seed $seed timed out after ${PNR_TIMEOUT:-14400} s" >&2
 [ -f "$out/report_seed$seed.json" ] || { echo "pnr: FAIL nextpnr wrote no report" >&2; exit 1; }
 status=$nextpnr_status
 

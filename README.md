@@ -83,20 +83,19 @@ empty environment (`.ci/run`).
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
 | Units a third faster than 54 MHz out of context | correlator 87.9 to 93.5 MHz, L1 band 83.6 MHz, snapshot array 108.8 MHz, all at 72 MHz targets | `runs/ooc_correlator.md`, `runs/ooc_band.md` |
-| Full place and route with no allow-fail option | seeds 1 and 2 met every clock (clk_engine 55.56 and 58.02 MHz against 54) | `runs/pnr_capraia_top.md` (an earlier netlist) |
+| Full place and route with no allow-fail option | HeAP seed 1 of commit 9dd765c met every clock (clk_engine 55.76 MHz against 54) | `runs/pnr_capraia_top.md` |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
 
 ### Open
 
 - A release needs nextpnr to meet every clock on the committed seed and on
-  one of three others, all four reported. The first run met on seeds 1 and
-  2, did not finish seed 3 (static placer stuck at 18.1% RAM overlap) and
-  was still routing seed 4 after 5,700 s. It ran on a netlist before the
-  requantizer pipelining, the table folding and the registered crossing
-  levels. A run of the netlist of commit d86f557 with the HeAP placer
-  (`PNR_PLACER=heap make pnr-seeds SEEDS="1 2"`) was still routing when
-  these figures were written. Its placer estimates for clk_engine were
-  43.71 MHz on seed 1 (a miss) and 56.64 MHz on seed 2 against 54 MHz.
+  one of three others, all four reported. On commit 9dd765c (the current
+  RTL) seed 1 with the HeAP placer met every clock (clk_engine 55.76 MHz
+  against 54, no hold violation, every crossing within its bound). Seed 2
+  met every clock in its log but was stopped by the time limit in its
+  post-route steps, so it has no report and counts as failed. The static
+  placer stalls at about 18% RAM overlap on most seeds of this netlist, so
+  `PNR_PLACER=heap` is needed (`runs/pnr_capraia_top.md`).
 - The trace is not wired into the top level (known issue 1).
 - Coverage (90% of RTL lines), the netlist smoke test and the Icarus
   four-state run are not done (known issues 9 and 14).
