@@ -22,8 +22,8 @@ WRITE (0x01)   A5 01 addr[2] data[4]                            5A 01 status
 READ (0x02)    A5 02 addr[2]                                    5A 02 status data[4]
 READ_REPEAT    A5 03 addr[2] count[2]                           5A 03 data[4] x count, status
 (0x03)
-TRACE_DUMP     A5 04 start[4] length[4]                         5A 04 status
-(0x04)
+TRACE_DUMP     A5 04 start[4] length[4]                         5A 04 status, then with status
+(0x04)                                                          OK data[4] x length, status
 ============== ================================================ =============================
 
 ``addr`` is the register's word address (12 bits used). READ_REPEAT reads
@@ -32,16 +32,38 @@ read from SNAP_DATA. Its status byte comes last and is the first error met.
 A word that failed reads as zero. An unknown command byte answers
 ``5A cmd 03`` and the bridge waits for the next sync byte.
 
-======= ============= ========================================================
+TRACE_DUMP reads ``length`` words (0 to 16,777,216) of the trace SDRAM from
+word address ``start`` (taken modulo 16,777,216), as the trace document
+describes. The first status is OK when the trace accepts the dump, BUSY
+when it refuses it (a recording is starting, running or stopping) and
+ADDRESS for a length above 16,777,216. Only with OK do the words and a
+second status follow. The second status is OK when every word came from the
+SDRAM, and ABORTED when the dump was cut short by a reset of ``clk_sdram``,
+in which case the remaining words are sent as zero, so the response always
+has ``length`` words. Each word is sent least significant byte first. The
+bridge takes no new request until the response has been sent.
+
+A request must arrive in full. When the next byte of a request has not
+arrived 65,536 ``clk_usb`` cycles (1.09 ms) after the one before, the bridge
+drops the request, answers ``5A cmd 06`` (``cmd`` is 00 when the command
+byte itself is missing) and waits for the next sync byte. A sync byte that
+arrives inside a request is taken as one of its bytes.
+
+======= ============= ==============================================================
 Status  Name          Meaning
-======= ============= ========================================================
+======= ============= ==============================================================
 0x00    OK
-0x01    ADDRESS       no register at that address, or write to a read-only one
-0x02    BUSY          snapshot access while a capture or search runs
+0x01    ADDRESS       no register at that address, or write to a read-only one;
+                      TRACE_DUMP length above 16,777,216
+0x02    BUSY          snapshot access while a capture or search runs; TRACE_DUMP
+                      while a recording is starting, running or stopping
 0x03    COMMAND       unknown command byte
-0x04    UNSUPPORTED   trace dump (the trace is not built in this release)
 0x05    REJECTED      a CAPTURE that cannot be honoured (see CAPTURE)
-======= ============= ========================================================
+0x06    TIMEOUT       request incomplete after 65,536 ``clk_usb`` cycles
+0x07    ABORTED       TRACE_DUMP cut short by a ``clk_sdram`` reset, rest sent as zero
+======= ============= ==============================================================
+
+Code 0x04 is not used.
 
 Register bus
 ------------
@@ -86,11 +108,13 @@ Address  Name              Type  Contents
                                  lost, [1] index slip, [2] bridge overflow, [3] epoch
                                  margin low, [4] epoch capture changed, [5] capture
                                  invalidated
-0x007    OVERFLOW          W1C   [0] L1 FIR, [3:1] L1 channel FFT stages 0 to 2,
-                                 [4] L2 FIR, [7:5] L2 channel FFT stages, [8] L1 slot
+0x007    OVERFLOW          W1C   [3:1] L1 channel FFT stages 0 to 2, [7:5] L2
+                                 channel FFT stages 0 to 2, [8] L1 slot
                                  mixer, [9] L1 Farrow, [10] L2 slot mixer, [11] L2
                                  Farrow, [17:12] forward FFT stages 0 to 5, [18] code
-                                 product, [24:19] inverse FFT stages 0 to 5, [25] power
+                                 product, [24:19] inverse FFT stages 0 to 5, [25] power.
+                                 Bits [0] and [4] read as zero (no FIR flag, see the
+                                 specification, Polyphase filter)
 0x008    REQUANT_FLAGS     W1C   [27:0] requantizer saturation, one bit per slot
 0x009    SCRATCH           RW    free for the host
 ======== ================= ===== ======================================================
@@ -186,12 +210,31 @@ Address  Name              Type  Contents
 Trace
 ~~~~~
 
-======== ================= ===== =============================================
-Address  Name              Type  Contents
-======== ================= ===== =============================================
-0x050    TRACE_CONTROL     RW    reserved, reads as written
-0x051    TRACE_STATUS      RO    zero (the trace is not built in this release)
-======== ================= ===== =============================================
+The trace registers are served by the trace unit through the engine's
+external register window (word addresses 0x050 to 0x05F). Addresses 0x058 to
+0x05F answer ADDRESS.
+
+======== =================== ===== ============== ======================================================
+Address  Name                Type  Reset          Contents
+======== =================== ===== ============== ======================================================
+0x050    TRACE_CONTROL       WO                   [0] start, [1] trigger, [2] stop. Reads as zero.
+0x051    TRACE_STATUS        RO                   [2:0] state (0 idle, 1 starting, 2 recording,
+                                                  3 triggered, 4 stopping, 5 stopped), [3] aborted,
+                                                  [4] L1 wrapped, [5] L2 wrapped, [6] L1 FIFO overflow,
+                                                  [7] L2 FIFO overflow, [12:8] trigger source (host,
+                                                  snapshot start, L1 clock loss, L2 clock loss,
+                                                  overflow), [16] SDRAM ready
+0x052    TRACE_TRIGGER_MASK  RW    0              [3:0] snapshot start, L1 clock loss, L2 clock loss,
+                                                  overflow flag
+0x053    TRACE_POST_LENGTH   RW    3,670,016      [23:0] sample words per band after the trigger
+0x054    TRACE_STOP_L1       RO    0              [23:0] word address one past the L1 stop header
+0x055    TRACE_STOP_L2       RO    0              [23:0] word address one past the L2 stop header
+0x056    TRACE_TRIGGER_L1    RO    0              [23:0] word address of the L1 trigger header
+0x057    TRACE_TRIGGER_L2    RO    0              [23:0] word address of the L2 trigger header
+======== =================== ===== ============== ======================================================
+
+The trace document gives the recording, the stream format, the trigger
+sources and the dump.
 
 Slot settings
 ~~~~~~~~~~~~~
@@ -210,7 +253,14 @@ Address       Name          Type  Reset          Contents
 0x102 + 4 s   BIAS_DELAY    RW    0              [13:0] delay in 1/4096 channel sample
 0x103 + 4 s   GAIN          RW    5              [3:0] requantizer shift
 0x180 + s     BIN_MAP       RW    see below      [5:0] channelizer bin of slot s
+0x1A0 + s     CLIP_COUNT    RO    0              [13:0] snapshot parts (I or Q) that saturated
+                                                 in the requantizer in the slot's last capture
 ============= ============= ===== ============== ===========================================
+
+CLIP_COUNT of a slot is cleared when a capture of that slot begins and
+counts up to 12,288 (every part of 6,144 samples) during it, so a read
+during a capture shows the count so far. The specification, Requantizer,
+says how to set GAIN from it.
 
 Requests that meet
 ------------------
@@ -245,6 +295,25 @@ same cycle, W1C write of a flag      write never clears a flag set in the same c
 set in that cycle
 RESULT_POP with the queue empty      Ignored.
 Result written as the host pops      Both happen. The pop removes the old head.
+TRACE_DUMP while a recording is      BUSY. The order is decided in ``clk_sdram``, so a
+starting, recording or stopping      dump that reaches it before the start is accepted
+                                     and the start waits for it.
+Trace start (TRACE_CONTROL bit 0)    Accepted. TRACE_STATUS stays starting until the
+during a dump                        dump has read its last word from the SDRAM, then
+                                     recording.
+TRACE_DUMP during a capture or       Accepted. The trace and its dump are independent
+search                               of the engine, and the capture or search goes on
+                                     unchanged. Snapshot reads on the same link wait
+                                     until the dump response has been sent.
+Trigger while the trace is starting  Ignored, from the host and from every hardware
+                                     source. Only a recording trace takes a trigger.
+Band clock lost during a recording   The band stores no sample until its receiver has
+                                     retrained and the band delivers again, and the
+                                     next epoch header marks where it resumed. With
+                                     the band's clock-loss source in
+                                     TRACE_TRIGGER_MASK the loss triggers the trace,
+                                     and a band that then stays quiet for 65,536
+                                     engine cycles stops without its remaining words.
 ==================================== =================================================
 
 Top-level ports
@@ -274,14 +343,14 @@ usb_oe_n                  out    1     FT232H output enable
 usb_siwu_n                out    1     send immediate, held high
 led                       out    4     engine status
 trigger_out               out    1     pulse on any overflow flag or clock loss
-sdram_clk                 out    1     SDRAM clock, shifted copy from PLL B
-sdram_cke                 out    1     held low
-sdram_cs_n                out    1     held high
-sdram_ras_n, cas_n, we_n  out    3     held high
-sdram_ba                  out    2     held low
-sdram_a                   out    13    held low
-sdram_dq                  inout  32    released
-sdram_dqm                 out    4     held high
+sdram_clk                 out    1     SDRAM clock, copy of clk_sdram shifted by PLL B
+sdram_cke                 out    1     SDRAM clock enable
+sdram_cs_n                out    1     chip select
+sdram_ras_n, cas_n, we_n  out    3     command
+sdram_ba                  out    2     bank address
+sdram_a                   out    13    row and column address
+sdram_dq                  inout  32    data
+sdram_dqm                 out    4     byte masks, high until the SDRAM is set up
 ======================== ====== ===== ===================================================
 
 Engine ports
@@ -289,7 +358,10 @@ Engine ports
 
 The engine (``capraia_engine``) is the part shared with the ASIC. Indexed
 ports carry L1 at index 0 and L2 at index 1. Every port except the register
-port is synchronous to ``clk``.
+port is synchronous to ``clk``. The external register window lets a unit
+outside the engine serve word addresses 0x050 to 0x05F (the trace on the
+prototype). An engine with nothing behind the window ties
+``external_error`` high, so those addresses answer ADDRESS.
 
 ======================= ====== ======== =========================================================
 Port                     Dir    Bits     Function
@@ -322,6 +394,13 @@ reg_write_data           in     32       write data
 reg_acknowledge          out    1        four-phase acknowledge
 reg_read_data            out    32       read data, held with the acknowledge
 reg_status               out    8        status code of the access
+external_select          out    1        pulse, one register access to the external window
+external_write           out    1        the access is a write
+external_address         out    4        word address minus 0x050
+external_write_data      out    32       write data
+external_read_data       in     32       read data, valid in the cycle of ``external_select``
+external_error           in     1        the window answers ADDRESS, valid with the read data
+capture_start            out    1        pulse as a capture begins writing snapshots
 soft_reset               out    1        pulse after a CONTROL soft reset is acknowledged
 status_leds              out    4        band and search state
 trigger                  out    1        pulse on any overflow flag or clock loss

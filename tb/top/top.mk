@@ -1,6 +1,6 @@
 # Top-level testbench
 
-TOP_BUILD := build/top
+TOP_BUILD ?= build/top
 TOP_OBJ   := $(TOP_BUILD)/obj
 TOP_SIM   := $(TOP_OBJ)/capraia_top_tb
 TOP_CASES := $(TOP_BUILD)/cases
