@@ -210,6 +210,11 @@ def write_tb_files(case, outdir):
              for r in results if r is not None]
     (out / "results.txt").write_text("\n".join(lines) + "\n")
     print("  wrote {} ({} slots)".format(out / "results.txt", len(lines)))
+
+    # Write CLIP_COUNT of every captured slot
+    counts = ["{} {}".format(r.slot, r.clip_count) for r in results if r is not None]
+    (out / "clip_counts.txt").write_text("\n".join(counts) + "\n")
+    print("  wrote {} ({} slots)".format(out / "clip_counts.txt", len(counts)))
     return snapshots, results
 
 
