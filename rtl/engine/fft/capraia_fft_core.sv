@@ -5,7 +5,7 @@
 module capraia_fft_core #(
   parameter int    N = 2048,
   parameter bit    INVERSE = 1'b0,
-  parameter string TWIDDLE_PREFIX = "corr_twiddle_s",
+  parameter        TWIDDLE_PREFIX = "corr_twiddle_s",
   localparam int   STAGES = capraia_fft_pkg::stage_count(N)
 ) (
   input  logic                   clk,
@@ -70,8 +70,13 @@ module capraia_fft_core #(
     localparam int SPAN = capraia_fft_pkg::stage_span(N, s, INVERSE);
     localparam int STAGE_LATENCY = capraia_fft_pkg::stage_input_latency(N, s, INVERSE);
     localparam int TABLE = capraia_fft_pkg::twiddle_index(N, SPAN);
-    localparam string TABLE_SUFFIX = capraia_fft_pkg::quarter_table(SPAN) ? "_quarter.mem" : ".mem";
-    localparam string TABLE_FILE = {`CAPRAIA_GEN_DIR, "/", TWIDDLE_PREFIX, string'(8'(48 + TABLE)), TABLE_SUFFIX};
+    localparam bit QUARTER = capraia_fft_pkg::quarter_table(SPAN);
+    localparam logic [7:0] TABLE_DIGIT = 8'(48 + TABLE);
+
+    // Size the suffix to its own length, because a NUL byte inside the name would end it
+    localparam int SUFFIX_BITS = QUARTER ? 96 : 32;
+    localparam logic [SUFFIX_BITS-1:0] TABLE_SUFFIX = SUFFIX_BITS'(QUARTER ? 96'("_quarter.mem") : 96'(".mem"));
+    localparam TABLE_FILE = {`CAPRAIA_GEN_DIR, "/", TWIDDLE_PREFIX, TABLE_DIGIT, TABLE_SUFFIX};
 
     if (SPAN == 2) begin : g_radix2
       capraia_fft_radix2_stage #(

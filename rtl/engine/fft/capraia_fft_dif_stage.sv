@@ -5,7 +5,7 @@ module capraia_fft_dif_stage #(
   parameter int    SPAN = 2048,
   parameter int    STAGE = 0,
   parameter int    LATENCY = 0,
-  parameter string INIT_FILE = "",
+  parameter        INIT_FILE = "",
   parameter int    SCHEDULE_WIDTH = 12,
   localparam int   POSITION_BITS = $clog2(POINTS) + 2
 ) (
@@ -188,8 +188,13 @@ module capraia_fft_dif_stage #(
   end
 
   always_comb begin
+`ifdef __ICARUS__
+    {clipped_re, requantized_re} = capraia_fft_pkg::requantize(raw_re, shift);
+    {clipped_im, requantized_im} = capraia_fft_pkg::requantize(raw_im, shift);
+`else
     requantized_re = capraia_fft_pkg::requantize(raw_re, shift, clipped_re);
     requantized_im = capraia_fft_pkg::requantize(raw_im, shift, clipped_im);
+`endif
   end
 
   always_ff @(posedge clk) begin

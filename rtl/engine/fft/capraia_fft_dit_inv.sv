@@ -4,7 +4,7 @@
 
 module capraia_fft_dit_inv #(
   parameter int    N = 2048,
-  parameter string TWIDDLE_PREFIX = "corr_twiddle_s",
+  parameter        TWIDDLE_PREFIX = "corr_twiddle_s",
   localparam int   STAGES = capraia_fft_pkg::stage_count(N)
 ) (
   input  logic                   clk,

@@ -53,9 +53,17 @@ package capraia_fft_pkg;
   endfunction
 
   // Butterfly result to s18 with convergent rounding, shift 3 acting as 2
+  // Icarus 13 functions take inputs only, so under Icarus the clip flag is returned above the
+  // value. The other tools keep the output argument, since Yosys maps the packed return to a few
+  // more LUTs.
+`ifdef __ICARUS__
+  function automatic logic [18:0] requantize(input logic signed [19:0] value, input logic [1:0] shift);
+    logic               clipped;
+`else
   function automatic logic signed [17:0] requantize(input logic signed [19:0] value,
                                                    input logic [1:0] shift,
                                                    output logic clipped);
+`endif
     logic signed [19:0] kept;
     logic               round_up;
     logic signed [19:0] rounded;
@@ -75,7 +83,11 @@ package capraia_fft_pkg;
     endcase
     rounded = kept + $signed({19'd0, round_up});
     clipped = rounded[19:17] != {3{rounded[17]}};
+`ifdef __ICARUS__
+    return {clipped, clipped ? {rounded[19], {17{!rounded[19]}}} : rounded[17:0]};
+`else
     return clipped ? {rounded[19], {17{!rounded[19]}}} : rounded[17:0];
+`endif
   endfunction
 
 endpackage

@@ -4,7 +4,7 @@ module capraia_fft_twiddle #(
   parameter int    SPAN = 2048,
   parameter int    LATENCY = 0,
   parameter bit    CONJUGATE = 1'b0,
-  parameter string INIT_FILE = "",
+  parameter        INIT_FILE = "",
   localparam int   SPAN_BITS = $clog2(SPAN)
 ) (
   input  logic                 clk,

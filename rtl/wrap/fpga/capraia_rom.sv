@@ -3,7 +3,8 @@
 module capraia_rom #(
   parameter int    WIDTH = 18,
   parameter int    DEPTH = 1024,
-  parameter string INIT_FILE = "",
+  // Untyped, because Icarus 13 cannot take a concatenation of strings into a string parameter
+  parameter        INIT_FILE = "",
   parameter int    ADDR_WIDTH = $clog2(DEPTH)
 ) (
   input  logic                  clk,

@@ -1,0 +1,66 @@
+# Line coverage of the RTL
+
+The release needs the testbenches to cover 90% of the RTL's lines. `make coverage` builds every CI testbench with Verilator `--coverage-line`, runs it exactly as CI does, merges the coverage files of all runs with `verilator_coverage` and sums the lines of `rtl/`. It is not part of `make ci`. You can repeat it from the repository root:
+
+```
+make coverage COVERAGE_BUILD=build/coverage COVERAGE_JOBS=2
+```
+
+`tb/coverage_verilator.sh` stands in for `verilator` on the path of the CI targets. It adds `--coverage-line`, holds each compile to one job, and replaces each built model with a script that gives every run its own coverage file. The CI recipes themselves are unchanged. Runs that are meant to fail (the corrupted-vector runs of `band-test` and the corrupted-word run of `trace-test`) stop in `$fatal` and write no coverage file, so they count for nothing.
+
+A line here is a source line that holds at least one Verilator line or branch coverage point, and it counts as hit when any of its points was hit in any instance of any run. Verilator places points only in procedural code, so continuous assignments, instances and declarations are not counted. The report also gives the points themselves counted in each instance, where a branch that one parameter setting cannot take counts as missed.
+
+## Tree
+
+The run used commit 0d6ec3a with the uncommitted changes that make the RTL elaborate in Icarus (file-name parameters, `capraia_fft_core`, `capraia_fft_pkg`, the generated package and `capraia_trace_sdram`, see `runs/icarus_top.md`) and the coverage make file and scripts. None of the other uncommitted work in progress at the time (the trace at the top level, CLIP_COUNT, request time-outs, the epoch tests) was in the tree, so its RTL and tests are not measured.
+
+The tests were `fft-test corr-test band-test engine-test proto-test trace-test top-short top-tests`, the testbench steps of `make ci` at that commit. `make coverage` now also runs `top-trace`, which `make ci` gained later, and that target has not been run with coverage. Every test passed (the ten directed top-level tests included), 43 runs wrote coverage files, and the whole run took 37 minutes with two jobs.
+
+## Results
+
+```
+coverage: 44 RTL files, 2943 of 2984 lines hit, 98.6%
+coverage: v_branch points counted in each instance, 7018 of 7934 hit, 88.5%
+coverage: v_line points counted in each instance, 4683 of 4886 hit, 95.8%
+coverage: 98.6% of RTL lines meets the 90% release target
+```
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| `rtl/engine` | 26 | 26 | 100.0% |
+| `rtl/engine/chan` | 161 | 161 | 100.0% |
+| `rtl/engine/corr` | 256 | 256 | 100.0% |
+| `rtl/engine/ctrl` | 550 | 538 | 97.8% |
+| `rtl/engine/fft` | 285 | 285 | 100.0% |
+| `rtl/engine/slot` | 290 | 288 | 99.3% |
+| `rtl/engine/snap` | 89 | 89 | 100.0% |
+| `rtl/proto` | 760 | 737 | 97.0% |
+| `rtl/proto/trace` | 525 | 521 | 99.2% |
+| `rtl/wrap/asic` | 17 | 17 | 100.0% |
+| `rtl/wrap/fpga` | 25 | 25 | 100.0% |
+| Total | 2,984 | 2,943 | 98.6% |
+
+The least covered files, with the missed lines:
+
+| File | Lines | Hit | Coverage | Missed lines and reason |
+|---|---|---|---|---|
+| `rtl/proto/capraia_receiver.sv` | 329 | 311 | 94.5% | 105 to 142 are the functions that build the capture and margin tables, which run only at elaboration. 411 to 412 (no eye found on a pair) and 463 to 464 (no frame found) restart the training, and no test sends a bad training word. 650 is the slip on a missing epoch, which no receiver test reaches. |
+| `rtl/engine/ctrl/capraia_scheduler.sv` | 136 | 130 | 95.6% | 203 to 205 and 222 are an abort during a recapture and during a search, which no test issues. 228 to 229 is the default state. |
+| `rtl/proto/capraia_host_bridge.sv` | 244 | 239 | 98.0% | 291 to 295 are the returns of `argument_length`. The host bridge testbench sends writes, reads, TRACE_DUMP and an unknown code, so these returns run, and why Verilator reports them unhit was not looked into. |
+| `rtl/engine/ctrl/capraia_band_control.sv` | 102 | 100 | 98.0% | 114 to 115, the default state. |
+| `rtl/proto/trace/capraia_trace_sdram.sv` | 279 | 275 | 98.6% | 326 and 341 close a write or read burst when its link goes down in mid-burst, 363 is the default state and 439 clamps a burst to its longest length. |
+| `rtl/engine/ctrl/capraia_registers.sv` | 312 | 308 | 98.7% | 409 to 410 and 611 to 612, the default states of the access and command machines. |
+| `rtl/engine/slot/capraia_slot_processor.sv` | 249 | 247 | 99.2% | 121 to 122, the default state. |
+| `rtl/engine/capraia_engine.sv` | 26 | 26 | 100.0% | |
+| `rtl/engine/chan/capraia_chan.sv` | 121 | 121 | 100.0% | |
+| `rtl/engine/chan/capraia_chan_select.sv` | 30 | 30 | 100.0% | |
+
+## Not counted
+
+Twelve RTL files have no coverage point in any run and are left out of the figure. Most hold only declarations, instances and continuous assignments (`capraia_pkg`, `capraia_tables_pkg`, `capraia_fft_dif`, `capraia_fft_dit_inv`, `capraia_band`, both PLL wrappers, `capraia_sdram_stub` and the FPGA clock gate). `capraia_fft_pkg` holds the butterfly requantizer, but Verilator places no point in package functions, so that code is not measured. The ASIC bodies of `capraia_reset_sync` and `capraia_sync2` are never instantiated, because only the prototype uses them and it is built with the FPGA bodies.
+
+Only line and branch points were measured. Toggle and expression coverage, and coverage of the netlist, were not run.
+
+## Check of the check
+
+`tb/coverage_report.py` fails on a figure below the target (`--target 99` gives `coverage: FAIL, 98.6% of RTL lines against the 99% release target` and exit 1), on an unreadable line in its input (exit 1), and on an input with no `rtl/` file (exit 1). `make coverage-report` fails when no run wrote a coverage file, and `make coverage` fails when any test fails. The stand-in for `verilator` stops if it would call itself.
