@@ -133,15 +133,39 @@ module capraia_receiver #(
   endfunction
 
   // Tenths of a cycle in LINK units of 1/36 (L1) or 1/28 (L2) cycle
-  function automatic logic [7:0] margin_units(int tenths);
+  function automatic logic [7:0] margin_units(logic [2:0] tenths);
     case (tenths)
-      0:       return 8'd0;
-      1:       return 8'(GROUP / 10);
-      2:       return 8'(2 * GROUP / 10);
-      3:       return 8'(3 * GROUP / 10);
+      3'd0:    return 8'd0;
+      3'd1:    return 8'(GROUP / 10);
+      3'd2:    return 8'(2 * GROUP / 10);
+      3'd3:    return 8'(3 * GROUP / 10);
       default: return 8'(4 * GROUP / 10);
     endcase
   endfunction
+
+  // Read the phase, margins and choices from tables built at elaboration.
+  // The functions above work on 32-bit integers, and in logic their
+  // remainders and compares were the longest paths of the forwarded clock.
+  function automatic logic [31:0][3:0] interval_table();
+    for (int halves = 0; halves < 32; halves++)
+      interval_table[halves] = phase_interval(5'(halves));
+  endfunction
+
+  function automatic logic [3:0][15:0][2:0] margin_table();
+    for (int capture = 0; capture < 4; capture++)
+      for (int interval = 0; interval < 16; interval++)
+        margin_table[capture][interval] =
+          interval < 10 ? 3'(capture_margin(capture_t'(capture), interval)) : 3'd0;
+  endfunction
+
+  function automatic logic [15:0][1:0] best_table();
+    for (int interval = 0; interval < 16; interval++)
+      best_table[interval] = interval < 10 ? best_capture(interval) : CAPTURE_RISE;
+  endfunction
+
+  localparam logic [31:0][3:0]       INTERVAL_OF   = interval_table();
+  localparam logic [3:0][15:0][2:0]  MARGIN_TENTHS = margin_table();
+  localparam logic [15:0][1:0]       BEST_CAPTURE  = best_table();
 
   // Deserialize each pair
   logic [3:0] delayed;
@@ -262,8 +286,8 @@ module capraia_receiver #(
     end else begin
       measured_strobe <= 1'b0;
       if (rise_change[REFERENCE_MARKER]) begin
-        measured_interval <= phase_interval(halves);
-        measured_valid <= edges_seen == 3'd4 && phase_interval(halves) != 4'd15;
+        measured_interval <= INTERVAL_OF[halves];
+        measured_valid <= edges_seen == 3'd4 && INTERVAL_OF[halves] != 4'd15;
         measured_strobe <= 1'b1;
         since_marker <= 6'd1;
         edges_seen <= '0;
@@ -305,6 +329,25 @@ module capraia_receiver #(
     for (int pair = 0; pair < 4; pair++)
       window_ok[pair] = best_length[pair] >= 8'(MIN_WINDOW);
   end
+
+  // Look up the margin of the measured interval, for the previous capture
+  // while training and for the chosen one after it
+  logic [2:0] chosen_margin;
+  logic [2:0] previous_margin;
+  capture_t   best_choice;
+
+  assign chosen_margin = MARGIN_TENTHS[state == STATE_MEASURE ? previous_capture : capture][measured_interval];
+  assign previous_margin = chosen_margin;
+  assign best_choice = capture_t'(BEST_CAPTURE[measured_interval]);
+
+  // Runs of the pair in rotation slot 0
+  logic [7:0] run_length_next;
+  logic [6:0] run_start_next;
+  logic       improve;
+
+  assign run_length_next = run_length[0] + 8'd1;
+  assign run_start_next = (match_frame0[0] || match_frame1[0]) && run_length[0] == '0 ? tap : run_start[0];
+  assign improve = (match_frame0[0] || match_frame1[0]) && run_length[0] >= best_length[0];
 
   logic retrain_now;
   logic slip_now;
@@ -376,32 +419,32 @@ module capraia_receiver #(
                 match_frame1[pair] <= 1'b0;
             end
             samples_checked <= samples_checked + 5'd1;
-            if (samples_checked == 5'(CHECK_SAMPLES - 1))
+            if (samples_checked == 5'(CHECK_SAMPLES - 1)) begin
+              timer <= '0;
               state <= STATE_SWEEP_MOVE;
+            end
           end
         end
 
+        // Update one pair's runs per cycle and rotate the next pair in, so
+        // that the four pairs share one incrementer and one comparator
         STATE_SWEEP_MOVE: begin
-          for (int pair = 0; pair < 4; pair++) begin
-            if (match_frame0[pair] || match_frame1[pair]) begin
-              if (run_length[pair] == '0)
-                run_start[pair] <= tap;
-              run_length[pair] <= run_length[pair] + 8'd1;
-              if (run_length[pair] + 8'd1 > best_length[pair]) begin
-                best_length[pair] <= run_length[pair] + 8'd1;
-                best_start[pair] <= run_length[pair] == '0 ? tap : run_start[pair];
-              end
+          match_frame0 <= {match_frame0[0], match_frame0[3:1]};
+          match_frame1 <= {match_frame1[0], match_frame1[3:1]};
+          run_start <= {run_start_next, run_start[3:1]};
+          run_length <= {match_frame0[0] || match_frame1[0] ? run_length_next : 8'd0, run_length[3:1]};
+          best_start <= {improve ? run_start_next : best_start[0], best_start[3:1]};
+          best_length <= {improve ? run_length_next : best_length[0], best_length[3:1]};
+          timer <= timer + 9'd1;
+          if (timer[1:0] == 2'd3) begin
+            timer <= '0;
+            if (tap == 7'(TAP_COUNT - 1)) begin
+              state <= STATE_SET_LOAD;
             end else begin
-              run_length[pair] <= '0;
+              tap <= tap + 7'd1;
+              delay_move <= '1;
+              state <= STATE_SWEEP_SETTLE;
             end
-          end
-          timer <= '0;
-          if (tap == 7'(TAP_COUNT - 1)) begin
-            state <= STATE_SET_LOAD;
-          end else begin
-            tap <= tap + 7'd1;
-            delay_move <= '1;
-            state <= STATE_SWEEP_SETTLE;
           end
         end
 
@@ -411,20 +454,26 @@ module capraia_receiver #(
             timer <= '0;
             state <= STATE_REQUEST;
           end else begin
-            for (int pair = 0; pair < 4; pair++)
-              target_tap[pair] <= best_start[pair] + 7'(best_length[pair] >> 1);
-            delay_load_n <= 1'b0;
-            tap <= '0;
-            timer <= '0;
-            state <= STATE_SET_MOVE;
+            target_tap <= {7'(best_start[0] + 7'(best_length[0] >> 1)), target_tap[3:1]};
+            best_start <= {best_start[0], best_start[3:1]};
+            best_length <= {best_length[0], best_length[3:1]};
+            if (timer[1:0] == 2'd0)
+              delay_load_n <= 1'b0;
+            timer <= timer + 9'd1;
+            if (timer[1:0] == 2'd3) begin
+              tap <= '0;
+              timer <= '0;
+              state <= STATE_SET_MOVE;
+            end
           end
         end
 
+        // Step the pair in rotation slot 0, pair k in cycle k of each tap
         STATE_SET_MOVE: begin
+          target_tap <= {target_tap[0], target_tap[3:1]};
+          delay_move[timer[1:0]] <= tap < target_tap[0];
           timer <= timer + 9'd1;
-          if (timer[0]) begin
-            for (int pair = 0; pair < 4; pair++)
-              delay_move[pair] <= tap < target_tap[pair];
+          if (timer[1:0] == 2'd3) begin
             tap <= tap + 7'd1;
             if (tap == 7'(TAP_COUNT - 1)) begin
               timer <= '0;
@@ -483,13 +532,11 @@ module capraia_receiver #(
             training_interval <= measured_interval;
             if (measured_valid && measured_interval == training_interval
                 && stable_groups == 3'(MEASURE_GROUPS - 2)) begin
-              if (previous_valid
-                  && capture_margin(previous_capture, int'(measured_interval)) >= QUARTER_TENTHS) begin
+              if (previous_valid && previous_margin >= 3'(QUARTER_TENTHS)) begin
                 capture <= previous_capture;
               end else begin
-                capture <= best_capture(int'(measured_interval));
-                capture_changed <= previous_valid
-                                   && best_capture(int'(measured_interval)) != previous_capture;
+                capture <= best_choice;
+                capture_changed <= previous_valid && best_choice != previous_capture;
               end
               timer <= '0;
               state <= STATE_RELEASE;
@@ -632,8 +679,7 @@ module capraia_receiver #(
         group_counter <= group_counter == 6'(GROUP - 1) ? '0 : group_counter + 6'd1;
       end
 
-      if (cycles_since_epoch != '1)
-        cycles_since_epoch <= cycles_since_epoch + 17'd1;
+      cycles_since_epoch <= cycles_since_epoch + 17'd1;
 
       if (!running) begin
         epoch_seen <= 1'b0;
@@ -646,16 +692,17 @@ module capraia_receiver #(
                            || position_recorded != second_cycle))
           slip_now <= 1'b1;
         position_recorded <= second_cycle;
-      end else if (epoch_seen && !slip_now && cycles_since_epoch > 17'(EPOCH_CYCLES + 8)) begin
+      end else if (epoch_seen && cycles_since_epoch == 17'(EPOCH_CYCLES + 9)) begin
+        // An equality is enough to flag a missing epoch, because the slip
+        // retrains the receiver before the count can pass this value
         slip_now <= 1'b1;
       end
 
       // Watch the margin of the chosen capture
       if (measured_strobe && measured_valid && (state == STATE_RELEASE || running)) begin
-        margin <= margin_units(capture_margin(capture, int'(measured_interval)));
-        margin_was_low <= capture_margin(capture, int'(measured_interval)) < QUARTER_TENTHS;
-        margin_low <= capture_margin(capture, int'(measured_interval)) < QUARTER_TENTHS
-                      && !margin_was_low;
+        margin <= margin_units(chosen_margin);
+        margin_was_low <= chosen_margin < 3'(QUARTER_TENTHS);
+        margin_low <= chosen_margin < 3'(QUARTER_TENTHS) && !margin_was_low;
       end
     end
   end

@@ -81,6 +81,8 @@ module tb_receiver #(
   );
 
   // Epoch counter
+  logic        align_request = 1'b0;
+  logic [2:0]  align_cycles = 3'd0;
   logic        epoch_level;
   logic        epoch_early_level;
   logic        group_marker;
@@ -98,8 +100,8 @@ module tb_receiver #(
     .epoch_number        (reference_epoch_number),
     .clk_engine          (clk_engine),
     .engine_reset_n      (engine_reset_n),
-    .align_request       (1'b0),
-    .align_cycles        (3'd0),
+    .align_request       (align_request),
+    .align_cycles        (align_cycles),
     .epoch_tick          (epoch_tick),
     .engine_epoch_number (engine_epoch_number)
   );
@@ -214,8 +216,11 @@ module tb_receiver #(
   int overflows = 0;
 
   int ticks = 0;
+  realtime last_slip_time = 0;
 
   always @(posedge clk_engine) begin
+    if (link_slip)
+      last_slip_time = $realtime;
     if (epoch_tick) begin
       ticks++;
       if (engine_epoch_number != reference_epoch_number)
@@ -232,18 +237,29 @@ module tb_receiver #(
   end
 
   // Sample number on the pins at each reference epoch edge
-  longint edge_numbers [$];
-  logic   level_seen = 1'b0;
+  longint  edge_numbers [$];
+  logic    level_seen = 1'b0;
+  int      epoch_edges = 0;
+  realtime edge_times [2] = '{0, 0};
+  longint  align_offset = 0;
+  longint  align_pending = 0;
 
   always @(posedge clk_ref) begin
     #1;
     if (epoch_level != level_seen) begin
       level_seen = epoch_level;
+      epoch_edges++;
+      edge_times = '{edge_times[1], $realtime - 1.0};
       edge_numbers.push_back(fe_sample_number);
       if (!fe_training && fe_sample_number >= 0 && {fe_sample_i, fe_sample_q} != 16'(fe_sample_number))
         fail("front-end model sample content");
-      if ((reference_edges - 1) % 10000 != 9999)
-        fail($sformatf("epoch edge at reference edge %0d", reference_edges - 1));
+      if ((reference_edges - 1 - align_offset) % 10000 != 9999) begin
+        if (align_pending != 0 && (reference_edges - 1 - align_offset - align_pending) % 10000 == 9999)
+          align_offset += align_pending;
+        else
+          fail($sformatf("epoch edge at reference edge %0d", reference_edges - 1));
+        align_pending = 0;
+      end
       if (edge_numbers.size() > 4)
         void'(edge_numbers.pop_front());
     end
@@ -519,6 +535,45 @@ module tb_receiver #(
       #(1us);
       wait_trained("retrained after the drift");
       check_marks(1, "after the drift");
+    end
+
+    // Lengthen one epoch by four reference cycles. The receiver must flag
+    // the missing epoch before the late edge arrives.
+    begin
+      int start_slips;
+      int start_edges;
+      realtime slip_time;
+      realtime epoch_length;
+      #(100us);
+      checks_enabled = 1'b0;
+      start_slips = slips;
+      @(posedge clk_engine);
+      #1 align_request = 1'b1;
+      align_cycles = 3'd4;
+      align_pending = 4;
+      @(posedge clk_engine);
+      #1 align_request = 1'b0;
+      start_edges = epoch_edges;
+      while (slips == start_slips && epoch_edges < start_edges + 3)
+        @(posedge clk_engine);
+      slip_time = last_slip_time;
+      start_edges = epoch_edges;
+      while (epoch_edges == start_edges)
+        @(posedge clk_engine);
+      epoch_length = edge_times[1] - edge_times[0];
+      if (slips != start_slips + 1)
+        fail($sformatf("%0d slips for a lengthened epoch", slips - start_slips));
+      else if (epoch_length < 1000399.0 || epoch_length > 1000401.0)
+        fail($sformatf("slip in an epoch of %.1f ns", epoch_length));
+      else if (slip_time >= edge_times[1])
+        fail($sformatf("late epoch flagged at %t, after its edge at %t", slip_time, edge_times[1]));
+      else
+        $display("%t  ok    lengthened epoch flagged %.1f ns before its edge", $realtime,
+                 edge_times[1] - slip_time);
+      checks_enabled = 1'b1;
+      restart_checks();
+      wait_trained("training after the lengthened epoch");
+      check_marks(1, "after the lengthened epoch");
     end
 
     if (overflows != 0)
