@@ -18,6 +18,9 @@ def _int_array(values):
 
 # Channelizer
 
+FIR_LARGEST = (1 << 17) - 1
+
+
 def polyphase_fir(x_re, x_im, tables=None):
     """Branch sums v[m, p] of every complete block, exact (s29)."""
     tables = tables or tables_module.load()
@@ -42,28 +45,40 @@ def polyphase_fir(x_re, x_im, tables=None):
     return v_re, v_im
 
 
+def fir_bound(h):
+    """Largest |v| that s8 input can give, and the largest |u| after the rounding."""
+    largest = 128 * int(np.abs(_int_array(h)).reshape(params.TAPS, params.BRANCHES).sum(axis=0).max())
+    return largest, int(rnd(largest, params.CHAN_FIR_SHIFT))
+
+
 def channelize(x_re, x_im, band, sched=None, tables=None):
     """Channelizer output Y[m, b] in natural bin order.
 
-    Returns (Y_re, Y_im, flags); flags holds 'fir' and 'fft' (per stage) as
-    sticky values and 'fir_blocks', 'fft_blocks' per block.
+    Returns (Y_re, Y_im, flags); flags holds 'fft' (per stage) as sticky
+    values and 'fft_blocks' per block. The branch sums are rounded without
+    saturation, so the prototype must keep every s8 input inside s18.
     """
     tables = tables or tables_module.load()
     band = params.band(band)
     if sched is None:
         sched = params.Config().sched_chan(band)
 
+    largest_v, largest_u = fir_bound(tables.h)
+    if largest_u > FIR_LARGEST:
+        raise ValueError("prototype lets |v| reach {}, which rounds to {}, past the s18 limit {}".format(
+            largest_v, largest_u, FIR_LARGEST))
+    for part in (x_re, x_im):
+        if np.any(_int_array(part) < -128) or np.any(_int_array(part) > 127):
+            raise ValueError("channelizer input must be s8")
+
     v_re, v_im = polyphase_fir(x_re, x_im, tables)
-    u_re, flag_re = sat(rnd(v_re, params.CHAN_FIR_SHIFT), 18)
-    u_im, flag_im = sat(rnd(v_im, params.CHAN_FIR_SHIFT), 18)
-    fir_blocks = (flag_re | flag_im).any(axis=-1)
+    u_re = rnd(v_re, params.CHAN_FIR_SHIFT)
+    u_im = rnd(v_im, params.CHAN_FIR_SHIFT)
 
     out_re, out_im, fft_blocks = fft.fft_dif_fixed(u_re, u_im, sched, params.BRANCHES, tables)
     order = fft.bitrev_order(params.BRANCHES)
     flags = {
-        "fir": bool(fir_blocks.any()),
         "fft": fft_blocks.any(axis=0),
-        "fir_blocks": fir_blocks,
         "fft_blocks": fft_blocks,
     }
     return out_re[:, order], out_im[:, order], flags
@@ -143,11 +158,16 @@ def slot_process(z_re, z_im, band, freq, phase, delay, j0, count, tables=None):
     return y_re, y_im, flags
 
 
-def requantize(y_re, y_im, gain):
-    """4-bit snapshot samples; returns (q_re, q_im, clipped)."""
+def requantize(y_re, y_im, gain, count=False):
+    """4-bit snapshot samples; returns (q_re, q_im, clipped).
+
+    With count the third value is the number of parts that saturated (I and Q
+    counted separately), which is what CLIP_COUNT reports for a capture.
+    """
     q_re, flag_re = sat(rnd(_int_array(y_re), int(gain)), 4)
     q_im, flag_im = sat(rnd(_int_array(y_im), int(gain)), 4)
-    return q_re, q_im, bool((flag_re | flag_im).any())
+    clips = int(np.count_nonzero(flag_re)) + int(np.count_nonzero(flag_im))
+    return q_re, q_im, (clips if count else clips > 0)
 
 
 # Band capture
@@ -167,7 +187,7 @@ def band_snapshots(x_re, x_im, band, R, E, cfg=None, with_flags=False, slots=Non
     """Snapshots {engine slot i (0 to 13 within the band): (q_re, q_im)}.
 
     x starts at band index 0, the first sample of epoch R. With with_flags the
-    band's FIR, channel FFT, mixer and Farrow flags cover every sample from the
+    band's channel FFT, mixer and Farrow flags cover every sample from the
     restart to the end of the capture, and the requantizer flags the capture.
     """
     cfg = cfg or params.Config()
@@ -181,7 +201,7 @@ def band_snapshots(x_re, x_im, band, R, E, cfg=None, with_flags=False, slots=Non
     Y_re, Y_im, chan_flags = channelize(x_re[:samples], x_im[:samples], band, cfg.sched_chan(band), tables)
 
     snapshots = {}
-    flags = {"fir": chan_flags["fir"], "fft": chan_flags["fft"], "mix": False, "farrow": False, "requant": {}}
+    flags = {"fft": chan_flags["fft"], "mix": False, "farrow": False, "requant": {}, "clip_count": {}}
     for i in slots:
         s = params.engine_slot(band, i)
         column = cfg.bin_map[s]
@@ -189,11 +209,12 @@ def band_snapshots(x_re, x_im, band, R, E, cfg=None, with_flags=False, slots=Non
         # Run the slot from its restart so that the sticky flags cover every sample the hardware saw
         y_re, y_im, slot_flags = slot_process(Y_re[:, column], Y_im[:, column], band, cfg.freq[s], cfg.phase[s],
                                               cfg.delay[s], 0, j0 + params.SNAPSHOT_LENGTH, tables)
-        q_re, q_im, requant_flag = requantize(y_re[j0:], y_im[j0:], cfg.gains[s])
+        q_re, q_im, clips = requantize(y_re[j0:], y_im[j0:], cfg.gains[s], count=True)
         snapshots[i] = (q_re, q_im)
         flags["mix"] |= slot_flags["mix"]
         flags["farrow"] |= slot_flags["farrow"]
-        flags["requant"][i] = requant_flag
+        flags["requant"][i] = clips > 0
+        flags["clip_count"][i] = clips
     return (snapshots, flags) if with_flags else snapshots
 
 
@@ -212,6 +233,7 @@ class Result:
     trace: dict = None
     slot: int = None
     epoch: int = None
+    clip_count: int = None
 
     @property
     def pnr(self):
@@ -298,7 +320,6 @@ def overflow_register(band_flags, results):
         if not flags:
             continue
         base = 4 * band.index
-        value |= int(flags["fir"]) << base
         for stage in range(3):
             value |= int(flags["fft"][stage]) << (base + 1 + stage)
         value |= int(flags["mix"]) << (8 + 2 * band.index)
@@ -342,6 +363,7 @@ def run_engine(case_or_streams, cfg=None, with_flags=False):
     results = [None] * params.SLOTS
     band_flags = {}
     requant_register = 0
+    clip_count = [None] * params.SLOTS
     for band in params.BANDS:
         slots = [i for i in range(params.SLOTS_PER_BAND) if cfg.enabled(params.engine_slot(band, i))]
         if not slots:
@@ -358,17 +380,19 @@ def run_engine(case_or_streams, cfg=None, with_flags=False):
             s = params.engine_slot(band, i)
             snapshots[s] = snapshot
             requant_register |= int(flags["requant"][i]) << s
+            clip_count[s] = flags["clip_count"][i]
 
     for s in range(params.SLOTS):
         if snapshots[s] is None:
             continue
         result = correlate(snapshots[s][0], snapshots[s][1], cfg, tables=tables)
         result.flags |= ((requant_register >> s) & 1) << params.RESULT_FLAG_REQUANT
+        result.clip_count = clip_count[s]
         result.slot = s
         result.epoch = capture
         results[s] = result
 
     if with_flags:
         return snapshots, results, {"bands": band_flags, "overflow": overflow_register(band_flags, results),
-                                    "requant": requant_register}
+                                    "requant": requant_register, "clip_count": clip_count}
     return snapshots, results

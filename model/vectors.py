@@ -224,9 +224,9 @@ def write_chan(rng, frames, band, sched, out):
     write_rows(out / "x.txt", x_re, x_im)
     write_config(out / "cfg.txt", [("band", band.index), ("sched", sched)])
     write_rows(out / "out.txt", block_index, slot_index, Y_re[:, bins], Y_im[:, bins])
-    write_rows(out / "flags.txt", np.arange(Y_re.shape[0]), flags["fir_blocks"], fft.ovf_mask(flags["fft_blocks"]))
-    print("  {} blocks, schedule 0x{:02x}, FIR flag {}, FFT stage flags {}".format(
-        Y_re.shape[0], sched, flags["fir"], flags["fft"].astype(int).tolist()))
+    write_rows(out / "flags.txt", np.arange(Y_re.shape[0]), fft.ovf_mask(flags["fft_blocks"]))
+    print("  {} blocks, schedule 0x{:02x}, FFT stage flags {}".format(
+        Y_re.shape[0], sched, flags["fft"].astype(int).tolist()))
 
 
 # Slot processor

@@ -140,27 +140,57 @@ band-test-negative: $(BAND_BIN)/chan/tb_chan $(BAND_BIN)/slot0/tb_slot $(BAND_BI
 	done
 	@echo "band: every testbench failed on its corrupted and missing vectors"
 
-# Out-of-context runs, outside CI: capraia_band for L1 and the snapshot array,
-# each placed and routed alone at 72 MHz, a third above the engine clock. A
-# run past BAND_OOC_TIMEOUT seconds fails. The static placer does not finish
-# the snapshot array alone, so BAND_SNAPSHOT_PLACER=heap gives its figures.
+# Out-of-context runs, outside CI: capraia_band for L1 and L2 on each seed of
+# BAND_OOC_SEEDS, side by side under make -j, and the snapshot array, each
+# placed and routed alone at 72 MHz, a third above the engine clock. A run
+# past BAND_OOC_TIMEOUT seconds fails. The static placer does not finish the
+# snapshot array alone, so BAND_SNAPSHOT_PLACER=heap gives its figures.
 BAND_OOC = $(BAND_BUILD)/ooc
 BAND_READ = read_slang -D CAPRAIA_GEN_DIR=\"$(BAND_GEN_DIR)\" -I rtl/engine rtl/engine/capraia_pkg.sv \
   rtl/gen/capraia_tables_pkg.sv rtl/wrap/fpga/capraia_ram_1r1w.sv rtl/wrap/fpga/capraia_rom.sv
 BAND_OOC_TIMEOUT ?= 1800
+BAND_OOC_SEEDS ?= 1 2
+BAND_OOC_PLACER ?= static
 BAND_SNAPSHOT_PLACER ?= static
 BAND_NEXTPNR = timeout $(BAND_OOC_TIMEOUT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 72
+BAND_OOC_RUNS = $(foreach band,0 1,$(foreach seed,$(BAND_OOC_SEEDS),$(BAND_OOC)/pnr_band$(band)_seed$(seed).log))
 
-band-ooc: band-gen
+.PHONY: band-ooc-band band-ooc-snapshot
+
+band-ooc: band-ooc-band band-ooc-snapshot
+
+band-ooc-band: $(BAND_OOC_RUNS)
+	@for log in $(BAND_OOC_RUNS); do \
+	  echo "band: $$(basename $$log .log)"; \
+	  grep -E "Max frequency for clock|TRELLIS_COMB:|MULT18X18D:|DP16KD:|TRELLIS_FF:" $$log | tail -n 5; \
+	done
+
+$(BAND_OOC)/band%.json: $(BAND_SOURCES) | band-gen
+	@mkdir -p $(@D)
+	@echo "band: synthesizing capraia_band for band $*"
+	yosys -q -l $(BAND_OOC)/synth_band$*.log -p "$(BAND_READ) -f rtl/engine/fft/files.f \
+	  -f rtl/engine/chan/files.f -f rtl/engine/slot/files.f --top capraia_band -G BAND=$*; \
+	  synth_ecp5 -nowidelut -top capraia_band -json $@.tmp; \
+	  tee -q -o $(BAND_OOC)/stat_band$*.txt stat"
+	@mv $@.tmp $@
+
+# Place and route one band on one seed
+define BAND_OOC_RUN
+$(BAND_OOC)/pnr_band$(1)_seed$(2).log: $(BAND_OOC)/band$(1).json
+	@echo "band: placing and routing band $(1), seed $(2), $(BAND_OOC_PLACER) placer"
+	@rm -f $$@
+	@$(BAND_NEXTPNR) --placer $(BAND_OOC_PLACER) --seed $(2) --json $$< \
+	  --report $(BAND_OOC)/report_band$(1)_seed$(2).json -l $$@.tmp > /dev/null 2>&1 \
+	  || { tail -n 20 $$@.tmp; echo "band: band $(1), seed $(2) FAILED"; exit 1; }
+	@grep -q "Max frequency for clock" $$@.tmp || { echo "band: no Fmax in $$@.tmp"; exit 1; }
+	@grep "Max frequency for clock" $$@.tmp | tail -n 1 | grep -q "PASS at" \
+	  || { grep "Max frequency for clock" $$@.tmp | tail -n 1; echo "band: band $(1), seed $(2) missed its target"; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach band,0 1,$(foreach seed,$(BAND_OOC_SEEDS),$(eval $(call BAND_OOC_RUN,$(band),$(seed)))))
+
+band-ooc-snapshot: band-gen
 	@mkdir -p $(BAND_OOC)
-	@echo "band: synthesizing capraia_band for L1"
-	yosys -q -l $(BAND_OOC)/synth_band.log -p "$(BAND_READ) -f rtl/engine/fft/files.f \
-	  -f rtl/engine/chan/files.f -f rtl/engine/slot/files.f --top capraia_band; \
-	  synth_ecp5 -nowidelut -top capraia_band -json $(BAND_OOC)/band.json; \
-	  tee -q -o $(BAND_OOC)/stat_band.txt stat"
-	@echo "band: placing and routing capraia_band"
-	$(BAND_NEXTPNR) --placer static --json $(BAND_OOC)/band.json --report $(BAND_OOC)/report_band.json \
-	  -l $(BAND_OOC)/pnr_band.log > /dev/null 2>&1 || (tail -n 20 $(BAND_OOC)/pnr_band.log; exit 1)
 	@echo "band: synthesizing capraia_snapshot_array"
 	yosys -q -l $(BAND_OOC)/synth_snapshot.log -p "$(BAND_READ) -f rtl/engine/snap/files.f \
 	  --top capraia_snapshot_array; synth_ecp5 -nowidelut -top capraia_snapshot_array \
@@ -168,8 +198,5 @@ band-ooc: band-gen
 	@echo "band: placing and routing capraia_snapshot_array"
 	$(BAND_NEXTPNR) --placer $(BAND_SNAPSHOT_PLACER) --json $(BAND_OOC)/snapshot.json --report $(BAND_OOC)/report_snapshot.json \
 	  -l $(BAND_OOC)/pnr_snapshot.log > /dev/null 2>&1 || (tail -n 20 $(BAND_OOC)/pnr_snapshot.log; exit 1)
-	@for unit in band snapshot; do \
-	  echo "band: $$unit"; \
-	  grep -E "Max frequency for clock|TRELLIS_COMB:|MULT18X18D:|DP16KD:|TRELLIS_FF:" $(BAND_OOC)/pnr_$$unit.log \
-	    | tail -n 5; \
-	done
+	@grep -E "Max frequency for clock|TRELLIS_COMB:|MULT18X18D:|DP16KD:|TRELLIS_FF:" $(BAND_OOC)/pnr_snapshot.log \
+	  | tail -n 5

@@ -20,7 +20,6 @@ module tb_chan;
   logic [5:0]         out_index;
   logic signed [17:0] out_re;
   logic signed [17:0] out_im;
-  logic               fir_overflow;
   logic [2:0]         fft_overflow;
 
   initial begin
@@ -53,7 +52,6 @@ module tb_chan;
   int    x_q [$];
   int    expected_re [$];
   int    expected_im [$];
-  int    expected_fir [$];
   int    expected_fft [$];
   int    band;
   int    sched_value;
@@ -115,16 +113,17 @@ module tb_chan;
     $fclose(fd);
 
     open_file("flags.txt", fd);
-    while ($fscanf(fd, "%d %d %d\n", a, b, c) == 3) begin
-      expected_fir.push_back(b);
-      expected_fft.push_back(c);
+    while ($fscanf(fd, "%d %d\n", a, b) == 2) begin
+      if (a != expected_fft.size())
+        $fatal(1, "tb_chan: flags.txt line %0d is block %0d", expected_fft.size() + 1, a);
+      expected_fft.push_back(b);
     end
     $fclose(fd);
 
     blocks = x_i.size() / BRANCHES;
-    if (blocks == 0 || expected_re.size() != blocks * SLOTS || expected_fir.size() != blocks)
+    if (blocks == 0 || expected_re.size() != blocks * SLOTS || expected_fft.size() != blocks)
       $fatal(1, "tb_chan: %0d samples, %0d outputs and %0d flag lines do not match", x_i.size(),
-             expected_re.size(), expected_fir.size());
+             expected_re.size(), expected_fft.size());
   endtask
 
   // Slot i sits at position bitrev(bin) of the frame, with the default bin map
@@ -144,8 +143,6 @@ module tb_chan;
   int frame;
   int position;
   int frame_errors;
-  int fir_outputs;
-  int fir_flag_seen [int];
 
   initial begin
     errors = 0;
@@ -155,17 +152,7 @@ module tb_chan;
         frame = 0;
         position = 0;
         frame_errors = 0;
-        fir_outputs = 0;
       end else if (clk_enable) begin
-        if (u_dut.fir_out_valid) begin
-          if (fir_overflow)
-            fir_flag_seen[fir_outputs / BRANCHES] = 1;
-          fir_outputs++;
-        end else if (fir_overflow) begin
-          errors++;
-          $display("tb_chan: FIR flag without a FIR output");
-        end
-
         if (out_valid && frame < blocks) begin
           int slot;
           if (out_index != 6'(position)) begin
@@ -357,16 +344,9 @@ module tb_chan;
     sched = ~6'(sched_value);
 
     // The FFT shows a frame while the two frames after it go in
-    fir_flag_seen.delete();
     feed((blocks + FLUSH_BLOCKS) * BRANCHES);
     repeat (200) @(posedge clk);
 
-    for (int m = 0; m < blocks; m++) begin
-      if (fir_flag_seen.exists(m) != (expected_fir[m] != 0)) begin
-        errors++;
-        $display("tb_chan: block %0d FIR flag %0d, model %0d", m, fir_flag_seen.exists(m), expected_fir[m]);
-      end
-    end
     if (frame != blocks) begin
       errors++;
       $display("tb_chan: only %0d of %0d blocks seen", frame, blocks);

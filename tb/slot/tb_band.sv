@@ -34,7 +34,6 @@ module tb_band #(
   logic [12:0]        snap_write_address;
   logic signed [13:0] snap_write_re;
   logic signed [13:0] snap_write_im;
-  logic               fir_overflow;
   logic [2:0]         fft_overflow;
   logic               mixer_overflow;
   logic               farrow_overflow;
@@ -156,7 +155,7 @@ module tb_band #(
 
   // Slot processor load: operations issued, longest block, longest wait for a frame
   int cycles;
-  int flag_counts [4];
+  int flag_counts [3];
   int operations;
   int busy_max;
   int wait_max;
@@ -168,10 +167,9 @@ module tb_band #(
     @(posedge clk);
     if (clk_enable) begin
       cycles++;
-      flag_counts[0] += int'(fir_overflow);
-      flag_counts[1] += int'(fft_overflow != '0);
-      flag_counts[2] += int'(mixer_overflow);
-      flag_counts[3] += int'(farrow_overflow);
+      flag_counts[0] += int'(fft_overflow != '0);
+      flag_counts[1] += int'(mixer_overflow);
+      flag_counts[2] += int'(farrow_overflow);
       if (u_dut.u_slot.issue_mix || u_dut.u_slot.issue_farrow)
         operations++;
       if (u_dut.u_select.frame_end)
@@ -295,8 +293,8 @@ module tb_band #(
              100 * operations / cycles, (1000 * operations / cycles) % 10);
     $display("tb_band: longest block %0d cycles, longest wait for a frame %0d cycles, frame period %0d.%02d cycles",
              busy_max, wait_max, frame_period_x100 / 100, frame_period_x100 % 100);
-    $display("tb_band: flag pulses FIR %0d, FFT %0d, mixer %0d, Farrow %0d", flag_counts[0], flag_counts[1],
-             flag_counts[2], flag_counts[3]);
+    $display("tb_band: flag pulses FFT %0d, mixer %0d, Farrow %0d", flag_counts[0], flag_counts[1],
+             flag_counts[2]);
     if (errors != 0)
       $fatal(1, "tb_band: FAIL, %0d errors", errors);
     $display("tb_band: PASS, %0d snapshot samples bit-exact", SLOTS * SNAPSHOT);

@@ -339,15 +339,15 @@ def spec_channelize(x_re, x_im, h, sched):
         index = 64 * m + 63 - 64 * t - branch + 448
         v_re += h[64 * t + branch] * padded_re[index]
         v_im += h[64 * t + branch] * padded_im[index]
-    u_re, flag_re = requant(v_re, CHAN_FIR_SHIFT, 18)
-    u_im, flag_im = requant(v_im, CHAN_FIR_SHIFT, 18)
+    u_re = rnd(v_re, CHAN_FIR_SHIFT)
+    u_im = rnd(v_im, CHAN_FIR_SHIFT)
     re, im, flags = fft_dif_spec(u_re, u_im, sched, 64)
     order = bitrev(np.arange(64), 6)
     natural_re = np.empty_like(re)
     natural_im = np.empty_like(im)
     natural_re[:, order] = re
     natural_im[:, order] = im
-    return natural_re, natural_im, flag_re or flag_im, flags
+    return natural_re, natural_im, flags
 
 
 def spec_correlate(s_re, s_im, num_bins, dop_first, dop_step, sched_fwd, sched_inv, pow_shift):

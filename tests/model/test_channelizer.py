@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 from model import engine
+from model import tables as tables_module
 import reference as spec
 
 DEFAULT_SCHED = 26
@@ -51,7 +52,7 @@ def test_matches_direct_downconversion(tables, report):
     rms = np.sqrt(np.mean(parts ** 2))
     report(f"{blocks} blocks x 64 channels against the direct sum: rms error {rms:.3f} LSB, predicted {sigma:.3f}, "
            f"max {np.max(np.abs(parts)):.2f}")
-    assert not flags["fir"] and not np.any(flags["fft"])
+    assert not np.any(flags["fft"])
     assert 0.7 * sigma <= rms <= 1.3 * sigma
     assert np.max(np.abs(parts)) <= 6 * sigma
 
@@ -67,13 +68,37 @@ def test_bit_exact_polyphase_definition(tables, band, sched, report):
     x_im = rng.integers(-128, 128, 64 * 40)
     x_re[64 * 20:64 * 24] = 127
     y_re, y_im, flags = engine.channelize(x_re, x_im, band, sched)
-    ref_re, ref_im, fir_flag, fft_flags = spec.spec_channelize(x_re, x_im, np.asarray(tables.h), sched)
+    ref_re, ref_im, fft_flags = spec.spec_channelize(x_re, x_im, np.asarray(tables.h), sched)
     mismatches = np.count_nonzero((np.asarray(y_re) != ref_re) | (np.asarray(y_im) != ref_im))
     report(f"{band}, sched {sched:#x}: {mismatches} of {ref_re.size} channel samples differ from the polyphase "
-           f"definition; FIR flag {flags['fir']} against {fir_flag}")
+           f"definition")
     assert mismatches == 0
-    assert bool(flags["fir"]) == fir_flag
     assert [bool(f) for f in np.asarray(flags["fft"])] == fft_flags
+
+
+def test_branch_sum_stays_inside_s18(tables, report):
+    # Sum |h| by branch from the table the RTL reads, one word per branch
+    branches = tables_module.read_mem(tables_module.GEN_DIR / "chan_proto_branch.mem", 18, 8)
+    assert branches.shape == (64, 8)
+    largest_v = 128 * int(np.abs(branches).sum(axis=1).max())
+    largest_u = spec.exact_rnd(largest_v, spec.CHAN_FIR_SHIFT)
+    report(f"bound on |v| for |x| <= 128: {largest_v:,} ({largest_v / 2 ** 25:.3f} of 2^25), "
+           f"rounded {largest_u:,} against the s18 limit 131,071")
+    assert largest_u <= 131071, "the branch sum can saturate, so the channelizer needs its saturation back"
+    assert engine.fir_bound(tables.h) == (largest_v, largest_u)
+
+    # Drive -128 against each positive and 127 against each negative coefficient of the worst branch
+    worst = int(np.argmax(np.abs(branches).sum(axis=1)))
+    positive = int(branches[worst][branches[worst] > 0].sum())
+    negative = -int(branches[worst][branches[worst] < 0].sum())
+    x = np.zeros(64 * 8, np.int64)
+    for t in range(8):
+        x[64 * (7 - t) + 63 - worst] = -128 if branches[worst, t] > 0 else 127
+    v_re, _ = engine.polyphase_fir(x, x, tables)
+    report(f"branch {worst} of block 7 with the worst s8 input: v = {v_re[7, worst]:,}, "
+           f"{largest_v + v_re[7, worst]:,} inside the bound")
+    assert v_re[7, worst] == -(128 * positive + 127 * negative)
+    assert abs(v_re[7, worst]) <= largest_v
 
 
 @pytest.mark.parametrize("channel", [1, 8, 14, 31, -32, -5])

@@ -126,7 +126,7 @@ def test_ci_short_snapshots_bit_exact(ci_short, tables, band, report):
     x_im = x_im[start:start + 64 * channel_samples]
     assert len(x_re) == 64 * channel_samples, "scenario stream too short for the capture"
     sched = cfg.sched_chan_l1 if band == "L1" else cfg.sched_chan_l2
-    channel_re, channel_im, _, _ = spec.spec_channelize(x_re, x_im, np.asarray(tables.h), sched)
+    channel_re, channel_im, _ = spec.spec_channelize(x_re, x_im, np.asarray(tables.h), sched)
 
     checked = 0
     for slot, result in searched(results).items():
@@ -166,7 +166,6 @@ def check_fixed_against_float(case, results, float_results, report):
 def overflow_summary(flags, results):
     found = {}
     for band in BANDS:
-        found[f"{band} channelizer FIR"] = bool(flags["bands"][band]["fir"])
         for stage, flag in enumerate(np.asarray(flags["bands"][band]["fft"])):
             found[f"{band} channelizer FFT stage {stage}"] = bool(flag)
         found[f"{band} mixer"] = bool(flags["bands"][band]["mix"])

@@ -3,7 +3,7 @@
 `include "capraia_defines.svh"
 
 module capraia_chan #(
-  parameter string PROTOTYPE_FILE = {`CAPRAIA_GEN_DIR, "/chan_proto_branch.mem"}
+  parameter PROTOTYPE_FILE = {`CAPRAIA_GEN_DIR, "/chan_proto_branch.mem"}
 ) (
   input  logic               clk,
   input  logic               clk_enable,
@@ -17,12 +17,12 @@ module capraia_chan #(
   output logic [5:0]         out_index,
   output logic signed [17:0] out_re,
   output logic signed [17:0] out_im,
-  output logic               fir_overflow,
   output logic [2:0]         fft_overflow
 );
 
   localparam int TAPS = 8;
   localparam int FIR_SHIFT = capraia_tables_pkg::CHAN_FIR_SHIFT;
+  localparam int SUM_WIDTH = 18 + FIR_SHIFT;
 
   logic       accept;
   logic [5:0] sched_latched;
@@ -188,24 +188,30 @@ module capraia_chan #(
     end
   end
 
-  // Multiply, zeroing taps that reach back before index zero
+  // Register the taps and coefficients, zeroing taps that reach back before
+  // index zero. A block RAM's clock-to-out is over 4 ns, too much to place in
+  // front of a multiplier.
   logic signed [7:0]  tap_i [TAPS];
   logic signed [7:0]  tap_q [TAPS];
   logic signed [17:0] tap_h [TAPS];
+  logic [3:0]         fir_valid;
+
+  always_ff @(posedge clk) begin
+    if (clk_enable) begin
+      tap_i[0] <= newest_data[15:8];
+      tap_q[0] <= newest_data[7:0];
+      for (int t = 1; t < TAPS; t++) begin
+        tap_i[t] <= lane_valid[t] ? history_read[16*(t-1)+8 +: 8] : 8'sd0;
+        tap_q[t] <= lane_valid[t] ? history_read[16*(t-1) +: 8] : 8'sd0;
+      end
+      for (int t = 0; t < TAPS; t++)
+        tap_h[t] <= coefficients[18*t +: 18];
+    end
+  end
+
+  // Multiply
   logic signed [25:0] product_i [TAPS];
   logic signed [25:0] product_q [TAPS];
-  logic [2:0]         fir_valid;
-
-  always_comb begin
-    tap_i[0] = newest_data[15:8];
-    tap_q[0] = newest_data[7:0];
-    for (int t = 1; t < TAPS; t++) begin
-      tap_i[t] = lane_valid[t] ? history_read[16*(t-1)+8 +: 8] : 8'sd0;
-      tap_q[t] = lane_valid[t] ? history_read[16*(t-1) +: 8] : 8'sd0;
-    end
-    for (int t = 0; t < TAPS; t++)
-      tap_h[t] = coefficients[18*t +: 18];
-  end
 
   always_ff @(posedge clk) begin
     if (clk_enable) begin
@@ -216,74 +222,56 @@ module capraia_chan #(
     end
   end
 
-  // Sum the branch in two registered levels
-  logic signed [28:0] half_i [2];
-  logic signed [28:0] half_q [2];
-  logic signed [28:0] branch_i;
-  logic signed [28:0] branch_q;
+  // Sum the branch in two registered levels. The prototype keeps every
+  // partial and whole branch sum of s8 input below 2^25 - 128, so the sums
+  // are exact in SUM_WIDTH bits and the rounded branch always fits s18.
+  logic signed [SUM_WIDTH-1:0] half_i [2];
+  logic signed [SUM_WIDTH-1:0] half_q [2];
+  logic signed [SUM_WIDTH-1:0] branch_i;
+  logic signed [SUM_WIDTH-1:0] branch_q;
 
   always_ff @(posedge clk) begin
     if (clk_enable) begin
       for (int h = 0; h < 2; h++) begin
-        half_i[h] <= 29'(product_i[4*h]) + 29'(product_i[4*h+1]) + 29'(product_i[4*h+2]) + 29'(product_i[4*h+3]);
-        half_q[h] <= 29'(product_q[4*h]) + 29'(product_q[4*h+1]) + 29'(product_q[4*h+2]) + 29'(product_q[4*h+3]);
+        half_i[h] <= SUM_WIDTH'(product_i[4*h]) + SUM_WIDTH'(product_i[4*h+1]) + SUM_WIDTH'(product_i[4*h+2]) +
+                     SUM_WIDTH'(product_i[4*h+3]);
+        half_q[h] <= SUM_WIDTH'(product_q[4*h]) + SUM_WIDTH'(product_q[4*h+1]) + SUM_WIDTH'(product_q[4*h+2]) +
+                     SUM_WIDTH'(product_q[4*h+3]);
       end
       branch_i <= half_i[0] + half_i[1];
       branch_q <= half_q[0] + half_q[1];
     end
   end
 
-  // Requantize to s18
-  logic signed [17:0] branch_u_i;
-  logic signed [17:0] branch_u_q;
-  logic               clipped_i;
-  logic               clipped_q;
+  // Round half to even to s18
+  logic               round_up_i;
+  logic               round_up_q;
   logic signed [17:0] fir_i;
   logic signed [17:0] fir_q;
   logic               fir_out_valid;
 
-  capraia_round_saturate #(
-    .INPUT_WIDTH (29),
-    .SHIFT       (FIR_SHIFT),
-    .OUTPUT_WIDTH(18)
-  ) u_round_i (
-    .value  (branch_i),
-    .result (branch_u_i),
-    .clipped(clipped_i)
-  );
-
-  capraia_round_saturate #(
-    .INPUT_WIDTH (29),
-    .SHIFT       (FIR_SHIFT),
-    .OUTPUT_WIDTH(18)
-  ) u_round_q (
-    .value  (branch_q),
-    .result (branch_u_q),
-    .clipped(clipped_q)
-  );
+  assign round_up_i = branch_i[FIR_SHIFT-1] && (|branch_i[FIR_SHIFT-2:0] || branch_i[FIR_SHIFT]);
+  assign round_up_q = branch_q[FIR_SHIFT-1] && (|branch_q[FIR_SHIFT-2:0] || branch_q[FIR_SHIFT]);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       fir_valid     <= '0;
       fir_out_valid <= 1'b0;
-      fir_overflow  <= 1'b0;
     end else if (clk_enable) begin
       if (restart) begin
         fir_valid     <= '0;
         fir_out_valid <= 1'b0;
-        fir_overflow  <= 1'b0;
       end else begin
-        fir_valid     <= {fir_valid[1:0], read_valid};
-        fir_out_valid <= fir_valid[2];
-        fir_overflow  <= fir_valid[2] && (clipped_i || clipped_q);
+        fir_valid     <= {fir_valid[2:0], read_valid};
+        fir_out_valid <= fir_valid[3];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (clk_enable) begin
-      fir_i <= branch_u_i;
-      fir_q <= branch_u_q;
+      fir_i <= branch_i[SUM_WIDTH-1:FIR_SHIFT] + 18'(round_up_i);
+      fir_q <= branch_q[SUM_WIDTH-1:FIR_SHIFT] + 18'(round_up_q);
     end
   end
 

@@ -26,7 +26,6 @@ module capraia_band #(
   output logic [12:0]         snap_write_address,
   output logic signed [13:0]  snap_write_re,
   output logic signed [13:0]  snap_write_im,
-  output logic                fir_overflow,
   output logic [2:0]          fft_overflow,
   output logic                mixer_overflow,
   output logic                farrow_overflow
@@ -34,7 +33,6 @@ module capraia_band #(
 
   logic               write_enable;
   logic               done;
-  logic               fir_clipped;
   logic [2:0]         fft_clipped;
   logic               mixer_clipped;
   logic               farrow_clipped;
@@ -66,7 +64,6 @@ module capraia_band #(
     .out_index   (channel_index),
     .out_re      (channel_re),
     .out_im      (channel_im),
-    .fir_overflow(fir_clipped),
     .fft_overflow(fft_clipped)
   );
 
@@ -137,7 +134,6 @@ module capraia_band #(
   // Pulses leave the gated domain, so each lasts exactly one enabled cycle
   assign snap_write_enable = write_enable && clk_enable;
   assign capture_done = done && clk_enable;
-  assign fir_overflow = fir_clipped && clk_enable;
   assign fft_overflow = fft_clipped & {3{clk_enable}};
   assign mixer_overflow = mixer_clipped && clk_enable;
   assign farrow_overflow = farrow_clipped && clk_enable;

@@ -1,11 +1,13 @@
 # Band datapath and snapshot array out of context
 
-The L1 band datapath (`capraia_band` with `BAND = 0`: channelizer with its 64-point FFT and slot selection, slot processor, capture window) and the snapshot array (`capraia_snapshot_array`: 28 snapshot units, two requantizers and the read tree) were each synthesized alone with the FPGA wrapper bodies and placed and routed out of context on the LFE5U-85F, speed 8, CABGA756, at 72 MHz, a third above the 54 MHz engine clock. You can repeat the runs from the repository root:
+The band datapath (`capraia_band`: channelizer with its 64-point FFT and slot selection, slot processor, capture window) and the snapshot array (`capraia_snapshot_array`: 28 snapshot units, two requantizers and the read tree) were each synthesized alone with the FPGA wrapper bodies and placed and routed out of context on the LFE5U-85F, speed 8, CABGA756, at 72 MHz, a third above the 54 MHz engine clock. The first runs placed the L1 band only, and the runs under Registered filter taps placed L1 and L2 on two seeds each. You can repeat the runs from the repository root:
 
 ```
-make -f tb/band.mk band-ooc                              # both units, static placer
-make -f tb/band.mk band-ooc BAND_SNAPSHOT_PLACER=heap    # snapshot array with HeAP
+make -j3 -f tb/band.mk band-ooc-band                       # L1 and L2 on seeds 1 and 2, static placer
+make -f tb/band.mk band-ooc-snapshot BAND_SNAPSHOT_PLACER=heap
 ```
+
+`band-ooc` runs both targets, and `BAND_OOC_SEEDS` and `BAND_OOC_PLACER` choose the band runs.
 
 Synthesis is `read_slang` of the unit's file lists followed by `synth_ecp5 -nowidelut`, and place and route is `nextpnr-ecp5 --out-of-context --freq 72` with the static placer unless stated. LUTs are counted as LUT4 plus two per CCU2C, and LUT RAM (TRELLIS_DPR16X4) is listed on its own. The budgets of one band are half of the figures for two channelizers and two slot processors.
 
@@ -50,6 +52,39 @@ In the first snapshot array, synthesis merged the duplicated address and data re
 
 The final band RTL also follows two simulation findings. With the ASIC wrapper bodies, the channelizer testbench showed that at one sample per cycle the polyphase pass read position 0 of an input bank in the cycle the next block but one wrote it, so each pass now starts in the cycle after the last sample of its block. The band's pulse outputs are also qualified with `clk_enable`, so a pulse lasts one enabled cycle when the FPGA clock gate holds the band.
 
+## Registered filter taps
+
+The full place and route of commit 9dd765c (`runs/pnr_capraia_top.md`, run C) found its worst engine path from a history block RAM of the L2 channelizer into a FIR multiplier register, with 4.26 ns of clock-to-out, 7.69 ns of logic and 10.24 ns of routing. The same path limited the band out of context. Its logic is the block RAM's clock-to-out, two LUTs (one in the wrapper's read port and the tap mask) and the 3.07 ns of the combinational MULT18X18D, because Yosys packs no register into the multiplier.
+
+The channelizer now registers the eight taps after the mask and the eight coefficients from the prototype ROM, so a block RAM output passes only those two LUTs before a flip-flop and every multiplier starts from registers. The FIR flag went at the same time. With `s8` input no branch sum can saturate (the specification, section Polyphase filter), so the sums are 26 bits wide and the rounding has no saturation. The valid pipeline gained the same stage, so the FIR output arrives one cycle later. Every piece of band state still follows the sample index, so the pin-to-snapshot latency in samples does not change. The history write-back still takes the unregistered RAM output, so the read and write addresses of the history memories keep their spacing.
+
+Runs 3 and 4 were placed with the static placer, each on seeds 1 and 2 side by side (`make -j3 -f tb/band.mk band-ooc-band`). Run 3 is commit 0d6ec3a. Run 4 is the same commit with the registered taps and without the FIR flag.
+
+| Run | Band | LUTs | DPR16X4 | FF | EBR | MULT18 | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 3, before | L1 | 7,042 | 106 | 6,328 | 7 | 32 | 84.78 MHz | 82.28 MHz |
+| 3, before | L2 | 7,030 | 106 | 6,328 | 7 | 32 | 84.08 MHz | 84.16 MHz |
+| 4, after | L1 | 6,845 | 106 | 6,548 | 7 | 32 | 99.07 MHz | 101.02 MHz |
+| 4, after | L2 | 6,851 | 106 | 6,548 | 7 | 32 | 99.25 MHz | 100.72 MHz |
+
+All four placements of run 3 have the same worst path, from a history EBR through the two LUTs and a multiplier (11.80 to 12.15 ns):
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_chan.u_history.memory.0.1.DOB6
+Info:      setup  0.00  12.15 Source u_chan.product_i[1]_TRELLIS_FF_Q_6.M
+Info: 7.69 ns logic, 4.46 ns routing
+```
+
+In run 4 no path from a block RAM or a multiplier is the worst any more. The worst paths (9.90 to 10.09 ns) are mostly routing and end at overflow flags. In L1 seed 1 the path starts at the channelizer's latched schedule and runs through the first FFT stage's requantizer into its saturation flag. In L1 seed 2 and L2 seed 2 it starts at the second FFT stage's schedule register and ends at the band's FFT flag output register. In L2 seed 1 it runs from the slot mixer's sum into the mixer flag.
+
+```
+Info:   clk-to-q  0.40  0.40 Source sched_chan_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_Z_C_TRELLIS_FF_Q.Q
+Info:      setup  0.00  10.09 Source u_chan.u_fft.u_core.g_stage[0].g_dif.u_stage.g_twiddle.result_clipped_TRELLIS_FF_Q.DI
+Info: 2.72 ns logic, 7.38 ns routing
+```
+
+The other paths of the same kind already end in a register. The FIR products are registered, the prototype ROM sits in LUTs and now feeds the coefficient register, and the twiddle ROM of the first channel FFT stage (one EBR) passes only its quadrant rotation before the multiplier's operand register in `capraia_fft_twiddle`. nextpnr reports only the worst path of each clock, so the paths behind it were not listed, and the twiddle path was not timed on its own.
+
 ## Not checked
 
-The static placer did not finish the final snapshot array alone. Its RAM overlap stayed between 25% and 31% and never fell below the 15% at which it legalizes block RAMs, for 13 minutes on seed 1 and 20 minutes each on seeds 2 and 3, and also on the first version when it was synthesized again. The HeAP figure above stands in for it until the snapshot array is placed with the rest of the engine. The L2 band, hold timing and the four-seed spread were not run. Out of context there is no floorplan, so the snapshot EBRs sit closer together than across the whole die. The netlists were not simulated.
+The static placer did not finish the final snapshot array alone. Its RAM overlap stayed between 25% and 31% and never fell below the 15% at which it legalizes block RAMs, for 13 minutes on seed 1 and 20 minutes each on seeds 2 and 3, and also on the first version when it was synthesized again. The HeAP figure above stands in for it until the snapshot array is placed with the rest of the engine. The snapshot array was not placed again for runs 3 and 4. Hold timing and seeds 3 and 4 were not run, and the registered taps have not yet been through a full place and route. Out of context there is no floorplan, so the snapshot EBRs sit closer together than across the whole die. The netlists were not simulated.
