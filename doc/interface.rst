@@ -41,7 +41,9 @@ second status follow. The second status is OK when every word came from the
 SDRAM, and ABORTED when the dump was cut short by a reset of ``clk_sdram``,
 in which case the remaining words are sent as zero, so the response always
 has ``length`` words. Each word is sent least significant byte first. The
-bridge takes no new request until the response has been sent.
+bridge takes no new request until the response has been sent. While
+``clk_sdram`` is in reset the trace takes no dump request, so the first
+status of a TRACE_DUMP comes only after that reset ends.
 
 A request must arrive in full. When the next byte of a request has not
 arrived 65,536 ``clk_usb`` cycles (1.09 ms) after the one before, the bridge
@@ -77,6 +79,13 @@ the engine performs the access once and raises ``reg_acknowledge`` with
 ``reg_request``, and the engine drops ``reg_acknowledge``. The bridge
 synchronizes ``reg_acknowledge`` into ``clk_usb`` and the request into
 ``clk_cfg`` with two-flop synchronizers.
+
+STATUS, EPOCH, RESTART_EPOCH, CAPTURE_EPOCH, the result and the link
+registers are read from copies that are loaded in every ``clk_engine``
+cycle, so a read shows them as they were one engine cycle before it. A
+command's acknowledge reaches the host several engine cycles after the
+command has taken effect, so a read that follows an acknowledged write
+always shows the effect of that write.
 
 Register map
 ------------

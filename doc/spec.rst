@@ -116,13 +116,27 @@ Branch ``p`` (0 to 63) of block ``m`` is
 .. code-block:: text
 
    v[p] = sum over t = 0..7 of h[64 t + p] * x[64 m + 63 - 64 t - p]
-   u[p] = sat(rnd(v[p], CHAN_FIR_SHIFT), 18)
+   u[p] = rnd(v[p], CHAN_FIR_SHIFT)
 
-computed exactly before the rounding (``v`` fits ``s29``), for I and Q
-separately. The saturation sets the band's FIR flag. Note that with ``s8``
-input ``|v|`` is at most 25,896,576, which is 0.77 of the saturation point
-2^25, so front-end data never sets the FIR flag and a testbench cannot
-exercise it.
+computed exactly before the rounding, for I and Q separately. ``u`` is not
+saturated and the polyphase filter has no flag, because the committed
+prototype keeps every branch inside ``s18`` for any ``s8`` input. Branch
+``p`` sums only its own eight coefficients and ``|x|`` is at most 128, so
+
+.. code-block:: text
+
+   |v[p]| <= 128 * max over p of (sum over t = 0..7 of |h[64 t + p]|)
+           = 128 * 202,317 = 25,896,576           (branch 31)
+
+which is 0.77 of 2^25, so ``v`` fits ``s26``. After the shift by 8 this is
+101,158.5, which rounds to 101,158 against the ``s18`` limit of 131,071.
+Because +128 is not an ``s8`` value, the largest sum that front-end data can
+reach is 25,860,990 in magnitude (-128 against each positive coefficient of
+branch 31 and 127 against each negative one), which rounds to 101,019. A
+prototype whose bound rounds past 131,071 needs the saturation and the flag
+back. The model refuses such a table, and
+``tests/model/test_channelizer.py`` computes the bound from the branch
+table that the RTL reads. OVERFLOW bits 0 and 4 read as zero.
 
 64-point FFT
 ~~~~~~~~~~~~
@@ -209,6 +223,90 @@ and stores the byte ``{q_re[3:0], q_im[3:0]}``. The saturation sets the
 slot's requantizer flag. Only one slot of a band writes in any cycle, so the
 hardware requantizes each band's write bus once with the gain of the slot
 being written. Two requantizers then give the same bytes as 28.
+
+Beside each band's requantizer, a 14-bit counter per slot adds the parts
+that saturate, I and Q counted separately. A slot's counter starts again
+from the saturations of its snapshot sample 0, which is the first write of
+every capture of that slot, so CLIP_COUNT shows the count of the slot's
+last capture (at most 12,288) and, during a capture, the count so far.
+
+GAIN sets the level of the slot's noise at the requantizer. Every GLONASS
+signal lies below the noise before correlation, so the snapshot parts are
+close to Gaussian and CLIP_COUNT measures that level. The table gives the
+PNR loss of the requantizer against the count. ``python3 -m model.gain``
+makes it from 42 captures per band (three seeds of all 14 slots, each slot
+carrying a 48 dB-Hz signal). It scales the slot outputs in 3 dB steps before
+the requantizer at GAIN 5, and compares the PNR of each signal through the
+floating-point correlator with that of the unquantized slot output. The
+level is the rms of one part in snapshot LSBs (L2 levels are up to 1% higher),
+the counts are means with their range over the 42 captures where it matters,
+and the standard error of each loss is 0.005 to 0.04 dB.
+
+========== ================== ================== ========== ==========
+Level       CLIP_COUNT L1      CLIP_COUNT L2      Loss L1    Loss L2
+========== ================== ================== ========== ==========
+0.7         0                  0                  0.29 dB    0.31 dB
+1.0         0                  0                  0.10 dB    0.13 dB
+1.4         0                  0                  0.03 dB    0.05 dB
+1.9         1 (0 to 4)         1 (0 to 5)         0.03 dB    0.03 dB
+2.7         54 (28 to 89)      62 (32 to 88)      0.02 dB    0.02 dB
+3.9         507 (409 to 619)   544 (459 to 646)   0.02 dB    0.04 dB
+5.5         1,801              1,864              0.11 dB    0.13 dB
+7.8         3,715              3,782              0.27 dB    0.31 dB
+11.0        5,737              5,804              0.45 dB    0.52 dB
+15.5        7,414              7,465              0.61 dB    0.70 dB
+22.0        8,802              8,847              0.76 dB    0.83 dB
+========== ================== ================== ========== ==========
+
+Too much level costs more than too little (0.45 dB at four times the best
+level against 0.29 dB at a quarter of it on L1), because a clipped part
+loses its largest values. This matches the finding for FFT shift schedules
+that overflow costs more than rounding (*Finite Precision Arithmetic in
+Polyphase Filterbank Implementations*, section 5.2), and the level is a
+trade between rounding noise and headroom, as for the digitiser level of the
+filterbank studied there (section 3.5).
+
+You set each slot's GAIN by capturing, reading every slot's CLIP_COUNT,
+writing the new gains and capturing again until no slot changes. GAIN takes
+effect at the next capture.
+
+================ ==============================================================
+CLIP_COUNT        Next GAIN
+================ ==============================================================
+0                 one lower, but never lower than a gain that the slot has left
+                  upwards since you started
+1 to 1,500        unchanged (the target window)
+above 1,500       one higher, at most 15
+================ ==============================================================
+
+At the nominal front-end noise of 12 LSB, GAIN 5 gives about 50 and lies in
+the window. REQUANT_FLAGS is set at every gain in the window, so it gives no
+guidance. The window spans more than the factor of 2 in level of one GAIN
+step, so a slot that has reached it does not oscillate. Near the top of the
+window a slot can read 1,500 or less at one capture and more at a later one,
+and it then moves up once and stays. A slot that a strong signal dominates has
+parts far from Gaussian and can read 0 at one gain and more than 1,500 at
+the next lower one (the strong L2 slot of `Neighbour leakage`_ reads 1,694
+at GAIN 7 and 0 at GAIN 8). The floor in the first row keeps it at the
+higher gain.
+
+The specification takes front-end noise of 3 to 48 LSB rms per part as the
+front end's range. ``python3 -m model.gain`` follows the rule in every slot
+of both bands from every starting GAIN, at 17 levels spread evenly in dB
+over that range and with a new capture each time:
+
+================================================================ ======== ========
+Check                                                             Limit    Result
+================================================================ ======== ========
+Captures until the count is first in the window                   13       13
+GAIN changes after that, within 18 captures                       1        1
+PNR at any GAIN used after that, below the PNR at the best GAIN   0.2 dB   0.19 dB
+================================================================ ======== ========
+
+The largest loss is on L2 at 3 LSB, where the slot holds GAIN 2 (count just
+under 1,500) before it moves up to GAIN 3. ``tests/model/test_gain.py``
+asserts these limits at two levels in ``make model-test`` and at all 17 in
+``make model-test-full``.
 
 Snapshot
 --------
@@ -466,7 +564,7 @@ With the committed values the checks give:
 Check                                                         Limit    Result
 ============================================================ ======== =========
 Overflow flags in tone30 with the tone (every FFT stage,      none     none
-code product, power, FIR, mixer, Farrow)
+code product, power, mixer, Farrow)
 Largest PNR change of another slot, tone30 with against       0.5 dB   0.08 dB
 without the tone
 Largest fixed against floating-point PNR difference,          0.5 dB   0.14 dB
@@ -477,6 +575,79 @@ The tone slot itself saturates its requantizer and loses its signal (its PNR
 falls from 13.6 to 6.6 dB). A tone elsewhere in the passband reaches the
 channel output no larger than at the centre, and the forward FFT bound holds
 for any snapshot, so the centre case sets the schedules.
+
+Neighbour leakage
+-----------------
+
+A GLONASS satellite's main lobe is 1.022 MHz wide, wider than the slot
+spacing, so part of its power lies in the neighbouring channels. Some of it
+falls inside their passband, and some in the transition band above half the
+channel spacing, which the critically sampled channelizer folds back. Every
+satellite uses the same code, so the correlator of a neighbouring slot finds
+that power as a second correlation peak. A tone has no such spread, which is
+why the strong-tone case moves no other slot by more than 0.08 dB.
+
+The case of ``model/leakage.py`` puts a satellite in every slot of one band:
+one at 75 dB-Hz (code phase 700.3 samples, Doppler 1,500 Hz) and the others
+at 45 dB-Hz, 30 dB below it, with noise of 12 LSB. The search covers 21 bins
+from -5 kHz, and every slot's GAIN comes from the gain rule of
+`Requantizer`_ applied to the capture (the strong slot settles at GAIN 7 on
+L1 and 8 on L2, its neighbours at 5 or 6). The case is compared with the
+same case in which the strong satellite is also at 45 dB-Hz.
+Accumulator values are referred to the requantizer input by 4^GAIN, so slots
+at different gains compare. ``python3 -m model.leakage`` gives the figures
+below over seeds 1 to 4, with the strong satellite in slot 0 (``--band L1``
+or ``L2``) or slot -7 (``--strong-k -7``). The strong slot's own peak lies at
+its planted code phase and Doppler with a PNR of 26.6 dB on L1 and 25.7 dB
+on L2.
+
+================= ================== ================== ================== ==================
+Slot distance      L1 largest PNR     L1 noise floor     L2 largest PNR     L2 noise floor
+                   drop               rise               drop               rise
+================= ================== ================== ================== ==================
+1                  4.9 dB             3.5 to 5.0 dB      5.7 dB             7.4 to 7.6 dB
+2                  2.9 dB             1.5 to 1.8 dB      4.5 dB             2.9 to 3.2 dB
+3                  1.9 dB             0.9 to 1.2 dB      2.8 dB             1.8 to 2.1 dB
+4                  1.1 dB             0.6 to 0.9 dB      1.6 dB             1.1 to 1.3 dB
+5 to 7             1.0 dB             0.2 to 0.6 dB      1.1 dB             0.2 to 0.8 dB
+================= ================== ================== ================== ==================
+
+The floor rise is that of the slot's mean accumulator value. The PNR drop of
+a slot is that of its own 45 dB-Hz satellite, or of the leaked peak where
+that replaces it. Beyond the floor rise it varies with the noise, because
+the leaked power adds to the peak cell with a random phase. The L1 figures
+cover the strong satellite in slot 0 and in slot -7. In the second
+placement, slots 8 to 13 away drop by at most 0.45 dB and their floors rise
+by 0.04 to 0.20 dB.
+
+Only the two neighbouring slots see a second peak. It lies in the strong
+satellite's Doppler bin, within 4 samples (one chip) of its code phase, and
+it is spread over several samples rather than one cell:
+
+================================================ ================== ==================
+Second peak in a neighbouring slot                L1                 L2
+================================================ ================== ==================
+Above the slot's noise floor                      8.1 to 10.5 dB     8.4 to 10.1 dB
+Below the strong slot's own peak                  27.8 to 31.5 dB    25.2 to 26.9 dB
+Neighbours whose own satellite it replaced        11 of 12           7 of 8
+================================================ ================== ==================
+
+In slots two or more away, no cell within 8 samples and one bin of the
+strong code phase rises more than 5.9 dB above the floor, and the same cells
+reach up to 6.3 dB without the strong satellite. With GAIN 5 in every slot (``--default-gain``,
+L1) the strong slot clips (CLIP_COUNT about 8,000), so its peak and the
+neighbours' floors are compressed and the second peak appears only 21 to
+23 dB below the strong peak, while the largest PNR drops are the same.
+
+A peak that a slot reports at the code phase and Doppler bin of a much
+stronger satellite in the neighbouring slot must therefore be taken as that
+satellite's leakage. The search reports only the largest cell, so in most of
+these runs the neighbour's own satellite was not reported at all. The requirement that a 30 dB tone moves no other slot's metric by more
+than 0.5 dB is met (see the previous section), and no such limit applies to
+a satellite 30 dB above the others. ``tests/model/test_leakage.py`` checks
+these figures with a tolerance of 1 dB for seed 1 on L1 in
+``make model-test``, and for all four seeds of the three placements in
+``make model-test-full``.
 
 Fixed constants
 ---------------
@@ -719,7 +890,7 @@ clk_engine   54 MHz     PLL A, VCO 540 MHz, CLKOS = VCO / 10     engine, bridge 
 clk_cfg      27 MHz     divider wrapper on clk_engine            engine register file
 clk_fe_l1    72 MHz     L1 forwarded clock, PCLK pair, bank 7    L1 receiver, bridge write side
 clk_fe_l2    56 MHz     L2 forwarded clock, PCLK pair, bank 6    L2 receiver, bridge write side
-clk_sdram    100 MHz    PLL B, VCO 600 MHz                       SDRAM controller (stub)
+clk_sdram    100 MHz    PLL B, VCO 600 MHz, CLKOP = VCO / 6      trace SDRAM controller
 clk_usb      60 MHz     FT232H CLKOUT, PCLK pin, bank 3          host bridge
 ============ ========== ======================================== ===================================
 
@@ -729,6 +900,11 @@ tool settles on 53.33 MHz for this ratio, so the values are set by hand.
 On the FPGA, clk_cfg and the band clock gates keep ``clk_engine`` and hand
 an enable to the flops behind them, so every engine path is timed in one
 clock.
+
+PLL B uses CLKI_DIV 1 and CLKFB_DIV 10 with feedback on CLKOP, and CLKOP_DIV
+and CLKOS_DIV 6. CLKOP is ``clk_sdram``. CLKOS lags it by three VCO cycles
+(5 ns, 180 degrees) and reaches the ``sdram_clk`` pin only through an output
+DDR register, so no flop is clocked by it.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -747,14 +923,32 @@ clk_engine                    clk_fe_l1/l2   band running level and retrain togg
                                              two flops
 clk_usb                       clk_cfg        four-phase request and acknowledge, data held
 clk_engine                    clk_cfg        synchronous, by the divider enable
+clk_engine                    clk_sdram      trace band FIFOs with gray pointers, 512 entries;
+                                             recording request level through two flops
+clk_sdram                     clk_engine     trace band FIFO read pointers in gray code;
+                                             recording state and SDRAM ready through two
+                                             flops, stop and trigger pointers held until the
+                                             state shows stopped
+clk_usb                       clk_sdram      dump request as a four-phase handshake, start
+                                             and length held
+clk_sdram                     clk_usb        dump FIFO with gray pointers, 512 words; dump
+                                             acknowledge through two flops, its answer held
 ============================ ============== ==================================================
+
+The trace registers (0x050 to 0x057) sit in ``clk_engine`` behind the engine's
+external window, so a host access reaches them by the same handshake as every
+other register, and no register crosses into ``clk_sdram`` directly. Each
+trace FIFO also crosses a reset handshake both ways, as described under
+`Reset of one domain alone`_.
+
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every domain has its own reset, asserted asynchronously and released
-through a two-flop synchronizer. The reset button and the PLL lock reset
-every domain. No port accepts a transfer while the logic behind it is in
+through a two-flop synchronizer. The reset button resets every domain, the
+lock of PLL A holds ``clk_engine`` in reset and the lock of PLL B holds
+``clk_sdram`` in reset. No port accepts a transfer while the logic behind it is in
 reset, and every async FIFO resets as a unit.
 
 =================== =====================================================================
@@ -772,8 +966,19 @@ clk_engine, clk_cfg  Every engine register returns to its reset value, the bands
                      and also makes both receivers retrain.
 clk_usb              The host bridge drops any partial request and waits for a sync byte.
                      A register access in flight on the engine side completes there and
-                     its response is not sent.
-clk_sdram            The SDRAM stub returns to idle.
+                     its response is not sent. A trace dump in progress is abandoned, its
+                     response is not finished and the dump FIFO is emptied. The recording
+                     and the SDRAM contents are not affected.
+clk_sdram            The trace controller stops at once and sets the SDRAM up again without
+                     the power-up wait. A recording in progress is abandoned and
+                     TRACE_STATUS shows idle with the aborted bit set. A stopped trace
+                     stays stopped with its data and pointers. A dump in progress ends
+                     early, and the host bridge sends the rest of its words as zero and
+                     then ABORTED. A dump request that the reset catches before it is
+                     answered is asked again once the dump port is ready, and a TRACE_DUMP
+                     that arrives during the reset waits for its end. No refresh is
+                     issued during the reset, so a reset longer than about 60 us can lose
+                     SDRAM contents.
 =================== =====================================================================
 
 Budgets
@@ -807,7 +1012,9 @@ operations per second, 36.55 M of its 54 M cycles (68%), and that of L2
 The trace records 36 MS/s and 28 MS/s of 16-bit samples, 1,024 Mb/s,
 against 3,200 Mb/s peak and about 2,240 Mb/s at 70% efficiency for the
 32-bit SDR SDRAM at 100 MHz. Each band's ring is 36/64 or 28/64 of the
-64 MB, so both hold 0.5 s.
+64 MB, so both hold 0.5 s. In the whole design the trace takes 2,291 LUTs
+(LUT4 plus two per CCU2C), 1,304 flip-flops and 3 EBR against its 4,000 and
+6 (``flow/synth.sh --hierarchy``).
 
 Pins and banks
 --------------

@@ -42,6 +42,15 @@ module capraia_engine
   output logic [31:0]      reg_read_data,
   output logic [7:0]       reg_status,
 
+  // External register window at word addresses 0x050 to 0x05F, on clk
+  output logic             external_select,
+  output logic             external_write,
+  output logic [3:0]       external_address,
+  output logic [31:0]      external_write_data,
+  input  logic [31:0]      external_read_data,
+  input  logic             external_error,
+  output logic             capture_start,
+
   // Soft reset request to the prototype and status for the LEDs
   output logic             soft_reset,
   output logic [3:0]       status_leds,
@@ -110,7 +119,6 @@ module capraia_engine
   logic [1:0][12:0]  snap_write_address;
   logic [1:0][13:0]  snap_write_re;
   logic [1:0][13:0]  snap_write_im;
-  logic [1:0]        fir_overflow;
   logic [1:0][2:0]   fft_overflow;
   logic [1:0]        mixer_overflow;
   logic [1:0]        farrow_overflow;
@@ -136,6 +144,7 @@ module capraia_engine
 
   // Snapshots and correlator
   logic [27:0]       requant_overflow;
+  logic [27:0][13:0] clip_count;
   logic              snap_read_enable;
   logic [4:0]        snap_read_slot;
   logic [12:0]       snap_read_address;
@@ -256,7 +265,6 @@ module capraia_engine
       .snap_write_address (snap_write_address[band]),
       .snap_write_re      (snap_write_re[band]),
       .snap_write_im      (snap_write_im[band]),
-      .fir_overflow       (fir_overflow[band]),
       .fft_overflow       (fft_overflow[band]),
       .mixer_overflow     (mixer_overflow[band]),
       .farrow_overflow    (farrow_overflow[band])
@@ -285,6 +293,7 @@ module capraia_engine
     .write_im         (snap_write_im),
     .gain             (capture_gain),
     .requant_overflow (requant_overflow),
+    .clip_count       (clip_count),
     .read_enable      (snap_read_enable),
     .read_slot        (snap_read_slot),
     .read_address     (snap_read_address),
@@ -365,6 +374,8 @@ module capraia_engine
     .requant_overflow      (requant_overflow),
     .capture_gain          (capture_gain),
     .event_capture_invalid (event_capture_invalid),
+    .snapshot_write        (|(snap_write_enable & band_advanced)),
+    .capture_start         (capture_start),
     .correlator_start      (correlator_start),
     .correlator_ready      (correlator_ready),
     .correlator_slot       (correlator_slot),
@@ -408,8 +419,8 @@ module capraia_engine
   assign overflow_events = {power_overflow, inv_overflow, code_overflow, fwd_overflow,
                             farrow_overflow[1] & band_advanced[1], mixer_overflow[1] & band_advanced[1],
                             farrow_overflow[0] & band_advanced[0], mixer_overflow[0] & band_advanced[0],
-                            fft_overflow[1] & {3{band_advanced[1]}}, fir_overflow[1] & band_advanced[1],
-                            fft_overflow[0] & {3{band_advanced[0]}}, fir_overflow[0] & band_advanced[0]};
+                            fft_overflow[1] & {3{band_advanced[1]}}, 1'b0,
+                            fft_overflow[0] & {3{band_advanced[0]}}, 1'b0};
 
   // Register file
   capraia_registers #(
@@ -445,6 +456,7 @@ module capraia_engine
     .head_phase            (head_phase),
     .head_bin              (head_bin),
     .head_noise            (head_noise),
+    .clip_count            (clip_count),
     .band_events           (band_events),
     .overflow_events       (overflow_events),
     .requant_events        (requant_overflow),
@@ -476,7 +488,13 @@ module capraia_engine
     .snap_read_enable      (host_read_enable),
     .snap_read_slot        (host_read_slot),
     .snap_read_address     (host_read_address),
-    .snap_read_data        (snap_read_data)
+    .snap_read_data        (snap_read_data),
+    .external_select       (external_select),
+    .external_write        (external_write),
+    .external_address      (external_address),
+    .external_write_data   (external_write_data),
+    .external_read_data    (external_read_data),
+    .external_error        (external_error)
   );
 
   // Bridges keep writing while a band is armed, because the restart needs the

@@ -79,9 +79,8 @@ package capraia_pkg;
   localparam logic [11:0] REG_SNAP_ADDRESS    = 12'h040;
   localparam logic [11:0] REG_SNAP_DATA       = 12'h041;
 
-  // Trace
-  localparam logic [11:0] REG_TRACE_CONTROL   = 12'h050;
-  localparam logic [11:0] REG_TRACE_STATUS    = 12'h051;
+  // External window, served outside the engine (the trace on the prototype)
+  localparam logic [11:0] REG_EXTERNAL_BASE   = 12'h050;
 
   // Per-slot settings, four words per slot
   localparam logic [11:0] REG_SLOT_BASE       = 12'h100;
@@ -92,6 +91,10 @@ package capraia_pkg;
 
   // Bin map, one word per slot
   localparam logic [11:0] REG_BIN_MAP_BASE    = 12'h180;
+
+  // Requantizer clip counts, one word per slot
+  localparam logic [11:0] REG_CLIP_COUNT_BASE = 12'h1A0;
+  localparam int          CLIP_COUNT_WIDTH    = 14;
 
   // Control register bits
   localparam int CONTROL_SOFT_RESET = 0;
@@ -127,8 +130,9 @@ package capraia_pkg;
   localparam logic [7:0] STATUS_ADDRESS     = 8'h01;
   localparam logic [7:0] STATUS_BUSY        = 8'h02;
   localparam logic [7:0] STATUS_COMMAND     = 8'h03;
-  localparam logic [7:0] STATUS_UNSUPPORTED = 8'h04;
   localparam logic [7:0] STATUS_REJECTED    = 8'h05;
+  localparam logic [7:0] STATUS_TIMEOUT     = 8'h06;
+  localparam logic [7:0] STATUS_ABORTED     = 8'h07;
 
   /* verilator lint_on UNUSEDPARAM */
 

@@ -2,7 +2,9 @@
 
 module capraia_host_bridge
   import capraia_pkg::*;
-(
+#(
+  parameter int REQUEST_TIMEOUT = 65536
+) (
   input  logic        clk_usb,
   input  logic        usb_reset_n,
 
@@ -25,7 +27,18 @@ module capraia_host_bridge
   output logic [31:0] reg_write_data,
   input  logic        reg_acknowledge,
   input  logic [31:0] reg_read_data,
-  input  logic [7:0]  reg_status
+  input  logic [7:0]  reg_status,
+
+  output logic        dump_request_valid,
+  input  logic        dump_request_ready,
+  output logic [23:0] dump_address,
+  output logic [24:0] dump_length,
+  input  logic        dump_response_valid,
+  input  logic        dump_response_accepted,
+  input  logic        dump_busy,
+  input  logic        dump_valid,
+  input  logic [31:0] dump_data,
+  output logic        dump_take
 );
 
   // Register bus crossing, usb side
@@ -270,6 +283,8 @@ module capraia_host_bridge
     PARSE_ACCESS,
     PARSE_REPEAT_READ,
     PARSE_REPEAT_SEND,
+    PARSE_DUMP_REQUEST,
+    PARSE_DUMP_SEND,
     PARSE_RESPOND
   } parse_state_t;
 
@@ -285,6 +300,32 @@ module capraia_host_bridge
   logic [2:0]   load_count;
   logic         load_end;
   logic         load;
+  logic [24:0]  dump_left;
+  logic [7:0]   dump_status;
+  logic         transmit_free;
+  logic [16:0]  idle_cycles;
+  logic         request_open;
+  logic         timed_out;
+
+  // Hand the next response bytes over as soon as the last one is on the bus,
+  // so a dump keeps the bus in the write direction between words
+  assign transmit_free = transmit_count == '0 && !load;
+
+  // Drop a request whose next byte has not come within REQUEST_TIMEOUT cycles
+  assign request_open = parse_state == PARSE_COMMAND || parse_state == PARSE_ARGUMENTS;
+  assign timed_out    = request_open && !byte_valid && idle_cycles == 17'(REQUEST_TIMEOUT - 1);
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n)
+      idle_cycles <= '0;
+    else if (!request_open || byte_valid)
+      idle_cycles <= '0;
+    else
+      idle_cycles <= idle_cycles + 17'd1;
+  end
+
+  // Take a dump word whenever the transmitter is free
+  assign dump_take = parse_state == PARSE_DUMP_SEND && dump_left != '0 && transmit_free && dump_valid;
 
   function automatic logic [3:0] argument_length(logic [7:0] code);
     case (code)
@@ -332,12 +373,24 @@ module capraia_host_bridge
       load_bytes <= '0;
       load_count <= '0;
       load_end <= 1'b0;
+      dump_request_valid <= 1'b0;
+      dump_address <= '0;
+      dump_length <= '0;
+      dump_left <= '0;
+      dump_status <= STATUS_OK;
     end else begin
       load <= 1'b0;
       if (byte_valid)
         want <= want - 4'd1;
 
-      case (parse_state)
+      if (timed_out) begin
+        load_bytes <= {32'h0, STATUS_TIMEOUT, parse_state == PARSE_COMMAND ? 8'h00 : command, HOST_RESPONSE_SYNC};
+        load_count <= 3'd3;
+        load_end <= 1'b1;
+        load <= 1'b1;
+        want <= '0;
+        parse_state <= PARSE_RESPOND;
+      end else case (parse_state)
         PARSE_SYNC: begin
           if (byte_valid) begin
             want <= 4'd1;
@@ -398,13 +451,62 @@ module capraia_host_bridge
               parse_state <= PARSE_REPEAT_READ;
             end
             default: begin
-              load_bytes <= {32'h0, STATUS_UNSUPPORTED, HOST_TRACE_DUMP, HOST_RESPONSE_SYNC};
-              load_count <= 3'd3;
+              dump_address <= arguments[23:0];
+              dump_length <= arguments[56:32];
+              if (arguments[63:32] > 32'h0100_0000) begin
+                load_bytes <= {32'h0, STATUS_ADDRESS, HOST_TRACE_DUMP, HOST_RESPONSE_SYNC};
+                load_count <= 3'd3;
+                load_end <= 1'b1;
+                load <= 1'b1;
+                parse_state <= PARSE_RESPOND;
+              end else begin
+                dump_request_valid <= 1'b1;
+                parse_state <= PARSE_DUMP_REQUEST;
+              end
+            end
+          endcase
+        end
+
+        // A clk_sdram reset drops a taken request without an answer, and the
+        // port is then ready again, so the request is repeated
+        PARSE_DUMP_REQUEST: begin
+          if (dump_request_valid && dump_request_ready)
+            dump_request_valid <= 1'b0;
+          else if (dump_request_ready)
+            dump_request_valid <= 1'b1;
+
+          if (dump_response_valid) begin
+            dump_request_valid <= 1'b0;
+            dump_left <= dump_length;
+            dump_status <= STATUS_OK;
+            load_bytes <= {32'h0, dump_response_accepted ? STATUS_OK : STATUS_BUSY, HOST_TRACE_DUMP,
+                           HOST_RESPONSE_SYNC};
+            load_count <= 3'd3;
+            load_end <= !dump_response_accepted;
+            load <= 1'b1;
+            parse_state <= dump_response_accepted ? PARSE_DUMP_SEND : PARSE_RESPOND;
+          end
+        end
+
+        // Send each word as it arrives, zeros once the dump has ended early
+        PARSE_DUMP_SEND: begin
+          if (transmit_free) begin
+            if (dump_left == '0) begin
+              load_bytes <= {48'h0, dump_status};
+              load_count <= 3'd1;
               load_end <= 1'b1;
               load <= 1'b1;
               parse_state <= PARSE_RESPOND;
+            end else if (dump_valid || !dump_busy) begin
+              load_bytes <= {24'h0, dump_valid ? dump_data : 32'h0};
+              load_count <= 3'd4;
+              load_end <= 1'b0;
+              load <= 1'b1;
+              dump_left <= dump_left - 25'd1;
+              if (!dump_valid)
+                dump_status <= STATUS_ABORTED;
             end
-          endcase
+          end
         end
 
         PARSE_ACCESS: begin

@@ -1,6 +1,9 @@
 // Prototype top level
 
-module capraia_top (
+module capraia_top #(
+  parameter int TRACE_ROWS = 8192,
+  parameter int TRACE_CAS_LATENCY = 3
+) (
   input  logic        clk_ref_pin,
   input  logic        reset_button_n,
 
@@ -38,10 +41,12 @@ module capraia_top (
   // Clocks
   logic clk_ref;
   logic clk_engine;
+  logic clk_sdram;
   logic clk_sdram_shifted;
   logic clk_usb;
   logic [1:0] clk_fe;
   logic engine_locked;
+  logic sdram_locked;
 
   assign clk_ref = clk_ref_pin;
   assign clk_usb = usb_clkout;
@@ -53,19 +58,18 @@ module capraia_top (
     .locked     (engine_locked)
   );
 
-  // The trace controller is not built, so only the SDRAM clock pin uses
-  // PLL B
   capraia_pll_sdram u_pll_sdram (
     .clk_ref           (clk_ref),
-    .clk_sdram         (),
+    .clk_sdram         (clk_sdram),
     .clk_sdram_shifted (clk_sdram_shifted),
-    .locked            ()
+    .locked            (sdram_locked)
   );
 
   // Resets, one per domain
   logic soft_reset;
   logic [2:0] soft_hold = '0;
   logic engine_reset_n;
+  logic sdram_reset_n;
   logic usb_reset_n;
   logic [1:0] fe_reset_n;
 
@@ -82,6 +86,12 @@ module capraia_top (
     .clk           (clk_engine),
     .async_reset_n (reset_button_n & engine_locked & soft_hold == '0),
     .reset_n       (engine_reset_n)
+  );
+
+  capraia_reset_sync u_sdram_reset (
+    .clk           (clk_sdram),
+    .async_reset_n (reset_button_n & sdram_locked),
+    .reset_n       (sdram_reset_n)
   );
 
   capraia_reset_sync u_usb_reset (
@@ -247,6 +257,16 @@ module capraia_top (
   logic        reg_acknowledge;
   logic [31:0] reg_read_data;
   logic [7:0]  reg_status;
+  logic        dump_request_valid;
+  logic        dump_request_ready;
+  logic [23:0] dump_address;
+  logic [24:0] dump_length;
+  logic        dump_response_valid;
+  logic        dump_response_accepted;
+  logic        dump_busy;
+  logic        dump_valid;
+  logic [31:0] dump_data;
+  logic        dump_take;
 
   capraia_usb_io u_usb_io (
     .clk_usb     (clk_usb),
@@ -270,32 +290,49 @@ module capraia_top (
   );
 
   capraia_host_bridge u_host_bridge (
-    .clk_usb         (clk_usb),
-    .usb_reset_n     (usb_reset_n),
-    .data_in         (usb_data_in),
-    .rxf_n_in        (usb_rxf_n_in),
-    .txe_n_in        (usb_txe_n_in),
-    .data_out        (usb_data_out),
-    .drive           (usb_drive),
-    .rd_strobe_n     (usb_rd_n_out),
-    .wr_strobe_n     (usb_wr_n_out),
-    .oe_strobe_n     (usb_oe_n_out),
-    .siwu_strobe_n   (usb_siwu_n_out),
-    .cfg_clk         (cfg_clk),
-    .cfg_enable      (cfg_enable),
-    .cfg_reset_n     (engine_reset_n),
-    .reg_request     (reg_request),
-    .reg_write       (reg_write),
-    .reg_address     (reg_address),
-    .reg_write_data  (reg_write_data),
-    .reg_acknowledge (reg_acknowledge),
-    .reg_read_data   (reg_read_data),
-    .reg_status      (reg_status)
+    .clk_usb                (clk_usb),
+    .usb_reset_n            (usb_reset_n),
+    .data_in                (usb_data_in),
+    .rxf_n_in               (usb_rxf_n_in),
+    .txe_n_in               (usb_txe_n_in),
+    .data_out               (usb_data_out),
+    .drive                  (usb_drive),
+    .rd_strobe_n            (usb_rd_n_out),
+    .wr_strobe_n            (usb_wr_n_out),
+    .oe_strobe_n            (usb_oe_n_out),
+    .siwu_strobe_n          (usb_siwu_n_out),
+    .cfg_clk                (cfg_clk),
+    .cfg_enable             (cfg_enable),
+    .cfg_reset_n            (engine_reset_n),
+    .reg_request            (reg_request),
+    .reg_write              (reg_write),
+    .reg_address            (reg_address),
+    .reg_write_data         (reg_write_data),
+    .reg_acknowledge        (reg_acknowledge),
+    .reg_read_data          (reg_read_data),
+    .reg_status             (reg_status),
+    .dump_request_valid     (dump_request_valid),
+    .dump_request_ready     (dump_request_ready),
+    .dump_address           (dump_address),
+    .dump_length            (dump_length),
+    .dump_response_valid    (dump_response_valid),
+    .dump_response_accepted (dump_response_accepted),
+    .dump_busy              (dump_busy),
+    .dump_valid             (dump_valid),
+    .dump_data              (dump_data),
+    .dump_take              (dump_take)
   );
 
   // Engine
-  logic [3:0] status_leds;
-  logic       trigger;
+  logic [3:0]  status_leds;
+  logic        trigger;
+  logic        external_select;
+  logic        external_write;
+  logic [3:0]  external_address;
+  logic [31:0] external_write_data;
+  logic [31:0] external_read_data;
+  logic        external_error;
+  logic        capture_start;
 
   capraia_engine u_engine (
     .clk                  (clk_engine),
@@ -328,6 +365,13 @@ module capraia_top (
     .reg_acknowledge      (reg_acknowledge),
     .reg_read_data        (reg_read_data),
     .reg_status           (reg_status),
+    .external_select      (external_select),
+    .external_write       (external_write),
+    .external_address     (external_address),
+    .external_write_data  (external_write_data),
+    .external_read_data   (external_read_data),
+    .external_error       (external_error),
+    .capture_start        (capture_start),
     .soft_reset           (soft_reset),
     .status_leds          (status_leds),
     .trigger              (trigger)
@@ -344,18 +388,61 @@ module capraia_top (
     end
   end
 
-  capraia_sdram_stub u_sdram (
-    .clk_sdram_shifted (clk_sdram_shifted),
-    .sdram_clk         (sdram_clk),
-    .sdram_cke         (sdram_cke),
-    .sdram_cs_n        (sdram_cs_n),
-    .sdram_ras_n       (sdram_ras_n),
-    .sdram_cas_n       (sdram_cas_n),
-    .sdram_we_n        (sdram_we_n),
-    .sdram_ba          (sdram_ba),
-    .sdram_a           (sdram_a),
-    .sdram_dq          (sdram_dq),
-    .sdram_dqm         (sdram_dqm)
+  // Raw-sample trace
+  capraia_trace #(
+    .ROWS        (TRACE_ROWS),
+    .CAS_LATENCY (TRACE_CAS_LATENCY)
+  ) u_trace (
+    .clk_engine             (clk_engine),
+    .engine_reset_n         (engine_reset_n),
+    .sample_valid           (sample_valid),
+    .sample_i               (sample_i),
+    .sample_q               (sample_q),
+    .sample_epoch           (sample_epoch),
+    .sample_epoch_number    (sample_epoch_number),
+    .capture_start          (capture_start),
+    .clock_lost             (link_clock_lost),
+    .overflow_event         (trigger),
+    .register_select        (external_select),
+    .register_write         (external_write),
+    .register_address       (external_address),
+    .register_write_data    (external_write_data),
+    .register_read_data     (external_read_data),
+    .register_error         (external_error),
+    .clk_sdram              (clk_sdram),
+    .sdram_reset_n          (sdram_reset_n),
+    .sdram_cke              (sdram_cke),
+    .sdram_cs_n             (sdram_cs_n),
+    .sdram_ras_n            (sdram_ras_n),
+    .sdram_cas_n            (sdram_cas_n),
+    .sdram_we_n             (sdram_we_n),
+    .sdram_ba               (sdram_ba),
+    .sdram_a                (sdram_a),
+    .sdram_dq               (sdram_dq),
+    .sdram_dqm              (sdram_dqm),
+    .clk_usb                (clk_usb),
+    .usb_reset_n            (usb_reset_n),
+    .dump_request_valid     (dump_request_valid),
+    .dump_request_ready     (dump_request_ready),
+    .dump_address           (dump_address),
+    .dump_length            (dump_length),
+    .dump_response_valid    (dump_response_valid),
+    .dump_response_accepted (dump_response_accepted),
+    .dump_busy              (dump_busy),
+    .dump_valid             (dump_valid),
+    .dump_data              (dump_data),
+    .dump_take              (dump_take),
+    .dump_byte              (),
+    .dump_byte_take         (1'b0)
+  );
+
+  // Forward the shifted clock to the SDRAM through an output DDR register
+  ODDRX1F u_sdram_clock (
+    .SCLK (clk_sdram_shifted),
+    .RST  (1'b0),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .Q    (sdram_clk)
   );
 
 endmodule

@@ -8,5 +8,5 @@ rtl/proto/capraia_usb_io.sv
 rtl/proto/capraia_host_bridge.sv
 rtl/proto/capraia_pll_engine.sv
 rtl/proto/capraia_pll_sdram.sv
-rtl/proto/capraia_sdram_stub.sv
+-f rtl/proto/trace/files.f
 rtl/proto/capraia_top.sv

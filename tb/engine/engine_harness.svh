@@ -42,6 +42,13 @@
   logic             reg_acknowledge;
   logic [31:0]      reg_read_data;
   logic [7:0]       reg_status;
+  logic             external_select;
+  logic             external_write;
+  logic [3:0]       external_address;
+  logic [31:0]      external_write_data;
+  logic [31:0]      external_read_data;
+  logic             external_error;
+  logic             capture_start;
   logic             soft_reset;
   logic [3:0]       status_leds;
   logic             trigger;
@@ -101,8 +108,8 @@
   int          drop_seen[2] = '{0, 0};
   int          drop_amount[2] = '{0, 0};
   int          drop_left[2] = '{0, 0};
-  int          fir_kick[2] = '{0, 0};
-  int          fir_seen[2] = '{0, 0};
+  int          overflow_kick[2] = '{0, 0};
+  int          overflow_seen[2] = '{0, 0};
 
   always @(posedge clk) begin
     for (int band = 0; band < 2; band++) begin
@@ -145,8 +152,8 @@
       sample_epoch_number[band] <= stream_epoch[band];
       sample_i[band]            <= sample_i_next;
       sample_q[band]            <= sample_q_next;
-      if (deliver && fir_kick[band] != fir_seen[band]) begin
-        fir_seen[band]  = fir_kick[band];
+      if (deliver && overflow_kick[band] != overflow_seen[band]) begin
+        overflow_seen[band] = overflow_kick[band];
         sample_q[band] <= 8'h7F;
       end
     end
@@ -274,6 +281,81 @@
     end
   end
 
+  // External window stand-in. Words 0 to 7 keep what is written and 8 to 15
+  // answer with an error. Outside the select cycle the data and the error are
+  // wrong on purpose, so that a sample in any other cycle shows.
+  logic [7:0][31:0] window_words = '0;
+  int               window_accesses = 0;
+  bit               window_select_previous = 1'b0;
+
+  assign external_read_data = external_select ? window_words[external_address[2:0]] : 32'hDEAD_BEEF;
+  assign external_error     = external_select ? external_address[3] : 1'b0;
+
+  always @(posedge clk) begin
+    if (external_select) begin
+      window_accesses++;
+      check(!window_select_previous, "external_select high for more than one cycle");
+      if (external_write && !external_address[3])
+        window_words[external_address[2:0]] <= external_write_data;
+    end
+    window_select_previous = external_select;
+  end
+
+  // Count capture_start pulses, each expected one cycle after the first
+  // snapshot write that follows an arm
+  int     capture_starts = 0;
+  bit     capture_armed = 1'b0;
+  longint first_write_cycle = -1;
+
+  always @(posedge clk) begin
+    if (capture_start) begin
+      capture_starts++;
+      check(cycle == first_write_cycle + 1, "capture_start not in the cycle after the first snapshot write");
+    end
+    if (!reset_n || dut.u_scheduler.capture_abort != '0) begin
+      capture_armed = 1'b0;
+    end else if (dut.u_scheduler.capture_arm != '0) begin
+      capture_armed = 1'b1;
+    end else if (capture_armed && (dut.snap_write_enable & dut.band_advanced) != '0) begin
+      capture_armed     = 1'b0;
+      first_write_cycle = cycle;
+    end
+  end
+
+  // Clipped parts of each slot's latest capture, counted on the snapshot
+  // write buses with the requantizer of the specification
+  int clip_expected[28];
+
+  function automatic int part_clips(input logic signed [13:0] x, input int shift);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient  = longint'(x) >>> shift;
+    remainder = longint'(x) - (quotient <<< shift);
+    half      = shift == 0 ? 0 : (longint'(1) <<< (shift - 1));
+    if (shift != 0 && (remainder > half || (remainder == half && quotient[0])))
+      quotient = quotient + 1;
+    return (quotient > 7 || quotient < -8) ? 1 : 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      foreach (clip_expected[slot])
+        clip_expected[slot] = 0;
+    end else begin
+      for (int band = 0; band < 2; band++) begin
+        if (dut.snap_write_enable[band] && dut.band_advanced[band] && dut.snap_write_slot[band] < 4'd14) begin
+          automatic int slot = 14 * band + int'(dut.snap_write_slot[band]);
+          automatic int shift = int'(dut.capture_gain[slot]);
+          if (dut.snap_write_address[band] == '0)
+            clip_expected[slot] = 0;
+          clip_expected[slot] += part_clips(dut.snap_write_re[band], shift) +
+                                 part_clips(dut.snap_write_im[band], shift);
+        end
+      end
+    end
+  end
+
   // Register accesses by the four-phase handshake. Drives from initial code go
   // 1 ns after the edge, because Verilator runs them as blocking assignments.
 
@@ -368,6 +450,16 @@
         return;
       end
     end
+  endtask
+
+  // CLIP_COUNT of every slot against the count on the write buses
+  task automatic check_clip_counts();
+    int total = 0;
+    for (int slot = 0; slot < 28; slot++) begin
+      expect_register(REG_CLIP_COUNT_BASE + 12'(slot), 32'(clip_expected[slot]));
+      total += clip_expected[slot];
+    end
+    note($sformatf("CLIP_COUNT of 28 slots checked, %0d clipped parts in all", total));
   endtask
 
   task automatic wait_both_running(input int timeout);

@@ -104,10 +104,14 @@ module tb_engine;
     expect_register(REG_RESULT_COUNT, 32'd0);
   endtask
 
-  // Capture and search, then check results and snapshots
+  // Capture and search, then check results, clip counts and snapshots
+  int captures_checked = 0;
+
   task automatic capture_and_check(input logic [27:0] mask, input logic [15:0] epoch, input search_t search);
     logic [31:0] status;
+    captures_checked++;
     wait_scheduler(3'd0, 40 * EPOCH_CYCLES, "search finished");
+    check_clip_counts();
     read_register(REG_STATUS, status);
     check(status[31:16] == epoch, $sformatf("capture epoch %0d, expected %0d", status[31:16], epoch));
     check_results(mask, epoch, search);
@@ -151,14 +155,15 @@ module tb_engine;
     expect_register(REG_LINK_COUNTS_L2, 32'd0);
     expect_register(REG_EPOCH_ALIGN, 32'd0);
     expect_register(REG_SNAP_ADDRESS, 32'd0);
-    expect_register(REG_TRACE_CONTROL, 32'd0);
-    expect_register(REG_TRACE_STATUS, 32'd0);
+    for (int word = 0; word < 8; word++)
+      expect_register(REG_EXTERNAL_BASE + 12'(word), window_words[word]);
     for (int slot = 0; slot < 28; slot++) begin
       expect_register(REG_SLOT_BASE + 12'(4 * slot + SLOT_FREQ), 32'd0);
       expect_register(REG_SLOT_BASE + 12'(4 * slot + SLOT_BIAS_PHASE), 32'd0);
       expect_register(REG_SLOT_BASE + 12'(4 * slot + SLOT_BIAS_DELAY), 32'd0);
       expect_register(REG_SLOT_BASE + 12'(4 * slot + SLOT_GAIN), 32'(capraia_tables_pkg::GAIN_DEFAULT));
       expect_register(REG_BIN_MAP_BASE + 12'(slot), 32'((-(8 + slot % 14 - 7)) & 63));
+      expect_register(REG_CLIP_COUNT_BASE + 12'(slot), 32'd0);
     end
   endtask
 
@@ -199,15 +204,23 @@ module tb_engine;
     note("test 2: read, write, W1C and address errors");
     write_register(REG_SCRATCH, 32'hDEAD_BEEF);
     expect_register(REG_SCRATCH, 32'hDEAD_BEEF);
-    write_register(REG_TRACE_CONTROL, 32'h8765_4321);
-    expect_register(REG_TRACE_CONTROL, 32'h8765_4321);
+    count = window_accesses;
+    write_register(REG_EXTERNAL_BASE + 12'd2, 32'h8765_4321);
+    write_register(REG_EXTERNAL_BASE + 12'd7, 32'h0BAD_F00D);
+    expect_register(REG_EXTERNAL_BASE + 12'd2, 32'h8765_4321);
+    expect_register(REG_EXTERNAL_BASE + 12'd7, 32'h0BAD_F00D);
+    write_register(REG_EXTERNAL_BASE + 12'd8, 32'h1111_1111, STATUS_ADDRESS);
+    read_register(REG_EXTERNAL_BASE + 12'd15, data, STATUS_ADDRESS);
+    check(data == 32'd0, "window error reads nonzero");
+    check(window_accesses == count + 6, $sformatf("%0d window selects for 6 accesses", window_accesses - count));
     begin
       automatic logic [11:0] read_only[] = '{REG_ID, REG_VERSION, REG_STATUS, REG_EPOCH, REG_RESTART_EPOCH,
                                              REG_CAPTURE_EPOCH, REG_RESULT_COUNT, REG_RESULT_HEAD, REG_RESULT_PEAK,
                                              REG_RESULT_POSITION, REG_RESULT_NOISE_LO, REG_RESULT_NOISE_HI,
                                              REG_LINK_L1, REG_LINK_COUNTS_L1, REG_LINK_L2, REG_LINK_COUNTS_L2,
-                                             REG_SNAP_DATA, REG_TRACE_STATUS};
-      automatic logic [11:0] unlisted[] = '{12'h00A, 12'h00F, 12'h01B, 12'h027, 12'h035, 12'h042, 12'h052,
+                                             REG_SNAP_DATA, REG_CLIP_COUNT_BASE, REG_CLIP_COUNT_BASE + 12'd27};
+      automatic logic [11:0] unlisted[] = '{12'h00A, 12'h00F, 12'h01B, 12'h027, 12'h035, 12'h042, 12'h04F,
+                                            12'h060, 12'h1BC, 12'h1C0,
                                             12'h0FF, 12'h170, 12'h17F, 12'h19C, 12'h1FF, 12'h800, 12'hFFF};
       foreach (read_only[index])
         write_register(read_only[index], 32'hFFFF_FFFF, STATUS_ADDRESS);
@@ -375,11 +388,11 @@ module tb_engine;
 
     // Overflow flag from the L1 datapath
     count = trigger_pulses;
-    fir_kick[0]++;
+    overflow_kick[0]++;
     wait_cycles(20);
-    expect_register(REG_OVERFLOW, 32'h0000_0001);
-    check(trigger_pulses == count + 1, "FIR overflow gave no trigger");
-    write_register(REG_OVERFLOW, 32'h0000_0001);
+    expect_register(REG_OVERFLOW, 32'h0000_0002);
+    check(trigger_pulses == count + 1, "channel FFT overflow gave no trigger");
+    write_register(REG_OVERFLOW, 32'h0000_0002);
     expect_register(REG_OVERFLOW, 32'h0000_0000);
 
     gain_of[3]  = 2;
@@ -679,6 +692,9 @@ module tb_engine;
     capture_and_check(28'h000_4001, capture_at, defaults);
 
     // ------------------------------------------------------------------
+    check(capture_starts >= captures_checked,
+          $sformatf("%0d capture_start pulses for %0d captures", capture_starts, captures_checked));
+    note($sformatf("%0d capture_start pulses, %0d captures checked", capture_starts, captures_checked));
     $display("engine_tb: %0d checks, %0d failures, %0d restarts L1, %0d restarts L2, %0d cycles",
              checks, errors, restarts[0], restarts[1], cycle);
     if (errors != 0)

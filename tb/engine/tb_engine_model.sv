@@ -194,6 +194,8 @@ module tb_engine_model;
 
     foreach (result_wanted[index])
       check_snapshot(result_wanted[index].slot);
+    check_clip_counts();
+    check(capture_starts == 1, $sformatf("%0d capture_start pulses for one capture", capture_starts));
 
     read_register(REG_OVERFLOW, data);
     read_register(REG_REQUANT_FLAGS, status_word);

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/proto/mutants
+out=${MUTANT_BUILD:-$root/build/proto/mutants}
 cd "$root"
 
 failures=0
@@ -51,6 +51,16 @@ mutant round_trip tb_host_bridge capraia_host_bridge.sv \
   "localparam int ROUND_TRIP = 3;" "localparam int ROUND_TRIP = 2;"
 mutant slip_check tb_receiver_l1 capraia_receiver.sv \
   "if (epoch_seen && (cycles_since_epoch" "if (1'b0 && (cycles_since_epoch"
+mutant timeout_length tb_host_bridge capraia_host_bridge.sv \
+  "idle_cycles == 17'(REQUEST_TIMEOUT - 1)" "idle_cycles == 17'(REQUEST_TIMEOUT - 2)"
+mutant timeout_command tb_host_bridge capraia_host_bridge.sv \
+  "parse_state == PARSE_COMMAND ? 8'h00 : command" "command"
+mutant dump_aborted tb_host_bridge capraia_host_bridge.sv \
+  "dump_status <= STATUS_ABORTED;" "dump_status <= STATUS_OK;"
+mutant dump_request_again tb_host_bridge capraia_host_bridge.sv \
+  "else if (dump_request_ready)" "else if (1'b0)"
+mutant sdram_clock_phase tb_top_smoke capraia_top.sv \
+  ".D0   (1'b1)," ".D0   (1'b0),"
 
 # Pin plan: a stale constraint file and a port without a pin
 for case in stale unplaced; do

@@ -15,7 +15,7 @@ if ! command -v verilator >/dev/null; then
   exit 1
 fi
 
-common=($proto/lint.vlt tb/proto/lint.vlt rtl/engine/capraia_pkg.sv
+common=($proto/lint.vlt $proto/trace/lint.vlt tb/proto/lint.vlt rtl/engine/capraia_pkg.sv
         rtl/wrap/fpga/capraia_reset_sync.sv rtl/wrap/fpga/capraia_sync2.sv
         rtl/wrap/fpga/capraia_clock_divider.sv tb/models/ecp5_models.sv)
 
@@ -25,7 +25,9 @@ sources[tb_epoch_counter]="$proto/capraia_epoch_counter.sv $proto/capraia_pll_en
 sources[tb_host_bridge]="$proto/capraia_usb_io.sv $proto/capraia_host_bridge.sv tb/proto/stubs/capraia_engine.sv tb/models/ft232h_model.sv"
 sources[tb_receiver_l1]="$proto/capraia_epoch_counter.sv $proto/capraia_pll_engine.sv $proto/capraia_receiver.sv $proto/capraia_speed_bridge.sv tb/models/fe_model.sv"
 sources[tb_receiver_l2]="${sources[tb_receiver_l1]}"
-sources[tb_top_smoke]="$(grep -v capraia_pkg.sv rtl/proto/files.f | grep -v wrap/ | sed "s|^rtl/proto|$proto|" | tr '\n' ' ') tb/proto/stubs/capraia_engine.sv tb/models/fe_model.sv tb/models/ft232h_model.sv"
+top_files=$(python3 flow/sources.py --tool verilator rtl/proto/files.f | tr ' ' '\n' | grep -v -e capraia_pkg.sv -e wrap/ \
+            | sed "s|^rtl/proto|$proto|" | tr '\n' ' ')
+sources[tb_top_smoke]="$top_files tb/proto/stubs/capraia_engine.sv tb/models/fe_model.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv"
 
 declare -A top parameters
 top[tb_speed_bridge]=tb_speed_bridge

@@ -27,7 +27,7 @@ python3 scripts/pinplan.py --check
 
 echo "synth_check: yosys"
 # The engine file list brings its own package
-sources=$(grep -v capraia_pkg.sv rtl/proto/files.f | tr '\n' ' ')
+sources=$(python3 flow/sources.py rtl/proto/files.f | tr ' ' '\n' | grep -v capraia_pkg.sv | tr '\n' ' ')
 [ "${1:-stub}" = engine ] || sources="rtl/engine/capraia_pkg.sv $sources"
 yosys -q -l "$out/yosys.log" -p "read_slang -v $cells $sources \
   rtl/wrap/fpga/capraia_clock_divider.sv rtl/wrap/fpga/capraia_clock_gate.sv \

@@ -9,6 +9,13 @@ module tb_host_bridge
 
   localparam real ENGINE_PERIOD = 1000.0 / 54.0;
 
+  // Cycles from the time-out to the answer's first write strobe at the pin:
+  // two through the input register to byte_valid, one to load the answer,
+  // one into the transmitter, four to turn the bus round and one through the
+  // output register. The figure was read from a run and is checked exactly,
+  // so a time-out one cycle off fails.
+  localparam longint TIMEOUT_LATENCY = 9;
+
   logic clk_engine = 1'b0;
   always #(ENGINE_PERIOD / 2.0) clk_engine = ~clk_engine;
 
@@ -76,6 +83,16 @@ module tb_host_bridge
   logic        reg_acknowledge;
   logic [31:0] reg_read_data;
   logic [7:0]  reg_status;
+  logic        dump_request_valid;
+  logic        dump_request_ready;
+  logic [23:0] dump_address;
+  logic [24:0] dump_length;
+  logic        dump_response_valid;
+  logic        dump_response_accepted;
+  logic        dump_busy;
+  logic        dump_valid;
+  logic [31:0] dump_data;
+  logic        dump_take;
 
   capraia_usb_io u_usb_io (
     .clk_usb    (usb_clkout),
@@ -109,6 +126,79 @@ module tb_host_bridge
     .*
   );
 
+  // Trace dump port stand-in. The word at address a is dump_pattern(a). A
+  // dump can be refused, cut short as by a clk_sdram reset, or its request
+  // dropped once as by a clk_sdram reset during the handshake.
+  function automatic logic [31:0] dump_pattern(input logic [23:0] address);
+    return {address[7:0] ^ 8'h5C, address};
+  endfunction
+
+  bit          dump_refuse = 1'b0;
+  bit          dump_drop_request = 1'b0;
+  int          dump_cut_after = -1;
+  int          dump_gap_percent = 0;
+  int          dump_requests = 0;
+  bit          port_asked;
+  int          port_wait;
+  logic [23:0] port_next;
+  logic [24:0] port_left;
+  int          port_sent;
+  bit          word_ready;
+
+  assign dump_request_ready = usb_reset_n && !port_asked && !dump_busy && port_wait == 0;
+  assign dump_valid = dump_busy && port_left != '0 && word_ready;
+  assign dump_data = dump_valid ? dump_pattern(port_next) : 32'hxxxx_xxxx;
+
+  always @(posedge usb_clkout or negedge usb_reset_n) begin
+    if (!usb_reset_n) begin
+      dump_response_valid <= 1'b0;
+      dump_response_accepted <= 1'b0;
+      dump_busy <= 1'b0;
+      port_asked <= 1'b0;
+      port_wait <= 0;
+      port_left <= '0;
+      port_sent <= 0;
+      word_ready <= 1'b0;
+    end else begin
+      dump_response_valid <= 1'b0;
+      word_ready <= $urandom_range(99) >= dump_gap_percent;
+      if (port_wait > 0)
+        port_wait <= port_wait - 1;
+
+      if (dump_request_valid && dump_request_ready) begin
+        dump_requests++;
+        if (dump_drop_request) begin
+          dump_drop_request = 1'b0;
+          port_wait <= 40;
+        end else begin
+          port_asked <= 1'b1;
+          port_wait <= 8;
+          port_next <= dump_address;
+          port_left <= dump_length;
+          port_sent <= 0;
+        end
+      end else if (port_asked && port_wait == 0) begin
+        port_asked <= 1'b0;
+        dump_response_valid <= 1'b1;
+        dump_response_accepted <= !dump_refuse;
+        dump_busy <= !dump_refuse && port_left != '0;
+      end
+
+      if (dump_take) begin
+        if (!dump_valid)
+          fail("dump_take without a dump word");
+        port_next <= port_next + 24'd1;
+        port_left <= port_left - 25'd1;
+        port_sent <= port_sent + 1;
+        if (port_left == 25'd1)
+          dump_busy <= 1'b0;
+      end else if (dump_busy && port_sent == dump_cut_after) begin
+        dump_busy <= 1'b0;
+        dump_cut_after = -1;
+      end
+    end
+  end
+
   // Register stub: the engine stand-in
   logic [1:0] unused_running;
   logic [1:0] unused_retrain;
@@ -117,6 +207,11 @@ module tb_host_bridge
   logic       unused_soft_reset;
   logic [3:0] unused_leds;
   logic       unused_trigger;
+  logic        unused_select;
+  logic        unused_write;
+  logic [3:0]  unused_address;
+  logic [31:0] unused_write_data;
+  logic        unused_capture_start;
 
   capraia_engine u_engine (
     .clk                  (clk_engine),
@@ -149,6 +244,13 @@ module tb_host_bridge
     .reg_acknowledge      (reg_acknowledge),
     .reg_read_data        (reg_read_data),
     .reg_status           (reg_status),
+    .external_select      (unused_select),
+    .external_write       (unused_write),
+    .external_address     (unused_address),
+    .external_write_data  (unused_write_data),
+    .external_read_data   (32'h0),
+    .external_error       (1'b1),
+    .capture_start        (unused_capture_start),
     .soft_reset           (unused_soft_reset),
     .status_leds          (unused_leds),
     .trigger              (unused_trigger)
@@ -170,6 +272,20 @@ module tb_host_bridge
     acknowledge_previous <= reg_acknowledge;
     if (reg_acknowledge && !acknowledge_previous)
       accesses++;
+  end
+
+  // Clock cycles at the pins: the last byte the FT232H handed over and the
+  // first write strobe after it
+  longint usb_cycle = 0;
+  longint last_byte_cycle = 0;
+  longint first_write_cycle = 0;
+
+  always @(posedge usb_clkout) begin
+    usb_cycle <= usb_cycle + 1;
+    if (usb_rd_n === 1'b0 && usb_oe_n === 1'b0 && usb_rxf_n === 1'b0)
+      last_byte_cycle <= usb_cycle;
+    if (usb_wr_n === 1'b0 && first_write_cycle <= last_byte_cycle)
+      first_write_cycle <= usb_cycle;
   end
 
   // No strobe may be active while the bridge is in reset
@@ -217,9 +333,13 @@ module tb_host_bridge
 
   // Expect a raw response after raw request bytes
   task automatic check_raw(logic [7:0] request [$], logic [7:0] expected [$], string what);
+    u_ft232h.send_bytes(request);
+    check_response(expected, what);
+  endtask
+
+  task automatic check_response(logic [7:0] expected [$], string what);
     logic [7:0] value;
     logic       ok;
-    u_ft232h.send_bytes(request);
     foreach (expected[index]) begin
       u_ft232h.receive_byte(value, 100000, ok);
       if (!ok || value !== expected[index]) begin
@@ -230,6 +350,59 @@ module tb_host_bridge
     end
     responses++;
     $display("%t  ok    %s", $realtime, what);
+  endtask
+
+  // TRACE_DUMP with its two status bytes; cut is the number of words the
+  // port delivers before it ends the dump early, or -1
+  task automatic check_dump(logic [31:0] start, logic [31:0] length, logic [7:0] first_status, int cut,
+                            string what, output realtime first_byte, output realtime last_byte);
+    logic [7:0]  value;
+    logic        ok;
+    logic [31:0] word;
+    logic [7:0]  final_status;
+    int          wrong = 0;
+    u_ft232h.send_bytes('{8'hA5, 8'h04, start[7:0], start[15:8], start[23:16], start[31:24],
+                          length[7:0], length[15:8], length[23:16], length[31:24]});
+    u_ft232h.receive_byte(value, 100000, ok);
+    if (!ok || value !== 8'h5A) begin
+      fail($sformatf("%s: sync %02h (ok %b)", what, value, ok));
+      return;
+    end
+    u_ft232h.receive_byte(value, 100000, ok);
+    if (!ok || value !== 8'h04) begin
+      fail($sformatf("%s: command %02h (ok %b)", what, value, ok));
+      return;
+    end
+    u_ft232h.receive_byte(value, 100000, ok);
+    if (!ok || value !== first_status) begin
+      fail($sformatf("%s: first status %02h (ok %b), expected %02h", what, value, ok, first_status));
+      return;
+    end
+    responses++;
+    if (first_status != STATUS_OK) begin
+      $display("%t  ok    %s", $realtime, what);
+      return;
+    end
+    for (int index = 0; index < int'(length); index++) begin
+      for (int part = 0; part < 4; part++) begin
+        u_ft232h.receive_byte(value, 100000, ok);
+        if (!ok) begin
+          fail($sformatf("%s: word %0d missing", what, index));
+          return;
+        end
+        if (index == 0 && part == 0)
+          first_byte = $realtime;
+        word[8 * part +: 8] = value;
+      end
+      if (word !== ((cut < 0 || index < cut) ? dump_pattern(24'(start + 32'(index))) : 32'h0))
+        wrong++;
+    end
+    last_byte = $realtime;
+    u_ft232h.receive_byte(final_status, 100000, ok);
+    if (!ok || final_status !== ((cut >= 0 && cut < int'(length)) ? STATUS_ABORTED : STATUS_OK) || wrong != 0)
+      fail($sformatf("%s: %0d wrong words, final status %02h (ok %b)", what, wrong, final_status, ok));
+    else
+      $display("%t  ok    %s", $realtime, what);
   endtask
 
   task automatic sequence_basic(string label);
@@ -265,8 +438,77 @@ module tb_host_bridge
     check_raw('{8'h00, 8'hFF, 8'h13, 8'hA5, 8'h02, 8'h01, 8'h00},
               '{8'h5A, 8'h02, STATUS_OK, 8'h00, 8'h00, 8'h01, 8'h00},
               "bytes before the sync byte discarded");
-    check_raw('{8'hA5, 8'h04, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10, 8'h00, 8'h00, 8'h00},
-              '{8'h5A, 8'h04, STATUS_UNSUPPORTED}, "TRACE_DUMP answered 04");
+    check_raw('{8'hA5, 8'h02, 8'hA5, 8'h00}, '{8'h5A, 8'h02, STATUS_ADDRESS, 8'h00, 8'h00, 8'h00, 8'h00},
+              "sync byte inside a request taken as its address");
+
+    // Trace dumps
+    begin
+      realtime first_byte;
+      realtime last_byte;
+      realtime repeat_start;
+      int      requests_before;
+
+      check_dump(32'h0000_0000, 32'd0, STATUS_OK, -1, "TRACE_DUMP of zero words", first_byte, last_byte);
+      check_dump(32'hFFFF_FFFC, 32'd10, STATUS_OK, -1, "TRACE_DUMP of 10 words, start taken modulo 2^24",
+                 first_byte, last_byte);
+      check_dump(32'h0000_0100, 32'h0100_0001, STATUS_ADDRESS, -1, "TRACE_DUMP of 16,777,217 words answered ADDRESS",
+                 first_byte, last_byte);
+      dump_refuse = 1'b1;
+      check_dump(32'h0000_0100, 32'h0100_0000, STATUS_BUSY, -1, "TRACE_DUMP of 16,777,216 words refused with BUSY",
+                 first_byte, last_byte);
+      dump_refuse = 1'b0;
+      dump_gap_percent = 40;
+      dump_cut_after = 7;
+      check_dump(32'h0012_3400, 32'd20, STATUS_OK, 7, "TRACE_DUMP cut after 7 of 20 words, rest zero, ABORTED",
+                 first_byte, last_byte);
+      dump_cut_after = 0;
+      check_dump(32'h0012_3400, 32'd3, STATUS_OK, 0, "TRACE_DUMP cut before its first word", first_byte, last_byte);
+      requests_before = dump_requests;
+      dump_drop_request = 1'b1;
+      check_dump(32'h0000_7000, 32'd5, STATUS_OK, -1, "TRACE_DUMP request dropped once, asked again",
+                 first_byte, last_byte);
+      if (dump_requests != requests_before + 2)
+        fail($sformatf("%0d dump requests for one dropped and one answered", dump_requests - requests_before));
+      dump_gap_percent = 0;
+
+      // Throughput of a dump and of READ_REPEAT over the same link
+      check_dump(32'h0040_0000, 32'd4000, STATUS_OK, -1, "TRACE_DUMP of 4,000 words", first_byte, last_byte);
+      $display("%t  ok    dump rate %.3f M words/s (%.2f clk_usb cycles per byte)", $realtime,
+               3999.0 / (last_byte - first_byte) * 1.0e3,
+               (last_byte - first_byte) / 15999.0 / u_ft232h.CLOCK_PERIOD_NS);
+      check_write(REG_SCRATCH, 32'h0F0F_F0F0, STATUS_OK);
+      repeat_start = $realtime;
+      check_repeat(REG_SCRATCH, 1000, 32'h0F0F_F0F0, STATUS_OK);
+      $display("%t  ok    READ_REPEAT rate %.3f M words/s", $realtime, 1000.0 / ($realtime - repeat_start) * 1.0e3);
+    end
+
+    // Request time-out, with a byte that comes just in time first
+    begin
+      logic [7:0] value;
+      logic       ok;
+      u_ft232h.send_bytes('{8'hA5, 8'h02});
+      #(65000 * u_ft232h.CLOCK_PERIOD_NS * 1ns);
+      check_raw('{8'h09, 8'h00}, '{8'h5A, 8'h02, STATUS_OK, 8'hF0, 8'hF0, 8'h0F, 8'h0F},
+                "READ with a gap of 65,000 cycles before its address served");
+
+      u_ft232h.send_bytes('{8'hA5, 8'h02, 8'h09});
+      u_ft232h.receive_byte(value, 65000, ok);
+      if (ok)
+        fail($sformatf("byte %02h before the time-out", value));
+      check_response('{8'h5A, 8'h02, STATUS_TIMEOUT}, "READ missing its last byte answered 5A 02 06");
+
+      // Measure the time-out at the pins
+      $display("%t  ok    first answer byte strobed %0d clk_usb cycles after the last request byte", $realtime,
+               first_write_cycle - last_byte_cycle);
+      if (first_write_cycle - last_byte_cycle != 64'd65536 + TIMEOUT_LATENCY)
+        fail($sformatf("time-out answer %0d cycles after the last byte, expected %0d",
+                       first_write_cycle - last_byte_cycle, 64'd65536 + TIMEOUT_LATENCY));
+
+      u_ft232h.send_bytes('{8'hA5});
+      check_response('{8'h5A, 8'h00, STATUS_TIMEOUT}, "sync byte alone answered 5A 00 06");
+      check_read(REG_SCRATCH, 32'h0F0F_F0F0, STATUS_OK);
+      $display("%t  ok    request after a time-out served", $realtime);
+    end
 
     u_ft232h.stall_percent = 30;
     sequence_basic("with RXF# and TXE# stalls");

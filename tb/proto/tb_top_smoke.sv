@@ -86,7 +86,7 @@ module tb_top_smoke
     .siwu_n (usb_siwu_n)
   );
 
-  // SDRAM pins are only watched
+  // SDRAM
   logic [3:0]  led;
   logic        trigger_out;
   logic        sdram_clk;
@@ -105,6 +105,19 @@ module tb_top_smoke
     .*
   );
 
+  sdram_model u_sdram (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
+
   int errors = 0;
 
   task automatic fail(string message);
@@ -119,19 +132,22 @@ module tb_top_smoke
       fail($sformatf("READ %03h status %02h", address, status));
   endtask
 
-  // Count SDRAM clock edges and triggers, and watch the idle pins
+  task automatic write(logic [11:0] address, logic [31:0] value);
+    logic [7:0] status;
+    u_ft232h.write_register({4'h0, address}, value, status);
+    if (status !== STATUS_OK)
+      fail($sformatf("WRITE %03h status %02h", address, status));
+  endtask
+
+  // Count SDRAM clock edges and triggers
   int sdram_clock_edges = 0;
   int triggers = 0;
 
   always @(posedge trigger_out)
     triggers++;
 
-  always @(posedge sdram_clk) begin
+  always @(posedge sdram_clk)
     sdram_clock_edges++;
-    if (sdram_cke !== 1'b0 || sdram_cs_n !== 1'b1 || sdram_dqm !== 4'hF || sdram_ras_n !== 1'b1
-        || sdram_cas_n !== 1'b1 || sdram_we_n !== 1'b1 || sdram_ba !== 2'b00 || sdram_a !== 13'h0)
-      fail("SDRAM pins not idle");
-  end
 
   initial begin
     logic [31:0] value;
@@ -196,6 +212,52 @@ module tb_top_smoke
       fail($sformatf("%0d trigger pulses after training", triggers));
     if (sdram_clock_edges < 1000)
       fail("SDRAM clock not running");
+
+    // Record a short trace through the register window and dump its end
+    read(REG_EXTERNAL_BASE + 12'h1, value);
+    if (!value[16])
+      fail($sformatf("SDRAM not set up, TRACE_STATUS %08h", value));
+    write(REG_EXTERNAL_BASE + 12'h3, 32'd256);
+    write(REG_EXTERNAL_BASE + 12'h0, 32'd1);
+    #(50us);
+    write(REG_EXTERNAL_BASE + 12'h0, 32'd2);
+    waited = 0;
+    do begin
+      #(10us);
+      read(REG_EXTERNAL_BASE + 12'h1, value);
+      waited++;
+    end while (value[2:0] != 3'd5 && waited < 20);
+    if (value[2:0] != 3'd5)
+      fail($sformatf("trace did not stop, TRACE_STATUS %08h", value));
+    else
+      $display("%t  ok    trace recorded and stopped, TRACE_STATUS %08h", $realtime, value);
+    begin
+      logic [31:0] stop;
+      logic [7:0]  status;
+      logic [31:0] word;
+      logic        ok;
+      int          differ;
+      read(REG_EXTERNAL_BASE + 12'h4, stop);
+      u_ft232h.trace_dump(stop - 32'd8, 32'd8, status);
+      if (status !== STATUS_OK)
+        fail($sformatf("TRACE_DUMP status %02h", status));
+      differ = 0;
+      for (int index = 0; index < 8; index++) begin
+        automatic int address = int'(stop) - 8 + index;
+        u_ft232h.take_word("dump word", word, ok);
+        if (!ok || word !== u_sdram.peek((address >> 9) & 3, address >> 11, address & 511))
+          differ++;
+        if (index == 6 && (word[31:28] != 4'hE || word[27:26] != 2'd3 || word[24] != 1'b0))
+          fail($sformatf("no L1 stop header before TRACE_STOP_L1, word %08h", word));
+      end
+      u_ft232h.take_byte("dump status", status, ok);
+      if (differ != 0 || status !== STATUS_OK)
+        fail($sformatf("dump: %0d words differ from the SDRAM, final status %02h", differ, status));
+      else
+        $display("%t  ok    8 words dumped over USB match the SDRAM", $realtime);
+    end
+    if (u_sdram.error_count != 0)
+      fail($sformatf("%0d SDRAM timing errors", u_sdram.error_count));
     if (u_ft232h.error_count != 0)
       fail($sformatf("%0d FT232H protocol errors", u_ft232h.error_count));
     $display("tb_top_smoke: %0d errors", errors);

@@ -18,6 +18,7 @@ module tb_snap #(
   logic [1:0][13:0]  write_im;
   logic [27:0][3:0]  gain;
   logic [27:0]       requant_overflow;
+  logic [27:0][13:0] clip_count;
   logic              read_enable;
   logic [4:0]        read_slot;
   logic [12:0]       read_address;
@@ -189,6 +190,40 @@ module tb_snap #(
     $display("tb_snap: round %0d written", round);
   endtask
 
+  // Convergent rounding by the gain, then the 4-bit range
+  function automatic bit part_clips(input int value, input int shift);
+    int quotient;
+    int remainder;
+    quotient = value >>> shift;
+    if (shift > 0) begin
+      remainder = value - (quotient <<< shift);
+      if (remainder > (1 << (shift - 1)) || (remainder == (1 << (shift - 1)) && quotient[0]))
+        quotient++;
+    end
+    return quotient > 7 || quotient < -8;
+  endfunction
+
+  // Each written slot's clip count covers exactly the parts of this round
+  task automatic check_clip_counts(input int round);
+    for (int s = 0; s < SLOTS; s++) begin
+      int expected;
+      if (slot_count[s] == 0)
+        continue;
+      expected = 0;
+      for (int a = 0; a < slot_count[s]; a++) begin
+        int row;
+        row = slot_first[s] + a;
+        expected += int'(part_clips(row_re[row], row_gain[row])) + int'(part_clips(row_im[row], row_gain[row]));
+      end
+      if (int'(clip_count[s]) != expected) begin
+        errors++;
+        if (errors <= 10)
+          $display("tb_snap: round %0d slot %0d clip count %0d, expected %0d", round, s, clip_count[s], expected);
+      end
+    end
+    $display("tb_snap: round %0d clip counts checked", round);
+  endtask
+
   task automatic read(input logic [4:0] s, input int address);
     read_enable = 1'b1;
     read_slot = s;
@@ -259,6 +294,7 @@ module tb_snap #(
       write_round(round);
       repeat (4) @(posedge clk);
       #1;
+      check_clip_counts(round);
       read_round(round, round % 2 == 1);
     end
 

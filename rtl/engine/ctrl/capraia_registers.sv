@@ -39,6 +39,7 @@ module capraia_registers
   input  logic [10:0]           head_phase,
   input  logic [5:0]            head_bin,
   input  logic [47:0]           head_noise,
+  input  logic [27:0][13:0]     clip_count,
 
   // Flag events, clk domain pulses
   input  logic [1:0][5:0]       band_events,
@@ -78,7 +79,15 @@ module capraia_registers
   output logic                  snap_read_enable,
   output logic [4:0]            snap_read_slot,
   output logic [12:0]           snap_read_address,
-  input  logic [7:0]            snap_read_data
+  input  logic [7:0]            snap_read_data,
+
+  // External register window, clk domain
+  output logic                  external_select,
+  output logic                  external_write,
+  output logic [3:0]            external_address,
+  output logic [31:0]           external_write_data,
+  input  logic [31:0]           external_read_data,
+  input  logic                  external_error
 );
 
   typedef enum logic [2:0] {
@@ -86,7 +95,8 @@ module capraia_registers
     COMMAND_CONTROL,
     COMMAND_POP,
     COMMAND_ALIGN,
-    COMMAND_SNAPSHOT
+    COMMAND_SNAPSHOT,
+    COMMAND_EXTERNAL
   } command_t;
 
   typedef enum logic [1:0] {
@@ -99,13 +109,13 @@ module capraia_registers
   typedef enum logic [1:0] {
     EXECUTE_IDLE,
     EXECUTE_ANSWER,
-    EXECUTE_SNAPSHOT
+    EXECUTE_SNAPSHOT,
+    EXECUTE_EXTERNAL
   } execute_state_t;
 
   // cfg domain state
   access_state_t  access_state;
   logic [31:0]    scratch;
-  logic [31:0]    trace_control;
   logic [2:0]     epoch_align;
   logic [12:0]    snap_address;
   logic [4:0]     snap_slot;
@@ -115,6 +125,8 @@ module capraia_registers
   logic           command_toggle;
   command_t       command_code;
   logic [31:0]    command_data;
+  logic           command_write;
+  logic [3:0]     command_address;
   logic           soft_reset_pending;
   logic           soft_reset_toggle;
 
@@ -150,6 +162,51 @@ module capraia_registers
   assign overflow_events_set = overflow_events | overflow_events_held;
   assign requant_events_set  = requant_events | requant_events_held;
 
+  // Register the status words in clk, so that no path runs from the bridges
+  // or the result queue RAM through the read multiplexer. A read therefore
+  // shows the status of one engine cycle earlier.
+  logic [31:0]      status_word;
+  logic [15:0]      epoch_word;
+  logic [31:0]      restart_word;
+  logic [1:0][31:0] link_word;
+  logic [1:0][31:0] link_counts_word;
+  logic [15:0]      capture_epoch_word;
+  logic [5:0]       result_count_word;
+  logic [31:0]      result_head_word;
+  logic [25:0]      result_peak_word;
+  logic [31:0]      result_position_word;
+  logic [47:0]      result_noise_word;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_word          <= '0;
+      epoch_word           <= '0;
+      restart_word         <= '0;
+      link_word            <= '0;
+      link_counts_word     <= '0;
+      capture_epoch_word   <= '0;
+      result_count_word    <= '0;
+      result_head_word     <= '0;
+      result_peak_word     <= '0;
+      result_position_word <= '0;
+      result_noise_word    <= '0;
+    end else begin
+      status_word          <= {capture_epoch, 4'd0, ~link_clock_lost, link_trained, result_count != '0,
+                               scheduler_state, band_state[1], band_state[0]};
+      epoch_word           <= epoch_number;
+      restart_word         <= {restart_epoch[1], restart_epoch[0]};
+      link_word            <= link_status;
+      link_counts_word[0]  <= {slip_count[0], clock_loss_count[0]};
+      link_counts_word[1]  <= {slip_count[1], clock_loss_count[1]};
+      capture_epoch_word   <= capture_epoch;
+      result_count_word    <= result_count;
+      result_head_word     <= {head_epoch, 3'd0, head_flags, 3'd0, head_slot};
+      result_peak_word     <= head_peak;
+      result_position_word <= {10'd0, head_bin, 5'd0, head_phase};
+      result_noise_word    <= head_noise;
+    end
+  end
+
   // Decode the address
   logic        address_known;
   logic        address_writable;
@@ -161,11 +218,15 @@ module capraia_registers
   logic [11:0] bin_offset;
   logic        in_slot_space;
   logic        in_bin_space;
+  logic        in_clip_space;
+  logic        in_external;
 
   assign slot_offset   = reg_address - REG_SLOT_BASE;
   assign bin_offset    = reg_address - REG_BIN_MAP_BASE;
   assign in_slot_space = reg_address >= REG_SLOT_BASE && slot_offset < 12'(4 * SLOTS);
   assign in_bin_space  = reg_address >= REG_BIN_MAP_BASE && bin_offset < 12'(SLOTS);
+  assign in_clip_space = reg_address[11:5] == REG_CLIP_COUNT_BASE[11:5] && reg_address[4:0] < 5'(SLOTS);
+  assign in_external   = reg_address[11:4] == REG_EXTERNAL_BASE[11:4];
   assign slot_index    = in_slot_space ? slot_offset[6:2] : bin_offset[4:0];
 
   always_comb begin
@@ -182,11 +243,9 @@ module capraia_registers
         address_command = 1'b1;
         address_command_code = COMMAND_CONTROL;
       end
-      REG_STATUS:          read_value = {capture_epoch, 4'd0, ~link_clock_lost, link_trained,
-                                         result_count != '0, scheduler_state,
-                                         band_state[1], band_state[0]};
-      REG_EPOCH:           read_value = {16'd0, epoch_number};
-      REG_RESTART_EPOCH:   read_value = {restart_epoch[1], restart_epoch[0]};
+      REG_STATUS:          read_value = status_word;
+      REG_EPOCH:           read_value = {16'd0, epoch_word};
+      REG_RESTART_EPOCH:   read_value = restart_word;
       REG_EVENTS: begin
         address_writable = 1'b1;
         read_value = {16'd0, 2'd0, events[1], 2'd0, events[0]};
@@ -243,21 +302,21 @@ module capraia_registers
         address_writable = 1'b1;
         read_value = {20'd0, sched_inv};
       end
-      REG_CAPTURE_EPOCH:   read_value = {16'd0, capture_epoch};
-      REG_RESULT_COUNT:    read_value = {26'd0, result_count};
-      REG_RESULT_HEAD:     read_value = {head_epoch, 3'd0, head_flags, 3'd0, head_slot};
-      REG_RESULT_PEAK:     read_value = {6'd0, head_peak};
-      REG_RESULT_POSITION: read_value = {10'd0, head_bin, 5'd0, head_phase};
-      REG_RESULT_NOISE_LO: read_value = head_noise[31:0];
-      REG_RESULT_NOISE_HI: read_value = {16'd0, head_noise[47:32]};
+      REG_CAPTURE_EPOCH:   read_value = {16'd0, capture_epoch_word};
+      REG_RESULT_COUNT:    read_value = {26'd0, result_count_word};
+      REG_RESULT_HEAD:     read_value = result_head_word;
+      REG_RESULT_PEAK:     read_value = {6'd0, result_peak_word};
+      REG_RESULT_POSITION: read_value = result_position_word;
+      REG_RESULT_NOISE_LO: read_value = result_noise_word[31:0];
+      REG_RESULT_NOISE_HI: read_value = {16'd0, result_noise_word[47:32]};
       REG_RESULT_POP: begin
         address_command = 1'b1;
         address_command_code = COMMAND_POP;
       end
-      REG_LINK_L1:         read_value = link_status[0];
-      REG_LINK_COUNTS_L1:  read_value = {slip_count[0], clock_loss_count[0]};
-      REG_LINK_L2:         read_value = link_status[1];
-      REG_LINK_COUNTS_L2:  read_value = {slip_count[1], clock_loss_count[1]};
+      REG_LINK_L1:         read_value = link_word[0];
+      REG_LINK_COUNTS_L1:  read_value = link_counts_word[0];
+      REG_LINK_L2:         read_value = link_word[1];
+      REG_LINK_COUNTS_L2:  read_value = link_counts_word[1];
       REG_EPOCH_ALIGN: begin
         address_command = 1'b1;
         address_command_code = COMMAND_ALIGN;
@@ -270,16 +329,17 @@ module capraia_registers
       REG_SNAP_DATA: begin
         address_command_code = COMMAND_SNAPSHOT;
       end
-      REG_TRACE_CONTROL: begin
-        address_writable = 1'b1;
-        read_value = trace_control;
-      end
-      REG_TRACE_STATUS:    read_value = '0;
       default:
-        if (in_slot_space || in_bin_space)
+        if (in_slot_space || in_bin_space) begin
           address_writable = 1'b1;
-        else
+        end else if (in_clip_space) begin
+          read_value = {18'd0, clip_count[reg_address[4:0]]};
+        end else if (in_external) begin
+          address_writable     = 1'b1;
+          address_command_code = COMMAND_EXTERNAL;
+        end else begin
           address_known = 1'b0;
+        end
     endcase
   end
 
@@ -355,16 +415,21 @@ module capraia_registers
       command_toggle     <= 1'b0;
       command_code       <= COMMAND_CONTROL;
       command_data       <= '0;
+      command_write      <= 1'b0;
+      command_address    <= '0;
       soft_reset_pending <= 1'b0;
       soft_reset_toggle  <= 1'b0;
     end else if (cfg_enable) begin
       unique case (access_state)
         ACCESS_IDLE:
           if (reg_request) begin
-            if (address_known && ((reg_write && address_command) || (!reg_write && reg_address == REG_SNAP_DATA))) begin
-              command_toggle <= ~command_toggle;
-              command_code   <= address_command_code;
-              command_data   <= reg_write_data;
+            if (address_known && ((reg_write && address_command) || in_external ||
+                                  (!reg_write && reg_address == REG_SNAP_DATA))) begin
+              command_toggle  <= ~command_toggle;
+              command_code    <= address_command_code;
+              command_data    <= reg_write_data;
+              command_write   <= reg_write;
+              command_address <= reg_address[3:0];
               if (reg_write && reg_address == REG_CONTROL && reg_write_data[CONTROL_SOFT_RESET])
                 soft_reset_pending <= 1'b1;
               access_state   <= ACCESS_WAIT;
@@ -416,7 +481,6 @@ module capraia_registers
   always_ff @(posedge cfg_clk or negedge reset_n) begin
     if (!reset_n) begin
       scratch       <= '0;
-      trace_control <= '0;
       epoch_align   <= '0;
       snap_address  <= '0;
       snap_slot     <= '0;
@@ -438,7 +502,6 @@ module capraia_registers
       if (write_now) begin
         unique case (reg_address)
           REG_SCRATCH:       scratch       <= reg_write_data;
-          REG_TRACE_CONTROL: trace_control <= reg_write_data;
           REG_SLOT_MASK:     slot_mask     <= reg_write_data[27:0];
           REG_NUM_BINS:      num_bins      <= reg_write_data[5:0];
           REG_DOPPLER_FIRST: doppler_first <= reg_write_data;
@@ -528,6 +591,10 @@ module capraia_registers
       epoch_align_cycles    <= '0;
       soft_reset            <= 1'b0;
       soft_reset_seen       <= 1'b0;
+      external_select       <= 1'b0;
+      external_write        <= 1'b0;
+      external_address      <= '0;
+      external_write_data   <= '0;
       issue_index           <= '0;
       issue_busy            <= 1'b0;
       tag_valid             <= '0;
@@ -541,6 +608,7 @@ module capraia_registers
       restart_request     <= '0;
       retrain_request     <= '0;
       epoch_align_request <= 1'b0;
+      external_select     <= 1'b0;
       soft_reset          <= soft_reset_toggle != soft_reset_seen;
       soft_reset_seen     <= soft_reset_toggle;
 
@@ -568,6 +636,13 @@ module capraia_registers
                 epoch_align_cycles  <= command_data[2:0];
                 execute_state       <= EXECUTE_ANSWER;
               end
+              COMMAND_EXTERNAL: begin
+                external_select     <= 1'b1;
+                external_write      <= command_write;
+                external_address    <= command_address;
+                external_write_data <= command_data;
+                execute_state       <= EXECUTE_EXTERNAL;
+              end
               default:
                 if (!scheduler_idle) begin
                   response_status <= STATUS_BUSY;
@@ -585,6 +660,14 @@ module capraia_registers
         EXECUTE_ANSWER: begin
           response_status <= command_code == COMMAND_CAPTURE ? capture_status : STATUS_OK;
           response_data   <= '0;
+          response_toggle <= command_toggle;
+          execute_state   <= EXECUTE_IDLE;
+        end
+
+        // Take the window's answer in the one cycle of external_select
+        EXECUTE_EXTERNAL: begin
+          response_status <= external_error ? STATUS_ADDRESS : STATUS_OK;
+          response_data   <= (external_write || external_error) ? 32'd0 : external_read_data;
           response_toggle <= command_toggle;
           execute_state   <= EXECUTE_IDLE;
         end

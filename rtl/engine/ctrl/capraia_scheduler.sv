@@ -38,6 +38,8 @@ module capraia_scheduler
   input  logic [27:0]           requant_overflow,
   output logic [27:0][3:0]      capture_gain,
   output logic [1:0]            event_capture_invalid,
+  input  logic                  snapshot_write,
+  output logic                  capture_start,
 
   // Correlator
   output logic                  correlator_start,
@@ -265,6 +267,22 @@ module capraia_scheduler
       capture_requant <= requant_overflow;
     else if (state == SCHEDULER_WAIT || state == SCHEDULER_CAPTURE)
       capture_requant <= capture_requant | requant_overflow;
+  end
+
+  // Mark the first snapshot write after each arm
+  logic capture_pending;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_pending <= 1'b0;
+      capture_start   <= 1'b0;
+    end else begin
+      capture_start <= capture_pending && snapshot_write;
+      if (capture_arm != '0)
+        capture_pending <= 1'b1;
+      else if (capture_abort != '0 || snapshot_write)
+        capture_pending <= 1'b0;
+    end
   end
 
   // Result queue

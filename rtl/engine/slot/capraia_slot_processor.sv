@@ -4,7 +4,7 @@
 
 module capraia_slot_processor #(
   parameter int    BAND = 0,
-  parameter string NCO_FILE = {`CAPRAIA_GEN_DIR, "/slot_nco.mem"}
+  parameter        NCO_FILE = {`CAPRAIA_GEN_DIR, "/slot_nco.mem"}
 ) (
   input  logic                clk,
   input  logic                clk_enable,

@@ -12,6 +12,7 @@ module capraia_snapshot_array #(
   input  logic [1:0][13:0]  write_im,
   input  logic [27:0][3:0]  gain,
   output logic [27:0]       requant_overflow,
+  output logic [27:0][13:0] clip_count,
   input  logic              read_enable,
   input  logic [4:0]        read_slot,
   input  logic [12:0]       read_address,
@@ -97,6 +98,22 @@ module capraia_snapshot_array #(
           clipped_slots[SLOTS_PER_BAND * b + k] <= held_write && held_slot == 4'(k) &&
                                                    (clipped_re || clipped_im);
       end
+    end
+
+    // Count clipped parts per slot, restarting at the slot's snapshot sample 0,
+    // which is the first write of every capture
+    logic [1:0] clipped_parts;
+
+    assign clipped_parts = 2'(clipped_re) + 2'(clipped_im);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        clip_count[SLOTS_PER_BAND * b +: SLOTS_PER_BAND] <= '0;
+      else
+        for (int k = 0; k < SLOTS_PER_BAND; k++)
+          if (held_write && held_slot == 4'(k))
+            clip_count[SLOTS_PER_BAND * b + k] <= (held_address == '0 ? 14'd0 : clip_count[SLOTS_PER_BAND * b + k])
+                                                  + 14'(clipped_parts);
     end
 
     always_ff @(posedge clk) begin

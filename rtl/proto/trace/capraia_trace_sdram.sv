@@ -61,9 +61,16 @@ module capraia_trace_sdram #(
 
   localparam int MEMORY_WORDS = ROWS * 2048;
   localparam int L1_WORDS = MEMORY_WORDS / 64 * 36;
+  // Icarus 13 has no packed array parameters, so it reads constant variables of the same value
+`ifdef __ICARUS__
+  const logic [1:0][ADDRESS_WIDTH-1:0] RING_BASE = {ADDRESS_WIDTH'(L1_WORDS), ADDRESS_WIDTH'(0)};
+  const logic [1:0][ADDRESS_WIDTH-1:0] RING_LAST = {ADDRESS_WIDTH'(MEMORY_WORDS - 1),
+                                                    ADDRESS_WIDTH'(L1_WORDS - 1)};
+`else
   localparam logic [1:0][ADDRESS_WIDTH-1:0] RING_BASE = {ADDRESS_WIDTH'(L1_WORDS), ADDRESS_WIDTH'(0)};
   localparam logic [1:0][ADDRESS_WIDTH-1:0] RING_LAST = {ADDRESS_WIDTH'(MEMORY_WORDS - 1),
                                                          ADDRESS_WIDTH'(L1_WORDS - 1)};
+`endif
   localparam int T_RAS_CLOSE = T_RAS > T_RC - T_RP ? T_RAS : T_RC - T_RP;
   localparam int INIT_REFRESHES = 8;
   localparam int RESTART_CYCLES = 16;
@@ -365,14 +372,19 @@ module capraia_trace_sdram #(
   // command stage reaches the pins only at a clock edge, as a NOP. Until
   // CKE rises they hold COMMAND INHIBIT, because the command stage has no
   // defined value before its first reset.
-  logic [3:0]  pin_command = COMMAND_INHIBIT;
-  logic [1:0]  pin_bank = '0;
-  logic [12:0] pin_address = '0;
+  //
+  // nextpnr places at most one of the DQ output and input registers of a
+  // pin in its I/O cell, so syn_useioff marks the input one, whose read
+  // window has the smaller margin. The shared output enable and the byte
+  // masks, each one flop for several pins, stay in the fabric.
+  (* syn_useioff *) logic [3:0]  pin_command = COMMAND_INHIBIT;
+  (* syn_useioff *) logic [1:0]  pin_bank = '0;
+  (* syn_useioff *) logic [12:0] pin_address = '0;
   logic [3:0]  pin_mask = '1;
   logic        pin_drive = 1'b0;
   logic [31:0] pin_data = '0;
   logic        pin_read = 1'b0;
-  logic [31:0] pin_capture = '0;
+  (* syn_useioff *) logic [31:0] pin_capture = '0;
 
   always_ff @(posedge clk) begin
     pin_command <= cke_on ? command : COMMAND_INHIBIT;

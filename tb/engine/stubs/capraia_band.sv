@@ -26,7 +26,6 @@ module capraia_band #(
   output logic [12:0]      snap_write_address,
   output logic [13:0]      snap_write_re,
   output logic [13:0]      snap_write_im,
-  output logic             fir_overflow,
   output logic [2:0]       fft_overflow,
   output logic             mixer_overflow,
   output logic             farrow_overflow
@@ -59,7 +58,7 @@ module capraia_band #(
       capturing          <= 1'b0;
       capture_done       <= 1'b0;
       snap_write_enable  <= 1'b0;
-      fir_overflow       <= 1'b0;
+      fft_overflow       <= '0;
       restarts           <= 0;
       restart_freq       <= '0;
       restart_bias_phase <= '0;
@@ -69,7 +68,7 @@ module capraia_band #(
     end else if (clk_enable) begin
       capture_done      <= 1'b0;
       snap_write_enable <= 1'b0;
-      fir_overflow      <= in_valid && in_q == 8'h7F;
+      fft_overflow      <= {2'b00, in_valid && in_q == 8'h7F};
 
       if (restart) begin
         input_index        <= 0;
@@ -128,7 +127,6 @@ module capraia_band #(
     end
   end
 
-  assign fft_overflow    = '0;
   assign mixer_overflow  = 1'b0;
   assign farrow_overflow = 1'b0;
 

@@ -12,6 +12,7 @@ module capraia_snapshot_array #(
   input  logic [1:0][13:0]      write_im,
   input  logic [27:0][3:0]      gain,
   output logic [27:0]           requant_overflow,
+  output logic [27:0][13:0]     clip_count,
   input  logic                  read_enable,
   input  logic [4:0]            read_slot,
   input  logic [12:0]           read_address,
@@ -27,6 +28,7 @@ module capraia_snapshot_array #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       requant_overflow    <= '0;
+      clip_count          <= '0;
       reads_while_writing <= 0;
     end else begin
       requant_overflow <= '0;
@@ -40,6 +42,8 @@ module capraia_snapshot_array #(
           memory[slot][write_address[band]] <= {re, im};
           if (clipped_re || clipped_im)
             requant_overflow[slot] <= 1'b1;
+          clip_count[slot] <= (write_address[band] == '0 ? 14'd0 : clip_count[slot])
+                              + 14'(clipped_re) + 14'(clipped_im);
         end
       end
       if (read_enable && write_enable != '0)

@@ -38,6 +38,14 @@ module capraia_engine
   output logic [31:0]      reg_read_data,
   output logic [7:0]       reg_status,
 
+  output logic             external_select,
+  output logic             external_write,
+  output logic [3:0]       external_address,
+  output logic [31:0]      external_write_data,
+  input  logic [31:0]      external_read_data,
+  input  logic             external_error,
+  output logic             capture_start,
+
   output logic             soft_reset,
   output logic [3:0]       status_leds,
   output logic             trigger
@@ -107,6 +115,46 @@ module capraia_engine
     end
   end
 
+  // Pass a window access out in one clk cycle and keep its answer until the
+  // request falls
+  logic        in_window;
+  logic        window_pending;
+  logic        window_done;
+  logic [31:0] window_data;
+  logic        window_error;
+
+  assign in_window = reg_address[11:4] == REG_EXTERNAL_BASE[11:4];
+  assign capture_start = 1'b0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      external_select <= 1'b0;
+      external_write <= 1'b0;
+      external_address <= '0;
+      external_write_data <= '0;
+      window_pending <= 1'b0;
+      window_done <= 1'b0;
+      window_data <= '0;
+      window_error <= 1'b0;
+    end else begin
+      external_select <= 1'b0;
+      if (reg_request && in_window && !reg_acknowledge && !window_pending && !window_done) begin
+        external_select <= 1'b1;
+        external_write <= reg_write;
+        external_address <= reg_address[3:0];
+        external_write_data <= reg_write_data;
+        window_pending <= 1'b1;
+      end else if (window_pending) begin
+        window_pending <= 1'b0;
+        window_done <= 1'b1;
+        window_data <= external_read_data;
+        window_error <= external_error;
+      end else if (!reg_request) begin
+        window_done <= 1'b0;
+      end
+    end
+  end
+
   // Register port, one access per request. Only the general and link
   // registers are here, and a band runs while its link is trained and its
   // clock alive.
@@ -127,7 +175,7 @@ module capraia_engine
       control_align <= 1'b0;
       events <= events | event_set;
       if (cfg_enable) begin
-        if (reg_request && !reg_acknowledge) begin
+        if (reg_request && !reg_acknowledge && (!in_window || window_done)) begin
           reg_acknowledge <= 1'b1;
           reg_status <= STATUS_OK;
           reg_read_data <= '0;
@@ -167,7 +215,13 @@ module capraia_engine
             end
             REG_SAMPLE_SUM_L1: reg_read_data <= sample_sum[0];
             REG_SAMPLE_SUM_L2: reg_read_data <= sample_sum[1];
-            default:         reg_status <= STATUS_ADDRESS;
+            default:
+              if (in_window) begin
+                reg_read_data <= window_error || reg_write ? 32'h0 : window_data;
+                reg_status <= window_error ? STATUS_ADDRESS : STATUS_OK;
+              end else begin
+                reg_status <= STATUS_ADDRESS;
+              end
           endcase
           if (reg_write && reg_address inside {REG_ID, REG_VERSION, REG_EPOCH, REG_STATUS,
                                                REG_LINK_L1, REG_LINK_COUNTS_L1, REG_LINK_L2,
