@@ -11,6 +11,7 @@ include tb/band.mk
 include tb/engine/engine.mk
 include tb/top/top.mk
 include tb/trace/trace.mk
+include tb/coverage.mk
 include flow/flow.mk
 
 .PHONY: ci full gen-check model-test model-test-full proto-test pin-check doc-check
@@ -39,9 +40,9 @@ pin-check:
 	$(PYTHON) scripts/pinplan.py --check
 
 # Everything CI runs
-ci: gen-check doc-check model-test pin-check fft-test corr-test band-test engine-test proto-test trace-test top-short top-tests flow-ci faults
+ci: gen-check doc-check model-test pin-check fft-test corr-test band-test engine-test proto-test trace-test top-short top-tests top-trace flow-ci faults
 	@echo "make ci: every step passed"
 
 # Full-size runs, outside CI
-full: model-test-full top-full top-xcheck pnr-seeds
+full: model-test-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full pnr-seeds
 	@echo "make full: every step passed"

@@ -34,9 +34,17 @@ Findings
      - Receiver testbench (``tb/proto``, ``tb_receiver_l1`` and
        ``tb_receiver_l2``): index zero after repeated resets with the epoch
        edge on a rising and on a falling forwarded edge, and margin-low
-       flagged before any slip while the phase drifts. In Verilator a
-       capture flop has no aperture, so the test shows the choice and the
-       correction, not metastability.
+       flagged before any slip while the phase drifts; top-level directed
+       tests ``epoch_phase_0`` to ``epoch_phase_4`` (the epoch edge at each
+       of the five reference phases and 0.2 ns from a forwarded edge, index
+       zero at every epoch mark after the reset button and a soft reset,
+       margin-low flagged while each front end drifts). In Verilator a
+       capture flop has no aperture, so the tests show the choice and the
+       correction, not metastability. Open: ``epoch_phase_0`` (L1) and
+       ``epoch_phase_1`` (L2) fail, because an epoch edge 0.2 ns before the
+       forwarded rising edge that starts a sample makes the next sample
+       index zero at every epoch and after every reset (README known issue
+       2).
    * - R2
      - A 4-tap 18-bit interpolator table for all 4,096 fractions needs
        294,912 bits (16 EBR) against 2 EBR per slot processor.
@@ -119,7 +127,9 @@ Minor findings
        every write.
      - One FIFO per band and long bursts per band.
      - ``tb/trace`` at full rate with refresh (250 k row openings per
-       second). The trace unit is not yet wired into the top level.
+       second), and the top-level test ``trace_record``, which records both
+       bands from the front-end models at full rate with refresh until both
+       rings wrap, with no band FIFO overflow.
    * - The host and the correlator share the snapshot read tree.
      - Host snapshot reads only while the scheduler is idle, otherwise BUSY.
      - ``tb/engine`` test 5; top-level directed test ``busy``.
@@ -161,8 +171,17 @@ Second reading
        configuration it lengthens one epoch by 0 to 4 reference cycles
        (EPOCH_ALIGN) until the position matches.
      - ``tb/proto`` ``tb_epoch_counter`` (EPOCH_ALIGN lengthens one epoch
-       by 0 to 4 cycles). A top-level test with two configurations at
-       different epoch phases is not built yet.
+       by 0 to 4 cycles); top-level directed tests ``epoch_calibrate`` and
+       ``epoch_align`` (two configurations two reference cycles apart, the
+       host aligns from the stored L1 epoch cycle and the snapshots match
+       the calibration's bit for bit with the same bias table) and
+       ``epoch_unaligned`` (the same without EPOCH_ALIGN shows the shift).
+       Open: ``epoch_align`` fails, because LINK_L1 [17:12] counts the
+       epoch cycle from the end of training, which does not follow the
+       reference phase, so the host cannot find the EPOCH_ALIGN value. With
+       the right value written by hand the snapshots match the
+       calibration's bit for bit, so EPOCH_ALIGN itself works (README known
+       issue 3).
    * - C3
      - One lost forwarded-clock pulse moves the sample framing by one cycle
        but can leave the epoch at the same sample index, so the index check

@@ -229,7 +229,8 @@ Address  Name                Type  Reset          Contents
 0x050    TRACE_CONTROL       WO                   [0] start, [1] trigger, [2] stop. Reads as zero.
 0x051    TRACE_STATUS        RO                   [2:0] state (0 idle, 1 starting, 2 recording,
                                                   3 triggered, 4 stopping, 5 stopped), [3] aborted,
-                                                  [4] L1 wrapped, [5] L2 wrapped, [6] L1 FIFO overflow,
+                                                  [4] L1 wrapped, [5] L2 wrapped (both set only once
+                                                  stopped), [6] L1 FIFO overflow,
                                                   [7] L2 FIFO overflow, [12:8] trigger source (host,
                                                   snapshot start, L1 clock loss, L2 clock loss,
                                                   overflow), [16] SDRAM ready
@@ -317,8 +318,11 @@ search                               of the engine, and the capture or search go
 Trigger while the trace is starting  Ignored, from the host and from every hardware
                                      source. Only a recording trace takes a trigger.
 Band clock lost during a recording   The band stores no sample until its receiver has
-                                     retrained and the band delivers again, and the
-                                     next epoch header marks where it resumed. With
+                                     retrained and its bridge delivers again. No header
+                                     marks the gap. The samples after it are numbered
+                                     back from the next epoch header, and the count
+                                     between the epoch headers around the gap shows
+                                     the loss. With
                                      the band's clock-loss source in
                                      TRACE_TRIGGER_MASK the loss triggers the trace,
                                      and a band that then stays quiet for 65,536

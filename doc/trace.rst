@@ -12,10 +12,8 @@ clock loss or an overflow flag) freezes both rings a programmable number of
 words later, and you then dump them over USB through a third FIFO into
 ``clk_usb``.
 
-The unit is ``capraia_trace`` in ``rtl/proto/trace``. It is not yet part of
-``capraia_top``, which still holds the SDRAM pins idle and answers
-TRACE_DUMP with UNSUPPORTED. `Integration`_ lists what the top level and
-the host bridge must add.
+The unit is ``capraia_trace`` in ``rtl/proto/trace``, and ``capraia_top``
+holds one instance of it. `Integration`_ describes how it is connected.
 
 Recording
 ---------
@@ -142,7 +140,8 @@ Address  Name                Type  Reset          Contents
 0x050    TRACE_CONTROL       WO                   [0] start, [1] trigger, [2] stop. Reads as zero.
 0x051    TRACE_STATUS        RO                   [2:0] state (0 idle, 1 starting, 2 recording,
                                                   3 triggered, 4 stopping, 5 stopped), [3] aborted,
-                                                  [4] L1 wrapped, [5] L2 wrapped, [6] L1 FIFO overflow,
+                                                  [4] L1 wrapped, [5] L2 wrapped (both set only once
+                                                  stopped), [6] L1 FIFO overflow,
                                                   [7] L2 FIFO overflow, [12:8] trigger source (host,
                                                   snapshot start, L1 clock loss, L2 clock loss,
                                                   overflow), [16] SDRAM ready
@@ -176,18 +175,13 @@ To dump a stopped trace, read TRACE_STATUS and the stop pointer of the band,
 then dump the whole ring if it has wrapped, or the words from the ring start
 to the stop pointer if it has not.
 
-The proposed TRACE_DUMP exchange extends the one in the interface document,
-Host protocol, with ``start`` and ``length`` in words:
-
-============== ================================== ============================================
-Command        Request bytes                      Response bytes
-============== ================================== ============================================
-TRACE_DUMP     A5 04 start[4] length[4]           5A 04 status, then with status OK,
-(0x04)                                            data[4] x length
-============== ================================== ============================================
-
-The status is OK when the dump port accepts the request, BUSY (0x02) when it
-refuses it, and ADDRESS (0x01) for a length above 16,777,216.
+Over USB you request a dump with TRACE_DUMP, as the interface document
+gives it under Host protocol. The host bridge sends each word least
+significant byte first as soon as it reaches the head of the dump FIFO. It
+delivers 3.0 M words/s (5 ``clk_usb`` cycles per byte) when the FT232H
+never stalls, against 2.4 M words/s for READ_REPEAT on the same link
+(``tb/proto/run_tests.sh tb_host_bridge``, 4,000-word dump). A full memory of
+16,777,216 words therefore takes about 5.6 s.
 
 Ports
 -----
@@ -341,7 +335,8 @@ clk_sdram   The controller stops at once and sets the SDRAM up again without the
             power-up wait. A recording in progress is abandoned, and TRACE_STATUS
             shows idle with the aborted bit set. A stopped trace stays stopped, and
             its data and pointers stay valid. A dump in progress ends with
-            ``dump_busy`` falling before the last word.
+            ``dump_busy`` falling before the last word, and the host bridge
+            sends the missing words as zero followed by ABORTED.
 clk_usb     A dump in progress is abandoned and the dump FIFO is emptied. The
             recording and the SDRAM contents are not affected.
 =========== =========================================================================
@@ -382,10 +377,15 @@ average rates with random gaps and catch-up bursts, marks an epoch every
 36,000 (L1) or 28,000 (L2) samples and makes every third L2 epoch one
 sample short. It runs the trace against the SDRAM model
 ``tb/models/sdram_model.sv``, which stores the data and fails on any
-violation of the timings above, on a refresh more than eight intervals late,
-on a command before the power-up wait or before the mode register is set,
-and on bus contention. It presents read data only from ``tAC`` after one
-clock edge until ``tOH`` after the next, and inverted data in between. The
+violation of tRCD, tRP, tRAS (both limits), tRC, tRRD, tWR, tRFC or tMRD
+with the assumed values above, on a refresh more than eight intervals late,
+on a command before the power-up wait, before the PRECHARGE ALL that opens
+initialization or, for ACTIVATE, before the mode register is set, on a mode
+word other than burst length 1 with CAS latency 2 or 3, and on bus
+contention (the DQ lines differ from what the model drives). It presents
+read data only from ``tAC`` after one clock edge until ``tOH`` after the
+next, and inverted data in between, so a controller that captures at the
+wrong CAS latency reads wrong words. The
 testbench places the SDRAM clock 5 ns after ``clk_sdram`` and adds 4 ns to
 the read data (the clock output and the board both ways), which puts the
 read window at ``10 CL + 4.4`` to ``10 CL + 11.7`` ns (CL 3).
@@ -402,10 +402,56 @@ with the model's memory. Run the testbench from the repository root:
    make -f tb/trace/trace.mk trace-ooc TRACE_SEEDS="1 2 3 4"
 
 ``trace-test`` lints the unit, runs every scenario with a 32-row memory,
-so that both rings wrap within about 2 ms, and runs the clock-loss and
-SDRAM-reset scenarios with the full 8,192 rows at CAS latency 2. It then
-runs the 32-row testbench again with one stored word flipped in the model,
-and fails unless that run fails on a sample that differs from the tap.
+so that both rings wrap within about 2 ms, and runs the clock-loss,
+SDRAM-reset and ring-boundary scenarios with the full 8,192 rows at CAS
+latency 2. It then runs the 32-row testbench again with one stored word
+flipped in the model, and fails unless that run fails on a sample that
+differs from the tap. Last, ``tb/trace/model_faults.sh`` runs the 32-row
+testbench once for each of ten timings planted in the model, and fails
+unless each run fails with that check's message.
+
+The ring-boundary scenario shows the full-size rings wrap. Each band's
+write pointer is moved to about 3,000 words before the end of its ring, so
+that the L1 ring wraps from 0x8FFFFF to 0 and the L2 ring from 0xFFFFFF to
+0x900000 within a few hundred microseconds. The words from the moved pointer
+to the ring end and from the ring start to the stop pointer are dumped, and
+the stream is rebuilt across the wrap and compared with the tap. A forced
+pointer only holds while it is forced, so the force spans the last WRITE of
+one of the band's bursts, which loads the moved pointer plus one. That
+WRITE keeps its row and column, so the moved address itself is never
+written and the rebuilt stream starts after it.
+
+``make -f tb/trace/trace.mk trace-model-faults-full``, which ``make full``
+runs, also builds the testbench with five faults planted in copies of the
+controller, for the checks that no planted model timing reaches:
+
+=================================== ================================================
+Plant                               Caught by
+=================================== ================================================
+``+sdram_t_rcd=25``                 tRCD, WRITE 20.0 ns after ACTIVATE
+``+sdram_t_rp=25``                  tRP before REFRESH
+``+sdram_t_ras=60``                 tRAS, bank precharged 50.0 ns after ACTIVATE
+``+sdram_t_ras_max=1000``           tRAS max, bank open for 1,310 ns
+``+sdram_t_rc=100``                 tRC, bank activated 70.0 ns after ACTIVATE
+``+sdram_t_rrd=100``                tRRD between ACTIVATE commands
+``+sdram_t_wr=25``                  tWR, bank precharged 20.0 ns after WRITE
+``+sdram_t_rfc=80``                 tRFC, command 70.0 ns after REFRESH
+``+sdram_t_refi=5000``              refresh late, 9 refreshes owed
+``+sdram_power_up=300000``          command 200.0 us into the power-up wait
+Controller without its first        REFRESH before the PRECHARGE ALL of
+PRECHARGE ALL                       initialization
+Controller going idle with a        tMRD, REFRESH 1 cycle after MODE
+refresh owed right after MODE
+Mode word with CAS latency 1        unsupported CAS latency 1
+Read data captured one cycle early  dump differs from the SDRAM contents
+DQ driven while read data are due   DQ contention
+=================================== ================================================
+
+At the top level the trace records through the real receivers and speed
+bridges into the same SDRAM model on the SDRAM pins and is dumped over USB
+through the FT232H model. The top-level testbench document, Trace tests,
+describes those tests (``make -f tb/top/top.mk top-trace``, in CI, and
+``top-trace-long``, in ``make full``).
 
 ============================================= ====================================
 Scenario (32 rows, CAS latency 3)             Checked
@@ -427,19 +473,22 @@ Zero-length dump, start during a dump, host   Start waits for the dump, stop
 stop                                          header without a trigger
 ============================================= ====================================
 
-The results of the last runs:
+The results of the last runs of ``make -f tb/trace/trace.mk trace-test``:
 
 ====================================================== ==================================
 Figure                                                 Result
 ====================================================== ==================================
 Checks, 32 rows, CAS latency 3                         245 passed, 0 failed
-Checks, 8,192 rows, CAS latency 2 (L1 clock loss)      115 passed, 0 failed
+Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      160 passed, 0 failed
+SDRAM reset, ring boundary)
 Data rate at full rate, 2.2 ms with 282 refreshes      32.01 M words/s (1,024 Mb/s)
 Busy cycles that carry data, full rate                 93.7%
 Busy cycles that carry data, one sample per cycle      94.7% (1,726 Mb/s)
 SDRAM cycles busy, full rate                           34.2%
 Row activations, full rate                             250,000 per second
 Highest band FIFO level (L1, L2)                       154 and 147 of 512 entries
+Planted model timings caught                           10 of 10
+Planted controller faults caught (``make full``)       5 of 5
 ====================================================== ==================================
 
 Four faults planted in copies of the sources each made the testbench
@@ -484,23 +533,39 @@ Not checked
 
 The runs are out of context, so the pin timing above is not checked against
 routed delays, and hold timing was not examined. The synthesized netlist
-was not simulated. The testbench drives the unit's ports directly, so the
-top level, the host bridge and the real speed bridges were not part of any
-run, and the full-size configuration was run only without a ring wrap. No
-real SDRAM part was tested.
+was not simulated. The unit testbench drives the unit's ports directly,
+and the top-level tests use 8 or 64 rows, so the full-size rings wrap only
+in the ring-boundary scenario, after a forced pointer move, and never in a
+recording of 0.52 s. No real SDRAM part was tested, and the timings are
+the assumed ones above.
 
 Integration
 -----------
 
-To build the trace into the prototype, the top level must:
+In ``capraia_top`` the trace is connected as follows:
 
-- replace ``capraia_sdram_stub`` by ``capraia_trace`` and keep forwarding
-  the shifted PLL B clock to ``sdram_clk`` through its output DDR register
-- connect the speed bridge outputs of both bands, ``link_clock_lost``, the
-  engine's ``trigger`` output and a snapshot start pulse in ``clk_engine``
-- decode word addresses 0x050 to 0x05F to the register port in the engine
-  register file, which then answers ADDRESS on ``register_error``
-- let the host bridge answer TRACE_DUMP as proposed in `Dumping`_, padding
-  the response with zero words if ``dump_busy`` falls early
-- place the SDRAM output and input registers in the I/O cells, and add
-  ``rtl/proto/trace/files.f`` to the prototype's file list
+- ``clk_sdram`` is CLKOP of PLL B (``capraia_pll_sdram``), and its reset
+  comes from its own ``capraia_reset_sync``, asserted by the reset button
+  or while PLL B is not locked. The CLKOS copy, 5 ns later, reaches
+  ``sdram_clk`` through an ODDRX1F.
+- The sample ports take the outputs of both speed bridges, the same ones
+  the engine sees, and ``clock_lost`` takes the bridges' ``link_clock_lost``.
+- ``capture_start`` is the engine's own pulse, one cycle after the first
+  snapshot write of a capture, and ``overflow_event`` is the engine's
+  ``trigger`` output.
+- The register port is the engine's external window. The engine passes
+  every access to word addresses 0x050 to 0x05F through it for one
+  ``clk_engine`` cycle and answers ADDRESS when ``register_error`` is set.
+- The host bridge drives the dump request and takes the words through
+  ``dump_take``. The byte view is not used.
+- The top parameters ``TRACE_ROWS`` (8,192) and ``TRACE_CAS_LATENCY`` (3)
+  set ``ROWS`` and ``CAS_LATENCY``, so that a testbench can use small rings.
+
+The command, bank and address registers and the DQ input registers carry
+the ``syn_useioff`` attribute, and the pack of the whole design
+(``flow/pack.sh``) places all 51 of them in I/O cells, next to the ODDRX1F
+of ``sdram_clk``. nextpnr places at most one register of a DQ pin in its
+I/O cell, so the DQ output data, the shared DQ output enable, the byte masks
+and CKE are fabric flip-flops. For those pins the 3.0 to 5.0 ns assumed under
+`Pin timing`_ includes a route that nextpnr does not time, so the write data
+margins must be taken from the routed design.

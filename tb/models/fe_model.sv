@@ -1,52 +1,10 @@
 // Front-end model
-//
-// Sends one band's samples on a forwarded clock and four DDR data pairs,
-// locked to the 10 MHz reference. Reference rising edges are counted from
-// the first one the model sees (edge 0). Forwarded cycle c of group g
-// (c = 0 to FORWARDED_CYCLES - 1) rises at the time of reference edge 5 g
-// plus phase_ns plus c forwarded periods, so the model re-locks to the
-// reference once per group and never drifts. Group 0 is not sent. The
-// model schedules each group at the reference edge noise_start it, so a change
-// of phase_ns takes effect about one reference cycle later.
-//
-// Sample n occupies forwarded cycles 2 n + FRAMING and 2 n + 1 + FRAMING,
-// counted over all groups. Each data bit is centred on its clock edge and
-// changes a quarter cycle noise_start it, plus the pair's own skew.
-//
-// Parameters
-//   FORWARDED_CYCLES  36 (L1, 72 MHz) or 28 (L2, 56 MHz) forwarded cycles
-//                     per five reference cycles
-//   FRAMING           0 or 1, forwarded cycle of a group on which samples
-//                     start
-//   SAMPLE_FILE       hex file of 16-bit words {I, Q}, read with $readmemh.
-//                     Sample n is word n mod SAMPLE_COUNT. With "", sample n
-//                     is {I, Q} = n[15:0].
-//   SAMPLE_COUNT      words in SAMPLE_FILE
-//   PAIR_SKEW_PS      extra delay of each data pair against the clock (ps),
-//                     -5000 to +5000
-//   UNSTABLE_PS       width of the window around each data transition in
-//                     which the pair carries random bits (ps)
-//   SEED              seed of those random bits
-//
-// Ports
-//   clk_ref           10 MHz reference
-//   training_request  from the receiver. While it is high at the start of a
-//                     sample, that sample is the training sample
-//                     I = 0x5C, Q = 0xA3.
-//   enable            low holds the forwarded clock low, data keep running
-//   drop_pulse        a rising edge removes the next forwarded clock pulse
-//   phase_ns          delay from a group's reference edge to its first
-//                     forwarded rising edge, 0 to 99 ns
-//   clock_p, data_p   true sides of the LVDS pairs
-//   sample_number     number of the sample now on the pins (-1 noise_start the
-//                     first one)
-//   sample_i/q        content of that sample
-//   training          that sample is a training sample
-//   reference_edges   reference rising edges seen so far
-//
-// Compile with a 1 fs time precision (Verilator --timescale 1ns/1fs).
 
 /* verilator lint_off ZERODLY */
+// FORWARDED_CYCLES forwarded cycles (36 on L1, 28 on L2) span five reference cycles. Sample n is
+// word n mod SAMPLE_COUNT of SAMPLE_FILE ({I, Q}), or n itself without a file, and starts on
+// forwarded cycle 2 n + FRAMING counted over all groups. Data change a quarter cycle before
+// their clock edge, plus the pair's skew, and carry random bits for UNSTABLE_PS around it.
 module fe_model #(
   parameter int    FORWARDED_CYCLES = 36,
   parameter int    FRAMING = 0,
@@ -58,11 +16,14 @@ module fe_model #(
 ) (
   input  logic       clk_ref,
   input  logic       training_request,
+  // Low holds the clock low while data run on, and a rising edge drops the next clock pulse
   input  logic       enable,
   input  logic       drop_pulse,
+  // Reference edge of a group to its first forwarded rising edge, read one reference cycle ahead
   input  real        phase_ns,
   output logic       clock_p,
   output logic [3:0] data_p,
+  // Sample now on the pins, -1 before the first
   output longint     sample_number,
   output logic [7:0] sample_i,
   output logic [7:0] sample_q,
@@ -216,7 +177,8 @@ module fe_model #(
       launch_pair(origin, 2'(pair), start, bits[pair]);
   endtask
 
-  // Count reference edges and schedule the next group one edge early
+  // Count reference edges and schedule the next group one edge early. Forwarded cycle c of
+  // group g rises phase_ns plus c periods after reference edge 5 g, so the model never drifts.
   always @(posedge clk_ref) begin
     reference_edges <= reference_edges + 1;
     if (reference_edges % 5 == 4)

@@ -1,49 +1,10 @@
 // FT232H synchronous 245 FIFO model
-//
-// Plays the FT232H and the host behind it. The host side is a set of tasks
-// that send requests and wait for responses in the host protocol of the
-// interface document (A5 cmd ..., answered by 5A cmd ...).
-//
-// At every CLKOUT rising edge the model takes the byte on DATA when RD# and
-// OE# are low and RXF# is low, and stores DATA when WR# and TXE# are low.
-// RXF#, TXE# and DATA then change OUTPUT_DELAY_NS after the edge. DATA is
-// driven while OE# is low. The model counts protocol errors: RD# low without
-// OE# low at the previous edge, WR# low while OE# is low, and bus contention.
-//
-// Parameters
-//   CLOCK_PERIOD_NS   CLKOUT period (60 MHz)
-//   OUTPUT_DELAY_NS   CLKOUT to RXF#, TXE# and DATA
-//   STALL_PERCENT     chance in percent, per cycle, that RXF# or TXE# is
-//                     held high although data or space is there. The
-//                     variable stall_percent can change it during a run.
-//   TX_DEPTH          bytes the host side buffers before TXE# goes high
-//   SEED              seed of the stalls
-//
-// The FPGA leaves RD#, WR#, OE# and SIWU# undriven until its USB domain is
-// out of reset, so a testbench must pull those nets up (pullup primitives),
-// as the board does.
-//
-// Ports
-//   clkout            CLKOUT
-//   data              DATA[7:0]
-//   rxf_n, txe_n      RXF#, TXE#
-//   rd_n, wr_n, oe_n  RD#, WR#, OE# from the bridge
-//   siwu_n            SIWU#, counted in siwu_count
-//
-// Host tasks (status 8'hFF means no or malformed response, counted in
-// error_count)
-//   send_bytes(bytes)                      queue raw request bytes
-//   receive_byte(value, timeout, ok)       next response byte
-//   write_register(address, value, status)
-//   read_register(address, value, status)
-//   read_repeat(address, count, values, status)
-//   trace_dump(start, length, status)
-//   flush()                                drop queued bytes both ways
-//
-// Compile with a 1 fs time precision (Verilator --timescale 1ns/1fs).
 
 /* verilator lint_off ZERODLY */
 /* verilator lint_off BLKSEQ */
+// The host side is a set of tasks, and status 8'hFF from them means no or a malformed response.
+// The FPGA leaves RD#, WR#, OE# and SIWU# undriven until its USB domain leaves reset, so the
+// testbench must pull those nets up as the board does.
 module ft232h_model #(
   parameter real CLOCK_PERIOD_NS = 1000.0 / 60.0,
   parameter real OUTPUT_DELAY_NS = 5.0,
@@ -96,7 +57,9 @@ module ft232h_model #(
     end
   end
 
-  // Transfer at the edge, then update the outputs
+  // Transfer at the edge, then update the outputs. RD# low without OE# low at the edge before,
+  // WR# low with OE# low and bus contention count as errors. STALL_PERCENT (or stall_percent
+  // during a run) holds RXF# or TXE# high in that share of cycles.
   always @(posedge clkout) begin
     logic stall_receive;
     logic stall_transmit;

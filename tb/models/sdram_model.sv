@@ -40,6 +40,7 @@ module sdram_model #(
   timeprecision 1fs;
 
   localparam logic [31:0] UNWRITTEN = 32'h5A5A_A5A5;
+  localparam real         CONTENTION_DELAY = 0.2;
 
   typedef enum logic [2:0] {
     COMMAND_MODE,
@@ -51,6 +52,19 @@ module sdram_model #(
     COMMAND_TERMINATE,
     COMMAND_NOP
   } command_t;
+
+  // Timing in force, the parameters unless a run plants another value
+  real         t_rcd;
+  real         t_rp;
+  real         t_ras;
+  real         t_ras_max;
+  real         t_rc;
+  real         t_rrd;
+  real         t_wr;
+  real         t_rfc;
+  real         t_refi;
+  real         power_up;
+  int          t_mrd_cycles;
 
   // Device state
   logic [31:0] memory [longint];
@@ -68,6 +82,7 @@ module sdram_model #(
   longint      mode_edge;
   longint      last_read_edge;
   bit          mode_set;
+  bit          init_precharged;
   bit          refresh_late;
   int          cas_latency;
   int          refreshes_since_precharge_all;
@@ -75,7 +90,7 @@ module sdram_model #(
   // Read data by the edge at which they are presented
   logic [31:0] output_value [longint];
   bit          output_masked [longint];
-  logic [3:0]  mask_at [longint];
+  logic [3:0]  mask_at [4];
   logic [31:0] drive_value;
   bit          driving;
 
@@ -89,6 +104,7 @@ module sdram_model #(
   longint      modes;
   longint      refreshes_counted;
   int          flip_write;
+  int          flip_read;
 
   assign dq = driving ? drive_value : 32'hzzzz_zzzz;
 
@@ -109,6 +125,7 @@ module sdram_model #(
     mode_edge = -100;
     last_read_edge = -100;
     mode_set = 1'b0;
+    init_precharged = 1'b0;
     refresh_late = 1'b0;
     cas_latency = 3;
     refreshes_since_precharge_all = 0;
@@ -124,6 +141,32 @@ module sdram_model #(
     refreshes_counted = 0;
     if (!$value$plusargs("sdram_flip_write=%d", flip_write))
       flip_write = -1;
+    if (!$value$plusargs("sdram_flip_read=%d", flip_read))
+      flip_read = -1;
+
+    // Take a planted timing from the command line
+    t_rcd = T_RCD;
+    t_rp = T_RP;
+    t_ras = T_RAS;
+    t_ras_max = T_RAS_MAX;
+    t_rc = T_RC;
+    t_rrd = T_RRD;
+    t_wr = T_WR;
+    t_rfc = T_RFC;
+    t_refi = T_REFI;
+    power_up = POWER_UP;
+    t_mrd_cycles = T_MRD_CYCLES;
+    void'($value$plusargs("sdram_t_rcd=%f", t_rcd));
+    void'($value$plusargs("sdram_t_rp=%f", t_rp));
+    void'($value$plusargs("sdram_t_ras=%f", t_ras));
+    void'($value$plusargs("sdram_t_ras_max=%f", t_ras_max));
+    void'($value$plusargs("sdram_t_rc=%f", t_rc));
+    void'($value$plusargs("sdram_t_rrd=%f", t_rrd));
+    void'($value$plusargs("sdram_t_wr=%f", t_wr));
+    void'($value$plusargs("sdram_t_rfc=%f", t_rfc));
+    void'($value$plusargs("sdram_t_refi=%f", t_refi));
+    void'($value$plusargs("sdram_power_up=%f", power_up));
+    void'($value$plusargs("sdram_t_mrd=%d", t_mrd_cycles));
   end
 
   function automatic void fail(string message);
@@ -171,6 +214,12 @@ module sdram_model #(
     return latest;
   endfunction
 
+  // The bus must carry what the model drives
+  function automatic void check_contention();
+    if (driving && dq !== drive_value)
+      fail($sformatf("DQ contention, the model drives %08h and the bus reads %08h", drive_value, dq));
+  endfunction
+
   // Input setup and hold around the clock edge
   always @(cs_n, ras_n, cas_n, we_n, ba, a, dqm) begin
     if (cke && $realtime - last_edge < T_IH && $realtime > T_IH)
@@ -181,20 +230,20 @@ module sdram_model #(
   function automatic void precharge_bank(int bank, realtime now);
     if (!bank_active[bank])
       return;
-    if (now - bank_activated[bank] < T_RAS)
+    if (now - bank_activated[bank] < t_ras)
       fail($sformatf("tRAS, bank %0d precharged %.1f ns after ACTIVATE", bank, now - bank_activated[bank]));
-    if (now - bank_activated[bank] > T_RAS_MAX)
+    if (now - bank_activated[bank] > t_ras_max)
       fail($sformatf("tRAS max, bank %0d open for %.1f ns", bank, now - bank_activated[bank]));
-    if (now - bank_written[bank] < T_WR)
+    if (now - bank_written[bank] < t_wr)
       fail($sformatf("tWR, bank %0d precharged %.1f ns after WRITE", bank, now - bank_written[bank]));
     bank_active[bank] = 1'b0;
     bank_precharged[bank] = now;
   endfunction
 
   function automatic void common_checks(command_t command, realtime now);
-    if (now - last_refresh < T_RFC)
+    if (now - last_refresh < t_rfc)
       fail($sformatf("tRFC, command %s %.1f ns after REFRESH", command.name(), now - last_refresh));
-    if (edge_number - mode_edge < longint'(T_MRD_CYCLES))
+    if (edge_number - mode_edge < longint'(t_mrd_cycles))
       fail($sformatf("tMRD, command %s %0d cycles after MODE", command.name(), edge_number - mode_edge));
   endfunction
 
@@ -211,25 +260,34 @@ module sdram_model #(
     bit       present_now;
     bit       present_next;
     bit       masked_next;
+    logic [1:0] previous_slot;
 
     now = $realtime;
     edge_number++;
     last_edge = now;
     command = cs_n ? COMMAND_NOP : decode();
     bank = int'(ba);
-    mask_at[edge_number] = dqm;
+    mask_at[edge_number[1:0]] = dqm;
 
     if (command != COMMAND_NOP && now - last_input_change < T_IS)
       fail($sformatf("setup time %.2f ns on the command pins", now - last_input_change));
     if (command != COMMAND_NOP && !cke)
       fail($sformatf("command %s with CKE low", command.name()));
-    if (command != COMMAND_NOP && now < POWER_UP)
+    if (command != COMMAND_NOP && now < power_up)
       fail($sformatf("command %s %.1f us into the power-up wait", command.name(), now / 1000.0));
+
+    // Initialization opens with PRECHARGE ALL
+    if (cke && command != COMMAND_NOP && !init_precharged) begin
+      if (command == COMMAND_PRECHARGE && a[10])
+        init_precharged = 1'b1;
+      else
+        fail($sformatf("command %s before the PRECHARGE ALL of initialization", command.name()));
+    end
 
     // Refresh account: at most REFRESH_SLACK refreshes may be owed
     if (mode_set) begin
       longint owed;
-      owed = longint'((now - refresh_start) / T_REFI) - refreshes_counted;
+      owed = longint'((now - refresh_start) / t_refi) - refreshes_counted;
       if (owed > longint'(REFRESH_SLACK) && !refresh_late) begin
         refresh_late = 1'b1;
         fail($sformatf("refresh late, %0d refreshes owed", owed));
@@ -245,7 +303,7 @@ module sdram_model #(
           modes++;
           if (!all_idle())
             fail("MODE with a bank open");
-          if (now - latest_precharge() < T_RP)
+          if (now - latest_precharge() < t_rp)
             fail("tRP before MODE");
           if (!mode_set && refreshes_since_precharge_all < 2)
             fail("MODE before two refreshes after PRECHARGE ALL");
@@ -270,9 +328,9 @@ module sdram_model #(
             refreshes_counted++;
           if (!all_idle())
             fail("REFRESH with a bank open");
-          if (now - latest_precharge() < T_RP)
+          if (now - latest_precharge() < t_rp)
             fail("tRP before REFRESH");
-          if (now - last_activate < T_RC)
+          if (now - last_activate < t_rc)
             fail("tRC before REFRESH");
           last_refresh = now;
         end
@@ -299,11 +357,11 @@ module sdram_model #(
             fail("ACTIVATE before the mode register is set");
           if (bank_active[bank])
             fail($sformatf("ACTIVATE of open bank %0d", bank));
-          if (now - bank_precharged[bank] < T_RP)
+          if (now - bank_precharged[bank] < t_rp)
             fail($sformatf("tRP, bank %0d activated %.1f ns after PRECHARGE", bank, now - bank_precharged[bank]));
-          if (now - bank_activated[bank] < T_RC)
+          if (now - bank_activated[bank] < t_rc)
             fail($sformatf("tRC, bank %0d activated %.1f ns after ACTIVATE", bank, now - bank_activated[bank]));
-          if (now - last_activate < T_RRD)
+          if (now - last_activate < t_rrd)
             fail("tRRD between ACTIVATE commands");
           if (row >= ROWS)
             fail($sformatf("row %0d out of range", row));
@@ -318,7 +376,7 @@ module sdram_model #(
           column = int'(a[8:0]);
           if (!bank_active[bank])
             fail($sformatf("%s to closed bank %0d", command.name(), bank));
-          else if (now - bank_activated[bank] < T_RCD)
+          else if (now - bank_activated[bank] < t_rcd)
             fail($sformatf("tRCD, %s %.1f ns after ACTIVATE", command.name(), now - bank_activated[bank]));
           if (a[10])
             fail("auto precharge is not supported by the model");
@@ -339,6 +397,8 @@ module sdram_model #(
           end else begin
             reads++;
             output_value[edge_number + longint'(cas_latency)] = memory.exists(key) ? memory[key] : UNWRITTEN;
+            if (reads == longint'(flip_read))
+              output_value[edge_number + longint'(cas_latency)][0] ^= 1'b1;
             last_read_edge = edge_number;
           end
         end
@@ -354,23 +414,26 @@ module sdram_model #(
     present_now = output_value.exists(edge_number);
     present_next = output_value.exists(edge_number + 1);
     next_value = present_next ? output_value[edge_number + 1] : '0;
-    masked_next = mask_at.exists(edge_number - 1) && mask_at[edge_number - 1] != 4'b0000;
+    previous_slot = edge_number[1:0] - 2'd1;
+    masked_next = edge_number > 1 && mask_at[previous_slot] != 4'b0000;
     if (present_now)
       output_value.delete(edge_number);
-    if (mask_at.exists(edge_number - 4))
-      mask_at.delete(edge_number - 4);
-    fork
+    if (present_now || present_next || driving) fork
       begin
         #(BOARD_DELAY + T_OH);
         if (present_now || present_next) begin
           driving = present_next && !masked_next;
           drive_value = ~next_value;
         end
-        #((cas_latency == 2 ? T_AC_CL2 : T_AC_CL3) - T_OH);
+        #(CONTENTION_DELAY);
+        check_contention();
+        #((cas_latency == 2 ? T_AC_CL2 : T_AC_CL3) - T_OH - CONTENTION_DELAY);
         if (present_next && !masked_next) begin
           driving = 1'b1;
           drive_value = next_value;
         end
+        #(CONTENTION_DELAY);
+        check_contention();
       end
     join_none
   end

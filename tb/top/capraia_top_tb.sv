@@ -2,7 +2,11 @@
 
 `timescale 1ns / 1fs
 
-module capraia_top_tb;
+// The trace memory has 8 rows unless the build sets TRACE_ROWS, so that both
+// trace rings wrap within about 0.5 ms at full rate
+module capraia_top_tb #(
+  parameter int TRACE_ROWS = 8
+);
   import capraia_pkg::*;
 
   localparam realtime ENGINE_PERIOD = 1000.0ns / 54.0;
@@ -62,6 +66,17 @@ module capraia_top_tb;
     end
   end
 
+  // Reference as the front ends see it. With +FE_REFERENCE_DELAY=n they see it from edge n, so
+  // each epoch edge falls n reference cycles earlier in their groups.
+  int   fe_reference_delay = 0;
+  logic fe_reference_on = 1'b0;
+  wire  clk_ref_fe = clk_ref & fe_reference_on;
+
+  initial begin
+    void'($value$plusargs("FE_REFERENCE_DELAY=%d", fe_reference_delay));
+    #(REFERENCE_PERIOD * fe_reference_delay + 75ns) fe_reference_on = 1'b1;
+  end
+
   // Reference of a front end that runs 50 ppm fast
   logic clk_ref_fast = 1'b0;
   real  drift_ppm = 50.0;
@@ -97,7 +112,7 @@ module capraia_top_tb;
     .PAIR_SKEW_PS     ('{120, -80, 250, 0}),
     .SEED             (11)
   ) fe_l1 (
-    .clk_ref          (fe_drifting[0] ? clk_ref_fast : clk_ref),
+    .clk_ref          (fe_drifting[0] ? clk_ref_fast : clk_ref_fe),
     .training_request (fe_l1_training_request),
     .enable           (fe_enable[0]),
     .drop_pulse       (fe_drop[0]),
@@ -118,7 +133,7 @@ module capraia_top_tb;
     .PAIR_SKEW_PS     ('{-150, 60, 0, 200}),
     .SEED             (12)
   ) fe_l2 (
-    .clk_ref          (clk_ref),
+    .clk_ref          (clk_ref_fe),
     .training_request (fe_l2_training_request),
     .enable           (fe_enable[1]),
     .drop_pulse       (fe_drop[1]),
@@ -172,7 +187,9 @@ module capraia_top_tb;
   wire  [31:0] sdram_dq;
   logic [3:0]  sdram_dqm;
 
-  capraia_top dut (
+  capraia_top #(
+    .TRACE_ROWS (TRACE_ROWS)
+  ) dut (
     .clk_ref_pin            (clk_ref),
     .reset_button_n         (reset_button_n),
     .fe_l1_clock            (fe_l1_clock),
@@ -203,10 +220,25 @@ module capraia_top_tb;
     .sdram_dqm              (sdram_dqm)
   );
 
+  // SDRAM on the SDRAM pins
+  sdram_model sdram (
+    .clk   (sdram_clk),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
+
   `include "top_host.svh"
   `include "top_scenario.svh"
   `include "top_stimulus.svh"
   `include "top_tests.svh"
+  `include "top_trace.svh"
 
   // Run watchdog
   initial begin
@@ -232,6 +264,7 @@ module capraia_top_tb;
     $fclose(open_file("fe_L2.hex"));
     fe_phase_ns[0] = base.phase_ns[0];
     fe_phase_ns[1] = base.phase_ns[1];
+    place_epoch_edge();
     load_samples(".", BAND_L1);
     load_samples(".", BAND_L2);
     start_sample_monitors(base);
@@ -252,6 +285,10 @@ module capraia_top_tb;
       "lost_pulse":   test_lost_pulse(base, after);
       "drift":        test_drift(base);
       "first_access": test_first_access(base);
+      "trace_record", "trace_long", "trace_triggers", "trace_clock_loss", "trace_overflow", "trace_meet",
+      "trace_resets": run_trace_test(base);
+      "epoch_calibrate", "epoch_align", "epoch_unaligned", "epoch_phase", "protocol", "clip_count",
+      "overflow_channel", "overflow_correlator": run_added_test(base);
       default:        abort_run($sformatf("unknown test %s", test_name));
     endcase
     if (after.directory != "")
@@ -261,6 +298,7 @@ module capraia_top_tb;
             $sformatf("%0.3f ms", search_time / 1ms));
     check_sample_monitors();
     check(usb.error_count == 0, "FT232H bus protocol", $sformatf("%0d errors", usb.error_count));
+    check(sdram.error_count == 0, "SDRAM timing and protocol", $sformatf("%0d errors", sdram.error_count));
     finish_run();
   end
 

@@ -13,7 +13,8 @@ top_files = $(foreach word,$(shell cat $(1)),$(if $(filter %.f,$(word)),$(call t
 top_unique = $(if $(1),$(firstword $(1)) $(call top_unique,$(filter-out $(firstword $(1)),$(1))))
 
 TOP_DESIGN = $(call top_unique,$(foreach list,$(TOP_FILELISTS),$(call top_files,$(list))) $(wildcard rtl/wrap/fpga/*.sv))
-TOP_TB     = tb/top/capraia_top_tb.sv $(wildcard tb/top/*.svh)
+TOP_TB     = tb/top/capraia_top_tb.sv $(wildcard tb/top/*.svh) $(TOP_SDRAM_MODEL)
+TOP_SDRAM_MODEL := tb/models/sdram_model.sv
 TOP_MODEL  = tb/top/top_case.py $(wildcard model/*.py) $(wildcard rtl/gen/*)
 
 # Lint runs in the flow, so warnings do not stop this build
@@ -31,7 +32,39 @@ TOP_DIRECTED := busy late settings l1_reset soft_reset clock_stop clock_loss los
 # The FT232H model holds RXF# or TXE# high in this share of its cycles
 TOP_ARGS_busy := +USB_STALL=20
 
-.PHONY: top-build top-short top-full top-tests top-xcheck
+# Epoch tests. +FE_REFERENCE_DELAY=n makes the front ends see the reference n cycles late, which
+# puts the epoch edge at another of the five reference phases of their groups. epoch_align
+# moves the epoch back with the calibration that a short run at delay 0 stores.
+TOP_DIRECTED += epoch_calibrate epoch_align epoch_unaligned epoch_phase_0
+TOP_DIRECTED_FULL := epoch_phase_1 epoch_phase_2 epoch_phase_3 epoch_phase_4 epoch_align_1 epoch_align_3 epoch_align_4
+TOP_EPOCH_TESTS := epoch_calibrate epoch_unaligned epoch_align $(addprefix epoch_align_,1 3 4)
+TOP_CALIBRATION = $(abspath $(TOP_LOGS))/epoch_calibration.txt
+
+$(foreach test,$(TOP_EPOCH_TESTS),$(eval TOP_CASE_$(test) := top_epoch))
+$(foreach test,$(TOP_EPOCH_TESTS),$(eval TOP_TIMEOUT_$(test) := 16))
+TOP_ARGS_epoch_unaligned := +FE_REFERENCE_DELAY=2
+TOP_ARGS_epoch_align := +FE_REFERENCE_DELAY=2 +CALIBRATION=$(TOP_CALIBRATION)
+$(foreach delay,1 3 4,$(eval TOP_TEST_epoch_align_$(delay) := epoch_align))
+$(foreach delay,1 3 4,$(eval TOP_ARGS_epoch_align_$(delay) := +FE_REFERENCE_DELAY=$(delay) +CALIBRATION=$(TOP_CALIBRATION)))
+$(foreach delay,0 1 2 3 4,$(eval TOP_TEST_epoch_phase_$(delay) := epoch_phase))
+$(foreach delay,0 1 2 3 4,$(eval TOP_ARGS_epoch_phase_$(delay) := +FE_REFERENCE_DELAY=$(delay)))
+$(foreach delay,0 1 2 3 4,$(eval TOP_TIMEOUT_epoch_phase_$(delay) := 10))
+
+# Tests that fail on the design for a reason in the README known issues are listed in
+# tb/top/known_misses.txt with the check that fails. The summary accepts such a test only while it
+# fails with that check, and fails when it passes, so the list cannot go stale.
+
+# Overflow flags under host-written schedules, clip counts and host protocol errors
+TOP_DIRECTED += overflow_channel overflow_correlator clip_count protocol
+TOP_CASE_overflow_channel := top_overflow_channel
+TOP_CASE_overflow_correlator := top_overflow_correlator
+TOP_CASE_clip_count := top_clip
+TOP_TIMEOUT_overflow_channel := 16
+TOP_TIMEOUT_overflow_correlator := 16
+TOP_TIMEOUT_clip_count := 20
+TOP_TIMEOUT_protocol := 8
+
+.PHONY: top-build top-short top-full top-tests top-tests-full top-xcheck
 
 top-build: $(TOP_SIM)
 
@@ -44,7 +77,11 @@ $(TOP_BUILD):
 
 $(TOP_SIM): $(TOP_BUILD)/files.f $(filter-out +%,$(TOP_DESIGN)) $(TOP_TB)
 	@echo "top: building $@"
-	$(TOP_VERILATOR) -Mdir $(TOP_OBJ) -o capraia_top_tb -f $(TOP_BUILD)/files.f tb/top/capraia_top_tb.sv
+	$(TOP_VERILATOR) -Mdir $(TOP_OBJ) -o capraia_top_tb -f $(TOP_BUILD)/files.f $(TOP_SDRAM_MODEL) tb/top/capraia_top_tb.sv
+
+# Cases of the added directed tests
+$(TOP_CASES)/top_%/meta.txt: tests/cases/top_%.json $(TOP_MODEL)
+	python3 tb/top/top_case.py $< --out $(@D)
 
 # Case files from the model
 $(TOP_CASES)/ci_short/meta.txt: tests/cases/ci_short.json $(TOP_MODEL)
@@ -67,16 +104,28 @@ top-full: $(TOP_SIM) $(TOP_CASES)/full28/meta.txt
 top-test-%: $(TOP_SIM) $(TOP_CASES)/top_directed/meta.txt
 	@mkdir -p $(TOP_LOGS)
 	@rm -f $(TOP_LOGS)/$*.status
-	@{ cd $(TOP_CASES)/top_directed && timeout 1800 $(abspath $(TOP_SIM)) +TEST=$* +TIMEOUT_MS=40 $(TOP_ARGS_$*); \
+	@{ cd $(TOP_CASES)/$(or $(TOP_CASE_$*),top_directed) && \
+	   timeout 1800 $(abspath $(TOP_SIM)) +TEST=$(or $(TOP_TEST_$*),$*) +TIMEOUT_MS=$(or $(TOP_TIMEOUT_$*),40) $(TOP_ARGS_$*); \
 	   echo $$? > $(abspath $(TOP_LOGS))/$*.status; } 2>&1 | tee $(TOP_LOGS)/$*.log | sed -u 's/^/[$*] /'
 
 top-tests: $(addprefix top-test-,$(TOP_DIRECTED))
-	@failed=0; for test in $(TOP_DIRECTED); do \
-	  status=$$(cat $(TOP_LOGS)/$$test.status 2>/dev/null || echo missing); \
-	  if [ "$$status" = 0 ]; then echo "top-tests: $$test passed"; \
-	  else echo "top-tests: $$test FAILED (exit $$status, log $(TOP_LOGS)/$$test.log)"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "top-tests: $$failed of $(words $(TOP_DIRECTED)) failed"; [ $$failed -eq 0 ]
+	@bash tb/top/top_summary.sh top-tests $(TOP_LOGS) $(TOP_DIRECTED)
+
+# Cases and calibration of the added tests
+$(addprefix top-test-,$(TOP_EPOCH_TESTS)): $(TOP_CASES)/top_epoch/meta.txt
+top-test-overflow_channel: $(TOP_CASES)/top_overflow_channel/meta.txt
+top-test-overflow_correlator: $(TOP_CASES)/top_overflow_correlator/meta.txt
+top-test-clip_count: $(TOP_CASES)/top_clip/meta.txt
+$(addprefix top-test-,epoch_align $(addprefix epoch_align_,1 3 4)): $(TOP_CALIBRATION)
+
+$(TOP_CALIBRATION): $(TOP_SIM) $(TOP_CASES)/top_epoch/meta.txt
+	@mkdir -p $(@D)
+	cd $(TOP_CASES)/top_epoch && timeout 600 $(abspath $(TOP_SIM)) +TEST=epoch_calibrate +CALIBRATE_ONLY \
+	  +CALIBRATION=$@ +TIMEOUT_MS=4 > $(@D)/epoch_calibration.log 2>&1 || { cat $(@D)/epoch_calibration.log; rm -f $@; exit 1; }
+
+# Longer variants of the directed tests, outside CI
+top-tests-full: $(addprefix top-test-,$(TOP_DIRECTED_FULL))
+	@bash tb/top/top_summary.sh top-tests-full $(TOP_LOGS) $(TOP_DIRECTED_FULL)
 
 # Four-state run of the top level after reset, with the primitive models only
 TOP_XCHECK := $(TOP_BUILD)/xcheck
@@ -84,7 +133,56 @@ TOP_XCHECK := $(TOP_BUILD)/xcheck
 $(TOP_XCHECK).f: $(TOP_FILELISTS) | $(TOP_BUILD)
 	@printf '%s\n' $(filter-out tb/models/fe_model.sv tb/models/ft232h_model.sv,$(TOP_DESIGN)) > $@
 
+# Long enough for both bands to start at epoch 2, about 25 minutes in Icarus
+TOP_XCHECK_US ?= 2300
+
+# Icarus repeats a note for every part-select in an always_comb, so its messages go to a log
 top-xcheck: $(TOP_XCHECK).f
-	iverilog -g2012 -o $(TOP_XCHECK).vvp -s capraia_top_xcheck_tb \
-	  -DCAPRAIA_GEN_DIR=\"$(abspath rtl/gen)\" -c $(TOP_XCHECK).f tb/top/capraia_top_xcheck_tb.sv
-	timeout 600 vvp -n $(TOP_XCHECK).vvp
+	@echo "top: compiling the four-state run with Icarus, messages in $(TOP_XCHECK)_build.log"
+	@iverilog -g2012 -o $(TOP_XCHECK).vvp -s capraia_top_xcheck_tb \
+	  -DCAPRAIA_GEN_DIR=\"$(abspath rtl/gen)\" -c $(TOP_XCHECK).f tb/top/capraia_top_xcheck_tb.sv \
+	  > $(TOP_XCHECK)_build.log 2>&1 || { grep -v 'constant selects in always_' $(TOP_XCHECK)_build.log | tail -n 40; exit 1; }
+	@echo "top: four-state run for $(TOP_XCHECK_US) us"
+	@rm -f $(TOP_XCHECK).status
+	@{ timeout 3600 vvp -n $(TOP_XCHECK).vvp +RUN_US=$(TOP_XCHECK_US); echo $$? > $(TOP_XCHECK).status; } 2>&1 \
+	  | tee $(TOP_XCHECK).log
+	@[ "$$(cat $(TOP_XCHECK).status)" = 0 ] && grep -q '^[0-9]* passed, 0 failed' $(TOP_XCHECK).log \
+	  || { echo "top-xcheck: FAILED (exit $$(cat $(TOP_XCHECK).status), log $(TOP_XCHECK).log)"; exit 1; }
+
+# Trace tests. The testbench builds the top level with an 8-row trace memory, so that both rings
+# wrap within about 0.5 ms at full rate. The long recording wraps a 64-row memory (4.1 ms of each
+# band) and dumps both rings whole, about 45 ms of prototype time, outside CI.
+TOP_TRACE_TESTS := trace_record trace_triggers trace_clock_loss trace_overflow trace_meet trace_resets
+TOP_TRACE_ARGS_trace_triggers := +USB_STALL=20
+TOP_TRACE_LONG := $(TOP_BUILD)/trace64/obj/capraia_top_tb
+
+.PHONY: top-trace top-trace-long
+
+# Each test records its outcome and wall time, and the summary fails on any failure
+top-trace-%: $(TOP_SIM) $(TOP_CASES)/top_directed/meta.txt
+	@mkdir -p $(TOP_LOGS)
+	@rm -f $(TOP_LOGS)/$*.status
+	@{ start=$$(date +%s); cd $(TOP_CASES)/top_directed && \
+	   timeout 1200 $(abspath $(TOP_SIM)) +TEST=$* +TIMEOUT_MS=20 $(TOP_TRACE_ARGS_$*); \
+	   echo $$? > $(abspath $(TOP_LOGS))/$*.status; echo "wall time $$(( $$(date +%s) - start )) s"; } 2>&1 \
+	  | tee $(TOP_LOGS)/$*.log | sed -u 's/^/[$*] /'
+
+top-trace: $(addprefix top-trace-,$(TOP_TRACE_TESTS))
+	@failed=0; for test in $(TOP_TRACE_TESTS); do \
+	  status=$$(cat $(TOP_LOGS)/$$test.status 2>/dev/null || echo missing); \
+	  wall=$$(grep -o 'wall time [0-9]* s' $(TOP_LOGS)/$$test.log 2>/dev/null); \
+	  if [ "$$status" = 0 ]; then echo "top-trace: $$test passed ($$wall)"; \
+	  else echo "top-trace: $$test FAILED (exit $$status, log $(TOP_LOGS)/$$test.log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "top-trace: $$failed of $(words $(TOP_TRACE_TESTS)) failed"; [ $$failed -eq 0 ]
+
+$(TOP_TRACE_LONG): $(TOP_BUILD)/files.f $(filter-out +%,$(TOP_DESIGN)) $(TOP_TB)
+	@echo "top: building $@ with 64 trace rows"
+	@mkdir -p $(@D)
+	$(TOP_VERILATOR) -GTRACE_ROWS=64 -Mdir $(@D) -o capraia_top_tb -f $(TOP_BUILD)/files.f $(TOP_SDRAM_MODEL) \
+	  tb/top/capraia_top_tb.sv
+
+top-trace-long: $(TOP_TRACE_LONG) $(TOP_CASES)/top_directed/meta.txt
+	@mkdir -p $(TOP_LOGS)
+	@cd $(TOP_CASES)/top_directed && bash -o pipefail -c 'timeout 7200 $(abspath $(TOP_TRACE_LONG)) \
+	  +TEST=trace_long +TIMEOUT_MS=100 | tee $(abspath $(TOP_LOGS))/trace_long.log'

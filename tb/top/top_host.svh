@@ -195,3 +195,81 @@
     end
     note($sformatf("both bands running (STATUS 0x%08x)", status_word));
   endtask
+
+  // Status codes and limits of the host protocol
+  localparam logic [7:0] HOST_STATUS_OK      = 8'h00;
+  localparam logic [7:0] HOST_STATUS_ADDRESS = 8'h01;
+  localparam logic [7:0] HOST_STATUS_COMMAND = 8'h03;
+  localparam logic [7:0] HOST_STATUS_TIMEOUT = 8'h06;
+  localparam int         REQUEST_TIMEOUT_CYCLES = 65536;
+
+  function automatic string byte_text(input logic [7:0] bytes[$]);
+    string text = "";
+    foreach (bytes[k])
+      text = {text, $sformatf(" %02x", bytes[k])};
+    return bytes.size() == 0 ? " nothing" : text;
+  endfunction
+
+  // Queue raw request bytes once the driver is idle
+  task automatic send_raw(input logic [7:0] bytes[$]);
+    wait (!host_busy);
+    usb.send_bytes(bytes);
+  endtask
+
+  // Take as many response bytes as expected, each within the limit, and compare them
+  task automatic expect_raw(input logic [7:0] expected[$], input realtime limit, input string name);
+    logic [7:0] got[$];
+    logic [7:0] value;
+    logic ok;
+    bit same;
+    for (int k = 0; k < expected.size(); k++) begin
+      usb.receive_byte(value, int'(limit / USB_PERIOD), ok);
+      if (!ok)
+        break;
+      got.push_back(value);
+    end
+    same = got.size() == expected.size();
+    foreach (got[k])
+      same &= got[k] === expected[k];
+    check(same, name, $sformatf("got%s, expected%s", byte_text(got), byte_text(expected)));
+  endtask
+
+  // No response byte may come for a while
+  task automatic expect_silence(input realtime length, input string name);
+    int taken_before = usb.bytes_from_device;
+    #(length);
+    check(usb.bytes_from_device == taken_before && usb.transmit_queue.size() == 0, name,
+          $sformatf("%0d unexpected bytes", usb.bytes_from_device - taken_before + usb.transmit_queue.size()));
+    usb.transmit_queue.delete();
+  endtask
+
+  // Wait until the bridge has taken a number of bytes since a count, and return when
+  task automatic wait_bytes_taken(input int taken_before, input int count, output realtime when);
+    realtime start = $realtime;
+    while (usb.bytes_to_device < taken_before + count) begin
+      if ($realtime - start > 100us)
+        abort_run($sformatf("the bridge took %0d of %0d request bytes", usb.bytes_to_device - taken_before, count));
+      @(posedge usb_clkout);
+    end
+    when = $realtime;
+  endtask
+
+  // Link registers
+  task automatic read_links(output logic [31:0] link[2]);
+    read_ok(REG_LINK_L1, link[0]);
+    read_ok(REG_LINK_L2, link[1]);
+  endtask
+
+  task automatic wait_links_trained(input realtime limit);
+    logic [31:0] link[2];
+    realtime start = $realtime;
+    forever begin
+      read_links(link);
+      if (link[0][0] && link[1][0])
+        break;
+      if ($realtime - start > limit)
+        abort_run($sformatf("receivers not trained after %0.2f ms (LINK_L1 0x%08x, LINK_L2 0x%08x)",
+                            limit / 1ms, link[0], link[1]));
+      #(20us);
+    end
+  endtask

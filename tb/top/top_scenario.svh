@@ -10,6 +10,9 @@
     int    offset[2];
     longint overflow;
     longint requant;
+    int    period_epochs;
+    int    shift[2];
+    int    reference_delay;
   } case_t;
 
   typedef struct {
@@ -36,6 +39,9 @@
     meta.directory = directory;
     meta.phase_ns = '{0.0, 0.0};
     meta.offset = '{0, 0};
+    meta.period_epochs = 0;
+    meta.shift = '{0, 0};
+    meta.reference_delay = 0;
     while ($fscanf(fd, "%s %s", name, value) == 2) begin
       found++;
       case (name)
@@ -50,6 +56,10 @@
         "offset_l2":   meta.offset[1]  = value.atoi();
         "overflow":    meta.overflow   = value.atoi();
         "requant":     meta.requant    = value.atoi();
+        "period_epochs": meta.period_epochs = value.atoi();
+        "shift_l1":    meta.shift[0]   = value.atoi();
+        "shift_l2":    meta.shift[1]   = value.atoi();
+        "reference_delay": meta.reference_delay = value.atoi();
         default:       found--;
       endcase
     end
@@ -108,6 +118,34 @@
       results.push_back(result);
     $fclose(fd);
   endtask
+
+  // Per-slot clip counts of a capture, slot and count per line
+  task automatic load_clip_counts(input string directory, output int counts[int]);
+    int fd = open_file({directory, "/clip_counts.txt"});
+    int slot, count;
+    counts.delete();
+    while ($fscanf(fd, "%d %d", slot, count) == 2)
+      counts[slot] = count;
+    $fclose(fd);
+    if (counts.size() == 0)
+      abort_run($sformatf("%s/clip_counts.txt holds no count", directory));
+  endtask
+
+  // Samples of a snapshot file that differ from a snapshot read through the host bridge
+  function automatic int snapshot_differences(input string directory, input int slot,
+                                              input logic [7:0] samples[$]);
+    int fd = open_file($sformatf("%s/snap_%02d.txt", directory, slot));
+    int q_re, q_im;
+    int count = 0;
+    int differences = 0;
+    while ($fscanf(fd, "%d %d", q_re, q_im) == 2) begin
+      if (count >= samples.size() || samples[count] !== {q_re[3:0], q_im[3:0]})
+        differences++;
+      count++;
+    end
+    $fclose(fd);
+    return differences;
+  endfunction
 
   // Compare a snapshot read through the host bridge with its expected file
   task automatic check_snapshot(input string directory, input int slot,

@@ -3,6 +3,10 @@
   realtime capture_time;
   realtime search_time;
 
+  // Snapshots of the last capture, by slot, and the slots whose snapshots are read
+  logic [7:0]       captured_snapshots [int][$];
+  logic [SLOTS-1:0] snapshot_read_mask = '1;
+
   // Write a case's settings, all but the capture command
   task automatic write_settings(input string directory);
     register_write_t writes[$];
@@ -51,7 +55,7 @@
   endtask
 
   // Actions taken once the search runs
-  typedef enum {SEARCH_QUIET, SEARCH_BUSY_PROBE, SEARCH_RESTART} search_action_t;
+  typedef enum {SEARCH_QUIET, SEARCH_BUSY_PROBE, SEARCH_RESTART, CAPTURE_CLIP_PROBE} search_action_t;
 
   // Capture at the case's epoch, wait for the search and compare every result and snapshot
   task automatic capture_and_check(input case_t meta, input search_action_t action);
@@ -65,6 +69,11 @@
     logic [31:0] flags;
 
     load_results(meta.directory, expected);
+
+    // A periodic case gives the same capture at any even epoch, so only the epoch of the results moves
+    if (meta.period_epochs != 0)
+      foreach (expected[k])
+        expected[k].epoch = meta.capture;
     read_ok(REG_EPOCH, epoch_now);
     if (meta.capture - int'(epoch_now[15:0]) < 2)
       abort_run($sformatf("timeline overrun: epoch %0d already, capture epoch %0d", epoch_now[15:0],
@@ -87,7 +96,10 @@
       read_ok(REG_RESULT_COUNT, count);
       if (int'(count[5:0]) >= expected.size())
         break;
-      if (action != SEARCH_QUIET && !acted) begin
+      if (action == CAPTURE_CLIP_PROBE && !acted && $realtime > real'(meta.capture) * 1ms + 300us) begin
+        probe_clip_counts();
+        acted = 1;
+      end else if (action != SEARCH_QUIET && action != CAPTURE_CLIP_PROBE && !acted) begin
         read_status(status_word);
         if (status_word[6:4] == 3'd3) begin
           if (action == SEARCH_BUSY_PROBE) begin
@@ -128,10 +140,11 @@
 
     // Compare the snapshot of every captured slot
     for (int slot = 0; slot < SLOTS; slot++)
-      if (meta.slot_mask[slot]) begin
+      if (meta.slot_mask[slot] && snapshot_read_mask[slot]) begin
         snapshot_read(slot, samples, status);
         check(status == STATUS_OK, $sformatf("snapshot read slot %0d", slot), $sformatf("status %0d", status));
         check_snapshot(meta.directory, slot, samples);
+        captured_snapshots[slot] = samples;
       end
   endtask
 
@@ -401,3 +414,658 @@
     check(value == {16'(base.restart[1] + 2), 16'(base.restart[0] + 2)}, "restart epochs after the resets",
           $sformatf("L1 %0d, L2 %0d", value[15:0], value[31:16]));
   endtask
+
+  // Epoch alignment across configurations
+
+  function automatic string link_text(input int band, input logic [31:0] link);
+    return $sformatf("LINK_%s 0x%08x: trained %0d, %s-edge capture, margin %0d/%0d, epoch cycle %0d, early %0d",
+                     band == BAND_L1 ? "L1" : "L2", link, link[0], link[3] ? "falling" : "rising",
+                     link[11:4], FE_CYCLES[band], link[17:12], link[18]);
+  endfunction
+
+  // Reference cycles (0 to 4) that move the L1 epoch edge from one cycle of its group back to
+  // the stored one. Each reference cycle moves it 7.2 forwarded cycles on.
+  function automatic int alignment_cycles(input int stored, input int now, output real error);
+    real difference;
+    int best = 0;
+    error = 100.0;
+    for (int cycles = 0; cycles < 5; cycles++) begin
+      difference = real'(now) + 7.2 * cycles - real'(stored);
+      difference = difference - 36.0 * $floor(difference / 36.0 + 0.5);
+      if ((difference < 0.0 ? -difference : difference) < error) begin
+        error = difference < 0.0 ? -difference : difference;
+        best = cycles;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic load_calibration(output logic [31:0] stored[2]);
+    string path;
+    int fd;
+    string name;
+    logic [31:0] value;
+    int found = 0;
+    if (!$value$plusargs("CALIBRATION=%s", path))
+      abort_run("EPOCH_ALIGN needs the stored calibration, +CALIBRATION=file");
+    fd = open_file(path);
+    while ($fscanf(fd, "%s %h", name, value) == 2) begin
+      if (name == "link_l1") begin stored[0] = value; found++; end
+      if (name == "link_l2") begin stored[1] = value; found++; end
+    end
+    $fclose(fd);
+    if (found != 2)
+      abort_run($sformatf("%s holds %0d of its 2 link words", path, found));
+    note($sformatf("calibration from %s: %s", path, link_text(BAND_L1, stored[0])));
+  endtask
+
+  // Configuration at the calibration: store the epoch position and check the capture
+  task automatic test_epoch_calibrate(input case_t base);
+    logic [31:0] link[2];
+    string path;
+    int fd;
+    start_epoch_probe();
+    start_bands(base);
+    read_links(link);
+    for (int band = 0; band < 2; band++) begin
+      note(link_text(band, link[band]));
+      check(link[band][0] == 1'b1, $sformatf("%s trained at the calibration", band == BAND_L1 ? "L1" : "L2"),
+            $sformatf("0x%08x", link[band]));
+    end
+    if ($value$plusargs("CALIBRATION=%s", path)) begin
+      fd = $fopen(path, "w");
+      if (fd == 0)
+        abort_run($sformatf("cannot write %s", path));
+      $fdisplay(fd, "link_l1 %08x\nlink_l2 %08x", link[0], link[1]);
+      $fclose(fd);
+      note($sformatf("stored the epoch positions in %s", path));
+    end
+    if ($test$plusargs("CALIBRATE_ONLY")) begin
+      wait_until(real'(base.restart[0]) * 1ms + 300us, "index zero check");
+      check_epoch_probe(1);
+      return;
+    end
+    capture_and_check(base, SEARCH_QUIET);
+    check_epoch_probe(3);
+  endtask
+
+  // Another configuration, with the front ends FE_REFERENCE_DELAY reference cycles later against
+  // the epoch counter. With align the host moves the epoch back to the stored position.
+  task automatic test_epoch_align(input case_t base, input bit align);
+    case_t meta;
+    logic [31:0] link[2];
+    logic [31:0] stored[2];
+    logic [31:0] value, restart;
+    int cycles = 0;
+    int latest;
+    real error;
+    real moved;
+    int differences [2];
+
+    sample_monitor_on = '{1'b0, 1'b0};
+    start_epoch_probe();
+    if (align)
+      load_calibration(stored);
+    start_up();
+    write_settings(base.directory);
+    wait_links_trained(1.5ms);
+
+    // Read the links once an epoch has passed since training, because the receivers measure the
+    // epoch position at an epoch edge
+    wait_until(epoch_edge_time(int'($floor($realtime / 1ms)) + 1) + 100us, "epoch position");
+    read_links(link);
+    note(link_text(BAND_L1, link[0]));
+    note(link_text(BAND_L2, link[1]));
+
+    // Lengthen one epoch until the L1 epoch edge is back where the calibration found it
+    if (align) begin
+      cycles = alignment_cycles(int'(stored[0][17:12]), int'(link[0][17:12]), error);
+      check(error < 1.0, "epoch position matches one of the five reference phases",
+            $sformatf("stored cycle %0d, now %0d, nearest %0d reference cycles leave %0.1f cycles",
+                      stored[0][17:12], link[0][17:12], cycles, error));
+
+      // A diagnosis can impose the cycles, which separates the position report from the alignment
+      if ($value$plusargs("ALIGN_CYCLES=%d", cycles))
+        note($sformatf("EPOCH_ALIGN imposed by +ALIGN_CYCLES, %0d reference cycles", cycles));
+      read_ok(REG_EPOCH, value);
+      note($sformatf("EPOCH_ALIGN %0d at epoch %0d", cycles, value[15:0]));
+      epoch_skip = int'(value[15:0]) + 1;
+      epoch_shift_from = int'(value[15:0]) + 2;
+      epoch_edge_shift = real'(cycles) * REFERENCE_PERIOD;
+      write_ok(REG_EPOCH_ALIGN, 32'(cycles));
+      read_ok(REG_EPOCH_ALIGN, value);
+      check(value == 32'(cycles), "EPOCH_ALIGN reads back", $sformatf("0x%08x", value));
+
+      // Let the moved epoch pass, so that any slip it causes holds the bands before they are polled
+      wait_until(epoch_edge_time(epoch_shift_from) + 200us, "alignment");
+    end
+
+    // Wait for both bands, then capture at the first epoch the rules allow
+    wait_bands_running(6ms, "start-up");
+    read_ok(REG_RESTART_EPOCH, restart);
+    note($sformatf("bands restarted at epochs %0d (L1) and %0d (L2)", restart[15:0], restart[31:16]));
+    if (align) begin
+      if (base.period_epochs == 0)
+        abort_run("the aligned capture needs a periodic case (period_epochs in meta.txt)");
+      meta = base;
+      meta.restart = '{int'(restart[15:0]), int'(restart[31:16])};
+      latest = meta.restart[0] > meta.restart[1] ? meta.restart[0] : meta.restart[1];
+      read_ok(REG_EPOCH, value);
+      if (int'(value[15:0]) > latest)
+        latest = int'(value[15:0]);
+      meta.capture = latest + 2 + (latest % 2);
+      check(restart[15:0] % 2 == 0 && restart[31:16] % 2 == 0, "restart epochs even",
+            $sformatf("L1 %0d, L2 %0d", restart[15:0], restart[31:16]));
+      read_links(link);
+      for (int band = 0; band < 2; band++) begin
+        note(link_text(band, link[band]));
+        check(link[band][17:12] == stored[band][17:12],
+              $sformatf("%s epoch cycle back at the calibration value", band == BAND_L1 ? "L1" : "L2"),
+              $sformatf("cycle %0d, stored %0d", link[band][17:12], stored[band][17:12]));
+      end
+    end else begin
+      load_phase(base, "unaligned", meta);
+      if (meta.reference_delay != fe_reference_delay)
+        abort_run($sformatf("the unaligned case expects the front ends %0d reference cycles late, the run has %0d",
+                            meta.reference_delay, fe_reference_delay));
+      check_restart(meta);
+    end
+    capture_and_check(meta, SEARCH_QUIET);
+
+    // Without the alignment the snapshots must differ from those of the calibration
+    if (!align) begin
+      differences = '{0, 0};
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (meta.slot_mask[slot] && captured_snapshots.exists(slot))
+          differences[slot / SLOTS_PER_BAND] += snapshot_differences(base.directory, slot,
+                                                                      captured_snapshots[slot]);
+      moved = real'(meta.shift[0]) * 1000.0 / 36.0 - real'(meta.shift[1]) * 1000.0 / 28.0;
+      check(differences[0] != 0 && differences[1] != 0, "unaligned snapshots differ from the calibration's",
+            $sformatf("%0d L1 and %0d L2 samples differ", differences[0], differences[1]));
+      note($sformatf("index zero moved by %0d L1 and %0d L2 samples, so L1 moved %0.1f ns against L2",
+                     meta.shift[0], meta.shift[1], moved));
+    end
+    check_epoch_probe(3);
+  endtask
+
+  // Index zero at one reference phase
+
+  // Reset button of the board, then the identity registers again
+  task automatic press_reset_button();
+    note("pressing the reset button for 2 us");
+    reset_button_n = 1'b0;
+    #(2us);
+    reset_button_n = 1'b1;
+    start_up();
+  endtask
+
+  // Wait for a restart and check that the epoch capture did not change
+  task automatic expect_same_capture(input logic [31:0] first[2], input string what);
+    logic [31:0] link[2];
+    logic [31:0] events;
+    wait_bands_running(3ms, what);
+    read_links(link);
+    for (int band = 0; band < 2; band++) begin
+      note(link_text(band, link[band]));
+      check(link[band][3] == first[band][3] && link[band][18] == first[band][18] &&
+            link[band][17:12] == first[band][17:12],
+            $sformatf("%s epoch capture after the %s as at the first training", band == BAND_L1 ? "L1" : "L2",
+                      what),
+            $sformatf("0x%08x, first 0x%08x", link[band], first[band]));
+    end
+    read_ok(REG_EVENTS, events);
+    check(events[4] == 1'b0 && events[12] == 1'b0, $sformatf("no capture change flagged after the %s", what),
+          $sformatf("EVENTS 0x%08x", events));
+  endtask
+
+  // Drift one front end until its epoch capture loses the quarter cycle, in the direction in
+  // which the first sample after the epoch edge stays the same sample
+  task automatic drift_to_margin_low(input int band);
+    string name = band == BAND_L1 ? "L1" : "L2";
+    real period = FE_PERIOD_NS[band];
+    int quarter = FE_CYCLES[band] / 4;
+    realtime edge_time;
+    real ahead, room, direction, moved;
+    logic [31:0] events, link;
+    int epoch;
+
+    take_events(events);
+    epoch = int'($floor(($realtime - epoch_edge_shift) / 1ms)) + 1;
+    edge_time = epoch_edge_time(epoch);
+    #(edge_time - $realtime);
+    if (band == BAND_L1) @(fe_number[0]); else @(fe_number[1]);
+    ahead = ($realtime - edge_time) / 1ns;
+    direction = ahead > period ? -1.0 : 1.0;
+    room = (ahead > period ? ahead : 2.0 * period - ahead) - 0.3;
+    note($sformatf("%s next sample starts %0.2f ns after the epoch edge, drifting the front end %s by up to %0.2f ns",
+                   name, ahead, direction > 0 ? "later" : "earlier", room));
+
+    moved = 0.0;
+    events = '0;
+    for (int step = 1; moved < room && !events[8 * band + 3]; step++) begin
+      #(500ns);
+      fe_phase_ns[band] += direction * 0.05;
+      moved += 0.05;
+      if (step % 20 == 0)
+        read_ok(REG_EVENTS, events);
+    end
+    read_ok(REG_EVENTS, events);
+    read_ok(band == BAND_L1 ? REG_LINK_L1 : REG_LINK_L2, link);
+    note(link_text(band, link));
+    check(events[8 * band + 3] && !events[8 * band + 1],
+          $sformatf("%s margin-low flagged before any slip, after %0.2f ns of drift", name, moved),
+          $sformatf("EVENTS 0x%08x", events));
+    check(int'(link[11:4]) < quarter, $sformatf("%s margin field below a quarter cycle", name),
+          $sformatf("margin %0d/%0d", link[11:4], FE_CYCLES[band]));
+  endtask
+
+  task automatic test_epoch_phase(input case_t base);
+    logic [31:0] first[2];
+    logic [31:0] events;
+
+    sample_monitor_on = '{1'b0, 1'b0};
+    start_epoch_probe();
+    start_up();
+    wait_bands_running(3ms, "start-up");
+    read_links(first);
+    for (int band = 0; band < 2; band++) begin
+      note(link_text(band, first[band]));
+      check(int'(first[band][11:4]) >= FE_CYCLES[band] / 4,
+            $sformatf("%s margin at least a quarter cycle", band == BAND_L1 ? "L1" : "L2"),
+            $sformatf("margin %0d/%0d", first[band][11:4], FE_CYCLES[band]));
+    end
+    read_ok(REG_EVENTS, events);
+    check(events[3] == 1'b0 && events[11] == 1'b0, "no margin-low flag at the first training",
+          $sformatf("EVENTS 0x%08x", events));
+
+    // Reset button, then soft reset, each with a restart
+    #(300us);
+    press_reset_button();
+    expect_same_capture(first, "reset button");
+    #(300us);
+    note("soft reset through CONTROL");
+    write_ok(REG_CONTROL, 32'(1 << CONTROL_SOFT_RESET));
+    #(50us);
+    expect_same_capture(first, "soft reset");
+    #(300us);
+    check_epoch_probe(3);
+
+    // Drift each front end until its margin is low
+    drift_to_margin_low(BAND_L1);
+    drift_to_margin_low(BAND_L2);
+    check_epoch_probe(3);
+  endtask
+
+  // Host protocol errors
+
+  // A truncated request must be dropped with TIMEOUT 65,536 clk_usb cycles after its last byte
+  task automatic expect_timeout(input logic [7:0] request[$], input logic [7:0] command, input string name);
+    realtime last;
+    realtime first;
+    real cycles;
+    logic [7:0] value;
+    logic ok;
+    int taken;
+    taken = usb.bytes_to_device;
+    send_raw(request);
+    wait_bytes_taken(taken, request.size(), last);
+    expect_silence(1ms, $sformatf("%s: no answer for 1 ms", name));
+    usb.receive_byte(value, int'(300us / USB_PERIOD), ok);
+    first = $realtime;
+    cycles = (first - last) / USB_PERIOD;
+    check(ok && value == HOST_RESPONSE_SYNC, $sformatf("%s: answered after the time-out", name),
+          ok ? $sformatf("first byte %02x", value) : "no answer within 1.3 ms");
+    if (!ok)
+      return;
+    note($sformatf("%s: answer %0.1f clk_usb cycles after the last byte", name, cycles));
+    check(cycles >= REQUEST_TIMEOUT_CYCLES - 2 && cycles <= REQUEST_TIMEOUT_CYCLES + 200,
+          $sformatf("%s: answer 65,536 clk_usb cycles after the last byte", name),
+          $sformatf("%0.1f cycles", cycles));
+    expect_raw('{command, HOST_STATUS_TIMEOUT}, 50us, $sformatf("%s: answered %02x 06", name, command));
+  endtask
+
+  task automatic expect_id(input string name);
+    logic [31:0] value;
+    logic [7:0] status;
+    reg_read(REG_ID, value, status);
+    check(status == HOST_STATUS_OK && value == ID_VALUE, name, $sformatf("status %0d, 0x%08x", status, value));
+  endtask
+
+  task automatic test_protocol(input case_t base);
+    logic [31:0] value, words[$];
+    logic [7:0]  status;
+    logic [7:0]  response[$];
+    logic [7:0]  commands[$] = '{8'h00, 8'h05, 8'h7F, 8'hA5, 8'hFF};
+    logic [11:0] unlisted[$] = '{12'h00A, 12'h00F, 12'h01B, 12'h027, 12'h035, 12'h03F, 12'h042,
+                                 12'h058, 12'h05F, 12'h0FF, 12'h170, 12'h19C, 12'h1BC, 12'h200, 12'hFFF};
+    logic [11:0] read_only[$] = '{REG_ID, REG_VERSION, REG_STATUS, REG_EPOCH, REG_RESTART_EPOCH,
+                                  REG_CAPTURE_EPOCH, REG_RESULT_COUNT, REG_RESULT_HEAD, REG_RESULT_PEAK,
+                                  REG_RESULT_POSITION, REG_RESULT_NOISE_LO, REG_RESULT_NOISE_HI,
+                                  REG_LINK_L1, REG_LINK_COUNTS_L1, REG_LINK_L2, REG_LINK_COUNTS_L2,
+                                  REG_SNAP_DATA, 12'h1A0, 12'h1BB};
+    logic [11:0] write_only[$] = '{REG_CONTROL, REG_CAPTURE, REG_RESULT_POP};
+
+    start_up();
+
+    // Bytes ahead of a sync byte are dropped
+    send_raw('{8'h00, 8'h11, HOST_RESPONSE_SYNC, HOST_REQUEST_SYNC, HOST_READ, REG_ID[7:0], 8'h00});
+    expect_raw('{HOST_RESPONSE_SYNC, HOST_READ, HOST_STATUS_OK, ID_VALUE[7:0], ID_VALUE[15:8], ID_VALUE[23:16],
+                 ID_VALUE[31:24]}, 100us, "bytes ahead of the sync byte dropped");
+
+    // Unknown commands, with bytes after them that must be dropped until the next sync byte
+    foreach (commands[k]) begin
+      send_raw('{HOST_REQUEST_SYNC, commands[k], 8'h11, 8'h22, 8'h33});
+      expect_raw('{HOST_RESPONSE_SYNC, commands[k], HOST_STATUS_COMMAND}, 100us,
+                 $sformatf("unknown command %02x answered COMMAND", commands[k]));
+      expect_silence(20us, $sformatf("nothing more after command %02x", commands[k]));
+      expect_id($sformatf("READ ID after command %02x", commands[k]));
+    end
+
+    // Unlisted addresses
+    foreach (unlisted[k]) begin
+      reg_read(unlisted[k], value, status);
+      check(status == HOST_STATUS_ADDRESS, $sformatf("READ 0x%03x answered ADDRESS", unlisted[k]),
+            $sformatf("status %0d, 0x%08x", status, value));
+      reg_write(unlisted[k], 32'hDEAD_BEEF, status);
+      check(status == HOST_STATUS_ADDRESS, $sformatf("WRITE 0x%03x answered ADDRESS", unlisted[k]),
+            $sformatf("status %0d", status));
+    end
+    reg_read_repeat(12'h0FF, 3, words, status);
+    check(status == HOST_STATUS_ADDRESS && words.size() == 3 && words[0] == 0 && words[1] == 0 && words[2] == 0,
+          "READ_REPEAT 0x0ff answers zero words and ADDRESS last",
+          $sformatf("status %0d, %0d words", status, words.size()));
+    expect_id("READ ID after the unlisted addresses");
+
+    // Writes to read-only registers are refused and change nothing
+    write_ok(REG_SNAP_ADDRESS, 32'h0000_0200);
+    foreach (read_only[k]) begin
+      reg_write(read_only[k], 32'h5A5A_A5A5, status);
+      check(status == HOST_STATUS_ADDRESS, $sformatf("WRITE to read-only 0x%03x answered ADDRESS", read_only[k]),
+            $sformatf("status %0d", status));
+    end
+    read_ok(REG_ID, value);
+    check(value == ID_VALUE, "ID unchanged by the refused write", $sformatf("0x%08x", value));
+    read_ok(REG_VERSION, value);
+    check(value == VERSION_VALUE, "VERSION unchanged by the refused write", $sformatf("0x%08x", value));
+    read_ok(REG_SNAP_ADDRESS, value);
+    check(value == 32'h0000_0200, "SNAP_ADDRESS unchanged by the refused SNAP_DATA write", $sformatf("0x%08x", value));
+
+    // Write-only registers read as zero
+    foreach (write_only[k]) begin
+      reg_read(write_only[k], value, status);
+      check(status == HOST_STATUS_OK && value == 0, $sformatf("write-only 0x%03x reads as zero", write_only[k]),
+            $sformatf("status %0d, 0x%08x", status, value));
+    end
+
+    // Only 12 address bits are used
+    send_raw('{HOST_REQUEST_SYNC, HOST_READ, REG_VERSION[7:0], 8'hF0});
+    expect_raw('{HOST_RESPONSE_SYNC, HOST_READ, HOST_STATUS_OK, VERSION_VALUE[7:0], VERSION_VALUE[15:8],
+                 VERSION_VALUE[23:16], VERSION_VALUE[31:24]}, 100us, "READ 0xf001 reads VERSION");
+
+    // Truncated requests
+    write_ok(REG_SCRATCH, 32'h1234_5678);
+    expect_timeout('{HOST_REQUEST_SYNC, HOST_READ, REG_SCRATCH[7:0]}, HOST_READ, "READ without its last address byte");
+    expect_id("READ ID after the READ time-out");
+    expect_timeout('{HOST_REQUEST_SYNC}, 8'h00, "sync byte alone");
+    expect_id("READ ID after the sync-byte time-out");
+    expect_timeout('{HOST_REQUEST_SYNC, HOST_WRITE, REG_SCRATCH[7:0], 8'h00, 8'hAA, 8'hBB}, HOST_WRITE,
+                   "WRITE without its last two data bytes");
+    read_ok(REG_SCRATCH, value);
+    check(value == 32'h1234_5678, "SCRATCH unchanged by the dropped WRITE", $sformatf("0x%08x", value));
+
+    // A new request sent before the time-out completes the truncated one, so the WRITE takes the
+    // READ's bytes as its data and the READ gets no answer of its own
+    send_raw('{HOST_REQUEST_SYNC, HOST_WRITE, REG_SCRATCH[7:0], 8'h00});
+    #(100us);
+    send_raw('{HOST_REQUEST_SYNC, HOST_READ, REG_ID[7:0], 8'h00});
+    expect_raw('{HOST_RESPONSE_SYNC, HOST_WRITE, HOST_STATUS_OK}, 100us,
+               "WRITE completed by the next request's bytes answers OK");
+    expect_silence(50us, "no answer to the READ taken as data");
+    read_ok(REG_SCRATCH, value);
+    check(value == 32'h0000_02A5, "SCRATCH holds the READ's bytes A5 02 00 00", $sformatf("0x%08x", value));
+
+    // A READ without its high address byte takes the next sync byte as that byte, and the rest of
+    // the next request is dropped
+    send_raw('{HOST_REQUEST_SYNC, HOST_READ, REG_SCRATCH[7:0]});
+    #(100us);
+    send_raw('{HOST_REQUEST_SYNC, HOST_READ, REG_ID[7:0], 8'h00});
+    response.delete();
+    for (int k = 0; k < 7; k++) begin
+      logic ok;
+      usb.receive_byte(status, int'(100us / USB_PERIOD), ok);
+      if (!ok)
+        break;
+      response.push_back(status);
+    end
+    check(response.size() == 7 && response[0] == HOST_RESPONSE_SYNC && response[1] == HOST_READ &&
+          response[2] == HOST_STATUS_ADDRESS, "READ of 0xa509 made of two requests answers ADDRESS",
+          $sformatf("got%s", byte_text(response)));
+    expect_silence(50us, "rest of the second request dropped");
+
+    // Normal service afterwards
+    write_ok(REG_SCRATCH, 32'hCAFE_0005);
+    read_ok(REG_SCRATCH, value);
+    check(value == 32'hCAFE_0005, "WRITE and READ of SCRATCH after the errors", $sformatf("0x%08x", value));
+  endtask
+
+  // Clip counts
+
+  localparam logic [11:0] CLIP_COUNT_BASE = 12'h1A0;
+
+  // Counts the first capture left, and the slots of the second capture that clip and do not
+  int clip_first [int];
+  int clip_second [int];
+  logic [SLOTS-1:0] second_mask;
+
+  task automatic read_clip_count(input int slot, output int count);
+    logic [31:0] value;
+    logic [7:0] status;
+    reg_read(CLIP_COUNT_BASE + 12'(slot), value, status);
+    check(status == HOST_STATUS_OK, $sformatf("CLIP_COUNT %0d readable", slot), $sformatf("status %0d", status));
+    count = int'(value[13:0]);
+  endtask
+
+  task automatic check_clip_counts(input int expected[int], input string what);
+    int count;
+    foreach (expected[slot]) begin
+      read_clip_count(slot, count);
+      check(count == expected[slot], $sformatf("CLIP_COUNT slot %0d %s", slot, what),
+            $sformatf("%0d, expected %0d", count, expected[slot]));
+    end
+  endtask
+
+  // During the second capture every count of its slots starts again from zero, and a slot
+  // outside it keeps the first capture's count
+  task automatic probe_clip_counts();
+    int count;
+    note("reading CLIP_COUNT during the second capture");
+    foreach (clip_first[slot]) begin
+      read_clip_count(slot, count);
+      if (!second_mask[slot])
+        check(count == clip_first[slot], $sformatf("CLIP_COUNT slot %0d kept during a capture without it", slot),
+              $sformatf("%0d, first capture %0d", count, clip_first[slot]));
+      else if (clip_second[slot] == 0)
+        check(count == 0, $sformatf("CLIP_COUNT slot %0d cleared by the capture", slot),
+              $sformatf("%0d, first capture %0d", count, clip_first[slot]));
+      else
+        check(count <= clip_second[slot] && count != clip_first[slot],
+              $sformatf("CLIP_COUNT slot %0d counting again", slot),
+              $sformatf("%0d, first capture %0d, second %0d", count, clip_first[slot], clip_second[slot]));
+    end
+  endtask
+
+  task automatic test_clip_count(input case_t base);
+    case_t after;
+    int expected[int];
+    int count;
+    bit some_clip = 0;
+    bit some_clean = 0;
+    load_phase(base, "second", after);
+    load_clip_counts(base.directory, clip_first);
+    load_clip_counts(after.directory, clip_second);
+    second_mask = after.slot_mask[SLOTS-1:0];
+    foreach (clip_first[slot]) begin
+      some_clip |= clip_first[slot] > 0;
+      some_clean |= clip_first[slot] == 0;
+    end
+    if (!some_clip || !some_clean)
+      abort_run("the case needs a slot that clips and one that does not in its first capture");
+
+    // First capture, counts of the model and zero elsewhere
+    snapshot_read_mask = '0;
+    foreach (clip_first[slot])
+      if (clip_first[slot] > 0 && snapshot_read_mask == '0)
+        snapshot_read_mask[slot] = 1'b1;
+    start_bands(base);
+    read_clip_count(SLOTS - 1, count);
+    check(count == 0, "CLIP_COUNT 27 is zero after reset", $sformatf("%0d", count));
+    capture_and_check(base, SEARCH_QUIET);
+    check_clip_counts(clip_first, "after the first capture");
+
+    // Second capture with other gains and without one slot
+    write_settings(after.directory);
+    capture_and_check(after, CAPTURE_CLIP_PROBE);
+    expected = clip_second;
+    foreach (clip_first[slot])
+      if (!second_mask[slot])
+        expected[slot] = clip_first[slot];
+    check_clip_counts(expected, "after the second capture");
+  endtask
+
+  // Overflow flags under host-written schedules
+
+  localparam logic [11:0] SCHED_CHAN_DEFAULT = 12'h01A;
+
+  // The case must make the model flag exactly one stage of the FFT under test
+  function automatic void expect_model_stage(input case_t meta, input string name, input int first,
+                                             input int stages, input int stage);
+    longint field = (meta.overflow >> first) & ((64'd1 << stages) - 1);
+    check(field == (64'd1 << stage), $sformatf("model flags exactly %s stage %0d", name, stage),
+          $sformatf("stage vector 0x%0x of OVERFLOW 0x%08x", field, meta.overflow));
+  endfunction
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    read_ok(address, value);
+    check(value == expected, name, $sformatf("0x%08x, expected 0x%08x", value, expected));
+  endtask
+
+  // Under-shift the last stage of both channel FFTs, then restart with the committed schedules
+  // and clear the flags, which must then stay clear
+  task automatic test_overflow_channel(input case_t base);
+    logic [31:0] restart_before, restart_after;
+    start_bands(base);
+    expect_register(REG_SCHED_CHAN_L1, 32'h00A, "SCHED_CHAN_L1 reads back the host's schedule");
+    expect_register(REG_SCHED_CHAN_L2, 32'h00A, "SCHED_CHAN_L2 reads back the host's schedule");
+    expect_model_stage(base, "L1 channel FFT", 1, 3, 2);
+    expect_model_stage(base, "L2 channel FFT", 5, 3, 2);
+    capture_and_check(base, SEARCH_QUIET);
+
+    read_ok(REG_RESTART_EPOCH, restart_before);
+    write_ok(REG_SCHED_CHAN_L1, 32'(SCHED_CHAN_DEFAULT));
+    write_ok(REG_SCHED_CHAN_L2, 32'(SCHED_CHAN_DEFAULT));
+    note("restarting both bands with the committed channel schedules");
+    write_ok(REG_CONTROL, 32'(1 << CONTROL_RESTART_L1 | 1 << CONTROL_RESTART_L2));
+    #(50us);
+    wait_bands_running(3ms, "restart");
+    read_ok(REG_RESTART_EPOCH, restart_after);
+    check(restart_after[15:0] > restart_before[15:0] && restart_after[31:16] > restart_before[31:16],
+          "both bands restarted", $sformatf("RESTART_EPOCH 0x%08x, before 0x%08x", restart_after, restart_before));
+    #(100us);
+    write_ok(REG_OVERFLOW, 32'hFFFF_FFFF);
+    expect_register(REG_OVERFLOW, 32'd0, "OVERFLOW cleared by writing ones");
+    #(500us);
+    expect_register(REG_OVERFLOW, 32'd0, "OVERFLOW stays clear under the committed schedules");
+  endtask
+
+  // Under-shift the last forward stage, clear its flag alone, then flag the last inverse stage
+  task automatic test_overflow_correlator(input case_t base);
+    case_t after;
+    logic [31:0] value;
+    snapshot_read_mask = '0;
+    load_phase(base, "inverse", after);
+    start_bands(base);
+    expect_model_stage(base, "forward FFT", 12, 6, 5);
+    expect_model_stage(after, "inverse FFT", 19, 6, 5);
+    capture_and_check(base, SEARCH_QUIET);
+    expect_register(REG_SCHED_FWD, 32'h2AA, "SCHED_FWD reads back the host's schedule");
+
+    read_ok(REG_OVERFLOW, value);
+    write_ok(REG_OVERFLOW, 32'(1 << 17));
+    expect_register(REG_OVERFLOW, value & ~32'(1 << 17), "writing bit 17 of OVERFLOW clears that bit alone");
+
+    write_settings(after.directory);
+    capture_and_check(after, SEARCH_QUIET);
+    expect_register(REG_SCHED_INV, 32'h140, "SCHED_INV reads back the host's schedule");
+    write_ok(REG_OVERFLOW, 32'(1 << 24));
+    expect_register(REG_OVERFLOW, 32'(after.overflow) & ~32'(1 << 24), "writing bit 24 of OVERFLOW clears it");
+  endtask
+
+  // Added tests
+
+  // Each added test runs in a process of its own, which keeps every compiled function small
+  case_t added_base;
+  bit    added_start = 1'b0;
+  bit    added_done = 1'b0;
+
+  task automatic run_added_test(input case_t base);
+    added_base = base;
+    added_start = 1'b1;
+    wait (added_done);
+  endtask
+
+  initial begin
+    wait (added_start);
+    if (test_name == "epoch_calibrate") begin
+      test_epoch_calibrate(added_base);
+      added_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (added_start);
+    if (test_name == "epoch_align" || test_name == "epoch_unaligned") begin
+      test_epoch_align(added_base, test_name == "epoch_align");
+      added_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (added_start);
+    if (test_name == "epoch_phase") begin
+      test_epoch_phase(added_base);
+      added_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (added_start);
+    if (test_name == "protocol") begin
+      test_protocol(added_base);
+      added_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (added_start);
+    if (test_name == "clip_count") begin
+      test_clip_count(added_base);
+      added_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (added_start);
+    if (test_name == "overflow_channel") begin
+      test_overflow_channel(added_base);
+      added_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (added_start);
+    if (test_name == "overflow_correlator") begin
+      test_overflow_correlator(added_base);
+      added_done = 1'b1;
+    end
+  end

@@ -13,3 +13,6 @@ lint_off -rule SYNCASYNCNET -file "*tb/trace/tb_trace.sv"
 
 // Register words are read whole and only some of their fields are checked
 lint_off -rule UNUSEDSIGNAL -file "*tb/trace/tb_trace.sv"
+
+// The boundary scenario forces the ring pointers, which adds force copies of them
+lint_off -rule SYNCASYNCNET -file "*rtl/proto/trace/capraia_trace_sdram.sv" -match "*band_pointer*"

@@ -15,6 +15,7 @@ module tb_trace #(
   localparam real SDRAM_CLOCK_SHIFT = 5.0;
 
   localparam int MEMORY_WORDS = ROWS * 2048;
+  localparam int ADDRESS_WIDTH = 11 + $clog2(ROWS);
   localparam int L1_WORDS = MEMORY_WORDS / 64 * 36;
   localparam int L2_WORDS = MEMORY_WORDS / 64 * 28;
   localparam int RING_BASE [2] = '{0, L1_WORDS};
@@ -428,7 +429,7 @@ module tb_trace #(
   task automatic check_band(int band, ref logic [31:0] ring[$], input int stop_offset, input bit wrapped,
                             input int trigger_low, input int trigger_high, input int post_words,
                             input bit expect_trigger, input bit expect_post_stop,
-                            output parse_result_t result);
+                            output parse_result_t result, input int walk_limit = 0);
     segment_t    segments [$];
     int          position;
     int          remaining;
@@ -447,7 +448,7 @@ module tb_trace #(
 
     size = RING_WORDS[band];
     position = stop_offset;
-    remaining = wrapped ? size : stop_offset;
+    remaining = walk_limit > 0 ? walk_limit : wrapped ? size : stop_offset;
     format_ok = 1'b1;
     leftover = 0;
     result.first_after_trigger = -1;
@@ -1000,6 +1001,86 @@ module tb_trace #(
     dump_and_check(1, 1'b1, 0, 0, 0, 1'b0, 1'b0);
   endtask
 
+  // Move a band's write pointer close to the end of its ring, so that the
+  // full-size ring wraps within microseconds. A forced pointer holds only
+  // while it is forced, so the force spans the last WRITE of one of the
+  // band's bursts, which then loads the moved pointer plus one. That WRITE
+  // keeps its column and row, so the word it stores is valid at the old
+  // address and the moved address itself is never written.
+  task automatic move_pointer(int band, output int moved);
+    logic [1:0][ADDRESS_WIDTH-1:0] pointer;
+    do @(negedge clk_sdram);
+    while (!(u_trace.u_sdram.state == 5 && u_trace.u_sdram.burst_band == 1'(band) && u_trace.u_sdram.burst_left == 1
+             && u_trace.u_sdram.write_strobe));
+    pointer = u_trace.u_sdram.band_pointer;
+    moved = RING_BASE[band] + RING_WORDS[band] - 6 * 512 + int'(pointer[band][8:0]);
+    pointer[band] = ADDRESS_WIDTH'(moved);
+    force u_trace.u_sdram.band_pointer = pointer;
+    @(posedge clk_sdram);
+    #0.1;
+    release u_trace.u_sdram.band_pointer;
+    check(int'(u_trace.u_sdram.band_pointer[band]) == moved + 1,
+          $sformatf("band %0d: write pointer moved to %06h", band, moved + 1));
+    moved++;
+  endtask
+
+  task automatic scenario_boundary();
+    int            moved [2];
+    int            low [2];
+    int            high [2];
+    logic [31:0]   status;
+    logic [31:0]   stop_register;
+    logic [31:0]   part [$];
+    logic [31:0]   ring [$];
+    int            state;
+    int            written;
+    bit            ok;
+    parse_result_t result;
+
+    note("boundary: both full-size rings wrap at their last word");
+    start_recording(4'b0000, 3000);
+    run_us(40.0);
+    move_pointer(0, moved[0]);
+    move_pointer(1, moved[1]);
+    run_us(400.0);
+    trigger_window(low);
+    register_write_word(4'h0, 32'h2);
+    trigger_window_end(high);
+    wait_state(STATE_STOPPED, 1000.0, "stopped after the host trigger");
+    read_status(state, status);
+    check(status[5:4] == 2'b11, $sformatf("both rings wrapped, status %08h", status));
+
+    // Dump from the moved pointer to the ring end, then from the ring start to the stop pointer
+    for (int band = 0; band < 2; band++) begin
+      register_read_word(4'(4 + band), stop_register);
+      written = int'(stop_register) - RING_BASE[band] + RING_BASE[band] + RING_WORDS[band] - moved[band];
+      note($sformatf("band %0d: %0d words from %06h through the ring end to the stop pointer %06h", band,
+                     written, moved[band], stop_register));
+      check(int'(stop_register) > RING_BASE[band] && int'(stop_register) < moved[band],
+            $sformatf("band %0d: stop pointer %06h past the ring start", band, stop_register));
+      ring.delete();
+      for (int index = 0; index < RING_WORDS[band]; index++)
+        ring.push_back(32'h0);
+      dump_words(moved[band], RING_BASE[band] + RING_WORDS[band] - moved[band], 1'b0, part, ok);
+      if (!ok)
+        return;
+      check(compare_backdoor(moved[band], part) == 0, $sformatf("band %0d: ring end dump equals SDRAM contents", band));
+      foreach (part[index])
+        ring[moved[band] - RING_BASE[band] + index] = part[index];
+      dump_words(RING_BASE[band], int'(stop_register) - RING_BASE[band], 1'b1, part, ok);
+      if (!ok)
+        return;
+      check(compare_backdoor(RING_BASE[band], part) == 0, $sformatf("band %0d: ring start dump equals SDRAM contents", band));
+      foreach (part[index])
+        ring[index] = part[index];
+      check(u_sdram.peek(((RING_BASE[band] + RING_WORDS[band] - 1) >> 9) & 3, (RING_BASE[band] + RING_WORDS[band] - 1) >> 11,
+                         (RING_BASE[band] + RING_WORDS[band] - 1) & 511) == ring[RING_WORDS[band] - 1],
+            $sformatf("band %0d: last ring word %06h written", band, RING_BASE[band] + RING_WORDS[band] - 1));
+      check_band(band, ring, int'(stop_register) - RING_BASE[band], 1'b1, low[band], high[band], 3000, 1'b1, 1'b1,
+                 result, written);
+    end
+  endtask
+
   initial begin
     string scenario;
     $timeformat(-6, 2, " us", 12);
@@ -1036,9 +1117,13 @@ module tb_trace #(
       scenario_sdram_reset();
       scenario_usb_reset();
       scenario_dump_then_stop();
+    end else if (scenario == "boundary") begin
+      scenario_boundary();
     end else begin
       scenario_clock_loss(0);
       scenario_sdram_reset();
+      if (ROWS == 8192)
+        scenario_boundary();
     end
 
     check(u_sdram.error_count == 0, $sformatf("SDRAM model found %0d errors", u_sdram.error_count));

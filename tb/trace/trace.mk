@@ -19,9 +19,10 @@ TRACE_VERILATOR = verilator --binary --timing --timescale 1ns/1fs -Wall -O2 -j $
 TRACE_SMALL = $(TRACE_BUILD)/sim/rows32_cl3/Vtb_trace
 TRACE_LARGE = $(TRACE_BUILD)/sim/rows8192_cl2/Vtb_trace
 
-.PHONY: trace-test trace-lint trace-test-small trace-test-large trace-test-negative trace-ooc
+.PHONY: trace-test trace-lint trace-test-small trace-test-large trace-test-negative trace-ooc \
+  trace-model-faults trace-model-faults-full
 
-trace-test: trace-lint trace-test-small trace-test-large trace-test-negative
+trace-test: trace-lint trace-test-small trace-test-large trace-test-negative trace-model-faults
 	@echo "trace: every check passed"
 
 trace-lint:
@@ -48,7 +49,7 @@ trace-test-small: $(TRACE_SMALL)
 	@bash -o pipefail -c 'timeout 1200 $(TRACE_SMALL) +scenario=full | tee $(TRACE_BUILD)/sim/rows32_cl3.log'
 
 trace-test-large: $(TRACE_LARGE)
-	@echo "trace: clock loss and SDRAM reset at 8,192 rows"
+	@echo "trace: clock loss, SDRAM reset and ring boundary at 8,192 rows"
 	@bash -o pipefail -c 'timeout 1200 $(TRACE_LARGE) +scenario=short | tee $(TRACE_BUILD)/sim/rows8192_cl2.log'
 
 # One word flipped in the SDRAM model must fail the run
@@ -59,6 +60,18 @@ trace-test-negative: $(TRACE_SMALL)
 	@grep -E "FAIL .*differ from the tap" $(TRACE_BUILD)/sim/negative.log \
 	  || (echo "trace: FAIL, the negative run stopped for another reason"; tail -n 20 $(TRACE_BUILD)/sim/negative.log; exit 1)
 	@echo "trace: negative run failed as it must"
+
+# Timings planted in the SDRAM model, each of which a check must catch. The
+# full form also builds the testbench with faults planted in copies of the
+# controller (initialization order, tMRD, CAS latency, DQ contention).
+TRACE_PLANT_VERILATOR = verilator --binary --timing --timescale 1ns/1fs -Wall -Wno-fatal -O2 -j 2 \
+  --top-module tb_trace -GROWS=32 -GCAS_LATENCY=3 $(TRACE_LINT) tb/trace/lint.vlt tb/models/sdram_model.sv tb/trace/tb_trace.sv
+
+trace-model-faults: $(TRACE_SMALL)
+	@tb/trace/model_faults.sh $(TRACE_SMALL) $(TRACE_BUILD)/model_faults
+
+trace-model-faults-full: $(TRACE_SMALL)
+	@tb/trace/model_faults.sh $(TRACE_SMALL) $(TRACE_BUILD)/model_faults "$(TRACE_PLANT_VERILATOR)"
 
 trace-ooc:
 	@tb/trace/trace_ooc.sh $(TRACE_SEEDS)

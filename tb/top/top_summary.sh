@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Directed test summary
+# usage: tb/top/top_summary.sh LABEL LOG_DIR TEST...
+set -u
+label=$1
+logs=$2
+shift 2
+misses=$(dirname "$0")/known_misses.txt
+[ -f "$misses" ] || { echo "$label: FAIL missing $misses"; exit 1; }
+
+failed=0
+missed=0
+for test in "$@"; do
+  status=$(cat "$logs/$test.status" 2>/dev/null || echo missing)
+  miss=$(grep -v '^#' "$misses" | grep "^$test|" || true)
+
+  # A listed miss must still fail, with the check it is listed for
+  if [ -n "$miss" ]; then
+    check=$(echo "$miss" | cut -d'|' -f2)
+    issue=$(echo "$miss" | cut -d'|' -f3)
+    if [ "$status" = 1 ] && grep -qF "$check" "$logs/$test.log"; then
+      echo "$label: $test failed as listed (known issue $issue in README.md): $check"
+      missed=$((missed + 1))
+    elif [ "$status" = 0 ]; then
+      echo "$label: $test PASSED but is listed as a known miss: remove it from tb/top/known_misses.txt and README.md"
+      failed=$((failed + 1))
+    else
+      echo "$label: $test FAILED without its listed check (exit $status, log $logs/$test.log)"
+      failed=$((failed + 1))
+    fi
+  elif [ "$status" = 0 ]; then
+    echo "$label: $test passed"
+  else
+    echo "$label: $test FAILED (exit $status, log $logs/$test.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$label: $failed of $# failed, $missed known misses"
+[ $failed -eq 0 ]

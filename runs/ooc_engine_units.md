@@ -1,0 +1,42 @@
+# Engine units out of context
+
+Every engine unit must reach 72 MHz alone, a third above the 54 MHz engine clock, so that the full device has room to take some of it back. The units below were synthesized from commit 67e78ae with `flow/ooc.sh` (`read_slang`, `synth_ecp5 -nowidelut`, FPGA wrapper bodies) and placed and routed with `nextpnr-ecp5 --out-of-context --freq 72`, seed 1, one process each, side by side:
+
+```
+flow/ooc.sh capraia_correlator 72 1
+OOC_PLACER=heap flow/ooc.sh capraia_snapshot_array 72 1
+flow/ooc.sh capraia_registers 72 1
+flow/ooc.sh capraia_scheduler 72 1
+flow/ooc.sh capraia_band_control 72 1
+```
+
+The band datapaths and the receivers have their own records with two seeds each. LUTs are LUT4 plus two per CCU2C, and LUT RAM (TRELLIS_DPR16X4) is listed on its own.
+
+| Unit | Placer | LUTs | DPR16X4 | FF | EBR | MULT18 | Fmax | Source |
+|---|---|---:|---:|---:|---:|---:|---:|---|
+| L1 band (channelizer, slot processor, capture) | static | 6,845 | | 6,548 | 7 | 32 | 99.07 / 101.02 MHz | `runs/ooc_band.md` |
+| L2 band | static | 6,851 | | 6,548 | 7 | 32 | 99.25 / 100.72 MHz | `runs/ooc_band.md` |
+| Correlator | static | 11,395 | 344 | 10,102 | 20 | 50 | 93.50 MHz | this run |
+| Snapshot array, 28 units with clip counters | HeAP | 2,687 | 0 | 2,004 | 84 | 0 | 73.15 MHz | this run |
+| Register file | static | 2,037 | 0 | 3,625 | 1 | 0 | 121.11 MHz | this run |
+| Scheduler and result queue | static | 833 | 60 | 506 | 0 | 0 | 104.28 MHz | this run |
+| Band control | static | 164 | 0 | 1,309 | 0 | 0 | 136.84 MHz | this run |
+| L1 receiver and bridge (clk_fe_l1, 96 MHz target) | static | 587 | | 546 | | | 183.05 / 178.99 MHz | `runs/ooc_receivers.md` |
+| L2 receiver and bridge (clk_fe_l2, 75 MHz target) | static | 586 | | 546 | | | 169.03 / 180.25 MHz | `runs/ooc_receivers.md` |
+
+Every unit meets its target. The register file's clock is `cfg_clk`, which on the FPGA is `clk_engine` with an enable.
+
+## Snapshot array
+
+The snapshot array met 72 MHz with little to spare. Before the per-slot clip counters it reached 108.83 MHz (HeAP, `runs/ooc_band.md`). Its worst path now runs from the registered gain of the written slot through the requantizer's rounding adder and saturation compare into the 14-bit clip counter of that slot:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_band[1].held_gain_TRELLIS_FF_Q_1.Q
+Info: Max frequency for clock 'clk': 73.15 MHz (PASS at 72.00 MHz)
+```
+
+Registering the two clip bits before the counters would take the adder and the counter apart at the cost of one cycle of count latency, which the host never sees. That change was not made in this tree, because the full place and route of the same commit was already running.
+
+## Not checked
+
+Only seed 1 was run for the units of this record, the static placer was not tried again on the snapshot array, and hold was not examined out of context.
