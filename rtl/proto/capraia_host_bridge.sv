@@ -484,7 +484,7 @@ module capraia_host_bridge
             load_count <= 3'd3;
             load_end <= !dump_response_accepted;
             load <= 1'b1;
-            parse_state <= dump_response_accepted ? PARSE_DUMP_SEND : PARSE_RESPOND;
+            parse_state <= parse_state_t'(dump_response_accepted ? PARSE_DUMP_SEND : PARSE_RESPOND);
           end
         end
 

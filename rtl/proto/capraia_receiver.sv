@@ -146,26 +146,35 @@ module capraia_receiver #(
   // Read the phase, margins and choices from tables built at elaboration.
   // The functions above work on 32-bit integers, and in logic their
   // remainders and compares were the longest paths of the forwarded clock.
-  function automatic logic [31:0][3:0] interval_table();
+  function automatic logic [127:0] interval_table();
     for (int halves = 0; halves < 32; halves++)
-      interval_table[halves] = phase_interval(5'(halves));
+      interval_table[4 * halves +: 4] = phase_interval(5'(halves));
   endfunction
 
-  function automatic logic [3:0][15:0][2:0] margin_table();
+  function automatic logic [191:0] margin_table();
     for (int capture = 0; capture < 4; capture++)
       for (int interval = 0; interval < 16; interval++)
-        margin_table[capture][interval] =
+        margin_table[3 * (16 * capture + interval) +: 3] =
           interval < 10 ? 3'(capture_margin(capture_t'(capture), interval)) : 3'd0;
   endfunction
 
-  function automatic logic [15:0][1:0] best_table();
+  function automatic logic [31:0] best_table();
     for (int interval = 0; interval < 16; interval++)
-      best_table[interval] = interval < 10 ? best_capture(interval) : CAPTURE_RISE;
+      best_table[2 * interval +: 2] = interval < 10 ? best_capture(interval) : CAPTURE_RISE;
   endfunction
 
-  localparam logic [31:0][3:0]       INTERVAL_OF   = interval_table();
-  localparam logic [3:0][15:0][2:0]  MARGIN_TENTHS = margin_table();
-  localparam logic [15:0][1:0]       BEST_CAPTURE  = best_table();
+  // Icarus 13 has no packed array parameters and no variable select two
+  // levels deep, so it reads constant variables and one margin index. Flat
+  // tables with +: selects cost Yosys a LUT4 or more in this unit.
+`ifdef __ICARUS__
+  const logic [31:0][3:0] INTERVAL_OF   = interval_table();
+  const logic [63:0][2:0] MARGIN_TENTHS = margin_table();
+  const logic [15:0][1:0] BEST_CAPTURE  = best_table();
+`else
+  localparam logic [31:0][3:0]      INTERVAL_OF   = interval_table();
+  localparam logic [3:0][15:0][2:0] MARGIN_TENTHS = margin_table();
+  localparam logic [15:0][1:0]      BEST_CAPTURE  = best_table();
+`endif
 
   // Deserialize each pair
   logic [3:0] delayed;
@@ -336,7 +345,11 @@ module capraia_receiver #(
   logic [2:0] previous_margin;
   capture_t   best_choice;
 
+`ifdef __ICARUS__
+  assign chosen_margin = MARGIN_TENTHS[{state == STATE_MEASURE ? previous_capture : capture, measured_interval}];
+`else
   assign chosen_margin = MARGIN_TENTHS[state == STATE_MEASURE ? previous_capture : capture][measured_interval];
+`endif
   assign previous_margin = chosen_margin;
   assign best_choice = capture_t'(BEST_CAPTURE[measured_interval]);
 

@@ -26,7 +26,7 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off BLKSEQ */
 module IDDRX1F #(
-  parameter string GSR = "ENABLED"
+  parameter        GSR = "ENABLED"
 ) (
   input  logic D,
   input  logic SCLK,
@@ -64,7 +64,7 @@ endmodule
 
 
 module ODDRX1F #(
-  parameter string GSR = "ENABLED"
+  parameter        GSR = "ENABLED"
 ) (
   input  logic SCLK,
   input  logic RST,
@@ -102,7 +102,7 @@ endmodule
 
 
 module DELAYF #(
-  parameter string DEL_MODE = "USER_DEFINED",
+  parameter        DEL_MODE = "USER_DEFINED",
   parameter int    DEL_VALUE = 0
 ) (
   input  logic A,
@@ -163,7 +163,7 @@ endmodule
 
 
 module DELAYG #(
-  parameter string DEL_MODE = "USER_DEFINED",
+  parameter        DEL_MODE = "USER_DEFINED",
   parameter int    DEL_VALUE = 0
 ) (
   input  logic A,
@@ -208,10 +208,10 @@ module EHXPLLL #(
   parameter int    CLKOS_DIV = 8,
   parameter int    CLKOS2_DIV = 8,
   parameter int    CLKOS3_DIV = 8,
-  parameter string CLKOP_ENABLE = "ENABLED",
-  parameter string CLKOS_ENABLE = "DISABLED",
-  parameter string CLKOS2_ENABLE = "DISABLED",
-  parameter string CLKOS3_ENABLE = "DISABLED",
+  parameter        CLKOP_ENABLE = "ENABLED",
+  parameter        CLKOS_ENABLE = "DISABLED",
+  parameter        CLKOS2_ENABLE = "DISABLED",
+  parameter        CLKOS3_ENABLE = "DISABLED",
   parameter int    CLKOP_CPHASE = 0,
   parameter int    CLKOS_CPHASE = 0,
   parameter int    CLKOS2_CPHASE = 0,
@@ -220,24 +220,24 @@ module EHXPLLL #(
   parameter int    CLKOS_FPHASE = 0,
   parameter int    CLKOS2_FPHASE = 0,
   parameter int    CLKOS3_FPHASE = 0,
-  parameter string FEEDBK_PATH = "CLKOP",
-  parameter string CLKOP_TRIM_POL = "RISING",
+  parameter        FEEDBK_PATH = "CLKOP",
+  parameter        CLKOP_TRIM_POL = "RISING",
   parameter int    CLKOP_TRIM_DELAY = 0,
-  parameter string CLKOS_TRIM_POL = "RISING",
+  parameter        CLKOS_TRIM_POL = "RISING",
   parameter int    CLKOS_TRIM_DELAY = 0,
-  parameter string OUTDIVIDER_MUXA = "DIVA",
-  parameter string OUTDIVIDER_MUXB = "DIVB",
-  parameter string OUTDIVIDER_MUXC = "DIVC",
-  parameter string OUTDIVIDER_MUXD = "DIVD",
+  parameter        OUTDIVIDER_MUXA = "DIVA",
+  parameter        OUTDIVIDER_MUXB = "DIVB",
+  parameter        OUTDIVIDER_MUXC = "DIVC",
+  parameter        OUTDIVIDER_MUXD = "DIVD",
   parameter int    PLL_LOCK_MODE = 0,
   parameter int    PLL_LOCK_DELAY = 200,
-  parameter string STDBY_ENABLE = "DISABLED",
-  parameter string REFIN_RESET = "DISABLED",
-  parameter string SYNC_ENABLE = "DISABLED",
-  parameter string INT_LOCK_STICKY = "ENABLED",
-  parameter string DPHASE_SOURCE = "DISABLED",
-  parameter string PLLRST_ENA = "DISABLED",
-  parameter string INTFB_WAKE = "DISABLED",
+  parameter        STDBY_ENABLE = "DISABLED",
+  parameter        REFIN_RESET = "DISABLED",
+  parameter        SYNC_ENABLE = "DISABLED",
+  parameter        INT_LOCK_STICKY = "ENABLED",
+  parameter        DPHASE_SOURCE = "DISABLED",
+  parameter        PLLRST_ENA = "DISABLED",
+  parameter        INTFB_WAKE = "DISABLED",
   parameter int    LOCK_GROUPS = 8
 ) (
   input  logic CLKI,
@@ -267,10 +267,13 @@ module EHXPLLL #(
   timeunit 1ns;
   timeprecision 1fs;
 
-  // Feedback divider of the VCO, in VCO cycles per feedback cycle
-  localparam int FEEDBACK_VCO = FEEDBK_PATH == "CLKOS"  ? CLKOS_DIV :
-                                FEEDBK_PATH == "CLKOS2" ? CLKOS2_DIV :
-                                FEEDBK_PATH == "CLKOS3" ? CLKOS3_DIV : CLKOP_DIV;
+  // Feedback divider of the VCO, in VCO cycles per feedback cycle. Compare
+  // the path at one width, because Icarus 13 aborts on constant compares of
+  // strings of different lengths.
+  localparam logic [47:0] FEEDBACK_NAME = 48'(FEEDBK_PATH);
+  localparam int FEEDBACK_VCO = FEEDBACK_NAME == 48'("CLKOS") ? CLKOS_DIV :
+                                FEEDBACK_NAME == 48'("CLKOS2") ? CLKOS2_DIV :
+                                FEEDBACK_NAME == 48'("CLKOS3") ? CLKOS3_DIV : CLKOP_DIV;
 
   // VCO cycles per CLKI cycle is FEEDBACK_VCO * CLKFB_DIV / CLKI_DIV
   localparam int VCO_NUMERATOR = FEEDBACK_VCO * CLKFB_DIV;
@@ -348,21 +351,9 @@ module EHXPLLL #(
     end
   endtask
 
-  task automatic start_output(int output_index, int divider, int cphase, int fphase, realtime origin);
-    int  cycles;
-    int  inputs;
-    real period;
-    real phase;
-    cycles = group_outputs(divider);
-    inputs = group_inputs(divider);
-    if (input_edges % inputs != 0)
-      return;
-    period = input_period * inputs / cycles;
-    phase = phase_vco(divider, cphase, fphase) * period / divider;
-    fork
-      run_output(output_index, cycles, period, phase, origin);
-    join_none
-  endtask
+  function automatic real output_period(int divider);
+    return input_period * group_inputs(divider) / group_outputs(divider);
+  endfunction
 
   // Count input edges and start every output's groups on them
   always @(posedge CLKI or posedge RST) begin
@@ -382,14 +373,32 @@ module EHXPLLL #(
           running = 1'b1;
           input_edges = 0;
         end
-        if (CLKOP_ENABLE == "ENABLED")
-          start_output(0, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, $realtime);
-        if (CLKOS_ENABLE == "ENABLED")
-          start_output(1, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, $realtime);
-        if (CLKOS2_ENABLE == "ENABLED")
-          start_output(2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, $realtime);
-        if (CLKOS3_ENABLE == "ENABLED")
-          start_output(3, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, $realtime);
+        // Fork here and not inside a task. In Icarus 13 a thread forked by an
+        // automatic task took arguments of the next call, so CLKOP never ran.
+        if (CLKOP_ENABLE == "ENABLED" && input_edges % group_inputs(CLKOP_DIV) == 0)
+          fork
+            run_output(0, group_outputs(CLKOP_DIV), output_period(CLKOP_DIV),
+                       phase_vco(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE) * output_period(CLKOP_DIV) / CLKOP_DIV,
+                       $realtime);
+          join_none
+        if (CLKOS_ENABLE == "ENABLED" && input_edges % group_inputs(CLKOS_DIV) == 0)
+          fork
+            run_output(1, group_outputs(CLKOS_DIV), output_period(CLKOS_DIV),
+                       phase_vco(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE) * output_period(CLKOS_DIV) / CLKOS_DIV,
+                       $realtime);
+          join_none
+        if (CLKOS2_ENABLE == "ENABLED" && input_edges % group_inputs(CLKOS2_DIV) == 0)
+          fork
+            run_output(2, group_outputs(CLKOS2_DIV), output_period(CLKOS2_DIV),
+                       phase_vco(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE) * output_period(CLKOS2_DIV) / CLKOS2_DIV,
+                       $realtime);
+          join_none
+        if (CLKOS3_ENABLE == "ENABLED" && input_edges % group_inputs(CLKOS3_DIV) == 0)
+          fork
+            run_output(3, group_outputs(CLKOS3_DIV), output_period(CLKOS3_DIV),
+                       phase_vco(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE) * output_period(CLKOS3_DIV) / CLKOS3_DIV,
+                       $realtime);
+          join_none
         if (input_edges % group_inputs(CLKOP_DIV) == 0 && groups_seen < LOCK_GROUPS)
           groups_seen = groups_seen + 1;
         LOCK = groups_seen >= LOCK_GROUPS;

@@ -133,7 +133,7 @@ TOP_XCHECK := $(TOP_BUILD)/xcheck
 $(TOP_XCHECK).f: $(TOP_FILELISTS) | $(TOP_BUILD)
 	@printf '%s\n' $(filter-out tb/models/fe_model.sv tb/models/ft232h_model.sv,$(TOP_DESIGN)) > $@
 
-# Long enough for both bands to start at epoch 2, about 25 minutes in Icarus
+# Long enough for both bands to start at epoch 2, about 12 minutes in Icarus
 TOP_XCHECK_US ?= 2300
 
 # Icarus repeats a note for every part-select in an always_comb, so its messages go to a log

@@ -240,8 +240,19 @@ module capraia_correlator #(
       forward_frame <= forward_frame + 2'd1;
   end
 
+  // Icarus 13 selects no member of a ring element picked by a signal, so it
+  // reads the descriptor whole first. The other tools keep the member
+  // selects, which leaves the synthesized netlist as it was.
+`ifdef __ICARUS__
+  frame_t forward_desc;
+
+  assign forward_desc = ring[forward_frame];
+  assign forward_active = forward_desc.active;
+  assign forward_bank = forward_desc.bank;
+`else
   assign forward_active = ring[forward_frame].active;
   assign forward_bank = ring[forward_frame].bank;
+`endif
 
   // Multiply by the conjugate code spectrum
   logic               product_valid;
@@ -271,8 +282,16 @@ module capraia_correlator #(
     .out_clipped(product_clipped)
   );
 
+`ifdef __ICARUS__
+  frame_t product_desc;
+
+  assign product_desc = ring[product_frame];
+  assign product_active = product_desc.active;
+  assign product_bank = product_desc.bank;
+`else
   assign product_active = ring[product_frame].active;
   assign product_bank = ring[product_frame].bank;
+`endif
 
   // Transform back, starting with the first forward output
   logic               inverse_valid;
@@ -285,6 +304,20 @@ module capraia_correlator #(
   frame_t             inverse_desc;
 
   // Look the schedule up a cycle early so that it leaves a register
+`ifdef __ICARUS__
+  frame_t early_desc;
+
+  assign early_desc = ring[product_early_frame];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      inverse_schedule <= '0;
+    else if (early_desc.active)
+      inverse_schedule <= bank_sched_inv[early_desc.bank];
+    else
+      inverse_schedule <= '0;
+  end
+`else
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       inverse_schedule <= '0;
@@ -293,6 +326,7 @@ module capraia_correlator #(
     else
       inverse_schedule <= '0;
   end
+`endif
 
   capraia_fft_dit_inv #(
     .N             (2048),

@@ -267,7 +267,7 @@ module capraia_trace_sdram #(
           init_left <= init_left - 4'd1;
           state <= STATE_WAIT;
           wait_count <= 4'(T_RFC - 2);
-          wait_next <= init_left == 4'd1 ? STATE_INIT_MODE : STATE_INIT_REFRESH;
+          wait_next <= state_t'(init_left == 4'd1 ? STATE_INIT_MODE : STATE_INIT_REFRESH);
         end
 
         STATE_INIT_MODE: begin
@@ -291,10 +291,18 @@ module capraia_trace_sdram #(
             wait_next <= STATE_IDLE;
           end else if (plan_band_valid) begin
             command <= COMMAND_ACTIVATE;
+            burst_band <= plan_band;
+            // Icarus 13 takes no bit range of an element picked by a signal.
+            // The shift form changes the Yosys netlist, so it is for Icarus only.
+`ifdef __ICARUS__
+            command_bank <= 2'(band_pointer[plan_band] >> 9);
+            command_address <= 13'(band_pointer[plan_band] >> 11);
+            burst_bank <= 2'(band_pointer[plan_band] >> 9);
+`else
             command_bank <= band_pointer[plan_band][10:9];
             command_address <= 13'(band_pointer[plan_band][ADDRESS_WIDTH-1:11]);
-            burst_band <= plan_band;
             burst_bank <= band_pointer[plan_band][10:9];
+`endif
             burst_left <= plan_band_length;
             since_activate <= 4'd1;
             state <= STATE_WAIT;
@@ -326,7 +334,7 @@ module capraia_trace_sdram #(
             state <= STATE_CLOSE;
           end else begin
             command <= COMMAND_WRITE;
-            command_address <= {4'b0000, band_pointer[burst_band][8:0]};
+            command_address <= {4'b0000, 9'(band_pointer[burst_band])};
             command_data <= write_word;
             command_drive <= 1'b1;
             since_write <= 4'd1;
@@ -424,7 +432,7 @@ module capraia_trace_sdram #(
       dump_free <= '0;
     end else begin
       for (int band = 0; band < 2; band++) begin
-        band_room[band] <= 10'd512 - 10'(band_pointer[band][8:0]);
+        band_room[band] <= 10'd512 - 10'(9'(band_pointer[band]));
         band_ready[band] <= record_state == RECORD_RUNNING && !band_done[band]
                             && (band_level[band] >= LEVEL_WIDTH'(BURST_THRESHOLD)
                                 || (!run_request_seen && band_level[band] != '0));

@@ -2,75 +2,69 @@
 
 A release needs a short four-state run in Icarus that shows no unknown control output after reset. `make top-xcheck` compiles `tb/top/capraia_top_xcheck_tb.sv` with the top level, the ECP5 primitive models and the FPGA wrapper bodies under Icarus Verilog 13, drives the board clocks and a training word on both front ends with the USB FIFO idle, and checks every control output at each change from the end of the reset button pulse. It also fails if a clock domain is still in reset at the end, or if a run longer than 200 us ends with a receiver still training.
 
+The figures below come from the RTL of commit c82c9fa (the same RTL as 67e78ae) with the changes in the table.
+
 ## Constructs that Icarus 13 could not elaborate
 
 | Construct | Files | Icarus 13 | Form now used |
 |---|---|---|---|
-| `parameter string` given a concatenation (`{`CAPRAIA_GEN_DIR, "/slot_nco.mem"}`) | ROM wrappers, FFT stages and twiddle ROM, `capraia_chan`, `capraia_slot_processor` | internal error, "I don't know how to elaborate(ivl_type_t) this expression" | untyped file-name parameters, which hold the name as a packed string in every tool |
-| Twiddle file name built with `string'(8'(48 + TABLE))` and a suffix chosen by `?:` | `capraia_fft_core` | as above | digit as a byte, suffix sized to its own length so that no NUL byte falls inside the name |
-| Packed array parameters (`BIN_MAP_DEFAULT`, `RING_BASE`, `RING_LAST`) | `rtl/gen/capraia_tables_pkg.sv` (from `model/gen_tables.py`), `capraia_trace_sdram` | "sorry: packed array parameters are not supported yet" | under `__ICARUS__` only, constant variables of the same type and value |
+| `parameter string` given a concatenation (`{`CAPRAIA_GEN_DIR, "/slot_nco.mem"}`) | ROM wrappers, FFT stages and twiddle ROM, `capraia_chan`, `capraia_slot_processor` | internal error, "I don't know how to elaborate(ivl_type_t) this expression" | untyped file-name parameters |
+| Twiddle file name built with `string'(8'(48 + TABLE))` and a suffix chosen by `?:` | `capraia_fft_core` | as above | digit as a byte, suffix sized to its own length |
+| Packed array parameters | `rtl/gen/capraia_tables_pkg.sv`, `capraia_trace_sdram`, `capraia_receiver` | "sorry: packed array parameters are not supported yet" | under `__ICARUS__` only, constant variables of the same value |
+| Variable select two levels deep (`MARGIN_TENTHS[capture][measured_interval]`) | `capraia_receiver` | "Array index expressions must be constant here" | under `__ICARUS__` only, a 64-entry table read with `{capture, measured_interval}` |
+| Bit range or member of an element picked by a signal or a loop index (`band_pointer[plan_band][10:9]`, `ring[forward_frame].active`, `position_ring[k].skip`) | `capraia_trace_sdram`, `capraia_correlator`, `capraia_slot_processor` | as above, or an assertion in `elab_expr.cc` | a size cast where Yosys builds the same netlist (`9'(band_pointer[band])`), otherwise under `__ICARUS__` only a shift, a whole descriptor or a whole element |
+| Ternary of enum values assigned to an enum | `capraia_host_bridge`, `capraia_slot_processor`, `capraia_trace_sdram` | "This assignment requires an explicit cast" | cast to the enum type |
 | Function with an output argument (`requantize`) | `capraia_fft_pkg` and the three stage types | "Function arguments must be input ports" | under `__ICARUS__` only, the flag is returned above the value |
+| `parameter string` compared with strings of other lengths | `tb/models/ecp5_models.sv` | `eval_tree.cc:570: failed assertion lv.len() == rv.len()` | untyped parameters, and the feedback path compared at 48 bits |
 
-Yosys reads an untyped file-name parameter through `$readmemh` exactly as it read the string parameter. The requantizer keeps its output argument outside Icarus because the packed return, although equal in every value, made Yosys map 38 more LUT4 in the whole design (`capraia_fft_dif` alone: 3,005 against 3,003).
+The `__ICARUS__` branches are used only where the tool-neutral form changed the Yosys netlist. Out of context, flat receiver tables read with `+:` gave 376 LUT4 against 375, a packed view of them gave 378, and the shift form of the three `plan_band` selects changed the connections of `capraia_trace_sdram` at the same cell counts. In the whole design the descriptor and element forms of the correlator and slot processor, together, gave 24,613 LUT4 against 24,633, and which of the two causes it was not separated.
 
-The ECP5 models that Yosys installs (`cells_sim.v`) contain no EHXPLLL, IDDRX1F, DELAYF or DELAYG behaviour, only black boxes in `cells_bb.v`, so the run needs `tb/models/ecp5_models.sv`. Its EHXPLLL compares `string` parameters of different lengths in a constant expression (`FEEDBK_PATH == "CLKOS2"`), which aborts Icarus 13 (`eval_tree.cc:570: failed assertion lv.len() == rv.len()`).
+The EHXPLLL model forked each output from an automatic task. In Icarus 13 the forked thread took arguments of the task's next call, so CLKOP never toggled and CLKOS ran at the CLKOP rate. The engine clock therefore ran at 270 MHz instead of 54 MHz in every earlier Icarus run, and the SDRAM clock (CLKOP of its PLL) was stopped, which held the SDRAM domain in reset. The model now forks each output from its edge process. A 20 us run of both PLLs alone counts 1,985 SDRAM clock edges (none before) and 1,072 engine clock edges (5,285 before).
 
-## Verilator and Yosys unchanged
+## Yosys and Verilator unchanged
 
-The whole design was synthesized with `flow/synth.sh` on commit 0d6ec3a (`FLOW_OUT=build/engE/flow_before`) and on the same commit with only the changes above (`FLOW_OUT=build/engE/flow_after`). Both trees were copies, because the working tree was changing at the same time. The `stat -json` outputs are identical, and so are the two netlists after their names and source attributes are dropped (60,560 cells in `capraia_top`, each with the same type, parameters and connections).
+`flow/synth.sh` was run on a copy of commit 67e78ae (`FLOW_OUT=build/engH/flow_before`) and on a copy with the changes above (`FLOW_OUT=build/engH/flow_after3`). The netlists were compared after cell and net names and `src` attributes were dropped: the multiset of cell types, parameters and attributes, and six rounds of neighbourhood labels over the connections.
 
 | Cell | Before | After |
 |---|---|---|
-| LUT4 | 22,465 | 22,465 |
-| CCU2C | 4,798 | 4,798 |
-| TRELLIS_DPR16X4 | 626 | 626 |
-| TRELLIS_FF | 32,373 | 32,373 |
-| DP16KD | 119 | 119 |
+| LUT4 | 24,633 | 24,633 |
+| CCU2C | 4,975 | 4,975 |
+| TRELLIS_DPR16X4 | 652 | 652 |
+| TRELLIS_FF | 34,881 | 34,881 |
+| DP16KD | 122 | 122 |
 | MULT18X18D | 114 | 114 |
 
-On the after tree `make fft-test corr-test band-test engine-test` passed with their build folders under `build/engE/after` (nine FFT runs bit-exact, three correlator runs, every band testbench and its negative runs, and the control and model engine testbenches with both wrapper bodies), and `flow/lint.sh` gave 0 messages for the engine with both bodies and for the top level. `make gen-check` passes. An exhaustive comparison of the old and the Icarus form of `requantize` over all 4,194,304 inputs found no difference, and the same comparison with a planted rounding fault found 131,072.
+The two `stat -json` outputs are identical, and the comparison finds every one of the 65,475 cells of `capraia_top` matched (61,732 distinct labels, 0 cells without a match). The same comparison against the netlist of the tool-neutral correlator and slot processor forms reports 20 fewer LUT4 and fails, as it did out of context for the receiver and trace forms above.
+
+`flow/lint.sh` gives 0 messages for the engine with both bodies and for the top level. On the changed tree these Verilator targets passed with their build folders under `build/engH`: `make proto-test` (all 6 testbenches, including the top-level smoke test with the trace dump), `make trace-test`, `make corr-test` (three runs bit-exact), `make engine-test` (control and model testbenches with both wrapper bodies) and `make -f tb/band.mk band-test` (every band testbench and its negative runs).
 
 ## The run
 
-The run was made on commit 0d6ec3a with the changes above and three more edits that only Icarus needs: `capraia_correlator` reads a frame descriptor into a variable before taking its fields (`ring[forward_frame].active`), `capraia_slot_processor` casts its sequencer ternary to the enum type and loads its position ring as a whole element, and the EHXPLLL model takes untyped parameters. With them the design elaborates in about 1 s, and Icarus repeats 485 notes that it makes an `always_comb` sensitive to a whole vector where it reads a part of it, which does not change the result, and 12 that it ignores `unique` on a case.
-
-The first version of the testbench flagged two outputs that were testbench faults, and each stays in as the check's failing case:
-
-- With the button held low from time zero, no edge ever reached the asynchronous resets, which then waited for a clock edge. The receivers' status outputs were unknown at their first clock edges, and the speed bridge's event toggles, which have no reset and rely on their configuration value, kept that unknown. The register file's pending flag then drove `led[3]` unknown. The testbench now drops the button 1 ns after time zero. On the FPGA every flip-flop starts at its configuration value, so this does not happen there, but it shows that the event toggles depend on that value.
-- `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_siwu_n` are undriven while the USB domain is in reset, as the pin plan intends, and were high impedance at 1 us. The testbench now pulls them up as the I/O cells do (PULLMODE=UP).
-
-In the first Icarus run of 21 minutes (1.85 ms) neither receiver finished training, and a Verilator build of the same testbench behaved the same way, so the cause was the stimulus and not the four-state model. The training word had its first bit on the falling edge instead of the rising edge, and the front-end clocks were placed by a repeated 1 ps rounding of the half period, which runs the L1 clock at 72.0046 MHz against the reference. With both changed, in Verilator both receivers finish training by 110 us and both bands run by 2.5 ms (LEDs 0011, 158 us of simulated time per second). Which of the two changes was needed was not separated.
-
-The final run was given 25 minutes of wall clock with `+RUN_US=2300` and was stopped by its time limit:
+The four-state run was made with `make top-xcheck` on the changed tree. Icarus repeats 486 notes that it makes an `always_comb` sensitive to a whole vector where it reads a part of it, which does not change the result, and 12 that it ignores `unique` on a case. The run reached its full 2,300 us and passed:
 
 ```
-xcheck: 100 us, training requests 01, LEDs 0000, 19804 output changes, 0 unknown outputs so far
-xcheck: 110 us, training requests 00, LEDs 0000, 21805 output changes, 0 unknown outputs so far
-...
-xcheck: 1940 us, training requests 00, LEDs 0000, 387805 output changes, 0 unknown outputs so far
+xcheck: 130 us, training requests 00, LEDs 0000, 25807 output changes, 0 unknown outputs so far
+xcheck: 2010 us, training requests 00, LEDs 0011, 402291 output changes, 0 unknown outputs so far
+xcheck: 460367 changes of 36 control outputs after the reset
+xcheck: domain resets engine 1, USB 1, SDRAM 1, front ends 11 at the end
+36 passed, 0 failed
 ```
 
-| Run | Simulated | Wall clock | Speed | Unknown control outputs |
+| Run | Simulated | Wall clock | Speed | Result |
 |---|---|---|---|---|
-| First testbench, checks from 5 us | 60 us | 20 s | 3 us/s | `led[3]` at the first check (5 us) |
-| Reset edge added, checks from 1 us | 60 us | 16 s | 3.8 us/s | four USB strobes high impedance at 1 us |
-| Pull-ups added | 60 us | about 16 s | 3.8 us/s | none |
-| Pull-ups added, stopped at the limit | 1.85 ms | 1,260 s | 1.5 us/s | none, and neither receiver trained |
-| Training word and clocks fixed, stopped at the limit | 1.94 ms | 1,500 s | 1.3 us/s, on a loaded machine | none |
+| PLL model as before, tool-neutral RTL forms | 2,300 us | 1,579 s | 1.5 us/s | 35 passed, 1 failed: SDRAM domain still in reset, no unknown output |
+| PLL model fixed, tool-neutral RTL forms | 2,300 us | 645 s | 3.6 us/s | 36 passed, 0 failed |
+| PLL model fixed, forms of the table above | 2,300 us | 725 s | 3.2 us/s | 36 passed, 0 failed |
 
-Each fault can still be seen. The final testbench with the button low from time zero reports `xcheck: FAIL led[3] is x at 1.094 us` (35 passed, 1 failed, exit 1), and without the pull-ups it reports the four strobes as `z` at 1.000 us (32 passed, 4 failed, exit 1). Both were 30 us runs.
+Wall clock is that of the whole target, and the machine was running synthesis and place-and-route jobs at the same time. Both receivers finished training by 130 us and both bands were running (LEDs 0011) by 2,010 us. No control output was unknown or high impedance from the end of the button pulse (1 us) to 2,300 us, so this run shows the release requirement for the outputs that the testbench checks.
 
-The receivers trained at the same times as in Verilator (L1 by 90 us, L2 by 110 us), and no control output was unknown or high impedance from the end of the button pulse to 1.94 ms. The run stopped before the bands start at epoch 2, so it shows reset, training and the idle engine, not a running band, and it printed no final verdict. `make top-xcheck` now runs 2,300 us under a one-hour limit, which was not run to its end. The release requirement is therefore not shown yet.
+Two faults of an earlier testbench can still be shown. With the button low from time zero it reports `led[3]` as `x` at 1.094 us, and without the pull-ups on the USB strobes it reports them as `z` at 1 us. Neither was repeated on this tree.
 
 ## What fails or was not run
 
-The Icarus run was not made on the working tree. At the time of the run the working tree also stopped Icarus in these places, which need the same kind of rewrite:
-
-- `capraia_receiver`: packed array localparams (`INTERVAL_OF`, `MARGIN_TENTHS`, `BEST_CAPTURE`) and a two-level select of a packed array with variable indices (`MARGIN_TENTHS[capture][measured_interval]`).
-- `capraia_host_bridge`: a ternary of enum values assigned to an enum (line 487), as in the slot processor.
-- `capraia_trace_sdram`: the same enum ternary (line 270) and variable-index selects of packed arrays of structures (lines 294 to 297, 329 and 422), found by compiling the trace alone.
-- The correlator, slot processor and EHXPLLL model constructs above.
-
-`tb/top/capraia_top_tb.sv` does not compile in Icarus 13 at all. The front-end model has an unpacked array parameter (`PAIR_SKEW_PS`), and the testbench uses unpacked structures and a task whose arguments Icarus cannot parse (`top_scenario.svh`, line 98). So the short case (`+TEST=short`) was not run in Icarus, and the four-state run checks control outputs only, not snapshots or results.
-
-The checks began at the end of the button pulse. What the outputs do while the button is held, and under each clock domain's own reset, was not checked.
+- The testbench checks that every domain leaves reset but not the clock frequencies, so it did not notice the engine clock at 270 MHz in the earlier runs.
+- The checks begin at the end of the button pulse. What the outputs do while the button is held, and under each clock domain's own reset, was not checked.
+- The run checks control outputs only. `tb/top/capraia_top_tb.sv` does not compile in Icarus 13 (the front-end model's unpacked array parameter, unpacked structures and task arguments in `top_scenario.svh`), so no snapshot or result is checked under four states, and no host access or trace dump is made.
+- No SDRAM model is connected and the USB FIFO stays idle, so `sdram_dq` floats and the trace never records in this run.
+- Icarus compiles a different text from Yosys and Verilator in the `__ICARUS__` branches (receiver tables, three trace selects, correlator descriptors, slot position load, `requantize`). Those branches were run only in this four-state run, and they were not compared bit for bit with the other branches.
+- The tool-neutral forms that were tried were compared with the netlist only by LUT4 count and connections, and the cause of the 20 LUT4 in the correlator or slot processor was not separated.
