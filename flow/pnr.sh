@@ -16,7 +16,8 @@ for lpf in constraints/*.lpf; do
   lpf_options="$lpf_options --lpf $lpf"
 done
 placer=${PNR_PLACER:-static}
-echo "pnr: seed $seed, placer $placer, log in $out/pnr_seed$seed.log"
+router=${PNR_ROUTER:-router1}
+echo "pnr: seed $seed, placer $placer, router $router, log in $out/pnr_seed$seed.log"
 start=$SECONDS
 rm -f "$out/report_seed$seed.json" "$out/routed_seed$seed.json" "$out/capraia_seed$seed.config" \
   "$out/capraia_seed$seed.sdf" "$out/hold_seed$seed.json"
@@ -26,7 +27,7 @@ rm -f "$out/report_seed$seed.json" "$out/routed_seed$seed.json" "$out/capraia_se
 nextpnr_status=0
 CAPRAIA_CROSSINGS=$out/crossings_seed$seed.json \
 timeout "${PNR_TIMEOUT:-14400}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$netlist" $lpf_options \
-  --placer "$placer" --seed "$seed" \
+  --placer "$placer" --router "$router" --threads "${PNR_THREADS:-1}" --seed "$seed" \
   --report "$out/report_seed$seed.json" --detailed-timing-report \
   --post-route flow/crossings_dump.py \
   --write "$out/routed_seed$seed.json" --textcfg "$out/capraia_seed$seed.config" --sdf "$out/capraia_seed$seed.sdf" \

@@ -282,7 +282,59 @@ slack of 16.67 - 6.5 - 0.5 - 8.0 = 1.67 ns and a hold slack of
 ``WR#`` low to one cycle after the last, and ``OE#`` and the FPGA's own
 drive are separated by a cycle in both directions, so the enable paths are
 not part of the budget.
+
+SDRAM timing budget
+-------------------
+
+The SDRAM runs from ``clk_sdram`` at 100 MHz (10.0 ns). The figures of the
+part are those assumed for the ISSI IS42S32160F-7 (16M x 32, 143 MHz grade)
+in the trace document, SDRAM controller. They were not read from its data
+sheet, and you must confirm them there, as well as the ECP5 and board
+figures marked assumed. The ``sdram_clk`` pin carries ``CLKOS`` of PLL B,
+5.0 ns (180 degrees) behind ``clk_sdram``, through an ``ODDRX1F``. Commands,
+bank and row or column addresses leave registers in the I/O cells, and the
+read data enter registers in the I/O cells. The write data, the DQ output
+enable, DQM and CKE leave flip-flops in the fabric, because nextpnr packs
+only one register of a DQ pin into its I/O cell.
+
+{sdram_budget}
+
+Commands reach the SDRAM 3.0 to 5.0 ns after the ``clk_sdram`` edge that
+launches them. The SDRAM clock edge that takes them leaves 5.0 ns after the
+same edge with the same I/O delay to within 1.0 ns, so the setup is
+5.0 - 1.0 = 4.0 ns against tIS (2.5 ns of margin) and the hold is
+10.0 - 5.0 - 1.0 = 4.0 ns against tIH (3.2 ns of margin).
+
+A fabric output changes at its pin ``t`` after its edge. The SDRAM clock
+edge arrives 8.0 to 10.0 ns after the same edge, so setup needs
+``t <= 8.0 - 1.5 = 6.5`` ns and hold needs ``t >= 10.0 + 0.8 - 10.0 = 0.8``
+ns. {sdram_fabric}
+
+Read data are sampled at the rising edge ``CAS_LATENCY + 1`` cycles after
+the READ leaves its register, at ``10 CL + 10`` ns. The SDRAM clock edge of
+the READ reaches the SDRAM 8.5 to 10.5 ns after the launch (board delay
+included), so the data are valid at the FPGA pins from at most
+``10.5 + 10 (CL - 1) + tAC + 0.5``, which is ``10 CL + 6.4`` ns at CL 3 and
+``10 CL + 7.0`` ns at CL 2, until at least ``8.5 + 10 CL + tOH + 0.5 =
+10 CL + 11.7`` ns. The capture edge therefore has 10.0 - 6.4 - 0.5 = 3.1 ns
+of setup margin at CL 3 (2.5 ns at CL 2) and 11.7 - 10.0 - 1.0 = 0.7 ns of
+hold margin. The hold margin is the smallest figure of the interface.
+
+No tool checks any of this budget. nextpnr times no path between a pin and
+the SDRAM's clock, the PLL phase is a setting and not a measurement, and
+the part, board and I/O cell figures are assumed.
 """
+
+
+# Fabric SDRAM outputs, from the place-and-route record once routed
+SDRAM_FABRIC_MIN = ".."
+SDRAM_FABRIC_MAX = ".."
+SDRAM_FABRIC_SOURCE = "not routed yet"
+SDRAM_FABRIC_TEXT = (
+    "No routed figure exists for these outputs, because no place and route of the "
+    "complete prototype finished routing (place-and-route record, run D), so this "
+    "part of the budget is open. Note that nextpnr reports a path to a pin only "
+    "as an ``<async>`` delay, which is the figure ``t`` needs.")
 
 
 BUDGET = (
@@ -292,6 +344,23 @@ BUDGET = (
     ("Board skew, data against ``CLKOUT``", "-0.5 ns", "0.5 ns", "assumed"),
     ("IO register setup at the pin, zero-hold delay", "..", "2.5 ns", "assumed"),
     ("IO register hold at the pin, zero-hold delay", "..", "0.0 ns", "assumed"),
+)
+
+
+SDRAM_BUDGET = (
+    ("Item", "Minimum", "Maximum", "Source"),
+    ("``clk_sdram`` period (100 MHz)", "10.0 ns", "10.0 ns", "PLL B"),
+    ("``sdram_clk`` behind ``clk_sdram``", "5.0 ns", "5.0 ns", "PLL B phase"),
+    ("I/O cell register or ODDRX1F, clock to pin", "3.0 ns", "5.0 ns", "assumed"),
+    ("Skew of those outputs against ``sdram_clk``", "-1.0 ns", "1.0 ns", "assumed"),
+    ("Fabric flip-flop to pin (DQ, DQM, CKE)", SDRAM_FABRIC_MIN, SDRAM_FABRIC_MAX, SDRAM_FABRIC_SOURCE),
+    ("Board delay, each way", "0.5 ns", "0.5 ns", "assumed"),
+    ("tIS, command and data setup", "1.5 ns", "..", "assumed, part"),
+    ("tIH, command and data hold", "0.8 ns", "..", "assumed, part"),
+    ("tAC, CL 3 and CL 2", "..", "5.4 ns, 6.0 ns", "assumed, part"),
+    ("tOH, read data hold", "2.7 ns", "..", "assumed, part"),
+    ("DQ input register setup at the pin", "..", "0.5 ns", "assumed"),
+    ("DQ input register hold at the pin", "..", "1.0 ns", "assumed"),
 )
 
 
@@ -324,7 +393,8 @@ def write_doc(interfaces, device):
     lines.append("")
     lines.append("A pin in parentheses is the complement of an LVDS pair. It carries no "
                  "port of its own.")
-    return "\n".join(lines) + "\n" + DOC_TAIL.format(budget=table(BUDGET))
+    return "\n".join(lines) + "\n" + DOC_TAIL.format(budget=table(BUDGET), sdram_budget=table(SDRAM_BUDGET),
+                                               sdram_fabric=SDRAM_FABRIC_TEXT)
 
 
 def top_ports(path):

@@ -8,17 +8,64 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Three source trees were run:
+Four source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
 | A | commit b84bc25 with the band datapath, correlator and prototype units as they stood shortly before their own commits | static | 1 to 4 |
 | B | commit 6db69c9 | static, then HeAP | 1 to 4, then 1 |
 | C | commit 9dd765c (registered crossing levels, folded correlator tables) | HeAP | 1 and 2 |
+| D | commit 67e78ae, the complete prototype with the trace | HeAP, router1 and router2 | 1 to 4, and 1 and 2 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
 
-## Results
+## Run D: the complete prototype with the trace
+
+Commit 67e78ae put the trace and its SDRAM controller into the top level, with clk_sdram from PLL B timed at 100 MHz. Its RTL is unchanged at commit 0d13fb4 (the later commits change testbenches, documents and, for Icarus only, source branches that leave the Yosys netlist identical, `runs/icarus_top.md`). The netlist was synthesized from a clean export of 67e78ae and placed with HeAP, since the static placer stalled on most seeds of run C (it was not tried on this netlist):
+
+```
+flow/synth.sh
+PNR_PLACER=heap flow/pnr.sh SEED                                   # seeds 1 to 4, router1
+PNR_PLACER=heap PNR_ROUTER=router2 PNR_THREADS=3 flow/pnr.sh SEED  # seeds 1 and 2
+```
+
+`flow/synth.sh` gave 34,583 LUT4 (counting each CCU2C as two), 34,881 TRELLIS_FF, 652 TRELLIS_DPR16X4, 122 DP16KD and 114 MULT18X18D. After packing, nextpnr placed 40,877 TRELLIS_COMB (48%), 34,830 TRELLIS_FF (41%), 652 TRELLIS_RAMW, 122 of 208 DP16KD, 114 of 156 MULT18X18D, 2 EHXPLLL, 7 DCCA, 91 of 365 I/O, 22 IOLOGIC and 52 SIOLOGIC (the SDRAM command, address and DQ input registers and the clock ODDRX1F).
+
+The placer's estimates after placement, before routing:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_engine (cfg_clk) | 54.00 | 55.32 | 57.28 | 53.89 | 55.46 |
+| clk_sdram | 100.00 | 90.62 | 87.19 | 81.47 | 83.15 |
+| clk_fe_l1 | 72.00 | 135.65 | 105.49 | 118.68 | 106.88 |
+| clk_fe_l2 | 56.00 | 112.08 | 84.93 | 106.18 | 105.49 |
+| clk_usb | 60.00 | 86.91 | 80.78 | 78.80 | 85.84 |
+| clk_ref | 10.00 | 129.43 | 128.50 | 130.58 | 144.51 |
+
+The receivers, pipelined since run C, no longer limit the front-end clocks. clk_sdram misses 100 MHz on every seed by 9 to 19%, although the trace alone reached 154 to 167 MHz out of context (`doc/trace.rst`). The likely cause is the distance between the trace's logic and its pin registers in banks 0 and 1, which the out-of-context run never had, but the placer prints no path with its estimates, so this was not shown.
+
+### Routing did not finish
+
+No seed finished routing before the runs were stopped, so this run has no routed Fmax, no hold check, no crossing check and no placement picture (nextpnr writes the placed design only at the end). The state at the stop:
+
+| Seed | Router | Arcs or overuse left | Routing time |
+|---|---|---|---|
+| 1 | router1 | 78,057 of 196,795 arcs, stopped as it stalled | 5,151 s |
+| 2 | router1 | 50,865 arcs left | 6,718 s |
+| 3 | router1 | stopped after placement to free a core | |
+| 4 | router1 | 41,906 arcs left | 6,807 s |
+| 1 | router2, 3 threads | overuse 24,178 after 6 iterations | about 30 minutes |
+| 2 | router2, 3 threads | overuse 18,676 after 8 iterations, down from 19,250 at the sixth | about 30 minutes |
+
+Run C routed the design without the trace in 1,781 s with router1. In run D router1 still had 53 to 61% of its arcs left after about 1,900 s, and 20 to 45% of each batch of 1,000 arcs was routed again after a rip-up. This points at congestion, possibly from the trace and its SDRAM pins, on a machine that was also running CI for most of the time. The cause was not found. The next run should constrain the trace to a region next to banks 0 and 1, register the paths between the trace and its pin registers once more, and start router2 with more threads on an otherwise idle machine.
+
+### Not checked in run D
+
+Every routed figure: Fmax of each clock against its target, hold (`flow/hold_check.py`), the crossing rows of the trace against routed delays (`flow/cdc_check.py`), the delays of the fabric SDRAM outputs to their pins for the SDRAM budget of `doc/pinplan.rst`, and the bitstream.
+
+
+## Earlier runs
+
 
 Synthesis (`synth_ecp5 -nowidelut`) gave the following cells. The LUT4 total counts each CCU2C as two LUT4s.
 
@@ -61,7 +108,7 @@ Hold was checked by `flow/hold_check.py` on the routed SDF, because nextpnr-ecp5
 
 The picture shows run C, seed 1, one tile per 4 pixels, coloured by the unit whose cells are most numerous there: red the correlator, green and yellow the L2 and L1 band datapaths, blue the snapshot array, orange the prototype top level. The grouping follows cell names, which Yosys sometimes takes from a net of another unit. `pnr_capraia_top_seed1.png` shows run A, seed 1, placed by the static placer.
 
-## Clock crossings
+### Clock crossings, runs A to C
 
 `flow/cdc_check.py` matched all 6,360 cross-clock register inputs of each finished seed against `constraints/crossings.csv`. Every crossing is listed, and every routed delay is within its bound (one period of the faster clock, or two destination periods for held data). The longest were the held host request data into the register file (11.63 to 12.61 ns against 37.04 ns) and the sample FIFO read data (7.71 to 10.80 ns against 37.04 ns).
 
@@ -85,7 +132,7 @@ The first check of run C failed one row, because the delay allowance took the la
 | Held host data into the register file | 45.32 ns, FAIL | 11.63 ns, pass |
 | Failing rows | 1 | 0 |
 
-## What failed or was not checked
+### What failed or was not checked, runs A to C
 
 The static placer stalled on seed 3 of run A and on all four seeds of run B. In each the RAM overlap stayed between 17.4 and 18.8 % for thousands of iterations:
 
