@@ -29,22 +29,26 @@ Findings
      - medium
      - Each receiver measures the reference phase against its forwarded
        clock during training, captures the epoch at least a quarter cycle
-       from the edge with a fixed correction, reports the margin and flags
-       a low margin or a changed capture.
+       from the edge with a fixed correction for each choice, reports the
+       margin and flags a low margin or a changed capture. A falling-edge
+       capture of an edge in the half cycle before a rising edge tags the
+       sample one cycle earlier.
      - Receiver testbench (``tb/proto``, ``tb_receiver_l1`` and
        ``tb_receiver_l2``): index zero after repeated resets with the epoch
-       edge on a rising and on a falling forwarded edge, and margin-low
-       flagged before any slip while the phase drifts; top-level directed
+       edge on a rising and on a falling forwarded edge, index zero on the
+       first sample after an edge 0.2 ns before a sample's first rising
+       edge and on the same sample once the edge moves 0.2 ns after it,
+       and margin-low flagged before any slip while the phase drifts;
+       top-level directed
        tests ``epoch_phase_0`` to ``epoch_phase_4`` (the epoch edge at each
        of the five reference phases and 0.2 ns from a forwarded edge, index
        zero at every epoch mark after the reset button and a soft reset,
        margin-low flagged while each front end drifts). In Verilator a
        capture flop has no aperture, so the tests show the choice and the
-       correction, not metastability. Open: ``epoch_phase_0`` (L1) and
-       ``epoch_phase_1`` (L2) fail, because an epoch edge 0.2 ns before the
-       forwarded rising edge that starts a sample makes the next sample
-       index zero at every epoch and after every reset (README known issue
-       2).
+       correction, not metastability. Without the falling-edge correction,
+       an edge 0.2 ns before a sample's first rising edge made the next
+       sample index zero, and ``epoch_phase_0``, ``epoch_phase_1`` and the
+       receiver testbench failed on it.
    * - R2
      - A 4-tap 18-bit interpolator table for all 4,096 fractions needs
        294,912 bits (16 EBR) against 2 EBR per slot processor.
@@ -166,22 +170,25 @@ Second reading
        the L1 to L2 delay can change by up to 23.7 ns from one configuration
        to the next.
      - high
-     - The L1 receiver reports the epoch edge's position in its 36-cycle
-       group. At calibration the host stores it, and after each
-       configuration it lengthens one epoch by 0 to 4 reference cycles
-       (EPOCH_ALIGN) until the position matches.
+     - The L1 receiver reports the epoch edge's reference phase (0 to 4)
+       as a forwarded-cycle position, derived from the phase that it
+       measures against the forwarded clock. At calibration the host
+       stores it, and after each configuration it lengthens one epoch by 0
+       to 4 reference cycles (EPOCH_ALIGN) until the position matches.
      - ``tb/proto`` ``tb_epoch_counter`` (EPOCH_ALIGN lengthens one epoch
        by 0 to 4 cycles); top-level directed tests ``epoch_calibrate`` and
        ``epoch_align`` (two configurations two reference cycles apart, the
        host aligns from the stored L1 epoch cycle and the snapshots match
        the calibration's bit for bit with the same bias table) and
-       ``epoch_unaligned`` (the same without EPOCH_ALIGN shows the shift).
-       Open: ``epoch_align`` fails, because LINK_L1 [17:12] counts the
-       epoch cycle from the end of training, which does not follow the
-       reference phase, so the host cannot find the EPOCH_ALIGN value. With
-       the right value written by hand the snapshots match the
-       calibration's bit for bit, so EPOCH_ALIGN itself works (README known
-       issue 3).
+       ``epoch_unaligned`` (the same without EPOCH_ALIGN shows the shift),
+       with ``epoch_align_1``, ``epoch_align_3`` and ``epoch_align_4`` for
+       the other reference phases outside CI. The position first counted
+       the epoch cycle from the end of training, which does not follow the
+       reference phase, and ``epoch_align`` failed on it. An epoch
+       lengthened by one reference cycle also arrived before the receiver's
+       missing-epoch check and was marked just before the receiver
+       retrained, which ``epoch_align_1`` caught. The check now fires one
+       cycle after the epoch was due.
    * - C3
      - One lost forwarded-clock pulse moves the sample framing by one cycle
        but can leave the epoch at the same sample index, so the index check

@@ -194,12 +194,34 @@ Bits     Contents
 [3]      epoch captured by the falling-edge flop
 [11:4]   epoch capture margin in 1/36 (L1) or 1/28 (L2) of a forwarded
          cycle, measured to 1/10 of a cycle
-[17:12]  forwarded cycle of the epoch edge within its 36 (L1) or 28 (L2)
-         cycle group, counted from the end of training
+[17:12]  epoch position, forwarded cycles from the group's first-phase
+         reference edge to the epoch edge (see below)
 [18]     epoch taken from the preceding reference edge with its fixed
          correction
 [30:24]  DELAYF tap of pair 0
 ======= ===============================================================
+
+The epoch position tells you where the epoch edge falls against the
+forwarded clock, and so against the front-end samples. Every 36 (L1) or
+28 (L2) forwarded cycles hold five reference edges, and exactly one of them
+falls less than 0.2 cycle after a forwarded rising edge. The position is
+the number of whole forwarded cycles from that rising edge to the epoch
+edge. The epoch edge lies 0 to 4 reference cycles after that reference
+edge, which is its reference phase, so the field takes one of five values:
+
+=============== ===== ===== ===== ===== =====
+Reference phase 0     1     2     3     4
+=============== ===== ===== ===== ===== =====
+LINK_L1 [17:12] 0     7     14    21    28
+LINK_L2 [17:12] 0     5     11    16    22
+=============== ===== ===== ===== ===== =====
+
+The receiver derives the position from the reference phase that it
+measures to a tenth of a cycle, and updates it with the margin once per
+group while the link is up. Its value does not depend on when training
+ended, so it repeats after every reset and configuration while the front
+end keeps its phase to the reference. Each reference cycle by which an epoch is
+lengthened raises the reference phase by one, modulo 5.
 
 An EPOCH_ALIGN write moves every later epoch, so both receivers see it as
 an index slip, retrain and restart their bands at the next even epoch.

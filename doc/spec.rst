@@ -832,29 +832,64 @@ Epoch capture
 The epoch counter on ``clk_ref`` is reset only by configuration. It marks an
 epoch every 10,000 reference cycles and holds the 16-bit epoch number
 stable for the whole millisecond. Each receiver samples the epoch in its
-forwarded-clock domain. The forwarded clocks and the reference are locked,
-so the epoch edge meets the forwarded clock at the same phase every time,
-and a synchronizer must never decide index zero. During training each
-receiver therefore measures that phase (36 L1 or 28 L2 forwarded cycles
-span exactly 5 reference cycles, so the reference edges fall at 5 distinct
-phases), captures the epoch with the flop that is at least a quarter cycle
-away from it, applies the fixed correction of that choice and reports the
-margin in LINK_Lx. A margin below a quarter cycle, or a change of the
-chosen capture between trainings, sets an event flag.
+forwarded-clock domain. Index zero is the first sample whose first rising
+edge (the one that carries bit 3 of each nibble) follows the epoch edge.
+
+The forwarded clocks and the reference are locked, so the epoch edge meets
+the forwarded clock at the same phase every time, and a synchronizer must
+never decide index zero. During training each receiver therefore measures
+that phase to a tenth of a forwarded cycle (36 L1 or 28 L2 forwarded
+cycles span exactly 5 reference cycles, so the reference edges fall at 5
+distinct phases). It captures the epoch with a flop at least a quarter
+cycle away from the edge, which is one of these:
+
+=========================== ==================================================
+Capture                     Correction
+=========================== ==================================================
+Rising-edge flop            none
+Falling-edge flop, edge in  none
+the half cycle after a
+rising edge
+Falling-edge flop, edge in  the sample is tagged one cycle earlier, because
+the half cycle before a     the falling-edge flop sees the edge one cycle
+rising edge                 after a rising-edge flop would
+Rising-edge or falling-edge the epoch is counted on by a fixed number of
+flop on the early level,    cycles per band and flop
+one reference cycle ahead
+=========================== ==================================================
+
+With the correction of its capture, every choice takes the same sample as
+index zero. LINK_Lx reports the choice and its margin. A retraining keeps
+the previous choice and its correction while its margin is still a quarter
+cycle, so that a small drift of the front end never moves index zero. A
+margin below a quarter cycle, or a change of the choice between trainings,
+sets an event flag.
 
 Where the epoch counter starts after configuration is arbitrary, and one
-reference cycle is 3.6 L1 or 2.8 L2 samples. LINK_L1 reports the forwarded
-cycle of the epoch edge within its 36-cycle group. To keep the L1 to L2
-alignment of a calibration, store that position with the calibration, and
-after each configuration write EPOCH_ALIGN with the number of reference
-cycles (0 to 4) that moves the epoch edge back to the stored position.
+reference cycle is 3.6 L1 or 2.8 L2 samples, so the epoch edge can take
+any of five places against the front-end samples. LINK_Lx [17:12] gives
+the place as a position in forwarded cycles that names the reference phase
+of the epoch edge (0 to 4), derived from the phase that the receiver
+measures against the forwarded clock (see Capraia-acq interfaces, Links).
+To keep the L1 to L2 alignment of a calibration, proceed as follows:
+
+1. At the calibration, store LINK_L1 [17:12] with the bias table.
+2. After each configuration, wait until LINK_L1 reports trained and read
+   LINK_L1 [17:12].
+3. Write EPOCH_ALIGN with ``(p_stored - p_now) mod 5``, where ``p`` is the
+   field divided by 7 and rounded down.
+
+Both bands then retrain and restart at the next even epoch, and LINK_L1
+[17:12] reads the stored value again.
 
 Index checks
 ~~~~~~~~~~~~
 
 Each receiver counts forwarded cycles between captured epochs. The count
 must be exactly 72,000 (L1) or 56,000 (L2), and the epoch must fall in the
-same cycle of a sample every time. The engine counts samples between epoch
+same cycle of a sample every time. An epoch that has not arrived one cycle
+after it was due is flagged at once, so an epoch lengthened by EPOCH_ALIGN
+never reaches a sample mark. The engine counts samples between epoch
 marks and checks that the count is a multiple of 36,000 or 28,000 that
 agrees with the epoch numbers. Any mismatch is an index slip.
 

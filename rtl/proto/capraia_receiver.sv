@@ -163,6 +163,18 @@ module capraia_receiver #(
       best_table[2 * interval +: 2] = interval < 10 ? best_capture(interval) : CAPTURE_RISE;
   endfunction
 
+  // Forwarded cycle of the epoch edge in a group that starts at the rising
+  // edge before the group's reference edge with a phase under 0.2 cycle.
+  // Each later reference edge lands GROUP / 5 cycles on, and its phase moves
+  // by STEP_TENTHS, so the phase interval names the edge.
+  function automatic logic [95:0] position_table();
+    position_table = '0;
+    for (int interval = 0; interval < 10; interval++)
+      for (int edge_index = 0; edge_index < 5; edge_index++)
+        if ((interval + 10 * edge_index - STEP_TENTHS * edge_index) % 10 < 2)
+          position_table[6 * interval +: 6] = 6'(GROUP * edge_index / 5);
+  endfunction
+
   // Icarus 13 has no packed array parameters and no variable select two
   // levels deep, so it reads constant variables and one margin index. Flat
   // tables with +: selects cost Yosys a LUT4 or more in this unit.
@@ -170,10 +182,12 @@ module capraia_receiver #(
   const logic [31:0][3:0] INTERVAL_OF   = interval_table();
   const logic [63:0][2:0] MARGIN_TENTHS = margin_table();
   const logic [15:0][1:0] BEST_CAPTURE  = best_table();
+  const logic [15:0][5:0] EPOCH_POSITION = position_table();
 `else
   localparam logic [31:0][3:0]      INTERVAL_OF   = interval_table();
   localparam logic [3:0][15:0][2:0] MARGIN_TENTHS = margin_table();
   localparam logic [15:0][1:0]      BEST_CAPTURE  = best_table();
+  localparam logic [15:0][5:0]      EPOCH_POSITION = position_table();
 `endif
 
   // Deserialize each pair
@@ -315,8 +329,10 @@ module capraia_receiver #(
 
   // Capture memory survives the domain reset, so a changed choice is seen
   capture_t previous_capture = CAPTURE_RISE;
+  logic     previous_ahead = 1'b0;
   logic     previous_valid = 1'b0;
   capture_t capture;
+  logic     capture_ahead;
 
   // Training
   state_t      state;
@@ -344,6 +360,7 @@ module capraia_receiver #(
   logic [2:0] chosen_margin;
   logic [2:0] previous_margin;
   capture_t   best_choice;
+  logic       best_ahead;
 
 `ifdef __ICARUS__
   assign chosen_margin = MARGIN_TENTHS[{state == STATE_MEASURE ? previous_capture : capture, measured_interval}];
@@ -352,6 +369,12 @@ module capraia_receiver #(
 `endif
   assign previous_margin = chosen_margin;
   assign best_choice = capture_t'(BEST_CAPTURE[measured_interval]);
+
+  // A falling-edge capture of an edge in the half cycle before a rising edge
+  // sees it one cycle after the rising-edge timeline, which would move index
+  // zero by a sample whenever that rising edge starts a sample. Such a choice
+  // tags the sample one cycle ahead instead.
+  assign best_ahead = best_choice == CAPTURE_FALL && measured_interval[3];
 
   // Runs of the pair in rotation slot 0
   logic [7:0] run_length_next;
@@ -386,6 +409,7 @@ module capraia_receiver #(
       delay_load_n <= 1'b1;
       delay_move <= '0;
       capture <= CAPTURE_RISE;
+      capture_ahead <= 1'b0;
       capture_changed <= 1'b0;
       tap_pair0 <= '0;
     end else begin
@@ -547,9 +571,12 @@ module capraia_receiver #(
                 && stable_groups == 3'(MEASURE_GROUPS - 2)) begin
               if (previous_valid && previous_margin >= 3'(QUARTER_TENTHS)) begin
                 capture <= previous_capture;
+                capture_ahead <= previous_ahead;
               end else begin
                 capture <= best_choice;
-                capture_changed <= previous_valid && best_choice != previous_capture;
+                capture_ahead <= best_ahead;
+                capture_changed <= previous_valid && (best_choice != previous_capture
+                                                      || best_ahead != previous_ahead);
               end
               timer <= '0;
               state <= STATE_RELEASE;
@@ -577,6 +604,7 @@ module capraia_receiver #(
   always_ff @(posedge clk_fe) begin
     if (state == STATE_RELEASE && timer == '0) begin
       previous_capture <= capture;
+      previous_ahead <= capture_ahead;
       previous_valid <= 1'b1;
     end
   end
@@ -642,8 +670,6 @@ module capraia_receiver #(
   logic [16:0] cycles_since_epoch;
   logic        epoch_seen;
   logic        position_recorded;
-  logic [5:0]  group_counter;
-  logic        group_restart;
   logic        margin_was_low;
 
   always_ff @(posedge clk_fe) begin
@@ -662,8 +688,6 @@ module capraia_receiver #(
       epoch_seen <= 1'b0;
       position_recorded <= 1'b0;
       slip_now <= 1'b0;
-      group_counter <= '0;
-      group_restart <= 1'b1;
       epoch_cycle <= '0;
       margin <= '0;
       margin_low <= 1'b0;
@@ -676,21 +700,13 @@ module capraia_receiver #(
       if (second_cycle) begin
         sample_i <= word_now[15:8];
         sample_q <= word_now[7:0];
-        sample_epoch <= running && (event_last || event_before);
+        sample_epoch <= running && (capture_ahead ? epoch_event || event_last
+                                                  : event_last || event_before);
       end
 
       // The reference number has been stable for two cycles at the event
       if (epoch_event)
         epoch_number <= reference_epoch_number;
-
-      if (!running) begin
-        group_restart <= 1'b1;
-      end else if (group_restart && !second_cycle) begin
-        group_restart <= 1'b0;
-        group_counter <= 6'd1;
-      end else begin
-        group_counter <= group_counter == 6'(GROUP - 1) ? '0 : group_counter + 6'd1;
-      end
 
       cycles_since_epoch <= cycles_since_epoch + 17'd1;
 
@@ -699,21 +715,23 @@ module capraia_receiver #(
         position_recorded <= 1'b0;
       end else if (epoch_event) begin
         cycles_since_epoch <= 17'd1;
-        epoch_cycle <= group_restart ? '0 : group_counter;
         epoch_seen <= 1'b1;
         if (epoch_seen && (cycles_since_epoch != 17'(EPOCH_CYCLES)
                            || position_recorded != second_cycle))
           slip_now <= 1'b1;
         position_recorded <= second_cycle;
-      end else if (epoch_seen && cycles_since_epoch == 17'(EPOCH_CYCLES + 9)) begin
-        // An equality is enough to flag a missing epoch, because the slip
-        // retrains the receiver before the count can pass this value
+      end else if (epoch_seen && cycles_since_epoch == 17'(EPOCH_CYCLES + 1)) begin
+        // Flag a missing epoch one cycle after it was due, so that an epoch
+        // lengthened by EPOCH_ALIGN never reaches a sample mark. An equality
+        // is enough, because the slip retrains the receiver before the count
+        // can pass this value.
         slip_now <= 1'b1;
       end
 
-      // Watch the margin of the chosen capture
+      // Watch the margin of the chosen capture and the epoch position
       if (measured_strobe && measured_valid && (state == STATE_RELEASE || running)) begin
         margin <= margin_units(chosen_margin);
+        epoch_cycle <= EPOCH_POSITION[measured_interval];
         margin_was_low <= chosen_margin < 3'(QUARTER_TENTHS);
         margin_low <= chosen_margin < 3'(QUARTER_TENTHS) && !margin_was_low;
       end

@@ -244,13 +244,17 @@ module tb_receiver #(
   longint  align_offset = 0;
   longint  align_pending = 0;
 
+  // Take the sample number at the reference edge itself, because a sample
+  // that starts within the next nanosecond comes after the epoch
   always @(posedge clk_ref) begin
+    longint number_at_edge;
+    number_at_edge = fe_sample_number;
     #1;
     if (epoch_level != level_seen) begin
       level_seen = epoch_level;
       epoch_edges++;
       edge_times = '{edge_times[1], $realtime - 1.0};
-      edge_numbers.push_back(fe_sample_number);
+      edge_numbers.push_back(number_at_edge);
       if (!fe_training && fe_sample_number >= 0 && {fe_sample_i, fe_sample_q} != 16'(fe_sample_number))
         fail("front-end model sample content");
       if ((reference_edges - 1 - align_offset) % 10000 != 9999) begin
@@ -414,6 +418,16 @@ module tb_receiver #(
     return 400.0 - cycles * PERIOD;
   endfunction
 
+  // Phase that puts the epoch edge offset_ns after the first rising edge of a
+  // sample, before it when negative
+  function automatic real sample_start_phase(real offset_ns);
+    for (int cycle = int'($floor(400.0 / PERIOD)); cycle >= 0; cycle--)
+      if ((cycle - FRAMING) % 2 == 0 && 400.0 - offset_ns - cycle * PERIOD >= 5.0)
+        return 400.0 - offset_ns - cycle * PERIOD;
+    $fatal(1, "tb_receiver: no front-end phase puts the epoch edge %.1f ns from a sample start", offset_ns);
+    return 0.0;
+  endfunction
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     phase_ns = 3.3;
@@ -492,6 +506,44 @@ module tb_receiver #(
     #(1us);
     wait_trained("training after a forwarded-side reset");
     check_marks(1, "after a forwarded-side reset");
+
+    // Train with the epoch edge on a falling edge, where only a rising-edge
+    // capture keeps a quarter cycle, so that the next training chooses afresh
+    checks_enabled = 1'b0;
+    phase_ns = phase_for(0.5);
+    #(2us);
+    pulse_retrain();
+    #(1us);
+    wait_trained("epoch edge on a falling edge");
+
+    // Epoch edge just before the first rising edge of a sample, where index
+    // zero must be the sample that starts after the edge. Then move the edge
+    // just after that rising edge. The retrained capture keeps its margin and
+    // its correction, so index zero stays on the same sample, one before the
+    // first sample after the edge.
+    for (int index = 0; index < 2; index++) begin
+      real offset_ns;
+      int  expected;
+      offset_ns = index == 0 ? -0.2 : 0.2;
+      expected = index == 0 ? 0 : -1;
+      checks_enabled = 1'b0;
+      phase_ns = sample_start_phase(offset_ns);
+      offset_reference_valid = 1'b0;
+      #(2us);
+      pulse_retrain();
+      #(1us);
+      checks_enabled = 1'b1;
+      wait_trained($sformatf("epoch edge %.1f ns from a sample start", offset_ns));
+      check_marks(1, $sformatf("phase %.3f ns", phase_ns));
+      if (offset != expected)
+        fail($sformatf("index zero %0d samples from the first sample after the edge, %0d expected",
+                       offset, expected));
+      reset_fe();
+      restart_checks();
+      #(1us);
+      wait_trained("retrained at the same phase");
+      check_marks(1, $sformatf("phase %.3f ns after a reset", phase_ns));
+    end
 
     // Epoch edge on a forwarded rising edge, then on a falling edge: every
     // choice must keep a quarter cycle, and index zero must repeat

@@ -74,3 +74,19 @@ The equivalence script is not in the repository. The rotation and the missing-ep
 ## Not checked
 
 `make -f tb/top/top.mk top-short` did not finish. Its Verilator build of the top-level testbench, on the working tree of these runs with the trace being wired in, spent 80 minutes compiling one generated file (`Vcapraia_top_tb___024root__0.cpp`, 11.8 MB) on the shared machine and was stopped, so the short case was not run with these receivers. The smoke test of the prototype top level with the engine stub (`tb_top_smoke`) passed with them. The whole prototype was not placed and routed again with these receivers, so the in-context clk_fe_l1 and clk_fe_l2 figures are those of `runs/pnr_capraia_top.md`. Out of context the clocks run on general routing. Hold was not checked: `flow/hold_check.py` on the routed SDF of seed 1 reported "no register input has a same-clock path", because the clocks enter on ports with no global buffer. The DELAYF pulse spacing of STATE_SET_MOVE (one move per pair every 4 cycles, the first 4 cycles after LOADN) was not compared with the ECP5 data sheet, and the simulation model steps on every rising edge of MOVE. The netlists were not simulated.
+
+## Epoch capture correction and phase position
+
+Two top-level tests failed on the receivers above. With the epoch edge 0.2 ns before the forwarded rising edge that starts a sample, the falling-edge capture saw the edge one cycle after the rising-edge timeline, and index zero fell one sample late (`epoch_phase_0`, `epoch_phase_1`). LINK_Lx [17:12] was a group counter started at the end of training, so it did not follow the reference phase and the host's EPOCH_ALIGN procedure picked 0 (`epoch_align`). A falling-edge choice for an edge in the last two tenths of a cycle now tags the sample one cycle ahead, and [17:12] is read from a table indexed by the measured phase interval (0, 7, 14, 21 or 28 on L1, 0, 5, 11, 16 or 22 on L2). The missing-epoch compare moved to 72,001 (56,001 on L2), because an epoch lengthened by one reference cycle arrives only 7.2 (5.6) cycles late, inside the old 9-cycle slack, and `epoch_align_1` saw that late epoch tagged as index zero before the retrain.
+
+The same flow as above, seed 1, on the working tree that became the next commit:
+
+| Figure | Before | After |
+|---|---:|---:|
+| Receivers and bridges in the whole design (`flow/synth.sh --hierarchy`) | 1,195 LUTs | 1,155 LUTs |
+| L1 receiver alone, LUTs | 587 | 560 |
+| L1, clk_fe (target 96 MHz) | 183.05 MHz | 178.06 MHz |
+| L2 receiver alone, LUTs | 586 | 568 |
+| L2, clk_fe (target 75 MHz) | 169.03 MHz | 165.98 MHz |
+
+Every `epoch_phase_N`, `epoch_align`, `epoch_align_1/3/4`, `epoch_calibrate` and `epoch_unaligned` top-level test passes, and the receiver testbench gained cases 0.2 ns before and after a sample start, which the previous receiver fails on both bands. The missing-epoch case of the unit testbench still lengthens the epoch by four reference cycles only. The one-cycle case is covered at the top level by `epoch_align_1`.
