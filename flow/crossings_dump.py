@@ -94,6 +94,9 @@ def carried(net):
             if clock is not None:
                 merge(found, {clock: (0.0, driver.name, 0)}, 0.0, 0)
         return found
+    # A primary clock buffer that carries a reset passes it on unchanged
+    if driver.type == "DCCA":
+        return dict(behind(driver))
     if driver.type == "DP16KD":
         clock = net_name(driver, DP16KD_PORT_CLOCK.get(port[:3], "CLKB"))
         return {clock: (0.0, driver.name, 0)} if clock else {}

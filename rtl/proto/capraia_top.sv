@@ -82,11 +82,26 @@ module capraia_top #(
       soft_hold <= soft_hold - 3'd1;
   end
 
+  logic engine_reset_local_n;
+  logic engine_reset_global;
+
   capraia_reset_sync u_engine_reset (
     .clk           (clk_engine),
     .async_reset_n (reset_button_n & engine_locked & soft_hold == '0),
-    .reset_n       (engine_reset_n)
+    .reset_n       (engine_reset_local_n)
   );
+
+  // Carry the engine reset on a primary clock network. It reaches about
+  // 9,500 flip-flops across the die, which would otherwise take a large
+  // share of the general routing. The net is active high so that the
+  // flip-flops' reset inputs take it without an inverter in the fabric.
+  DCCA u_engine_reset_global (
+    .CLKI (~engine_reset_local_n),
+    .CE   (1'b1),
+    .CLKO (engine_reset_global)
+  );
+
+  assign engine_reset_n = ~engine_reset_global;
 
   capraia_reset_sync u_sdram_reset (
     .clk           (clk_sdram),

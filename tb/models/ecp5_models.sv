@@ -4,6 +4,7 @@
 // instantiates. Synthesis uses the Yosys ECP5 cells instead. Compile with a
 // 1 fs time precision (Verilator --timescale 1ns/1fs).
 //
+//   DCCA     CLKO is CLKI while CE is high
 //   IDDRX1F  Q0 is D at a rising edge and Q1 is D at the falling edge after
 //            it, both presented on the next rising edge
 //   ODDRX1F  D0 and D1 are taken at a rising edge, Q carries D0 while SCLK
@@ -59,6 +60,17 @@ module IDDRX1F #(
 
   always @(negedge SCLK)
     fall_capture <= D;
+
+endmodule
+
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
 
 endmodule
 

@@ -101,19 +101,36 @@ module capraia_snapshot_array #(
     end
 
     // Count clipped parts per slot, restarting at the slot's snapshot sample 0,
-    // which is the first write of every capture
-    logic [1:0] clipped_parts;
+    // which is the first write of every capture. The clip bits and the write
+    // are registered once more first, so the requantizer's rounding and
+    // saturation and the counter's adder fall in separate cycles; the count
+    // trails the write by one cycle, long before the capture reports done.
+    logic       count_write;
+    logic [3:0] count_slot;
+    logic       count_restart;
+    logic [1:0] count_parts;
 
-    assign clipped_parts = 2'(clipped_re) + 2'(clipped_im);
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        count_write <= 1'b0;
+      else
+        count_write <= held_write;
+    end
+
+    always_ff @(posedge clk) begin
+      count_slot    <= held_slot;
+      count_restart <= held_address == '0;
+      count_parts   <= 2'(clipped_re) + 2'(clipped_im);
+    end
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n)
         clip_count[SLOTS_PER_BAND * b +: SLOTS_PER_BAND] <= '0;
       else
         for (int k = 0; k < SLOTS_PER_BAND; k++)
-          if (held_write && held_slot == 4'(k))
-            clip_count[SLOTS_PER_BAND * b + k] <= (held_address == '0 ? 14'd0 : clip_count[SLOTS_PER_BAND * b + k])
-                                                  + 14'(clipped_parts);
+          if (count_write && count_slot == 4'(k))
+            clip_count[SLOTS_PER_BAND * b + k] <= (count_restart ? 14'd0 : clip_count[SLOTS_PER_BAND * b + k])
+                                                  + 14'(count_parts);
     end
 
     always_ff @(posedge clk) begin

@@ -17,7 +17,7 @@ The band datapaths and the receivers have their own records with two seeds each.
 | L1 band (channelizer, slot processor, capture) | static | 6,845 | | 6,548 | 7 | 32 | 99.07 / 101.02 MHz | `runs/ooc_band.md` |
 | L2 band | static | 6,851 | | 6,548 | 7 | 32 | 99.25 / 100.72 MHz | `runs/ooc_band.md` |
 | Correlator | static | 11,395 | 344 | 10,102 | 20 | 50 | 93.50 MHz | this run |
-| Snapshot array, 28 units with clip counters | HeAP | 2,687 | 0 | 2,004 | 84 | 0 | 73.15 MHz | this run |
+| Snapshot array, 28 units with clip counters | HeAP | 2,684 | 0 | 2,010 | 84 | 0 | 94.39 MHz | this run, clip bits registered (below) |
 | Register file | static | 2,037 | 0 | 3,625 | 1 | 0 | 121.11 MHz | this run |
 | Scheduler and result queue | static | 833 | 60 | 506 | 0 | 0 | 104.28 MHz | this run |
 | Band control | static | 164 | 0 | 1,309 | 0 | 0 | 136.84 MHz | this run |
@@ -28,14 +28,24 @@ Every unit meets its target. The register file's clock is `cfg_clk`, which on th
 
 ## Snapshot array
 
-The snapshot array met 72 MHz with little to spare. Before the per-slot clip counters it reached 108.83 MHz (HeAP, `runs/ooc_band.md`). Its worst path now runs from the registered gain of the written slot through the requantizer's rounding adder and saturation compare into the 14-bit clip counter of that slot:
+The snapshot array first met 72 MHz with little to spare. Before the per-slot clip counters it reached 108.83 MHz (HeAP, `runs/ooc_band.md`). Its worst path now runs from the registered gain of the written slot through the requantizer's rounding adder and saturation compare into the 14-bit clip counter of that slot:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source g_band[1].held_gain_TRELLIS_FF_Q_1.Q
 Info: Max frequency for clock 'clk': 73.15 MHz (PASS at 72.00 MHz)
 ```
 
-Registering the two clip bits before the counters would take the adder and the counter apart at the cost of one cycle of count latency, which the host never sees. That change was not made in this tree, because the full place and route of the same commit was already running.
+### Clip bits registered
+
+The clip bits, the written slot, the write strobe and the restart at sample 0 now pass one more register before the counters, so the requantizer and the counter's adder fall in separate cycles. A count trails its write by one cycle, which the host never sees, because the capture reports done long after its last write. The same run as above on the working tree that became the next commit (`OOC_PLACER=heap flow/ooc.sh capraia_snapshot_array 72 1`):
+
+| Snapshot array | Before | After |
+|---|---:|---:|
+| LUTs | 2,687 | 2,684 |
+| FF | 2,004 | 2,010 |
+| Fmax (72 MHz target) | 73.15 MHz | 94.39 MHz |
+
+The worst path now runs from the registered gain through the requantizer's rounding adder into the written sample register (10.59 ns, 27 logic levels). The snapshot testbench (`make band-test-snap`) and the engine tests (`make engine-test`) pass with the change.
 
 ## Not checked
 
