@@ -95,6 +95,9 @@ module capraia_top #(
   // 9,500 flip-flops across the die, which would otherwise take a large
   // share of the general routing. The net is active high so that the
   // flip-flops' reset inputs take it without an inverter in the fabric.
+  // The host bridge takes the synchronizer's own output instead, because it
+  // also passes the reset level to clk_usb through a two-flop synchronizer,
+  // which must see no logic in front of it.
   DCCA u_engine_reset_global (
     .CLKI (~engine_reset_local_n),
     .CE   (1'b1),
@@ -318,7 +321,7 @@ module capraia_top #(
     .siwu_strobe_n          (usb_siwu_n_out),
     .cfg_clk                (cfg_clk),
     .cfg_enable             (cfg_enable),
-    .cfg_reset_n            (engine_reset_n),
+    .cfg_reset_n            (engine_reset_local_n),
     .reg_request            (reg_request),
     .reg_write              (reg_write),
     .reg_address            (reg_address),
