@@ -18,7 +18,8 @@ FLOW_RTL := rtl/engine rtl/proto rtl/gen rtl/wrap/fpga
 FLOW_GEN_KEY := --key "gen=$(CAPRAIA_GEN_DIR)"
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/synth.sh flow/sources.py flow/utilization.py
 FLOW_PNR_INPUTS := $(FLOW_OUT)/capraia.json constraints flow/pnr.sh flow/clock_check.py flow/clocks.py \
-	flow/clocks.csv flow/crossings_dump.py flow/hold_check.py flow/report.py flow/cdc_check.py flow/placement.py
+	flow/clocks.csv flow/crossings_dump.py flow/hold_check.py flow/report.py flow/cdc_check.py flow/placement.py \
+	flow/floorplan.py flow/clock_constraints.py flow/pin_delays.py
 
 .PHONY: lint synth synth-hierarchy pack pnr pnr-seeds ooc-corr ooc-band cdc-check report faults flow-ci
 
@@ -37,12 +38,12 @@ pack: synth
 		flow/clocks.py flow/clocks.csv --outputs $(FLOW_OUT)/pack.log -- flow/pack.sh
 
 pnr: synth
-	@$(FLOW_STAMP) pnr-seed$(SEED) --inputs $(FLOW_PNR_INPUTS) --key $(SEED) --key "$(PNR_PLACER)" \
+	@$(FLOW_STAMP) pnr-seed$(SEED) --inputs $(FLOW_PNR_INPUTS) --key $(SEED) --key "$(PNR_PLACER)" --key "$(PNR_ROUTER)" \
 		--outputs $(FLOW_OUT)/report_seed$(SEED).json -- flow/pnr.sh $(SEED)
 
 # Run each seed in its own nextpnr process, since nextpnr places and routes on one core
 pnr-seed-%: synth
-	@$(FLOW_STAMP) pnr-seed$* --inputs $(FLOW_PNR_INPUTS) --key $* --key "$(PNR_PLACER)" \
+	@$(FLOW_STAMP) pnr-seed$* --inputs $(FLOW_PNR_INPUTS) --key $* --key "$(PNR_PLACER)" --key "$(PNR_ROUTER)" \
 		--outputs $(FLOW_OUT)/report_seed$*.json -- flow/pnr.sh $*
 
 pnr-seeds: synth

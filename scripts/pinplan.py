@@ -323,6 +323,37 @@ hold margin. The hold margin is the smallest figure of the interface.
 No tool checks any of this budget. nextpnr times no path between a pin and
 the SDRAM's clock, the PLL phase is a setting and not a measurement, and
 the part, board and I/O cell figures are assumed.
+
+Floorplan
+---------
+
+Three units are placed in regions of the die, which ``flow/floorplan.py``
+reads from ``constraints/floorplan.csv`` before nextpnr places the design.
+Coordinates are tiles of the LFE5U-85F, X0 at the left edge and Y0 at the
+top edge. Every placement of this design puts its logic in rows Y2 to Y82,
+the multiplier rows lie at Y10, Y34 and Y58 and the block RAM rows at Y22,
+Y46, Y70 and Y82. Every other
+unit is placed freely, and the regions do not keep other cells out.
+
+========== ========================== =============== ======================================
+Region     Unit                       Tiles           Contents
+========== ========================== =============== ======================================
+correlator ``u_engine.u_correlator``  X0-X126 Y47-Y94 multiplier row Y58, block RAM rows Y70
+                                                      and Y82
+snapshots  ``u_engine.u_snapshots``   X0-X126 Y0-Y52  block RAM rows Y22 and Y46
+trace      ``u_trace``                X0-X90 Y0-Y30   block RAM row Y22, next to the SDRAM
+                                                      pins (X6 to X85 of the top edge)
+========== ========================== =============== ======================================
+
+The correlator's 50 multipliers fill the Y58 row, and the lower half of the
+die is left to it. The snapshot RAMs stay between the two bands.
+
+Without the regions the placer filled the upper half of the die and left
+the rows below Y66 almost empty, and neither router of nextpnr could resolve
+the congestion. It also put the trace's FIFO RAMs in row Y70, about 65 tiles
+from their logic, which held ``clk_sdram`` near 80 to 90 MHz. A cell that
+the packer named is given the unit of most of its neighbours, and every
+carry chain goes into the region of most of its cells.
 """
 
 

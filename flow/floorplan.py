@@ -1,0 +1,124 @@
+# Floorplan regions, run by nextpnr before placement
+
+import csv
+import os
+import sys
+from collections import Counter, defaultdict
+
+
+def entries(mapping):
+    # The map iterators of this binding cannot be handed to list(), so step them by hand
+    iterator = iter(mapping)
+    while True:
+        try:
+            item = next(iterator)
+        except StopIteration:
+            return
+        yield item.first, item.second
+
+
+def each(sequence):
+    iterator = iter(sequence)
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+def fail(message):
+    print(f"floorplan: FAIL {message}", flush=True)
+    raise SystemExit(1)
+
+
+# Read the regions
+path = os.environ.get("CAPRAIA_FLOORPLAN", "constraints/floorplan.csv")
+try:
+    with open(path) as handle:
+        rows = [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+except OSError as error:
+    fail(f"cannot read {path}: {error}")
+regions = []
+for row in rows:
+    try:
+        regions.append((row["region"], row["prefix"], int(row["x0"]), int(row["y0"]), int(row["x1"]), int(row["y1"])))
+    except (KeyError, TypeError, ValueError):
+        fail(f"cannot parse row {row} of {path}")
+if not regions:
+    fail(f"{path} names no region")
+
+cells = dict(entries(ctx.cells))
+unit = {}
+for name in cells:
+    for region, prefix, *_ in regions:
+        if name.startswith(prefix):
+            unit[name] = region
+            break
+
+# Give each cell that the packer named the unit of most of its neighbours,
+# ignoring the high-fanout nets that span units
+for name, cell in cells.items():
+    if not name.startswith("$") or cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        continue
+    votes = Counter()
+    for _port, info in entries(cell.ports):
+        net = info.net
+        if net is None or len(net.users) > 64:
+            continue
+        others = [user.cell.name for user in each(net.users)]
+        if net.driver.cell is not None:
+            others.append(net.driver.cell.name)
+        for other in others:
+            if other != name and not other.startswith("$"):
+                votes[unit.get(other)] += 1
+    if votes:
+        winner, _count = votes.most_common(1)[0]
+        if winner is not None:
+            unit[name] = winner
+
+# Keep each carry chain in one region, the one most of its cells belong to
+parent = {name: name for name in cells}
+
+
+def root(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+for name, cell in cells.items():
+    ports = dict(entries(cell.ports))
+    info = ports.get("FCO")
+    if info is None or info.net is None:
+        continue
+    for user in each(info.net.users):
+        if user.port == "FCI":
+            parent[root(user.cell.name)] = root(name)
+chains = defaultdict(list)
+for name in cells:
+    chains[root(name)].append(name)
+for members in chains.values():
+    if len(members) < 2:
+        continue
+    votes = Counter(unit.get(member) for member in members)
+    winner, _count = votes.most_common(1)[0]
+    for member in members:
+        if winner is None:
+            unit.pop(member, None)
+        else:
+            unit[member] = winner
+
+# Constrain the cells and report each region's share
+for region, _prefix, x0, y0, x1, y1 in regions:
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+counts = defaultdict(Counter)
+for name, region in sorted(unit.items()):
+    ctx.constrainCellToRegion(name, region)
+    counts[region][cells[name].type] += 1
+for region, _prefix, x0, y0, x1, y1 in regions:
+    shown = ", ".join(f"{kind} {count:,}" for kind, count in sorted(counts[region].items()))
+    print(f"floorplan: {region} in X{x0}-{x1} Y{y0}-{y1}: {shown or 'no cell'}", flush=True)
+    if not counts[region]:
+        fail(f"region {region} matched no cell")
+sys.stdout.flush()
