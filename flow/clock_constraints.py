@@ -9,32 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 import clocks as clock_table  # noqa: E402
-
-
-def entries(mapping):
-    # The map iterators of this binding cannot be handed to list(), so step them by hand
-    iterator = iter(mapping)
-    while True:
-        try:
-            item = next(iterator)
-        except StopIteration:
-            return
-        yield item.first, item.second
-
-
-def clock_source(net, depth=0):
-    driver = net.driver.cell
-    if driver is None:
-        return "undriven"
-    if driver.type == "DCCA" and depth < 8:
-        info = dict(entries(driver.ports)).get("CLKI")
-        if info is not None and info.net is not None:
-            return clock_source(info.net, depth + 1)
-    if driver.type == "TRELLIS_IO":
-        return "pin:" + driver.name.replace("$tr_io", "")
-    if driver.type == "EHXPLLL":
-        return f"pll:{driver.name}/{net.driver.port}"
-    return f"cell:{driver.name}/{net.driver.port}"
+from nextpnr_netlist import clock_source, entries  # noqa: E402
 
 
 clocks = clock_table.load()

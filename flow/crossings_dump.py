@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from nextpnr_netlist import clock_source, entries, ports_of  # noqa: E402
+
 sys.setrecursionlimit(100000)
 
 # Clock of each clocked cell type, and per output port where a block has two
@@ -17,21 +20,6 @@ CLOCK_PORTS = {
 }
 DP16KD_PORT_CLOCK = {"DOA": "CLKA", "DOB": "CLKB"}
 SINK_PORTS = ["DI", "M", "CE", "LSR"]
-
-
-def entries(mapping):
-    # The map iterators of this binding cannot be handed to list(), so step them by hand
-    iterator = iter(mapping)
-    while True:
-        try:
-            item = next(iterator)
-        except StopIteration:
-            return
-        yield item.first, item.second
-
-
-def ports_of(cell):
-    return dict(entries(cell.ports))
 
 
 def net_name(cell, port):
@@ -107,23 +95,6 @@ def carried(net):
 
 
 CLOCK_PIN_NAMES = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK"}
-
-
-def clock_source(net, depth=0):
-    """Pin or PLL output behind a clock net, through any clock buffers."""
-    driver = net.driver.cell
-    if driver is None:
-        return "undriven"
-    if driver.type in ("DCCA", "DCSC", "TRELLIS_ECLKBUF", "ECLKSYNCB") and depth < 8:
-        for port_name in ("CLKI", "ECLKI", "CLK0"):
-            info = ports_of(driver).get(port_name)
-            if info is not None and info.net is not None:
-                return clock_source(info.net, depth + 1)
-    if driver.type == "TRELLIS_IO":
-        return "pin:" + driver.name.replace("$tr_io", "")
-    if driver.type == "EHXPLLL":
-        return f"pll:{driver.name}/{net.driver.port}"
-    return f"cell:{driver.name}/{net.driver.port}"
 
 
 clock_sources = {}

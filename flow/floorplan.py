@@ -5,25 +5,8 @@ import os
 import sys
 from collections import Counter, defaultdict
 
-
-def entries(mapping):
-    # The map iterators of this binding cannot be handed to list(), so step them by hand
-    iterator = iter(mapping)
-    while True:
-        try:
-            item = next(iterator)
-        except StopIteration:
-            return
-        yield item.first, item.second
-
-
-def each(sequence):
-    iterator = iter(sequence)
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from nextpnr_netlist import each, entries  # noqa: E402
 
 
 def fail(message):

@@ -19,7 +19,7 @@ FLOW_GEN_KEY := --key "gen=$(CAPRAIA_GEN_DIR)"
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/synth.sh flow/sources.py flow/utilization.py
 FLOW_PNR_INPUTS := $(FLOW_OUT)/capraia.json constraints flow/pnr.sh flow/clock_check.py flow/clocks.py \
 	flow/clocks.csv flow/crossings_dump.py flow/hold_check.py flow/report.py flow/cdc_check.py flow/placement.py \
-	flow/floorplan.py flow/clock_constraints.py flow/pin_delays.py
+	flow/floorplan.py flow/clock_constraints.py flow/pin_delays.py flow/nextpnr_netlist.py
 
 .PHONY: lint synth synth-hierarchy pack pnr pnr-seeds ooc-corr ooc-band cdc-check report faults flow-ci
 
