@@ -567,5 +567,8 @@ the ``syn_useioff`` attribute, and the pack of the whole design
 of ``sdram_clk``. nextpnr places at most one register of a DQ pin in its
 I/O cell, so the DQ output data, the shared DQ output enable, the byte masks
 and CKE are fabric flip-flops. For those pins the 3.0 to 5.0 ns assumed under
-`Pin timing`_ includes a route that nextpnr does not time, so the write data
-margins must be taken from the routed design.
+`Pin timing`_ does not hold. The routed place and route of the complete
+prototype gives them 0.84 to 3.05 ns (data, DQM, CKE) and 1.66 to 4.95 ns
+(output enable) from the flip-flop's clock to the I/O cell, and with an
+assumed output buffer they miss setup at the SDRAM (Capraia-acq pin and bank
+plan, SDRAM timing budget).

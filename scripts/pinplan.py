@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import textwrap
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_DATABASE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
@@ -308,7 +309,10 @@ same edge with the same I/O delay to within 1.0 ns, so the setup is
 A fabric output changes at its pin ``t`` after its edge. The SDRAM clock
 edge arrives 8.0 to 10.0 ns after the same edge, so setup needs
 ``t <= 8.0 - 1.5 = 6.5`` ns and hold needs ``t >= 10.0 + 0.8 - 10.0 = 0.8``
-ns. {sdram_fabric}
+ns. The output buffer figure is the I/O register's clock-to-pin figure less
+0.5 ns for a flip-flop's clock-to-out.
+
+{sdram_fabric}
 
 Read data are sampled at the rising edge ``CAS_LATENCY + 1`` cycles after
 the READ leaves its register, at ``10 CL + 10`` ns. The SDRAM clock edge of
@@ -320,7 +324,8 @@ included), so the data are valid at the FPGA pins from at most
 of setup margin at CL 3 (2.5 ns at CL 2) and 11.7 - 10.0 - 1.0 = 0.7 ns of
 hold margin. The hold margin is the smallest figure of the interface.
 
-No tool checks any of this budget. nextpnr times no path between a pin and
+No tool checks this budget. Only the fabric delays to the I/O cells come
+from nextpnr's routed timing model, nextpnr times no path between a pin and
 the SDRAM's clock, the PLL phase is a setting and not a measurement, and
 the part, board and I/O cell figures are assumed.
 
@@ -348,24 +353,53 @@ trace      ``u_trace``                X0-X90 Y0-Y30   block RAM row Y22, next to
 The correlator's 50 multipliers fill the Y58 row, and the lower half of the
 die is left to it. The snapshot RAMs stay between the two bands.
 
-Without the regions the placer filled the upper half of the die and left
-the rows below Y66 almost empty, and neither router of nextpnr could resolve
-the congestion. It also put the trace's FIFO RAMs in row Y70, about 65 tiles
-from their logic, which held ``clk_sdram`` near 80 to 90 MHz. A cell that
-the packer named is given the unit of most of its neighbours, and every
-carry chain goes into the region of most of its cells.
+Without the regions the placer crowded the upper half of the die, where
+the router found almost all of its congestion, and neither router of
+nextpnr could resolve it. It also put the trace's FIFO RAMs in row Y70,
+about 65 tiles from their logic, which held ``clk_sdram`` near 80 to 90 MHz.
+A cell that the packer named is given the unit of most of its neighbours,
+and every carry chain goes into the region of most of its cells.
 """
 
 
-# Fabric SDRAM outputs, from the place-and-route record once routed
-SDRAM_FABRIC_MIN = ".."
-SDRAM_FABRIC_MAX = ".."
-SDRAM_FABRIC_SOURCE = "not routed yet"
-SDRAM_FABRIC_TEXT = (
-    "No routed figure exists for these outputs, because no place and route of the "
-    "complete prototype finished routing (place-and-route record, run D), so this "
-    "part of the budget is open. Note that nextpnr reports a path to a pin only "
-    "as an ``<async>`` delay, which is the figure ``t`` needs.")
+# Fabric SDRAM outputs: clock-to-out and routing to the I/O cell from
+# flow/pin_delays.py on the routed SDF of the place-and-route record
+SDRAM_ROUTED_RUN = "run E, seeds 1, 3 and 4, commit 332232a"
+SDRAM_ROUTED_DATA = (0.84, 3.05)
+SDRAM_ROUTED_ENABLE = (1.66, 4.95)
+
+# Output buffer, the I/O register's clock-to-pin figure less a flip-flop's clock-to-out
+SDRAM_OUTPUT_BUFFER = (2.5, 4.5)
+SDRAM_FABRIC_SETUP_LIMIT = 8.0 - 1.5
+SDRAM_FABRIC_HOLD_LIMIT = 10.0 + 0.8 - 10.0
+
+
+def sdram_fabric_text():
+    data = (SDRAM_ROUTED_DATA[0] + SDRAM_OUTPUT_BUFFER[0], SDRAM_ROUTED_DATA[1] + SDRAM_OUTPUT_BUFFER[1])
+    enable = (SDRAM_ROUTED_ENABLE[0] + SDRAM_OUTPUT_BUFFER[0], SDRAM_ROUTED_ENABLE[1] + SDRAM_OUTPUT_BUFFER[1])
+    hold = min(data[0], enable[0]) - SDRAM_FABRIC_HOLD_LIMIT
+    data_setup = SDRAM_FABRIC_SETUP_LIMIT - data[1]
+    enable_setup = SDRAM_FABRIC_SETUP_LIMIT - enable[1]
+
+    def outcome(margin):
+        return f"{margin:.2f} ns to spare" if margin >= 0 else f"a shortfall of {-margin:.2f} ns"
+
+    text = (
+        f"The routed delays of ``flow/pin_delays.py`` ({SDRAM_ROUTED_RUN} of the "
+        f"place-and-route record) with the assumed output buffer give ``t`` = "
+        f"{data[0]:.2f} to {data[1]:.2f} ns for the write data, DQM and CKE, and "
+        f"{enable[0]:.2f} to {enable[1]:.2f} ns for the DQ output enable, which the "
+        f"controller raises with the first WRITE of a burst. Hold has "
+        f"{hold:.2f} ns to spare. Setup has {outcome(data_setup)} on the data and "
+        f"{outcome(enable_setup)} on the output enable.")
+    if min(data_setup, enable_setup) < 0:
+        text += (
+            " This part of the budget is therefore not met with the assumed figures. "
+            "Raising the output enable in the cycle before the first WRITE would give "
+            "the enable a whole cycle, and a later ``sdram_clk`` phase from PLL B would "
+            "move margin from the command hold and the read capture setup to the fabric "
+            "outputs.")
+    return textwrap.fill(text, width=76)
 
 
 BUDGET = (
@@ -384,7 +418,11 @@ SDRAM_BUDGET = (
     ("``sdram_clk`` behind ``clk_sdram``", "5.0 ns", "5.0 ns", "PLL B phase"),
     ("I/O cell register or ODDRX1F, clock to pin", "3.0 ns", "5.0 ns", "assumed"),
     ("Skew of those outputs against ``sdram_clk``", "-1.0 ns", "1.0 ns", "assumed"),
-    ("Fabric flip-flop to pin (DQ, DQM, CKE)", SDRAM_FABRIC_MIN, SDRAM_FABRIC_MAX, SDRAM_FABRIC_SOURCE),
+    ("Fabric flip-flop to I/O cell, DQ data, DQM, CKE", f"{SDRAM_ROUTED_DATA[0]:.2f} ns",
+     f"{SDRAM_ROUTED_DATA[1]:.2f} ns", "routed"),
+    ("Fabric flip-flop to I/O cell, DQ output enable", f"{SDRAM_ROUTED_ENABLE[0]:.2f} ns",
+     f"{SDRAM_ROUTED_ENABLE[1]:.2f} ns", "routed"),
+    ("I/O cell output buffer", f"{SDRAM_OUTPUT_BUFFER[0]:.1f} ns", f"{SDRAM_OUTPUT_BUFFER[1]:.1f} ns", "assumed"),
     ("Board delay, each way", "0.5 ns", "0.5 ns", "assumed"),
     ("tIS, command and data setup", "1.5 ns", "..", "assumed, part"),
     ("tIH, command and data hold", "0.8 ns", "..", "assumed, part"),
@@ -425,7 +463,7 @@ def write_doc(interfaces, device):
     lines.append("A pin in parentheses is the complement of an LVDS pair. It carries no "
                  "port of its own.")
     return "\n".join(lines) + "\n" + DOC_TAIL.format(budget=table(BUDGET), sdram_budget=table(SDRAM_BUDGET),
-                                               sdram_fabric=SDRAM_FABRIC_TEXT)
+                                               sdram_fabric=sdram_fabric_text())
 
 
 def top_ports(path):

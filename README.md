@@ -71,9 +71,12 @@ the CI testbenches.
 
 ## Status
 
-The figures below come from commit 0d13fb4 unless a run record names
-another. `make ci` passed on a clean clone of that commit in 2,114 s with an
-empty environment (`.ci/run`).
+The figures below come from commit 332232a unless a run record names
+another. `make ci` passed on a clean clone of that commit in 1,914 s with an
+empty environment (`.ci/run`), with four place-and-route seeds sharing the
+machine. The commits after it change documents and run records, and move
+helper code of the nextpnr scripts into one module (the crossing dump of a
+routed design is identical before and after).
 
 ### Met
 
@@ -87,77 +90,46 @@ empty environment (`.ci/run`).
 | 30 dB tone moves no other slot's metric by more than 0.5 dB | largest change 0.08 dB | same test |
 | Convergent rounding removes the long-sum bias of ties away from zero | shown on 4,194,304 terms | `tests/model/test_rounding_bias.py` |
 | Per-stage overflow flags read by the host | one stage under-shifted by a host-written schedule in each FFT sets the model's flag vector, results still bit-exact | top-level tests `overflow_channel`, `overflow_correlator` |
+| Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN from the reported phase restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Raw-sample trace of both bands at 1,024 Mb/s | both rings wrap with refresh running and no FIFO overflow; every dumped sample and epoch header matches the front-end models; every trigger source, forced overflow, meeting requests and resets of clk_sdram and clk_usb alone as documented | top-level tests `trace_*` (8-row memory), `tb/trace` (full-size ring wrap) |
+| Every clock of the complete prototype met after routing, hold too | seeds 1 (committed), 3 and 4 meet every clock: clk_engine 63.9 to 69.9 MHz against 54, clk_sdram 149.8 to 156.8 MHz against 100, clk_fe_l1 146.0 to 168.4 (72), clk_fe_l2 137.1 to 157.7 (56), clk_usb 89.1 to 96.4 (60); no hold violation in 89,823 register inputs (smallest slack 0.263 ns); bitstream packed | `runs/pnr_capraia_top.md`, run E |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 41 rows, 6,598 routed inputs, no failure on any routed seed | `flow/cdc_check.py`, run E |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
-| Units a third faster than their clocks out of context | L1 band 99.1 and 101.0 MHz, L2 band 99.3 and 100.7 MHz, correlator 93.5 MHz, snapshot array 73.2 MHz, register file 121.1 MHz, scheduler 104.3 MHz (72 MHz targets); L1 receiver 179 to 183 MHz (96), L2 receiver 169 to 180 MHz (75) | `runs/ooc_engine_units.md`, `runs/ooc_band.md`, `runs/ooc_receivers.md` |
-| Short four-state run shows no unknown control output after reset | 2,300 us in Icarus, 36 passed, 0 failed, both bands running | `make top-xcheck`, `runs/icarus_top.md` |
-| RTL line coverage of the CI testbenches at least 90% | 98.6% (commit 0d6ec3a with the Icarus changes, before the trace was in the top level) | `runs/coverage.md` |
+| Units a third faster than their clocks out of context | L1 band 99.1 and 101.0 MHz, L2 band 99.3 and 100.7 MHz, correlator 93.5 MHz, snapshot array 94.4 MHz, register file 121.1 MHz, scheduler 104.3 MHz (72 MHz targets); L1 receiver 178.1 MHz (96), L2 receiver 166.0 MHz (75) | `runs/ooc_engine_units.md`, `runs/ooc_band.md`, `runs/ooc_receivers.md` |
+| Short four-state run shows no unknown control output after reset | 2,300 us in Icarus, 36 passed, 0 failed, both bands running | `make top-xcheck`, `runs/icarus_top.md` (commit 0d13fb4) |
+| RTL line coverage of the CI testbenches at least 90% | 97.6% (RTL of commit 118f3ff, trace tests included) | `runs/coverage.md` |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
 
 ### Open
 
-- R1 and C2 of the review table are not met at the top level (known
-  issues 2 and 3). Their tests stay in CI as listed misses.
-- No place and route of the complete prototype with the trace finished
-  routing in this release, and the placer's estimates miss clk_sdram at
-  100 MHz on every seed (known issues 1 and 4).
+- The fabric SDRAM outputs miss the setup side of their budget by up to
+  2.95 ns with the assumed I/O figures (known issue 4).
 - The netlist smoke test was not run, and the SDRAM and USB pin budgets
-  rest on assumed figures that no tool checks (known issues 11 and 15).
+  rest on assumed figures that no tool checks (known issues 4 and 10).
+- CI took 1,914 s on a loaded machine, above the twenty minutes aimed at
+  (known issue 15).
 
 ## Known issues
 
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Full place and route not finished.** A release needs nextpnr to meet
-   every clock, hold too, on the committed seed and on one of three others,
-   all four reported. On commit 67e78ae, the complete prototype with the
-   trace (RTL unchanged at 0d13fb4), four HeAP seeds with router1 and two
-   with router2 were started, and none had finished routing when the runs
-   were stopped, after about 1.9 hours of routing with router1 and half
-   an hour with router2, whose overuse had almost stopped falling
-   (`runs/pnr_capraia_top.md`, run D). So no routed
-   Fmax, hold, crossing or pin-delay figure exists for this netlist, and
-   the crossing rows of the trace were matched only against the synthesized
-   netlist. The last full route (run C, commit 9dd765c, without the trace)
-   met every clock on HeAP seed 1.
-2. **R1: index zero one sample late at one phase.** When the epoch edge falls
-   0.2 ns before the forwarded rising edge that starts a sample, the engine
-   takes the next sample as index zero, at every epoch and after the reset
-   button and a soft reset alike. `epoch_phase_0` (L1) and `epoch_phase_1`
-   (L2) fail on it; the edge 0.2 ns after a sample start and near a falling
-   edge pass (`epoch_phase_2` to `_4`). The test takes a sample to start at
-   the rising edge that carries its first bit, as the specification's
-   Front-end samples section reads. If a sample is meant to start at its
-   first data change, the specification must say so and the test must
-   follow. Verilator flops have no aperture, so no test shows metastability
-   itself.
-3. **C2: the epoch position report does not follow the reference phase.**
-   LINK_L1 [17:12] counts the epoch cycle from the end of training, so after
-   a configuration two reference cycles later it reads 32 against 30 at the
-   calibration, which matches none of the five phases (7.2 cycles apart),
-   and the host procedure picks EPOCH_ALIGN 0. `epoch_align` fails on it.
-   Written by hand, the right EPOCH_ALIGN value restores LINK_L1 and both
-   bands' snapshots bit for bit, so EPOCH_ALIGN itself works. The five
-   phases differ in where the epoch edge falls within an L1 sample (0, 1.2,
-   0.4, 1.6 and 0.8 forwarded cycles), which the receiver could report
-   instead.
-4. **clk_sdram and engine clock margins in the full device.** The placer
-   estimates clk_sdram at 81.5 to 90.6 MHz against 100 on all four seeds of
-   run D, although the trace alone reaches 154 to 167 MHz. The likely cause
-   is the distance between the trace's logic and its pin registers in banks
-   0 and 1, but the placer prints no path, so this was not shown. clk_engine is
-   estimated at 53.9 to 57.3 MHz against 54 (seed 3 below it). The worst
-   engine paths of run C (channelizer history RAM, bridge status into the
-   register read data) are now registered, and every engine unit meets
-   72 MHz alone, but no routed figure of the whole design shows the gain.
-5. **Snapshot array margin.** The per-slot clip counters sit after the
-   requantizer's rounding and saturation, so the array alone reaches only
-   73.2 MHz against 72 (108.8 MHz before them). Registering the two clip
-   bits ahead of the counters would separate the two (`runs/ooc_engine_units.md`).
-   The counters also cost about 840 LUTs.
-6. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
+1. **Place and route.** Run E routes the complete prototype with every
+   clock and hold met on seeds 1, 3 and 4 (clk_engine 63.9 to 69.9 MHz
+   against 54). Seed 2 was stopped before it finished routing. The route
+   needs the floorplan of `constraints/floorplan.csv` and router1. Without
+   regions neither router converged (run D), and router2 stalled at an
+   overuse of 2,100 to 7,300 on every floorplanned placement tried. The
+   placer still packs the correlator into rows Y47 to about Y71 and leaves
+   the rows below almost empty. The placed netlist that the routing run
+   reads has lost its clock constraints, which `flow/clock_constraints.py`
+   puts back from `flow/clocks.csv`. The worst engine path runs from a
+   bridge's epoch number through the band's restart decision into the clock
+   enable of 1,198 flip-flops (14.3 to 15.6 ns). nextpnr models the global
+   clock networks with no skew, so hold slack is mostly a flip-flop's
+   clock-to-out (`runs/pnr_capraia_top.md`).
+2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
    one chip of its code phase, and it replaced the neighbour's own peak in
@@ -165,68 +137,70 @@ that made them.
    The engine does not reject it; the specification tells the host how
    (Neighbour leakage). Only four seeds, one code phase and one Doppler were
    run.
-7. **Gain rule assumptions.** The rule's figures assume front-end noise of
+3. **Gain rule assumptions.** The rule's figures assume front-end noise of
    3 to 48 LSB rms per part, which no other document gives. A slot that a
    strong signal dominates can settle with a count of 0, outside the window.
-8. **Overflow flags not isolated in every stage.** On the CI case, channel
+4. **Pin budgets.** The FT232H and SDRAM budgets of `doc/pinplan.rst` rest
+   on assumed part, board and I/O figures, and no tool checks them. The SDRAM
+   figures are assumed for the IS42S32160F-7 and were not read from its data
+   sheet. The write data, DQ output enable, DQM and CKE leave fabric
+   flip-flops, because nextpnr packs only one register of a DQ pin into its
+   I/O cell. Their routed delays to the I/O cells (run E) plus an assumed
+   output buffer miss setup by 1.05 ns on the data and 2.95 ns on the output
+   enable. Raising the output enable in the cycle before the first WRITE of
+   a burst, or a later `sdram_clk` phase, would recover it. Neither change
+   was made in this release, because either one needs a new place and
+   route.
+5. **Overflow flags not isolated in every stage.** On the CI case, channel
    FFT stages 0 and 1 cannot be flagged alone (under-shifting them also
    flags stage 2), and one under-shifted inverse FFT stage cannot overflow
    (the bound leaves 4.7 dB), so `overflow_correlator` under-shifts three
    inverse stages and the flag lands in stage 5.
-9. **Convergent rounding of powers.** Sums of two squares never leave 3
+6. **Convergent rounding of powers.** Sums of two squares never leave 3
    mod 4, so convergent rounding of ``|y|^2`` keeps a bias of 2^-7 LSB per
    term at POW_SHIFT 8 (the model test asserts the predicted figure). It is
    about 1e-7 of the mean noise power.
-10. **Four-state run limits.** `make top-xcheck` checks the 36 control
+7. **Four-state run limits.** `make top-xcheck` checks the 36 control
     outputs only, with the USB FIFO idle, no SDRAM model and the trace not
     recording. Its `ifdef __ICARUS__` source branches were run only there
     and not compared with the branches that Yosys and Verilator read (the
     Yosys netlist is identical with and without them). The full top-level
     testbench does not compile in Icarus (unpacked structs, an unpacked
     array parameter).
-11. **Pin budgets not checked by a tool.** The FT232H and SDRAM budgets of
-    `doc/pinplan.rst` are arithmetic on assumed part, board and I/O figures.
-    nextpnr times no path between a pin and an external clock. The SDRAM
-    figures are assumed for the IS42S32160F-7 and were not read from its
-    data sheet. The DQ output data, the DQ output enable, DQM and CKE leave
-    fabric flip-flops, because nextpnr packs only one register of a DQ pin
-    into its I/O cell (the input one was chosen).
-12. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
+8. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
     RAM overlap on the snapshot array alone and on most seeds of the whole
     design, so those runs use the HeAP placer.
-13. **Multiplier registers in the fabric.** Yosys packs no pipeline
+9. **Multiplier registers in the fabric.** Yosys packs no pipeline
     registers into MULT18X18D on ECP5, so every multiplier's registers are
     flip-flops in the fabric.
-14. **Receiver size.** Both receivers and bridges take 1,195 LUTs in the
-    whole design against the specification's 1,200, 5 to spare
-    (`runs/ooc_receivers.md`).
-15. **Hold and netlist simulation.** Hold is checked only by
-    `flow/hold_check.py` on the routed SDF (nextpnr-ecp5 prints no hold
-    analysis), and the netlist smoke test of a release was not run. The
-    coverage figure predates the trace at the top level and its tests.
-16. **TRACE_DUMP while clk_sdram stays in reset.** A dump request sent while
+10. **Hold and netlist simulation.** Hold is checked only by
+   `flow/hold_check.py` on the routed SDF, because nextpnr-ecp5 prints no
+   hold analysis, and the netlist smoke test of a release was not run.
+11. **TRACE_DUMP while clk_sdram stays in reset.** A dump request sent while
     clk_sdram is held in reset (PLL B unlocked, say) is never answered, and
     the bridge takes no other request until clk_usb is reset.
-17. **Trace gap after a clock loss.** A band that retrains after a clock
+12. **Trace gap after a clock loss.** A band that retrains after a clock
     loss delivers samples before its next epoch mark, and no header marks
     the gap. The stream stays in order and the count between epoch headers
     shows the loss, but the trace does not hold exactly what the
     channelizer saw around it, since the band restarts only at its next
     even epoch.
-18. **Top-level tests use an 8-row trace.** The 8,192-row top level is never
+13. **Top-level tests use an 8-row trace.** The 8,192-row top level is never
     simulated. The full-size ring addresses and their wrap are shown in
     `tb/trace`, after a forced pointer move. The forced-overflow test holds
     the controller off by forcing the L1 FIFO level, not by a real SDRAM
     stall.
-19. **Case restart epochs.** `tests/cases/ci_short.json` and `full28.json`
+14. **Case restart epochs.** `tests/cases/ci_short.json` and `full28.json`
     name restart epoch 0 (and 2 for L2 in `full28`), which the model tests
     use. The design restarts at the first even epoch after training, which
     is epoch 2, so `tb/top/top_case.py` regenerates both cases with
     R = 2 and E = 4 for the top-level runs.
-20. **Top-level simulation and build time.** About 80 us of prototype time
-    per second on an idle machine, so each directed test takes 1 to 5
-    minutes, the full case 34 minutes and the 64-row trace recording 23
-    minutes. `make ci` took 2,114 s on the clean clone, above the twenty
-    minutes aimed at, with place-and-route runs sharing the machine; the 24
-    top-level tests take most of it. The dump runs at 3.0 M words/s over
-    USB, so a full 64 MB dump takes about 5.6 s on a board.
+15. **Top-level simulation and build time.** About 80 us of prototype time
+   per second on an idle machine, so each directed test takes 1 to 5
+   minutes, the full case 34 minutes and the 64-row trace recording 23
+   minutes. `make ci` took 1,914 s on the clean clone of commit 332232a,
+   above the twenty minutes aimed at, with four place-and-route seeds
+   sharing the machine; the 24 top-level tests take most of it. A full
+   place and route takes about 25 minutes to place and 25 to 40 minutes to
+   route per seed. The dump runs at 3.0 M words/s over USB, so a full
+   64 MB dump takes about 5.6 s on a board.

@@ -10,13 +10,43 @@ make coverage COVERAGE_BUILD=build/coverage COVERAGE_JOBS=2
 
 A line here is a source line that holds at least one Verilator line or branch coverage point, and it counts as hit when any of its points was hit in any instance of any run. Verilator places points only in procedural code, so continuous assignments, instances and declarations are not counted. The report also gives the points themselves counted in each instance, where a branch that one parameter setting cannot take counts as missed.
 
-## Tree
+## Rerun with the trace at the top level
+
+`make coverage COVERAGE_BUILD=build/coverage COVERAGE_JOBS=4` was run again on the RTL of commit 118f3ff (receivers with the epoch correction and the phase position, clip bits registered in the snapshot array, the engine reset on a DCCA), with every CI testbench step including `top-trace` and the 18 directed top-level tests. Every test passed, 58 runs wrote coverage files, and the run took 42 minutes with four jobs. The next commit, 5f46c52, changes one port connection of the top level and was not measured.
+
+```
+coverage: 44 RTL files, 3047 of 3123 lines hit, 97.6%
+coverage: v_branch points counted in each instance, 7448 of 8428 hit, 88.4%
+coverage: v_line points counted in each instance, 4899 of 5180 hit, 94.6%
+coverage: 97.6% of RTL lines meets the 90% release target
+```
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| `rtl/engine` | 26 | 26 | 100.0% |
+| `rtl/engine/chan` | 161 | 161 | 100.0% |
+| `rtl/engine/corr` | 256 | 256 | 100.0% |
+| `rtl/engine/ctrl` | 606 | 594 | 98.0% |
+| `rtl/engine/fft` | 285 | 285 | 100.0% |
+| `rtl/engine/slot` | 290 | 288 | 99.3% |
+| `rtl/engine/snap` | 104 | 104 | 100.0% |
+| `rtl/proto` | 828 | 769 | 92.9% |
+| `rtl/proto/trace` | 525 | 522 | 99.4% |
+| `rtl/wrap/asic` | 17 | 17 | 100.0% |
+| `rtl/wrap/fpga` | 25 | 25 | 100.0% |
+| Total | 3,123 | 3,047 | 97.6% |
+
+The receiver fell from 94.5% to 84.2% (288 of 342 lines), because most of its missed lines are the functions that build its tables at elaboration, and the phase position added one more. Beyond those, only the restarts of training on a pair with no eye and on a missing frame are missed, as before. The slip on a missing epoch is now reached. The other least covered files miss the same default states and aborts as in the first run below, at shifted line numbers.
+
+## First run
+
+### Tree
 
 The run used commit 0d6ec3a with the uncommitted changes that make the RTL elaborate in Icarus (file-name parameters, `capraia_fft_core`, `capraia_fft_pkg`, the generated package and `capraia_trace_sdram`, see `runs/icarus_top.md`) and the coverage make file and scripts. None of the other uncommitted work in progress at the time (the trace at the top level, CLIP_COUNT, request time-outs, the epoch tests) was in the tree, so its RTL and tests are not measured.
 
 The tests were `fft-test corr-test band-test engine-test proto-test trace-test top-short top-tests`, the testbench steps of `make ci` at that commit. `make coverage` now also runs `top-trace`, which `make ci` gained later, and that target has not been run with coverage. Every test passed (the ten directed top-level tests included), 43 runs wrote coverage files, and the whole run took 37 minutes with two jobs.
 
-## Results
+### Results
 
 ```
 coverage: 44 RTL files, 2943 of 2984 lines hit, 98.6%
@@ -57,7 +87,7 @@ The least covered files, with the missed lines:
 
 ## Not counted
 
-Twelve RTL files have no coverage point in any run and are left out of the figure. Most hold only declarations, instances and continuous assignments (`capraia_pkg`, `capraia_tables_pkg`, `capraia_fft_dif`, `capraia_fft_dit_inv`, `capraia_band`, both PLL wrappers, `capraia_sdram_stub` and the FPGA clock gate). `capraia_fft_pkg` holds the butterfly requantizer, but Verilator places no point in package functions, so that code is not measured. The ASIC bodies of `capraia_reset_sync` and `capraia_sync2` are never instantiated, because only the prototype uses them and it is built with the FPGA bodies.
+Twelve RTL files in the first run, and eleven in the rerun, which no longer has the SDRAM stub, have no coverage point in any run and are left out of the figure. Most hold only declarations, instances and continuous assignments (`capraia_pkg`, `capraia_tables_pkg`, `capraia_fft_dif`, `capraia_fft_dit_inv`, `capraia_band`, both PLL wrappers, `capraia_sdram_stub` and the FPGA clock gate). `capraia_fft_pkg` holds the butterfly requantizer, but Verilator places no point in package functions, so that code is not measured. The ASIC bodies of `capraia_reset_sync` and `capraia_sync2` are never instantiated, because only the prototype uses them and it is built with the FPGA bodies.
 
 Only line and branch points were measured. Toggle and expression coverage, and coverage of the netlist, were not run.
 

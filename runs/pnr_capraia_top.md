@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Four source trees were run:
+Five source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -16,8 +16,83 @@ Four source trees were run:
 | B | commit 6db69c9 | static, then HeAP | 1 to 4, then 1 |
 | C | commit 9dd765c (registered crossing levels, folded correlator tables) | HeAP | 1 and 2 |
 | D | commit 67e78ae, the complete prototype with the trace | HeAP, router1 and router2 | 1 to 4, and 1 and 2 |
+| E | commit 332232a, with the floorplan | HeAP, router1 | 1 to 4 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run E: the complete prototype with a floorplan
+
+### Cause
+
+Run D did not route because its placement crowded the upper half of the die. The router2 congestion map of one run D placement (netlist of 67e78ae, HeAP seed 1, `--router2-heatmap`, iteration 8, 22,898 overused wires) put 97.7% of its entries in rows Y0 to Y47, and rows Y55 to Y82 held only 10,859 of the 72,677 logic cells and flip-flops. HeAP had pulled the correlator, both bands, the snapshot array, the register file and the trace toward the SDRAM pins on the top edge, the USB pins on the right edge and the front-end pins on the left edge. The nets with the most overused wires were the high-fanout control nets that cross that area: the engine reset (9,504 reset inputs), each band's clock enable (2,368 clock-enable inputs) and the correlator's `product_valid` (3,613). The same placement put the three trace FIFO RAMs in block RAM row Y70, about 65 tiles from their logic next to the SDRAM pins, which explains the placer's clk_sdram estimates of 79 to 91 MHz.
+
+### Fix
+
+Three changes went in, each tried on its own placement before the next:
+
+- The engine reset leaves its synchronizer active high through a DCCA onto a primary clock network (commit 118f3ff). On its own this did not help: on HeAP seed 1, router2 still had an overuse of 31,468 after four iterations, against 28,437 for run D on the same seed.
+- `constraints/floorplan.csv` puts the correlator in X0-X126 Y47-Y94, the snapshot array in Y0-Y52 and the trace in X0-X90 Y0-Y30 next to its pins (commit 332232a, `doc/pinplan.rst`, Floorplan). `flow/floorplan.py` applies the regions before placement.
+- `flow/pnr.sh` places and routes in two nextpnr runs and routes with router1, which converged on the floorplanned placement where router2 did not.
+
+The floorplan variants, each on the netlist of the working tree with the DCCA, HeAP seed 1 unless named:
+
+| Regions | Placed wirelength | clk_sdram estimate (MHz) | clk_engine estimate (MHz) | router2 overuse |
+|---|---:|---:|---:|---|
+| none | 597,077 | 79.10 | 55.17 | overuse 31,468 after 4 iterations, stopped |
+| correlator | 449,093 | 121.36 | 58.92 | 3,937 after 14, rising, stopped |
+| correlator, snapshots | 430,109 | 127.11 | 56.28 | 2,117 after 25, then rising to 4,873, stopped |
+| correlator, trace | 438,887 | 132.22 | 57.65 | 2,458 after 22, then rising, stopped |
+| correlator, snapshots, trace (committed), seed 1 | 436,982 | 130.17 | 59.74 | 5,232 after 14, rising, stopped |
+| the same, seed 2 | 412,835 | 159.85 | 61.97 | 2,215 after 33, rising to 7,114, stopped |
+| L1 band top, correlator middle, L2 band bottom, trace | 422,375 to 425,073 | 111.17, 115.97 | 50.17, 57.32 | 3,809 after 18, stopped |
+
+router1 routed the committed floorplan's seed 2 placement, on the netlist of commit 118f3ff.
+
+A first routing of that placement ran without clock constraints, because the placed netlist had lost them (every clock showed "PASS at 12.00 MHz"), and is not counted. `flow/clock_constraints.py` now puts the figures of `flow/clocks.csv` back on the global nets before routing. It was seen failing on a netlist that carries none of the clocks. The second routing of the same placement, with the constraints, took 1,294 s in router1 and met every clock (clk_engine 67.84 MHz, clk_sdram 153.44 MHz). Its crossing check failed one row, which is how the next fault was found.
+
+With the engine reset on the DCCA, the host bridge's two-flop synchronizer of the reset level into clk_usb saw an inverter and the DCCA in front of its first stage:
+
+```
+  FAIL row 24 (clk_engine -> clk_usb, sync2, u_host_bridge\.u_(acknowledge|engine_ready)_sync\.first_stage.* ...):
+       1 input(s) pass through logic before the first stage, for example
+       engine_reset_local_n_TRELLIS_FF_Q -> u_host_bridge.u_engine_ready_sync.first_stage_TRELLIS_FF_Q
+```
+
+Commit 5f46c52 gives the host bridge the synchronizer's own output. The seeds below ran on that RTL, which commit 332232a keeps.
+
+### Results
+
+```
+flow/synth.sh
+flow/pnr.sh SEED        # seeds 1 to 4 side by side; HeAP, router1, constraints/floorplan.csv
+```
+
+`flow/synth.sh` gave 34,629 LUT4 (each CCU2C counted as two), 34,869 TRELLIS_FF, 652 TRELLIS_DPR16X4, 122 DP16KD and 114 MULT18X18D. After packing, nextpnr placed 40,987 TRELLIS_COMB (49.0%), 34,818 TRELLIS_FF (41.6%), 652 TRELLIS_RAMW, 122 of 208 DP16KD, 114 of 156 MULT18X18D, 2 EHXPLLL, 8 DCCA and 91 of 365 I/O (seed 3).
+
+| Clock | Target (MHz) | Seed 1 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_engine | 54.00 | 67.92 | 63.93 | 69.92 |
+| clk_sdram | 100.00 | 149.77 | 152.56 | 156.81 |
+| clk_fe_l1 | 72.00 | 146.01 | 168.41 | 161.66 |
+| clk_fe_l2 | 56.00 | 153.63 | 137.06 | 157.73 |
+| clk_usb | 60.00 | 96.38 | 94.60 | 89.13 |
+| clk_ref | 10.00 | 145.86 | 139.18 | 178.67 |
+
+Seeds 1, 3 and 4 met every clock, hold included, and `flow/pnr.sh` passed every check on each (report, hold, crossings, pin delays, bitstream). clk_engine has 18 to 29% of margin against 54 MHz, and clk_sdram 50 to 57% against 100 MHz. Placement took 1,660 to 1,807 s per seed with four seeds side by side, and router1 took 3,353 s (seed 1), 978 s (seed 3) and 2,071 s (seed 4). Seed 2 placed in 1,324 s and still had 27,648 of 190,985 arcs to route after 4,913 s of routing, with 20 to 60% of each batch of 1,000 arcs routed again after a rip-up, when the run was stopped to write this record. It has no figure.
+
+Hold was checked by `flow/hold_check.py` on each routed SDF: 89,823 register inputs with a launch register on the same clock on each seed, no violation. The smallest slack was 0.263 ns (seed 1, clk_engine), and 0.359 ns on every other clock but clk_ref. `flow/cdc_check.py` matched all 6,598 cross-clock register inputs against the 41 rows of `constraints/crossings.csv` with no failure on any routed seed. The 15 trace rows now pass against routed delays, the longest being 3.32 ns (the clk_engine reset into the clk_sdram reset synchronizer) against 10.00 ns on seed 3.
+
+The worst engine path runs from a bridge's epoch number through the band's restart decision into the clock enable of 1,198 flip-flops of the slot processor (14.72 ns with 23 logic levels on seed 1; 15.64 ns on seed 3, 3.84 ns of it on the last net; 14.30 ns on seed 4). The worst clk_sdram path stays inside the SDRAM controller's burst planning (6.56 ns, 16 levels).
+
+`flow/pin_delays.py` took the clock-to-out and routing delay from every fabric SDRAM output flip-flop to its I/O cell from the SDF. The write data, DQM and CKE took 0.84 to 3.05 ns and the DQ output enable, which goes through an inverter in front of each I/O cell, 1.66 to 4.95 ns over seeds 1, 3 and 4. `doc/pinplan.rst` (SDRAM timing budget) adds an assumed output buffer of 2.5 to 4.5 ns, and with it setup misses on both, which known issue 4 of the README lists.
+
+![Placement, run E, seed 3](pnr_capraia_top_run_e.png)
+
+The picture shows run E, seed 3, coloured as before: red the correlator in its region below Y47, green and yellow the L2 and L1 band datapaths, blue the snapshot array, orange the top level, purple the register file. Rows Y72 to Y82 stay almost empty even with the region (9% of their LUTs used, against 71 to 92% in rows Y48 to Y65), because HeAP packs the correlator toward its connections above.
+
+### Not checked in run E
+
+The bitstreams were packed by ecppack and not loaded into a device. The static placer was not tried with the floorplan. router2 was not given more than about 50 iterations on any placement. Paths between pins and external clocks are not timed (nextpnr gives them only as `<async>` delays), so the USB and SDRAM budgets stay arithmetic on assumed figures.
 
 ## Run D: the complete prototype with the trace
 
