@@ -74,7 +74,8 @@ the CI testbenches.
 The figures below come from commit 332232a unless a run record names
 another. `make ci` passed on a clean clone of that commit in 1,914 s with an
 empty environment (`.ci/run`), with four place-and-route seeds sharing the
-machine. The commits after it change documents and run records, and move
+machine, and on a clean clone of commit 2881c16 in 2,036 s with nothing else
+running. The commits after it change documents and run records, and move
 helper code of the nextpnr scripts into one module (the crossing dump of a
 routed design is identical before and after).
 
@@ -107,8 +108,8 @@ routed design is identical before and after).
   2.95 ns with the assumed I/O figures (known issue 4).
 - The netlist smoke test was not run, and the SDRAM and USB pin budgets
   rest on assumed figures that no tool checks (known issues 4 and 10).
-- CI took 1,914 s on a loaded machine, above the twenty minutes aimed at
-  (known issue 15).
+- CI takes about 34 minutes, above the twenty minutes aimed at (known
+  issue 15).
 
 ## Known issues
 
@@ -198,9 +199,10 @@ that made them.
 15. **Top-level simulation and build time.** About 80 us of prototype time
    per second on an idle machine, so each directed test takes 1 to 5
    minutes, the full case 34 minutes and the 64-row trace recording 23
-   minutes. `make ci` took 1,914 s on the clean clone of commit 332232a,
-   above the twenty minutes aimed at, with four place-and-route seeds
-   sharing the machine; the 24 top-level tests take most of it. A full
+   minutes. `make ci` took 2,036 s on a clean clone of commit 2881c16 with
+   nothing else running (1,914 s for commit 332232a with four
+   place-and-route seeds alongside), above the twenty minutes aimed at;
+   the 24 top-level tests take most of it. A full
    place and route takes about 25 minutes to place and 25 to 40 minutes to
    route per seed. The dump runs at 3.0 M words/s over USB, so a full
    64 MB dump takes about 5.6 s on a board.
