@@ -259,19 +259,11 @@ def package_text():
         _sv_int("DOPPLER_STEP_DEFAULT", DOPPLER_STEP_DEFAULT, 32, signed=True),
         "  localparam logic [27:0] SLOT_MASK_DEFAULT = 28'h{:07x};".format(SLOT_MASK_DEFAULT),
         "",
-        "  // Bin of engine slot i, the same in both bands",
-        "  // Icarus 13 has no packed array parameters, so it reads constant variables of the same",
-        "  // type and value. Verilator and Yosys read the parameters.",
-        "`ifdef __ICARUS__",
-    ]
-    for name in ("BIN_MAP_DEFAULT", "BIN_MAP_L1_DEFAULT", "BIN_MAP_L2_DEFAULT"):
-        lines.append("  const logic [13:0][5:0] {} = {{{}}};".format(name, bin_literal))
-    lines += [
-        "`else",
-        "  localparam logic [13:0][5:0] BIN_MAP_DEFAULT = {{{}}};".format(bin_literal),
-        "  localparam logic [13:0][5:0] BIN_MAP_L1_DEFAULT = BIN_MAP_DEFAULT;",
-        "  localparam logic [13:0][5:0] BIN_MAP_L2_DEFAULT = BIN_MAP_DEFAULT;",
-        "`endif",
+        "  // Bin of engine slot i in bits 6 i + 5 to 6 i, the same in both bands. The map is flat,",
+        "  // because Icarus 13 has no packed array parameters.",
+        "  localparam logic [83:0] BIN_MAP_DEFAULT = {{{}}};".format(bin_literal),
+        "  localparam logic [83:0] BIN_MAP_L1_DEFAULT = BIN_MAP_DEFAULT;",
+        "  localparam logic [83:0] BIN_MAP_L2_DEFAULT = BIN_MAP_DEFAULT;",
         "",
         "  // Table files in rtl/gen",
     ]

@@ -25,18 +25,11 @@ package capraia_tables_pkg;
   localparam logic signed [31:0] DOPPLER_STEP_DEFAULT = 32'sd1048576;
   localparam logic [27:0] SLOT_MASK_DEFAULT = 28'hfffffff;
 
-  // Bin of engine slot i, the same in both bands
-  // Icarus 13 has no packed array parameters, so it reads constant variables of the same
-  // type and value. Verilator and Yosys read the parameters.
-`ifdef __ICARUS__
-  const logic [13:0][5:0] BIN_MAP_DEFAULT = {6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd61, 6'd62, 6'd63};
-  const logic [13:0][5:0] BIN_MAP_L1_DEFAULT = {6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd61, 6'd62, 6'd63};
-  const logic [13:0][5:0] BIN_MAP_L2_DEFAULT = {6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd61, 6'd62, 6'd63};
-`else
-  localparam logic [13:0][5:0] BIN_MAP_DEFAULT = {6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd61, 6'd62, 6'd63};
-  localparam logic [13:0][5:0] BIN_MAP_L1_DEFAULT = BIN_MAP_DEFAULT;
-  localparam logic [13:0][5:0] BIN_MAP_L2_DEFAULT = BIN_MAP_DEFAULT;
-`endif
+  // Bin of engine slot i in bits 6 i + 5 to 6 i, the same in both bands. The map is flat,
+  // because Icarus 13 has no packed array parameters.
+  localparam logic [83:0] BIN_MAP_DEFAULT = {6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55, 6'd56, 6'd57, 6'd58, 6'd59, 6'd60, 6'd61, 6'd62, 6'd63};
+  localparam logic [83:0] BIN_MAP_L1_DEFAULT = BIN_MAP_DEFAULT;
+  localparam logic [83:0] BIN_MAP_L2_DEFAULT = BIN_MAP_DEFAULT;
 
   // Table files in rtl/gen
   localparam string CHAN_PROTO_FILE              = "chan_proto.mem";

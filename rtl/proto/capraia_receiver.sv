@@ -175,20 +175,12 @@ module capraia_receiver #(
           position_table[6 * interval +: 6] = 6'(GROUP * edge_index / 5);
   endfunction
 
-  // Icarus 13 has no packed array parameters and no variable select two
-  // levels deep, so it reads constant variables and one margin index. Flat
-  // tables with +: selects cost Yosys a LUT4 or more in this unit.
-`ifdef __ICARUS__
-  const logic [31:0][3:0] INTERVAL_OF   = interval_table();
-  const logic [63:0][2:0] MARGIN_TENTHS = margin_table();
-  const logic [15:0][1:0] BEST_CAPTURE  = best_table();
-  const logic [15:0][5:0] EPOCH_POSITION = position_table();
-`else
-  localparam logic [31:0][3:0]      INTERVAL_OF   = interval_table();
-  localparam logic [3:0][15:0][2:0] MARGIN_TENTHS = margin_table();
-  localparam logic [15:0][1:0]      BEST_CAPTURE  = best_table();
-  localparam logic [15:0][5:0]      EPOCH_POSITION = position_table();
-`endif
+  // Keep the tables flat and read them with indexed part-selects, because
+  // Icarus 13 has no packed array parameters.
+  localparam logic [127:0] INTERVAL_OF    = interval_table();
+  localparam logic [191:0] MARGIN_TENTHS  = margin_table();
+  localparam logic [31:0]  BEST_CAPTURE   = best_table();
+  localparam logic [95:0]  EPOCH_POSITION = position_table();
 
   // Deserialize each pair
   logic [3:0] delayed;
@@ -309,8 +301,8 @@ module capraia_receiver #(
     end else begin
       measured_strobe <= 1'b0;
       if (rise_change[REFERENCE_MARKER]) begin
-        measured_interval <= INTERVAL_OF[halves];
-        measured_valid <= edges_seen == 3'd4 && INTERVAL_OF[halves] != 4'd15;
+        measured_interval <= INTERVAL_OF[4 * halves +: 4];
+        measured_valid <= edges_seen == 3'd4 && INTERVAL_OF[4 * halves +: 4] != 4'd15;
         measured_strobe <= 1'b1;
         since_marker <= 6'd1;
         edges_seen <= '0;
@@ -357,18 +349,16 @@ module capraia_receiver #(
 
   // Look up the margin of the measured interval, for the previous capture
   // while training and for the chosen one after it
+  logic [5:0] margin_index;
   logic [2:0] chosen_margin;
   logic [2:0] previous_margin;
   capture_t   best_choice;
   logic       best_ahead;
 
-`ifdef __ICARUS__
-  assign chosen_margin = MARGIN_TENTHS[{state == STATE_MEASURE ? previous_capture : capture, measured_interval}];
-`else
-  assign chosen_margin = MARGIN_TENTHS[state == STATE_MEASURE ? previous_capture : capture][measured_interval];
-`endif
+  assign margin_index = {state == STATE_MEASURE ? previous_capture : capture, measured_interval};
+  assign chosen_margin = MARGIN_TENTHS[3 * margin_index +: 3];
   assign previous_margin = chosen_margin;
-  assign best_choice = capture_t'(BEST_CAPTURE[measured_interval]);
+  assign best_choice = capture_t'(BEST_CAPTURE[2 * measured_interval +: 2]);
 
   // A falling-edge capture of an edge in the half cycle before a rising edge
   // sees it one cycle after the rising-edge timeline, which would move index
@@ -731,7 +721,7 @@ module capraia_receiver #(
       // Watch the margin of the chosen capture and the epoch position
       if (measured_strobe && measured_valid && (state == STATE_RELEASE || running)) begin
         margin <= margin_units(chosen_margin);
-        epoch_cycle <= EPOCH_POSITION[measured_interval];
+        epoch_cycle <= EPOCH_POSITION[6 * measured_interval +: 6];
         margin_was_low <= chosen_margin < 3'(QUARTER_TENTHS);
         margin_low <= chosen_margin < 3'(QUARTER_TENTHS) && !margin_was_low;
       end

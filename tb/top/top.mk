@@ -127,27 +127,37 @@ $(TOP_CALIBRATION): $(TOP_SIM) $(TOP_CASES)/top_epoch/meta.txt
 top-tests-full: $(addprefix top-test-,$(TOP_DIRECTED_FULL))
 	@bash tb/top/top_summary.sh top-tests-full $(TOP_LOGS) $(TOP_DIRECTED_FULL)
 
-# Four-state run of the top level after reset, with the primitive models only
+# Four-state run of the top level: control outputs after reset, register traffic over USB and a
+# short trace recording with its dump. The front-end, FT232H and SDRAM models do not run in
+# Icarus 13, so the testbench drives the pins itself.
 TOP_XCHECK := $(TOP_BUILD)/xcheck
 
 $(TOP_XCHECK).f: $(TOP_FILELISTS) | $(TOP_BUILD)
 	@printf '%s\n' $(filter-out tb/models/fe_model.sv tb/models/ft232h_model.sv,$(TOP_DESIGN)) > $@
 
-# Long enough for both bands to start at epoch 2, about 12 minutes in Icarus
+# Control outputs are checked for this long at least, and the run goes on until the trace dump and
+# the check of the running bands after epoch 2 are done, about 2,390 us
 TOP_XCHECK_US ?= 2300
 
-# Icarus repeats a note for every part-select in an always_comb, so its messages go to a log
+# Icarus repeats a note for every part-select in an always_comb, so its messages go to a log. The
+# second run plants an unknown on a control output and must fail.
 top-xcheck: $(TOP_XCHECK).f
 	@echo "top: compiling the four-state run with Icarus, messages in $(TOP_XCHECK)_build.log"
 	@iverilog -g2012 -o $(TOP_XCHECK).vvp -s capraia_top_xcheck_tb \
 	  -DCAPRAIA_GEN_DIR=\"$(abspath rtl/gen)\" -c $(TOP_XCHECK).f tb/top/capraia_top_xcheck_tb.sv \
 	  > $(TOP_XCHECK)_build.log 2>&1 || { grep -v 'constant selects in always_' $(TOP_XCHECK)_build.log | tail -n 40; exit 1; }
-	@echo "top: four-state run for $(TOP_XCHECK_US) us"
+	@echo "top: four-state run, control outputs checked for $(TOP_XCHECK_US) us"
 	@rm -f $(TOP_XCHECK).status
-	@{ timeout 3600 vvp -n $(TOP_XCHECK).vvp +RUN_US=$(TOP_XCHECK_US); echo $$? > $(TOP_XCHECK).status; } 2>&1 \
-	  | tee $(TOP_XCHECK).log
+	@{ start=$$(date +%s); timeout 3600 vvp -n $(TOP_XCHECK).vvp +RUN_US=$(TOP_XCHECK_US); echo $$? > $(TOP_XCHECK).status; \
+	   echo "wall time $$(( $$(date +%s) - start )) s"; } 2>&1 | tee $(TOP_XCHECK).log
 	@[ "$$(cat $(TOP_XCHECK).status)" = 0 ] && grep -q '^[0-9]* passed, 0 failed' $(TOP_XCHECK).log \
 	  || { echo "top-xcheck: FAILED (exit $$(cat $(TOP_XCHECK).status), log $(TOP_XCHECK).log)"; exit 1; }
+	@echo "top: four-state run with an unknown planted on fe_l1_training_request, which must fail"
+	@{ timeout 600 vvp -n $(TOP_XCHECK).vvp +PLANT=control; echo $$? > $(TOP_XCHECK)_plant.status; } \
+	  > $(TOP_XCHECK)_plant.log 2>&1
+	@[ "$$(cat $(TOP_XCHECK)_plant.status)" != 0 ] && grep -q 'FAIL fe_l1_training_request is x' $(TOP_XCHECK)_plant.log \
+	  || { echo "top-xcheck: FAILED, the planted unknown was not reported (log $(TOP_XCHECK)_plant.log)"; exit 1; }
+	@echo "top-xcheck: passed, and the planted unknown was reported"
 
 # Trace tests. The testbench builds the top level with an 8-row trace memory, so that both rings
 # wrap within about 0.5 ms at full rate. The long recording wraps a 64-row memory (4.1 ms of each

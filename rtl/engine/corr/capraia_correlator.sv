@@ -240,19 +240,17 @@ module capraia_correlator #(
       forward_frame <= forward_frame + 2'd1;
   end
 
-  // Icarus 13 selects no member of a ring element picked by a signal, so it
-  // reads the descriptor whole first. The other tools keep the member
-  // selects, which leaves the synthesized netlist as it was.
-`ifdef __ICARUS__
+  // Read ring elements whole, because Icarus 13 selects no member of an
+  // element picked by a signal. Only the active and bank bits are used.
+  /* verilator lint_off UNUSEDSIGNAL */
   frame_t forward_desc;
+  frame_t product_desc;
+  frame_t early_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign forward_desc = ring[forward_frame];
   assign forward_active = forward_desc.active;
   assign forward_bank = forward_desc.bank;
-`else
-  assign forward_active = ring[forward_frame].active;
-  assign forward_bank = ring[forward_frame].bank;
-`endif
 
   // Multiply by the conjugate code spectrum
   logic               product_valid;
@@ -282,16 +280,9 @@ module capraia_correlator #(
     .out_clipped(product_clipped)
   );
 
-`ifdef __ICARUS__
-  frame_t product_desc;
-
   assign product_desc = ring[product_frame];
   assign product_active = product_desc.active;
   assign product_bank = product_desc.bank;
-`else
-  assign product_active = ring[product_frame].active;
-  assign product_bank = ring[product_frame].bank;
-`endif
 
   // Transform back, starting with the first forward output
   logic               inverse_valid;
@@ -304,9 +295,6 @@ module capraia_correlator #(
   frame_t             inverse_desc;
 
   // Look the schedule up a cycle early so that it leaves a register
-`ifdef __ICARUS__
-  frame_t early_desc;
-
   assign early_desc = ring[product_early_frame];
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -317,16 +305,6 @@ module capraia_correlator #(
     else
       inverse_schedule <= '0;
   end
-`else
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
-      inverse_schedule <= '0;
-    else if (ring[product_early_frame].active)
-      inverse_schedule <= bank_sched_inv[ring[product_early_frame].bank];
-    else
-      inverse_schedule <= '0;
-  end
-`endif
 
   capraia_fft_dit_inv #(
     .N             (2048),

@@ -367,6 +367,9 @@ module capraia_registers
   logic [31:0] mirror_read_data;
   logic [31:0] mirror_default;
   logic [255:0] mirror_written;
+  logic [13:0][5:0] bin_map_reset;
+
+  assign bin_map_reset = capraia_tables_pkg::BIN_MAP_DEFAULT;
 
   assign slot_word      = in_slot_space || in_bin_space;
   assign mirror_address = reg_address[7:0];
@@ -376,7 +379,7 @@ module capraia_registers
     mirror_default    = '0;
     if (in_bin_space) begin
       mirror_write_data = {26'd0, reg_write_data[5:0]};
-      mirror_default    = {26'd0, capraia_tables_pkg::BIN_MAP_DEFAULT[bin_offset[4:0] % 5'(SLOTS_PER_BAND)]};
+      mirror_default    = {26'd0, bin_map_reset[bin_offset[4:0] % 5'(SLOTS_PER_BAND)]};
     end else if (slot_offset[1:0] == 2'(SLOT_BIAS_DELAY)) begin
       mirror_write_data = {18'd0, reg_write_data[13:0]};
     end else if (slot_offset[1:0] == 2'(SLOT_GAIN)) begin

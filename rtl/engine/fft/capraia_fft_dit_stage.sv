@@ -236,13 +236,8 @@ module capraia_fft_dit_stage #(
   end
 
   always_comb begin
-`ifdef __ICARUS__
     {clipped_re, requantized_re} = capraia_fft_pkg::requantize(raw_re, shift);
     {clipped_im, requantized_im} = capraia_fft_pkg::requantize(raw_im, shift);
-`else
-    requantized_re = capraia_fft_pkg::requantize(raw_re, shift, clipped_re);
-    requantized_im = capraia_fft_pkg::requantize(raw_im, shift, clipped_im);
-`endif
   end
 
   always_ff @(posedge clk) begin

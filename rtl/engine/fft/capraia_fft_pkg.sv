@@ -52,21 +52,14 @@ package capraia_fft_pkg;
     return (modulus - (latency % modulus)) % modulus;
   endfunction
 
-  // Butterfly result to s18 with convergent rounding, shift 3 acting as 2
-  // Icarus 13 functions take inputs only, so under Icarus the clip flag is returned above the
-  // value. The other tools keep the output argument, since Yosys maps the packed return to a few
-  // more LUTs.
-`ifdef __ICARUS__
+  // Butterfly result to s18 with convergent rounding, shift 3 acting as 2.
+  // The clip flag is returned above the value, because Icarus 13 takes no
+  // output argument in a function.
   function automatic logic [18:0] requantize(input logic signed [19:0] value, input logic [1:0] shift);
-    logic               clipped;
-`else
-  function automatic logic signed [17:0] requantize(input logic signed [19:0] value,
-                                                   input logic [1:0] shift,
-                                                   output logic clipped);
-`endif
     logic signed [19:0] kept;
     logic               round_up;
     logic signed [19:0] rounded;
+    logic               clipped;
     unique case (shift)
       2'd0: begin
         kept = value;
@@ -83,11 +76,7 @@ package capraia_fft_pkg;
     endcase
     rounded = kept + $signed({19'd0, round_up});
     clipped = rounded[19:17] != {3{rounded[17]}};
-`ifdef __ICARUS__
     return {clipped, clipped ? {rounded[19], {17{!rounded[19]}}} : rounded[17:0]};
-`else
-    return clipped ? {rounded[19], {17{!rounded[19]}}} : rounded[17:0];
-`endif
   endfunction
 
 endpackage

@@ -158,19 +158,10 @@ module capraia_slot_processor #(
   always_ff @(posedge clk) begin
     if (ce) begin
       if (restart) begin
-        // Icarus 13 selects no member or bit range of an element picked by
-        // the loop index, so it loads whole elements. The other tools keep
-        // the member selects, which leaves the synthesized netlist as it was.
-`ifdef __ICARUS__
+        // Load whole elements, because Icarus 13 selects no member or bit
+        // range of an element picked by the loop index.
         for (int k = 0; k < SLOTS; k++)
           position_ring[k] <= {3'(bias_delay[k] >> 12) + 3'd2, 12'(bias_delay[k]), 27'd0};
-`else
-        for (int k = 0; k < SLOTS; k++) begin
-          position_ring[k].skip     <= 3'(bias_delay[k][13:12]) + 3'd2;
-          position_ring[k].fraction <= bias_delay[k][11:0];
-          position_ring[k].index    <= '0;
-        end
-`endif
       end else if (rotate_position) begin
         for (int k = 0; k < SLOTS - 1; k++)
           position_ring[k] <= position_ring[k+1];
