@@ -576,6 +576,108 @@ falls from 13.6 to 6.6 dB). A tone elsewhere in the passband reaches the
 channel output no larger than at the centre, and the forward FFT bound holds
 for any snapshot, so the centre case sets the schedules.
 
+Overflow flags
+--------------
+
+The flag of every FFT stage (see `FFT arithmetic`_) is a sticky bit of
+OVERFLOW (Capraia-acq interfaces, Register map). It is set by a saturation in
+any frame and stays set until you clear it. The correlator bits collect every
+frame of every searched slot. The channel FFT bits collect every block from
+the band's restart for as long as the band runs, so they also see the blocks
+after a capture, which the model does not run. A test that compares the
+channel bits with the model must therefore keep the input after the capture
+from raising a new one.
+
+Setting one stage alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+You can set any single stage's bit with a host-written schedule and a
+noise-free input that keeps its power in one FFT bin. The generator
+``python3 -m model.overflow_cases`` writes one case per stage
+(``tests/cases/overflow_<fft>_stage<s>.json``), each of which raises exactly
+one bit of OVERFLOW in the model. A case holds one 64-sample period for each
+band, which the front end repeats from absolute sample 0. Every channel block
+after the first seven is then the same, and the channel bits cannot change
+after the capture. Each case restarts both bands at epoch 2, captures at
+epoch 4 and searches one slot over one Doppler bin (slot 14 in the L2 channel
+cases, slot 0 in all others).
+
+In the channel cases both parts of one band's input are held at 100. The
+branch sums then lie between 51,202 and 51,229, and only bin 0 grows,
+fourfold per stage with the twiddle 1. The stage under test has shift 0 and
+the other two have shift 2. Its output of about 204,900 saturates, and the
+later stages keep 131,071 exactly, because four times 131,071 shifted by 2
+is 131,071 again.
+
+In the correlator cases a tone at the centre of slot 0's channel gives the
+slot a constant output. It is placed in the middle of the rounding interval
+of the wanted snapshot value at GAIN 8, so the snapshot is constant too. For
+the forward FFT the snapshot is (-8, -8) and DOPPLER_FIRST is 0, which makes
+the mixer output the constant (-65,728, -65,328). That input grows like the
+channel case, fourfold per radix-2^2 stage and twofold in the radix-2 stage.
+The stage under test has shift 0, the others have 2 and the radix-2 stage
+has 1. When the radix-2 stage is tested, the other five have 2 and the
+doubling alone overflows.
+
+For the inverse FFT, DOPPLER_FIRST is a whole number of kHz, so the mixer
+turns the constant snapshot into a tone on one bin. Forward schedule 0x2AA
+(2, 2, 2, 2, 2, 0) and the code product then give that bin a magnitude of
+131,122 to 142,812 while both of its parts stay inside ``s18``. One bin passes
+through the inverse FFT without growth, each stage only turning it with its
+twiddles. A stage overflows where a twiddle first turns the value onto an
+axis, and the bin and the snapshot decide which stage that is. The stages
+before it have shift 0 and the stage under test has shift 2, which leaves a
+quarter of full scale for the stages after it.
+
+Stage 0 of the inverse FFT is a radix-2 stage without twiddles. A single bin
+from 1,024 to 2,047 sits at an odd address and leaves the stage as ``Y`` and
+``-Y``, so it overflows only when a part of ``Y`` is exactly -131,072, which
+``s18`` holds and its negation does not. In the stage 0 case stage 0 has
+shift 0 and the other stages have shift 2. DOPPLER_FIRST is 2,117,527
+(1.0097 kHz), for which the code product of bin 2047 has a real part of
+-131,072 in the third period without saturating. That value depends on the
+Doppler and code tables. The generator refuses to write a case that misses
+its stage, so a change of the tables shows up there.
+
+=========== ====== ===================== ================================== ===========
+FFT          Stage  Input                 Settings                           OVERFLOW
+=========== ====== ===================== ================================== ===========
+Channel L1   0      L1 at (100, 100)      SCHED_CHAN_L1 0x028                0x0000002
+Channel L1   1      L1 at (100, 100)      SCHED_CHAN_L1 0x022                0x0000004
+Channel L1   2      L1 at (100, 100)      SCHED_CHAN_L1 0x00A                0x0000008
+Channel L2   0      L2 at (100, 100)      SCHED_CHAN_L2 0x028                0x0000020
+Channel L2   1      L2 at (100, 100)      SCHED_CHAN_L2 0x022                0x0000040
+Channel L2   2      L2 at (100, 100)      SCHED_CHAN_L2 0x00A                0x0000080
+Forward      0      snapshot (-8, -8)     SCHED_FWD 0x6A8                    0x0001000
+Forward      1      snapshot (-8, -8)     SCHED_FWD 0x6A2                    0x0002000
+Forward      2      snapshot (-8, -8)     SCHED_FWD 0x68A                    0x0004000
+Forward      3      snapshot (-8, -8)     SCHED_FWD 0x62A                    0x0008000
+Forward      4      snapshot (-8, -8)     SCHED_FWD 0x4AA                    0x0010000
+Forward      5      snapshot (-8, -8)     SCHED_FWD 0x2AA                    0x0020000
+Inverse      0      snapshot (5, -7)      SCHED_INV 0xAA8, Doppler 1.0097    0x0080000
+                                          kHz (bin 2047)
+Inverse      1      snapshot (-8, 3)      SCHED_INV 0x008, 1 kHz (bin 2047)  0x0100000
+Inverse      2      snapshot (-8, 4)      SCHED_INV 0x020, 4 kHz (bin 2044)  0x0200000
+Inverse      3      snapshot (-7, -5)     SCHED_INV 0x080, 8 kHz (bin 2040)  0x0400000
+Inverse      4      snapshot (-8, 3)      SCHED_INV 0x200, -5 kHz (bin 5)    0x0800000
+Inverse      5      snapshot (-7, -6)     SCHED_INV 0x800, -1 kHz (bin 1)    0x1000000
+=========== ====== ===================== ================================== ===========
+
+The inverse cases also set SCHED_FWD 0x2AA and POW_SHIFT 12, so that neither
+the forward FFT nor the power saturates. The correlator cases set GAIN 8 in
+slot 0. Every setting not named here keeps its reset value.
+
+``make engine-overflow`` writes the testbench files of each case and runs it
+on the engine testbench (``tb/engine/tb_engine_overflow.sv``) with the FPGA
+wrapper bodies, and ``make engine-overflow-full`` adds the ASIC bodies. The
+testbench writes every setting through the register port as a host does. It
+compares the result registers, the snapshot, CLIP_COUNT, OVERFLOW and
+REQUANT_FLAGS with the model, and it requires the tested FFT's field of
+OVERFLOW to hold the one stage. ``tests/model/test_overflow_stages.py``
+checks that the committed cases match their generator, and it checks the
+premises above in the model: the branch sums, the mixer output and the
+single large bin of every inverse case.
+
 Neighbour leakage
 -----------------
 

@@ -67,4 +67,53 @@ engine-model-%: $(ENGINE_OUT)/model_%/Vtb_engine_model $(ENGINE_OUT)/case/result
 		c = scenario.load('$(ENGINE_CASE)'); r = c['restart_epoch']; \
 		print('+restart_l1=%d +restart_l2=%d +epochs=%d' % (r['L1'], r['L2'], c['epochs']))")
 
-engine-test: engine-control engine-model
+engine-test: engine-control engine-model engine-overflow
+
+# Overflow flags stage by stage, on crafted cases against the fixed-point model
+OVERFLOW_CASES = $(sort $(wildcard tests/cases/overflow_*.json))
+OVERFLOW_NAMES = $(basename $(notdir $(OVERFLOW_CASES)))
+
+overflow_runs = $(foreach name,$(OVERFLOW_NAMES),engine-overflow-$(1)-$(name))
+
+.PHONY: engine-overflow engine-overflow-full engine-overflow-flip $(call overflow_runs,fpga) $(call overflow_runs,asic)
+.SECONDARY: $(foreach body,fpga asic,$(ENGINE_OUT)/overflow_$(body)/Vtb_engine_overflow) \
+	$(foreach name,$(OVERFLOW_NAMES),$(ENGINE_OUT)/overflow/$(name)/overflow.txt)
+
+$(ENGINE_OUT)/overflow/%/overflow.txt: tests/cases/%.json $(wildcard model/*.py) $(wildcard rtl/gen/*)
+	@mkdir -p $(@D)
+	$(PYTHON) -m model.overflow_cases --tb $< --out $(@D)
+
+$(ENGINE_OUT)/overflow_%/Vtb_engine_overflow: $(ENGINE_RTL) $(ENGINE_HARNESS) tb/engine/tb_engine_overflow.sv
+	@echo "engine: build the overflow testbench, $* wrapper bodies"
+	@mkdir -p $(@D)
+	$(VERILATOR) $(ENGINE_TB_FLAGS) --top-module tb_engine_overflow --Mdir $(@D) -o Vtb_engine_overflow \
+		$(call engine_sources,$*) tb/engine/tb_engine_overflow.sv
+
+# One target per case and wrapper body, so that make -j runs them side by side
+define overflow_run
+engine-overflow-$(1)-$(2): $(ENGINE_OUT)/overflow_$(1)/Vtb_engine_overflow $(ENGINE_OUT)/overflow/$(2)/overflow.txt
+	@echo "engine: overflow case $(2), $(1) wrapper bodies"
+	@$(ENGINE_OUT)/overflow_$(1)/Vtb_engine_overflow +case=$(ENGINE_OUT)/overflow/$(2) \
+		> $(ENGINE_OUT)/overflow/$(2)/run_$(1).log 2>&1 || { cat $(ENGINE_OUT)/overflow/$(2)/run_$(1).log; exit 1; }
+	@grep -E " stages [01]*1|PASSED" $(ENGINE_OUT)/overflow/$(2)/run_$(1).log | sed 's/^/  $(2), $(1): /'
+endef
+$(foreach body,fpga asic,$(foreach name,$(OVERFLOW_NAMES),$(eval $(call overflow_run,$(body),$(name)))))
+
+# A wrong expected flag vector must fail the run
+OVERFLOW_FLIP_CASE = overflow_inv_stage3
+engine-overflow-flip: $(ENGINE_OUT)/overflow_fpga/Vtb_engine_overflow $(ENGINE_OUT)/overflow/$(OVERFLOW_FLIP_CASE)/overflow.txt
+	@echo "engine: overflow case $(OVERFLOW_FLIP_CASE) with a wrong expected vector, which must fail"
+	@if $(ENGINE_OUT)/overflow_fpga/Vtb_engine_overflow +case=$(ENGINE_OUT)/overflow/$(OVERFLOW_FLIP_CASE) +flip_bit=21 \
+		> $(ENGINE_OUT)/overflow/flip.log 2>&1; then \
+		echo "engine: FAIL the overflow testbench passed with a wrong expected vector"; exit 1; fi
+	@grep -q "FAIL OVERFLOW reads" $(ENGINE_OUT)/overflow/flip.log || \
+		{ echo "engine: FAIL the wrong vector did not fail the OVERFLOW check"; cat $(ENGINE_OUT)/overflow/flip.log; exit 1; }
+	@echo "engine: the wrong expected vector failed the OVERFLOW check, as it must"
+
+# CI runs the FPGA wrapper bodies, the full runs add the ASIC bodies
+engine-overflow: engine-overflow-flip $(call overflow_runs,fpga)
+	@test -n "$(OVERFLOW_NAMES)" || { echo "engine: FAIL no tests/cases/overflow_*.json"; exit 1; }
+	@echo "engine: overflow flags, $(words $(OVERFLOW_NAMES)) cases on the fpga wrapper bodies, every one passed"
+
+engine-overflow-full: engine-overflow $(call overflow_runs,asic)
+	@echo "engine: overflow flags, $(words $(OVERFLOW_NAMES)) cases on the asic wrapper bodies, every one passed"
