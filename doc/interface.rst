@@ -28,22 +28,35 @@ TRACE_DUMP     A5 04 start[4] length[4]                         5A 04 status, th
 
 ``addr`` is the register's word address (12 bits used). READ_REPEAT reads
 the same address ``count`` times (1 to 65,535), which is how snapshots are
-read from SNAP_DATA. Its status byte comes last and is the first error met.
+read from SNAP_DATA. A count of 0 returns no words. The status byte comes
+last and is the first error met.
 A word that failed reads as zero. An unknown command byte answers
 ``5A cmd 03`` and the bridge waits for the next sync byte.
 
 TRACE_DUMP reads ``length`` words (0 to 16,777,216) of the trace SDRAM from
 word address ``start`` (taken modulo 16,777,216), as the trace document
 describes. The first status is OK when the trace accepts the dump, BUSY
-when it refuses it (a recording is starting, running or stopping) and
-ADDRESS for a length above 16,777,216. Only with OK do the words and a
-second status follow. The second status is OK when every word came from the
-SDRAM, and ABORTED when the dump was cut short by a reset of ``clk_sdram``,
-in which case the remaining words are sent as zero, so the response always
-has ``length`` words. Each word is sent least significant byte first. The
-bridge takes no new request until the response has been sent. While
-``clk_sdram`` is in reset the trace takes no dump request, so the first
-status of a TRACE_DUMP comes only after that reset ends.
+when it refuses it (a recording is starting, running or stopping),
+ADDRESS for a length above 16,777,216 and NOT_READY while ``clk_sdram`` is
+held in reset. Only with OK do the words and a second status follow. The
+second status is OK when every word came from the SDRAM, and ABORTED when
+the dump was cut short by a reset of ``clk_sdram``, in which case the
+remaining words are sent as zero, so the response always has ``length``
+words. Each word is sent least significant byte first. The bridge takes no
+new request until the response has been sent.
+
+The bridge answers NOT_READY when ``clk_sdram`` is in reset at the moment
+it hands the dump request to the trace, and also when ``clk_sdram`` goes
+into reset while the bridge waits for the trace's first answer. The
+response is ``5A 04 04`` at once, with no words and no second status, and
+the bridge then serves the next request. A dump that the trace has already
+accepted keeps the ABORTED behaviour above. The bridge sees the end of
+the reset through synchronizers, so a request handed over up to 8
+``clk_usb`` cycles after the ``clk_sdram`` domain reset is released can
+still be answered NOT_READY. A length above 16,777,216 is answered ADDRESS
+whether or not ``clk_sdram`` is in reset. After the reset ends, the trace
+answers dumps again once the SDRAM controller has set the device up, which
+takes about 1 us without the power-up wait.
 
 A request must arrive in full. When the next byte of a request has not
 arrived 65,536 ``clk_usb`` cycles (1.09 ms) after the one before, the bridge
@@ -57,15 +70,14 @@ Status  Name          Meaning
 0x00    OK
 0x01    ADDRESS       no register at that address, or write to a read-only one;
                       TRACE_DUMP length above 16,777,216
-0x02    BUSY          snapshot access while a capture or search runs; TRACE_DUMP
-                      while a recording is starting, running or stopping
+0x02    BUSY          CAPTURE or snapshot read while a capture or search runs;
+                      TRACE_DUMP while a recording is starting, running or stopping
 0x03    COMMAND       unknown command byte
+0x04    NOT_READY     TRACE_DUMP while ``clk_sdram`` is held in reset
 0x05    REJECTED      a CAPTURE that cannot be honoured (see CAPTURE)
 0x06    TIMEOUT       request incomplete after 65,536 ``clk_usb`` cycles
 0x07    ABORTED       TRACE_DUMP cut short by a ``clk_sdram`` reset, rest sent as zero
 ======= ============= ==============================================================
-
-Code 0x04 is not used.
 
 Register bus
 ------------
@@ -180,7 +192,8 @@ Address  Name              Type  Contents
 0x032    LINK_L2           RO    L2 receiver status
 0x033    LINK_COUNTS_L2    RO    as LINK_COUNTS_L1 for L2
 0x034    EPOCH_ALIGN       RW    [2:0] reference cycles (0 to 4) by which the next epoch
-                                 is lengthened, applied once per write
+                                 is lengthened. Values 5 to 7 act as 4 and read back
+                                 as written.
 ======== ================= ===== =======================================================
 
 LINK_Lx holds the receiver's state as last reported to the engine:
@@ -224,7 +237,8 @@ end keeps its phase to the reference. Each reference cycle by which an epoch is
 lengthened raises the reference phase by one, modulo 5.
 
 An EPOCH_ALIGN write moves every later epoch, so both receivers see it as
-an index slip, retrain and restart their bands at the next even epoch.
+an index slip, retrain and restart their bands at the next even epoch. A
+write of 0 moves no epoch.
 
 Snapshots
 ~~~~~~~~~
@@ -297,59 +311,237 @@ says how to set GAIN from it.
 Requests that meet
 ------------------
 
-==================================== =================================================
+The bridge serves one request at a time and the register file performs one
+access at a time, so two host accesses never meet. A host access can meet a
+change that the hardware makes, and two hardware events can meet each
+other. The tables below give the outcome of each such meeting. Where no
+rule fixes which of two events comes first, the table says that the order
+is free, and you can see either outcome.
+
+Registers
+~~~~~~~~~
+
+==================================== ==========================================================
 Case                                 Outcome
-==================================== =================================================
-Search register write during a       Accepted. NUM_BINS, DOPPLER_*, POW_SHIFT,
-capture or search                    SCHED_FWD, SCHED_INV and SLOT_MASK are latched
-                                     at CAPTURE, so the running search is unchanged.
-Slot setting or SCHED_CHAN write     Accepted into the shadow. The running band is
-while a band runs                    unchanged until its next restart.
-Snapshot read during a capture or    SNAP_DATA answers BUSY and the address does not
-search                               advance. SNAP_ADDRESS writes are accepted.
-CAPTURE with E less than 2 epochs    REJECTED. Also REJECTED when either band is not
-ahead                                running or has R > E - 2. During a capture or
-                                     search every CAPTURE answers BUSY.
-CAPTURE written as an epoch passes   The check uses the epoch number of the same
-                                     engine cycle. The bands' streams lag the
-                                     reference counter, so an accepted E has not
-                                     reached either band.
+==================================== ==========================================================
+Host READ and a flag set in the same The read returns the flags before the set. A W1C write
+cycle, W1C write of a flag set in    never clears a flag set in the same cycle.
+that cycle
+Flag set again between the host's    The write clears it, and the second event leaves nothing
+read and its W1C write               in the flag. LINK_COUNTS_Lx still counts every clock loss
+                                     and index slip.
+Host READ of a status word as the    The order is free. STATUS, EPOCH, RESTART_EPOCH,
+hardware changes it                  CAPTURE_EPOCH, the result and the link registers show the
+                                     value of one engine cycle before the access (see Register
+                                     bus). CLIP_COUNT and the trace registers show the value of
+                                     the access cycle.
+READ of a shadowed or latched        The value last written. A band uses its slot settings and
+setting                              SCHED_CHAN only from its next restart, and a search uses
+                                     the search registers and GAIN as they were at its CAPTURE.
+Slot setting or SCHED_CHAN written   The order is free. The restart takes every setting as it
+as its band restarts                 stands in the engine cycle of the restart, so a write
+                                     either makes this restart or waits for the next, and a
+                                     word is never split. To change several words of a band
+                                     together, write them and then set the band's restart bit
+                                     in CONTROL. The next restart after that write takes all of
+                                     them.
+==================================== ==========================================================
+
+Search and results
+~~~~~~~~~~~~~~~~~~
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+Search register or GAIN write during Accepted. NUM_BINS, DOPPLER_*, POW_SHIFT, SCHED_FWD,
+a capture or search                  SCHED_INV, SLOT_MASK and the GAIN of every slot are
+                                     latched at an accepted CAPTURE, so the running capture,
+                                     its recapture and its search are unchanged.
+Slot setting or SCHED_CHAN write     Accepted into the shadow. The running band is unchanged
+while a band runs                    until its next restart.
+CAPTURE while the scheduler is not   BUSY while it waits for E, captures, searches or waits to
+idle                                 recapture, and until the last result of an aborted search
+                                     (STATUS [6:4] not 0).
+CAPTURE with E out of range          REJECTED unless both bands are running (also a band with
+                                     no slot in SLOT_MASK), E - EPOCH is 2 to 32,767 and E - R
+                                     is at least 2 for each band, with both differences taken
+                                     modulo 65,536. Once a band has run for 65,536 epochs, E -
+                                     R modulo 65,536 can be 0 or 1 although E lies long after
+                                     R, and such an E is REJECTED. Write a later E.
+CAPTURE written as an epoch passes   The check uses the epoch number of the same engine cycle.
+                                     The bands' streams lag the reference counter, so an
+                                     accepted E has not reached either band.
+CAPTURE in the engine cycle in which The check still sees the band running, so the answer is
+a band stops running                 OK, and the capture is invalidated in the next cycle as
+                                     below.
 CAPTURE while results are queued     Accepted. The queue is cleared.
-Band restart or hold during a        The capture is invalidated. Once both bands run
-capture                              again, both are captured at a new common epoch
-                                     E' (the first epoch at least 2 ahead of the
-                                     current one and of each band's R), and the search
-                                     follows. EVENTS[5] records it.
-Band restart or hold during a        Snapshots already captured stay valid and the
-search                               search goes on. Results carry the original E.
-Host READ and a flag set in the      The read returns the flags before the set. A W1C
-same cycle, W1C write of a flag      write never clears a flag set in the same cycle.
-set in that cycle
-RESULT_POP with the queue empty      Ignored.
+Band restart or hold during a        The capture is invalidated as soon as either band leaves
+capture (CONTROL bits 1 to 4, or a   running, also a band with no slot in SLOT_MASK, and STATUS
+link event)                          shows recapture wait. Once both bands run again, the bands
+                                     with slots in SLOT_MASK are captured at a new common epoch
+                                     E' (the first epoch at least 2 ahead of the current one
+                                     and of each band's R), and the search follows.
+                                     CAPTURE_EPOCH, STATUS [31:16] and the results then show
+                                     E'. EVENTS[5] is set for each band that was not running
+                                     when the capture was invalidated.
+Band restart or hold during a search Snapshots already captured stay valid and the search goes
+                                     on. Results carry the epoch of the capture.
+CONTROL restart bit while the band   Ignored. The band restarts at the next even epoch after it
+is held or armed                     is armed.
+CONTROL restart and retrain bits of  The retrain wins. The band is held and restarts after its
+one band in one write                receiver has trained.
+CONTROL abort while the scheduler is Ignored, and the write is answered OK.
+idle
+CONTROL abort while the scheduler    The scheduler is idle at once and no result is queued. The
+waits for E, captures or waits to    snapshots of the enabled slots and their CLIP_COUNT hold
+recapture                            whatever the capture had written.
+CONTROL abort in the cycle in which  The abort wins. There is no recapture, and EVENTS[5] is
+a band stops running during a        not set.
+capture, or with a restart bit
+during a capture
+CONTROL abort during a search        No further slot is started, but the correlator finishes
+                                     the slot it is searching, the slot it has already accepted
+                                     and a slot whose start is waiting for it, so up to three
+                                     more results are queued. Each slot takes NUM_BINS x 3 x
+                                     2,048 engine cycles (4.7 ms with 41 bins). The scheduler
+                                     is idle after the last of them.
+RESULT_POP with the queue empty      Ignored, also in the cycle in which the first result
+                                     arrives. That result stays at the head.
 Result written as the host pops      Both happen. The pop removes the old head.
-TRACE_DUMP while a recording is      BUSY. The order is decided in ``clk_sdram``, so a
-starting, recording or stopping      dump that reaches it before the start is accepted
-                                     and the start waits for it.
-Trace start (TRACE_CONTROL bit 0)    Accepted. TRACE_STATUS stays starting until the
-during a dump                        dump has read its last word from the SDRAM, then
-                                     recording.
-TRACE_DUMP during a capture or       Accepted. The trace and its dump are independent
-search                               of the engine, and the capture or search goes on
-                                     unchanged. Snapshot reads on the same link wait
-                                     until the dump response has been sent.
-Trigger while the trace is starting  Ignored, from the host and from every hardware
-                                     source. Only a recording trace takes a trigger.
-Band clock lost during a recording   The band stores no sample until its receiver has
-                                     retrained and its bridge delivers again. No header
-                                     marks the gap. The samples after it are numbered
-                                     back from the next epoch header, and the count
-                                     between the epoch headers around the gap shows
-                                     the loss. With
-                                     the band's clock-loss source in
-                                     TRACE_TRIGGER_MASK the loss triggers the trace,
-                                     and a band that then stays quiet for 65,536
-                                     engine cycles stops without its remaining words.
-==================================== =================================================
+Head registers read as the first     The order is free. The words read before it arrives are
+result arrives                       zero and those read after it belong to the new entry. Read
+                                     RESULT_COUNT first and read the head only when it is not
+                                     zero. A head that is there does not change until it is
+                                     popped.
+Snapshot read during a capture or    SNAP_DATA answers BUSY and reads as zero, and the address
+search                               does not advance. This holds whenever STATUS [6:4] is not
+                                     0. A READ_REPEAT of SNAP_DATA answers every word in that
+                                     time the same way and ends with BUSY. SNAP_ADDRESS writes
+                                     are accepted.
+CAPTURE after a snapshot read        A SNAP_DATA read always finishes before the CAPTURE is
+                                     performed, because the register file performs one access
+                                     at a time.
+==================================== ==========================================================
+
+Epochs and bands
+~~~~~~~~~~~~~~~~
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+Non-zero EPOCH_ALIGN write during a  Both receivers flag an index slip one forwarded cycle
+capture                              after the epoch edge was due, and both bands are held. The
+                                     capture is invalidated and repeated at E' as for a band
+                                     hold, once both bands have retrained and restarted.
+Non-zero EPOCH_ALIGN write during a  The search goes on with its snapshots and results carry
+search                               the original E. The bands restart at the next even epoch
+                                     after their receivers have retrained.
+Non-zero EPOCH_ALIGN write while the CAPTURE answers REJECTED until both bands run again.
+scheduler is idle
+Two EPOCH_ALIGN writes in one epoch  Writes that reach the reference domain during the same
+                                     epoch lengthen the next epoch once, by the value of the
+                                     last of them. A write of 0 therefore withdraws an earlier
+                                     write of the same epoch. At the epoch edge itself the
+                                     order is free.
+Band event in the engine cycle of a  A clock loss, index slip, bridge overflow or host retrain
+band restart                         in that cycle stops the restart. The band is held and
+                                     retrains.
+==================================== ==========================================================
+
+Trace and dump
+~~~~~~~~~~~~~~
+
+The trace document, Requests that meet, gives the outcome when the start,
+trigger and stop bits of TRACE_CONTROL meet each other or a recording.
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+TRACE_DUMP while a recording is      BUSY. The order is decided in ``clk_sdram``, so a dump
+starting, recording or stopping      that reaches it before the start is accepted and the start
+                                     waits for it.
+Trace start (TRACE_CONTROL bit 0)    Accepted. TRACE_STATUS stays starting until the dump has
+during a dump                        read its last word from the SDRAM, then recording, so the
+                                     dump delivers the old recording. The stop and trigger
+                                     pointers and the wrapped bits read as zero from the start
+                                     on, so read them before you start.
+TRACE_DUMP during a capture or       Accepted. The trace and its dump are independent of the
+search                               engine, and the capture or search goes on unchanged.
+                                     Snapshot reads on the same link wait until the dump
+                                     response has been sent.
+TRACE_DUMP while ``clk_sdram`` is in NOT_READY at once, also when the reset begins before the
+reset                                trace has answered. A dump that the trace has accepted
+                                     ends with ABORTED instead (see Host protocol).
+TRACE_DUMP while the SDRAM is being  The first status waits until the set-up ends (TRACE_STATUS
+set up                               [16]), about 200 us after configuration or 1 us after a
+                                     ``clk_sdram`` reset, and is then OK or BUSY as usual.
+Trace start while ``clk_sdram`` is   Accepted. TRACE_STATUS stays starting until the SDRAM is
+in reset or the SDRAM is being set   set up, then recording.
+up
+Trigger while the trace is starting  Ignored, from the host and from every hardware source.
+                                     Only a recording trace takes a trigger.
+Two trigger sources in one engine    One trigger header in each band's stream. TRACE_STATUS
+cycle                                [12:8] shows every source that rose in that cycle.
+TRACE_TRIGGER_MASK write as a source The rise is judged by the mask before the write. A source
+rises                                that is already high when its mask bit is set triggers
+                                     only at its next rise.
+Snapshot start source and a          Every capture, a recapture included, pulses the snapshot
+recapture                            start at its first snapshot write. The trace takes only
+                                     the first trigger of a recording.
+Band clock lost during a recording   The band stores no sample until its receiver has retrained
+                                     and its bridge delivers again. A gap header goes just
+                                     before the first sample that the band then stores, and the
+                                     samples after it are numbered back from the next epoch
+                                     header (trace document, Stream format). If the recording
+                                     stops before the band delivers again, no gap header is
+                                     written for that loss. With the band's clock-loss source
+                                     in TRACE_TRIGGER_MASK the loss triggers the trace, and a
+                                     band that then stays quiet for 65,536 engine cycles stops
+                                     without its remaining words.
+==================================== ==========================================================
+
+Domain resets
+~~~~~~~~~~~~~
+
+The specification, Reset of one domain alone, says what each reset does.
+The table gives what a host request sees when it meets one.
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+Register access while ``clk_engine`` The bridge holds the access until the reset ends and then
+is held in reset (PLL A unlocked)    performs it. It takes no other request meanwhile, and no
+                                     time-out applies.
+``clk_engine`` reset during a        The access is answered. If the bridge has not yet seen the
+register access                      acknowledge, the engine performs the access after the
+                                     reset, even when it had already performed it before, so a
+                                     write can take effect on both sides of the reset and a
+                                     read returns the value after it. A read whose acknowledge
+                                     the bridge is taking as the reset begins can return zero
+                                     with status OK.
+Requests after a soft reset (CONTROL The write is answered first, then the engine is reset for
+bit 0)                               about 0.2 us. The other bits of that write have no lasting
+                                     effect. The next register access waits for the end of the
+                                     reset and sees reset values. The epoch numbering, the
+                                     SDRAM contents and the dump port are not affected, and a
+                                     recording ends as the trace document, Resets, describes.
+EPOCH read after a ``clk_engine``    0 until the first epoch edge after the reset, up to 1 ms
+reset or soft reset                  later. The epoch counter itself runs on, so EPOCH then
+                                     shows the same numbering as before the reset.
+TRACE_DUMP during a ``clk_engine``   Served as usual, because the dump does not pass through
+reset or soft reset                  the engine.
+Trace register access during a       Served, because the trace registers are in ``clk_engine``.
+``clk_sdram`` reset                  TRACE_STATUS [16] reads 0 until the SDRAM is set up again,
+                                     and a recording in progress is abandoned (idle, aborted).
+``clk_usb`` reset alone during a     The partial request is dropped. A register access in
+request                              flight is performed or not, depending on whether the
+                                     engine had taken the request, and its response is not
+                                     sent. A dump response is abandoned. A request that starts
+                                     in the first cycle after the reset is served.
+``clk_fe_l1`` or ``clk_fe_l2`` reset The band is held until its receiver has trained, so the
+alone during a capture               capture is invalidated and repeated at E' as for a band
+                                     hold.
+==================================== ==========================================================
 
 Top-level ports
 ---------------

@@ -1056,8 +1056,9 @@ clk_ref                       clk_fe_l1/l2   epoch level captured with measured 
 clk_ref                       clk_engine     epoch toggle through two flops, number held
                                              stable for 1 ms
 clk_engine                    clk_ref        EPOCH_ALIGN request as a toggle through two flops
-clk_engine                    clk_fe_l1/l2   band running level and retrain toggle through
-                                             two flops
+clk_engine                    clk_fe_l1/l2   band running level as a reset synchronizer
+                                             (falls at once, rises after two edges);
+                                             retrain toggle through two flops
 clk_usb                       clk_cfg        four-phase request and acknowledge, data held
 clk_engine                    clk_cfg        synchronous, by the divider enable
 clk_engine                    clk_sdram      trace band FIFOs with gray pointers, 512 entries;
@@ -1112,8 +1113,8 @@ clk_sdram            The trace controller stops at once and sets the SDRAM up ag
                      stays stopped with its data and pointers. A dump in progress ends
                      early, and the host bridge sends the rest of its words as zero and
                      then ABORTED. A dump request that the reset catches before it is
-                     answered is asked again once the dump port is ready, and a TRACE_DUMP
-                     that arrives during the reset waits for its end. No refresh is
+                     answered, or that arrives during the reset, is answered NOT_READY at
+                     once, and the bridge takes the next request. No refresh is
                      issued during the reset, so a reset longer than about 60 us can lose
                      SDRAM contents.
 =================== =====================================================================

@@ -21,7 +21,8 @@ Recording
 A recording runs from a start command until both bands have written their
 stop header. Every sample that a band's speed bridge delivers while the
 recording runs is stored, in order and without gaps, together with an epoch
-header in front of every sample that carries the epoch mark. Each ring
+header in front of every sample that carries the epoch mark and a gap
+header where the band's stream stopped after a clock loss. Each ring
 keeps the newest data, so after a stop it holds the last 0.52 s before the
 stop, or everything since the start if the ring has not wrapped.
 
@@ -63,8 +64,9 @@ Trigger sources
 The hardware sources act on their rising edge in ``clk_engine``, and only
 while the trace is recording. A second trigger is ignored. The trigger is
 placed in each band's stream in the first cycle after the source in which
-no sample word is being written, so it lies within three engine cycles of
-the source.
+the band writes no other entry, so it lies within three engine cycles of
+the source, or five when a gap header and an epoch header fall due
+together.
 
 ===== ================== ===================================================
 Mask  Source             Port
@@ -91,7 +93,7 @@ A and B:
 Word   Bits    Contents
 ====== ======= ===========================================================
 A      31:28   0xE
-A      27:26   type: 1 epoch, 2 trigger, 3 stop
+A      27:26   type: 0 gap, 1 epoch, 2 trigger, 3 stop
 A      25      pad: the word just before this header holds one sample, in
                bits 15:0, and bits 31:16 are zero
 A      24      band: 0 for L1, 1 for L2
@@ -99,12 +101,35 @@ A      23:0    words since the previous header, the pad word included
                (saturates at 16,777,215)
 B      31:16   zero
 B      15:0    epoch number. For an epoch header it is the epoch that starts
-               with the next sample, otherwise the epoch of the latest mark.
+               with the next sample, otherwise the epoch of the latest mark
+               ahead of the header.
 ====== ======= ===========================================================
 
 An epoch header always comes just before the marked sample, which is the
 first sample of the next word. A sample still waiting for its pair when a
 header is due goes into a pad word ahead of the header.
+
+A gap header marks the place where a band's stream stopped because its
+front-end clock was lost. The trace takes the loss from the rising edge of
+the band's ``clock_lost`` input while it is recording (state recording or
+triggered), and writes the gap header just before the first sample that
+the band stores after that edge. If that sample carries an epoch mark, the
+gap header comes first and the epoch header follows it. The pad rule is
+the same as for the other headers: a sample still waiting for its pair when
+the stream stopped goes into the pad word ahead of the gap header, unless a
+trigger header written while the band was quiet has already taken it. One
+gap header covers every loss of the band before it delivers again. If the
+recording stops before the band delivers again, no gap header is written
+for that loss.
+
+Only a clock loss is marked. The trace has no per-band bridge overflow
+input (an overflow reaches it only through ``overflow_event``, together
+with every other flag of both bands), so the samples that a bridge overflow
+drops are not marked. Nor are the samples lost in a clock stop shorter than
+the 32-cycle watchdog, or the gap while the band is held and its receiver
+retrains after an overflow, an index slip, a host retrain or an EPOCH_ALIGN
+write. For these, the count between the epoch headers around the gap shows
+the loss.
 
 Headers cannot be told from samples by their contents. You find them by
 walking back from the stop pointer (TRACE_STOP_L1 or TRACE_STOP_L2), which
@@ -112,7 +137,7 @@ points one past the stop header, with all arithmetic modulo the ring:
 
 1. The stop header occupies the two words before the stop pointer.
 2. Header A gives the number of words ``n`` between it and the previous
-   header, so that header's word B is ``n + 1`` words before A.
+   header of any type, so that header's word B is ``n + 1`` words before A.
 3. Repeat until you reach the start of the ring (ring not wrapped) or have
    used up the whole ring (ring wrapped). In a wrapped ring the oldest
    header is overwritten, and its count runs past the oldest word. A lone
@@ -121,11 +146,12 @@ points one past the stop header, with all arithmetic modulo the ring:
 The sample that follows the epoch header of epoch ``e`` has band index
 ``(e - R) x 36,000`` on L1 and ``(e - R) x 28,000`` on L2, where ``R`` is the
 band's restart epoch from RESTART_EPOCH. Each later sample adds one, up to
-the next epoch header, where the count starts again from that header's
-epoch. Samples before the first epoch header of a ring belong to the epoch
-before it, at indices counted back from it. After an index slip the number
-of samples between two epoch headers differs from 36,000 or 28,000, and the
-trace records exactly what the bridge delivered.
+the next epoch header or gap header. Samples before a gap header are
+numbered forward from the epoch header before them. Samples after a gap
+header, and samples before the first epoch header of a ring, are numbered
+back from the next epoch header. After an index slip the number of samples
+between two epoch headers differs from 36,000 or 28,000, and the trace
+records exactly what the bridge delivered.
 
 Registers
 ---------
@@ -220,6 +246,8 @@ Port                         Dir    Clock        Use
 ``dump_length[24:0]``        in     clk_usb      number of words
 ``dump_response_valid``      out    clk_usb      one cycle, the answer to a request
 ``dump_response_accepted``   out    clk_usb      valid with ``dump_response_valid``
+``dump_link_up``             out    clk_usb      both sides of the dump FIFO are out of reset,
+                                                 low while ``clk_sdram`` is in reset
 ``dump_busy``                out    clk_usb      an accepted dump has words still to deliver
 ``dump_valid``               out    clk_usb      a word is at the head of the dump FIFO
 ``dump_data[31:0]``          out    clk_usb      that word
@@ -310,10 +338,11 @@ the design rates the controller is therefore busy about a third of the
 time, and a row is opened about 250,000 times a second. An interleaved
 single FIFO would change rows about 15 M times a second.
 
-Each band FIFO holds 512 entries of 35 bits (a word, its kind and the pad
-flag) in one EBR. A band waits at most for one burst of the other band
-(261 cycles), one refresh (7 cycles) and its own planning (4 cycles), which
-is 2.7 us, or about 50 entries of L1, on top of the 128 that start a burst.
+Each band FIFO holds 512 entries of 36 bits (a word, a header flag, the
+header type and the pad flag) in one EBR. A band waits at most for one
+burst of the other band (261 cycles), one refresh (7 cycles) and its own
+planning (4 cycles), which is 2.7 us, or about 50 entries of L1, on top of
+the 128 that start a burst.
 The dump FIFO holds 512 words in one EBR. The unit uses 3 of its 6 EBR.
 
 Resets
@@ -336,7 +365,10 @@ clk_sdram   The controller stops at once and sets the SDRAM up again without the
             shows idle with the aborted bit set. A stopped trace stays stopped, and
             its data and pointers stay valid. A dump in progress ends with
             ``dump_busy`` falling before the last word, and the host bridge
-            sends the missing words as zero followed by ABORTED.
+            sends the missing words as zero followed by ABORTED. A dump
+            request taken but not yet answered is dropped without an answer,
+            and ``dump_link_up`` stays low until both sides of the dump FIFO
+            are out of reset. The host bridge answers such a request NOT_READY.
 clk_usb     A dump in progress is abandoned and the dump FIFO is emptied. The
             recording and the SDRAM contents are not affected.
 =========== =========================================================================
@@ -557,7 +589,9 @@ In ``capraia_top`` the trace is connected as follows:
   every access to word addresses 0x050 to 0x05F through it for one
   ``clk_engine`` cycle and answers ADDRESS when ``register_error`` is set.
 - The host bridge drives the dump request and takes the words through
-  ``dump_take``. The byte view is not used.
+  ``dump_take``. The byte view is not used. The bridge takes
+  ``dump_link_up`` through a two-flop synchronizer and answers a
+  TRACE_DUMP NOT_READY while it is low.
 - The top parameters ``TRACE_ROWS`` (8,192) and ``TRACE_CAS_LATENCY`` (3)
   set ``ROWS`` and ``CAS_LATENCY``, so that a testbench can use small rings.
 

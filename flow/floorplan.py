@@ -9,6 +9,9 @@ sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 from nextpnr_netlist import each, entries  # noqa: E402
 
 
+PLACED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
+
+
 def fail(message):
     print(f"floorplan: FAIL {message}", flush=True)
     raise SystemExit(1)
@@ -92,11 +95,14 @@ for members in chains.values():
         else:
             unit[member] = winner
 
-# Constrain the cells and report each region's share
+# Constrain the cells and report each region's share. Clock buffers and I/O
+# cells have sites of their own at the die's edges, so they stay free.
 for region, _prefix, x0, y0, x1, y1 in regions:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 counts = defaultdict(Counter)
 for name, region in sorted(unit.items()):
+    if cells[name].type not in PLACED_TYPES:
+        continue
     ctx.constrainCellToRegion(name, region)
     counts[region][cells[name].type] += 1
 for region, _prefix, x0, y0, x1, y1 in regions:
@@ -105,3 +111,20 @@ for region, _prefix, x0, y0, x1, y1 in regions:
     if not counts[region]:
         fail(f"region {region} matched no cell")
 sys.stdout.flush()
+
+# Fix the cells of the site table on their sites
+site_path = os.environ.get("CAPRAIA_FLOORPLAN_SITES", "constraints/floorplan_sites.csv")
+try:
+    with open(site_path) as handle:
+        sites = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+except OSError as error:
+    fail(f"cannot read {site_path}: {error}")
+bels = {str(bel) for bel in ctx.getBels()}
+for row in sites:
+    name, bel = row.get("cell", ""), row.get("bel", "")
+    if name not in cells:
+        fail(f"{site_path} names cell {name!r}, which is not in the netlist")
+    if bel not in bels:
+        fail(f"{site_path} names site {bel!r}, which the device does not have")
+    cells[name].setAttr("BEL", bel)
+    print(f"floorplan: {name} on {bel}", flush=True)

@@ -16,10 +16,10 @@ FLOW_RTL := rtl/engine rtl/proto rtl/gen rtl/wrap/fpga
 
 # Generated tables are read from rtl/gen unless CAPRAIA_GEN_DIR names another folder
 FLOW_GEN_KEY := --key "gen=$(CAPRAIA_GEN_DIR)"
-FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/synth.sh flow/sources.py flow/utilization.py
+FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/synth.sh flow/ecp5_io_cells.v flow/sources.py flow/utilization.py
 FLOW_PNR_INPUTS := $(FLOW_OUT)/capraia.json constraints flow/pnr.sh flow/clock_check.py flow/clocks.py \
 	flow/clocks.csv flow/crossings_dump.py flow/hold_check.py flow/report.py flow/cdc_check.py flow/placement.py \
-	flow/floorplan.py flow/clock_constraints.py flow/pin_delays.py flow/nextpnr_netlist.py
+	flow/floorplan.py flow/clock_constraints.py flow/io_registers.py flow/nextpnr_netlist.py
 
 .PHONY: lint synth synth-hierarchy pack pnr pnr-seeds ooc-corr ooc-band cdc-check report faults flow-ci
 
@@ -64,12 +64,12 @@ cdc-check:
 	python3 flow/cdc_check.py $(FLOW_OUT)/crossings_seed$(SEED).json --report $(FLOW_OUT)/report_seed$(SEED).json
 
 ooc-corr:
-	@$(FLOW_STAMP) ooc-corr --inputs $(FLOW_RTL) flow/ooc.sh flow/sources.py flow/utilization.py $(FLOW_GEN_KEY) \
+	@$(FLOW_STAMP) ooc-corr --inputs $(FLOW_RTL) flow/ooc.sh flow/ecp5_io_cells.v flow/sources.py flow/utilization.py $(FLOW_GEN_KEY) \
 		--key $(OOC_FREQ) --key $(OOC_SEED) --outputs $(FLOW_OUT)/ooc/report_$(OOC_CORR_TOP).json \
 		-- flow/ooc.sh $(OOC_CORR_TOP) $(OOC_FREQ) $(OOC_SEED)
 
 ooc-band:
-	@$(FLOW_STAMP) ooc-band --inputs $(FLOW_RTL) flow/ooc.sh flow/sources.py flow/utilization.py $(FLOW_GEN_KEY) \
+	@$(FLOW_STAMP) ooc-band --inputs $(FLOW_RTL) flow/ooc.sh flow/ecp5_io_cells.v flow/sources.py flow/utilization.py $(FLOW_GEN_KEY) \
 		--key $(OOC_FREQ) --key $(OOC_SEED) --outputs $(FLOW_OUT)/ooc/report_$(OOC_BAND_TOP).json \
 		-- flow/ooc.sh $(OOC_BAND_TOP) $(OOC_FREQ) $(OOC_SEED)
 

@@ -27,7 +27,7 @@ lint() {
 
 lint engine_fpga capraia_engine fpga rtl/engine/files.f rtl/wrap/fpga/*.sv
 lint engine_asic capraia_engine asic rtl/engine/files.f rtl/wrap/asic/*.sv
-lint top_fpga capraia_top fpga rtl/engine/files.f rtl/proto/files.f rtl/wrap/fpga/*.sv tb/models/ecp5_models.sv
+lint top_fpga capraia_top fpga rtl/engine/files.f rtl/proto/files.f rtl/wrap/fpga/*.sv tb/models/ecp5_models.sv tb/models/ecp5_io_models.sv
 
 if [ $status -ne 0 ]; then
   echo "lint: FAILED, logs in $out"

@@ -116,7 +116,7 @@ fi
 # Synthesize the unit alone
 echo "ooc: synthesizing $name"
 yosys -q -l "$out/synth_$name.log" -p "
-  read_slang -D CAPRAIA_GEN_DIR=\"$gen_dir\" $read_options -v $primitives --empty-blackboxes $sources --top $top
+  read_slang -D CAPRAIA_GEN_DIR=\"$gen_dir\" $read_options -v $primitives -v flow/ecp5_io_cells.v --empty-blackboxes $sources --top $top
   $pads
   synth_ecp5 -nowidelut -top $top -json $out/$name.json
   tee -q -o $out/stat_$name.json stat -json" || {

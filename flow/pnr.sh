@@ -82,7 +82,7 @@ fi
 
 # Check hold, timing and crossings
 python3 flow/hold_check.py "$out/capraia_seed$seed.sdf" --json "$out/hold_seed$seed.json" || status=$((status == 0 ? 1 : status))
-python3 flow/pin_delays.py "$out/capraia_seed$seed.sdf" --ports '^sdram_(dq|dqm|cke)' --json "$out/pins_seed$seed.json" \
+python3 flow/io_registers.py "$out/routed_seed$seed.json" --ports '^sdram_' --json "$out/pins_seed$seed.json" \
   || status=$((status == 0 ? 1 : status))
 python3 flow/report.py "$out/report_seed$seed.json" --log "$out/pnr_seed$seed.log" --hold "$out/hold_seed$seed.json" \
   --sources "$out/crossings_seed$seed.json" \

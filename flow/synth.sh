@@ -25,7 +25,7 @@ failed() {
 primitives="$(yosys-config --datdir)/lattice/cells_bb_ecp5.v"
 gen_dir=${CAPRAIA_GEN_DIR:-$PWD/rtl/gen}
 sources=$(python3 flow/sources.py rtl/gen/capraia_tables_pkg.sv rtl/engine/files.f rtl/proto/files.f rtl/wrap/fpga/*.sv)
-read_design="read_slang -D CAPRAIA_GEN_DIR=\"$gen_dir\" -v $primitives --empty-blackboxes $sources --top $top"
+read_design="read_slang -D CAPRAIA_GEN_DIR=\"$gen_dir\" -v $primitives -v flow/ecp5_io_cells.v --empty-blackboxes $sources --top $top"
 
 if [ "$hierarchy" = yes ]; then
   echo "synth: $top, hierarchical pass for per-unit statistics"

@@ -35,6 +35,7 @@ module capraia_host_bridge
   output logic [24:0] dump_length,
   input  logic        dump_response_valid,
   input  logic        dump_response_accepted,
+  input  logic        dump_link_up,
   input  logic        dump_busy,
   input  logic        dump_valid,
   input  logic [31:0] dump_data,
@@ -274,6 +275,19 @@ module capraia_host_bridge
     end
   end
 
+  // Dump port readiness, low while clk_sdram is in reset. It falls
+  // asynchronously with that reset, so it passes two flops before the parser.
+  localparam logic [7:0] STATUS_NOT_READY = 8'h04;
+
+  logic dump_ready;
+
+  capraia_sync2 u_dump_link_sync (
+    .clk      (clk_usb),
+    .reset_n  (usb_reset_n),
+    .data_in  (dump_link_up),
+    .data_out (dump_ready)
+  );
+
   // Request parser and responses
   typedef enum logic [3:0] {
     PARSE_SYNC,
@@ -453,8 +467,9 @@ module capraia_host_bridge
             default: begin
               dump_address <= arguments[23:0];
               dump_length <= arguments[56:32];
-              if (arguments[63:32] > 32'h0100_0000) begin
-                load_bytes <= {32'h0, STATUS_ADDRESS, HOST_TRACE_DUMP, HOST_RESPONSE_SYNC};
+              if (arguments[63:32] > 32'h0100_0000 || !dump_ready) begin
+                load_bytes <= {32'h0, arguments[63:32] > 32'h0100_0000 ? STATUS_ADDRESS : STATUS_NOT_READY,
+                               HOST_TRACE_DUMP, HOST_RESPONSE_SYNC};
                 load_count <= 3'd3;
                 load_end <= 1'b1;
                 load <= 1'b1;
@@ -467,13 +482,12 @@ module capraia_host_bridge
           endcase
         end
 
-        // A clk_sdram reset drops a taken request without an answer, and the
-        // port is then ready again, so the request is repeated
+        // A clk_sdram reset drops a taken request without an answer. The
+        // port stays down for longer than the synchronizer delay, so it
+        // cannot take the request again before NOT_READY withdraws it.
         PARSE_DUMP_REQUEST: begin
           if (dump_request_valid && dump_request_ready)
             dump_request_valid <= 1'b0;
-          else if (dump_request_ready)
-            dump_request_valid <= 1'b1;
 
           if (dump_response_valid) begin
             dump_request_valid <= 1'b0;
@@ -485,6 +499,13 @@ module capraia_host_bridge
             load_end <= !dump_response_accepted;
             load <= 1'b1;
             parse_state <= parse_state_t'(dump_response_accepted ? PARSE_DUMP_SEND : PARSE_RESPOND);
+          end else if (!dump_ready) begin
+            dump_request_valid <= 1'b0;
+            load_bytes <= {32'h0, STATUS_NOT_READY, HOST_TRACE_DUMP, HOST_RESPONSE_SYNC};
+            load_count <= 3'd3;
+            load_end <= 1'b1;
+            load <= 1'b1;
+            parse_state <= PARSE_RESPOND;
           end
         end
 

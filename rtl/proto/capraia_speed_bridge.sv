@@ -113,11 +113,17 @@ module capraia_speed_bridge (
   logic full;
   logic overflow_sticky;
 
-  capraia_sync2 u_running_sync (
-    .clk      (clk_fe),
-    .reset_n  (write_reset_n),
-    .data_in  (band_running),
-    .data_out (running_seen)
+  // Stop writing as soon as the band leaves running. A two-flop synchronizer
+  // would hold its old level while the forwarded clock is stopped and let one
+  // stale sample through at the first edge after the clock returns.
+  logic running_reset_n;
+
+  assign running_reset_n = write_reset_n & band_running;
+
+  capraia_reset_sync u_running_sync (
+    .clk           (clk_fe),
+    .async_reset_n (running_reset_n),
+    .reset_n       (running_seen)
   );
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_read_pointer_sync (

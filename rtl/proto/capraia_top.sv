@@ -281,6 +281,7 @@ module capraia_top #(
   logic [24:0] dump_length;
   logic        dump_response_valid;
   logic        dump_response_accepted;
+  logic        dump_link_up;
   logic        dump_busy;
   logic        dump_valid;
   logic [31:0] dump_data;
@@ -335,6 +336,7 @@ module capraia_top #(
     .dump_length            (dump_length),
     .dump_response_valid    (dump_response_valid),
     .dump_response_accepted (dump_response_accepted),
+    .dump_link_up           (dump_link_up),
     .dump_busy              (dump_busy),
     .dump_valid             (dump_valid),
     .dump_data              (dump_data),
@@ -446,6 +448,7 @@ module capraia_top #(
     .dump_length            (dump_length),
     .dump_response_valid    (dump_response_valid),
     .dump_response_accepted (dump_response_accepted),
+    .dump_link_up           (dump_link_up),
     .dump_busy              (dump_busy),
     .dump_valid             (dump_valid),
     .dump_data              (dump_data),

@@ -8,6 +8,7 @@ module tb_host_bridge
   timeprecision 1fs;
 
   localparam real ENGINE_PERIOD = 1000.0 / 54.0;
+  localparam logic [7:0] STATUS_NOT_READY = 8'h04;
 
   // Cycles from the time-out to the answer's first write strobe at the pin:
   // two through the input register to byte_valid, one to load the answer,
@@ -89,6 +90,7 @@ module tb_host_bridge
   logic [24:0] dump_length;
   logic        dump_response_valid;
   logic        dump_response_accepted;
+  logic        dump_link_up;
   logic        dump_busy;
   logic        dump_valid;
   logic [31:0] dump_data;
@@ -128,7 +130,8 @@ module tb_host_bridge
 
   // Trace dump port stand-in. The word at address a is dump_pattern(a). A
   // dump can be refused, cut short as by a clk_sdram reset, or its request
-  // dropped once as by a clk_sdram reset during the handshake.
+  // dropped once as by a clk_sdram reset during the handshake, which also
+  // takes the port down for 40 cycles.
   function automatic logic [31:0] dump_pattern(input logic [23:0] address);
     return {address[7:0] ^ 8'h5C, address};
   endfunction
@@ -144,7 +147,9 @@ module tb_host_bridge
   logic [24:0] port_left;
   int          port_sent;
   bit          word_ready;
+  bit          port_down;
 
+  assign dump_link_up = !port_down;
   assign dump_request_ready = usb_reset_n && !port_asked && !dump_busy && port_wait == 0;
   assign dump_valid = dump_busy && port_left != '0 && word_ready;
   assign dump_data = dump_valid ? dump_pattern(port_next) : 32'hxxxx_xxxx;
@@ -159,17 +164,21 @@ module tb_host_bridge
       port_left <= '0;
       port_sent <= 0;
       word_ready <= 1'b0;
+      port_down <= 1'b0;
     end else begin
       dump_response_valid <= 1'b0;
       word_ready <= $urandom_range(99) >= dump_gap_percent;
       if (port_wait > 0)
         port_wait <= port_wait - 1;
+      else
+        port_down <= 1'b0;
 
       if (dump_request_valid && dump_request_ready) begin
         dump_requests++;
         if (dump_drop_request) begin
           dump_drop_request = 1'b0;
           port_wait <= 40;
+          port_down <= 1'b1;
         end else begin
           port_asked <= 1'b1;
           port_wait <= 8;
@@ -465,10 +474,10 @@ module tb_host_bridge
       check_dump(32'h0012_3400, 32'd3, STATUS_OK, 0, "TRACE_DUMP cut before its first word", first_byte, last_byte);
       requests_before = dump_requests;
       dump_drop_request = 1'b1;
-      check_dump(32'h0000_7000, 32'd5, STATUS_OK, -1, "TRACE_DUMP request dropped once, asked again",
-                 first_byte, last_byte);
-      if (dump_requests != requests_before + 2)
-        fail($sformatf("%0d dump requests for one dropped and one answered", dump_requests - requests_before));
+      check_dump(32'h0000_7000, 32'd5, STATUS_NOT_READY, -1,
+                 "TRACE_DUMP request dropped by the port answered NOT_READY", first_byte, last_byte);
+      if (dump_requests != requests_before + 1)
+        fail($sformatf("%0d dump requests for one dropped", dump_requests - requests_before));
       dump_gap_percent = 0;
 
       // Throughput of a dump and of READ_REPEAT over the same link

@@ -5,22 +5,20 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 seeds=("${@:-1}")
-out=build/trace/ooc
+out=${TRACE_OOC_OUT:-build/trace/ooc}
 mkdir -p "$out"
 for tool in yosys nextpnr-ecp5 python3; do
   command -v "$tool" >/dev/null || { echo "trace-ooc: FAIL, $tool not found" >&2; exit 1; }
 done
 
-# Synthesize. The DQ tri-state is mapped to BB cells here, as the top will.
+# Synthesize. nextpnr packs I/O cell registers only into placed pins, so
+# the SDRAM pin registers stay in the fabric here and the top-level run
+# checks them (flow/io_registers.py).
 echo "trace-ooc: synthesizing capraia_trace"
 sources=$(tr '\n' ' ' < rtl/proto/trace/files.f)
 yosys -q -l "$out/synth.log" -p "
-  read_slang $sources --top capraia_trace
-  hierarchy -top capraia_trace
-  proc
-  flatten
-  tribuf
-  iopadmap -bits -tinoutpad BB ~T:O:I:B
+  read_slang -v flow/ecp5_io_cells.v $sources --top capraia_trace
+  setattr -unset syn_useioff
   synth_ecp5 -nowidelut -top capraia_trace -json $out/capraia_trace.json
   tee -q -o $out/stat.json stat -json" || {
   grep -E -A3 'error:|ERROR' "$out/synth.log" | head -n 30 >&2

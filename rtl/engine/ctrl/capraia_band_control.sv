@@ -91,8 +91,10 @@ module capraia_band_control
 
   assign retrain_now = hold_event || host_retrain;
 
-  assign restart_now = state == BAND_ARMED && !retrain_now && link_trained && !link_clock_lost &&
-                       sample_valid && sample_epoch && !sample_epoch_number[0];
+  // An index mismatch needs a running band, so the restart leaves it out and
+  // stays clear of the epoch number comparison
+  assign restart_now = state == BAND_ARMED && !(clock_lost_rise || link_overflow || link_slip || host_retrain) &&
+                       link_trained && !link_clock_lost && sample_valid && sample_epoch && !sample_epoch_number[0];
 
   // Next state
   always_comb begin
@@ -191,19 +193,29 @@ module capraia_band_control
     band_in_q <= stage1_q;
   end
 
-  // Load the shadowed settings at the restart
+  // Follow the shadowed slot settings while armed. The slot processors read
+  // them only at the restart, which comes from the armed state, so they see
+  // the values of the restart cycle. The 1,092 enables then come from the
+  // state register and not from the restart decision.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       band_freq       <= '0;
       band_bias_phase <= '0;
       band_bias_delay <= '0;
+    end else if (state == BAND_ARMED) begin
+      band_freq       <= shadow_freq;
+      band_bias_phase <= shadow_bias_phase;
+      band_bias_delay <= shadow_bias_delay;
+    end
+  end
+
+  // Load the schedule and bin map at the restart
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       band_bin_map    <= capraia_tables_pkg::BIN_MAP_DEFAULT;
       band_sched_chan <= (BAND == BAND_L1) ? capraia_tables_pkg::SCHED_CHAN_L1_DEFAULT
                                            : capraia_tables_pkg::SCHED_CHAN_L2_DEFAULT;
     end else if (restart_now) begin
-      band_freq       <= shadow_freq;
-      band_bias_phase <= shadow_bias_phase;
-      band_bias_delay <= shadow_bias_delay;
       band_bin_map    <= shadow_bin_map;
       band_sched_chan <= shadow_sched_chan;
     end

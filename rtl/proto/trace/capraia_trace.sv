@@ -56,6 +56,7 @@ module capraia_trace #(
   input  logic [24:0]      dump_length,
   output logic             dump_response_valid,
   output logic             dump_response_accepted,
+  output logic             dump_link_up,
   output logic             dump_busy,
   output logic             dump_valid,
   output logic [31:0]      dump_data,
@@ -91,20 +92,20 @@ module capraia_trace #(
 
   // Band FIFOs, clk_engine to clk_sdram
   logic [1:0]                  entry_write;
-  logic [1:0][34:0]            entry;
+  logic [1:0][35:0]            entry;
   logic [1:0]                  entry_full;
   logic [1:0]                  band_write_reset_n;
   logic [1:0]                  band_write_ready;
   logic [1:0]                  band_read_reset_n;
   logic [1:0]                  band_read_ready;
   logic [1:0]                  band_valid;
-  logic [1:0][34:0]            band_entry;
+  logic [1:0][35:0]            band_entry;
   logic [1:0]                  band_take;
   logic [1:0][LEVEL_WIDTH-1:0] band_level;
 
   for (genvar band = 0; band < 2; band++) begin : g_band_fifo
     capraia_trace_fifo #(
-      .WIDTH (35),
+      .WIDTH (36),
       .DEPTH (512)
     ) u_fifo (
       .write_clk            (clk_engine),
@@ -319,6 +320,7 @@ module capraia_trace #(
       .sample_q            (sample_q[band]),
       .sample_epoch        (sample_epoch[band]),
       .sample_epoch_number (sample_epoch_number[band]),
+      .clock_loss          (clock_lost[band] && !source_previous[band + 1]),
       .record              (recording),
       .trigger             (trigger_now),
       .stop                (stop_command && recording),
@@ -416,6 +418,8 @@ module capraia_trace #(
   );
 
   // Dump port
+  assign dump_link_up = dump_read_ready;
+
   capraia_trace_dump u_dump (
     .clk               (clk_usb),
     .reset_n           (dump_read_reset_n),

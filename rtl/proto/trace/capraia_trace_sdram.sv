@@ -26,7 +26,7 @@ module capraia_trace_sdram #(
   input  logic                          record_reset_n,
   input  logic                          record_link_up,
   input  logic [1:0]                    band_valid,
-  input  logic [1:0][34:0]              band_entry,
+  input  logic [1:0][35:0]              band_entry,
   output logic [1:0]                    band_take,
   input  logic [1:0][LEVEL_WIDTH-1:0]   band_level,
   input  logic                          run_request,
@@ -61,16 +61,6 @@ module capraia_trace_sdram #(
 
   localparam int MEMORY_WORDS = ROWS * 2048;
   localparam int L1_WORDS = MEMORY_WORDS / 64 * 36;
-  // Icarus 13 has no packed array parameters, so it reads constant variables of the same value
-`ifdef __ICARUS__
-  const logic [1:0][ADDRESS_WIDTH-1:0] RING_BASE = {ADDRESS_WIDTH'(L1_WORDS), ADDRESS_WIDTH'(0)};
-  const logic [1:0][ADDRESS_WIDTH-1:0] RING_LAST = {ADDRESS_WIDTH'(MEMORY_WORDS - 1),
-                                                    ADDRESS_WIDTH'(L1_WORDS - 1)};
-`else
-  localparam logic [1:0][ADDRESS_WIDTH-1:0] RING_BASE = {ADDRESS_WIDTH'(L1_WORDS), ADDRESS_WIDTH'(0)};
-  localparam logic [1:0][ADDRESS_WIDTH-1:0] RING_LAST = {ADDRESS_WIDTH'(MEMORY_WORDS - 1),
-                                                         ADDRESS_WIDTH'(L1_WORDS - 1)};
-`endif
   localparam int T_RAS_CLOSE = T_RAS > T_RC - T_RP ? T_RAS : T_RC - T_RP;
   localparam int INIT_REFRESHES = 8;
   localparam int RESTART_CYCLES = 16;
@@ -82,7 +72,6 @@ module capraia_trace_sdram #(
   localparam logic [1:0] RECORD_RUNNING = 2'b01;
   localparam logic [1:0] RECORD_STOPPED = 2'b11;
 
-  localparam logic [1:0] KIND_SAMPLE  = 2'd0;
   localparam logic [1:0] KIND_TRIGGER = 2'd2;
   localparam logic [1:0] KIND_STOP    = 2'd3;
 
@@ -189,6 +178,9 @@ module capraia_trace_sdram #(
 
   // Band writers
   logic [1:0][ADDRESS_WIDTH-1:0] band_pointer;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ADDRESS_WIDTH-1:0]      plan_pointer;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][23:0]              band_count;
   logic [1:0][1:0]               band_phase;
   logic [1:0]                    band_done;
@@ -204,6 +196,7 @@ module capraia_trace_sdram #(
   logic                          dump_allowed;
 
   assign write_word = band_word[burst_band];
+  assign plan_pointer = band_pointer[plan_band];
   assign write_word_valid = band_valid[burst_band];
 
   // Sequence the commands
@@ -292,17 +285,9 @@ module capraia_trace_sdram #(
           end else if (plan_band_valid) begin
             command <= COMMAND_ACTIVATE;
             burst_band <= plan_band;
-            // Icarus 13 takes no bit range of an element picked by a signal.
-            // The shift form changes the Yosys netlist, so it is for Icarus only.
-`ifdef __ICARUS__
-            command_bank <= 2'(band_pointer[plan_band] >> 9);
-            command_address <= 13'(band_pointer[plan_band] >> 11);
-            burst_bank <= 2'(band_pointer[plan_band] >> 9);
-`else
-            command_bank <= band_pointer[plan_band][10:9];
-            command_address <= 13'(band_pointer[plan_band][ADDRESS_WIDTH-1:11]);
-            burst_bank <= band_pointer[plan_band][10:9];
-`endif
+            command_bank <= plan_pointer[10:9];
+            command_address <= 13'(plan_pointer[ADDRESS_WIDTH-1:11]);
+            burst_bank <= plan_pointer[10:9];
             burst_left <= plan_band_length;
             since_activate <= 4'd1;
             state <= STATE_WAIT;
@@ -381,36 +366,58 @@ module capraia_trace_sdram #(
   // CKE rises they hold COMMAND INHIBIT, because the command stage has no
   // defined value before its first reset.
   //
-  // nextpnr places at most one of the DQ output and input registers of a
-  // pin in its I/O cell, so syn_useioff marks the input one, whose read
-  // window has the smaller margin. The shared output enable and the byte
-  // masks, each one flop for several pins, stay in the fabric.
+  // Every SDRAM output, output enable and input register sits in its pin's
+  // I/O cell (syn_useioff), so no fabric route lies in the interface budget.
+  // The output enable and the byte masks are one flip-flop per pin, and keep
+  // stops synthesis from merging the copies, because an I/O cell register
+  // can drive only its own pin.
   (* syn_useioff *) logic [3:0]  pin_command = COMMAND_INHIBIT;
   (* syn_useioff *) logic [1:0]  pin_bank = '0;
   (* syn_useioff *) logic [12:0] pin_address = '0;
-  logic [3:0]  pin_mask = '1;
-  logic        pin_drive = 1'b0;
-  logic [31:0] pin_data = '0;
-  logic        pin_read = 1'b0;
+  (* syn_useioff *) logic        pin_cke = 1'b0;
+  (* syn_useioff *) logic [31:0] pin_data = '0;
   (* syn_useioff *) logic [31:0] pin_capture = '0;
+  logic        pin_read = 1'b0;
+  logic [31:0] pin_input;
 
   always_ff @(posedge clk) begin
     pin_command <= cke_on ? command : COMMAND_INHIBIT;
     pin_bank <= command_bank;
     pin_address <= command_address;
-    pin_mask <= init_done ? 4'b0000 : 4'b1111;
+    pin_cke <= cke_on;
     pin_data <= command_data;
-    pin_drive <= command_drive;
     pin_read <= command_read;
-    pin_capture <= sdram_dq;
+    pin_capture <= pin_input;
   end
 
-  assign sdram_cke = cke_on;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_mask
+    (* syn_useioff *) logic pin_mask = 1'b1;
+
+    (* keep *) always_ff @(posedge clk)
+      pin_mask <= !init_done;
+
+    assign sdram_dqm[lane] = pin_mask;
+  end
+
+  // Drive DQ through BB cells, whose T input is high to float the pin
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_dq
+    (* syn_useioff *) logic pin_float = 1'b1;
+
+    (* keep *) always_ff @(posedge clk)
+      pin_float <= !command_drive;
+
+    BB u_pin (
+      .I (pin_data[bit_index]),
+      .T (pin_float),
+      .O (pin_input[bit_index]),
+      .B (sdram_dq[bit_index])
+    );
+  end
+
+  assign sdram_cke = pin_cke;
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = pin_command;
   assign sdram_ba = pin_bank;
   assign sdram_a = pin_address;
-  assign sdram_dqm = pin_mask;
-  assign sdram_dq = pin_drive ? pin_data : 32'hzzzz_zzzz;
 
   // Plan the next burst from the FIFO levels and the pointers, in two
   // stages. The plan is at most three cycles old when IDLE uses it, and
@@ -491,6 +498,9 @@ module capraia_trace_sdram #(
 
   // Expand each header entry into its words and advance the ring pointer
   for (genvar band = 0; band < 2; band++) begin : g_band
+    localparam logic [ADDRESS_WIDTH-1:0] RING_BASE = ADDRESS_WIDTH'(band == 0 ? 0 : L1_WORDS);
+    localparam logic [ADDRESS_WIDTH-1:0] RING_LAST = ADDRESS_WIDTH'(band == 0 ? L1_WORDS - 1 : MEMORY_WORDS - 1);
+
     logic [1:0]  kind;
     logic        half;
     logic        header;
@@ -500,7 +510,7 @@ module capraia_trace_sdram #(
 
     assign kind = band_entry[band][34:33];
     assign half = band_entry[band][32];
-    assign header = kind != KIND_SAMPLE;
+    assign header = band_entry[band][35];
     assign writing = write_strobe && burst_band == 1'(band);
     assign header_first = {4'hE, kind, half, 1'(band), band_count[band]};
     assign header_second = {16'h0000, band_entry[band][31:16]};
@@ -520,22 +530,22 @@ module capraia_trace_sdram #(
 
     always_ff @(posedge clk or negedge record_reset_n) begin
       if (!record_reset_n) begin
-        band_pointer[band] <= RING_BASE[band];
+        band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
         band_phase[band] <= '0;
         band_done[band] <= 1'b0;
         wrapped[band] <= 1'b0;
-        trigger_address[band] <= RING_BASE[band];
+        trigger_address[band] <= RING_BASE;
       end else if (record_state != RECORD_RUNNING && run_request_seen) begin
-        band_pointer[band] <= RING_BASE[band];
+        band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
         band_phase[band] <= '0;
         band_done[band] <= 1'b0;
         wrapped[band] <= 1'b0;
-        trigger_address[band] <= RING_BASE[band];
+        trigger_address[band] <= RING_BASE;
       end else if (writing) begin
-        if (band_pointer[band] == RING_LAST[band]) begin
-          band_pointer[band] <= RING_BASE[band];
+        if (band_pointer[band] == RING_LAST) begin
+          band_pointer[band] <= RING_BASE;
           wrapped[band] <= 1'b1;
         end else begin
           band_pointer[band] <= band_pointer[band] + 1'b1;
