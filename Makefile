@@ -14,6 +14,9 @@ include tb/trace/trace.mk
 include tb/coverage.mk
 include flow/flow.mk
 
+# Further top-level test files. top_objects.mk belongs to the Verilator build of the testbench.
+include $(filter-out tb/top/top.mk tb/top/top_objects.mk,$(sort $(wildcard tb/top/*.mk)))
+
 .PHONY: ci full gen-check model-test model-test-full proto-test pin-check doc-check
 
 # Generated tables
@@ -27,9 +30,15 @@ model-test:
 model-test-full:
 	$(PYTHON) -m pytest -m ""
 
-# Prototype unit testbenches
-proto-test:
-	bash tb/proto/run_tests.sh
+# Prototype unit testbenches, one make job each, from the default list of the script
+PROTO_TESTS := $(filter tb_%,$(shell sed -n '/^ *tests=(tb_/,/)/p' tb/proto/run_tests.sh | tr '()' '  '))
+
+proto-test: $(addprefix proto-test-,$(PROTO_TESTS))
+	@[ -n "$(PROTO_TESTS)" ] || { echo "proto-test: FAIL no default test list in tb/proto/run_tests.sh"; exit 1; }
+	@echo "proto-test: all $(words $(PROTO_TESTS)) passed"
+
+proto-test-%:
+	bash tb/proto/run_tests.sh $*
 
 # Documents
 doc-check:
@@ -39,10 +48,13 @@ doc-check:
 pin-check:
 	$(PYTHON) scripts/pinplan.py --check
 
-# Everything CI runs
-ci: gen-check doc-check model-test pin-check fft-test corr-test band-test engine-test proto-test trace-test top-short top-tests top-trace flow-ci faults
+# Everything CI runs. Make starts ready prerequisites in this order, so the top-level simulator,
+# its cases and the synthesis chain start first, and the long simulations take the free job
+# slots as soon as the simulator is built.
+ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace faults model-test proto-test \
+  engine-test band-test trace-test corr-test fft-test gen-check doc-check pin-check
 	@echo "make ci: every step passed"
 
 # Full-size runs, outside CI
-full: model-test-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full pnr-seeds
+full: model-test-full engine-overflow-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full pnr-seeds
 	@echo "make full: every step passed"

@@ -5,7 +5,8 @@
 BAND_BUILD ?= build/band
 BAND_WRAP ?= fpga
 BAND_SEED ?= 1
-BAND_JOBS ?= 8
+# One compile job per Verilator build when make runs jobs side by side
+BAND_JOBS ?= $(if $(filter -j%,$(MAKEFLAGS)),1,8)
 BAND_GEN_DIR ?= $(CURDIR)/rtl/gen
 
 BAND_COMMON = tb/chan/lint.vlt rtl/engine/capraia_pkg.sv rtl/gen/capraia_tables_pkg.sv \
@@ -118,7 +119,8 @@ band-test-snap: $(BAND_BIN)/snap/tb_snap
 # Each testbench must fail on a corrupted vector and on a missing file
 BAND_NEGATIVE = $(BAND_BUILD)/negative
 
-band-test-negative: $(BAND_BIN)/chan/tb_chan $(BAND_BIN)/slot0/tb_slot $(BAND_BIN)/band0/tb_band $(BAND_BIN)/snap/tb_snap
+# Wait for the passing runs, which write the vectors that this copies
+band-test-negative: band-test-chan band-test-slot band-test-band band-test-snap
 	@rm -rf $(BAND_NEGATIVE)
 	@mkdir -p $(BAND_NEGATIVE)
 	@for case in chan_l1:out.txt:4:tb_chan:chan slot0:out.txt:4:tb_slot:slot0 band0:snap.txt:4:tb_band:band0 \

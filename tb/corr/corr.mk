@@ -3,7 +3,8 @@
 
 CORR_BUILD ?= build/corr
 CORR_WRAP ?= fpga
-CORR_JOBS ?= 8
+# One compile job per Verilator build when make runs jobs side by side
+CORR_JOBS ?= $(if $(filter -j%,$(MAKEFLAGS)),1,8)
 CORR_SEED_A ?= 1
 CORR_SEED_B ?= 2
 CORR_BINS_A ?= 3

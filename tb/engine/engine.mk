@@ -2,7 +2,8 @@
 
 ENGINE_OUT     ?= build/engine
 ENGINE_BODIES  ?= fpga asic
-ENGINE_JOBS    ?= 4
+# One compile job per Verilator build when make runs jobs side by side
+ENGINE_JOBS    ?= $(if $(filter -j%,$(MAKEFLAGS)),1,4)
 ENGINE_CASE    ?= tests/cases/ci_short.json
 VERILATOR      ?= verilator
 PYTHON         ?= python3

@@ -5,7 +5,8 @@ FFT_BUILD ?= build/corr/fft
 FFT_WRAP ?= fpga
 FFT_SEED ?= 1
 FFT_FRAMES ?= 8
-FFT_JOBS ?= 8
+# One compile job per Verilator build when make runs jobs side by side
+FFT_JOBS ?= $(if $(filter -j%,$(MAKEFLAGS)),1,8)
 FFT_GEN_DIR ?= $(CURDIR)/rtl/gen
 
 FFT_RTL = rtl/engine/fft/files.f rtl/wrap/$(FFT_WRAP)/capraia_ram_1r1w.sv rtl/wrap/$(FFT_WRAP)/capraia_rom.sv

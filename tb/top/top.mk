@@ -16,18 +16,27 @@ TOP_DESIGN = $(call top_unique,$(foreach list,$(TOP_FILELISTS),$(call top_files,
 TOP_TB     = tb/top/capraia_top_tb.sv $(wildcard tb/top/*.svh) $(TOP_SDRAM_MODEL)
 TOP_SDRAM_MODEL := tb/models/sdram_model.sv
 TOP_MODEL  = tb/top/top_case.py $(wildcard model/*.py) $(wildcard rtl/gen/*)
+TOP_OBJECTS := tb/top/top_objects.mk
 
-# Lint runs in the flow, so warnings do not stop this build
+# Lint runs in the flow, so warnings do not stop this build. Small output files keep the long
+# test-flow coroutines apart from the design, and $(TOP_OBJECTS) compiles them at -Og. Functions
+# are still split only past 20,000 statements, because Verilator 5.046 splits a coroutine at 3,000
+# between a fork and its join, and the C++ of that split does not compile.
 TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -O3 --x-assign fast --x-initial fast \
   -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module capraia_top_tb -Itb/top \
-  +define+CAPRAIA_GEN_DIR=\"$(abspath rtl/gen)\" -MAKEFLAGS OPT_FAST=-O2
+  +define+CAPRAIA_GEN_DIR=\"$(abspath rtl/gen)\" --output-split 3000 --output-split-cfuncs 20000 \
+  -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS -f -MAKEFLAGS $(abspath $(TOP_OBJECTS))
 
 # Both bands restart at the first even epoch after training, epoch 2 in this testbench, so
 # these epochs replace those of the shared cases
 TOP_RESTART := 2 2
 TOP_CAPTURE := 4
 
-TOP_DIRECTED := busy late settings l1_reset soft_reset clock_stop clock_loss lost_pulse drift first_access
+# Directed tests of CI. The longer variants run in make full.
+TOP_DIRECTED := settings clip_count l1_reset soft_reset clock_stop clock_loss epoch_align overflow_correlator \
+  busy overflow_channel epoch_calibrate epoch_unaligned epoch_phase_0 drift first_access protocol late
+TOP_DIRECTED_FULL := lost_pulse epoch_phase_1 epoch_phase_2 epoch_phase_3 epoch_phase_4 epoch_align_1 \
+  epoch_align_3 epoch_align_4
 
 # The FT232H model holds RXF# or TXE# high in this share of its cycles
 TOP_ARGS_busy := +USB_STALL=20
@@ -35,17 +44,17 @@ TOP_ARGS_busy := +USB_STALL=20
 # Epoch tests. +FE_REFERENCE_DELAY=n makes the front ends see the reference n cycles late, which
 # puts the epoch edge at another of the five reference phases of their groups. epoch_align
 # moves the epoch back with the calibration that a short run at delay 0 stores.
-TOP_DIRECTED += epoch_calibrate epoch_align epoch_unaligned epoch_phase_0
-TOP_DIRECTED_FULL := epoch_phase_1 epoch_phase_2 epoch_phase_3 epoch_phase_4 epoch_align_1 epoch_align_3 epoch_align_4
 TOP_EPOCH_TESTS := epoch_calibrate epoch_unaligned epoch_align $(addprefix epoch_align_,1 3 4)
-TOP_CALIBRATION = $(abspath $(TOP_LOGS))/epoch_calibration.txt
+TOP_CALIBRATED := epoch_align $(addprefix epoch_align_,1 3 4)
+top_calibration = $(abspath $(TOP_LOGS))/$(1).calibration.txt
 
 $(foreach test,$(TOP_EPOCH_TESTS),$(eval TOP_CASE_$(test) := top_epoch))
 $(foreach test,$(TOP_EPOCH_TESTS),$(eval TOP_TIMEOUT_$(test) := 16))
 TOP_ARGS_epoch_unaligned := +FE_REFERENCE_DELAY=2
-TOP_ARGS_epoch_align := +FE_REFERENCE_DELAY=2 +CALIBRATION=$(TOP_CALIBRATION)
+TOP_ARGS_epoch_align := +FE_REFERENCE_DELAY=2 +CALIBRATION=$(call top_calibration,epoch_align)
 $(foreach delay,1 3 4,$(eval TOP_TEST_epoch_align_$(delay) := epoch_align))
-$(foreach delay,1 3 4,$(eval TOP_ARGS_epoch_align_$(delay) := +FE_REFERENCE_DELAY=$(delay) +CALIBRATION=$(TOP_CALIBRATION)))
+$(foreach delay,1 3 4,$(eval TOP_ARGS_epoch_align_$(delay) := +FE_REFERENCE_DELAY=$(delay) \
+  +CALIBRATION=$(call top_calibration,epoch_align_$(delay))))
 $(foreach delay,0 1 2 3 4,$(eval TOP_TEST_epoch_phase_$(delay) := epoch_phase))
 $(foreach delay,0 1 2 3 4,$(eval TOP_ARGS_epoch_phase_$(delay) := +FE_REFERENCE_DELAY=$(delay)))
 $(foreach delay,0 1 2 3 4,$(eval TOP_TIMEOUT_epoch_phase_$(delay) := 10))
@@ -55,7 +64,6 @@ $(foreach delay,0 1 2 3 4,$(eval TOP_TIMEOUT_epoch_phase_$(delay) := 10))
 # fails with that check, and fails when it passes, so the list cannot go stale.
 
 # Overflow flags under host-written schedules, clip counts and host protocol errors
-TOP_DIRECTED += overflow_channel overflow_correlator clip_count protocol
 TOP_CASE_overflow_channel := top_overflow_channel
 TOP_CASE_overflow_correlator := top_overflow_correlator
 TOP_CASE_clip_count := top_clip
@@ -64,9 +72,14 @@ TOP_TIMEOUT_overflow_correlator := 16
 TOP_TIMEOUT_clip_count := 20
 TOP_TIMEOUT_protocol := 8
 
-.PHONY: top-build top-short top-full top-tests top-tests-full top-xcheck
+# Cases that the CI runs read
+TOP_CI_CASES := ci_short top_directed top_epoch top_overflow_channel top_overflow_correlator top_clip
+
+.PHONY: top-build top-cases top-short top-full top-tests top-tests-full top-xcheck
 
 top-build: $(TOP_SIM)
+
+top-cases: $(foreach case,$(TOP_CI_CASES),$(TOP_CASES)/$(case)/meta.txt)
 
 $(TOP_BUILD)/files.f: $(TOP_FILELISTS) | $(TOP_BUILD)
 	@echo "top: writing $@"
@@ -75,9 +88,11 @@ $(TOP_BUILD)/files.f: $(TOP_FILELISTS) | $(TOP_BUILD)
 $(TOP_BUILD):
 	@mkdir -p $@
 
-$(TOP_SIM): $(TOP_BUILD)/files.f $(filter-out +%,$(TOP_DESIGN)) $(TOP_TB)
+# The simulator has no prerequisite that make itself builds, so that a parallel make starts it in
+# its first pass instead of after every other job that is ready at the start
+$(TOP_SIM): $(TOP_FILELISTS) $(filter-out +%,$(TOP_DESIGN)) $(TOP_TB) $(TOP_OBJECTS)
 	@echo "top: building $@"
-	$(TOP_VERILATOR) -Mdir $(TOP_OBJ) -o capraia_top_tb -f $(TOP_BUILD)/files.f $(TOP_SDRAM_MODEL) tb/top/capraia_top_tb.sv
+	$(TOP_VERILATOR) -Mdir $(TOP_OBJ) -o capraia_top_tb $(TOP_DESIGN) $(TOP_SDRAM_MODEL) tb/top/capraia_top_tb.sv
 
 # Cases of the added directed tests
 $(TOP_CASES)/top_%/meta.txt: tests/cases/top_%.json $(TOP_MODEL)
@@ -95,33 +110,37 @@ $(TOP_CASES)/top_directed/meta.txt: tests/cases/top_directed.json $(TOP_MODEL)
 
 # Each run starts in its case directory, where the front-end models find their sample files
 top-short: $(TOP_SIM) $(TOP_CASES)/ci_short/meta.txt
-	cd $(TOP_CASES)/ci_short && timeout 1800 $(abspath $(TOP_SIM)) +TEST=short +TIMEOUT_MS=40
+	@start=$$(date +%s); cd $(TOP_CASES)/ci_short && timeout 1800 $(abspath $(TOP_SIM)) +TEST=short +TIMEOUT_MS=40; \
+	  status=$$?; echo "top-short: exit $$status, wall time $$(( $$(date +%s) - start )) s"; exit $$status
 
 top-full: $(TOP_SIM) $(TOP_CASES)/full28/meta.txt
 	cd $(TOP_CASES)/full28 && timeout 14400 $(abspath $(TOP_SIM)) +TEST=full +TIMEOUT_MS=400
 
-# Directed tests run side by side; each records its outcome and the summary fails on any failure
+# Directed tests run side by side. Each records its outcome and wall time, and the summary fails on
+# any failure.
 top-test-%: $(TOP_SIM) $(TOP_CASES)/top_directed/meta.txt
 	@mkdir -p $(TOP_LOGS)
 	@rm -f $(TOP_LOGS)/$*.status
-	@{ cd $(TOP_CASES)/$(or $(TOP_CASE_$*),top_directed) && \
+	@{ start=$$(date +%s); $(call top_calibrate,$*) cd $(TOP_CASES)/$(or $(TOP_CASE_$*),top_directed) && \
 	   timeout 1800 $(abspath $(TOP_SIM)) +TEST=$(or $(TOP_TEST_$*),$*) +TIMEOUT_MS=$(or $(TOP_TIMEOUT_$*),40) $(TOP_ARGS_$*); \
-	   echo $$? > $(abspath $(TOP_LOGS))/$*.status; } 2>&1 | tee $(TOP_LOGS)/$*.log | sed -u 's/^/[$*] /'
+	   echo $$? > $(abspath $(TOP_LOGS))/$*.status; echo "wall time $$(( $$(date +%s) - start )) s"; } 2>&1 \
+	  | tee $(TOP_LOGS)/$*.log | sed -u 's/^/[$*] /'
 
 top-tests: $(addprefix top-test-,$(TOP_DIRECTED))
 	@bash tb/top/top_summary.sh top-tests $(TOP_LOGS) $(TOP_DIRECTED)
 
-# Cases and calibration of the added tests
+# Cases of the added tests
 $(addprefix top-test-,$(TOP_EPOCH_TESTS)): $(TOP_CASES)/top_epoch/meta.txt
 top-test-overflow_channel: $(TOP_CASES)/top_overflow_channel/meta.txt
 top-test-overflow_correlator: $(TOP_CASES)/top_overflow_correlator/meta.txt
 top-test-clip_count: $(TOP_CASES)/top_clip/meta.txt
-$(addprefix top-test-,epoch_align $(addprefix epoch_align_,1 3 4)): $(TOP_CALIBRATION)
 
-$(TOP_CALIBRATION): $(TOP_SIM) $(TOP_CASES)/top_epoch/meta.txt
-	@mkdir -p $(@D)
-	cd $(TOP_CASES)/top_epoch && timeout 600 $(abspath $(TOP_SIM)) +TEST=epoch_calibrate +CALIBRATE_ONLY \
-	  +CALIBRATION=$@ +TIMEOUT_MS=4 > $(@D)/epoch_calibration.log 2>&1 || { cat $(@D)/epoch_calibration.log; rm -f $@; exit 1; }
+# The epoch_align tests first store their own calibration with a short run at delay 0. The run is
+# part of their recipe, because make would start a separate target only in its next pass, after
+# every test that is ready now.
+top_calibrate = $(if $(filter $(1),$(TOP_CALIBRATED)),( echo "calibration run at delay 0" && \
+  cd $(TOP_CASES)/top_epoch && timeout 600 $(abspath $(TOP_SIM)) +TEST=epoch_calibrate +CALIBRATE_ONLY \
+  +CALIBRATION=$(call top_calibration,$(1)) +TIMEOUT_MS=4 ) &&)
 
 # Longer variants of the directed tests, outside CI
 top-tests-full: $(addprefix top-test-,$(TOP_DIRECTED_FULL))
@@ -162,7 +181,18 @@ top-xcheck: $(TOP_XCHECK).f
 # Trace tests. The testbench builds the top level with an 8-row trace memory, so that both rings
 # wrap within about 0.5 ms at full rate. The long recording wraps a 64-row memory (4.1 ms of each
 # band) and dumps both rings whole, about 45 ms of prototype time, outside CI.
-TOP_TRACE_TESTS := trace_record trace_triggers trace_clock_loss trace_overflow trace_meet trace_resets
+TOP_TRACE_TESTS := trace_clock_loss trace_meet trace_record trace_triggers trace_resets trace_overflow
+
+# Start order of the top-level runs in CI, longest first across both lists, so that the short runs
+# fill the job slots at the end. The order list only orders, and a run missing from it starts later.
+TOP_RUN_ORDER := top-test-settings top-short top-test-clip_count top-test-l1_reset top-test-soft_reset \
+  top-test-clock_stop top-test-clock_loss top-test-epoch_align top-test-overflow_correlator top-test-busy \
+  top-test-overflow_channel top-trace-trace_clock_loss top-trace-trace_meet top-test-epoch_calibrate \
+  top-test-epoch_unaligned top-trace-trace_record top-test-epoch_phase_0 top-trace-trace_triggers \
+  top-trace-trace_resets top-test-drift top-trace-trace_overflow top-test-first_access top-test-protocol \
+  top-test-late
+TOP_CI_RUNS = $(filter top-short $(addprefix top-test-,$(TOP_DIRECTED)) $(addprefix top-trace-,$(TOP_TRACE_TESTS)),\
+  $(TOP_RUN_ORDER))
 TOP_TRACE_ARGS_trace_triggers := +USB_STALL=20
 TOP_TRACE_LONG := $(TOP_BUILD)/trace64/obj/capraia_top_tb
 

@@ -12,6 +12,7 @@ failed=0
 missed=0
 for test in "$@"; do
   status=$(cat "$logs/$test.status" 2>/dev/null || echo missing)
+  wall=$(grep -o 'wall time [0-9]* s' "$logs/$test.log" 2>/dev/null | tail -n 1)
   miss=$(grep -v '^#' "$misses" | grep "^$test|" || true)
 
   # A listed miss must still fail, with the check it is listed for
@@ -29,7 +30,7 @@ for test in "$@"; do
       failed=$((failed + 1))
     fi
   elif [ "$status" = 0 ]; then
-    echo "$label: $test passed"
+    echo "$label: $test passed (${wall:-no wall time})"
   else
     echo "$label: $test FAILED (exit $status, log $logs/$test.log)"
     failed=$((failed + 1))

@@ -57,6 +57,19 @@ the planted-fault check. Tests that fail on the design for a reason in the
 known-issues list are listed in `tb/top/known_misses.txt`. They still run,
 and the summary accepts each only while it fails with its listed check.
 
+`.ci/run` gives make one job per core (`CI_JOBS` sets another count). The
+top-level simulator, its case files and the synthesis start first. Once the
+simulator is built, the top-level runs start longest first and side by side,
+and the unit testbenches take the cores that are left. The directed tests in
+CI are `settings`, `clip_count`, `l1_reset`, `soft_reset`, `clock_stop`,
+`clock_loss`, `epoch_align`, `overflow_correlator`, `busy`,
+`overflow_channel`, `epoch_calibrate`, `epoch_unaligned`, `epoch_phase_0`,
+`drift`, `first_access`, `protocol` and `late`. Every trace test of the
+8-row top level runs in CI. `lost_pulse`, which repeats the slip checks of
+`clock_stop` with one missing clock pulse, runs in `make full` with
+`epoch_phase_1` to `epoch_phase_4` and `epoch_align_1`, `epoch_align_3` and
+`epoch_align_4`.
+
 The full-size runs are one target outside CI:
 
 ```
