@@ -47,6 +47,30 @@ The clip bits, the written slot, the write strobe and the restart at sample 0 no
 
 The worst path now runs from the registered gain through the requantizer's rounding adder into the written sample register (10.59 ns, 27 logic levels). The snapshot testbench (`make band-test-snap`) and the engine tests (`make engine-test`) pass with the change.
 
+## Units changed for release 1.0
+
+The units that changed after the runs above were timed alone again on the RTL of commit 6b72667, one seed or two, side by side with other work on the machine (the results of nextpnr do not depend on the load):
+
+```
+flow/ooc.sh capraia_band_control 72 1        # and seed 2
+flow/ooc.sh capraia_correlator 72 1          # and seed 2
+flow/ooc.sh capraia_band 72 1
+flow/ooc.sh receiver_l1 96 1
+flow/ooc.sh receiver_l2 75 1
+TRACE_OOC_OUT=build/trace/ooc tb/trace/trace_ooc.sh 1 2
+```
+
+| Unit | Change | LUTs | FF | Fmax | Target |
+|---|---|---:|---:|---:|---:|
+| Band control | restart decision without the index comparison, slot settings follow the shadow while armed | 169 | 1,309 | 158.93 / 157.63 MHz | 72 MHz |
+| Correlator | ring descriptors read whole (one source for every tool) | 11,394 | 10,102 | 83.06 / 85.90 MHz | 72 MHz |
+| L1 band | slot processor loads whole position entries | 6,828 | 6,548 | 98.09 MHz | 72 MHz |
+| L1 receiver and bridge | flat tables; running level through a reset synchronizer | 554 | 538 | clk_fe 185.39 MHz, clk_engine 271.81 MHz | 96 / 72 MHz |
+| L2 receiver and bridge | the same | 568 | 538 | clk_fe 175.16 MHz, clk_engine 302.48 MHz | 75 / 72 MHz |
+| Trace | SDRAM pin registers, gap header, 36-bit band FIFO entries | 2,352 | 1,348 | clk_sdram 146.43 / 156.62, clk_engine 121.26 / 124.41, clk_usb 186.74 / 187.20 MHz | 133.33 / 72 / 80 MHz |
+
+Every changed unit meets its target. The correlator was 93.50 MHz on seed 1 before the change with one LUT more; the descriptors are read through a copy of the whole ring entry now, which Yosys maps to one LUT fewer with other wiring, and the worst path of seed 1 runs from a twiddle ROM address of inverse stage 3 into its enable. The trace is placed without pins here, so its SDRAM pin registers stay in the fabric for this run (the `syn_useioff` attribute is removed before synthesis), and the full place and route checks them in the I/O cells. The host bridge has no run of its own.
+
 ## Not checked
 
-Only seed 1 was run for the units of this record, the static placer was not tried again on the snapshot array, and hold was not examined out of context.
+Only seed 1 was run for most units of this record, the static placer was not tried again on the snapshot array, and hold was not examined out of context.
