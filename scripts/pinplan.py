@@ -292,27 +292,27 @@ part are those assumed for the ISSI IS42S32160F-7 (16M x 32, 143 MHz grade)
 in the trace document, SDRAM controller. They were not read from its data
 sheet, and you must confirm them there, as well as the ECP5 and board
 figures marked assumed. The ``sdram_clk`` pin carries ``CLKOS`` of PLL B,
-5.0 ns (180 degrees) behind ``clk_sdram``, through an ``ODDRX1F``. Commands,
-bank and row or column addresses leave registers in the I/O cells, and the
-read data enter registers in the I/O cells. The write data, the DQ output
-enable, DQM and CKE leave flip-flops in the fabric, because nextpnr packs
-only one register of a DQ pin into its I/O cell.
+5.0 ns (180 degrees) behind ``clk_sdram``, through an ``ODDRX1F``. Every
+other SDRAM signal passes through a register in its pin's I/O cell: the
+commands, bank and address, CKE, DQM and the write data leave output
+registers, each DQ pin has an output enable register of its own, and the
+read data enter input registers. No SDRAM path therefore has a fabric route
+in the budget. ``flow/io_registers.py`` checks this on the routed netlist of
+every place-and-route seed and fails on any SDRAM pin whose output, output
+enable or input goes through the fabric.
 
 {sdram_budget}
 
-Commands reach the SDRAM 3.0 to 5.0 ns after the ``clk_sdram`` edge that
-launches them. The SDRAM clock edge that takes them leaves 5.0 ns after the
-same edge with the same I/O delay to within 1.0 ns, so the setup is
-5.0 - 1.0 = 4.0 ns against tIS (2.5 ns of margin) and the hold is
-10.0 - 5.0 - 1.0 = 4.0 ns against tIH (3.2 ns of margin).
-
-A fabric output changes at its pin ``t`` after its edge. The SDRAM clock
-edge arrives 8.0 to 10.0 ns after the same edge, so setup needs
-``t <= 8.0 - 1.5 = 6.5`` ns and hold needs ``t >= 10.0 + 0.8 - 10.0 = 0.8``
-ns. The output buffer figure is the I/O register's clock-to-pin figure less
-0.5 ns for a flip-flop's clock-to-out.
-
-{sdram_fabric}
+Commands and write data reach the SDRAM 3.0 to 5.0 ns after the
+``clk_sdram`` edge that launches them. The SDRAM clock edge that takes them
+leaves 5.0 ns after the same edge with the same I/O delay to within 1.0 ns,
+so the setup is 5.0 - 1.0 = 4.0 ns against tIS (2.5 ns of margin) and the
+hold is 10.0 - 5.0 - 1.0 = 4.0 ns against tIH (3.2 ns of margin). The DQ
+output enable registers take the same edge as the first WRITE of a burst and
+the same clock-to-pin figure, so the pins drive the first word in the same
+window. A WRITE comes after the last READ of a dump only once that burst's
+PRECHARGE, the next ACTIVATE and their waits have passed, which is longer
+than the CAS latency, so the FPGA and the SDRAM never drive DQ together.
 
 Read data are sampled at the rising edge ``CAS_LATENCY + 1`` cycles after
 the READ leaves its register, at ``10 CL + 10`` ns. The SDRAM clock edge of
@@ -324,21 +324,25 @@ included), so the data are valid at the FPGA pins from at most
 of setup margin at CL 3 (2.5 ns at CL 2) and 11.7 - 10.0 - 1.0 = 0.7 ns of
 hold margin. The hold margin is the smallest figure of the interface.
 
-No tool checks this budget. Only the fabric delays to the I/O cells come
-from nextpnr's routed timing model, nextpnr times no path between a pin and
-the SDRAM's clock, the PLL phase is a setting and not a measurement, and
-the part, board and I/O cell figures are assumed.
+No tool checks the figures of this budget. nextpnr times no path between a
+pin and the SDRAM's clock, the PLL phase is a setting and not a
+measurement, and the part, board and I/O cell figures are assumed. What the
+routed design adds is checked: ``flow/io_registers.py`` finds every SDRAM
+output, output enable and input register in its I/O cell.
 
 Floorplan
 ---------
 
-Three units are placed in regions of the die, which ``flow/floorplan.py``
-reads from ``constraints/floorplan.csv`` before nextpnr places the design.
+Two units are placed in regions of the die, and the trace's three FIFO
+RAMs on fixed sites. ``flow/floorplan.py`` reads the regions from
+``constraints/floorplan.csv`` and the sites from
+``constraints/floorplan_sites.csv`` before nextpnr places the design.
 Coordinates are tiles of the LFE5U-85F, X0 at the left edge and Y0 at the
 top edge. Every placement of this design puts its logic in rows Y2 to Y82,
 the multiplier rows lie at Y10, Y34 and Y58 and the block RAM rows at Y22,
-Y46, Y70 and Y82. Every other
-unit is placed freely, and the regions do not keep other cells out.
+Y46, Y70 and Y82. Every other unit is placed freely, and the regions do
+not keep other cells out. Only logic, RAM and multiplier cells are
+constrained, because clock buffers and I/O cells have sites of their own.
 
 ========== ========================== =============== ======================================
 Region     Unit                       Tiles           Contents
@@ -346,60 +350,33 @@ Region     Unit                       Tiles           Contents
 correlator ``u_engine.u_correlator``  X0-X126 Y47-Y94 multiplier row Y58, block RAM rows Y70
                                                       and Y82
 snapshots  ``u_engine.u_snapshots``   X0-X126 Y0-Y52  block RAM rows Y22 and Y46
-trace      ``u_trace``                X0-X90 Y0-Y30   block RAM row Y22, next to the SDRAM
-                                                      pins (X6 to X85 of the top edge)
 ========== ========================== =============== ======================================
 
 The correlator's 50 multipliers fill the Y58 row, and the lower half of the
-die is left to it. The snapshot RAMs stay between the two bands.
+die is left to it. The snapshot RAMs stay between the two bands. The trace
+FIFOs sit on X40, X42 and X44 of row Y22, above the middle of the SDRAM
+pins (X6 to X85 of the top edge).
 
 Without the regions the placer crowded the upper half of the die, where
 the router found almost all of its congestion, and neither router of
 nextpnr could resolve it. It also put the trace's FIFO RAMs in row Y70,
 about 65 tiles from their logic, which held ``clk_sdram`` near 80 to 90 MHz.
-A cell that the packer named is given the unit of most of its neighbours,
-and every carry chain goes into the region of most of its cells.
+A third region for the whole trace (X0-X90 Y0-Y30) kept HeAP from
+finishing its first iteration within 40 minutes on seeds 1 to 4 of the
+netlist with the SDRAM registers in the I/O cells, where it otherwise takes
+1 to 3 minutes. Without it, or without the correlator region, placement
+went on, so the trace keeps only its RAM sites. A cell that the packer named is given the
+unit of most of its neighbours, and every carry chain goes into the region
+of most of its cells.
+
+Carrying the correlator's ``product_valid`` (3,891 inputs) and each band's
+clock enable (about 2,400 inputs each) on global clock lines through DCCAs
+was tried on two seeds and made the design unroutable. router1 found no
+route at all for one arc of an ordinary net on both seeds. The likely cause
+is that nextpnr routes global nets first, in a step of its own that the
+router does not rip up, and their last hops from the global line to each
+CE input use local wires. These nets stay on general routing.
 """
-
-
-# Fabric SDRAM outputs: clock-to-out and routing to the I/O cell from
-# flow/pin_delays.py on the routed SDF of the place-and-route record
-SDRAM_ROUTED_RUN = "run E, seeds 1, 3 and 4, commit 332232a"
-SDRAM_ROUTED_DATA = (0.84, 3.05)
-SDRAM_ROUTED_ENABLE = (1.66, 4.95)
-
-# Output buffer, the I/O register's clock-to-pin figure less a flip-flop's clock-to-out
-SDRAM_OUTPUT_BUFFER = (2.5, 4.5)
-SDRAM_FABRIC_SETUP_LIMIT = 8.0 - 1.5
-SDRAM_FABRIC_HOLD_LIMIT = 10.0 + 0.8 - 10.0
-
-
-def sdram_fabric_text():
-    data = (SDRAM_ROUTED_DATA[0] + SDRAM_OUTPUT_BUFFER[0], SDRAM_ROUTED_DATA[1] + SDRAM_OUTPUT_BUFFER[1])
-    enable = (SDRAM_ROUTED_ENABLE[0] + SDRAM_OUTPUT_BUFFER[0], SDRAM_ROUTED_ENABLE[1] + SDRAM_OUTPUT_BUFFER[1])
-    hold = min(data[0], enable[0]) - SDRAM_FABRIC_HOLD_LIMIT
-    data_setup = SDRAM_FABRIC_SETUP_LIMIT - data[1]
-    enable_setup = SDRAM_FABRIC_SETUP_LIMIT - enable[1]
-
-    def outcome(margin):
-        return f"{margin:.2f} ns to spare" if margin >= 0 else f"a shortfall of {-margin:.2f} ns"
-
-    text = (
-        f"The routed delays of ``flow/pin_delays.py`` ({SDRAM_ROUTED_RUN} of the "
-        f"place-and-route record) with the assumed output buffer give ``t`` = "
-        f"{data[0]:.2f} to {data[1]:.2f} ns for the write data, DQM and CKE, and "
-        f"{enable[0]:.2f} to {enable[1]:.2f} ns for the DQ output enable, which the "
-        f"controller raises with the first WRITE of a burst. Hold has "
-        f"{hold:.2f} ns to spare. Setup has {outcome(data_setup)} on the data and "
-        f"{outcome(enable_setup)} on the output enable.")
-    if min(data_setup, enable_setup) < 0:
-        text += (
-            " This part of the budget is therefore not met with the assumed figures. "
-            "Raising the output enable in the cycle before the first WRITE would give "
-            "the enable a whole cycle, and a later ``sdram_clk`` phase from PLL B would "
-            "move margin from the command hold and the read capture setup to the fabric "
-            "outputs.")
-    return textwrap.fill(text, width=76)
 
 
 BUDGET = (
@@ -418,11 +395,6 @@ SDRAM_BUDGET = (
     ("``sdram_clk`` behind ``clk_sdram``", "5.0 ns", "5.0 ns", "PLL B phase"),
     ("I/O cell register or ODDRX1F, clock to pin", "3.0 ns", "5.0 ns", "assumed"),
     ("Skew of those outputs against ``sdram_clk``", "-1.0 ns", "1.0 ns", "assumed"),
-    ("Fabric flip-flop to I/O cell, DQ data, DQM, CKE", f"{SDRAM_ROUTED_DATA[0]:.2f} ns",
-     f"{SDRAM_ROUTED_DATA[1]:.2f} ns", "routed"),
-    ("Fabric flip-flop to I/O cell, DQ output enable", f"{SDRAM_ROUTED_ENABLE[0]:.2f} ns",
-     f"{SDRAM_ROUTED_ENABLE[1]:.2f} ns", "routed"),
-    ("I/O cell output buffer", f"{SDRAM_OUTPUT_BUFFER[0]:.1f} ns", f"{SDRAM_OUTPUT_BUFFER[1]:.1f} ns", "assumed"),
     ("Board delay, each way", "0.5 ns", "0.5 ns", "assumed"),
     ("tIS, command and data setup", "1.5 ns", "..", "assumed, part"),
     ("tIH, command and data hold", "0.8 ns", "..", "assumed, part"),
@@ -444,7 +416,7 @@ def table(rows):
     return "\n".join([rule, line(rows[0]), rule] + [line(row) for row in rows[1:]] + [rule])
 
 
-def write_doc(interfaces, device):
+def write_doc(interfaces, device, frontend=""):
     lines = [DOC_HEAD.rstrip("\n"), ""]
     rows = [("Port", "Pin", "Bank", "Function", "I/O standard")]
     for _title, _clock, entries in interfaces:
@@ -462,8 +434,9 @@ def write_doc(interfaces, device):
     lines.append("")
     lines.append("A pin in parentheses is the complement of an LVDS pair. It carries no "
                  "port of its own.")
-    return "\n".join(lines) + "\n" + DOC_TAIL.format(budget=table(BUDGET), sdram_budget=table(SDRAM_BUDGET),
-                                               sdram_fabric=sdram_fabric_text())
+    if frontend:
+        lines += ["", frontend.rstrip("\n")]
+    return "\n".join(lines) + "\n" + DOC_TAIL.format(budget=table(BUDGET), sdram_budget=table(SDRAM_BUDGET))
 
 
 def top_ports(path):
@@ -498,6 +471,256 @@ def check_ports(lpf_text, ports):
     return problems
 
 
+# Front-end LVDS input budget in ns. The skews, jitter, path delays and tap
+# step are assumed, and the rest is read from the Trellis database and the receiver.
+FRONTEND_BANDS = (("L1", 72.0), ("L2", 56.0))
+FRONTEND_SKEW = 0.50
+FRONTEND_JITTER = 0.40
+FRONTEND_BOARD_SKEW = 0.30
+FRONTEND_CLOCK_PATH = (2.0, 4.0)
+FRONTEND_DATA_PATH = (0.5, 1.0)
+FRONTEND_TAP_STEP = 0.025
+RECEIVER = os.path.join(ROOT, "rtl", "proto", "capraia_receiver.sv")
+
+
+def frontend_figures(database):
+    """DELAYF settings, IDDRX1F setup and hold, and the receiver's training constants."""
+    family = os.path.dirname(os.path.dirname(database))
+    bits_path = os.path.join(family, "tiledata", "PICL0", "bits.db")
+    cells_path = os.path.join(family, "timing", "speed_8", "cells.json")
+    figures = {}
+
+    try:
+        with open(bits_path) as handle:
+            match = re.search(r"^\.config IOLOGICA\.DELAY\.DEL_VALUE ([01]+)$", handle.read(), re.MULTILINE)
+        with open(cells_path) as handle:
+            cells = json.load(handle)
+        with open(RECEIVER) as handle:
+            receiver = handle.read()
+    except OSError as error:
+        raise SystemExit(f"pinplan: {error}")
+
+    if match is None:
+        raise SystemExit(f"pinplan: no DELAYF DEL_VALUE field in {bits_path}")
+    figures["settings"] = 2 ** len(match.group(1))
+
+    checks = [entry for entry in cells.get("IOLOGIC:MODE=IDDRX1F", [])
+              if entry.get("type") == "SetupHold" and entry.get("pin") == "DI"
+              and entry.get("clock") == ["posedge", "CLK"]]
+    if len(checks) != 1:
+        raise SystemExit(f"pinplan: no IDDRX1F DI setup and hold in {cells_path}")
+    figures["setup"] = max(checks[0]["setup"]) / 1000.0
+    figures["hold"] = max(checks[0]["hold"]) / 1000.0
+
+    for name in ("MIN_WINDOW", "TAP_COUNT", "CHECK_SAMPLES"):
+        found = re.search(rf"localparam int\s+{name}\s*=\s*(\d+);", receiver)
+        if found is None:
+            raise SystemExit(f"pinplan: no {name} in {os.path.relpath(RECEIVER, ROOT)}")
+        figures[name.lower()] = int(found.group(1))
+    return figures
+
+
+def frontend_budget(figures):
+    """Eye, offsets and margins of each band."""
+    step = FRONTEND_TAP_STEP
+    reach = (figures["tap_count"] - 1) * step
+    edge = (figures["min_window"] - 1) * step
+    spread = FRONTEND_SKEW + FRONTEND_BOARD_SKEW
+    offset = (FRONTEND_CLOCK_PATH[0] - FRONTEND_DATA_PATH[1] - spread,
+              FRONTEND_CLOCK_PATH[1] - FRONTEND_DATA_PATH[0] + spread)
+    smallest = max(figures["min_window"] * step, 2 * (offset[1] - (reach - edge)), 2 * (edge - offset[0]))
+    bands = {}
+    for band, clock in FRONTEND_BANDS:
+        bit = 1000.0 / (2 * clock)
+        eye = bit - FRONTEND_JITTER - figures["setup"] - figures["hold"]
+        lock = (edge - eye / 2, reach - edge + eye / 2)
+
+        # Find the worst sample point over the offsets, in 1 ps steps
+        margin = None
+        for index in range(int(round((offset[1] - offset[0]) * 1000)) + 1):
+            centre = offset[0] + index / 1000.0
+            low, high = max(0.0, centre - eye / 2), min(reach, centre + eye / 2)
+            middle = (low + high) / 2
+            distance = min(middle - (centre - eye / 2), centre + eye / 2 - middle) - step
+            margin = distance if margin is None else min(margin, distance)
+
+        # Check a front end that changes its data on its clock edges
+        edge_aligned = all(lock[0] <= offset[0] + shift and offset[1] + shift <= lock[1]
+                           for shift in (-bit / 2, bit / 2))
+
+        bands[band] = {"clock": clock, "bit": bit, "eye": eye, "lock": lock,
+                       "offset_spare": min(offset[0] - lock[0], lock[1] - offset[1]),
+                       "margin": margin, "eye_spare": eye - smallest, "edge_aligned": edge_aligned}
+    return {"reach": reach, "edge": edge, "offset": offset, "smallest": smallest, "bands": bands}
+
+
+def frontend_problems(figures, budget):
+    problems = []
+    if figures["tap_count"] != figures["settings"]:
+        problems.append(f"the receiver sweeps {figures['tap_count']} taps, and DELAYF has "
+                        f"{figures['settings']} settings")
+    for band, result in budget["bands"].items():
+        if result["offset_spare"] < 0 or result["margin"] < 0 or result["eye_spare"] < 0:
+            problems.append(f"front-end budget of {band} not met: offset to spare "
+                            f"{result['offset_spare']:.3f} ns, sample point margin "
+                            f"{result['margin']:.3f} ns, eye to spare {result['eye_spare']:.3f} ns")
+    return problems
+
+
+FRONTEND_PARAGRAPHS = (
+    "Each front end sends two bits on each of its four pairs in every cycle of its forwarded "
+    "clock, so a bit lasts {bit_l1} ns on L1 (144 Mb/s a pair) and {bit_l2} ns on L2 "
+    "(112 Mb/s a pair). The forwarded clock enters on its PCLK pin and clocks an ``IDDRX1F`` "
+    "on every pair, and each pair passes a ``DELAYF`` on the way. The front end is assumed "
+    "to centre its clock edges in the data eye, as the front-end model of the testbenches "
+    "does.",
+
+    "While the training request is asserted, the receiver steps the four delays together "
+    "through all {taps} taps and checks {samples} training samples at every tap. For each "
+    "pair it keeps the widest run of taps at which every sample arrived intact, in either "
+    "framing, and sets the pair's tap to the middle of that run. If any pair has a run "
+    "shorter than {window} taps, the receiver asks for training again and the band stays "
+    "held.",
+
+    "The figures marked assumed come from no measurement or timing report of this design, "
+    "and you must confirm them against the front-end data sheet, the ECP5 data sheet for "
+    "speed grade 8 and the board layout. The number of taps is the width of the "
+    "``DEL_VALUE`` field in the Trellis bit database, and the setup and hold are those of "
+    "the Trellis timing database for speed grade 8. nextpnr does not time this interface. "
+    "Its routed SDF (run E, seed 1) gives the I/O logic 0.100 ns of setup, no hold and no "
+    "clock insertion delay.",
+
+    "{figures}",
+
+    "Only the jitter and the register's setup and hold close the eye, so the eye at the "
+    "``IDDRX1F`` is the bit time less {closed} ns. The skews and the two path delays only "
+    "move the eye along the taps. The delay that would put the sample point in the middle "
+    "of the eye is called the offset here. It is the clock path less the data path, plus "
+    "or minus both skews, and with the figures above it lies between {offset_low} and "
+    "{offset_high} ns.",
+
+    "The taps reach only {reach} ns, less than half a bit. Only one eye in each forwarded "
+    "cycle can pass training, because the eyes of the neighbouring bits hold the bits of "
+    "the other clock edge, and the training sample then fails on every pair. Training "
+    "therefore locks only while the right eye covers {window} taps, which holds for offsets "
+    "from {edge} ns less half the eye to {reach_edge} ns plus half the eye. The chosen tap "
+    "lies in the middle of the part of the eye that the taps reach. At the worst assumed "
+    "offset it keeps the margin below from the nearer edge of the eye, one tap of rounding "
+    "included. That margin must cover the drift of the clock tree and of the delays after "
+    "training, and any jitter that the {samples} samples at a tap did not show.",
+
+    "{results}",
+
+    "An eye of {window} taps ({window_ns} ns) locks wherever it lies inside the taps, and an "
+    "eye narrower than {window_less} taps ({window_less_ns} ns) never locks. The smallest eye "
+    "at which training must still lock at every assumed offset is set by the largest "
+    "offset, {offset_high} ns. The eye must then reach back past tap {last_start} at "
+    "{reach_edge} ns, which needs {smallest} ns in both bands. If the ECP5 data sheet gives "
+    "another tap step, change ``FRONTEND_TAP_STEP`` in ``scripts/pinplan.py`` and the "
+    "``DELAYF`` model of the testbenches with it, because the reach, the window and every "
+    "result follow from the step.",
+
+    "A front end that changes its data on its clock edges instead would move the offset by "
+    "half a bit, {half_l1} ns on L1 and {half_l2} ns on L2. {edge_aligned}",
+
+    "The receiver measures each pair's eye in taps during training, but it reports only the "
+    "tap of pair 0 (LINK_Lx [30:24], Capraia-acq interfaces, Links). That tap lies in the "
+    "middle of the part of the eye that the taps reach, so a value near {first_tap} or "
+    "{last_tap}, the ends that a run of {window} taps allows, means that the eye has almost "
+    "left the taps. No figure of the tables above is measured on its own. The margin field "
+    "of LINK_Lx ([11:4]) is the margin of the epoch capture against the 10 MHz reference, "
+    "and it belongs to no figure of this budget. An eye too narrow to train shows as a "
+    "training request that stays asserted (LINK_Lx [2] set and [0] clear).",
+
+    "The receiver tests ``tb_receiver_eye_l1`` and ``tb_receiver_eye_l2`` of "
+    "``tb/proto/run_tests.sh`` train at both limits. Their front-end model keeps every bit "
+    "stable for a set time, which stands for the eye at the ``IDDRX1F``, and its pair skew "
+    "stands for the offset. With every eye inside the taps, an eye of {window_ns} ns must "
+    "lock and one of {narrow_ns} ns must not. At an offset of {offset_high} ns, an eye of "
+    "{wider_ns} ns must lock and one of {narrower_ns} ns must not.",
+)
+
+
+def frontend_text(figures, budget):
+    step = FRONTEND_TAP_STEP
+    window = figures["min_window"]
+    bands = budget["bands"]
+    bit = {band: f"{result['bit']:.3f} ns" for band, result in bands.items()}
+
+    rows = [("Item", "Minimum", "Maximum", "Source")]
+    for band, result in bands.items():
+        rows.append((f"Bit time, {band} ({result['clock']:.0f} MHz forwarded clock)",
+                     bit[band], bit[band], "specification"))
+    rows += [
+        ("Front-end skew, data against clock", f"{-FRONTEND_SKEW:.2f} ns", f"{FRONTEND_SKEW:.2f} ns",
+         "assumed"),
+        ("Front-end jitter, data against clock, peak to peak", "..", f"{FRONTEND_JITTER:.2f} ns",
+         "assumed"),
+        ("Board skew, each pair against its clock", f"{-FRONTEND_BOARD_SKEW:.2f} ns",
+         f"{FRONTEND_BOARD_SKEW:.2f} ns", "assumed"),
+        ("Forwarded clock, pin to ``IDDRX1F``", f"{FRONTEND_CLOCK_PATH[0]:.2f} ns",
+         f"{FRONTEND_CLOCK_PATH[1]:.2f} ns", "assumed"),
+        ("Data, pin to ``IDDRX1F`` at tap 0", f"{FRONTEND_DATA_PATH[0]:.2f} ns",
+         f"{FRONTEND_DATA_PATH[1]:.2f} ns", "assumed"),
+        ("``DELAYF`` step", f"{step * 1000:.0f} ps", f"{step * 1000:.0f} ps", "assumed"),
+        ("``DELAYF`` tap", "0", str(figures["settings"] - 1), "Trellis"),
+        ("``IDDRX1F`` setup before its clock", "..", f"{figures['setup']:.3f} ns", "Trellis, speed 8"),
+        ("``IDDRX1F`` hold after its clock", "..", f"{figures['hold']:.3f} ns", "Trellis, speed 8"),
+        ("Run of taps that training accepts", f"{window} taps", "..", "receiver"),
+    ]
+
+    def both(key):
+        return tuple(f"{bands[band][key]:.3f} ns" for band in bands)
+
+    offset = f"{budget['offset'][0]:.3f} to {budget['offset'][1]:.3f} ns"
+    results = [
+        ("Result",) + tuple(bands),
+        ("Eye at the ``IDDRX1F``",) + both("eye"),
+        ("Offset from the assumed figures",) + (offset,) * len(bands),
+        ("Offset at which training locks",)
+        + tuple(f"{bands[band]['lock'][0]:.3f} to {bands[band]['lock'][1]:.3f} ns" for band in bands),
+        ("Offset to spare",) + both("offset_spare"),
+        ("Sample point to the nearer edge of the eye",) + both("margin"),
+        ("Smallest eye that locks at every assumed offset",)
+        + (f"{budget['smallest']:.3f} ns",) * len(bands),
+        ("Eye to spare",) + both("eye_spare"),
+    ]
+
+    unsure = [band for band in bands if not bands[band]["edge_aligned"]]
+    if not unsure:
+        edge_aligned = "Training would still be sure to lock in both bands."
+    else:
+        edge_aligned = (f"Training would then no longer be sure to lock on {' or '.join(unsure)}, "
+                        f"and this budget would have to be worked again.")
+
+    values = dict(
+        bit_l1=f"{bands['L1']['bit']:.3f}", bit_l2=f"{bands['L2']['bit']:.3f}",
+        half_l1=f"{bands['L1']['bit'] / 2:.3f}", half_l2=f"{bands['L2']['bit'] / 2:.3f}",
+        edge_aligned=edge_aligned,
+        taps=figures["tap_count"], samples=figures["check_samples"], window=window,
+        closed=f"{FRONTEND_JITTER + figures['setup'] + figures['hold']:.3f}",
+        offset_low=f"{budget['offset'][0]:.3f}", offset_high=f"{budget['offset'][1]:.3f}",
+        reach=f"{budget['reach']:.3f}", edge=f"{budget['edge']:.3f}",
+        reach_edge=f"{budget['reach'] - budget['edge']:.3f}",
+        window_ns=f"{window * step:.3f}", window_less=window - 1,
+        window_less_ns=f"{(window - 1) * step:.3f}", last_start=figures["tap_count"] - window,
+        smallest=f"{budget['smallest']:.3f}", first_tap=window // 2,
+        last_tap=figures["tap_count"] - window + window // 2,
+        narrow_ns=f"{(window - 2) * step:.3f}", wider_ns=f"{budget['smallest'] + step:.3f}",
+        narrower_ns=f"{budget['smallest'] - step:.3f}")
+
+    parts = ["Front-end LVDS input budget", "---------------------------", ""]
+    for paragraph in FRONTEND_PARAGRAPHS:
+        if paragraph == "{figures}":
+            parts.append(table(rows))
+        elif paragraph == "{results}":
+            parts.append(table(results))
+        else:
+            parts.append(textwrap.fill(paragraph.format(**values), width=76))
+        parts.append("")
+    return "\n".join(parts)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Place the pins of capraia_top and write constraints/capraia.lpf "
@@ -516,10 +739,15 @@ def main():
     device = Device(arguments.database)
     interfaces = plan(device)
     lpf_text = write_lpf(device, interfaces)
-    doc_text = write_doc(interfaces, device)
+    frontend = frontend_figures(arguments.database)
+    frontend_result = frontend_budget(frontend)
+    doc_text = write_doc(interfaces, device, frontend_text(frontend, frontend_result))
     print(f"pinplan: {sum(len(rows) for _, _, rows in interfaces)} ports placed")
+    for band, result in frontend_result["bands"].items():
+        print(f"pinplan: {band} front end, eye {result['eye']:.3f} ns, offset to spare "
+              f"{result['offset_spare']:.3f} ns, sample point margin {result['margin']:.3f} ns")
 
-    problems = check_ports(lpf_text, top_ports(TOP))
+    problems = check_ports(lpf_text, top_ports(TOP)) + frontend_problems(frontend, frontend_result)
     if arguments.check:
         for path, text in ((LPF, lpf_text), (DOC, doc_text)):
             if not os.path.exists(path):

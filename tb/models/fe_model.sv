@@ -12,6 +12,9 @@ module fe_model #(
   parameter int    SAMPLE_COUNT = 1,
   parameter int    PAIR_SKEW_PS [4] = '{0, 0, 0, 0},
   parameter int    UNSTABLE_PS = 300,
+  // Above zero, every bit is stable for exactly EYE_PS and random for the rest of it,
+  // in place of UNSTABLE_PS
+  parameter int    EYE_PS = 0,
   parameter int    SEED = 1
 ) (
   input  logic       clk_ref,
@@ -44,6 +47,11 @@ module fe_model #(
   int          drops_done;
   logic [15:0] current_word;
   longint      cycle_number;
+
+  // Eye and extra pair skew, which a testbench may change at run time. A
+  // change takes effect with the next group, so no bit is cut short.
+  int          eye_ps = EYE_PS;
+  int          skew_adjust_ps [4] = '{0, 0, 0, 0};
 
   initial begin
     if (SAMPLE_FILE != "")
@@ -83,16 +91,24 @@ module fe_model #(
     endcase
   endfunction
 
+  // Random part of every bit, in ns
+  function automatic real unstable_ns();
+    if (eye_ps <= 0)
+      return UNSTABLE_PS / 1000.0;
+    if (eye_ps / 1000.0 >= PERIOD / 2.0)
+      return 0.0;
+    return PERIOD / 2.0 - eye_ps / 1000.0;
+  endfunction
+
   // Run one pair's bits for a group, two per cycle, in time order
-  task automatic run_pair(realtime origin, logic [1:0] pair, real start, logic [2*FORWARDED_CYCLES-1:0] bits);
-    real skew;
+  task automatic run_pair(realtime origin, logic [1:0] pair, real start, logic [2*FORWARDED_CYCLES-1:0] bits,
+                          real skew, real unstable);
     real transition;
-    skew = PAIR_SKEW_PS[pair] / 1000.0;
     for (int index = 0; index < 2 * FORWARDED_CYCLES; index++) begin
       transition = start + index * PERIOD / 2.0 - PERIOD / 4.0 + skew;
-      #(transition - UNSTABLE_PS / 2000.0 - ($realtime - origin));
+      #(transition - unstable / 2.0 - ($realtime - origin));
       data_p[pair] = 1'($urandom);
-      #(UNSTABLE_PS / 1000.0);
+      #(unstable);
       data_p[pair] = bits[index];
     end
   endtask
@@ -126,9 +142,10 @@ module fe_model #(
     end
   endtask
 
-  task automatic launch_pair(realtime origin, logic [1:0] pair, real start, logic [2*FORWARDED_CYCLES-1:0] bits);
+  task automatic launch_pair(realtime origin, logic [1:0] pair, real start, logic [2*FORWARDED_CYCLES-1:0] bits,
+                             real skew, real unstable);
     fork
-      run_pair(origin, pair, start, bits);
+      run_pair(origin, pair, start, bits, skew, unstable);
     join_none
   endtask
 
@@ -174,7 +191,8 @@ module fe_model #(
       run_samples(origin, start, starts, words, trains, first_number);
     join_none
     for (int pair = 0; pair < 4; pair++)
-      launch_pair(origin, 2'(pair), start, bits[pair]);
+      launch_pair(origin, 2'(pair), start, bits[pair], (PAIR_SKEW_PS[pair] + skew_adjust_ps[pair]) / 1000.0,
+                  unstable_ns());
   endtask
 
   // Count reference edges and schedule the next group one edge early. Forwarded cycle c of

@@ -68,7 +68,7 @@ for case in stale unplaced; do
   rm -rf "$copy"
   mkdir -p "$copy/rtl/proto"
   cp -r scripts constraints doc "$copy/"
-  cp rtl/proto/capraia_top.sv "$copy/rtl/proto/"
+  cp rtl/proto/capraia_top.sv rtl/proto/capraia_receiver.sv "$copy/rtl/proto/"
   if [ $case = stale ]; then
     sed -i '0,/SITE "C28"/s//SITE "D28"/' "$copy/constraints/capraia.lpf"
   else

@@ -17,7 +17,7 @@ fi
 
 common=($proto/lint.vlt $proto/trace/lint.vlt tb/proto/lint.vlt rtl/engine/capraia_pkg.sv
         rtl/wrap/fpga/capraia_reset_sync.sv rtl/wrap/fpga/capraia_sync2.sv
-        rtl/wrap/fpga/capraia_clock_divider.sv tb/models/ecp5_models.sv)
+        rtl/wrap/fpga/capraia_clock_divider.sv tb/models/ecp5_models.sv tb/models/ecp5_io_models.sv)
 
 declare -A sources
 sources[tb_speed_bridge]="$proto/capraia_speed_bridge.sv"
@@ -25,6 +25,8 @@ sources[tb_epoch_counter]="$proto/capraia_epoch_counter.sv $proto/capraia_pll_en
 sources[tb_host_bridge]="$proto/capraia_usb_io.sv $proto/capraia_host_bridge.sv tb/proto/stubs/capraia_engine.sv tb/models/ft232h_model.sv"
 sources[tb_receiver_l1]="$proto/capraia_epoch_counter.sv $proto/capraia_pll_engine.sv $proto/capraia_receiver.sv $proto/capraia_speed_bridge.sv tb/models/fe_model.sv"
 sources[tb_receiver_l2]="${sources[tb_receiver_l1]}"
+sources[tb_receiver_eye_l1]="${sources[tb_receiver_l1]}"
+sources[tb_receiver_eye_l2]="${sources[tb_receiver_l1]}"
 top_files=$(python3 flow/sources.py --tool verilator rtl/proto/files.f | tr ' ' '\n' | grep -v -e capraia_pkg.sv -e wrap/ \
             | sed "s|^rtl/proto|$proto|" | tr '\n' ' ')
 sources[tb_top_smoke]="$top_files tb/proto/stubs/capraia_engine.sv tb/models/fe_model.sv tb/models/ft232h_model.sv tb/models/sdram_model.sv"
@@ -35,13 +37,18 @@ top[tb_epoch_counter]=tb_epoch_counter
 top[tb_host_bridge]=tb_host_bridge
 top[tb_receiver_l1]=tb_receiver
 top[tb_receiver_l2]=tb_receiver
+top[tb_receiver_eye_l1]=tb_receiver
+top[tb_receiver_eye_l2]=tb_receiver
 top[tb_top_smoke]=tb_top_smoke
 parameters[tb_receiver_l1]="-GBAND=0"
 parameters[tb_receiver_l2]="-GBAND=1"
+parameters[tb_receiver_eye_l1]="-GBAND=0 -GEYE_TESTS=1"
+parameters[tb_receiver_eye_l2]="-GBAND=1 -GEYE_TESTS=1"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(tb_speed_bridge tb_epoch_counter tb_host_bridge tb_receiver_l1 tb_receiver_l2 tb_top_smoke)
+  tests=(tb_speed_bridge tb_epoch_counter tb_host_bridge tb_receiver_l1 tb_receiver_l2 tb_receiver_eye_l1 tb_receiver_eye_l2
+         tb_top_smoke)
 fi
 
 failed=()

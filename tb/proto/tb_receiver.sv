@@ -1,7 +1,9 @@
 // Receiver and speed bridge testbench
 
 module tb_receiver #(
-  parameter int BAND = 0
+  parameter int BAND = 0,
+  // Run the eye limits of the front-end LVDS input budget instead of the link tests
+  parameter int EYE_TESTS = 0
 );
 
   timeunit 1ns;
@@ -364,10 +366,14 @@ module tb_receiver #(
     int centre;
     int tap;
     real half;
+    real unstable;
+    real skew;
     half = PERIOD / 4.0;
+    unstable = u_fe.eye_ps > 0 ? PERIOD / 2.0 - u_fe.eye_ps / 1000.0 : UNSTABLE_PS / 1000.0;
     for (int pair = 0; pair < 4; pair++) begin
-      low = int'($ceil((-half - SKEW_PS[pair] / 1000.0 + UNSTABLE_PS / 2000.0) / 0.025));
-      high = int'($floor((half - SKEW_PS[pair] / 1000.0 - UNSTABLE_PS / 2000.0) / 0.025));
+      skew = (SKEW_PS[pair] + u_fe.skew_adjust_ps[pair]) / 1000.0;
+      low = int'($ceil((-half - skew + unstable / 2.0) / 0.025));
+      high = int'($floor((half - skew - unstable / 2.0) / 0.025));
       if (low < 0)
         low = 0;
       if (high > 127)
@@ -428,12 +434,8 @@ module tb_receiver #(
     return 0.0;
   endfunction
 
-  initial begin
-    $timeformat(-9, 1, " ns", 12);
-    phase_ns = 3.3;
-    #1 fe_async_reset_n = 1'b0;
-    engine_async_reset_n = 1'b0;
-    $display("tb_receiver: start, band L%0d, %0d forwarded cycles per group", BAND + 1, GROUP);
+  // Resets, slips, clock stops and epoch phases
+  task automatic run_link_tests();
     #(1us);
     fe_async_reset_n = 1'b1;
     engine_async_reset_n = 1'b1;
@@ -626,6 +628,120 @@ module tb_receiver #(
       restart_checks();
       wait_trained("training after the lengthened epoch");
       check_marks(1, "after the lengthened epoch");
+    end
+  endtask
+
+  // Eye limits of the front-end LVDS input budget. The model's stable part
+  // of a bit stands for the eye at the IDDRX1F, and its pair skew for the
+  // whole clock-to-data offset, so an eye centred at c ns needs a skew of -c.
+  localparam int TAP_PS = 25;
+  localparam int WINDOW_TAPS = 8;
+  localparam int OFFSET_LIMIT_PS = 4300;
+  localparam int OFFSET_EYE_PS = 2600;
+
+  task automatic set_eye(int eye_ps, int centre_ps [4]);
+    u_fe.eye_ps = eye_ps;
+    for (int pair = 0; pair < 4; pair++)
+      u_fe.skew_adjust_ps[pair] = -centre_ps[pair] - SKEW_PS[pair];
+    $display("%t  eye   %0d ps, centres %0d %0d %0d %0d ps", $realtime, eye_ps, centre_ps[0],
+             centre_ps[1], centre_ps[2], centre_ps[3]);
+  endtask
+
+  // Retrain and expect the link to stay down, with the receiver sweeping
+  task automatic expect_no_lock(string what);
+    int      sweeps;
+    int      waited;
+    logic    loading;
+    logic    trained_once;
+    realtime stop_time;
+    #(2us);
+    pulse_retrain();
+    waited = 0;
+    while (link_trained && waited < 2000) begin
+      @(posedge clk_engine);
+      waited++;
+    end
+    // The model starts the training sample with its next group
+    #(1us);
+    sweeps = 0;
+    loading = 1'b0;
+    trained_once = 1'b0;
+    stop_time = $realtime + 1ms;
+    while ($realtime < stop_time) begin
+      @(posedge clk_fe);
+      if (!u_receiver.delay_load_n && !loading)
+        sweeps++;
+      loading = !u_receiver.delay_load_n;
+      if (link_trained || !training_request || !fe_training)
+        trained_once = 1'b1;
+    end
+    if (trained_once)
+      fail($sformatf("%s: trained, tap of pair 0 %0d", what, tap_pair0));
+    else if (sweeps < 4)
+      fail($sformatf("%s: %0d sweeps in 1 ms", what, sweeps));
+    else
+      $display("%t  ok    %s: no lock in %0d sweeps, training request held", $realtime, what, sweeps);
+  endtask
+
+  // Check the marks only on a trained link, so that a failed lock ends the run
+  task automatic check_trained_marks(int count, string what);
+    if (link_trained)
+      check_marks(count, what);
+  endtask
+
+  task automatic run_eye_tests();
+    int spread [4];
+    int at_limit [4];
+    spread = '{508, 1268, 2005, 2765};
+    at_limit = '{OFFSET_LIMIT_PS, OFFSET_LIMIT_PS, OFFSET_LIMIT_PS, OFFSET_LIMIT_PS};
+
+    // Train on an eye of exactly the window, each pair inside the taps
+    set_eye(WINDOW_TAPS * TAP_PS, spread);
+    #(1us);
+    fe_async_reset_n = 1'b1;
+    engine_async_reset_n = 1'b1;
+    wait_trained("eye of 8 taps");
+    band_running = 1'b1;
+    check_trained_marks(2, "eye of 8 taps");
+
+    // Narrow it below 7 taps, which no alignment can pass
+    set_eye((WINDOW_TAPS - 2) * TAP_PS, spread);
+    expect_no_lock("eye of 6 taps");
+
+    // Put every eye at the largest offset of the budget. Half a tap of eye
+    // on either side of the smallest eye decides tap 120.
+    set_eye(OFFSET_EYE_PS + TAP_PS, at_limit);
+    #(2us);
+    pulse_retrain();
+    #(1us);
+    wait_trained("smallest eye at the largest offset");
+    check_trained_marks(1, "smallest eye at the largest offset");
+
+    set_eye(OFFSET_EYE_PS - TAP_PS, at_limit);
+    expect_no_lock("narrower eye at the largest offset");
+
+    // Back to the model's own eye
+    u_fe.eye_ps = 0;
+    for (int pair = 0; pair < 4; pair++)
+      u_fe.skew_adjust_ps[pair] = 0;
+    #(2us);
+    pulse_retrain();
+    #(1us);
+    wait_trained("model's own eye");
+    check_trained_marks(1, "model's own eye");
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    phase_ns = 3.3;
+    #1 fe_async_reset_n = 1'b0;
+    engine_async_reset_n = 1'b0;
+    $display("tb_receiver: start, band L%0d, %0d forwarded cycles per group", BAND + 1, GROUP);
+    if (EYE_TESTS != 0) begin
+      $display("tb_receiver: eye limits of the front-end input budget");
+      run_eye_tests();
+    end else begin
+      run_link_tests();
     end
 
     if (overflows != 0)
