@@ -119,7 +119,7 @@ try:
         sites = list(csv.DictReader(line for line in handle if not line.startswith("#")))
 except OSError as error:
     fail(f"cannot read {site_path}: {error}")
-bels = {str(bel) for bel in ctx.getBels()}
+bels = {str(bel) for bel in each(ctx.getBels())}
 for row in sites:
     name, bel = row.get("cell", ""), row.get("bel", "")
     if name not in cells:
