@@ -371,11 +371,10 @@ of most of its cells.
 
 Carrying the correlator's ``product_valid`` (3,891 inputs) and each band's
 clock enable (about 2,400 inputs each) on global clock lines through DCCAs
-was tried on two seeds and made the design unroutable. router1 found no
-route at all for one arc of an ordinary net on both seeds. The likely cause
-is that nextpnr routes global nets first, in a step of its own that the
-router does not rip up, and their last hops from the global line to each
-CE input use local wires. These nets stay on general routing.
+was tried on two seeds and made the design unroutable. On both seeds
+router1 found no route at all for arc 30 of a net in the logic of a band's
+clock enable, and the cause was not found. These nets stay on general
+routing.
 """
 
 
