@@ -187,9 +187,14 @@ module capraia_top_tb #(
   wire  [31:0] sdram_dq;
   logic [3:0]  sdram_dqm;
 
+  // The synthesized netlist has no parameters and keeps the default trace size
+`ifdef CAPRAIA_NETLIST
+  capraia_top dut (
+`else
   capraia_top #(
     .TRACE_ROWS (TRACE_ROWS)
   ) dut (
+`endif
     .clk_ref_pin            (clk_ref),
     .reset_button_n         (reset_button_n),
     .fe_l1_clock            (fe_l1_clock),
@@ -238,7 +243,9 @@ module capraia_top_tb #(
   `include "top_scenario.svh"
   `include "top_stimulus.svh"
   `include "top_tests.svh"
+`ifndef CAPRAIA_NETLIST
   `include "top_trace.svh"
+`endif
 
   // Run watchdog
   initial begin
@@ -275,6 +282,13 @@ module capraia_top_tb #(
     after.directory = "";
     case (test_name)
       "short", "full": run_base(base, SEARCH_QUIET);
+      "netlist_smoke": begin
+        logic [31:0] link[2];
+        run_base(base, SEARCH_QUIET);
+        read_links(link);
+        check(link[0][0] && link[1][0], "both links trained",
+              $sformatf("LINK_L1 0x%08x, LINK_L2 0x%08x", link[0], link[1]));
+      end
       "busy":         run_base(base, SEARCH_BUSY_PROBE);
       "late":         test_late_capture(base);
       "settings":     test_settings(base, after);
@@ -285,8 +299,10 @@ module capraia_top_tb #(
       "lost_pulse":   test_lost_pulse(base, after);
       "drift":        test_drift(base);
       "first_access": test_first_access(base);
+`ifndef CAPRAIA_NETLIST
       "trace_record", "trace_long", "trace_triggers", "trace_clock_loss", "trace_overflow", "trace_meet",
-      "trace_resets": run_trace_test(base);
+      "trace_resets", "trace_dump_reset", "trace_full": run_trace_test(base);
+`endif
       "epoch_calibrate", "epoch_align", "epoch_unaligned", "epoch_phase", "protocol", "clip_count",
       "overflow_channel", "overflow_correlator": run_added_test(base);
       default:        abort_run($sformatf("unknown test %s", test_name));

@@ -6,6 +6,7 @@
   localparam logic [11:0] ADDRESS_TRACE_POST_LENGTH  = 12'h053;
   localparam logic [11:0] ADDRESS_TRACE_STOP_L1      = 12'h054;
   localparam logic [11:0] ADDRESS_TRACE_TRIGGER_L1   = 12'h056;
+  localparam logic [7:0]  DUMP_NOT_READY             = 8'h04;
   localparam logic [7:0]  DUMP_ABORTED               = 8'h07;
 
   localparam int TRACE_IDLE      = 0;
@@ -33,6 +34,34 @@
     return band == BAND_L1 ? "L1" : "L2";
   endfunction
 
+  // Front-end sample of an absolute number, as the model sends it. The model
+  // repeats its sample memory every FE_SAMPLE_WORDS samples, which only the
+  // long recordings reach.
+  int trace_offset [2] = '{0, 0};
+
+  function automatic logic [15:0] trace_sample(input int band, input longint index);
+    longint word = index - longint'(trace_offset[band]);
+    if (word < 0)
+      return 16'h0000;
+    word = word % longint'(FE_SAMPLE_WORDS);
+    return band == BAND_L1 ? fe_l1.samples[int'(word)] : fe_l2.samples[int'(word)];
+  endfunction
+
+  // +TRACE_BAD=name,name makes the named checks expect a wrong value, to show that they can fail
+  string trace_bad = "";
+
+  initial
+    void'($value$plusargs("TRACE_BAD=%s", trace_bad));
+
+  function automatic bit bad(input string name);
+    string list = {",", trace_bad, ","};
+    string item = {",", name, ","};
+    for (int at = 0; at + item.len() <= list.len(); at++)
+      if (list.substr(at, at + item.len() - 1) == item)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Follow the samples that the speed bridges deliver to the trace. Each
   // epoch mark gives the absolute number of its sample, 36,000 e or
   // 28,000 e, and later samples count on from it.
@@ -44,6 +73,22 @@
   int         source_cycles [5] = '{default: -1};
   logic [4:0] source_previous = '0;
 
+  // A clock loss while the trace records. The samples that a band delivers
+  // after it are numbered at its next epoch mark.
+  int     losses [2] = '{0, 0};
+  longint lost_last [2] = '{-1, -1};
+  longint resumed_first [2] = '{-1, -1};
+  longint resumed_count [2] = '{0, 0};
+  bit     loss_open [2] = '{1'b0, 1'b0};
+
+  function automatic void clear_losses();
+    losses = '{0, 0};
+    lost_last = '{-1, -1};
+    resumed_first = '{-1, -1};
+    resumed_count = '{0, 0};
+    loss_open = '{1'b0, 1'b0};
+  endfunction
+
   always @(posedge dut.clk_engine) begin
     logic [4:0] level;
     logic [4:0] rise;
@@ -53,6 +98,17 @@
              dut.u_trace.clock_lost[0] === 1'b1, dut.u_trace.capture_start === 1'b1, 1'b0};
     rise = level & ~source_previous;
     source_previous = level;
+
+    // Note each clock loss of a recording trace
+    for (int band = 0; band < 2; band++)
+      if (rise[SOURCE_L1_LOST + band] && (dut.u_trace.state === 3'(TRACE_RECORDING)
+                                          || dut.u_trace.state === 3'(TRACE_TRIGGERED))) begin
+        losses[band]++;
+        lost_last[band] = tap_last[band];
+        resumed_first[band] = -1;
+        resumed_count[band] = 0;
+        loss_open[band] = 1'b1;
+      end
     rise[SOURCE_HOST] = dut.u_trace.register_select === 1'b1 && dut.u_trace.register_write === 1'b1
                         && dut.u_trace.register_address == 4'd0 && dut.u_trace.register_write_data[1] === 1'b1;
     for (int source = 0; source < 5; source++) begin
@@ -67,10 +123,20 @@
     // Count the samples of this cycle
     for (int band = 0; band < 2; band++)
       if (dut.sample_valid[band] === 1'b1) begin
-        if (dut.sample_epoch[band] === 1'b1)
+        if (dut.sample_epoch[band] === 1'b1) begin
           tap_last[band] = longint'(dut.sample_epoch_number[band]) * EPOCH_SAMPLES[band];
-        else if (tap_last[band] >= 0)
-          tap_last[band]++;
+          if (loss_open[band])
+            resumed_first[band] = tap_last[band] - resumed_count[band];
+          loss_open[band] = 1'b0;
+        end else begin
+          if (tap_last[band] >= 0)
+            tap_last[band]++;
+          if (loss_open[band] && resumed_count[band] == 0)
+            note($sformatf("%s delivers again after its clock loss, clock_lost %0d", band_name(band),
+                           dut.u_trace.clock_lost[band]));
+          if (loss_open[band])
+            resumed_count[band]++;
+        end
       end
 
     // Close each window three cycles after its source
@@ -174,6 +240,7 @@
 
   // Start a recording with a trigger mask and a post-trigger length
   task automatic trace_start(input logic [3:0] mask, input int post_words);
+    clear_losses();
     trace_write(ADDRESS_TRACE_TRIGGER_MASK, 32'(mask));
     trace_write(ADDRESS_TRACE_POST_LENGTH, 32'(post_words));
     trace_write(ADDRESS_TRACE_CONTROL, 32'h1);
@@ -294,15 +361,19 @@
     end
   endtask
 
-  // What a band's stream must show
+  // What a band's stream must show. gaps counts the gaps that no header
+  // marks. An open end is a window that ends at an epoch header instead of
+  // the stop header.
   typedef struct {
     longint span;
     bit     whole;
     int     gaps;
+    int     gap_headers;
     bit     triggered;
     trace_source_t source;
     longint post_words;
     bit     quiet_stop;
+    bit     open_end;
   } expect_t;
 
   typedef struct {
@@ -318,7 +389,21 @@
     longint resumed_at;
     longint resumed_mark;
     int     triggers;
+    int     gap_headers;
+    longint gap_before;
+    longint gap_after;
+    longint gap_mark;
+    int     gap_epoch;
+    bit     gap_pad;
+    longint gap_count;
+    longint gap_previous_first;
   } stream_t;
+
+  localparam stream_t STREAM_EMPTY = '{mismatches: 0, samples: 0, epoch_headers: 0, gaps: 0, first_sample: -1,
+                                       last_sample: -1, trigger_offset: -1, after_trigger: 0,
+                                       first_after_trigger: -1, resumed_at: -1, resumed_mark: -1, triggers: 0,
+                                       gap_headers: 0, gap_before: -1, gap_after: -1, gap_mark: -1, gap_epoch: -1,
+                                       gap_pad: 1'b0, gap_count: -1, gap_previous_first: -1};
 
   typedef struct {
     int     kind;
@@ -330,6 +415,7 @@
     bit     complete;
   } segment_t;
 
+  localparam int KIND_GAP     = 0;
   localparam int KIND_EPOCH   = 1;
   localparam int KIND_TRIGGER = 2;
   localparam int KIND_STOP    = 3;
@@ -343,7 +429,7 @@
     for (longint start = 0; start + length <= size; start++) begin
       bit same = 1'b1;
       for (longint k = 0; k < length && same; k++)
-        same = samples[first + k] == sample_at(band, start + k);
+        same = samples[first + k] == trace_sample(band, start + k);
       if (same) begin
         if (match_count == 0)
           found = start;
@@ -354,7 +440,7 @@
   endfunction
 
   // Walk the header chain back from the stop pointer and unpack the samples, oldest first
-  task automatic unpack_stream(input int band, ref logic [31:0] tail[$], input bit whole,
+  task automatic unpack_stream(input int band, ref logic [31:0] tail[$], input bit whole, input bit open_end,
                                ref segment_t segments[$], ref logic [15:0] samples[$], ref int header_at[$],
                                output bit chain_ok, ref stream_t result);
     string  name = band_name(band);
@@ -362,6 +448,9 @@
     bit     pads_ok = 1'b1;
     int     triggers = 0;
     string  detail = "";
+    string  newest = "stop header";
+    if (open_end)
+      newest = "last epoch header";
     chain_ok = 1'b1;
     segments.delete();
     samples.delete();
@@ -370,7 +459,7 @@
       segment_t    segment;
       logic [31:0] word_a = tail[position - 2];
       logic [31:0] word_b = tail[position - 1];
-      if (word_a[31:28] != 4'hE || word_a[24] != 1'(band) || word_b[31:16] != 16'h0 || word_a[27:26] == 2'd0) begin
+      if (word_a[31:28] != 4'hE || word_a[24] != 1'(band) || word_b[31:16] != 16'h0) begin
         chain_ok = 1'b0;
         detail = $sformatf("no header at tail offset %0d (%08x %08x)", position - 2, word_a, word_b);
         break;
@@ -389,11 +478,12 @@
       chain_ok = 1'b0;
       detail = $sformatf("the oldest header does not reach the ring start (%0d words left)", position);
     end
-    if (chain_ok && (segments.size() == 0 || segments[segments.size() - 1].kind != KIND_STOP)) begin
+    if (chain_ok && (segments.size() == 0
+                     || segments[segments.size() - 1].kind != (open_end ? KIND_EPOCH : KIND_STOP))) begin
       chain_ok = 1'b0;
-      detail = "the newest header is not a stop header";
+      detail = {"the newest header is not ", newest};
     end
-    check(chain_ok, $sformatf("%s header chain from the stop pointer", name), detail);
+    check(chain_ok, $sformatf("%s header chain from the %s", name, newest), detail);
     if (!chain_ok)
       return;
 
@@ -434,20 +524,21 @@
     bit          epochs_ok = 1'b1;
     int          triggers;
 
-    result = '{mismatches: 0, samples: 0, epoch_headers: 0, gaps: 0, first_sample: -1, last_sample: -1,
-               trigger_offset: -1, after_trigger: 0, first_after_trigger: -1, resumed_at: -1, resumed_mark: -1,
-               triggers: 0};
-    unpack_stream(band, tail, expect_band.whole, segments, samples, header_at, chain_ok, result);
+    result = STREAM_EMPTY;
+    unpack_stream(band, tail, expect_band.whole, expect_band.open_end, segments, samples, header_at, chain_ok,
+                  result);
     if (!chain_ok)
       return;
     triggers = result.triggers;
 
-    // Number the samples run by run, a run lying between two epoch headers.
-    // A run counts on from the epoch header before it and back from the one
-    // after it. Where the two disagree, the samples that neither numbering
-    // explains are a gap, and the run must split into a part that counts on
-    // and a part that counts back. The run ahead of the first epoch header
-    // counts on from where its first samples lie in the front-end stream.
+    // Number the samples run by run, a run lying between two epoch or gap
+    // headers. A run counts on from the epoch header before it and back from
+    // the one after it. Where the two disagree, the samples that neither
+    // numbering explains are a gap that no header marks, and the run must
+    // split into a part that counts on and a part that counts back. A run
+    // after a gap header only counts back. The run ahead of the first epoch
+    // header counts on from where its first samples lie in the front-end
+    // stream, and so does a run between a gap header and the end.
     for (int k = 0; k < samples.size(); k++)
       absolute.push_back(-1);
     begin
@@ -460,26 +551,29 @@
           result.epoch_headers++;
           starts.push_back(header_at[index]);
           marks.push_back(longint'(segments[index].epoch) * EPOCH_SAMPLES[band]);
+        end else if (segments[index].kind == KIND_GAP) begin
+          starts.push_back(header_at[index]);
+          marks.push_back(-2);
         end
       starts.push_back(samples.size());
       for (int run = 0; run + 1 < starts.size(); run++) begin
         int     first = starts[run];
         int     last = starts[run + 1];
-        longint on = marks[run];
-        longint back = run + 1 < marks.size() ? marks[run + 1] - (last - first) : -1;
+        longint on = marks[run] >= 0 ? marks[run] : -1;
+        longint back = run + 1 < marks.size() && marks[run + 1] >= 0 ? marks[run + 1] - (last - first) : -1;
         int     on_end = first;
         int     back_start = last;
         if (first == last)
           continue;
-        if (on < 0 && back >= 0 && samples[first] == sample_at(band, back))
+        if (on < 0 && back >= 0 && samples[first] == trace_sample(band, back))
           on = back;
         if (on < 0)
           on = find_run(band, samples, first, last - first < 64 ? last - first : 64);
         if (on >= 0)
-          while (on_end < last && samples[on_end] == sample_at(band, on + (on_end - first)))
+          while (on_end < last && samples[on_end] == trace_sample(band, on + (on_end - first)))
             on_end++;
         if (back >= 0 && on_end < last)
-          while (back_start > on_end && samples[back_start - 1] == sample_at(band, back + (back_start - 1 - first)))
+          while (back_start > on_end && samples[back_start - 1] == trace_sample(band, back + (back_start - 1 - first)))
             back_start--;
         for (int k = first; k < last; k++)
           absolute[k] = k < on_end || back < 0 ? on + (k - first) : back + (k - first);
@@ -495,10 +589,10 @@
 
     // Compare every sample with the front end
     foreach (samples[k]) begin
-      if (absolute[k] < 0 || samples[k] !== sample_at(band, absolute[k])) begin
+      if (absolute[k] < 0 || samples[k] !== trace_sample(band, absolute[k])) begin
         if (result.mismatches < 3)
           note($sformatf("%s sample %0d of the dump is %04x, front-end sample %0d is %04x", name, k, samples[k],
-                         absolute[k], sample_at(band, absolute[k])));
+                         absolute[k], trace_sample(band, absolute[k])));
         result.mismatches++;
       end
     end
@@ -511,10 +605,34 @@
           $sformatf("%s %0d samples equal the front end's, samples %0d to %0d", name, samples.size(),
                     result.first_sample, result.last_sample),
           $sformatf("%0d differ", result.mismatches));
-    check(result.gaps == expect_band.gaps, $sformatf("%s stream has %0d gaps", name, expect_band.gaps),
-          $sformatf("%0d gaps", result.gaps));
+    check(result.gaps == expect_band.gaps, $sformatf("%s stream has %0d unmarked gaps", name, expect_band.gaps),
+          $sformatf("%0d unmarked gaps", result.gaps));
 
-    // Trigger and stop headers carry the epoch of the latest mark
+    // Gap headers, with the samples around the last one
+    foreach (segments[index])
+      if (segments[index].kind == KIND_GAP) begin
+        int at = header_at[index];
+        result.gap_headers++;
+        result.gap_before = at > 0 ? absolute[at - 1] : -1;
+        result.gap_after = at < samples.size() ? absolute[at] : -1;
+        result.gap_epoch = segments[index].epoch;
+        result.gap_pad = segments[index].pad;
+        result.gap_count = segments[index].complete && index > 0 ? segments[index].count : -1;
+        result.gap_previous_first = index > 0 && header_at[index - 1] < samples.size()
+                                    ? absolute[header_at[index - 1]] : -1;
+        result.gap_mark = -1;
+        for (int later = index + 1; later < segments.size() && result.gap_mark < 0; later++)
+          if (segments[later].kind == KIND_EPOCH)
+            result.gap_mark = longint'(segments[later].epoch) * EPOCH_SAMPLES[band];
+        note($sformatf("%s gap header between samples %0d and %0d, epoch %0d, pad %0d, %0d words after the header before",
+                       name, result.gap_before, result.gap_after, result.gap_epoch, result.gap_pad,
+                       segments[index].count));
+      end
+    check(result.gap_headers == expect_band.gap_headers,
+          $sformatf("%s stream has %0d gap headers", name, expect_band.gap_headers),
+          $sformatf("%0d gap headers", result.gap_headers));
+
+    // Trigger, stop and gap headers carry the epoch of the latest mark
     foreach (segments[index])
       if (segments[index].kind != KIND_EPOCH && header_at[index] > 0) begin
         longint latest = absolute[header_at[index] - 1] / EPOCH_SAMPLES[band];
@@ -524,7 +642,7 @@
                          segments[index].epoch, absolute[header_at[index] - 1]));
         end
       end
-    check(epochs_ok, $sformatf("%s trigger and stop headers carry the latest epoch", name), "see above");
+    check(epochs_ok, $sformatf("%s trigger, stop and gap headers carry the latest epoch", name), "see above");
 
     // Trigger header and the words after it
     if (expect_band.triggered) begin
@@ -590,8 +708,14 @@
 
   function automatic expect_t expect_tail(input longint span, input bit triggered, input trace_source_t source,
                                           input longint post_words);
-    return '{span: span, whole: 1'b0, gaps: 0, triggered: triggered, source: source, post_words: post_words,
-             quiet_stop: 1'b0};
+    return '{span: span, whole: 1'b0, gaps: 0, gap_headers: 0, triggered: triggered, source: source,
+             post_words: post_words, quiet_stop: 1'b0, open_end: 1'b0};
+  endfunction
+
+  function automatic expect_t expect_whole(input trace_source_t source, input longint post_words);
+    expect_t result = expect_tail(0, 1'b1, source, post_words);
+    result.whole = 1'b1;
+    return result;
   endfunction
 
   // Start-up for the trace tests
@@ -624,8 +748,7 @@
     logic [7:0]  first_status, second_status;
     logic [31:0] words[$];
     stream_t     result;
-    expect_t     whole = '{span: 0, whole: 1'b1, gaps: 0, triggered: 1'b1, source: SOURCE_HOST,
-                           post_words: 2000, quiet_stop: 1'b0};
+    expect_t     whole = expect_whole(SOURCE_HOST, 2000);
     realtime     ring_time = real'(TRACE_RING_WORDS[0]) / 18.0 * 1us;
     trace_start_up(base, '1);
     trace_start(4'b0000, 2000);
@@ -656,7 +779,8 @@
     WORK_DUMP_RESPONSE,
     WORK_CHECK_STREAM,
     WORK_CHECK_BAND,
-    WORK_CHECK_ORDER
+    WORK_CHECK_ORDER,
+    WORK_CHECK_WINDOW
   } work_t;
 
   work_t       work = WORK_NONE;
@@ -669,6 +793,8 @@
   logic [7:0]  work_second_status;
   int          work_gaps;
   int          work_disorder;
+  string       work_what;
+  int          work_mismatches;
 
   initial begin
     forever begin
@@ -677,6 +803,7 @@
         WORK_DUMP_RESPONSE: dump_response_body(work_length, work_first_status, work_second_status, work_words);
         WORK_CHECK_STREAM:  check_stream_body(work_band, work_words, work_expect, work_result);
         WORK_CHECK_BAND:    check_band_dump_body(work_band, work_expect, work_result);
+        WORK_CHECK_WINDOW:  check_window_body(work_band, work_words, work_what, work_mismatches);
         default:            check_order_body(work_band, work_words, work_gaps, work_disorder);
       endcase
       work = WORK_NONE;
@@ -713,6 +840,14 @@
     work_expect = expect_band;
     run_work(WORK_CHECK_BAND);
     result = work_result;
+  endtask
+
+  task automatic check_window(input int band, ref logic [31:0] words[$], input string what, output int mismatches);
+    work_band = band;
+    work_words = words;
+    work_what = what;
+    run_work(WORK_CHECK_WINDOW);
+    mismatches = work_mismatches;
   endtask
 
   task automatic check_order(input int band, ref logic [31:0] tail[$], output int gaps, output int disorder);
@@ -769,13 +904,16 @@
     stream_t     result;
     expect_t     expect_band;
     logic [31:0] status;
+    longint      before_loss;
     trace_start_up(base, '1);
 
-    // Stop the L2 clock in epoch 3, so that L2 restarts at epoch 4
+    // Stop the L2 clock early in epoch 3 for long enough that L2 delivers
+    // again late in the epoch and restarts at epoch 4. The small L2 ring then
+    // still holds the epoch 3 header ahead of the gap.
     note("L2 clock lost during a recording without its trigger");
     trace_start(4'b0000, POST_WORDS);
-    wait_until(3.5ms, "L2 clock stop");
-    stop_fe_clock(BAND_L2, 20us);
+    wait_until(3.05ms, "L2 clock stop");
+    stop_fe_clock(BAND_L2, 550us);
     #(20us);
     trace_status(status);
     check(int'(status[2:0]) == TRACE_RECORDING, "recording goes on after the L2 clock loss",
@@ -783,16 +921,44 @@
     wait_until(4.05ms, "host trigger after the L2 restart");
     trace_host_trigger();
     wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    check(losses[1] == 1 && lost_last[1] >= 0 && resumed_first[1] > lost_last[1],
+          $sformatf("L2 delivered sample %0d before the loss and sample %0d first after it", lost_last[1],
+                    resumed_first[1]),
+          $sformatf("%0d losses seen", losses[1]));
     expect_band = expect_tail(TRACE_RING_WORDS[1], 1'b1, SOURCE_HOST, POST_WORDS);
-    expect_band.gaps = 1;
+    expect_band.gap_headers = 1;
     check_band_dump(BAND_L2, expect_band, result);
-    check(result.resumed_mark == 4 * EPOCH_SAMPLES[1] && result.resumed_at > 0 && result.resumed_at <= result.resumed_mark,
-          "L2 samples after the gap count back from the epoch header of its restart at epoch 4",
-          $sformatf("resumed at sample %0d, numbered from sample %0d", result.resumed_at, result.resumed_mark));
-    note($sformatf("L2 stored %0d samples between its retraining and its restart", result.resumed_mark - result.resumed_at));
+
+    // The gap header sits between the last sample before the loss and the first after it
+    if (result.gap_headers == 1) begin
+      longint expected_after = resumed_first[1] + longint'(bad("gap_position"));
+      longint expected_epoch = lost_last[1] / EPOCH_SAMPLES[1] + longint'(bad("gap_epoch"));
+      before_loss = lost_last[1] + 1 - result.gap_previous_first;
+      check(result.gap_before == lost_last[1] && result.gap_after == expected_after,
+            $sformatf("L2 gap header between samples %0d and %0d", lost_last[1], expected_after),
+            $sformatf("between samples %0d and %0d", result.gap_before, result.gap_after));
+      check(longint'(result.gap_epoch) == expected_epoch,
+            $sformatf("L2 gap header carries epoch %0d of the latest mark", expected_epoch),
+            $sformatf("epoch %0d", result.gap_epoch));
+      check(result.gap_count >= 0 && result.gap_previous_first >= 0,
+            "L2 header ahead of the gap header held in the ring", "the gap header's count runs past the dump");
+      check(result.gap_pad == (before_loss[0] ^ bad("gap_pad")),
+            $sformatf("L2 gap header pad bit %0d after %0d samples since the header before", before_loss[0] ^ bad("gap_pad"),
+                      before_loss),
+            $sformatf("pad %0d", result.gap_pad));
+      check(result.gap_count == (before_loss + 1) / 2 + longint'(bad("gap_count")),
+            $sformatf("L2 gap header counts %0d words since the header before", (before_loss + 1) / 2
+                      + longint'(bad("gap_count"))),
+            $sformatf("%0d words", result.gap_count));
+      check(result.gap_mark == 4 * EPOCH_SAMPLES[1] && result.gap_after < result.gap_mark,
+            "L2 samples after the gap header count back from the epoch header of its restart at epoch 4",
+            $sformatf("next epoch header numbers sample %0d", result.gap_mark));
+      note($sformatf("L2 stored %0d samples between its retraining and its restart", result.gap_mark - result.gap_after));
+    end
     check_band_dump(BAND_L1, expect_tail(2000, 1'b1, SOURCE_HOST, POST_WORDS), result);
 
-    // Keep L1 quiet past the 65,536-cycle limit after its loss triggers the trace
+    // Keep L1 quiet past the 65,536-cycle limit after its loss triggers the
+    // trace. The recording stops before L1 delivers again, so no gap header.
     note("L1 clock loss as the trigger, L1 quiet for 1.3 ms");
     trace_start(4'b0010, POST_WORDS);
     #(100us);
@@ -800,6 +966,7 @@
     stop_fe_clock(BAND_L1, 1.3ms);
     wait_trace_state(TRACE_STOPPED, 1ms, "stop after the L1 clock loss");
     expect_status("L1 clock loss", TRACE_STOPPED, 5'b00100, -1, 2'b00);
+    check(losses[0] == 1, "L1 loss seen while recording", $sformatf("%0d losses", losses[0]));
     check_band_dump(BAND_L2, expect_tail(2000, 1'b1, SOURCE_L1_LOST, POST_WORDS), result);
     expect_band = expect_tail(2000, 1'b1, SOURCE_L1_LOST, POST_WORDS);
     expect_band.quiet_stop = 1'b1;
@@ -816,10 +983,8 @@
     longint      expected;
     gaps = 0;
     disorder = 0;
-    result = '{mismatches: 0, samples: 0, epoch_headers: 0, gaps: 0, first_sample: -1, last_sample: -1,
-               trigger_offset: -1, after_trigger: 0, first_after_trigger: -1, resumed_at: -1, resumed_mark: -1,
-               triggers: 0};
-    unpack_stream(band, tail, 1'b1, segments, samples, header_at, chain_ok, result);
+    result = STREAM_EMPTY;
+    unpack_stream(band, tail, 1'b1, 1'b0, segments, samples, header_at, chain_ok, result);
     if (!chain_ok || samples.size() < 64) begin
       disorder = 1;
       return;
@@ -830,7 +995,7 @@
       return;
     end
     for (longint k = 0; k < samples.size(); k++) begin
-      if (samples[k] != sample_at(band, expected)) begin
+      if (samples[k] != trace_sample(band, expected)) begin
         longint length = samples.size() - k < 64 ? samples.size() - k : 64;
         longint found = find_run(band, samples, k, length);
         if (found > expected) begin
@@ -945,8 +1110,7 @@
     logic [31:0] earlier[$];
     int          mismatches;
     stream_t     result;
-    expect_t     whole = '{span: 0, whole: 1'b1, gaps: 0, triggered: 1'b1, source: SOURCE_HOST,
-                           post_words: 1000, quiet_stop: 1'b0};
+    expect_t     whole = expect_whole(SOURCE_HOST, 1000);
     trace_start_up(base, '1);
     load_results(base.directory, expected);
     trace_write(REG_OVERFLOW, 32'hFFFF_FFFF);
@@ -1097,6 +1261,8 @@
     stream_t     result;
     logic [7:0]  bytes[$];
     logic [7:0]  first_status, second_status, value;
+    logic [7:0]  queued_first, queued_second;
+    bit          queued_done;
     logic [31:0] words[$];
     logic [31:0] second_words[$];
     logic [31:0] status, stop_before[2], stop_after[2];
@@ -1136,30 +1302,33 @@
       trace_read(ADDRESS_TRACE_STOP_L1 + 12'(band), stop_before[band]);
     end
 
-    // clk_sdram reset late in a dump, with the next dump waiting as it ends. The
-    // reset must stay shorter than the refresh slack, and the zeros of the
-    // cut dump take 1.3 us a word, so the reset comes 100 words before the end.
+    // clk_sdram reset late in a dump, with the next dump queued behind it. The
+    // reset must stay shorter than the refresh slack, so it comes 100 words
+    // before the end and ends once the queued dump has its answer.
     note("resetting clk_sdram alone in mid-dump, a second TRACE_DUMP queued");
     bytes.delete();
     dump_request(TRACE_RING_BASE[0], 2000, bytes);
     dump_request(TRACE_RING_BASE[1], 1000, bytes);
     send_dump_bytes(bytes);
     ready_in_reset = 0;
+    queued_done = 1'b0;
     fork
-      dump_response(2000, first_status, second_status, words);
+      begin
+        dump_response(2000, first_status, second_status, words);
+        dump_response(1000, queued_first, queued_second, second_words);
+        queued_done = 1'b1;
+      end
       begin
         wait (dump_words_received >= 1900);
         hold_sdram_reset(1'b1);
         limit = $realtime + 50us;
-        while (dut.dump_request_valid !== 1'b1 && $realtime < limit)
-          @(posedge dut.clk_usb);
-        repeat (60) begin
+        while (!queued_done && $realtime < limit) begin
           @(posedge dut.clk_usb);
           if (dut.dump_request_valid === 1'b1 && dut.dump_request_ready === 1'b1)
             ready_in_reset++;
         end
-        check(dut.dump_request_valid === 1'b1, "second TRACE_DUMP waits at the trace during the reset",
-              "no request at the trace within 50 us");
+        check(queued_done, "queued TRACE_DUMP answered while clk_sdram is still in reset",
+              "no answer within 50 us of the reset");
         hold_sdram_reset(1'b0);
       end
     join
@@ -1174,10 +1343,16 @@
           $sformatf("status %0d, then %0d, %0d words, %0d from the SDRAM", first_status, second_status, words.size(),
                     cut));
     note($sformatf("%0d of 2000 words came from the SDRAM before the reset", cut));
-    dump_response(1000, first_status, second_status, second_words);
+    check(queued_first == (bad("not_ready") ? 8'h05 : DUMP_NOT_READY) && queued_second == 8'hFF
+          && second_words.size() == 0,
+          "TRACE_DUMP queued behind the cut dump answers 5A 04 04 in the clk_sdram reset",
+          $sformatf("status %0d, then %0d, %0d words", queued_first, queued_second, second_words.size()));
+
+    // The next dump after the reset is complete
+    trace_dump(TRACE_RING_BASE[1], 1000, first_status, second_status, second_words);
     check(first_status == STATUS_OK && second_status == STATUS_OK
           && memory_mismatches(TRACE_RING_BASE[1], second_words) == 0,
-          "TRACE_DUMP waiting at the end of the clk_sdram reset is complete",
+          "TRACE_DUMP after the clk_sdram reset is complete",
           $sformatf("status %0d, then %0d", first_status, second_status));
     trace_status(status);
     for (int band = 0; band < 2; band++)
@@ -1210,6 +1385,242 @@
           $sformatf("0x%08x", status));
     for (int band = 0; band < 2; band++)
       check_band_dump(band, expect_tail(2000, 1'b1, SOURCE_HOST, POST_WORDS), result);
+  endtask
+
+  // TRACE_DUMP and clk_sdram reset: a dump that waits as the reset comes, a
+  // dump sent during the reset, and a dump right after it
+  task automatic test_trace_dump_reset(input case_t base);
+    logic [7:0]  bytes[$];
+    logic [7:0]  first_status, second_status;
+    logic [7:0]  answer[$];
+    logic [31:0] words[$];
+    logic [31:0] status, value, stop;
+    stream_t     result;
+    realtime     taken;
+    int          taken_before;
+    answer = '{HOST_RESPONSE_SYNC, HOST_TRACE_DUMP, bad("not_ready") ? 8'h05 : DUMP_NOT_READY};
+
+    // A dump during the SDRAM power-up wait waits for the set-up
+    start_up();
+    trace_status(status);
+    check(!status[16], "SDRAM not set up yet", $sformatf("TRACE_STATUS 0x%08x", status));
+    note("TRACE_DUMP during the SDRAM power-up wait, then clk_sdram reset while the bridge waits");
+    bytes.delete();
+    dump_request(TRACE_RING_BASE[0], 16, bytes);
+    send_dump_bytes(bytes);
+    expect_silence(20us, "TRACE_DUMP not answered before the SDRAM is set up");
+    hold_sdram_reset(1'b1);
+    expect_raw(answer, 2us, "TRACE_DUMP waiting as clk_sdram enters reset answers 5A 04 04 at once");
+    expect_silence(5us, "no word and no second status after NOT_READY");
+    trace_read(REG_ID, value);
+    check(value == ID_VALUE, "READ after NOT_READY served", $sformatf("ID 0x%08x", value));
+    hold_sdram_reset(1'b0);
+
+    // Start the bands and make a short recording to dump later
+    write_settings(base.directory);
+    wait_bands_running(3ms, "start-up");
+    check_restart(base);
+    wait_sdram_ready();
+    trace_start(4'b0000, 1000);
+    #(150us);
+    trace_host_trigger();
+    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    trace_read(ADDRESS_TRACE_STOP_L1, stop);
+
+    // The reset stays well under the refresh slack of the SDRAM
+    note("holding clk_sdram in reset, TRACE_DUMP sent during the reset");
+    hold_sdram_reset(1'b1);
+    #(1us);
+    bytes.delete();
+    dump_request(longint'(stop) - 2000, 2000, bytes);
+    taken_before = usb.bytes_to_device;
+    send_dump_bytes(bytes);
+    wait_bytes_taken(taken_before, bytes.size(), taken);
+    expect_raw(answer, 2us, "TRACE_DUMP during the clk_sdram reset answers 5A 04 04 at once");
+    note($sformatf("NOT_READY %0.3f us after the last request byte", ($realtime - taken) / 1us));
+    expect_silence(5us, "no word and no second status after NOT_READY");
+    trace_read(REG_ID, value);
+    check(value == ID_VALUE && dut.u_sdram_reset.reset_n === 1'b0, "READ during the clk_sdram reset served",
+          $sformatf("ID 0x%08x", value));
+    trace_status(status);
+    check(int'(status[2:0]) == TRACE_STOPPED, "stopped trace stays stopped in the clk_sdram reset",
+          $sformatf("TRACE_STATUS 0x%08x", status));
+
+    // A dump in the first cycle after the reset is served once the SDRAM is set up again
+    hold_sdram_reset(1'b0);
+    @(posedge dut.u_sdram_reset.reset_n);
+    note("TRACE_DUMP as the clk_sdram reset ends");
+    trace_dump(longint'(stop) - 2000, 2000, first_status, second_status, words);
+    check(first_status == STATUS_OK && second_status == STATUS_OK && words.size() == 2000,
+          "TRACE_DUMP after the clk_sdram reset served in full",
+          $sformatf("status %0d, then %0d, %0d words", first_status, second_status, words.size()));
+    check(memory_mismatches(longint'(stop) - 2000, words) == 0, "dump after the clk_sdram reset equals the SDRAM",
+          "words differ");
+    check_stream(BAND_L1, words, expect_tail(2000, 1'b1, SOURCE_HOST, 1000), result);
+    check_band_dump(BAND_L2, expect_tail(2000, 1'b1, SOURCE_HOST, 1000), result);
+  endtask
+
+  // Flip one bit of a stored word, for the runs that must fail
+  function automatic void plant_word(input longint address);
+    longint wrapped = address % TRACE_MEMORY_WORDS;
+    longint key = sdram.word_key(int'(wrapped[10:9]), int'(wrapped >> 11), int'(wrapped[8:0]));
+    sdram.memory[key] = memory_word(address) ^ 32'h1;
+    note($sformatf("planted a wrong word at 0x%06x", address));
+  endfunction
+
+  // Check a window that need not end at a header. The words up to its last
+  // epoch header are checked as a tail ending there, and the words after it
+  // count on from that header. A window without an epoch header is found in
+  // the front-end stream by its first samples.
+  task automatic check_window_body(input int band, ref logic [31:0] words[$], input string what,
+                                   output int mismatches);
+    string       name = band_name(band);
+    int          anchor = -1;
+    longint      mark = -1;
+    logic [31:0] head[$];
+    logic [15:0] samples[$];
+    expect_t     expect_band;
+    stream_t     result;
+
+    // Find the last epoch header by its form and the samples after it
+    for (int at = words.size() - 2; at >= 0 && anchor < 0; at--) begin
+      logic [31:0] word_a = words[at];
+      logic [31:0] word_b = words[at + 1];
+      bit          same = 1'b1;
+      if (word_a[31:28] != 4'hE || word_a[27:26] != 2'(KIND_EPOCH) || word_a[24] != 1'(band)
+          || word_b[31:16] != 16'h0)
+        continue;
+      mark = longint'(word_b[15:0]) * EPOCH_SAMPLES[band];
+      for (int k = 0; k < 4 && at + 2 + k < words.size(); k++)
+        same &= words[at + 2 + k] == {trace_sample(band, mark + 2 * k + 1), trace_sample(band, mark + 2 * k)};
+      if (at + 2 >= words.size() && at > 0)
+        same = word_a[25] ? words[at - 1] == {16'h0, trace_sample(band, mark - 1)}
+                          : words[at - 1] == {trace_sample(band, mark - 1), trace_sample(band, mark - 2)};
+      if (same)
+        anchor = at;
+    end
+
+    mismatches = 0;
+    if (anchor >= 0) begin
+      for (int k = 0; k < anchor + 2; k++)
+        head.push_back(words[k]);
+      expect_band = expect_tail(head.size(), 1'b0, SOURCE_HOST, 0);
+      expect_band.open_end = 1'b1;
+      check_stream_body(band, head, expect_band, result);
+      mismatches = result.mismatches;
+      for (int k = anchor + 2; k < words.size(); k++) begin
+        longint number = mark + 2 * (k - anchor - 2);
+        logic [31:0] expected = {trace_sample(band, number + 1), trace_sample(band, number)};
+        if (words[k] !== expected) begin
+          if (mismatches < 3)
+            note($sformatf("%s %s word %0d is %08x, front-end samples %0d and %0d are %08x", name, what, k, words[k],
+                           number, number + 1, expected));
+          mismatches++;
+        end
+      end
+      check(mismatches == 0 && result.samples > 0,
+            $sformatf("%s %s: %0d words after the last epoch header equal the front end's, up to sample %0d", name,
+                      what, words.size() - anchor - 2, mark + 2 * (words.size() - anchor - 2) - 1),
+            $sformatf("%0d differ", mismatches));
+    end else begin
+      longint first;
+      foreach (words[k]) begin
+        samples.push_back(words[k][15:0]);
+        samples.push_back(words[k][31:16]);
+      end
+      first = find_run(band, samples, 0, samples.size() < 64 ? samples.size() : 64);
+      foreach (samples[k])
+        if (first < 0 || samples[k] !== trace_sample(band, first + k))
+          mismatches++;
+      check(first >= 0 && mismatches == 0,
+            $sformatf("%s %s holds no epoch header, and its %0d samples equal the front end's from sample %0d", name,
+                      what, samples.size(), first),
+            $sformatf("%0d differ", mismatches));
+    end
+  endtask
+
+  // Run the front ends of the full-size recording without pair skew and
+  // without random bits around the edges. Both add simulator events on every
+  // forwarded edge and have no bearing on the trace. The change is made
+  // before the first group, so the receivers train on the even edges.
+  initial begin
+    #(10ns);
+    if (test_name == "trace_full") begin
+      fe_l1.eye_ps = 100000;
+      fe_l2.eye_ps = 100000;
+      for (int pair = 0; pair < 4; pair++) begin
+        fe_l1.skew_adjust_ps[pair] = -fe_l1.PAIR_SKEW_PS[pair];
+        fe_l2.skew_adjust_ps[pair] = -fe_l2.PAIR_SKEW_PS[pair];
+      end
+    end
+  end
+
+  // Record both bands at full rate until both rings have wrapped, then dump
+  // the windows around each ring's wrap point and around each trigger header
+  task automatic test_trace_full(input case_t base);
+    localparam int POST_WORDS = 1000;
+    realtime     ring_time = real'(TRACE_RING_WORDS[0]) / 18.0 * 1us;
+    realtime     margin = ring_time * 0.3 < 2ms ? ring_time * 0.3 : 2ms;
+    realtime     step = ring_time / 20.0;
+    realtime     started, due;
+    logic [31:0] status, stop;
+    logic [31:0] words[$];
+    logic [31:0] part[$];
+    stream_t     result;
+    int          mismatches;
+    trace_start_up(base, '1);
+
+    // Start so that the rings wrap 30 us after an epoch edge, which puts an
+    // epoch header just ahead of each wrap point even in a small ring
+    started = real'($ceil(($realtime + ring_time) / 1ms)) * 1ms + 30us - ring_time;
+    if (started < $realtime + 10us)
+      started += 1ms;
+    wait_until(started, "start of the recording");
+    trace_start(4'b0000, POST_WORDS);
+    started = $realtime;
+    due = started + ring_time + margin;
+    note($sformatf("both rings wrap after about %0.3f ms, host trigger at %0.3f ms", ring_time / 1ms, due / 1ms));
+    while ($realtime + step < due) begin
+      #(step);
+      trace_status(status);
+      if (int'(status[2:0]) != TRACE_RECORDING || status[7:6] != 2'b00)
+        abort_run($sformatf("recording broke off after %0.3f ms (TRACE_STATUS 0x%08x)", ($realtime - started) / 1ms,
+                            status));
+      note($sformatf("recording for %0.3f ms", ($realtime - started) / 1ms));
+    end
+    wait_until(due, "host trigger after both rings have wrapped");
+    trace_host_trigger();
+    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    expect_status("stopped after both rings wrapped", TRACE_STOPPED, 5'b00001, 3, 2'b00);
+
+    for (int band = 0; band < 2; band++) begin
+      longint base_address = TRACE_RING_BASE[band];
+      longint size = TRACE_RING_WORDS[band];
+      longint span = EPOCH_SAMPLES[band] / 2 + POST_WORDS + 2000;
+      longint half = EPOCH_SAMPLES[band] / 4 + 1000;
+      span = span < size / 4 ? span : size / 4;
+      half = half < size / 8 ? half : size / 8;
+
+      // Trigger header, with an epoch header ahead of it, up to the stop header
+      trace_read(ADDRESS_TRACE_STOP_L1 + 12'(band), stop);
+      if (bad("trigger_word"))
+        plant_word(longint'(stop) - span / 2 < base_address ? longint'(stop) - span / 2 + size
+                                                             : longint'(stop) - span / 2);
+      check_band_dump(band, expect_tail(span, 1'b1, SOURCE_HOST, POST_WORDS), result);
+
+      // Both sides of the wrap point. The stop pointer must lie past the window.
+      check(longint'(stop) - base_address > half, $sformatf("%s stop pointer 0x%06x past the window at the ring start",
+                                                           band_name(band), stop), "");
+      if (bad("wrap_word"))
+        plant_word(base_address + half / 2);
+      note($sformatf("dumping %0d words on each side of the %s wrap point", half, band_name(band)));
+      dump_checked(base_address + size - half, half, $sformatf("%s ring end", band_name(band)), part);
+      words = part;
+      dump_checked(base_address, half, $sformatf("%s ring start", band_name(band)), part);
+      foreach (part[k])
+        words.push_back(part[k]);
+      check_window(band, words, "window around the wrap point", mismatches);
+    end
   endtask
 
   // Each trace test runs in a process of its own, so that its inlined code
@@ -1255,14 +1666,29 @@
     trace_test_done = 1'b1;
   end
 
+  initial begin
+    wait (trace_test == 7);
+    test_trace_dump_reset(trace_test_case);
+    trace_test_done = 1'b1;
+  end
+
+  initial begin
+    wait (trace_test == 8);
+    test_trace_full(trace_test_case);
+    trace_test_done = 1'b1;
+  end
+
   task automatic run_trace_test(input case_t base);
     trace_test_case = base;
+    trace_offset = base.offset;
     case (test_name)
       "trace_record", "trace_long": trace_test = 1;
       "trace_triggers":             trace_test = 2;
       "trace_clock_loss":           trace_test = 3;
       "trace_overflow":             trace_test = 4;
       "trace_meet":                 trace_test = 5;
+      "trace_dump_reset":           trace_test = 7;
+      "trace_full":                 trace_test = 8;
       default:                      trace_test = 6;
     endcase
     wait (trace_test_done);

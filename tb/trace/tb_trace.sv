@@ -98,6 +98,7 @@ module tb_trace #(
   logic [24:0]      dump_length = '0;
   logic             dump_response_valid;
   logic             dump_response_accepted;
+  logic             dump_link_up;
   logic             dump_busy;
   logic             dump_valid;
   logic [31:0]      dump_data;
@@ -198,6 +199,19 @@ module tb_trace #(
   int  taken_count [2];
   bit  taken_gap [2];
 
+  // Gap headers due in the current recording: the serial of the sample after
+  // each, its epoch, its pad bit and its word count
+  int  gap_serial [2][$];
+  int  gap_epoch [2][$];
+  bit  gap_pad [2][$];
+  int  gap_words [2][$];
+
+  // +bad=name makes the named check expect a wrong value, to show that it can fail
+  string bad_check = "";
+
+  initial
+    void'($value$plusargs("bad=%s", bad_check));
+
   for (genvar band = 0; band < 2; band++) begin : g_taken
     always @(posedge clk_engine) begin
       if (u_trace.g_packer[band].u_packer.taking && sample_valid[band]) begin
@@ -217,6 +231,10 @@ module tb_trace #(
       taken_last[band] = -1;
       taken_count[band] = 0;
       taken_gap[band] = 1'b0;
+      gap_serial[band].delete();
+      gap_epoch[band].delete();
+      gap_pad[band].delete();
+      gap_words[band].delete();
     end
   endtask
 
@@ -318,6 +336,35 @@ module tb_trace #(
         default:        overflow_event <= 1'(level);
       endcase
     end
+  endtask
+
+  // Lose a band's clock during a recording: the samples stop, the clock-loss
+  // flag rises 40 cycles later as the bridge watchdog would raise it, and the
+  // samples start again some time after it falls. The loss comes after an
+  // odd or an even number of samples since the band's last header, so that
+  // the gap header has a pad word or none.
+  task automatic lose_clock(int band, bit odd, real lost_us);
+    int since;
+    int latest;
+    do begin
+      @(posedge clk_engine);
+      latest = mark_serial[band][epoch_count[band]];
+      since = tapped_value[band].size() - (latest > taken_first[band] ? latest : taken_first[band]);
+    end while (since % 2 != int'(odd) || taken_count[band] == 0);
+    band_on[band] = 1'b0;
+    gap_serial[band].push_back(tapped_value[band].size());
+    gap_epoch[band].push_back(epoch_count[band]);
+    gap_pad[band].push_back(odd);
+    gap_words[band].push_back((since + 1) / 2);
+    note($sformatf("clock loss of band %0d after sample %0d, %0d samples since its last header", band,
+                   tapped_value[band].size() - 1, since));
+    repeat (40) @(negedge clk_engine);
+    clock_lost[band] <= 1'b1;
+    run_us(lost_us);
+    @(negedge clk_engine);
+    clock_lost[band] <= 1'b0;
+    run_us(5.0);
+    band_on[band] = 1'b1;
   endtask
 
   // Dump port: request, then drain word by word or byte by byte
@@ -441,6 +488,10 @@ module tb_trace #(
     int          events_kind [$];
     int          events_position [$];
     int          events_epoch [$];
+    bit          events_pad [$];
+    int          events_words [$];
+    int          gaps_found;
+    int          gap_errors;
     int          base;
     int          leftover;
     int          header_position;
@@ -513,6 +564,8 @@ module tb_trace #(
       events_kind.push_back(segments[index].kind);
       events_position.push_back(samples.size());
       events_epoch.push_back(segments[index].epoch);
+      events_pad.push_back(segments[index].pad);
+      events_words.push_back(segments[index].complete ? segments[index].words : -1);
       if (segments[index].kind == 2) begin
         result.trigger_offset = segments[index].header_offset;
         result.first_after_trigger = samples.size();
@@ -558,6 +611,53 @@ module tb_trace #(
     end
     check(mark_errors == 0, $sformatf("band %0d: epoch headers match the %0d marks",
                                       band, events_kind.size()));
+
+    // A gap header before the first sample after each clock loss, none elsewhere
+    gaps_found = 0;
+    gap_errors = 0;
+    foreach (events_kind[index])
+      if (events_kind[index] == 0) begin
+        int serial;
+        int due;
+        serial = base + events_position[index];
+        due = -1;
+        foreach (gap_serial[band][gap])
+          if (gap_serial[band][gap] == serial)
+            due = gap;
+        gaps_found++;
+        if (due < 0) begin
+          gap_errors++;
+          $display("%t  band %0d: gap header before sample %0d, where no clock loss ended", $realtime, band, serial);
+        end else begin
+          int epoch;
+          bit pad;
+          int words;
+          epoch = gap_epoch[band][due] + int'(bad_check == "gap_epoch");
+          pad = gap_pad[band][due] ^ (bad_check == "gap_pad");
+          words = gap_words[band][due] + int'(bad_check == "gap_count");
+          if (events_epoch[index] != epoch || events_pad[index] != pad || events_words[index] != words) begin
+            gap_errors++;
+            $display("%t  band %0d: gap header before sample %0d carries epoch %0d, pad %0d, %0d words, expected %0d, %0d, %0d",
+                     $realtime, band, serial, events_epoch[index], events_pad[index], events_words[index], epoch, pad,
+                     words);
+          end
+        end
+      end
+    foreach (gap_serial[band][gap])
+      if (gap_serial[band][gap] > base && gap_serial[band][gap] <= taken_last[band]) begin
+        bit found;
+        found = 1'b0;
+        foreach (events_kind[index])
+          if (events_kind[index] == 0 && base + events_position[index] == gap_serial[band][gap])
+            found = 1'b1;
+        if (!found) begin
+          gap_errors++;
+          $display("%t  band %0d: no gap header before sample %0d after a clock loss", $realtime, band,
+                   gap_serial[band][gap]);
+        end
+      end
+    check(gap_errors == 0, $sformatf("band %0d: %0d gap headers where the clock losses ended, with epoch, pad and count",
+                                     band, gaps_found));
 
     // Trigger position and post-trigger length
     if (expect_trigger) begin
@@ -767,7 +867,7 @@ module tb_trace #(
     run_us(1500.0);
 
     note("wrap: masked sources must not trigger");
-    pulse(SOURCE_L1_LOST);
+    lose_clock(0, 1'b0, 2.0);
     pulse(SOURCE_OVERFLOW);
     repeat (8) @(negedge clk_engine);
     read_status(state, status);
@@ -817,6 +917,34 @@ module tb_trace #(
     check(status[5:4] == 2'b00, "neither ring wrapped");
     dump_and_check(other, 1'b0, low[other], high[other], 4000, 1'b1, 1'b1);
     dump_and_check(lost, 1'b0, low[lost], high[lost], 4000, 1'b1, 1'b0);
+  endtask
+
+  // Each band loses its clock once during a recording without its trigger,
+  // L1 after an odd number of samples since its last header and L2 after an
+  // even number, and the stream resumes behind a gap header
+  task automatic scenario_gap();
+    int          low [2];
+    int          high [2];
+    logic [31:0] status;
+    int          state;
+
+    note("gap: each band loses its clock once while the trace records");
+    start_recording(4'b0000, 2000);
+    run_us(1100.0);
+    lose_clock(0, 1'b1, 10.0);
+    run_us(150.0);
+    lose_clock(1, 1'b0, 10.0);
+    run_us(150.0);
+    read_status(state, status);
+    check(state == STATE_RECORDING, $sformatf("still recording after both clock losses, state %0d", state));
+    trigger_window(low);
+    register_write_word(4'h0, 32'h2);
+    trigger_window_end(high);
+    wait_state(STATE_STOPPED, 1000.0, "stopped after the host trigger");
+    read_status(state, status);
+    check(status[5:4] == 2'b00, "neither ring wrapped");
+    dump_and_check(0, 1'b0, low[0], high[0], 2000, 1'b1, 1'b1);
+    dump_and_check(1, 1'b1, low[1], high[1], 2000, 1'b1, 1'b1);
   endtask
 
   task automatic scenario_engine_reset();
@@ -1112,6 +1240,7 @@ module tb_trace #(
 
     if (scenario == "full") begin
       scenario_wrap();
+      scenario_gap();
       scenario_clock_loss(1);
       scenario_engine_reset();
       scenario_sdram_reset();
@@ -1119,6 +1248,8 @@ module tb_trace #(
       scenario_dump_then_stop();
     end else if (scenario == "boundary") begin
       scenario_boundary();
+    end else if (scenario == "gap") begin
+      scenario_gap();
     end else begin
       scenario_clock_loss(0);
       scenario_sdram_reset();

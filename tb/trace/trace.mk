@@ -1,5 +1,5 @@
 # Trace unit testbench and out-of-context run, from the repository root:
-#   make -f tb/trace/trace.mk trace-test    lint, both configurations and the negative run
+#   make -f tb/trace/trace.mk trace-test    lint, both configurations and the negative runs
 #   make -f tb/trace/trace.mk trace-ooc     synthesis, place and route of capraia_trace
 #   make -f tb/trace/trace.mk trace-ooc TRACE_SEEDS="1 2 3 4"
 
@@ -10,9 +10,10 @@ TRACE_SEEDS ?= 1
 TRACE_RTL = $(shell cat rtl/proto/trace/files.f)
 TRACE_LINT = rtl/proto/lint.vlt rtl/proto/trace/lint.vlt
 TRACE_SOURCES = rtl/proto/trace/files.f $(TRACE_RTL) $(TRACE_LINT) tb/trace/lint.vlt \
-  tb/models/sdram_model.sv tb/trace/tb_trace.sv
+  tb/models/ecp5_io_models.sv tb/models/sdram_model.sv tb/trace/tb_trace.sv
 TRACE_VERILATOR = verilator --binary --timing --timescale 1ns/1fs -Wall -O2 -j $(TRACE_JOBS) --top-module tb_trace \
-  $(TRACE_LINT) tb/trace/lint.vlt -f rtl/proto/trace/files.f tb/models/sdram_model.sv tb/trace/tb_trace.sv
+  $(TRACE_LINT) tb/trace/lint.vlt -f rtl/proto/trace/files.f tb/models/ecp5_io_models.sv tb/models/sdram_model.sv \
+  tb/trace/tb_trace.sv
 
 # Reduced memory of 32 rows, so that both rings wrap within milliseconds,
 # and the full 8,192 rows at CAS latency 2
@@ -20,16 +21,16 @@ TRACE_SMALL = $(TRACE_BUILD)/sim/rows32_cl3/Vtb_trace
 TRACE_LARGE = $(TRACE_BUILD)/sim/rows8192_cl2/Vtb_trace
 
 .PHONY: trace-test trace-lint trace-test-small trace-test-large trace-test-negative trace-ooc \
-  trace-model-faults trace-model-faults-full
+  trace-test-negative-gap trace-model-faults trace-model-faults-full
 
-trace-test: trace-lint trace-test-small trace-test-large trace-test-negative trace-model-faults
+trace-test: trace-lint trace-test-small trace-test-large trace-test-negative trace-test-negative-gap trace-model-faults
 	@echo "trace: every check passed"
 
 trace-lint:
 	@echo "trace: lint capraia_trace at 8,192 and 32 rows"
 	@for rows in 8192 32; do \
 	  verilator --lint-only -Wall --top-module capraia_trace -GROWS=$$rows $(TRACE_LINT) \
-	    -f rtl/proto/trace/files.f || exit 1; \
+	    -f rtl/proto/trace/files.f tb/models/ecp5_io_models.sv || exit 1; \
 	done
 
 $(TRACE_SMALL): $(TRACE_SOURCES)
@@ -60,6 +61,15 @@ trace-test-negative: $(TRACE_SMALL)
 	@grep -E "FAIL .*differ from the tap" $(TRACE_BUILD)/sim/negative.log \
 	  || (echo "trace: FAIL, the negative run stopped for another reason"; tail -n 20 $(TRACE_BUILD)/sim/negative.log; exit 1)
 	@echo "trace: negative run failed as it must"
+
+# A gap header checked against a wrong epoch must fail the run
+trace-test-negative-gap: $(TRACE_SMALL)
+	@echo "trace: negative run, gap headers checked against a wrong epoch"
+	@if timeout 1200 $(TRACE_SMALL) +scenario=gap +bad=gap_epoch > $(TRACE_BUILD)/sim/negative_gap.log 2>&1; then \
+	  echo "trace: FAIL, the wrong gap epoch went unnoticed"; exit 1; fi
+	@grep -E "FAIL .*gap headers where the clock losses ended" $(TRACE_BUILD)/sim/negative_gap.log \
+	  || (echo "trace: FAIL, the negative gap run stopped for another reason"; tail -n 20 $(TRACE_BUILD)/sim/negative_gap.log; exit 1)
+	@echo "trace: negative gap run failed as it must"
 
 # Timings planted in the SDRAM model, each of which a check must catch. The
 # full form also builds the testbench with faults planted in copies of the
