@@ -16,6 +16,7 @@ include flow/flow.mk
 
 # Further top-level test files. top_objects.mk belongs to the Verilator build of the testbench.
 include $(filter-out tb/top/top.mk tb/top/top_objects.mk,$(sort $(wildcard tb/top/*.mk)))
+include tb/netlist/netlist.mk
 
 .PHONY: ci full gen-check model-test model-test-full proto-test pin-check doc-check
 
@@ -56,5 +57,6 @@ ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace fau
 	@echo "make ci: every step passed"
 
 # Full-size runs, outside CI
-full: model-test-full engine-overflow-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full pnr-seeds
+full: model-test-full engine-overflow-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full \
+  netlist-smoke netlist-smoke-fault pnr-seeds
 	@echo "make full: every step passed"

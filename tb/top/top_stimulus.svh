@@ -49,6 +49,9 @@
   task automatic pulse_fe_reset(input int band, input realtime length);
     note($sformatf("resetting the %s forwarded-clock domain for %0.0f ns",
                    band == BAND_L1 ? "L1" : "L2", length / 1ns));
+`ifdef CAPRAIA_NETLIST
+    abort_run("a domain reset reaches into the design, which the netlist does not keep");
+`else
     if (band == BAND_L1) begin
       force dut.g_fe_reset[0].u_fe_reset.async_reset_n = 1'b0;
       #(length);
@@ -58,20 +61,29 @@
       #(length);
       release dut.g_fe_reset[1].u_fe_reset.async_reset_n;
     end
+`endif
   endtask
 
   task automatic hold_usb_reset(input bit asserted);
+`ifdef CAPRAIA_NETLIST
+    abort_run("a domain reset reaches into the design, which the netlist does not keep");
+`else
     if (asserted)
       force dut.u_usb_reset.async_reset_n = 1'b0;
     else
       release dut.u_usb_reset.async_reset_n;
+`endif
   endtask
 
   task automatic hold_engine_reset(input bit asserted);
+`ifdef CAPRAIA_NETLIST
+    abort_run("a domain reset reaches into the design, which the netlist does not keep");
+`else
     if (asserted)
       force dut.u_engine_reset.async_reset_n = 1'b0;
     else
       release dut.u_engine_reset.async_reset_n;
+`endif
   endtask
 
   // Stop a forwarded clock while its data keep running
@@ -154,6 +166,9 @@
     logic [15:0] got[$];
     logic [15:0] sent[$];
     int epoch;
+`ifdef CAPRAIA_NETLIST
+    abort_run("the index zero probe reaches into the design, which the netlist does not keep");
+`else
     forever begin
       @(negedge dut.clk_engine);
       if (!(dut.sample_valid[band] && dut.sample_epoch[band]))
@@ -177,6 +192,7 @@
                        sent[0], sent[1], sent[2], sent[3]));
       end
     end
+`endif
   endtask
 
   task automatic start_epoch_probe();
