@@ -438,7 +438,8 @@ so that both rings wrap within about 2 ms, and runs the clock-loss,
 SDRAM-reset and ring-boundary scenarios with the full 8,192 rows at CAS
 latency 2. It then runs the 32-row testbench again with one stored word
 flipped in the model, and fails unless that run fails on a sample that
-differs from the tap. Last, ``tb/trace/model_faults.sh`` runs the 32-row
+differs from the tap, and once more with a wrong gap-header epoch expected,
+which must fail the gap check. Last, ``tb/trace/model_faults.sh`` runs the 32-row
 testbench once for each of ten timings planted in the model, and fails
 unless each run fails with that check's message.
 
@@ -492,6 +493,8 @@ Both bands at full rate for 2.2 ms, then 300  Efficiency, FIFO levels, both ring
 us at one sample per engine cycle, masked     wrapped, masked sources ignored,
 sources, snapshot start trigger               dump refused while recording
 Dump across the end of the memory             Words equal the SDRAM contents
+L1 clock loss after an odd number of         One gap header per loss at the
+samples, L2 after an even number              resume point, pad, count and epoch
 L2 clock loss trigger, L2 quiet               L1 stops after TRACE_POST_LENGTH,
                                               L2 at the quiet limit
 ``clk_engine`` reset in mid-recording, start  Write during the reset ignored,
@@ -510,8 +513,8 @@ The results of the last runs of ``make -f tb/trace/trace.mk trace-test``:
 ====================================================== ==================================
 Figure                                                 Result
 ====================================================== ==================================
-Checks, 32 rows, CAS latency 3                         245 passed, 0 failed
-Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      160 passed, 0 failed
+Checks, 32 rows, CAS latency 3                         294 passed, 0 failed
+Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      166 passed, 0 failed
 SDRAM reset, ring boundary)
 Data rate at full rate, 2.2 ms with 282 refreshes      32.01 M words/s (1,024 Mb/s)
 Busy cycles that carry data, full rate                 93.7%

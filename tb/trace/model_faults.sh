@@ -58,7 +58,7 @@ controller_plants=(
   "tMRD#state <= STATE_WAIT;\n          wait_count <= 4'(T_MRD - 2);#state <= STATE_IDLE;\n          refresh_owed <= 4'd1;#sdram_model: tMRD"
   "cas-latency-mode#3'(CAS_LATENCY), 4'b0000#3'd1, 4'b0000#sdram_model: unsupported CAS latency 1"
   "cas-latency-capture#READ_LATENCY = CAS_LATENCY + 1;#READ_LATENCY = CAS_LATENCY;#FAIL .*dump equals SDRAM contents"
-  "contention#assign sdram_dq = pin_drive ?#assign sdram_dq = pin_drive || read_pipe != '0 ?#sdram_model: DQ contention"
+  "contention#pin_float <= !command_drive;#pin_float <= !(command_drive || read_pipe != '0);#sdram_model: DQ contention"
 )
 
 missed=0

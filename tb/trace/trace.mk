@@ -75,7 +75,8 @@ trace-test-negative-gap: $(TRACE_SMALL)
 # full form also builds the testbench with faults planted in copies of the
 # controller (initialization order, tMRD, CAS latency, DQ contention).
 TRACE_PLANT_VERILATOR = verilator --binary --timing --timescale 1ns/1fs -Wall -Wno-fatal -O2 -j 2 \
-  --top-module tb_trace -GROWS=32 -GCAS_LATENCY=3 $(TRACE_LINT) tb/trace/lint.vlt tb/models/sdram_model.sv tb/trace/tb_trace.sv
+  --top-module tb_trace -GROWS=32 -GCAS_LATENCY=3 $(TRACE_LINT) tb/trace/lint.vlt tb/models/ecp5_io_models.sv \
+  tb/models/sdram_model.sv tb/trace/tb_trace.sv
 
 trace-model-faults: $(TRACE_SMALL)
 	@tb/trace/model_faults.sh $(TRACE_SMALL) $(TRACE_BUILD)/model_faults
