@@ -10,6 +10,34 @@ make coverage COVERAGE_BUILD=build/coverage COVERAGE_JOBS=2
 
 A line here is a source line that holds at least one Verilator line or branch coverage point, and it counts as hit when any of its points was hit in any instance of any run. Verilator places points only in procedural code, so continuous assignments, instances and declarations are not counted. The report also gives the points themselves counted in each instance, where a branch that one parameter setting cannot take counts as missed.
 
+## Release 1.0
+
+`make coverage COVERAGE_BUILD=... COVERAGE_JOBS=6` was run on a clean clone of commit 20f0b31, whose RTL is the RTL of release 1.0 (no RTL file changes after commit 6b72667). Every CI testbench step passed, including the 18 overflow cases of `engine-test`, the eye tests of `proto-test`, `top-short`, the 17 directed tests and the seven trace tests of CI; 78 runs wrote coverage files, and the run took 49 minutes with six jobs while other work shared the machine.
+
+The top-level testbench's own figure merges only its 26 runs (`top-short`, the directed tests and the trace tests), with `verilator_coverage` and `tb/coverage_report.py` as in the recipe:
+
+| Figure | All CI testbenches | Top-level testbench alone |
+|---|---|---|
+| RTL lines hit | 3,086 of 3,176 in 44 files, 97.2% | 3,036 of 3,159 in 40 files, 96.1% |
+| Branch points, counted in each instance | 8,855 of 10,034, 88.2% | 1,925 of 2,168, 88.8% |
+| Line points, counted in each instance | 5,906 of 6,247, 94.5% | 1,302 of 1,383, 94.1% |
+
+| Unit | All, lines hit | All, % | Top level, lines hit | Top level, % |
+|---|---|---|---|---|
+| `rtl/engine` | 26 of 26 | 100.0 | 26 of 26 | 100.0 |
+| `rtl/engine/chan` | 161 of 161 | 100.0 | 161 of 161 | 100.0 |
+| `rtl/engine/corr` | 256 of 256 | 100.0 | 256 of 256 | 100.0 |
+| `rtl/engine/ctrl` | 597 of 609 | 98.0 | 572 of 609 | 93.9 |
+| `rtl/engine/fft` | 285 of 285 | 100.0 | 285 of 285 | 100.0 |
+| `rtl/engine/slot` | 286 of 288 | 99.3 | 286 of 288 | 99.3 |
+| `rtl/engine/snap` | 104 of 104 | 100.0 | 104 of 104 | 100.0 |
+| `rtl/proto` | 777 of 834 | 93.2 | 771 of 834 | 92.4 |
+| `rtl/proto/trace` | 552 of 571 | 96.7 | 550 of 571 | 96.3 |
+| `rtl/wrap/asic` | 17 of 17 | 100.0 | not built | |
+| `rtl/wrap/fpga` | 25 of 25 | 100.0 | 25 of 25 | 100.0 |
+
+The least covered files are the trace packer (84.3%, the owed epoch header and the spare sample register used when the first sample after a gap carries an epoch mark, which no CI test produces) and the receiver (84.8%, the table-building functions that run at elaboration and the restarts of training on a pair with no eye). The top level alone reaches fewer register-file and scheduler lines, which the engine testbench covers. `lost_pulse` now runs in `make full` and was not part of this measurement.
+
 ## Rerun with the trace at the top level
 
 `make coverage COVERAGE_BUILD=build/coverage COVERAGE_JOBS=4` was run again on the RTL of commit 118f3ff (receivers with the epoch correction and the phase position, clip bits registered in the snapshot array, the engine reset on a DCCA), with every CI testbench step including `top-trace` and the 18 directed top-level tests. Every test passed, 58 runs wrote coverage files, and the run took 42 minutes with four jobs. The next commit, 5f46c52, changes one port connection of the top level and was not measured.
