@@ -493,7 +493,7 @@ Both bands at full rate for 2.2 ms, then 300  Efficiency, FIFO levels, both ring
 us at one sample per engine cycle, masked     wrapped, masked sources ignored,
 sources, snapshot start trigger               dump refused while recording
 Dump across the end of the memory             Words equal the SDRAM contents
-L1 clock loss after an odd number of         One gap header per loss at the
+L1 clock loss after an odd number of          One gap header per loss at the
 samples, L2 after an even number              resume point, pad, count and epoch
 L2 clock loss trigger, L2 quiet               L1 stops after TRACE_POST_LENGTH,
                                               L2 at the quiet limit
