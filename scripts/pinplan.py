@@ -362,7 +362,7 @@ the router found almost all of its congestion, and neither router of
 nextpnr could resolve it. It also put the trace's FIFO RAMs in row Y70,
 about 65 tiles from their logic, which held ``clk_sdram`` near 80 to 90 MHz.
 A third region for the whole trace (X0-X90 Y0-Y30) kept HeAP from
-finishing its first iteration within 40 minutes on seeds 1 to 4 of the
+finishing its first iteration within 17 to 35 minutes on seeds 1 to 4 of the
 netlist with the SDRAM registers in the I/O cells, where it otherwise takes
 1 to 3 minutes. Without it, or without the correlator region, placement
 went on, so the trace keeps only its RAM sites. A cell that the packer named is given the

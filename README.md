@@ -20,7 +20,7 @@ bit-exact against the fixed-point model in `model/`.
 |---|---|
 | `doc/spec.rst` | arithmetic bit for bit, search sequence, fixed latency, clocks, resets, budgets |
 | `doc/interface.rst` | host protocol, register map, requests that meet |
-| `doc/pinplan.rst` | every port with its pin, bank and I/O standard, USB timing budget |
+| `doc/pinplan.rst` | every port with its pin, bank and I/O standard, the front-end, USB and SDRAM timing budgets, the floorplan |
 | `doc/trace.rst` | raw-sample trace: recording, stream format, dump, SDRAM controller |
 | `doc/design_review.rst` | review findings with their fix and cover |
 | `model/README.rst` | model commands and file formats |

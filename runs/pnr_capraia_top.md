@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Five source trees were run:
+Eight source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -17,8 +17,71 @@ Five source trees were run:
 | C | commit 9dd765c (registered crossing levels, folded correlator tables) | HeAP | 1 and 2 |
 | D | commit 67e78ae, the complete prototype with the trace | HeAP, router1 and router2 | 1 to 4, and 1 and 2 |
 | E | commit 332232a, with the floorplan | HeAP, router1 | 1 to 4 |
+| F | the working tree that became commit 6b72667, with a trace region and global enables (trial) | HeAP, router1 | 1 to 4, then 1 and 2 |
+| G | commit 4c18f7d, the release sources | HeAP, router1 | 1 to 4 (1 and 3 stopped by a machine stop) |
+| H | commit 8fdf4a3, release 1.0 (the same `rtl/` and `flow/` as 4c18f7d) | HeAP, router1 | 1 to 4 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run G: the release sources, first try
+
+Run G placed and routed four seeds of commit 4c18f7d side by side from a clean clone (`make pnr-seeds PNR_TIMEOUT=10800`). The machine was shut down while seeds 1 and 3 were still routing, so run H repeats all four seeds on the release commit. It differs from run E in the SDRAM pins (every output, output enable and input register in its I/O cell), the band's restart decision (no longer behind the index comparison, and the slot settings follow the shadow while the band is armed), the trace gap header and NOT_READY dump status, and the floorplan (correlator and snapshot regions only, the trace FIFO RAMs on fixed sites, clock buffers and I/O cells outside the regions). The crossing check of seeds 2 and 4 first failed two rows, because the crossing table named only the first stage of the new reset synchronizer of the band running level; commit 8fdf4a3 names both, and `PNR_CHECKS_ONLY=1 flow/pnr.sh` ran every check again on the routed outputs with it.
+
+`flow/synth.sh` gave 34,755 LUT4 (each CCU2C counted as two), 34,976 TRELLIS_FF, 652 TRELLIS_DPR16X4, 122 DP16KD and 114 MULT18X18D. After packing, nextpnr placed 41,009 TRELLIS_COMB (49.0%), 34,856 TRELLIS_FF (41.7%), 652 TRELLIS_RAMW, 122 DP16KD, 114 MULT18X18D, 8 DCCA and 91 I/O (seed 2).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_engine | 54.00 | stopped | 72.42 | stopped | 73.96 |
+| clk_sdram | 100.00 | stopped | 137.63 | stopped | 148.28 |
+| clk_fe_l1 | 72.00 | stopped | 152.51 | stopped | 143.27 |
+| clk_fe_l2 | 56.00 | stopped | 158.98 | stopped | 161.71 |
+| clk_usb | 60.00 | stopped | 95.39 | stopped | 92.40 |
+| clk_ref | 10.00 | stopped | 151.38 | stopped | 136.18 |
+
+Seeds 2 and 4 met every clock, hold included, and passed every check of `flow/pnr.sh`: the timing report, hold on the routed SDF (90,044 register inputs with a launch register on the same clock, no violation, smallest slack 0.359 ns on every clock), the crossing check (all 6,600 cross-clock register inputs against the 43 rows of `constraints/crossings.csv`, no failure), the SDRAM I/O cells and the bitstream. clk_engine has 34 and 37% of margin against 54 MHz, where run E had 18 to 29%. Seeds 1 and 3 are failed seeds of this run: the machine was shut down while router1 was still working on them. Their last logged state was 1,444 arcs left to route after 6,952 s of router1 on seed 3, and 87,573 arcs left after 6,466 s on seed 1, so seed 1 was routing about three times slower than seeds 2 and 4. Neither produced a timing report, hold, crossing or bitstream result.
+
+Placement took 1,642 s (seed 2), 1,713 s (seed 4), 1,954 s (seed 3) and 2,428 s (seed 1), and router1 took 6,713 s on seed 2 and 6,534 s on seed 4, two to six times run E's routing, with a coverage run, a CI run and the other full-size runs sharing the machine.
+
+`flow/io_registers.py` found all 57 SDRAM output pins driven from registers in their I/O cells, the 32 DQ output enables from their own I/O cell registers and the 32 DQ inputs captured in I/O cell registers, on seeds 2 and 4, so no SDRAM path has a fabric route (`doc/pinplan.rst`, SDRAM timing budget). On run E's routed netlist the same check fails on 69 paths.
+
+The worst engine path now runs from the snapshot array's held gain through the requantizer's rounding and saturation into a clip bit (13.81 ns, 32 logic levels, seed 2). The restart path of run E is gone from the list. The worst clk_sdram path stays in the SDRAM controller's burst planning (7.27 ns, 9 levels).
+
+![Placement, run G, seed 2](pnr_capraia_top_run_g.png)
+
+The picture shows seed 2: red the correlator in its region, now down to about row Y85, green and yellow the L1 and L2 band datapaths, orange the snapshot array, blue the top level, purple the register file.
+
+### Not checked in run G
+
+The bitstreams were packed by ecppack and not loaded into a device. Which nets carry the overuse of a slow or stalled routing was not measured, so the slow routing of seeds 1 and 3 has no diagnosis. router2 was not tried on this netlist. Paths between pins and external clocks are not timed (nextpnr gives them only as `<async>` delays), so the front-end, USB and SDRAM budgets stay arithmetic on assumed figures.
+
+## Run F: trial of the release changes
+
+Run F tried the netlist of the working tree that became commit 6b72667 (SDRAM registers in the I/O cells, the restart decision off the index comparison, before the trace gap header) with two more changes that the release does not keep: a third floorplan region for the whole trace (X0-X90 Y0-Y30, as in run E) and three high-fanout enables carried on global clock lines. The enables were the correlator's `product_valid` (3,891 inputs) and each band's clock enable (2,405 and 2,409 inputs), and a nextpnr script put a DCCA behind each of their flip-flops before packing.
+
+### Placement stopped in the first HeAP iteration
+
+All four seeds entered HeAP's main loop and none had finished its first iteration when they were stopped, 17 to 35 minutes later, where run E and every later run took 1 to 3 minutes. The same netlist on seed 1, one region left out at a time:
+
+| Regions | First HeAP iteration |
+|---|---|
+| correlator, snapshots, trace | not within 17 to 35 minutes (seeds 1 to 4) |
+| correlator, snapshots | 145.75 s |
+| snapshots, trace | 152.77 s |
+| correlator, trace | not within 8 minutes |
+| none | 177.47 s |
+
+The correlator and trace regions together stop the legaliser on this netlist, and the cause inside HeAP was not found. The release therefore drops the trace region and fixes only the trace's three FIFO RAMs on sites X40, X42 and X44 of row Y22, which run D showed to matter for `clk_sdram` (`constraints/floorplan_sites.csv`). Clock buffers and I/O cells are no longer put into regions either.
+
+### Global enables made the design unroutable
+
+With the trace RAM sites and the two regions, seeds 1 and 2 placed in about 25 minutes each. router1 then stopped on both after about 29,000 arcs of 186,464:
+
+```
+Warning: Failed to find a route for arc 30 of net u_engine.overflow_events_LUT4_Z_6_C_TRELLIS_FF_Q_DI_LUT4_Z_2_C_..._LUT4_Z_D[1].
+ERROR: Routing design failed.
+```
+
+On seed 2 the net was another name of the same logic, which feeds a band's clock enable. nextpnr also gives a global line no delay, so the paths through the DCCAs were timed without their distribution. The global enables were dropped, and the three nets stay on general routing in the release.
 
 ## Run E: the complete prototype with a floorplan
 
