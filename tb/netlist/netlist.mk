@@ -36,15 +36,19 @@ NETLIST_FAULT_SIM := $(NETLIST_BUILD)/fault/obj/capraia_top_tb
 NETLIST_TIMEOUT_MS := 20
 NETLIST_TIMEOUT_S := 14400
 
-.PHONY: netlist-smoke netlist-smoke-fault netlist-smoke-run netlist-smoke-fault-run
+.PHONY: netlist-smoke netlist-smoke-fault netlist-smoke-run netlist-smoke-fault-run netlist-verilog
 
 # synth skips itself when its inputs are unchanged, and a second make then sees the JSON's real age.
-# The case is written here once, because both runs read it and make full runs them side by side.
-netlist-smoke: synth $(NETLIST_CASE)/meta.txt
+# The case and both netlists are written here once, before either run starts, because make full
+# runs the two side by side and two sub-makes would otherwise write the same netlist file at once.
+netlist-smoke: netlist-verilog $(NETLIST_CASE)/meta.txt
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory netlist-smoke-run
 
-netlist-smoke-fault: synth $(NETLIST_CASE)/meta.txt
+netlist-smoke-fault: netlist-verilog $(NETLIST_CASE)/meta.txt
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory netlist-smoke-fault-run
+
+netlist-verilog: synth
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(NETLIST_VERILOG) $(NETLIST_FAULT_VERILOG)
 
 $(NETLIST_COMMON): tb/netlist/drop_modules.py
 	@mkdir -p $(@D)
