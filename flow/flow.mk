@@ -3,7 +3,10 @@
 FLOW_OUT ?= build/flow
 export FLOW_OUT
 FLOW_STAMP := python3 flow/stamp.py
-SEED ?= 1
+# The committed seed of release 1.0. Seed 1 met every clock on earlier netlists, but on this one
+# router1 was still far from done after 6,000 s in runs G and H, while seed 2 met every clock,
+# hold included, in both runs (runs/pnr_capraia_top.md).
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 OOC_SEED ?= 1
 

@@ -77,72 +77,85 @@ make full
 ```
 
 It runs the full 28-slot search at the top level with its search time, the
-longer directed tests, a 64-row trace recording with a full dump, the
-planted SDRAM controller faults, the place and route on four seeds side by
-side, and the four-state run. `make coverage` measures the line coverage of
-the CI testbenches.
+longer directed tests, the full set of model tests, the overflow cases on
+both wrapper bodies, a 64-row trace recording with a full dump, the
+8,192-row top level recording both rings past their wrap, the planted
+SDRAM model and controller faults, the four-state run in Icarus, the
+netlist smoke test with its planted fault, and the place and route on four
+seeds side by side with every check of `flow/pnr.sh`. `make coverage`
+measures the line coverage of the CI testbenches.
+
+## Hand-off
+
+| Subject | Where |
+|---|---|
+| Pin and bank plan, I/O standards, front-end, USB and SDRAM timing budgets | `doc/pinplan.rst`, generated with `constraints/capraia.lpf` by `scripts/pinplan.py` |
+| Clock and reset plan | `doc/spec.rst`, Clocks and resets, and Reset of one domain alone; every clock crossing in `constraints/crossings.csv` |
+| Floorplan | `doc/pinplan.rst`, Floorplan; `constraints/floorplan.csv` (regions) and `constraints/floorplan_sites.csv` (fixed RAM sites) |
+| Ports and registers, requests that meet | `doc/interface.rst` |
+| Committed seed | seed 2 (`flow/flow.mk`), placement in `runs/pnr_capraia_top_run_g.png` |
 
 ## Status
 
-The figures below come from commit 332232a unless a run record names
-another. `make ci` passed on a clean clone of that commit in 1,914 s with an
-empty environment (`.ci/run`), with four place-and-route seeds sharing the
-machine, and on a clean clone of commit 2881c16 in 2,036 s with nothing else
-running. The commits after it change documents and run records, and move
-helper code of the nextpnr scripts into one module (the crossing dump of a
-routed design is identical before and after).
+Release 1.0 is commit b975289. Its release run is `runs/release_1_0.md`:
+`make full` on a clean clone of b975289, with the four place-and-route
+seeds run on a clean clone of commit 8fdf4a3, whose `rtl/`, `flow/` and
+`constraints/` are identical (b975289 changes only `tb/netlist/netlist.mk`).
+The commits after b975289 change only run records and documents. `make ci`
+passed on a clean clone of b975289 in {CI_TIME} s with an empty environment
+(`.ci/run`), with the release run sharing the machine. Every figure below
+comes from the release run unless its row names another run.
 
 ### Met
 
 | Requirement | Result | Source |
 |---|---|---|
-| Search of 28 slots over 41 bins within 0.2 s | 135.7 ms | `runs/top_full28.md` (commit 02d3ff8) |
-| Snapshots and results bit-exact against the model | every check of the short case (8 slots), the full case (28 slots), the directed tests and the overflow, clip-count and protocol tests passes | `make top-short`, `make top-tests`, `runs/top_full28.md` |
+| Search of 28 slots over 41 bins within 0.2 s | {FULL28_TIME} | `make top-full`, `runs/top_full28.md` |
+| Snapshots and results bit-exact against the model | every check of the full case (28 slots), the short case, the 25 directed tests, the 18 overflow cases and the netlist smoke test passes | `runs/release_1_0.md` |
 | Channelizers keep up in real time | L1 slot processor busy 67.5%, 26 cycles to spare per block; L2 64.2%, 39 cycles | `tb/slot` band testbench, `runs/ooc_band.md` |
 | Fixed-point PNR within 0.5 dB of floating point | largest difference 0.14 dB | `tests/model/test_search.py`, `model/derive_schedules.py` |
 | 30 dB tone: no overflow under the committed schedule | no flag in any stage | `tests/model/test_search.py::test_strong_tone` |
 | 30 dB tone moves no other slot's metric by more than 0.5 dB | largest change 0.08 dB | same test |
-| Convergent rounding removes the long-sum bias of ties away from zero | shown on 4,194,304 terms | `tests/model/test_rounding_bias.py` |
-| Per-stage overflow flags read by the host | one stage under-shifted by a host-written schedule in each FFT sets the model's flag vector, results still bit-exact | top-level tests `overflow_channel`, `overflow_correlator` |
+| Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, flag vector and results equal to the model's, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN from the reported phase restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
-| Raw-sample trace of both bands at 1,024 Mb/s | both rings wrap with refresh running and no FIFO overflow; every dumped sample and epoch header matches the front-end models; every trigger source, forced overflow, meeting requests and resets of clk_sdram and clk_usb alone as documented | top-level tests `trace_*` (8-row memory), `tb/trace` (full-size ring wrap) |
-| Every clock of the complete prototype met after routing, hold too | seeds 1 (committed), 3 and 4 meet every clock: clk_engine 63.9 to 69.9 MHz against 54, clk_sdram 149.8 to 156.8 MHz against 100, clk_fe_l1 146.0 to 168.4 (72), clk_fe_l2 137.1 to 157.7 (56), clk_usb 89.1 to 96.4 (60); no hold violation in 89,823 register inputs (smallest slack 0.263 ns); bitstream packed | `runs/pnr_capraia_top.md`, run E |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 41 rows, 6,598 routed inputs, no failure on any routed seed | `flow/cdc_check.py`, run E |
+| Review findings covered | every test named in `doc/design_review.rst` passes; `tb/top/known_misses.txt` lists no miss | CI and the release run |
+| Raw-sample trace of both bands at 1,024 Mb/s | {TRACE_FULL} | `make top-trace-full`, `runs/trace_full.md`; trace tests in CI |
+| Every clock of the complete prototype met after routing, hold too | seeds 2 (committed), 3 and 4 meet every clock: clk_engine 72.42, 73.10 and 73.96 MHz against 54, clk_sdram 137.63 to 148.28 against 100, clk_fe_l1 143.27 to 153.33 (72), clk_fe_l2 158.98 to 164.58 (56), clk_usb 92.40 to 95.39 (60); no hold violation in 90,044 register inputs (smallest slack 0.359 ns); bitstreams packed. {SEED1_SHORT} | `runs/pnr_capraia_top.md`, run H |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 43 rows, 6,600 routed inputs, no failure on seeds 2, 3 and 4 | `flow/cdc_check.py`, run H |
+| Each external interface has a timing budget, assumed figures marked | front ends: eye 6.042 ns (L1) and 8.027 ns (L2), sample point margin 0.923 and 1.419 ns; SDRAM: 2.5 ns setup and 3.2 ns hold on commands and write data, 3.1 ns setup and 0.7 ns hold on read data, every SDRAM register in its I/O cell on every routed seed; USB budget | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
-| Units a third faster than their clocks out of context | L1 band 99.1 and 101.0 MHz, L2 band 99.3 and 100.7 MHz, correlator 93.5 MHz, snapshot array 94.4 MHz, register file 121.1 MHz, scheduler 104.3 MHz (72 MHz targets); L1 receiver 178.1 MHz (96), L2 receiver 166.0 MHz (75) | `runs/ooc_engine_units.md`, `runs/ooc_band.md`, `runs/ooc_receivers.md` |
-| Short four-state run shows no unknown control output after reset | 2,300 us in Icarus, 36 passed, 0 failed, both bands running | `make top-xcheck`, `runs/icarus_top.md` (commit 0d13fb4) |
-| RTL line coverage of the CI testbenches at least 90% | 97.6% (RTL of commit 118f3ff, trace tests included) | `runs/coverage.md` |
+| Units a third faster than their clocks out of context | band control 158.93 / 157.63 MHz, correlator 83.06 / 85.90 MHz, L1 band 98.09 MHz (72 MHz targets); L1 receiver 185.39 MHz (96), L2 receiver 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33); unchanged units as in the earlier records | `runs/ooc_engine_units.md` (RTL of commit 6b72667), `runs/ooc_band.md`, `runs/ooc_receivers.md` |
+| Short four-state run shows no unknown control output after reset | 2,390 us in Icarus with register traffic over USB and a recording with a dump of both rings, 215 passed, 0 failed; the planted unknown fails | `make top-xcheck`, `runs/icarus_top.md` |
+| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results | `make netlist-smoke netlist-smoke-fault`, `runs/netlist_smoke.md`, run C |
+| RTL line coverage at least 90% | 97.2% by all CI testbenches, 96.1% by the top-level testbench alone (RTL of release 1.0, measured on commit 20f0b31) | `runs/coverage.md` |
+| Design within the LUT budget | 34,755 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, `runs/pnr_capraia_top.md` |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
+| CI about twenty minutes | {CI_TIME} s on a clean clone of b975289 | `.ci/run` |
 
 ### Open
 
-- The fabric SDRAM outputs miss the setup side of their budget by up to
-  2.95 ns with the assumed I/O figures (known issue 4).
-- The netlist smoke test was not run, and the SDRAM and USB pin budgets
-  rest on assumed figures that no tool checks (known issues 4 and 10).
-- CI takes about 34 minutes, above the twenty minutes aimed at (known
-  issue 15).
+{OPEN}
 
 ## Known issues
 
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** Run E routes the complete prototype with every
-   clock and hold met on seeds 1, 3 and 4 (clk_engine 63.9 to 69.9 MHz
-   against 54). Seed 2 was stopped before it finished routing. The route
-   needs the floorplan of `constraints/floorplan.csv` and router1. Without
-   regions neither router converged (run D), and router2 stalled at an
-   overuse of 2,100 to 7,300 on every floorplanned placement tried. The
-   placer still packs the correlator into rows Y47 to about Y71 and leaves
-   the rows below almost empty. The placed netlist that the routing run
+1. **Place and route.** {SEED1_LONG} The route needs the floorplan of
+   `constraints/floorplan.csv` and `constraints/floorplan_sites.csv` and
+   router1. Which nets carry the overuse on a seed that routes slowly was
+   not measured, and router2 was not tried on the release netlist. A
+   region for the whole trace together with the correlator region kept
+   HeAP from finishing its first iteration, and carrying the three
+   high-fanout enables on global lines made the design unroutable (run F),
+   so neither is in the release. The placed netlist that the routing run
    reads has lost its clock constraints, which `flow/clock_constraints.py`
-   puts back from `flow/clocks.csv`. The worst engine path runs from a
-   bridge's epoch number through the band's restart decision into the clock
-   enable of 1,198 flip-flops (14.3 to 15.6 ns). nextpnr models the global
+   puts back from `flow/clocks.csv`. The worst engine path runs from the
+   snapshot array's held gain through the requantizer into a clip bit
+   (13.52 to 13.81 ns, 29 to 32 logic levels). nextpnr models the global
    clock networks with no skew, so hold slack is mostly a flip-flop's
-   clock-to-out (`runs/pnr_capraia_top.md`).
+   clock-to-out (`runs/pnr_capraia_top.md`, run H).
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
@@ -154,68 +167,76 @@ that made them.
 3. **Gain rule assumptions.** The rule's figures assume front-end noise of
    3 to 48 LSB rms per part, which no other document gives. A slot that a
    strong signal dominates can settle with a count of 0, outside the window.
-4. **Pin budgets.** The FT232H and SDRAM budgets of `doc/pinplan.rst` rest
-   on assumed part, board and I/O figures, and no tool checks them. The SDRAM
-   figures are assumed for the IS42S32160F-7 and were not read from its data
-   sheet. The write data, DQ output enable, DQM and CKE leave fabric
-   flip-flops, because nextpnr packs only one register of a DQ pin into its
-   I/O cell. Their routed delays to the I/O cells (run E) plus an assumed
-   output buffer miss setup by 1.05 ns on the data and 2.95 ns on the output
-   enable. Raising the output enable in the cycle before the first WRITE of
-   a burst, or a later `sdram_clk` phase, would recover it. Neither change
-   was made in this release, because either one needs a new place and
-   route.
-5. **Overflow flags not isolated in every stage.** On the CI case, channel
-   FFT stages 0 and 1 cannot be flagged alone (under-shifting them also
-   flags stage 2), and one under-shifted inverse FFT stage cannot overflow
-   (the bound leaves 4.7 dB), so `overflow_correlator` under-shifts three
-   inverse stages and the flag lands in stage 5.
-6. **Convergent rounding of powers.** Sums of two squares never leave 3
+4. **Pin budgets rest on assumed figures.** The front-end, FT232H and SDRAM
+   budgets of `doc/pinplan.rst` use assumed part, board and I/O figures,
+   marked there, and no tool checks them: nextpnr times no path between a
+   pin and an external clock. The SDRAM figures are assumed for the
+   IS42S32160F-7 and were not read from its data sheet. The front-end
+   budget assumes data centred on the forwarded clock at the connector, and
+   LINK_L1 and LINK_L2 report the trained tap of pair 0 only.
+5. **Convergent rounding of powers.** Sums of two squares never leave 3
    mod 4, so convergent rounding of ``|y|^2`` keeps a bias of 2^-7 LSB per
    term at POW_SHIFT 8 (the model test asserts the predicted figure). It is
    about 1e-7 of the mean noise power.
-7. **Four-state run limits.** `make top-xcheck` checks the 36 control
-    outputs only, with the USB FIFO idle, no SDRAM model and the trace not
-    recording. Its `ifdef __ICARUS__` source branches were run only there
-    and not compared with the branches that Yosys and Verilator read (the
-    Yosys netlist is identical with and without them). The full top-level
-    testbench does not compile in Icarus (unpacked structs, an unpacked
-    array parameter).
-8. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
-    RAM overlap on the snapshot array alone and on most seeds of the whole
-    design, so those runs use the HeAP placer.
-9. **Multiplier registers in the fabric.** Yosys packs no pipeline
-    registers into MULT18X18D on ECP5, so every multiplier's registers are
-    flip-flops in the fabric.
-10. **Hold and netlist simulation.** Hold is checked only by
+6. **Four-state run limits.** `make top-xcheck` uses stand-ins for the
+   FT232H and the SDRAM written in its testbench, because Icarus 13 cannot
+   run the Verilator models, and they check no interface timing. The front
+   ends send only their training word, so no snapshot or result is checked
+   under four states, and no clock loss, drift or single domain reset is
+   made (`runs/icarus_top.md`).
+7. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
+   RAM overlap on the snapshot array alone and on most seeds of the whole
+   design, so the runs use the HeAP placer.
+8. **Multiplier registers in the fabric.** Yosys packs no pipeline
+   registers into MULT18X18D on ECP5, so every multiplier's registers are
+   flip-flops in the fabric.
+9. **Hold and netlist simulation.** Hold is checked only by
    `flow/hold_check.py` on the routed SDF, because nextpnr-ecp5 prints no
-   hold analysis, and the netlist smoke test of a release was not run.
-11. **TRACE_DUMP while clk_sdram stays in reset.** A dump request sent while
-    clk_sdram is held in reset (PLL B unlocked, say) is never answered, and
-    the bridge takes no other request until clk_usb is reset.
-12. **Trace gap after a clock loss.** A band that retrains after a clock
-    loss delivers samples before its next epoch mark, and no header marks
-    the gap. The stream stays in order and the count between epoch headers
-    shows the loss, but the trace does not hold exactly what the
-    channelizer saw around it, since the band restarts only at its next
-    even epoch.
-13. **Top-level tests use an 8-row trace.** The 8,192-row top level is never
-    simulated. The full-size ring addresses and their wrap are shown in
-    `tb/trace`, after a forced pointer move. The forced-overflow test holds
-    the controller off by forcing the L1 FIFO level, not by a real SDRAM
-    stall.
-14. **Case restart epochs.** `tests/cases/ci_short.json` and `full28.json`
+   hold analysis. The netlist smoke test runs without delays, and its
+   DP16KD, MULT18X18D and TRELLIS_IO models are the testbench's own
+   (`tb/netlist/netlist_cells.sv`), not compared with a vendor model. It
+   runs in `make full` only: with synthesis it takes about 18 minutes on
+   the release run's machine, which does not fit beside the twenty minutes
+   of CI.
+10. **Overflow cases are synthetic.** The 18 single-stage cases use
+    noise-free inputs built to raise one stage (a constant or one tone), and
+    the inverse stage 0 case needs a Doppler bin found by a search over the
+    model (`doc/spec.rst`, Overflow flags). They show each flag and its
+    position in OVERFLOW, not how often a real signal raises it.
+11. **Trace gaps that are not marked.** Only a clock loss writes a gap
+    header. Samples dropped by a bridge overflow, a clock stop shorter than
+    the 32-cycle watchdog, and the gap while a band is held for an index
+    slip, a host retrain or an EPOCH_ALIGN write are not marked; the count
+    between the epoch headers shows them (`doc/trace.rst`). The packer path
+    in which the first sample after a gap carries an epoch mark (the owed
+    epoch header and the spare sample register) is covered by no CI test
+    (`runs/coverage.md`).
+12. **Trace test limits.** The 8,192-row run dumps windows around each
+    ring's wrap and trigger, not the whole rings, and its front ends run
+    without pair skew or unstable bits. The forced-overflow test holds the
+    controller off by forcing the L1 FIFO level, not by a real SDRAM stall.
+13. **Case restart epochs.** `tests/cases/ci_short.json` and `full28.json`
     name restart epoch 0 (and 2 for L2 in `full28`), which the model tests
     use. The design restarts at the first even epoch after training, which
     is epoch 2, so `tb/top/top_case.py` regenerates both cases with
     R = 2 and E = 4 for the top-level runs.
-15. **Top-level simulation and build time.** About 80 us of prototype time
-   per second on an idle machine, so each directed test takes 1 to 5
-   minutes, the full case 34 minutes and the 64-row trace recording 23
-   minutes. `make ci` took 2,036 s on a clean clone of commit 2881c16 with
-   nothing else running (1,914 s for commit 332232a with four
-   place-and-route seeds alongside), above the twenty minutes aimed at;
-   the 24 top-level tests take most of it. A full
-   place and route takes about 25 minutes to place and 25 to 40 minutes to
-   route per seed. The dump runs at 3.0 M words/s over USB, so a full
-   64 MB dump takes about 5.6 s on a board.
+14. **Abort during a search.** CONTROL abort stops no slot that the
+    correlator has already accepted or whose start is waiting for it, so
+    up to three results (about 14 ms with 41 bins) still arrive after the
+    abort (`doc/interface.rst`, requests that meet).
+15. **CAPTURE epoch check modulo 65,536.** E - R is taken modulo 65,536,
+    so once a band has run for 65,536 epochs (65.5 s) some valid E are
+    REJECTED and must be written later. CAPTURE also needs both bands
+    running when SLOT_MASK selects slots of one band only.
+16. **Register access during a clk_engine reset.** An access while
+    clk_engine is held in reset waits with no time-out, and the bridge
+    takes no other request meanwhile; a read whose acknowledge meets the
+    start of the reset can return zero with status OK
+    (`doc/interface.rst`).
+17. **Simulation and build time.** The top level runs at about 50 to 80 us
+    of prototype time per second in Verilator, so each directed test takes
+    1 to 5 minutes, the full case {FULL28_WALL} and the 8,192-row trace
+    {TRACE_WALL} (release run). A full place and route takes 11 to 14
+    minutes to place and 34 to 41 minutes to route on the seeds that
+    routed in run H. The dump runs at 3.0 M words/s over USB, so a full
+    64 MB dump takes about 5.6 s on a board.

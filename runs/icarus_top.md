@@ -1,10 +1,51 @@
 # Four-state run of the top level in Icarus
 
-A release needs a short four-state run in Icarus that shows no unknown control output after reset. `make top-xcheck` compiles `tb/top/capraia_top_xcheck_tb.sv` with the top level, the ECP5 primitive models and the FPGA wrapper bodies under Icarus Verilog 13, drives the board clocks and a training word on both front ends with the USB FIFO idle, and checks every control output at each change from the end of the reset button pulse. It also fails if a clock domain is still in reset at the end, or if a run longer than 200 us ends with a receiver still training.
+A release needs a short four-state run in Icarus that shows no unknown control output after reset. `make top-xcheck` compiles `tb/top/capraia_top_xcheck_tb.sv` with the top level, the ECP5 primitive models and the FPGA wrapper bodies under Icarus Verilog 13 and checks every one of the 36 control outputs at each change from the end of the reset button pulse. It also fails if a clock domain is still in reset at the end, or if a run longer than 200 us ends with a receiver still training, and a second run with an unknown planted on a control output must fail.
+
+## Release 1.0: one source for every tool
+
+Commits 3a6ed2d (engine, receiver, tables) and 6b72667 (the trace's SDRAM controller) removed every `ifdef __ICARUS__` branch from `rtl/`, so Icarus, Verilator and Yosys read the same text (`grep -rn ICARUS rtl tb flow` finds nothing on the release commit). The forms now used are:
+
+| Construct | Form read by every tool |
+|---|---|
+| `requantize` with an output argument for its clip bit | the function returns the clip bit above the value |
+| a member or bit range of an element picked by a signal (correlator rings, slot processor positions, trace band pointers) | the whole descriptor or position entry is read into a variable first, and its field is taken from that |
+| packed array parameters and a two-level variable select (receiver margin tables, default bin map) | flat tables read with indexed part-selects; the trace's ring bounds are scalar parameters inside each band's generate block |
+
+Flat synthesis moved by 43 LUT4 of 34,697, which is ABC's ordering, and the FFT stages and slot processor synthesized to the same netlist as before (commit 3a6ed2d). Bit-exactness rests on the Verilator tests, which passed on the new source in CI and in the release run (`runs/release_1_0.md`).
+
+The testbench now also drives the USB pins: register reads and writes from 123 us, the SDRAM set-up, a short recording of both bands around an epoch tick with a host trigger, and a dump of both rings over TRACE_DUMP, each dumped word checked for unknown bits and against what the SDRAM stand-in stored.
+
+The release run (`make top-xcheck` in the `make full` run of commit b975289, `runs/release_1_0.md`) passed in 312 s of wall time:
+
+```
+xcheck: register reads and writes over USB from 123.000 us
+xcheck: SDRAM set up by 206.100 us
+xcheck: recording from 1975.002 us, host trigger at 1990.429 us
+xcheck: stopped by 2021.027 us, stop pointers 0000020e 009001dd
+xcheck: L1 dump of 526 words, 3 headers, 0 unknown words
+xcheck: L2 dump of 477 words, 3 headers, 0 unknown words
+xcheck: both bands running by 2381.180 us, epoch 2
+xcheck: 516883 changes of 36 control outputs after the reset
+xcheck: domain resets engine 1, USB 1, SDRAM 1, front ends 11 at the end
+xcheck: SDRAM 1003 writes, 1003 reads, 288 refreshes
+215 passed, 0 failed
+```
+
+The run with the planted unknown failed as it must (`xcheck: FAIL fe_l1_training_request is x at 50.001 us`, `0 passed, 1 failed`), and the target then passed.
+
+### What the release run leaves out
+
+- The FT232H and the SDRAM are stand-ins written in the testbench file, because Icarus 13 cannot run `tb/models/ft232h_model.sv` (a parameter as `$urandom` seed, tasks with queue arguments) or `tb/models/sdram_model.sv` (associative arrays). The stand-ins report bus conflicts and unknown values but check no interface timing, which the Verilator top-level tests do.
+- The front ends send only their training word, so no snapshot or search result is checked under four states, and no clock loss, drift or single domain reset is made.
+- Checks start when the reset button is released; what the outputs do while it is held was not checked.
+- The clock frequencies are not checked, only that every domain leaves reset.
+
+## Earlier runs
 
 The figures below come from the RTL of commit c82c9fa (the same RTL as 67e78ae) with the changes in the table.
 
-## Constructs that Icarus 13 could not elaborate
+### Constructs that Icarus 13 could not elaborate
 
 | Construct | Files | Icarus 13 | Form now used |
 |---|---|---|---|
@@ -21,7 +62,7 @@ The `__ICARUS__` branches are used only where the tool-neutral form changed the 
 
 The EHXPLLL model forked each output from an automatic task. In Icarus 13 the forked thread took arguments of the task's next call, so CLKOP never toggled and CLKOS ran at the CLKOP rate. The engine clock therefore ran at 270 MHz instead of 54 MHz in every earlier Icarus run, and the SDRAM clock (CLKOP of its PLL) was stopped, which held the SDRAM domain in reset. The model now forks each output from its edge process. A 20 us run of both PLLs alone counts 1,985 SDRAM clock edges (none before) and 1,072 engine clock edges (5,285 before).
 
-## Yosys and Verilator unchanged
+### Yosys and Verilator unchanged
 
 `flow/synth.sh` was run on a copy of commit 67e78ae (`FLOW_OUT=build/engH/flow_before`) and on a copy with the changes above (`FLOW_OUT=build/engH/flow_after3`). The netlists were compared after cell and net names and `src` attributes were dropped: the multiset of cell types, parameters and attributes, and six rounds of neighbourhood labels over the connections.
 
@@ -38,7 +79,7 @@ The two `stat -json` outputs are identical, and the comparison finds every one o
 
 `flow/lint.sh` gives 0 messages for the engine with both bodies and for the top level. On the changed tree these Verilator targets passed with their build folders under `build/engH`: `make proto-test` (all 6 testbenches, including the top-level smoke test with the trace dump), `make trace-test`, `make corr-test` (three runs bit-exact), `make engine-test` (control and model testbenches with both wrapper bodies) and `make -f tb/band.mk band-test` (every band testbench and its negative runs).
 
-## The run
+### The run
 
 The four-state run was made with `make top-xcheck` on the changed tree. Icarus repeats 486 notes that it makes an `always_comb` sensitive to a whole vector where it reads a part of it, which does not change the result, and 12 that it ignores `unique` on a case. The run reached its full 2,300 us and passed:
 
@@ -60,11 +101,11 @@ Wall clock is that of the whole target, and the machine was running synthesis an
 
 Two faults of an earlier testbench can still be shown. With the button low from time zero it reports `led[3]` as `x` at 1.094 us, and without the pull-ups on the USB strobes it reports them as `z` at 1 us. Neither was repeated on this tree.
 
-## What fails or was not run
+### What that run left out
 
 - The testbench checks that every domain leaves reset but not the clock frequencies, so it did not notice the engine clock at 270 MHz in the earlier runs.
 - The checks begin at the end of the button pulse. What the outputs do while the button is held, and under each clock domain's own reset, was not checked.
 - The run checks control outputs only. `tb/top/capraia_top_tb.sv` does not compile in Icarus 13 (the front-end model's unpacked array parameter, unpacked structures and task arguments in `top_scenario.svh`), so no snapshot or result is checked under four states, and no host access or trace dump is made.
 - No SDRAM model is connected and the USB FIFO stays idle, so `sdram_dq` floats and the trace never records in this run.
-- Icarus compiles a different text from Yosys and Verilator in the `__ICARUS__` branches (receiver tables, three trace selects, correlator descriptors, slot position load, `requantize`). Those branches were run only in this four-state run, and they were not compared bit for bit with the other branches.
+- Icarus compiled a different text from Yosys and Verilator in the `__ICARUS__` branches of that tree (receiver tables, three trace selects, correlator descriptors, slot position load, `requantize`). Release 1.0 has none of them.
 - The tool-neutral forms that were tried were compared with the netlist only by LUT4 count and connections, and the cause of the 20 LUT4 in the correlator or slot processor was not separated.

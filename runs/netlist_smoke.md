@@ -2,7 +2,20 @@
 
 A release needs the top-level smoke test to pass on the synthesized netlist. `make netlist-smoke` takes the JSON netlist of `flow/synth.sh` after `synth_ecp5`, writes it as Verilog with Yosys, and runs the top-level testbench on it in Verilator with the Yosys ECP5 cell models and the testbench's own models for the cells that Yosys does not model (`tb/netlist/README.rst`). The test is `tests/cases/netlist_smoke.json`: reset, training of both receivers, a capture at epoch 4 of slot 6 (L1) and slot 23 (L2) over 2 bins, both results, both snapshots and the two flag registers read through the FT232H model and compared bit for bit with the fixed-point model, and both links trained in LINK_L1 and LINK_L2. `make netlist-smoke-fault` runs the same test on a copy of the netlist with one planted fault and passes only if the test fails with a `FAIL result slot` line.
 
-## Runs
+## Release run
+
+Run C is the release run: `make netlist-smoke netlist-smoke-fault` inside the `make full` run of a clean clone of commit b975289 (`runs/release_1_0.md`), both targets side by side with the other full-size runs and a place-and-route seed on the 15-core machine. Its netlist has the same cells as run B (LUT4 24,819, CCU2C 4,968, TRELLIS_FF 34,976, TRELLIS_DPR16X4 652, DP16KD 122, MULT18X18D 114, TRELLIS_IO 32, `$_TBUF_` 12; Verilog netlist 57.1 MB).
+
+| Step | Good netlist | Faulty netlist |
+|---|---|---|
+| Synthesis (`make synth`) | 205 s, shared by both | |
+| Verilator build | 608 s | 650 s |
+| Smoke test | 17 passed, 0 failed, 9.29 ms simulated, 295 s (31.5 us/s) | 15 passed, 2 failed (the two results), 290 s |
+| Target | `netlist-smoke: passed` | `netlist-smoke-fault: the fault at u_engine.u_correlator.peak[0] was caught` |
+
+The failing lines of the faulty run are the same as in runs A and B below. The first attempt of this run, on commit 8fdf4a3, passed the smoke test and then failed the fault target with `mv: cannot stat 'build/netlist/capraia_netlist.v.tmp'`, because both targets started a sub-make that wrote the same netlist file at once. Commit b975289 writes both netlists once before either run starts.
+
+## Earlier runs
 
 Two source states were run. Run A used the netlist of commit 3b090e8, built and run by hand with the commands of the make fragment. Run B used the make targets on commit 5caae0e with the uncommitted changes of the working tree at 04:06 UTC, which put the 32 SDRAM data pins in I/O cells (BB) and changed the trace and host bridge. Both were run with `FLOW_OUT=/var/cache/capraia-build/he/flow` on the shared 15-core machine, whose load average was between 9 and 95 during the runs.
 
@@ -52,4 +65,4 @@ A netlist smoke test costs about 5 minutes of synthesis, 33 minutes of Verilator
 - In netlist mode the testbench cannot force or probe nets inside the design, so the domain resets, the index zero probe and every trace test are left out. Only one capture with the FIFO model not stalling was run, and the trace was never started.
 - The netlist keeps the full 8,192-row trace, which no run used.
 - After run B only comments of `netlist_cells.sv` and `netlist.mk` were edited, and `NETLIST_YOSYS` became a simple assignment. The targets were not run again after those edits.
-- The two targets share the case folder, and running them in parallel lets both write it. Run B ran them side by side after the case existed. `make full` runs them in turn.
+- `make full` runs the two targets side by side. Both netlists and the case folder are written once before the runs start (commit b975289); run C is the only run of that order.
