@@ -97,20 +97,20 @@ measures the line coverage of the CI testbenches.
 
 ## Status
 
-Release 1.0 is commit b975289. Its release run is `runs/release_1_0.md`:
-`make full` on a clean clone of b975289, with the four place-and-route
-seeds run on a clean clone of commit 8fdf4a3, whose `rtl/`, `flow/` and
-`constraints/` are identical (b975289 changes only `tb/netlist/netlist.mk`).
-The commits after b975289 change only run records and documents. `make ci`
-passed on a clean clone of b975289 in {CI_TIME} s with an empty environment
-(`.ci/run`), with the release run sharing the machine. Every figure below
-comes from the release run unless its row names another run.
+Release 1.0 is commit 9a28eca. Its release run is `runs/release_1_0.md`:
+`make full` once on a clean clone of 9a28eca, the four place-and-route
+seeds included. The commits after 9a28eca change only run records and
+documents. `make ci` passed on a clean clone of b975289 in 926 s
+with an empty environment (`.ci/run`), with the release run sharing the
+machine; 9a28eca differs from it only in the default seed of `flow/flow.mk`,
+which CI does not use. Every figure below comes
+from the release run unless its row names another run.
 
 ### Met
 
 | Requirement | Result | Source |
 |---|---|---|
-| Search of 28 slots over 41 bins within 0.2 s | {FULL28_TIME} | `make top-full`, `runs/top_full28.md` |
+| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed | `make top-full`, `runs/top_full28.md` |
 | Snapshots and results bit-exact against the model | every check of the full case (28 slots), the short case, the 25 directed tests, the 18 overflow cases and the netlist smoke test passes | `runs/release_1_0.md` |
 | Channelizers keep up in real time | L1 slot processor busy 67.5%, 26 cycles to spare per block; L2 64.2%, 39 cycles | `tb/slot` band testbench, `runs/ooc_band.md` |
 | Fixed-point PNR within 0.5 dB of floating point | largest difference 0.14 dB | `tests/model/test_search.py`, `model/derive_schedules.py` |
@@ -119,30 +119,40 @@ comes from the release run unless its row names another run.
 | Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, flag vector and results equal to the model's, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN from the reported phase restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Review findings covered | every test named in `doc/design_review.rst` passes; `tb/top/known_misses.txt` lists no miss | CI and the release run |
-| Raw-sample trace of both bands at 1,024 Mb/s | {TRACE_FULL} | `make top-trace-full`, `runs/trace_full.md`; trace tests in CI |
-| Every clock of the complete prototype met after routing, hold too | seeds 2 (committed), 3 and 4 meet every clock: clk_engine 72.42, 73.10 and 73.96 MHz against 54, clk_sdram 137.63 to 148.28 against 100, clk_fe_l1 143.27 to 153.33 (72), clk_fe_l2 158.98 to 164.58 (56), clk_usb 92.40 to 95.39 (60); no hold violation in 90,044 register inputs (smallest slack 0.359 ns); bitstreams packed. {SEED1_SHORT} | `runs/pnr_capraia_top.md`, run H |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 43 rows, 6,600 routed inputs, no failure on seeds 2, 3 and 4 | `flow/cdc_check.py`, run H |
+| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, and every word of the dump windows around each ring's wrap point and trigger equals the SDRAM model and the front-end models (55 passed, 0 failed); the gap header and NOT_READY in the CI trace tests | `make top-trace-full`, `runs/trace_full.md`; trace tests in CI |
+| Every clock of the complete prototype met after routing, hold too | seeds 2 (committed), 3 and 4 meet every clock: clk_engine 72.42, 73.10 and 73.96 MHz against 54, clk_sdram 137.63 to 148.28 against 100, clk_fe_l1 143.27 to 153.33 (72), clk_fe_l2 158.98 to 164.58 (56), clk_usb 92.40 to 95.39 (60); no hold violation in 90,044 register inputs (smallest slack 0.359 ns); bitstreams packed. Seed 1 is a failed seed: router1 timed out. | `runs/pnr_capraia_top.md`, run I |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 43 rows, 6,600 routed inputs, no failure on seeds 2, 3 and 4 | `flow/cdc_check.py`, run I |
 | Each external interface has a timing budget, assumed figures marked | front ends: eye 6.042 ns (L1) and 8.027 ns (L2), sample point margin 0.923 and 1.419 ns; SDRAM: 2.5 ns setup and 3.2 ns hold on commands and write data, 3.1 ns setup and 0.7 ns hold on read data, every SDRAM register in its I/O cell on every routed seed; USB budget | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
 | Units a third faster than their clocks out of context | band control 158.93 / 157.63 MHz, correlator 83.06 / 85.90 MHz, L1 band 98.09 MHz (72 MHz targets); L1 receiver 185.39 MHz (96), L2 receiver 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33); unchanged units as in the earlier records | `runs/ooc_engine_units.md` (RTL of commit 6b72667), `runs/ooc_band.md`, `runs/ooc_receivers.md` |
 | Short four-state run shows no unknown control output after reset | 2,390 us in Icarus with register traffic over USB and a recording with a dump of both rings, 215 passed, 0 failed; the planted unknown fails | `make top-xcheck`, `runs/icarus_top.md` |
-| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results | `make netlist-smoke netlist-smoke-fault`, `runs/netlist_smoke.md`, run C |
+| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results | `make netlist-smoke netlist-smoke-fault`, `runs/netlist_smoke.md` |
 | RTL line coverage at least 90% | 97.2% by all CI testbenches, 96.1% by the top-level testbench alone (RTL of release 1.0, measured on commit 20f0b31) | `runs/coverage.md` |
 | Design within the LUT budget | 34,755 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, `runs/pnr_capraia_top.md` |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
-| CI about twenty minutes | {CI_TIME} s on a clean clone of b975289 | `.ci/run` |
+| CI about twenty minutes | 926 s on a clean clone of b975289 | `.ci/run` |
 
 ### Open
 
-{OPEN}
+- Seed 1 of the release netlist does not finish routing within the time
+  limit (known issue 1). Seeds 2 (committed), 3 and 4 meet every clock,
+  which the release needs of the committed seed and one other.
+- The front-end, USB and SDRAM budgets are met on paper with figures that
+  are assumed and marked, and no tool checks them (known issue 4).
+- The netlist smoke test runs in `make full` only (known issue 9).
+- No bitstream has been loaded into a device, and nothing was run on a
+  board.
 
 ## Known issues
 
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** {SEED1_LONG} The route needs the floorplan of
+1. **Place and route.** Run I routes the release netlist with every clock and hold met on
+   seeds 2, 3 and 4 (clk_engine 72.42 to 73.96 MHz against 54). Seed 1
+   failed: router1 still had 62,020 arcs to route when the 5,400 s limit
+   stopped it, and in run H the same seed still had 54,811 after 10,671 s. The route needs the floorplan of
    `constraints/floorplan.csv` and `constraints/floorplan_sites.csv` and
    router1. Which nets carry the overuse on a seed that routes slowly was
    not measured, and router2 was not tried on the release netlist. A
@@ -155,7 +165,7 @@ that made them.
    snapshot array's held gain through the requantizer into a clip bit
    (13.52 to 13.81 ns, 29 to 32 logic levels). nextpnr models the global
    clock networks with no skew, so hold slack is mostly a flip-flop's
-   clock-to-out (`runs/pnr_capraia_top.md`, run H).
+   clock-to-out (`runs/pnr_capraia_top.md`, run I).
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
@@ -235,8 +245,8 @@ that made them.
     (`doc/interface.rst`).
 17. **Simulation and build time.** The top level runs at about 50 to 80 us
     of prototype time per second in Verilator, so each directed test takes
-    1 to 5 minutes, the full case {FULL28_WALL} and the 8,192-row trace
-    {TRACE_WALL} (release run). A full place and route takes 11 to 14
-    minutes to place and 34 to 41 minutes to route on the seeds that
-    routed in run H. The dump runs at 3.0 M words/s over USB, so a full
+    1 to 5 minutes, the full case 44 minutes and the 8,192-row trace
+    75 minutes (release run). A full place and route takes 13 to 15
+    minutes to place and 30 to 36 minutes to route on the seeds that
+    routed in run I. The dump runs at 3.0 M words/s over USB, so a full
     64 MB dump takes about 5.6 s on a board.

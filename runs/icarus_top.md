@@ -16,7 +16,7 @@ Flat synthesis moved by 43 LUT4 of 34,697, which is ABC's ordering, and the FFT 
 
 The testbench now also drives the USB pins: register reads and writes from 123 us, the SDRAM set-up, a short recording of both bands around an epoch tick with a host trigger, and a dump of both rings over TRACE_DUMP, each dumped word checked for unknown bits and against what the SDRAM stand-in stored.
 
-The release run (`make top-xcheck` in the `make full` run of commit b975289, `runs/release_1_0.md`) passed in 312 s of wall time:
+The release run (`make top-xcheck` in the `make full` run of commit 9a28eca, `runs/release_1_0.md`) passed; the same target on commit b975289 took 312 s of wall time:
 
 ```
 xcheck: register reads and writes over USB from 123.000 us

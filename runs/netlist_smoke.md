@@ -4,13 +4,13 @@ A release needs the top-level smoke test to pass on the synthesized netlist. `ma
 
 ## Release run
 
-Run C is the release run: `make netlist-smoke netlist-smoke-fault` inside the `make full` run of a clean clone of commit b975289 (`runs/release_1_0.md`), both targets side by side with the other full-size runs and a place-and-route seed on the 15-core machine. Its netlist has the same cells as run B (LUT4 24,819, CCU2C 4,968, TRELLIS_FF 34,976, TRELLIS_DPR16X4 652, DP16KD 122, MULT18X18D 114, TRELLIS_IO 32, `$_TBUF_` 12; Verilog netlist 57.1 MB).
+Run C is the release run: `make netlist-smoke netlist-smoke-fault` inside the `make full` run of a clean clone of commit 9a28eca (`runs/release_1_0.md`), both targets side by side with the other full-size runs and a place-and-route seed on the 15-core machine. Its netlist has the same cells as run B (LUT4 24,819, CCU2C 4,968, TRELLIS_FF 34,976, TRELLIS_DPR16X4 652, DP16KD 122, MULT18X18D 114, TRELLIS_IO 32, `$_TBUF_` 12; Verilog netlist 57.1 MB).
 
 | Step | Good netlist | Faulty netlist |
 |---|---|---|
-| Synthesis (`make synth`) | 205 s, shared by both | |
-| Verilator build | 608 s | 650 s |
-| Smoke test | 17 passed, 0 failed, 9.29 ms simulated, 295 s (31.5 us/s) | 15 passed, 2 failed (the two results), 290 s |
+| Synthesis (`make synth`) | 418 s, shared by both | |
+| Verilator build | 630 s | 634 s |
+| Smoke test | 17 passed, 0 failed, 9.29 ms simulated, 268 s (34.7 us/s) | 15 passed, 2 failed (the two results), 265 s |
 | Target | `netlist-smoke: passed` | `netlist-smoke-fault: the fault at u_engine.u_correlator.peak[0] was caught` |
 
 The failing lines of the faulty run are the same as in runs A and B below. The first attempt of this run, on commit 8fdf4a3, passed the smoke test and then failed the fault target with `mv: cannot stat 'build/netlist/capraia_netlist.v.tmp'`, because both targets started a sub-make that wrote the same netlist file at once. Commit b975289 writes both netlists once before either run starts.

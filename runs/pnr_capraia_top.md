@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Eight source trees were run:
+Nine source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -19,9 +19,42 @@ Eight source trees were run:
 | E | commit 332232a, with the floorplan | HeAP, router1 | 1 to 4 |
 | F | the working tree that became commit 6b72667, with a trace region and global enables (trial) | HeAP, router1 | 1 to 4, then 1 and 2 |
 | G | commit 4c18f7d, the release sources | HeAP, router1 | 1 to 4 (1 and 3 stopped by a machine stop) |
-| H | commit 8fdf4a3, release 1.0 (the same `rtl/` and `flow/` as 4c18f7d) | HeAP, router1 | 1 to 4 |
+| H | commit 8fdf4a3 (the same `rtl/` and `flow/` as 4c18f7d, one more crossing row) | HeAP, router1 | 1 to 4 |
+| I | commit 9a28eca, release 1.0 (the same `rtl/` and `constraints/` as 8fdf4a3, committed seed 2) | HeAP, router1 | 1 to 4 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run I: release 1.0
+
+Run I is the place and route of release 1.0, part of `make full PNR_TIMEOUT=5400` on a clean clone of commit 9a28eca (`runs/release_1_0.md`), four seeds side by side with the simulations of the release run. The netlist, the floorplan and the crossing table are those of run H, and seeds 2, 3 and 4 repeated run H's clock figures to the last digit and seed 2 its placement picture byte for byte, so the table and picture of run H and run G stand for run I.
+
+| Seed | Result | clk_engine | clk_sdram | clk_fe_l1 | clk_fe_l2 | clk_usb | clk_ref |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 1 | failed: router1 timed out after 5,400 s with 62,020 arcs left | | | | | | |
+| 2 (committed) | every clock, hold and check met | 72.42 | 137.63 | 152.51 | 158.98 | 95.39 | 151.38 |
+| 3 | every clock, hold and check met | 73.10 | 145.05 | 153.33 | 164.58 | 95.27 | 158.78 |
+| 4 | every clock, hold and check met | 73.96 | 148.28 | 143.27 | 161.71 | 92.40 | 136.18 |
+
+Targets: clk_engine 54, clk_sdram 100, clk_fe_l1 72, clk_fe_l2 56, clk_usb 60, clk_ref 10 MHz. On seeds 2, 3 and 4, hold on the routed SDF found no violation in 90,044 register inputs (smallest slack 0.359 ns), the crossing check found no failure in 6,600 routed inputs against 43 rows, `flow/io_registers.py` found all 57 SDRAM outputs, 32 output enables and 32 inputs in I/O cells, and ecppack packed the bitstream. The seeds placed in 781 to 908 s (HeAP 385 to 428 s) and router1 took 1,835 s (seed 2), 2,152 s (seed 3) and 1,774 s (seed 4). `make full` therefore ended with `pnr-seeds` failed on seed 1 and every other target passed.
+
+Seed 1 stalls on this netlist in every run (G, H and I). Which nets carry its overuse was not measured.
+
+## Run H: the release sources on a new machine
+
+Run H placed and routed four seeds of commit 8fdf4a3 side by side from a clean clone on a new machine (`make synth` and then `make pnr-seeds PNR_TIMEOUT=10800`), with the `make full` simulations sharing it. Its `rtl/` and `flow/` are those of run G, and its crossing table has the row of commit 8fdf4a3. Synthesis gave the same cell counts after packing as run G, and seeds 2 and 4 repeated run G's figures to the last digit and seed 2 its placement picture byte for byte.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_engine | 54.00 | timed out | 72.42 | 73.10 | 73.96 |
+| clk_sdram | 100.00 | timed out | 137.63 | 145.05 | 148.28 |
+| clk_fe_l1 | 72.00 | timed out | 152.51 | 153.33 | 143.27 |
+| clk_fe_l2 | 56.00 | timed out | 158.98 | 164.58 | 161.71 |
+| clk_usb | 60.00 | timed out | 95.39 | 95.27 | 92.40 |
+| clk_ref | 10.00 | timed out | 151.38 | 158.78 | 136.18 |
+
+Seeds 2, 3 and 4 met every clock and passed every check of `flow/pnr.sh`: hold on the routed SDF (90,044 register inputs, no violation, smallest slack 0.359 ns), the crossing check (43 rows, 6,600 routed inputs, no failure), `flow/io_registers.py` (57 SDRAM outputs, 32 output enables and 32 inputs in I/O cells) and the bitstream. They placed in 679, 772 and 710 s (HeAP 344 to 374 s) and router1 took 2,012, 2,463 and 2,042 s. Seed 1 is a failed seed of this run: it placed in 821 s, and router1 still had 54,811 arcs to route when the 10,800 s limit stopped it (191,435 at the start, 66,266 after 6,014 s). It wrote no timing report, hold, crossing or bitstream result.
+
+The worst engine paths are the snapshot array's held gain into a clip bit (13.81 ns and 32 levels on seed 2, 13.52 ns and 29 levels on seed 4) and, on seed 3, an inverse FFT stage's schedule input into the power stage's clip (13.68 ns, 30 levels). The worst `clk_sdram` paths run through the SDRAM controller's band choice into the command bank (6.74 to 7.27 ns).
 
 ## Run G: the release sources, first try
 

@@ -37,3 +37,14 @@ The measured time agrees with the derivation in the specification
 
 The run took 34 minutes of wall time on one core, so it is not part of CI.
 No coverage was collected.
+
+## Release 1.0
+
+`make top-full` in the release run of commit 9a28eca (`runs/release_1_0.md`) passed with the same search time:
+
+```
+[  137.721 ms] search time 135.699 ms from the CAPTURE write to the last result
+[  161.891 ms] PASS search within 0.2 s of prototype time
+95 passed, 0 failed
+- Verilator: $finish at 162ms; walltime 2611.987 s; speed 70.171 us/s
+```

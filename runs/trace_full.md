@@ -55,3 +55,7 @@ The same test at 8 rows finds each ring's wrap point and its trigger header (55 
 ## Not checked
 
 Only the windows were dumped. A whole-ring dump of both bands is 16,777,216 words, 5.6 s of prototype time at 3.0 M words/s. The front ends ran without pair skew or unstable bits, so this run says nothing about the receivers' deskew. The long run was made once, on the commit 3b090e8 RTL, and was not repeated with the gap-header and NOT_READY changes.
+
+## Release 1.0
+
+`make top-trace-full` in the release run of commit 9a28eca (`runs/release_1_0.md`), with the gap header, NOT_READY and the SDRAM I/O registers, passed: 55 passed, 0 failed, 554 ms simulated in 4,473 s of wall time (128.7 us/s), with the same stop pointers, windows and sample numbers as the run above and no SDRAM model error.
