@@ -73,7 +73,9 @@ Status  Name          Meaning
 0x02    BUSY          CAPTURE or snapshot read while a capture or search runs;
                       TRACE_DUMP while a recording is starting, running or stopping
 0x03    COMMAND       unknown command byte
-0x04    NOT_READY     TRACE_DUMP while ``clk_sdram`` is held in reset
+0x04    NOT_READY     TRACE_DUMP while ``clk_sdram`` is held in reset; register
+                      access while ``clk_engine`` is held in reset; window
+                      table access during the walk after a ``clk_engine`` reset
 0x05    REJECTED      a CAPTURE that cannot be honoured (see CAPTURE)
 0x06    TIMEOUT       request incomplete after 65,536 ``clk_usb`` cycles
 0x07    ABORTED       TRACE_DUMP cut short by a ``clk_sdram`` reset, rest sent as zero
@@ -143,23 +145,64 @@ Address  Name              Type  Contents
 Search
 ~~~~~~
 
-======== ================= ===== ==================== ============================================
-Address  Name              Type  Reset                Contents
-======== ================= ===== ==================== ============================================
-0x010    CAPTURE           WO                         [15:0] capture epoch E, starts a capture and
-                                                      search
-0x011    SLOT_MASK         RW    0x0FFFFFFF           [27:0] slots to capture and search
-0x012    NUM_BINS          RW    41                   [5:0] Doppler bins, 1 to 63
-0x013    DOPPLER_FIRST     RW    -20,971,520          phase increment of bin 0 (-10 kHz)
-0x014    DOPPLER_STEP      RW    1,048,576            increment step per bin (500 Hz)
-0x015    POW_SHIFT         RW    generated default    [4:0] power requantization shift
-0x016    SCHED_CHAN_L1     RW    generated default    [5:0] L1 channel FFT shift schedule
-0x017    SCHED_CHAN_L2     RW    generated default    [5:0] L2 channel FFT shift schedule
-0x018    SCHED_FWD         RW    generated default    [11:0] forward FFT shift schedule
-0x019    SCHED_INV         RW    generated default    [11:0] inverse FFT shift schedule
-0x01A    CAPTURE_EPOCH     RO                         [15:0] epoch of the capture in progress or
-                                                      last completed
-======== ================= ===== ==================== ============================================
+======== ================== ===== ==================== ============================================
+Address  Name               Type  Reset                Contents
+======== ================== ===== ==================== ============================================
+0x010    CAPTURE            WO                         [15:0] capture epoch E, starts a capture and
+                                                       search
+0x011    SLOT_MASK          RW    0x0FFFFFFF           [27:0] slots to capture and search
+0x012    NUM_BINS           RW    41                   [5:0] Doppler bins, 1 to 63
+0x013    DOPPLER_FIRST      RW    -20,971,520          phase increment of bin 0 (-10 kHz)
+0x014    DOPPLER_STEP       RW    1,048,576            increment step per bin (500 Hz)
+0x015    POW_SHIFT          RW    generated default    [4:0] power requantization shift
+0x016    SCHED_CHAN_L1      RW    generated default    [5:0] L1 channel FFT shift schedule
+0x017    SCHED_CHAN_L2      RW    generated default    [5:0] L2 channel FFT shift schedule
+0x018    SCHED_FWD          RW    generated default    [11:0] forward FFT shift schedule
+0x019    SCHED_INV          RW    generated default    [11:0] inverse FFT shift schedule
+0x01A    CAPTURE_EPOCH      RO                         [15:0] epoch of the capture in progress or
+                                                       last completed
+0x01B    SEARCH_MODE        RW    0                    [0] 0 full search, 1 reacquisition
+0x01C    REACQ_NUM_BINS     RW    5                    [3:0] Doppler bins of a reacquisition, 1 to 15
+0x01D    REACQ_DOPPLER_STEP RW    1,048,576            increment step per bin of a reacquisition
+0x01E    TABLE_STATUS       W1C   0x1                  [0] TABLE_RESET, set by the window table walk
+                                                       after a ``clk_engine`` reset, [1] table busy
+                                                       (walk or copy running, read-only)
+======== ================== ===== ==================== ============================================
+
+SEARCH_MODE, REACQ_NUM_BINS and REACQ_DOPPLER_STEP are latched with the
+other search registers at an accepted CAPTURE. A full search uses
+NUM_BINS, DOPPLER_FIRST and DOPPLER_STEP. A reacquisition uses
+REACQ_NUM_BINS, REACQ_DOPPLER_STEP and the window table instead. SLOT_MASK,
+POW_SHIFT, SCHED_FWD, SCHED_INV and GAIN apply to both. The specification,
+Reacquisition, gives the search bit for bit.
+
+TABLE_RESET reads 1 after configuration and after every ``clk_engine``
+reset, and stays 1 while the walk runs. Write 1 to bit 0 to clear it once
+the walk has ended. A write during the walk leaves it set.
+
+Window table
+~~~~~~~~~~~~
+
+Slot ``s`` (0 to 27) has two words in the window table. The host reads and
+writes the host copy, which keeps every entry until the host changes it.
+An accepted CAPTURE, in either mode, copies all 56 words into the search
+copy, which only the search reads.
+
+============= ============== ===== ============== =============================================
+Address       Name           Type  Reset          Contents
+============= ============== ===== ============== =============================================
+0x200 + 2 s   WINDOW_FIRST   RW    -20,971,520    phase increment of the slot's bin 0, in the
+                                                  units of DOPPLER_FIRST
+0x201 + 2 s   WINDOW_CODE    RW    0x04000000     [10:0] code-phase centre ``c`` (0 to 2,047),
+                                                  [26:16] half-width ``w`` (0 to 1,024, values
+                                                  1,025 to 2,047 act as 1,024 and read back as
+                                                  written). Other bits read as zero.
+============= ============== ===== ============== =============================================
+
+Addresses 0x238 to 0x23F answer ADDRESS. A table access is performed in
+``clk_engine``. It answers NOT_READY at once while the walk runs after a
+``clk_engine`` reset (112 engine cycles), and waits while the copy runs
+after an accepted CAPTURE (at most 112 engine cycles).
 
 Result queue
 ~~~~~~~~~~~~
@@ -175,11 +218,19 @@ Address  Name              Type  Contents
 0x021    RESULT_HEAD       RO    [4:0] slot, [12:8] flags (forward FFT, code product,
                                  inverse FFT, power, requantizer), [31:16] epoch E
 0x022    RESULT_PEAK       RO    [25:0] peak accumulator value
-0x023    RESULT_POSITION   RO    [10:0] code phase, [21:16] Doppler bin
+0x023    RESULT_POSITION   RO    [10:0] code phase, [21:16] Doppler bin, [24] reacquisition,
+                                 [25] peak in bin 0, [26] peak in the last bin, [27] peak
+                                 at ``c - w``, [28] peak at ``c + w`` (see below)
 0x024    RESULT_NOISE_LO   RO    noise sum [31:0]
 0x025    RESULT_NOISE_HI   RO    [15:0] noise sum [47:32]
 0x026    RESULT_POP        WO    any write removes the head entry
 ======== ================= ===== ====================================================
+
+Bits [28:24] of RESULT_POSITION are zero for a full search. For a
+reacquisition, bit 24 is set, the bin is the index ``b`` within the slot's
+window (0 to REACQ_NUM_BINS - 1), and bits 25 to 28 tell you which way to
+widen the window. Bits 27 and 28 are set only for ``w`` below 1,024. With
+``w = 0`` both are set, and with one bin both 25 and 26 are set.
 
 Links
 ~~~~~
@@ -363,11 +414,10 @@ CAPTURE while the scheduler is not   BUSY while it waits for E, captures, search
 idle                                 recapture, and until the last result of an aborted search
                                      (STATUS [6:4] not 0).
 CAPTURE with E out of range          REJECTED unless both bands are running (also a band with
-                                     no slot in SLOT_MASK), E - EPOCH is 2 to 32,767 and E - R
-                                     is at least 2 for each band, with both differences taken
-                                     modulo 65,536. Once a band has run for 65,536 epochs, E -
-                                     R modulo 65,536 can be 0 or 1 although E lies long after
-                                     R, and such an E is REJECTED. Write a later E.
+                                     no slot in SLOT_MASK), E - EPOCH modulo 65,536 is 2 to
+                                     32,767, and E lies at least 2 after each band's R. The
+                                     answer does not depend on how often the epoch number has
+                                     wrapped (specification, Epoch numbers).
 CAPTURE written as an epoch passes   The check uses the epoch number of the same engine cycle.
                                      The bands' streams lag the reference counter, so an
                                      accepted E has not reached either band.
@@ -421,6 +471,43 @@ search                               does not advance. This holds whenever STATU
 CAPTURE after a snapshot read        A SNAP_DATA read always finishes before the CAPTURE is
                                      performed, because the register file performs one access
                                      at a time.
+==================================== ==========================================================
+
+Reacquisition and the window table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+Window table write after an accepted Accepted into the host copy, also in the first engine
+CAPTURE                              cycle after the CAPTURE. The search uses the search copy
+                                     made at the CAPTURE, so the running search is unchanged.
+Window table access during the copy  Held until the copy ends (at most 112 engine cycles after
+at CAPTURE                           the CAPTURE), then performed. A write lands in the host
+                                     copy after the copy has read it, so it takes effect at the
+                                     next CAPTURE.
+Window table access during a capture Accepted. A read returns the host copy.
+or search
+Window table access after a          NOT_READY, and the table is not changed, until the walk
+``clk_engine`` reset                 has ended (112 engine cycles after the reset is released).
+                                     An access in the first cycle after the reset is answered
+                                     NOT_READY.
+Slot not rewritten between two       Searched with its last window written, because the host
+reacquisitions                       copy keeps every entry.
+Reacquisition CAPTURE while          REJECTED. Rewrite the entries, clear TABLE_RESET and write
+TABLE_RESET is set                   CAPTURE again. A full-search CAPTURE is not affected.
+Reacquisition CAPTURE with           REJECTED.
+REACQ_NUM_BINS 0
+SEARCH_MODE or REACQ_* write during  Accepted. The running search keeps the mode and settings
+a capture or search                  latched at its CAPTURE. The next CAPTURE takes the new
+                                     ones.
+CONTROL abort during a               As for a full search. Each slot still to finish takes
+reacquisition                        REACQ_NUM_BINS x 3 x 2,048 engine cycles.
+Band restart, hold or clock loss     As for a full search. The recapture searches the same
+during a reacquisition capture       search copy, so a table write after the CAPTURE is not
+                                     used.
+Band clock loss during a             The search goes on with its snapshots, as for a full
+reacquisition search                 search.
 ==================================== ==========================================================
 
 Epochs and bands

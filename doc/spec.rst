@@ -905,6 +905,130 @@ to which the capture adds at most 2 ms of waiting for ``E`` and 3 ms of
 snapshot, and the correlator pipeline about 0.1 ms. The total of about
 135.7 ms meets the 0.2 s limit with 64 ms to spare.
 
+Reacquisition
+-------------
+
+A receiver that has lost a satellite for a short time still knows its
+Doppler and code phase to within a few hundred hertz and a few chips. A
+reacquisition searches only that window in each slot, so a pass over the
+28 slots takes tens of milliseconds, and a strong neighbour's leaked peak
+outside the window is not reported. You select it with SEARCH_MODE = 1
+before CAPTURE. The receivers, bands, snapshots and trace work as for a
+full search, and a full search gives exactly the results of release 1.0.
+
+Search
+~~~~~~
+
+Slot ``s`` uses entry ``s`` of the search copy of the window table: the
+first increment ``F[s]``, the centre ``c[s]`` (0 to 2,047) and the
+half-width ``w[s]`` (values above 1,024 act as 1,024). With
+``N = REACQ_NUM_BINS`` (1 to 15), the slot is searched over the bins
+
+.. code-block:: text
+
+   inc[b] = (F[s] + b * REACQ_DOPPLER_STEP) mod 2^32,   b = 0 .. N - 1
+
+with every other step of `Correlator`_ unchanged. A cell ``tau`` of any bin
+is inside the window when
+
+.. code-block:: text
+
+   d = (tau - c) mod 2048,   d <= w  or  d >= 2048 - w
+
+so ``w = 0`` holds the one cell ``tau = c`` and ``w = 1,024`` holds all
+2,048. The peak is taken over the cells inside the window only, visited as
+in `Peak and noise sum`_ (``tau = 0 .. 2047``, bins in increasing order,
+a later cell replaces the peak only when strictly larger), so it is the
+first largest cell inside the window. The noise sum still covers every cell
+of every searched bin, inside the window or not, and PNR keeps its formula
+with ``NUM_BINS`` replaced by ``N``. The result reports the bin as ``b``
+and sets these flags in RESULT_POSITION:
+
+================ =========================================================
+Bit              Set when
+================ =========================================================
+[24]             always, for a reacquisition
+[25]             the peak is in bin 0
+[26]             the peak is in bin ``N - 1``
+[27]             ``w < 1,024`` and ``tau = (c - w) mod 2048``
+[28]             ``w < 1,024`` and ``tau = (c + w) mod 2048``
+================ =========================================================
+
+A peak on a flag's edge tells you to widen the window or move it that way.
+A full search leaves bits [28:24] zero. With ``w = 1,024``, ``F[s]`` equal to
+DOPPLER_FIRST, REACQ_DOPPLER_STEP equal to DOPPLER_STEP and ``N`` equal to
+NUM_BINS (15 or fewer), a reacquisition gives the full search's peak, code
+phase, bin and noise sum, with only bits [24:26] added.
+
+Window table
+~~~~~~~~~~~~
+
+The table has 28 entries of two 32-bit words and is held in one block RAM
+of the scheduler, reached through the engine's SRAM wrapper. The RAM holds
+the host copy (words 0 to 55) and the search copy (words 64 to 119). At an
+accepted CAPTURE, in either mode, the scheduler copies the 56 words of the
+host copy into the search copy, one word per cycle, and holds a host table
+access until the copy has ended. The search reads only the search copy, so
+a write after the CAPTURE never changes the running search, its recapture
+included, and a slot that the host did not rewrite keeps its last entry.
+
+After every ``clk_engine`` reset the scheduler writes the reset values
+(``F = -20,971,520``, ``c = 0``, ``w = 1,024``) into both copies, one word
+per cycle for 112 cycles. Table accesses are answered NOT_READY during this
+walk. TABLE_RESET is set from the reset until the host clears it after the
+walk, and a reacquisition CAPTURE is REJECTED while it is set, so a reset
+between two table writes never lets a pass search default windows without a
+sign.
+
+The scheduler reads the entry of the slot that the correlator will take
+next while the current slot is searched, and hands the correlator ``F[s]``,
+``c[s]`` and ``w[s]`` with the slot number. The correlator keeps them with
+the slot's configuration bank, whose index travels down the pipeline with
+each frame, so the peak stage always judges a cell against its own slot's
+window, although the last bin of slot ``s`` is still in the peak stage
+while the mixer has moved to slot ``s + 1`` (two 2,048-point FFTs delay a
+cell by more than 4,094 cycles). The window test is registered one cycle
+ahead of the peak compare.
+
+Time
+~~~~
+
+A reacquisition takes ``28 x N x 3 x 2,048`` cycles for 28 slots, with the
+capture as for a full search:
+
+.. code-block:: text
+
+   28 slots x 5 bins x 3 periods x 2,048 cycles = 860,160 cycles = 15.93 ms
+
+With up to 1 ms of waiting for the next epoch, the two epochs of lead that
+CAPTURE needs and 3 ms of snapshot, the last result of 28 slots over 5 bins
+is queued within 25 ms of the CAPTURE write.
+
+Epoch numbers
+-------------
+
+The epoch number is 16 bits and wraps every 65,536 epochs (65.5 s), and a
+receiver can run reacquisitions for days without a reset. Every epoch
+comparison in the design therefore holds across any number of wraps:
+
+- The CAPTURE check takes ``E - EPOCH`` modulo 65,536 and accepts 2 to
+  32,767.
+- ``E - R`` is checked only while a band is young. The scheduler counts the
+  epoch ticks since each band entered running, up to 3. Once a band has
+  seen 3 ticks, its ``R`` lies at least 2 epochs before ``EPOCH`` and so
+  before any ``E`` that passes the first check, and ``R`` is not compared.
+  A young band's ``E - R`` is at most 32,770 and is taken modulo 65,536.
+- A recapture takes the first epoch at least 2 ahead of ``EPOCH`` and of
+  the ``R`` of each young band.
+- The capture window, the band's index check and the trace numbering use
+  differences modulo 65,536 (or the band's sample index modulo 2^27, which
+  is 65,536 epochs of 2,048 output samples), which the wrap does not change.
+
+The top-level testbench reaches the wrap by forcing the epoch counter of
+the reference domain to a value a few epochs before 65,535 before either
+band has trained, so the bands restart, capture and search across the
+wrap.
+
 Fixed latency and clock loss
 ----------------------------
 
