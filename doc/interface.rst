@@ -494,8 +494,10 @@ Window table access after a          NOT_READY, and the table is not changed, un
                                      NOT_READY.
 Slot not rewritten between two       Searched with its last window written, because the host
 reacquisitions                       copy keeps every entry.
-Reacquisition CAPTURE while          REJECTED. Rewrite the entries, clear TABLE_RESET and write
-TABLE_RESET is set                   CAPTURE again. A full-search CAPTURE is not affected.
+Reacquisition CAPTURE while          REJECTED. Clear TABLE_RESET first, then rewrite every
+TABLE_RESET is set                   entry and write CAPTURE again, so a reset among the writes
+                                     sets the bit again and the CAPTURE is REJECTED. A
+                                     full-search CAPTURE is not affected.
 Reacquisition CAPTURE with           REJECTED.
 REACQ_NUM_BINS 0
 SEARCH_MODE or REACQ_* write during  Accepted. The running search keeps the mode and settings
@@ -596,22 +598,49 @@ The table gives what a host request sees when it meets one.
 ==================================== ==========================================================
 Case                                 Outcome
 ==================================== ==========================================================
-Register access while ``clk_engine`` The bridge holds the access until the reset ends and then
-is held in reset (PLL A unlocked)    performs it. It takes no other request meanwhile, and no
-                                     time-out applies.
-``clk_engine`` reset during a        The access is answered. If the bridge has not yet seen the
-register access                      acknowledge, the engine performs the access after the
-                                     reset, even when it had already performed it before, so a
-                                     write can take effect on both sides of the reset and a
-                                     read returns the value after it. A read whose acknowledge
-                                     the bridge is taking as the reset begins can return zero
-                                     with status OK.
-Requests after a soft reset (CONTROL The write is answered first, then the engine is reset for
-bit 0)                               about 0.2 us. The other bits of that write have no lasting
-                                     effect. The next register access waits for the end of the
-                                     reset and sees reset values. The epoch numbering, the
-                                     SDRAM contents and the dump port are not affected, and a
-                                     recording ends as the trace document, Resets, describes.
+Register access while ``clk_engine`` Answered NOT_READY at once, with zero data for a READ, and
+is held in reset (PLL A unlocked,    the bridge then takes the next request. The access reaches
+the reset button or a soft reset)    no register, so a WRITE has no effect. The bridge sees the
+                                     end of the reset through synchronizers. An access that it
+                                     starts up to 5 ``clk_usb`` cycles after the ``clk_engine``
+                                     domain reset is released can still be answered NOT_READY,
+                                     and one started later is served. The bridge starts an
+                                     access 2 ``clk_usb`` cycles after it takes the request's
+                                     last byte, and passes it to the engine no earlier than 13
+                                     cycles after the release.
+``clk_engine`` reset during a        Answered NOT_READY when the reset begins before the engine
+register access                      has acknowledged the access. When it begins after the
+                                     acknowledge but before the handshake has ended, the access
+                                     is answered either NOT_READY or with its result. A READ
+                                     answered OK returns the value that the register held when
+                                     the engine performed it, never a reset value. A WRITE
+                                     answered NOT_READY may or may not have been performed
+                                     before the reset. No access is performed after the reset,
+                                     and the bridge then takes the next request. Note that the
+                                     reset returns the engine registers to their reset values,
+                                     so a WRITE performed before it keeps only what it started
+                                     outside the engine, such as a retrain or an EPOCH_ALIGN.
+                                     A READ_REPEAT that the reset meets sends the words read
+                                     before it, then zero for the word that met the reset and
+                                     for every later word, which the bridge no longer reads,
+                                     and ends with NOT_READY unless an earlier word failed. A
+                                     READ_REPEAT of SNAP_DATA therefore returns no sample from
+                                     after the reset. Because a valid word can also be zero,
+                                     read the whole block again once the engine is up (a
+                                     snapshot after a new CAPTURE).
+Requests after a soft reset (CONTROL The write is answered first. The engine is then held in
+bit 0)                               reset for 9 ``clk_engine`` cycles (0.17 us), from 2 cycles
+                                     after the engine has ended the write's handshake. The
+                                     other bits of that write have no lasting effect. An access
+                                     that the bridge starts before it sees the reset end is
+                                     answered NOT_READY as above, which can happen up to 16
+                                     ``clk_usb`` cycles after the bridge has ended the write.
+                                     The bridge sends the write's answer before it reads the
+                                     next request, so it starts the next access at least 41
+                                     cycles after the write, and that access is served and sees
+                                     reset values. The epoch numbering, the SDRAM contents and
+                                     the dump port are not affected, and a recording ends as
+                                     the trace document, Resets, describes.
 EPOCH read after a ``clk_engine``    0 until the first epoch edge after the reset, up to 1 ms
 reset or soft reset                  later. The epoch counter itself runs on, so EPOCH then
                                      shows the same numbering as before the reset.

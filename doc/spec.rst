@@ -751,6 +751,43 @@ these figures with a tolerance of 1 dB for seed 1 on L1 in
 ``make model-test``, and for all four seeds of the three placements in
 ``make model-test-full``.
 
+Reacquisition of a neighbour
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver that tracks a neighbour of the strong satellite can search it as
+a reacquisition (see `Reacquisition`_). ``python3 -m model.leakage --reacq``
+searches the snapshots of each neighbour of the strong slot, with the same
+gains, once more in the window that such a receiver would predict. The
+centre is the neighbour's own planted code phase plus
+``model.scenario.code_phase_offset``, rounded, and the half-width is
+8 samples (two chips). The 5 bins of 500 Hz are centred on the neighbour's
+own Doppler, so its own bin is bin 2. Its own satellite counts as found when
+the result lies within one sample of the window centre and in its own bin,
+which for the full search is the bin of the planted Doppler. Over seeds 1 to
+4 and the three placements, the 20 neighbour runs give:
+
+=================================== ========== ================ ========== ================
+Search                               L1 found   L1 PNR           L2 found   L2 PNR
+=================================== ========== ================ ========== ================
+Full search, 21 bins                 4 of 12    8.6 to 12.1 dB   2 of 8     9.5 to 9.7 dB
+Reacquisition, 5 bins, ``w = 8``     11 of 12   7.8 to 12.1 dB   7 of 8     5.7 to 9.7 dB
+Both, without the strong satellite   12 of 12   12.0 to 14.9 dB  8 of 8     12.5 to 14.4 dB
+=================================== ========== ================ ========== ================
+
+The PNR is that of the found results, with the bin count of the search. In
+all 14 full searches that missed the own satellite, the reported peak was the
+leaked one, in the strong satellite's bin and within 4 samples of its code
+phase. No window held that code phase, so a reacquisition never reported the
+leaked peak. The own satellite's PNR is lower than without the strong
+satellite by about the floor rise of the first table. The two reacquisitions
+that missed it were both in the slot just below the strong one (L1 seed 1
+and L2 seed 4), and their results lay within one sample of the centre but
+one bin low, at 4.0 and 7.7 dB. Note that the count of 18 replaced peaks
+above includes every run in which the full search's peak left its cell,
+while this table counts a peak within one sample as found. Each placement
+runs in about 20 s, with ``--band L2`` or ``--strong-k -7`` as above and
+``--half-width`` to change ``w``. No model test checks this table.
+
 Fixed constants
 ---------------
 
@@ -976,8 +1013,9 @@ After every ``clk_engine`` reset the scheduler writes the reset values
 (``F = -20,971,520``, ``c = 0``, ``w = 1,024``) into both copies, one word
 per cycle for 112 cycles. Table accesses are answered NOT_READY during this
 walk. TABLE_RESET is set from the reset until the host clears it after the
-walk, and a reacquisition CAPTURE is REJECTED while it is set, so a reset
-between two table writes never lets a pass search default windows without a
+walk, and a reacquisition CAPTURE is REJECTED while it is set. Clear it
+before you write the entries of a pass, so that a reset between two table
+writes sets it again and never lets a pass search default windows without a
 sign.
 
 The scheduler reads the entry of the slot that the correlator will take
@@ -1183,7 +1221,12 @@ clk_engine                    clk_ref        EPOCH_ALIGN request as a toggle thr
 clk_engine                    clk_fe_l1/l2   band running level as a reset synchronizer
                                              (falls at once, rises after two edges);
                                              retrain toggle through two flops
-clk_usb                       clk_cfg        four-phase request and acknowledge, data held
+clk_usb                       clk_cfg        four-phase request and acknowledge, data held;
+                                             after a reset the request is taken only once
+                                             it has been seen low
+clk_engine                    clk_usb        engine reset level through a reset synchronizer
+                                             (falls at once, rises after two edges), then
+                                             two flops
 clk_engine                    clk_cfg        synchronous, by the divider enable
 clk_engine                    clk_sdram      trace band FIFOs with gray pointers, 512 entries;
                                              recording request level through two flops
@@ -1225,7 +1268,11 @@ clk_engine, clk_cfg  Every engine register returns to its reset value, the bands
                      FIFOs are reset on both sides. The receivers keep their taps and
                      framing, and the bands restart at the next even epoch. A host soft
                      reset (CONTROL bit 0) does the same after its write is acknowledged,
-                     and also makes both receivers retrain.
+                     and also makes both receivers retrain. The host bridge answers a
+                     register access NOT_READY while it sees the reset, and also one that
+                     the reset meets before the engine has acknowledged it. The register
+                     side of the bridge leaves the reset ignoring the request until it has
+                     seen it low, so no access is performed after the reset.
 clk_usb              The host bridge drops any partial request and waits for a sync byte.
                      A register access in flight on the engine side completes there and
                      its response is not sent. A trace dump in progress is abandoned, its

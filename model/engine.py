@@ -234,10 +234,18 @@ class Result:
     slot: int = None
     epoch: int = None
     clip_count: int = None
+    mode: int = params.SEARCH_FULL
+    window_flags: int = 0
+    window: params.Window = None
 
     @property
     def pnr(self):
         return pnr(self.peak, self.noise, self.num_bins)
+
+    @property
+    def position(self):
+        """RESULT_POSITION as the host reads it."""
+        return self.phase | (self.bin << 16) | (self.window_flags << params.WINDOW_FLAGS_SHIFT)
 
 
 def pnr(peak, noise, num_bins):
@@ -247,26 +255,79 @@ def pnr(peak, noise, num_bins):
     return 10.0 * np.log10(float(peak) * num_bins * params.PERIOD / float(noise))
 
 
-def doppler_phases(cfg):
+def search_bins(cfg, window=None):
+    """(bins, first increment, step) of a full search, or of a reacquisition with a window."""
+    if window is None:
+        return cfg.num_bins, cfg.dop_first, cfg.dop_step
+    bins = int(cfg.reacq_num_bins)
+    if not 1 <= bins <= params.REACQ_NUM_BINS_LARGEST:
+        raise ValueError("REACQ_NUM_BINS {} outside 1 to {}, the capture would be rejected".format(
+            bins, params.REACQ_NUM_BINS_LARGEST))
+    return bins, params.window(window).first, cfg.reacq_dop_step
+
+
+def doppler_phases(cfg, window=None):
     """theta[b, n] for every bin and n = 0..6143."""
-    bins = np.arange(cfg.num_bins, dtype=np.int64)
-    increment = (cfg.dop_first + bins * cfg.dop_step) & 0xFFFFFFFF
+    num_bins, first, step = search_bins(cfg, window)
+    bins = np.arange(num_bins, dtype=np.int64)
+    increment = (first + bins * step) & 0xFFFFFFFF
     n = np.arange(params.SNAPSHOT_LENGTH, dtype=np.int64)
     return (increment[:, None] * n[None, :]) & 0xFFFFFFFF
 
 
-def correlate(q_re, q_im, cfg=None, keep_acc=False, trace=False, tables=None):
-    """Search one snapshot over cfg.num_bins Doppler bins."""
+def window_mask(window):
+    """Cells tau = 0..2047 inside a window's code-phase range."""
+    entry = params.window(window)
+    distance = (np.arange(params.PERIOD) - entry.centre) % params.PERIOD
+    return (distance <= entry.half_width) | (distance >= params.PERIOD - entry.half_width)
+
+
+def window_peak(acc, window=None):
+    """(bin, tau) of the first largest cell in visiting order, over the window's cells only."""
+    if window is None:
+        return divmod(int(np.argmax(acc)), params.PERIOD)
+
+    # Cells outside the window drop below every cell inside, which is never negative
+    masked = np.where(window_mask(window)[None, :], acc, -1)
+    return divmod(int(np.argmax(masked)), params.PERIOD)
+
+
+def window_flags(phase, bin_index, num_bins, window):
+    """RESULT_POSITION [28:24] of a result; zero for a full search."""
+    if window is None:
+        return 0
+    entry = params.window(window)
+    flags = 1 << (params.RESULT_POSITION_MODE - params.WINDOW_FLAGS_SHIFT)
+    if bin_index == 0:
+        flags |= 1 << (params.RESULT_POSITION_FIRST_BIN - params.WINDOW_FLAGS_SHIFT)
+    if bin_index == num_bins - 1:
+        flags |= 1 << (params.RESULT_POSITION_LAST_BIN - params.WINDOW_FLAGS_SHIFT)
+    if entry.half_width < params.HALF_WIDTH_WHOLE:
+        if phase == (entry.centre - entry.half_width) % params.PERIOD:
+            flags |= 1 << (params.RESULT_POSITION_LOW_EDGE - params.WINDOW_FLAGS_SHIFT)
+        if phase == (entry.centre + entry.half_width) % params.PERIOD:
+            flags |= 1 << (params.RESULT_POSITION_HIGH_EDGE - params.WINDOW_FLAGS_SHIFT)
+    return flags
+
+
+def correlate(q_re, q_im, cfg=None, keep_acc=False, trace=False, tables=None, window=None):
+    """Search one snapshot over cfg.num_bins Doppler bins.
+
+    With a window (first, centre, half_width) the snapshot is searched as a
+    reacquisition of that slot instead, over cfg.reacq_num_bins bins from
+    the window's first increment in steps of cfg.reacq_dop_step.
+    """
     cfg = cfg or params.Config()
     tables = tables or tables_module.load()
     q_re = _int_array(q_re)
     q_im = _int_array(q_im)
     if q_re.shape != (params.SNAPSHOT_LENGTH,):
         raise ValueError("snapshot must hold {} samples".format(params.SNAPSHOT_LENGTH))
-    frame_shape = (cfg.num_bins, 3, params.PERIOD)
+    num_bins = search_bins(cfg, window)[0]
+    frame_shape = (num_bins, 3, params.PERIOD)
 
     # Doppler mixer
-    address = doppler_phases(cfg) >> NCO_INDEX_SHIFT
+    address = doppler_phases(cfg, window) >> NCO_INDEX_SHIFT
     dcos = tables.dop_cos[address]
     dsin = tables.dop_sin[address]
     d_re = (q_re * dcos + q_im * dsin).reshape(frame_shape)
@@ -285,10 +346,9 @@ def correlate(q_re, q_im, cfg=None, keep_acc=False, trace=False, tables=None):
     P, power_clip = usat(rnd(y_re * y_re + y_im * y_im, cfg.pow_shift), 24)
     power_ovf = power_clip.any(axis=-1)
 
-    # Accumulate, then peak and noise over the final cells
+    # Accumulate, then peak over the window and noise over every cell
     A = P.sum(axis=1)
-    flat = int(np.argmax(A))
-    peak_bin, peak_phase = divmod(flat, params.PERIOD)
+    peak_bin, peak_phase = window_peak(A, window)
     flags = ((int(fwd_ovf.any()) << params.RESULT_FLAG_FORWARD) | (int(code_ovf.any()) << params.RESULT_FLAG_CODE)
              | (int(inv_ovf.any()) << params.RESULT_FLAG_INVERSE) | (int(power_ovf.any()) << params.RESULT_FLAG_POWER))
     result = Result(
@@ -297,10 +357,13 @@ def correlate(q_re, q_im, cfg=None, keep_acc=False, trace=False, tables=None):
         bin=int(peak_bin),
         noise=int(A.sum()),
         flags=flags,
-        num_bins=cfg.num_bins,
+        num_bins=num_bins,
         acc=A if keep_acc else None,
         stage_flags={"fwd": fwd_ovf.any(axis=(0, 1)), "code": bool(code_ovf.any()),
                      "inv": inv_ovf.any(axis=(0, 1)), "power": bool(power_ovf.any())},
+        mode=params.SEARCH_FULL if window is None else params.SEARCH_REACQUISITION,
+        window_flags=window_flags(peak_phase, peak_bin, num_bins, window),
+        window=None if window is None else params.Window(*(int(value) for value in window)),
     )
     if trace:
         result.trace = {
@@ -311,6 +374,11 @@ def correlate(q_re, q_im, cfg=None, keep_acc=False, trace=False, tables=None):
 
 
 # Whole engine
+
+def slot_window(cfg, slot):
+    """The window a slot is searched with, None for a full search."""
+    return cfg.windows[slot] if cfg.reacquisition() else None
+
 
 def overflow_register(band_flags, results):
     """The OVERFLOW register after a capture and search."""
@@ -337,6 +405,9 @@ def overflow_register(band_flags, results):
 
 def run_engine(case_or_streams, cfg=None, with_flags=False):
     """Capture and search every enabled slot; returns (snapshots[28], results[28]).
+
+    With cfg.search_mode 1 slot s is searched as a reacquisition with
+    cfg.windows[s].
 
     case_or_streams is a scenario case (dict or path) or a dict with 'L1' and
     'L2' streams (x_re, x_im) from absolute sample 0, 'restart_epoch' (int or
@@ -385,7 +456,7 @@ def run_engine(case_or_streams, cfg=None, with_flags=False):
     for s in range(params.SLOTS):
         if snapshots[s] is None:
             continue
-        result = correlate(snapshots[s][0], snapshots[s][1], cfg, tables=tables)
+        result = correlate(snapshots[s][0], snapshots[s][1], cfg, tables=tables, window=slot_window(cfg, s))
         result.flags |= ((requant_register >> s) & 1) << params.RESULT_FLAG_REQUANT
         result.clip_count = clip_count[s]
         result.slot = s

@@ -71,13 +71,18 @@ def code_spectrum_float():
     return gen_tables.code_spectrum_exact()[fft.bitrev_order(params.PERIOD)]
 
 
-def correlate_float(snapshot, cfg=None, keep_acc=False):
-    """Search one complex snapshot; returns an engine.Result with float values."""
+def correlate_float(snapshot, cfg=None, keep_acc=False, window=None):
+    """Search one complex snapshot; returns an engine.Result with float values.
+
+    A window (first, centre, half_width) makes it a reacquisition of that
+    slot, as in engine.correlate.
+    """
     cfg = cfg or params.Config()
     s = np.asarray(snapshot, dtype=np.complex128)
-    theta = engine.doppler_phases(cfg)
+    num_bins = engine.search_bins(cfg, window)[0]
+    theta = engine.doppler_phases(cfg, window)
     d = s[None, :] * np.exp(-2j * np.pi * theta / 2.0 ** 32) * 8191.0
-    d = d.reshape(cfg.num_bins, 3, params.PERIOD)
+    d = d.reshape(num_bins, 3, params.PERIOD)
 
     X = fft.fft_dif_float(d, sched=cfg.sched_fwd, n=params.PERIOD)
     Y = X * np.conj(code_spectrum_float()) * 2.0 ** -params.CODE_PRODUCT_SHIFT
@@ -85,10 +90,12 @@ def correlate_float(snapshot, cfg=None, keep_acc=False):
     P = (y.real ** 2 + y.imag ** 2) * 2.0 ** -cfg.pow_shift
     A = P.sum(axis=1)
 
-    flat = int(np.argmax(A))
-    peak_bin, peak_phase = divmod(flat, params.PERIOD)
+    peak_bin, peak_phase = engine.window_peak(A, window)
     return engine.Result(peak=float(A[peak_bin, peak_phase]), phase=int(peak_phase), bin=int(peak_bin),
-                         noise=float(A.sum()), flags=0, num_bins=cfg.num_bins, acc=A if keep_acc else None)
+                         noise=float(A.sum()), flags=0, num_bins=num_bins, acc=A if keep_acc else None,
+                         mode=params.SEARCH_FULL if window is None else params.SEARCH_REACQUISITION,
+                         window_flags=engine.window_flags(peak_phase, peak_bin, num_bins, window),
+                         window=None if window is None else params.Window(*(int(value) for value in window)))
 
 
 def run_engine_float(case_or_streams, cfg=None):
@@ -123,7 +130,7 @@ def run_engine_float(case_or_streams, cfg=None):
 
     for s in range(params.SLOTS):
         if snapshots[s] is not None:
-            results[s] = correlate_float(snapshots[s], cfg)
+            results[s] = correlate_float(snapshots[s], cfg, window=engine.slot_window(cfg, s))
             results[s].slot = s
             results[s].epoch = capture
     return snapshots, results

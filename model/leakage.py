@@ -21,6 +21,11 @@ DOPPLER_FIRST = -5000.0
 # Code-phase half-width, in samples, of the window searched around the strong slot's peak
 PHASE_WINDOW = 8
 
+# Reacquisition of a neighbour: bins centred on its own Doppler, window centred on its own code phase
+REACQ_NUM_BINS = 5
+REACQ_STEP = 500.0
+REACQ_HALF_WIDTH = 8
+
 
 def leakage_case(band, strong_k, seed, strong=True):
     """Every slot of the band carries a satellite, the one in slot strong_k 30 dB above the rest."""
@@ -71,7 +76,8 @@ def run(band, strong_k, seed, strong=True, with_rule=False):
         results[i] = engine.correlate(snapshots[s][0], snapshots[s][1], cfg, keep_acc=True)
         results[i].clip_count = flags["clip_count"][s]
     return {"case": case, "cfg": cfg, "results": results, "gains": [cfg.gains[params.engine_slot(band, i)]
-                                                                     for i in range(params.SLOTS_PER_BAND)]}
+                                                                     for i in range(params.SLOTS_PER_BAND)],
+            "snapshots": {i: snapshots[params.engine_slot(band, i)] for i in range(params.SLOTS_PER_BAND)}}
 
 
 def _db(ratio):
@@ -133,6 +139,116 @@ def measure(band, strong_k, seed, with_rule=True):
             "slots": slots}
 
 
+def own_position(case, band, i):
+    """Code phase at which slot i should find its own satellite, and that satellite's Doppler."""
+    signal = case["signals"][i]
+    phase = (signal["code_phase"] + scenario.code_phase_offset(band)) % params.PERIOD
+    return phase, signal["doppler_hz"]
+
+
+def own_window(case, band, i, half_width=REACQ_HALF_WIDTH):
+    """Window a receiver would predict for slot i: its own code phase, bins centred on its own Doppler."""
+    phase, doppler = own_position(case, band, i)
+    first = params.doppler_increment(doppler - (REACQ_NUM_BINS // 2) * REACQ_STEP)
+    return params.Window(first, int(round(phase)) % params.PERIOD, half_width)
+
+
+def found_own(result, centre, own_bin):
+    """True when a result lies within one sample of the predicted code phase and in the own Doppler bin."""
+    distance = abs((result.phase - centre + params.PERIOD // 2) % params.PERIOD - params.PERIOD // 2)
+    return distance <= 1 and result.bin == own_bin
+
+
+def measure_reacq(band, strong_k, seed, half_width=REACQ_HALF_WIDTH, with_rule=True):
+    """The strong slot's neighbours searched in full and as a reacquisition in their own windows.
+
+    The reacquisition searches REACQ_NUM_BINS bins of REACQ_STEP centred on
+    the neighbour's own Doppler, so its own bin is the middle one. The same
+    search is made without the strong satellite for reference.
+    """
+    band = params.band(band)
+    loud = run(band, strong_k, seed, True, with_rule)
+    quiet = run(band, strong_k, seed, False, with_rule)
+    strong_i = strong_k + 7
+    strong_phase, _ = own_position(loud["case"], band, strong_i)
+
+    rows = {}
+    for i in (strong_i - 1, strong_i + 1):
+        if not 0 <= i < params.SLOTS_PER_BAND:
+            continue
+        _, doppler = own_position(loud["case"], band, i)
+        window = own_window(loud["case"], band, i, half_width)
+        phase = window.centre
+        full_bin = int(round((doppler - DOPPLER_FIRST) / 500.0))
+        searched = {}
+        for name, figures in (("loud", loud), ("quiet", quiet)):
+            cfg = figures["cfg"]
+            cfg.reacq_num_bins = REACQ_NUM_BINS
+            cfg.reacq_dop_step = params.doppler_increment(REACQ_STEP)
+            q_re, q_im = figures["snapshots"][i]
+            searched[name] = engine.correlate(q_re, q_im, cfg, window=window)
+        full = loud["results"][i]
+        reacq = searched["loud"]
+        strong_distance = abs((strong_phase - window.centre + params.PERIOD / 2) % params.PERIOD - params.PERIOD / 2)
+        rows[i] = {
+            "distance": i - strong_i,
+            "window": window,
+            "strong_in_window": strong_distance <= half_width + 1,
+            "full_found": found_own(full, phase, full_bin),
+            "full_pnr": full.pnr,
+            "full_phase": full.phase,
+            "full_bin": full.bin,
+            "full_moved": (full.phase, full.bin) != (quiet["results"][i].phase, quiet["results"][i].bin),
+            "full_quiet_found": found_own(quiet["results"][i], phase, full_bin),
+            "full_quiet_pnr": quiet["results"][i].pnr,
+            "reacq_found": found_own(reacq, phase, REACQ_NUM_BINS // 2),
+            "reacq_pnr": reacq.pnr,
+            "reacq_phase": reacq.phase,
+            "reacq_bin": reacq.bin,
+            "reacq_flags": reacq.window_flags,
+            "reacq_quiet_found": found_own(searched["quiet"], phase, REACQ_NUM_BINS // 2),
+            "reacq_quiet_pnr": searched["quiet"].pnr,
+        }
+    return rows
+
+
+def print_reacq(band, strong_k, seed, rows):
+    print("leakage: {} strong slot k = {:+d}, seed {}, neighbours in full search and in reacquisition".format(
+        params.band(band).name, strong_k, seed))
+    print("  k    own phase  full search: found  PNR (quiet)          reacquisition: found  PNR (quiet)"
+          "          flags")
+    for i, row in rows.items():
+        print("  {:+3d}  {:9d}  {:>18s}  {:5.2f} ({:5.2f}) dB     {:>20s}  {:5.2f} ({:5.2f}) dB    0x{:02x}".format(
+            i - 7, row["window"].centre, "yes" if row["full_found"] else "no", row["full_pnr"],
+            row["full_quiet_pnr"], "yes" if row["reacq_found"] else "no", row["reacq_pnr"],
+            row["reacq_quiet_pnr"], row["reacq_flags"]))
+
+
+def summarize_reacq(runs):
+    """Own peaks found and their PNR over every neighbour run, full search against reacquisition."""
+    rows = [row for figures in runs for row in figures.values()]
+    print("leakage: {} neighbour runs, windows of +-{} samples over {} bins of {:.0f} Hz".format(
+        len(rows), rows[0]["window"].half_width if rows else REACQ_HALF_WIDTH, REACQ_NUM_BINS, REACQ_STEP))
+    for name, label in (("full", "full search"), ("reacq", "reacquisition")):
+        found = [row for row in rows if row[name + "_found"]]
+        quiet = [row for row in rows if row[name + "_quiet_found"]]
+        text = "  {:14s} own peak found in {:2d} of {:2d} ({:2d} without the strong satellite)".format(
+            label, len(found), len(rows), len(quiet))
+        if found:
+            pnrs = [row[name + "_pnr"] for row in found]
+            text += ", PNR {:.1f} to {:.1f} dB".format(min(pnrs), max(pnrs))
+        print(text)
+        pnrs = [row[name + "_quiet_pnr"] for row in quiet]
+        if pnrs:
+            print("  {:14s} without the strong satellite, PNR {:.1f} to {:.1f} dB".format("", min(pnrs), max(pnrs)))
+    moved = sum(row["full_moved"] for row in rows)
+    print("  full search peak moved from its cell without the strong satellite in {} of {} runs".format(
+        moved, len(rows)))
+    inside = sum(row["strong_in_window"] for row in rows)
+    print("  strong satellite's code phase inside the neighbour's window in {} of {} runs".format(inside, len(rows)))
+    return rows
+
+
 def print_measure(band, strong_k, seed, with_rule, figures):
     strong = figures["strong"]
     print("leakage: {} strong slot k = {:+d} ({} dB-Hz, others {} dB-Hz), seed {}, {}".format(
@@ -179,7 +295,21 @@ def main(argv=None):
     parser.add_argument("--strong-k", type=int, default=0, help="frequency number of the strong slot")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--default-gain", action="store_true", help="keep GAIN 5 in every slot")
+    parser.add_argument("--reacq", action="store_true",
+                        help="also search each neighbour of the strong slot in its own reacquisition window")
+    parser.add_argument("--half-width", type=int, default=REACQ_HALF_WIDTH, help="window half-width in samples")
     args = parser.parse_args(argv)
+
+    if args.reacq:
+        runs = []
+        for seed in args.seeds:
+            start = time.time()
+            rows = measure_reacq(args.band, args.strong_k, seed, args.half_width, not args.default_gain)
+            print_reacq(args.band, args.strong_k, seed, rows)
+            print("  ({:.0f} s)".format(time.time() - start))
+            runs.append(rows)
+        summarize_reacq(runs)
+        return 0
 
     runs = []
     for seed in args.seeds:

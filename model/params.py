@@ -1,5 +1,6 @@
 """Band constants, register map and engine settings."""
 
+from collections import namedtuple
 from dataclasses import dataclass, field
 
 from model import gen_tables as _gen
@@ -66,9 +67,50 @@ def doppler_increment(hertz):
     return int(round(hertz * 2 ** 32 / SAMPLE_RATE_OUT))
 
 
+def increment_frequency(increment):
+    """Frequency in Hz of a 32-bit two's complement Doppler increment."""
+    increment &= 0xFFFFFFFF
+    if increment >= 1 << 31:
+        increment -= 1 << 32
+    return increment * SAMPLE_RATE_OUT / 2 ** 32
+
+
 def nco_frequency(hertz, band_value):
     """Slot FREQ register value for a residual offset in Hz."""
     return int(round(hertz * 2 ** 32 / band(band_value).channel_rate)) & 0xFFFFFFFF
+
+
+# Window table entry of one slot
+Window = namedtuple("Window", "first centre half_width")
+
+REACQ_NUM_BINS_DEFAULT = 5
+REACQ_NUM_BINS_LARGEST = 15
+HALF_WIDTH_WHOLE = PERIOD // 2
+WINDOW_DEFAULT = Window(_gen.DOPPLER_FIRST_DEFAULT, 0, HALF_WIDTH_WHOLE)
+
+SEARCH_FULL = 0
+SEARCH_REACQUISITION = 1
+
+
+def window(entry):
+    """A window table entry as a Window, with the half-width as the search uses it.
+
+    Half-widths 1,025 to 2,047 act as 1,024. The centre and half-width are
+    11-bit fields of WINDOW_CODE, so other values are refused.
+    """
+    first, centre, half_width = (int(value) for value in entry)
+    if not 0 <= centre < PERIOD:
+        raise ValueError("window centre {} outside 0 to {}".format(centre, PERIOD - 1))
+    if not 0 <= half_width < PERIOD:
+        raise ValueError("window half-width {} outside 0 to {}".format(half_width, PERIOD - 1))
+    if not -(1 << 31) <= first < (1 << 32):
+        raise ValueError("window first increment {} is not a 32-bit value".format(first))
+    return Window(first, centre, min(half_width, HALF_WIDTH_WHOLE))
+
+
+def window_code(centre, half_width):
+    """WINDOW_CODE register word."""
+    return (int(centre) & 0x7FF) | ((int(half_width) & 0x7FF) << 16)
 
 
 @dataclass
@@ -87,6 +129,10 @@ class Config:
     delay: list = field(default_factory=lambda: [0] * SLOTS)
     bin_map: list = field(default_factory=lambda: _gen.bin_map_default() * 2)
     slot_mask: int = _gen.SLOT_MASK_DEFAULT
+    search_mode: int = SEARCH_FULL
+    reacq_num_bins: int = REACQ_NUM_BINS_DEFAULT
+    reacq_dop_step: int = _gen.DOPPLER_STEP_DEFAULT
+    windows: list = field(default_factory=lambda: [WINDOW_DEFAULT] * SLOTS)
 
     def sched_chan(self, band_value):
         return self.sched_chan_l1 if band(band_value).index == 0 else self.sched_chan_l2
@@ -95,10 +141,14 @@ class Config:
         return bool((self.slot_mask >> slot) & 1)
 
     def bin_frequency(self, bin_index):
-        increment = (self.dop_first + bin_index * self.dop_step) & 0xFFFFFFFF
-        if increment >= 1 << 31:
-            increment -= 1 << 32
-        return increment * SAMPLE_RATE_OUT / 2 ** 32
+        return increment_frequency(self.dop_first + bin_index * self.dop_step)
+
+    def reacquisition(self):
+        return self.search_mode == SEARCH_REACQUISITION
+
+    def window_frequency(self, slot, bin_index):
+        """Frequency in Hz of bin b of a slot's reacquisition window."""
+        return increment_frequency(window(self.windows[slot]).first + bin_index * self.reacq_dop_step)
 
 
 # Register word addresses
@@ -114,13 +164,21 @@ REGISTERS = {
     "SCHED_CHAN_L2": 0x017,
     "SCHED_FWD": 0x018,
     "SCHED_INV": 0x019,
+    "SEARCH_MODE": 0x01B,
+    "REACQ_NUM_BINS": 0x01C,
+    "REACQ_DOPPLER_STEP": 0x01D,
+    "TABLE_STATUS": 0x01E,
     "SLOT_BASE": 0x100,
     "BIN_MAP_BASE": 0x180,
+    "WINDOW_BASE": 0x200,
 }
 SLOT_FREQ = 0
 SLOT_BIAS_PHASE = 1
 SLOT_BIAS_DELAY = 2
 SLOT_GAIN = 3
+WINDOW_FIRST = 0
+WINDOW_CODE = 1
+TABLE_RESET = 1
 
 # Result flag bits
 RESULT_FLAG_FORWARD = 0
@@ -128,3 +186,16 @@ RESULT_FLAG_CODE = 1
 RESULT_FLAG_INVERSE = 2
 RESULT_FLAG_POWER = 3
 RESULT_FLAG_REQUANT = 4
+
+# Window flag bits of RESULT_POSITION
+RESULT_POSITION_MODE = 24
+RESULT_POSITION_FIRST_BIN = 25
+RESULT_POSITION_LAST_BIN = 26
+RESULT_POSITION_LOW_EDGE = 27
+RESULT_POSITION_HIGH_EDGE = 28
+WINDOW_FLAGS_SHIFT = RESULT_POSITION_MODE
+
+
+def window_address(slot):
+    """Address of WINDOW_FIRST of a slot; WINDOW_CODE follows it."""
+    return REGISTERS["WINDOW_BASE"] + 2 * slot

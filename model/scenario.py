@@ -27,6 +27,10 @@ DEFAULTS = {
     "config": {},
 }
 
+SEARCH_MODES = {"full": params.SEARCH_FULL, "reacquisition": params.SEARCH_REACQUISITION}
+REACQUISITION_KEYS = ("search_mode", "reacq_num_bins", "reacq_doppler_step_hz", "windows")
+WINDOW_KEYS = ("first", "doppler_first_hz", "centre", "half_width")
+
 # Centre of the prototype filter, in band samples behind the newest sample of a block
 FILTER_CENTRE = (params.TAPS * params.BRANCHES - 1) / 2.0 - (params.BRANCHES - 1)
 
@@ -73,10 +77,75 @@ def config(case):
         cfg.dop_first = params.doppler_increment(case["doppler_first_hz"])
     if "doppler_step_hz" in case:
         cfg.dop_step = params.doppler_increment(case["doppler_step_hz"])
+    apply_reacquisition(cfg, case)
     for name, value in case["config"].items():
         if not hasattr(cfg, name):
             raise ValueError("unknown register setting {!r}".format(name))
         setattr(cfg, name, copy.deepcopy(value))
+    return cfg
+
+
+def search_mode(value):
+    """SEARCH_MODE value of a case's "search_mode" ("full", "reacquisition", 0 or 1)."""
+    if isinstance(value, str):
+        if value not in SEARCH_MODES:
+            raise ValueError("unknown search mode {!r}".format(value))
+        return SEARCH_MODES[value]
+    if int(value) not in SEARCH_MODES.values():
+        raise ValueError("unknown search mode {!r}".format(value))
+    return int(value)
+
+
+def window_entry(spec):
+    """Window of one slot from a case's "windows" item; missing fields keep their reset values."""
+    unknown = set(spec) - set(WINDOW_KEYS)
+    if unknown:
+        raise ValueError("unknown window fields {}".format(sorted(unknown)))
+    if "first" in spec and "doppler_first_hz" in spec:
+        raise ValueError("a window takes either first or doppler_first_hz, not both")
+    first = params.WINDOW_DEFAULT.first
+    if "first" in spec:
+        first = int(spec["first"])
+    elif "doppler_first_hz" in spec:
+        first = params.doppler_increment(float(spec["doppler_first_hz"]))
+    entry = params.Window(first, int(spec.get("centre", params.WINDOW_DEFAULT.centre)),
+                          int(spec.get("half_width", params.WINDOW_DEFAULT.half_width)))
+    params.window(entry)
+    return entry
+
+
+def case_windows(data):
+    """{engine slot: Window} of the slots a case or phase lists under "windows"."""
+    windows = {}
+    for key, spec in data.get("windows", {}).items():
+        slot = int(key)
+        if not 0 <= slot < params.SLOTS:
+            raise ValueError("window of slot {} outside 0 to {}".format(slot, params.SLOTS - 1))
+        windows[slot] = window_entry(spec)
+    return dict(sorted(windows.items()))
+
+
+def window_slots(case):
+    """Slots whose window table entries a case writes, None to write every entry off its reset value."""
+    return list(case_windows(case)) if "windows" in case else None
+
+
+def uses_reacquisition(data):
+    return any(key in data for key in REACQUISITION_KEYS)
+
+
+def apply_reacquisition(cfg, data):
+    """Set the reacquisition registers and the listed window table entries of a case or phase."""
+    if "search_mode" in data:
+        cfg.search_mode = search_mode(data["search_mode"])
+    if "reacq_num_bins" in data:
+        cfg.reacq_num_bins = int(data["reacq_num_bins"])
+    if "reacq_doppler_step_hz" in data:
+        cfg.reacq_dop_step = params.doppler_increment(float(data["reacq_doppler_step_hz"]))
+    windows = list(cfg.windows)
+    for slot, entry in case_windows(data).items():
+        windows[slot] = entry
+    cfg.windows = windows
     return cfg
 
 
@@ -149,8 +218,15 @@ def planted(case):
     return expected
 
 
-def register_writes(cfg, capture_epoch):
-    """(address, data) register writes that set cfg and start the capture."""
+def register_writes(cfg, capture_epoch, window_slots=None, reacquisition=None):
+    """(address, data) register writes that set cfg and start the capture.
+
+    The reacquisition registers and TABLE_STATUS are written when
+    reacquisition is true, and by default only when cfg differs from the
+    reset values in a reacquisition setting or window_slots lists a slot.
+    The window table entries written are those of window_slots, by default
+    every entry that differs from its reset value.
+    """
     reset = params.Config()
     reg = params.REGISTERS
     writes = []
@@ -176,8 +252,34 @@ def register_writes(cfg, capture_epoch):
     writes.append((reg["POW_SHIFT"], cfg.pow_shift))
     writes.append((reg["SCHED_FWD"], cfg.sched_fwd))
     writes.append((reg["SCHED_INV"], cfg.sched_inv))
+
+    # Reacquisition settings and window table
+    if window_slots is None:
+        window_slots = [s for s in range(params.SLOTS) if tuple(cfg.windows[s]) != tuple(reset.windows[s])]
+    changed = (cfg.search_mode, cfg.reacq_num_bins, cfg.reacq_dop_step) != \
+        (reset.search_mode, reset.reacq_num_bins, reset.reacq_dop_step)
+    if reacquisition is None:
+        reacquisition = changed or bool(window_slots)
+    if reacquisition:
+        writes.append((reg["SEARCH_MODE"], cfg.search_mode))
+        writes.append((reg["REACQ_NUM_BINS"], cfg.reacq_num_bins))
+        writes.append((reg["REACQ_DOPPLER_STEP"], cfg.reacq_dop_step & 0xFFFFFFFF))
+
+        # Clear TABLE_RESET ahead of the table writes, so a clk_engine reset among them sets it again
+        # and the reacquisition CAPTURE is rejected
+        writes.append((reg["TABLE_STATUS"], params.TABLE_RESET))
+        for s in sorted(window_slots):
+            first, centre, half_width = cfg.windows[s]
+            writes.append((params.window_address(s) + params.WINDOW_FIRST, int(first) & 0xFFFFFFFF))
+            writes.append((params.window_address(s) + params.WINDOW_CODE, params.window_code(centre, half_width)))
+
     writes.append((reg["CAPTURE"], capture_epoch))
     return writes
+
+
+def window_lines(results):
+    """Lines of results_window.txt: slot and RESULT_POSITION [28:24] of every result."""
+    return ["{} {}".format(r.slot, r.window_flags) for r in results if r is not None]
 
 
 def write_tb_files(case, outdir):
@@ -194,7 +296,7 @@ def write_tb_files(case, outdir):
         path.write_text("\n".join("{} {}".format(a, b) for a, b in zip(x_re.tolist(), x_im.tolist())) + "\n")
         print("  wrote {} ({} samples)".format(path, len(x_re)))
 
-    writes = register_writes(cfg, case["capture_epoch"])
+    writes = register_writes(cfg, case["capture_epoch"], window_slots(case))
     (out / "regs.txt").write_text("".join("{} {}\n".format(a, d) for a, d in writes))
     print("  wrote {} ({} writes)".format(out / "regs.txt", len(writes)))
 
@@ -210,12 +312,27 @@ def write_tb_files(case, outdir):
              for r in results if r is not None]
     (out / "results.txt").write_text("\n".join(lines) + "\n")
     print("  wrote {} ({} slots)".format(out / "results.txt", len(lines)))
+    lines = window_lines(results)
+    (out / "results_window.txt").write_text("\n".join(lines) + "\n")
+    print("  wrote {} ({} slots)".format(out / "results_window.txt", len(lines)))
 
     # Write CLIP_COUNT of every captured slot
     counts = ["{} {}".format(r.slot, r.clip_count) for r in results if r is not None]
     (out / "clip_counts.txt").write_text("\n".join(counts) + "\n")
     print("  wrote {} ({} slots)".format(out / "clip_counts.txt", len(counts)))
     return snapshots, results
+
+
+WINDOW_FLAG_NAMES = ((params.RESULT_POSITION_FIRST_BIN, "first"), (params.RESULT_POSITION_LAST_BIN, "last"),
+                     (params.RESULT_POSITION_LOW_EDGE, "low"), (params.RESULT_POSITION_HIGH_EDGE, "high"))
+
+
+def window_text(flags):
+    """RESULT_POSITION [28:24] as text: "-" for a full search, else 0xNN and the edges it names."""
+    if not flags:
+        return "-"
+    names = [name for bit, name in WINDOW_FLAG_NAMES if (flags >> (bit - params.WINDOW_FLAGS_SHIFT)) & 1]
+    return "0x{:02x} {}".format(flags, ",".join(names)).rstrip()
 
 
 def summary(case, results, float_results=None):
@@ -226,6 +343,7 @@ def summary(case, results, float_results=None):
     header = "slot  band  k   peak      phase  bin  Doppler   PNR dB  expected        flags"
     if float_results:
         header += "  float PNR  diff"
+    header += "  window"
     print(header)
     for r in results:
         if r is None:
@@ -234,12 +352,16 @@ def summary(case, results, float_results=None):
         k = r.slot % params.SLOTS_PER_BAND - 7
         want = expected.get(r.slot)
         want_text = "{:7.1f} {:+6.0f}".format(*want) if want else "noise only    "
+        if r.mode == params.SEARCH_REACQUISITION:
+            frequency = cfg.window_frequency(r.slot, r.bin)
+        else:
+            frequency = cfg.bin_frequency(r.bin)
         line = "{:4d}  {}  {:+3d} {:9d} {:6d} {:4d} {:+8.0f} {:8.2f}  {}  0x{:02x}".format(
-            r.slot, band.name, k, r.peak, r.phase, r.bin, cfg.bin_frequency(r.bin), r.pnr, want_text, r.flags)
+            r.slot, band.name, k, r.peak, r.phase, r.bin, frequency, r.pnr, want_text, r.flags)
         if float_results:
             f = float_results[r.slot]
             line += "  {:8.2f}  {:+5.2f}".format(f.pnr, r.pnr - f.pnr)
-        print(line)
+        print(line + "   " + window_text(r.window_flags))
 
 
 def main(argv=None):
@@ -250,7 +372,14 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     case = load(args.case)
-    print("scenario: {} (seed {}, E = {}, {} bins)".format(args.case, case["seed"], case["capture_epoch"], case["num_bins"]))
+    cfg = config(case)
+    if cfg.reacquisition():
+        print("scenario: {} (seed {}, E = {}, reacquisition over {} bins of {:.0f} Hz)".format(
+            args.case, case["seed"], case["capture_epoch"], cfg.reacq_num_bins,
+            params.increment_frequency(cfg.reacq_dop_step)))
+    else:
+        print("scenario: {} (seed {}, E = {}, {} bins)".format(args.case, case["seed"], case["capture_epoch"],
+                                                              case["num_bins"]))
     start = time.time()
     if args.out:
         _, results = write_tb_files(case, args.out)

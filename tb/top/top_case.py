@@ -61,6 +61,8 @@ def write_meta(directory, restart, capture, cfg, flags, extra=()):
         "overflow {}".format(flags["overflow"]),
         "requant {}".format(flags["requant"]),
     ]
+    if cfg.reacquisition():
+        lines += ["search_mode {}".format(cfg.search_mode), "reacq_num_bins {}".format(cfg.reacq_num_bins)]
     (directory / "meta.txt").write_text("\n".join(lines) + "\n")
 
 
@@ -72,6 +74,7 @@ def write_expected(directory, snapshots, results, flags):
     lines = ["{} {} {} {} {} {} {}".format(r.slot, r.epoch, r.peak, r.phase, r.bin, r.noise, r.flags)
              for r in results if r is not None]
     (directory / "results.txt").write_text("\n".join(lines) + "\n")
+    (directory / "results_window.txt").write_text("\n".join(scenario.window_lines(results)) + "\n")
 
     # Write CLIP_COUNT of every captured slot, when the model gives it
     counts = flags.get("clip_count")
@@ -81,7 +84,7 @@ def write_expected(directory, snapshots, results, flags):
 
 
 def phase_config(case, phase):
-    cfg = scenario.config(case)
+    cfg = scenario.apply_reacquisition(scenario.config(case), phase)
     for name, value in phase.get("config", {}).items():
         if not hasattr(cfg, name):
             raise ValueError("unknown register setting {!r}".format(name))
@@ -133,7 +136,8 @@ def same_capture(first, second):
         if a is not None and not (np.array_equal(a[0], b[0]) and np.array_equal(a[1], b[1])):
             return False
     for a, b in zip(first[1], second[1]):
-        if a is not None and (a.peak, a.phase, a.bin, a.noise, a.flags) != (b.peak, b.phase, b.bin, b.noise, b.flags):
+        if a is not None and (a.peak, a.phase, a.bin, a.noise, a.flags, a.window_flags) != \
+                (b.peak, b.phase, b.bin, b.noise, b.flags, b.window_flags):
             return False
     return first[2]["overflow"] == second[2]["overflow"] and first[2]["requant"] == second[2]["requant"]
 
@@ -178,7 +182,7 @@ def main(argv=None):
     streams = make_streams(case, tones, repeat_epochs)
     cfg = scenario.config(case)
     write_samples_text(out, streams)
-    writes = scenario.register_writes(cfg, case["capture_epoch"])
+    writes = scenario.register_writes(cfg, case["capture_epoch"], scenario.window_slots(case))
     (out / "regs.txt").write_text("".join("{} {}\n".format(a, d) for a, d in writes))
     base = engine.run_engine(streams, cfg, with_flags=True)
     write_expected(out, *base)
@@ -233,7 +237,9 @@ def main(argv=None):
         print("top_case: {} R = {} E = {}".format(name, restart, capture))
         snapshots, results, flags = engine.run_engine(streams, cfg, with_flags=True)
         write_expected(directory, snapshots, results, flags)
-        writes = scenario.register_writes(cfg, capture)
+        # The host copy keeps the case's entries, so a phase writes only the windows it lists
+        reacquisition = scenario.uses_reacquisition(case) or scenario.uses_reacquisition(phase)
+        writes = scenario.register_writes(cfg, capture, list(scenario.case_windows(phase)), reacquisition or None)
         (directory / "regs.txt").write_text("".join("{} {}\n".format(a, d) for a, d in writes))
         write_meta(directory, restart, capture, cfg, flags)
     return 0
