@@ -161,12 +161,12 @@ Address  Name               Type  Reset                Contents
 0x019    SCHED_INV          RW    generated default    [11:0] inverse FFT shift schedule
 0x01A    CAPTURE_EPOCH      RO                         [15:0] epoch of the capture in progress or
                                                        last completed
-0x01B    SEARCH_MODE        RW    0                    [0] 0 full search, 1 reacquisition
 0x01C    REACQ_NUM_BINS     RW    5                    [3:0] Doppler bins of a reacquisition, 1 to 15
 0x01D    REACQ_DOPPLER_STEP RW    1,048,576            increment step per bin of a reacquisition
 0x01E    TABLE_STATUS       W1C   0x1                  [0] TABLE_RESET, set by the window table walk
                                                        after a ``clk_engine`` reset, [1] table busy
                                                        (walk or copy running, read-only)
+0x01F    SEARCH_MODE        RW    0                    [0] 0 full search, 1 reacquisition
 ======== ================== ===== ==================== ============================================
 
 SEARCH_MODE, REACQ_NUM_BINS and REACQ_DOPPLER_STEP are latched with the
@@ -191,15 +191,15 @@ copy, which only the search reads.
 ============= ============== ===== ============== =============================================
 Address       Name           Type  Reset          Contents
 ============= ============== ===== ============== =============================================
-0x200 + 2 s   WINDOW_FIRST   RW    -20,971,520    phase increment of the slot's bin 0, in the
+0x240 + 2 s   WINDOW_FIRST   RW    -20,971,520    phase increment of the slot's bin 0, in the
                                                   units of DOPPLER_FIRST
-0x201 + 2 s   WINDOW_CODE    RW    0x04000000     [10:0] code-phase centre ``c`` (0 to 2,047),
+0x241 + 2 s   WINDOW_CODE    RW    0x04000000     [10:0] code-phase centre ``c`` (0 to 2,047),
                                                   [26:16] half-width ``w`` (0 to 1,024, values
                                                   1,025 to 2,047 act as 1,024 and read back as
                                                   written). Other bits read as zero.
 ============= ============== ===== ============== =============================================
 
-Addresses 0x238 to 0x23F answer ADDRESS. A table access is performed in
+Addresses 0x278 to 0x27F answer ADDRESS. A table access is performed in
 ``clk_engine``. It answers NOT_READY at once while the walk runs after a
 ``clk_engine`` reset (112 engine cycles), and waits while the copy runs
 after an accepted CAPTURE (at most 112 engine cycles).

@@ -1004,8 +1004,9 @@ The table has 28 entries of two 32-bit words and is held in one block RAM
 of the scheduler, reached through the engine's SRAM wrapper. The RAM holds
 the host copy (words 0 to 55) and the search copy (words 64 to 119). At an
 accepted CAPTURE, in either mode, the scheduler copies the 56 words of the
-host copy into the search copy, one word per cycle, and holds a host table
-access until the copy has ended. The search reads only the search copy, so
+host copy into the search copy, reading a word in one cycle and writing it
+in the next, 112 cycles in all, and holds a host table access until the
+copy has ended. The search reads only the search copy, so
 a write after the CAPTURE never changes the running search, its recapture
 included, and a slot that the host did not rewrite keeps its last entry.
 
@@ -1018,15 +1019,17 @@ before you write the entries of a pass, so that a reset between two table
 writes sets it again and never lets a pass search default windows without a
 sign.
 
-The scheduler reads the entry of the slot that the correlator will take
-next while the current slot is searched, and hands the correlator ``F[s]``,
-``c[s]`` and ``w[s]`` with the slot number. The correlator keeps them with
-the slot's configuration bank, whose index travels down the pipeline with
-each frame, so the peak stage always judges a cell against its own slot's
-window, although the last bin of slot ``s`` is still in the peak stage
-while the mixer has moved to slot ``s + 1`` (two 2,048-point FFTs delay a
-cell by more than 4,094 cycles). The window test is registered one cycle
-ahead of the peak compare.
+The scheduler reads the entries from the search copy ahead of the starts.
+The correlator keeps two of them (``F[s]``, ``c[s]`` and ``w[s]``) in the
+order of the starts, the one of the slot offered to it and the one of the
+next slot, so a reacquisition start follows the previous one as quickly as
+a full-search start does. At a start the entry is latched into the slot's
+configuration bank, whose index travels down the pipeline with each frame,
+so the peak stage always judges a cell against its own slot's window,
+although the last bin of slot ``s`` is still in the peak stage while the
+mixer has moved to slot ``s + 1`` (two 2,048-point FFTs delay a cell by
+more than 4,094 cycles). The window test is registered one cycle ahead of
+the peak compare.
 
 Time
 ~~~~

@@ -73,6 +73,18 @@ module capraia_engine
   logic [27:0][13:0] bias_delay;
   logic [27:0][3:0]  gain;
   logic [27:0][5:0]  bin_map;
+  logic              reacq_mode;
+  logic [3:0]        reacq_num_bins;
+  logic [31:0]       reacq_doppler_step;
+  logic              table_reset;
+  logic              table_request;
+  logic              table_write;
+  logic [5:0]        table_address;
+  logic [31:0]       table_write_data;
+  logic              table_done;
+  logic [31:0]       table_read_data;
+  logic              table_walk;
+  logic              table_busy;
   logic              capture_request;
   logic [15:0]       capture_request_epoch;
   logic [7:0]        capture_status;
@@ -141,6 +153,7 @@ module capraia_engine
   logic [10:0]       head_phase;
   logic [5:0]        head_bin;
   logic [47:0]       head_noise;
+  logic [4:0]        head_window;
 
   // Snapshots and correlator
   logic [27:0]       requant_overflow;
@@ -158,6 +171,12 @@ module capraia_engine
   logic [4:0]        search_pow_shift;
   logic [11:0]       search_sched_fwd;
   logic [11:0]       search_sched_inv;
+  logic              search_reacq;
+  logic [31:0]       search_reacq_step;
+  logic [31:0]       window_word;
+  logic              window_code_load;
+  logic              window_first_load;
+  logic              window_clear;
   logic              correlator_read_enable;
   logic [4:0]        correlator_read_slot;
   logic [12:0]       correlator_read_address;
@@ -168,6 +187,7 @@ module capraia_engine
   logic [5:0]        result_bin;
   logic [47:0]       result_noise;
   logic [7:0]        result_flags;
+  logic [3:0]        result_window;
   logic [5:0]        fwd_overflow;
   logic              code_overflow;
   logic [5:0]        inv_overflow;
@@ -320,6 +340,12 @@ module capraia_engine
     .pow_shift         (search_pow_shift),
     .sched_fwd         (search_sched_fwd),
     .sched_inv         (search_sched_inv),
+    .reacq             (search_reacq),
+    .reacq_step        (search_reacq_step),
+    .window_word       (window_word),
+    .window_code_load  (window_code_load),
+    .window_first_load (window_first_load),
+    .window_clear      (window_clear),
     .snap_read_enable  (correlator_read_enable),
     .snap_read_slot    (correlator_read_slot),
     .snap_read_address (correlator_read_address),
@@ -331,6 +357,7 @@ module capraia_engine
     .result_bin        (result_bin),
     .result_noise      (result_noise),
     .result_flags      (result_flags),
+    .result_window     (result_window),
     .fwd_overflow      (fwd_overflow),
     .code_overflow     (code_overflow),
     .inv_overflow      (inv_overflow),
@@ -366,6 +393,18 @@ module capraia_engine
     .sched_fwd             (sched_fwd),
     .sched_inv             (sched_inv),
     .gain                  (gain),
+    .reacq_mode            (reacq_mode),
+    .reacq_num_bins        (reacq_num_bins),
+    .reacq_doppler_step    (reacq_doppler_step),
+    .table_reset           (table_reset),
+    .table_request         (table_request),
+    .table_write           (table_write),
+    .table_address         (table_address),
+    .table_write_data      (table_write_data),
+    .table_done            (table_done),
+    .table_read_data       (table_read_data),
+    .table_walk            (table_walk),
+    .table_busy            (table_busy),
     .capture_arm           (capture_arm),
     .capture_offset        (capture_offset),
     .capture_mask          (capture_mask),
@@ -385,12 +424,19 @@ module capraia_engine
     .search_pow_shift      (search_pow_shift),
     .search_sched_fwd      (search_sched_fwd),
     .search_sched_inv      (search_sched_inv),
+    .search_reacq          (search_reacq),
+    .search_reacq_step     (search_reacq_step),
+    .window_word           (window_word),
+    .window_code_load      (window_code_load),
+    .window_first_load     (window_first_load),
+    .window_clear          (window_clear),
     .result_valid          (result_valid),
     .result_slot           (result_slot),
     .result_peak           (result_peak),
     .result_phase          (result_phase),
     .result_bin            (result_bin),
     .result_noise          (result_noise),
+    .result_window         (result_window),
     .result_flags          (result_flags),
     .correlator_busy       (correlator_busy),
     .state_code            (scheduler_state),
@@ -403,7 +449,8 @@ module capraia_engine
     .head_peak             (head_peak),
     .head_phase            (head_phase),
     .head_bin              (head_bin),
-    .head_noise            (head_noise)
+    .head_noise            (head_noise),
+    .head_window           (head_window)
   );
 
   // Flag events
@@ -456,6 +503,9 @@ module capraia_engine
     .head_phase            (head_phase),
     .head_bin              (head_bin),
     .head_noise            (head_noise),
+    .head_window           (head_window),
+    .table_walk            (table_walk),
+    .table_busy            (table_busy),
     .clip_count            (clip_count),
     .band_events           (band_events),
     .overflow_events       (overflow_events),
@@ -474,6 +524,10 @@ module capraia_engine
     .bias_delay            (bias_delay),
     .gain                  (gain),
     .bin_map               (bin_map),
+    .reacq_mode            (reacq_mode),
+    .reacq_num_bins        (reacq_num_bins),
+    .reacq_doppler_step    (reacq_doppler_step),
+    .table_reset           (table_reset),
     .capture_request       (capture_request),
     .capture_request_epoch (capture_request_epoch),
     .capture_status        (capture_status),
@@ -494,7 +548,13 @@ module capraia_engine
     .external_address      (external_address),
     .external_write_data   (external_write_data),
     .external_read_data    (external_read_data),
-    .external_error        (external_error)
+    .external_error        (external_error),
+    .table_request         (table_request),
+    .table_write           (table_write),
+    .table_address         (table_address),
+    .table_write_data      (table_write_data),
+    .table_done            (table_done),
+    .table_read_data       (table_read_data)
   );
 
   // Bridges keep writing while a band is armed, because the restart needs the

@@ -58,6 +58,10 @@ package capraia_pkg;
   localparam logic [11:0] REG_SCHED_FWD       = 12'h018;
   localparam logic [11:0] REG_SCHED_INV       = 12'h019;
   localparam logic [11:0] REG_CAPTURE_EPOCH   = 12'h01A;
+  localparam logic [11:0] REG_SEARCH_MODE     = 12'h01F;
+  localparam logic [11:0] REG_REACQ_NUM_BINS  = 12'h01C;
+  localparam logic [11:0] REG_REACQ_DOPPLER_STEP = 12'h01D;
+  localparam logic [11:0] REG_TABLE_STATUS    = 12'h01E;
 
   // Result queue
   localparam logic [11:0] REG_RESULT_COUNT    = 12'h020;
@@ -81,6 +85,16 @@ package capraia_pkg;
 
   // External window, served outside the engine (the trace on the prototype)
   localparam logic [11:0] REG_EXTERNAL_BASE   = 12'h050;
+
+  // Window table, host copy, two words per slot
+  localparam logic [11:0] REG_WINDOW_BASE     = 12'h240;
+  localparam int          WINDOW_WORDS        = 2 * SLOTS;
+
+  // Reacquisition defaults
+  localparam logic [3:0]  REACQ_NUM_BINS_DEFAULT     = 4'd5;
+  localparam logic [31:0] REACQ_DOPPLER_STEP_DEFAULT = 32'd1048576;
+  localparam logic [31:0] WINDOW_CODE_DEFAULT        = 32'h0400_0000;
+  localparam logic [31:0] WINDOW_CODE_MASK           = 32'h07FF_07FF;
 
   // Per-slot settings, four words per slot
   localparam logic [11:0] REG_SLOT_BASE       = 12'h100;
@@ -111,6 +125,10 @@ package capraia_pkg;
     BAND_RUNNING = 2'd2
   } band_state_t;
 
+  // Table status bits
+  localparam int TABLE_STATUS_RESET = 0;
+  localparam int TABLE_STATUS_BUSY  = 1;
+
   // Result flags
   localparam int RESULT_FLAG_FORWARD   = 0;
   localparam int RESULT_FLAG_CODE      = 1;
@@ -130,6 +148,7 @@ package capraia_pkg;
   localparam logic [7:0] STATUS_ADDRESS     = 8'h01;
   localparam logic [7:0] STATUS_BUSY        = 8'h02;
   localparam logic [7:0] STATUS_COMMAND     = 8'h03;
+  localparam logic [7:0] STATUS_NOT_READY   = 8'h04;
   localparam logic [7:0] STATUS_REJECTED    = 8'h05;
   localparam logic [7:0] STATUS_TIMEOUT     = 8'h06;
   localparam logic [7:0] STATUS_ABORTED     = 8'h07;

@@ -45,7 +45,11 @@ module capraia_host_bridge
   // Register bus crossing, usb side
   logic        request_usb;
   logic        acknowledge_seen;
+  logic        engine_up;
   logic        engine_ready;
+  logic        engine_settled;
+  logic [3:0]  ready_cycles;
+  logic [2:0]  capture_age;
   logic        access_start;
   logic        access_write;
   logic [11:0] access_address;
@@ -54,10 +58,20 @@ module capraia_host_bridge
   logic [31:0] access_read_data;
   logic [7:0]  access_status;
 
+  // Engine up for this many cycles before a request is raised, so that the
+  // cfg side has seen the request low since its reset
+  localparam int SETTLE_CYCLES = 8;
+
+  // A reset clears the read data at once but reaches engine_ready only
+  // through the synchronizers. A reset seen within this many cycles of taking
+  // the acknowledge may have cleared the data before it was taken.
+  localparam int CAPTURE_GUARD = 6;
+
   typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_WAIT_ACKNOWLEDGE,
-    ACCESS_WAIT_RELEASE
+    ACCESS_WAIT_RELEASE,
+    ACCESS_REFUSE
   } access_state_t;
 
   access_state_t access_state;
@@ -69,14 +83,35 @@ module capraia_host_bridge
     .data_out (acknowledge_seen)
   );
 
+  // Stretch the engine reset to at least two clk_usb edges so that a short
+  // one is never missed, then take it out of its asynchronous fall
+  capraia_reset_sync u_engine_reset_sync (
+    .clk           (clk_usb),
+    .async_reset_n (cfg_reset_n),
+    .reset_n       (engine_up)
+  );
+
   capraia_sync2 u_engine_ready_sync (
     .clk      (clk_usb),
     .reset_n  (usb_reset_n),
-    .data_in  (cfg_reset_n),
+    .data_in  (engine_up),
     .data_out (engine_ready)
   );
 
-  // Address, data and the read result are held through the whole handshake
+  assign engine_settled = ready_cycles == 4'(SETTLE_CYCLES);
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n) begin
+    if (!usb_reset_n)
+      ready_cycles <= '0;
+    else if (!engine_ready)
+      ready_cycles <= '0;
+    else if (!engine_settled)
+      ready_cycles <= ready_cycles + 4'd1;
+  end
+
+  // Address, data and the read result are held through the whole handshake.
+  // An access that meets a clk_engine reset is answered NOT_READY and its
+  // request withdrawn.
   always_ff @(posedge clk_usb or negedge usb_reset_n) begin
     if (!usb_reset_n) begin
       access_state <= ACCESS_IDLE;
@@ -87,11 +122,16 @@ module capraia_host_bridge
       access_done <= 1'b0;
       access_read_data <= '0;
       access_status <= STATUS_OK;
+      capture_age <= '0;
     end else begin
       access_done <= 1'b0;
       case (access_state)
         ACCESS_IDLE: begin
-          if (access_start && !acknowledge_seen && engine_ready) begin
+          if (access_start && !engine_ready) begin
+            access_read_data <= '0;
+            access_status <= STATUS_NOT_READY;
+            access_state <= ACCESS_REFUSE;
+          end else if (access_start && engine_settled && !acknowledge_seen) begin
             reg_write <= access_write;
             reg_address <= access_address;
             reg_write_data <= access_data;
@@ -101,39 +141,66 @@ module capraia_host_bridge
         end
 
         ACCESS_WAIT_ACKNOWLEDGE: begin
-          if (acknowledge_seen) begin
+          if (!engine_ready) begin
+            request_usb <= 1'b0;
+            access_read_data <= '0;
+            access_status <= STATUS_NOT_READY;
+            access_done <= 1'b1;
+            access_state <= ACCESS_IDLE;
+          end else if (acknowledge_seen) begin
             access_read_data <= reg_read_data;
             access_status <= reg_status;
             request_usb <= 1'b0;
+            capture_age <= '0;
             access_state <= ACCESS_WAIT_RELEASE;
           end
         end
 
-        default: begin
-          if (!acknowledge_seen) begin
+        ACCESS_WAIT_RELEASE: begin
+          if (capture_age != 3'(CAPTURE_GUARD))
+            capture_age <= capture_age + 3'd1;
+          if (!engine_ready && capture_age != 3'(CAPTURE_GUARD)) begin
+            access_read_data <= '0;
+            access_status <= STATUS_NOT_READY;
+            access_done <= 1'b1;
+            access_state <= ACCESS_IDLE;
+          end else if (!acknowledge_seen && capture_age == 3'(CAPTURE_GUARD)) begin
             access_done <= 1'b1;
             access_state <= ACCESS_IDLE;
           end
+        end
+
+        // Leave idle for a cycle so that the parser withdraws the start
+        default: begin
+          access_done <= 1'b1;
+          access_state <= ACCESS_IDLE;
         end
       endcase
     end
   end
 
-  // Register bus crossing, cfg side: two flops that advance with cfg_enable
+  // Register bus crossing, cfg side: two flops that advance with cfg_enable.
+  // They leave reset high and pass a request on only once they have seen it
+  // low, so a request left high into an engine reset is never performed
+  // after it.
   (* keep *) logic request_meta;
   (* keep *) logic request_cfg;
+  logic request_armed;
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
-      request_meta <= 1'b0;
-      request_cfg <= 1'b0;
+      request_meta <= 1'b1;
+      request_cfg <= 1'b1;
+      request_armed <= 1'b0;
     end else if (cfg_enable) begin
       request_meta <= request_usb;
       request_cfg <= request_meta;
+      if (!request_cfg)
+        request_armed <= 1'b1;
     end
   end
 
-  assign reg_request = request_cfg;
+  assign reg_request = request_cfg && request_armed;
 
   // Bus direction. The FT232H drives DATA while OE# is low, so a cycle is
   // left between OE# and our own drive in each direction.
@@ -277,8 +344,6 @@ module capraia_host_bridge
 
   // Dump port readiness, low while clk_sdram is in reset. It falls
   // asynchronously with that reset, so it passes two flops before the parser.
-  localparam logic [7:0] STATUS_NOT_READY = 8'h04;
-
   logic dump_ready;
 
   capraia_sync2 u_dump_link_sync (
@@ -308,6 +373,7 @@ module capraia_host_bridge
   logic [3:0]   argument_index;
   logic [15:0]  repeat_left;
   logic [7:0]   first_error;
+  logic         repeat_refused;
   logic         result_ready;
   logic [31:0]  result_word;
   logic [55:0]  load_bytes;
@@ -377,6 +443,7 @@ module capraia_host_bridge
       argument_index <= '0;
       repeat_left <= '0;
       first_error <= STATUS_OK;
+      repeat_refused <= 1'b0;
       result_ready <= 1'b0;
       result_word <= '0;
       access_start <= 1'b0;
@@ -444,6 +511,7 @@ module capraia_host_bridge
           access_address <= arguments[11:0];
           access_data <= arguments[47:16];
           first_error <= STATUS_OK;
+          repeat_refused <= 1'b0;
           repeat_left <= arguments[31:16];
           case (command)
             HOST_WRITE: begin
@@ -546,7 +614,9 @@ module capraia_host_bridge
           end
         end
 
-        // Read the next word while the previous one is still being sent
+        // Read the next word while the previous one is still being sent. Once
+        // a word is answered NOT_READY the rest are sent as zero without an
+        // access, because the register state they would read has been reset.
         PARSE_REPEAT_READ: begin
           if (repeat_left == '0) begin
             if (!want_transmit && !load) begin
@@ -556,6 +626,10 @@ module capraia_host_bridge
               load <= 1'b1;
               parse_state <= PARSE_RESPOND;
             end
+          end else if (repeat_refused) begin
+            result_word <= '0;
+            result_ready <= 1'b1;
+            parse_state <= PARSE_REPEAT_SEND;
           end else begin
             access_start <= 1'b1;
             result_ready <= 1'b0;
@@ -571,6 +645,8 @@ module capraia_host_bridge
             result_ready <= 1'b1;
             if (first_error == STATUS_OK)
               first_error <= access_status;
+            if (access_status == STATUS_NOT_READY)
+              repeat_refused <= 1'b1;
           end
           if (result_ready && !want_transmit && !load) begin
             load_bytes <= {24'h0, result_word};

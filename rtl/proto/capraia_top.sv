@@ -2,7 +2,8 @@
 
 module capraia_top #(
   parameter int TRACE_ROWS = 8192,
-  parameter int TRACE_CAS_LATENCY = 3
+  parameter int TRACE_CAS_LATENCY = 3,
+  parameter int EPOCH_START = 0
 ) (
   input  logic        clk_ref_pin,
   input  logic        reset_button_n,
@@ -96,8 +97,8 @@ module capraia_top #(
   // share of the general routing. The net is active high so that the
   // flip-flops' reset inputs take it without an inverter in the fabric.
   // The host bridge takes the synchronizer's own output instead, because it
-  // also passes the reset level to clk_usb through a two-flop synchronizer,
-  // which must see no logic in front of it.
+  // also carries the reset into clk_usb, where it must arrive as early as the
+  // reset of the register file.
   DCCA u_engine_reset_global (
     .CLKI (~engine_reset_local_n),
     .CE   (1'b1),
@@ -137,7 +138,9 @@ module capraia_top #(
   logic        epoch_align_request;
   logic [2:0]  epoch_align_cycles;
 
-  capraia_epoch_counter u_epoch (
+  capraia_epoch_counter #(
+    .EPOCH_START (16'(EPOCH_START))
+  ) u_epoch (
     .clk_ref             (clk_ref),
     .epoch_level         (epoch_level),
     .epoch_early_level   (epoch_early_level),

@@ -26,6 +26,12 @@ module tb_corr #(
   logic [4:0]  pow_shift;
   logic [11:0] sched_fwd;
   logic [11:0] sched_inv;
+  logic        reacq;
+  logic [31:0] reacq_step;
+  logic [31:0] window_word;
+  logic        window_code_load;
+  logic        window_first_load;
+  logic        window_clear;
   logic        snap_read_enable;
   logic [4:0]  snap_read_slot;
   logic [12:0] snap_read_address;
@@ -37,11 +43,22 @@ module tb_corr #(
   logic [5:0]  result_bin;
   logic [47:0] result_noise;
   logic [7:0]  result_flags;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  result_window;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  fwd_overflow;
   logic        code_overflow;
   logic [5:0]  inv_overflow;
   logic        power_overflow;
   logic        busy;
+
+  // Full search only
+  assign reacq = 1'b0;
+  assign reacq_step = '0;
+  assign window_word = '0;
+  assign window_code_load = 1'b0;
+  assign window_first_load = 1'b0;
+  assign window_clear = 1'b0;
 
   capraia_correlator #(.SNAP_READ_LATENCY(SNAP_READ_LATENCY)) u_dut (.*);
 

@@ -68,7 +68,7 @@ engine-model-%: $(ENGINE_OUT)/model_%/Vtb_engine_model $(ENGINE_OUT)/case/result
 		c = scenario.load('$(ENGINE_CASE)'); r = c['restart_epoch']; \
 		print('+restart_l1=%d +restart_l2=%d +epochs=%d' % (r['L1'], r['L2'], c['epochs']))")
 
-engine-test: engine-control engine-model engine-overflow
+engine-test: engine-control engine-model engine-overflow engine-reacq
 
 # Overflow flags stage by stage, on crafted cases against the fixed-point model
 OVERFLOW_CASES = $(sort $(wildcard tests/cases/overflow_*.json))
@@ -118,3 +118,63 @@ engine-overflow: engine-overflow-flip $(call overflow_runs,fpga)
 
 engine-overflow-full: engine-overflow $(call overflow_runs,asic)
 	@echo "engine: overflow flags, $(words $(OVERFLOW_NAMES)) cases on the asic wrapper bodies, every one passed"
+
+# Reacquisition passes against the fixed-point model, and the window table port
+REACQ_CI_CASES   = reacq_engine_short
+REACQ_FULL_CASES = reacq_engine_long
+REACQ_CASE_FILES = $(foreach name,$(REACQ_CI_CASES) $(REACQ_FULL_CASES),$(ENGINE_OUT)/reacq/$(name)/passes.txt)
+
+reacq_runs = $(foreach name,$(2),engine-reacq-$(1)-$(name))
+
+.PHONY: engine-reacq engine-reacq-full engine-reacq-flip $(call reacq_runs,fpga,$(REACQ_CI_CASES) $(REACQ_FULL_CASES)) \
+	$(call reacq_runs,asic,$(REACQ_CI_CASES) $(REACQ_FULL_CASES))
+.SECONDARY: $(foreach body,fpga asic,$(ENGINE_OUT)/reacq_$(body)/Vtb_engine_reacq) $(REACQ_CASE_FILES)
+
+$(ENGINE_OUT)/reacq/%/passes.txt: tests/cases/%.json tb/engine/reacq_case.py $(wildcard model/*.py) $(wildcard rtl/gen/*)
+	@echo "engine: reacquisition case files for $*"
+	rm -rf $(@D)
+	PYTHONPATH=$(CURDIR) $(PYTHON) tb/engine/reacq_case.py $< --out $(@D)
+
+$(ENGINE_OUT)/reacq_%/Vtb_engine_reacq: $(ENGINE_RTL) $(ENGINE_HARNESS) tb/engine/tb_engine_reacq.sv
+	@echo "engine: build the reacquisition testbench, $* wrapper bodies"
+	@mkdir -p $(@D)
+	$(VERILATOR) $(ENGINE_TB_FLAGS) --top-module tb_engine_reacq --Mdir $(@D) -o Vtb_engine_reacq \
+		$(call engine_sources,$*) tb/engine/tb_engine_reacq.sv
+
+# Restart epochs and stream length of a case, as plusargs
+reacq_plusargs = $$(PYTHONPATH=$(CURDIR) $(PYTHON) -c "from model import scenario; \
+	c = scenario.load('tests/cases/$(1).json'); r = c['restart_epoch']; \
+	print('+restart_l1=%d +restart_l2=%d +epochs=%d' % (r['L1'], r['L2'], c['epochs']))")
+
+define reacq_run
+engine-reacq-$(1)-$(2): $(ENGINE_OUT)/reacq_$(1)/Vtb_engine_reacq $(ENGINE_OUT)/reacq/$(2)/passes.txt
+	@echo "engine: reacquisition case $(2), $(1) wrapper bodies"
+	$(ENGINE_OUT)/reacq_$(1)/Vtb_engine_reacq +case=$(ENGINE_OUT)/reacq/$(2) $$(call reacq_plusargs,$(2))
+endef
+$(foreach body,fpga asic,$(foreach name,$(REACQ_CI_CASES) $(REACQ_FULL_CASES),$(eval $(call reacq_run,$(body),$(name)))))
+
+# A wrong expected window flag in the first result must fail the run
+REACQ_FLIP_CASE = reacq_engine_short
+REACQ_FLIP_DIR  = $(ENGINE_OUT)/reacq/flip
+
+engine-reacq-flip: $(ENGINE_OUT)/reacq_fpga/Vtb_engine_reacq $(ENGINE_OUT)/reacq/$(REACQ_FLIP_CASE)/passes.txt
+	@echo "engine: reacquisition case $(REACQ_FLIP_CASE) with a wrong expected window flag, which must fail"
+	@rm -rf $(REACQ_FLIP_DIR) && mkdir -p $(REACQ_FLIP_DIR)
+	@for file in $(CURDIR)/$(ENGINE_OUT)/reacq/$(REACQ_FLIP_CASE)/*; do ln -s $$file $(REACQ_FLIP_DIR)/; done
+	@rm $(REACQ_FLIP_DIR)/passes.txt
+	@awk '/^result/ && !done { $$9 = $$9 + 16; done = 1 } { print }' \
+		$(ENGINE_OUT)/reacq/$(REACQ_FLIP_CASE)/passes.txt > $(REACQ_FLIP_DIR)/passes.txt
+	@if $(ENGINE_OUT)/reacq_fpga/Vtb_engine_reacq +case=$(REACQ_FLIP_DIR) $(call reacq_plusargs,$(REACQ_FLIP_CASE)) \
+		> $(REACQ_FLIP_DIR)/run.log 2>&1; then \
+		echo "engine: FAIL the reacquisition testbench passed with a wrong expected window flag"; exit 1; fi
+	@grep -q "FAIL pass 0 slot [0-9]* RESULT_POSITION" $(REACQ_FLIP_DIR)/run.log || \
+		{ echo "engine: FAIL the wrong flag did not fail the RESULT_POSITION check"; tail -20 $(REACQ_FLIP_DIR)/run.log; exit 1; }
+	@grep "FAIL\|passed" $(REACQ_FLIP_DIR)/run.log | sed 's/^/  /'
+	@echo "engine: the wrong expected window flag failed the RESULT_POSITION check, as it must"
+
+# CI runs the short case on both wrapper bodies, the full runs add the long case
+engine-reacq: engine-reacq-flip $(call reacq_runs,fpga,$(REACQ_CI_CASES)) $(call reacq_runs,asic,$(REACQ_CI_CASES))
+	@echo "engine: reacquisition, $(words $(REACQ_CI_CASES)) case on both wrapper bodies, every one passed"
+
+engine-reacq-full: engine-reacq $(call reacq_runs,fpga,$(REACQ_FULL_CASES)) $(call reacq_runs,asic,$(REACQ_FULL_CASES))
+	@echo "engine: reacquisition, $(words $(REACQ_FULL_CASES)) long case on both wrapper bodies, every one passed"

@@ -178,6 +178,82 @@ module tb_engine;
   int          count;
   int          restarts_before[2];
 
+  // Epoch wrap checks, one line each
+  task automatic wrap_check(input bit condition, input string message);
+    checks++;
+    if (!condition)
+      errors++;
+    $display("%s: %s %s", TB_NAME, condition ? "PASS" : "FAIL", message);
+  endtask
+
+  // Set both streams' drop count after the last sample of an epoch, so that
+  // the bands stop or go on at a whole epoch
+  task automatic set_drops_at_epoch_end(input int amount);
+    bit done[2] = '{1'b0, 1'b0};
+    wait_tick();
+    while (!(done[0] && done[1])) begin
+      @(posedge clk);
+      #1;
+      for (int band = 0; band < 2; band++) begin
+        if (!done[band] && position[band] == SAMPLES[band]) begin
+          drop_left[band] = amount;
+          done[band]      = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // The stand-in band counts its index without a wrap. An index close below
+  // the band's wrap at 65,536 epochs is given as a distance below zero, so
+  // that it reaches zero where the 2^27 output index of the band does.
+  function automatic longint unsigned skipped_index(input int band, input logic [15:0] epochs);
+    longint value = longint'(epochs);
+    if (epochs >= 16'd65528)
+      value -= 65536;
+    return longint'(value * SAMPLES[band]);
+  endfunction
+
+  // Tick the reference every four cycles up to epoch resume_at. The streams
+  // deliver nothing meanwhile, and the band index counters are given the
+  // values that the skipped epochs would have left, so both bands stay
+  // running and go on at the first sample of epoch resume_at.
+  task automatic skip_epochs(input logic [15:0] resume_at);
+    logic [15:0] skipped[2];
+    note($sformatf("  skipping from epoch %0d to epoch %0d", epoch_number, resume_at));
+    set_drops_at_epoch_end(1_000_000_000);
+    while (epoch_number != resume_at - 16'd1) begin
+      next_tick = cycle + 2;
+      repeat (4) @(posedge clk);
+      #1;
+    end
+
+    skipped[0] = resume_at - dut.g_band[0].u_control.restart_epoch;
+    skipped[1] = resume_at - dut.g_band[1].u_control.restart_epoch;
+    dut.g_band[0].u_control.index_epochs = skipped[0];
+    dut.g_band[1].u_control.index_epochs = skipped[1];
+    dut.g_band[0].u_band.input_index     = skipped_index(0, skipped[0]);
+    dut.g_band[1].u_band.input_index     = skipped_index(1, skipped[1]);
+    set_drops_at_epoch_end(0);
+    note($sformatf("  resumed at epoch %0d, %0d epochs after the L1 restart and %0d after the L2 restart",
+                   epoch_number, skipped[0], skipped[1]));
+  endtask
+
+  // Capture and search with the default settings, reported as one line
+  task automatic capture_and_report(input logic [27:0] mask, input logic [15:0] epoch);
+    int errors_before = errors;
+    capture_and_check(mask, epoch, defaults);
+    wrap_check(errors == errors_before, $sformatf("capture at epoch %0d: snapshots, results and CLIP_COUNT", epoch));
+  endtask
+
+  // Both bands running and no event after a skip
+  task automatic check_after_skip(input string what);
+    logic [31:0] events;
+    wait_cycles(2000);
+    read_register(REG_EVENTS, events);
+    wrap_check(dut.band_state[0] == BAND_RUNNING && dut.band_state[1] == BAND_RUNNING && events == 32'd0,
+               $sformatf("both bands running with EVENTS 0x%08h %s", events, what));
+  endtask
+
   initial begin
     defaults = '{num_bins: 6'd41, doppler_first: -32'sd20971520, doppler_step: 32'd1048576,
                  pow_shift: capraia_tables_pkg::POW_SHIFT_DEFAULT, sched_fwd: capraia_tables_pkg::SCHED_FWD_DEFAULT,
@@ -692,11 +768,93 @@ module tb_engine;
     capture_and_check(28'h000_4001, capture_at, defaults);
 
     // ------------------------------------------------------------------
+    note("test 12: captures and a recapture after the epoch number has wrapped");
+    begin
+      automatic logic [27:0] mask = 28'h000_4001;
+      automatic logic [15:0] restart_l1;
+      automatic logic [15:0] restart_l2;
+      automatic logic [15:0] running_epoch;
+      automatic logic [15:0] expected_epoch;
+      automatic logic [15:0] outside[] = '{16'd1, 16'd0, 16'hFFFF, 16'd32768};
+
+      write_register(REG_SLOT_MASK, 32'(mask));
+      write_register(REG_EVENTS, 32'hFFFF_FFFF);
+      read_register(REG_RESTART_EPOCH, data);
+      restart_l1 = data[15:0];
+
+      // Recapture with L1 running for 40,000 epochs and L2 restarted
+      note("  recapture after an L2 restart, with L1 40,000 epochs after its restart");
+      skip_epochs(restart_l1 + 16'd40000);
+      check_after_skip("40,000 epochs after the restart");
+      capture_at = epoch_number + 16'd2;
+      access(1'b1, REG_CAPTURE, 32'(capture_at), data, status);
+      wrap_check(status == STATUS_OK, $sformatf("CAPTURE %0d at epoch %0d answered %0d, expected OK", capture_at,
+                                                capture_eval_epoch, status));
+      write_register(REG_CONTROL, 32'(1 << CONTROL_RESTART_L2));
+      read_register(REG_STATUS, data);
+      wrap_check(data[6:4] == 3'd4, $sformatf("STATUS 0x%08h after the L2 restart, expected recapture wait", data));
+      wait_band_state(1, BAND_RUNNING, 4 * EPOCH_CYCLES, "L2 running after its restart");
+      running_epoch = epoch_number;
+      wait_scheduler(3'd1, EPOCH_CYCLES, "waiting for the recapture epoch");
+      read_register(REG_RESTART_EPOCH, data);
+      restart_l2 = data[31:16];
+      wrap_check(data[15:0] == restart_l1, $sformatf("L1 restart epoch %0d, expected %0d", data[15:0], restart_l1));
+      expected_epoch = running_epoch + 16'd2;
+      if ($signed(restart_l2 + 16'd2 - expected_epoch) > 0)
+        expected_epoch = restart_l2 + 16'd2;
+      read_register(REG_CAPTURE_EPOCH, data);
+      wrap_check(data[15:0] == expected_epoch,
+                 $sformatf("recapture epoch %0d, expected %0d (both bands running at epoch %0d, L2 restart %0d)",
+                           data[15:0], expected_epoch, running_epoch, restart_l2));
+      if (data[15:0] == expected_epoch) begin
+        capture_and_report(mask, expected_epoch);
+      end else begin
+        write_register(REG_CONTROL, 32'(1 << CONTROL_ABORT));
+        wait_scheduler(3'd0, EPOCH_CYCLES, "abort of the recapture");
+      end
+      read_register(REG_EVENTS, data);
+      wrap_check(data == 32'h0000_2000, $sformatf("EVENTS 0x%08h after the recapture, expected 0x00002000", data));
+      write_register(REG_EVENTS, 32'hFFFF_FFFF);
+
+      // CAPTURE with E - R of L1 equal to 0 and to 1 modulo 65,536
+      for (int residue = 0; residue < 2; residue++) begin
+        note($sformatf("  CAPTURE with E - R = %0d modulo 65,536 for L1, 65,534 epochs after its restart", residue));
+        skip_epochs(restart_l1 + 16'd65534);
+        check_after_skip("65,534 epochs after the restart");
+        now = epoch_number;
+
+        // E outside 2 to 32,767 epochs ahead is still REJECTED, and the far end is accepted
+        foreach (outside[index]) begin
+          access(1'b1, REG_CAPTURE, 32'(now + outside[index]), data, status);
+          wrap_check(status == STATUS_REJECTED, $sformatf("CAPTURE EPOCH + %0d (modulo 65,536) answered %0d, expected REJECTED",
+                                                          outside[index], status));
+        end
+        if (residue == 0) begin
+          access(1'b1, REG_CAPTURE, 32'(now + 16'd32767), data, status);
+          wrap_check(status == STATUS_OK, $sformatf("CAPTURE EPOCH + 32767 answered %0d, expected OK", status));
+          write_register(REG_CONTROL, 32'(1 << CONTROL_ABORT));
+          wait_scheduler(3'd0, EPOCH_CYCLES, "abort of the far capture");
+        end
+
+        capture_at = now + 16'd2 + 16'(residue);
+        access(1'b1, REG_CAPTURE, 32'(capture_at), data, status);
+        wrap_check(status == STATUS_OK && capture_eval_epoch == now,
+                   $sformatf("CAPTURE %0d at epoch %0d (L1 restart %0d) answered %0d, expected OK", capture_at,
+                             capture_eval_epoch, restart_l1, status));
+        if (status == STATUS_OK) begin
+          expect_register(REG_CAPTURE_EPOCH, 32'(capture_at));
+          capture_and_report(mask, capture_at);
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------
     check(capture_starts >= captures_checked,
           $sformatf("%0d capture_start pulses for %0d captures", capture_starts, captures_checked));
     note($sformatf("%0d capture_start pulses, %0d captures checked", capture_starts, captures_checked));
     $display("engine_tb: %0d checks, %0d failures, %0d restarts L1, %0d restarts L2, %0d cycles",
              checks, errors, restarts[0], restarts[1], cycle);
+    $display("engine_tb: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0)
       $fatal(1, "engine_tb: FAILED");
     $display("engine_tb: PASSED");

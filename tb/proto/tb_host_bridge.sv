@@ -8,7 +8,6 @@ module tb_host_bridge
   timeprecision 1fs;
 
   localparam real ENGINE_PERIOD = 1000.0 / 54.0;
-  localparam logic [7:0] STATUS_NOT_READY = 8'h04;
 
   // Cycles from the time-out to the answer's first write strobe at the pin:
   // two through the input register to byte_valid, one to load the answer,
@@ -16,6 +15,24 @@ module tb_host_bridge
   // output register. The figure was read from a run and is checked exactly,
   // so a time-out one cycle off fails.
   localparam longint TIMEOUT_LATENCY = 9;
+
+  // NOT_READY during an engine reset: the same path as the time-out, plus
+  // the request's last byte taken, the start, the refusal and the answer
+  // handed to the parser. Read from a run and checked exactly.
+  localparam longint NOT_READY_LATENCY = 13;
+
+  // Last clk_usb edge after the release of the engine domain reset at which
+  // a started access may still be answered NOT_READY: two edges through the
+  // bridge's reset synchronizer, two through the ready synchronizer and one
+  // for a release that meets the first edge
+  localparam int NOT_READY_WINDOW = 5;
+
+  // A soft reset holds the engine from 2 to 11 clk_engine cycles after the
+  // register file ends the write's handshake, and the bridge sees its end
+  // NOT_READY_WINDOW clk_usb cycles later. The bridge ends the write's
+  // access at least two clk_usb edges after the handshake, so the next
+  // access is served if it starts more than this many clk_usb cycles after.
+  localparam int SOFT_RESET_CYCLES = 16;
 
   logic clk_engine = 1'b0;
   always #(ENGINE_PERIOD / 2.0) clk_engine = ~clk_engine;
@@ -303,6 +320,33 @@ module tb_host_bridge
       fail("FT232H strobe or DATA driven during the usb reset");
   end
 
+  // Bridge access starts, counted in clk_usb edges from the release of the
+  // engine domain reset (1 is the first edge after it)
+  int usb_edges = 0;
+  int release_edge = 0;
+  int start_edge = 0;
+  bit start_taken = 1'b0;
+  int write_done_edge = 0;
+
+  always @(posedge usb_clkout) begin
+    usb_edges++;
+    if (u_bridge.access_start && !start_taken) begin
+      start_edge = usb_edges;
+      start_taken = 1'b1;
+    end
+    if (u_bridge.access_done && u_bridge.command == HOST_WRITE)
+      write_done_edge = usb_edges;
+  end
+
+  always @(posedge engine_reset_n)
+    release_edge = usb_edges;
+
+  // Engine accesses since the engine reset was last released
+  int accesses_at_release = 0;
+
+  always @(posedge engine_reset_n)
+    accesses_at_release = accesses;
+
   task automatic check_read(logic [11:0] address, logic [31:0] expected, logic [7:0] expected_status);
     logic [31:0] value;
     logic [7:0]  status;
@@ -577,6 +621,250 @@ module tb_host_bridge
     $display("%t  ok    request held through an engine reset", $realtime);
 
     sequence_basic("after the resets");
+
+    // Hold the engine in reset: every register access is refused at once,
+    // reaches no register and leaves the bridge free for the next request.
+    // The reset ends after 20 us, so an access that waits for it is answered
+    // late and fails.
+    begin
+      realtime first_byte;
+      realtime last_byte;
+      int      accesses_before;
+      int      errors_before;
+      errors_before = errors;
+      $display("%t  engine held in reset", $realtime);
+      check_write(REG_SCRATCH, 32'h5EED_0001, STATUS_OK);
+      @(posedge clk_engine);
+      #1 engine_async_reset_n = 1'b0;
+      fork
+        begin
+          #(1us);
+          accesses_before = accesses;
+          check_read(REG_ID, 32'h0, STATUS_NOT_READY);
+          if (first_write_cycle - last_byte_cycle != NOT_READY_LATENCY)
+            fail($sformatf("NOT_READY %0d clk_usb cycles after the last request byte, expected %0d",
+                           first_write_cycle - last_byte_cycle, NOT_READY_LATENCY));
+          check_write(REG_SCRATCH, 32'hBAD0_0002, STATUS_NOT_READY);
+          check_repeat(REG_SCRATCH, 6, 32'h0, STATUS_NOT_READY);
+          check_dump(32'h0000_0200, 32'd4, STATUS_OK, -1, "TRACE_DUMP served while the engine is held in reset",
+                     first_byte, last_byte);
+          $display("%t  ok    four dump words sent in %0.1f ns", $realtime, (last_byte - first_byte) / 1ns);
+          check_read(REG_VERSION, 32'h0, STATUS_NOT_READY);
+          if (engine_reset_n !== 1'b0)
+            fail("the accesses were answered only after the engine reset");
+          if (accesses != accesses_before)
+            fail($sformatf("%0d register accesses reached the engine for requests sent during its reset",
+                           accesses - accesses_before));
+        end
+        #(20us) engine_async_reset_n = 1'b1;
+      join
+      #(1us);
+      check_read(REG_SCRATCH, 32'h0, STATUS_OK);
+      if (accesses != accesses_at_release + 1)
+        fail($sformatf("%0d engine accesses after the reset for one request", accesses - accesses_at_release));
+      if (errors == errors_before)
+        $display("%t  ok    engine held in reset: NOT_READY %0d clk_usb cycles after the request, next request served",
+               $realtime, NOT_READY_LATENCY);
+    end
+
+    /* verilator lint_off ZERODLY */
+    // Reset the engine at every point of a read's and of a write's handshake,
+    // with a reset of one clk_engine cycle and one of 400 ns. The answer is
+    // the register's value or NOT_READY, the request is never performed after
+    // the reset, and the next request is served.
+    begin
+      int outcome [2][2][2];
+      int errors_before;
+      errors_before = errors;
+      foreach (outcome[write, acknowledged, served])
+        outcome[write][acknowledged][served] = 0;
+      $display("%t  engine reset during a register access", $realtime);
+      for (int trial = 0; trial < 280; trial++) begin
+        bit          write;
+        realtime     delay;
+        realtime     length;
+        logic [31:0] value;
+        logic [31:0] answer;
+        logic [7:0]  status;
+        bit          acknowledged;
+        int          accesses_before;
+        write = trial % 2 == 1;
+        length = (trial / 2) % 2 == 0 ? 1ns : 400ns;
+        delay = real'(trial / 4) * 6.7ns;
+        value = 32'hC0DE_0000 + 32'(trial);
+        check_write(REG_SCRATCH, write ? 32'h0 : value, STATUS_OK);
+        accesses_before = accesses;
+        fork
+          if (write)
+            u_ft232h.write_register({4'h0, REG_SCRATCH}, value, status);
+          else
+            u_ft232h.read_register({4'h0, REG_SCRATCH}, answer, status);
+          begin
+            @(posedge u_bridge.request_usb);
+            #(delay);
+            acknowledged = accesses != accesses_before;
+            engine_async_reset_n = 1'b0;
+            #(length) engine_async_reset_n = 1'b1;
+          end
+        join
+        responses++;
+        #(1us);
+        if (status == STATUS_OK && (write || answer === value))
+          outcome[write][acknowledged][1]++;
+        else if (status == STATUS_NOT_READY && (write || answer === 32'h0))
+          outcome[write][acknowledged][0]++;
+        else
+          fail($sformatf("%s %0.1f ns into the handshake, reset of %0.0f ns: status %02h, data %08h",
+                         write ? "WRITE" : "READ", delay / 1ns, length / 1ns, status, write ? value : answer));
+        if (accesses != accesses_at_release)
+          fail($sformatf("%s %0.1f ns into the handshake, reset of %0.0f ns: performed after the reset",
+                         write ? "WRITE" : "READ", delay / 1ns, length / 1ns));
+        check_read(REG_SCRATCH, 32'h0, STATUS_OK);
+      end
+      foreach (outcome[write]) begin
+        string kind;
+        kind = write != 0 ? "WRITE" : "READ";
+        $display("%t  %s  %s during a reset: before the engine's acknowledge %0d NOT_READY, %0d OK; after it %0d NOT_READY, %0d OK",
+                 $realtime, errors == errors_before ? "ok  " : "seen", kind, outcome[write][0][0], outcome[write][0][1],
+                 outcome[write][1][0], outcome[write][1][1]);
+        if (outcome[write][0][1] != 0)
+          fail("an access that the reset met before the engine's acknowledge was answered OK");
+        if (outcome[write][0][0] == 0 || outcome[write][1][0] == 0 || outcome[write][1][1] == 0)
+          fail("the resets did not meet every part of the handshake");
+      end
+    end
+
+    // Start an access at each clk_usb edge around the release of an engine
+    // reset. The request's last byte is sent at a swept time against the
+    // release, so the bridge starts the access before, in and after the
+    // window in which it may still answer NOT_READY.
+    begin
+      int first_served;
+      int last_refused;
+      bit first_edge;
+      int errors_before;
+      errors_before = errors;
+      first_served = 1000;
+      last_refused = -1000;
+      first_edge = 1'b0;
+      $display("%t  access at the end of an engine reset", $realtime);
+      for (int trial = 0; trial < 48; trial++) begin
+        logic [31:0] value;
+        logic [7:0]  status;
+        int          edge_after;
+        engine_async_reset_n = 1'b0;
+        #(500ns);
+        u_ft232h.send_bytes('{HOST_REQUEST_SYNC, HOST_READ, REG_ID[7:0]});
+        #(500ns);
+        start_taken = 1'b0;
+        fork
+          begin
+            logic ok;
+            u_ft232h.send_bytes('{{4'h0, REG_ID[11:8]}});
+            u_ft232h.expect_byte(HOST_RESPONSE_SYNC, "sync", ok);
+            if (ok)
+              u_ft232h.expect_byte(HOST_READ, "command", ok);
+            if (ok)
+              u_ft232h.take_byte("status", status, ok);
+            if (ok)
+              u_ft232h.take_word("data", value, ok);
+            if (!ok)
+              status = 8'hFF;
+          end
+          #(real'(trial) * 5.3ns) engine_async_reset_n = 1'b1;
+        join
+        responses++;
+        edge_after = start_edge - release_edge;
+        if (status == STATUS_OK && value === ID_VALUE) begin
+          if (edge_after < first_served)
+            first_served = edge_after;
+        end else if (status == STATUS_NOT_READY && value === 32'h0) begin
+          if (edge_after > last_refused)
+            last_refused = edge_after;
+          if (edge_after > NOT_READY_WINDOW)
+            fail($sformatf("READ started %0d clk_usb edges after the reset answered NOT_READY", edge_after));
+        end else begin
+          fail($sformatf("READ started %0d clk_usb edges after the reset: status %02h, data %08h",
+                         edge_after, status, value));
+        end
+        if (edge_after == 1)
+          first_edge = 1'b1;
+        #(1us);
+        check_read(REG_ID, ID_VALUE, STATUS_OK);
+      end
+      $display("%t  %s  READ at the end of an engine reset: NOT_READY up to edge %0d, OK from edge %0d (window %0d)",
+               $realtime, errors == errors_before ? "ok  " : "seen", last_refused, first_served, NOT_READY_WINDOW);
+      if (!first_edge || last_refused < 1 || first_served > NOT_READY_WINDOW + 1)
+        fail("the sweep did not start an access on the first edge after the reset and on both sides of the window");
+    end
+
+    /* verilator lint_on ZERODLY */
+
+    // Reset the engine in the middle of READ_REPEAT: the words before the
+    // reset, then zeros, status NOT_READY, and no access after the reset
+    begin
+      logic [31:0] values [$];
+      logic [7:0]  status;
+      int          kept;
+      int          cleared;
+      bit          ordered;
+      int          errors_before;
+      errors_before = errors;
+      $display("%t  engine reset during READ_REPEAT", $realtime);
+      check_write(REG_SCRATCH, 32'h7E57_0005, STATUS_OK);
+      fork
+        u_ft232h.read_repeat({4'h0, REG_SCRATCH}, 16'd300, values, status);
+        begin
+          #(30us);
+          @(posedge clk_engine);
+          #1 engine_async_reset_n = 1'b0;
+          #(300ns) engine_async_reset_n = 1'b1;
+        end
+      join
+      responses++;
+      kept = 0;
+      cleared = 0;
+      ordered = 1'b1;
+      foreach (values[index]) begin
+        if (values[index] === 32'h0)
+          cleared++;
+        else if (values[index] !== 32'h7E57_0005 || cleared != 0)
+          ordered = 1'b0;
+        else
+          kept++;
+      end
+      if (status !== STATUS_NOT_READY || !ordered || kept == 0 || cleared == 0 || values.size() != 300)
+        fail($sformatf("READ_REPEAT across an engine reset: status %02h, %0d words kept, %0d cleared, ordered %0d",
+                       status, kept, cleared, ordered));
+      if (accesses != accesses_at_release)
+        fail($sformatf("READ_REPEAT went on with %0d accesses after the reset", accesses - accesses_at_release));
+      check_read(REG_SCRATCH, 32'h0, STATUS_OK);
+      if (errors == errors_before)
+        $display("%t  ok    READ_REPEAT across an engine reset: %0d words, then %0d zeros and NOT_READY",
+                 $realtime, kept, cleared);
+    end
+
+    // A request queued behind a WRITE starts too late to meet a soft reset
+    // sent by that WRITE
+    begin
+      logic [7:0] expected [$];
+      start_taken = 1'b1;
+      u_ft232h.send_bytes('{HOST_REQUEST_SYNC, HOST_WRITE, REG_SCRATCH[7:0], {4'h0, REG_SCRATCH[11:8]},
+                            8'h11, 8'h22, 8'h33, 8'h44, HOST_REQUEST_SYNC, HOST_READ, REG_SCRATCH[7:0]});
+      wait (u_bridge.parse_state == u_bridge.PARSE_ACCESS);
+      wait (u_bridge.parse_state == u_bridge.PARSE_RESPOND);
+      start_taken = 1'b0;
+      u_ft232h.send_bytes('{{4'h0, REG_SCRATCH[11:8]}});
+      expected = '{HOST_RESPONSE_SYNC, HOST_WRITE, STATUS_OK,
+                   HOST_RESPONSE_SYNC, HOST_READ, STATUS_OK, 8'h11, 8'h22, 8'h33, 8'h44};
+      check_response(expected, "WRITE with a READ queued behind it");
+      if (start_edge - write_done_edge <= SOFT_RESET_CYCLES)
+        fail($sformatf("next access %0d clk_usb cycles after a WRITE, within a soft reset",
+                       start_edge - write_done_edge));
+      else
+        $display("%t  ok    next access starts %0d clk_usb cycles after a WRITE ends, soft reset window %0d",
+                 $realtime, start_edge - write_done_edge, SOFT_RESET_CYCLES);
+    end
 
     if (u_ft232h.error_count != 0)
       fail($sformatf("FT232H model counted %0d protocol errors", u_ft232h.error_count));

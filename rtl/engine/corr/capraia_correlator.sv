@@ -17,6 +17,12 @@ module capraia_correlator #(
   input  logic [4:0]  pow_shift,
   input  logic [11:0] sched_fwd,
   input  logic [11:0] sched_inv,
+  input  logic        reacq,
+  input  logic [31:0] reacq_step,
+  input  logic [31:0] window_word,
+  input  logic        window_code_load,
+  input  logic        window_first_load,
+  input  logic        window_clear,
 
   output logic        snap_read_enable,
   output logic [4:0]  snap_read_slot,
@@ -30,6 +36,7 @@ module capraia_correlator #(
   output logic [5:0]  result_bin,
   output logic [47:0] result_noise,
   output logic [7:0]  result_flags,
+  output logic [3:0]  result_window,
 
   output logic [5:0]  fwd_overflow,
   output logic        code_overflow,
@@ -62,6 +69,10 @@ module capraia_correlator #(
   logic [11:0] bank_sched_fwd [2];
   logic [11:0] bank_sched_inv [2];
   logic [3:0]  bank_flags [2];
+  logic        bank_reacq [2];
+  logic        bank_whole [2];
+  logic [10:0] bank_centre [2];
+  logic [9:0]  bank_half_width [2];
   logic [1:0]  bank_busy;
   logic        start_bank;
   logic        pending;
@@ -74,15 +85,52 @@ module capraia_correlator #(
   assign accept = start && ready;
   assign busy = |bank_busy;
 
+  // Queue the window table entries of the next two reacquisition starts, in
+  // the order of the starts. The scheduler loads the code word, then the
+  // first increment, which completes an entry.
+  logic [31:0] staged_first [2];
+  logic [10:0] staged_centre [2];
+  logic [10:0] staged_half_width [2];
+  logic        stage_write;
+  logic        stage_read;
+
+  always_ff @(posedge clk) begin
+    if (window_first_load)
+      staged_first[stage_write] <= window_word;
+    if (window_code_load) begin
+      staged_centre[stage_write] <= window_word[10:0];
+      staged_half_width[stage_write] <= window_word[26:16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_write <= 1'b0;
+      stage_read <= 1'b0;
+    end else if (window_clear) begin
+      stage_write <= 1'b0;
+      stage_read <= 1'b0;
+    end else begin
+      if (window_first_load)
+        stage_write <= !stage_write;
+      if (accept && reacq)
+        stage_read <= !stage_read;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
       bank_slot[start_bank] <= start_slot;
       bank_last_bin[start_bank] <= num_bins - 6'd1;
-      bank_first[start_bank] <= doppler_first;
-      bank_step[start_bank] <= doppler_step;
+      bank_first[start_bank] <= reacq ? staged_first[stage_read] : doppler_first;
+      bank_step[start_bank] <= reacq ? reacq_step : doppler_step;
       bank_pow_shift[start_bank] <= pow_shift;
       bank_sched_fwd[start_bank] <= sched_fwd;
       bank_sched_inv[start_bank] <= sched_inv;
+      bank_reacq[start_bank] <= reacq;
+      bank_whole[start_bank] <= !reacq || staged_half_width[stage_read][10];
+      bank_centre[start_bank] <= staged_centre[stage_read];
+      bank_half_width[start_bank] <= staged_half_width[stage_read][9:0];
     end
   end
 
@@ -371,6 +419,7 @@ module capraia_correlator #(
   logic        cell_valid;
   frame_t      cell_desc;
   logic [10:0] cell_phase;
+  logic        cell_first;
 
   capraia_ram_1r1w #(
     .WIDTH(26),
@@ -396,26 +445,58 @@ module capraia_correlator #(
     cell_sum <= (power_desc.period == 2'd0) ? 26'(power) : accumulated + 26'(power);
     cell_desc <= power_desc;
     cell_phase <= power_phase;
+    cell_first <= power_desc.bin == 6'd0 && power_phase == 11'd0;
   end
 
-  // Track the peak and noise sum over the final cells of every bin
+  // Test the code window beside the accumulator, a cycle ahead of the peak
+  // compare. The cell is inside when d = (tau - c) mod 2048 is at most w or
+  // at least 2048 - w, and on an edge when d = w or 2048 - d = w.
+  logic        power_whole;
+  logic [10:0] power_above;
+  logic [10:0] power_below;
+  logic [9:0]  power_half_width;
+  logic        cell_in_window;
+  logic        cell_at_low;
+  logic        cell_at_high;
+
+  assign power_whole      = bank_whole[power_desc.bank];
+  assign power_half_width = bank_half_width[power_desc.bank];
+  assign power_above      = power_phase - bank_centre[power_desc.bank];
+  assign power_below      = bank_centre[power_desc.bank] - power_phase;
+
+  always_ff @(posedge clk) begin
+    cell_in_window <= power_whole || power_above <= 11'(power_half_width) || power_below <= 11'(power_half_width);
+    cell_at_low    <= !power_whole && power_below == 11'(power_half_width);
+    cell_at_high   <= !power_whole && power_above == 11'(power_half_width);
+  end
+
+  // Track the peak over the cells inside the window and the noise sum over
+  // every cell, both on the final period of every bin. peak_held is the
+  // compare's top bit, so the first cell inside the window always wins.
   logic        search_cell;
-  logic        search_first;
+  logic        peak_held;
   logic [25:0] peak;
   logic [10:0] peak_phase;
   logic [5:0]  peak_bin;
+  logic        peak_at_low;
+  logic        peak_at_high;
   logic [47:0] noise;
 
   assign search_cell = cell_valid && cell_desc.active && cell_desc.period == 2'd2;
-  assign search_first = cell_desc.bin == 6'd0 && cell_phase == 11'd0;
 
   always_ff @(posedge clk) begin
     if (search_cell) begin
-      noise <= search_first ? 48'(cell_sum) : noise + 48'(cell_sum);
-      if (search_first || cell_sum > peak) begin
+      noise <= cell_first ? 48'(cell_sum) : noise + 48'(cell_sum);
+      if (cell_first)
+        peak_held <= cell_in_window;
+      else if (cell_in_window)
+        peak_held <= 1'b1;
+      if (cell_in_window && (cell_first || {1'b1, cell_sum} > {peak_held, peak})) begin
         peak <= cell_sum;
         peak_phase <= cell_phase;
         peak_bin <= cell_desc.bin;
+        peak_at_low <= cell_at_low;
+        peak_at_high <= cell_at_high;
       end
     end
   end
@@ -483,6 +564,7 @@ module capraia_correlator #(
       result_bin <= '0;
       result_noise <= '0;
       result_flags <= '0;
+      result_window <= '0;
     end else begin
       result_valid <= finish;
       if (finish) begin
@@ -492,6 +574,9 @@ module capraia_correlator #(
         result_bin <= peak_bin;
         result_noise <= noise;
         result_flags <= {4'd0, bank_flags[finish_bank]};
+        result_window <= bank_reacq[finish_bank]
+                         ? {peak_at_high, peak_at_low, peak_bin == bank_last_bin[finish_bank], peak_bin == 6'd0}
+                         : 4'd0;
       end
     end
   end

@@ -39,6 +39,9 @@ module capraia_registers
   input  logic [10:0]           head_phase,
   input  logic [5:0]            head_bin,
   input  logic [47:0]           head_noise,
+  input  logic [4:0]            head_window,
+  input  logic                  table_walk,
+  input  logic                  table_busy,
   input  logic [27:0][13:0]     clip_count,
 
   // Flag events, clk domain pulses
@@ -61,6 +64,10 @@ module capraia_registers
   output logic [27:0][13:0]     bias_delay,
   output logic [27:0][3:0]      gain,
   output logic [27:0][5:0]      bin_map,
+  output logic                  reacq_mode,
+  output logic [3:0]            reacq_num_bins,
+  output logic [31:0]           reacq_doppler_step,
+  output logic                  table_reset,
 
   // Commands to the engine, clk domain pulses
   output logic                  capture_request,
@@ -87,7 +94,15 @@ module capraia_registers
   output logic [3:0]            external_address,
   output logic [31:0]           external_write_data,
   input  logic [31:0]           external_read_data,
-  input  logic                  external_error
+  input  logic                  external_error,
+
+  // Window table port, clk domain
+  output logic                  table_request,
+  output logic                  table_write,
+  output logic [5:0]            table_address,
+  output logic [31:0]           table_write_data,
+  input  logic                  table_done,
+  input  logic [31:0]           table_read_data
 );
 
   typedef enum logic [2:0] {
@@ -96,7 +111,8 @@ module capraia_registers
     COMMAND_POP,
     COMMAND_ALIGN,
     COMMAND_SNAPSHOT,
-    COMMAND_EXTERNAL
+    COMMAND_EXTERNAL,
+    COMMAND_TABLE
   } command_t;
 
   typedef enum logic [1:0] {
@@ -106,11 +122,12 @@ module capraia_registers
     ACCESS_DONE
   } access_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     EXECUTE_IDLE,
     EXECUTE_ANSWER,
     EXECUTE_SNAPSHOT,
-    EXECUTE_EXTERNAL
+    EXECUTE_EXTERNAL,
+    EXECUTE_TABLE
   } execute_state_t;
 
   // cfg domain state
@@ -126,7 +143,7 @@ module capraia_registers
   command_t       command_code;
   logic [31:0]    command_data;
   logic           command_write;
-  logic [3:0]     command_address;
+  logic [5:0]     command_address;
   logic           soft_reset_pending;
   logic           soft_reset_toggle;
 
@@ -176,6 +193,7 @@ module capraia_registers
   logic [25:0]      result_peak_word;
   logic [31:0]      result_position_word;
   logic [47:0]      result_noise_word;
+  logic [1:0]       table_word;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -190,6 +208,7 @@ module capraia_registers
       result_peak_word     <= '0;
       result_position_word <= '0;
       result_noise_word    <= '0;
+      table_word           <= 2'b11;
     end else begin
       status_word          <= {capture_epoch, 4'd0, ~link_clock_lost, link_trained, result_count != '0,
                                scheduler_state, band_state[1], band_state[0]};
@@ -202,8 +221,9 @@ module capraia_registers
       result_count_word    <= result_count;
       result_head_word     <= {head_epoch, 3'd0, head_flags, 3'd0, head_slot};
       result_peak_word     <= head_peak;
-      result_position_word <= {10'd0, head_bin, 5'd0, head_phase};
+      result_position_word <= {3'd0, head_window, 2'd0, head_bin, 5'd0, head_phase};
       result_noise_word    <= head_noise;
+      table_word           <= {table_busy, table_walk};
     end
   end
 
@@ -220,6 +240,7 @@ module capraia_registers
   logic        in_bin_space;
   logic        in_clip_space;
   logic        in_external;
+  logic        in_table;
 
   assign slot_offset   = reg_address - REG_SLOT_BASE;
   assign bin_offset    = reg_address - REG_BIN_MAP_BASE;
@@ -227,6 +248,7 @@ module capraia_registers
   assign in_bin_space  = reg_address >= REG_BIN_MAP_BASE && bin_offset < 12'(SLOTS);
   assign in_clip_space = reg_address[11:5] == REG_CLIP_COUNT_BASE[11:5] && reg_address[4:0] < 5'(SLOTS);
   assign in_external   = reg_address[11:4] == REG_EXTERNAL_BASE[11:4];
+  assign in_table      = reg_address[11:6] == REG_WINDOW_BASE[11:6] && reg_address[5:0] < 6'(WINDOW_WORDS);
   assign slot_index    = in_slot_space ? slot_offset[6:2] : bin_offset[4:0];
 
   always_comb begin
@@ -303,6 +325,22 @@ module capraia_registers
         read_value = {20'd0, sched_inv};
       end
       REG_CAPTURE_EPOCH:   read_value = {16'd0, capture_epoch_word};
+      REG_SEARCH_MODE: begin
+        address_writable = 1'b1;
+        read_value = {31'd0, reacq_mode};
+      end
+      REG_REACQ_NUM_BINS: begin
+        address_writable = 1'b1;
+        read_value = {28'd0, reacq_num_bins};
+      end
+      REG_REACQ_DOPPLER_STEP: begin
+        address_writable = 1'b1;
+        read_value = reacq_doppler_step;
+      end
+      REG_TABLE_STATUS: begin
+        address_writable = 1'b1;
+        read_value = {30'd0, table_word[1], table_reset};
+      end
       REG_RESULT_COUNT:    read_value = {26'd0, result_count_word};
       REG_RESULT_HEAD:     read_value = result_head_word;
       REG_RESULT_PEAK:     read_value = {6'd0, result_peak_word};
@@ -337,6 +375,9 @@ module capraia_registers
         end else if (in_external) begin
           address_writable     = 1'b1;
           address_command_code = COMMAND_EXTERNAL;
+        end else if (in_table) begin
+          address_writable     = 1'b1;
+          address_command_code = COMMAND_TABLE;
         end else begin
           address_known = 1'b0;
         end
@@ -349,6 +390,7 @@ module capraia_registers
   logic clear_events;
   logic clear_overflow;
   logic clear_requant;
+  logic clear_table_reset;
   logic response_arrived;
 
   assign access_start     = access_state == ACCESS_IDLE && reg_request;
@@ -356,6 +398,7 @@ module capraia_registers
   assign clear_events     = write_now && reg_address == REG_EVENTS;
   assign clear_overflow   = write_now && reg_address == REG_OVERFLOW;
   assign clear_requant    = write_now && reg_address == REG_REQUANT_FLAGS;
+  assign clear_table_reset = write_now && reg_address == REG_TABLE_STATUS && reg_write_data[TABLE_STATUS_RESET];
   assign response_arrived = response_toggle == command_toggle;
 
   // Serve host reads of slot words from a RAM copy, because a read multiplexer
@@ -426,13 +469,13 @@ module capraia_registers
       unique case (access_state)
         ACCESS_IDLE:
           if (reg_request) begin
-            if (address_known && ((reg_write && address_command) || in_external ||
+            if (address_known && ((reg_write && address_command) || in_external || in_table ||
                                   (!reg_write && reg_address == REG_SNAP_DATA))) begin
               command_toggle  <= ~command_toggle;
               command_code    <= address_command_code;
               command_data    <= reg_write_data;
               command_write   <= reg_write;
-              command_address <= reg_address[3:0];
+              command_address <= reg_address[5:0];
               if (reg_write && reg_address == REG_CONTROL && reg_write_data[CONTROL_SOFT_RESET])
                 soft_reset_pending <= 1'b1;
               access_state   <= ACCESS_WAIT;
@@ -501,6 +544,9 @@ module capraia_registers
       bias_delay    <= '0;
       gain          <= {SLOTS{capraia_tables_pkg::GAIN_DEFAULT}};
       bin_map       <= {capraia_tables_pkg::BIN_MAP_L2_DEFAULT, capraia_tables_pkg::BIN_MAP_L1_DEFAULT};
+      reacq_mode         <= 1'b0;
+      reacq_num_bins     <= REACQ_NUM_BINS_DEFAULT;
+      reacq_doppler_step <= REACQ_DOPPLER_STEP_DEFAULT;
     end else if (cfg_enable) begin
       if (write_now) begin
         unique case (reg_address)
@@ -514,6 +560,9 @@ module capraia_registers
           REG_SCHED_CHAN_L2: sched_chan[1] <= reg_write_data[5:0];
           REG_SCHED_FWD:     sched_fwd     <= reg_write_data[11:0];
           REG_SCHED_INV:     sched_inv     <= reg_write_data[11:0];
+          REG_SEARCH_MODE:   reacq_mode    <= reg_write_data[0];
+          REG_REACQ_NUM_BINS: reacq_num_bins <= reg_write_data[3:0];
+          REG_REACQ_DOPPLER_STEP: reacq_doppler_step <= reg_write_data;
           REG_SNAP_ADDRESS: begin
             snap_address <= reg_write_data[12:0];
             snap_slot    <= reg_write_data[20:16];
@@ -544,13 +593,16 @@ module capraia_registers
     end
   end
 
-  // Sticky flags, where a set wins over a clear in the same cycle
+  // Sticky flags, where a set wins over a clear in the same cycle. TABLE_RESET
+  // is set from reset to the end of the window table walk.
   always_ff @(posedge cfg_clk or negedge reset_n) begin
     if (!reset_n) begin
       events        <= '0;
       overflow      <= '0;
       requant_flags <= '0;
+      table_reset   <= 1'b1;
     end else if (cfg_enable) begin
+      table_reset   <= (table_reset && !clear_table_reset) || table_word[0];
       events[0]     <= (events[0] & ~(clear_events ? reg_write_data[5:0] : 6'd0)) | band_events_set[0];
       events[1]     <= (events[1] & ~(clear_events ? reg_write_data[13:8] : 6'd0)) | band_events_set[1];
       overflow      <= (overflow & ~(clear_overflow ? reg_write_data[25:0] : 26'd0)) | overflow_events_set;
@@ -598,6 +650,10 @@ module capraia_registers
       external_write        <= 1'b0;
       external_address      <= '0;
       external_write_data   <= '0;
+      table_request         <= 1'b0;
+      table_write           <= 1'b0;
+      table_address         <= '0;
+      table_write_data      <= '0;
       issue_index           <= '0;
       issue_busy            <= 1'b0;
       tag_valid             <= '0;
@@ -642,10 +698,23 @@ module capraia_registers
               COMMAND_EXTERNAL: begin
                 external_select     <= 1'b1;
                 external_write      <= command_write;
-                external_address    <= command_address;
+                external_address    <= command_address[3:0];
                 external_write_data <= command_data;
                 execute_state       <= EXECUTE_EXTERNAL;
               end
+              // Refuse at once during the walk, and wait for the scheduler otherwise
+              COMMAND_TABLE:
+                if (table_walk) begin
+                  response_status <= STATUS_NOT_READY;
+                  response_data   <= '0;
+                  response_toggle <= command_toggle;
+                end else begin
+                  table_request    <= 1'b1;
+                  table_write      <= command_write;
+                  table_address    <= command_address;
+                  table_write_data <= command_address[0] ? command_data & WINDOW_CODE_MASK : command_data;
+                  execute_state    <= EXECUTE_TABLE;
+                end
               default:
                 if (!scheduler_idle) begin
                   response_status <= STATUS_BUSY;
@@ -674,6 +743,15 @@ module capraia_registers
           response_toggle <= command_toggle;
           execute_state   <= EXECUTE_IDLE;
         end
+
+        EXECUTE_TABLE:
+          if (table_done) begin
+            table_request   <= 1'b0;
+            response_status <= STATUS_OK;
+            response_data   <= table_write ? 32'd0 : table_read_data;
+            response_toggle <= command_toggle;
+            execute_state   <= EXECUTE_IDLE;
+          end
 
         EXECUTE_SNAPSHOT: begin
           if (issue_busy) begin

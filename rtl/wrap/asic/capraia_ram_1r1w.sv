@@ -3,7 +3,11 @@
 module capraia_ram_1r1w #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2048,
-  parameter int ADDR_WIDTH = $clog2(DEPTH)
+  parameter int ADDR_WIDTH = $clog2(DEPTH),
+  // Placement hint for the FPGA body only
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string STYLE = "auto"
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  clk,
   input  logic                  write_enable,

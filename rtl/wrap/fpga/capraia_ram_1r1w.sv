@@ -3,7 +3,8 @@
 module capraia_ram_1r1w #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2048,
-  parameter int ADDR_WIDTH = $clog2(DEPTH)
+  parameter int ADDR_WIDTH = $clog2(DEPTH),
+  parameter string STYLE = "auto"
 ) (
   input  logic                  clk,
   input  logic                  write_enable,
@@ -14,17 +15,35 @@ module capraia_ram_1r1w #(
   output logic [WIDTH-1:0]      read_data
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  if (STYLE == "block") begin : g_block
+    // Force a block RAM and drop the synthesis bypass that keeps old data on
+    // a read of the address being written. A small memory would otherwise
+    // go to LUT RAM or carry about 40 LUTs and 70 flops of bypass.
+    (* ram_style = "block", no_rw_check *)
+    logic [WIDTH-1:0] memory [DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (write_enable)
-      memory[write_address] <= write_data;
-  end
+    always_ff @(posedge clk) begin
+      if (write_enable)
+        memory[write_address] <= write_data;
+    end
 
-  // Callers never read the address written in the same cycle
-  always_ff @(posedge clk) begin
-    if (read_enable)
-      read_data <= memory[read_address];
+    always_ff @(posedge clk) begin
+      if (read_enable)
+        read_data <= memory[read_address];
+    end
+  end else begin : g_auto
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (write_enable)
+        memory[write_address] <= write_data;
+    end
+
+    // Callers never read the address written in the same cycle
+    always_ff @(posedge clk) begin
+      if (read_enable)
+        read_data <= memory[read_address];
+    end
   end
 
 endmodule

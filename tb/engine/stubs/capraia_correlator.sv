@@ -14,6 +14,12 @@ module capraia_correlator #(
   input  logic [4:0]  pow_shift,
   input  logic [11:0] sched_fwd,
   input  logic [11:0] sched_inv,
+  input  logic        reacq,
+  input  logic [31:0] reacq_step,
+  input  logic [31:0] window_word,
+  input  logic        window_code_load,
+  input  logic        window_first_load,
+  input  logic        window_clear,
   output logic        snap_read_enable,
   output logic [4:0]  snap_read_slot,
   output logic [12:0] snap_read_address,
@@ -25,6 +31,7 @@ module capraia_correlator #(
   output logic [5:0]  result_bin,
   output logic [47:0] result_noise,
   output logic [7:0]  result_flags,
+  output logic [3:0]  result_window,
   output logic [5:0]  fwd_overflow,
   output logic        code_overflow,
   output logic [5:0]  inv_overflow,
@@ -102,6 +109,7 @@ module capraia_correlator #(
     end
   end
 
+  assign result_window = '0;
   assign fwd_overflow  = '0;
   assign code_overflow = 1'b0;
   assign inv_overflow  = '0;
