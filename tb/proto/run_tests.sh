@@ -51,7 +51,29 @@ if [ ${#tests[@]} -eq 0 ]; then
          tb_top_smoke)
 fi
 
+misses=tb/proto/known_misses.txt
+if [ ! -f "$misses" ]; then
+  echo "run_tests: missing $misses" >&2
+  exit 1
+fi
+
+# Accept a listed test only while its run ends with exactly its listed failures
+listed_miss() {
+  local test=$1 log=$2 checks line
+  checks=$(grep -v '^#' "$misses" | grep "^$test|" | cut -d'|' -f2)
+  [ -n "$checks" ] || return 1
+  grep -q "FAILED" "$log" || return 1
+  while IFS= read -r line; do
+    grep -qF -- "$line" "$log" || { echo "run_tests: $test did not fail with its listed check: $line"; return 1; }
+  done <<< "$checks"
+  while IFS= read -r line; do
+    grep -qF -f <(echo "$checks") <<< "$line" || { echo "run_tests: $test failed a check that is not listed: $line"; return 1; }
+  done < <(grep -E '(^|[[:space:]])FAIL[[:space:]]' "$log")
+  return 0
+}
+
 failed=()
+missed=()
 for test in "${tests[@]}"; do
   if [ -z "${top[$test]:-}" ]; then
     echo "run_tests: unknown test $test" >&2
@@ -72,9 +94,23 @@ for test in "${tests[@]}"; do
     continue
   fi
   echo "=== $test: running"
+  passed=1
   if ! timeout 1200 "$directory/V${top[$test]}" 2>&1 | tee "$directory.run.log"; then
-    failed+=("$test")
+    passed=0
   elif ! grep -q "PASSED" "$directory.run.log"; then
+    passed=0
+  fi
+  if grep -v '^#' "$misses" | grep -q "^$test|"; then
+    if [ $passed -eq 1 ]; then
+      echo "=== $test: PASSED but is listed in $misses: remove it there and in README.md"
+      failed+=("$test")
+    elif listed_miss "$test" "$directory.run.log"; then
+      echo "=== $test: failed as listed in $misses"
+      missed+=("$test")
+    else
+      failed+=("$test")
+    fi
+  elif [ $passed -eq 0 ]; then
     failed+=("$test")
   fi
 done
@@ -83,4 +119,4 @@ if [ ${#failed[@]} -ne 0 ]; then
   echo "run_tests: FAILED: ${failed[*]}"
   exit 1
 fi
-echo "run_tests: all ${#tests[@]} passed"
+echo "run_tests: ${#tests[@]} run, $(( ${#tests[@]} - ${#missed[@]} )) passed, ${#missed[@]} known misses${missed[*]:+ (${missed[*]})}"

@@ -15,12 +15,19 @@ for test in "$@"; do
   wall=$(grep -o 'wall time [0-9]* s' "$logs/$test.log" 2>/dev/null | tail -n 1)
   miss=$(grep -v '^#' "$misses" | grep "^$test|" || true)
 
-  # A listed miss must still fail, with the check it is listed for
+  # A listed miss must still fail, with every check it is listed for and no other
   if [ -n "$miss" ]; then
-    check=$(echo "$miss" | cut -d'|' -f2)
-    issue=$(echo "$miss" | cut -d'|' -f3)
-    if [ "$status" = 1 ] && grep -qF "$check" "$logs/$test.log"; then
-      echo "$label: $test failed as listed (known issue $issue in README.md): $check"
+    checks=$(echo "$miss" | cut -d'|' -f2)
+    issue=$(echo "$miss" | cut -d'|' -f3 | sort -u | tr '\n' ' ')
+    as_listed=1
+    while IFS= read -r check; do
+      grep -qF -- "FAIL $check" "$logs/$test.log" 2>/dev/null || as_listed=0
+    done <<< "$checks"
+    while IFS= read -r line; do
+      grep -qF -f <(echo "$checks") <<< "$line" || as_listed=0
+    done < <(grep -E '\] FAIL ' "$logs/$test.log" 2>/dev/null)
+    if [ "$status" = 1 ] && [ $as_listed = 1 ]; then
+      echo "$label: $test failed as listed (known issue ${issue% } in README.md): $(echo "$checks" | paste -sd ';')"
       missed=$((missed + 1))
     elif [ "$status" = 0 ]; then
       echo "$label: $test PASSED but is listed as a known miss: remove it from tb/top/known_misses.txt and README.md"

@@ -28,3 +28,24 @@ The limits that follow from them:
 |---|---:|---:|---:|---:|
 | Scheduler and result queue | 1,180 | 556 | 1 | 0 |
 | Correlator | 14,047 | 11,112 | 20 | 50 |
+
+## After the change
+
+The same three runs on commit d143bf8, which holds the mode, the epoch-wrap fix of the scheduler and the register map of the mode (`FLOW_OUT=build/ooc flow/ooc.sh UNIT 72 1` in a worktree of that commit):
+
+| Unit | LUTs with LUT RAM | Growth | FF | Growth | DP16KD | MULT18 | TRELLIS_COMB | Fmax (72 MHz target) |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| Scheduler, before | 1,073 (833 + 4 x 60) | | 506 | | 0 | 0 | 1,263 | 104.28 MHz |
+| Scheduler, after | 1,163 (947 + 4 x 54) | +8.4 % | 545 | +7.7 % | 1 | 0 | 1,345 | 101.53 MHz |
+| Correlator, before | 12,770 (11,394 + 4 x 344) | | 10,102 | | 20 | 50 | 14,460 | 83.06 MHz |
+| Correlator, after | 13,010 (11,562 + 4 x 362) | +1.9 % | 10,131 | +0.3 % | 20 | 50 | 14,752 | 95.25 MHz |
+| Register file, before | 2,037 | | 3,625 | | 1 | 0 | 2,067 | 121.11 MHz (`cfg_clk`) |
+| Register file, after | 2,165 | +6.3 % | 3,714 | +2.5 % | 1 | 0 | 2,199 | 134.39 MHz (`cfg_clk`) |
+
+The scheduler and the correlator stay within a tenth in both columns, the scheduler gains exactly the window table's DP16KD, and the correlator adds no block RAM or multiplier. Every unit is more than a third faster than 54 MHz. The scheduler's margin is small (17 LUTs and 11 flip-flops under the limit), and three choices kept it there:
+
+- The table RAM is a `capraia_ram_1r1w` with the block style, which maps to one DP16KD and tells Yosys that the scheduler never reads a word in the cycle it writes it. Without that, Yosys added a read-before-write bypass of about 42 LUTs and 73 flip-flops.
+- The next slots' window entries wait in a two-entry queue in the correlator, which latches them into the slot's bank at the start, instead of in staging registers of the scheduler.
+- The result queue no longer stores the capture epoch in every entry. Every entry of a search carries the epoch of its CAPTURE, which empties the queue, so the head reads that epoch from the scheduler. This saved 6 DPR16X4 and 16 flip-flops, and RESULT_HEAD reads as before.
+
+The correlator is faster than before on this seed although its logic grew. One seed of each unit was run, so the Fmax figures show that the targets are met, not how the change moved them.
