@@ -57,6 +57,6 @@ ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace fau
 	@echo "make ci: every step passed"
 
 # Full-size runs, outside CI
-full: model-test-full engine-overflow-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full \
+full: model-test-full engine-overflow-full engine-reacq-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full \
   netlist-smoke netlist-smoke-fault pnr-seeds
 	@echo "make full: every step passed"

@@ -208,3 +208,86 @@ Second reading
        both bands are captured again at one new epoch before the search.
      - ``tb/engine`` tests 8 and 9; top-level directed test
        ``clock_loss``.
+
+Reacquisition mode
+------------------
+
+The reacquisition mode was reviewed in the same way before its RTL was
+written, by reading its plan against the requirements and the rest of the
+plan for ordinary operation, for limits and mode changes, and for budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With two window banks, the host writing the unlatched one and
+       CAPTURE latching it, a pass that rewrites only the 3 slots that moved
+       searches the other 25 with the reset windows, and their results look
+       valid.
+     - high
+     - One host copy keeps every entry. An accepted CAPTURE copies all 56
+       words into a search copy that only the search reads.
+     - Top-level test ``reacq_update`` (two passes, the second rewriting
+       some slots, every result against the model with its latest window,
+       and a window write queued behind an accepted CAPTURE that must not
+       change that search); ``tb/engine`` reacquisition testbench
+       (writes right after CAPTURE, slots not rewritten keep their last
+       window).
+   * - A2
+     - The two 2,048-point FFTs delay each cell by at least 4,094 cycles,
+       so the last bin of slot ``s`` is searched while the NCO reads slot
+       ``s + 1``. With one bin, slot 0 at ``c = 100, w = 8`` and slot 1 at
+       ``c = 1,500, w = 8``, a satellite of slot 0 at ``tau = 102`` would be
+       judged against slot 1's window.
+     - high
+     - The window, its first increment and the mode are latched into the
+       slot's configuration bank, whose index travels with every frame to
+       the peak stage.
+     - Top-level test ``reacq_adjacent`` (that case with ``N = 1`` and
+       ``N = 15``); ``tb/engine`` reacquisition testbench, whose run
+       against a correlator that used the last started slot's window
+       reported phase 1,501 in slot 0 and failed 18 checks.
+   * - A3
+     - With ``w`` up to 1,023, ``(tau - c) mod 2048`` in ``[-1023, 1023]``
+       holds 2,047 residues, so an unwritten entry with ``c = 0`` never
+       sees ``tau = 1,024``, and the edge flag asks to widen a window
+       already at its maximum.
+     - medium
+     - ``w`` is 0 to 1,024, the window is ``d <= w`` or ``d >= 2048 - w``,
+       1,024 is the whole period and sets no edge flag.
+     - ``tests/model/test_reacq.py`` (peak at ``c + 1,024`` found with
+       ``w = 1,024`` and missed with 1,023, peaks at ``c + w`` and
+       ``c - w``, ``w = 0``, windows through ``tau = 0``, ``w = 1,024``
+       equal to the full search); ``tb/engine`` reacquisition testbench and
+       top-level test ``reacq_pass`` with the same cases bit for bit.
+   * - A4
+     - The walk back to reset values takes about 2 us, shorter than the gap
+       between USB writes, so a ``clk_engine`` reset between the writes of
+       slots 9 and 10 passes unseen and the next pass searches slots 0 to 9
+       with default windows.
+     - medium
+     - The walk sets a sticky TABLE_RESET bit, and a reacquisition CAPTURE
+       is REJECTED until the host clears it.
+     - Top-level test ``reacq_table_reset`` (a reset between table writes,
+       the REJECTED CAPTURE, then a good pass after clearing and rewriting,
+       a table access in the first cycle after the reset and during the
+       walk); ``tb/engine`` reacquisition testbench (NOT_READY in the first
+       cycle after reset and during the walk, reset values of all 56
+       words).
+   * - A5
+     - The window table adds a block RAM to a unit, and the correlator's 50
+       MULT18 already exceed its row's 46.
+     - medium
+     - The table goes into the scheduler, which had no block RAM, so it
+       stays within the two of its row. The multiplier count is not
+       changed. The scheduler and the correlator each grow by at most a
+       tenth in LUTs and flip-flops.
+     - ``runs/reacq_growth.md`` (out-of-context figures of the scheduler,
+       correlator and register file before and after, in every resource
+       column).

@@ -1061,14 +1061,20 @@ comparison in the design therefore holds across any number of wraps:
   A young band's ``E - R`` is at most 32,770 and is taken modulo 65,536.
 - A recapture takes the first epoch at least 2 ahead of ``EPOCH`` and of
   the ``R`` of each young band.
-- The capture window, the band's index check and the trace numbering use
-  differences modulo 65,536 (or the band's sample index modulo 2^27, which
-  is 65,536 epochs of 2,048 output samples), which the wrap does not change.
+- The capture window and the band's index check use differences modulo
+  65,536 (or the band's sample index modulo 2^27, which is 65,536 epochs of
+  2,048 output samples), which the wrap does not change. The receivers,
+  speed bridges and trace copy epoch numbers and compare none.
+- A recording holds 0.5 s, so take the difference of two trace header
+  epoch numbers modulo 65,536.
 
-The top-level testbench reaches the wrap by forcing the epoch counter of
-the reference domain to a value a few epochs before 65,535 before either
-band has trained, so the bands restart, capture and search across the
-wrap.
+The top-level tests ``wrap_full`` and ``wrap_reacq`` reach the wrap by
+forcing the epoch number of the reference domain to 65,526 during epoch 0,
+before either receiver has trained, so the bands restart, capture and
+search on both sides of the wrap. A band that has run for more than 32,768
+epochs cannot be reached that way, because a force during the run is an
+index slip. The engine's control testbench covers it by ticking the epoch
+inputs of the engine directly past 65,536 epochs.
 
 Fixed latency and clock loss
 ----------------------------

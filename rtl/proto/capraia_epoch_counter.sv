@@ -1,10 +1,6 @@
 // Reference epoch counter
 
-module capraia_epoch_counter #(
-  // Epoch number after configuration. A testbench sets it a few epochs
-  // short of 65,535 to reach the wrap without a force.
-  parameter logic [15:0] EPOCH_START = '0
-) (
+module capraia_epoch_counter (
   input  logic        clk_ref,
   output logic        epoch_level,
   output logic        epoch_early_level,
@@ -39,7 +35,7 @@ module capraia_epoch_counter #(
     epoch_early_level = 1'b0;
     group_marker = 1'b0;
     reference_toggle = 1'b0;
-    epoch_number = EPOCH_START;
+    epoch_number = '0;
   end
 
   // Hold an alignment request as a toggle and its value

@@ -2,8 +2,7 @@
 
 module capraia_top #(
   parameter int TRACE_ROWS = 8192,
-  parameter int TRACE_CAS_LATENCY = 3,
-  parameter int EPOCH_START = 0
+  parameter int TRACE_CAS_LATENCY = 3
 ) (
   input  logic        clk_ref_pin,
   input  logic        reset_button_n,
@@ -138,9 +137,7 @@ module capraia_top #(
   logic        epoch_align_request;
   logic [2:0]  epoch_align_cycles;
 
-  capraia_epoch_counter #(
-    .EPOCH_START (16'(EPOCH_START))
-  ) u_epoch (
+  capraia_epoch_counter u_epoch (
     .clk_ref             (clk_ref),
     .epoch_level         (epoch_level),
     .epoch_early_level   (epoch_early_level),
