@@ -264,8 +264,12 @@ plan for ordinary operation, for limits and mode changes, and for budgets.
      - ``tests/model/test_reacq.py`` (peak at ``c + 1,024`` found with
        ``w = 1,024`` and missed with 1,023, peaks at ``c + w`` and
        ``c - w``, ``w = 0``, windows through ``tau = 0``, ``w = 1,024``
-       equal to the full search); ``tb/engine`` reacquisition testbench and
-       top-level test ``reacq_pass`` with the same cases bit for bit.
+       equal to the full search); ``tb/engine`` reacquisition testbench
+       (the same cases bit for bit, the peak at ``c + 1,024`` included);
+       top-level tests ``reacq_pass`` (``w = 0``, both edge flags, windows
+       through ``tau = 0``, ``w = 1,500`` acting as 1,024) and
+       ``reacq_modes`` (the whole-period window equal to the full
+       search).
    * - A4
      - The walk back to reset values takes about 2 us, shorter than the gap
        between USB writes, so a ``clk_engine`` reset between the writes of

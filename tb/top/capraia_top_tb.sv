@@ -243,6 +243,8 @@ module capraia_top_tb #(
   `include "top_scenario.svh"
   `include "top_stimulus.svh"
   `include "top_tests.svh"
+  `include "top_reacq.svh"
+  `include "top_wrap.svh"
 `ifndef CAPRAIA_NETLIST
   `include "top_trace.svh"
 `endif
@@ -305,7 +307,13 @@ module capraia_top_tb #(
 `endif
       "epoch_calibrate", "epoch_align", "epoch_unaligned", "epoch_phase", "protocol", "clip_count",
       "overflow_channel", "overflow_correlator": run_added_test(base);
-      default:        abort_run($sformatf("unknown test %s", test_name));
+      default:
+        if (is_reacq_test(test_name))
+          run_reacq_test(base);
+        else if (is_wrap_test(test_name))
+          run_wrap_test(base);
+        else
+          abort_run($sformatf("unknown test %s", test_name));
     endcase
     if (after.directory != "")
       recapture(after);
