@@ -518,7 +518,7 @@ module capraia_scheduler
   capraia_ram_1r1w #(
     .WIDTH (32),
     .DEPTH (128),
-    .STYLE ("block")
+    .BLOCK (1'b1)
   ) u_window_table (
     .clk           (clk),
     .write_enable  (table_write_enable),

@@ -6,7 +6,7 @@ module capraia_ram_1r1w #(
   parameter int ADDR_WIDTH = $clog2(DEPTH),
   // Placement hint for the FPGA body only
   /* verilator lint_off UNUSEDPARAM */
-  parameter string STYLE = "auto"
+  parameter bit BLOCK = 1'b0
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  clk,

@@ -4,7 +4,7 @@ module capraia_ram_1r1w #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2048,
   parameter int ADDR_WIDTH = $clog2(DEPTH),
-  parameter string STYLE = "auto"
+  parameter bit BLOCK = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  write_enable,
@@ -15,7 +15,7 @@ module capraia_ram_1r1w #(
   output logic [WIDTH-1:0]      read_data
 );
 
-  if (STYLE == "block") begin : g_block
+  if (BLOCK) begin : g_block
     // Force a block RAM and drop the synthesis bypass that keeps old data on
     // a read of the address being written. A small memory would otherwise
     // go to LUT RAM or carry about 40 LUTs and 70 flops of bypass.
