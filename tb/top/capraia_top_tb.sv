@@ -243,9 +243,9 @@ module capraia_top_tb #(
   `include "top_scenario.svh"
   `include "top_stimulus.svh"
   `include "top_tests.svh"
+`ifndef CAPRAIA_NETLIST
   `include "top_reacq.svh"
   `include "top_wrap.svh"
-`ifndef CAPRAIA_NETLIST
   `include "top_trace.svh"
 `endif
 
@@ -307,6 +307,7 @@ module capraia_top_tb #(
 `endif
       "epoch_calibrate", "epoch_align", "epoch_unaligned", "epoch_phase", "protocol", "clip_count",
       "overflow_channel", "overflow_correlator": run_added_test(base);
+`ifndef CAPRAIA_NETLIST
       default:
         if (is_reacq_test(test_name))
           run_reacq_test(base);
@@ -314,6 +315,9 @@ module capraia_top_tb #(
           run_wrap_test(base);
         else
           abort_run($sformatf("unknown test %s", test_name));
+`else
+      default:        abort_run($sformatf("unknown test %s", test_name));
+`endif
     endcase
     if (after.directory != "")
       recapture(after);
