@@ -6,6 +6,9 @@ live. For each band (L1 and L2) a polyphase channelizer splits 14 slots, a
 slot processor removes each slot's offset and resamples it with its
 calibrated delay and phase, 28 snapshot units store three code periods
 each, and one shared FFT correlator searches all 28 over the Doppler bins.
+A full search covers every code phase over up to 63 bins. A reacquisition
+searches each slot only in a window of code phase and up to 15 bins around
+the host's prediction (`doc/spec.rst`, Reacquisition).
 Around the engine sit the receivers and speed bridges, a host bridge on an
 FT232H USB FIFO and a triggered raw-sample trace in a 64 MB SDR SDRAM.
 
@@ -54,8 +57,9 @@ It runs the generated-table check, the model tests, lint with both wrapper
 bodies, the unit testbenches, the short top-level case, the top-level
 directed and trace tests, synthesis of the whole design, a nextpnr pack and
 the planted-fault check. Tests that fail on the design for a reason in the
-known-issues list are listed in `tb/top/known_misses.txt`. They still run,
-and the summary accepts each only while it fails with its listed check.
+known-issues list are listed in `tb/top/known_misses.txt` and
+`tb/proto/known_misses.txt`. They still run, and the summary accepts each
+only while it fails with exactly its listed checks.
 
 `.ci/run` gives make one job per core (`CI_JOBS` sets another count). The
 top-level simulator, its case files and the synthesis start first. Once the
@@ -64,8 +68,11 @@ and the unit testbenches take the cores that are left. The directed tests in
 CI are `settings`, `clip_count`, `l1_reset`, `soft_reset`, `clock_stop`,
 `clock_loss`, `epoch_align`, `overflow_correlator`, `busy`,
 `overflow_channel`, `epoch_calibrate`, `epoch_unaligned`, `epoch_phase_0`,
-`drift`, `first_access`, `protocol` and `late`. Every trace test of the
-8-row top level runs in CI. `lost_pulse`, which repeats the slip checks of
+`drift`, `first_access`, `protocol` and `late`, the reacquisition tests
+`reacq_pass`, `reacq_update`, `reacq_adjacent`, `reacq_table_reset`,
+`reacq_modes`, `reacq_abort` and `reacq_clock_loss`, and `wrap_full`,
+`wrap_reacq` and `engine_reset_access` (`tb/top/README.rst`). Every trace
+test of the 8-row top level runs in CI. `lost_pulse`, which repeats the slip checks of
 `clock_stop` with one missing clock pulse, runs in `make full` with
 `epoch_phase_1` to `epoch_phase_4` and `epoch_align_1`, `epoch_align_3` and
 `epoch_align_4`.
@@ -76,8 +83,9 @@ The full-size runs are one target outside CI:
 make full
 ```
 
-It runs the full 28-slot search at the top level with its search time, the
-longer directed tests, the full set of model tests, the overflow cases on
+It runs the full 28-slot search at the top level with its search time, a
+reacquisition of 28 slots over 5 bins with its time, the long engine-level
+reacquisition case on both wrapper bodies, the longer directed tests, the full set of model tests, the overflow cases on
 both wrapper bodies, a 64-row trace recording with a full dump, the
 8,192-row top level recording both rings past their wrap, the planted
 SDRAM model and controller faults, the four-state run in Icarus, the
@@ -97,20 +105,33 @@ measures the line coverage of the CI testbenches.
 
 ## Status
 
-Release 1.0 is commit 9a28eca. Its release run is `runs/release_1_0.md`:
-`make full` once on a clean clone of 9a28eca, the four place-and-route
-seeds included. The commits after 9a28eca change only run records and
-documents. `make ci` passed on a clean clone of b975289 in 926 s
-with an empty environment (`.ci/run`), with the release run sharing the
-machine; 9a28eca differs from it only in the default seed of `flow/flow.mk`,
-which CI does not use. Every figure below comes
-from the release run unless its row names another run.
+Release 1.0 is commit 9a28eca, with its release run in `runs/release_1_0.md`.
+The commits after it add the reacquisition mode to the scheduler, the
+correlator and the register file, make every epoch check hold across the
+wrap of the epoch number, and answer a register access during a
+`clk_engine` reset with NOT_READY. A full search gives exactly the results
+of release 1.0.
+
+The figures of the mode come from runs on the commits after 9a28eca, each
+named in its row: the out-of-context growth on d143bf8
+(`runs/reacq_growth.md`), place and route run J on d143bf8
+(`runs/pnr_capraia_top.md`), and the full-size simulations, four-state run
+and netlist smoke test of `make full` on a clean clone of 0c2ad81 and
+b022adb (`runs/reacq_full.md`). The other rows come from the release run.
+`make ci` passed on a clean clone of d51cacd in 696 s with an empty
+environment (`.ci/run`); the CI run of the final commit is given in
+`runs/reacq_full.md`.
 
 ### Met
 
 | Requirement | Result | Source |
 |---|---|---|
-| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed | `make top-full`, `runs/top_full28.md` |
+| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, in the release run and again on 0c2ad81 | `make top-full`, `runs/top_full28.md`, `runs/reacq_full.md` |
+| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full` on 0c2ad81, `runs/reacq_full.md` |
+| Reacquisition bit-exact against the model | 42 model tests; engine testbench 447 checks (CI case) and 886 (long case) on both wrapper bodies; 7 top-level tests in CI, every result word through the USB FIFO | `tests/model/test_reacq.py`, `make engine-reacq engine-reacq-full`, `tb/top/top_reacq.svh` |
+| Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added; correlator +1.9% and +0.3%, no DP16KD or MULT18 added; register file +6.3% and +2.5% | `runs/reacq_growth.md` (d143bf8 against 9a28eca) |
+| No epoch check wrong after the epoch number wraps | CAPTURE accepted at E - R of 0 and 1 modulo 65,536 after 65,534 epochs, recapture epoch right after 40,000 epochs; captures in both modes on both sides of the wrap bit-exact | `tb/engine` control test 12 (fails on release 1.0), top-level `wrap_full` and `wrap_reacq` |
+| Register access during a `clk_engine` reset answered NOT_READY at once | READ, WRITE and READ_REPEAT refused within 217 ns, never OK with data the register did not hold, access in the first cycles after the reset served as the interface says (119 checks) | top-level `engine_reset_access`, `tb/proto` `tb_host_bridge` |
 | Snapshots and results bit-exact against the model | every check of the full case (28 slots), the short case, the 25 directed tests, the 18 overflow cases and the netlist smoke test passes | `runs/release_1_0.md` |
 | Channelizers keep up in real time | L1 slot processor busy 67.5%, 26 cycles to spare per block; L2 64.2%, 39 cycles | `tb/slot` band testbench, `runs/ooc_band.md` |
 | Fixed-point PNR within 0.5 dB of floating point | largest difference 0.14 dB | `tests/model/test_search.py`, `model/derive_schedules.py` |
@@ -118,29 +139,33 @@ from the release run unless its row names another run.
 | 30 dB tone moves no other slot's metric by more than 0.5 dB | largest change 0.08 dB | same test |
 | Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, flag vector and results equal to the model's, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN from the reported phase restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
-| Review findings covered | every test named in `doc/design_review.rst` passes; `tb/top/known_misses.txt` lists no miss | CI and the release run |
+| Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 of the reacquisition mode included | CI and the runs named above |
 | Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, and every word of the dump windows around each ring's wrap point and trigger equals the SDRAM model and the front-end models (55 passed, 0 failed); the gap header and NOT_READY in the CI trace tests | `make top-trace-full`, `runs/trace_full.md`; trace tests in CI |
-| Every clock of the complete prototype met after routing, hold too | seeds 2 (committed), 3 and 4 meet every clock: clk_engine 72.42, 73.10 and 73.96 MHz against 54, clk_sdram 137.63 to 148.28 against 100, clk_fe_l1 143.27 to 153.33 (72), clk_fe_l2 158.98 to 164.58 (56), clk_usb 92.40 to 95.39 (60); no hold violation in 90,044 register inputs (smallest slack 0.359 ns); bitstreams packed. Seed 1 is a failed seed: router1 timed out. | `runs/pnr_capraia_top.md`, run I |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 43 rows, 6,600 routed inputs, no failure on seeds 2, 3 and 4 | `flow/cdc_check.py`, run I |
+| Every clock of the complete prototype met after routing, hold too | with the reacquisition mode, seeds 1 and 2 (committed) meet every clock: clk_engine 75.92 and 72.84 MHz against 54, clk_sdram 153.89 and 149.95 against 100, clk_fe_l1 161.63 and 159.08 (72), clk_fe_l2 151.15 and 152.72 (56), clk_usb 90.87 and 91.51 (60); no hold violation in 90,647 register inputs (smallest slack 0.317 ns); bitstreams packed. Seeds 3 and 4 are failed seeds: router1 timed out. | `runs/pnr_capraia_top.md`, run J (d143bf8) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 44 rows, 6,697 routed inputs, no failure on seeds 1 and 2 | `flow/cdc_check.py`, run J |
 | Each external interface has a timing budget, assumed figures marked | front ends: eye 6.042 ns (L1) and 8.027 ns (L2), sample point margin 0.923 and 1.419 ns; SDRAM: 2.5 ns setup and 3.2 ns hold on commands and write data, 3.1 ns setup and 0.7 ns hold on read data, every SDRAM register in its I/O cell on every routed seed; USB budget | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
-| Units a third faster than their clocks out of context | band control 158.93 / 157.63 MHz, correlator 83.06 / 85.90 MHz, L1 band 98.09 MHz (72 MHz targets); L1 receiver 185.39 MHz (96), L2 receiver 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33); unchanged units as in the earlier records | `runs/ooc_engine_units.md` (RTL of commit 6b72667), `runs/ooc_band.md`, `runs/ooc_receivers.md` |
-| Short four-state run shows no unknown control output after reset | 2,390 us in Icarus with register traffic over USB and a recording with a dump of both rings, 215 passed, 0 failed; the planted unknown fails | `make top-xcheck`, `runs/icarus_top.md` |
-| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results | `make netlist-smoke netlist-smoke-fault`, `runs/netlist_smoke.md` |
-| RTL line coverage at least 90% | 97.2% by all CI testbenches, 96.1% by the top-level testbench alone (RTL of release 1.0, measured on commit 20f0b31) | `runs/coverage.md` |
-| Design within the LUT budget | 34,755 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, `runs/pnr_capraia_top.md` |
+| Units a third faster than their clocks out of context | scheduler 101.53 MHz, correlator 95.25 MHz, register file 134.39 MHz with the reacquisition mode (72 MHz targets, `runs/reacq_growth.md`); band control 158.93 / 157.63 MHz, correlator 83.06 / 85.90 MHz, L1 band 98.09 MHz (72 MHz targets); L1 receiver 185.39 MHz (96), L2 receiver 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33); unchanged units as in the earlier records | `runs/ooc_engine_units.md` (RTL of commit 6b72667), `runs/ooc_band.md`, `runs/ooc_receivers.md` |
+| Short four-state run shows no unknown control output after reset | 2,390 us in Icarus with register traffic over USB and a recording with a dump of both rings, 215 passed, 0 failed; the planted unknown fails | `make top-xcheck` on 0c2ad81, `runs/icarus_top.md`, `runs/reacq_full.md` |
+| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results | `make netlist-smoke netlist-smoke-fault` on b022adb, `runs/netlist_smoke.md`, `runs/reacq_full.md` |
+| RTL line coverage at least 90% | 97.2% by all CI testbenches, 96.1% by the top-level testbench alone (RTL of release 1.0, measured on commit 20f0b31; not measured again with the reacquisition mode) | `runs/coverage.md` |
+| Design within the LUT budget | 35,192 LUT4 (each CCU2C counted as two) against 45,400, with the reacquisition mode | `flow/synth.sh`, `runs/pnr_capraia_top.md`, run J |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
-| CI about twenty minutes | 926 s on a clean clone of b975289 | `.ci/run` |
+| CI about twenty minutes | 696 s on a clean clone of d51cacd | `.ci/run` |
 
 ### Open
 
-- Seed 1 of the release netlist does not finish routing within the time
-  limit (known issue 1). Seeds 2 (committed), 3 and 4 meet every clock,
-  which the release needs of the committed seed and one other.
+- Seeds 3 and 4 of run J do not finish routing within the time limit, so
+  not every seed routes (known issue 1). Seeds 1 and 2 (committed) meet
+  every clock, which the release needs of the committed seed and one other.
+- Three checks of the top-level test `first_access` and three lines of
+  `tb_host_bridge` fail and are listed: they check release 1.0's
+  wait-through-reset behaviour, which NOT_READY replaces (known issue 16).
 - The front-end, USB and SDRAM budgets are met on paper with figures that
   are assumed and marked, and no tool checks them (known issue 4).
-- The netlist smoke test runs in `make full` only (known issue 9).
+- The netlist smoke test runs in `make full` only (known issue 9), and line
+  coverage was not measured again with the reacquisition mode.
 - No bitstream has been loaded into a device, and nothing was run on a
   board.
 
@@ -149,31 +174,37 @@ from the release run unless its row names another run.
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** Run I routes the release netlist with every clock and hold met on
-   seeds 2, 3 and 4 (clk_engine 72.42 to 73.96 MHz against 54). Seed 1
-   failed: router1 still had 62,020 arcs to route when the 5,400 s limit
-   stopped it, and in run H the same seed still had 54,811 after 10,671 s. The route needs the floorplan of
-   `constraints/floorplan.csv` and `constraints/floorplan_sites.csv` and
-   router1. Which nets carry the overuse on a seed that routes slowly was
-   not measured, and router2 was not tried on the release netlist. A
-   region for the whole trace together with the correlator region kept
-   HeAP from finishing its first iteration, and carrying the three
-   high-fanout enables on global lines made the design unroutable (run F),
-   so neither is in the release. The placed netlist that the routing run
-   reads has lost its clock constraints, which `flow/clock_constraints.py`
-   puts back from `flow/clocks.csv`. The worst engine path runs from the
-   snapshot array's held gain through the requantizer into a clip bit
-   (13.52 to 13.81 ns, 29 to 32 logic levels). nextpnr models the global
-   clock networks with no skew, so hold slack is mostly a flip-flop's
-   clock-to-out (`runs/pnr_capraia_top.md`, run I).
+1. **Place and route.** Run J routes the netlist of the reacquisition
+   mode (commit d143bf8) with every clock and hold met on seeds 1 and 2
+   (clk_engine 75.92 and 72.84 MHz against 54). Seeds 3 and 4 failed:
+   router1 still had 10,645 and 28,663 arcs to route when the 5,400 s limit
+   stopped it. On the release 1.0 netlist (run I) it was seed 1 that timed
+   out and seeds 2 to 4 that routed, so which seeds route changes with the
+   netlist. Which nets carry the overuse was not measured, and router2 was
+   not tried. The route needs the floorplan of `constraints/floorplan.csv`
+   and `constraints/floorplan_sites.csv` and router1. A region for the
+   whole trace together with the correlator region kept HeAP from finishing
+   its first iteration, and carrying the three high-fanout enables on
+   global lines made the design unroutable (run F). The placed netlist that
+   the routing run reads has lost its clock constraints, which
+   `flow/clock_constraints.py` puts back from `flow/clocks.csv`. The worst
+   engine path of seed 2 runs from a band's restart epoch through the
+   recapture-epoch choice into the capture offset (13.73 ns, 44 logic
+   levels), and that of seed 1 from the snapshot array's held gain into a
+   clip bit (13.17 ns). nextpnr models the global clock networks with no
+   skew, so hold slack is mostly a flip-flop's clock-to-out
+   (`runs/pnr_capraia_top.md`, run J).
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
    one chip of its code phase, and it replaced the neighbour's own peak in
    18 of 20 runs. Neighbour PNR drops by up to 4.9 dB (L1) and 5.7 dB (L2).
-   The engine does not reject it; the specification tells the host how
-   (Neighbour leakage). Only four seeds, one code phase and one Doppler were
-   run.
+   A full search does not reject it; the specification tells the host how
+   (Neighbour leakage). A reacquisition of each neighbour in its own window
+   (8 samples, 5 bins) finds the neighbour's own satellite in 18 of the 20
+   runs, against 6 for the full search (`python3 -m model.leakage --reacq`),
+   and no test checks that figure. Only four seeds, one code phase and one
+   Doppler were run.
 3. **Gain rule assumptions.** The rule's figures assume front-end noise of
    3 to 48 LSB rms per part, which no other document gives. A slot that a
    strong signal dominates can settle with a count of 0, outside the window.
@@ -234,19 +265,39 @@ that made them.
     correlator has already accepted or whose start is waiting for it, so
     up to three results (about 14 ms with 41 bins) still arrive after the
     abort (`doc/interface.rst`, requests that meet).
-15. **CAPTURE epoch check modulo 65,536.** E - R is taken modulo 65,536,
-    so once a band has run for 65,536 epochs (65.5 s) some valid E are
-    REJECTED and must be written later. CAPTURE also needs both bands
-    running when SLOT_MASK selects slots of one band only.
-16. **Register access during a clk_engine reset.** An access while
-    clk_engine is held in reset waits with no time-out, and the bridge
-    takes no other request meanwhile; a read whose acknowledge meets the
-    start of the reset can return zero with status OK
-    (`doc/interface.rst`).
+15. **Epoch wrap coverage.** A band that has run for more than 32,768
+    epochs cannot be reached at the top level, because forcing the epoch
+    number during a run is an index slip. The engine's control testbench
+    reaches it by ticking the engine's epoch inputs and setting the band's
+    index counters to the values the skipped epochs would leave, so it
+    depends on their names. At the top level only young bands capture
+    across the wrap, and a recapture across the wrap is not tested. CAPTURE
+    also needs both bands running when SLOT_MASK selects slots of one band
+    only.
+16. **Release 1.0 checks of an access through a `clk_engine` reset.** The
+    specification now answers a register access while `clk_engine` is in
+    reset with NOT_READY (`doc/interface.rst`, Domain resets). Three checks
+    of `first_access` (no response while the engine is in reset, READ
+    SCRATCH in the first cycle after the reset, READ_REPEAT across the
+    reset) and the two engine-reset cases of `tb_host_bridge` still expect
+    release 1.0's behaviour, in which the bridge held the access until the
+    reset ended. They run unchanged, fail, and are listed in
+    `tb/top/known_misses.txt` and `tb/proto/known_misses.txt`. A WRITE
+    answered NOT_READY may or may not have been performed before the
+    reset.
 17. **Simulation and build time.** The top level runs at about 50 to 80 us
     of prototype time per second in Verilator, so each directed test takes
     1 to 5 minutes, the full case 44 minutes and the 8,192-row trace
-    75 minutes (release run). A full place and route takes 13 to 15
-    minutes to place and 30 to 36 minutes to route on the seeds that
-    routed in run I. The dump runs at 3.0 M words/s over USB, so a full
+    75 minutes (release run). The reacquisition and wrap tests add ten
+    directed tests of 4 to 7 minutes each to CI. A full place and route
+    takes 10 to 13 minutes to place and 20 to 40 minutes to route on the
+    seeds that routed in run J. The dump runs at 3.0 M words/s over USB, so a full
     64 MB dump takes about 5.6 s on a board.
+18. **Reacquisition limits.** The copy at CAPTURE reads and writes on
+    alternate cycles, so a table access can wait up to 112 engine cycles.
+    A table access in the literal first engine cycle after a reset is
+    reached only by the engine testbench: over USB the earliest access
+    arrives 15 engine cycles after the reset ends, and the bridge itself
+    answers NOT_READY until then. The 25 ms check of the 28-slot pass has
+    not been seen to fail. The scheduler is 17 LUTs and 11 flip-flops under
+    its growth limit, so a later change to it has little room.

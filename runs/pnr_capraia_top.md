@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Nine source trees were run:
+Ten source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -21,8 +21,36 @@ Nine source trees were run:
 | G | commit 4c18f7d, the release sources | HeAP, router1 | 1 to 4 (1 and 3 stopped by a machine stop) |
 | H | commit 8fdf4a3 (the same `rtl/` and `flow/` as 4c18f7d, one more crossing row) | HeAP, router1 | 1 to 4 |
 | I | commit 9a28eca, release 1.0 (the same `rtl/` and `constraints/` as 8fdf4a3, committed seed 2) | HeAP, router1 | 1 to 4 |
+| J | commit d143bf8, the reacquisition mode, the epoch-wrap fix and the host bridge's NOT_READY during a clk_engine reset | HeAP, router1 | 1 to 4 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run J: the reacquisition mode
+
+Run J placed and routed four seeds of commit d143bf8 side by side from a worktree of that commit (`make -j4 pnr-seeds PNR_TIMEOUT=5400`), with simulations sharing the machine. It adds the window table RAM in the scheduler, the window qualifier of the correlator, the new registers, the epoch-tick counters of the scheduler and the host bridge's reset synchronizer into `clk_usb`, whose row makes 44 in the crossing table. The later commits up to the one that holds this record change the RAM wrapper's block-RAM choice from a string to a bit parameter and drop an unused start parameter of the epoch counter, which leaves the netlist's cells unchanged (the scheduler alone gave the same counts out of context, `runs/reacq_growth.md`).
+
+`flow/synth.sh` gave 35,192 LUT4 (each CCU2C counted as two, 34,755 in release 1.0), 35,152 TRELLIS_FF and 123 DP16KD (122), with 114 MULT18X18D as before. After packing, nextpnr placed 41,534 TRELLIS_COMB (49.7%), 35,032 TRELLIS_FF, 664 TRELLIS_RAMW, 123 DP16KD and 114 MULT18X18D.
+
+| Seed | Result | clk_engine | clk_sdram | clk_fe_l1 | clk_fe_l2 | clk_usb | clk_ref |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 1 | every clock, hold and check met | 75.92 | 153.89 | 161.63 | 151.15 | 90.87 | 139.30 |
+| 2 (committed) | every clock, hold and check met | 72.84 | 149.95 | 159.08 | 152.72 | 91.51 | 156.32 |
+| 3 | failed: router1 timed out after 5,400 s with 10,645 arcs left | | | | | | |
+| 4 | failed: router1 timed out after 5,400 s with 28,663 arcs left | | | | | | |
+
+Targets: clk_engine 54, clk_sdram 100, clk_fe_l1 72, clk_fe_l2 56, clk_usb 60, clk_ref 10 MHz. On seeds 1 and 2, hold on the routed SDF found no violation in 90,647 register inputs (smallest slack 0.317 ns, into the correlator's accumulator RAM), the crossing check found no failure in 6,697 routed inputs against 44 rows, `flow/io_registers.py` found all 57 SDRAM outputs, 32 output enables and 32 inputs in I/O cells, and ecppack packed the bitstream. The seeds placed in 598 to 799 s. Seed 1 finished in 1,948 s and seed 2 in 3,068 s.
+
+Seed 1, which never routed the release 1.0 netlist, routes this one, and seeds 3 and 4, which routed release 1.0, do not. The committed seed and one other meet every clock, as the release requires, but not every seed routes. Which nets carry the overuse on the seeds that time out was not measured.
+
+The worst engine path of seed 2 runs from a band's restart epoch through the scheduler's recapture-epoch choice into its capture offset (13.73 ns, 44 logic levels). The choice now also asks whether each band is young, and it is still a single cycle of arithmetic on 16-bit epoch numbers, which leaves 4.8 ns to spare at 54 MHz. On seed 1 the worst engine path is the snapshot array's held gain into a clip bit as in release 1.0 (13.17 ns, 33 levels). The placement of seed 2 is `runs/pnr_capraia_top_run_j.png`.
+
+```
+clock_check: 7 clocks, 0 failures
+hold: 90647 endpoints checked, 0 violations
+io_registers: 57 pins, registers in I/O cells: 57 outputs, 32 output enables, 32 inputs
+cdc: 44 table rows, 6697 routed inputs, 0 failures
+pnr: FAIL seed 3 timed out after 5400 s
+```
 
 ## Run I: release 1.0
 
