@@ -118,9 +118,10 @@ named in its row: the out-of-context growth on d143bf8
 (`runs/pnr_capraia_top.md`), and the full-size simulations, four-state run
 and netlist smoke test of `make full` on a clean clone of 0c2ad81 and
 b022adb (`runs/reacq_full.md`). The other rows come from the release run.
-`make ci` passed on a clean clone of d51cacd in 696 s with an empty
-environment (`.ci/run`); the CI run of the final commit is given in
-`runs/reacq_full.md`.
+`make ci` passed on a clean clone of 4e7ed74 in 597 s with an empty
+environment (`.ci/run`), its 27 top-level directed tests with
+`first_access` failing as listed and `tb_host_bridge` failing as listed.
+The commit after 4e7ed74 changes only this README and a run record.
 
 ### Met
 
@@ -152,7 +153,7 @@ environment (`.ci/run`); the CI run of the final commit is given in
 | RTL line coverage at least 90% | 97.2% by all CI testbenches, 96.1% by the top-level testbench alone (RTL of release 1.0, measured on commit 20f0b31; not measured again with the reacquisition mode) | `runs/coverage.md` |
 | Design within the LUT budget | 35,192 LUT4 (each CCU2C counted as two) against 45,400, with the reacquisition mode | `flow/synth.sh`, `runs/pnr_capraia_top.md`, run J |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
-| CI about twenty minutes | 696 s on a clean clone of d51cacd | `.ci/run` |
+| CI about twenty minutes | 597 s on a clean clone of 4e7ed74 | `.ci/run` |
 
 ### Open
 

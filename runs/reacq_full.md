@@ -33,3 +33,7 @@ Before commit 0c2ad81 Icarus 13 aborted while compiling the RAM wrapper (`rtl/wr
 ## Not run
 
 Line coverage was not measured again. The 8,192-row trace run and the planted trace model and controller faults were not run with the mode.
+
+## CI
+
+`.ci/run` with an empty environment (`env -i PATH=$PATH HOME=/tmp/eh CI=true bash .ci/run`) passed on a clean clone of 4e7ed74 in 597 s, with the reacquisition, wrap and engine-reset tests among the 27 top-level directed tests (183 to 370 s each), `first_access` and `tb_host_bridge` failing as listed, and every other step passing.
