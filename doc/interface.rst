@@ -204,6 +204,55 @@ Addresses 0x278 to 0x27F answer ADDRESS. A table access is performed in
 ``clk_engine`` reset (112 engine cycles), and waits while the copy runs
 after an accepted CAPTURE (at most 112 engine cycles).
 
+Using reacquisition
+~~~~~~~~~~~~~~~~~~~
+
+A reacquisition starts from your prediction of each satellite's Doppler
+``f_d`` and code phase, with their uncertainties. The phase increment of a
+frequency ``f`` (Hz) is ``round(f x 2^32 / 2,048,000)``, the unit of
+DOPPLER_FIRST, so 500 Hz is 1,048,576 and -10 kHz is -20,971,520.
+
+Choose the bins first. Each bin integrates 1 ms coherently, so a signal
+half a step from the bin centre loses about 0.9 dB at a 500 Hz step and
+about 3.9 dB at 1 kHz. Keep REACQ_DOPPLER_STEP at 1,048,576 (500 Hz)
+unless your Doppler is known to better than 100 Hz. Cover three standard
+deviations ``s_f`` of the prediction each side, ``N = 2 ceil(3 s_f / 500) + 1``
+bins, which is at most 15 (plus or minus 3.5 kHz). Centre the bins on the
+prediction by writing
+
+.. code-block:: text
+
+   WINDOW_FIRST = round((f_d - (N - 1) / 2 x 500) x 2^32 / 2,048,000)
+
+so that bin ``(N - 1) / 2`` is the predicted Doppler.
+
+The code phase that a slot reports includes the fixed processing delay of
+its band (specification, Processing delay), so predict the centre from
+the last reported phase ``tau_last`` at capture epoch ``E_last`` rather than
+from the satellite's own code phase. A positive Doppler shortens the code
+period, so the phase falls by ``2,048 x f_d / f_c`` samples per epoch, with
+``f_c`` the slot's carrier frequency (about 1.28 samples per second for
+1 kHz on L1). For a CAPTURE at ``E``
+
+.. code-block:: text
+
+   c = round(tau_last - 2,048 x (f_d / f_c) x (E - E_last)) mod 2048
+
+with ``E - E_last`` in epochs (ms). Set the half-width to three standard
+deviations of that prediction plus 2 samples, because a correlation peak
+spreads over about one chip (4 samples). A receiver that keeps track of its
+clock to a few chips needs ``w`` of 8 to 16. Write 1,024 for a slot whose
+code phase you do not know.
+
+After the pass, read RESULT_POSITION [28:24] of each slot. A peak in
+bin 0 or bin ``N - 1`` (bits 25 and 26) lies on the edge of the Doppler
+window: move WINDOW_FIRST by ``(N - 1) / 2`` steps that way, or raise
+``N``. A peak at ``c - w`` or ``c + w`` (bits 27 and 28) lies on the edge of
+the code window: centre the next window on the reported phase, or double
+``w``. A peak that is on no edge but has a low PNR means the satellite is
+not in the window, and a full search is the next step. Clear TABLE_RESET
+before you write the table of each pass, as the table above describes.
+
 Result queue
 ~~~~~~~~~~~~
 

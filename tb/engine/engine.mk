@@ -160,7 +160,7 @@ REACQ_FLIP_DIR  = $(ENGINE_OUT)/reacq/flip
 engine-reacq-flip: $(ENGINE_OUT)/reacq_fpga/Vtb_engine_reacq $(ENGINE_OUT)/reacq/$(REACQ_FLIP_CASE)/passes.txt
 	@echo "engine: reacquisition case $(REACQ_FLIP_CASE) with a wrong expected window flag, which must fail"
 	@rm -rf $(REACQ_FLIP_DIR) && mkdir -p $(REACQ_FLIP_DIR)
-	@for file in $(CURDIR)/$(ENGINE_OUT)/reacq/$(REACQ_FLIP_CASE)/*; do ln -s $$file $(REACQ_FLIP_DIR)/; done
+	@for file in $(abspath $(ENGINE_OUT))/reacq/$(REACQ_FLIP_CASE)/*; do ln -s $$file $(REACQ_FLIP_DIR)/; done
 	@rm $(REACQ_FLIP_DIR)/passes.txt
 	@awk '/^result/ && !done { $$9 = $$9 + 16; done = 1 } { print }' \
 		$(ENGINE_OUT)/reacq/$(REACQ_FLIP_CASE)/passes.txt > $(REACQ_FLIP_DIR)/passes.txt

@@ -92,6 +92,7 @@ $(TOP_BUILD):
 # its first pass instead of after every other job that is ready at the start
 $(TOP_SIM): $(TOP_FILELISTS) $(filter-out +%,$(TOP_DESIGN)) $(TOP_TB) $(TOP_OBJECTS)
 	@echo "top: building $@"
+	@mkdir -p $(TOP_OBJ)
 	$(TOP_VERILATOR) -Mdir $(TOP_OBJ) -o capraia_top_tb $(TOP_DESIGN) $(TOP_SDRAM_MODEL) tb/top/capraia_top_tb.sv
 
 # Cases of the added directed tests
