@@ -32,7 +32,7 @@ NETLIST_FAULT_CHECK := FAIL result slot
 NETLIST_FAULT_VERILOG := $(NETLIST_BUILD)/fault/capraia_netlist.v
 NETLIST_FAULT_SIM := $(NETLIST_BUILD)/fault/obj/capraia_top_tb
 
-# The run is 9.3 ms of prototype time
+# The run is 15.8 ms of prototype time, the reacquisition pass included
 NETLIST_TIMEOUT_MS := 20
 NETLIST_TIMEOUT_S := 14400
 
@@ -75,8 +75,11 @@ $(NETLIST_SIM) $(NETLIST_FAULT_SIM): $(NETLIST_BUILD)/%obj/capraia_top_tb: $(NET
 	  || { grep -E '%Error' $(@D)/verilator.log | head -n 20; echo "netlist: build FAILED"; exit 1; }; \
 	  echo "netlist: built in $$(( $$(date +%s) - start )) s"
 
-$(NETLIST_CASE)/meta.txt: tests/cases/netlist_smoke.json tb/top/top_case.py $(wildcard model/*.py) $(wildcard rtl/gen/*)
+# The reacquisition pass repeats the case's samples and writes its own expected results into reacq/
+$(NETLIST_CASE)/meta.txt: tests/cases/netlist_smoke.json tests/cases/netlist_smoke_reacq.json tb/top/top_case.py \
+  tb/netlist/netlist_reacq_case.py $(wildcard model/*.py) $(wildcard rtl/gen/*)
 	python3 tb/top/top_case.py $< --out $(@D)
+	python3 tb/netlist/netlist_reacq_case.py $< tests/cases/netlist_smoke_reacq.json --out $(@D) || { rm -f $@; exit 1; }
 
 # Run the smoke test on one build, with its log and exit status in the logs folder
 netlist_run = mkdir -p $(NETLIST_LOGS); start=$$(date +%s); \

@@ -243,6 +243,7 @@ module capraia_top_tb #(
   `include "top_scenario.svh"
   `include "top_stimulus.svh"
   `include "top_tests.svh"
+  `include "top_netlist.svh"
 `ifndef CAPRAIA_NETLIST
   `include "top_reacq.svh"
   `include "top_wrap.svh"
@@ -290,6 +291,7 @@ module capraia_top_tb #(
         read_links(link);
         check(link[0][0] && link[1][0], "both links trained",
               $sformatf("LINK_L1 0x%08x, LINK_L2 0x%08x", link[0], link[1]));
+        netlist_reacquire(base);
       end
       "busy":         run_base(base, SEARCH_BUSY_PROBE);
       "late":         test_late_capture(base);

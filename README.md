@@ -22,7 +22,7 @@ bit-exact against the fixed-point model in `model/`.
 | Document | Contents |
 |---|---|
 | `doc/spec.rst` | arithmetic bit for bit, search sequence, fixed latency, clocks, resets, budgets |
-| `doc/interface.rst` | host protocol, register map, requests that meet |
+| `doc/interface.rst` | host protocol, register map, using reacquisition, requests that meet |
 | `doc/pinplan.rst` | every port with its pin, bank and I/O standard, the front-end, USB and SDRAM timing budgets, the floorplan |
 | `doc/trace.rst` | raw-sample trace: recording, stream format, dump, SDRAM controller |
 | `doc/design_review.rst` | review findings with their fix and cover |
@@ -117,7 +117,9 @@ named in its row: the out-of-context growth on d143bf8
 (`runs/reacq_growth.md`), place and route run J on d143bf8
 (`runs/pnr_capraia_top.md`), and the full-size simulations, four-state run
 and netlist smoke test of `make full` on a clean clone of 0c2ad81 and
-b022adb (`runs/reacq_full.md`). The other rows come from the release run.
+b022adb (`runs/reacq_full.md`), the netlist smoke test with its
+reacquisition pass (`runs/netlist_smoke.md`) and the line coverage on
+e8557ea (`runs/coverage.md`). The other rows come from the release run.
 `make ci` passed on a clean clone of 4e7ed74 in 597 s with an empty
 environment (`.ci/run`), its 27 top-level directed tests with
 `first_access` failing as listed and `tb_host_bridge` failing as listed.
@@ -149,8 +151,8 @@ The commit after 4e7ed74 changes only this README and a run record.
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
 | Units a third faster than their clocks out of context | scheduler 101.53 MHz, correlator 95.25 MHz, register file 134.39 MHz with the reacquisition mode (72 MHz targets, `runs/reacq_growth.md`); band control 158.93 / 157.63 MHz, correlator 83.06 / 85.90 MHz, L1 band 98.09 MHz (72 MHz targets); L1 receiver 185.39 MHz (96), L2 receiver 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33); unchanged units as in the earlier records | `runs/ooc_engine_units.md` (RTL of commit 6b72667), `runs/ooc_band.md`, `runs/ooc_receivers.md` |
 | Short four-state run shows no unknown control output after reset | 2,390 us in Icarus with register traffic over USB and a recording with a dump of both rings, 215 passed, 0 failed; the planted unknown fails | `make top-xcheck` on 0c2ad81, `runs/icarus_top.md`, `runs/reacq_full.md` |
-| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results | `make netlist-smoke netlist-smoke-fault` on b022adb, `runs/netlist_smoke.md`, `runs/reacq_full.md` |
-| RTL line coverage at least 90% | 97.2% by all CI testbenches, 96.1% by the top-level testbench alone (RTL of release 1.0, measured on commit 20f0b31; not measured again with the reacquisition mode) | `runs/coverage.md` |
+| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results (b022adb). With a reacquisition of slot 6 (L1) and slot 23 (L2) added to the test, every result word against the model: 24 passed, 0 failed, and the planted fault fails the full-search and reacquisition results | `make netlist-smoke netlist-smoke-fault`, `runs/netlist_smoke.md`, `runs/reacq_full.md` |
+| RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (commit e8557ea, with the reacquisition mode) | `make coverage`, `runs/coverage.md` |
 | Design within the LUT budget | 35,192 LUT4 (each CCU2C counted as two) against 45,400, with the reacquisition mode | `flow/synth.sh`, `runs/pnr_capraia_top.md`, run J |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
 | CI about twenty minutes | 597 s on a clean clone of 4e7ed74 | `.ci/run` |
@@ -165,8 +167,8 @@ The commit after 4e7ed74 changes only this README and a run record.
   wait-through-reset behaviour, which NOT_READY replaces (known issue 16).
 - The front-end, USB and SDRAM budgets are met on paper with figures that
   are assumed and marked, and no tool checks them (known issue 4).
-- The netlist smoke test runs in `make full` only (known issue 9), and line
-  coverage was not measured again with the reacquisition mode.
+- The netlist smoke test runs in `make full` only (known issue 9). The
+  four-state run holds no reacquisition (known issue 6).
 - No bitstream has been loaded into a device, and nothing was run on a
   board.
 
@@ -194,7 +196,13 @@ that made them.
    levels), and that of seed 1 from the snapshot array's held gain into a
    clip bit (13.17 ns). nextpnr models the global clock networks with no
    skew, so hold slack is mostly a flip-flop's clock-to-out
-   (`runs/pnr_capraia_top.md`, run J).
+   (`runs/pnr_capraia_top.md`, run J). Router2's congestion map of seed 3
+   names high-fanout enables (the band clock-gate enables with about 2,400
+   sinks each, the correlator's `product_valid` with 4,219, slot processor
+   and channelizer enables with about 1,200) and the register bus. Router2
+   did not route that placement either (overuse fell to 12,325 wires and
+   then grew). Replicating or registering those enables per sub-unit was
+   not tried.
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
@@ -225,7 +233,7 @@ that made them.
    run the Verilator models, and they check no interface timing. The front
    ends send only their training word, so no snapshot or result is checked
    under four states, and no clock loss, drift or single domain reset is
-   made (`runs/icarus_top.md`).
+   made (`runs/icarus_top.md`). The run writes no reacquisition.
 7. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
    RAM overlap on the snapshot array alone and on most seeds of the whole
    design, so the runs use the HeAP placer.

@@ -1,5 +1,25 @@
 # Line coverage of the RTL
 
+## With the reacquisition mode
+
+`make coverage COVERAGE_JOBS=8` was run on a clean clone of commit e8557ea, whose RTL holds the reacquisition mode, the epoch-wrap fix and the host bridge's NOT_READY. 88 runs wrote coverage files: the CI testbenches with the engine's reacquisition testbench on both wrapper bodies and 35 top-level runs (`top-short`, the 27 directed tests of CI with the ten reacquisition, wrap and engine-reset tests, and the trace tests). `tb_host_bridge`, which fails as listed (known issue 16), and the planted-flag run of the reacquisition testbench, which must fail, wrote none. The top-level figure merges the 35 top-level files alone with `verilator_coverage` and `tb/coverage_report.py`.
+
+| Figure | All CI testbenches | Top-level testbench alone |
+|---|---|---|
+| RTL lines hit | 3,282 of 3,374 in 44 files, 97.3% | 3,249 of 3,357 in 40 files, 96.8% |
+| Branch points, counted in each instance | 10,495 of 11,996, 87.5% | 1,991 of 2,230, 89.3% |
+| Line points, counted in each instance | 7,040 of 7,459, 94.4% | 1,351 of 1,429, 94.5% |
+
+| Unit | All, lines hit | All, % | Top level, lines hit | Top level, % |
+|---|---|---|---|---|
+| `rtl/engine/corr` (correlator with the window qualifier) | 293 of 293 | 100.0 | 293 of 293 | 100.0 |
+| `rtl/engine/ctrl` | 712 of 724 | 98.3 | 702 of 724 | 97.0 |
+| `capraia_scheduler.sv` | 208 of 214 | 97.2 | 208 of 214 | 97.2 |
+| `capraia_registers.sv` | 401 of 405 | 99.0 | 391 of 405 | 96.5 |
+| `capraia_host_bridge.sv` | 338 of 345 | 98.0 | 338 of 345 | 98.0 |
+
+The scheduler lines that no run reaches are an abort during the recapture wait (four lines) and the default branch of its state machine. The register file misses only the default branches of its two state machines in the CI testbenches. The least covered files are again the trace packer (83.3% at the top level) and the receiver (84.2%), for the reasons below.
+
 The release needs the testbenches to cover 90% of the RTL's lines. `make coverage` builds every CI testbench with Verilator `--coverage-line`, runs it exactly as CI does, merges the coverage files of all runs with `verilator_coverage` and sums the lines of `rtl/`. It is not part of `make ci`. You can repeat it from the repository root:
 
 ```

@@ -2,6 +2,17 @@
 
 A release needs the top-level smoke test to pass on the synthesized netlist. `make netlist-smoke` takes the JSON netlist of `flow/synth.sh` after `synth_ecp5`, writes it as Verilog with Yosys, and runs the top-level testbench on it in Verilator with the Yosys ECP5 cell models and the testbench's own models for the cells that Yosys does not model (`tb/netlist/README.rst`). The test is `tests/cases/netlist_smoke.json`: reset, training of both receivers, a capture at epoch 4 of slot 6 (L1) and slot 23 (L2) over 2 bins, both results, both snapshots and the two flag registers read through the FT232H model and compared bit for bit with the fixed-point model, and both links trained in LINK_L1 and LINK_L2. `make netlist-smoke-fault` runs the same test on a copy of the netlist with one planted fault and passes only if the test fails with a `FAIL result slot` line.
 
+## With a reacquisition pass
+
+The test now follows its full search with a reacquisition of slot 6 (L1, centre 885, half-width 8) and slot 23 (L2, centre 1,540, half-width 20) over 3 bins from -500 Hz, with CAPTURE at epoch 12 (`tests/cases/netlist_smoke_reacq.json`). `tb/netlist/netlist_reacq_case.py` repeats the case's 8 epochs of samples to 16, checks with the model that the first capture is unchanged, and writes the expected results of the pass. Slot 6 peaks inside its window and slot 23 on its lower edge in bin 0 (RESULT_POSITION [28:24] 0x0b), and every word of both results is compared. `make netlist-smoke` and `make netlist-smoke-fault` with `NETLIST_BUILD=build/netlist-reacq` on the working tree of the commit that holds this section:
+
+| Run | Result | Wall time |
+|---|---|---|
+| `netlist-smoke` | 24 passed, 0 failed | 941 s (build 502 s, 15.8 ms simulated in 433 s) |
+| `netlist-smoke-fault` | 20 passed, 4 failed: `FAIL result slot` 6 and 23 of the full search and both reacquisition results, as the target requires | 794 s |
+
+The same test on the RTL passed 24 of 24 checks, and with a wrong window flag in the expected file of slot 23 it failed that result's check. No snapshot of the second capture is read back.
+
 ## Release run
 
 Run C is the release run: `make netlist-smoke netlist-smoke-fault` inside the `make full` run of a clean clone of commit 9a28eca (`runs/release_1_0.md`), both targets side by side with the other full-size runs and a place-and-route seed on the 15-core machine. Its netlist has the same cells as run B (LUT4 24,819, CCU2C 4,968, TRELLIS_FF 34,976, TRELLIS_DPR16X4 652, DP16KD 122, MULT18X18D 114, TRELLIS_IO 32, `$_TBUF_` 12; Verilog netlist 57.1 MB).

@@ -52,6 +52,26 @@ cdc: 44 table rows, 6697 routed inputs, 0 failures
 pnr: FAIL seed 3 timed out after 5400 s
 ```
 
+### Routability of the seeds that time out
+
+The seeds that time out route slowly from the start rather than stall at the end. router1 of seed 3 needed 1,518 s to get below 55,000 arcs and seed 4 2,674 s, where seed 1 needed about 250 s and seed 2 about 420 s, and its batches grew to 10 to 30 s. The machine was shared with a CI run and the `make full` simulations for part of the run, at times with more processes than cores, so the wall times overstate the difference, but the shape of the curves does not depend on the load.
+
+Router1 names no nets, so router2 was run once on the placement of seed 3 (`placed_seed3.json` with its router setting changed to router2, `--router2-heatmap`, same constraints, one thread, time limit 4,200 s). Router2 did not route it either. Its overused wires fell from 65,372 in iteration 1 to 12,325 in iteration 10 and then rose in every iteration, to 24,457 in iteration 24, where the run was stopped after about 40 minutes. Its congestion by net names the same kind of net in every iteration: high-fanout enables and the register bus.
+
+| Net (driver) | Fanout | Overuse, iteration 1 | Overuse, iteration 7 |
+|---|---:|---:|---:|
+| L2 slot processor enable (`g_band[1].u_band.u_slot`, a flip-flop on the Farrow slot path) | 1,169 | 1,192 | 83 |
+| L1 channelizer enable (`g_band[0].u_band.u_chan.u_oldest` write path) | 1,179 | 881 | 33 |
+| Correlator `product_valid`, the inverse FFT's input valid | 4,219 | 784 | 80 |
+| Register bus `reg_address[1]`, `reg_address[0]` from the host bridge | 355, 339 | 646, 558 | 69 |
+| Band clock-gate enables `g_band[0/1].u_control.gate_enable` | 2,405, 2,409 | 373, 336 | 144, 96 |
+| Bridge `link_trained` gating in each band | 1,093, 1,094 | 281, 362 | 89, 53 |
+| Channelizer FFT `advance` of each band | 1,892 | 320, 315 | 70 |
+| Correlator `window_clear`, new with the reacquisition mode | 302 | 150 | 76 |
+| Register bus `reg_write_data` bits | 96 to 162 | 197 to 244 | 44 to 65 |
+
+By placement, the correlator's cells sit under 37.5% of the overuse of iteration 7, the two bands under 16.3% and 14.8%, the snapshot array under 10.5% and the register file under 6.6%, which is close to their shares of the cells. The congestion is therefore spread over the engine and follows the high-fanout nets rather than one region. The fixes that this points to are replicating or registering the enables per sub-unit and registering the register bus in the register file before its decode, which were not made in this run. Run F showed that putting three such enables on global lines makes the design unroutable.
+
 ## Run I: release 1.0
 
 Run I is the place and route of release 1.0, part of `make full PNR_TIMEOUT=5400` on a clean clone of commit 9a28eca (`runs/release_1_0.md`), four seeds side by side with the simulations of the release run. The netlist, the floorplan and the crossing table are those of run H, and seeds 2, 3 and 4 repeated run H's clock figures to the last digit and seed 2 its placement picture byte for byte, so the table and picture of run H and run G stand for run I.
