@@ -120,10 +120,10 @@ and netlist smoke test of `make full` on a clean clone of 0c2ad81 and
 b022adb (`runs/reacq_full.md`), the netlist smoke test with its
 reacquisition pass (`runs/netlist_smoke.md`) and the line coverage on
 e8557ea (`runs/coverage.md`). The other rows come from the release run.
-`make ci` passed on a clean clone of 4e7ed74 in 597 s with an empty
+`make ci` passed on a clean clone of 4d0327e in 634 s with an empty
 environment (`.ci/run`), its 27 top-level directed tests with
 `first_access` failing as listed and `tb_host_bridge` failing as listed.
-The commit after 4e7ed74 changes only this README and a run record.
+The commit after 4d0327e changes only this README.
 
 ### Met
 
@@ -155,7 +155,7 @@ The commit after 4e7ed74 changes only this README and a run record.
 | RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (commit e8557ea, with the reacquisition mode) | `make coverage`, `runs/coverage.md` |
 | Design within the LUT budget | 35,192 LUT4 (each CCU2C counted as two) against 45,400, with the reacquisition mode | `flow/synth.sh`, `runs/pnr_capraia_top.md`, run J |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
-| CI about twenty minutes | 597 s on a clean clone of 4e7ed74 | `.ci/run` |
+| CI about twenty minutes | 634 s on a clean clone of 4d0327e | `.ci/run` |
 
 ### Open
 
