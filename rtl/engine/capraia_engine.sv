@@ -101,9 +101,9 @@ module capraia_engine
   // Band control
   band_state_t [1:0] band_state;
   logic [1:0][15:0]  restart_epoch;
-  logic [1:0]        gate_enable;
+  logic [1:0][BAND_ENABLES-1:0]  gate_enable;
   logic [1:0]        band_advanced;
-  logic [1:0]        band_restart;
+  logic [1:0][BAND_RESTARTS-1:0] band_restart;
   logic [1:0]        band_in_valid;
   logic [1:0][7:0]   band_in_i;
   logic [1:0][7:0]   band_in_q;
@@ -123,7 +123,7 @@ module capraia_engine
 
   // Band datapaths
   logic [1:0]        band_clk;
-  logic [1:0]        band_clk_enable;
+  logic [1:0][BAND_ENABLES-1:0]  band_clk_enable;
   logic [1:0]        capturing;
   logic [1:0]        capture_done;
   logic [1:0]        snap_write_enable;
@@ -251,7 +251,9 @@ module capraia_engine
       .slip_count            (slip_count[band])
     );
 
-    capraia_clock_gate u_gate (
+    capraia_clock_gate #(
+      .COPIES (BAND_ENABLES)
+    ) u_gate (
       .clk_in      (clk),
       .enable      (gate_enable[band]),
       .test_enable (test_enable),
@@ -297,7 +299,8 @@ module capraia_engine
     if (!reset_n)
       band_advanced <= '0;
     else
-      band_advanced <= gate_enable | {BANDS{test_enable}};
+      band_advanced <= {gate_enable[1][BAND_ENABLE_CAPTURE], gate_enable[0][BAND_ENABLE_CAPTURE]} |
+                       {BANDS{test_enable}};
   end
 
   // Snapshot memories

@@ -27,6 +27,24 @@ package capraia_pkg;
   localparam int SNAPSHOT_WIDTH = 4;
   localparam int EPOCH_WIDTH    = 16;
 
+  // Copies of a band's clock enable and restart, each driving one group of
+  // flip-flops, so that no single net spans a whole band. The copies are
+  // equal in every cycle. Channelizer: control, filter, FFT stages 0 to 2
+  // and the FFT output. Slot processor: sequencer and position ring, phase
+  // ring, frequency ring, mixer stages, Farrow stages.
+  localparam int CHAN_ENABLES  = 6;
+  localparam int SLOT_ENABLES  = 5;
+  localparam int SLOT_RESTARTS = 3;
+  localparam int BAND_ENABLE_SELECT  = CHAN_ENABLES;
+  localparam int BAND_ENABLE_SLOT    = CHAN_ENABLES + 1;
+  localparam int BAND_ENABLE_CAPTURE = BAND_ENABLE_SLOT + SLOT_ENABLES;
+  localparam int BAND_ENABLES        = BAND_ENABLE_CAPTURE + 1;
+  localparam int BAND_RESTART_CHAN    = 0;
+  localparam int BAND_RESTART_SELECT  = 1;
+  localparam int BAND_RESTART_SLOT    = 2;
+  localparam int BAND_RESTART_CAPTURE = BAND_RESTART_SLOT + SLOT_RESTARTS;
+  localparam int BAND_RESTARTS        = BAND_RESTART_CAPTURE + 1;
+
   // Register bus
   localparam int REG_ADDRESS_WIDTH = 12;
   localparam int REG_DATA_WIDTH    = 32;

@@ -30,11 +30,13 @@ module tb_chan;
   // Gated cycles go through the clock gate wrapper, so that the ASIC body
   // stops the clock and the FPGA body returns the enable
   logic dut_clk;
-  logic dut_clk_enable;
+  logic [capraia_pkg::CHAN_ENABLES-1:0] dut_clk_enable;
 
-  capraia_clock_gate u_gate (
+  capraia_clock_gate #(
+    .COPIES(capraia_pkg::CHAN_ENABLES)
+  ) u_gate (
     .clk_in     (clk),
-    .enable     (clk_enable),
+    .enable     ({capraia_pkg::CHAN_ENABLES{clk_enable}}),
     .test_enable(1'b0),
     .clk_out    (dut_clk),
     .clk_enable (dut_clk_enable)

@@ -46,6 +46,8 @@ module tb_band #(
   capraia_band #(
     .BAND(BAND)
   ) u_dut (
+    .clk_enable({capraia_pkg::BAND_ENABLES{clk_enable}}),
+    .restart   ({capraia_pkg::BAND_RESTARTS{restart}}),
     .*
   );
 

@@ -56,11 +56,13 @@ module tb_slot #(
   // Gated cycles go through the clock gate wrapper, so that the ASIC body
   // stops the clock and the FPGA body returns the enable
   logic dut_clk;
-  logic dut_clk_enable;
+  logic [capraia_pkg::SLOT_ENABLES-1:0] dut_clk_enable;
 
-  capraia_clock_gate u_gate (
+  capraia_clock_gate #(
+    .COPIES(capraia_pkg::SLOT_ENABLES)
+  ) u_gate (
     .clk_in     (clk),
-    .enable     (clk_enable),
+    .enable     ({capraia_pkg::SLOT_ENABLES{clk_enable}}),
     .test_enable(1'b0),
     .clk_out    (dut_clk),
     .clk_enable (dut_clk_enable)
@@ -68,7 +70,7 @@ module tb_slot #(
 
   capraia_chan_select u_select (
     .clk          (dut_clk),
-    .clk_enable   (dut_clk_enable),
+    .clk_enable   (dut_clk_enable[0]),
     .reset_n      (reset_n),
     .restart      (restart),
     .bin_map      (bin_map),
@@ -88,12 +90,13 @@ module tb_slot #(
   ) u_slot (
     .clk       (dut_clk),
     .clk_enable(dut_clk_enable),
+    .restart   ({capraia_pkg::SLOT_RESTARTS{restart}}),
     .*
   );
 
   capraia_capture u_capture (
     .clk               (dut_clk),
-    .clk_enable        (dut_clk_enable),
+    .clk_enable        (dut_clk_enable[0]),
     .reset_n           (reset_n),
     .restart           (restart),
     .capture_arm       (capture_arm),

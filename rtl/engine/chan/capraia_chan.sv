@@ -2,11 +2,14 @@
 
 `include "capraia_defines.svh"
 
-module capraia_chan #(
+module capraia_chan
+  import capraia_pkg::CHAN_ENABLES;
+#(
   parameter PROTOTYPE_FILE = {`CAPRAIA_GEN_DIR, "/chan_proto_branch.mem"}
 ) (
   input  logic               clk,
-  input  logic               clk_enable,
+  // Equal copies: control, filter, FFT stages 0 to 2, FFT output
+  input  logic [CHAN_ENABLES-1:0] clk_enable,
   input  logic               reset_n,
   input  logic               restart,
   input  logic               in_valid,
@@ -20,6 +23,13 @@ module capraia_chan #(
   output logic [2:0]         fft_overflow
 );
 
+  // The filter datapath takes its own copy of the enable
+  logic ce;
+  logic ce_filter;
+
+  assign ce = clk_enable[0];
+  assign ce_filter = clk_enable[1];
+
   localparam int TAPS = 8;
   localparam int FIR_SHIFT = capraia_tables_pkg::CHAN_FIR_SHIFT;
   localparam int SUM_WIDTH = 18 + FIR_SHIFT;
@@ -27,12 +37,12 @@ module capraia_chan #(
   logic       accept;
   logic [5:0] sched_latched;
 
-  assign accept = clk_enable && in_valid && !restart;
+  assign accept = ce && in_valid && !restart;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       sched_latched <= '0;
-    else if (clk_enable && restart)
+    else if (ce && restart)
       sched_latched <= sched;
   end
 
@@ -47,7 +57,7 @@ module capraia_chan #(
     if (!reset_n) begin
       in_bank     <= 1'b0;
       in_position <= '0;
-    end else if (clk_enable) begin
+    end else if (ce) begin
       if (restart) begin
         in_bank     <= 1'b0;
         in_position <= '0;
@@ -75,7 +85,7 @@ module capraia_chan #(
       pass_bank   <= 1'b0;
       pass_branch <= '0;
       blocks_seen <= '0;
-    end else if (clk_enable) begin
+    end else if (ce) begin
       if (restart) begin
         pass_active <= 1'b0;
         pass_branch <= '0;
@@ -123,7 +133,7 @@ module capraia_chan #(
       .write_enable (accept && in_bank == 1'(b)),
       .write_address(in_position),
       .write_data   ({in_i, in_q}),
-      .read_enable  (clk_enable && pass_active && pass_bank == 1'(b)),
+      .read_enable  (ce && pass_active && pass_bank == 1'(b)),
       .read_address (pass_position),
       .read_data    (bank_data[b])
     );
@@ -138,10 +148,10 @@ module capraia_chan #(
     .DEPTH(64)
   ) u_history (
     .clk          (clk),
-    .write_enable (clk_enable && read_valid),
+    .write_enable (ce && read_valid),
     .write_address(read_position),
     .write_data   ({middle_read[16*(TAPS-3)-1:0], newest_data}),
-    .read_enable  (clk_enable && pass_active),
+    .read_enable  (ce && pass_active),
     .read_address (pass_position),
     .read_data    (middle_read)
   );
@@ -151,10 +161,10 @@ module capraia_chan #(
     .DEPTH(64)
   ) u_oldest (
     .clk          (clk),
-    .write_enable (clk_enable && read_valid),
+    .write_enable (ce && read_valid),
     .write_address(read_position),
     .write_data   (middle_read[16*(TAPS-2)-1 -: 16]),
-    .read_enable  (clk_enable && pass_active),
+    .read_enable  (ce && pass_active),
     .read_address (pass_position),
     .read_data    (oldest_read)
   );
@@ -167,7 +177,7 @@ module capraia_chan #(
     .INIT_FILE(PROTOTYPE_FILE)
   ) u_prototype (
     .clk         (clk),
-    .read_enable (clk_enable && pass_active),
+    .read_enable (ce && pass_active),
     .read_address(pass_branch),
     .read_data   (coefficients)
   );
@@ -175,12 +185,12 @@ module capraia_chan #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       read_valid <= 1'b0;
-    else if (clk_enable)
+    else if (ce)
       read_valid <= pass_active && !restart;
   end
 
   always_ff @(posedge clk) begin
-    if (clk_enable) begin
+    if (ce) begin
       read_bank     <= pass_bank;
       read_position <= pass_position;
       for (int t = 1; t < TAPS; t++)
@@ -197,7 +207,7 @@ module capraia_chan #(
   logic [3:0]         fir_valid;
 
   always_ff @(posedge clk) begin
-    if (clk_enable) begin
+    if (ce_filter) begin
       tap_i[0] <= newest_data[15:8];
       tap_q[0] <= newest_data[7:0];
       for (int t = 1; t < TAPS; t++) begin
@@ -214,7 +224,7 @@ module capraia_chan #(
   logic signed [25:0] product_q [TAPS];
 
   always_ff @(posedge clk) begin
-    if (clk_enable) begin
+    if (ce_filter) begin
       for (int t = 0; t < TAPS; t++) begin
         product_i[t] <= tap_i[t] * tap_h[t];
         product_q[t] <= tap_q[t] * tap_h[t];
@@ -231,7 +241,7 @@ module capraia_chan #(
   logic signed [SUM_WIDTH-1:0] branch_q;
 
   always_ff @(posedge clk) begin
-    if (clk_enable) begin
+    if (ce_filter) begin
       for (int h = 0; h < 2; h++) begin
         half_i[h] <= SUM_WIDTH'(product_i[4*h]) + SUM_WIDTH'(product_i[4*h+1]) + SUM_WIDTH'(product_i[4*h+2]) +
                      SUM_WIDTH'(product_i[4*h+3]);
@@ -257,7 +267,7 @@ module capraia_chan #(
     if (!reset_n) begin
       fir_valid     <= '0;
       fir_out_valid <= 1'b0;
-    end else if (clk_enable) begin
+    end else if (ce) begin
       if (restart) begin
         fir_valid     <= '0;
         fir_out_valid <= 1'b0;
@@ -269,7 +279,7 @@ module capraia_chan #(
   end
 
   always_ff @(posedge clk) begin
-    if (clk_enable) begin
+    if (ce_filter) begin
       fir_i <= branch_i[SUM_WIDTH-1:FIR_SHIFT] + 18'(round_up_i);
       fir_q <= branch_q[SUM_WIDTH-1:FIR_SHIFT] + 18'(round_up_q);
     end
@@ -312,7 +322,7 @@ module capraia_chan #(
       frames_out      <= '0;
       flush_remaining <= '0;
       frames_to_drop  <= '0;
-    end else if (clk_enable) begin
+    end else if (ce) begin
       fed_position <= fed_next;
       frames_fed   <= frames_fed_next;
       frames_out   <= frames_out_next;
@@ -331,12 +341,13 @@ module capraia_chan #(
 
   capraia_fft_dif #(
     .N             (64),
-    .TWIDDLE_PREFIX("chan_twiddle_s")
+    .TWIDDLE_PREFIX("chan_twiddle_s"),
+    .COPIES        (4)
   ) u_fft (
     .clk       (clk),
-    .clk_enable(clk_enable),
+    .clk_enable(clk_enable[2 +: 4]),
     .reset_n   (reset_n),
-    .in_valid  (fft_in_valid),
+    .in_valid  ({4{fft_in_valid}}),
     .in_re     (fft_in_re),
     .in_im     (fft_in_im),
     .schedule  (sched_latched),
@@ -352,14 +363,14 @@ module capraia_chan #(
     if (!reset_n) begin
       out_valid    <= 1'b0;
       fft_overflow <= '0;
-    end else if (clk_enable) begin
+    end else if (ce) begin
       out_valid    <= fft_out_valid && frames_to_drop == '0 && !restart;
       fft_overflow <= (frames_to_drop == '0 && !restart) ? fft_overflow_pulse : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clk_enable) begin
+    if (ce) begin
       out_index <= fft_out_index;
       out_re    <= fft_out_re;
       out_im    <= fft_out_im;

@@ -3,7 +3,8 @@
 `include "capraia_defines.svh"
 
 module capraia_corr_code_product #(
-  parameter int META_WIDTH = 14
+  parameter int META_WIDTH = 14,
+  parameter int VALID_COPIES = 1
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -13,6 +14,7 @@ module capraia_corr_code_product #(
   input  logic signed [17:0]    in_re,
   input  logic signed [17:0]    in_im,
   output logic                  out_valid,
+  output logic [VALID_COPIES-1:0] out_valid_copy,
   output logic [META_WIDTH-1:0] out_meta,
   output logic [META_WIDTH-1:0] early_meta,
   output logic signed [17:0]    out_re,
@@ -44,6 +46,18 @@ module capraia_corr_code_product #(
   end
 
   assign out_valid = valid_taps[STEPS-1];
+
+  // Equal copies of the output valid, each kept by synthesis, for a consumer
+  // that spreads the valid over thousands of flip-flops
+  for (genvar k = 0; k < VALID_COPIES; k++) begin : g_valid_copy
+    (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        out_valid_copy[k] <= 1'b0;
+      else
+        out_valid_copy[k] <= valid_taps[STEPS-2];
+    end
+  end
+
   assign out_meta = meta_taps[STEPS-1];
 
   // Give the frame data one cycle ahead, for registered look-ups

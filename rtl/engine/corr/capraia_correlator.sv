@@ -310,22 +310,28 @@ module capraia_correlator #(
   logic               product_active;
   logic               product_bank;
 
+  // The inverse FFT takes one copy of the valid per stage and one for its output
+  localparam int INVERSE_COPIES = 7;
+  logic [INVERSE_COPIES-1:0] product_valid_copy;
+
   capraia_corr_code_product #(
-    .META_WIDTH(2)
+    .META_WIDTH  (2),
+    .VALID_COPIES(INVERSE_COPIES)
   ) u_code_product (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .in_valid   (forward_valid),
-    .in_index   (forward_index),
-    .in_meta    (forward_frame),
-    .in_re      (forward_re),
-    .in_im      (forward_im),
-    .out_valid  (product_valid),
-    .out_meta   (product_frame),
-    .early_meta (product_early_frame),
-    .out_re     (product_re),
-    .out_im     (product_im),
-    .out_clipped(product_clipped)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .in_valid      (forward_valid),
+    .in_index      (forward_index),
+    .in_meta       (forward_frame),
+    .in_re         (forward_re),
+    .in_im         (forward_im),
+    .out_valid     (product_valid),
+    .out_valid_copy(product_valid_copy),
+    .out_meta      (product_frame),
+    .early_meta    (product_early_frame),
+    .out_re        (product_re),
+    .out_im        (product_im),
+    .out_clipped   (product_clipped)
   );
 
   assign product_desc = ring[product_frame];
@@ -356,12 +362,13 @@ module capraia_correlator #(
 
   capraia_fft_dit_inv #(
     .N             (2048),
-    .TWIDDLE_PREFIX("corr_twiddle_s")
+    .TWIDDLE_PREFIX("corr_twiddle_s"),
+    .COPIES        (INVERSE_COPIES)
   ) u_inverse (
     .clk       (clk),
-    .clk_enable(1'b1),
+    .clk_enable('1),
     .reset_n   (reset_n),
-    .in_valid  (product_valid),
+    .in_valid  (product_valid_copy),
     .in_re     (product_re),
     .in_im     (product_im),
     .schedule  (inverse_schedule),

@@ -39,8 +39,8 @@ module capraia_band_control
   input  logic                   scheduler_abort,
 
   // Band datapath
-  output logic                   gate_enable,
-  output logic                   band_restart,
+  output logic [BAND_ENABLES-1:0]  gate_enable,
+  output logic [BAND_RESTARTS-1:0] band_restart,
   output logic                   band_in_valid,
   output logic [7:0]             band_in_i,
   output logic [7:0]             band_in_q,
@@ -144,17 +144,32 @@ module capraia_band_control
     end
   end
 
-  // Keep the gate open for one cycle after leaving running so the band sees the abort
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      gate_enable        <= 1'b0;
-      band_restart       <= 1'b0;
-      band_capture_abort <= 1'b0;
-    end else begin
-      gate_enable        <= state_next == BAND_RUNNING || leave_running;
-      band_restart       <= restart_now;
-      band_capture_abort <= leave_running || (scheduler_abort && state == BAND_RUNNING);
+  // Keep the gate open for one cycle after leaving running so the band sees the abort.
+  // The enable and the restart are built as equal copies, each kept by
+  // synthesis, because one net would reach over 2,000 flip-flops of the band.
+  for (genvar k = 0; k < BAND_ENABLES; k++) begin : g_gate_copy
+    (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        gate_enable[k] <= 1'b0;
+      else
+        gate_enable[k] <= state_next == BAND_RUNNING || leave_running;
     end
+  end
+
+  for (genvar k = 0; k < BAND_RESTARTS; k++) begin : g_restart_copy
+    (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        band_restart[k] <= 1'b0;
+      else
+        band_restart[k] <= restart_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      band_capture_abort <= 1'b0;
+    else
+      band_capture_abort <= leave_running || (scheduler_abort && state == BAND_RUNNING);
   end
 
   // Count the sample index since the restart as whole epochs and samples
@@ -195,18 +210,41 @@ module capraia_band_control
 
   // Follow the shadowed slot settings while armed. The slot processors read
   // them only at the restart, which comes from the armed state, so they see
-  // the values of the restart cycle. The 1,092 enables then come from the
-  // state register and not from the restart decision.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      band_freq       <= '0;
-      band_bias_phase <= '0;
-      band_bias_delay <= '0;
-    end else if (state == BAND_ARMED) begin
-      band_freq       <= shadow_freq;
-      band_bias_phase <= shadow_bias_phase;
-      band_bias_delay <= shadow_bias_delay;
+  // the values of the restart cycle. The 1,092 enables then come from
+  // registers and not from the restart decision: five equal copies of
+  // state == BAND_ARMED, each kept by synthesis and each enabling one group
+  // (frequency and phase of slots 0-6 and 7-13, and the delays).
+  localparam int FOLLOW_COPIES = 5;
+  logic [FOLLOW_COPIES-1:0] follow;
+
+  for (genvar k = 0; k < FOLLOW_COPIES; k++) begin : g_follow_copy
+    (* keep *) always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n)
+        follow[k] <= 1'b0;
+      else
+        follow[k] <= state_next == BAND_ARMED;
     end
+  end
+
+  for (genvar slot = 0; slot < 14; slot++) begin : g_follow
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        band_freq[slot]       <= '0;
+        band_bias_phase[slot] <= '0;
+      end else begin
+        if (follow[slot < 7 ? 0 : 1])
+          band_freq[slot] <= shadow_freq[slot];
+        if (follow[slot < 7 ? 2 : 3])
+          band_bias_phase[slot] <= shadow_bias_phase[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      band_bias_delay <= '0;
+    else if (follow[4])
+      band_bias_delay <= shadow_bias_delay;
   end
 
   // Load the schedule and bin map at the restart

@@ -523,6 +523,36 @@ module capraia_registers
     end
   end
 
+  // Write slot and bin map words into their 2,300 shadow flip-flops from a
+  // registered copy of the field, slot and data for each band, kept apart by
+  // synthesis so that the register bus does not spread over both bands. The
+  // write lands one cfg cycle after the acknowledge rises, before the next
+  // access can start, so no access and no command sees the old value. Host
+  // reads of slot words come from the mirror RAM.
+  logic [BANDS-1:0]       shadow_write;
+  logic [BANDS-1:0]       shadow_bin;
+  logic [BANDS-1:0][1:0]  shadow_field;
+  logic [BANDS-1:0][3:0]  shadow_slot;
+  logic [BANDS-1:0][31:0] shadow_data;
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_shadow_write
+    (* keep *) always_ff @(posedge cfg_clk or negedge reset_n) begin
+      if (!reset_n)
+        shadow_write[band] <= 1'b0;
+      else if (cfg_enable)
+        shadow_write[band] <= write_now && slot_word && (slot_index >= 5'(SLOTS_PER_BAND)) == (band == 1);
+    end
+
+    (* keep *) always_ff @(posedge cfg_clk) begin
+      if (cfg_enable) begin
+        shadow_bin[band]   <= in_bin_space;
+        shadow_field[band] <= slot_offset[1:0];
+        shadow_slot[band]  <= 4'(slot_index - 5'(SLOTS_PER_BAND * band));
+        shadow_data[band]  <= reg_write_data;
+      end
+    end
+  end
+
   // Writable registers
   always_ff @(posedge cfg_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -567,18 +597,26 @@ module capraia_registers
             snap_address <= reg_write_data[12:0];
             snap_slot    <= reg_write_data[20:16];
           end
-          default:
-            if (in_slot_space) begin
-              unique case (slot_offset[1:0])
-                2'(SLOT_FREQ):       freq[slot_index]       <= reg_write_data;
-                2'(SLOT_BIAS_PHASE): bias_phase[slot_index] <= reg_write_data;
-                2'(SLOT_BIAS_DELAY): bias_delay[slot_index] <= reg_write_data[13:0];
-                default:             gain[slot_index]       <= reg_write_data[3:0];
-              endcase
-            end else if (in_bin_space) begin
-              bin_map[slot_index] <= reg_write_data[5:0];
-            end
+          default: ;
         endcase
+      end
+
+      // Slot words one cycle later, from the band's registered copy
+      for (int band = 0; band < BANDS; band++) begin
+        for (int slot = 0; slot < SLOTS_PER_BAND; slot++) begin
+          if (shadow_write[band] && shadow_slot[band] == 4'(slot)) begin
+            if (shadow_bin[band]) begin
+              bin_map[SLOTS_PER_BAND * band + slot] <= shadow_data[band][5:0];
+            end else begin
+              unique case (shadow_field[band])
+                2'(SLOT_FREQ):       freq[SLOTS_PER_BAND * band + slot]       <= shadow_data[band];
+                2'(SLOT_BIAS_PHASE): bias_phase[SLOTS_PER_BAND * band + slot] <= shadow_data[band];
+                2'(SLOT_BIAS_DELAY): bias_delay[SLOTS_PER_BAND * band + slot] <= shadow_data[band][13:0];
+                default:             gain[SLOTS_PER_BAND * band + slot]       <= shadow_data[band][3:0];
+              endcase
+            end
+          end
+        end
       end
 
       if (access_start && reg_write && reg_address == REG_EPOCH_ALIGN)

@@ -6,12 +6,15 @@ module capraia_fft_core #(
   parameter int    N = 2048,
   parameter bit    INVERSE = 1'b0,
   parameter        TWIDDLE_PREFIX = "corr_twiddle_s",
+  // Equal copies of the enable and the input valid: stage s takes copy
+  // min(s, COPIES - 1), the input counter copy 0 and the output copy COPIES - 1
+  parameter int    COPIES = 1,
   localparam int   STAGES = capraia_fft_pkg::stage_count(N)
 ) (
   input  logic                   clk,
-  input  logic                   clk_enable,
+  input  logic [COPIES-1:0]      clk_enable,
   input  logic                   reset_n,
-  input  logic                   in_valid,
+  input  logic [COPIES-1:0]      in_valid,
   input  logic signed [17:0]     in_re,
   input  logic signed [17:0]     in_im,
   input  logic [2*STAGES-1:0]    schedule,
@@ -30,9 +33,13 @@ module capraia_fft_core #(
     $error("capraia_fft_core supports N = 64 and N = 2048 only");
   end
 
-  logic advance;
+  logic [COPIES-1:0] advance_copy;
+  logic              advance;
+  logic              output_advance;
 
-  assign advance = clk_enable && in_valid;
+  assign advance_copy = clk_enable & in_valid;
+  assign advance = advance_copy[0];
+  assign output_advance = advance_copy[COPIES-1];
 
   // Sample the schedule with the first element of every frame
   logic [POSITION_BITS-1:0]  input_position;
@@ -68,6 +75,7 @@ module capraia_fft_core #(
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
 
     localparam int SPAN = capraia_fft_pkg::stage_span(N, s, INVERSE);
+    localparam int COPY = (s < COPIES) ? s : COPIES - 1;
     localparam int STAGE_LATENCY = capraia_fft_pkg::stage_input_latency(N, s, INVERSE);
     localparam int TABLE = capraia_fft_pkg::twiddle_index(N, SPAN);
     localparam bit QUARTER = capraia_fft_pkg::quarter_table(SPAN);
@@ -87,7 +95,7 @@ module capraia_fft_core #(
       ) u_stage (
         .clk         (clk),
         .reset_n     (reset_n),
-        .advance     (advance),
+        .advance     (advance_copy[COPY]),
         .in_position (stage_position[s]),
         .out_position(stage_position[s+1]),
         .schedule_in (stage_schedule[s]),
@@ -111,7 +119,7 @@ module capraia_fft_core #(
       ) u_stage (
         .clk         (clk),
         .reset_n     (reset_n),
-        .advance     (advance),
+        .advance     (advance_copy[COPY]),
         .in_position (stage_position[s]),
         .out_position(stage_position[s+1]),
         .schedule_in (stage_schedule[s]),
@@ -135,7 +143,7 @@ module capraia_fft_core #(
       ) u_stage (
         .clk         (clk),
         .reset_n     (reset_n),
-        .advance     (advance),
+        .advance     (advance_copy[COPY]),
         .in_position (stage_position[s]),
         .out_position(stage_position[s+1]),
         .schedule_in (stage_schedule[s]),
@@ -163,13 +171,13 @@ module capraia_fft_core #(
   assign out_index = output_position[INDEX_BITS-1:0];
 
   // Close a frame as its last element enters the output register
-  assign frame_complete = advance && output_position[INDEX_BITS-1:0] == INDEX_BITS'(N - 2);
+  assign frame_complete = output_advance && output_position[INDEX_BITS-1:0] == INDEX_BITS'(N - 2);
   assign clear_frame = output_position[POSITION_BITS-1 -: 2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       output_primed <= 1'b0;
-    else if (advance && output_position == '1)
+    else if (output_advance && output_position == '1)
       output_primed <= 1'b1;
   end
 
@@ -185,8 +193,8 @@ module capraia_fft_core #(
     if (!reset_n) begin
       out_valid <= 1'b0;
       overflow <= '0;
-    end else if (clk_enable) begin
-      out_valid <= advance && (output_primed || output_position == '1);
+    end else if (clk_enable[COPIES-1]) begin
+      out_valid <= output_advance && (output_primed || output_position == '1);
       overflow <= frame_complete ? frame_overflow : '0;
     end
   end

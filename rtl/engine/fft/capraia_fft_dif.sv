@@ -5,12 +5,13 @@
 module capraia_fft_dif #(
   parameter int    N = 2048,
   parameter        TWIDDLE_PREFIX = "corr_twiddle_s",
+  parameter int    COPIES = 1,
   localparam int   STAGES = capraia_fft_pkg::stage_count(N)
 ) (
   input  logic                   clk,
-  input  logic                   clk_enable,
+  input  logic [COPIES-1:0]      clk_enable,
   input  logic                   reset_n,
-  input  logic                   in_valid,
+  input  logic [COPIES-1:0]      in_valid,
   input  logic signed [17:0]     in_re,
   input  logic signed [17:0]     in_im,
   input  logic [2*STAGES-1:0]    schedule,
@@ -24,7 +25,8 @@ module capraia_fft_dif #(
   capraia_fft_core #(
     .N             (N),
     .INVERSE       (1'b0),
-    .TWIDDLE_PREFIX(TWIDDLE_PREFIX)
+    .TWIDDLE_PREFIX(TWIDDLE_PREFIX),
+    .COPIES        (COPIES)
   ) u_core (
     .clk       (clk),
     .clk_enable(clk_enable),

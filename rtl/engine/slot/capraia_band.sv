@@ -1,12 +1,15 @@
 // Band datapath
 
-module capraia_band #(
+module capraia_band
+  import capraia_pkg::*;
+#(
   parameter int BAND = 0
 ) (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                clk_enable,
-  input  logic                restart,
+  // Equal copies, one per group of flip-flops (capraia_pkg)
+  input  logic [BAND_ENABLES-1:0]  clk_enable,
+  input  logic [BAND_RESTARTS-1:0] restart,
   input  logic                in_valid,
   input  logic signed [7:0]   in_i,
   input  logic signed [7:0]   in_q,
@@ -53,9 +56,9 @@ module capraia_band #(
 
   capraia_chan u_chan (
     .clk         (clk),
-    .clk_enable  (clk_enable),
+    .clk_enable  (clk_enable[0 +: CHAN_ENABLES]),
     .reset_n     (reset_n),
-    .restart     (restart),
+    .restart     (restart[BAND_RESTART_CHAN]),
     .in_valid    (in_valid),
     .in_i        (in_i),
     .in_q        (in_q),
@@ -69,9 +72,9 @@ module capraia_band #(
 
   capraia_chan_select u_select (
     .clk          (clk),
-    .clk_enable   (clk_enable),
+    .clk_enable   (clk_enable[BAND_ENABLE_SELECT]),
     .reset_n      (reset_n),
-    .restart      (restart),
+    .restart      (restart[BAND_RESTART_SELECT]),
     .bin_map      (bin_map),
     .in_valid     (channel_valid),
     .in_index     (channel_index),
@@ -88,9 +91,9 @@ module capraia_band #(
     .BAND(BAND)
   ) u_slot (
     .clk            (clk),
-    .clk_enable     (clk_enable),
+    .clk_enable     (clk_enable[BAND_ENABLE_SLOT +: SLOT_ENABLES]),
     .reset_n        (reset_n),
-    .restart        (restart),
+    .restart        (restart[BAND_RESTART_SLOT +: SLOT_RESTARTS]),
     .freq           (freq),
     .bias_phase     (bias_phase),
     .bias_delay     (bias_delay),
@@ -110,9 +113,9 @@ module capraia_band #(
 
   capraia_capture u_capture (
     .clk               (clk),
-    .clk_enable        (clk_enable),
+    .clk_enable        (clk_enable[BAND_ENABLE_CAPTURE]),
     .reset_n           (reset_n),
-    .restart           (restart),
+    .restart           (restart[BAND_RESTART_CAPTURE]),
     .capture_arm       (capture_arm),
     .capture_offset    (capture_offset),
     .capture_mask      (capture_mask),
@@ -132,10 +135,13 @@ module capraia_band #(
   );
 
   // Pulses leave the gated domain, so each lasts exactly one enabled cycle
-  assign snap_write_enable = write_enable && clk_enable;
-  assign capture_done = done && clk_enable;
-  assign fft_overflow = fft_clipped & {3{clk_enable}};
-  assign mixer_overflow = mixer_clipped && clk_enable;
-  assign farrow_overflow = farrow_clipped && clk_enable;
+  logic output_enable;
+
+  assign output_enable = clk_enable[BAND_ENABLE_CAPTURE];
+  assign snap_write_enable = write_enable && output_enable;
+  assign capture_done = done && output_enable;
+  assign fft_overflow = fft_clipped & {3{output_enable}};
+  assign mixer_overflow = mixer_clipped && output_enable;
+  assign farrow_overflow = farrow_clipped && output_enable;
 
 endmodule

@@ -2,14 +2,20 @@
 
 `include "capraia_defines.svh"
 
-module capraia_slot_processor #(
+module capraia_slot_processor
+  import capraia_pkg::SLOT_ENABLES;
+  import capraia_pkg::SLOT_RESTARTS;
+#(
   parameter int    BAND = 0,
   parameter        NCO_FILE = {`CAPRAIA_GEN_DIR, "/slot_nco.mem"}
 ) (
   input  logic                clk,
-  input  logic                clk_enable,
+  // Equal copies: sequencer and position ring, phase ring, frequency ring,
+  // stages 1 to 4, stages 5 to 9
+  input  logic [SLOT_ENABLES-1:0]  clk_enable,
   input  logic                reset_n,
-  input  logic                restart,
+  // Equal copies: sequencer and datapath, phase ring, frequency ring
+  input  logic [SLOT_RESTARTS-1:0] restart,
   input  logic [13:0][31:0]   freq,
   input  logic [13:0][31:0]   bias_phase,
   input  logic [13:0][13:0]   bias_delay,
@@ -34,7 +40,22 @@ module capraia_slot_processor #(
   localparam int FRACTION_BITS = capraia_tables_pkg::FARROW_FRACTION_BITS;
 
   logic ce;
-  assign ce = clk_enable;
+  logic ce_phase;
+  logic ce_freq;
+  logic ce_mix;
+  logic ce_farrow;
+  logic restart_seq;
+  logic restart_phase;
+  logic restart_freq;
+
+  assign ce            = clk_enable[0];
+  assign ce_phase      = clk_enable[1];
+  assign ce_freq       = clk_enable[2];
+  assign ce_mix        = clk_enable[3];
+  assign ce_farrow     = clk_enable[4];
+  assign restart_seq   = restart[0];
+  assign restart_phase = restart[1];
+  assign restart_freq  = restart[2];
 
   // Per-slot state rings. The phase and frequency rings turn once per block
   // during the mixes, the position ring once per block during the outputs,
@@ -71,14 +92,14 @@ module capraia_slot_processor #(
   logic        block_done;
   logic        mix_done;
 
-  assign issue_mix = ce && !restart && state == SEQ_MIX;
+  assign issue_mix = ce && !restart_seq && state == SEQ_MIX;
   assign fraction_sum = {1'b0, position_ring[0].fraction} + 13'(STEP);
-  assign issue_farrow = ce && !restart && state == SEQ_FARROW && position_ring[0].skip == '0;
+  assign issue_farrow = ce && !restart_seq && state == SEQ_FARROW && position_ring[0].skip == '0;
   assign slot_done = state == SEQ_FARROW && (position_ring[0].skip != '0 || fraction_sum[12]);
   assign block_done = slot_done && farrow_slot == 4'(SLOTS - 1);
   assign mix_done = state == SEQ_MIX && mix_slot == 4'(SLOTS - 1);
   assign rotate_mix = issue_mix;
-  assign rotate_position = ce && !restart && slot_done;
+  assign rotate_position = ce && !restart_seq && slot_done;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -88,7 +109,7 @@ module capraia_slot_processor #(
       block_phase   <= '0;
       history_depth <= '0;
     end else if (ce) begin
-      if (restart) begin
+      if (restart_seq) begin
         state         <= SEQ_IDLE;
         mix_slot      <= '0;
         farrow_slot   <= '0;
@@ -125,19 +146,28 @@ module capraia_slot_processor #(
     end
   end
 
-  // NCO phase: one adder, loaded with the bias phase at the restart
+  // NCO phase: one adder, loaded with the bias phase at the restart. Each
+  // ring takes its own copies of the enable and the restart.
   always_ff @(posedge clk) begin
-    if (ce) begin
-      if (restart) begin
+    if (ce_phase) begin
+      if (restart_phase) begin
         phase_ring <= bias_phase;
-        freq_ring  <= freq;
       end else if (rotate_mix) begin
-        for (int k = 0; k < SLOTS - 1; k++) begin
+        for (int k = 0; k < SLOTS - 1; k++)
           phase_ring[k] <= phase_ring[k+1];
-          freq_ring[k]  <= freq_ring[k+1];
-        end
         phase_ring[SLOTS-1] <= phase_ring[0] + freq_ring[0];
-        freq_ring[SLOTS-1]  <= freq_ring[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_freq) begin
+      if (restart_freq) begin
+        freq_ring <= freq;
+      end else if (rotate_mix) begin
+        for (int k = 0; k < SLOTS - 1; k++)
+          freq_ring[k] <= freq_ring[k+1];
+        freq_ring[SLOTS-1] <= freq_ring[0];
       end
     end
   end
@@ -157,7 +187,7 @@ module capraia_slot_processor #(
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      if (restart) begin
+      if (restart_seq) begin
         // Load whole elements, because Icarus 13 selects no member or bit
         // range of an element picked by the loop index.
         for (int k = 0; k < SLOTS; k++)
@@ -225,12 +255,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s1_valid <= 1'b0;
-    else if (ce)
-      s1_valid <= !restart && (issue_mix || issue_farrow);
+    else if (ce_mix)
+      s1_valid <= !restart_seq && (issue_mix || issue_farrow);
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_mix) begin
       s1_mix   <= state == SEQ_MIX;
       s1_slot  <= (state == SEQ_MIX) ? mix_slot : farrow_slot;
       s1_mu    <= position_ring[0].fraction;
@@ -306,12 +336,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s2_valid <= 1'b0;
-    else if (ce)
-      s2_valid <= s1_valid && !restart;
+    else if (ce_mix)
+      s2_valid <= s1_valid && !restart_seq;
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_mix) begin
       s2_mix   <= s1_mix;
       s2_slot  <= s1_slot;
       s2_mu    <= s1_mu;
@@ -359,12 +389,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s3_valid <= 1'b0;
-    else if (ce)
-      s3_valid <= s2_valid && !restart;
+    else if (ce_mix)
+      s3_valid <= s2_valid && !restart_seq;
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_mix) begin
       s3_mix   <= s2_mix;
       s3_slot  <= s2_slot;
       s3_mu    <= s2_mu;
@@ -411,12 +441,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s4_valid <= 1'b0;
-    else if (ce)
-      s4_valid <= s3_valid && !restart;
+    else if (ce_mix)
+      s4_valid <= s3_valid && !restart_seq;
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_mix) begin
       s4_mix    <= s3_mix;
       s4_slot   <= s3_slot;
       s4_mu     <= s3_mu;
@@ -460,15 +490,15 @@ module capraia_slot_processor #(
       s5_valid       <= 1'b0;
       history_write  <= 1'b0;
       mixer_overflow <= 1'b0;
-    end else if (ce) begin
-      s5_valid       <= s4_valid && !s4_mix && !restart;
-      history_write  <= s4_valid && s4_mix && !restart;
-      mixer_overflow <= s4_valid && s4_mix && !restart && (w_clipped_re || w_clipped_im);
+    end else if (ce_farrow) begin
+      s5_valid       <= s4_valid && !s4_mix && !restart_seq;
+      history_write  <= s4_valid && s4_mix && !restart_seq;
+      mixer_overflow <= s4_valid && s4_mix && !restart_seq && (w_clipped_re || w_clipped_im);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_farrow) begin
       history_write_bank <= s4_phase;
       history_write_slot <= s4_slot;
       history_write_data <= {w_re, w_im};
@@ -505,12 +535,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s6_valid <= 1'b0;
-    else if (ce)
-      s6_valid <= s5_valid && !restart;
+    else if (ce_farrow)
+      s6_valid <= s5_valid && !restart_seq;
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_farrow) begin
       s6_slot  <= s5_slot;
       s6_mu    <= s5_mu;
       s6_index <= s5_index;
@@ -533,12 +563,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s7_valid <= 1'b0;
-    else if (ce)
-      s7_valid <= s6_valid && !restart;
+    else if (ce_farrow)
+      s7_valid <= s6_valid && !restart_seq;
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_farrow) begin
       s7_slot       <= s6_slot;
       s7_index      <= s6_index;
       s7_product_re <= 30'(s6_s_re * $signed({1'b0, s6_mu}));
@@ -566,12 +596,12 @@ module capraia_slot_processor #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       s8_valid <= 1'b0;
-    else if (ce)
-      s8_valid <= s7_valid && !restart;
+    else if (ce_farrow)
+      s8_valid <= s7_valid && !restart_seq;
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_farrow) begin
       s8_slot  <= s7_slot;
       s8_index <= s7_index;
       s8_v_re  <= (20'(s7_x0_re) <<< 1) + 20'(t1_re);
@@ -594,14 +624,14 @@ module capraia_slot_processor #(
     if (!reset_n) begin
       out_valid       <= 1'b0;
       farrow_overflow <= 1'b0;
-    end else if (ce) begin
-      out_valid       <= s8_valid && !restart;
-      farrow_overflow <= s8_valid && !restart && (y_clipped_re || y_clipped_im);
+    end else if (ce_farrow) begin
+      out_valid       <= s8_valid && !restart_seq;
+      farrow_overflow <= s8_valid && !restart_seq && (y_clipped_re || y_clipped_im);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
+    if (ce_farrow) begin
       out_slot  <= s8_slot;
       out_index <= s8_index;
       out_re    <= y_re;

@@ -5,8 +5,8 @@ module capraia_band #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             clk_enable,
-  input  logic             restart,
+  input  logic [capraia_pkg::BAND_ENABLES-1:0]  clk_enable,
+  input  logic [capraia_pkg::BAND_RESTARTS-1:0] restart,
   input  logic             in_valid,
   input  logic [7:0]       in_i,
   input  logic [7:0]       in_q,
@@ -65,12 +65,12 @@ module capraia_band #(
       restart_bias_delay <= '0;
       restart_bin_map    <= '0;
       restart_sched_chan <= '0;
-    end else if (clk_enable) begin
+    end else if (clk_enable[0]) begin
       capture_done      <= 1'b0;
       snap_write_enable <= 1'b0;
       fft_overflow      <= {2'b00, in_valid && in_q == 8'h7F};
 
-      if (restart) begin
+      if (restart[0]) begin
         input_index        <= 0;
         armed              <= 1'b0;
         capturing          <= 1'b0;
