@@ -1,6 +1,7 @@
 // Snapshot requantizer
 
 module capraia_requantizer (
+  input  logic               clk,
   input  logic signed [13:0] value,
   input  logic [3:0]         gain,
   output logic signed [3:0]  result,
@@ -13,9 +14,11 @@ module capraia_requantizer (
   logic [15:0]        sticky_mask;
   logic               round_bit;
   logic               sticky;
+  logic signed [15:0] held_quotient;
+  logic               held_round_up;
   logic signed [15:0] rounded;
 
-  // Round half to even at bit gain
+  // Shift and pick the increment, half to even at bit gain
   always_comb begin
     extended    = 16'(value);
     quotient    = extended >>> gain;
@@ -23,8 +26,16 @@ module capraia_requantizer (
     sticky_mask = below_mask >> 1;
     round_bit   = |(extended & (below_mask ^ sticky_mask));
     sticky      = |(extended & sticky_mask);
-    rounded     = quotient + 16'(round_bit && (sticky || quotient[0]));
   end
+
+  // Register the shift ahead of the rounding adder, because the gain select,
+  // shift, adder and saturation together did not fit one engine cycle
+  always_ff @(posedge clk) begin
+    held_quotient <= quotient;
+    held_round_up <= round_bit && (sticky || quotient[0]);
+  end
+
+  assign rounded = held_quotient + 16'(held_round_up);
 
   // Saturate to -8 .. 7
   always_comb begin

@@ -40,9 +40,6 @@ module capraia_snapshot_array #(
     logic              held_write;
     logic [3:0]        held_slot;
     logic [12:0]       held_address;
-    logic signed [13:0] held_re;
-    logic signed [13:0] held_im;
-    logic [3:0]        held_gain;
     logic [3:0]        slot_gain;
     logic signed [3:0] q_re;
     logic signed [3:0] q_im;
@@ -57,8 +54,7 @@ module capraia_snapshot_array #(
           slot_gain = gain[SLOTS_PER_BAND * b + k];
     end
 
-    // Hold the write with its gain so the gain select and the requantizer
-    // fall in separate cycles
+    // Hold the write while the requantizers shift by the slot's gain
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n)
         held_write <= 1'b0;
@@ -69,21 +65,20 @@ module capraia_snapshot_array #(
     always_ff @(posedge clk) begin
       held_slot    <= write_slot[b];
       held_address <= write_address[b];
-      held_re      <= write_re[b];
-      held_im      <= write_im[b];
-      held_gain    <= slot_gain;
     end
 
     capraia_requantizer u_requant_re (
-      .value  (held_re),
-      .gain   (held_gain),
+      .clk    (clk),
+      .value  (write_re[b]),
+      .gain   (slot_gain),
       .result (q_re),
       .clipped(clipped_re)
     );
 
     capraia_requantizer u_requant_im (
-      .value  (held_im),
-      .gain   (held_gain),
+      .clk    (clk),
+      .value  (write_im[b]),
+      .gain   (slot_gain),
       .result (q_im),
       .clipped(clipped_im)
     );
