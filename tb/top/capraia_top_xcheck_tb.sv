@@ -1,13 +1,4 @@
 // Four-state run of the top level
-//
-// The front ends send only their training word, so no snapshot or search
-// result is checked, and no clock loss, drift or single domain reset is
-// made. Checks start when the reset button is released. The FT232H and the
-// SDRAM are stand-ins in this file, because Icarus 13 cannot run
-// tb/models/ft232h_model.sv (a parameter as $urandom seed, tasks with queue
-// arguments) or tb/models/sdram_model.sv (associative arrays). They report
-// bus conflicts and unknown values but check no interface timing, which the
-// Verilator top-level tests do.
 
 `timescale 1ns / 1ps
 
@@ -168,9 +159,15 @@ module capraia_top_xcheck_tb;
   endfunction
 
   // Plant an unknown with +PLANT=control (one control output) or +PLANT=sdram (one word that the
-  // SDRAM returns), to show that the checks see it
+  // SDRAM returns), or a wrong slot and an unknown mode bit in the first reacquisition result with
+  // +PLANT=result, to show that the checks see it
   string plant = "";
 
+  // The FT232H and the SDRAM are stand-ins, because Icarus 13 cannot run tb/models/ft232h_model.sv
+  // (a parameter as $urandom seed, tasks with queue arguments) or tb/models/sdram_model.sv
+  // (associative arrays). They report bus conflicts and unknown values but check no interface
+  // timing, which the Verilator top-level tests do.
+  //
   // USB FIFO, board side. Request bytes wait in a ring until the bridge reads them with RD#, and
   // response bytes are taken whenever WR# is low, since TXE# stays low.
   localparam real USB_OUTPUT_DELAY = 5.0;
@@ -286,10 +283,15 @@ module capraia_top_xcheck_tb;
     check(status === 8'h00, $sformatf("%s: status %02x", what, status));
   endtask
 
-  task automatic host_read(input logic [11:0] address, output logic [31:0] value);
+  task automatic host_read(input logic [11:0] address, output logic [31:0] value, input string name = "");
     logic [7:0] status;
     string      what;
-    what = $sformatf("READ 0x%03x", address);
+    // Choose the name with if and else, because Icarus 13 returns an empty string from a
+    // conditional operator on strings
+    if (name == "")
+      what = $sformatf("READ 0x%03x", address);
+    else
+      what = {"READ ", name};
     usb_send(8'hA5);
     usb_send(8'h02);
     usb_send(address[7:0]);
@@ -298,7 +300,7 @@ module capraia_top_xcheck_tb;
     usb_take(status);
     usb_take_word(value);
     check(status === 8'h00, $sformatf("%s: status %02x", what, status));
-    check(!$isunknown(value), $sformatf("%s: data %08x", what, value));
+    check(!$isunknown(value), $sformatf("%s: data %08x has unknown bits", what, value));
   endtask
 
   task automatic host_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
@@ -374,6 +376,21 @@ module capraia_top_xcheck_tb;
   localparam logic [11:0] ADDRESS_TRACE_POST_LENGTH  = 12'h053;
   localparam logic [11:0] ADDRESS_TRACE_STOP_L1      = 12'h054;
   localparam logic [11:0] ADDRESS_BIN_MAP            = 12'h180;
+  localparam logic [11:0] ADDRESS_CAPTURE            = 12'h010;
+  localparam logic [11:0] ADDRESS_SLOT_MASK          = 12'h011;
+  localparam logic [11:0] ADDRESS_CAPTURE_EPOCH      = 12'h01A;
+  localparam logic [11:0] ADDRESS_REACQ_NUM_BINS     = 12'h01C;
+  localparam logic [11:0] ADDRESS_REACQ_DOPPLER_STEP = 12'h01D;
+  localparam logic [11:0] ADDRESS_TABLE_STATUS       = 12'h01E;
+  localparam logic [11:0] ADDRESS_SEARCH_MODE        = 12'h01F;
+  localparam logic [11:0] ADDRESS_RESULT_COUNT       = 12'h020;
+  localparam logic [11:0] ADDRESS_RESULT_HEAD        = 12'h021;
+  localparam logic [11:0] ADDRESS_RESULT_PEAK        = 12'h022;
+  localparam logic [11:0] ADDRESS_RESULT_POSITION    = 12'h023;
+  localparam logic [11:0] ADDRESS_RESULT_NOISE_LO    = 12'h024;
+  localparam logic [11:0] ADDRESS_RESULT_NOISE_HI    = 12'h025;
+  localparam logic [11:0] ADDRESS_RESULT_POP         = 12'h026;
+  localparam logic [11:0] ADDRESS_WINDOW_BASE        = 12'h240;
 
   // Register traffic once both receivers have trained
   task automatic register_phase();
@@ -569,6 +586,142 @@ module capraia_top_xcheck_tb;
     $display("xcheck: both bands running by %0.3f us, epoch %0d", $realtime / 1000.0, value[15:0]);
   endtask
 
+  // Reacquisition of slot 5 of each band over one bin at 0 Hz. Both windows hold 17 cells, and the
+  // L2 window runs through tau = 0. The front ends send only the training word, so the snapshots
+  // hold a constant and the peak values are not compared with the model.
+  localparam int          REACQ_SLOTS = 2;
+  localparam int          HALF_WIDTH = 8;
+  localparam int          ENGINE_CYCLES_PER_SLOT = 3 * 2048;
+  localparam logic [31:0] STEP_500_HZ = 32'd1048576;
+
+  int    reacq_slot [REACQ_SLOTS] = '{5, 19};
+  int    reacq_centre [REACQ_SLOTS] = '{100, 2044};
+
+  function automatic logic [31:0] window_code(input int slot_index);
+    return {5'd0, 11'(HALF_WIDTH), 5'd0, 11'(reacq_centre[slot_index])};
+  endfunction
+
+  task automatic reacq_phase();
+    logic [31:0] value;
+    logic [31:0] head;
+    logic [31:0] peak;
+    logic [31:0] position;
+    logic [31:0] noise_low;
+    logic [31:0] noise_high;
+    logic [31:0] slot_mask;
+    realtime     limit;
+    realtime     capture_time;
+    int          epoch;
+    int          state;
+    int          count;
+    int          centre;
+    int          tau;
+    int          distance;
+    string       slot_name;
+
+    $display("xcheck: %0d passed, %0d failed, %0d output changes before the reacquisition", passed, failed,
+             changes);
+    $display("xcheck: reacquisition of slots %0d and %0d from %0.3f us", reacq_slot[0], reacq_slot[1],
+             $realtime / 1000.0);
+
+    // Clear TABLE_RESET once the walk after the reset has ended
+    limit = $realtime + 100000.0;
+    do
+      host_read(ADDRESS_TABLE_STATUS, value, "TABLE_STATUS");
+    while (value[1] !== 1'b0 && $realtime < limit);
+    check(value === 32'h1, $sformatf("TABLE_STATUS %08x shows TABLE_RESET set and the walk ended", value));
+    host_write(ADDRESS_TABLE_STATUS, 32'h1);
+    host_expect(ADDRESS_TABLE_STATUS, 32'h0, "TABLE_STATUS after TABLE_RESET is cleared");
+
+    // Write the search registers and both windows
+    slot_mask = '0;
+    for (int index = 0; index < REACQ_SLOTS; index++)
+      slot_mask[reacq_slot[index]] = 1'b1;
+    host_write(ADDRESS_SLOT_MASK, slot_mask);
+    host_write(ADDRESS_REACQ_NUM_BINS, 32'd1);
+    host_write(ADDRESS_REACQ_DOPPLER_STEP, STEP_500_HZ);
+    host_write(ADDRESS_SEARCH_MODE, 32'd1);
+    for (int index = 0; index < REACQ_SLOTS; index++) begin
+      host_write(ADDRESS_WINDOW_BASE + 12'(2 * reacq_slot[index]), 32'd0);
+      host_write(ADDRESS_WINDOW_BASE + 12'(2 * reacq_slot[index] + 1), window_code(index));
+    end
+
+    // Read every setting back
+    host_expect(ADDRESS_SLOT_MASK, slot_mask, "SLOT_MASK");
+    host_expect(ADDRESS_REACQ_NUM_BINS, 32'd1, "REACQ_NUM_BINS");
+    host_expect(ADDRESS_REACQ_DOPPLER_STEP, STEP_500_HZ, "REACQ_DOPPLER_STEP");
+    host_expect(ADDRESS_SEARCH_MODE, 32'd1, "SEARCH_MODE");
+    for (int index = 0; index < REACQ_SLOTS; index++) begin
+      slot_name = $sformatf("slot %0d", reacq_slot[index]);
+      host_expect(ADDRESS_WINDOW_BASE + 12'(2 * reacq_slot[index]), 32'd0, {"WINDOW_FIRST of ", slot_name});
+      host_expect(ADDRESS_WINDOW_BASE + 12'(2 * reacq_slot[index] + 1), window_code(index),
+                  {"WINDOW_CODE of ", slot_name});
+    end
+
+    // Capture two epochs ahead. A read late in an epoch waits for the next tick, so that the
+    // CAPTURE reaches the engine in the epoch that was read.
+    if ($realtime - epoch_tick_time > 900000.0)
+      #(epoch_tick_time + 1.02e6 - $realtime);
+    host_read(ADDRESS_EPOCH, value, "EPOCH");
+    epoch = int'(value[15:0]) + 2;
+    host_write(ADDRESS_CAPTURE, 32'(epoch));
+    capture_time = $realtime;
+    host_expect(ADDRESS_CAPTURE_EPOCH, 32'(epoch), "CAPTURE_EPOCH");
+    $display("xcheck: CAPTURE %0d written at %0.3f us", epoch, capture_time / 1000.0);
+
+    // Wait for both results, reporting each scheduler state. The limit is two epochs of lead, one
+    // of waiting, three of snapshot and the search with half of it again as margin.
+    limit = capture_time + 6.0e6 + 1.5 * REACQ_SLOTS * ENGINE_CYCLES_PER_SLOT * 1000.0 / 54.0;
+    state = -1;
+    do begin
+      #20000;
+      host_read(ADDRESS_STATUS, value, "STATUS");
+      if (int'(value[6:4]) != state) begin
+        state = int'(value[6:4]);
+        $display("xcheck: scheduler state %0d at %0.3f us", state, $realtime / 1000.0);
+      end
+      host_read(ADDRESS_RESULT_COUNT, value, "RESULT_COUNT");
+      count = int'(value[5:0]);
+    end while (count < REACQ_SLOTS && $realtime < limit);
+    check(count == REACQ_SLOTS, $sformatf("RESULT_COUNT reads %0d of %0d results by %0.3f us", count, REACQ_SLOTS,
+                                          $realtime / 1000.0));
+    $display("xcheck: %0d results %0.3f us after the CAPTURE write", count, ($realtime - capture_time) / 1000.0);
+
+    // Read every word of each result, in search order, and pop it. Each word has its own variable,
+    // because Icarus 13 crashes on an element of an automatic array passed as a task output.
+    for (int index = 0; index < REACQ_SLOTS && index < count; index++) begin
+      slot_name = $sformatf("slot %0d", reacq_slot[index]);
+      host_read(ADDRESS_RESULT_HEAD, head, {"RESULT_HEAD of ", slot_name});
+      host_read(ADDRESS_RESULT_PEAK, peak, {"RESULT_PEAK of ", slot_name});
+      host_read(ADDRESS_RESULT_POSITION, position, {"RESULT_POSITION of ", slot_name});
+      host_read(ADDRESS_RESULT_NOISE_LO, noise_low, {"RESULT_NOISE_LO of ", slot_name});
+      host_read(ADDRESS_RESULT_NOISE_HI, noise_high, {"RESULT_NOISE_HI of ", slot_name});
+      $display("xcheck: %s result %08x %08x %08x %08x %08x", slot_name, head, peak, position, noise_low, noise_high);
+      check(head[4:0] === 5'(reacq_slot[index]) && head[31:16] === 16'(epoch),
+            $sformatf("RESULT_HEAD %08x of %s names its slot and epoch %0d", head, slot_name, epoch));
+      check(position[24] === 1'b1, $sformatf("RESULT_POSITION %08x of %s has the reacquisition bit", position,
+                                             slot_name));
+      check(position[21:16] === 6'd0 && position[26:25] === 2'b11,
+            $sformatf("RESULT_POSITION %08x of %s shows bin 0, the first and last bin", position, slot_name));
+
+      // Check that the peak lies inside its window, with an edge flag exactly on c - w or c + w
+      centre = reacq_centre[index];
+      tau = int'(position[10:0]);
+      distance = (tau - centre + 2048) % 2048;
+      check(distance <= HALF_WIDTH || distance >= 2048 - HALF_WIDTH,
+            $sformatf("RESULT_POSITION %08x of %s has its code phase inside %0d +- %0d", position, slot_name, centre,
+                      HALF_WIDTH));
+      check(position[27] === 1'(distance == 2048 - HALF_WIDTH) && position[28] === 1'(distance == HALF_WIDTH),
+            $sformatf("RESULT_POSITION %08x of %s has its code window edge flags", position, slot_name));
+      host_write(ADDRESS_RESULT_POP, 32'd0);
+    end
+
+    host_expect(ADDRESS_RESULT_COUNT, 32'd0, "RESULT_COUNT after the pops");
+    host_read(ADDRESS_STATUS, value, "STATUS");
+    check(value[7:4] === 4'd0, $sformatf("STATUS %08x shows the scheduler idle and the queue empty", value));
+    $display("xcheck: reacquisition read back by %0.3f us", $realtime / 1000.0);
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("PLANT=%s", plant));
@@ -579,12 +732,14 @@ module capraia_top_xcheck_tb;
     dump_band(0);
     dump_band(1);
     running_phase();
+    reacq_phase();
     finished = 1'b1;
   end
 
-  // End a planted run at its first failure
+  // End a planted run at its first failure. A planted result runs on, so that every result check
+  // shows.
   always @(failed) begin
-    if (plant != "" && failed != 0) begin
+    if (plant != "" && plant != "result" && failed != 0) begin
       $display("%0d passed, %0d failed", passed, failed);
       $fatal(1, "four-state run failed on the planted unknown");
     end
@@ -603,6 +758,31 @@ module capraia_top_xcheck_tb;
     if (plant == "sdram") begin
       wait (sdram.reads > 0 && stop_pointer[1] !== 32'bx);
       sdram.plant_read = 1'b1;
+    end
+  end
+
+  // Flip the slot field in the first RESULT_HEAD and make the mode bit of the first RESULT_POSITION
+  // unknown on the register bus. The whole word is forced, because Icarus 13 cannot force a bit
+  // select, and the engine holds it while it acknowledges.
+  logic [31:0] planted_word;
+
+  initial begin
+    #1;
+    if (plant == "result") begin
+      for (int word = 0; word < 2; word++) begin
+        do
+          @(posedge dut.reg_acknowledge);
+        while (dut.reg_write !== 1'b0 ||
+               dut.reg_address !== (word == 0 ? ADDRESS_RESULT_HEAD : ADDRESS_RESULT_POSITION));
+        planted_word = dut.reg_read_data;
+        if (word == 0)
+          planted_word[0] = ~planted_word[0];
+        else
+          planted_word[24] = 1'bx;
+        force dut.reg_read_data = planted_word;
+        @(negedge dut.reg_acknowledge);
+        release dut.reg_read_data;
+      end
     end
   end
 

@@ -75,7 +75,7 @@ TOP_TIMEOUT_protocol := 8
 # Cases that the CI runs read
 TOP_CI_CASES := ci_short top_directed top_epoch top_overflow_channel top_overflow_correlator top_clip
 
-.PHONY: top-build top-cases top-short top-full top-tests top-tests-full top-xcheck
+.PHONY: top-build top-cases top-short top-full top-tests top-tests-full top-xcheck top-xcheck-build
 
 top-build: $(TOP_SIM)
 
@@ -147,28 +147,35 @@ top_calibrate = $(if $(filter $(1),$(TOP_CALIBRATED)),( echo "calibration run at
 top-tests-full: $(addprefix top-test-,$(TOP_DIRECTED_FULL))
 	@bash tb/top/top_summary.sh top-tests-full $(TOP_LOGS) $(TOP_DIRECTED_FULL)
 
-# Four-state run of the top level: control outputs after reset, register traffic over USB and a
-# short trace recording with its dump. The front-end, FT232H and SDRAM models do not run in
-# Icarus 13, so the testbench drives the pins itself.
+# Four-state run of the top level: control outputs after reset, register traffic over USB, a
+# short trace recording with its dump and a reacquisition of slots 5 and 19. The front-end, FT232H
+# and SDRAM models do not run in Icarus 13, so the testbench drives the pins itself.
 TOP_XCHECK := $(TOP_BUILD)/xcheck
 
 $(TOP_XCHECK).f: $(TOP_FILELISTS) | $(TOP_BUILD)
 	@printf '%s\n' $(filter-out tb/models/fe_model.sv tb/models/ft232h_model.sv,$(TOP_DESIGN)) > $@
 
-# Control outputs are checked for this long at least, and the run goes on until the trace dump and
-# the check of the running bands after epoch 2 are done, about 2,390 us
-TOP_XCHECK_US ?= 2300
+# Control outputs are checked for this long at least, and the run goes on until the reacquisition
+# captured at epoch 4 has been read back, at about 7,350 us. Icarus runs about 11 us a second.
+TOP_XCHECK_US ?= 7000
+TOP_XCHECK_TIMEOUT ?= 7200
 
-# Icarus repeats a note for every part-select in an always_comb, so its messages go to a log. The
-# second run plants an unknown on a control output and must fail.
-top-xcheck: $(TOP_XCHECK).f
+# Icarus repeats a note for every part-select in an always_comb, so its messages go to a log. CI
+# runs the compile alone, because Icarus refuses some constructs that Verilator and Yosys accept.
+top-xcheck-build: $(TOP_XCHECK).f
 	@echo "top: compiling the four-state run with Icarus, messages in $(TOP_XCHECK)_build.log"
+	@rm -f $(TOP_XCHECK).vvp
 	@iverilog -g2012 -o $(TOP_XCHECK).vvp -s capraia_top_xcheck_tb \
 	  -DCAPRAIA_GEN_DIR=\"$(abspath rtl/gen)\" -c $(TOP_XCHECK).f tb/top/capraia_top_xcheck_tb.sv \
-	  > $(TOP_XCHECK)_build.log 2>&1 || { grep -v 'constant selects in always_' $(TOP_XCHECK)_build.log | tail -n 40; exit 1; }
-	@echo "top: four-state run, control outputs checked for $(TOP_XCHECK_US) us"
+	  > $(TOP_XCHECK)_build.log 2>&1 || { grep -v 'constant selects in always_' $(TOP_XCHECK)_build.log | tail -n 40; \
+	  echo "top-xcheck-build: FAILED"; exit 1; }
+	@echo "top-xcheck-build: passed"
+
+# The second run plants an unknown on a control output and must fail.
+top-xcheck: top-xcheck-build
+	@echo "top: four-state run, control outputs checked for $(TOP_XCHECK_US) us, about 11 minutes"
 	@rm -f $(TOP_XCHECK).status
-	@{ start=$$(date +%s); timeout 3600 vvp -n $(TOP_XCHECK).vvp +RUN_US=$(TOP_XCHECK_US); echo $$? > $(TOP_XCHECK).status; \
+	@{ start=$$(date +%s); timeout $(TOP_XCHECK_TIMEOUT) vvp -n $(TOP_XCHECK).vvp +RUN_US=$(TOP_XCHECK_US); echo $$? > $(TOP_XCHECK).status; \
 	   echo "wall time $$(( $$(date +%s) - start )) s"; } 2>&1 | tee $(TOP_XCHECK).log
 	@[ "$$(cat $(TOP_XCHECK).status)" = 0 ] && grep -q '^[0-9]* passed, 0 failed' $(TOP_XCHECK).log \
 	  || { echo "top-xcheck: FAILED (exit $$(cat $(TOP_XCHECK).status), log $(TOP_XCHECK).log)"; exit 1; }

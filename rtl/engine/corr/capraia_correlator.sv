@@ -491,6 +491,15 @@ module capraia_correlator #(
 
   assign search_cell = cell_valid && cell_desc.active && cell_desc.period == 2'd2;
 
+  // Reset the peak, because a window without the first cell compares it
+  // before any load, which a four-state simulator turns into an unknown
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      peak <= '0;
+    else if (search_cell && cell_in_window && (cell_first || {1'b1, cell_sum} > {peak_held, peak}))
+      peak <= cell_sum;
+  end
+
   always_ff @(posedge clk) begin
     if (search_cell) begin
       noise <= cell_first ? 48'(cell_sum) : noise + 48'(cell_sum);
@@ -499,7 +508,6 @@ module capraia_correlator #(
       else if (cell_in_window)
         peak_held <= 1'b1;
       if (cell_in_window && (cell_first || {1'b1, cell_sum} > {peak_held, peak})) begin
-        peak <= cell_sum;
         peak_phase <= cell_phase;
         peak_bin <= cell_desc.bin;
         peak_at_low <= cell_at_low;

@@ -606,13 +606,13 @@ module capraia_registers
         for (int slot = 0; slot < SLOTS_PER_BAND; slot++) begin
           if (shadow_write[band] && shadow_slot[band] == 4'(slot)) begin
             if (shadow_bin[band]) begin
-              bin_map[SLOTS_PER_BAND * band + slot] <= shadow_data[band][5:0];
+              bin_map[SLOTS_PER_BAND * band + slot] <= 6'(shadow_data[band]);
             end else begin
               unique case (shadow_field[band])
                 2'(SLOT_FREQ):       freq[SLOTS_PER_BAND * band + slot]       <= shadow_data[band];
                 2'(SLOT_BIAS_PHASE): bias_phase[SLOTS_PER_BAND * band + slot] <= shadow_data[band];
-                2'(SLOT_BIAS_DELAY): bias_delay[SLOTS_PER_BAND * band + slot] <= shadow_data[band][13:0];
-                default:             gain[SLOTS_PER_BAND * band + slot]       <= shadow_data[band][3:0];
+                2'(SLOT_BIAS_DELAY): bias_delay[SLOTS_PER_BAND * band + slot] <= 14'(shadow_data[band]);
+                default:             gain[SLOTS_PER_BAND * band + slot]       <= 4'(shadow_data[band]);
               endcase
             end
           end
