@@ -333,7 +333,7 @@ output, output enable and input register in its I/O cell.
 Floorplan
 ---------
 
-Two units are placed in regions of the die, and the trace's three FIFO
+Four units are placed in regions of the die, and the trace's three FIFO
 RAMs on fixed sites. ``flow/floorplan.py`` reads the regions from
 ``constraints/floorplan.csv`` and the sites from
 ``constraints/floorplan_sites.csv`` before nextpnr places the design.
@@ -350,10 +350,14 @@ Region     Unit                       Tiles           Contents
 correlator ``u_engine.u_correlator``  X0-X126 Y47-Y94 multiplier row Y58, block RAM rows Y70
                                                       and Y82
 snapshots  ``u_engine.u_snapshots``   X0-X126 Y0-Y52  block RAM rows Y22 and Y46
+bands      ``u_engine.g_band[0]``,    X0-X126 Y0-Y52  multiplier rows Y10 and Y34, block RAM
+           ``u_engine.g_band[1]``                     rows Y22 and Y46
 ========== ========================== =============== ======================================
 
 The correlator's 50 multipliers fill the Y58 row, and the lower half of the
-die is left to it. The snapshot RAMs stay between the two bands. The trace
+die is left to it. The bands, with their controllers, and the snapshot
+RAMs share the upper half, which holds 101 of the 104 block RAM sites of
+rows Y22 and Y46 once the trace's three are counted. The trace
 FIFOs sit on X40, X42 and X44 of row Y22, above the middle of the SDRAM
 pins (X6 to X85 of the top edge).
 
@@ -375,6 +379,29 @@ was tried on two seeds and made the design unroutable. On both seeds
 router1 found no route at all for arc 30 of a net in the logic of a band's
 clock enable, and the cause was not found. These nets stay on general
 routing.
+
+Instead, every engine enable that reached more than about a thousand
+inputs is built as equal copies, each kept by synthesis with a ``keep``
+attribute and each driving one group of flip-flops. A band's clock enable
+has 13 copies and its restart 6, the armed-state enable of the slot
+settings 5, the inverse FFT's input valid 7 (one per stage and one for its
+output) and the channelizer FFT's enable 4. The register file writes the
+slot settings from one registered copy of the write data for each band.
+After packing, one net of the engine reaches more than 1,000 inputs
+(1,007), where nine did before and ``product_valid`` reached 4,219.
+
+The copies alone did not make every seed route. In run K (netlist of
+commit eb3d032, ``runs/pnr_capraia_top.md``) seeds 1 and 2 routed and
+seeds 3 and 4 timed out, and their placements showed the difference. On
+both failed seeds HeAP had pulled one band down among the correlator's
+rows (to Y91), while the seeds that routed kept both bands above the
+multiplier row Y58. The bands region holds them in the upper half. HeAP
+also left the columns X96 to X126 almost empty on seeds 1, 3 and 4, so the
+design sat at a higher density on three quarters of the die. HeAP's
+density limit (``--placer-heap-beta`` 0.6 and 0.7) gave placements
+identical to the default, and a region for each band in its own half of
+the width (X0-X62 and X63-X126) left HeAP unable to place a cell of the L2
+band controller on all four seeds.
 """
 
 

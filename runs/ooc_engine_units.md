@@ -71,6 +71,29 @@ TRACE_OOC_OUT=build/trace/ooc tb/trace/trace_ooc.sh 1 2
 
 Every changed unit meets its target. The correlator was 93.50 MHz on seed 1 before the change with one LUT more; the descriptors are read through a copy of the whole ring entry now, which Yosys maps to one LUT fewer with other wiring, and the worst path of seed 1 runs from a twiddle ROM address of inverse stage 3 into its enable. The trace is placed without pins here, so its SDRAM pin registers stay in the fabric for this run (the `syn_useioff` attribute is removed before synthesis), and the full place and route checks them in the I/O cells. The host bridge has no run of its own.
 
+## Units changed for release 2.0
+
+The units that release 2.0 changes were timed alone again on the RTL of commit f6a46e2 (band control, L1 and L2 bands as on eb3d032, which f6a46e2 leaves unchanged), seed 1, side by side with other work on the machine:
+
+```
+FLOW_OUT=build/ooc-r3 flow/ooc.sh capraia_correlator 72 1
+FLOW_OUT=build/ooc-r3 flow/ooc.sh capraia_registers 72 1
+OOC_PLACER=heap FLOW_OUT=build/ooc-r2 flow/ooc.sh capraia_snapshot_array 72 1
+FLOW_OUT=build/ooc-r2 flow/ooc.sh capraia_band_control 72 1
+make -f tb/band.mk band-ooc-band BAND_BUILD=build/band-r2 BAND_OOC_SEEDS=1
+```
+
+| Unit | Change | LUTs | DPR16X4 | FF | Fmax, before | Fmax, after |
+|---|---|---:|---:|---:|---:|---:|
+| Band control | 13 copies of the band clock enable, 6 of the restart, 5 of the armed-state enable of the slot settings | 165 | 0 | 1,331 | 158.93 MHz | 159.08 MHz |
+| L1 band | copies of the enable and restart per group of flip-flops, FFT enable per stage | 6,848 | 106 | 6,548 | 98.09 MHz | 104.80 MHz |
+| L2 band | the same | 6,810 | 106 | 6,548 | | 105.97 MHz |
+| Correlator | 7 copies of the inverse FFT's input valid, peak register reset | 11,556 | 362 | 10,137 | 95.25 MHz | 92.76 MHz |
+| Snapshot array | requantizer shift ahead of the held register (HeAP) | 2,649 | 0 | 2,006 | 94.39 MHz | 112.98 MHz |
+| Register file | slot-word writes from a registered copy per band | 2,147 | 0 | 3,794 | 134.39 MHz (`cfg_clk`) | 131.32 MHz (`cfg_clk`) |
+
+Every unit stays more than a third faster than the 54 MHz engine clock. The "before" figures come from the records above and from `runs/reacq_growth.md` (correlator and register file on d143bf8), and the L2 band had no earlier seed 1 figure in this form. The correlator with LUT RAM is 13,004 LUTs (11,556 + 4 x 362) and 10,137 flip-flops, within the limits of 14,047 and 11,112 that `runs/reacq_growth.md` derives from release 1.0. The register file's 80 extra flip-flops are the two registered copies of the write data, field, slot and strobe. The snapshot array's worst path had run from the registered gain through the shift, rounding adder and saturation compare into a clip bit. The shift and the rounding increment now come before the register that holds the write, so the gain select and the shift share one cycle and the adder and the saturation the next, and the outputs keep their cycle.
+
 ## Not checked
 
 Only seed 1 was run for most units of this record, the static placer was not tried again on the snapshot array, and hold was not examined out of context.
