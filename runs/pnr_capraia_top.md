@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Ten source trees were run:
+Eleven source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -22,8 +22,53 @@ Ten source trees were run:
 | H | commit 8fdf4a3 (the same `rtl/` and `flow/` as 4c18f7d, one more crossing row) | HeAP, router1 | 1 to 4 |
 | I | commit 9a28eca, release 1.0 (the same `rtl/` and `constraints/` as 8fdf4a3, committed seed 2) | HeAP, router1 | 1 to 4 |
 | J | commit d143bf8, the reacquisition mode, the epoch-wrap fix and the host bridge's NOT_READY during a clk_engine reset | HeAP, router1 | 1 to 4 |
+| K | commit eb3d032, copies of the high-fanout enables | HeAP, router1 | 1 to 4, and placement trials on its netlist |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run K: copies of the high-fanout enables
+
+Run K placed and routed four seeds of commit eb3d032 side by side from a clean clone (`make -j4 pnr-seeds PNR_TIMEOUT=5400`), with `make ci`, out-of-context runs and placement trials sharing the machine, at times with a load above 20. Commit eb3d032 builds every engine enable that reached more than about a thousand inputs as equal copies, each kept by synthesis and each driving one group of flip-flops (`doc/pinplan.rst`, Floorplan), and writes the register file's slot settings from a registered copy of the write data for each band. After packing, the nets of more than 1,000 inputs fell from nine to one:
+
+| Net, after packing | Run J (seed 3) | Run K (seed 2) |
+|---|---:|---:|
+| Correlator `product_valid` | 4,219 | 7 copies, largest 1,007 |
+| Band clock-gate enable, each band | 2,405 and 2,409 | 13 copies, largest 853 |
+| Channelizer FFT advance, each band | 1,892 | 4 copies, largest 933 |
+| Band restart (slot and channelizer rings) | 1,169 and 1,179 | 6 copies |
+| Armed-state enable of the slot settings | 1,093 and 1,094 | 5 copies, 196 to 224 |
+| Nets above 1,000 inputs | 9 | 1 |
+| Nets above 500 inputs | 14 | 18 |
+
+`flow/synth.sh` gave 35,246 LUT4 (35,192 in run J) and 35,282 TRELLIS_FF (35,152), and nextpnr placed 41,596 TRELLIS_COMB (49.7%) and 35,162 TRELLIS_FF.
+
+| Seed | Result | clk_engine | clk_sdram | clk_fe_l1 | clk_fe_l2 | clk_usb | clk_ref |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 1 | every clock, hold and check met | 71.77 | 154.85 | 149.32 | 145.18 | 95.50 | 157.95 |
+| 2 (committed) | every clock, hold and check met | 74.42 | 153.61 | 158.20 | 140.49 | 103.84 | 132.94 |
+| 3 | failed: stopped by hand after 4,322 s of router1 with 90,210 arcs left | | | | | | |
+| 4 | failed: stopped by hand after 4,322 s of router1 with 72,566 arcs left | | | | | | |
+
+Seeds 3 and 4 were stopped 18 minutes before their limit, when they were far from done, to leave the machine to the release run. On seeds 1 and 2, hold on the routed SDF found no violation in 93,295 register inputs (smallest slack 0.359 ns), the crossing check found no failure against 44 rows, `flow/io_registers.py` found every SDRAM register in its I/O cell, and ecppack packed the bitstream. The crossing check now counts 1,849 routed inputs, against 6,697 in run J, because the host's write data cross into the two registered copies of the register file and no longer into the 2,300 slot-setting flip-flops. Seed 2 finished in 1,969 s and seed 1 in 4,002 s. The worst engine path of both seeds runs from the snapshot array's held gain into a clip bit (13.44 ns and 30 logic levels on seed 2, 13.93 ns and 35 on seed 1), which commit 8872089 splits across the held register.
+
+The copies did not change which seeds route. Router1 progressed on seeds 3 and 4 as in run J, with 151,411 and 154,610 arcs left after 100,000 iterations against 143,798 on seed 2. The placements show the difference:
+
+| Seed | L1 band, Y (5% to 95%) | L2 band, Y | Columns X96 to X126 | Routed |
+|---|---|---|---|---|
+| 1 | 4 to 49 | 11 to 57 | almost empty | yes, 4,002 s |
+| 2 | 4 to 32 | 16 to 54 | used | yes, 1,969 s |
+| 3 | 7 to 91 | 13 to 84 | almost empty | no |
+| 4 | 6 to 79 | 32 to 91 | almost empty | no |
+
+On both failed seeds HeAP pulled a band down among the correlator's rows (Y47 to Y94), and on three seeds it left the right quarter of the die nearly empty, so the design sat at a higher density on the rest. Router2's congestion map of run J's seed 3 puts its overuse in the same place, in X32 to X79 and Y28 to Y69, across the boundary between the bands and the correlator.
+
+Three placement trials ran on run K's netlist, with `CAPRAIA_FLOORPLAN` naming a trial floorplan for `flow/pnr.sh` or, for the first, a working-tree copy of `flow/pnr.sh` that passed the option to the placer:
+
+- HeAP's density limit `--placer-heap-beta` 0.6 and 0.7 on seeds 3 and 4 gave the same wire length and spread figures as the default 0.9 at every iteration compared, so the option does not act on this flow. The runs were stopped during placement.
+- A region for each band in its own half of the width (X0-X62 and X63-X126, over the full height) failed on all four seeds: HeAP found no legal site for a cell of the L2 band controller.
+- A region for both bands in the upper half (X0-X126 Y0-Y52) placed seeds 1, 3 and 4 with both bands in the region and started routing. The runs were stopped after about 260 s of routing, too early to show whether the seeds route, because router1 progressed per iteration as on the committed floorplan at that point (149,401 arcs left after 100,000 iterations on seed 3).
+
+The placement of seed 3 is `runs/pnr_capraia_top_run_k_seed3.png`: the correlator (red) fills the middle rows, the L1 band (yellow) and the L2 band (green) sit above and below it, and the columns on the right are empty. The bands region is committed in `constraints/floorplan.csv` for the release run, because every seed that routed in run K kept both bands in the upper half and both that failed did not. Its outcome is run L.
 
 ## Run J: the reacquisition mode
 
