@@ -55,8 +55,8 @@ make ci
 
 It runs the generated-table check, the model tests, lint with both wrapper
 bodies, the unit testbenches, the short top-level case, the top-level
-directed and trace tests, synthesis of the whole design, a nextpnr pack and
-the planted-fault check. Tests that fail on the design for a reason in the
+directed and trace tests, the Icarus compile of the four-state run,
+synthesis of the whole design, a nextpnr pack and the planted-fault check. Tests that fail on the design for a reason in the
 known-issues list are listed in `tb/top/known_misses.txt` and
 `tb/proto/known_misses.txt`. They still run, and the summary accepts each
 only while it fails with exactly its listed checks.
@@ -88,8 +88,8 @@ reacquisition of 28 slots over 5 bins with its time, the long engine-level
 reacquisition case on both wrapper bodies, the longer directed tests, the full set of model tests, the overflow cases on
 both wrapper bodies, a 64-row trace recording with a full dump, the
 8,192-row top level recording both rings past their wrap, the planted
-SDRAM model and controller faults, the four-state run in Icarus, the
-netlist smoke test with its planted fault, and the place and route on four
+SDRAM model and controller faults, the four-state run in Icarus with a
+reacquisition of one slot per band, the netlist smoke test with its planted fault, and the place and route on four
 seeds side by side with every check of `flow/pnr.sh`. `make coverage`
 measures the line coverage of the CI testbenches.
 
@@ -101,74 +101,71 @@ measures the line coverage of the CI testbenches.
 | Clock and reset plan | `doc/spec.rst`, Clocks and resets, and Reset of one domain alone; every clock crossing in `constraints/crossings.csv` |
 | Floorplan | `doc/pinplan.rst`, Floorplan; `constraints/floorplan.csv` (regions) and `constraints/floorplan_sites.csv` (fixed RAM sites) |
 | Ports and registers, requests that meet | `doc/interface.rst` |
-| Committed seed | seed 2 (`flow/flow.mk`), placement in `runs/pnr_capraia_top_run_g.png` |
+| Committed seed | seed 2 (`flow/flow.mk`), placement of release 2.0 in `runs/pnr_capraia_top_run_l.png` |
 
 ## Status
 
-Release 1.0 is commit 9a28eca, with its release run in `runs/release_1_0.md`.
-The commits after it add the reacquisition mode to the scheduler, the
-correlator and the register file, make every epoch check hold across the
-wrap of the epoch number, and answer a register access during a
-`clk_engine` reset with NOT_READY. A full search gives exactly the results
+Release 2.0 is commit 71974f7, with its release run in `runs/release_2_0.md`.
+Against release 1.0 (commit 9a28eca, `runs/release_1_0.md`) it adds the
+reacquisition mode to the scheduler, the correlator and the register file,
+makes every epoch check hold across the wrap of the epoch number, answers a
+register access during a `clk_engine` reset with NOT_READY, builds the
+high-fanout enables as equal copies, splits the snapshot requantizer across
+its held register, resets the correlator's peak register and keeps both
+bands in the upper half of the die. A full search gives exactly the results
 of release 1.0.
 
-The figures of the mode come from runs on the commits after 9a28eca, each
-named in its row: the out-of-context growth on d143bf8
-(`runs/reacq_growth.md`), place and route run J on d143bf8
-(`runs/pnr_capraia_top.md`), and the full-size simulations, four-state run
-and netlist smoke test of `make full` on a clean clone of 0c2ad81 and
-b022adb (`runs/reacq_full.md`), the netlist smoke test with its
-reacquisition pass (`runs/netlist_smoke.md`) and the line coverage on
-e8557ea (`runs/coverage.md`). The other rows come from the release run.
-`make ci` passed on a clean clone of 4d0327e in 634 s with an empty
-environment (`.ci/run`), its 27 top-level directed tests with
-`first_access` failing as listed and `tb_host_bridge` failing as listed.
-The commit after 4d0327e changes only this README.
+The figures come from the release run, `make full` on a clean clone of
+71974f7, unless their row names another run: the line coverage on 71974f7
+(`runs/coverage.md`), the out-of-context runs of the changed units
+(`runs/ooc_engine_units.md`, RTL of f6a46e2) and the growth of the
+reacquisition mode on d143bf8 (`runs/reacq_growth.md`). `make ci` passed on
+a clean clone of f6a46e2 in 1,576 s with six jobs while other runs shared
+the machine. The commits after 71974f7 add run records and this README.
 
 ### Met
 
 | Requirement | Result | Source |
 |---|---|---|
-| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, in the release run and again on 0c2ad81 | `make top-full`, `runs/top_full28.md`, `runs/reacq_full.md` |
-| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full` on 0c2ad81, `runs/reacq_full.md` |
-| Reacquisition bit-exact against the model | 42 model tests; engine testbench 447 checks (CI case) and 886 (long case) on both wrapper bodies; 7 top-level tests in CI, every result word through the USB FIFO | `tests/model/test_reacq.py`, `make engine-reacq engine-reacq-full`, `tb/top/top_reacq.svh` |
-| Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added; correlator +1.9% and +0.3%, no DP16KD or MULT18 added; register file +6.3% and +2.5% | `runs/reacq_growth.md` (d143bf8 against 9a28eca) |
+| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, as in release 1.0 | `make top-full`, `runs/release_2_0.md`, `runs/top_full28.md` |
+| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full`, `runs/release_2_0.md` |
+| Reacquisition bit-exact against the model | 42 model tests; engine testbench on both wrapper bodies (CI case and long case); 7 top-level tests in CI, every result word through the USB FIFO; netlist smoke test with a reacquisition of slots 6 and 23 | `tests/model/test_reacq.py`, `make engine-reacq engine-reacq-full`, `tb/top/top_reacq.svh`, `make netlist-smoke` |
+| Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added (d143bf8); correlator 13,004 LUTs with LUT RAM and 10,137 flip-flops on f6a46e2 against limits of 14,047 and 11,112, no DP16KD or MULT18 added | `runs/reacq_growth.md`, `runs/ooc_engine_units.md` |
 | No epoch check wrong after the epoch number wraps | CAPTURE accepted at E - R of 0 and 1 modulo 65,536 after 65,534 epochs, recapture epoch right after 40,000 epochs; captures in both modes on both sides of the wrap bit-exact | `tb/engine` control test 12 (fails on release 1.0), top-level `wrap_full` and `wrap_reacq` |
-| Register access during a `clk_engine` reset answered NOT_READY at once | READ, WRITE and READ_REPEAT refused within 217 ns, never OK with data the register did not hold, access in the first cycles after the reset served as the interface says (119 checks) | top-level `engine_reset_access`, `tb/proto` `tb_host_bridge` |
-| Snapshots and results bit-exact against the model | every check of the full case (28 slots), the short case, the 25 directed tests, the 18 overflow cases and the netlist smoke test passes | `runs/release_1_0.md` |
+| Register access during a `clk_engine` reset answered NOT_READY at once | READ, WRITE and READ_REPEAT refused within 217 ns, never OK with data the register did not hold | top-level `engine_reset_access`, `tb/proto` `tb_host_bridge` |
+| Snapshots and results bit-exact against the model | every check of the full case (28 slots), the short case, the directed tests, the 18 overflow cases and the netlist smoke test passes | `runs/release_2_0.md` |
 | Channelizers keep up in real time | L1 slot processor busy 67.5%, 26 cycles to spare per block; L2 64.2%, 39 cycles | `tb/slot` band testbench, `runs/ooc_band.md` |
 | Fixed-point PNR within 0.5 dB of floating point | largest difference 0.14 dB | `tests/model/test_search.py`, `model/derive_schedules.py` |
-| 30 dB tone: no overflow under the committed schedule | no flag in any stage | `tests/model/test_search.py::test_strong_tone` |
-| 30 dB tone moves no other slot's metric by more than 0.5 dB | largest change 0.08 dB | same test |
-| Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, flag vector and results equal to the model's, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
-| Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN from the reported phase restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
-| Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 of the reacquisition mode included | CI and the runs named above |
-| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, and every word of the dump windows around each ring's wrap point and trigger equals the SDRAM model and the front-end models (55 passed, 0 failed); the gap header and NOT_READY in the CI trace tests | `make top-trace-full`, `runs/trace_full.md`; trace tests in CI |
-| Every clock of the complete prototype met after routing, hold too | with the reacquisition mode, seeds 1 and 2 (committed) meet every clock: clk_engine 75.92 and 72.84 MHz against 54, clk_sdram 153.89 and 149.95 against 100, clk_fe_l1 161.63 and 159.08 (72), clk_fe_l2 151.15 and 152.72 (56), clk_usb 90.87 and 91.51 (60); no hold violation in 90,647 register inputs (smallest slack 0.317 ns); bitstreams packed. Seeds 3 and 4 are failed seeds: router1 timed out. | `runs/pnr_capraia_top.md`, run J (d143bf8) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 44 rows, 6,697 routed inputs, no failure on seeds 1 and 2 | `flow/cdc_check.py`, run J |
-| Each external interface has a timing budget, assumed figures marked | front ends: eye 6.042 ns (L1) and 8.027 ns (L2), sample point margin 0.923 and 1.419 ns; SDRAM: 2.5 ns setup and 3.2 ns hold on commands and write data, 3.1 ns setup and 0.7 ns hold on read data, every SDRAM register in its I/O cell on every routed seed; USB budget | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
+| 30 dB tone: no overflow under the committed schedule, no other slot moved by more than 0.5 dB | no flag in any stage; largest change 0.08 dB | `tests/model/test_search.py::test_strong_tone` |
+| Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
+| Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
+| Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 included | CI and the release run |
+| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (55 passed, 0 failed) | `make top-trace-full` in the release run, `runs/trace_full.md` |
+| Every clock of the complete prototype met after routing, hold too | seeds 1, 2 (committed) and 3 meet every clock: clk_engine 71.53, 72.22 and 72.43 MHz against 54, clk_sdram 147.21, 136.72 and 134.19 against 100, clk_fe_l1 above 163 (72), clk_fe_l2 above 151 (56), clk_usb 92.91, 96.02 and 105.20 (60); no hold violation in 93,317 register inputs (smallest slack 0.359 ns); bitstreams packed. Seed 4 is a failed seed: router1 timed out. | `runs/pnr_capraia_top.md`, run L |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 44 rows, 1,849 routed inputs, no failure on seeds 1 to 3 | `flow/cdc_check.py`, run L |
+| Each external interface has a timing budget, assumed figures marked | front ends, SDRAM and USB budgets; every SDRAM register in its I/O cell on every routed seed | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
-| Units a third faster than their clocks out of context | scheduler 101.53 MHz, correlator 95.25 MHz, register file 134.39 MHz with the reacquisition mode (72 MHz targets, `runs/reacq_growth.md`); band control 158.93 / 157.63 MHz, correlator 83.06 / 85.90 MHz, L1 band 98.09 MHz (72 MHz targets); L1 receiver 185.39 MHz (96), L2 receiver 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33); unchanged units as in the earlier records | `runs/ooc_engine_units.md` (RTL of commit 6b72667), `runs/ooc_band.md`, `runs/ooc_receivers.md` |
-| Short four-state run shows no unknown control output after reset | 2,390 us in Icarus with register traffic over USB and a recording with a dump of both rings, 215 passed, 0 failed; the planted unknown fails | `make top-xcheck` on 0c2ad81, `runs/icarus_top.md`, `runs/reacq_full.md` |
-| Smoke test passes on the synthesized netlist | 17 passed, 0 failed; the planted fault fails the two results (b022adb). With a reacquisition of slot 6 (L1) and slot 23 (L2) added to the test, every result word against the model: 24 passed, 0 failed, and the planted fault fails the full-search and reacquisition results | `make netlist-smoke netlist-smoke-fault`, `runs/netlist_smoke.md`, `runs/reacq_full.md` |
-| RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (commit e8557ea, with the reacquisition mode) | `make coverage`, `runs/coverage.md` |
-| Design within the LUT budget | 35,192 LUT4 (each CCU2C counted as two) against 45,400, with the reacquisition mode | `flow/synth.sh`, `runs/pnr_capraia_top.md`, run J |
+| Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, correlator 92.76, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz; receivers 185.39 (96) and 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33) | `runs/ooc_engine_units.md` (changed units on f6a46e2), `runs/reacq_growth.md`, `runs/ooc_receivers.md` |
+| Four-state run shows no unknown control output, with a reacquisition of one slot per band | 7,350 us in Icarus with register traffic over USB, a recording with a dump of both rings and a reacquisition of slots 5 and 19 with every result word free of unknown bits, 1,643 passed, 0 failed; the planted unknown fails | `make top-xcheck` in the release run, `runs/icarus_top.md` |
+| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails them | `make netlist-smoke netlist-smoke-fault` in the release run, `runs/netlist_smoke.md` |
+| RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (71974f7) | `make coverage`, `runs/coverage.md` |
+| Design within the LUT budget | 35,287 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, run L |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
-| CI about twenty minutes | 634 s on a clean clone of 4d0327e | `.ci/run` |
+| CI about twenty minutes | 634 s on a clean clone of 4d0327e with every core free; 1,576 s with six jobs on f6a46e2 beside other runs | `.ci/run` |
 
 ### Open
 
-- Seeds 3 and 4 of run J do not finish routing within the time limit, so
-  not every seed routes (known issue 1). Seeds 1 and 2 (committed) meet
-  every clock, which the release needs of the committed seed and one other.
+- Seed 4 of the release run does not finish routing within the time limit,
+  so not every seed routes (known issue 1). Seeds 1, 2 (committed) and 3
+  meet every clock, hold included.
 - Three checks of the top-level test `first_access` and three lines of
   `tb_host_bridge` fail and are listed: they check release 1.0's
   wait-through-reset behaviour, which NOT_READY replaces (known issue 16).
 - The front-end, USB and SDRAM budgets are met on paper with figures that
   are assumed and marked, and no tool checks them (known issue 4).
-- The netlist smoke test runs in `make full` only (known issue 9). The
-  four-state run holds no reacquisition (known issue 6).
+- The netlist smoke test and the four-state run execute in `make full`
+  only (known issues 6 and 9).
 - No bitstream has been loaded into a device, and nothing was run on a
   board.
 
@@ -177,32 +174,29 @@ The commit after 4d0327e changes only this README.
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** Run J routes the netlist of the reacquisition
-   mode (commit d143bf8) with every clock and hold met on seeds 1 and 2
-   (clk_engine 75.92 and 72.84 MHz against 54). Seeds 3 and 4 failed:
-   router1 still had 10,645 and 28,663 arcs to route when the 5,400 s limit
-   stopped it. On the release 1.0 netlist (run I) it was seed 1 that timed
-   out and seeds 2 to 4 that routed, so which seeds route changes with the
-   netlist. Which nets carry the overuse was not measured, and router2 was
-   not tried. The route needs the floorplan of `constraints/floorplan.csv`
-   and `constraints/floorplan_sites.csv` and router1. A region for the
-   whole trace together with the correlator region kept HeAP from finishing
-   its first iteration, and carrying the three high-fanout enables on
-   global lines made the design unroutable (run F). The placed netlist that
-   the routing run reads has lost its clock constraints, which
-   `flow/clock_constraints.py` puts back from `flow/clocks.csv`. The worst
-   engine path of seed 2 runs from a band's restart epoch through the
-   recapture-epoch choice into the capture offset (13.73 ns, 44 logic
-   levels), and that of seed 1 from the snapshot array's held gain into a
-   clip bit (13.17 ns). nextpnr models the global clock networks with no
-   skew, so hold slack is mostly a flip-flop's clock-to-out
-   (`runs/pnr_capraia_top.md`, run J). Router2's congestion map of seed 3
-   names high-fanout enables (the band clock-gate enables with about 2,400
-   sinks each, the correlator's `product_valid` with 4,219, slot processor
-   and channelizer enables with about 1,200) and the register bus. Router2
-   did not route that placement either (overuse fell to 12,325 wires and
-   then grew). Replicating or registering those enables per sub-unit was
-   not tried.
+1. **Place and route.** In the release run (run L, commit 71974f7) seeds
+   1, 2 and 3 route with every clock and hold met, and seed 4 failed:
+   router1 still had 19,402 arcs to route when the 5,400 s limit stopped
+   it. Seed 2, the committed seed, needed 4,556 s of its 5,400 s. Every
+   engine enable that reached more than about a thousand inputs is now a
+   set of equal copies (`doc/pinplan.rst`, Floorplan), which cut the nets
+   above 1,000 inputs from nine to one but did not by itself change which
+   seeds route (run K). What does is the placement: seeds whose band sat
+   among the correlator's rows failed in run K, and the bands region now
+   keeps both bands in the upper half, with which seed 3 routes for the
+   first time. HeAP still packs the design into the columns left of about
+   X98 on seeds 2 and 4, which route slowly or not at all, while seeds 1
+   and 3 spread to X105 to X116. Neither `--placer-heap-beta` nor a region
+   for each band in its own half of the width made HeAP use the right
+   quarter of the die (the second left a cell with no legal site).
+   Router2 did not converge on run J's seed 3. The route needs the
+   floorplan of `constraints/floorplan.csv` and
+   `constraints/floorplan_sites.csv` and router1, and carrying
+   high-fanout enables on global lines made the design unroutable (run F).
+   The placed netlist that the routing run reads has lost its clock
+   constraints, which `flow/clock_constraints.py` puts back. nextpnr models
+   the global clock networks with no skew, so hold slack is mostly a
+   flip-flop's clock-to-out (`runs/pnr_capraia_top.md`, runs J to L).
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
@@ -231,9 +225,13 @@ that made them.
 6. **Four-state run limits.** `make top-xcheck` uses stand-ins for the
    FT232H and the SDRAM written in its testbench, because Icarus 13 cannot
    run the Verilator models, and they check no interface timing. The front
-   ends send only their training word, so no snapshot or result is checked
-   under four states, and no clock loss, drift or single domain reset is
-   made (`runs/icarus_top.md`). The run writes no reacquisition.
+   ends send only their training word, so no snapshot is compared with
+   the model under four states, and no clock loss, drift or single domain
+   reset is made (`runs/icarus_top.md`). The reacquisition at the end reads a
+   constant from the snapshots, so its peaks are checked for unknown bits,
+   window and flags but not against the model, and its `+PLANT=result`
+   check runs by hand, not in `make top-xcheck`. `make ci` compiles the
+   four-state run but does not execute it.
 7. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
    RAM overlap on the snapshot array alone and on most seeds of the whole
    design, so the runs use the HeAP placer.
@@ -296,11 +294,12 @@ that made them.
     reset.
 17. **Simulation and build time.** The top level runs at about 50 to 80 us
     of prototype time per second in Verilator, so each directed test takes
-    1 to 5 minutes, the full case 44 minutes and the 8,192-row trace
-    75 minutes (release run). The reacquisition and wrap tests add ten
+    1 to 5 minutes, the full case 45 minutes and the 8,192-row trace
+    89 minutes (release 2.0 run). The reacquisition and wrap tests add ten
     directed tests of 4 to 7 minutes each to CI. A full place and route
-    takes 10 to 13 minutes to place and 20 to 40 minutes to route on the
-    seeds that routed in run J. The dump runs at 3.0 M words/s over USB, so a full
+    takes 12 to 14 minutes to place and 24 to 76 minutes to route on the
+    seeds that routed in run L, and the four-state run 14 minutes in
+    Icarus. The dump runs at 3.0 M words/s over USB, so a full
     64 MB dump takes about 5.6 s on a board.
 18. **Reacquisition limits.** The copy at CAPTURE reads and writes on
     alternate cycles, so a table access can wait up to 112 engine cycles.
@@ -310,3 +309,12 @@ that made them.
     answers NOT_READY until then. The 25 ms check of the 28-slot pass has
     not been seen to fail. The scheduler is 17 LUTs and 11 flip-flops under
     its growth limit, so a later change to it has little room.
+19. **Enable copies rest on a synthesis attribute.** The copies of the
+    band enables and restarts, the inverse FFT's valid and the register
+    file's write data are equal registers that only the `keep` attribute
+    on their `always_ff` blocks stops Yosys from merging. A synthesis tool
+    that ignores it merges them back, which changes routability, not
+    function. The register file writes the slot settings one `clk_cfg`
+    cycle after it raises the acknowledge. The next access cannot start
+    that early, so no host sees the difference, but no test looks at the
+    shadow registers in that cycle.

@@ -1,5 +1,26 @@
 # Line coverage of the RTL
 
+## Release 2.0
+
+`make coverage COVERAGE_JOBS=3` was run on a clean clone of commit 71974f7, the release 2.0 commit, beside its release run. 88 runs wrote coverage files, the same set as on e8557ea, and the top-level figure merges the 35 top-level files alone with `verilator_coverage` and `tb/coverage_report.py`. The release commit adds the copies of the high-fanout enables, the requantizer split, the peak reset and the registered slot-word writes.
+
+| Figure | All CI testbenches | Top-level testbench alone |
+|---|---|---|
+| RTL lines hit | 3,326 of 3,418 in 44 files, 97.3% | 3,293 of 3,401 in 40 files, 96.8% |
+| Branch points, counted in each instance | 10,708 of 12,214, 87.7% | 2,033 of 2,272, 89.5% |
+| Line points, counted in each instance | 7,158 of 7,575, 94.5% | 1,373 of 1,451, 94.6% |
+
+| Unit | All, lines hit | All, % | Top level, lines hit | Top level, % |
+|---|---|---|---|---|
+| `rtl/engine/corr` | 302 of 302 | 100.0 | 302 of 302 | 100.0 |
+| `rtl/engine/ctrl` | 743 of 755 | 98.4 | 733 of 755 | 97.1 |
+| `capraia_scheduler.sv` | 208 of 214 | 97.2 | 208 of 214 | 97.2 |
+| `capraia_registers.sv` | 416 of 420 | 99.0 | 406 of 420 | 96.7 |
+| `rtl/engine/slot` | 291 of 293 | 99.3 | 291 of 293 | 99.3 |
+| `rtl/engine/snap` | 103 of 103 | 100.0 | 103 of 103 | 100.0 |
+
+The least covered files are the trace packer (84.3%, 83.3% at the top level) and the receiver (84.8%, 84.2%), for the reasons given below. The scheduler misses six lines, as many as on e8557ea.
+
 ## With the reacquisition mode
 
 `make coverage COVERAGE_JOBS=8` was run on a clean clone of commit e8557ea, whose RTL holds the reacquisition mode, the epoch-wrap fix and the host bridge's NOT_READY. 88 runs wrote coverage files: the CI testbenches with the engine's reacquisition testbench on both wrapper bodies and 35 top-level runs (`top-short`, the 27 directed tests of CI with the ten reacquisition, wrap and engine-reset tests, and the trace tests). `tb_host_bridge`, which fails as listed (known issue 16), and the planted-flag run of the reacquisition testbench, which must fail, wrote none. The top-level figure merges the 35 top-level files alone with `verilator_coverage` and `tb/coverage_report.py`.

@@ -2,6 +2,35 @@
 
 A release needs a short four-state run in Icarus that shows no unknown control output after reset. `make top-xcheck` compiles `tb/top/capraia_top_xcheck_tb.sv` with the top level, the ECP5 primitive models and the FPGA wrapper bodies under Icarus Verilog 13 and checks every one of the 36 control outputs at each change from the end of the reset button pulse. It also fails if a clock domain is still in reset at the end, or if a run longer than 200 us ends with a receiver still training, and a second run with an unknown planted on a control output must fail.
 
+## Release 2.0: a reacquisition of one slot per band
+
+The run now ends with a reacquisition. Once the recording has been dumped, the testbench waits for the window table walk, clears TABLE_RESET, writes SLOT_MASK for slot 5 (L1) and slot 19 (L2), one bin, SEARCH_MODE 1 and a window of w = 8 around code phase 100 (slot 5) and 2,044 (slot 19, so that the window runs through code phase 0), reads every setting back and writes CAPTURE for EPOCH + 2. It then reads RESULT_COUNT until both results are queued and reads the five words of each over USB. Every word must come back with status OK and no unknown bit, with the slot and epoch in RESULT_HEAD, the mode bit, bin 0 and both edge bits set in RESULT_POSITION, a code phase inside the window and the c - w and c + w flags set exactly at the window's edges. The queue must be empty and the scheduler idle at the end. The front ends still send only their training word, so the peaks are not compared with the model, which the netlist smoke test and the Verilator tests do. `+PLANT=result` flips the slot of the first RESULT_HEAD and makes the mode bit of the first RESULT_POSITION unknown on the register port, and that run must fail those checks. It is not part of `make top-xcheck`, because it runs to the end.
+
+The first runs of the new phase found two faults in the RTL:
+
+| Run | Outcome | Cause and fix |
+|---|---|---|
+| commit 062739f with the new testbench | 1,637 passed, 6 failed: RESULT_PEAK and RESULT_POSITION of slot 5 with unknown bits, and the checks that follow from them | The correlator's peak register had no reset. A window that does not hold code phase 0, which is the first cell visited, leaves `peak_held` low, so in two-state logic the compare's top bit decides, but in four-state logic an unknown `peak` makes the whole compare unknown, and the peak register never loads. The peak now has an asynchronous reset (commit f6a46e2), which adds no logic to the compare. Hardware and the Verilator tests were not affected. |
+| commit 8872089 | did not compile: "Array index expressions must be constant here" in `capraia_registers.sv` | Part-selects of a packed array element picked by a loop variable, in the slot-word writes of commit eb3d032. They are size casts of the element now (f6a46e2). CI now runs the Icarus compile alone (`make top-xcheck-build`), because `make ci` did not compile the four-state run. |
+| working tree of f6a46e2 | 1,643 passed, 0 failed; the planted control unknown failed | |
+| the same, `+PLANT=result` | 1,639 passed, 4 failed: the slot check of RESULT_HEAD, the unknown-bit and mode-bit checks of RESULT_POSITION and one unknown response byte | |
+| the same, `+PLANT=sdram` | stopped at the dump with 3 failures, as it must | |
+
+The release run (`make top-xcheck` in the `make full` run of commit 71974f7, `runs/release_2_0.md`) passed in 848 s of wall time, 7,350 us simulated:
+
+```
+xcheck: scheduler state 3 at 7034.177 us
+xcheck: scheduler state 0 at 7327.665 us
+xcheck: 2 results 4922.370 us after the CAPTURE write
+xcheck: slot 5 result 00040005 00000000 0f00005c 00000000 00000000
+xcheck: slot 19 result 00040013 00000000 07000000 00000000 00000000
+xcheck: 1543853 changes of 36 control outputs after the reset
+1643 passed, 0 failed
+top-xcheck: passed, and the planted unknown was reported
+```
+
+Slot 5's peak lies at code phase 92, the window's lower edge, with the c - w flag set, and slot 19's at code phase 0. The peak and noise words read zero from snapshots of the constant training word. The run does not check them against the model.
+
 ## Release 1.0: one source for every tool
 
 Commits 3a6ed2d (engine, receiver, tables) and 6b72667 (the trace's SDRAM controller) removed every `ifdef __ICARUS__` branch from `rtl/`, so Icarus, Verilator and Yosys read the same text (`grep -rn ICARUS rtl tb flow` finds nothing on the release commit). The forms now used are:

@@ -2,6 +2,22 @@
 
 A release needs the top-level smoke test to pass on the synthesized netlist. `make netlist-smoke` takes the JSON netlist of `flow/synth.sh` after `synth_ecp5`, writes it as Verilog with Yosys, and runs the top-level testbench on it in Verilator with the Yosys ECP5 cell models and the testbench's own models for the cells that Yosys does not model (`tb/netlist/README.rst`). The test is `tests/cases/netlist_smoke.json`: reset, training of both receivers, a capture at epoch 4 of slot 6 (L1) and slot 23 (L2) over 2 bins, both results, both snapshots and the two flag registers read through the FT232H model and compared bit for bit with the fixed-point model, and both links trained in LINK_L1 and LINK_L2. `make netlist-smoke-fault` runs the same test on a copy of the netlist with one planted fault and passes only if the test fails with a `FAIL result slot` line.
 
+## Release 2.0
+
+The release run (`make netlist-smoke netlist-smoke-fault` in the `make full` run of commit 71974f7, `runs/release_2_0.md`) passed with the reacquisition pass on the release netlist, which holds the enable copies, the requantizer split and the reset of the correlator's peak register:
+
+```
+[netlist_smoke] [    7.559 ms] search time 5.536 ms from the CAPTURE write to the last result
+[netlist_smoke] [   15.785 ms] reacquisition search time 6.470 ms from the CAPTURE write to the last result
+[netlist_smoke] [   15.791 ms] PASS reacquisition result slot 6, every word
+[netlist_smoke] [   15.799 ms] PASS reacquisition result slot 23, every word
+[netlist_smoke] 24 passed, 0 failed
+[netlist_fault] 20 passed, 4 failed
+netlist-smoke-fault: the fault at u_engine.u_correlator.peak[0] was caught:
+```
+
+The planted fault still lands on bit 0 of the peak register, which now has a reset, and fails both results of each pass. The simulations took 410 s and 418 s after their builds.
+
 ## With a reacquisition pass
 
 The test now follows its full search with a reacquisition of slot 6 (L1, centre 885, half-width 8) and slot 23 (L2, centre 1,540, half-width 20) over 3 bins from -500 Hz, with CAPTURE at epoch 12 (`tests/cases/netlist_smoke_reacq.json`). `tb/netlist/netlist_reacq_case.py` repeats the case's 8 epochs of samples to 16, checks with the model that the first capture is unchanged, and writes the expected results of the pass. Slot 6 peaks inside its window and slot 23 on its lower edge in bin 0 (RESULT_POSITION [28:24] 0x0b), and every word of both results is compared. `make netlist-smoke` and `make netlist-smoke-fault` with `NETLIST_BUILD=build/netlist-reacq` on the working tree of the commit that holds this section:

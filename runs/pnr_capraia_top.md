@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Eleven source trees were run:
+Twelve source trees were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -23,8 +23,36 @@ Eleven source trees were run:
 | I | commit 9a28eca, release 1.0 (the same `rtl/` and `constraints/` as 8fdf4a3, committed seed 2) | HeAP, router1 | 1 to 4 |
 | J | commit d143bf8, the reacquisition mode, the epoch-wrap fix and the host bridge's NOT_READY during a clk_engine reset | HeAP, router1 | 1 to 4 |
 | K | commit eb3d032, copies of the high-fanout enables | HeAP, router1 | 1 to 4, and placement trials on its netlist |
+| L | commit 71974f7, release 2.0 (requantizer split, peak reset, bands region) | HeAP, router1 | 1 to 4 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run L: release 2.0
+
+Run L is the place and route of release 2.0, part of `make -k -j12 full PNR_TIMEOUT=5400` on a clean clone of commit 71974f7 (`runs/release_2_0.md`), four seeds side by side with the simulations of the release run. Against run K it adds the requantizer shift ahead of the snapshot array's held register, the reset of the correlator's peak register, the size casts of the register file's slot-word writes and the bands region of the floorplan (X0-X126 Y0-Y52).
+
+`flow/synth.sh` gave 35,287 LUT4 (each CCU2C counted as two) and 35,278 TRELLIS_FF, with 123 DP16KD and 114 MULT18X18D. After packing, nextpnr placed 41,637 TRELLIS_COMB (49.8%) and 35,158 TRELLIS_FF.
+
+| Seed | Result | clk_engine | clk_sdram | clk_fe_l1 | clk_fe_l2 | clk_usb | clk_ref |
+|---|---|---:|---:|---:|---:|---:|---:|
+| 1 | every clock, hold and check met | 71.53 | 147.21 | 168.46 | 151.06 | 92.91 | 158.78 |
+| 2 (committed) | every clock, hold and check met | 72.22 | 136.72 | 164.31 | 155.06 | 96.02 | 142.51 |
+| 3 | every clock, hold and check met | 72.43 | 134.19 | 163.59 | 154.49 | 105.20 | 144.72 |
+| 4 | failed: router1 timed out after 5,400 s with 19,402 arcs left | | | | | | |
+
+Targets: clk_engine 54, clk_sdram 100, clk_fe_l1 72, clk_fe_l2 56, clk_usb 60, clk_ref 10 MHz. On seeds 1, 2 and 3, hold on the routed SDF found no violation in 93,317 register inputs (smallest slack 0.359 ns), the crossing check found no failure in 1,849 routed inputs against 44 rows, `flow/io_registers.py` found all 57 SDRAM outputs, 32 output enables and 32 inputs in I/O cells, and ecppack packed the bitstream. The seeds placed in 734 to 834 s. Seed 3 finished in 2,211 s, seed 1 in 2,698 s and seed 2 in 5,290 s, its routing run 844 s inside its 5,400 s limit. Seed 3, which failed in runs J and K, routes.
+
+```
+hold: 93317 endpoints checked, 0 violations
+io_registers: 57 pins, registers in I/O cells: 57 outputs, 32 output enables, 32 inputs
+cdc: 44 table rows, 1849 routed inputs, 0 failures
+report: 0 failed, 0 unchecked
+pnr: FAIL seed 4 timed out after 5400 s
+```
+
+With the bands region every seed kept both bands in the upper half, so the band among the correlator's rows that run K found on its failed seeds is gone. What still tells the fast seeds from the slow ones is the width: the 95th percentile of the bands' and the correlator's columns reaches X105 to X116 on seeds 1 and 3, which finished in 2,211 and 2,698 s, and only X95 to X98 on seeds 2 and 4, which needed 5,290 s or did not finish. No region or placer option tried here makes HeAP use the right quarter of the die (run K's trials), so seed 4 is a failed seed of this run with that cause.
+
+The held gain into a clip bit, the worst engine path of both routed seeds of run K, no longer shows among the worst paths. The worst engine path of seed 2 runs from the scheduler's next-slot choice into the window table RAM (13.85 ns, 15 logic levels, 10.58 ns of it routing), that of seed 3 from a schedule input of the inverse FFT's first stage into the power stage's clip bit (13.81 ns, 27 levels) and that of seed 1 from a bridge's epoch number through the band's restart decision into a copy of the channelizer's filter enable (13.98 ns, 26 levels). The placement of seed 2 is `runs/pnr_capraia_top_run_l.png`, with the correlator in red, the L1 band in green and the L2 band in yellow.
 
 ## Run K: copies of the high-fanout enables
 
@@ -68,7 +96,7 @@ Three placement trials ran on run K's netlist, with `CAPRAIA_FLOORPLAN` naming a
 - A region for each band in its own half of the width (X0-X62 and X63-X126, over the full height) failed on all four seeds: HeAP found no legal site for a cell of the L2 band controller.
 - A region for both bands in the upper half (X0-X126 Y0-Y52) placed seeds 1, 3 and 4 with both bands in the region and started routing. The runs were stopped after about 260 s of routing, too early to show whether the seeds route, because router1 progressed per iteration as on the committed floorplan at that point (149,401 arcs left after 100,000 iterations on seed 3).
 
-The placement of seed 3 is `runs/pnr_capraia_top_run_k_seed3.png`: the correlator (red) fills the middle rows, the L1 band (yellow) and the L2 band (green) sit above and below it, and the columns on the right are empty. The bands region is committed in `constraints/floorplan.csv` for the release run, because every seed that routed in run K kept both bands in the upper half and both that failed did not. Its outcome is run L.
+The placement of seed 3 is `runs/pnr_capraia_top_run_k_seed3.png`: the correlator (red) fills the middle rows, the L1 band (yellow) and the L2 band (green) sit above and below it, and the columns on the right are empty. The bands region is committed in `constraints/floorplan.csv` for the release run, because every seed that routed in run K kept both bands in the upper half and both that failed did not. Its outcome is run L above.
 
 ## Run J: the reacquisition mode
 
