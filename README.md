@@ -120,8 +120,9 @@ The figures come from the release run, `make full` on a clean clone of
 (`runs/coverage.md`), the out-of-context runs of the changed units
 (`runs/ooc_engine_units.md`, RTL of f6a46e2) and the growth of the
 reacquisition mode on d143bf8 (`runs/reacq_growth.md`). `make ci` passed on
-a clean clone of f6a46e2 in 1,576 s with six jobs while other runs shared
-the machine. The commits after 71974f7 add run records and this README.
+a clean clone of 9fa5491 in 717 s with an empty environment (`.ci/run`),
+with `first_access` and `tb_host_bridge` failing as listed. The commits
+after 71974f7 add run records and this README.
 
 ### Met
 
@@ -152,7 +153,7 @@ the machine. The commits after 71974f7 add run records and this README.
 | RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (71974f7) | `make coverage`, `runs/coverage.md` |
 | Design within the LUT budget | 35,287 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, run L |
 | Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
-| CI about twenty minutes | 634 s on a clean clone of 4d0327e with every core free; 1,576 s with six jobs on f6a46e2 beside other runs | `.ci/run` |
+| CI about twenty minutes | 717 s on a clean clone of 9fa5491 with an empty environment | `.ci/run` |
 
 ### Open
 
