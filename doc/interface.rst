@@ -628,14 +628,17 @@ recapture                            start at its first snapshot write. The trac
                                      the first trigger of a recording.
 Band clock lost during a recording   The band stores no sample until its receiver has retrained
                                      and its bridge delivers again. A gap header goes just
-                                     before the first sample that the band then stores, and the
-                                     samples after it are numbered back from the next epoch
-                                     header (trace document, Stream format). If the recording
-                                     stops before the band delivers again, no gap header is
-                                     written for that loss. With the band's clock-loss source
-                                     in TRACE_TRIGGER_MASK the loss triggers the trace, and a
-                                     band that then stays quiet for 65,536 engine cycles stops
-                                     without its remaining words.
+                                     before the first sample that the band then stores, with
+                                     the clock loss among its causes, and the samples from the
+                                     last mark known right up to the band's restart mark are
+                                     unknown (trace document, Numbering the samples). Every
+                                     other break of the band (index slip, bridge overflow,
+                                     retrain, restart, EPOCH_ALIGN) is marked in the same way.
+                                     If the recording stops while the band is held, its gap
+                                     header goes ahead of its stop header. With the band's
+                                     clock-loss source in TRACE_TRIGGER_MASK the loss triggers
+                                     the trace, and a band that then stays quiet for 65,536
+                                     engine cycles stops storing without its remaining words.
 ==================================== ==========================================================
 
 Domain resets

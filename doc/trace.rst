@@ -22,7 +22,8 @@ A recording runs from a start command until both bands have written their
 stop header. Every sample that a band's speed bridge delivers while the
 recording runs is stored, in order and without gaps, together with an epoch
 header in front of every sample that carries the epoch mark and a gap
-header where the band's stream stopped after a clock loss. Each ring
+header after every break of the band's numbering (a clock loss, an index
+slip, a bridge overflow, a retrain, a restart). Each ring
 keeps the newest data, so after a stop it holds the last 0.52 s before the
 stop, or everything since the start if the ring has not wrapped.
 
@@ -49,13 +50,15 @@ A recording is started, triggered and stopped as follows:
 3. The first enabled source, or TRACE_CONTROL bit 1, triggers the trace.
    TRACE_STATUS shows triggered and records which source it was.
 4. Each band records TRACE_POST_LENGTH more sample words and writes its
-   stop header. When both have done so and the FIFOs are drained,
+   stop header after the band control has checked its next epoch mark,
+   about 1 ms later at most. When both have done so and the FIFOs are drained,
    TRACE_STATUS shows stopped and the stop and trigger pointers are valid.
 
-TRACE_CONTROL bit 2 ends a recording at once, with or without a trigger.
-A band that delivers no sample for 65,536 engine cycles (1.2 ms) after the
-trigger stops there, so a band whose clock has been lost does not hold up
-the end of the recording. Note that the post-trigger length counts words
+TRACE_CONTROL bit 2 ends a recording with or without a trigger. Each band
+stores no sample after it and writes its stop header as at the end of a
+post-trigger length. A band that delivers no sample for 65,536 engine
+cycles (1.2 ms) after the trigger stops storing there, so a band whose
+clock has been lost does not hold up the end of the recording. Note that the post-trigger length counts words
 of each band, so L1 reaches it in 28/36 of the time that L2 takes.
 
 Trigger sources
@@ -99,37 +102,36 @@ A      25      pad: the word just before this header holds one sample, in
 A      24      band: 0 for L1, 1 for L2
 A      23:0    words since the previous header, the pad word included
                (saturates at 16,777,215)
-B      31:16   zero
+B      31:16   by type, see below
 B      15:0    epoch number. For an epoch header it is the epoch that starts
-               with the next sample, otherwise the epoch of the latest mark
-               ahead of the header.
+               with the marked sample. For the other types it is the epoch
+               of the latest mark that the band delivered before the header.
 ====== ======= ===========================================================
 
-An epoch header always comes just before the marked sample, which is the
-first sample of the next word. A sample still waiting for its pair when a
-header is due goes into a pad word ahead of the header.
+Bits B[31:16] depend on the header type:
 
-A gap header marks the place where a band's stream stopped because its
-front-end clock was lost. The trace takes the loss from the rising edge of
-the band's ``clock_lost`` input while it is recording (state recording or
-triggered), and writes the gap header just before the first sample that
-the band stores after that edge. If that sample carries an epoch mark, the
-gap header comes first and the epoch header follows it. The pad rule is
-the same as for the other headers: a sample still waiting for its pair when
-the stream stopped goes into the pad word ahead of the gap header, unless a
-trigger header written while the band was quiet has already taken it. One
-gap header covers every loss of the band before it delivers again. If the
-recording stops before the band delivers again, no gap header is written
-for that loss.
+============ ======= =========================================================
+Type         Bits    Contents
+============ ======= =========================================================
+Epoch        31:17   R[15:1], the band's restart epoch (R is always even)
+Epoch        16      indexed: the band runs at this mark and indexes the
+                     marked sample, because it restarts at the mark or its
+                     index check at the mark passed
+Gap          31:24   causes, see `Breaks in a band's stream`_
+Gap          23:16   the low 8 bits of M, the last mark that the band
+                     control knows was right before the break
+Trigger      31:16   zero
+Stop         31:16   zero
+============ ======= =========================================================
 
-Only a clock loss is marked. The trace has no per-band bridge overflow
-input (an overflow reaches it only through ``overflow_event``, together
-with every other flag of both bands), so the samples that a bridge overflow
-drops are not marked. Nor are the samples lost in a clock stop shorter than
-the 32-cycle watchdog, or the gap while the band is held and its receiver
-retrains after an overflow, an index slip, a host retrain or an EPOCH_ALIGN
-write. For these, the count between the epoch headers around the gap shows
-the loss.
+An epoch header comes just before the marked sample, which is the first
+sample of the next word. A sample still waiting for its pair when any
+header is due goes into a pad word ahead of the header. Release 2.0 wrote
+zero in B[31:16] of every header, so a parser of that format reads every
+epoch header as not indexed.
+
+Finding the headers
+~~~~~~~~~~~~~~~~~~~
 
 Headers cannot be told from samples by their contents. You find them by
 walking back from the stop pointer (TRACE_STOP_L1 or TRACE_STOP_L2), which
@@ -141,17 +143,152 @@ points one past the stop header, with all arithmetic modulo the ring:
 3. Repeat until you reach the start of the ring (ring not wrapped) or have
    used up the whole ring (ring wrapped). In a wrapped ring the oldest
    header is overwritten, and its count runs past the oldest word. A lone
-   word left at the oldest end is part of an overwritten header.
+   word left at the oldest end is part of an overwritten header, and the
+   words after it up to the first whole header are sample words.
 
-The sample that follows the epoch header of epoch ``e`` has band index
-``(e - R) x 36,000`` on L1 and ``(e - R) x 28,000`` on L2, where ``R`` is the
-band's restart epoch from RESTART_EPOCH. Each later sample adds one, up to
-the next epoch header or gap header. Samples before a gap header are
-numbered forward from the epoch header before them. Samples after a gap
-header, and samples before the first epoch header of a ring, are numbered
-back from the next epoch header. After an index slip the number of samples
-between two epoch headers differs from 36,000 or 28,000, and the trace
-records exactly what the bridge delivered.
+The count in A serves only to find the headers. No sample index is ever
+derived from the number of words between two headers.
+
+Numbering the samples
+~~~~~~~~~~~~~~~~~~~~~
+
+Every stored sample either has a band index, with the restart epoch R that
+applies to it, or is marked unknown. The band index is the one that the
+band control gives the sample, counted from index zero at the band's last
+restart, and the sample that has band index ``n`` after a restart at
+epoch R is the sample ``(R x N + n)`` counted from the epoch edge of epoch
+0 at the front end, when the front end keeps N samples per epoch
+(N = 36,000 on L1 and 28,000 on L2). Take the samples of a band's ring in
+stream order, a pad word holding one sample, and apply these rules:
+
+1. An epoch header of epoch ``e`` with the indexed bit set gives its marked
+   sample the band index ``((e - R) mod 65,536) x N``, with the R of its
+   B[31:17]. Each later sample adds one, up to the next epoch or gap header.
+   Trigger and stop headers do not interrupt the count.
+2. After an epoch header with the indexed bit clear, the samples up to the
+   next epoch or gap header are unknown.
+3. After a gap header, the samples up to the next epoch header are unknown.
+4. A gap header also marks samples ahead of it unknown. Look back from the
+   gap header, no further than the previous gap header, for the latest
+   epoch header whose indexed bit is set and whose epoch has the low 8 bits
+   of M in B[23:16]. Every sample from that header's marked sample up to
+   the gap header is unknown. If no such header is found, every sample
+   ahead of the gap header, back to the previous gap header or to the
+   oldest sample of the ring, is unknown.
+5. The samples ahead of the first epoch or gap header of the ring are
+   numbered back from that header when it is an epoch header with the
+   indexed bit set and ``e`` differs from its R: the sample ``d`` places
+   ahead of the marked sample has band index ``((e - R) mod 65,536) x N - d``,
+   for ``d`` from 1 to N. Any other sample ahead of the first such header is
+   unknown.
+
+Rule 4 can mark unknown a sample that rule 1 numbered, and then the sample
+is unknown. Rule 4 includes the marked sample of M, and a sample numbered
+ahead of M's header keeps its index. A trigger header does not interrupt
+rule 5 either, and a ring that holds no epoch or gap header holds only
+unknown samples. In a wrapped ring the pad word of the oldest header may be
+overwritten, and then it gives no sample. Epoch numbers are taken modulo 65,536 throughout, so the rules
+hold when the epoch number wraps between M and the gap. M lies at most one
+epoch header before the gap header (the mark whose check failed), so its
+low 8 bits find it without doubt.
+
+The rules rest on what the band control guarantees. An epoch header is
+indexed only while the band runs and its count of samples since the last
+mark is exactly N, so the N samples ahead of an indexed mark that is not
+the restart mark are the band's own. A band that stops running for any
+reason owes a gap header, and a band that runs again has restarted at an
+indexed mark with ``e`` equal to R. The index of a sample between the last
+mark known right and the break is not known, because a loss found only
+later (a clock stop shorter than the 32-cycle watchdog shows as an index
+slip at the next mark, and a bridge overflow drops samples before the band
+is held) can lie anywhere in that span.
+
+Breaks in a band's stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace follows each band's state from the band control. A band breaks
+its numbering when it stops running for any cause, and while it is held or
+armed every further cause is a break too. Each break makes the band owe a
+gap header, which goes just before the first sample that the band stores
+after the break. The causes seen from the first break until the gap header
+is written accumulate in it, so a clock loss declared during a retrain does
+not hide the index slip that started it. M is the last mark known right at
+the first of those breaks.
+
+===== ======================== ===============================================
+Bit   Cause                    Source
+===== ======================== ===============================================
+B[24] clock loss               the bridge's ``link_clock_lost`` rose (no clock
+                               for 32 cycles)
+B[25] index slip               the band's index check failed at a mark, or
+                               the receiver flagged a slip. An EPOCH_ALIGN
+                               write shows here, because both receivers see
+                               the moved epoch edge as a slip.
+B[26] bridge overflow          the speed bridge dropped samples
+B[27] host retrain             CONTROL retrain bit of the band
+B[28] host restart             CONTROL restart bit of a running band
+B[29] link down                the band stopped running because its receiver
+                               was no longer trained, with no cause above
+B[30] held at start            the band was not running when the recording
+                               started
+B[31] no final check           the stream ended without the epoch check that
+                               follows its last sample, see below
+===== ======================== ===============================================
+
+If the first sample after a break carries an epoch mark, the gap header
+comes first and the epoch header follows it. When the band restarts, its
+first indexed epoch header is the one whose epoch equals its R.
+
+A band ends its stream with its stop header only after the band control has
+checked the next mark that follows its last stored sample. Once the band has
+stored its last sample (after TRACE_POST_LENGTH words, a host stop or its
+quiet limit), it stores no more samples and writes:
+
+- the stop header at the next mark if the band is still running and that
+  mark's check passes,
+- its gap header and then the stop header if the band breaks before that
+  mark or at it, or is held or armed and owes a gap header,
+- the stop header at once if the band is held or armed and owes no gap
+  header, because every sample since its last gap header is unknown anyway,
+- a gap header with cause B[31] and then the stop header if neither a mark
+  nor a break comes within 65,536 engine cycles.
+
+A stream therefore ends up to one epoch (about 1 ms) after its last sample,
+and the samples of its last epoch are either indexed by a check or covered
+by a gap header.
+
+=========================================== ==================================================
+Case                                        Outcome
+=========================================== ==================================================
+Two breaks before the band delivers again   One gap header with the causes of both and the M
+                                            of the first.
+Clock loss during a retrain                 One gap header with host retrain (or index slip)
+                                            and clock loss.
+Break while the trace is triggered          The gap header goes into the stream as usual. A
+                                            trigger header owed at the same time goes first
+                                            when no sample is waiting, because a gap header
+                                            waits for the band's next sample.
+Break while the trace is stopping           The band writes its gap header and then its stop
+                                            header, as above.
+Restart or EPOCH_ALIGN of one band while    Each band's stream is marked by its own state. The
+the other delivers                          other band's stream is unchanged.
+Band restarting after its stop header       Nothing more is written. Its last epoch headers
+                                            carry the R that applies to them, so RESTART_EPOCH,
+                                            which has moved on, is not needed.
+Gap header due with an epoch header         Gap header first, then the epoch header, then the
+                                            marked sample.
+Gap header due with a trigger or stop       Trigger header first when no sample arrives. Gap
+header                                      header first, then the stop header, at the end of
+                                            the stream.
+Pad word                                    It goes ahead of the first header of the group and
+                                            holds the one waiting sample.
+Ring wrap overwriting the header that       The oldest samples are numbered back from the first
+numbered the oldest samples                 epoch header by rule 5, or are unknown.
+Epoch number wrapping between M and the     Epochs count modulo 65,536, so M is found and the
+gap                                         index of a later restart is unchanged.
+Recording started while the band is held    A gap header with cause B[30] before its first
+or armed                                    sample.
+=========================================== ==================================================
 
 Registers
 ---------
@@ -219,6 +356,12 @@ Port                         Dir    Clock        Use
 ``sample_i``, ``sample_q``   in     clk_engine   ``[1:0][7:0]``, per band
 ``sample_epoch[1:0]``        in     clk_engine   epoch mark of the sample
 ``sample_epoch_number``      in     clk_engine   ``[1:0][15:0]``, epoch of the latest mark
+``band_running[1:0]``        in     clk_engine   the band control's state is running
+``band_indexed[1:0]``        in     clk_engine   the band indexed the sample of the cycle before
+``band_causes``              in     clk_engine   ``[1:0][5:0]``, causes B[29:24] of a break seen in
+                                                 the cycle before, one-cycle pulses
+``band_mark_right``          in     clk_engine   ``[1:0][15:0]``, last mark known right (M)
+``band_restart_epoch``       in     clk_engine   ``[1:0][15:0]``, the band's restart epoch R
 ``capture_start``            in     clk_engine   snapshot start
 ``clock_lost[1:0]``          in     clk_engine   per band clock loss
 ``overflow_event``           in     clk_engine   any overflow flag
@@ -255,6 +398,11 @@ Port                         Dir    Clock        Use
 ``dump_byte[7:0]``           out    clk_usb      next byte of the head word
 ``dump_byte_take``           in     clk_usb      take the byte, the word after its fourth byte
 ============================ ====== ============ ===================================================
+
+The band inputs come from each band's controller in the engine, which
+registers them from the same bridge sample that the sample ports carry, so
+they describe the sample ports of the cycle before. The trace registers the
+sample ports once to line them up.
 
 Use either ``dump_take`` or ``dump_byte_take`` for a dump, not both. The
 clocks ``clk_engine``, ``clk_sdram`` and ``clk_usb`` are inputs of the same
