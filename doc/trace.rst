@@ -67,9 +67,11 @@ Trigger sources
 The hardware sources act on their rising edge in ``clk_engine``, and only
 while the trace is recording. A second trigger is ignored. The trigger is
 placed in each band's stream in the first cycle after the source in which
-the band writes no other entry, so it lies within three engine cycles of
-the source, or five when a gap header and an epoch header fall due
-together.
+the band writes no other entry and its packer queue is down to its last
+entry. It follows every sample delivered in the cycle of the source, and
+in simulation at the bands' own rates it came before every sample
+delivered more than two engine cycles after the source, or four when a
+gap header and an epoch header fell due together.
 
 ===== ================== ===================================================
 Mask  Source             Port
@@ -188,9 +190,10 @@ ahead of M's header keeps its index. A trigger header does not interrupt
 rule 5 either, and a ring that holds no epoch or gap header holds only
 unknown samples. In a wrapped ring the pad word of the oldest header may be
 overwritten, and then it gives no sample. Epoch numbers are taken modulo 65,536 throughout, so the rules
-hold when the epoch number wraps between M and the gap. M lies at most one
-epoch header before the gap header (the mark whose check failed), so its
-low 8 bits find it without doubt.
+hold when the epoch number wraps between M and the gap. The gap header
+goes ahead of the sample at which the band broke, also when that sample is
+a mark whose check failed, so M's header is the latest epoch header ahead of
+the gap header and its low 8 bits find it without doubt.
 
 The rules rest on what the band control guarantees. An epoch header is
 indexed only while the band runs and its count of samples since the last
@@ -210,7 +213,8 @@ The trace follows each band's state from the band control. A band breaks
 its numbering when it stops running for any cause, and while it is held or
 armed every further cause is a break too. Each break makes the band owe a
 gap header, which goes just before the first sample that the band stores
-after the break. The causes seen from the first break until the gap header
+and does not index, that is the sample delivered in the cycle of the break
+or the first one after it. The causes seen from the first break until the gap header
 is written accumulate in it, so a clock loss declared during a retrain does
 not hide the index slip that started it. M is the last mark known right at
 the first of those breaks.
@@ -486,8 +490,33 @@ the design rates the controller is therefore busy about a third of the
 time, and a row is opened about 250,000 times a second. An interleaved
 single FIFO would change rows about 15 M times a second.
 
-Each band FIFO holds 512 entries of 36 bits (a word, a header flag, the
-header type and the pad flag) in one EBR. A band waits at most for one
+Each band FIFO holds 512 entries of 36 bits in one EBR. An entry is a word
+of the ring or a whole header, and the controller expands a header entry
+into its words A and B as it writes the ring:
+
+============ ======= ==========================================================
+Entry        Bits    Contents
+============ ======= ==========================================================
+Sample word  35:32   zero
+Sample word  31:0    the word, two samples
+Pad word     35:16   zero, written as a sample word just before its header
+Pad word     15:0    the waiting sample
+Header       35      one
+Header       34:33   type, as in word A
+Header       32      pad, as in word A
+Header       31:0    word B
+============ ======= ==========================================================
+
+Word A takes the band and the count from the controller, which counts every
+sample and pad word since the previous header. A pad word and two headers
+can fall due with one sample, and the FIFO takes one entry per cycle, so
+each packer writes through a queue of four entries. A sample word takes at
+least two cycles of samples, and a trigger or stop header waits until the
+queue holds at most one entry. A search over every sequence of samples,
+marks, breaks and trigger and stop headers gives at most four entries
+whenever the samples that bring headers are at least three cycles apart,
+so the queue can only overflow when independent breaks meet by chance. An entry lost that way sets the FIFO
+overflow bit of the band in TRACE_STATUS. A band waits at most for one
 burst of the other band (261 cycles), one refresh (7 cycles) and its own
 planning (4 cycles), which is 2.7 us, or about 50 entries of L1, on top of
 the 128 that start a burst.
@@ -553,9 +582,21 @@ Verification
 ------------
 
 The testbench ``tb/trace/tb_trace.sv`` drives both bands at their exact
-average rates with random gaps and catch-up bursts, marks an epoch every
-36,000 (L1) or 28,000 (L2) samples and makes every third L2 epoch one
-sample short. It runs the trace against the SDRAM model
+average rates with random gaps and catch-up bursts, and marks an epoch every
+36,000 (L1) or 28,000 (L2) samples. In the scenarios kept from release 2.0
+every fifth L2 epoch is one sample short. A model of the band control in the
+testbench drives the band inputs from the samples it delivers, registered
+one cycle after each sample as the engine registers them. It follows the
+band control's rules. A band restarts at the next even mark once its
+receiver has trained again, indexes every sample while it runs, checks its
+count at every mark and loads M there when the check passes, and reports
+each cause of a break as a one-cycle pulse. Its receiver drops trained for
+1,500 cycles after every retrain request. The testbench can also drop
+samples ahead of the port, as a bridge overflow or a clock stop shorter
+than the watchdog would, pause a band just before a mark, and renumber a
+band's epochs while it is held.
+
+It runs the trace against the SDRAM model
 ``tb/models/sdram_model.sv``, which stores the data and fails on any
 violation of tRCD, tRP, tRAS (both limits), tRC, tRRD, tWR, tRFC or tMRD
 with the assumed values above, on a refresh more than eight intervals late,
@@ -570,11 +611,48 @@ testbench places the SDRAM clock 5 ns after ``clk_sdram`` and adds 4 ns to
 the read data (the clock output and the board both ways), which puts the
 read window at ``10 CL + 4.4`` to ``10 CL + 11.7`` ns (CL 3).
 
-Every dump is rebuilt as described in `Stream format`_. Each rebuilt sample
-is compared with the sample tapped at its position, every epoch header with
-the marked sample, the trigger header with the source pulse and the words
-after it with TRACE_POST_LENGTH. The dump is also compared word for word
-with the model's memory. Run the testbench from the repository root:
+Every dump is rebuilt as described in `Stream format`_ and
+`Finding the headers`_, compared word for word with the model's memory, and
+checked as follows:
+
+- Each rebuilt sample equals the sample tapped at its position, and the
+  samples are the contiguous run that the packer wrote into its FIFO.
+- Every mark has an epoch header just before its sample, with the R and the
+  indexed bit that the band model gave that sample.
+- Every break has its gap header just before the first sample stored after
+  it, with the causes accumulated since the first break, the low 8 bits of
+  M at that break and the epoch of the latest mark before the header. The
+  sample delivered in the cycle of a break is the first one that the band
+  does not index, so the gap header goes ahead of it. No other gap header
+  is found.
+- Each header's pad bit and count match the samples since the header before
+  it. An epoch header is the last header before its sample, and a trigger
+  header goes ahead of a gap header before the same sample.
+- The stream ends as `Breaks in a band's stream`_ gives it. The testbench
+  works out from its own stimulus which ending applies and at which cycle,
+  and checks the cycle at which the stop header enters the band FIFO to
+  within 12 cycles, the gap header ahead of it with its causes and M, the
+  epoch in both headers, and that the band writes nothing after its stop
+  header.
+- The trigger header lies within the window of the source pulse, names the
+  epoch of the latest mark before it, and TRACE_POST_LENGTH whole words
+  follow it.
+- Every sample is numbered by the rules of `Numbering the samples`_ from the
+  ring alone, and the result is compared with the stimulus. A sample must
+  have an index exactly when the band model indexed it, the check at its
+  next mark passed before the stream ended and a stored epoch header
+  numbers it. That index and its R must be the ones the band model gave,
+  and the index must agree with the front end's own count of samples since
+  its epoch 0.
+
+A run of every scenario also fails unless it has checked, at least once, a
+gap header with each cause alone and one with accumulated causes, each
+header type after a pad word, a gap header together with an epoch header
+and with a trigger header, each of the five endings, a gap header with M
+255 and epoch 0, an indexed epoch header whose epoch is below its R, a gap
+header whose M is found and one whose M is not, numbered, unknown and
+back-numbered samples, and a band that restarts after its stop header.
+Run the testbench from the repository root:
 
 .. code-block:: text
 
@@ -586,10 +664,31 @@ so that both rings wrap within about 2 ms, and runs the clock-loss,
 SDRAM-reset and ring-boundary scenarios with the full 8,192 rows at CAS
 latency 2. It then runs the 32-row testbench again with one stored word
 flipped in the model, and fails unless that run fails on a sample that
-differs from the tap, and once more with a wrong gap-header epoch expected,
-which must fail the gap check. Last, ``tb/trace/model_faults.sh`` runs the 32-row
-testbench once for each of ten timings planted in the model, and fails
-unless each run fails with that check's message.
+differs from the tap. It runs it once more for each wrong value below,
+which a check expects through ``+bad=``, and fails unless each run fails
+that check. The ``checks`` scenario is the first recording of band breaks
+alone (L1 host retrain, L2 bridge overflow), and ``gap`` is the scenario of
+one clock loss in each band. Last, ``tb/trace/model_faults.sh`` runs the
+32-row testbench once for each of ten timings planted in the model, and
+fails unless each run fails with that check's message.
+
+================= ========== ==================================================
+``+bad=``         Scenario   Check that must fail
+================= ========== ==================================================
+``gap_epoch``     gap        gap headers, epoch one higher
+``gap_causes``    checks     gap headers, clock loss bit inverted
+``gap_mark``      checks     gap headers, M one higher
+``gap_position``  checks     gap headers, one sample later
+``epoch_restart`` checks     epoch headers, R two higher
+``epoch_indexed`` checks     epoch headers, indexed bit inverted
+``pad``           checks     pad bits, counts and header order
+``stop_early``    checks     stream end, stop header at the host stop instead
+                             of after the next mark check
+``stop_epoch``    checks     stream end, stop header epoch one lower
+``index``         checks     numbering, every band index one higher
+``truth``         checks     numbering, front end's count one higher
+``trigger_epoch`` gap        trigger header, epoch one higher
+================= ========== ==================================================
 
 The ring-boundary scenario shows the full-size rings wrap. Each band's
 write pointer is moved to about 3,000 words before the end of its ring, so
@@ -641,45 +740,85 @@ Both bands at full rate for 2.2 ms, then 300  Efficiency, FIFO levels, both ring
 us at one sample per engine cycle, masked     wrapped, masked sources ignored,
 sources, snapshot start trigger               dump refused while recording
 Dump across the end of the memory             Words equal the SDRAM contents
-L1 clock loss after an odd number of          One gap header per loss at the
-samples, L2 after an even number              resume point, pad, count and epoch
-L2 clock loss trigger, L2 quiet               L1 stops after TRACE_POST_LENGTH,
-                                              L2 at the quiet limit
+L1 clock loss after an odd number of          Gap header with clock loss at each
+samples, L2 after an even number              resume point, pad and count
+L2 clock loss trigger, L2 quiet               L1 stops after TRACE_POST_LENGTH
+                                              and its next mark, L2 writes its
+                                              trigger, gap and stop headers at
+                                              the quiet limit
 ``clk_engine`` reset in mid-recording, start  Write during the reset ignored,
-in the first cycle after it, host trigger     reset values, recording after it
+in the first cycle after it, host trigger     reset values, held at start
 ``clk_sdram`` reset in mid-recording, dump    Aborted bit, SDRAM set up again,
 request in the first cycle after it,          contents kept, overflow trigger
 overflow trigger
 ``clk_usb`` reset in mid-dump, dump request   No stale word, dump after the reset
 in the first cycle after it                   is complete
 Zero-length dump, start during a dump, host   Start waits for the dump, stop
-stop                                          header without a trigger
+stop                                          header after the next mark check
+L1 host retrain, L2 bridge overflow with 5    One cause in each gap header,
+samples dropped, late in an odd epoch         restart at the next mark
+L1 one sample dropped, L2 host restart with   Index slip at the next mark,
+its stream continuing                         host restart
+L1 link down, L2 host retrain and clock loss  Link down, causes of both L2
+before it delivers again                      breaks in one gap header
+L2 clock loss ending at a mark, L1 host       Gap and epoch header before one
+restart while paused before the even mark     sample, M of the break and not of
+it restarts at                                the restart
+Start with L1 held and without a clock and    Held at start, L1 restarting at its
+L2 retrained, then a receiver slip of the     first sample, a break while armed,
+armed L2                                      L2 stopping at once
+Host stop with L1 held by a clock loss and    Gap and stop headers at once (L1)
+L2 one sample short                           and at the failed final check (L2)
+Host trigger with L2 quiet, L1 bridge         Trigger header ahead of the gap
+overflow after it, L1 restarting after its    header, break after the trigger,
+stop header                                   nothing written after a stop header
+Host stop with L1 quiet without a clock loss  Gap header with no final check
+                                              after 65,536 cycles
+Both bands restarting at epoch 65,534, L1     M 255 with gap epoch 0, then L2
+slipping at its final check at epoch 0, a     indexed past the wrap with R 65,534
+second recording past the wrap
 ============================================= ====================================
 
-The results of the last runs of ``make -f tb/trace/trace.mk trace-test``:
+The results of the last run of ``make -f tb/trace/trace.mk trace-test``, on
+the working tree of commit 2d92460, with the changes to the packer, the SDRAM
+controller and ``capraia_trace`` for the band inputs not yet committed:
 
 ====================================================== ==================================
 Figure                                                 Result
 ====================================================== ==================================
-Checks, 32 rows, CAS latency 3                         294 passed, 0 failed
-Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      166 passed, 0 failed
+Checks, 32 rows, CAS latency 3                         837 passed, 0 failed
+Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      203 passed, 0 failed
 SDRAM reset, ring boundary)
-Data rate at full rate, 2.2 ms with 282 refreshes      32.01 M words/s (1,024 Mb/s)
+Data rate at full rate, 2.2 ms with 282 refreshes      32.02 M words/s (1,025 Mb/s)
 Busy cycles that carry data, full rate                 93.7%
-Busy cycles that carry data, one sample per cycle      94.7% (1,726 Mb/s)
+Busy cycles that carry data, one sample per cycle      94.7% (1,725 Mb/s)
 SDRAM cycles busy, full rate                           34.2%
 Row activations, full rate                             250,000 per second
-Highest band FIFO level (L1, L2)                       154 and 147 of 512 entries
+Highest band FIFO level (L1, L2)                       154 and 142 of 512 entries
+Samples numbered and unknown, 32 rows                  552,359 and 610,962
+Negative runs failing as they must                     13 of 13
 Planted model timings caught                           10 of 10
 Planted controller faults caught (``make full``)       5 of 5
 ====================================================== ==================================
 
-Four faults planted in copies of the sources each made the testbench
-fail: tRAS and tRC one and two cycles short (model timing
+Four faults planted earlier in copies of the sources each made the
+testbench fail: tRAS and tRC one and two cycles short (model timing
 errors), a refresh every 2,000 cycles (refresh late), the FIFO level
 computed from the unwidened pointer difference (write bursts that found
 their FIFO empty) and the read data 4 ns earlier (dump differs from the
 SDRAM and no header chain).
+
+Faults planted in copies of the packer each made the testbench fail. M taken
+when the gap header is written instead of at the first break failed the gap
+and numbering checks. A stop header written at once instead of after the
+next mark check failed the end and numbering checks. A missing time-out gap
+header failed the end check and the coverage. R of the epoch headers taken
+from M failed the epoch and numbering checks in the scenarios of band
+breaks, though not in the ``checks`` scenario alone, whose only marks are a
+restart and the mark after it, where R and M agree in bits 15:1. A pad word
+with a bit set in its upper half failed the pad-word and FIFO-format checks.
+A band model that never reports link down failed its own check that a band
+never stops running without a cause, and the coverage.
 
 Synthesis and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -694,17 +833,23 @@ two per CCU2C.
 ============ ========= ========== ======= ========= ===== =====================
 Resource     LUT4      CCU2C      LUTs    FF        EBR   DPR16X4
 ============ ========= ========== ======= ========= ===== =====================
-Used         1,616     266        2,148   1,241     3     26
+Used         2,979     270        3,519   1,721     3     26
 Budget                            4,000             6
 ============ ========= ========== ======= ========= ===== =====================
 
-============ ========== ========== ========== ========== ==========
-Clock        Target     Seed 1     Seed 2     Seed 3     Seed 4
-============ ========== ========== ========== ========== ==========
-clk_engine   72 MHz     134.6 MHz  125.0 MHz  133.1 MHz  130.1 MHz
-clk_sdram    133.3 MHz  166.8 MHz  160.9 MHz  154.5 MHz  163.5 MHz
-clk_usb      80 MHz     189.4 MHz  191.9 MHz  189.4 MHz  186.8 MHz
-============ ========== ========== ========== ========== ==========
+============ ========== ========== ==========
+Clock        Target     Seed 1     Seed 2
+============ ========== ========== ==========
+clk_engine   72 MHz     88.81 MHz  87.47 MHz
+clk_sdram    133.3 MHz  138.48 MHz 136.69 MHz
+clk_usb      80 MHz     182.92 MHz 182.78 MHz
+============ ========== ========== ==========
+
+Release 2.0 used 2,148 LUTs and 1,241 flip-flops and reached 134.6, 166.8
+and 189.4 MHz on seed 1. The 1,371 LUTs and 480 flip-flops added are in the
+two packers, whose four-entry queues take up to three entries a cycle, and
+in the registers that line the samples up with the band inputs. The ``clk_sdram`` side is unchanged, and its lower figures come from
+a different placement. Seeds 3 and 4 were not run for this release.
 
 The first placement reached 112.9 MHz on ``clk_sdram``. Its worst path ran
 from the dump FIFO's read pointer through a combinational gray-to-binary
@@ -720,7 +865,9 @@ was not simulated. The unit testbench drives the unit's ports directly,
 and the top-level tests use 8 or 64 rows, so the full-size rings wrap only
 in the ring-boundary scenario, after a forced pointer move, and never in a
 recording of 0.52 s. No real SDRAM part was tested, and the timings are
-the assumed ones above.
+the assumed ones above. The band inputs of the unit testbench come from its
+own model of the band control, not from ``capraia_band_control``, so the
+unit testbench relies on that model following the band control's rules.
 
 Integration
 -----------
@@ -733,6 +880,11 @@ In ``capraia_top`` the trace is connected as follows:
   ``sdram_clk`` through an ODDRX1F.
 - The sample ports take the outputs of both speed bridges, the same ones
   the engine sees, and ``clock_lost`` takes the bridges' ``link_clock_lost``.
+- The band inputs take the engine's outputs ``trace_running``,
+  ``trace_indexed``, ``trace_causes``, ``trace_mark_right`` and
+  ``trace_restart_epoch``, which come straight from the two band
+  controllers. All of them are in ``clk_engine``, so the trace adds no clock
+  crossing.
 - ``capture_start`` is the engine's own pulse, one cycle after the first
   snapshot write of a capture, and ``overflow_event`` is the engine's
   ``trigger`` output.

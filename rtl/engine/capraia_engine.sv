@@ -54,7 +54,14 @@ module capraia_engine
   // Soft reset request to the prototype and status for the LEDs
   output logic             soft_reset,
   output logic [3:0]       status_leds,
-  output logic             trigger
+  output logic             trigger,
+
+  // Band state for the trace, one cycle behind the sample streams
+  output logic [1:0]       trace_running,
+  output logic [1:0]       trace_indexed,
+  output logic [1:0][5:0]  trace_causes,
+  output logic [1:0][15:0] trace_mark_right,
+  output logic [1:0][15:0] trace_restart_epoch
 );
 
   localparam int SNAP_READ_LATENCY = 6;
@@ -248,7 +255,11 @@ module capraia_engine
       .event_margin_low      (event_margin_low[band]),
       .event_capture_changed (event_capture_changed[band]),
       .clock_loss_count      (clock_loss_count[band]),
-      .slip_count            (slip_count[band])
+      .slip_count            (slip_count[band]),
+      .trace_running         (trace_running[band]),
+      .trace_indexed         (trace_indexed[band]),
+      .trace_causes          (trace_causes[band]),
+      .trace_mark_right      (trace_mark_right[band])
     );
 
     capraia_clock_gate #(
@@ -588,5 +599,7 @@ module capraia_engine
   end
 
   assign status_leds = {flags_pending, |(capturing & band_advanced), running};
+
+  assign trace_restart_epoch = restart_epoch;
 
 endmodule

@@ -353,6 +353,11 @@ module capraia_top #(
   logic [31:0] external_read_data;
   logic        external_error;
   logic        capture_start;
+  logic [1:0]       trace_running;
+  logic [1:0]       trace_indexed;
+  logic [1:0][5:0]  trace_causes;
+  logic [1:0][15:0] trace_mark_right;
+  logic [1:0][15:0] trace_restart_epoch;
 
   capraia_engine u_engine (
     .clk                  (clk_engine),
@@ -394,7 +399,12 @@ module capraia_top #(
     .capture_start        (capture_start),
     .soft_reset           (soft_reset),
     .status_leds          (status_leds),
-    .trigger              (trigger)
+    .trigger              (trigger),
+    .trace_running        (trace_running),
+    .trace_indexed        (trace_indexed),
+    .trace_causes         (trace_causes),
+    .trace_mark_right     (trace_mark_right),
+    .trace_restart_epoch  (trace_restart_epoch)
   );
 
   // Board outputs
@@ -420,6 +430,11 @@ module capraia_top #(
     .sample_q               (sample_q),
     .sample_epoch           (sample_epoch),
     .sample_epoch_number    (sample_epoch_number),
+    .band_running           (trace_running),
+    .band_indexed           (trace_indexed),
+    .band_causes            (trace_causes),
+    .band_mark_right        (trace_mark_right),
+    .band_restart_epoch     (trace_restart_epoch),
     .capture_start          (capture_start),
     .clock_lost             (link_clock_lost),
     .overflow_event         (trigger),

@@ -52,6 +52,11 @@
   logic             soft_reset;
   logic [3:0]       status_leds;
   logic             trigger;
+  logic [1:0]       trace_running;
+  logic [1:0]       trace_indexed;
+  logic [1:0][5:0]  trace_causes;
+  logic [1:0][15:0] trace_mark_right;
+  logic [1:0][15:0] trace_restart_epoch;
 
   assign link_status[0] = 32'h1234_5673;
   assign link_status[1] = 32'h89AB_CDE3;

@@ -21,9 +21,10 @@ TRACE_SMALL = $(TRACE_BUILD)/sim/rows32_cl3/Vtb_trace
 TRACE_LARGE = $(TRACE_BUILD)/sim/rows8192_cl2/Vtb_trace
 
 .PHONY: trace-test trace-lint trace-test-small trace-test-large trace-test-negative trace-ooc \
-  trace-test-negative-gap trace-model-faults trace-model-faults-full
+  trace-test-negative-gap trace-test-negative-checks trace-model-faults trace-model-faults-full
 
-trace-test: trace-lint trace-test-small trace-test-large trace-test-negative trace-test-negative-gap trace-model-faults
+trace-test: trace-lint trace-test-small trace-test-large trace-test-negative trace-test-negative-gap \
+  trace-test-negative-checks trace-model-faults
 	@echo "trace: every check passed"
 
 trace-lint:
@@ -67,9 +68,39 @@ trace-test-negative-gap: $(TRACE_SMALL)
 	@echo "trace: negative run, gap headers checked against a wrong epoch"
 	@if timeout 1200 $(TRACE_SMALL) +scenario=gap +bad=gap_epoch > $(TRACE_BUILD)/sim/negative_gap.log 2>&1; then \
 	  echo "trace: FAIL, the wrong gap epoch went unnoticed"; exit 1; fi
-	@grep -E "FAIL .*gap headers where the clock losses ended" $(TRACE_BUILD)/sim/negative_gap.log \
+	@grep -E "FAIL .*gap headers where the band broke" $(TRACE_BUILD)/sim/negative_gap.log \
 	  || (echo "trace: FAIL, the negative gap run stopped for another reason"; tail -n 20 $(TRACE_BUILD)/sim/negative_gap.log; exit 1)
 	@echo "trace: negative gap run failed as it must"
+
+# Each check of the stream format expects a wrong value once and must fail
+# with its own message. Each entry is the +bad value, the scenario and that
+# message.
+TRACE_NEGATIVE_CHECKS = \
+  "gap_causes|checks|gap headers where the band broke" \
+  "gap_mark|checks|gap headers where the band broke" \
+  "gap_position|checks|gap headers where the band broke" \
+  "epoch_restart|checks|epoch headers at the marks" \
+  "epoch_indexed|checks|epoch headers at the marks" \
+  "pad|checks|pad bits, counts and header order" \
+  "stop_early|checks|stream ends with the stop header at the next indexed mark" \
+  "stop_epoch|checks|stream ends with" \
+  "index|checks|as the band control indexed them" \
+  "truth|checks|numbered samples differ from the front end" \
+  "trigger_epoch|gap|trigger header names epoch"
+
+trace-test-negative-checks: $(TRACE_SMALL)
+	@missed=0; for entry in $(TRACE_NEGATIVE_CHECKS); do \
+	  name=$${entry%%|*}; rest=$${entry#*|}; scenario=$${rest%%|*}; message=$${rest#*|}; \
+	  log=$(TRACE_BUILD)/sim/negative_$$name.log; \
+	  echo "trace: negative run, +scenario=$$scenario +bad=$$name"; \
+	  if timeout 1200 $(TRACE_SMALL) +scenario=$$scenario +bad=$$name > $$log 2>&1; then \
+	    echo "trace: $$name MISSED, the run passed (log $$log)"; missed=$$((missed + 1)); \
+	  elif grep -q "FAIL .*$$message" $$log; then \
+	    echo "trace: $$name caught: $$(grep -m1 "FAIL .*$$message" $$log | sed 's/^ *//')"; \
+	  else \
+	    echo "trace: $$name MISSED, the run failed for another reason (log $$log)"; missed=$$((missed + 1)); \
+	  fi; \
+	done; echo "trace: $$missed of 11 negative runs missed"; [ $$missed -eq 0 ]
 
 # Timings planted in the SDRAM model, each of which a check must catch. The
 # full form also builds the testbench with faults planted in copies of the

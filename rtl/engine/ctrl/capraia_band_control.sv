@@ -60,7 +60,13 @@ module capraia_band_control
   output logic                   event_margin_low,
   output logic                   event_capture_changed,
   output logic [15:0]            clock_loss_count,
-  output logic [15:0]            slip_count
+  output logic [15:0]            slip_count,
+
+  // Band state for the trace, one cycle behind the bridge sample
+  output logic                   trace_running,
+  output logic                   trace_indexed,
+  output logic [5:0]             trace_causes,
+  output logic [15:0]            trace_mark_right
 );
 
   localparam int SAMPLES_PER_EPOCH = (BAND == BAND_L1) ? SAMPLES_PER_EPOCH_L1 : SAMPLES_PER_EPOCH_L2;
@@ -258,6 +264,43 @@ module capraia_band_control
       band_sched_chan <= shadow_sched_chan;
     end
   end
+
+  // Trace the band state. Causes 0 to 2 are the event registers below.
+  logic       link_down;
+  logic [2:0] control_causes;
+
+  assign link_down = state != BAND_HELD && state_next == BAND_HELD &&
+                     !(clock_lost_rise || index_mismatch || link_slip || link_overflow || host_retrain);
+
+  assign trace_running = state == BAND_RUNNING;
+  assign trace_indexed = stage1_valid;
+  assign trace_causes = {control_causes, event_overflow, event_index_slip, event_clock_lost};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      control_causes   <= '0;
+      trace_mark_right <= '0;
+    end else begin
+      control_causes <= {link_down, host_restart && state == BAND_RUNNING, host_retrain};
+      if (restart_now || (sample_valid && sample_epoch && state == BAND_RUNNING && state_next == BAND_RUNNING))
+        trace_mark_right <= sample_epoch_number;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check that every exit from running shows at least one cause
+  logic left_running;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      left_running <= 1'b0;
+    end else begin
+      left_running <= leave_running;
+      if (left_running && trace_causes == '0)
+        $error("capraia_band_control: band %0d left running without a trace cause", BAND);
+    end
+  end
+`endif
 
   // Report events and count losses and slips
   always_ff @(posedge clk or negedge reset_n) begin

@@ -22,6 +22,11 @@ module capraia_trace #(
   input  logic [1:0][7:0]  sample_q,
   input  logic [1:0]       sample_epoch,
   input  logic [1:0][15:0] sample_epoch_number,
+  input  logic [1:0]       band_running,
+  input  logic [1:0]       band_indexed,
+  input  logic [1:0][5:0]  band_causes,
+  input  logic [1:0][15:0] band_mark_right,
+  input  logic [1:0][15:0] band_restart_epoch,
   input  logic             capture_start,
   input  logic [1:0]       clock_lost,
   input  logic             overflow_event,
@@ -308,6 +313,40 @@ module capraia_trace #(
     end
   end
 
+  // Register the samples and the recording controls once, so that they line
+  // up with the band state, which the band control registers from the same
+  // bridge sample
+  logic [1:0]       tap_valid;
+  logic [1:0][7:0]  tap_i;
+  logic [1:0][7:0]  tap_q;
+  logic [1:0]       tap_epoch;
+  logic [1:0][15:0] tap_epoch_number;
+  logic             tap_record;
+  logic             tap_trigger;
+  logic             tap_stop;
+
+  always_ff @(posedge clk_engine or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      tap_valid <= '0;
+      tap_i <= '0;
+      tap_q <= '0;
+      tap_epoch <= '0;
+      tap_epoch_number <= '0;
+      tap_record <= 1'b0;
+      tap_trigger <= 1'b0;
+      tap_stop <= 1'b0;
+    end else begin
+      tap_valid <= sample_valid;
+      tap_i <= sample_i;
+      tap_q <= sample_q;
+      tap_epoch <= sample_epoch;
+      tap_epoch_number <= sample_epoch_number;
+      tap_record <= recording;
+      tap_trigger <= trigger_now;
+      tap_stop <= stop_command && recording;
+    end
+  end
+
   // Packers
   for (genvar band = 0; band < 2; band++) begin : g_packer
     capraia_trace_packer #(
@@ -315,15 +354,19 @@ module capraia_trace #(
     ) u_packer (
       .clk                 (clk_engine),
       .reset_n             (engine_reset_n),
-      .sample_valid        (sample_valid[band]),
-      .sample_i            (sample_i[band]),
-      .sample_q            (sample_q[band]),
-      .sample_epoch        (sample_epoch[band]),
-      .sample_epoch_number (sample_epoch_number[band]),
-      .clock_loss          (clock_lost[band] && !source_previous[band + 1]),
-      .record              (recording),
-      .trigger             (trigger_now),
-      .stop                (stop_command && recording),
+      .sample_valid        (tap_valid[band]),
+      .sample_i            (tap_i[band]),
+      .sample_q            (tap_q[band]),
+      .sample_epoch        (tap_epoch[band]),
+      .sample_epoch_number (tap_epoch_number[band]),
+      .band_running        (band_running[band]),
+      .band_indexed        (band_indexed[band]),
+      .band_causes         (band_causes[band]),
+      .band_mark_right     (band_mark_right[band]),
+      .band_restart_epoch  (band_restart_epoch[band]),
+      .record              (tap_record),
+      .trigger             (tap_trigger),
+      .stop                (tap_stop),
       .post_length         (post_armed),
       .done                (band_done[band]),
       .overflow            (band_overflow[band]),

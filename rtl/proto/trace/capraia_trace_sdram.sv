@@ -182,7 +182,7 @@ module capraia_trace_sdram #(
   logic [ADDRESS_WIDTH-1:0]      plan_pointer;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][23:0]              band_count;
-  logic [1:0][1:0]               band_phase;
+  logic [1:0]                    band_second;
   logic [1:0]                    band_done;
   logic [1:0][31:0]              band_word;
   logic [31:0]                   write_word;
@@ -502,44 +502,37 @@ module capraia_trace_sdram #(
     localparam logic [ADDRESS_WIDTH-1:0] RING_LAST = ADDRESS_WIDTH'(band == 0 ? L1_WORDS - 1 : MEMORY_WORDS - 1);
 
     logic [1:0]  kind;
-    logic        half;
+    logic        pad;
     logic        header;
     logic        writing;
-    logic [31:0] header_first;
-    logic [31:0] header_second;
 
     assign kind = band_entry[band][34:33];
-    assign half = band_entry[band][32];
+    assign pad = band_entry[band][32];
     assign header = band_entry[band][35];
     assign writing = write_strobe && burst_band == 1'(band);
-    assign header_first = {4'hE, kind, half, 1'(band), band_count[band]};
-    assign header_second = {16'h0000, band_entry[band][31:16]};
 
+    // A header entry gives word A, then its own word B
     always_comb begin
-      if (!header)
-        band_word[band] = band_entry[band][31:0];
-      else if (band_phase[band] == 2'd0 && half)
-        band_word[band] = {16'h0000, band_entry[band][15:0]};
-      else if (band_phase[band] != 2'd2)
-        band_word[band] = header_first;
+      if (header && !band_second[band])
+        band_word[band] = {4'hE, kind, pad, 1'(band), band_count[band]};
       else
-        band_word[band] = header_second;
+        band_word[band] = band_entry[band][31:0];
     end
 
-    assign band_take[band] = writing && (!header || band_phase[band] == 2'd2);
+    assign band_take[band] = writing && (!header || band_second[band]);
 
     always_ff @(posedge clk or negedge record_reset_n) begin
       if (!record_reset_n) begin
         band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
-        band_phase[band] <= '0;
+        band_second[band] <= 1'b0;
         band_done[band] <= 1'b0;
         wrapped[band] <= 1'b0;
         trigger_address[band] <= RING_BASE;
       end else if (record_state != RECORD_RUNNING && run_request_seen) begin
         band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
-        band_phase[band] <= '0;
+        band_second[band] <= 1'b0;
         band_done[band] <= 1'b0;
         wrapped[band] <= 1'b0;
         trigger_address[band] <= RING_BASE;
@@ -551,22 +544,16 @@ module capraia_trace_sdram #(
           band_pointer[band] <= band_pointer[band] + 1'b1;
         end
 
-        if (!header || band_phase[band] == 2'd0 && half) begin
+        // Count sample and pad words since the last header
+        if (!header) begin
           if (band_count[band] != '1)
             band_count[band] <= band_count[band] + 24'd1;
-        end
-        if (header) begin
-          if (band_phase[band] == 2'd0 && half)
-            band_phase[band] <= 2'd1;
-          else if (band_phase[band] != 2'd2)
-            band_phase[band] <= 2'd2;
-          else
-            band_phase[band] <= 2'd0;
-        end
-        if (header && band_phase[band] != 2'd2 && !(band_phase[band] == 2'd0 && half)
-            && kind == KIND_TRIGGER)
-          trigger_address[band] <= band_pointer[band];
-        if (header && band_phase[band] == 2'd2) begin
+        end else if (!band_second[band]) begin
+          band_second[band] <= 1'b1;
+          if (kind == KIND_TRIGGER)
+            trigger_address[band] <= band_pointer[band];
+        end else begin
+          band_second[band] <= 1'b0;
           band_count[band] <= '0;
           if (kind == KIND_STOP)
             band_done[band] <= 1'b1;

@@ -48,7 +48,13 @@ module capraia_engine
 
   output logic             soft_reset,
   output logic [3:0]       status_leds,
-  output logic             trigger
+  output logic             trigger,
+
+  output logic [1:0]       trace_running,
+  output logic [1:0]       trace_indexed,
+  output logic [1:0][5:0]  trace_causes,
+  output logic [1:0][15:0] trace_mark_right,
+  output logic [1:0][15:0] trace_restart_epoch
 );
 
   // Test words that sum each band's samples, so that synthesis keeps the
@@ -112,6 +118,39 @@ module capraia_engine
                                  || (clock_lost_previous[band] && !link_clock_lost[band]);
       end
       trigger <= |link_overflow || |event_set[8] || |event_set[0];
+    end
+  end
+
+  // Band state for the trace. A band runs from the first even mark after its
+  // link comes up, and every mark while it runs is known right.
+  logic [1:0] restarted;
+
+  assign trace_running = restarted;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      restarted <= '0;
+      trace_indexed <= '0;
+      trace_causes <= '0;
+      trace_mark_right <= '0;
+      trace_restart_epoch <= '0;
+    end else begin
+      for (int band = 0; band < 2; band++) begin
+        trace_indexed[band] <= sample_valid[band] && band_running[band]
+                               && (restarted[band] || sample_epoch[band] && !sample_epoch_number[band][0]);
+        trace_causes[band] <= {restarted[band] && !band_running[band] && event_set[8 * band +: 3] == '0, 2'b00,
+                               event_set[8 * band +: 3]};
+        if (!band_running[band]) begin
+          restarted[band] <= 1'b0;
+        end else if (sample_valid[band] && sample_epoch[band]) begin
+          if (!restarted[band] && !sample_epoch_number[band][0]) begin
+            restarted[band] <= 1'b1;
+            trace_restart_epoch[band] <= sample_epoch_number[band];
+          end
+          if (restarted[band] || !sample_epoch_number[band][0])
+            trace_mark_right[band] <= sample_epoch_number[band];
+        end
+      end
     end
   end
 
