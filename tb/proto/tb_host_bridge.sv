@@ -238,6 +238,11 @@ module tb_host_bridge
   logic [3:0]  unused_address;
   logic [31:0] unused_write_data;
   logic        unused_capture_start;
+  logic [1:0]       unused_trace_running;
+  logic [1:0]       unused_trace_indexed;
+  logic [1:0][5:0]  unused_trace_causes;
+  logic [1:0][15:0] unused_trace_mark_right;
+  logic [1:0][15:0] unused_trace_restart_epoch;
 
   capraia_engine u_engine (
     .clk                  (clk_engine),
@@ -279,7 +284,12 @@ module tb_host_bridge
     .capture_start        (unused_capture_start),
     .soft_reset           (unused_soft_reset),
     .status_leds          (unused_leds),
-    .trigger              (unused_trigger)
+    .trigger              (unused_trigger),
+    .trace_running        (unused_trace_running),
+    .trace_indexed        (unused_trace_indexed),
+    .trace_causes         (unused_trace_causes),
+    .trace_mark_right     (unused_trace_mark_right),
+    .trace_restart_epoch  (unused_trace_restart_epoch)
   );
 
   int errors = 0;
@@ -598,27 +608,113 @@ module tb_host_bridge
       $display("%t  ok    usb reset in mid-traffic, request served after it", $realtime);
     end
 
-    // Engine reset alone in the middle of READ_REPEAT, then a request whose
-    // access comes in the first cycle after the reset ends
-    fork
-      check_repeat(REG_VERSION, 400, VERSION_VALUE, STATUS_OK);
-      begin
-        #(30us);
-        @(posedge clk_engine);
-        #1 engine_async_reset_n = 1'b0;
-        #(300ns) engine_async_reset_n = 1'b1;
+    // Engine reset alone in the middle of READ_REPEAT of VERSION: the words
+    // read before it, then zeros, NOT_READY and no access after the reset.
+    // VERSION keeps its value through the reset, so a word read after it
+    // shows only in the status and the access count.
+    begin
+      logic [31:0] values [$];
+      logic [7:0]  status;
+      int          kept;
+      int          cleared;
+      bit          ordered;
+      int          errors_before;
+      errors_before = errors;
+      fork
+        u_ft232h.read_repeat({4'h0, REG_VERSION}, 16'd400, values, status);
+        begin
+          #(30us);
+          @(posedge clk_engine);
+          #1 engine_async_reset_n = 1'b0;
+          #(300ns) engine_async_reset_n = 1'b1;
+        end
+      join
+      responses++;
+      kept = 0;
+      cleared = 0;
+      ordered = 1'b1;
+      foreach (values[index]) begin
+        if (values[index] === 32'h0)
+          cleared++;
+        else if (values[index] !== VERSION_VALUE || cleared != 0)
+          ordered = 1'b0;
+        else
+          kept++;
       end
-    join
-    $display("%t  ok    engine reset during READ_REPEAT", $realtime);
+      if (status !== STATUS_NOT_READY)
+        fail($sformatf("READ_REPEAT %03h x 400 across an engine reset: status %02h, expected %02h",
+                       REG_VERSION, status, STATUS_NOT_READY));
+      if (values.size() != 400 || !ordered || kept == 0 || cleared == 0)
+        fail($sformatf("READ_REPEAT %03h across an engine reset: %0d words, %0d of %08h then %0d zeros, ordered %0d, expected %08h up to the reset and zeros after it",
+                       REG_VERSION, values.size(), kept, VERSION_VALUE, cleared, ordered, VERSION_VALUE));
+      if (accesses != accesses_at_release)
+        fail($sformatf("READ_REPEAT %03h went on with %0d accesses after the engine reset",
+                       REG_VERSION, accesses - accesses_at_release));
+      if (errors == errors_before)
+        $display("%t  ok    engine reset during READ_REPEAT of VERSION: %0d words, then %0d zeros and NOT_READY",
+                 $realtime, kept, cleared);
+    end
     check_read(REG_SCRATCH, 32'h0, STATUS_OK);
 
-    @(posedge clk_engine);
-    #1 engine_async_reset_n = 1'b0;
-    fork
-      check_read(REG_ID, ID_VALUE, STATUS_OK);
-      #(2us) engine_async_reset_n = 1'b1;
-    join
-    $display("%t  ok    request held through an engine reset", $realtime);
+    // Send a READ as the engine reset begins and hold the reset for 2 us.
+    // Where the access starts, against the release, decides what may answer
+    // it: NOT_READY alone during the reset, either answer up to
+    // NOT_READY_WINDOW edges after the release, the register later.
+    begin
+      logic [31:0] value;
+      logic [7:0]  status;
+      longint      latency;
+      bit          answered_in_reset;
+      int          edge_after;
+      int          accesses_before;
+      bit          refused;
+      bit          served;
+      string       landing;
+      string       allowed;
+      string       answered;
+      @(posedge clk_engine);
+      #1 engine_async_reset_n = 1'b0;
+      accesses_before = accesses;
+      start_taken = 1'b0;
+      fork
+        begin
+          u_ft232h.read_register({4'h0, REG_ID}, value, status);
+          answered_in_reset = engine_reset_n === 1'b0;
+          latency = first_write_cycle - last_byte_cycle;
+        end
+        #(2us) engine_async_reset_n = 1'b1;
+      join
+      responses++;
+      wait (engine_reset_n === 1'b1);
+      #1 edge_after = start_edge - release_edge;
+      refused = status === STATUS_NOT_READY && value === 32'h0 && latency == NOT_READY_LATENCY
+                && accesses == accesses_before && (answered_in_reset || edge_after > 0);
+      served = status === STATUS_OK && value === ID_VALUE && !answered_in_reset;
+      if (edge_after <= 0)
+        landing = $sformatf("%0d clk_usb edges before the end of an engine reset", 1 - edge_after);
+      else
+        landing = $sformatf("on clk_usb edge %0d after the end of an engine reset", edge_after);
+      if (edge_after <= 0)
+        allowed = $sformatf("00000000 status 04 %0d cycles after the request, during the reset, with no access",
+                            NOT_READY_LATENCY);
+      else if (edge_after <= NOT_READY_WINDOW)
+        allowed = $sformatf("00000000 status 04 %0d cycles after the request with no access, or %08h status 00",
+                            NOT_READY_LATENCY, ID_VALUE);
+      else
+        allowed = $sformatf("%08h status 00", ID_VALUE);
+      if (answered_in_reset)
+        answered = "during the reset";
+      else
+        answered = "after the reset";
+      if (!start_taken)
+        fail("READ 000 during an engine reset: the bridge started no access");
+      else if (!((edge_after <= NOT_READY_WINDOW && refused) || (edge_after > 0 && served)))
+        fail($sformatf("READ 000 started %s: %08h status %02h %0d cycles after the request, %s, register accesses %0d, expected %s",
+                       landing, value, status, latency, answered, accesses - accesses_before, allowed));
+      else
+        $display("%t  ok    READ started %s: status %02h %0d cycles after the request, %s",
+                 $realtime, landing, status, latency, answered);
+    end
 
     sequence_basic("after the resets");
 

@@ -315,6 +315,119 @@
           $sformatf("EVENTS 0x%08x, STATUS 0x%08x", events, status_word));
   endtask
 
+  // Host bridge accesses counted in clk_usb edges. An access starts at the edge at which the
+  // bridge's access control first sees its start, and a register request is raised at the edge
+  // that sets it. Both are compared with the edges counted at the last release of the clk_engine
+  // domain reset, so edge 1 is the first after the release.
+  int      bridge_edges = 0;
+  realtime bridge_edge_time = 0;
+  int      bridge_release_edge = 0;
+  int      bridge_start_edge = 0;
+  int      bridge_request_edge = 0;
+  int      bridge_requests = 0;
+
+  // An access started up to this many clk_usb cycles after the release may be answered
+  // NOT_READY, and none is passed to the engine before the second
+  localparam int BRIDGE_REFUSAL_CYCLES = 5;
+  localparam int BRIDGE_FIRST_REQUEST = 13;
+
+  // A READ takes about 0.5 us with the engine running, so a refusal that waits for anything
+  // does not come within this time of the last request byte
+  localparam realtime BRIDGE_REFUSAL_TIME = 1us;
+
+  task automatic count_bridge_edges();
+`ifdef CAPRAIA_NETLIST
+    abort_run("the access probe reaches into the design, which the netlist does not keep");
+`else
+    bit started = 1'b0;
+    bit requested = 1'b0;
+    forever begin
+      @(posedge usb_clkout);
+      bridge_edges++;
+      bridge_edge_time = $realtime;
+      @(negedge usb_clkout);
+      if (dut.u_host_bridge.access_start && !started)
+        bridge_start_edge = bridge_edges + 1;
+      if (dut.u_host_bridge.request_usb && !requested) begin
+        bridge_request_edge = bridge_edges;
+        bridge_requests++;
+      end
+      started = dut.u_host_bridge.access_start;
+      requested = dut.u_host_bridge.request_usb;
+    end
+`endif
+  endtask
+
+  task automatic note_engine_releases();
+`ifndef CAPRAIA_NETLIST
+    forever begin
+      @(posedge dut.u_engine_reset.reset_n);
+      bridge_release_edge = bridge_edges;
+    end
+`endif
+  endtask
+
+  task automatic wait_engine_release();
+`ifndef CAPRAIA_NETLIST
+    wait (dut.u_engine_reset.reset_n === 1'b1);
+    #(1ns);
+`endif
+  endtask
+
+  // Wait at a falling clk_usb edge until the FT232H has handed over a number of bytes, and return
+  // the rising edge at which it did
+  task automatic wait_bytes_handed(input int count, input string what, output int handed);
+    realtime start = $realtime;
+    while (usb.bytes_to_device < count) begin
+      if ($realtime - start > 100us)
+        abort_run($sformatf("the bridge did not take the last byte of %s", what));
+      @(negedge usb_clkout);
+    end
+    handed = bridge_edges;
+  endtask
+
+  task automatic measure_engine_period(output realtime period);
+`ifndef CAPRAIA_NETLIST
+    realtime previous;
+    @(posedge dut.u_engine_reset.clk);
+    previous = $realtime;
+    @(posedge dut.u_engine_reset.clk);
+    period = $realtime - previous;
+`endif
+  endtask
+
+  // Release the engine domain reset so that its synchronizer, two clk_engine edges later, lets go
+  // in the last clk_engine cycle before the clk_usb edge given. That edge is then the first or the
+  // second after the release, because a clk_engine cycle is shorter than two clk_usb cycles.
+  task automatic release_engine_before(input realtime edge_time, input realtime engine_period);
+`ifndef CAPRAIA_NETLIST
+    @(posedge dut.u_engine_reset.clk);
+    while ($realtime + 3.0 * engine_period < edge_time)
+      @(posedge dut.u_engine_reset.clk);
+    #(1ns);
+    hold_engine_reset(1'b0);
+`endif
+  endtask
+
+  // Answers allowed for a READ that the bridge started at a clk_usb edge counted from the
+  // release: NOT_READY with zero data and no register request during the reset and up to 5
+  // cycles after it, otherwise the register's value, requested 13 cycles or more after it
+  function automatic bit read_allowed(input int start, input logic [7:0] status, input logic [31:0] data,
+                                      input logic [31:0] expected, input bit requested, input int request);
+    bit refused = status == STATUS_NOT_READY && data == 32'd0 && !requested;
+    bit served = status == STATUS_OK && data == expected && requested && request >= BRIDGE_FIRST_REQUEST;
+    if (start <= 0)
+      return refused;
+    if (start <= BRIDGE_REFUSAL_CYCLES)
+      return refused || served;
+    return served;
+  endfunction
+
+  function automatic string landing_text(input int start);
+    return start <= 0 ? $sformatf("started %0d clk_usb cycles before the engine reset ended", 1 - start)
+                      : $sformatf("started in clk_usb cycle %0d after the engine reset ended", start);
+  endfunction
+
   // Access each domain in the first cycle after its reset ends
   task automatic test_first_access(input case_t base);
     logic [31:0] value, events;
@@ -323,8 +436,22 @@
     int taken;
     int answered;
     int cleared;
+    int kept;
     bit ordered;
+    int requests;
+    int handed;
+    int lead;
+    int start;
+    int request;
+    bit requested;
+    realtime last;
+    realtime first;
+    realtime engine_period;
     start_bands(base);
+    fork
+      count_bridge_edges();
+      note_engine_releases();
+    join_none
 
     // Reset each forwarded-clock domain while samples arrive
     take_events(events);
@@ -352,20 +479,65 @@
     check(status == STATUS_OK && words[0] == ID_VALUE, "READ ID in the first cycle after the USB reset",
           $sformatf("status %0d, 0x%08x", status, words[0]));
 
-    // Hold a request at the register port while the engine domain is in reset
+    // Send a READ while the engine domain is in reset, which must be refused at once
     write_ok(REG_SCRATCH, 32'hA5A5_0001);
-    note("holding the engine domain in reset with a READ of SCRATCH waiting");
+    note("holding the engine domain in reset, then a READ of SCRATCH");
     hold_engine_reset(1'b1);
     #(1us);
+    requests = bridge_requests;
+    taken = usb.bytes_to_device;
     answered = usb.bytes_from_device;
     host_start(HOST_READ, REG_SCRATCH, '0, 1);
-    #(5us);
-    check(usb.bytes_from_device == answered, "no register response while the engine is in reset",
-          $sformatf("%0d bytes answered", usb.bytes_from_device - answered));
+    wait_bytes_handed(taken + 4, "READ SCRATCH", handed);
+    last = bridge_edge_time;
+    while (usb.bytes_from_device == answered && $realtime < last + 5us)
+      @(posedge usb_clkout);
+    first = $realtime;
+    if ($realtime < last + 5us)
+      #(last + 5us - $realtime);
+    answered = usb.bytes_from_device - answered;
     hold_engine_reset(1'b0);
+    wait_engine_release();
     host_finish(status, words);
-    check(status == STATUS_OK && words[0] == 32'd0, "READ SCRATCH in the first cycle after the engine reset",
-          $sformatf("status %0d, 0x%08x", status, words[0]));
+    start = bridge_start_edge - bridge_release_edge;
+    lead = bridge_start_edge - handed;
+    requested = bridge_requests != requests;
+    check(read_allowed(start, status, words[0], 32'd0, requested, 0) && answered == 7 && first - last < BRIDGE_REFUSAL_TIME,
+          "READ SCRATCH while the engine is in reset answered NOT_READY at once with zero data",
+          $sformatf("%s, %0d of 7 bytes during the reset, the first %0.0f ns after the last request byte, status %0d, 0x%08x, %0d register requests",
+                    landing_text(start), answered, (first - last) / 1ns, status, words[0], bridge_requests - requests));
+    note($sformatf("READ during the engine reset %s, %0d clk_usb cycles after the FT232H handed over its last byte, first answer byte %0.0f ns after it, status %0d",
+                   landing_text(start), lead, (first - last) / 1ns, status));
+
+    // Start a READ of SCRATCH in the first clk_usb cycle after the engine reset ends. The release
+    // is timed from the cycles that the bridge took from the last byte to the start above.
+    #(1us);
+    write_ok(REG_SCRATCH, 32'hA5A5_0002);
+    note("holding the engine domain in reset, then a READ of SCRATCH started as it ends");
+    hold_engine_reset(1'b1);
+    #(1us);
+    measure_engine_period(engine_period);
+    requests = bridge_requests;
+    taken = usb.bytes_to_device;
+    host_start(HOST_READ, REG_SCRATCH, '0, 1);
+    wait_bytes_handed(taken + 4, "READ SCRATCH", handed);
+    release_engine_before(bridge_edge_time + real'(lead) * USB_PERIOD, engine_period);
+    host_finish(status, words);
+    wait_engine_release();
+    start = bridge_start_edge - bridge_release_edge;
+    requested = bridge_requests != requests;
+    request = requested ? bridge_request_edge - bridge_release_edge : 0;
+    note($sformatf("READ after the engine reset %s, status %0d, %s", landing_text(start), status,
+                   requested ? $sformatf("register request in cycle %0d", request) : "no register request"));
+    check(start >= 1 && start <= BRIDGE_REFUSAL_CYCLES,
+          "READ SCRATCH after the engine reset started within 5 clk_usb cycles of its end",
+          landing_text(start));
+    check(read_allowed(start, status, words[0], 32'd0, requested, request),
+          "READ SCRATCH in the first cycle after the engine reset: NOT_READY with zero data or the reset value",
+          $sformatf("%s, status %0d, 0x%08x, %s", landing_text(start), status, words[0],
+                    requested ? $sformatf("register request raised in cycle %0d after the end", request)
+                              : "no register request"));
+    #(1us);
     write_ok(REG_SCRATCH, 32'h5A5A_0002);
     read_ok(REG_SCRATCH, value);
     check(value == 32'h5A5A_0002, "SCRATCH written after the engine reset", $sformatf("0x%08x", value));
@@ -394,18 +566,27 @@
     hold_engine_reset(1'b1);
     #(2us);
     hold_engine_reset(1'b0);
+    wait_engine_release();
+    requests = bridge_requests;
     host_finish(status, words);
     cleared = 0;
+    kept = 0;
     ordered = 1;
     foreach (words[k]) begin
       if (words[k] == 32'd0)
         cleared++;
       else if (words[k] != 32'hC0DE_0004 || cleared != 0)
         ordered = 0;
+      else
+        kept++;
     end
-    check(status == STATUS_OK && ordered && cleared != 0 && cleared != words.size(),
-          "READ_REPEAT across an engine reset reads the old value, then the reset value",
-          $sformatf("status %0d, %0d of %0d words cleared, ordered %0d", status, cleared, words.size(), ordered));
+    note($sformatf("READ_REPEAT across the engine reset: %0d old words, then %0d zero words, status %0d", kept, cleared,
+                   status));
+    check(status == STATUS_NOT_READY && ordered && kept != 0 && cleared != 0 && words.size() == 400 &&
+          bridge_requests == requests,
+          "READ_REPEAT across an engine reset reads the old value, then zero to the end and NOT_READY",
+          $sformatf("status %0d, %0d old and %0d zero words of %0d, ordered %0d, %0d register requests after the reset ended",
+                    status, kept, cleared, words.size(), ordered, bridge_requests - requests));
 
     // Wait for both bands at the next even epoch
     wait_until(real'(base.restart[0] + 2) * 1ms + 50us, "restart");
