@@ -510,13 +510,22 @@ Header       31:0    word B
 Word A takes the band and the count from the controller, which counts every
 sample and pad word since the previous header. A pad word and two headers
 can fall due with one sample, and the FIFO takes one entry per cycle, so
-each packer writes through a queue of four entries. A sample word takes at
-least two cycles of samples, and a trigger or stop header waits until the
-queue holds at most one entry. A search over every sequence of samples,
-marks, breaks and trigger and stop headers gives at most four entries
-whenever the samples that bring headers are at least three cycles apart,
-so the queue can only overflow when independent breaks meet by chance. An entry lost that way sets the FIFO
-overflow bit of the band in TRACE_STATUS. A band waits at most for one
+each packer queues its entries. The queue has four slots and holds only the
+kind of each entry. The data wait in registers, each loaded only for its own
+kind of entry: two for pad and sample words and two for gap headers, each
+pair used in turn, one for the epoch header and one for the epoch of a
+trigger or stop header. The kind at the head selects the register that the
+FIFO entry is built from. A sample word takes at least two cycles of
+samples, and a trigger or stop header waits until the queue holds at most
+one entry. A search over every sequence of samples, marks, breaks, triggers
+and stream ends shows that the queue never holds more than three entries,
+and no register is loaded again while its entry is still queued, when the
+samples that bring headers are at least four cycles apart. Two of them may
+come closer when at most one carries a mark and both are at least six
+cycles from any other. Since marks are N samples apart, only breaks that
+meet by chance, three samples with headers within a few cycles, can lose an
+entry. An entry lost to a full queue or to a register loaded again sets the
+FIFO overflow bit of the band in TRACE_STATUS. A band waits at most for one
 burst of the other band (261 cycles), one refresh (7 cycles) and its own
 planning (4 cycles), which is 2.7 us, or about 50 entries of L1, on top of
 the 128 that start a burst.
@@ -833,23 +842,29 @@ two per CCU2C.
 ============ ========= ========== ======= ========= ===== =====================
 Resource     LUT4      CCU2C      LUTs    FF        EBR   DPR16X4
 ============ ========= ========== ======= ========= ===== =====================
-Used         2,979     270        3,519   1,721     3     26
+Used         2,098     258        2,614   1,811     3     26
 Budget                            4,000             6
 ============ ========= ========== ======= ========= ===== =====================
 
 ============ ========== ========== ==========
 Clock        Target     Seed 1     Seed 2
 ============ ========== ========== ==========
-clk_engine   72 MHz     88.81 MHz  87.47 MHz
-clk_sdram    133.3 MHz  138.48 MHz 136.69 MHz
-clk_usb      80 MHz     182.92 MHz 182.78 MHz
+clk_engine   72 MHz     108.91 MHz 112.35 MHz
+clk_sdram    133.3 MHz  149.43 MHz 153.14 MHz
+clk_usb      80 MHz     186.67 MHz 188.08 MHz
 ============ ========== ========== ==========
 
 Release 2.0 used 2,148 LUTs and 1,241 flip-flops and reached 134.6, 166.8
-and 189.4 MHz on seed 1. The 1,371 LUTs and 480 flip-flops added are in the
-two packers, whose four-entry queues take up to three entries a cycle, and
-in the registers that line the samples up with the band inputs. The ``clk_sdram`` side is unchanged, and its lower figures come from
-a different placement. Seeds 3 and 4 were not run for this release.
+and 189.4 MHz on seed 1. The 466 LUTs and 570 flip-flops added are in the
+two packers, mostly in their entry data registers and queues of entry
+kinds, and in the registers that line the samples up with the band inputs. A
+packer queue of four whole entries, loaded up to three at a time, had
+needed 3,519 LUTs and 1,721 flip-flops and reached 88.81 MHz on
+``clk_engine``. The worst ``clk_engine`` path now runs from the registered
+band inputs through a packer's gap, trigger and end-of-stream decisions
+into its queue. The ``clk_sdram`` side is unchanged, and its lower figures
+come from a different placement. Seeds 3 and 4 were not run for this
+release.
 
 The first placement reached 112.9 MHz on ``clk_sdram``. Its worst path ran
 from the dump FIFO's read pointer through a combinational gray-to-binary

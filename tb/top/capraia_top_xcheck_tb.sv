@@ -461,7 +461,9 @@ module capraia_top_xcheck_tb;
     $display("xcheck: recording from %0.3f us, host trigger at %0.3f us", (edge_time - 25000.0) / 1000.0,
              $realtime / 1000.0);
 
-    limit = $realtime + 200000.0;
+    // Allow an epoch and a little more, because a band ends its stream only
+    // after the check of the mark that follows its last stored sample
+    limit = $realtime + 1300000.0;
     do begin
       #5000;
       host_read(ADDRESS_TRACE_STATUS, value);

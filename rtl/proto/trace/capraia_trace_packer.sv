@@ -36,8 +36,6 @@ module capraia_trace_packer #(
   localparam logic [1:0] TYPE_TRIGGER = 2'd2;
   localparam logic [1:0] TYPE_STOP    = 2'd3;
   localparam int QUIET_WIDTH = $clog2(STALL_CYCLES) + 1;
-  localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
-  localparam int COUNT_WIDTH = POINTER_WIDTH + 1;
 
   // Gap causes beyond the band's own
   localparam int CAUSE_HELD_AT_START = 6;
@@ -116,9 +114,7 @@ module capraia_trace_packer #(
   logic        trigger_out;
   logic        stop_out;
   logic [15:0] pad_sample;
-  logic [15:0] header_epoch;
-  logic [2:0]  produced;
-  logic [2:0][35:0] lane;
+  logic [15:0] gap_epoch;
 
   always_comb begin
     pad_out = 1'b0;
@@ -127,15 +123,14 @@ module capraia_trace_packer #(
     epoch_out = 1'b0;
     trigger_out = 1'b0;
     stop_out = 1'b0;
-    pad_sample = pending_sample;
-    header_epoch = sample_epoch_number;
+    gap_epoch = sample_epoch_number;
 
     if (arriving) begin
       gap_out = gap_due;
       epoch_out = sample_epoch;
       pad_out = pending_valid && (gap_due || sample_epoch);
       word_out = pending_valid && !gap_due && !sample_epoch;
-      header_epoch = epoch_number_previous;
+      gap_epoch = epoch_number_previous;
     end
 
     // Trigger and stop headers wait for a cycle without other entries, in
@@ -144,7 +139,6 @@ module capraia_trace_packer #(
       if (trigger_pending) begin
         trigger_out = 1'b1;
         pad_out = arriving || pending_valid;
-        pad_sample = arriving ? sample : pending_sample;
       end else if (finish_owed || finish_now) begin
         gap_out = gap_due;
         stop_out = 1'b1;
@@ -153,81 +147,187 @@ module capraia_trace_packer #(
     end
   end
 
-  // Pack the entries into lanes: a pad word or a sample word first, then up
-  // to two headers
-  logic [35:0] first_header;
-  logic [35:0] second_header;
+  // A pad word holds the waiting sample, or for a trigger header the sample
+  // that arrives with it when none waits
+  assign pad_sample = pending_valid ? pending_sample : sample;
 
-  always_comb begin
-    if (gap_out)
-      first_header = {1'b1, TYPE_GAP, pad_out, gap_causes_now, gap_owed ? gap_mark : band_mark_right[7:0],
-                      header_epoch};
-    else if (epoch_out)
-      first_header = {1'b1, TYPE_EPOCH, pad_out, band_restart_epoch[15:1], band_indexed, sample_epoch_number};
-    else
-      first_header = {1'b1, trigger_out ? TYPE_TRIGGER : TYPE_STOP, pad_out, 16'h0000, sample_epoch_number};
+  // Entry kinds. Bit 0 of a pad, sample word or gap kind names its data
+  // register. Trigger and stop headers share one kind.
+  localparam logic [2:0] KIND_PAD     = 3'b000;
+  localparam logic [2:0] KIND_WORD    = 3'b010;
+  localparam logic [2:0] KIND_GAP     = 3'b100;
+  localparam logic [2:0] KIND_EPOCH   = 3'b110;
+  localparam logic [2:0] KIND_CLOSING = 3'b111;
 
-    if (epoch_out)
-      second_header = {1'b1, TYPE_EPOCH, 1'b0, band_restart_epoch[15:1], band_indexed, sample_epoch_number};
-    else
-      second_header = {1'b1, TYPE_STOP, 1'b0, 16'h0000, sample_epoch_number};
-
-    lane[0] = pad_out ? {20'h00000, pad_sample} : word_out ? {4'b0000, sample, pending_sample} : first_header;
-    lane[1] = pad_out ? first_header : second_header;
-    lane[2] = second_header;
-    produced = 3'(pad_out) + 3'(word_out) + 3'(gap_out) + 3'(epoch_out) + 3'(trigger_out) + 3'(stop_out);
-  end
-
-  // Output queue. The FIFO takes one entry per cycle, and a pad word, a gap
-  // header and an epoch header can fall due with one sample. A sample word
-  // comes at most every second cycle, and trigger and stop headers wait for
-  // a queue of at most one entry. Searching every sequence of samples, marks
-  // and breaks gives at most four entries whenever the samples that bring
-  // headers are at least three cycles apart, which only independent breaks
-  // meeting by chance can violate.
-  logic [QUEUE_DEPTH-1:0][35:0] queue;
-  logic [POINTER_WIDTH-1:0]     queue_write;
-  logic [POINTER_WIDTH-1:0]     queue_read;
-  logic [COUNT_WIDTH-1:0]       queue_count;
-  logic [COUNT_WIDTH+1:0]       queue_next;
-  logic                         queue_overflow;
-
-  if (QUEUE_DEPTH < 3 || QUEUE_DEPTH != 2 ** POINTER_WIDTH) begin : g_depth_check
-    $error("capraia_trace_packer: the queue depth must be a power of two of at least 3");
-  end
-
-  assign entry_write = queue_count != '0;
-  assign entry = queue[queue_read];
-  assign queue_clear = queue_count <= COUNT_WIDTH'(1);
-  assign queue_next = (COUNT_WIDTH + 2)'(queue_count) - (COUNT_WIDTH + 2)'(entry_write) + (COUNT_WIDTH + 2)'(produced);
-  assign queue_overflow = queue_next > (COUNT_WIDTH + 2)'(QUEUE_DEPTH);
+  // Entry data, each register loaded by its own kinds only. Pad and sample
+  // words alternate between two registers, because a word can fall due while
+  // the last one is still queued behind a pad word and two headers. A pad
+  // word uses the lower half. Gap headers alternate too, so that breaks on
+  // neighbouring samples each keep their header.
+  logic [1:0][31:0] sample_held;
+  logic             sample_select;
+  logic [1:0][31:0] gap_held;
+  logic             gap_select;
+  logic [31:0]      epoch_held;
+  logic [15:0]      closing_epoch;
+  logic             closing_stop;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      queue <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-    end else if (!record) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
+      sample_held <= '0;
+      sample_select <= 1'b0;
+      gap_held <= '0;
+      gap_select <= 1'b0;
+      epoch_held <= '0;
+      closing_epoch <= '0;
+      closing_stop <= 1'b0;
     end else begin
-      if (entry_write)
-        queue_read <= queue_read + 1'b1;
-      queue_count <= queue_overflow ? COUNT_WIDTH'(QUEUE_DEPTH) : COUNT_WIDTH'(queue_next);
-      for (int index = 0; index < 3; index++)
-        if (index < int'(produced))
-          queue[queue_write + POINTER_WIDTH'(index)] <= lane[index];
-      queue_write <= queue_write + POINTER_WIDTH'(produced);
+      if (pad_out || word_out) begin
+        sample_held[sample_select] <= {sample, pad_sample};
+        sample_select <= !sample_select;
+      end
+      if (gap_out) begin
+        gap_held[gap_select] <= {gap_causes_now, gap_owed ? gap_mark : band_mark_right[7:0], gap_epoch};
+        gap_select <= !gap_select;
+      end
+      if (epoch_out)
+        epoch_held <= {band_restart_epoch[15:1], band_indexed, sample_epoch_number};
+      if (trigger_out || stop_out) begin
+        closing_epoch <= sample_epoch_number;
+        closing_stop <= stop_out;
+      end
+    end
+  end
 
-      // Entries beyond the depth overwrite the oldest ones, so the stream is
-      // lost, which counts as an overflow
+  // Queue of entry kinds, head in slot 0, with a valid bit per slot. The
+  // FIFO takes one entry per cycle, and a pad word, a gap header and an
+  // epoch header can fall due with one sample. A sample word takes two
+  // samples, and trigger and stop headers wait for a queue of at most one
+  // entry. Searching every sequence of samples, marks, breaks, trigger and
+  // end gives at most three entries in the queue, and no data register
+  // loaded again while its entry is queued, whenever the samples that bring
+  // headers are at least four cycles apart. Two of them may come closer if
+  // at most one has a mark and both are six cycles from any other, so only
+  // breaks meeting by chance can overrun the queue or a register.
+  logic [QUEUE_DEPTH-1:0][2:0] kinds;
+  logic [QUEUE_DEPTH-1:0]      queued_valid;
+  logic [QUEUE_DEPTH-1:0]      tail;
+  logic                        sample_out;
+  logic                        header_out;
+  logic [2:0]                  sample_kind;
+  logic [2:0]                  header_kind;
+  logic [QUEUE_DEPTH-1:0]      sample_here;
+  logic [QUEUE_DEPTH-1:0]      gap_here;
+  logic [QUEUE_DEPTH-1:0]      header_here;
+  logic                        queue_overflow;
+  logic                        pad_before;
+
+  if (QUEUE_DEPTH < 3) begin : g_depth_check
+    $error("capraia_trace_packer: the queue depth must be at least 3");
+  end
+
+  assign entry_write = queued_valid[0];
+  assign queue_clear = !queued_valid[1];
+  assign sample_out = pad_out || word_out;
+  assign header_out = epoch_out || trigger_out || stop_out;
+  assign sample_kind = {1'b0, word_out, sample_select};
+  assign header_kind = epoch_out ? KIND_EPOCH : KIND_CLOSING;
+
+  // Place this cycle's entries behind those that stay. The valid bits fill
+  // from slot 0, so the first free slot after the head leaves is the last
+  // valid one.
+  always_comb begin
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++)
+      tail[slot] = slot == 0 ? !queued_valid[1]
+                             : queued_valid[slot] && (slot == QUEUE_DEPTH - 1 || !queued_valid[(slot + 1) % QUEUE_DEPTH]);
+
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      sample_here[slot] = sample_out && tail[slot];
+      gap_here[slot] = gap_out && (sample_out ? slot >= 1 && tail[(slot + QUEUE_DEPTH - 1) % QUEUE_DEPTH] : tail[slot]);
+      case ({sample_out, gap_out})
+        2'b00:   header_here[slot] = header_out && tail[slot];
+        2'b11:   header_here[slot] = header_out && slot >= 2 && tail[(slot + QUEUE_DEPTH - 2) % QUEUE_DEPTH];
+        default: header_here[slot] = header_out && slot >= 1 && tail[(slot + QUEUE_DEPTH - 1) % QUEUE_DEPTH];
+      endcase
+    end
+
+    queue_overflow = gap_out && sample_out && tail[QUEUE_DEPTH - 1] ||
+                     header_out && (sample_out || gap_out) && tail[QUEUE_DEPTH - 1] ||
+                     header_out && sample_out && gap_out && tail[QUEUE_DEPTH - 2];
+  end
+
+  // Count a data register loaded while its entry is still queued as an
+  // overflow, like an entry beyond the depth. The head leaves this cycle.
+  logic [7:0] queued;
+  logic       overwrite;
+
+  always_comb begin
+    queued = '0;
+    for (int slot = 1; slot < QUEUE_DEPTH; slot++)
+      if (queued_valid[slot])
+        queued[kinds[slot]] = 1'b1;
+  end
+
+  assign overwrite = sample_out && (queued[{KIND_PAD[2:1], sample_select}] || queued[{KIND_WORD[2:1], sample_select}]) ||
+                     gap_out && queued[{KIND_GAP[2:1], gap_select}] || epoch_out && queued[KIND_EPOCH] ||
+                     (trigger_out || stop_out) && queued[KIND_CLOSING];
+
+  // Shift every cycle, since an empty queue has no valid slot to lose
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      kinds <= '0;
+      queued_valid <= '0;
+      pad_before <= 1'b0;
+    end else if (!record) begin
+      queued_valid <= '0;
+      pad_before <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        kinds[slot] <= slot == QUEUE_DEPTH - 1 ? kinds[slot] : kinds[(slot + 1) % QUEUE_DEPTH];
+        queued_valid[slot] <= slot != QUEUE_DEPTH - 1 && queued_valid[(slot + 1) % QUEUE_DEPTH] ||
+                              sample_here[slot] || gap_here[slot] || header_here[slot];
+        if (sample_here[slot])
+          kinds[slot] <= sample_kind;
+        if (gap_here[slot])
+          kinds[slot] <= {KIND_GAP[2:1], gap_select};
+        if (header_here[slot])
+          kinds[slot] <= header_kind;
+      end
+
+      // Mark the header that follows a pad word
+      if (entry_write)
+        pad_before <= kinds[0][2:1] == KIND_PAD[2:1];
+
+      // Report a lost entry. Kinds beyond the depth are dropped, and a data
+      // register loaded again while its entry is queued corrupts that entry.
 `ifndef SYNTHESIS
       if (queue_overflow)
-        $error("capraia_trace_packer: %0d entries for a queue of %0d", queue_next, QUEUE_DEPTH);
+        $error("capraia_trace_packer: entries beyond a queue of %0d (kinds %b, valid %b)", QUEUE_DEPTH,
+               kinds, queued_valid);
+      if (overwrite)
+        $error("capraia_trace_packer: data register of a queued entry loaded again (kinds %b, valid %b)",
+               kinds, queued_valid);
 `endif
     end
+  end
+
+  // Build the head entry from its kind's register. Each pair is selected
+  // first, because Icarus 13 refuses a variable index followed by a
+  // part-select in this process.
+  logic [31:0] sample_head;
+  logic [31:0] gap_head;
+
+  assign sample_head = kinds[0][0] ? sample_held[1] : sample_held[0];
+  assign gap_head = kinds[0][0] ? gap_held[1] : gap_held[0];
+
+  always_comb begin
+    case (kinds[0][2:1])
+      KIND_PAD[2:1]:  entry = {20'h00000, sample_head[15:0]};
+      KIND_WORD[2:1]: entry = {4'h0, sample_head};
+      KIND_GAP[2:1]:  entry = {1'b1, TYPE_GAP, pad_before, gap_head};
+      default:        entry = kinds[0][0] ? {1'b1, closing_stop ? TYPE_STOP : TYPE_TRIGGER, pad_before, 16'h0000, closing_epoch}
+                                          : {1'b1, TYPE_EPOCH, pad_before, epoch_held};
+    endcase
   end
 
   // Keep the epoch of the latest mark ahead of a header, because the sample
@@ -321,12 +421,12 @@ module capraia_trace_packer #(
         finish_owed <= 1'b1;
       if (stop_out)
         finished <= 1'b1;
-      if (finished && queue_count == COUNT_WIDTH'(entry_write))
+      if (finished && !queued_valid[1])
         done <= 1'b1;
     end
   end
 
-  // Count an entry lost to a full FIFO or a full queue
-  assign overflow = entry_write && entry_full || queue_overflow;
+  // Count an entry lost to a full FIFO, a full queue or an overwritten register
+  assign overflow = entry_write && entry_full || queue_overflow || overwrite;
 
 endmodule
