@@ -56,7 +56,10 @@ ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace fau
   engine-test band-test trace-test corr-test fft-test gen-check doc-check pin-check top-xcheck-build
 	@echo "make ci: every step passed"
 
-# Full-size runs, outside CI
-full: model-test-full engine-overflow-full engine-reacq-full top-full top-tests-full top-xcheck top-trace-long trace-model-faults-full \
+# Full-size runs, outside CI. Routing is judged by router1's iteration count, which does not
+# depend on the machine's load, so the time limit of each place and route run is fixed here.
+full: override export PNR_TIMEOUT = 5400
+full: model-test-full engine-overflow-full engine-reacq-full top-full top-tests-full top-xcheck top-trace-long \
+  trace-model-faults-full \
   netlist-smoke netlist-smoke-fault pnr-seeds
 	@echo "make full: every step passed"

@@ -95,6 +95,45 @@ for members in chains.values():
         else:
             unit[member] = winner
 
+# A flip-flop fed on DI, a wide-function mux and a distributed RAM's write
+# port share a slice with the cell that drives them. Synthesis can name the
+# two after different units (a LUT of the register file named under a band's
+# control), and such a pair fits only where their regions overlap. Where
+# they do not overlap no site holds it, and where they overlap in a few
+# crowded rows HeAP can fail to legalize it, so leave every group that spans
+# two regions to the placer.
+SLICE_INPUTS = {"DI", "FXA", "FXB", "WAD0", "WAD1", "WAD2", "WAD3", "WD", "WD0", "WD1", "WCK", "WRE"}
+
+
+partner = {name: name for name in cells}
+
+
+def partner_root(name):
+    while partner[name] != name:
+        partner[name] = partner[partner[name]]
+        name = partner[name]
+    return name
+
+
+for name, cell in cells.items():
+    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        continue
+    for port, info in entries(cell.ports):
+        if port in SLICE_INPUTS and info.net is not None and info.net.driver.cell is not None \
+                and info.net.driver.cell.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            partner[partner_root(name)] = partner_root(info.net.driver.cell.name)
+groups = defaultdict(list)
+for name in cells:
+    groups[partner_root(name)].append(name)
+for members in groups.values():
+    placed = {unit[member] for member in members if member in unit}
+    if len(placed) < 2:
+        continue
+    for member in members:
+        if member in unit:
+            print(f"floorplan: {member} of {unit.pop(member)} left free, its slice partners lie in "
+                  f"{', '.join(sorted(placed))}", flush=True)
+
 # Constrain the cells and report each region's share. Clock buffers and I/O
 # cells have sites of their own at the die's edges, so they stay free.
 for region, _prefix, x0, y0, x1, y1 in regions:

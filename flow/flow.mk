@@ -50,8 +50,9 @@ pnr-seed-%: synth
 		--outputs $(FLOW_OUT)/report_seed$*.json -- flow/pnr.sh $*
 
 pnr-seeds: synth
+	@echo "pnr-seeds: seeds $(SEEDS), time limit $(if $(PNR_TIMEOUT),$(PNR_TIMEOUT),14400) s per run"
 	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(words $(SEEDS)) \
-		$(addprefix pnr-seed-,$(SEEDS)) || status=$$?; \
+		$(addprefix pnr-seed-,$(SEEDS)) PNR_TIMEOUT=$(PNR_TIMEOUT) || status=$$?; \
 	for seed in $(SEEDS); do \
 		echo "== seed $$seed"; \
 		python3 flow/report.py $(FLOW_OUT)/report_seed$$seed.json --log $(FLOW_OUT)/pnr_seed$$seed.log \

@@ -21,7 +21,8 @@ floorplan=${CAPRAIA_FLOORPLAN:-constraints/floorplan.csv}
 [ -f "$floorplan" ] || { echo "pnr: missing floorplan $floorplan" >&2; exit 1; }
 export CAPRAIA_FLOORPLAN=$floorplan
 
-placer=${PNR_PLACER:-heap}
+# Every block RAM has a fixed site, so the static placer has no RAM overlap to stall on
+placer=${PNR_PLACER:-static}
 router=${PNR_ROUTER:-router1}
 echo "pnr: seed $seed, placer $placer, router $router, floorplan $floorplan, log in $out/pnr_seed$seed.log"
 start=$SECONDS

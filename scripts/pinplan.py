@@ -333,16 +333,17 @@ output, output enable and input register in its I/O cell.
 Floorplan
 ---------
 
-Four units are placed in regions of the die, and the trace's three FIFO
-RAMs on fixed sites. ``flow/floorplan.py`` reads the regions from
+Four units are placed in regions of the die, and every block RAM on a
+fixed site. ``flow/floorplan.py`` reads the regions from
 ``constraints/floorplan.csv`` and the sites from
 ``constraints/floorplan_sites.csv`` before nextpnr places the design.
 Coordinates are tiles of the LFE5U-85F, X0 at the left edge and Y0 at the
 top edge. Every placement of this design puts its logic in rows Y2 to Y82,
 the multiplier rows lie at Y10, Y34 and Y58 and the block RAM rows at Y22,
-Y46, Y70 and Y82. Every other unit is placed freely, and the regions do
-not keep other cells out. Only logic, RAM and multiplier cells are
-constrained, because clock buffers and I/O cells have sites of their own.
+Y46, Y70 and Y82, 52 sites each. Every other unit is placed freely, and the
+regions do not keep other cells out. Only logic, RAM and multiplier cells
+are constrained, because clock buffers and I/O cells have sites of their
+own.
 
 ========== ========================== =============== ======================================
 Region     Unit                       Tiles           Contents
@@ -350,28 +351,56 @@ Region     Unit                       Tiles           Contents
 correlator ``u_engine.u_correlator``  X0-X126 Y47-Y94 multiplier row Y58, block RAM rows Y70
                                                       and Y82
 snapshots  ``u_engine.u_snapshots``   X0-X126 Y0-Y52  block RAM rows Y22 and Y46
-bands      ``u_engine.g_band[0]``,    X0-X126 Y0-Y52  multiplier rows Y10 and Y34, block RAM
-           ``u_engine.g_band[1]``                     rows Y22 and Y46
+band_l1    ``u_engine.g_band[0]``     X0-X62 Y0-Y52   the left half of multiplier rows Y10
+                                                      and Y34 and of block RAM rows Y22 and
+                                                      Y46
+band_l2    ``u_engine.g_band[1]``     X63-X126 Y0-Y52 the right half of the same rows
 ========== ========================== =============== ======================================
 
 The correlator's 50 multipliers fill the Y58 row, and the lower half of the
-die is left to it. The bands, with their controllers, and the snapshot
-RAMs share the upper half, which holds 101 of the 104 block RAM sites of
-rows Y22 and Y46 once the trace's three are counted. The trace
-FIFOs sit on X40, X42 and X44 of row Y22, above the middle of the SDRAM
-pins (X6 to X85 of the top edge).
+die is left to it. Each band, with its controller, takes one half of the
+width of the upper half, which holds 101 of the 104 block RAM sites of
+rows Y22 and Y46: 84 of the snapshot array, 7 of each band and the
+trace's 3. Each band's RAMs sit in row Y22 near the middle of its half
+(L1 X13 to X26, L2 X87 to X100), and the RAMs of 14 snapshot units on the
+other sites of the same half. The trace FIFOs sit on X40, X42 and X44 of
+row Y22, above the middle of the SDRAM pins (X6 to X85 of the top edge).
+The 22 RAMs of the lower half (correlator, register file mirror, window
+table) keep sites that HeAP chose on the release 2.0 netlist. With every
+RAM on a fixed site, the static placer has no RAM to legalize, so it is
+the placer of ``flow/pnr.sh``. Before, it stalled at 17% to 31% RAM
+overlap.
+
+Synthesis names some cells after a unit other than the one whose logic
+they are (the L1 band's ``index_mismatch || link_slip`` was named under
+the L2 band control). A flip-flop fed on DI shares its slice with the LUT
+that drives it, and the same holds for a wide-function mux and its LUTs
+and for a distributed RAM and its write cell. ``flow/floorplan.py``
+therefore leaves every such group whose cells fall into two regions to
+the placer. Such a pair had no legal site when the band regions did not
+meet, and could not be placed when they met only in the crowded rows Y47
+to Y52. A cell that the packer named is given the unit of most of its
+neighbours, and every carry chain goes into the region of most of its
+cells.
+
+The split by band made every seed route. Release 2.0 kept both bands in
+one region of the upper half, and HeAP packed the design left of about X98
+on two seeds of four. Those seeds needed 688,391 router1 iterations or did
+not route in 5,400 s, while the seeds that spread to X105 to X116 needed
+437,245 and 529,616. With one band in each half, every trial seed spread
+its logic to X113 to X118 at the 95th percentile with 18% to 23% of it
+right of X95, and routed in 251,706 to 343,933 iterations on the release
+2.0 netlist. On the release 3.0 netlist (run N) the four seeds routed in
+256,906 to 259,973 iterations with every clock met.
 
 Without the regions the placer crowded the upper half of the die, where
-the router found almost all of its congestion, and neither router of
-nextpnr could resolve it. It also put the trace's FIFO RAMs in row Y70,
-about 65 tiles from their logic, which held ``clk_sdram`` near 80 to 90 MHz.
-A third region for the whole trace (X0-X90 Y0-Y30) kept HeAP from
-finishing its first iteration within 17 to 35 minutes on seeds 1 to 4 of the
-netlist with the SDRAM registers in the I/O cells, where it otherwise takes
-1 to 3 minutes. Without it, or without the correlator region, placement
-went on, so the trace keeps only its RAM sites. A cell that the packer named is given the
-unit of most of its neighbours, and every carry chain goes into the region
-of most of its cells.
+the router found almost all of its congestion, and put the trace's FIFO
+RAMs about 65 tiles from their logic, which held ``clk_sdram`` near 80 to
+90 MHz. A third region for the whole trace (X0-X90 Y0-Y30) kept HeAP from
+finishing its first iteration within 17 to 35 minutes, so the trace keeps
+only its RAM sites. HeAP's density limit (``--placer-heap-beta`` 0.6 and
+0.7) gave placements identical to the default, and splitting the snapshot
+units between the halves as well brought no gain.
 
 Carrying the correlator's ``product_valid`` (3,891 inputs) and each band's
 clock enable (about 2,400 inputs each) on global clock lines through DCCAs
@@ -388,20 +417,8 @@ settings 5, the inverse FFT's input valid 7 (one per stage and one for its
 output) and the channelizer FFT's enable 4. The register file writes the
 slot settings from one registered copy of the write data for each band.
 After packing, one net of the engine reaches more than 1,000 inputs
-(1,007), where nine did before and ``product_valid`` reached 4,219.
-
-The copies alone did not make every seed route. In run K (netlist of
-commit eb3d032, ``runs/pnr_capraia_top.md``) seeds 1 and 2 routed and
-seeds 3 and 4 timed out, and their placements showed the difference. On
-both failed seeds HeAP had pulled one band down among the correlator's
-rows (to Y91), while the seeds that routed kept both bands above the
-multiplier row Y58. The bands region holds them in the upper half. HeAP
-also left the columns X96 to X126 almost empty on seeds 1, 3 and 4, so the
-design sat at a higher density on three quarters of the die. HeAP's
-density limit (``--placer-heap-beta`` 0.6 and 0.7) gave placements
-identical to the default, and a region for each band in its own half of
-the width (X0-X62 and X63-X126) left HeAP unable to place a cell of the L2
-band controller on all four seeds.
+(1,007), where nine did before and ``product_valid`` reached 4,219. The
+copies alone did not change which seeds routed.
 """
 
 

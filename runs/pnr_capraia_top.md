@@ -8,7 +8,7 @@ make pnr-seeds SEEDS="1 2 3 4"
 PNR_PLACER=heap make pnr-seeds SEEDS="1 2"
 ```
 
-Twelve source trees were run:
+Fourteen source trees and five trial floorplans were run:
 
 | Run | Sources | Placer | Seeds |
 |---|---|---|---|
@@ -24,8 +24,98 @@ Twelve source trees were run:
 | J | commit d143bf8, the reacquisition mode, the epoch-wrap fix and the host bridge's NOT_READY during a clk_engine reset | HeAP, router1 | 1 to 4 |
 | K | commit eb3d032, copies of the high-fanout enables | HeAP, router1 | 1 to 4, and placement trials on its netlist |
 | L | commit 71974f7, release 2.0 (requantizer split, peak reset, bands region) | HeAP, router1 | 1 to 4 |
+| T1 to T5 | the netlist of run L with five floorplans that split the upper half by band (trials) | HeAP or static, router1 | 1 to 4, T4 also 5 to 8 |
+| M | commit 4662a2f, the first trace change of release 3.0, with trial T1's floorplan (trial) | HeAP, router1 | 1 to 4 |
+| N | commit 253fd6c, release 3.0's trace, one band in each half and every RAM at a fixed site | static, router1 | 1 to 4 |
 
 In run A the branch-packed prototype table was read from a folder given by `CAPRAIA_GEN_DIR`, because the working tree did not yet hold `rtl/gen/chan_proto_branch.mem`. Its words are identical to the file committed later.
+
+## Run N: release 3.0 closure
+
+Run N placed and routed four seeds of commit 253fd6c side by side, the trace of release 3.0 with its slimmer packer, with the floorplan of trial T4 below (`constraints/floorplan.csv`, one band in each half of the upper half, and `constraints/floorplan_sites.csv`, all 123 block RAMs at fixed sites), the static placer and `flow/floorplan.py` leaving every slice group that spans two regions to the placer. `PNR_TIMEOUT` was 5,400 s, and simulations shared the machine.
+
+`flow/synth.sh` gave 41,970 TRELLIS_COMB and 35,643 TRELLIS_FF after packing (50.2% and 42.6%), with 123 DP16KD and 114 MULT18X18D.
+
+| Seed | Result | clk_engine | clk_sdram | clk_fe_l1 | clk_fe_l2 | clk_usb | clk_ref | Router1 iterations | Place / total s |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---|
+| 1 | every clock met | 76.13 | 162.07 | 179.21 | 152.58 | 103.66 | 236.74 | 258,460 | 497 / 927 |
+| 2 (committed) | every clock met | 79.14 | 152.16 | 163.61 | 150.85 | 101.41 | 206.19 | 259,973 | 398 / 835 |
+| 3 | every clock met | 80.95 | 162.07 | 164.72 | 144.15 | 98.78 | 214.22 | 259,470 | 446 / 860 |
+| 4 | every clock met | 77.10 | 149.23 | 177.90 | 139.37 | 105.21 | 227.01 | 256,906 | 484 / 891 |
+| Target | | 54 | 100 | 72 | 56 | 60 | 10 | 458,927 (seed 2) | |
+
+```
+hold: 94687 endpoints checked, 0 violations
+io_registers: 57 pins, registers in I/O cells: 57 outputs, 32 output enables, 32 inputs
+cdc: 44 table rows, 1849 routed inputs, 0 failures
+report: 0 failed, 0 unchecked
+```
+
+The committed seed routed in 259,973 router1 iterations, 38% of release 2.0's 688,391 and inside the target of 458,927, and every seed of four routed with every clock met, no hold violation (smallest slack 0.317 ns), no crossing failure and a bitstream packed. Remaining arcs at 100k and 200k iterations were 114,950 to 115,748 and 39,500 to 40,467 on the four seeds, against 140,699 to 154,640 and 91,615 to 115,476 in run L. The worst engine path of seed 2 runs from the L1 band's restart epoch into the scheduler's capture offset (12.64 ns, 49 logic levels, 6.59 ns of routing).
+
+Column spread (`scripts/placement_spread.py --summary`, logic cells, X at the 50th and 95th percentile and the share from X96):
+
+| Placement | All logic | L1 band | L2 band | Correlator |
+|---|---|---|---|---|
+| Run N seed 1 | 61 / 112 / 19.3% | 22 / 55 / 0.0% | 96 / 118 / 51.2% | 67 / 111 / 20.2% |
+| Run N seed 2 | 62 / 113 / 18.8% | 22 / 56 / 0.0% | 96 / 118 / 52.4% | 67 / 112 / 18.1% |
+| Run N seed 3 | 61 / 112 / 18.5% | 22 / 56 / 0.0% | 96 / 118 / 50.9% | 67 / 111 / 18.0% |
+| Run N seed 4 | 61 / 112 / 18.4% | 22 / 56 / 0.0% | 97 / 118 / 52.7% | 65 / 111 / 16.5% |
+
+Seed 2 by unit:
+
+| Unit | Cells | X 5% | X 50% | X 95% | X max | Y 50% | X96 and up |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| L1 band and control | 15,976 | 5 | 22 | 56 | 70 | 30 | 0.0% |
+| L2 band and control | 15,670 | 72 | 96 | 118 | 124 | 27 | 52.4% |
+| Snapshot array | 4,927 | 19 | 58 | 108 | 117 | 44 | 10.9% |
+| Correlator | 26,034 | 22 | 67 | 112 | 120 | 72 | 18.1% |
+| Scheduler | 1,212 | 63 | 71 | 81 | 83 | 63 | 0.0% |
+| Register file | 3,329 | 10 | 67 | 119 | 124 | 44 | 22.0% |
+| Trace | 4,417 | 39 | 49 | 67 | 76 | 18 | 0.0% |
+| Host bridge | 865 | 56 | 64 | 93 | 96 | 31 | 0.8% |
+| L1 receiver and speed bridge | 1,487 | 41 | 49 | 71 | 79 | 37 | 0.0% |
+| L2 receiver and speed bridge | 1,362 | 33 | 49 | 75 | 79 | 54 | 0.0% |
+
+The placement of seed 2 is `runs/pnr_capraia_top_run_n.png`, with the correlator in red, the L1 band in green and the L2 band in yellow. No simulation of the routed netlists was run.
+
+## Run M: trial T1 on the first release 3.0 netlist
+
+Run M placed commit 4662a2f (the first trace change, with the packer's queue of whole entries) with trial T1's floorplan and HeAP, before `flow/floorplan.py` freed slice groups whose regions overlap. Seeds 1, 2 and 4 failed placement after about 1,300 s:
+
+```
+ERROR: Unable to find legal placement for cell 'u_engine.u_correlator.code_overflow_LUT4_A_Z_LUT4_D_Z_LUT4_Z_9'
+```
+
+That LUT, named under the correlator, drives the DI input of a flip-flop that synthesis named under the L2 band control, so the pair could only sit where the correlator region meets the L2 band region, rows Y47 to Y52 of X63 to X126, which the snapshot RAM row Y46 and the correlator crowd. Seed 3 placed and routed in 379,877 iterations with every clock met (clk_engine 77.95 MHz, no hold violation in 94,415 inputs). Since then `flow/floorplan.py` leaves every slice group that spans two regions to the placer, whether or not the regions overlap.
+
+## Routability trials for release 3.0 (T1 to T5)
+
+Run L routed three seeds of four, and the committed seed needed 688,391 router1 iterations. Release 3.0 must route every seed of four with every clock and hold met, the committed seed within two thirds of that count (458,927). Router1 is deterministic for one placement, so its iteration count does not depend on the machine's load, while its time does by a factor of three between runs. `scripts/router_progress.py` reads the remaining arcs at fixed iterations and the count at completion from a routing log, and `scripts/placement_spread.py` gives each unit's column spread from a placed or routed netlist. Both were seen to fail on a corrupted log, a corrupted site and missing files.
+
+Measured on run L, the order of the seeds by iterations (3, 1, 2, 4) is their order by the width of the placement (all logic, X at the 95th percentile and share of cells from X96):
+
+| Run L | X95 | Share from X96 | Remaining arcs at 100k / 200k / 400k | Iterations to completion |
+|---|---:|---:|---|---|
+| Seed 1 | 109 | 16.7% | 140,699 / 91,615 / 29,836 | 529,616 |
+| Seed 2 | 95 | 4.9% | 147,908 / 104,383 / 47,287 | 688,391 |
+| Seed 3 | 113 | 20.0% | 148,377 / 97,975 / 15,108 | 437,245 |
+| Seed 4 | 96 | 5.9% | 154,640 / 115,476 / 62,367 | not complete, 19,402 left at 691,000 |
+
+Run K's trial of a region per band in its own half of the width had failed on every seed with no legal site for `u_engine.g_band[1].u_control.state_next_..._LUT4_Z`. That LUT computes the L1 band's `index_mismatch || link_slip` (all its inputs come from the L1 band control, and it drives the D input of the L1 `event_index_slip`), but synthesis named it under the L2 band control, so the name rule put it into the L2 region. nextpnr places a flip-flop fed on DI in the slice of the LUT that drives it (all 16,035 such flip-flops of run L's seed 2 share their tile with their LUT), and the two regions share no tile. The release 2.0 netlist holds another such pair, a per-band CONTROL request flip-flop of the register file named under one band and fed by a LUT named under the other. Nothing in the RTL ties a band to a place. `flow/floorplan.py` now groups every cell with the cells that must share its slice (a flip-flop with the LUT on DI, a wide-function mux with its LUTs, a distributed RAM's LUTs with their write cell) and leaves a group that spans two regions to the placer, printing each cell it frees.
+
+Each band holds 7 DP16KD (channelizer history 3, channelizer FFT twiddle 1, frame select 1, slot NCO 2), so the upper half carries 101 block RAMs on its 104 sites. Five floorplans were placed and routed on run L's netlist (commit 71974f7), four seeds side by side with `PNR_TIMEOUT=5400` on a shared machine. Each keeps the correlator region (X0-X126 Y47-Y94) and the snapshots region (X0-X126 Y0-Y52), gives each band a region of half the width of the upper half and fixes each band's 7 RAMs in row Y22 of its half and the RAMs of 14 snapshot units on the other sites of each half.
+
+| Trial | Change | Placer | Routed | X95 / share from X96 | Iterations, seeds 1 to 4 | clk_engine (MHz) |
+|---|---|---|---|---|---|---|
+| Run L | bands region X0-X126 Y0-Y52 | HeAP | 3 of 4 | 95-113 / 4.9-20.0% | 529,616, 688,391, 437,245, not complete | 71.53-72.43 |
+| T1 | L1 band X0-X62, L2 band X63-X126 | HeAP | 4 of 4 | 116-118 / 21.5-22.9% | 343,933, 308,785, 304,820, 294,874 | 72.90-79.34 |
+| T2 | as T1 with the bands swapped | HeAP | 4 of 4 | 115-118 / 21.1-23.0% | 301,719, 290,012, 274,359, 273,391 | 73.58-76.31 |
+| T3 | T1 with each band's 14 snapshot units and requantizer in its half | HeAP | 4 of 4 | 109-117 / 16.4-22.6% | 320,686, 314,452, 317,839, 316,341 | 70.27-77.97 |
+| T4 | T1 with all 123 RAMs fixed (the 22 of the lower half where run L's seed 1 put them) | static | 4 of 4 | 113-114 / 18.1-19.3% | 259,267, 263,953, 263,006, 260,784 | 77.66-79.90 |
+| T5 | T2 with all 123 RAMs fixed | static | 4 of 4 | 113-114 / 18.5-19.5% | 270,022, 265,991, 260,233, 259,375 | 75.20-78.29 |
+
+Every band-split trial routed every seed with every clock met, no hold violation in 93,317 register inputs (smallest slack 0.317 ns), no crossing failure in 1,849 routed inputs, every SDRAM register in its I/O cell and a bitstream packed, and at 100k and 200k iterations every seed had fewer arcs left than every seed of run L. With every RAM at a fixed site the static placer no longer stalls (its RAM overlap is 0.0% from the first iteration) and placed in 587 to 691 s, against 875 to 1,283 s for HeAP on the same machine. T4 needed the fewest iterations and gave the fastest clk_engine, and its seeds 5 to 8 routed too (251,706 to 262,344 iterations, clk_engine 76.43 to 79.60 MHz). Splitting the snapshot units (T3) brought nothing. The worst engine paths of T4 are the inverse FFT's schedule into the power stage's clip bit and a band's capture slot into its requantizer (12.52 to 12.88 ns).
 
 ## Run L: release 2.0
 
