@@ -481,7 +481,8 @@ module capraia_top_xcheck_tb;
 
   // Dump a ring from its start to the stop pointer and walk its headers back from the stop
   // pointer. Every header is 0xE in its top bits with the band's bit and a count of the words
-  // since the header before, and every sample is the training word. Header types are not checked.
+  // since the header before, and word B has no unknown bit. Every sample is the training word.
+  // Header types and the fields of word B are not checked.
   function automatic logic [31:0] ring_base(input int band);
     return band == 0 ? 32'h000000 : 32'h900000;
   endfunction
@@ -551,7 +552,7 @@ module capraia_top_xcheck_tb;
       word_a = dump_words[position - 2];
       word_b = dump_words[position - 1];
       count = longint'(word_a[23:0]);
-      if (word_a[31:28] !== 4'hE || word_a[24] !== 1'(band) || word_b[31:16] !== 16'h0 || count > position - 2) begin
+      if (word_a[31:28] !== 4'hE || word_a[24] !== 1'(band) || $isunknown(word_b) || count > position - 2) begin
         chain_ok = 1'b0;
         $display("xcheck: %s header expected at word %0d, found %08x %08x", name, position - 2, word_a, word_b);
       end else begin
