@@ -52,7 +52,7 @@ pin-check:
 # Everything CI runs. Make starts ready prerequisites in this order, so the top-level simulator,
 # its cases and the synthesis chain start first, and the long simulations take the free job
 # slots as soon as the simulator is built.
-ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace faults model-test proto-test \
+ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace top-trace-breaks faults model-test proto-test \
   engine-test band-test trace-test corr-test fft-test gen-check doc-check pin-check top-xcheck-build
 	@echo "make ci: every step passed"
 
@@ -60,6 +60,6 @@ ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace fau
 # depend on the machine's load, so the time limit of each place and route run is fixed here.
 full: override export PNR_TIMEOUT = 5400
 full: model-test-full engine-overflow-full engine-reacq-full top-full top-tests-full top-xcheck top-trace-long \
-  trace-model-faults-full \
+  top-trace-breaks-full trace-model-faults-full \
   netlist-smoke netlist-smoke-fault pnr-seeds
 	@echo "make full: every step passed"

@@ -295,3 +295,88 @@ plan for ordinary operation, for limits and mode changes, and for budgets.
      - ``runs/reacq_growth.md`` (out-of-context figures of the scheduler,
        correlator and register file before and after, in every resource
        column).
+   * - T1
+     - L2 runs from R = 2, a clock loss at epoch 40,000 triggers the trace,
+       L2 writes its stop header after its quiet time and then retrains and
+       restarts at R = 40,006 during L1's post-trigger recording. No L2
+       sample follows, so no gap header is written, and RESTART_EPOCH now
+       numbers epoch 39,999 as 65,529 epochs after R instead of 39,997.
+     - high
+     - Every epoch header carries the band's R in B[31:17] and an indexed
+       bit in B[16] (``doc/trace.rst``, Stream format), so the ring is
+       numbered without RESTART_EPOCH.
+     - Top-level test ``trace_break_after_stop`` (L2 stops after a clock
+       loss and restarts during L1's recording, both rings numbered by the
+       model's dump parser and every indexed sample equal to the front
+       end's); trace unit testbench scenario of a band restarting after its
+       stop header; crafted rings of ``tests/model/test_trace_dump.py``
+       with a new R after a stop.
+   * - T2
+     - Word A uses all 32 bits and B[15:0] holds the epoch, so only
+       B[31:16] is free, which cannot hold R and the causes.
+     - low
+     - R, which is always even, and the indexed bit fill B[31:16] of an
+       epoch header. A gap header holds its causes in B[31:24] and the low
+       8 bits of the last mark known right in B[23:16], which find that mark
+       because it is the latest epoch header ahead of the gap header.
+     - The format tables of ``doc/trace.rst``; the 46 crafted rings of
+       ``tests/model/test_trace_dump.py`` (every header type, each cause,
+       the epoch wrap), each change of a ring or of its expected result
+       seen to fail.
+   * - T3
+     - A clock stop of 0.3 us, shorter than the 32-cycle watchdog, loses
+       about 11 samples of epoch e - 1, and the slip is found only at mark
+       e. Read as written, the host trusts mark e and numbers the samples
+       after the stop 11 too low. A bridge overflow just before a mark
+       straddles it, and a single cause code is overwritten when a clock
+       loss is declared during the retrain.
+     - high
+     - The gap header names M, every sample from M's marked sample to the
+       gap header is unknown, and the causes accumulate from the first
+       break until the gap header is written.
+     - Top-level tests ``trace_break_clock_stop``, ``trace_break_overflow``
+       and ``trace_break_loss_retrain`` in CI, ``trace_break_retrain_loss``
+       in ``make full`` (every indexed sample equal to the front end's,
+       every unknown sample inside the span the rule allows, the causes
+       exact); trace unit testbench scenarios for each cause and for two
+       breaks before the band delivers again.
+   * - T4
+     - A slip found during the post-trigger recording holds L1 for at least
+       2 ms, and its stop header comes after 1.21 ms of quiet, so no sample
+       follows the loss and up to 36,000 samples keep forward indices with
+       no mark. A host stop during a hold, or a slip found after the stop
+       header, does the same.
+     - high
+     - A band that owes a gap header at the end of its stream writes it
+       ahead of its stop header, and a band ends its stream only after the
+       check of the mark that follows its last stored sample (or after
+       65,536 cycles, with cause B[31]).
+     - Top-level tests ``trace_break_stop_held`` and
+       ``trace_break_last_epoch``; trace unit testbench scenarios of a stop
+       during a hold, a slip at the final mark, a clean end and the end
+       time-out.
+   * - T5
+     - The bands and snapshots regions (Y0 to Y52) hold the EBR rows Y22
+       and Y46, 104 sites, for 103 block RAMs, so fixing RAM sites only
+       swaps RAMs among them and cannot spread the upper half.
+     - high
+     - One band's logic and block RAMs go into each half of the upper half's
+       width (``constraints/floorplan.csv`` and
+       ``constraints/floorplan_sites.csv``). The cell that had no legal site
+       in a half-width band region was a flip-flop of one band's controller
+       sharing a slice with a LUT that synthesis named under the other
+       band; ``flow/floorplan.py`` leaves such slice groups free.
+     - Placement trials on the release 2.0 netlist and the closure run of
+       release 3.0, with each unit's column spread on every seed
+       (``scripts/placement_spread.py``, ``runs/pnr_capraia_top.md``).
+   * - T6
+     - The same netlist and seed routed to identical figures in 6,713 s and
+       1,835 s under different machine loads, and the time limit was a make
+       variable.
+     - high
+     - ``make full`` fixes the limit at 5,400 s, and the routing margin is
+       judged by router1's iteration count to completion, the committed
+       seed within two thirds of release 2.0's 688,391.
+     - Router1 iteration counts of every seed of the trials and of the
+       closure and release runs beside release 2.0's
+       (``scripts/router_progress.py``, ``runs/pnr_capraia_top.md``).

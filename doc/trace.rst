@@ -267,7 +267,10 @@ Case                                        Outcome
 Two breaks before the band delivers again   One gap header with the causes of both and the M
                                             of the first.
 Clock loss during a retrain                 One gap header with host retrain (or index slip)
-                                            and clock loss.
+                                            and clock loss when no sample lies between the two
+                                            breaks. A sample that the bridge still delivers
+                                            after the first takes its gap header, and the clock
+                                            loss then has one of its own.
 Break while the trace is triggered          The gap header goes into the stream as usual. A
                                             trigger header owed at the same time goes first
                                             when no sample is waiting, because a gap header
@@ -643,9 +646,11 @@ checked as follows:
   within 12 cycles, the gap header ahead of it with its causes and M, the
   epoch in both headers, and that the band writes nothing after its stop
   header.
-- The trigger header lies within the window of the source pulse, names the
-  epoch of the latest mark before it, and TRACE_POST_LENGTH whole words
-  follow it.
+- The trigger header follows every sample delivered in the cycle in which
+  the trace takes the source, and comes before every sample delivered more
+  than two engine cycles later, or four when a gap header and an epoch
+  header fell due with one sample from that cycle on. It names the epoch of
+  the latest mark before it, and TRACE_POST_LENGTH whole words follow it.
 - Every sample is numbered by the rules of `Numbering the samples`_ from the
   ring alone, and the result is compared with the stimulus. A sample must
   have an index exactly when the band model indexed it, the check at its
@@ -681,23 +686,24 @@ one clock loss in each band. Last, ``tb/trace/model_faults.sh`` runs the
 32-row testbench once for each of ten timings planted in the model, and
 fails unless each run fails with that check's message.
 
-================= ========== ==================================================
-``+bad=``         Scenario   Check that must fail
-================= ========== ==================================================
-``gap_epoch``     gap        gap headers, epoch one higher
-``gap_causes``    checks     gap headers, clock loss bit inverted
-``gap_mark``      checks     gap headers, M one higher
-``gap_position``  checks     gap headers, one sample later
-``epoch_restart`` checks     epoch headers, R two higher
-``epoch_indexed`` checks     epoch headers, indexed bit inverted
-``pad``           checks     pad bits, counts and header order
-``stop_early``    checks     stream end, stop header at the host stop instead
-                             of after the next mark check
-``stop_epoch``    checks     stream end, stop header epoch one lower
-``index``         checks     numbering, every band index one higher
-``truth``         checks     numbering, front end's count one higher
-``trigger_epoch`` gap        trigger header, epoch one higher
-================= ========== ==================================================
+==================== ========== ==================================================
+``+bad=``            Scenario   Check that must fail
+==================== ========== ==================================================
+``gap_epoch``        gap        gap headers, epoch one higher
+``gap_causes``       checks     gap headers, clock loss bit inverted
+``gap_mark``         checks     gap headers, M one higher
+``gap_position``     checks     gap headers, one sample later
+``epoch_restart``    checks     epoch headers, R two higher
+``epoch_indexed``    checks     epoch headers, indexed bit inverted
+``pad``              checks     pad bits, counts and header order
+``stop_early``       checks     stream end, stop header at the host stop instead
+                                   of after the next mark check
+``stop_epoch``       checks     stream end, stop header epoch one lower
+``index``            checks     numbering, every band index one higher
+``truth``            checks     numbering, front end's count one higher
+``trigger_epoch``    gap        trigger header, epoch one higher
+``trigger_position`` gap        trigger header, source cycle taken 8 cycles early
+==================== ========== ==================================================
 
 The ring-boundary scenario shows the full-size rings wrap. Each band's
 write pointer is moved to about 3,000 words before the end of its ring, so
@@ -795,8 +801,8 @@ controller and ``capraia_trace`` for the band inputs not yet committed:
 ====================================================== ==================================
 Figure                                                 Result
 ====================================================== ==================================
-Checks, 32 rows, CAS latency 3                         837 passed, 0 failed
-Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      203 passed, 0 failed
+Checks, 32 rows, CAS latency 3                         849 passed, 0 failed
+Checks, 8,192 rows, CAS latency 2 (L1 clock loss,      209 passed, 0 failed
 SDRAM reset, ring boundary)
 Data rate at full rate, 2.2 ms with 282 refreshes      32.02 M words/s (1,025 Mb/s)
 Busy cycles that carry data, full rate                 93.7%
@@ -805,7 +811,7 @@ SDRAM cycles busy, full rate                           34.2%
 Row activations, full rate                             250,000 per second
 Highest band FIFO level (L1, L2)                       154 and 142 of 512 entries
 Samples numbered and unknown, 32 rows                  552,359 and 610,962
-Negative runs failing as they must                     13 of 13
+Negative runs failing as they must                     14 of 14
 Planted model timings caught                           10 of 10
 Planted controller faults caught (``make full``)       5 of 5
 ====================================================== ==================================

@@ -248,6 +248,7 @@ module capraia_top_tb #(
   `include "top_reacq.svh"
   `include "top_wrap.svh"
   `include "top_trace.svh"
+  `include "top_trace_breaks.svh"
 `endif
 
   // Run watchdog
@@ -313,6 +314,8 @@ module capraia_top_tb #(
       default:
         if (is_reacq_test(test_name))
           run_reacq_test(base);
+        else if (is_break_test(test_name))
+          run_break_test(base);
         else if (is_wrap_test(test_name))
           run_wrap_test(base);
         else

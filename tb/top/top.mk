@@ -234,3 +234,52 @@ top-trace-long: $(TOP_TRACE_LONG) $(TOP_CASES)/top_directed/meta.txt
 	@mkdir -p $(TOP_LOGS)
 	@cd $(TOP_CASES)/top_directed && bash -o pipefail -c 'timeout 7200 $(abspath $(TOP_TRACE_LONG)) \
 	  +TEST=trace_long +TIMEOUT_MS=100 | tee $(abspath $(TOP_LOGS))/trace_long.log'
+
+# Trace recordings across band breaks, on the 64-row build of top-trace-long, so that a ring holds
+# the last mark known right before a break and the band's restart. Each writes its rings and its
+# expectation into its log folder, and tb/top/trace_break_check.py numbers them with the model's
+# dump parser. A test's target fails when the simulation or the checker fails.
+TOP_BREAK_CI := clock_stop overflow loss_retrain after_stop stop_held last_epoch
+TOP_BREAK_FULL := clock_loss retrain_loss retrain align restart
+TOP_BREAK_ARGS ?=
+TOP_BREAK_TIMEOUT_MS := 60
+
+.PHONY: top-trace-breaks top-trace-breaks-full top-trace-breaks-plants
+
+top-break-%: $(TOP_TRACE_LONG) $(TOP_CASES)/top_directed/meta.txt
+	@mkdir -p $(TOP_LOGS)/trace_break_$*
+	@rm -f $(TOP_LOGS)/trace_break_$*.status $(TOP_LOGS)/trace_break_$*/*
+	@{ start=$$(date +%s); ( cd $(TOP_CASES)/top_directed && timeout 1800 $(abspath $(TOP_TRACE_LONG)) \
+	   +TEST=trace_break_$* +TIMEOUT_MS=$(TOP_BREAK_TIMEOUT_MS) +TRACE_OUT=$(abspath $(TOP_LOGS))/trace_break_$* \
+	   $(TOP_BREAK_ARGS) ); status=$$?; echo "simulation: exit $$status, wall time $$(( $$(date +%s) - start )) s"; \
+	   PYTHONPATH=$(CURDIR) python3 tb/top/trace_break_check.py $(TOP_LOGS)/trace_break_$* \
+	     --case $(TOP_CASES)/top_directed || status=1; \
+	   echo $$status > $(abspath $(TOP_LOGS))/trace_break_$*.status; echo "wall time $$(( $$(date +%s) - start )) s"; } \
+	  2>&1 | tee $(TOP_LOGS)/trace_break_$*.log | sed -u 's/^/[break_$*] /'
+	@[ "$$(cat $(TOP_LOGS)/trace_break_$*.status)" = 0 ] \
+	  || { echo "top-break-$*: FAILED (log $(TOP_LOGS)/trace_break_$*.log)"; exit 1; }
+
+top_break_summary = @failed=0; for test in $(1); do \
+	  status=$$(cat $(TOP_LOGS)/trace_break_$$test.status 2>/dev/null || echo missing); \
+	  wall=$$(grep -o '^wall time [0-9]* s' $(TOP_LOGS)/trace_break_$$test.log 2>/dev/null); \
+	  if [ "$$status" = 0 ]; then echo "$(2): trace_break_$$test passed ($$wall)"; \
+	  else echo "$(2): trace_break_$$test FAILED (exit $$status)"; failed=$$((failed + 1)); fi; \
+	done; echo "$(2): $$failed of $(words $(1)) failed"; [ $$failed -eq 0 ]
+
+top-trace-breaks: $(addprefix top-break-,$(TOP_BREAK_CI)) top-trace-breaks-plants
+	$(call top_break_summary,$(TOP_BREAK_CI),top-trace-breaks)
+
+top-trace-breaks-full: $(addprefix top-break-,$(TOP_BREAK_FULL))
+	$(call top_break_summary,$(TOP_BREAK_FULL),top-trace-breaks-full)
+
+# Each plant moves one input of the checker, which must then fail
+TOP_BREAK_PLANTS := flip span cause mark restart shift trigger missing
+
+top-trace-breaks-plants: top-break-overflow top-break-stop_held
+	@for plant in $(TOP_BREAK_PLANTS) gap_epoch; do \
+	  test=$$( [ $$plant = gap_epoch ] && echo stop_held || echo overflow ); \
+	  if PYTHONPATH=$(CURDIR) python3 tb/top/trace_break_check.py $(TOP_LOGS)/trace_break_$$test \
+	       --case $(TOP_CASES)/top_directed --plant $$plant > $(TOP_LOGS)/trace_break_plant_$$plant.log 2>&1; then \
+	    echo "top-trace-breaks-plants: plant $$plant on $$test passed the checker"; exit 1; fi; \
+	  echo "top-trace-breaks-plants: $$plant on $$test fails: $$(grep -m1 '^FAIL' $(TOP_LOGS)/trace_break_plant_$$plant.log)"; \
+	done

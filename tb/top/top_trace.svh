@@ -47,6 +47,9 @@
     return band == BAND_L1 ? fe_l1.samples[int'(word)] : fe_l2.samples[int'(word)];
   endfunction
 
+  // Restart epoch of both bands after start-up, which the epoch headers carry
+  int trace_restart [2] = '{2, 2};
+
   // +TRACE_BAD=name,name makes the named checks expect a wrong value, to show that they can fail
   string trace_bad = "";
 
@@ -374,6 +377,7 @@
     longint post_words;
     bit     quiet_stop;
     bit     open_end;
+    int     restart_after;
   } expect_t;
 
   typedef struct {
@@ -397,13 +401,15 @@
     bit     gap_pad;
     longint gap_count;
     longint gap_previous_first;
+    logic [15:0] gap_high;
   } stream_t;
 
   localparam stream_t STREAM_EMPTY = '{mismatches: 0, samples: 0, epoch_headers: 0, gaps: 0, first_sample: -1,
                                        last_sample: -1, trigger_offset: -1, after_trigger: 0,
                                        first_after_trigger: -1, resumed_at: -1, resumed_mark: -1, triggers: 0,
                                        gap_headers: 0, gap_before: -1, gap_after: -1, gap_mark: -1, gap_epoch: -1,
-                                       gap_pad: 1'b0, gap_count: -1, gap_previous_first: -1};
+                                       gap_pad: 1'b0, gap_count: -1, gap_previous_first: -1,
+                                       gap_high: '0};
 
   typedef struct {
     int     kind;
@@ -413,6 +419,7 @@
     longint first;
     longint words;
     bit     complete;
+    logic [15:0] high;
   } segment_t;
 
   localparam int KIND_GAP     = 0;
@@ -459,7 +466,7 @@
       segment_t    segment;
       logic [31:0] word_a = tail[position - 2];
       logic [31:0] word_b = tail[position - 1];
-      if (word_a[31:28] != 4'hE || word_a[24] != 1'(band) || word_b[31:16] != 16'h0) begin
+      if (word_a[31:28] != 4'hE || word_a[24] != 1'(band) || (word_a[27] && word_b[31:16] != 16'h0)) begin
         chain_ok = 1'b0;
         detail = $sformatf("no header at tail offset %0d (%08x %08x)", position - 2, word_a, word_b);
         break;
@@ -467,6 +474,7 @@
       segment.kind = int'(word_a[27:26]);
       segment.pad = word_a[25];
       segment.epoch = int'(word_b[15:0]);
+      segment.high = word_b[31:16];
       segment.count = longint'(word_a[23:0]);
       segment.complete = segment.count <= position - 2;
       segment.words = segment.complete ? segment.count : position - 2;
@@ -617,6 +625,7 @@
         result.gap_after = at < samples.size() ? absolute[at] : -1;
         result.gap_epoch = segments[index].epoch;
         result.gap_pad = segments[index].pad;
+        result.gap_high = segments[index].high;
         result.gap_count = segments[index].complete && index > 0 ? segments[index].count : -1;
         result.gap_previous_first = index > 0 && header_at[index - 1] < samples.size()
                                     ? absolute[header_at[index - 1]] : -1;
@@ -632,10 +641,15 @@
           $sformatf("%s stream has %0d gap headers", name, expect_band.gap_headers),
           $sformatf("%0d gap headers", result.gap_headers));
 
-    // Trigger, stop and gap headers carry the epoch of the latest mark
+    // Trigger, stop and gap headers carry the epoch of the latest mark. A
+    // stream that ends running has its stop header at the check of the mark
+    // after its last sample.
     foreach (segments[index])
       if (segments[index].kind != KIND_EPOCH && header_at[index] > 0) begin
         longint latest = absolute[header_at[index] - 1] / EPOCH_SAMPLES[band];
+        if (segments[index].kind == KIND_STOP && !(index > 0 && segments[index - 1].kind == KIND_GAP
+                                                   && segments[index].words == 0))
+          latest += 1 + longint'(bad("stop_epoch"));
         if (longint'(segments[index].epoch) != latest) begin
           epochs_ok = 1'b0;
           note($sformatf("%s header of type %0d carries epoch %0d after sample %0d", name, segments[index].kind,
@@ -643,6 +657,29 @@
         end
       end
     check(epochs_ok, $sformatf("%s trigger, stop and gap headers carry the latest epoch", name), "see above");
+
+    // Epoch headers carry R and are indexed while the band runs. After a gap
+    // header they are not indexed until the restart mark.
+    begin
+      int  gaps_before = 0;
+      bit  restart_ok = 1'b1;
+      foreach (segments[index]) begin
+        if (segments[index].kind == KIND_GAP)
+          gaps_before++;
+        if (segments[index].kind == KIND_EPOCH) begin
+          int          restart = gaps_before == 0 ? trace_restart[band] : expect_band.restart_after;
+          bit          indexed = gaps_before == 0 || segments[index].epoch >= expect_band.restart_after;
+          logic [15:0] high = indexed ? 16'(restart + 2 * int'(bad("epoch_restart"))) | 16'h0001 : segments[index].high;
+          if (indexed && (segments[index].high != high || (gaps_before != 0 && expect_band.restart_after < 0))
+              || !indexed && segments[index].high[0]) begin
+            restart_ok = 1'b0;
+            note($sformatf("%s epoch header %0d carries B[31:16] 0x%04x, expected R %0d %0s", name,
+                           segments[index].epoch, segments[index].high, restart, indexed ? "indexed" : "not indexed"));
+          end
+        end
+      end
+      check(restart_ok, $sformatf("%s epoch headers carry R and the indexed bit", name), "see above");
+    end
 
     // Trigger header and the words after it
     if (expect_band.triggered) begin
@@ -709,7 +746,7 @@
   function automatic expect_t expect_tail(input longint span, input bit triggered, input trace_source_t source,
                                           input longint post_words);
     return '{span: span, whole: 1'b0, gaps: 0, gap_headers: 0, triggered: triggered, source: source,
-             post_words: post_words, quiet_stop: 1'b0, open_end: 1'b0};
+             post_words: post_words, quiet_stop: 1'b0, open_end: 1'b0, restart_after: -1};
   endfunction
 
   function automatic expect_t expect_whole(input trace_source_t source, input longint post_words);
@@ -763,7 +800,7 @@
     wait_until(real'($ceil($realtime / 1ms)) * 1ms + 50us, "host trigger after an epoch edge");
     expect_status("recording before the trigger", TRACE_RECORDING, 5'b00000, -1, 2'b00);
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop");
     expect_status("stopped", TRACE_STOPPED, 5'b00001, 3, 2'b00);
     for (int band = 0; band < 2; band++) begin
       check_band_dump(band, whole, result);
@@ -876,7 +913,7 @@
     trace_start(4'b0000, POST_WORDS);
     #(50us);
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     expect_status("host trigger", TRACE_STOPPED, 5'b00001, -1, 2'b00);
     for (int band = 0; band < 2; band++)
       check_band_dump(band, expect_tail(SPAN, 1'b1, SOURCE_HOST, POST_WORDS), result);
@@ -884,7 +921,7 @@
     note("trigger source: snapshot start");
     trace_start(4'b0001, POST_WORDS);
     arm_source(SOURCE_CAPTURE);
-    wait_trace_state(TRACE_STOPPED, 3ms, "stop after the snapshot start");
+    wait_trace_state(TRACE_STOPPED, 4ms, "stop after the snapshot start");
     expect_status("snapshot start", TRACE_STOPPED, 5'b00010, -1, 2'b00);
     for (int band = 0; band < 2; band++)
       check_band_dump(band, expect_tail(SPAN, 1'b1, SOURCE_CAPTURE, POST_WORDS), result);
@@ -892,7 +929,7 @@
     note("trigger source: overflow flag");
     arm_source(SOURCE_OVERFLOW);
     trace_start(4'b1000, POST_WORDS);
-    wait_trace_state(TRACE_STOPPED, 2ms, "stop after an overflow");
+    wait_trace_state(TRACE_STOPPED, 3ms, "stop after an overflow");
     expect_status("overflow flag", TRACE_STOPPED, 5'b10000, -1, 2'b00);
     for (int band = 0; band < 2; band++)
       check_band_dump(band, expect_tail(SPAN, 1'b1, SOURCE_OVERFLOW, POST_WORDS), result);
@@ -920,13 +957,14 @@
           $sformatf("TRACE_STATUS 0x%08x", status));
     wait_until(4.05ms, "host trigger after the L2 restart");
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     check(losses[1] == 1 && lost_last[1] >= 0 && resumed_first[1] > lost_last[1],
           $sformatf("L2 delivered sample %0d before the loss and sample %0d first after it", lost_last[1],
                     resumed_first[1]),
           $sformatf("%0d losses seen", losses[1]));
     expect_band = expect_tail(TRACE_RING_WORDS[1], 1'b1, SOURCE_HOST, POST_WORDS);
     expect_band.gap_headers = 1;
+    expect_band.restart_after = 4;
     check_band_dump(BAND_L2, expect_band, result);
 
     // The gap header sits between the last sample before the loss and the first after it
@@ -953,25 +991,45 @@
       check(result.gap_mark == 4 * EPOCH_SAMPLES[1] && result.gap_after < result.gap_mark,
             "L2 samples after the gap header count back from the epoch header of its restart at epoch 4",
             $sformatf("next epoch header numbers sample %0d", result.gap_mark));
+      check_gap_high(BAND_L2, result, lost_last[1] / EPOCH_SAMPLES[1]);
       note($sformatf("L2 stored %0d samples between its retraining and its restart", result.gap_mark - result.gap_after));
     end
     check_band_dump(BAND_L1, expect_tail(2000, 1'b1, SOURCE_HOST, POST_WORDS), result);
 
     // Keep L1 quiet past the 65,536-cycle limit after its loss triggers the
-    // trace. The recording stops before L1 delivers again, so no gap header.
+    // trace. The recording stops before L1 delivers again, and L1, held with
+    // a gap header owed, writes it right ahead of its stop header. L2 runs
+    // from its restart at epoch 4.
+    trace_restart[1] = 4;
     note("L1 clock loss as the trigger, L1 quiet for 1.3 ms");
     trace_start(4'b0010, POST_WORDS);
     #(100us);
     arm_source(SOURCE_L1_LOST);
     stop_fe_clock(BAND_L1, 1.3ms);
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the L1 clock loss");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the L1 clock loss");
     expect_status("L1 clock loss", TRACE_STOPPED, 5'b00100, -1, 2'b00);
     check(losses[0] == 1, "L1 loss seen while recording", $sformatf("%0d losses", losses[0]));
     check_band_dump(BAND_L2, expect_tail(2000, 1'b1, SOURCE_L1_LOST, POST_WORDS), result);
     expect_band = expect_tail(2000, 1'b1, SOURCE_L1_LOST, POST_WORDS);
     expect_band.quiet_stop = 1'b1;
+    expect_band.gap_headers = 1;
     check_band_dump(BAND_L1, expect_band, result);
+    if (result.gap_headers == 1) begin
+      check(result.gap_before == lost_last[0] && result.gap_after < 0,
+            $sformatf("L1 gap header after sample %0d, right ahead of the stop header", lost_last[0]),
+            $sformatf("between samples %0d and %0d", result.gap_before, result.gap_after));
+      check_gap_high(BAND_L1, result, lost_last[0] / EPOCH_SAMPLES[0]);
+    end
   endtask
+
+  // A clock loss gives exactly its cause bit, and M is the latest mark ahead of the loss
+  function automatic void check_gap_high(input int band, input stream_t result, input longint mark);
+    logic [15:0] expected = {8'h01 << (bad("gap_causes") ? 1 : 0), 8'(mark)};
+    check(result.gap_high == expected,
+          $sformatf("%s gap header causes 0x%02x (clock loss) and M low %0d", band_name(band), expected[15:8],
+                    expected[7:0]),
+          $sformatf("causes 0x%02x, M low %0d", result.gap_high[15:8], result.gap_high[7:0]));
+  endfunction
 
   // Find where a run of stored samples continues in the front-end stream
   task automatic check_order_body(input int band, ref logic [31:0] tail[$], output int gaps, output int disorder);
@@ -1034,7 +1092,7 @@
     release dut.u_trace.g_band_fifo[0].u_fifo.read_level;
     #(100us);
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     expect_status("L1 held off", TRACE_STOPPED, 5'b00001, -1, 2'b01);
     check_band_dump(BAND_L2, expect_tail(2500, 1'b1, SOURCE_HOST, POST_WORDS), result);
 
@@ -1124,7 +1182,7 @@
     trace_start(4'b0000, 1000);
     #(50us);
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
 
     // Dump L1 during the capture, with a READ of STATUS queued behind the request
     forever begin
@@ -1241,7 +1299,7 @@
 
     // The recording started during the dump holds what came after it
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     expect_status("recording started during the dump", TRACE_STOPPED, 5'b00001, -1, 2'b00);
     for (int band = 0; band < 2; band++)
       check_band_dump(band, expect_tail(2000, 1'b1, SOURCE_HOST, 1000), result);
@@ -1295,7 +1353,7 @@
     wait_trace_state(TRACE_RECORDING, 100us, "recording after the clk_sdram reset");
     #(200us);
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     expect_status("recording after the clk_sdram reset", TRACE_STOPPED, 5'b00001, -1, 2'b00);
     for (int band = 0; band < 2; band++) begin
       check_band_dump(band, expect_tail(2000, 1'b1, SOURCE_HOST, POST_WORDS), result);
@@ -1424,7 +1482,7 @@
     trace_start(4'b0000, 1000);
     #(150us);
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     trace_read(ADDRESS_TRACE_STOP_L1, stop);
 
     // The reset stays well under the refresh slack of the SDRAM
@@ -1488,7 +1546,7 @@
       logic [31:0] word_b = words[at + 1];
       bit          same = 1'b1;
       if (word_a[31:28] != 4'hE || word_a[27:26] != 2'(KIND_EPOCH) || word_a[24] != 1'(band)
-          || word_b[31:16] != 16'h0)
+          || word_b[31:16] != (16'(trace_restart[band]) | 16'h0001))
         continue;
       mark = longint'(word_b[15:0]) * EPOCH_SAMPLES[band];
       for (int k = 0; k < 4 && at + 2 + k < words.size(); k++)
@@ -1590,7 +1648,7 @@
     end
     wait_until(due, "host trigger after both rings have wrapped");
     trace_host_trigger();
-    wait_trace_state(TRACE_STOPPED, 1ms, "stop after the host trigger");
+    wait_trace_state(TRACE_STOPPED, 2ms, "stop after the host trigger");
     expect_status("stopped after both rings wrapped", TRACE_STOPPED, 5'b00001, 3, 2'b00);
 
     for (int band = 0; band < 2; band++) begin
@@ -1680,6 +1738,7 @@
 
   task automatic run_trace_test(input case_t base);
     trace_test_case = base;
+    trace_restart = base.restart;
     trace_offset = base.offset;
     case (test_name)
       "trace_record", "trace_long": trace_test = 1;

@@ -1349,11 +1349,44 @@ module tb_trace #(
     // Trigger position, word B and post-trigger length
     if (expect_trigger) begin
       int serial;
+      int source;
+      int allowed;
+      int delay;
+      bit crowded;
+      bit before_trigger;
       serial = base + result.first_after_trigger;
       check(result.first_after_trigger >= 0, $sformatf("band %0d: trigger header present", band));
       check(serial >= trigger_low && serial <= trigger_high,
             $sformatf("band %0d: trigger before sample %0d, pulse between %0d and %0d",
                       band, serial, trigger_low, trigger_high));
+
+      // Take the source cycle as the one before the state shows the trigger
+      source = trigger_stamp - 1 - (bad_check == "trigger_position" ? 8 : 0);
+
+      // Allow four cycles when a gap and an epoch header fell due with one
+      // sample from the source cycle on, ahead of the trigger header
+      crowded = 1'b0;
+      before_trigger = 1'b1;
+      for (int index = 1; index < items.size() && before_trigger; index++) begin
+        int after;
+        after = base + items[index].position;
+        if (items[index].kind == HEADER_TRIGGER)
+          before_trigger = 1'b0;
+        else if (items[index].kind == HEADER_EPOCH && items[index - 1].kind == HEADER_GAP
+                 && items[index - 1].position == items[index].position && after < tapped_stamp[band].size()
+                 && tapped_stamp[band][after] >= source && tapped_stamp[band][after] <= source + 4)
+          crowded = 1'b1;
+      end
+      allowed = crowded ? 4 : 2;
+      delay = serial > 0 && serial <= tapped_stamp[band].size() ? tapped_stamp[band][serial - 1] - source : 0;
+      check(trigger_stamp >= 0 && serial >= samples_by(band, source) && serial <= samples_by(band, source + allowed),
+            $sformatf("band %0d: trigger header after the samples of cycle %0d and before those after cycle %0d (last sample before it from cycle %0d)",
+                      band, source, source + allowed, source + delay));
+      if (delay > 0)
+        note($sformatf("band %0d: trigger header after samples up to %0d cycles past the source, %0d allowed",
+                       band, delay, allowed));
+      else
+        note($sformatf("band %0d: trigger header ahead of every sample after the source cycle", band));
       foreach (items[index])
         if (items[index].kind == HEADER_TRIGGER)
           check(items[index].word_b[31:16] == 16'h0 && serial > 0

@@ -86,7 +86,8 @@ TRACE_NEGATIVE_CHECKS = \
   "stop_epoch|checks|stream ends with" \
   "index|checks|as the band control indexed them" \
   "truth|checks|numbered samples differ from the front end" \
-  "trigger_epoch|gap|trigger header names epoch"
+  "trigger_epoch|gap|trigger header names epoch" \
+  "trigger_position|gap|trigger header after the samples of cycle"
 
 trace-test-negative-checks: $(TRACE_SMALL)
 	@missed=0; for entry in $(TRACE_NEGATIVE_CHECKS); do \
@@ -100,7 +101,7 @@ trace-test-negative-checks: $(TRACE_SMALL)
 	  else \
 	    echo "trace: $$name MISSED, the run failed for another reason (log $$log)"; missed=$$((missed + 1)); \
 	  fi; \
-	done; echo "trace: $$missed of 11 negative runs missed"; [ $$missed -eq 0 ]
+	done; echo "trace: $$missed of 12 negative runs missed"; [ $$missed -eq 0 ]
 
 # Timings planted in the SDRAM model, each of which a check must catch. The
 # full form also builds the testbench with faults planted in copies of the
