@@ -72,7 +72,10 @@ CI are `settings`, `clip_count`, `l1_reset`, `soft_reset`, `clock_stop`,
 `reacq_pass`, `reacq_update`, `reacq_adjacent`, `reacq_table_reset`,
 `reacq_modes`, `reacq_abort` and `reacq_clock_loss`, and `wrap_full`,
 `wrap_reacq` and `engine_reset_access` (`tb/top/README.rst`). Every trace
-test of the 8-row top level runs in CI. `lost_pulse`, which repeats the slip checks of
+test of the 8-row top level runs in CI, and the break recordings
+`clock_stop`, `overflow`, `loss_retrain`, `after_stop`, `stop_held` and
+`last_epoch` on the 64-row top level (`top-trace-breaks`); `clock_loss`,
+`retrain_loss`, `retrain`, `align` and `restart` run in `make full`. `lost_pulse`, which repeats the slip checks of
 `clock_stop` with one missing clock pulse, runs in `make full` with
 `epoch_phase_1` to `epoch_phase_4` and `epoch_align_1`, `epoch_align_3` and
 `epoch_align_4`.
@@ -90,7 +93,8 @@ both wrapper bodies, a 64-row trace recording with a full dump, the
 8,192-row top level recording both rings past their wrap, the planted
 SDRAM model and controller faults, the four-state run in Icarus with a
 reacquisition of one slot per band, the netlist smoke test with its planted fault, and the place and route on four
-seeds side by side with every check of `flow/pnr.sh`. `make coverage`
+seeds side by side with every check of `flow/pnr.sh` and a time limit of
+5,400 s per run. `make coverage`
 measures the line coverage of the CI testbenches.
 
 ## Hand-off
@@ -101,28 +105,35 @@ measures the line coverage of the CI testbenches.
 | Clock and reset plan | `doc/spec.rst`, Clocks and resets, and Reset of one domain alone; every clock crossing in `constraints/crossings.csv` |
 | Floorplan | `doc/pinplan.rst`, Floorplan; `constraints/floorplan.csv` (regions) and `constraints/floorplan_sites.csv` (fixed RAM sites) |
 | Ports and registers, requests that meet | `doc/interface.rst` |
-| Committed seed | seed 2 (`flow/flow.mk`), placement of release 2.0 in `runs/pnr_capraia_top_run_l.png` |
+| Committed seed | seed 2 (`flow/flow.mk`), placement of run N in `runs/pnr_capraia_top_run_n.png` |
 
 ## Status
 
 Release 2.0 is commit 71974f7, with its release run in `runs/release_2_0.md`.
-Against release 1.0 (commit 9a28eca, `runs/release_1_0.md`) it adds the
-reacquisition mode to the scheduler, the correlator and the register file,
-makes every epoch check hold across the wrap of the epoch number, answers a
-register access during a `clk_engine` reset with NOT_READY, builds the
-high-fanout enables as equal copies, splits the snapshot requantizer across
-its held register, resets the correlator's peak register and keeps both
-bands in the upper half of the die. A full search gives exactly the results
-of release 1.0.
+Release 3.0 is in progress on main, and its release run (`make full` on a
+clean clone of one commit) has not been made yet. Since release 2.0 main
+has gained:
 
-The figures come from the release run, `make full` on a clean clone of
-71974f7, unless their row names another run: the line coverage on 71974f7
-(`runs/coverage.md`), the out-of-context runs of the changed units
-(`runs/ooc_engine_units.md`, RTL of f6a46e2) and the growth of the
-reacquisition mode on d143bf8 (`runs/reacq_growth.md`). `make ci` passed on
-a clean clone of 9fa5491 in 717 s with an empty environment (`.ci/run`),
-with `first_access` and `tb_host_bridge` failing as listed. The commits
-after 71974f7 add run records and this README.
+- A mark for every break of a band's trace stream. Every epoch header
+  carries the band's restart epoch R and an indexed bit, and every gap
+  header its accumulated causes and the last mark known right, so that the
+  dump parser `model/trace_dump.py` gives every stored sample its band index
+  and R, or marks it unknown, from the ring's headers alone
+  (`doc/trace.rst`, Numbering the samples). A band ends its stream only
+  after the check of its next mark. The engine's function is unchanged.
+- The release 1.0 checks of an access through a `clk_engine` reset
+  (`first_access`, `tb_host_bridge`) rewritten to the current Domain
+  resets rule. Both known-miss lists are empty.
+- A floorplan with one band in each half of the upper half and every block
+  RAM on a fixed site, placed by the static placer. In run N (commit
+  253fd6c, the trace of release 3.0) all four seeds met every clock with
+  hold, and the committed seed routed in 259,973 router1 iterations
+  against 688,391 in release 2.0 (`runs/pnr_capraia_top.md`).
+
+Figures come from the release 2.0 run unless their row names another run.
+The trace and floorplan figures come from the runs named in their rows on
+commits 253fd6c to 03fcce5. `make ci` on a clean clone of 03fcce5 is
+recorded under CI below.
 
 ### Met
 
@@ -142,27 +153,28 @@ after 71974f7 add run records and this README.
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 included | CI and the release run |
 | Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (55 passed, 0 failed) | `make top-trace-full` in the release run, `runs/trace_full.md` |
-| Every clock of the complete prototype met after routing, hold too | seeds 1, 2 (committed) and 3 meet every clock: clk_engine 71.53, 72.22 and 72.43 MHz against 54, clk_sdram 147.21, 136.72 and 134.19 against 100, clk_fe_l1 above 163 (72), clk_fe_l2 above 151 (56), clk_usb 92.91, 96.02 and 105.20 (60); no hold violation in 93,317 register inputs (smallest slack 0.359 ns); bitstreams packed. Seed 4 is a failed seed: router1 timed out. | `runs/pnr_capraia_top.md`, run L |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 44 rows, 1,849 routed inputs, no failure on seeds 1 to 3 | `flow/cdc_check.py`, run L |
+| Every clock of the complete prototype met after routing, hold too, on every seed | run N (253fd6c): seeds 1 to 4 meet every clock, clk_engine 76.13, 79.14 (committed seed 2), 80.95 and 77.10 MHz against 54, clk_sdram 149.23 to 162.07 against 100, clk_fe_l1 above 163 (72), clk_fe_l2 above 139 (56), clk_usb 98.78 to 105.21 (60); no hold violation in 94,687 register inputs (smallest slack 0.317 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/pnr_capraia_top.md`, run N |
+| Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 259,973 on seed 2, 256,906 to 259,973 on seeds 1 to 4 (run N); release 2.0 needed 688,391 | `scripts/router_progress.py`, run N |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 44 rows, 1,849 routed inputs, no failure on seeds 1 to 4 | `flow/cdc_check.py`, run N |
 | Each external interface has a timing budget, assumed figures marked | front ends, SDRAM and USB budgets; every SDRAM register in its I/O cell on every routed seed | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
-| Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, correlator 92.76, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz; receivers 185.39 (96) and 175.16 MHz (75); trace clk_sdram 146.43 / 156.62 MHz (133.33) | `runs/ooc_engine_units.md` (changed units on f6a46e2), `runs/reacq_growth.md`, `runs/ooc_receivers.md` |
+| Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, correlator 92.76, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz; receivers 185.39 (96) and 175.16 MHz (75); trace clk_engine 108.91 / 112.35 MHz, clk_sdram 149.43 / 153.14 MHz (133.33) on 253fd6c, band control 142.49 MHz on 4662a2f | `runs/ooc_engine_units.md` (changed units on f6a46e2), `runs/reacq_growth.md`, `runs/ooc_receivers.md` |
 | Four-state run shows no unknown control output, with a reacquisition of one slot per band | 7,350 us in Icarus with register traffic over USB, a recording with a dump of both rings and a reacquisition of slots 5 and 19 with every result word free of unknown bits, 1,643 passed, 0 failed; the planted unknown fails | `make top-xcheck` in the release run, `runs/icarus_top.md` |
 | Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails them | `make netlist-smoke netlist-smoke-fault` in the release run, `runs/netlist_smoke.md` |
 | RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (71974f7) | `make coverage`, `runs/coverage.md` |
 | Design within the LUT budget | 35,287 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, run L |
-| Planted faults caught | every active row of `tests/faults/table.csv` | `make faults` |
+| Every break of a band's trace stream marked, every stored sample numbered or marked unknown from the headers alone | dump parser on 46 crafted rings (180 tests); trace unit testbench 849 + 209 checks; eleven top-level recordings across each break, every indexed sample equal to the front end's | `tests/model/test_trace_dump.py`, `make -f tb/trace/trace.mk trace-test`, `make top-trace-breaks top-trace-breaks-full` (`tb/top/README.rst`) |
+| Register access through a `clk_engine` reset follows the current specification | `first_access` 19 passed, `tb_host_bridge` 0 errors, each rewritten check failing on a bridge with the release 1.0 wait-through behaviour | `make top-tests`, `make proto-test` |
+| Planted faults caught | every active row of `tests/faults/table.csv` (F007, F009 and F010 on the trace packer and the dump parser among them) | `make faults` |
 | CI about twenty minutes | 717 s on a clean clone of 9fa5491 with an empty environment | `.ci/run` |
 
 ### Open
 
-- Seed 4 of the release run does not finish routing within the time limit,
-  so not every seed routes (known issue 1). Seeds 1, 2 (committed) and 3
-  meet every clock, hold included.
-- Three checks of the top-level test `first_access` and three lines of
-  `tb_host_bridge` fail and are listed: they check release 1.0's
-  wait-through-reset behaviour, which NOT_READY replaces (known issue 16).
+- The release run of release 3.0 (`make full` on a clean clone of one
+  commit, with its four seeds) has not been made, so the top-level full
+  search, the 8,192-row trace run, `top-trace-long`, the netlist smoke
+  test and the line coverage have not been rerun on the new trace.
 - The front-end, USB and SDRAM budgets are met on paper with figures that
   are assumed and marked, and no tool checks them (known issue 4).
 - The netlist smoke test and the four-state run execute in `make full`
@@ -175,29 +187,22 @@ after 71974f7 add run records and this README.
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** In the release run (run L, commit 71974f7) seeds
-   1, 2 and 3 route with every clock and hold met, and seed 4 failed:
-   router1 still had 19,402 arcs to route when the 5,400 s limit stopped
-   it. Seed 2, the committed seed, needed 4,556 s of its 5,400 s. Every
-   engine enable that reached more than about a thousand inputs is now a
-   set of equal copies (`doc/pinplan.rst`, Floorplan), which cut the nets
-   above 1,000 inputs from nine to one but did not by itself change which
-   seeds route (run K). What does is the placement: seeds whose band sat
-   among the correlator's rows failed in run K, and the bands region now
-   keeps both bands in the upper half, with which seed 3 routes for the
-   first time. HeAP still packs the design into the columns left of about
-   X98 on seeds 2 and 4, which route slowly or not at all, while seeds 1
-   and 3 spread to X105 to X116. Neither `--placer-heap-beta` nor a region
-   for each band in its own half of the width made HeAP use the right
-   quarter of the die (the second left a cell with no legal site).
-   Router2 did not converge on run J's seed 3. The route needs the
-   floorplan of `constraints/floorplan.csv` and
-   `constraints/floorplan_sites.csv` and router1, and carrying
-   high-fanout enables on global lines made the design unroutable (run F).
-   The placed netlist that the routing run reads has lost its clock
-   constraints, which `flow/clock_constraints.py` puts back. nextpnr models
-   the global clock networks with no skew, so hold slack is mostly a
-   flip-flop's clock-to-out (`runs/pnr_capraia_top.md`, runs J to L).
+1. **Place and route.** Run N (commit 253fd6c) routed all four seeds
+   with every clock and hold met, the committed seed 2 in 259,973 router1
+   iterations. It rests on the floorplan of `constraints/floorplan.csv`
+   (one band in each half of the upper half) and
+   `constraints/floorplan_sites.csv` (all 123 block RAMs), the static
+   placer and router1. A new block RAM needs its row in the site table, or
+   the static placer may stall on it again, and a renamed RAM cell makes
+   `flow/floorplan.py` fail. Synthesis names some cells after the wrong
+   unit, and `flow/floorplan.py` leaves every slice group that spans two
+   regions free (run M failed on one). Router2 did not converge on run J's
+   seed 3, and carrying high-fanout enables on global lines made the design
+   unroutable (run F). The placed netlist loses its clock constraints,
+   which `flow/clock_constraints.py` puts back. nextpnr models the global
+   clock networks with no skew, so hold slack is mostly a flip-flop's
+   clock-to-out (`runs/pnr_capraia_top.md`). Run N is not the release run,
+   which has still to be made on the release 3.0 commit.
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
@@ -233,9 +238,10 @@ that made them.
    window and flags but not against the model, and its `+PLANT=result`
    check runs by hand, not in `make top-xcheck`. `make ci` compiles the
    four-state run but does not execute it.
-7. **Static placer on RAM.** nextpnr's static placer stalls at 17 to 31%
-   RAM overlap on the snapshot array alone and on most seeds of the whole
-   design, so the runs use the HeAP placer.
+7. **Static placer needs fixed RAM sites.** With every block RAM on a
+   fixed site the static placer places in 7 to 8 minutes. Without the
+   sites it stalled at 17 to 31% RAM overlap, so a RAM added without a site
+   brings that back.
 8. **Multiplier registers in the fabric.** Yosys packs no pipeline
    registers into MULT18X18D on ECP5, so every multiplier's registers are
    flip-flops in the fabric.
@@ -252,14 +258,20 @@ that made them.
     the inverse stage 0 case needs a Doppler bin found by a search over the
     model (`doc/spec.rst`, Overflow flags). They show each flag and its
     position in OVERFLOW, not how often a real signal raises it.
-11. **Trace gaps that are not marked.** Only a clock loss writes a gap
-    header. Samples dropped by a bridge overflow, a clock stop shorter than
-    the 32-cycle watchdog, and the gap while a band is held for an index
-    slip, a host retrain or an EPOCH_ALIGN write are not marked; the count
-    between the epoch headers shows them (`doc/trace.rst`). The packer path
-    in which the first sample after a gap carries an epoch mark (the owed
-    epoch header and the spare sample register) is covered by no CI test
-    (`runs/coverage.md`).
+11. **Trace break limits.** Every sample from the last mark known right to
+    a gap header is unknown, so up to one epoch of samples ahead of a break
+    has no index even when nothing was lost there. A clock loss during a
+    retrain gets its own gap header when the bridge still delivers samples
+    between the two breaks. An EPOCH_ALIGN write shows as an index slip. A
+    packer entry can be lost only when three samples that bring headers
+    fall within a few cycles, which needs independent breaks to meet, and
+    it is then counted as a FIFO overflow. The trigger bound of four cycles
+    for a gap and an epoch header due together is stated but no scenario
+    reaches it. The band control's new trace outputs have no planted-fault
+    row, because only the top-level break tests observe them. The trace
+    grew by 466 LUTs to 2,614 of its 4,000 out of context, and a stream now
+    ends up to one epoch after its last sample. The 8,192-row trace run and
+    `top-trace-long` were not rerun on the final packer.
 12. **Trace test limits.** The 8,192-row run dumps windows around each
     ring's wrap and trigger, not the whole rings, and its front ends run
     without pair skew or unstable bits. The forced-overflow test holds the
@@ -282,17 +294,16 @@ that made them.
     across the wrap, and a recapture across the wrap is not tested. CAPTURE
     also needs both bands running when SLOT_MASK selects slots of one band
     only.
-16. **Release 1.0 checks of an access through a `clk_engine` reset.** The
-    specification now answers a register access while `clk_engine` is in
-    reset with NOT_READY (`doc/interface.rst`, Domain resets). Three checks
-    of `first_access` (no response while the engine is in reset, READ
-    SCRATCH in the first cycle after the reset, READ_REPEAT across the
-    reset) and the two engine-reset cases of `tb_host_bridge` still expect
-    release 1.0's behaviour, in which the bridge held the access until the
-    reset ended. They run unchanged, fail, and are listed in
-    `tb/top/known_misses.txt` and `tb/proto/known_misses.txt`. A WRITE
-    answered NOT_READY may or may not have been performed before the
-    reset.
+16. **Register access that meets a `clk_engine` reset.** A WRITE answered
+    NOT_READY may or may not have been performed before the reset. A
+    READ_REPEAT that the reset meets sends zero for every word from the one
+    that met it, and a valid word can also be zero, so the host reads the
+    block again once the engine is up. An access that the bridge starts up
+    to 5 `clk_usb` cycles after the release can still be refused
+    (`doc/interface.rst`, Domain resets). `first_access`,
+    `engine_reset_access` and `tb_host_bridge` check these outcomes, and
+    neither known-miss list holds an entry. No top-level stimulus reaches a
+    served READ that starts 6 or more cycles after the release.
 17. **Simulation and build time.** The top level runs at about 50 to 80 us
     of prototype time per second in Verilator, so each directed test takes
     1 to 5 minutes, the full case 45 minutes and the 8,192-row trace
@@ -319,3 +330,8 @@ that made them.
     cycle after it raises the acknowledge. The next access cannot start
     that early, so no host sees the difference, but no test looks at the
     shadow registers in that cycle.
+20. **Two retrain requests during a clock stop.** Two retrain requests
+    while a forwarded clock is stopped toggle the request line twice and
+    cancel, so the receiver retrains only when it finds the slip itself at
+    the next epoch edge, one epoch later. Seen in the top-level break test
+    `loss_retrain`, whose timing avoids it. Not fixed.
