@@ -132,8 +132,9 @@ has gained:
 
 Figures come from the release 2.0 run unless their row names another run.
 The trace and floorplan figures come from the runs named in their rows on
-commits 253fd6c to 03fcce5. `make ci` on a clean clone of 03fcce5 is
-recorded under CI below.
+commits 253fd6c to 03fcce5. `make ci` passed on a clean clone of 03fcce5
+in 1,300 s with an empty environment. The later commits change only this
+README.
 
 ### Met
 
@@ -167,7 +168,7 @@ recorded under CI below.
 | Every break of a band's trace stream marked, every stored sample numbered or marked unknown from the headers alone | dump parser on 46 crafted rings (180 tests); trace unit testbench 849 + 209 checks; eleven top-level recordings across each break, every indexed sample equal to the front end's | `tests/model/test_trace_dump.py`, `make -f tb/trace/trace.mk trace-test`, `make top-trace-breaks top-trace-breaks-full` (`tb/top/README.rst`) |
 | Register access through a `clk_engine` reset follows the current specification | `first_access` 19 passed, `tb_host_bridge` 0 errors, each rewritten check failing on a bridge with the release 1.0 wait-through behaviour | `make top-tests`, `make proto-test` |
 | Planted faults caught | every active row of `tests/faults/table.csv` (F007, F009 and F010 on the trace packer and the dump parser among them) | `make faults` |
-| CI about twenty minutes | 717 s on a clean clone of 9fa5491 with an empty environment | `.ci/run` |
+| CI about twenty minutes | 1,300 s on a clean clone of 03fcce5 with an empty environment (the six break recordings on the 64-row top level added about nine minutes to the 717 s of 9fa5491), every step passed | `.ci/run` |
 
 ### Open
 
