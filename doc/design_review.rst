@@ -122,8 +122,10 @@ Minor findings
      - Fix
      - Covered by
    * - The correlator needs about 50 MULT18, not 46.
-     - Budget corrected. The total still fits 156.
-     - Synthesis utilization report.
+     - The twiddle multiplier of each FFT's span-8 stage takes two
+       products and the Doppler mixer three, so the correlator uses 45.
+     - Synthesis utilization report (``flow/synth.sh --hierarchy``),
+       ``runs/ooc_correlator_multipliers.md``.
    * - FT232H outputs can change about 1 ns after CLKOUT.
      - Input delay that removes the input register's hold requirement.
      - USB timing budget in the pin plan.

@@ -152,12 +152,14 @@ module capraia_corr_code_product #(
 
   capraia_fft_round #(.WIDTH(37), .SHIFT(17)) u_round_re (
     .value  (sum_re),
+    .negate (1'b0),
     .result (rounded_re),
     .clipped(clipped_re)
   );
 
   capraia_fft_round #(.WIDTH(37), .SHIFT(17)) u_round_im (
     .value  (sum_im),
+    .negate (1'b0),
     .result (rounded_im),
     .clipped(clipped_im)
   );

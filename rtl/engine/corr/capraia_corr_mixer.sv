@@ -81,35 +81,43 @@ module capraia_corr_mixer #(
   assign inverted_re = (quadrant[0] ? snap_im : snap_re) ^ {5{negate_re}};
   assign inverted_im = (quadrant[0] ? snap_re : snap_im) ^ {5{negate_im}};
 
-  // Register operands
+  // Register operands and their sums for three products
   logic signed [4:0]  sample_re;
   logic signed [4:0]  sample_im;
+  logic signed [5:0]  sample_sum;
   logic signed [13:0] dcos;
-  logic signed [13:0] dsin;
+  logic signed [14:0] cos_minus_sin;
+  logic signed [14:0] cos_plus_sin;
+  logic signed [4:0]  rotated_re;
+  logic signed [4:0]  rotated_im;
+
+  assign rotated_re = inverted_re + 5'(negate_re);
+  assign rotated_im = inverted_im + 5'(negate_im);
 
   always_ff @(posedge clk) begin
-    sample_re <= inverted_re + 5'(negate_re);
-    sample_im <= inverted_im + 5'(negate_im);
+    sample_re <= rotated_re;
+    sample_im <= rotated_im;
+    sample_sum <= 6'(rotated_re) + 6'(rotated_im);
     dcos <= cos_sin[27:14];
-    dsin <= cos_sin[13:0];
+    cos_minus_sin <= 15'(signed'(cos_sin[27:14])) - 15'(signed'(cos_sin[13:0]));
+    cos_plus_sin <= 15'(signed'(cos_sin[27:14])) + 15'(signed'(cos_sin[13:0]));
   end
 
-  // Multiply, then combine exactly
-  logic signed [17:0] product_rc;
-  logic signed [17:0] product_is;
-  logic signed [17:0] product_ic;
-  logic signed [17:0] product_rs;
+  // Multiply, then combine as (re + j im)(cos - j sin). The sums are exact
+  // modulo 2^18, the width of the results.
+  logic signed [17:0] cos_by_sum;
+  logic signed [17:0] im_by_difference;
+  logic signed [17:0] re_by_sum;
 
   always_ff @(posedge clk) begin
-    product_rc <= sample_re * dcos;
-    product_is <= sample_im * dsin;
-    product_ic <= sample_im * dcos;
-    product_rs <= sample_re * dsin;
+    cos_by_sum <= 18'(sample_sum * dcos);
+    im_by_difference <= 18'(sample_im * cos_minus_sin);
+    re_by_sum <= 18'(sample_re * cos_plus_sin);
   end
 
   always_ff @(posedge clk) begin
-    mix_re <= product_rc + product_is;
-    mix_im <= product_ic - product_rs;
+    mix_re <= cos_by_sum - im_by_difference;
+    mix_im <= cos_by_sum - re_by_sum;
   end
 
 endmodule

@@ -115,36 +115,92 @@ module capraia_fft_twiddle #(
     end
   end
 
-  // Multiply
-  logic signed [35:0] product_rr;
-  logic signed [35:0] product_ii;
-  logic signed [35:0] product_ri;
-  logic signed [35:0] product_ir;
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product_rr <= data_re * twiddle_re;
-      product_ii <= data_im * twiddle_im;
-      product_ri <= data_re * twiddle_im;
-      product_ir <= data_im * twiddle_re;
-    end
-  end
-
-  // Combine products, conjugating the twiddle for the inverse. A twiddle is at
-  // most 2^16 in magnitude, so every sum fits 36 bits.
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
+  logic               negate_re;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (CONJUGATE) begin
-        sum_re <= product_rr + product_ii;
-        sum_im <= product_ir - product_ri;
-      end else begin
-        sum_re <= product_rr - product_ii;
-        sum_im <= product_ri + product_ir;
+  if (SPAN == 8) begin : g_eighth
+
+    // At span 8 the imaginary part needs only the two products below. At odd
+    // m both twiddle parts have the same magnitude, so the real part is made
+    // of the same products, negated at m = 1. At even m the twiddle is 1 or
+    // -j and the real part is the data itself. This holds only while the
+    // table has exactly 2^16 and -j 2^16 at m = 0 and 2, as generated.
+    logic [1:0]         data_exponent;
+    logic signed [35:0] product_ri;
+    logic signed [35:0] product_ir;
+    logic signed [17:0] direct;
+    logic               odd;
+    logic               negate;
+
+    always_ff @(posedge clk) begin
+      if (advance)
+        data_exponent <= exponent[1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        product_ri <= data_re * twiddle_im;
+        product_ir <= data_im * twiddle_re;
       end
     end
+
+    // Select the data and the sign of the real part
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        direct <= data_exponent[1] ? data_im : data_re;
+        odd <= data_exponent[0];
+        negate <= data_exponent[0] ? !data_exponent[1] : CONJUGATE && data_exponent[1];
+      end
+    end
+
+    // Combine products, or place the data at even m
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        negate_re <= negate;
+        if (CONJUGATE) begin
+          sum_re <= odd ? product_ri + product_ir : {{2{direct[17]}}, direct, 16'd0};
+          sum_im <= product_ir - product_ri;
+        end else begin
+          sum_re <= odd ? product_ri - product_ir : {{2{direct[17]}}, direct, 16'd0};
+          sum_im <= product_ri + product_ir;
+        end
+      end
+    end
+
+  end else begin : g_general
+
+    // Multiply
+    logic signed [35:0] product_rr;
+    logic signed [35:0] product_ii;
+    logic signed [35:0] product_ri;
+    logic signed [35:0] product_ir;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        product_rr <= data_re * twiddle_re;
+        product_ii <= data_im * twiddle_im;
+        product_ri <= data_re * twiddle_im;
+        product_ir <= data_im * twiddle_re;
+      end
+    end
+
+    // Combine products, conjugating the twiddle for the inverse. A twiddle is at
+    // most 2^16 in magnitude, so every sum fits 36 bits.
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        if (CONJUGATE) begin
+          sum_re <= product_rr + product_ii;
+          sum_im <= product_ir - product_ri;
+        end else begin
+          sum_re <= product_rr - product_ii;
+          sum_im <= product_ri + product_ir;
+        end
+      end
+    end
+
+    assign negate_re = 1'b0;
+
   end
 
   // Round and saturate
@@ -155,12 +211,14 @@ module capraia_fft_twiddle #(
 
   capraia_fft_round #(.WIDTH(36), .SHIFT(16)) u_round_re (
     .value  (sum_re),
+    .negate (negate_re),
     .result (rounded_re),
     .clipped(clipped_re)
   );
 
   capraia_fft_round #(.WIDTH(36), .SHIFT(16)) u_round_im (
     .value  (sum_im),
+    .negate (1'b0),
     .result (rounded_im),
     .clipped(clipped_im)
   );
