@@ -90,5 +90,7 @@ python3 flow/report.py "$out/report_seed$seed.json" --log "$out/pnr_seed$seed.lo
   --markdown "$out/timing_seed$seed.md" --title "Seed $seed" $record || status=$((status == 0 ? $? : status))
 python3 flow/cdc_check.py "$out/crossings_seed$seed.json" --report "$out/report_seed$seed.json" \
   --markdown "$out/crossings_seed$seed.md" || status=$((status == 0 ? 1 : status))
+python3 flow/capture_spread.py "$out/capraia_seed$seed.sdf" --crossings "$out/crossings_seed$seed.json" \
+  --markdown "$out/spread_seed$seed.md" || status=$((status == 0 ? 1 : status))
 [ "$record" = "--record-only" ] && exit 0
 exit $status

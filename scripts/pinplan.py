@@ -330,6 +330,42 @@ measurement, and the part, board and I/O cell figures are assumed. What the
 routed design adds is checked: ``flow/io_registers.py`` finds every SDRAM
 output, output enable and input register in its I/O cell.
 
+Epoch capture budget
+--------------------
+
+Each receiver samples four reference bits from ``clk_ref`` (reference
+toggle, group marker, epoch level and early epoch level) on both edges of
+its forwarded clock. The phase measured on the toggle decides which flop
+takes the epoch, at least three tenths of a forwarded cycle away from the
+measured edge (specification, Epoch capture). This holds only while every
+bit reaches every capture flop within that margin of the others, less
+setup and hold, jitter, the duty-cycle error of the forwarded clock and
+the skew among the capture flops' clock pins.
+
+``flow/capture_spread.py`` takes the arrival of each bit relative to its
+own capture clock pin from the routed SDF, with the launch clock,
+clock-to-out and route each at its minimum and at its maximum, and fails
+when the latest less the earliest arrival exceeds the bound below. It runs
+on every seed in ``flow/pnr.sh``, reads its figures from
+``constraints/capture_spread.csv`` and checks that it finds all eight
+capture flops of each receiver. The spread of each seed is in the run
+records.
+
+=============================================== ========= ========= =============
+Item                                            L1        L2        Source
+=============================================== ========= ========= =============
+Forwarded clock period                          13.889 ns 17.857 ns specification
+Capture margin, three tenths of a cycle         4.167 ns  5.357 ns  receiver
+Setup plus hold of the capture flop             0.231 ns  0.231 ns  routed SDF
+Jitter of the reference and forwarded clocks    0.40 ns   0.40 ns   assumed
+Duty-cycle error of the forwarded clock         0.35 ns   0.35 ns   assumed
+Clock skew among the capture flops              0.30 ns   0.30 ns   assumed
+Bound on the spread                             2.886 ns  4.076 ns
+=============================================== ========= ========= =============
+
+nextpnr gives every primary clock net a delay of zero in the SDF, so the
+skew among the capture flops is taken from the assumed row alone.
+
 Floorplan
 ---------
 
@@ -357,7 +393,7 @@ band_l1    ``u_engine.g_band[0]``     X0-X62 Y0-Y52   the left half of multiplie
 band_l2    ``u_engine.g_band[1]``     X63-X126 Y0-Y52 the right half of the same rows
 ========== ========================== =============== ======================================
 
-The correlator's 50 multipliers fill the Y58 row, and the lower half of the
+The correlator's 45 multipliers sit in the Y58 row, and the lower half of the
 die is left to it. Each band, with its controller, takes one half of the
 width of the upper half, which holds 101 of the 104 block RAM sites of
 rows Y22 and Y46: 84 of the snapshot array, 7 of each band and the
