@@ -1299,28 +1299,43 @@ clk_sdram            The trace controller stops at once and sets the SDRAM up ag
                      SDRAM contents.
 =================== =====================================================================
 
+A flip-flop that a reset can clear asynchronously must not feed, through
+logic, a synchronous input of a flip-flop or RAM on its own clock that the
+same reset does not also clear, because the clear then reaches those
+destinations at an arbitrary point of the cycle and they can take different
+choices. ``make reset-check`` runs ``flow/reset_check.py`` on the
+synthesized netlist to find every such path. It traces each reset back to
+the inputs and flip-flops that can assert it, counting a reset synchronizer
+as asserting with its own input, and it also fails on a destination without
+reset unless a row of ``constraints/reset_waivers.csv`` covers it with a
+reason.
+
 Budgets
 -------
 
-============================ ======== ====== ========
-Unit                          LUTs     EBR    MULT18
-============================ ======== ====== ========
-Receivers and bridges         1,200    2      0
-Channelizers (2)              12,000   12     48
-Slot processors (2)           7,000    4      16
-Snapshot units (28)           4,200    84     0
-Correlator                    11,500   20     50
-Scheduler and queue           3,000    2      0
-Trace and SDRAM               4,000    6      0
-Host bridge, registers        2,500    2      0
-Total                         45,400   132    116
+============================ ======== ====== ======== ===========
+Unit                          LUTs     EBR    MULT18   MULT18 used
+============================ ======== ====== ======== ===========
+Receivers and bridges         1,200    2      0        0
+Channelizers (2)              12,000   12     48       48
+Slot processors (2)           7,000    4      16       16
+Snapshot units (28)           4,200    84     0        0
+Correlator                    11,500   20     46       45
+Scheduler and queue           3,000    2      0        0
+Trace and SDRAM               4,000    6      0        0
+Host bridge, registers        2,500    2      0        0
+Total                         45,400   132    110      109
 LFE5U-85F                     83,640   208    156
-============================ ======== ====== ========
+============================ ======== ====== ======== ===========
 
-The correlator's multipliers are five complex twiddle multipliers in each
-FFT (20 each), four for the code product, four for the Doppler mixer and
-two for the power. Each channelizer has 16 FIR multipliers and two complex
-twiddle multipliers.
+The last column is what synthesis of the whole design uses
+(``flow/synth.sh --hierarchy``, release 3.0 run). The correlator's
+multipliers are five complex twiddle multipliers in each FFT, 18 in all:
+four of them take four MULT18 each, and the stage of span 8 takes two,
+because W_8 has parts of equal size at odd m and is 1 or -j at even m. The
+code product takes four, the Doppler mixer three (a complex product in
+three real ones) and the power two. Each channelizer has 16 FIR
+multipliers and two complex twiddle multipliers.
 
 The slot processor of L1 needs 28.672 M Farrow outputs and 7.875 M mixer
 operations per second, 36.55 M of its 54 M cycles (68%), and that of L2

@@ -22,7 +22,7 @@ FLOW_GEN_KEY := --key "gen=$(CAPRAIA_GEN_DIR)"
 FLOW_SYNTH_INPUTS := $(FLOW_RTL) flow/synth.sh flow/ecp5_io_cells.v flow/sources.py flow/utilization.py
 FLOW_PNR_INPUTS := $(FLOW_OUT)/capraia.json constraints flow/pnr.sh flow/clock_check.py flow/clocks.py \
 	flow/clocks.csv flow/crossings_dump.py flow/hold_check.py flow/report.py flow/cdc_check.py flow/placement.py \
-	flow/floorplan.py flow/clock_constraints.py flow/io_registers.py flow/nextpnr_netlist.py
+	flow/floorplan.py flow/clock_constraints.py flow/io_registers.py flow/nextpnr_netlist.py flow/capture_spread.py
 
 .PHONY: lint synth synth-hierarchy pack pnr pnr-seeds ooc-corr ooc-band cdc-check report faults flow-ci
 
@@ -66,6 +66,11 @@ report:
 
 cdc-check:
 	python3 flow/cdc_check.py $(FLOW_OUT)/crossings_seed$(SEED).json --report $(FLOW_OUT)/report_seed$(SEED).json
+
+# Reset-domain crossings of the synthesized netlist, waivers in constraints/reset_waivers.csv
+.PHONY: reset-check
+reset-check: synth
+	python3 flow/reset_check.py $(FLOW_OUT)/capraia.json --markdown $(FLOW_OUT)/reset_check.md
 
 ooc-corr:
 	@$(FLOW_STAMP) ooc-corr --inputs $(FLOW_RTL) flow/ooc.sh flow/ecp5_io_cells.v flow/sources.py flow/utilization.py $(FLOW_GEN_KEY) \
