@@ -581,12 +581,12 @@ module capraia_engine
         band_running[band] <= band_state[band] != BAND_HELD;
   end
 
-  // Trace trigger on the first cycle of any overflow or clock loss
+  // Trace trigger on the first cycle of any overflow or clock loss. Requantizer
+  // clipping is left out, because the gain rule keeps it in every capture.
   logic trigger_source;
   logic trigger_source_previous;
 
-  assign trigger_source = overflow_events != '0 || requant_overflow != '0 ||
-                          event_overflow != '0 || event_clock_lost != '0;
+  assign trigger_source = overflow_events != '0 || event_overflow != '0 || event_clock_lost != '0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

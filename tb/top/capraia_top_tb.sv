@@ -249,6 +249,7 @@ module capraia_top_tb #(
   `include "top_wrap.svh"
   `include "top_trace.svh"
   `include "top_trace_breaks.svh"
+  `include "top_trigger.svh"
 `endif
 
   // Run watchdog
@@ -307,6 +308,7 @@ module capraia_top_tb #(
 `ifndef CAPRAIA_NETLIST
       "trace_record", "trace_long", "trace_triggers", "trace_clock_loss", "trace_overflow", "trace_meet",
       "trace_resets", "trace_dump_reset", "trace_full": run_trace_test(base);
+      "trigger_clip": run_trigger_test(base);
 `endif
       "epoch_calibrate", "epoch_align", "epoch_unaligned", "epoch_phase", "protocol", "clip_count",
       "overflow_channel", "overflow_correlator": run_added_test(base);

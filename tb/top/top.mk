@@ -36,7 +36,7 @@ TOP_CAPTURE := 4
 TOP_DIRECTED := settings clip_count l1_reset soft_reset clock_stop clock_loss epoch_align overflow_correlator \
   busy overflow_channel epoch_calibrate epoch_unaligned epoch_phase_0 drift first_access protocol late
 TOP_DIRECTED_FULL := lost_pulse epoch_phase_1 epoch_phase_2 epoch_phase_3 epoch_phase_4 epoch_align_1 \
-  epoch_align_3 epoch_align_4
+  epoch_align_3 epoch_align_4 trigger_clip
 
 # The FT232H model holds RXF# or TXE# high in this share of its cycles
 TOP_ARGS_busy := +USB_STALL=20
@@ -71,6 +71,10 @@ TOP_TIMEOUT_overflow_channel := 16
 TOP_TIMEOUT_overflow_correlator := 16
 TOP_TIMEOUT_clip_count := 20
 TOP_TIMEOUT_protocol := 8
+
+# Trace trigger against requantizer clipping, with bridge overflows and a clock loss
+TOP_CASE_trigger_clip := top_trigger
+TOP_TIMEOUT_trigger_clip := 14
 
 # Cases that the CI runs read
 TOP_CI_CASES := ci_short top_directed top_epoch top_overflow_channel top_overflow_correlator top_clip
@@ -135,6 +139,7 @@ $(addprefix top-test-,$(TOP_EPOCH_TESTS)): $(TOP_CASES)/top_epoch/meta.txt
 top-test-overflow_channel: $(TOP_CASES)/top_overflow_channel/meta.txt
 top-test-overflow_correlator: $(TOP_CASES)/top_overflow_correlator/meta.txt
 top-test-clip_count: $(TOP_CASES)/top_clip/meta.txt
+top-test-trigger_clip: $(TOP_CASES)/top_trigger/meta.txt
 
 # The epoch_align tests first store their own calibration with a short run at delay 0. The run is
 # part of their recipe, because make would start a separate target only in its next pass, after
