@@ -110,6 +110,28 @@ Findings
        result.
      - ``tb/engine`` test 6 (CAPTURE evaluated in and around the epoch
        tick) and test 8 (common epoch after a restart).
+   * - R8
+     - An ASIC divider that drives ``clk_cfg`` from the output of its phase
+       flop makes every register file flop sample ``clk_engine`` signals as
+       they are after the ``clk_engine`` edge in an event-driven simulation,
+       and as they were before it in a netlist or in silicon. The register
+       port then answers on other cycles in RTL, in the netlist and on the
+       FPGA body, which samples with ``clk_engine`` and an enable.
+     - medium
+     - The ASIC divided clock is ``clk_engine`` passed by a latch-based gate
+       on every other edge, the edge at which the FPGA body's enable is
+       high, so ``clk_cfg`` rises in the same time step as ``clk_engine``.
+     - ``tb/engine`` bodies testbench (``make engine-bodies``): one stimulus
+       of register reads and writes, link events swept across EVENTS reads
+       and W1C writes, reads across an epoch edge, slot settings written as
+       the bands restart, CAPTURE swept across an epoch edge, a capture
+       polled through STATUS, CLIP_COUNT and the flags, and a search with
+       its results, on both wrapper bodies. Every engine output except
+       ``cfg_clk``, ``cfg_enable`` and ``trace_indexed`` is compared in
+       every ``clk_engine`` cycle. The divider driven from its flop failed
+       it at the first access.
+       ``make engine-bodies-netlist`` compares a Yosys netlist of the
+       engine with the ASIC bodies the same way, outside CI.
 
 Minor findings
 --------------

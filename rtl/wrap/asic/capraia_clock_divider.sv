@@ -16,8 +16,17 @@ module capraia_clock_divider (
       phase <= ~phase;
   end
 
-  // Divided clock rises with the source edge at which the FPGA body's enable is high
-  assign clk_out    = phase;
+  // Gate every other source edge through a latch, as the clock gate does, so
+  // that the divided clock rises in the same time step as clk_in and its flops
+  // sample clk_in signals as they were before that edge, like the FPGA enable
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk_in)
+      enable_latched = phase;
+  end
+
+  assign clk_out    = clk_in & enable_latched;
   assign clk_enable = 1'b1;
 
 endmodule
