@@ -111,36 +111,36 @@ addresses answer ADDRESS.
 General
 ~~~~~~~
 
-======== ================= ===== ======================================================
-Address  Name              Type  Contents
-======== ================= ===== ======================================================
+======== ================= ===== ================ ======================================================
+Address  Name              Type  Reset            Contents
+======== ================= ===== ================ ======================================================
 0x000    ID                RO    0x43415051
 0x001    VERSION           RO    0x00010000
-0x002    CONTROL           WO    [0] soft reset, [1] restart L1, [2] restart L2,
-                                 [3] retrain L1, [4] retrain L2, [5] abort search
-0x003    STATUS            RO    [1:0] L1 band state, [3:2] L2 band state (0 held,
-                                 1 armed, 2 running), [6:4] scheduler state (0 idle,
-                                 1 waiting for E, 2 capturing, 3 searching,
-                                 4 recapture wait), [7] result queue not empty,
-                                 [8] L1 trained, [9] L2 trained, [10] L1 clock alive,
-                                 [11] L2 clock alive, [31:16] epoch of the current or
-                                 last capture
-0x004    EPOCH             RO    [15:0] current epoch number
-0x005    RESTART_EPOCH     RO    [15:0] L1 restart epoch R, [31:16] L2 restart epoch R
-0x006    EVENTS            W1C   per band, L1 in [7:0] and L2 in [15:8]: [0] clock
-                                 lost, [1] index slip, [2] bridge overflow, [3] epoch
-                                 margin low, [4] epoch capture changed, [5] capture
-                                 invalidated
-0x007    OVERFLOW          W1C   [3:1] L1 channel FFT stages 0 to 2, [7:5] L2
-                                 channel FFT stages 0 to 2, [8] L1 slot
-                                 mixer, [9] L1 Farrow, [10] L2 slot mixer, [11] L2
-                                 Farrow, [17:12] forward FFT stages 0 to 5, [18] code
-                                 product, [24:19] inverse FFT stages 0 to 5, [25] power.
-                                 Bits [0] and [4] read as zero (no FIR flag, see the
-                                 specification, Polyphase filter)
-0x008    REQUANT_FLAGS     W1C   [27:0] requantizer saturation, one bit per slot
-0x009    SCRATCH           RW    free for the host
-======== ================= ===== ======================================================
+0x002    CONTROL           WO                     [0] soft reset, [1] restart L1, [2] restart L2,
+                                                  [3] retrain L1, [4] retrain L2, [5] abort search
+0x003    STATUS            RO    0 except [11:8]  [1:0] L1 band state, [3:2] L2 band state (0 held,
+                                                  1 armed, 2 running), [6:4] scheduler state (0 idle,
+                                                  1 waiting for E, 2 capturing, 3 searching,
+                                                  4 recapture wait), [7] result queue not empty,
+                                                  [8] L1 trained, [9] L2 trained, [10] L1 clock alive,
+                                                  [11] L2 clock alive, [31:16] epoch of the current or
+                                                  last capture
+0x004    EPOCH             RO    0                [15:0] current epoch number
+0x005    RESTART_EPOCH     RO    0                [15:0] L1 restart epoch R, [31:16] L2 restart epoch R
+0x006    EVENTS            W1C   0                per band, L1 in [7:0] and L2 in [15:8]: [0] clock
+                                                  lost, [1] index slip, [2] bridge overflow, [3] epoch
+                                                  margin low, [4] epoch capture changed, [5] capture
+                                                  invalidated
+0x007    OVERFLOW          W1C   0                [3:1] L1 channel FFT stages 0 to 2, [7:5] L2
+                                                  channel FFT stages 0 to 2, [8] L1 slot
+                                                  mixer, [9] L1 Farrow, [10] L2 slot mixer, [11] L2
+                                                  Farrow, [17:12] forward FFT stages 0 to 5, [18] code
+                                                  product, [24:19] inverse FFT stages 0 to 5, [25] power.
+                                                  Bits [0] and [4] read as zero (no FIR flag, see the
+                                                  specification, Polyphase filter)
+0x008    REQUANT_FLAGS     W1C   0                [27:0] requantizer saturation, one bit per slot
+0x009    SCRATCH           RW    0                free for the host
+======== ================= ===== ================ ======================================================
 
 Search
 ~~~~~~
@@ -151,7 +151,8 @@ Address  Name               Type  Reset                Contents
 0x010    CAPTURE            WO                         [15:0] capture epoch E, starts a capture and
                                                        search
 0x011    SLOT_MASK          RW    0x0FFFFFFF           [27:0] slots to capture and search
-0x012    NUM_BINS           RW    41                   [5:0] Doppler bins, 1 to 63
+0x012    NUM_BINS           RW    41                   [5:0] Doppler bins, 1 to 63, and 0 searches 64
+                                                       bins
 0x013    DOPPLER_FIRST      RW    -20,971,520          phase increment of bin 0 (-10 kHz)
 0x014    DOPPLER_STEP       RW    1,048,576            increment step per bin (500 Hz)
 0x015    POW_SHIFT          RW    generated default    [4:0] power requantization shift
@@ -264,8 +265,9 @@ registers read as zero.
 Address  Name              Type  Contents
 ======== ================= ===== ====================================================
 0x020    RESULT_COUNT      RO    [5:0] entries in the queue
-0x021    RESULT_HEAD       RO    [4:0] slot, [12:8] flags (forward FFT, code product,
-                                 inverse FFT, power, requantizer), [31:16] epoch E
+0x021    RESULT_HEAD       RO    [4:0] slot, [8] forward FFT, [9] code product,
+                                 [10] inverse FFT, [11] power, [12] requantizer,
+                                 [31:16] epoch E
 0x022    RESULT_PEAK       RO    [25:0] peak accumulator value
 0x023    RESULT_POSITION   RO    [10:0] code phase, [21:16] Doppler bin, [24] reacquisition,
                                  [25] peak in bin 0, [26] peak in the last bin, [27] peak
@@ -284,17 +286,17 @@ widen the window. Bits 27 and 28 are set only for ``w`` below 1,024. With
 Links
 ~~~~~
 
-======== ================= ===== =======================================================
-Address  Name              Type  Contents
-======== ================= ===== =======================================================
-0x030    LINK_L1           RO    L1 receiver status (see below)
-0x031    LINK_COUNTS_L1    RO    [15:0] clock losses, [31:16] index slips
-0x032    LINK_L2           RO    L2 receiver status
-0x033    LINK_COUNTS_L2    RO    as LINK_COUNTS_L1 for L2
-0x034    EPOCH_ALIGN       RW    [2:0] reference cycles (0 to 4) by which the next epoch
-                                 is lengthened. Values 5 to 7 act as 4 and read back
-                                 as written.
-======== ================= ===== =======================================================
+======== ================= ===== ========== =======================================================
+Address  Name              Type  Reset      Contents
+======== ================= ===== ========== =======================================================
+0x030    LINK_L1           RO    not reset  L1 receiver status (see below)
+0x031    LINK_COUNTS_L1    RO    0          [15:0] clock losses, [31:16] index slips
+0x032    LINK_L2           RO    not reset  L2 receiver status
+0x033    LINK_COUNTS_L2    RO    0          as LINK_COUNTS_L1 for L2
+0x034    EPOCH_ALIGN       RW    0          [2:0] reference cycles (0 to 4) by which the next epoch
+                                            is lengthened. Values 5 to 7 act as 4 and read back
+                                            as written.
+======== ================= ===== ========== =======================================================
 
 LINK_Lx holds the receiver's state as last reported to the engine:
 
@@ -343,14 +345,15 @@ write of 0 moves no epoch.
 Snapshots
 ~~~~~~~~~
 
-======== ================= ===== ======================================================
-Address  Name              Type  Contents
-======== ================= ===== ======================================================
-0x040    SNAP_ADDRESS      RW    [12:0] sample address n, [20:16] slot
-0x041    SNAP_DATA         RO    samples n to n+3, one byte each from [7:0] up, each
-                                 byte {I[3:0], Q[3:0]}. The address then advances by 4
-                                 and wraps at 6,144. Addresses past 6,143 read as zero.
-======== ================= ===== ======================================================
+======== ================= ===== ========== ======================================================
+Address  Name              Type  Reset      Contents
+======== ================= ===== ========== ======================================================
+0x040    SNAP_ADDRESS      RW    0          [12:0] sample address n, [20:16] slot. Slots 28 to 31
+                                            read as zero.
+0x041    SNAP_DATA         RO    not reset  samples n to n+3, one byte each from [7:0] up, each
+                                            byte {I[3:0], Q[3:0]}. The address then becomes
+                                            (n + 4) mod 6,144. Addresses past 6,143 read as zero.
+======== ================= ===== ========== ======================================================
 
 Trace
 ~~~~~
@@ -359,25 +362,27 @@ The trace registers are served by the trace unit through the engine's
 external register window (word addresses 0x050 to 0x05F). Addresses 0x058 to
 0x05F answer ADDRESS.
 
-======== =================== ===== ============== ======================================================
-Address  Name                Type  Reset          Contents
-======== =================== ===== ============== ======================================================
-0x050    TRACE_CONTROL       WO                   [0] start, [1] trigger, [2] stop. Reads as zero.
-0x051    TRACE_STATUS        RO                   [2:0] state (0 idle, 1 starting, 2 recording,
-                                                  3 triggered, 4 stopping, 5 stopped), [3] aborted,
-                                                  [4] L1 wrapped, [5] L2 wrapped (both set only once
-                                                  stopped), [6] L1 FIFO overflow,
-                                                  [7] L2 FIFO overflow, [12:8] trigger source (host,
-                                                  snapshot start, L1 clock loss, L2 clock loss,
-                                                  overflow), [16] SDRAM ready
-0x052    TRACE_TRIGGER_MASK  RW    0              [3:0] snapshot start, L1 clock loss, L2 clock loss,
-                                                  overflow flag
-0x053    TRACE_POST_LENGTH   RW    3,670,016      [23:0] sample words per band after the trigger
-0x054    TRACE_STOP_L1       RO    0              [23:0] word address one past the L1 stop header
-0x055    TRACE_STOP_L2       RO    0              [23:0] word address one past the L2 stop header
-0x056    TRACE_TRIGGER_L1    RO    0              [23:0] word address of the L1 trigger header
-0x057    TRACE_TRIGGER_L2    RO    0              [23:0] word address of the L2 trigger header
-======== =================== ===== ============== ======================================================
+======== =================== ===== ================ ======================================================
+Address  Name                Type  Reset            Contents
+======== =================== ===== ================ ======================================================
+0x050    TRACE_CONTROL       WO                     [0] start, [1] trigger, [2] stop. Reads as zero.
+0x051    TRACE_STATUS        RO                     [2:0] state (0 idle, 1 starting, 2 recording,
+                                                    3 triggered, 4 stopping, 5 stopped), [3] aborted,
+                                                    [4] L1 wrapped, [5] L2 wrapped (both set only once
+                                                    stopped), [6] L1 FIFO overflow,
+                                                    [7] L2 FIFO overflow, [12:8] trigger source (host,
+                                                    snapshot start, L1 clock loss, L2 clock loss,
+                                                    overflow), [16] SDRAM ready
+0x052    TRACE_TRIGGER_MASK  RW    0                [3:0] snapshot start, L1 clock loss, L2 clock loss,
+                                                    overflow flag
+0x053    TRACE_POST_LENGTH   RW    half the L2 ring [23:0] sample words per band after the trigger
+                                   (3,670,016 with
+                                   8,192 rows)
+0x054    TRACE_STOP_L1       RO    0                [23:0] word address one past the L1 stop header
+0x055    TRACE_STOP_L2       RO    0                [23:0] word address one past the L2 stop header
+0x056    TRACE_TRIGGER_L1    RO    0                [23:0] word address of the L1 trigger header
+0x057    TRACE_TRIGGER_L2    RO    0                [23:0] word address of the L2 trigger header
+======== =================== ===== ================ ======================================================
 
 The trace document gives the recording, the stream format, the trigger
 sources and the dump.
@@ -459,9 +464,11 @@ a capture or search                  SCHED_INV, SLOT_MASK and the GAIN of every 
                                      its recapture and its search are unchanged.
 Slot setting or SCHED_CHAN write     Accepted into the shadow. The running band is unchanged
 while a band runs                    until its next restart.
-CAPTURE while the scheduler is not   BUSY while it waits for E, captures, searches or waits to
-idle                                 recapture, and until the last result of an aborted search
-                                     (STATUS [6:4] not 0).
+CAPTURE while the scheduler is not   BUSY, whatever E, while it waits for E, captures, searches
+idle                                 or waits to recapture, and until the last result of an
+                                     aborted search (STATUS [6:4] not 0).
+CAPTURE with SLOT_MASK 0 in full     OK. Nothing is captured or searched, and the scheduler
+search                               stays idle.
 CAPTURE with E out of range          REJECTED unless both bands are running (also a band with
                                      no slot in SLOT_MASK), E - EPOCH modulo 65,536 is 2 to
                                      32,767, and E lies at least 2 after each band's R. The
@@ -735,9 +742,12 @@ usb_txe_n                 in     1     FT232H can take a byte
 usb_rd_n                  out    1     read strobe
 usb_wr_n                  out    1     write strobe
 usb_oe_n                  out    1     FT232H output enable
-usb_siwu_n                out    1     send immediate, held high
-led                       out    4     engine status
-trigger_out               out    1     pulse on any overflow flag or clock loss
+usb_siwu_n                out    1     send immediate, low for one clk_usb cycle after the
+                                        last byte of each response
+led                       out    4     status_leds, registered
+trigger_out               out    1     a one-cycle pulse whenever a saturation that sets an
+                                        OVERFLOW bit, a bridge overflow or a clock loss begins,
+                                        whether or not its flag is already set
 sdram_clk                 out    1     SDRAM clock, copy of clk_sdram shifted by PLL B
 sdram_cke                 out    1     SDRAM clock enable
 sdram_cs_n                out    1     chip select
@@ -775,12 +785,14 @@ link_slip                in     2        pulse, receiver forwarded-cycle check f
 link_margin_low          in     2        pulse, epoch margin under a quarter cycle
 link_capture_changed     in     2        pulse, epoch capture changed at a training
 link_status              in     2 x 32   LINK_Lx contents
-band_running             out    2        bridge may write, registered
+band_running             out    2        bridge may write: high while the band is armed or
+                                          running, registered
 retrain_request          out    2        pulse, the receiver must retrain
 epoch_tick               in     1        pulse per epoch
 epoch_number             in     16       current epoch, stable between ticks
 epoch_align_request      out    1        pulse, lengthen the next epoch
-epoch_align_cycles       out    3        by this many reference cycles
+epoch_align_cycles       out    3        EPOCH_ALIGN [2:0] as written; the epoch counter takes 5
+                                          to 7 as 4
 cfg_clk, cfg_enable      out    1, 1     register port clock and its enable
 reg_request              in     1        four-phase request
 reg_write                in     1        write when set
@@ -797,6 +809,10 @@ external_read_data       in     32       read data, valid in the cycle of ``exte
 external_error           in     1        the window answers ADDRESS, valid with the read data
 capture_start            out    1        pulse as a capture begins writing snapshots
 soft_reset               out    1        pulse after a CONTROL soft reset is acknowledged
-status_leds              out    4        band and search state
-trigger                  out    1        pulse on any overflow flag or clock loss
+status_leds              out    4        [0] L1 running, [1] L2 running, [2] a capture is armed
+                                          or writing snapshots, [3] a bit of EVENTS, OVERFLOW
+                                          or REQUANT_FLAGS is set
+trigger                  out    1        a one-cycle pulse whenever a saturation that sets an
+                                          OVERFLOW bit, a bridge overflow or a clock loss begins,
+                                          whether or not its flag is already set
 ======================= ====== ======== =========================================================

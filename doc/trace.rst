@@ -83,8 +83,10 @@ Mask  Source             Port
 ===== ================== ===================================================
 
 The host trigger (TRACE_CONTROL bit 1) is always enabled. The engine's
-``trigger`` output pulses on any overflow flag and also on a clock loss, so
-if it drives ``overflow_event``, mask bit 3 catches both.
+``trigger`` output is a one-cycle pulse whenever a saturation that sets an
+OVERFLOW bit, a bridge overflow or a clock loss begins, whether or not its
+flag is already set, so if it drives ``overflow_event``, mask bit 3 catches
+all three.
 
 Stream format
 -------------
@@ -304,27 +306,28 @@ The register port sits in ``clk_engine`` and serves word addresses 0x050
 to 0x057. Addresses 0x058 to 0x05F are unlisted and answer with
 ``register_error``, as does a write to a read-only register.
 
-======== =================== ===== ============== ======================================================
-Address  Name                Type  Reset          Contents
-======== =================== ===== ============== ======================================================
-0x050    TRACE_CONTROL       WO                   [0] start, [1] trigger, [2] stop. Reads as zero.
-0x051    TRACE_STATUS        RO                   [2:0] state (0 idle, 1 starting, 2 recording,
-                                                  3 triggered, 4 stopping, 5 stopped), [3] aborted,
-                                                  [4] L1 wrapped, [5] L2 wrapped (both set only once
-                                                  stopped), [6] L1 FIFO overflow,
-                                                  [7] L2 FIFO overflow, [12:8] trigger source (host,
-                                                  snapshot start, L1 clock loss, L2 clock loss,
-                                                  overflow), [16] SDRAM ready
-0x052    TRACE_TRIGGER_MASK  RW    0              [3:0] hardware sources, see `Trigger sources`_
-0x053    TRACE_POST_LENGTH   RW    3,670,016      [23:0] sample words per band after the trigger
-0x054    TRACE_STOP_L1       RO    0              [23:0] word address one past the L1 stop header
-0x055    TRACE_STOP_L2       RO    0              [23:0] word address one past the L2 stop header
-0x056    TRACE_TRIGGER_L1    RO    0              [23:0] word address of the L1 trigger header (word A)
-0x057    TRACE_TRIGGER_L2    RO    0              [23:0] word address of the L2 trigger header (word A)
-======== =================== ===== ============== ======================================================
+======== =================== ===== ================ ======================================================
+Address  Name                Type  Reset            Contents
+======== =================== ===== ================ ======================================================
+0x050    TRACE_CONTROL       WO                     [0] start, [1] trigger, [2] stop. Reads as zero.
+0x051    TRACE_STATUS        RO                     [2:0] state (0 idle, 1 starting, 2 recording,
+                                                    3 triggered, 4 stopping, 5 stopped), [3] aborted,
+                                                    [4] L1 wrapped, [5] L2 wrapped (both set only once
+                                                    stopped), [6] L1 FIFO overflow,
+                                                    [7] L2 FIFO overflow, [12:8] trigger source (host,
+                                                    snapshot start, L1 clock loss, L2 clock loss,
+                                                    overflow), [16] SDRAM ready
+0x052    TRACE_TRIGGER_MASK  RW    0                [3:0] hardware sources, see `Trigger sources`_
+0x053    TRACE_POST_LENGTH   RW    half the L2 ring [23:0] sample words per band after the trigger
+                                   (3,670,016 with
+                                   8,192 rows)
+0x054    TRACE_STOP_L1       RO    0                [23:0] word address one past the L1 stop header
+0x055    TRACE_STOP_L2       RO    0                [23:0] word address one past the L2 stop header
+0x056    TRACE_TRIGGER_L1    RO    0                [23:0] word address of the L1 trigger header (word A)
+0x057    TRACE_TRIGGER_L2    RO    0                [23:0] word address of the L2 trigger header (word A)
+======== =================== ===== ================ ======================================================
 
-The reset value of TRACE_POST_LENGTH is half the L2 ring, so that by default
-the L2 trigger sits in the middle of its ring. The wrap, overflow, aborted
+By default the L2 trigger therefore sits in the middle of its ring. The wrap, overflow, aborted
 and source fields and the four pointers are cleared by a start, and the
 pointers are loaded when the state becomes stopped. The trigger pointers
 are meaningful only when the source field is not zero. A FIFO overflow
@@ -919,14 +922,6 @@ In ``capraia_top`` the trace is connected as follows:
 - The top parameters ``TRACE_ROWS`` (8,192) and ``TRACE_CAS_LATENCY`` (3)
   set ``ROWS`` and ``CAS_LATENCY``, so that a testbench can use small rings.
 
-The command, bank and address registers and the DQ input registers carry
-the ``syn_useioff`` attribute, and the pack of the whole design
-(``flow/pack.sh``) places all 51 of them in I/O cells, next to the ODDRX1F
-of ``sdram_clk``. nextpnr places at most one register of a DQ pin in its
-I/O cell, so the DQ output data, the shared DQ output enable, the byte masks
-and CKE are fabric flip-flops. For those pins the 3.0 to 5.0 ns assumed under
-`Pin timing`_ does not hold. The routed place and route of the complete
-prototype gives them 0.84 to 3.05 ns (data, DQM, CKE) and 1.66 to 4.95 ns
-(output enable) from the flip-flop's clock to the I/O cell, and with an
-assumed output buffer they miss setup at the SDRAM (Capraia-acq pin and bank
-plan, SDRAM timing budget).
+Every SDRAM output, output enable and input register sits in its pin's I/O
+cell on every routed seed (Capraia-acq pin and bank plan, SDRAM timing
+budget).
