@@ -1226,10 +1226,15 @@ clk_ref                       clk_fe_l1/l2   epoch level captured with measured 
                                              number held stable for 1 ms
 clk_ref                       clk_engine     epoch toggle through two flops, number held
                                              stable for 1 ms
-clk_engine                    clk_ref        EPOCH_ALIGN request as a toggle through two flops
-clk_engine                    clk_fe_l1/l2   band running level as a reset synchronizer
-                                             (falls at once, rises after two edges);
-                                             retrain toggle through two flops
+clk_engine                    clk_ref        EPOCH_ALIGN request as a toggle through two flops,
+                                             its count held with one bit per value. The
+                                             engine reset clears both, and a toggle change
+                                             that finds no count bit set is ignored
+clk_engine                    clk_fe_l1/l2   band running level through two flops, so
+                                             that every write-side flop sees a band stop
+                                             at one edge (after a clock loss the read side
+                                             drops the entries written until the band runs
+                                             again); retrain toggle through two flops
 clk_usb                       clk_cfg        four-phase request and acknowledge, data held;
                                              after a reset the request is taken only once
                                              it has been seen low
@@ -1260,10 +1265,16 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every domain has its own reset, asserted asynchronously and released
-through a two-flop synchronizer. The reset button resets every domain, the
+through a two-flop synchronizer. The receivers take the reset of their
+domain through two more flops and apply it synchronously, so it reaches
+them at the third forwarded-clock edge after it asserts, or at the first
+edges after a stopped forwarded clock returns. The reset button resets every domain, the
 lock of PLL A holds ``clk_engine`` in reset and the lock of PLL B holds
 ``clk_sdram`` in reset. No port accepts a transfer while the logic behind it is in
-reset, and every async FIFO resets as a unit.
+reset. The bridges' sample FIFOs reset as a unit. Each side of a trace FIFO
+is reset by its own domain alone and learns of the other side's reset
+through a link handshake at its own clock edges, so a reset of one domain
+never reaches the other domain's logic between two of its edges.
 
 =================== =====================================================================
 Domain               What its reset alone does
@@ -1275,7 +1286,10 @@ clk_fe_l1, l2        The receiver loses its taps and framing and requests traini
 clk_engine, clk_cfg  Every engine register returns to its reset value, the bands are held,
                      captures and searches stop, the result queue is emptied and the bridge
                      FIFOs are reset on both sides. The receivers keep their taps and
-                     framing, and the bands restart at the next even epoch. A host soft
+                     framing, and the bands restart at the next even epoch. An
+                     EPOCH_ALIGN write lengthens the next epoch by its whole value when
+                     the reference domain has taken it before the reset (up to 400 ns
+                     after the write), and is dropped otherwise. A host soft
                      reset (CONTROL bit 0) does the same after its write is acknowledged,
                      and also makes both receivers retrain. The host bridge answers a
                      register access NOT_READY while it sees the reset, and also one that

@@ -86,4 +86,4 @@ faults:
 	python3 scripts/faults.py run
 
 # Flow steps that CI runs
-flow-ci: lint synth synth-hierarchy pack
+flow-ci: lint synth synth-hierarchy pack reset-check

@@ -546,6 +546,7 @@ class Waiver:
         self.number = number
         self.patterns = {column: re.compile(row[column].strip()) for column in WAIVER_COLUMNS[:-1]}
         self.reason = row["reason"].strip()
+        self.listed_miss = self.reason.startswith("Known issue")
         self.matches = 0
         self.text = (f"waiver row {number} ({row['source_pattern'].strip()} -> "
                      f"{row['destination_pattern'].strip()}, reset {row['destination_reset'].strip()})")
@@ -811,9 +812,12 @@ def main(argv=None):
     report("reset-check: waivers")
     if not waivers:
         report("  none")
+    # A row whose reason names a known issue is an unmended hazard, listed as a miss rather than passed
     for waiver in waivers:
         status = "pass" if waiver.matches else "FAIL"
-        report(f"  {waiver.text}: {waiver.matches} pairs waived  {status}")
+        if waiver.listed_miss:
+            status = "MISS, listed" if waiver.matches else "FAIL"
+        report(f"  {waiver.text}: {waiver.matches} pairs {'listed' if waiver.listed_miss else 'waived'}  {status}")
         if not waiver.matches:
             failures.append(f"{waiver.text} matches nothing")
 
@@ -824,8 +828,10 @@ def main(argv=None):
     open_unreset = [f for f in unreset if f.destinations]
     failures += open_crossing + open_unreset
     pairs = sum(len(f.pairs) - f.waived for f in findings)
+    listed = sum(w.matches for w in waivers if w.listed_miss)
     report(f"reset-check: {len(open_crossing)} groups into another reset, {len(open_unreset)} into no reset, "
-           f"{pairs} flip-flop pairs, {sum(w.matches for w in waivers)} pairs waived, {len(failures)} failures, "
+           f"{pairs} flip-flop pairs, {sum(w.matches for w in waivers) - listed} pairs waived, "
+           f"{listed} pairs listed as known misses, {len(failures)} failures, "
            f"{time.monotonic() - start:.1f} s")
     return 1 if failures else 0
 

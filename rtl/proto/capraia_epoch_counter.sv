@@ -23,12 +23,14 @@ module capraia_epoch_counter (
   logic [13:0] count = '0;
   logic [13:0] last_count = 14'(EPOCH_LENGTH - 1);
   logic [2:0]  group_count = '0;
-  logic [2:0]  extra_pending = '0;
+  logic [4:0]  extra_pending = '0;
+  logic [2:0]  extra_cycles = '0;
   logic        extra_requested = 1'b0;
   logic [2:0]  align_seen = '0;
+  logic        align_taken = 1'b0;
 
-  logic        align_toggle = 1'b0;
-  logic [2:0]  align_hold = '0;
+  logic        align_toggle;
+  logic [4:0]  align_hold;
 
   initial begin
     epoch_level = 1'b0;
@@ -38,19 +40,32 @@ module capraia_epoch_counter (
     epoch_number = '0;
   end
 
-  // Hold an alignment request as a toggle and its value
-  always_ff @(posedge clk_engine) begin
-    if (align_request) begin
+  // Hold an alignment request as a toggle and a count with one bit per value.
+  // Both clear with the engine reset that clears the request, so a reset in
+  // the request's cycle leaves nothing of it. A clear reaches clk_ref with no
+  // bit set, which is dropped there, and a clear under the sampling edge can
+  // only lose the one set bit, never make another count.
+  always_ff @(posedge clk_engine or negedge engine_reset_n) begin
+    if (!engine_reset_n) begin
+      align_toggle <= 1'b0;
+      align_hold <= '0;
+    end else if (align_request) begin
       align_toggle <= ~align_toggle;
-      align_hold <= align_cycles > 3'd4 ? 3'd4 : align_cycles;
+      align_hold <= 5'b00001 << (align_cycles > 3'd4 ? 3'd4 : align_cycles);
     end
   end
 
-  // Take the request into clk_ref, where align_hold is stable by then
+  // Take the count into clk_ref, where align_hold is stable by then, and
+  // decode it a cycle later, after any flop caught in a clear has settled
   always_ff @(posedge clk_ref) begin
     align_seen <= {align_seen[1:0], align_toggle};
-    if (align_seen[2] != align_seen[1]) begin
+    align_taken <= align_seen[2] != align_seen[1];
+    if (align_seen[2] != align_seen[1])
       extra_pending <= align_hold;
+
+    if (align_taken && extra_pending != '0) begin
+      extra_cycles <= {extra_pending[4], extra_pending[3] | extra_pending[2],
+                       extra_pending[3] | extra_pending[1]};
       extra_requested <= 1'b1;
     end else if (count == last_count) begin
       extra_requested <= 1'b0;
@@ -67,7 +82,7 @@ module capraia_epoch_counter (
       epoch_level <= ~epoch_level;
       group_marker <= ~group_marker;
       epoch_number <= epoch_number + 16'd1;
-      last_count <= extra_requested ? 14'(EPOCH_LENGTH - 1) + 14'(extra_pending)
+      last_count <= extra_requested ? 14'(EPOCH_LENGTH - 1) + 14'(extra_cycles)
                                     : 14'(EPOCH_LENGTH - 1);
     end else begin
       count <= count + 14'd1;

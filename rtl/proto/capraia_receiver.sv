@@ -182,6 +182,19 @@ module capraia_receiver #(
   localparam logic [31:0]  BEST_CAPTURE   = best_table();
   localparam logic [95:0]  EPOCH_POSITION = position_table();
 
+  // Take the domain reset through two flops and apply it synchronously, so
+  // that every flop here sees it assert at a clk_fe edge. The capture memory
+  // then takes either the whole new choice or nothing in its load cycle.
+  // While the forwarded clock is stopped the reset waits for its first edges.
+  logic receiver_reset_n;
+
+  capraia_sync2 u_reset_sync (
+    .clk      (clk_fe),
+    .reset_n  (1'b1),
+    .data_in  (reset_n),
+    .data_out (receiver_reset_n)
+  );
+
   // Deserialize each pair
   logic [3:0] delayed;
   logic [3:0] rise_bits;
@@ -267,8 +280,8 @@ module capraia_receiver #(
     fall_last <= fall_now;
   end
 
-  always_ff @(posedge clk_fe or negedge reset_n) begin
-    if (!reset_n)
+  always_ff @(posedge clk_fe) begin
+    if (!receiver_reset_n)
       phase <= 1'b0;
     else
       phase <= ~phase;
@@ -290,8 +303,8 @@ module capraia_receiver #(
   logic        measured_valid;
   logic        measured_strobe;
 
-  always_ff @(posedge clk_fe or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk_fe) begin
+    if (!receiver_reset_n) begin
       since_marker <= '0;
       edges_seen <= '0;
       halves <= '0;
@@ -380,8 +393,16 @@ module capraia_receiver #(
 
   assign retrain_now = retrain || slip_now;
 
-  always_ff @(posedge clk_fe or negedge reset_n) begin
-    if (!reset_n) begin
+  // Start the event pulses low, as configuration does. The bridge toggles on
+  // them from the first clk_fe edge, before the reset has passed its flops.
+  initial begin
+    slip_now = 1'b0;
+    margin_low = 1'b0;
+    capture_changed = 1'b0;
+  end
+
+  always_ff @(posedge clk_fe) begin
+    if (!receiver_reset_n) begin
       state <= STATE_REQUEST;
       timer <= '0;
       tap <= '0;
@@ -605,8 +626,8 @@ module capraia_receiver #(
 
   assign running = state == STATE_RUN;
 
-  always_ff @(posedge clk_fe or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk_fe) begin
+    if (!receiver_reset_n) begin
       training_request <= 1'b1;
       trained          <= 1'b0;
     end else begin
@@ -625,8 +646,8 @@ module capraia_receiver #(
   logic       event_last;
   logic       event_before;
 
-  always_ff @(posedge clk_fe or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk_fe) begin
+    if (!receiver_reset_n) begin
       early_pending <= 1'b0;
       early_count <= '0;
       epoch_event <= 1'b0;
@@ -667,8 +688,8 @@ module capraia_receiver #(
     event_before <= event_last;
   end
 
-  always_ff @(posedge clk_fe or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk_fe) begin
+    if (!receiver_reset_n) begin
       sample_valid <= 1'b0;
       sample_i <= '0;
       sample_q <= '0;

@@ -113,17 +113,15 @@ module capraia_speed_bridge (
   logic full;
   logic overflow_sticky;
 
-  // Stop writing as soon as the band leaves running. A two-flop synchronizer
-  // would hold its old level while the forwarded clock is stopped and let one
-  // stale sample through at the first edge after the clock returns.
-  logic running_reset_n;
-
-  assign running_reset_n = write_reset_n & band_running;
-
-  capraia_reset_sync u_running_sync (
-    .clk           (clk_fe),
-    .async_reset_n (running_reset_n),
-    .reset_n       (running_seen)
+  // Take the band running level through two flops, so that every write-side
+  // flop and the RAM write see the band stop at the same clk_fe edge. While
+  // the forwarded clock is stopped the copy keeps its old level, and the read
+  // side drops what that lets through after the clock returns.
+  capraia_sync2 u_running_sync (
+    .clk      (clk_fe),
+    .reset_n  (write_reset_n),
+    .data_in  (band_running),
+    .data_out (running_seen)
   );
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_read_pointer_sync (
@@ -163,6 +161,17 @@ module capraia_speed_bridge (
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic empty;
   logic [16:0] entry;
+  logic stale;
+
+  // Drop the entries written after a clock loss held the band, until the
+  // band runs again. The FIFO has drained before the watchdog fires, so
+  // only samples written after the forwarded clock returns are dropped.
+  always_ff @(posedge clk_engine or negedge read_reset_n) begin
+    if (!read_reset_n)
+      stale <= 1'b0;
+    else
+      stale <= !band_running && (stale || link_clock_lost);
+  end
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_write_pointer_sync (
     .clk      (clk_engine),
@@ -189,11 +198,11 @@ module capraia_speed_bridge (
       out_valid <= 1'b0;
       out_epoch <= 1'b0;
       if (!empty && read_ready && write_ready_seen) begin
-        out_valid <= 1'b1;
-        out_epoch <= entry[16];
+        out_valid <= !stale;
+        out_epoch <= entry[16] && !stale;
         out_i <= entry[15:8];
         out_q <= entry[7:0];
-        if (entry[16])
+        if (entry[16] && !stale)
           out_epoch_number <= sample_epoch_number;
         read_pointer <= read_pointer + 1'b1;
         read_gray <= to_gray(read_pointer + 1'b1);

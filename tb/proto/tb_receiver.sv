@@ -629,7 +629,120 @@ module tb_receiver #(
       wait_trained("training after the lengthened epoch");
       check_marks(1, "after the lengthened epoch");
     end
+
+    reset_at_capture_load();
+    checks_enabled = 1'b1;
+    restart_checks();
+    offset_reference_valid = 1'b0;
+    check_marks(2, "after the capture-load resets");
   endtask
+
+  // Assert the domain reset at points from four forwarded cycles before the
+  // edge that loads the capture memory to just after it. The epoch phase
+  // alternates between trainings, so that every training changes the choice.
+  // The memory must keep its old choice or hold the whole new one, and the
+  // training after the reset must end with the clean choice of its phase.
+  localparam logic [3:0] STATE_MEASURE = 4'd9;
+  localparam logic [3:0] STATE_RELEASE = 4'd10;
+  localparam logic [3:0] STATE_RUN = 4'd11;
+  localparam int         LOAD_CASES = 14;
+
+  // verilator lint_off ZERODLY
+  task automatic reset_at_capture_load();
+    real        phases [2];
+    logic [2:0] clean_choice [2];
+    int         kept;
+    int         taken;
+    phases[0] = phase_for(0.0);
+    phases[1] = phase_for(0.5);
+    kept = 0;
+    taken = 0;
+
+    // Record the clean choice of each phase
+    for (int index = 0; index < 2; index++) begin
+      checks_enabled = 1'b0;
+      phase_ns = phases[index];
+      #(2us);
+      pulse_retrain();
+      #(1us);
+      wait_trained($sformatf("clean training at phase %.3f ns", phase_ns));
+      clean_choice[index] = {u_receiver.capture, u_receiver.capture_ahead};
+    end
+
+    for (int step = 0; step < LOAD_CASES; step++) begin
+      logic       index;
+      realtime    lead;
+      realtime    group_edge;
+      realtime    load_edge;
+      realtime    release_edge;
+      logic [3:0] held;
+      logic [3:0] stored;
+      logic [3:0] chosen;
+      index = step[0];
+      lead = (step - 1) * PERIOD / 3.0 + 0.1;
+
+      // Retrain and find the group that ends the measurement
+      checks_enabled = 1'b0;
+      phase_ns = phases[index];
+      #(2us);
+      pulse_retrain();
+      @(posedge clk_fe iff u_receiver.state != STATE_MEASURE && u_receiver.state != STATE_RELEASE
+                           && u_receiver.state != STATE_RUN);
+      @(posedge clk_fe iff u_receiver.state == STATE_MEASURE && u_receiver.stable_groups == 3'd2);
+      group_edge = $realtime;
+      held = {u_receiver.previous_capture, u_receiver.previous_ahead, u_receiver.previous_valid};
+      load_edge = group_edge + GROUP * PERIOD;
+      chosen = 'x;
+      release_edge = 0;
+
+      // Reset lead ns before the load edge, and watch for the release
+      fork
+        begin
+          #(load_edge - lead - $realtime) fe_async_reset_n = 1'b0;
+          #(5 * PERIOD) fe_async_reset_n = 1'b1;
+        end
+        begin
+          while ($realtime < load_edge + PERIOD / 2.0) begin
+            @(posedge clk_fe);
+            #0.1;
+            if (u_receiver.state == STATE_RELEASE && u_receiver.timer == '0 && release_edge == 0) begin
+              release_edge = $realtime - 0.1;
+              chosen = {u_receiver.capture, u_receiver.capture_ahead, 1'b1};
+            end
+          end
+        end
+      join
+      #(10 * PERIOD);
+      stored = {u_receiver.previous_capture, u_receiver.previous_ahead, u_receiver.previous_valid};
+
+      if (release_edge != 0 && (release_edge < load_edge - PERIOD - 0.5 || release_edge > load_edge - PERIOD + 0.5))
+        fail($sformatf("capture load at %t, predicted %t", release_edge + PERIOD, load_edge));
+      if (stored == held) begin
+        kept++;
+      end else if (release_edge != 0 && stored == chosen) begin
+        taken++;
+      end else begin
+        fail($sformatf("reset %.2f ns before the capture load: memory %b, was %b, chosen %b",
+                       lead, stored, held, chosen));
+      end
+      $display("%t  %s reset %6.2f ns before the capture load: memory %b, was %b%s", $realtime,
+               stored == held || (release_edge != 0 && stored == chosen) ? "ok   " : "FAIL ", lead, stored,
+               held, release_edge != 0 ? $sformatf(", chosen %b", chosen) : "");
+
+      // The next training must end with the clean choice of this phase
+      restart_checks();
+      wait_trained($sformatf("training after reset case %0d", step));
+      if ({u_receiver.capture, u_receiver.capture_ahead} != clean_choice[index])
+        fail($sformatf("choice %b after reset case %0d, clean training chose %b",
+                       {u_receiver.capture, u_receiver.capture_ahead}, step, clean_choice[index]));
+    end
+
+    $display("%t  %s reset at the capture load: %0d cases, %0d kept the old choice, %0d took the new one",
+             $realtime, kept + taken == LOAD_CASES ? "ok   " : "FAIL ", LOAD_CASES, kept, taken);
+    if (kept == 0 || taken == 0)
+      fail("the capture-load resets did not reach both outcomes");
+  endtask
+  // verilator lint_on ZERODLY
 
   // Eye limits of the front-end LVDS input budget. The model's stable part
   // of a bit stands for the eye at the IDDRX1F, and its pair skew for the

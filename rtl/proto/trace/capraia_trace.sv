@@ -99,9 +99,7 @@ module capraia_trace #(
   logic [1:0]                  entry_write;
   logic [1:0][35:0]            entry;
   logic [1:0]                  entry_full;
-  logic [1:0]                  band_write_reset_n;
   logic [1:0]                  band_write_ready;
-  logic [1:0]                  band_read_reset_n;
   logic [1:0]                  band_read_ready;
   logic [1:0]                  band_valid;
   logic [1:0][35:0]            band_entry;
@@ -113,29 +111,25 @@ module capraia_trace #(
       .WIDTH (36),
       .DEPTH (512)
     ) u_fifo (
-      .write_clk            (clk_engine),
-      .write_domain_reset_n (engine_reset_n),
-      .write_reset_n        (band_write_reset_n[band]),
-      .write_ready          (band_write_ready[band]),
-      .write_enable         (entry_write[band]),
-      .write_data           (entry[band]),
-      .full                 (entry_full[band]),
-      .write_level          (),
-      .read_clk             (clk_sdram),
-      .read_domain_reset_n  (sdram_reset_n),
-      .read_reset_n         (band_read_reset_n[band]),
-      .read_ready           (band_read_ready[band]),
-      .read_valid           (band_valid[band]),
-      .read_data            (band_entry[band]),
-      .read_take            (band_take[band]),
-      .read_level           (band_level[band])
+      .write_clk     (clk_engine),
+      .write_reset_n (engine_reset_n),
+      .write_ready   (band_write_ready[band]),
+      .write_enable  (entry_write[band]),
+      .write_data    (entry[band]),
+      .full          (entry_full[band]),
+      .write_level   (),
+      .read_clk      (clk_sdram),
+      .read_reset_n  (sdram_reset_n),
+      .read_ready    (band_read_ready[band]),
+      .read_valid    (band_valid[band]),
+      .read_data     (band_entry[band]),
+      .read_take     (band_take[band]),
+      .read_level    (band_level[band])
     );
   end
 
   // Dump FIFO, clk_sdram to clk_usb
-  logic        dump_write_reset_n;
   logic        dump_write_ready;
-  logic        dump_read_reset_n;
   logic        dump_read_ready;
   logic        dump_write;
   logic [31:0] dump_write_data;
@@ -148,22 +142,20 @@ module capraia_trace #(
     .WIDTH (32),
     .DEPTH (512)
   ) u_dump_fifo (
-    .write_clk            (clk_sdram),
-    .write_domain_reset_n (sdram_reset_n),
-    .write_reset_n        (dump_write_reset_n),
-    .write_ready          (dump_write_ready),
-    .write_enable         (dump_write),
-    .write_data           (dump_write_data),
-    .full                 (),
-    .write_level          (dump_level),
-    .read_clk             (clk_usb),
-    .read_domain_reset_n  (usb_reset_n),
-    .read_reset_n         (dump_read_reset_n),
-    .read_ready           (dump_read_ready),
-    .read_valid           (dump_fifo_valid),
-    .read_data            (dump_fifo_data),
-    .read_take            (dump_fifo_take),
-    .read_level           ()
+    .write_clk     (clk_sdram),
+    .write_reset_n (sdram_reset_n),
+    .write_ready   (dump_write_ready),
+    .write_enable  (dump_write),
+    .write_data    (dump_write_data),
+    .full          (),
+    .write_level   (dump_level),
+    .read_clk      (clk_usb),
+    .read_reset_n  (usb_reset_n),
+    .read_ready    (dump_read_ready),
+    .read_valid    (dump_fifo_valid),
+    .read_data     (dump_fifo_data),
+    .read_take     (dump_fifo_take),
+    .read_level    ()
   );
 
   // Engine-side control
@@ -191,7 +183,7 @@ module capraia_trace #(
 
   capraia_sync2 #(.WIDTH(2)) u_record_state_sync (
     .clk      (clk_engine),
-    .reset_n  (band_write_reset_n[0] & band_write_reset_n[1]),
+    .reset_n  (engine_reset_n),
     .data_in  (record_state),
     .data_out (record_state_seen)
   );
@@ -428,7 +420,6 @@ module capraia_trace #(
     .clk              (clk_sdram),
     .reset_n          (sdram_reset_n),
     .init_done        (init_done),
-    .record_reset_n   (band_read_reset_n[0] & band_read_reset_n[1]),
     .record_link_up   (band_read_ready == 2'b11),
     .band_valid       (band_valid),
     .band_entry       (band_entry),
@@ -439,7 +430,6 @@ module capraia_trace #(
     .stop_address     (stop_address),
     .trigger_address  (trigger_address),
     .wrapped          (wrapped),
-    .dump_reset_n     (dump_write_reset_n),
     .dump_link_up     (dump_write_ready),
     .dump_request     (dump_request),
     .dump_start       (dump_start),
@@ -465,7 +455,7 @@ module capraia_trace #(
 
   capraia_trace_dump u_dump (
     .clk               (clk_usb),
-    .reset_n           (dump_read_reset_n),
+    .reset_n           (usb_reset_n),
     .link_up           (dump_read_ready),
     .request_valid     (dump_request_valid),
     .request_ready     (dump_request_ready),

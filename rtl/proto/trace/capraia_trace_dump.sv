@@ -51,9 +51,17 @@ module capraia_trace_dump (
   assign request_ready = state == STATE_IDLE && !busy && link_up;
 
   // Hold the request for the four-phase handshake into clk_sdram.
-  // sdram_accepted is stable while the acknowledge is high.
+  // sdram_accepted is stable while the acknowledge is high. A link that
+  // goes down drops the request unanswered, as a reset of this domain does.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      state <= STATE_IDLE;
+      sdram_request <= 1'b0;
+      sdram_start <= '0;
+      sdram_length <= '0;
+      response_valid <= 1'b0;
+      response_accepted <= 1'b0;
+    end else if (!link_up) begin
       state <= STATE_IDLE;
       sdram_request <= 1'b0;
       sdram_start <= '0;
@@ -94,6 +102,9 @@ module capraia_trace_dump (
     if (!reset_n) begin
       busy <= 1'b0;
       words_left <= '0;
+    end else if (!link_up) begin
+      busy <= 1'b0;
+      words_left <= '0;
     end else if (state == STATE_ASK && acknowledge_seen) begin
       busy <= sdram_accepted && sdram_length != '0;
       words_left <= sdram_length;
@@ -112,6 +123,8 @@ module capraia_trace_dump (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
+      byte_index <= '0;
+    else if (!link_up)
       byte_index <= '0;
     else if (fifo_valid && dump_take)
       byte_index <= '0;

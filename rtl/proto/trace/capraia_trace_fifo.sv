@@ -7,8 +7,7 @@ module capraia_trace_fifo #(
   parameter int LEVEL_WIDTH = ADDRESS_WIDTH + 2
 ) (
   input  logic                   write_clk,
-  input  logic                   write_domain_reset_n,
-  output logic                   write_reset_n,
+  input  logic                   write_reset_n,
   output logic                   write_ready,
   input  logic                   write_enable,
   input  logic [WIDTH-1:0]       write_data,
@@ -16,8 +15,7 @@ module capraia_trace_fifo #(
   output logic [ADDRESS_WIDTH:0] write_level,
 
   input  logic                   read_clk,
-  input  logic                   read_domain_reset_n,
-  output logic                   read_reset_n,
+  input  logic                   read_reset_n,
   output logic                   read_ready,
   output logic                   read_valid,
   output logic [WIDTH-1:0]       read_data,
@@ -26,6 +24,7 @@ module capraia_trace_fifo #(
 );
 
   localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
+  localparam int SETTLE_CYCLES = 3;
 
   function automatic logic [POINTER_WIDTH-1:0] to_gray(logic [POINTER_WIDTH-1:0] value);
     return value ^ (value >> 1);
@@ -39,59 +38,38 @@ module capraia_trace_fifo #(
     return binary;
   endfunction
 
-  // Reset both sides together, release each on its own clock
-  logic unit_reset_n;
+  // Link handshake. Each side is reset by its own domain only and learns of
+  // the other side's reset from the other side's up and linked levels, at
+  // its own clock edges. A side that goes down, by its reset or because it
+  // saw the other side go down, clears its pointers and stays down until it
+  // sees the other side unlinked, so neither side misses the other's reset.
+  // The pointers pass two registers more than the levels and the registered
+  // ready, so a side stops using the other side's pointer no later than the
+  // cycle in which a pointer cleared with those levels could reach it. A
+  // side takes transfers only after it has seen the other side linked for
+  // SETTLE_CYCLES more cycles, by which time its view of the other side's
+  // pointer is newer than that side's last clear.
+  logic write_up;
+  logic write_linked;
+  logic read_up;
+  logic read_linked;
+  logic [1:0] read_side_seen;
+  logic [1:0] write_side_seen;
 
-  assign unit_reset_n = write_domain_reset_n & read_domain_reset_n;
-
-  capraia_reset_sync u_write_reset (
-    .clk           (write_clk),
-    .async_reset_n (unit_reset_n),
-    .reset_n       (write_reset_n)
-  );
-
-  capraia_reset_sync u_read_reset (
-    .clk           (read_clk),
-    .async_reset_n (unit_reset_n),
-    .reset_n       (read_reset_n)
-  );
-
-  // Exchange ready levels so that neither side moves before both are out of reset
-  logic write_side_up;
-  logic read_side_up;
-  logic read_side_seen;
-  logic write_side_seen;
-
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n)
-      write_side_up <= 1'b0;
-    else
-      write_side_up <= 1'b1;
-  end
-
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n)
-      read_side_up <= 1'b0;
-    else
-      read_side_up <= 1'b1;
-  end
-
-  capraia_sync2 u_read_side_sync (
+  // Start as if the other side were linked, so that only a real low lets a side rise
+  capraia_sync2 #(.WIDTH(2), .RESET_VALUE(2'b10)) u_read_side_sync (
     .clk      (write_clk),
     .reset_n  (write_reset_n),
-    .data_in  (read_side_up),
+    .data_in  ({read_linked, read_up}),
     .data_out (read_side_seen)
   );
 
-  capraia_sync2 u_write_side_sync (
+  capraia_sync2 #(.WIDTH(2), .RESET_VALUE(2'b10)) u_write_side_sync (
     .clk      (read_clk),
     .reset_n  (read_reset_n),
-    .data_in  (write_side_up),
+    .data_in  ({write_linked, write_up}),
     .data_out (write_side_seen)
   );
-
-  assign write_ready = write_side_up & read_side_seen;
-  assign read_ready = read_side_up & write_side_seen;
 
   // Write side
   logic [WIDTH-1:0]         memory [DEPTH];
@@ -99,7 +77,40 @@ module capraia_trace_fifo #(
   logic [POINTER_WIDTH-1:0] write_gray;
   logic [POINTER_WIDTH-1:0] read_gray;
   logic [POINTER_WIDTH-1:0] read_gray_seen;
+  logic [POINTER_WIDTH-1:0] read_pointer_seen;
+  logic [POINTER_WIDTH-1:0] read_gray_late;
+  logic [1:0]               write_settle;
+  logic                     write_ready_next;
   logic                     write_accept;
+
+  always_ff @(posedge write_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_up <= 1'b0;
+      write_linked <= 1'b0;
+    end else if (!write_up) begin
+      write_up <= !read_side_seen[1];
+    end else if (!write_linked) begin
+      write_linked <= read_side_seen[0];
+    end else if (!read_side_seen[0]) begin
+      write_up <= 1'b0;
+      write_linked <= 1'b0;
+    end
+  end
+
+  assign write_ready_next = write_linked && read_side_seen == 2'b11 && write_settle == 2'(SETTLE_CYCLES);
+
+  always_ff @(posedge write_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_settle <= '0;
+      write_ready <= 1'b0;
+    end else begin
+      if (!write_linked || read_side_seen != 2'b11)
+        write_settle <= '0;
+      else if (write_settle != 2'(SETTLE_CYCLES))
+        write_settle <= write_settle + 2'd1;
+      write_ready <= write_ready_next;
+    end
+  end
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_read_pointer_sync (
     .clk      (write_clk),
@@ -108,8 +119,8 @@ module capraia_trace_fifo #(
     .data_out (read_gray_seen)
   );
 
-  assign full = write_gray == {~read_gray_seen[POINTER_WIDTH-1:POINTER_WIDTH-2],
-                               read_gray_seen[POINTER_WIDTH-3:0]};
+  // Full from the registered read pointer, two stages behind the ready levels
+  assign full = write_pointer == {~read_pointer_seen[POINTER_WIDTH-1], read_pointer_seen[POINTER_WIDTH-2:0]};
   assign write_accept = write_enable && write_ready && !full;
 
   always_ff @(posedge write_clk) begin
@@ -121,6 +132,9 @@ module capraia_trace_fifo #(
     if (!write_reset_n) begin
       write_pointer <= '0;
       write_gray <= '0;
+    end else if (!write_ready_next) begin
+      write_pointer <= '0;
+      write_gray <= '0;
     end else if (write_accept) begin
       write_pointer <= write_pointer + 1'b1;
       write_gray <= to_gray(write_pointer + 1'b1);
@@ -128,25 +142,38 @@ module capraia_trace_fifo #(
   end
 
   // Count the entries written and not yet read. The count lags by a cycle,
-  // so a write in progress is not in it yet.
-  logic [POINTER_WIDTH-1:0] read_pointer_seen;
-
+  // so a write in progress is not in it yet. Both pointers are cleared at
+  // the edge at which the side stops being ready, so the count falls to
+  // zero with them and never takes a pointer that jumped.
   always_ff @(posedge write_clk or negedge write_reset_n) begin
     if (!write_reset_n) begin
+      read_gray_late <= '0;
       read_pointer_seen <= '0;
-      write_level <= '0;
+    end else if (!write_ready_next) begin
+      read_gray_late <= '0;
+      read_pointer_seen <= '0;
     end else begin
-      read_pointer_seen <= from_gray(read_gray_seen);
-      write_level <= write_pointer - read_pointer_seen;
+      read_gray_late <= read_gray_seen;
+      read_pointer_seen <= from_gray(read_gray_late);
     end
+  end
+
+  always_ff @(posedge write_clk or negedge write_reset_n) begin
+    if (!write_reset_n)
+      write_level <= '0;
+    else
+      write_level <= write_pointer - read_pointer_seen;
   end
 
   // Read side. The RAM feeds a small prefetch buffer, so that read_data
   // comes from fabric flops and read_take does not reach the RAM address.
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_gray_seen;
+  logic [POINTER_WIDTH-1:0] write_gray_late;
   logic [POINTER_WIDTH-1:0] write_pointer_seen;
   logic [POINTER_WIDTH-1:0] ram_entries;
+  logic [1:0]               read_settle;
+  logic                     read_ready_next;
   logic                     empty;
   logic                     ram_read;
   logic                     ram_pending;
@@ -156,6 +183,35 @@ module capraia_trace_fifo #(
   logic [1:0]               prefetch_tail;
   logic [2:0]               prefetch_count;
   logic                     take;
+
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_up <= 1'b0;
+      read_linked <= 1'b0;
+    end else if (!read_up) begin
+      read_up <= !write_side_seen[1];
+    end else if (!read_linked) begin
+      read_linked <= write_side_seen[0];
+    end else if (!write_side_seen[0]) begin
+      read_up <= 1'b0;
+      read_linked <= 1'b0;
+    end
+  end
+
+  assign read_ready_next = read_linked && write_side_seen == 2'b11 && read_settle == 2'(SETTLE_CYCLES);
+
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_settle <= '0;
+      read_ready <= 1'b0;
+    end else begin
+      if (!read_linked || write_side_seen != 2'b11)
+        read_settle <= '0;
+      else if (read_settle != 2'(SETTLE_CYCLES))
+        read_settle <= read_settle + 2'd1;
+      read_ready <= read_ready_next;
+    end
+  end
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_write_pointer_sync (
     .clk      (read_clk),
@@ -169,7 +225,7 @@ module capraia_trace_fifo #(
 
   // Keep at most three entries buffered or on their way
   assign ram_read = read_ready && !empty && (prefetch_count + 3'(ram_pending)) <= 3'd2;
-  assign read_valid = prefetch_count != '0;
+  assign read_valid = read_ready && prefetch_count != '0;
   assign read_data = prefetch[prefetch_head];
   assign take = read_take && read_valid;
 
@@ -185,6 +241,13 @@ module capraia_trace_fifo #(
 
   always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      ram_pending <= 1'b0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+      prefetch_count <= '0;
+    end else if (!read_ready_next) begin
       read_pointer <= '0;
       read_gray <= '0;
       ram_pending <= 1'b0;
@@ -209,13 +272,23 @@ module capraia_trace_fifo #(
   // one, because a write seen in this cycle is added only in the next.
   always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
+      write_gray_late <= '0;
       write_pointer_seen <= '0;
-      read_level <= '0;
+    end else if (!read_ready_next) begin
+      write_gray_late <= '0;
+      write_pointer_seen <= '0;
     end else begin
-      write_pointer_seen <= from_gray(write_gray_seen);
+      write_gray_late <= write_gray_seen;
+      write_pointer_seen <= from_gray(write_gray_late);
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
+    if (!read_reset_n)
+      read_level <= '0;
+    else
       read_level <= LEVEL_WIDTH'(ram_entries) + LEVEL_WIDTH'(prefetch_count)
                     + LEVEL_WIDTH'(ram_pending) - LEVEL_WIDTH'(take);
-    end
   end
 
 endmodule

@@ -23,7 +23,6 @@ module capraia_trace_sdram #(
   output logic                          init_done,
 
   // Recording, from the band FIFOs
-  input  logic                          record_reset_n,
   input  logic                          record_link_up,
   input  logic [1:0]                    band_valid,
   input  logic [1:0][35:0]              band_entry,
@@ -36,7 +35,6 @@ module capraia_trace_sdram #(
   output logic [1:0]                    wrapped,
 
   // Dump, into the dump FIFO
-  input  logic                          dump_reset_n,
   input  logic                          dump_link_up,
   input  logic                          dump_request,
   input  logic [23:0]                   dump_start,
@@ -127,23 +125,31 @@ module capraia_trace_sdram #(
     end
   end
 
-  // Recording and dump requests
+  // Recording and dump requests, each taken only while its link is up. The
+  // recording and dump state is cleared at a clock edge when its link goes
+  // down, so that a reset of clk_engine or clk_usb never reaches the command
+  // sequencer's inputs between two edges.
+  logic run_request_sync;
+  logic dump_request_sync;
   logic run_request_seen;
   logic dump_request_seen;
 
   capraia_sync2 u_run_sync (
     .clk      (clk),
-    .reset_n  (record_reset_n),
+    .reset_n  (reset_n),
     .data_in  (run_request),
-    .data_out (run_request_seen)
+    .data_out (run_request_sync)
   );
 
   capraia_sync2 u_dump_sync (
     .clk      (clk),
-    .reset_n  (dump_reset_n),
+    .reset_n  (reset_n),
     .data_in  (dump_request),
-    .data_out (dump_request_seen)
+    .data_out (dump_request_sync)
   );
+
+  assign run_request_seen = run_request_sync && record_link_up;
+  assign dump_request_seen = dump_request_sync && dump_link_up;
 
   // Command state
   state_t      state;
@@ -479,8 +485,8 @@ module capraia_trace_sdram #(
   end
 
   // Recording state
-  always_ff @(posedge clk or negedge record_reset_n) begin
-    if (!record_reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       record_state <= RECORD_IDLE;
     end else if (!record_link_up) begin
       record_state <= RECORD_IDLE;
@@ -521,15 +527,15 @@ module capraia_trace_sdram #(
 
     assign band_take[band] = writing && (!header || band_second[band]);
 
-    always_ff @(posedge clk or negedge record_reset_n) begin
-      if (!record_reset_n) begin
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
         band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
         band_second[band] <= 1'b0;
         band_done[band] <= 1'b0;
         wrapped[band] <= 1'b0;
         trigger_address[band] <= RING_BASE;
-      end else if (record_state != RECORD_RUNNING && run_request_seen) begin
+      end else if (!record_link_up || record_state != RECORD_RUNNING && run_request_seen) begin
         band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
         band_second[band] <= 1'b0;
@@ -568,13 +574,17 @@ module capraia_trace_sdram #(
   // while a recording runs or waits to start.
   assign dump_allowed = record_state != RECORD_RUNNING && !run_request_seen;
 
-  always_ff @(posedge clk or negedge dump_reset_n) begin
-    if (!dump_reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       dump_acknowledge <= 1'b0;
       dump_accepted <= 1'b0;
       dump_active <= 1'b0;
       dump_address <= '0;
       dump_remaining <= '0;
+    end else if (!dump_link_up) begin
+      dump_acknowledge <= 1'b0;
+      dump_accepted <= 1'b0;
+      dump_active <= 1'b0;
     end else begin
       if (dump_request_seen && !dump_acknowledge && init_done) begin
         dump_acknowledge <= 1'b1;
@@ -601,8 +611,11 @@ module capraia_trace_sdram #(
   // reaches the pins
   logic [READ_LATENCY-1:0] read_pipe;
 
-  always_ff @(posedge clk or negedge dump_reset_n) begin
-    if (!dump_reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pipe <= '0;
+      dump_in_flight <= '0;
+    end else if (!dump_link_up) begin
       read_pipe <= '0;
       dump_in_flight <= '0;
     end else begin
