@@ -1257,8 +1257,9 @@ clk_sdram                     clk_usb        dump FIFO with gray pointers, 512 w
 The trace registers (0x050 to 0x057) sit in ``clk_engine`` behind the engine's
 external window, so a host access reaches them by the same handshake as every
 other register, and no register crosses into ``clk_sdram`` directly. Each
-trace FIFO also crosses a reset handshake both ways, as described under
-`Reset of one domain alone`_.
+trace FIFO also carries an up and a linked level through two flops both
+ways, through which each side learns of a reset of the other side's domain
+(`Reset of one domain alone`_).
 
 
 Reset of one domain alone
@@ -1359,9 +1360,9 @@ operations per second, 36.55 M of its 54 M cycles (68%), and that of L2
 The trace records 36 MS/s and 28 MS/s of 16-bit samples, 1,024 Mb/s,
 against 3,200 Mb/s peak and about 2,240 Mb/s at 70% efficiency for the
 32-bit SDR SDRAM at 100 MHz. Each band's ring is 36/64 or 28/64 of the
-64 MB, so both hold 0.5 s. In the whole design the trace takes 2,291 LUTs
-(LUT4 plus two per CCU2C), 1,304 flip-flops and 3 EBR against its 4,000 and
-6 (``flow/synth.sh --hierarchy``).
+64 MB, so both hold 0.5 s. In the whole design the trace takes 2,982 LUTs
+(LUT4 plus two per CCU2C), 1,956 flip-flops and 3 EBR against its 4,000 and
+6 (``flow/synth.sh --hierarchy``, release 3.0).
 
 Pins and banks
 --------------

@@ -540,11 +540,20 @@ The dump FIFO holds 512 words in one EBR. The unit uses 3 of its 6 EBR.
 Resets
 ------
 
-The band FIFOs reset as a unit with either ``clk_engine`` or ``clk_sdram``,
-and the dump FIFO with either ``clk_sdram`` or ``clk_usb``. Each side is
-released by its own synchronizer, and neither side takes a transfer until
-both report ready. No register, tap or dump request is taken while the
-logic behind it is in reset.
+Each side of a band FIFO or the dump FIFO is reset by its own domain only.
+The two sides exchange an up and a linked level through two flops each
+way. A side that sees the other side go down clears its pointers at its
+next clock edge and stays down until it sees the other side unlinked, so a
+reset of either domain, however short, empties the FIFO on both sides. A
+side takes transfers again three of its own cycles after it has seen the
+other side linked. The controller therefore sees a reset of ``clk_engine``
+or ``clk_usb`` only as a band or dump link falling at a ``clk_sdram`` edge,
+and ends a burst in progress there. No register or tap is taken while the
+logic behind it is in reset. Because a side learns of the other domain's
+reset through two flops, it can still take a FIFO entry, and the dump port
+a request, in the first four of its own cycles after that reset asserts.
+Such an entry is lost with the rest of the FIFO, and such a request is
+dropped without an answer, which the host bridge reports as NOT_READY.
 
 =========== =========================================================================
 Domain      What its reset alone does
@@ -560,7 +569,7 @@ clk_sdram   The controller stops at once and sets the SDRAM up again without the
             sends the missing words as zero followed by ABORTED. A dump
             request taken but not yet answered is dropped without an answer,
             and ``dump_link_up`` stays low until both sides of the dump FIFO
-            are out of reset. The host bridge answers such a request NOT_READY.
+            have linked again. The host bridge answers such a request NOT_READY.
 clk_usb     A dump in progress is abandoned and the dump FIFO is emptied. The
             recording and the SDRAM contents are not affected.
 =========== =========================================================================

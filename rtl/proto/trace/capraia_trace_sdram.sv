@@ -367,10 +367,10 @@ module capraia_trace_sdram #(
   assign write_strobe = state == STATE_WRITE && record_link_up && write_word_valid;
   assign read_strobe = state == STATE_READ && dump_link_up;
 
-  // Pin registers. They have no reset, so that an asynchronous reset of the
-  // command stage reaches the pins only at a clock edge, as a NOP. Until
-  // CKE rises they hold COMMAND INHIBIT, because the command stage has no
-  // defined value before its first reset.
+  // Pin registers. They have no reset, so a clk_sdram reset that clears the
+  // command stage between two edges can reach the pins as one mixed command.
+  // Until CKE rises they hold COMMAND INHIBIT, because the command stage has
+  // no defined value before its first reset.
   //
   // Every SDRAM output, output enable and input register sits in its pin's
   // I/O cell (syn_useioff), so no fabric route lies in the interface budget.

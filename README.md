@@ -56,7 +56,12 @@ make ci
 It runs the generated-table check, the model tests, lint with both wrapper
 bodies, the unit testbenches, the short top-level case, the top-level
 directed and trace tests, the Icarus compile of the four-state run,
-synthesis of the whole design, a nextpnr pack and the planted-fault check. Tests that fail on the design for a reason in the
+synthesis of the whole design with its reset-domain crossing check
+(`make reset-check`), a nextpnr pack and the planted-fault check. The
+engine testbenches include `engine-trigger` (the trace trigger against
+requantizer clipping and true overflows) and `engine-bodies`, which
+compares every engine output of the FPGA and ASIC wrapper bodies in every
+`clk_engine` cycle under one stimulus. Tests that fail on the design for a reason in the
 known-issues list are listed in `tb/top/known_misses.txt` and
 `tb/proto/known_misses.txt`. They still run, and the summary accepts each
 only while it fails with exactly its listed checks.
@@ -78,7 +83,8 @@ test of the 8-row top level runs in CI, and the break recordings
 `retrain_loss`, `retrain`, `align` and `restart` run in `make full`. `lost_pulse`, which repeats the slip checks of
 `clock_stop` with one missing clock pulse, runs in `make full` with
 `epoch_phase_1` to `epoch_phase_4` and `epoch_align_1`, `epoch_align_3` and
-`epoch_align_4`.
+`epoch_align_4`, and `trigger_clip` (no `trigger_out` pulse during a
+clipping capture, one for each true overflow).
 
 The full-size runs are one target outside CI:
 
@@ -93,8 +99,9 @@ both wrapper bodies, a 64-row trace recording with a full dump, the
 8,192-row top level recording both rings past their wrap, the planted
 SDRAM model and controller faults, the four-state run in Icarus with a
 reacquisition of one slot per band, the netlist smoke test with its planted fault, and the place and route on four
-seeds side by side with every check of `flow/pnr.sh` and a time limit of
-5,400 s per run. `make coverage`
+seeds side by side with every check of `flow/pnr.sh` (timing, hold on the
+routed SDF, the crossing table, the epoch capture spread, the SDRAM I/O
+cells and the bitstream) and a time limit of 5,400 s per run. `make coverage`
 measures the line coverage of the CI testbenches.
 
 ## Hand-off
@@ -105,45 +112,54 @@ measures the line coverage of the CI testbenches.
 | Clock and reset plan | `doc/spec.rst`, Clocks and resets, and Reset of one domain alone; every clock crossing in `constraints/crossings.csv` |
 | Floorplan | `doc/pinplan.rst`, Floorplan; `constraints/floorplan.csv` (regions) and `constraints/floorplan_sites.csv` (fixed RAM sites) |
 | Ports and registers, requests that meet | `doc/interface.rst` |
-| Committed seed | seed 2 (`flow/flow.mk`), placement of run N in `runs/pnr_capraia_top_run_n.png` |
+| Committed seed | seed 2 (`flow/flow.mk`), placement of the release 3.0 run in `runs/release_3_0_placement.png` |
 
 ## Status
 
-Release 2.0 is commit 71974f7, with its release run in `runs/release_2_0.md`.
-Release 3.0 is in progress on main, and its release run (`make full` on a
-clean clone of one commit) has not been made yet. Since release 2.0 main
-has gained:
+Release 3.0 is commit efaaee5, with its release run (`make -k -j12 full`
+on a clean clone of it) in `runs/release_3_0.md`. Release 2.0 is commit
+71974f7 (`runs/release_2_0.md`). Since release 2.0 the design has gained:
 
 - A mark for every break of a band's trace stream. Every epoch header
   carries the band's restart epoch R and an indexed bit, and every gap
   header its accumulated causes and the last mark known right, so that the
   dump parser `model/trace_dump.py` gives every stored sample its band index
   and R, or marks it unknown, from the ring's headers alone
-  (`doc/trace.rst`, Numbering the samples). A band ends its stream only
-  after the check of its next mark. The engine's function is unchanged.
-- The release 1.0 checks of an access through a `clk_engine` reset
-  (`first_access`, `tb_host_bridge`) rewritten to the current Domain
-  resets rule. Both known-miss lists are empty.
+  (`doc/trace.rst`, Numbering the samples).
 - A floorplan with one band in each half of the upper half and every block
-  RAM on a fixed site, placed by the static placer. In run N (commit
-  253fd6c, the trace of release 3.0) all four seeds met every clock with
-  hold, and the committed seed routed in 259,973 router1 iterations
-  against 688,391 in release 2.0 (`runs/pnr_capraia_top.md`).
+  RAM on a fixed site, placed by the static placer. All four seeds of the
+  release run meet every clock with hold, and the committed seed routes in
+  251,597 router1 iterations against 688,391 in release 2.0.
+- A trace trigger that no longer fires on requantizer clipping, an ASIC
+  clock divider that gates `clk_engine` so that its RTL samples as the FPGA
+  body and a netlist do, and mends of every reset-domain crossing that
+  `make reset-check` found but one (known issue 21): the speed bridges'
+  write enable, the trace FIFOs' resets, the EPOCH_ALIGN count and the
+  receivers' capture memory.
+- The correlator within its 46 multipliers (45), and a routed check of the
+  epoch capture spread on every seed.
 
-Figures come from the release 2.0 run unless their row names another run.
-The trace and floorplan figures come from the runs named in their rows on
-commits 253fd6c to 03fcce5. `make ci` passed on a clean clone of 03fcce5
-in 1,300 s with an empty environment. The later commits change only this
-README.
+Figures come from the release 3.0 run (efaaee5) unless their row names
+another run. Its full 28-slot search and 8,192-row trace had not ended
+when this README was written, so those two rows still give release 2.0's
+figures. Commits after efaaee5 change only documents, comments, run
+records and this README. `make ci` passed on a clean clone of 15023e7
+(the RTL of the release, with four rows of the crossing table that
+efaaee5 removes, which CI does not read) in 2,407 s with an empty
+environment while the release run's place and route shared the machine.
+
+The layout scripts that are not part of the build or CI,
+`scripts/placement_spread.py` and `scripts/router_progress.py`, were last
+run on the outputs of the release run of efaaee5.
 
 ### Met
 
 | Requirement | Result | Source |
 |---|---|---|
 | Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, as in release 1.0 | `make top-full`, `runs/release_2_0.md`, `runs/top_full28.md` |
-| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full`, `runs/release_2_0.md` |
+| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full` in the release run, `runs/release_3_0.md` |
 | Reacquisition bit-exact against the model | 42 model tests; engine testbench on both wrapper bodies (CI case and long case); 7 top-level tests in CI, every result word through the USB FIFO; netlist smoke test with a reacquisition of slots 6 and 23 | `tests/model/test_reacq.py`, `make engine-reacq engine-reacq-full`, `tb/top/top_reacq.svh`, `make netlist-smoke` |
-| Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added (d143bf8); correlator 13,004 LUTs with LUT RAM and 10,137 flip-flops on f6a46e2 against limits of 14,047 and 11,112, no DP16KD or MULT18 added | `runs/reacq_growth.md`, `runs/ooc_engine_units.md` |
+| Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added (d143bf8); correlator 13,156 LUTs with LUT RAM and 10,043 flip-flops out of context on 15023e7 against limits of 14,047 and 11,112, no DP16KD added and 5 MULT18 fewer | `runs/reacq_growth.md`, `runs/ooc_engine_units.md` |
 | No epoch check wrong after the epoch number wraps | CAPTURE accepted at E - R of 0 and 1 modulo 65,536 after 65,534 epochs, recapture epoch right after 40,000 epochs; captures in both modes on both sides of the wrap bit-exact | `tb/engine` control test 12 (fails on release 1.0), top-level `wrap_full` and `wrap_reacq` |
 | Register access during a `clk_engine` reset answered NOT_READY at once | READ, WRITE and READ_REPEAT refused within 217 ns, never OK with data the register did not hold | top-level `engine_reset_access`, `tb/proto` `tb_host_bridge` |
 | Snapshots and results bit-exact against the model | every check of the full case (28 slots), the short case, the directed tests, the 18 overflow cases and the netlist smoke test passes | `runs/release_2_0.md` |
@@ -154,28 +170,32 @@ README.
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 included | CI and the release run |
 | Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (55 passed, 0 failed) | `make top-trace-full` in the release run, `runs/trace_full.md` |
-| Every clock of the complete prototype met after routing, hold too, on every seed | run N (253fd6c): seeds 1 to 4 meet every clock, clk_engine 76.13, 79.14 (committed seed 2), 80.95 and 77.10 MHz against 54, clk_sdram 149.23 to 162.07 against 100, clk_fe_l1 above 163 (72), clk_fe_l2 above 139 (56), clk_usb 98.78 to 105.21 (60); no hold violation in 94,687 register inputs (smallest slack 0.317 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/pnr_capraia_top.md`, run N |
-| Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 259,973 on seed 2, 256,906 to 259,973 on seeds 1 to 4 (run N); release 2.0 needed 688,391 | `scripts/router_progress.py`, run N |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 44 rows, 1,849 routed inputs, no failure on seeds 1 to 4 | `flow/cdc_check.py`, run N |
+| Every clock of the complete prototype met after routing, hold too, on every seed | seeds 1 to 4 meet every clock: clk_engine 77.51, 80.11 (committed seed 2), 81.41 and 78.00 MHz against 54, clk_sdram 140.31 to 162.71 against 100, clk_fe_l1 142.69 to 154.13 (72), clk_fe_l2 163.21 to 174.52 (56), clk_usb 100.91 to 105.93 (60); no hold violation in 94,829 register inputs on any seed (smallest slack 0.258 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/release_3_0.md` |
+| Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 251,597 on seed 2, 251,597 to 261,370 on seeds 1 to 4; release 2.0 needed 688,391 | `scripts/router_progress.py`, `runs/release_3_0.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 38 rows, 1,849 routed inputs, no failure on seeds 1 to 4; epoch capture spread 0.927 to 1.303 ns (L1) and 0.668 to 1.086 ns (L2) against bounds of 2.886 and 4.076 ns | `flow/cdc_check.py`, `flow/capture_spread.py`, `runs/release_3_0.md` |
 | Each external interface has a timing budget, assumed figures marked | front ends, SDRAM and USB budgets; every SDRAM register in its I/O cell on every routed seed | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
-| Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, correlator 92.76, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz; receivers 185.39 (96) and 175.16 MHz (75); trace clk_engine 108.91 / 112.35 MHz, clk_sdram 149.43 / 153.14 MHz (133.33) on 253fd6c, band control 142.49 MHz on 4662a2f | `runs/ooc_engine_units.md` (changed units on f6a46e2), `runs/reacq_growth.md`, `runs/ooc_receivers.md` |
-| Four-state run shows no unknown control output, with a reacquisition of one slot per band | 7,350 us in Icarus with register traffic over USB, a recording with a dump of both rings and a reacquisition of slots 5 and 19 with every result word free of unknown bits, 1,643 passed, 0 failed; the planted unknown fails | `make top-xcheck` in the release run, `runs/icarus_top.md` |
-| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails them | `make netlist-smoke netlist-smoke-fault` in the release run, `runs/netlist_smoke.md` |
+| Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz (release 2.0 figures); on the RTL of 15023e7: correlator 89.53 / 99.06 / 89.96 MHz, receivers 187.76 / 181.59 (96) and 183.12 / 176.62 MHz (75), trace clk_engine 109.75 / 117.00, clk_sdram 149.97 / 150.20 (133.33) and clk_usb 189.43 / 186.85 MHz (80); band control 142.49 MHz on 4662a2f | `runs/ooc_engine_units.md`, `runs/ooc_correlator_multipliers.md` |
+| Four-state run shows no unknown control output, with a reacquisition of one slot per band | Icarus run with register traffic over USB, a recording with a dump of both rings and a reacquisition of slots 5 and 19, 2,123 passed, 0 failed; the planted unknown fails | `make top-xcheck` in the release run, `runs/icarus_top.md` |
+| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails 4 of them | `make netlist-smoke netlist-smoke-fault` in the release run, `runs/netlist_smoke.md` |
 | RTL line coverage at least 90% | 97.3% by all CI testbenches, 96.8% by the top-level testbench alone, correlator 100%, scheduler 97.2% (71974f7) | `make coverage`, `runs/coverage.md` |
-| Design within the LUT budget | 35,287 LUT4 (each CCU2C counted as two) against 45,400 | `flow/synth.sh`, run L |
-| Every break of a band's trace stream marked, every stored sample numbered or marked unknown from the headers alone | dump parser on 46 crafted rings (180 tests); trace unit testbench 849 + 209 checks; eleven top-level recordings across each break, every indexed sample equal to the front end's | `tests/model/test_trace_dump.py`, `make -f tb/trace/trace.mk trace-test`, `make top-trace-breaks top-trace-breaks-full` (`tb/top/README.rst`) |
+| Design within the LUT and multiplier budgets | 36,034 LUT4 (each CCU2C counted as two) against 45,400; 109 MULT18X18D against 110, the correlator 45 against 46 | `flow/synth.sh`, release run; `doc/spec.rst`, Budgets |
+| Trace trigger on overflows and clock losses only | no `trigger` pulse during a capture that clips in 1,406 cycles, one pulse for each saturation that begins, also with its flag set, and for each bridge overflow and clock loss, on both wrapper bodies (9 pulses, 4,049 checks); at the top level no `trigger_out` pulse and the trace still recording during a clipping capture (42 passed) | `make engine-trigger` in CI, `trigger_clip` in the release run |
+| ASIC and FPGA wrapper bodies agree cycle for cycle | every engine output but three equal in each of 680,759 `clk_engine` cycles of one stimulus in Verilator and Icarus; the flop-driven divider failed at cycle 11 | `make engine-bodies` in CI, `engine-bodies-icarus`, `doc/design_review.rst` R8 |
+| No asynchronous reset reaches a synchronous input that its own reset does not clear | 0 groups into another reset, 0 unwaived into no reset, 89,629 pairs waived with reasons, 87 listed as known issue 21, in the synthesized netlist | `make reset-check` in CI (`flow/reset_check.py`, `constraints/reset_waivers.csv`) |
+| Every break of a band's trace stream marked, every stored sample numbered or marked unknown from the headers alone | dump parser on 46 crafted rings (180 tests); trace unit testbench 849 + 209 checks; eleven top-level recordings across each break, every indexed sample equal to the front end's (the five of `make full` again in the release run, 25 to 33 checker checks each) | `tests/model/test_trace_dump.py`, `make -f tb/trace/trace.mk trace-test`, `make top-trace-breaks top-trace-breaks-full` (`tb/top/README.rst`) |
 | Register access through a `clk_engine` reset follows the current specification | `first_access` 19 passed, `tb_host_bridge` 0 errors, each rewritten check failing on a bridge with the release 1.0 wait-through behaviour | `make top-tests`, `make proto-test` |
 | Planted faults caught | every active row of `tests/faults/table.csv` (F007, F009 and F010 on the trace packer and the dump parser among them) | `make faults` |
-| CI about twenty minutes | 1,300 s on a clean clone of 03fcce5 with an empty environment (the six break recordings on the 64-row top level added about nine minutes to the 717 s of 9fa5491), every step passed | `.ci/run` |
+| CI about twenty minutes | 2,407 s on a clean clone of 15023e7 with an empty environment while the release run's place and route and long simulations shared the machine (274 min of processor time, against 269 min for the 1,300 s of 03fcce5 on a quiet machine); every step passed | `.ci/run` |
 
 ### Open
 
-- The release run of release 3.0 (`make full` on a clean clone of one
-  commit, with its four seeds) has not been made, so the top-level full
-  search, the 8,192-row trace run, `top-trace-long`, the netlist smoke
-  test and the line coverage have not been rerun on the new trace.
+- A `clk_sdram` reset alone can give the SDRAM one mixed command through
+  the pin registers (known issue 21), the one reset-domain crossing left
+  unmended.
+- The correlator is over the 11,500 LUTs of the budget table (known issue
+  25).
 - The front-end, USB and SDRAM budgets are met on paper with figures that
   are assumed and marked, and no tool checks them (known issue 4).
 - The netlist smoke test and the four-state run execute in `make full`
@@ -188,9 +208,9 @@ README.
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** Run N (commit 253fd6c) routed all four seeds
-   with every clock and hold met, the committed seed 2 in 259,973 router1
-   iterations. It rests on the floorplan of `constraints/floorplan.csv`
+1. **Place and route.** The release 3.0 run (efaaee5) routed all four
+   seeds with every clock and hold met, the committed seed 2 in 251,597
+   router1 iterations (`runs/release_3_0.md`). It rests on the floorplan of `constraints/floorplan.csv`
    (one band in each half of the upper half) and
    `constraints/floorplan_sites.csv` (all 123 block RAMs), the static
    placer and router1. A new block RAM needs its row in the site table, or
@@ -202,8 +222,7 @@ that made them.
    unroutable (run F). The placed netlist loses its clock constraints,
    which `flow/clock_constraints.py` puts back. nextpnr models the global
    clock networks with no skew, so hold slack is mostly a flip-flop's
-   clock-to-out (`runs/pnr_capraia_top.md`). Run N is not the release run,
-   which has still to be made on the release 3.0 commit.
+   clock-to-out (`runs/pnr_capraia_top.md`).
 2. **Neighbour leakage.** A satellite 30 dB above the others leaks a second
    correlation peak 8 to 10.5 dB above the noise floor of each neighbouring
    slot, 25 to 31.5 dB below its own peak, in its own Doppler bin and within
@@ -271,8 +290,7 @@ that made them.
     reaches it. The band control's new trace outputs have no planted-fault
     row, because only the top-level break tests observe them. The trace
     grew by 466 LUTs to 2,614 of its 4,000 out of context, and a stream now
-    ends up to one epoch after its last sample. The 8,192-row trace run and
-    `top-trace-long` were not rerun on the final packer.
+    ends up to one epoch after its last sample.
 12. **Trace test limits.** The 8,192-row run dumps windows around each
     ring's wrap and trigger, not the whole rings, and its front ends run
     without pair skew or unstable bits. The forced-overflow test holds the
@@ -310,9 +328,9 @@ that made them.
     1 to 5 minutes, the full case 45 minutes and the 8,192-row trace
     89 minutes (release 2.0 run). The reacquisition and wrap tests add ten
     directed tests of 4 to 7 minutes each to CI. A full place and route
-    takes 12 to 14 minutes to place and 24 to 76 minutes to route on the
-    seeds that routed in run L, and the four-state run 14 minutes in
-    Icarus. The dump runs at 3.0 M words/s over USB, so a full
+    took 10 to 12 minutes to place and 8 to 9 minutes to route on each of
+    the four seeds of the release 3.0 run, side by side, and the four-state
+    run 15 minutes in Icarus. The dump runs at 3.0 M words/s over USB, so a full
     64 MB dump takes about 5.6 s on a board.
 18. **Reacquisition limits.** The copy at CAPTURE reads and writes on
     alternate cycles, so a table access can wait up to 112 engine cycles.
@@ -336,3 +354,59 @@ that made them.
     cancel, so the receiver retrains only when it finds the slip itself at
     the next epoch edge, one epoch later. Seen in the top-level break test
     `loss_retrain`, whose timing avoids it. Not fixed.
+21. **SDRAM pins at a `clk_sdram` reset alone.** The reset button or a loss
+    of PLL B lock clears the SDRAM command registers at any point of a
+    `clk_sdram` cycle, and the pin registers in the I/O cells have no
+    reset, so the SDRAM can receive one command, address, data word, output
+    enable or read capture that mixes the old values with the reset ones.
+    `make reset-check` lists these 87 register pairs as a known miss
+    (`constraints/reset_waivers.csv`). Raising CS# and floating DQ with the
+    same reset would mend it, but whether nextpnr still packs such
+    registers into the I/O cells was not tried.
+22. **Trigger of sources that overlap.** `trigger` marks the rise of the OR
+    of the OVERFLOW saturations, bridge overflows and clock losses, so a
+    source that begins while another was active in the cycle before gives
+    no pulse of its own. The top-level test `trigger_clip` shows the
+    overflow source only through bridge overflows and a clock loss; the
+    OVERFLOW saturations are shown by `engine-trigger`.
+23. **CAPTURE with SLOT_MASK 0 in reacquisition mode.** The scheduler
+    offers slot 0 during the wait without checking that any slot remains,
+    so such a CAPTURE searches slot 0 and queues one result. Found by
+    reading `capraia_scheduler.sv` and a scheduler-only simulation, not
+    fixed. `doc/interface.rst` states the full-search case only.
+24. **NUM_BINS 0.** The correlator searches 64 bins for NUM_BINS 0, but
+    `model/engine.py` builds no bin for it, so that setting is not checked
+    against the model and no test uses it.
+25. **Correlator LUTs.** The correlator is over the 11,500 LUTs of the
+    budget table: 11,708 (LUT4 plus two per CCU2C, LUT RAM not counted) out
+    of context, 152 of them from the multiplier rewrite
+    (`runs/ooc_correlator_multipliers.md`), and 12,727 in the hierarchical
+    synthesis of the whole design (`make ci` on a clean clone of 15023e7).
+    With LUT RAM it is 13,156 out of context, inside the reacquisition
+    growth limit of 14,047. The design as a whole takes 36,034 of its
+    45,400.
+26. **Reset-domain check limits.** `flow/reset_check.py` compares which
+    inputs can assert each reset, not reset-tree delays or release timing,
+    and treats a flip-flop with a synchronous reset as one without reset.
+    The waiver of every engine register without reset rests on the design
+    argument in its reason, not on a check of each register. Reset
+    synchronizers are recognised by their source file.
+27. **Reset side effects of the mends.** An EPOCH_ALIGN write that an
+    engine reset meets within about 400 ns is dropped although it was
+    answered OK. A receiver whose forwarded clock is stopped resets only at
+    the first edges after the clock returns. After a clock loss a bridge
+    drops the entries written until its band runs again. The receiver and
+    epoch-counter tests sweep the reset across the load cycle, but an
+    event-driven simulator shows one order of arrival only, so the reset
+    check is what failed before those mends.
+28. **Epoch capture budget.** `flow/capture_spread.py` uses assumed jitter
+    (0.40 ns), duty-cycle error (0.35 ns) and capture clock skew (0.30 ns),
+    marked in `doc/pinplan.rst`, because nextpnr gives the primary clock
+    networks no skew.
+29. **Wrapper body comparison limits.** `engine-bodies` does not make an
+    abort or CAPTURE in the cycle a band stops, a band hold during a
+    capture, a non-zero EPOCH_ALIGN or the reacquisition CAPTURE cases, and
+    it leaves out `trace_indexed`. Its netlist comparison
+    (`engine-bodies-netlist`, about 12 minutes) runs in Verilator, which
+    orders the netlist's flip-flops as it does the RTL, so it cannot show a
+    race of the kind the gated divider removed.

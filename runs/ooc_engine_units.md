@@ -94,6 +94,19 @@ make -f tb/band.mk band-ooc-band BAND_BUILD=build/band-r2 BAND_OOC_SEEDS=1
 
 Every unit stays more than a third faster than the 54 MHz engine clock. The "before" figures come from the records above and from `runs/reacq_growth.md` (correlator and register file on d143bf8), and the L2 band had no earlier seed 1 figure in this form. The correlator with LUT RAM is 13,004 LUTs (11,556 + 4 x 362) and 10,137 flip-flops, within the limits of 14,047 and 11,112 that `runs/reacq_growth.md` derives from release 1.0. The register file's 80 extra flip-flops are the two registered copies of the write data, field, slot and strobe. The snapshot array's worst path had run from the registered gain through the shift, rounding adder and saturation compare into a clip bit. The shift and the rounding increment now come before the register that holds the write, so the gain select and the shift share one cycle and the adder and the saturation the next, and the outputs keep their cycle.
 
+## Units changed for release 3.0
+
+The units that release 3.0 changes were timed alone on the RTL of commit 15023e7, two or three seeds side by side with other work on the machine. The correlator's record is `runs/ooc_correlator_multipliers.md`. The receivers were run with their speed bridges as in `runs/ooc_receivers.md`, and the trace with `flow/ooc.sh capraia_trace`, whose clk_engine, clk_sdram and clk_usb targets are 72, 133.33 and 80 MHz.
+
+| Unit | Change | LUTs | FF | Fmax, seeds 1 / 2 (/ 3) | Target |
+|---|---|---:|---:|---|---:|
+| Correlator | span-8 twiddles in two products, mixer in three | 11,708 | 10,043 | 89.53 / 99.06 / 89.96 MHz | 72 MHz |
+| L1 receiver and bridge | receiver reset applied synchronously, bridge running level through two flops, stale entries dropped after a clock loss | 567 | 543 | clk_fe 187.76 / 181.59 MHz, clk_engine 259.27 / 255.04 MHz | 96 / 72 MHz |
+| L2 receiver and bridge | the same | 572 | 543 | clk_fe 183.12 / 176.62 MHz, clk_engine 229.52 / 291.46 MHz | 75 / 72 MHz |
+| Trace | FIFO link handshake, SDRAM and dump sides cleared at their own edges | 2,859 | 1,925 | clk_engine 109.75 / 117.00, clk_sdram 149.97 / 150.20, clk_usb 189.43 / 186.85 MHz | 72 / 133.33 / 80 MHz |
+
+Every changed unit stays more than a third faster than its clock. Before the change the receivers reached 190.73 / 170.79 MHz (L1) and 177.27 / 172.18 MHz (L2) on clk_fe, and the trace 108.91 / 112.35 MHz on clk_engine and 149.43 / 153.14 MHz on clk_sdram. The epoch counter, whose EPOCH_ALIGN count is now held one-hot, was not timed alone; it runs on clk_ref at 10 MHz and met 200 MHz and more in every routed seed of the release 3.0 run.
+
 ## Not checked
 
 Only seed 1 was run for most units of this record, the static placer was not tried again on the snapshot array, and hold was not examined out of context.
