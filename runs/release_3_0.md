@@ -7,7 +7,7 @@ Release 3.0 is commit efaaee5. The release run was `make -k -j12 full` once on a
 | `model-test-full` | 425 passed | 387 s | every model test, the slow ones included |
 | `engine-overflow-full` | passed | | 18 single-stage overflow cases on the FPGA and ASIC wrapper bodies; the planted wrong vector failed, as it must |
 | `engine-reacq-full` | passed | | long reacquisition case on both wrapper bodies (159,725 checks on the FPGA bodies); the planted wrong window flag failed, as it must |
-| `top-full` | still running when this record was written |  | 28 slots x 41 bins |
+| `top-full` | 95 passed, 0 failed | 4,300 s | 28 slots x 41 bins, search time 135.699 ms from the CAPTURE write to the last result (0.2 s allowed), as in releases 1.0 and 2.0 |
 | `top-reacq-full` | 44 passed, 0 failed | 743 s | 28 slots x 5 bins, last result 20.782 ms after the CAPTURE write (25 ms allowed) |
 | `top-tests-full` | 9 of 9 passed | 279 to 497 s each | `lost_pulse`, `epoch_phase_1` to `_4`, `epoch_align_1/3/4`, and `trigger_clip` (42 passed: no `trigger_out` pulse during a capture at GAIN 4 that clips, CLIP_COUNT equal to the model, the trace still recording, then one pulse and an overflow trigger for a bridge overflow and one pulse each for a second overflow and a clock loss) |
 | `top-xcheck` | 2,123 passed, 0 failed; the planted unknown failed | 1,277 s | Icarus four-state run with a reacquisition of slots 5 and 19 |
@@ -63,7 +63,7 @@ Synthesis (`flow/synth.sh`): 36,034 LUTs (LUT4 plus two per CCU2C) of 83,640, 35
 
 ## What failed and why
 
-Nothing had failed when this record was written. `top-full` and `top-trace-full` were still running, so make had not ended.
+Nothing had failed when this record was written. `top-trace-full` was still running, so make had not ended.
 
 ## Not run here
 
