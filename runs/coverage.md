@@ -1,5 +1,26 @@
 # Line coverage of the RTL
 
+## Release 3.0
+
+`make coverage COVERAGE_JOBS=4` was run in the working tree on the RTL of commit efaaee5, the release 3.0 commit, beside its release run. 93 runs wrote coverage files, and the top-level figure merges the 36 top-level files alone with `verilator_coverage` and `tb/coverage_report.py`. Against release 2.0 the RTL adds the trace's break marks and numbering, the FIFO link handshake, the speed bridges' synchronized running level and stale-entry drop, the receivers' synchronous reset, the one-hot EPOCH_ALIGN count, the gated ASIC divider and the correlator's multiplier rewrites. The engine testbenches now include `engine-bodies`, whose ASIC-body run covers the ASIC wrappers that it uses.
+
+| Figure | All CI testbenches | Top-level testbench alone |
+|---|---|---|
+| RTL lines hit | 3,560 of 3,633 in 44 files, 98.0% | 3,518 of 3,613 in 40 files, 97.4% |
+| Branch points, counted in each instance | 12,784 of 14,584, 87.7% | 2,116 of 2,360, 89.7% |
+| Line points, counted in each instance | 8,590 of 9,041, 95.0% | 1,456 of 1,530, 95.2% |
+
+| Unit | All, lines hit | All, % | Top level, lines hit | Top level, % |
+|---|---|---|---|---|
+| `rtl/engine/corr` | 303 of 303 | 100.0 | 303 of 303 | 100.0 |
+| `rtl/engine/fft` | 306 of 306 | 100.0 | 306 of 306 | 100.0 |
+| `rtl/engine/ctrl` | 757 of 769 | 98.4 | 747 of 769 | 97.1 |
+| `rtl/proto` | 832 of 889 | 93.6 | 826 of 889 | 92.9 |
+| `rtl/proto/trace` | 730 of 732 | 99.7 | 724 of 732 | 98.9 |
+| `rtl/wrap/asic` | 20 of 20 | 100.0 | not simulated | |
+
+The least covered file is still the receiver (85.0%, 84.4% at the top level), for the reasons given below. The trace packer, 84.3% in release 2.0, is now 100% in all testbenches and 97.7% at the top level, and two lines of the SDRAM controller are the only trace lines that no testbench reaches. The top-level break recordings of `make top-trace-breaks` are not among the coverage runs.
+
 ## Release 2.0
 
 `make coverage COVERAGE_JOBS=3` was run on a clean clone of commit 71974f7, the release 2.0 commit, beside its release run. 88 runs wrote coverage files, the same set as on e8557ea, and the top-level figure merges the 35 top-level files alone with `verilator_coverage` and `tb/coverage_report.py`. The release commit adds the copies of the high-fanout enables, the requantizer split, the peak reset and the registered slot-word writes.
