@@ -140,8 +140,7 @@ on a clean clone of it) in `runs/release_3_0.md`. Release 2.0 is commit
   epoch capture spread on every seed.
 
 Figures come from the release 3.0 run (efaaee5) unless their row names
-another run. Its 8,192-row trace had not ended when this README was
-written, so that row still gives release 2.0's figures. Commits after efaaee5 change only documents, comments, run
+another run. Every target of the release run passed (8,757 s). Commits after efaaee5 change only documents, comments, run
 records and this README. `make ci` passed on a clean clone of 15023e7
 (the RTL of the release, with four rows of the crossing table that
 efaaee5 removes, which CI does not read) in 2,407 s with an empty
@@ -168,7 +167,7 @@ run on the outputs of the release run of efaaee5.
 | Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 included | CI and the release run |
-| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (55 passed, 0 failed) | `make top-trace-full` in the release run, `runs/trace_full.md` |
+| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (59 passed, 0 failed) | `make top-trace-full` in the release run, `runs/release_3_0.md`, `runs/trace_full.md` |
 | Every clock of the complete prototype met after routing, hold too, on every seed | seeds 1 to 4 meet every clock: clk_engine 77.51, 80.11 (committed seed 2), 81.41 and 78.00 MHz against 54, clk_sdram 140.31 to 162.71 against 100, clk_fe_l1 142.69 to 154.13 (72), clk_fe_l2 163.21 to 174.52 (56), clk_usb 100.91 to 105.93 (60); no hold violation in 94,829 register inputs on any seed (smallest slack 0.258 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/release_3_0.md` |
 | Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 251,597 on seed 2, 251,597 to 261,370 on seeds 1 to 4; release 2.0 needed 688,391 | `scripts/router_progress.py`, `runs/release_3_0.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 38 rows, 1,849 routed inputs, no failure on seeds 1 to 4; epoch capture spread 0.927 to 1.303 ns (L1) and 0.668 to 1.086 ns (L2) against bounds of 2.886 and 4.076 ns | `flow/cdc_check.py`, `flow/capture_spread.py`, `runs/release_3_0.md` |
@@ -324,8 +323,8 @@ that made them.
     served READ that starts 6 or more cycles after the release.
 17. **Simulation and build time.** The top level runs at about 50 to 80 us
     of prototype time per second in Verilator, so each directed test takes
-    1 to 5 minutes, the full case 45 minutes and the 8,192-row trace
-    89 minutes (release 2.0 run). The reacquisition and wrap tests add ten
+    1 to 5 minutes, the full case 72 minutes and the 8,192-row trace
+    132 minutes (release 3.0 run, on a shared machine). The reacquisition and wrap tests add ten
     directed tests of 4 to 7 minutes each to CI. A full place and route
     took 10 to 12 minutes to place and 8 to 9 minutes to route on each of
     the four seeds of the release 3.0 run, side by side, and the four-state

@@ -1,6 +1,6 @@
 # Release run of release 3.0
 
-Release 3.0 is commit efaaee5. The release run was `make -k -j12 full` once on a clean clone of it (`full` fixes PNR_TIMEOUT at 5,400 s), with the CI Python packages in a virtual environment inside the clone, on a 15-core machine, from 05:38 UTC. For its first 25 minutes a clean-clone `.ci/run` of 15023e7 shared the machine, and from 06:00 a line-coverage run (`make coverage COVERAGE_JOBS=4`, niced).
+Release 3.0 is commit efaaee5. The release run was `make -k -j12 full` once on a clean clone of it (`full` fixes PNR_TIMEOUT at 5,400 s), with the CI Python packages in a virtual environment inside the clone, on a 15-core machine, from 05:38 UTC. For its first 22 minutes a clean-clone `.ci/run` of 15023e7 shared the machine, from 06:00 to 07:07 a line-coverage run (`make coverage COVERAGE_JOBS=4`, niced), and from 07:07 to 07:28 a `.ci/run` of 0db259e, which was stopped during its last step so that the 8,192-row trace could finish; every earlier step of that run had passed.
 
 | Target | Outcome | Wall time | Figures |
 |---|---|---:|---|
@@ -14,7 +14,7 @@ Release 3.0 is commit efaaee5. The release run was `make -k -j12 full` once on a
 | `top-trace-long` | 41 passed, 0 failed | 1,576 s | 64-row trace recording with a full dump |
 | `top-trace-breaks-full` | 5 of 5 passed | 185 to 328 s each | `clock_loss`, `retrain_loss`, `retrain`, `align`, `restart`, 25 to 33 checker checks each |
 | `trace-model-faults-full` | 0 of 10 model plants and 0 of 5 controller plants missed | | |
-| `top-trace-full` | still running when this record was written |  | 8,192 rows, both rings past their wrap |
+| `top-trace-full` | 59 passed, 0 failed | 7,927 s | 8,192 rows, 555 ms simulated at 72.3 us/s: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped window word equal to the SDRAM and front-end models, no unmarked gap or gap header, epoch headers with R and the indexed bit |
 | `netlist-smoke` | 24 passed, 0 failed | 571 s after the build | full search of two slots (5.536 ms) and a reacquisition of slots 6 and 23 (6.470 ms), every result word against the model |
 | `netlist-smoke-fault` | the planted fault at `u_engine.u_correlator.peak[0]` failed 4 result checks, as it must | 565 s after the build | |
 | `pnr-seeds` | all four seeds met every clock and passed every check | 1,114 to 1,280 s per seed | below |
@@ -63,7 +63,7 @@ Synthesis (`flow/synth.sh`): 36,034 LUTs (LUT4 plus two per CCU2C) of 83,640, 35
 
 ## What failed and why
 
-Nothing had failed when this record was written. `top-trace-full` was still running, so make had not ended.
+Nothing failed. Make ended with status 0 after 8,757 s ("make full: every step passed").
 
 ## Not run here
 
