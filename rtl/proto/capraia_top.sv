@@ -106,10 +106,15 @@ module capraia_top #(
 
   assign engine_reset_n = ~engine_reset_global;
 
-  capraia_reset_sync u_sdram_reset (
-    .clk           (clk_sdram),
-    .async_reset_n (reset_button_n & sdram_locked),
-    .reset_n       (sdram_reset_n)
+  // Assert the clk_sdram reset at clock edges as well as release it there,
+  // because the SDRAM pin registers take the command stage at every edge and
+  // must never see it cleared between two. While PLL B is out of lock the
+  // reset waits for clock edges.
+  capraia_sync2 u_sdram_reset (
+    .clk      (clk_sdram),
+    .reset_n  (1'b1),
+    .data_in  (reset_button_n & sdram_locked),
+    .data_out (sdram_reset_n)
   );
 
   capraia_reset_sync u_usb_reset (

@@ -254,7 +254,7 @@ module capraia_scheduler
             // Offer the first slot of a reacquisition during the capture, so
             // that the windows of the first two slots are staged when the
             // search begins and the correlator never waits for them
-            if (search_reacq && !start_offered) begin
+            if (search_reacq && !start_offered && remaining != '0) begin
               start_offered        <= 1'b1;
               correlator_slot      <= next_slot;
               remaining[next_slot] <= 1'b0;

@@ -108,8 +108,9 @@ module capraia_trace #(
 
   for (genvar band = 0; band < 2; band++) begin : g_band_fifo
     capraia_trace_fifo #(
-      .WIDTH (36),
-      .DEPTH (512)
+      .WIDTH           (36),
+      .DEPTH           (512),
+      .READ_SYNC_RESET (1'b1)
     ) u_fifo (
       .write_clk     (clk_engine),
       .write_reset_n (engine_reset_n),
@@ -139,8 +140,9 @@ module capraia_trace #(
   logic        dump_fifo_take;
 
   capraia_trace_fifo #(
-    .WIDTH (32),
-    .DEPTH (512)
+    .WIDTH            (32),
+    .DEPTH            (512),
+    .WRITE_SYNC_RESET (1'b1)
   ) u_dump_fifo (
     .write_clk     (clk_sdram),
     .write_reset_n (sdram_reset_n),

@@ -4,7 +4,9 @@ module capraia_trace_fifo #(
   parameter int WIDTH = 35,
   parameter int DEPTH = 512,
   parameter int ADDRESS_WIDTH = $clog2(DEPTH),
-  parameter int LEVEL_WIDTH = ADDRESS_WIDTH + 2
+  parameter int LEVEL_WIDTH = ADDRESS_WIDTH + 2,
+  parameter bit WRITE_SYNC_RESET = 1'b0,
+  parameter bit READ_SYNC_RESET = 1'b0
 ) (
   input  logic                   write_clk,
   input  logic                   write_reset_n,
@@ -38,6 +40,21 @@ module capraia_trace_fifo #(
     return binary;
   endfunction
 
+  // Split each side's reset into an asynchronous clear and a synchronous
+  // one, so that a side whose domain asserts its reset at clock edges takes
+  // it at an edge like every other register of that domain. A side with a
+  // synchronous reset leaves its synchronizers unreset, so they show the
+  // other side's true levels two edges late.
+  logic write_clear_n;
+  logic write_hold_n;
+  logic read_clear_n;
+  logic read_hold_n;
+
+  assign write_clear_n = WRITE_SYNC_RESET ? 1'b1 : write_reset_n;
+  assign write_hold_n  = WRITE_SYNC_RESET ? write_reset_n : 1'b1;
+  assign read_clear_n  = READ_SYNC_RESET ? 1'b1 : read_reset_n;
+  assign read_hold_n   = READ_SYNC_RESET ? read_reset_n : 1'b1;
+
   // Link handshake. Each side is reset by its own domain only and learns of
   // the other side's reset from the other side's up and linked levels, at
   // its own clock edges. A side that goes down, by its reset or because it
@@ -59,14 +76,14 @@ module capraia_trace_fifo #(
   // Start as if the other side were linked, so that only a real low lets a side rise
   capraia_sync2 #(.WIDTH(2), .RESET_VALUE(2'b10)) u_read_side_sync (
     .clk      (write_clk),
-    .reset_n  (write_reset_n),
+    .reset_n  (write_clear_n),
     .data_in  ({read_linked, read_up}),
     .data_out (read_side_seen)
   );
 
   capraia_sync2 #(.WIDTH(2), .RESET_VALUE(2'b10)) u_write_side_sync (
     .clk      (read_clk),
-    .reset_n  (read_reset_n),
+    .reset_n  (read_clear_n),
     .data_in  ({write_linked, write_up}),
     .data_out (write_side_seen)
   );
@@ -83,8 +100,11 @@ module capraia_trace_fifo #(
   logic                     write_ready_next;
   logic                     write_accept;
 
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      write_up <= 1'b0;
+      write_linked <= 1'b0;
+    end else if (!write_hold_n) begin
       write_up <= 1'b0;
       write_linked <= 1'b0;
     end else if (!write_up) begin
@@ -99,8 +119,11 @@ module capraia_trace_fifo #(
 
   assign write_ready_next = write_linked && read_side_seen == 2'b11 && write_settle == 2'(SETTLE_CYCLES);
 
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      write_settle <= '0;
+      write_ready <= 1'b0;
+    end else if (!write_hold_n) begin
       write_settle <= '0;
       write_ready <= 1'b0;
     end else begin
@@ -114,7 +137,7 @@ module capraia_trace_fifo #(
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_read_pointer_sync (
     .clk      (write_clk),
-    .reset_n  (write_reset_n),
+    .reset_n  (write_clear_n),
     .data_in  (read_gray),
     .data_out (read_gray_seen)
   );
@@ -128,11 +151,11 @@ module capraia_trace_fifo #(
       memory[write_pointer[ADDRESS_WIDTH-1:0]] <= write_data;
   end
 
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (!write_ready_next) begin
+    end else if (!write_hold_n || !write_ready_next) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write_accept) begin
@@ -145,11 +168,11 @@ module capraia_trace_fifo #(
   // so a write in progress is not in it yet. Both pointers are cleared at
   // the edge at which the side stops being ready, so the count falls to
   // zero with them and never takes a pointer that jumped.
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       read_gray_late <= '0;
       read_pointer_seen <= '0;
-    end else if (!write_ready_next) begin
+    end else if (!write_hold_n || !write_ready_next) begin
       read_gray_late <= '0;
       read_pointer_seen <= '0;
     end else begin
@@ -158,8 +181,10 @@ module capraia_trace_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_reset_n) begin
-    if (!write_reset_n)
+  always_ff @(posedge write_clk or negedge write_clear_n) begin
+    if (!write_clear_n)
+      write_level <= '0;
+    else if (!write_hold_n)
       write_level <= '0;
     else
       write_level <= write_pointer - read_pointer_seen;
@@ -184,8 +209,11 @@ module capraia_trace_fifo #(
   logic [2:0]               prefetch_count;
   logic                     take;
 
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      read_up <= 1'b0;
+      read_linked <= 1'b0;
+    end else if (!read_hold_n) begin
       read_up <= 1'b0;
       read_linked <= 1'b0;
     end else if (!read_up) begin
@@ -200,8 +228,11 @@ module capraia_trace_fifo #(
 
   assign read_ready_next = read_linked && write_side_seen == 2'b11 && read_settle == 2'(SETTLE_CYCLES);
 
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      read_settle <= '0;
+      read_ready <= 1'b0;
+    end else if (!read_hold_n) begin
       read_settle <= '0;
       read_ready <= 1'b0;
     end else begin
@@ -215,7 +246,7 @@ module capraia_trace_fifo #(
 
   capraia_sync2 #(.WIDTH(POINTER_WIDTH)) u_write_pointer_sync (
     .clk      (read_clk),
-    .reset_n  (read_reset_n),
+    .reset_n  (read_clear_n),
     .data_in  (write_gray),
     .data_out (write_gray_seen)
   );
@@ -239,15 +270,15 @@ module capraia_trace_fifo #(
       prefetch[prefetch_tail] <= ram_data;
   end
 
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
       read_pointer <= '0;
       read_gray <= '0;
       ram_pending <= 1'b0;
       prefetch_head <= '0;
       prefetch_tail <= '0;
       prefetch_count <= '0;
-    end else if (!read_ready_next) begin
+    end else if (!read_hold_n || !read_ready_next) begin
       read_pointer <= '0;
       read_gray <= '0;
       ram_pending <= 1'b0;
@@ -270,11 +301,11 @@ module capraia_trace_fifo #(
 
   // Count the entries still to come out. The count never exceeds the true
   // one, because a write seen in this cycle is added only in the next.
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
       write_gray_late <= '0;
       write_pointer_seen <= '0;
-    end else if (!read_ready_next) begin
+    end else if (!read_hold_n || !read_ready_next) begin
       write_gray_late <= '0;
       write_pointer_seen <= '0;
     end else begin
@@ -283,8 +314,10 @@ module capraia_trace_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk or negedge read_reset_n) begin
-    if (!read_reset_n)
+  always_ff @(posedge read_clk or negedge read_clear_n) begin
+    if (!read_clear_n)
+      read_level <= '0;
+    else if (!read_hold_n)
       read_level <= '0;
     else
       read_level <= LEVEL_WIDTH'(ram_entries) + LEVEL_WIDTH'(prefetch_count)

@@ -128,7 +128,8 @@ module capraia_trace_sdram #(
   // Recording and dump requests, each taken only while its link is up. The
   // recording and dump state is cleared at a clock edge when its link goes
   // down, so that a reset of clk_engine or clk_usb never reaches the command
-  // sequencer's inputs between two edges.
+  // sequencer's inputs between two edges. reset_n is synchronous to clk and
+  // every register here takes it at a clock edge for the same reason.
   logic run_request_sync;
   logic dump_request_sync;
   logic run_request_seen;
@@ -136,14 +137,14 @@ module capraia_trace_sdram #(
 
   capraia_sync2 u_run_sync (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (run_request),
     .data_out (run_request_sync)
   );
 
   capraia_sync2 u_dump_sync (
     .clk      (clk),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (dump_request),
     .data_out (dump_request_sync)
   );
@@ -206,7 +207,7 @@ module capraia_trace_sdram #(
   assign write_word_valid = band_valid[burst_band];
 
   // Sequence the commands
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= STATE_POWER_UP;
       wait_next <= STATE_IDLE;
@@ -367,10 +368,11 @@ module capraia_trace_sdram #(
   assign write_strobe = state == STATE_WRITE && record_link_up && write_word_valid;
   assign read_strobe = state == STATE_READ && dump_link_up;
 
-  // Pin registers. They have no reset, so a clk_sdram reset that clears the
-  // command stage between two edges can reach the pins as one mixed command.
-  // Until CKE rises they hold COMMAND INHIBIT, because the command stage has
-  // no defined value before its first reset.
+  // Pin registers. They have no reset and take the command stage whole at
+  // every edge, so the reset reaches the pins one edge after it clears the
+  // command stage, as NOP with DQ floated. Until CKE rises they hold COMMAND
+  // INHIBIT, because the command stage has no defined value before its first
+  // reset.
   //
   // Every SDRAM output, output enable and input register sits in its pin's
   // I/O cell (syn_useioff), so no fabric route lies in the interface budget.
@@ -436,7 +438,7 @@ module capraia_trace_sdram #(
   logic [9:0]                dump_want;
   logic [DUMP_LEVEL_WIDTH:0] dump_free;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       band_room <= '0;
       band_ready <= '0;
@@ -467,7 +469,7 @@ module capraia_trace_sdram #(
     second_band = band_ready == 2'b10 || band_ready == 2'b11 && band_level[1] > band_level[0];
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       plan_band_valid <= 1'b0;
       plan_band <= 1'b0;
@@ -485,7 +487,7 @@ module capraia_trace_sdram #(
   end
 
   // Recording state
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       record_state <= RECORD_IDLE;
     end else if (!record_link_up) begin
@@ -527,7 +529,7 @@ module capraia_trace_sdram #(
 
     assign band_take[band] = writing && (!header || band_second[band]);
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         band_pointer[band] <= RING_BASE;
         band_count[band] <= '0;
@@ -574,7 +576,7 @@ module capraia_trace_sdram #(
   // while a recording runs or waits to start.
   assign dump_allowed = record_state != RECORD_RUNNING && !run_request_seen;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       dump_acknowledge <= 1'b0;
       dump_accepted <= 1'b0;
@@ -611,7 +613,7 @@ module capraia_trace_sdram #(
   // reaches the pins
   logic [READ_LATENCY-1:0] read_pipe;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pipe <= '0;
       dump_in_flight <= '0;
