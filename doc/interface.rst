@@ -745,9 +745,10 @@ usb_oe_n                  out    1     FT232H output enable
 usb_siwu_n                out    1     send immediate, low for one clk_usb cycle after the
                                         last byte of each response
 led                       out    4     status_leds, registered
-trigger_out               out    1     a one-cycle pulse whenever a saturation that sets an
-                                        OVERFLOW bit, a bridge overflow or a clock loss begins,
-                                        whether or not its flag is already set
+trigger_out               out    1     a one-cycle pulse in the first cycle of every run
+                                        of consecutive cycles in which an OVERFLOW
+                                        saturation, a bridge overflow or a clock loss
+                                        occurs, whether or not its flag is already set
 sdram_clk                 out    1     SDRAM clock, copy of clk_sdram shifted by PLL B
 sdram_cke                 out    1     SDRAM clock enable
 sdram_cs_n                out    1     chip select
@@ -812,7 +813,8 @@ soft_reset               out    1        pulse after a CONTROL soft reset is ack
 status_leds              out    4        [0] L1 running, [1] L2 running, [2] a capture is armed
                                           or writing snapshots, [3] a bit of EVENTS, OVERFLOW
                                           or REQUANT_FLAGS is set
-trigger                  out    1        a one-cycle pulse whenever a saturation that sets an
-                                          OVERFLOW bit, a bridge overflow or a clock loss begins,
-                                          whether or not its flag is already set
+trigger                  out    1        a one-cycle pulse in the first cycle of every run of
+                                          consecutive cycles in which an OVERFLOW saturation, a
+                                          bridge overflow or a clock loss occurs, whether or not
+                                          its flag is already set
 ======================= ====== ======== =========================================================

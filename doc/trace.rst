@@ -83,10 +83,10 @@ Mask  Source             Port
 ===== ================== ===================================================
 
 The host trigger (TRACE_CONTROL bit 1) is always enabled. The engine's
-``trigger`` output is a one-cycle pulse whenever a saturation that sets an
-OVERFLOW bit, a bridge overflow or a clock loss begins, whether or not its
-flag is already set, so if it drives ``overflow_event``, mask bit 3 catches
-all three.
+``trigger`` output is a one-cycle pulse in the first cycle of every run of
+consecutive cycles in which an OVERFLOW saturation, a bridge overflow or a
+clock loss occurs, whether or not its flag is already set, so if it drives
+``overflow_event``, mask bit 3 catches all three.
 
 Stream format
 -------------

@@ -361,12 +361,10 @@ that made them.
     (`constraints/reset_waivers.csv`). Raising CS# and floating DQ with the
     same reset would mend it, but whether nextpnr still packs such
     registers into the I/O cells was not tried.
-22. **Trigger of sources that overlap.** `trigger` marks the rise of the OR
-    of the OVERFLOW saturations, bridge overflows and clock losses, so a
-    source that begins while another was active in the cycle before gives
-    no pulse of its own. The top-level test `trigger_clip` shows the
-    overflow source only through bridge overflows and a clock loss; the
-    OVERFLOW saturations are shown by `engine-trigger`.
+22. **Trigger sources in the top-level test.** The top-level test
+    `trigger_clip` shows the overflow source only through bridge overflows
+    and a clock loss; the OVERFLOW saturations are shown by
+    `engine-trigger`.
 23. **CAPTURE with SLOT_MASK 0 in reacquisition mode.** The scheduler
     offers slot 0 during the wait without checking that any slot remains,
     so such a CAPTURE searches slot 0 and queues one result. Found by
