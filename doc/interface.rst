@@ -467,8 +467,8 @@ while a band runs                    until its next restart.
 CAPTURE while the scheduler is not   BUSY, whatever E, while it waits for E, captures, searches
 idle                                 or waits to recapture, and until the last result of an
                                      aborted search (STATUS [6:4] not 0).
-CAPTURE with SLOT_MASK 0 in full     OK. Nothing is captured or searched, and the scheduler
-search                               stays idle.
+CAPTURE with SLOT_MASK 0             OK. Nothing is captured or searched, and the scheduler
+                                     stays idle.
 CAPTURE with E out of range          REJECTED unless both bands are running (also a band with
                                      no slot in SLOT_MASK), E - EPOCH modulo 65,536 is 2 to
                                      32,767, and E lies at least 2 after each band's R. The

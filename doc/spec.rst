@@ -1266,7 +1266,9 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every domain has its own reset, asserted asynchronously and released
-through a two-flop synchronizer. The receivers take the reset of their
+through a two-flop synchronizer, except ``clk_sdram``, whose reset passes
+two flops both ways and is applied synchronously, so that the SDRAM pin
+registers never take a command stage cleared between two edges. The receivers take the reset of their
 domain through two more flops and apply it synchronously, so it reaches
 them at the third forwarded-clock edge after it asserts, or at the first
 edges after a stopped forwarded clock returns. The reset button resets every domain, the
@@ -1302,16 +1304,18 @@ clk_usb              The host bridge drops any partial request and waits for a s
                      its response is not sent. A trace dump in progress is abandoned, its
                      response is not finished and the dump FIFO is emptied. The recording
                      and the SDRAM contents are not affected.
-clk_sdram            The trace controller stops at once and sets the SDRAM up again without
-                     the power-up wait. A recording in progress is abandoned and
-                     TRACE_STATUS shows idle with the aborted bit set. A stopped trace
-                     stays stopped with its data and pointers. A dump in progress ends
-                     early, and the host bridge sends the rest of its words as zero and
-                     then ABORTED. A dump request that the reset catches before it is
-                     answered, or that arrives during the reset, is answered NOT_READY at
-                     once, and the bridge takes the next request. No refresh is
-                     issued during the reset, so a reset longer than about 60 us can lose
-                     SDRAM contents.
+clk_sdram            The trace controller stops at the third clk_sdram edge after the
+                     reset button is pressed, or the fourth if the first flop misses the
+                     press, the SDRAM pins show NOP with DQ floated from the next edge,
+                     and it sets the SDRAM up again without the power-up wait. A recording
+                     in progress is abandoned and TRACE_STATUS shows idle with the aborted
+                     bit set. A stopped trace stays stopped with its data and pointers. A
+                     dump in progress ends early, and the host bridge sends the rest of
+                     its words as zero and then ABORTED. A dump request that the reset
+                     catches before it is answered, or that arrives during the reset, is
+                     answered NOT_READY at once, and the bridge takes the next request. No
+                     refresh is issued during the reset, so a reset longer than about 60
+                     us can lose SDRAM contents.
 =================== =====================================================================
 
 A flip-flop that a reset can clear asynchronously must not feed, through

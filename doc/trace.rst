@@ -382,7 +382,7 @@ Port                         Dir    Clock        Use
 ``register_write_data``      in     clk_engine   32 bits
 ``register_read_data``       out    clk_engine   32 bits, valid in the cycle of the access
 ``register_error``           out    clk_engine   unlisted address or write to a read-only one
-``sdram_reset_n``            in     clk_sdram    domain reset, released synchronously
+``sdram_reset_n``            in     clk_sdram    domain reset, asserted and released synchronously
 ``sdram_cke``                out    clk_sdram    clock enable, high from halfway through power-up
 ``sdram_cs_n``               out    clk_sdram    chip select
 ``sdram_ras_n``              out    clk_sdram    row strobe
@@ -561,18 +561,30 @@ Domain      What its reset alone does
 clk_engine  A recording in progress ends without a stop header, and the words in the
             band FIFOs are lost. The trace registers return to their reset values.
             The SDRAM keeps its contents, which you can still dump.
-clk_sdram   The controller stops at once and sets the SDRAM up again without the
-            power-up wait. A recording in progress is abandoned, and TRACE_STATUS
-            shows idle with the aborted bit set. A stopped trace stays stopped, and
-            its data and pointers stay valid. A dump in progress ends with
-            ``dump_busy`` falling before the last word, and the host bridge
-            sends the missing words as zero followed by ABORTED. A dump
-            request taken but not yet answered is dropped without an answer,
-            and ``dump_link_up`` stays low until both sides of the dump FIFO
-            have linked again. The host bridge answers such a request NOT_READY.
+clk_sdram   The controller stops at the third or fourth edge and sets the SDRAM up
+            again without the power-up wait. A recording in progress is abandoned,
+            and TRACE_STATUS shows idle with the aborted bit set. A stopped trace
+            stays stopped, and its data and pointers stay valid. A dump in progress
+            ends with ``dump_busy`` falling before the last word, and the host bridge
+            sends the missing words as zero followed by ABORTED. A dump request taken
+            but not yet answered is dropped without an answer, and ``dump_link_up``
+            stays low until both sides of the dump FIFO have linked again. The host
+            bridge answers such a request NOT_READY.
 clk_usb     A dump in progress is abandoned and the dump FIFO is emptied. The
             recording and the SDRAM contents are not affected.
 =========== =========================================================================
+
+The ``clk_sdram`` reset is asserted and released at ``clk_sdram`` edges, and
+every register of that domain, the ``clk_sdram`` sides of the FIFOs
+included, takes it synchronously. The controller stops at the third
+``clk_sdram`` edge after the reset button is pressed, or the fourth if the
+first flop misses the press (20 to 40 ns at 100 MHz), and the SDRAM pins
+show NOP with DQ floated from the next edge.
+Until then each command leaves whole, so the SDRAM never receives a
+command, address or data word that mixes two. A loss of PLL B lock resets
+the domain in the same way, but only at the edges the PLL still gives. Its
+clock is then outside its rating, so the commands at those edges are not
+covered.
 
 Note that no refresh is issued while ``clk_sdram`` is in reset. The
 contents survive a reset of a few microseconds, but a reset longer than
@@ -908,8 +920,9 @@ Integration
 In ``capraia_top`` the trace is connected as follows:
 
 - ``clk_sdram`` is CLKOP of PLL B (``capraia_pll_sdram``), and its reset
-  comes from its own ``capraia_reset_sync``, asserted by the reset button
-  or while PLL B is not locked. The CLKOS copy, 5 ns later, reaches
+  comes from a two-flop synchronizer (``capraia_sync2``) that asserts and
+  releases it at ``clk_sdram`` edges, by the reset button or while PLL B is
+  not locked. The CLKOS copy, 5 ns later, reaches
   ``sdram_clk`` through an ODDRX1F.
 - The sample ports take the outputs of both speed bridges, the same ones
   the engine sees, and ``clock_lost`` takes the bridges' ``link_clock_lost``.
