@@ -1309,9 +1309,9 @@
   // input of its domain's reset synchronizer
   task automatic hold_sdram_reset(input bit asserted);
     if (asserted)
-      force dut.u_sdram_reset.async_reset_n = 1'b0;
+      force dut.u_sdram_reset.data_in = 1'b0;
     else
-      release dut.u_sdram_reset.async_reset_n;
+      release dut.u_sdram_reset.data_in;
   endtask
 
   task automatic test_trace_resets(input case_t base);
@@ -1347,7 +1347,7 @@
           $sformatf("0x%08x", status));
     #(1us);
     hold_sdram_reset(1'b0);
-    @(posedge dut.u_sdram_reset.reset_n);
+    @(posedge dut.u_sdram_reset.data_out);
     watch_reset = 1'b0;
     check(commands_in_reset == 0, "no SDRAM command during the clk_sdram reset", $sformatf("%0d", commands_in_reset));
     wait_trace_state(TRACE_RECORDING, 100us, "recording after the clk_sdram reset");
@@ -1498,7 +1498,7 @@
     note($sformatf("NOT_READY %0.3f us after the last request byte", ($realtime - taken) / 1us));
     expect_silence(5us, "no word and no second status after NOT_READY");
     trace_read(REG_ID, value);
-    check(value == ID_VALUE && dut.u_sdram_reset.reset_n === 1'b0, "READ during the clk_sdram reset served",
+    check(value == ID_VALUE && dut.u_sdram_reset.data_out === 1'b0, "READ during the clk_sdram reset served",
           $sformatf("ID 0x%08x", value));
     trace_status(status);
     check(int'(status[2:0]) == TRACE_STOPPED, "stopped trace stays stopped in the clk_sdram reset",
@@ -1506,7 +1506,7 @@
 
     // A dump in the first cycle after the reset is served once the SDRAM is set up again
     hold_sdram_reset(1'b0);
-    @(posedge dut.u_sdram_reset.reset_n);
+    @(posedge dut.u_sdram_reset.data_out);
     note("TRACE_DUMP as the clk_sdram reset ends");
     trace_dump(longint'(stop) - 2000, 2000, first_status, second_status, words);
     check(first_status == STATUS_OK && second_status == STATUS_OK && words.size() == 2000,
