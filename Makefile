@@ -53,7 +53,7 @@ pin-check:
 # its cases and the synthesis chain start first, and the long simulations take the free job
 # slots as soon as the simulator is built.
 ci: top-build top-cases flow-ci $(TOP_CI_RUNS) top-short top-tests top-trace top-trace-breaks faults model-test proto-test \
-  engine-test engine-trigger band-test trace-test corr-test fft-test gen-check doc-check pin-check top-xcheck-build
+  engine-test engine-trigger engine-slotmask band-test trace-test corr-test fft-test gen-check doc-check pin-check top-xcheck-build
 	@echo "make ci: every step passed"
 
 # Full-size runs, outside CI. Routing is judged by router1's iteration count, which does not

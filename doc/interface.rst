@@ -468,7 +468,7 @@ CAPTURE while the scheduler is not   BUSY, whatever E, while it waits for E, cap
 idle                                 or waits to recapture, and until the last result of an
                                      aborted search (STATUS [6:4] not 0).
 CAPTURE with SLOT_MASK 0             OK. Nothing is captured or searched, and the scheduler
-                                     stays idle.
+                                     leaves idle for two clk_engine cycles only.
 CAPTURE with E out of range          REJECTED unless both bands are running (also a band with
                                      no slot in SLOT_MASK), E - EPOCH modulo 65,536 is 2 to
                                      32,767, and E lies at least 2 after each band's R. The

@@ -328,3 +328,25 @@ engine-bodies-netlist: $(BODIES_FPGA_SIM) $(BODIES_NETLIST_SIM) tb/engine/compar
 	@echo "engine: register port of the fpga bodies and the asic netlist compared cycle for cycle"
 	@$(PYTHON) tb/engine/compare_records.py $(BODIES_OUT)/fpga/record.txt $(BODIES_NETLIST_OUT)/record.txt \
 		--names fpga netlist || { echo "engine: FAIL the asic netlist differs from the fpga bodies on the register port"; exit 1; }
+
+# CAPTURE with SLOT_MASK 0 in both search modes, and one slot as a control. SLOTMASK_SCHEDULER
+# swaps in another scheduler source, which gets a build folder of its own.
+SLOTMASK_SCHEDULER ?= rtl/engine/ctrl/capraia_scheduler.sv
+SLOTMASK_TAG        = $(if $(filter rtl/engine/ctrl/capraia_scheduler.sv,$(SLOTMASK_SCHEDULER)),,_$(subst /,_,$(basename $(SLOTMASK_SCHEDULER))))
+
+.PHONY: engine-slotmask engine-slotmask-fpga engine-slotmask-asic
+.SECONDARY: $(foreach body,fpga asic,$(ENGINE_OUT)/slotmask_$(body)$(SLOTMASK_TAG)/Vtb_engine_slotmask)
+
+$(ENGINE_OUT)/slotmask_%$(SLOTMASK_TAG)/Vtb_engine_slotmask: $(ENGINE_RTL) $(ENGINE_HARNESS) $(SLOTMASK_SCHEDULER) \
+		tb/engine/tb_engine_slotmask.sv
+	@echo "engine: build the slot mask testbench, $* wrapper bodies, scheduler $(SLOTMASK_SCHEDULER)"
+	@mkdir -p $(@D)
+	$(VERILATOR) $(ENGINE_TB_FLAGS) --top-module tb_engine_slotmask --Mdir $(@D) -o Vtb_engine_slotmask \
+		$(patsubst rtl/engine/ctrl/capraia_scheduler.sv,$(SLOTMASK_SCHEDULER),$(call engine_sources,$*)) \
+		tb/engine/tb_engine_slotmask.sv
+
+engine-slotmask-fpga engine-slotmask-asic: engine-slotmask-%: $(ENGINE_OUT)/slotmask_%$(SLOTMASK_TAG)/Vtb_engine_slotmask
+	@echo "engine: run the slot mask testbench, $* wrapper bodies"
+	$(ENGINE_OUT)/slotmask_$*$(SLOTMASK_TAG)/Vtb_engine_slotmask
+
+engine-slotmask: engine-slotmask-fpga engine-slotmask-asic

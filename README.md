@@ -59,7 +59,8 @@ directed and trace tests, the Icarus compile of the four-state run,
 synthesis of the whole design with its reset-domain crossing check
 (`make reset-check`), a nextpnr pack and the planted-fault check. The
 engine testbenches include `engine-trigger` (the trace trigger against
-requantizer clipping and true overflows) and `engine-bodies`, which
+requantizer clipping and true overflows), `engine-slotmask` (a CAPTURE
+with SLOT_MASK 0 in both search modes) and `engine-bodies`, which
 compares every engine output of the FPGA and ASIC wrapper bodies in every
 `clk_engine` cycle under one stimulus. Tests that fail on the design for a reason in the
 known-issues list are listed in `tb/top/known_misses.txt` and
