@@ -1335,7 +1335,7 @@
     #(100us);
     note("resetting clk_sdram alone in mid-recording");
     hold_sdram_reset(1'b1);
-    #(30ns);
+    repeat (4) @(posedge dut.clk_sdram);
     watch_reset = 1'b1;
     #(1us);
     trace_status(status);
