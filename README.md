@@ -113,13 +113,17 @@ measures the line coverage of the CI testbenches.
 | Clock and reset plan | `doc/spec.rst`, Clocks and resets, and Reset of one domain alone; every clock crossing in `constraints/crossings.csv` |
 | Floorplan | `doc/pinplan.rst`, Floorplan; `constraints/floorplan.csv` (regions) and `constraints/floorplan_sites.csv` (fixed RAM sites) |
 | Ports and registers, requests that meet | `doc/interface.rst` |
-| Committed seed | seed 2 (`flow/flow.mk`), placement of the release 3.0 run in `runs/release_3_0_placement.png` |
+| Committed seed | seed 2 (`flow/flow.mk`), placement of the release 3.1 run in `runs/release_3_1_placement.png` |
 
 ## Status
 
-Release 3.0 is commit efaaee5, with its release run (`make -k -j12 full`
-on a clean clone of it) in `runs/release_3_0.md`. Release 2.0 is commit
-71974f7 (`runs/release_2_0.md`). Since release 2.0 the design has gained:
+Release 3.1 is commit 0dc25a0, with its release run (`make -k -j12 full`
+on a clean clone of it) in `runs/release_3_1.md`. Release 3.0 is commit
+efaaee5 (`runs/release_3_0.md`) and release 2.0 is commit 71974f7
+(`runs/release_2_0.md`). Release 3.1 mends a reacquisition CAPTURE with
+SLOT_MASK 0, which searched slot 0, and takes the `clk_sdram` reset at
+clock edges, so that the SDRAM never receives a command that mixes two.
+Since release 2.0 the design has gained:
 
 - A mark for every break of a band's trace stream. Every epoch header
   carries the band's restart epoch R and an indexed bit, and every gap
@@ -130,33 +134,35 @@ on a clean clone of it) in `runs/release_3_0.md`. Release 2.0 is commit
 - A floorplan with one band in each half of the upper half and every block
   RAM on a fixed site, placed by the static placer. All four seeds of the
   release run meet every clock with hold, and the committed seed routes in
-  251,597 router1 iterations against 688,391 in release 2.0.
+  262,393 router1 iterations against 688,391 in release 2.0.
 - A trace trigger that no longer fires on requantizer clipping, an ASIC
   clock divider that gates `clk_engine` so that its RTL samples as the FPGA
   body and a netlist do, and mends of every reset-domain crossing that
-  `make reset-check` found but one (known issue 21): the speed bridges'
-  write enable, the trace FIFOs' resets, the EPOCH_ALIGN count and the
-  receivers' capture memory.
+  `make reset-check` found: the speed bridges' write enable, the trace
+  FIFOs' resets, the EPOCH_ALIGN count, the receivers' capture memory and
+  the SDRAM pin registers.
 - The correlator within its 46 multipliers (45), and a routed check of the
   epoch capture spread on every seed.
 
-Figures come from the release 3.0 run (efaaee5) unless their row names
-another run. Every target of the release run passed (8,757 s). Commits after efaaee5 change only documents, comments, run
-records and this README. `make ci` passed on a clean clone of 15023e7
-(the RTL of the release, with four rows of the crossing table that
-efaaee5 removes, which CI does not read) in 2,407 s with an empty
-environment while the release run's place and route shared the machine.
+Figures come from the release 3.1 run (0dc25a0) unless their row names
+another run. At this commit `top-full`, `top-trace-full` and the netlist
+smoke test of that run were still running, so their rows give the release
+3.0 figures (efaaee5). Every other target of the release 3.1 run passed.
+Commits after 0dc25a0 change only testbenches, documents, run records and
+this README. `make ci` passed on a clean clone of d6bebcb in 1,546 s with
+an empty environment while the release run's long simulations shared the
+machine.
 
 The layout scripts that are not part of the build or CI,
 `scripts/placement_spread.py` and `scripts/router_progress.py`, were last
-run on the outputs of the release run of efaaee5.
+run on the outputs of the release run of 0dc25a0.
 
 ### Met
 
 | Requirement | Result | Source |
 |---|---|---|
-| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, as in releases 1.0 and 2.0 | `make top-full` in the release run, `runs/release_3_0.md`, `runs/top_full28.md` |
-| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full` in the release run, `runs/release_3_0.md` |
+| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, as in releases 1.0 and 2.0 | `make top-full` in the release 3.0 run, `runs/release_3_0.md`, `runs/top_full28.md` |
+| Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full` in the release run, `runs/release_3_1.md` |
 | Reacquisition bit-exact against the model | 42 model tests; engine testbench on both wrapper bodies (CI case and long case); 7 top-level tests in CI, every result word through the USB FIFO; netlist smoke test with a reacquisition of slots 6 and 23 | `tests/model/test_reacq.py`, `make engine-reacq engine-reacq-full`, `tb/top/top_reacq.svh`, `make netlist-smoke` |
 | Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added (d143bf8); correlator 13,156 LUTs with LUT RAM and 10,043 flip-flops out of context on 15023e7 against limits of 14,047 and 11,112, no DP16KD added and 5 MULT18 fewer | `runs/reacq_growth.md`, `runs/ooc_engine_units.md` |
 | No epoch check wrong after the epoch number wraps | CAPTURE accepted at E - R of 0 and 1 modulo 65,536 after 65,534 epochs, recapture epoch right after 40,000 epochs; captures in both modes on both sides of the wrap bit-exact | `tb/engine` control test 12 (fails on release 1.0), top-level `wrap_full` and `wrap_reacq` |
@@ -168,33 +174,30 @@ run on the outputs of the release run of efaaee5.
 | Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 included | CI and the release run |
-| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (59 passed, 0 failed) | `make top-trace-full` in the release run, `runs/release_3_0.md`, `runs/trace_full.md` |
-| Every clock of the complete prototype met after routing, hold too, on every seed | seeds 1 to 4 meet every clock: clk_engine 77.51, 80.11 (committed seed 2), 81.41 and 78.00 MHz against 54, clk_sdram 140.31 to 162.71 against 100, clk_fe_l1 142.69 to 154.13 (72), clk_fe_l2 163.21 to 174.52 (56), clk_usb 100.91 to 105.93 (60); no hold violation in 94,829 register inputs on any seed (smallest slack 0.258 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/release_3_0.md` |
-| Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 251,597 on seed 2, 251,597 to 261,370 on seeds 1 to 4; release 2.0 needed 688,391 | `scripts/router_progress.py`, `runs/release_3_0.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 38 rows, 1,849 routed inputs, no failure on seeds 1 to 4; epoch capture spread 0.927 to 1.303 ns (L1) and 0.668 to 1.086 ns (L2) against bounds of 2.886 and 4.076 ns | `flow/cdc_check.py`, `flow/capture_spread.py`, `runs/release_3_0.md` |
+| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (59 passed, 0 failed) | `make top-trace-full` in the release 3.0 run, `runs/release_3_0.md`, `runs/trace_full.md` |
+| Every clock of the complete prototype met after routing, hold too, on every seed | seeds 1 to 4 meet every clock: clk_engine 75.32, 76.24 (committed seed 2), 78.55 and 75.59 MHz against 54, clk_sdram 134.08 to 143.35 against 100, clk_fe_l1 141.18 to 161.92 (72), clk_fe_l2 153.47 to 158.68 (56), clk_usb 104.45 to 113.02 (60); no hold violation in 94,757 register inputs on any seed (smallest slack 0.263 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/release_3_1.md` |
+| Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 262,393 on seed 2, 257,977 to 266,518 on seeds 1 to 4; release 2.0 needed 688,391 | `scripts/router_progress.py`, `runs/release_3_1.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 38 rows, 1,849 routed inputs, no failure on seeds 1 to 4; epoch capture spread 0.730 to 0.917 ns (L1) and 0.679 to 1.076 ns (L2) against bounds of 2.886 and 4.076 ns | `flow/cdc_check.py`, `flow/capture_spread.py`, `runs/release_3_1.md` |
 | Each external interface has a timing budget, assumed figures marked | front ends, SDRAM and USB budgets; every SDRAM register in its I/O cell on every routed seed | `doc/pinplan.rst`, `scripts/pinplan.py --check`, `flow/io_registers.py` |
 | Every port has its pin and I/O standard | 91 ports, checked in CI | `scripts/pinplan.py --check`, `doc/pinplan.rst` |
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
 | Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz (release 2.0 figures); on the RTL of 15023e7: correlator 89.53 / 99.06 / 89.96 MHz, receivers 187.76 / 181.59 (96) and 183.12 / 176.62 MHz (75), trace clk_engine 109.75 / 117.00, clk_sdram 149.97 / 150.20 (133.33) and clk_usb 189.43 / 186.85 MHz (80); band control 142.49 MHz on 4662a2f | `runs/ooc_engine_units.md`, `runs/ooc_correlator_multipliers.md` |
 | Four-state run shows no unknown control output, with a reacquisition of one slot per band | Icarus run with register traffic over USB, a recording with a dump of both rings and a reacquisition of slots 5 and 19, 2,123 passed, 0 failed; the planted unknown fails | `make top-xcheck` in the release run, `runs/icarus_top.md` |
-| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails 4 of them | `make netlist-smoke netlist-smoke-fault` in the release run, `runs/netlist_smoke.md` |
+| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails 4 of them | `make netlist-smoke netlist-smoke-fault` in the release 3.0 run, `runs/netlist_smoke.md` |
 | RTL line coverage at least 90% | 98.0% by all CI testbenches, 97.4% by the top-level testbench alone, correlator and FFTs 100%, trace 99.7% (98.9% at the top level), on the RTL of efaaee5 | `make coverage`, `runs/coverage.md` |
-| Design within the LUT and multiplier budgets | 36,034 LUT4 (each CCU2C counted as two) against 45,400; 109 MULT18X18D against 110, the correlator 45 against 46 | `flow/synth.sh`, release run; `doc/spec.rst`, Budgets |
+| Design within the LUT and multiplier budgets | 35,863 LUT4 (each CCU2C counted as two) against 45,400; 109 MULT18X18D against 110, the correlator 45 against 46 | `flow/synth.sh`, release run; `doc/spec.rst`, Budgets |
 | Trace trigger on overflows and clock losses only | no `trigger` pulse during a capture that clips in 1,406 cycles, one pulse for each saturation that begins, also with its flag set, and for each bridge overflow and clock loss, on both wrapper bodies (9 pulses, 4,049 checks); at the top level no `trigger_out` pulse and the trace still recording during a clipping capture (42 passed) | `make engine-trigger` in CI, `trigger_clip` in the release run |
 | ASIC and FPGA wrapper bodies agree cycle for cycle | every engine output but three equal in each of 680,759 `clk_engine` cycles of one stimulus in Verilator and Icarus; the flop-driven divider failed at cycle 11 | `make engine-bodies` in CI, `engine-bodies-icarus`, `doc/design_review.rst` R8 |
-| No asynchronous reset reaches a synchronous input that its own reset does not clear | 0 groups into another reset, 0 unwaived into no reset, 89,629 pairs waived with reasons, 87 listed as known issue 21, in the synthesized netlist | `make reset-check` in CI (`flow/reset_check.py`, `constraints/reset_waivers.csv`) |
+| No asynchronous reset reaches a synchronous input that its own reset does not clear | 0 groups into another reset, 0 unwaived into no reset, 89,503 pairs waived with reasons, none listed as a known miss, in the synthesized netlist; 87 pairs into the SDRAM pin registers failed on 5c41c59 | `make reset-check` in CI (`flow/reset_check.py`, `constraints/reset_waivers.csv`) |
 | Every break of a band's trace stream marked, every stored sample numbered or marked unknown from the headers alone | dump parser on 46 crafted rings (180 tests); trace unit testbench 849 + 209 checks; eleven top-level recordings across each break, every indexed sample equal to the front end's (the five of `make full` again in the release run, 25 to 33 checker checks each) | `tests/model/test_trace_dump.py`, `make -f tb/trace/trace.mk trace-test`, `make top-trace-breaks top-trace-breaks-full` (`tb/top/README.rst`) |
 | Register access through a `clk_engine` reset follows the current specification | `first_access` 19 passed, `tb_host_bridge` 0 errors, each rewritten check failing on a bridge with the release 1.0 wait-through behaviour | `make top-tests`, `make proto-test` |
 | Planted faults caught | every active row of `tests/faults/table.csv` (F007, F009 and F010 on the trace packer and the dump parser among them) | `make faults` |
-| CI about twenty minutes | 2,407 s on a clean clone of 15023e7 with an empty environment while the release run's place and route and long simulations shared the machine (274 min of processor time, against 269 min for the 1,300 s of 03fcce5 on a quiet machine); every step passed | `.ci/run` |
+| CI about twenty minutes | 1,546 s on a clean clone of d6bebcb with an empty environment while the release 3.1 run's long simulations shared the machine (258 min of processor time, against 269 min for the 1,300 s of 03fcce5 on a quiet machine); every step passed | `.ci/run` |
 
 ### Open
 
-- A `clk_sdram` reset alone can give the SDRAM one mixed command through
-  the pin registers (known issue 21), the one reset-domain crossing left
-  unmended.
 - The correlator is over the 11,500 LUTs of the budget table (known issue
-  25).
+  23).
 - The front-end, USB and SDRAM budgets are met on paper with figures that
   are assumed and marked, and no tool checks them (known issue 4).
 - The netlist smoke test and the four-state run execute in `make full`
@@ -207,9 +210,9 @@ run on the outputs of the release run of efaaee5.
 Each item says what is missing or unmet and why. Figures name the run
 that made them.
 
-1. **Place and route.** The release 3.0 run (efaaee5) routed all four
-   seeds with every clock and hold met, the committed seed 2 in 251,597
-   router1 iterations (`runs/release_3_0.md`). It rests on the floorplan of `constraints/floorplan.csv`
+1. **Place and route.** The release 3.1 run (0dc25a0) routed all four
+   seeds with every clock and hold met, the committed seed 2 in 262,393
+   router1 iterations (`runs/release_3_1.md`). It rests on the floorplan of `constraints/floorplan.csv`
    (one band in each half of the upper half) and
    `constraints/floorplan_sites.csv` (all 123 block RAMs), the static
    placer and router1. A new block RAM needs its row in the site table, or
@@ -353,57 +356,54 @@ that made them.
     cancel, so the receiver retrains only when it finds the slip itself at
     the next epoch edge, one epoch later. Seen in the top-level break test
     `loss_retrain`, whose timing avoids it. Not fixed.
-21. **SDRAM pins at a `clk_sdram` reset alone.** The reset button or a loss
-    of PLL B lock clears the SDRAM command registers at any point of a
-    `clk_sdram` cycle, and the pin registers in the I/O cells have no
-    reset, so the SDRAM can receive one command, address, data word, output
-    enable or read capture that mixes the old values with the reset ones.
-    `make reset-check` lists these 87 register pairs as a known miss
-    (`constraints/reset_waivers.csv`). Raising CS# and floating DQ with the
-    same reset would mend it, but whether nextpnr still packs such
-    registers into the I/O cells was not tried.
-22. **Trigger sources in the top-level test.** The top-level test
+21. **Trigger sources in the top-level test.** The top-level test
     `trigger_clip` shows the overflow source only through bridge overflows
     and a clock loss; the OVERFLOW saturations are shown by
     `engine-trigger`.
-23. **CAPTURE with SLOT_MASK 0 in reacquisition mode.** The scheduler
-    offers slot 0 during the wait without checking that any slot remains,
-    so such a CAPTURE searches slot 0 and queues one result. Found by
-    reading `capraia_scheduler.sv` and a scheduler-only simulation, not
-    fixed. `doc/interface.rst` states the full-search case only.
-24. **NUM_BINS 0.** The correlator searches 64 bins for NUM_BINS 0, but
+22. **NUM_BINS 0.** The correlator searches 64 bins for NUM_BINS 0, but
     `model/engine.py` builds no bin for it, so that setting is not checked
     against the model and no test uses it.
-25. **Correlator LUTs.** The correlator is over the 11,500 LUTs of the
+23. **Correlator LUTs.** The correlator is over the 11,500 LUTs of the
     budget table: 11,708 (LUT4 plus two per CCU2C, LUT RAM not counted) out
     of context, 152 of them from the multiplier rewrite
     (`runs/ooc_correlator_multipliers.md`), and 12,727 in the hierarchical
     synthesis of the whole design (`make ci` on a clean clone of 15023e7).
     With LUT RAM it is 13,156 out of context, inside the reacquisition
-    growth limit of 14,047. The design as a whole takes 36,034 of its
-    45,400.
-26. **Reset-domain check limits.** `flow/reset_check.py` compares which
+    growth limit of 14,047. The design as a whole takes 35,863 of its
+    45,400 (release 3.1 run).
+24. **Reset-domain check limits.** `flow/reset_check.py` compares which
     inputs can assert each reset, not reset-tree delays or release timing,
     and treats a flip-flop with a synchronous reset as one without reset.
     The waiver of every engine register without reset rests on the design
     argument in its reason, not on a check of each register. Reset
     synchronizers are recognised by their source file.
-27. **Reset side effects of the mends.** An EPOCH_ALIGN write that an
+25. **Reset side effects of the mends.** An EPOCH_ALIGN write that an
     engine reset meets within about 400 ns is dropped although it was
     answered OK. A receiver whose forwarded clock is stopped resets only at
     the first edges after the clock returns. After a clock loss a bridge
     drops the entries written until its band runs again. The receiver and
     epoch-counter tests sweep the reset across the load cycle, but an
     event-driven simulator shows one order of arrival only, so the reset
-    check is what failed before those mends.
-28. **Epoch capture budget.** `flow/capture_spread.py` uses assumed jitter
+    check is what failed before those mends. A `clk_sdram` reset now stops
+    the trace controller at the third or fourth `clk_sdram` edge, so up to
+    three more whole commands leave after the reset button is pressed, and
+    while PLL B is out of lock the reset acts only at the edges the PLL
+    still gives (`doc/trace.rst`, Resets). `trace_resets` checks the pins
+    from the fourth edge in a zero-delay simulation only.
+26. **Epoch capture budget.** `flow/capture_spread.py` uses assumed jitter
     (0.40 ns), duty-cycle error (0.35 ns) and capture clock skew (0.30 ns),
     marked in `doc/pinplan.rst`, because nextpnr gives the primary clock
     networks no skew.
-29. **Wrapper body comparison limits.** `engine-bodies` does not make an
+27. **Wrapper body comparison limits.** `engine-bodies` does not make an
     abort or CAPTURE in the cycle a band stops, a band hold during a
     capture, a non-zero EPOCH_ALIGN or the reacquisition CAPTURE cases, and
     it leaves out `trace_indexed`. Its netlist comparison
     (`engine-bodies-netlist`, about 12 minutes) runs in Verilator, which
     orders the netlist's flip-flops as it does the RTL, so it cannot show a
     race of the kind the gated divider removed.
+28. **Trace `clk_sdram` margin out of context.** Since the `clk_sdram`
+    reset became synchronous the trace reaches 138.39 and 134.03 MHz alone
+    against its 133.33 MHz target (149.97 and 150.20 MHz in release 3.0),
+    on a path from a band FIFO's prefetch count through the controller's
+    write strobe into the FIFO's RAM read (`runs/ooc_engine_units.md`).
+    The routed design meets 100 MHz with 134.08 to 143.35 MHz.

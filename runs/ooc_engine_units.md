@@ -110,3 +110,14 @@ Every changed unit stays more than a third faster than its clock. Before the cha
 ## Not checked
 
 Only seed 1 was run for most units of this record, the static placer was not tried again on the snapshot array, and hold was not examined out of context.
+
+## Units changed for release 3.1
+
+Release 3.1 changes the scheduler (a reacquisition slot is offered only while one remains) and the trace (the clk_sdram reset is applied synchronously in the SDRAM controller and on the clk_sdram sides of the FIFOs). Both were timed alone on the RTL of commit 0b9442b, two seeds side by side with other work on the machine, with `flow/ooc.sh capraia_scheduler 72 SEED` and `TRACE_OOC_OUT=build/lead-ooc/trace tb/trace/trace_ooc.sh 1 2`.
+
+| Unit | LUTs | DPR16X4 | FF | Fmax, seeds 1 / 2 | Target |
+|---|---:|---:|---:|---|---:|
+| Scheduler and result queue | 950 | 54 | 545 | 95.53 / 97.14 MHz | 72 MHz |
+| Trace | 2,697 | 26 | 1,929 | clk_engine 114.29 / 123.93, clk_sdram 138.39 / 134.03, clk_usb 189.39 / 188.08 MHz | 72 / 133.33 / 80 MHz |
+
+Both units meet their targets. The trace's clk_sdram figure fell from 149.97 / 150.20 MHz in release 3.0 and now has little room above the 133.33 MHz target. The worst path of seed 2 runs from a band FIFO's prefetch count through its read valid, the controller's write strobe and the FIFO's take into the RAM read carry chain. The release 3.0 run did not record its worst trace path, so which part of the change costs the time was not determined. The routed full design is the figure that counts for clk_sdram (100 MHz).
