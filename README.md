@@ -145,9 +145,9 @@ Since release 2.0 the design has gained:
   epoch capture spread on every seed.
 
 Figures come from the release 3.1 run (0dc25a0) unless their row names
-another run. At this commit `top-full`, `top-trace-full` and the netlist
-smoke test of that run were still running, so their rows give the release
-3.0 figures (efaaee5). Every other target of the release 3.1 run passed.
+another run. At this commit `top-full` and `top-trace-full` of that run
+were still running, so their rows give the release 3.0 figures
+(efaaee5). Every other target of the release 3.1 run passed.
 Commits after 0dc25a0 change only testbenches, documents, run records and
 this README. `make ci` passed on a clean clone of d6bebcb in 1,546 s with
 an empty environment while the release run's long simulations shared the
@@ -183,7 +183,7 @@ run on the outputs of the release run of 0dc25a0.
 | PLL A exactly 54 MHz | CLKI_DIV 1, CLKFB_DIV 27 on CLKOP at 270 MHz, CLKOS_DIV 10 | `rtl/proto/capraia_pll_engine.sv` |
 | Units a third faster than their clocks out of context | at 72 MHz: band control 159.08, L1 band 104.80, L2 band 105.97, snapshot array 112.98 MHz, register file 131.32 MHz (`cfg_clk`), scheduler 101.53 MHz (release 2.0 figures); on the RTL of 15023e7: correlator 89.53 / 99.06 / 89.96 MHz, receivers 187.76 / 181.59 (96) and 183.12 / 176.62 MHz (75), trace clk_engine 109.75 / 117.00, clk_sdram 149.97 / 150.20 (133.33) and clk_usb 189.43 / 186.85 MHz (80); band control 142.49 MHz on 4662a2f | `runs/ooc_engine_units.md`, `runs/ooc_correlator_multipliers.md` |
 | Four-state run shows no unknown control output, with a reacquisition of one slot per band | Icarus run with register traffic over USB, a recording with a dump of both rings and a reacquisition of slots 5 and 19, 2,123 passed, 0 failed; the planted unknown fails | `make top-xcheck` in the release run, `runs/icarus_top.md` |
-| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails 4 of them | `make netlist-smoke netlist-smoke-fault` in the release 3.0 run, `runs/netlist_smoke.md` |
+| Smoke test passes on the synthesized netlist, with a reacquisition of one slot per band | 24 passed, 0 failed, every result word of the full search and of the reacquisition of slots 6 (L1) and 23 (L2) against the model; the planted fault fails 4 of them | `make netlist-smoke netlist-smoke-fault` in the release run, `runs/release_3_1.md`, `runs/netlist_smoke.md` |
 | RTL line coverage at least 90% | 98.0% by all CI testbenches, 97.4% by the top-level testbench alone, correlator and FFTs 100%, trace 99.7% (98.9% at the top level), on the RTL of efaaee5 | `make coverage`, `runs/coverage.md` |
 | Design within the LUT and multiplier budgets | 35,863 LUT4 (each CCU2C counted as two) against 45,400; 109 MULT18X18D against 110, the correlator 45 against 46 | `flow/synth.sh`, release run; `doc/spec.rst`, Budgets |
 | Trace trigger on overflows and clock losses only | no `trigger` pulse during a capture that clips in 1,406 cycles, one pulse for each saturation that begins, also with its flag set, and for each bridge overflow and clock loss, on both wrapper bodies (9 pulses, 4,049 checks); at the top level no `trigger_out` pulse and the trace still recording during a clipping capture (42 passed) | `make engine-trigger` in CI, `trigger_clip` in the release run |

@@ -36,7 +36,8 @@ The waiver rows of the band and dump FIFO memories now name only engine_reset_gl
 | `pnr-seeds` | all four seeds met every clock and passed every check | 2,508 to 2,662 s per seed | below |
 | `top-full` | running when this record was written | | |
 | `top-trace-full` | running when this record was written | | |
-| `netlist-smoke`, `netlist-smoke-fault` | running when this record was written | | |
+| `netlist-smoke` | 24 passed, 0 failed | 492 s after the build | full search of two slots (5.536 ms) and a reacquisition of slots 6 and 23 (6.470 ms), every result word against the model |
+| `netlist-smoke-fault` | the planted fault at `u_engine.u_correlator.peak[0]` failed 4 result checks, as it must | | |
 
 ## Place and route
 
