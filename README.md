@@ -145,9 +145,8 @@ Since release 2.0 the design has gained:
   epoch capture spread on every seed.
 
 Figures come from the release 3.1 run (0dc25a0) unless their row names
-another run. At this commit `top-full` and `top-trace-full` of that run
-were still running, so their rows give the release 3.0 figures
-(efaaee5). Every other target of the release 3.1 run passed.
+another run. At this commit `top-trace-full` of that run was still
+running, so its row gives the release 3.0 figures (efaaee5). Every other target of the release 3.1 run passed.
 Commits after 0dc25a0 change only testbenches, documents, run records and
 this README. `make ci` passed on a clean clone of d6bebcb in 1,546 s with
 an empty environment while the release run's long simulations shared the
@@ -161,7 +160,7 @@ run on the outputs of the release run of 0dc25a0.
 
 | Requirement | Result | Source |
 |---|---|---|
-| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, as in releases 1.0 and 2.0 | `make top-full` in the release 3.0 run, `runs/release_3_0.md`, `runs/top_full28.md` |
+| Search of 28 slots over 41 bins within 0.2 s | 135.699 ms, 95 checks passed, 0 failed, as in releases 1.0 to 3.0 | `make top-full` in the release run, `runs/release_3_1.md`, `runs/top_full28.md` |
 | Reacquisition of 28 slots over 5 bins within 25 ms of the CAPTURE write | 20.782 ms, 44 checks passed, 0 failed | `make top-reacq-full` in the release run, `runs/release_3_1.md` |
 | Reacquisition bit-exact against the model | 42 model tests; engine testbench on both wrapper bodies (CI case and long case); 7 top-level tests in CI, every result word through the USB FIFO; netlist smoke test with a reacquisition of slots 6 and 23 | `tests/model/test_reacq.py`, `make engine-reacq engine-reacq-full`, `tb/top/top_reacq.svh`, `make netlist-smoke` |
 | Scheduler and correlator each grown by at most a tenth | scheduler +8.4% LUTs (LUT RAM included) and +7.7% flip-flops, one DP16KD added (d143bf8); correlator 13,156 LUTs with LUT RAM and 10,043 flip-flops out of context on 15023e7 against limits of 14,047 and 11,112, no DP16KD added and 5 MULT18 fewer | `runs/reacq_growth.md`, `runs/ooc_engine_units.md` |

@@ -34,7 +34,7 @@ The waiver rows of the band and dump FIFO memories now name only engine_reset_gl
 | `top-trace-breaks-full` | 5 of 5 passed | 159 to 352 s each | `clock_loss` 25, `retrain_loss` 29, `retrain` 25, `align` 33, `restart` 25 checker checks |
 | `trace-model-faults-full` | 0 of 10 model plants and 0 of 5 controller plants missed | | |
 | `pnr-seeds` | all four seeds met every clock and passed every check | 2,508 to 2,662 s per seed | below |
-| `top-full` | running when this record was written | | |
+| `top-full` | 95 passed, 0 failed | 5,224 s | 28 slots x 41 bins, search time 135.699 ms from the CAPTURE write to the last result (0.2 s allowed), as in releases 1.0 to 3.0 |
 | `top-trace-full` | running when this record was written | | |
 | `netlist-smoke` | 24 passed, 0 failed | 492 s after the build | full search of two slots (5.536 ms) and a reacquisition of slots 6 and 23 (6.470 ms), every result word against the model |
 | `netlist-smoke-fault` | the planted fault at `u_engine.u_correlator.peak[0]` failed 4 result checks, as it must | | |
