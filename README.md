@@ -145,8 +145,7 @@ Since release 2.0 the design has gained:
   epoch capture spread on every seed.
 
 Figures come from the release 3.1 run (0dc25a0) unless their row names
-another run. At this commit `top-trace-full` of that run was still
-running, so its row gives the release 3.0 figures (efaaee5). Every other target of the release 3.1 run passed.
+another run. Every target of the release run passed (10,910 s).
 Commits after 0dc25a0 change only testbenches, documents, run records and
 this README. `make ci` passed on a clean clone of d6bebcb in 1,546 s with
 an empty environment while the release run's long simulations shared the
@@ -173,7 +172,7 @@ run on the outputs of the release run of 0dc25a0.
 | Per-stage overflow flags read by the host | every stage of each of the four FFTs set alone by a case of `tests/cases/overflow_*`, on both wrapper bodies | `make engine-overflow-full`, `doc/spec.rst`, Overflow flags |
 | Epoch index zero and L1 to L2 alignment (R1, C2) | index zero the same at all five reference phases and after resets; EPOCH_ALIGN restores both bands' snapshots bit for bit | top-level tests `epoch_phase_0` to `_4`, `epoch_align`, `epoch_align_1/3/4`, `epoch_unaligned` |
 | Review findings covered | every test named in `doc/design_review.rst` passes, A1 to A5 included | CI and the release run |
-| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (59 passed, 0 failed) | `make top-trace-full` in the release 3.0 run, `runs/release_3_0.md`, `runs/trace_full.md` |
+| Raw-sample trace of both bands at 1,024 Mb/s | 8,192-row top level: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped word equal to the SDRAM and front-end models (59 passed, 0 failed) | `make top-trace-full` in the release run, `runs/release_3_1.md`, `runs/trace_full.md` |
 | Every clock of the complete prototype met after routing, hold too, on every seed | seeds 1 to 4 meet every clock: clk_engine 75.32, 76.24 (committed seed 2), 78.55 and 75.59 MHz against 54, clk_sdram 134.08 to 143.35 against 100, clk_fe_l1 141.18 to 161.92 (72), clk_fe_l2 153.47 to 158.68 (56), clk_usb 104.45 to 113.02 (60); no hold violation in 94,757 register inputs on any seed (smallest slack 0.263 ns); SDRAM registers in I/O cells; bitstreams packed | `runs/release_3_1.md` |
 | Routing margin: committed seed within two thirds of release 2.0's router1 iterations (458,927) | 262,393 on seed 2, 257,977 to 266,518 on seeds 1 to 4; release 2.0 needed 688,391 | `scripts/router_progress.py`, `runs/release_3_1.md` |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 38 rows, 1,849 routed inputs, no failure on seeds 1 to 4; epoch capture spread 0.730 to 0.917 ns (L1) and 0.679 to 1.076 ns (L2) against bounds of 2.886 and 4.076 ns | `flow/cdc_check.py`, `flow/capture_spread.py`, `runs/release_3_1.md` |

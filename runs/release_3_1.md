@@ -35,9 +35,11 @@ The waiver rows of the band and dump FIFO memories now name only engine_reset_gl
 | `trace-model-faults-full` | 0 of 10 model plants and 0 of 5 controller plants missed | | |
 | `pnr-seeds` | all four seeds met every clock and passed every check | 2,508 to 2,662 s per seed | below |
 | `top-full` | 95 passed, 0 failed | 5,224 s | 28 slots x 41 bins, search time 135.699 ms from the CAPTURE write to the last result (0.2 s allowed), as in releases 1.0 to 3.0 |
-| `top-trace-full` | running when this record was written | | |
+| `top-trace-full` | 59 passed, 0 failed | 8,587 s | 8,192 rows, 555 ms simulated at 73.4 us/s: both rings wrap at full rate with refresh running and no FIFO overflow, every dumped window word equal to the SDRAM and front-end models |
 | `netlist-smoke` | 24 passed, 0 failed | 492 s after the build | full search of two slots (5.536 ms) and a reacquisition of slots 6 and 23 (6.470 ms), every result word against the model |
 | `netlist-smoke-fault` | the planted fault at `u_engine.u_correlator.peak[0]` failed 4 result checks, as it must | | |
+
+Make ended with status 0 at 17:56 UTC, after 10,910 s ("make full: every step passed").
 
 ## Place and route
 
