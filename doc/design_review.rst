@@ -85,9 +85,12 @@ Findings
      - Resetting one side of a gray-pointer FIFO alone makes the other side
        see a false fill level and replay stale entries.
      - high
-     - Every async FIFO resets as a unit. Either side's reset is asserted on
-       both sides and released by each side's own synchronizer, and no
-       transfer happens until both report ready.
+     - The speed bridges' sample FIFOs reset as a unit, with either side's
+       reset asserted on both sides and released by each side's own
+       synchronizer. Each side of a trace FIFO is reset by its own domain and
+       learns of the other side's reset through a link handshake, which
+       empties the FIFO on both sides. No transfer happens until both sides
+       report ready.
      - ``tb/proto`` ``tb_speed_bridge``: each side reset alone in
        mid-traffic with a write offered in the first cycle after it ends;
        ``tb/trace`` does the same for the trace FIFOs.

@@ -416,8 +416,10 @@ sample ports once to line them up.
 
 Use either ``dump_take`` or ``dump_byte_take`` for a dump, not both. The
 clocks ``clk_engine``, ``clk_sdram`` and ``clk_usb`` are inputs of the same
-names. Each domain reset is expected to come from its own
-``capraia_reset_sync``, as in the top level.
+names. The ``clk_engine`` and ``clk_usb`` resets are expected to come from
+their own ``capraia_reset_sync``, and the ``clk_sdram`` reset from a
+``capraia_sync2`` that asserts and releases it at ``clk_sdram`` edges, as in
+the top level.
 
 SDRAM controller
 ----------------
